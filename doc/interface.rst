@@ -1,0 +1,278 @@
+=====================
+Esraj-EPD interface
+=====================
+
+This note lists what is seen at the ports and registers of ``esraj_epd`` and of its partition ``epd_quad``. Behaviour
+behind them is in *Esraj-EPD specification*. Every bus is little-endian by channel: channel c owns
+``pat_code[10c+9:10c]``, ``pat_tset[7c+6:7c]`` and bit c of the one-bit-per-channel buses.
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - use
+   * - ``vclk``
+     - in
+     - 1
+     -
+     - core clock, 7.5 ns
+   * - ``mclk``
+     - in
+     - 1
+     -
+     - TMU clock, 8 ns, asynchronous to vclk
+   * - ``sclk``
+     - in
+     - 1
+     -
+     - scan shift clock, 20 ns
+   * - ``rst_vclk_n``, ``rst_aclk_n``, ``rst_mclk_n``
+     - in
+     - 1 each
+     - async
+     - domain resets, active low
+   * - ``aclk_out``
+     - out
+     - 1
+     -
+     - aclk forwarded to the AXI master
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - static / sclk
+     - test controls, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - sclk
+     - scan chains
+   * - ``pat_valid``, ``pat_code``, ``pat_level``, ``pat_tset``
+     - in
+     - 16, 160, 16, 112
+     - vclk
+     - pattern edges; input delay 0.3 ns min, 3.4 ns max
+   * - ``edge_valid``, ``edge_code``, ``edge_level``
+     - out
+     - 16, 160, 16
+     - vclk
+     - corrected edges; output delay 2.6 ns, hold 0.2 ns; code and level are 0 while valid is 0
+   * - ``cap_valid``, ``cap_tag``, ``cap_error``
+     - in
+     - 1, 8, 8
+     - mclk
+     - TMU captures; input delay 3.6 ns max
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - both
+     -
+     - aclk
+     - AXI4-Lite slave, 16-bit address, 32-bit data, 7.5 ns in and out
+
+The AXI4-Lite port has ``awvalid``, ``awready``, ``awaddr[15:0]``, ``wvalid``, ``wready``, ``wdata[31:0]``,
+``wstrb[3:0]``, ``bvalid``, ``bready``, ``bresp[1:0]``, ``arvalid``, ``arready``, ``araddr[15:0]``, ``rvalid``,
+``rready``, ``rdata[31:0]`` and ``rresp[1:0]``, each with the prefix ``s_axi_``. There is no protection input.
+
+AXI4-Lite behaviour
+===================
+
+The slave runs one transaction at a time. It raises ``awready`` and ``wready`` together, in the cycle in which both
+``awvalid`` and ``wvalid`` are high and it is idle, and ``arready`` in a cycle in which ``arvalid`` is high and it is
+idle. When a complete write and a read are both presented to an idle slave in the same cycle, the write is taken first
+and the read waits. The response of a write (``bvalid``) or a read (``rvalid``) holds until the master takes it. While
+the aclk or the vclk logic is in reset, awready, wready and arready are low.
+
+Responses are OKAY (0), except SLVERR (2) for an address that no register decodes (a write there changes nothing and a
+read returns 0), and for a tap or record operation that was outstanding when the vclk reset asserted. Byte strobes
+apply to the read-write registers. A write to TAP_CMD takes its fields from the whole data word.
+
+Registers
+=========
+
+Addresses are byte addresses. Bits not listed read as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+   * - 0x0000
+     - ID
+     - RO
+     - 31:0 = 0x45504401
+     -
+   * - 0x0004
+     - CTRL
+     - RW
+     - 0 meas_en, 1 lms_en, 11:8 meas_pin
+     - 0
+   * - 0x0008
+     - LANE_EN
+     - RW
+     - 15:0, one enable per channel
+     - 0
+   * - 0x000C
+     - STEP
+     - RW
+     - 4:0 width (s_w), 12:8 bias (s_b)
+     - 0x0812 (s_w 18, s_b 8)
+   * - 0x0010
+     - RULE_FLAGS
+     - RW1C
+     - 15:0, sticky two-cycle rule violations
+     - 0
+   * - 0x0014
+     - CAP_DROPS
+     - RO
+     - 7:0, captures dropped with the FIFO full, wrapping
+     - 0
+   * - 0x0018
+     - LMS_COUNT
+     - RO
+     - 15:0 applied, 31:16 skipped, each wrapping
+     - 0
+   * - 0x001C
+     - MEAS_COUNT
+     - RO
+     - 15:0, edges reported since measurement started, wrapping; bits 7:0 are the next tag
+     - 0
+   * - 0x0020
+     - TAP_WORD0
+     - RW
+     - 31:0, word 0 to write, or word 0 read
+     - 0
+   * - 0x0024
+     - TAP_WORD1
+     - RW
+     - 31:0, word 1 to write, or word 1 read
+     - 0
+   * - 0x0028
+     - TAP_CMD
+     - WO
+     - 6:0 tset, 11:8 pin, 16 read (1) or write (0)
+     -
+   * - 0x0030
+     - REC_ADDR
+     - RW
+     - 7:0 record index
+     - 0
+   * - 0x0034
+     - REC_LO
+     - RO
+     - 31:0 of the record at REC_ADDR, read from the memory by this access
+     -
+   * - 0x0038
+     - REC_HI
+     - RO
+     - 63:32 of the record that the last REC_LO read returned
+     - 0
+
+The reset column applies at the aclk reset for registers of the aclk logic (CTRL, LANE_EN, STEP, TAP_WORD0,
+TAP_WORD1, REC_ADDR, REC_HI), at the vclk reset for RULE_FLAGS, LMS_COUNT and MEAS_COUNT, and at the mclk or vclk
+reset for CAP_DROPS. The vclk reset also clears CTRL.meas_en.
+
+Tap access
+----------
+
+Software writes TAP_WORD0 and TAP_WORD1 and then TAP_CMD with read = 0. The block writes word 0 and word 1 of the
+chosen pin and timing set in consecutive cycles of port B, and the write response to TAP_CMD comes after both are
+written. With read = 1 it reads both words into TAP_WORD0 and TAP_WORD1 and responds after both are there. Either
+response comes within 12 aclk cycles after the TAP_CMD write was taken, whatever the LMS engine is doing.
+
+Record access
+-------------
+
+Software writes REC_ADDR and reads REC_LO. That read takes the record from the memory in a free cycle, returns bits
+31:0, and keeps bits 63:32 for REC_HI. The response comes within 12 aclk cycles.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - write and read presented to an idle AXI slave in one cycle
+     - the write is taken first
+   * - RULE_FLAGS bit set by a violation in the cycle that a write of 1 clears it
+     - the bit stays set
+   * - register write to a tap set while the LMS engine updates that set
+     - the register write wins; the LMS write-back is cancelled, the capture counts as taken and its error is written
+   * - lane read (port A) of the address that port B writes in the same cycle
+     - the read returns the write data
+   * - tap set written while the lane reads it
+     - the edge uses either the whole old set or the whole new set
+   * - history write and LMS record access in one cycle
+     - the LMS access goes first, the history write follows in the next cycle
+   * - register read of a record and a history write or LMS access in one cycle
+     - the register read waits for a free cycle and returns the record as it is then
+   * - STEP written while an update is in flight
+     - the order is free: that update uses the old or the new step, and every later capture uses the new one
+   * - CTRL write that changes meas_pin while meas_en is 1
+     - measurement restarts: the tag count returns to 0 and the FIFO is flushed
+   * - lane enable falling in the cycle of an edge on that channel
+     - the edge is accepted if lane_en was 1 when it was sampled at the pattern port, else dropped
+   * - CAP_DROPS, LMS_COUNT or MEAS_COUNT read while it counts
+     - the read returns the value before or after the increment
+
+Partition ports
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``vclk``
+     - in
+     - 1
+     - clock from the top's vclk tree (sclk in shift mode)
+   * - ``rst_n``, ``srst_n``
+     - in
+     - 1, 1
+     - vclk reset with asynchronous assertion, and its copy with synchronized assertion
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 2, 2
+     - test
+   * - ``in_valid``, ``in_code``, ``in_level``, ``in_tset``
+     - in
+     - 4, 40, 4, 28
+     - accepted edges from the pattern stage (stage 0 register)
+   * - ``out_valid``, ``out_code``, ``out_level``
+     - out
+     - 4, 40, 4
+     - corrected edges (stage 9 register), code and level 0 while valid is 0
+   * - ``lane_en``
+     - in
+     - 4
+     - lane enables
+   * - ``tap_req``, ``tap_we``, ``tap_lane``, ``tap_addr``, ``tap_wdata``
+     - in
+     - 1, 1, 2, 8, 32
+     - port-B access of lane tap_lane's memory in this cycle
+   * - ``tap_rdata``, ``tap_ack``
+     - out
+     - 32, 1
+     - ack and read data two cycles after the request (zero data after a write)
+   * - ``meas_en``, ``meas_lane``
+     - in
+     - 1, 2
+     - measured lane of this partition
+   * - ``hist_valid``, ``hist_data``
+     - out
+     - 1, 51
+     - one cycle per measured edge, from stage 9: {clamp, corrected, tset, level, w3, w2, w1, w0}
+
+The tap port has no input register: a request presented in cycle r reaches port B in cycle r, and ``tap_ack`` with
+``tap_rdata`` is high in cycle r + 2, from the register beside the macro.

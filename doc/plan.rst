@@ -1,0 +1,391 @@
+=======================
+Esraj-EPD specification
+=======================
+
+Esraj-EPD corrects the drive-edge delay codes of 16 tester pins before they reach the vernier array. Each pin places at
+most one edge every two vector cycles, and the driver and cable history shift where that edge lands. For every edge the
+block adds a correction computed by a linear filter over the pin's last pulse widths, its level and a bias. The filter
+taps are chosen by the vector's timing set, and an LMS engine adapts them from edge errors that the time measurement
+unit (TMU) returns.
+
+The block is built in IHP SG13G2 for vclk = 133.33 MHz (7.5 ns). It has two levels: four hardened partitions
+(``epd_quad``, instances ``u_quad0`` to ``u_quad3``) of four lanes and four tap memories each, and the top
+(``esraj_epd``) with the pattern and output stages, the capture FIFO, the record control and record memory, the LMS
+engine, the AXI4-Lite registers and the clock and reset generation. Ports and registers are listed in
+*Esraj-EPD interface*. This document fixes the behaviour exactly, so that the reference model (``model/``) and the
+testbench can be written from it.
+
+Units and levels
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+   * - partition
+     - ``epd_quad``
+     - ``epd_lane`` (four), ``epd_tap_port``, ``epd_tap_mem`` (four, RM_IHPSG13_2P_256x32_c2_bm_bist)
+   * - top
+     - ``esraj_epd``
+     - ``epd_crg``, ``epd_pattern_stage``, ``epd_output_stage``, ``epd_capture_fifo``, ``epd_record_ctrl`` with
+       ``epd_record_mem`` (RM_IHPSG13_1P_256x64_c2_bm_bist), ``epd_lms``, ``epd_regs``
+
+Partition ``u_quadN`` serves channels 4N to 4N+3, and its lane L is channel 4N+L. SRAMs, clock gates
+(``epd_clock_gate``), clock multiplexers (``epd_clock_mux``) and synchronizers (``epd_sync``, ``epd_reset_sync``) sit
+behind wrappers. ``HISTORY_DEPTH`` in ``epd_pkg`` sets the number of pulse widths in the filter (4, or 3 after trial
+synthesis). With 3, the width w3, its tap t3 and its product are absent, and w3 reads as 0 wherever it is reported.
+
+Lane arithmetic
+===============
+
+Inputs and state
+----------------
+
+An edge on channel c carries ``code`` (10 bits, the delay within the vector in 1/1024 of the period), ``level`` (the
+level the edge drives to) and ``tset`` (7 bits, the timing set). Each lane keeps this state:
+
+* ``gap``: vclk cycles since the lane's previous accepted edge, saturating at 7.
+* ``last``: the corrected code of the lane's previous edge.
+* ``h1``, ``h2``, ``h3``: the widths w0 of the previous three edges, newest first.
+
+The idle state is gap = 7, last = 0 and h1 = h2 = h3 = 255. A lane enters it at reset, and in every cycle in which its
+lane enable is 0 and its pipeline (stages 1 to 8 below) holds no edge.
+
+Correction of one edge
+----------------------
+
+For edge n with the state above (taken before the edge updates it):
+
+1. ``x = gap * 1024 + code - last``. Because gap is at least 2, x lies in 1025 to 8191.
+2. ``w0 = 255`` if x >= 4096, else ``w0 = x >> 4``.
+3. ``w1 = h1``, ``w2 = h2``, ``w3 = h3``.
+4. ``acc = t0*w0 + t1*w1 + t2*w2 + t3*w3 + tl*level``, with every tap a 10-bit two's-complement value and level 0 or 1.
+5. ``v = floor((acc + 32) / 64) + tb + code``. The division rounds toward minus infinity, so the correction is the
+   filter output rounded to the nearest code with ties toward plus infinity.
+6. ``corrected = min(1023, max(0, v))``, and ``clamp = 1`` when v < 0 or v > 1023.
+
+The edge then updates the state: h3 = h2, h2 = h1, h1 = w0, last = corrected, and gap restarts from the edge. The
+output carries ``corrected`` and the edge's own ``level``.
+
+Tap words
+---------
+
+The tap memory of a pin holds 128 timing sets of two 32-bit words at address {tset, word}:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits 31:30
+     - bits 29:20
+     - bits 19:10
+     - bits 9:0
+   * - 0
+     - 0
+     - t2
+     - t1
+     - t0
+   * - 1
+     - 0
+     - tb
+     - tl
+     - t3
+
+Writes from the block always put zeros into bits 31:30. Memory contents are undefined at power-up and survive every
+reset, so software loads every timing set in use before it enables a lane.
+
+Pipeline and latency
+====================
+
+Cycle k below is counted from the vclk edge that samples the pattern port (the edge enters the top's pattern register
+at edge 0). Edges of one pin are at least two cycles apart, so the loop from the previous corrected code through the
+width, the t0 product and the clamp is split into two single-cycle stages, and no multicycle path is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 0
+     - top pattern register, two-cycle rule and lane enable
+   * - 1
+     - lane input register, gap, port-A read of word 0
+   * - 2
+     - port-A read of word 1, word 0 leaves the macro
+   * - 3
+     - word 0 registered beside the macro, word 1 leaves the macro
+   * - 4
+     - word 1 registered, constant term ``k = 64*(code + tb) + tl*level + 32``
+   * - 5
+     - pipeline register
+   * - 6
+     - products t2*h2 and t3*h3 (the history is final here for this edge)
+   * - 7
+     - loop stage A: x and w0 from ``last``, product t1*h1, partial sum ``p = t2*h2 + t3*h3 + k``; history shifts
+   * - 8
+     - loop stage B: t0*w0 + t1*h1 + p, shift by 6, clamp; ``last`` updated
+   * - 9
+     - lane output register (partition port)
+   * - 10
+     - top output register, ``edge_*`` driven
+
+An edge sampled on the pattern port at vclk edge m appears on ``edge_*`` right after vclk edge m + 10, on every pin and
+whatever the history depth, enables or traffic. The latency of 10 cycles is within the limit of 12. At stage 6 the
+widths of the two previous edges are final, because the earlier of them passed stage 7 at least one cycle before.
+
+While ``edge_valid[c]`` is 0, ``edge_code`` and ``edge_level`` of channel c are 0.
+
+Pattern stage and lane enables
+==============================
+
+A pattern sample on channel c is accepted when ``pat_valid[c]`` is 1, ``lane_en[c]`` is 1 and the channel accepted no
+edge in the previous cycle. A valid sample that breaks the two-cycle rule is dropped and sets the sticky flag
+``RULE_FLAGS[c]``; one on a disabled lane is dropped without a flag. Dropped samples never reach the lane.
+
+An edge already accepted completes normally when its lane enable falls. Once the pipeline is empty the lane returns to
+the idle state and its clock gate closes. When the lane is enabled again, its first edge sees the idle state.
+
+Memories and collision rules
+============================
+
+Tap memories
+------------
+
+Each tap memory serves one pin. Port A belongs to the lane (two reads an edge). Port B belongs to ``epd_tap_port``,
+which the top drives for the LMS engine and for register accesses. Both ports run on vclk. The macro has no
+same-address protection, so the design keeps three rules:
+
+* A tap set is always written as word 0 and then word 1 in consecutive cycles.
+* A port-A read of the address that port B writes in the same cycle returns the write data. With the first rule, no
+  edge ever sees word 0 of one version and word 1 of another, whatever the lane's read phase.
+* A register write to a tap set wins over an LMS update of that set. It takes the next register slot of port B and
+  cancels the LMS write-back of that set if one is in flight. The capture still counts as taken, and its error is
+  still written into its record.
+
+``A_DLY`` and ``B_DLY`` are tied high, the BIST inputs are inactive, and the memory enables are low in test mode.
+Address and data flops of a memory carry no reset.
+
+Port B timing
+-------------
+
+The top drives port B from its own request registers through the partition's tap port, and the partition returns read
+data from a register beside the macro. A read presented at port B in cycle r is in the top's register at the end of
+cycle r + 2, so the LMS engine can read a set, compute and write it back four cycles later.
+
+Record memory
+-------------
+
+The record memory is a 256-entry ring of 64-bit records, one per measured edge, written at the edge's tag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0, 15:8, 23:16, 31:24
+     - w0, w1, w2, w3 used for the edge
+   * - 32
+     - level
+   * - 39:33
+     - tset
+   * - 43:40
+     - pin
+   * - 53:44
+     - corrected code
+   * - 54
+     - clamp
+   * - 62:55
+     - error, once it has returned
+   * - 63
+     - error valid
+
+A history write stores bits 54:0 and clears bits 63:55. The LMS engine writes bits 63:55 alone, through the bit mask.
+
+Frame and slot map
+------------------
+
+A frame counter runs from 0 to 5 in every vclk cycle after the vclk logic leaves reset. It orders every access to the
+record memory and to port B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame cycle
+     - record memory
+     - port B of the measured pin's memory
+   * - 0
+     - LMS reads the record of the capture taken in this cycle
+     - register access, word 1
+   * - 1
+     - history write or register read
+     - LMS writes word 0 of the previous frame's set
+   * - 2
+     - history write or register read
+     - LMS writes word 1 of the previous frame's set
+   * - 3
+     - LMS writes the error into the record
+     - LMS reads word 0
+   * - 4
+     - history write or register read
+     - LMS reads word 1
+   * - 5
+     - history write or register read
+     - register access, word 0
+
+The two LMS slots of the record memory are not adjacent. A history write arrives at most every second cycle and passes
+through a one-entry holding register, so it waits at most one cycle. A register read of a record takes a cycle that
+neither the LMS engine nor a history write uses, and at full history rate one such cycle comes in every frame. Frame
+k + 1 reads its tap set in cycles 3 and 4 only after frame k has written in cycles 1 and 2 of frame k + 1, so
+back-to-back updates of one set never lose a write. Register tap accesses always use cycles 5 and 0.
+
+Capture path and LMS engine
+===========================
+
+Measurement and tags
+--------------------
+
+``CTRL.meas_pin`` selects one measured pin. While ``CTRL.meas_en`` is 1, that pin's lane reports each edge's widths,
+level, tset, corrected code and clamp flag from stage 9. The n-th reported edge since measurement started gets tag
+n mod 256, and its record is written to the ring at that tag. Measurement starts when meas_en rises and again whenever
+meas_pin changes while meas_en is 1; the tag count then restarts at 0. ``MEAS_COUNT`` shows the count.
+
+The TMU must know which edge carries tag 0. Software therefore starts measurement, or changes the pin, only while the
+measured pin is idle (no edge placed in the 16 cycles before the write and until 16 cycles after its response) and no
+capture is outstanding, and the TMU restarts its own count at the same point. A capture whose tag is more than 256
+measured edges old, or one that the TMU returns later than 128 vclk cycles after its edge left ``edge_*``, is outside
+this specification. The block cannot detect either.
+
+Capture FIFO
+------------
+
+The TMU returns ``cap_valid``, ``cap_tag[7:0]`` and ``cap_error[7:0]`` (signed, in code LSBs, positive for a late
+edge) on mclk. The inputs are registered on mclk and written into a 16-entry asynchronous FIFO with Gray-coded
+pointers. Captures are accepted only while ``meas_en`` and ``lms_en`` are both 1 and no flush is running. A flush runs
+for 16 vclk cycles after meas_en or lms_en rises and after a pin change; while captures are not accepted, the read
+side discards whatever the FIFO holds. A capture that arrives while it is accepted and the FIFO is full is dropped and
+counted in ``CAP_DROPS``.
+
+LMS update
+----------
+
+In frame cycle 0, if the FIFO holds a capture and lms_en is 1, the LMS engine takes it. It reads the record at the
+capture's tag, reads the pin's tap set for the record's tset, and computes for each tap, with x = (w0, w1, w2, w3,
+level, 1) from the record and e the error:
+
+* ``delta_i = floor((e * x_i + d_i) / 2**s_i)``, with s_i = ``STEP.width`` for the four width taps and ``STEP.bias``
+  for tl and tb, and d_i = the low s_i bits of the dither register.
+* ``t_i = min(511, max(-512, t_i - delta_i))``.
+
+Adding a uniform dither below 2**s before the floor makes the rounding unbiased, so a zero-mean error does not walk a
+tap to its rail. The dither register is a 32-bit LFSR, reset to 1 by the vclk reset, which advances once for each
+capture taken, after its use: ``d = {d[30:0], d[31] ^ d[21] ^ d[1] ^ d[0]}``.
+
+The update is skipped, and counted in ``LMS_COUNT.skipped``, when the record's clamp flag is 1 and the update would
+push the edge further into the clamp: corrected code 0 with e > 0, or 1023 with e < 0. Otherwise it is written back,
+word 0 and then word 1, and counted in ``LMS_COUNT.applied``. In both cases, and also when a register write cancels the
+write-back, the error and error-valid bit are written into the record.
+
+Step range
+----------
+
+An update changes the correction of an edge with the same widths by ``-g * e``, where
+``g = (w0^2 + w1^2 + w2^2 + w3^2) / (64 * 2**s_w) + (level/64 + 1) / 2**s_b``. With every width at 255 and level 1,
+``g = 4064 / 2**s_w + 1.016 / 2**s_b``.
+
+The loop has a lag of D updates between the correction of an edge and the update from its own error. At most one
+update runs every 6 cycles, and the lag is bounded by the lane pipeline (10 cycles), the longest TMU return (128), the
+capture synchronizers (4), a full FIFO (16 records, 96 cycles) and the frame itself (8), so D = 246 / 6 = 41. The loop
+``e[k+1] = e[k] - g * e[k-D]`` is stable for ``g < 2 * sin(pi / (4*D + 2))``, which is 0.0379 for D = 41. The allowed
+settings are those with ``4064 / 2**s_w + 1.016 / 2**s_b < 0.0379``, for example s_w = 17 with s_b of 8 or more, or
+s_w = 18 with s_b of 6 or more. The reset values s_w = 18 and s_b = 8 give g = 0.0195. The fields are 5 bits wide,
+and larger values only slow the adaptation.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - logic
+   * - vclk
+     - port ``vclk``
+     - 7.5 ns
+     - lanes, tap memories, pattern and output stages, LMS, record path, FIFO read side
+   * - aclk
+     - vclk / 2 in ``epd_crg``
+     - 15 ns
+     - ``epd_regs`` and the AXI4-Lite ports
+   * - mclk
+     - port ``mclk``
+     - 8 ns
+     - capture registers, FIFO write side
+   * - sclk
+     - port ``sclk``
+     - 20 ns
+     - every flop in scan shift
+
+vclk and aclk are synchronous, and every path between them is timed as a single-cycle path with no exception. A
+request that aclk logic holds for one aclk cycle spans two vclk cycles and is taken once, in the vclk cycle that
+follows a rising aclk edge. mclk is asynchronous to both. The modes are ``func`` (test_mode 0, scan_en 0) and
+``shift`` (test_mode 1, scan_en 1). In test mode ``epd_clock_mux`` selects sclk for the vclk, aclk and mclk trees.
+
+The divider sits at the root of the vclk tree, ahead of its balancing, and the aclk tree has the same insertion target
+as vclk, so that paths between the two need no hold padding. ``aclk_out`` is branched from the balanced aclk tree. Its
+arrival at the port lies within 0.3 ns of the mean arrival at the AXI registers at both corners, and the AXI budgets
+hold for a master clocked by aclk_out within that offset.
+
+Module-level clock gates: one per lane, open while the lane is enabled, holds an edge or is not yet idle, and one for
+the LMS datapath, open while lms_en is 1 or a frame is in flight. Their test enable is scan_en. They change power, not
+function.
+
+Resets
+======
+
+Each of ``rst_vclk_n``, ``rst_aclk_n`` and ``rst_mclk_n`` is asserted asynchronously and released through
+``epd_reset_sync`` in its own domain, two clock edges after the input rises. Flops that drive a memory's control,
+address or data flops, or are read by another running domain, take a second reset whose assertion is synchronized as
+well, one flop after the first. This holds for the tap port, the record control, the LMS engine and the request
+registers of ``epd_regs``, so an assertion near a clock edge never presents a half-cleared request.
+
+The divider is held while rst_vclk_n and rst_aclk_n are both asserted, so aclk runs through a reset of either domain
+alone. After it is released it runs for 8 vclk cycles, and both the vclk and the aclk logic stay in reset until then.
+The aclk logic therefore sees at least three aclk edges under reset after a joint reset, and its synchronized clear
+has taken effect before the vclk logic can act on a request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - rst_vclk_n
+     - Pattern, lanes, output stage (edge_valid 0), record control, LMS engine and frame counter reset. The FIFO is
+       emptied on both sides. ``CTRL.meas_en`` is cleared, so measurement stays off until software enables it again.
+       LMS_COUNT, MEAS_COUNT and the dither register are reset. The AXI ports are not ready while the vclk logic is
+       in reset, and an access to a tap set or record that is outstanding when the reset asserts ends with SLVERR.
+       Other registers keep their values.
+   * - rst_aclk_n
+     - Every register returns to its reset value, so every lane enable is 0 and new edges are dropped. Edges in flight
+       complete. The AXI ports are not ready while the aclk logic is in reset. A tap operation that the vclk logic has
+       already taken completes in the memory.
+   * - rst_mclk_n
+     - The capture registers and the FIFO are emptied on both sides, and CAP_DROPS is cleared. Other logic runs on.
+
+A reset of either FIFO side empties the whole FIFO, and CAP_DROPS is cleared by the mclk or the vclk reset. No port
+accepts a transfer while the logic behind it is in reset. After rst_vclk_n rises between vclk edges m - 1 and m, the
+first pattern sample accepted is the one at edge m + 2. After the aclk and vclk logic have both left reset,
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise, and an access presented in that first cycle completes
+normally. After rst_mclk_n rises between mclk edges m - 1 and m, the first capture accepted is the one at edge m + 2.
+
+Memory contents survive every reset.
+
+Test mode
+=========
+
+With test_mode at 1 the three clock trees carry sclk, the memory enables are low and every flop is on a scan chain:
+eight chains at the top (``scan_in[7:0]`` to ``scan_out[7:0]``), which include two chains of each partition. Scan is
+inserted after synthesis. In the RTL the scan outputs are tied low.

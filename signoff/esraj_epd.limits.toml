@@ -1,0 +1,77 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 20000                  # twice the top's own planned 10,000
+
+[limits]
+ir_drop_pct = 2.0              # top share of the 3% per rail; partitions hold 1.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+# CLOCKS (setup uncertainty 3% of each period, hold 50 ps)
+[[timing.clock]]
+name = "vclk"
+modes = ["func"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "aclk"
+modes = ["func"]
+period_ns = 15.0
+uncertainty_ns = [0.05, 0.45]
+
+[[timing.clock]]
+name = "aclk_out"
+modes = ["func"]
+period_ns = 15.0
+uncertainty_ns = [0.05, 0.45]
+optional = true
+
+[[timing.clock]]
+name = "mclk"
+modes = ["func"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.24]
+
+[[timing.clock]]
+name = "sclk"
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+# PORT BUDGETS (functional mode; no minimum is specified for capture and AXI inputs, so hold counts from zero)
+[[timing.port]]
+name = "pat_*"
+modes = ["func"]
+input_ns = [0.3, 3.4]
+
+[[timing.port]]
+name = "edge_*"
+modes = ["func"]
+output_ns = [-0.2, 2.6]
+
+[[timing.port]]
+name = "cap_*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+
+# THROUGHPUT AND LATENCY (figures printed by the workload run)
+[[goal]]
+figure = "bench_edges_per_kcycle"
+min = 8000
+
+[[goal]]
+figure = "bench_cycles_per_record"
+max = 6
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 12
