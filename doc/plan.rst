@@ -389,3 +389,43 @@ Test mode
 With test_mode at 1 the three clock trees carry sclk, the memory enables are low and every flop is on a scan chain:
 eight chains at the top (``scan_in[7:0]`` to ``scan_out[7:0]``), which include two chains of each partition. Scan is
 inserted after synthesis. In the RTL the scan outputs are tied low.
+
+Floorplan
+=========
+
+The outline is a 1.6:1 rectangle with its long side south, against the vernier array. The four partitions stand in
+one row, west to east in channel order, with plain channels of at most 25 um between them. A south band under them
+holds the pattern and output stages, each channel's registers directly above its pins. A north band holds the record
+memory, the LMS engine, the registers and the AXI pins. The capture pins, vclk and mclk enter at the middle of the
+south edge between channels 7 and 8, where ``epd_crg`` and the FIFO write side sit. sclk and the scan ports use the
+west and east edges, and the resets and aclk_out the north edge.
+
+Inside a partition the four tap memories (702.83 x 136.97 um) stand rotated in the north part as two face-to-face
+pairs, with their pins facing an 80 um channel. The lanes fill the south part in lane order under those channels. Lane
+inputs and outputs and the clock sit on the south edge in lane order, and the tap port, history, lane enables and
+measurement select on the north edge.
+
+Utilization is (standard cells + macros) / core at the first placement. The outline of each level is computed from its
+first synthesis by the floorplan script, at 52% for a partition. The plan's estimate was 255,000 um2 of cells and
+385,000 um2 of macros a partition, so about 1.23 mm2 (740 x 1,660 um) a partition and 3,250 x 2,030 um at the top.
+
+Partitions route signals on Metal1 to Metal5, with TopMetal1 straps in their grid and a macro grid of Metal5 stripes
+over the memories' Metal4 supply pins. The top routes signals to Metal5, with TopMetal1 and TopMetal2 carrying power,
+and joins the partitions' TopMetal1 pins from TopMetal2.
+
+Budgets
+=======
+
+* Static IR drop of 3% a rail is split between the levels, since their drops add: 2.0% at the top and 1.0% inside a
+  partition. The top is fed at the ends of its TopMetal2 straps on the east and west edges.
+* Clock skew is at most 0.6 ns per domain (vclk, aclk, mclk, and sclk in shift mode), over every sink, flops and memory
+  clock pins alike, flat through the partitions. It is split as 0.4 ns among a partition's own sinks, 0.4 ns among the
+  top's, and at most 0.1 ns between a partition's mean arrival and the top's. vclk insertion delay is at most 5.1 ns,
+  and the top's tree allows for the partitions' own insertion from their timing views.
+* Hold buffers stay under 10% of standard-cell area at each level. Memory clock pins are clocked at the flops' target
+  and their inputs padded, because an early memory clock would spend the whole skew limit (B_DIN hold is 0.98 ns at the
+  slow corner).
+* Setup uncertainty is 3% of each period (vclk 0.225, aclk 0.45, mclk 0.24, sclk 0.6 ns) and hold uncertainty 50 ps.
+  Timing carries 5% OCV derates, scan flops and clock gates.
+* Partition ports have minimum and maximum delay budgets, derived in *Port budgets*, so that each partition pads its
+  own side of a boundary path for hold.

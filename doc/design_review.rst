@@ -1,0 +1,129 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and worked concrete
+cases through it. A second review of the plan added cases S1 to S5. Each row gives the failing case, the fix that the
+specification now carries, and the bench run, assertion or flow run that covers it. Bench runs are named by their
+``+test=`` value (see ``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Pin 0 at full rate: edge n forms its older-width products before w0(n-1) exists, so t1 multiplies w0(n-2).
+       Every edge at 2- or 3-cycle spacing differs from the model.
+     - high
+     - t1*w1 is formed from the registered w0(n-1) in loop stage A, and only w2, w3, level and tb go ahead of the
+       loop. Products of w2 and w3 wait for stage 6, where the history is final.
+     - ``lanes`` (model vectors at 2- and 3-cycle spacing), ``workload``
+   * - R2
+     - History writes take every other record cycle and a 3-cycle gap flips their parity, so a fixed LMS offset in a
+       six-cycle frame is hit and the frame stretches.
+     - high
+     - Two fixed, non-adjacent LMS slots a frame (cycles 0 and 3), history writes through a one-entry holding
+       register, port-A read of a same-cycle port-B write served from the write data.
+     - ``workload`` (cycles_per_record 6 with parity-flipping gaps), ``collisions``, slot assertions in ``epd_record_ctrl``
+   * - R3
+     - With one step and truncating shifts, a zero-mean error walks tb to +511 in about 1,000 captures.
+     - high
+     - Separate width and bias steps, dithered rounding from an LFSR that the model reproduces, step range derived
+       from loop gain and lag.
+     - ``lms_zero_mean``
+   * - R4
+     - Back-to-back LMS updates hold a set through every port-B cycle, so a register write to it never gets a slot
+       and BVALID never comes.
+     - high
+     - Register tap accesses own port-B cycles 5 and 0 of every frame and cancel an in-flight LMS write-back of the
+       same set.
+     - ``collisions`` (TAP_CMD completes within 12 aclk cycles during the workload)
+   * - R5
+     - A vclk reset alone during traffic: the register block accepts a tap write that the vclk side never answers,
+       and the bus hangs.
+     - high
+     - AXI ready is low while the aclk or the vclk logic is in reset, and an outstanding tap or record operation ends
+       with SLVERR.
+     - ``reset_vclk``
+   * - R6
+     - rst_aclk_n asserts just before the vclk edge that takes a tap request, and a partly cleared address is written.
+     - high
+     - Flops that drive memory pins or are read by another running domain take a reset with synchronized assertion.
+       Memory address and data flops carry no reset.
+     - ``joint_reset`` (resets at random phases), crossing check of the netlist
+   * - R7
+     - The LMS is disabled while captures arrive, and enabled later applies errors to records four laps newer. A
+       vclk reset alone restarts tags while measurement stays on.
+     - high
+     - Flush and drop while measurement or the LMS is off and after a pin change, tags restart only when measurement
+       starts, and the vclk reset clears meas_en.
+     - ``enables``, ``reset_vclk``
+   * - R8
+     - Clamped edges give the same error whatever the taps hold, and the LMS pulls the taps until the unclamped edges
+       of the set are wrong.
+     - medium
+     - The record holds the clamp flag, and an update that would push further into the clamp is skipped and counted.
+     - ``lms_clamp``
+   * - R9
+     - Nothing keeps the divider out of vclk balancing, so aclk lands about 2.6 ns after vclk and every vclk to aclk
+       bit needs hold padding.
+     - high
+     - Divider at the vclk root ahead of the tree, aclk given vclk's insertion target.
+     - flat clock script (aclk to vclk offset), after clock tree synthesis
+   * - R10
+     - The top's hold allowance cannot cover the partition input bits, which fail hold at the fast corner.
+     - high
+     - Partition ports carry minimum and maximum budgets (*Port budgets*), so each partition pads its own side, and a
+       partition's mean arrival stays within 0.1 ns of the top's.
+     - hold-buffer area per level, flat timing
+   * - R11
+     - In shift mode sclk reaches its flops through three separately balanced trees, about 1.9 ns of skew.
+     - high
+     - The three trees' insertion from the test multiplexers is balanced.
+     - flat skew script in shift mode, after clock tree synthesis
+   * - R12
+     - An early memory clock would spend the whole skew limit to meet B_DIN hold.
+     - medium
+     - Memory clock pins are clocked at the flops' target and their inputs padded. Skew split 0.4 / 0.4 / 0.1 ns.
+     - flat skew and hold-buffer area
+   * - R13
+     - The planned partition cell area was about 15% low.
+     - medium
+     - Sizes updated, and the outline is computed from the first synthesis.
+     - first synthesis counts in ``runs/``
+   * - S1
+     - The TMU cannot tell which edge has tag 0, and a restart can reuse tags still in flight.
+     - high
+     - Measurement starts, or the pin changes, only with the pin idle and no capture outstanding. The TMU restarts
+       its count at the same point, and the next edge has tag 0.
+     - ``enables`` (record of the first measured edge at tag 0)
+   * - S2
+     - aclk_out is not tied to the AXI registers' clock, so AXI hold can fail after a clean sign-off.
+     - high
+     - aclk_out is branched from the balanced aclk tree and lies within 0.3 ns of the AXI registers' mean arrival at
+       both corners.
+     - flat timing script, after clock tree synthesis
+   * - S3
+     - The step range left out the TMU delay, so an allowed step could oscillate.
+     - high
+     - A longest TMU return of 128 vclk cycles, a lag of 41 updates in the derivation, wider step fields, reset values
+       inside the range.
+     - closed-loop check in the model tests
+   * - S4
+     - A joint reset stops aclk, so aclk flops with a synchronized clear keep a stale request that the vclk logic takes
+       after release.
+     - high
+     - After a joint reset the divider runs 8 vclk cycles before either domain leaves reset, so the aclk clear has
+       acted first.
+     - ``joint_reset``
+   * - S5
+     - An asynchronous vclk reset clears the LMS frame counter while the write enable keeps its old value, so a write
+       goes to a wrong address.
+     - high
+     - All vclk state that feeds a memory's control, address or data uses the reset with synchronized assertion.
+     - ``joint_reset`` (vclk reset at random phases during LMS write-back)
