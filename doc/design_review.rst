@@ -113,7 +113,7 @@ specification now carries, and the bench run, assertion or flow run that covers 
      - high
      - A longest TMU return of 128 vclk cycles, a lag of 41 updates in the derivation, wider step fields, reset values
        inside the range.
-     - closed-loop check in the model tests
+     - closed-loop check in the model tests (the allowed step settings converge at a lag of 41 updates, and settings below them oscillate)
    * - S4
      - A joint reset stops aclk, so aclk flops with a synchronized clear keep a stale request that the vclk logic takes
        after release.
@@ -127,3 +127,11 @@ specification now carries, and the bench run, assertion or flow run that covers 
      - high
      - All vclk state that feeds a memory's control, address or data uses the reset with synchronized assertion.
      - ``joint_reset`` (vclk reset at random phases during LMS write-back)
+   * - P1
+     - Found while writing the model: s_w = 17 with s_b = 8 meets the linear stability bound at the longest lag but
+       oscillates, because one LSB of a width tap moves an edge by about 4 codes and the bias tap cannot take up the
+       residue.
+     - medium
+     - The allowed settings are those that the closed-loop check shows to settle (s_w 18 to 20, s_b 6 or 7), and the
+       reset value of STEP is s_w = 18, s_b = 6.
+     - closed-loop check in the model tests

@@ -122,7 +122,7 @@ Addresses are byte addresses. Bits not listed read as 0 and ignore writes.
      - STEP
      - RW
      - 4:0 width (s_w), 12:8 bias (s_b)
-     - 0x0812 (s_w 18, s_b 8)
+     - 0x0612 (s_w 18, s_b 6)
    * - 0x0010
      - RULE_FLAGS
      - RW1C

@@ -145,7 +145,8 @@ edge in the previous cycle. A valid sample that breaks the two-cycle rule is dro
 ``RULE_FLAGS[c]``; one on a disabled lane is dropped without a flag. Dropped samples never reach the lane.
 
 An edge already accepted completes normally when its lane enable falls. Once the pipeline is empty the lane returns to
-the idle state and its clock gate closes. When the lane is enabled again, its first edge sees the idle state.
+the idle state and its clock gate closes, so the first edge after the lane is enabled again sees the idle state. An
+enable that falls and rises again while an edge is still in the pipeline leaves the state as it was.
 
 Memories and collision rules
 ============================
@@ -284,8 +285,10 @@ capture taken, after its use: ``d = {d[30:0], d[31] ^ d[21] ^ d[1] ^ d[0]}``.
 
 The update is skipped, and counted in ``LMS_COUNT.skipped``, when the record's clamp flag is 1 and the update would
 push the edge further into the clamp: corrected code 0 with e > 0, or 1023 with e < 0. Otherwise it is written back,
-word 0 and then word 1, and counted in ``LMS_COUNT.applied``. In both cases, and also when a register write cancels the
-write-back, the error and error-valid bit are written into the record.
+word 0 and then word 1, and counted in ``LMS_COUNT.applied``. A write-back that a register write cancels counts in
+neither. In every case the error and error-valid bit are written into the record. The result of an update depends only
+on the record, the error, the tap set and the dither, never on how long the capture took to return. The longest TMU
+return below matters for stability alone.
 
 Step range
 ----------
@@ -296,11 +299,16 @@ An update changes the correction of an edge with the same widths by ``-g * e``, 
 
 The loop has a lag of D updates between the correction of an edge and the update from its own error. At most one
 update runs every 6 cycles, and the lag is bounded by the lane pipeline (10 cycles), the longest TMU return (128), the
-capture synchronizers (4), a full FIFO (16 records, 96 cycles) and the frame itself (8), so D = 246 / 6 = 41. The loop
-``e[k+1] = e[k] - g * e[k-D]`` is stable for ``g < 2 * sin(pi / (4*D + 2))``, which is 0.0379 for D = 41. The allowed
-settings are those with ``4064 / 2**s_w + 1.016 / 2**s_b < 0.0379``, for example s_w = 17 with s_b of 8 or more, or
-s_w = 18 with s_b of 6 or more. The reset values s_w = 18 and s_b = 8 give g = 0.0195. The fields are 5 bits wide,
-and larger values only slow the adaptation.
+capture synchronizers (4), a full FIFO (16 records, 96 cycles) and the frame itself (8), so D = 246 / 6 = 41. The
+linear loop ``e[k+1] = e[k] - g * e[k-D]`` is stable for ``g < 2 * sin(pi / (4*D + 2))``, which is 0.0379 for D = 41.
+
+That bound is necessary but not enough, because taps move in whole LSBs. With every width at 255, one LSB of a width
+tap moves the edge by about 4 codes, so the width taps alone settle into a limit cycle of that size near the lag bound.
+The bias tap (one code an LSB) must take up the residue quickly enough. The closed-loop check in the model tests runs
+the update at the longest lag with every width at 255 and errors of both signs, and settles within one code for
+s_w = 18 to 20 with s_b = 6 or 7, all of which meet the linear bound (s_w = 18, s_b = 6 gives g = 0.0314). These are
+the allowed settings, and the reset values are s_w = 18 and s_b = 6. s_w = 17 or less, or s_b = 4 or less, oscillates.
+The fields are 5 bits wide. Other values are accepted by the hardware but leave the specified range.
 
 Clocks and modes
 ================
