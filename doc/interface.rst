@@ -272,7 +272,8 @@ Partition ports
    * - ``hist_valid``, ``hist_data``
      - out
      - 1, 51
-     - one cycle per measured edge, from stage 9: {clamp, corrected, tset, level, w3, w2, w1, w0}
+     - one cycle per measured edge, from stage 9: {clamp, corrected, tset, level, w3, w2, w1, w0}; data 0 while
+       hist_valid is 0
 
 The tap port has no input register: a request presented in cycle r reaches port B in cycle r, and ``tap_ack`` with
 ``tap_rdata`` is high in cycle r + 2, from the register beside the macro.

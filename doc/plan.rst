@@ -51,7 +51,7 @@ level the edge drives to) and ``tset`` (7 bits, the timing set). Each lane keeps
 * ``h1``, ``h2``, ``h3``: the widths w0 of the previous three edges, newest first.
 
 The idle state is gap = 7, last = 0 and h1 = h2 = h3 = 255. A lane enters it at reset, and in every cycle in which its
-lane enable is 0 and its pipeline (stages 1 to 8 below) holds no edge.
+lane enable is 0 and neither its input nor its pipeline (stages 1 to 8 below) holds an edge.
 
 Correction of one edge
 ----------------------
