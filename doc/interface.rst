@@ -136,7 +136,7 @@ Addresses are byte addresses. Bits not listed read as 0 and ignore writes.
    * - 0x0018
      - LMS_COUNT
      - RO
-     - 15:0 applied, 31:16 skipped, each wrapping
+     - 15:0 applied (cancelled write-backs included), 31:16 skipped, each wrapping
      - 0
    * - 0x001C
      - MEAS_COUNT

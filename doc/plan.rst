@@ -217,7 +217,7 @@ record memory and to port B:
      - record memory
      - port B of the measured pin's memory
    * - 0
-     - LMS reads the record of the capture taken in this cycle
+     - LMS reads the record of the capture taken at the end of cycle 5
      - register access, word 1
    * - 1
      - history write or register read
@@ -271,7 +271,8 @@ counted in ``CAP_DROPS``.
 LMS update
 ----------
 
-In frame cycle 0, if the FIFO holds a capture and lms_en is 1, the LMS engine takes it. It reads the record at the
+At the end of frame cycle 5, if the FIFO holds a capture and lms_en is 1, the LMS engine takes it, and the frame
+that follows handles it. It reads the record at the
 capture's tag, reads the pin's tap set for the record's tset, and computes for each tap, with x = (w0, w1, w2, w3,
 level, 1) from the record and e the error:
 
@@ -285,8 +286,8 @@ capture taken, after its use: ``d = {d[30:0], d[31] ^ d[21] ^ d[1] ^ d[0]}``.
 
 The update is skipped, and counted in ``LMS_COUNT.skipped``, when the record's clamp flag is 1 and the update would
 push the edge further into the clamp: corrected code 0 with e > 0, or 1023 with e < 0. Otherwise it is written back,
-word 0 and then word 1, and counted in ``LMS_COUNT.applied``. A write-back that a register write cancels counts in
-neither. In every case the error and error-valid bit are written into the record. The result of an update depends only
+word 0 and then word 1, and counted in ``LMS_COUNT.applied``. A write-back that a register write cancels still counts
+as applied, so applied plus skipped is the number of captures taken. In every case the error and error-valid bit are written into the record. The result of an update depends only
 on the record, the error, the tap set and the dither, never on how long the capture took to return. The longest TMU
 return below matters for stability alone.
 
