@@ -80,15 +80,16 @@ The AXI4-Lite port has ``awvalid``, ``awready``, ``awaddr[15:0]``, ``wvalid``, `
 AXI4-Lite behaviour
 ===================
 
-The slave runs one transaction at a time. It raises ``awready`` and ``wready`` together, in the cycle in which both
-``awvalid`` and ``wvalid`` are high and it is idle, and ``arready`` in a cycle in which ``arvalid`` is high and it is
-idle. When a complete write and a read are both presented to an idle slave in the same cycle, the write is taken first
-and the read waits. The response of a write (``bvalid``) or a read (``rvalid``) holds until the master takes it. While
+The slave runs one transaction at a time. Its ready outputs are registers. When it is idle and sees both
+``awvalid`` and ``wvalid`` high, it raises ``awready`` and ``wready`` together for one cycle in the next aclk cycle.
+When it is idle and sees ``arvalid`` high, it raises ``arready`` for one cycle in the next aclk cycle. When a complete
+write and a read are both presented to an idle slave in the same cycle, the write is taken first and the read waits. The response of a write (``bvalid``) or a read (``rvalid``) holds until the master takes it. While
 the aclk or the vclk logic is in reset, awready, wready and arready are low.
 
 Responses are OKAY (0), except SLVERR (2) for an address that no register decodes (a write there changes nothing and a
-read returns 0), and for a tap or record operation that was outstanding when the vclk reset asserted. Byte strobes
-apply to the read-write registers. A write to TAP_CMD takes its fields from the whole data word.
+read returns 0), and for a tap or record operation that was outstanding when the vclk reset asserted. Address bits 1:0
+are ignored. Byte strobes apply to the read-write registers and to the clearing of RULE_FLAGS. A write to a read-only
+register answers OKAY and changes nothing. A write to TAP_CMD takes its fields from the whole data word.
 
 Registers
 =========
@@ -219,7 +220,7 @@ Where requests meet
    * - CTRL write that changes meas_pin while meas_en is 1
      - measurement restarts: the tag count returns to 0 and the FIFO is flushed
    * - lane enable falling in the cycle of an edge on that channel
-     - the edge is accepted if lane_en was 1 when it was sampled at the pattern port, else dropped
+     - the edge is accepted if lane_en is 1 in the cycle in which the sample stands in the pattern register (stage 0)
    * - CAP_DROPS, LMS_COUNT or MEAS_COUNT read while it counts
      - the read returns the value before or after the increment
 

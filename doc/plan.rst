@@ -361,10 +361,13 @@ address or data flops, or are read by another running domain, take a second rese
 well, one flop after the first. This holds for the tap port, the record control, the LMS engine and the request
 registers of ``epd_regs``, so an assertion near a clock edge never presents a half-cleared request.
 
-The divider is held while rst_vclk_n and rst_aclk_n are both asserted, so aclk runs through a reset of either domain
-alone. After it is released it runs for 8 vclk cycles, and both the vclk and the aclk logic stay in reset until then.
-The aclk logic therefore sees at least three aclk edges under reset after a joint reset, and its synchronized clear
-has taken effect before the vclk logic can act on a request.
+aclk is vclk passed by a clock gate on every second cycle, behind the test multiplexer, so aclk and vclk rise
+together and aclk is high for 3.75 ns. The divider flop that enables the gate is held while rst_vclk_n and rst_aclk_n
+are both asserted, so aclk runs through a reset of either domain alone. After a joint reset the divider runs for
+8 vclk cycles before either domain leaves reset. With m the first vclk edge after the later reset input rises, the
+first aclk edge comes at m + 3, the vclk logic leaves reset after edge m + 11 (first pattern sample accepted at
+m + 12), and the aclk logic after edge m + 13. The aclk logic thus sees six aclk edges under reset, and its
+synchronized clear has taken effect before the vclk logic can act on a request.
 
 .. list-table::
    :header-rows: 1
