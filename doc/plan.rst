@@ -436,8 +436,8 @@ Budgets
   and the top's tree allows for the partitions' own insertion from their timing views.
 * Skew is the spread of the rising-edge arrivals at every sink of a domain, and insertion delay the latest arrival
   from the clock port, both flat through the partitions. Clock gates are not sinks. The aclk mean arrival lies within
-  0.3 ns of the vclk mean (R9), and aclk_out within 0.3 ns of the mean arrival at the AXI registers, which are the
-  ``epd_regs`` flops that take or drive ``s_axi_*``.
+  0.3 ns of the vclk mean (R9), and aclk_out within 0.3 ns of the mean aclk arrival, since every aclk register
+  serves the AXI port.
 * Hold buffers stay under 10% of standard-cell area at each level. Memory clock pins are clocked at the flops' target
   and their inputs padded, because an early memory clock would spend the whole skew limit (B_DIN hold is 0.98 ns at the
   slow corner).
