@@ -1,0 +1,235 @@
+PROJECT_ROOT  := $(abspath .)
+BUILD         := $(PROJECT_ROOT)/build
+FLOW_BUILD    := $(BUILD)/flow
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PYTHON        ?= python3
+
+SYNTH_THREADS ?= 4
+FLOW_THREADS  ?= 4
+
+# Synthesis, the router and the equivalence checker
+include tools/tools.mk
+
+# SOURCES
+RTL_DIR       ?= rtl
+RTL_FILES      = $(RTL_DIR)/epd_pkg.sv $(filter-out $(RTL_DIR)/epd_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+QUAD_RTL       = $(addprefix $(RTL_DIR)/,epd_pkg.sv epd_clock_gate.sv epd_tap_mem.sv epd_tap_port.sv epd_lane.sv \
+                   epd_quad.sv)
+TAP_MEMORY     = RM_IHPSG13_2P_256x32_c2_bm_bist
+RECORD_MEMORY  = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Folders that the constraints read from
+SDC_DIRS       = $(PROJECT_ROOT)/constraints /opt/signoff
+
+# Constraints for the flow; the minimal stand-in under build/ serves until they exist
+flow_sdc       = $(firstword $(wildcard constraints/$(1)/flow.sdc) $(BUILD)/flow/sdc/$(1).sdc)
+
+# PARTITION
+QUAD          := $(FLOW_BUILD)/epd_quad
+QUAD_RESULTS  := $(QUAD)/results/ihp-sg13g2/epd_quad/base
+QUAD_SDC       = $(call flow_sdc,epd_quad)
+QUAD_LIBS      = $(SRAM_DIR)/lib/$(TAP_MEMORY)_slow_1p08V_125C.lib
+QUAD_LEFS      = $(SRAM_DIR)/lef/$(TAP_MEMORY).lef
+QUAD_FLOW      = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/epd_quad/config.mk SDC_FILE=$(abspath $(QUAD_SDC)) \
+                 -o $(QUAD_RESULTS)/1_2_yosys.v -o $(QUAD_RESULTS)/1_2_yosys.sdc
+
+# TOP
+TOP           := $(FLOW_BUILD)/esraj_epd
+TOP_RESULTS   := $(TOP)/results/ihp-sg13g2/esraj_epd/base
+TOP_SDC        = $(call flow_sdc,esraj_epd)
+TOP_LIBS       = $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_slow_1p08V_125C.lib
+TOP_LEFS       = $(PLATFORM_DIR)/lef/$(RECORD_MEMORY).lef
+TOP_FLOW       = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/esraj_epd/config.mk SDC_FILE=$(abspath $(TOP_SDC)) \
+                 -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.DELETE_ON_ERROR:
+
+.PHONY: all synth-quad synth-top floorplan-quad floorplan-top place-quad place-top abstract-quad \
+        early early-quad early-top ci-flow check-floorplan check-floorplan-quad check-floorplan-top \
+        image-quad image-top check-flow-quad check-flow-top report-quad report-top \
+        restart-quad restart-top clean-quad clean-top
+all: place-quad place-top
+
+# SYNTHESIS
+synth-quad: $(QUAD)/synth/netlist.v
+$(QUAD)/synth/netlist.v: $(QUAD_RTL) $(QUAD_SDC) tools/synth.tcl
+	$(call synthesize,epd_quad,$(QUAD)/synth,$(abspath $(QUAD_SDC)),$(QUAD_RTL),,$(QUAD_LIBS),$(QUAD_LEFS))
+	$(PYTHON) scripts/cell_counts.py --netlist $@ --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) \
+	  --output $(QUAD)/synth/counts.txt
+
+synth-top: $(TOP)/synth/netlist.v
+$(TOP)/synth/netlist.v: $(RTL_FILES) $(TOP_SDC) tools/synth.tcl
+	$(call synthesize,esraj_epd,$(TOP)/synth,$(abspath $(TOP_SDC)),$(RTL_FILES),epd_quad,$(TOP_LIBS),$(TOP_LEFS))
+	$(PYTHON) scripts/cell_counts.py --netlist $@ --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) \
+	  --blocks epd_quad --output $(TOP)/synth/counts.txt
+
+# FLOORPLAN
+floorplan-quad: $(QUAD)/floorplan.mk
+$(QUAD)/floorplan.mk: $(QUAD)/synth/netlist.v flow/floorplan.py
+	$(PYTHON) flow/floorplan.py --level partition --netlist $< \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) --utilization 0.52 --output $@
+
+floorplan-top: $(TOP)/floorplan.mk
+$(TOP)/floorplan.mk: $(TOP)/synth/netlist.v $(QUAD)/abstract/epd_quad.lef flow/floorplan.py
+	$(PYTHON) flow/floorplan.py --level top --netlist $< \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) $(QUAD)/abstract/epd_quad.lef --output $@
+
+# PLACEMENT
+# The netlist goes in as the flow's synthesis result, and make -o keeps the flow
+# from synthesizing again; a new netlist removes the first database, so that
+# every stage is redone. The SDC is sourced from its own folder, because it
+# reads the files beside it.
+place-quad: $(QUAD_RESULTS)/3_place.odb
+$(QUAD_RESULTS)/1_2_yosys.v: $(QUAD)/synth/netlist.v $(QUAD_SDC)
+	mkdir -p $(QUAD_RESULTS)
+	cp $< $@
+	echo "source $(abspath $(QUAD_SDC))" > $(QUAD_RESULTS)/1_2_yosys.sdc
+	rm -f $(QUAD_RESULTS)/1_synth.odb
+$(QUAD_RESULTS)/3_place.odb: $(QUAD_RESULTS)/1_2_yosys.v $(QUAD)/floorplan.mk $(wildcard flow/*.tcl flow/*.mk flow/epd_quad/*)
+	$(QUAD_FLOW) place
+
+place-top: $(TOP_RESULTS)/3_place.odb
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP)/synth/netlist.v $(TOP_SDC)
+	mkdir -p $(TOP_RESULTS)
+	cp $< $@
+	echo "source $(abspath $(TOP_SDC))" > $(TOP_RESULTS)/1_2_yosys.sdc
+	rm -f $(TOP_RESULTS)/1_synth.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP)/floorplan.mk $(QUAD)/abstract/epd_quad.lef \
+                            $(wildcard flow/*.tcl flow/*.mk flow/esraj_epd/*)
+	$(TOP_FLOW) place
+
+# PLACED VIEWS
+# DEF for the early sign-off run and the floorplan check, netlist for equivalence
+QUAD_PLACED    := $(QUAD)/placed
+$(QUAD_PLACED)/epd_quad.def: $(QUAD_RESULTS)/3_place.odb flow/write_views.tcl
+	mkdir -p $(QUAD_PLACED)
+	VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(QUAD_PLACED)/epd_quad.v \
+	  $(call layout_script,flow/write_views.tcl,$(QUAD_PLACED)/views.log)
+
+TOP_PLACED     := $(TOP)/placed
+$(TOP_PLACED)/esraj_epd.def: $(TOP_RESULTS)/3_place.odb flow/write_views.tcl
+	mkdir -p $(TOP_PLACED)
+	VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(TOP_PLACED)/esraj_epd.v \
+	  $(call layout_script,flow/write_views.tcl,$(TOP_PLACED)/views.log)
+
+# EARLY SIGN-OFF INPUTS
+# signoff run signoff/epd_quad.toml --early build/flow/epd_quad/placed/epd_quad.def
+# signoff run signoff/esraj_epd.toml --early build/flow/esraj_epd/placed/esraj_epd.def
+early: early-quad early-top
+early-quad: $(QUAD_PLACED)/epd_quad.def
+early-top: $(TOP_PLACED)/esraj_epd.def
+
+# FLOORPLAN CHECKS
+STDCELL_LEFS   = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+check-floorplan: check-floorplan-quad
+check-floorplan-quad: $(QUAD_PLACED)/epd_quad.def
+	$(PYTHON) scripts/check_floorplan.py --level partition --def $< --lef $(STDCELL_LEFS) $(QUAD_LEFS) \
+	  --settings flow/common.mk flow/epd_quad/config.mk --floorplan $(QUAD)/floorplan.mk
+check-floorplan-top: $(TOP_PLACED)/esraj_epd.def
+	$(PYTHON) scripts/check_floorplan.py --level top --def $< --lef $(STDCELL_LEFS) $(TOP_LEFS) \
+	  $(QUAD)/abstract/epd_quad.lef --settings flow/common.mk flow/esraj_epd/config.mk
+
+# PICTURES
+image-quad: $(QUAD_PLACED)/epd_quad.png
+$(QUAD_PLACED)/epd_quad.png: $(QUAD_PLACED)/epd_quad.def flow/save_image.tcl
+	IMAGE_LEFS="$(STDCELL_LEFS) $(QUAD_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=1.5 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/save_image.tcl > $(QUAD_PLACED)/image.log 2>&1
+image-top: $(TOP_PLACED)/esraj_epd.png
+$(TOP_PLACED)/esraj_epd.png: $(TOP_PLACED)/esraj_epd.def flow/save_image.tcl
+	IMAGE_LEFS="$(STDCELL_LEFS) $(TOP_LEFS) $(QUAD)/abstract/epd_quad.lef" IMAGE_DEF=$< IMAGE_PNG=$@ \
+	IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/save_image.tcl > $(TOP_PLACED)/image.log 2>&1
+
+# PARTITION VIEWS FOR THE TOP
+# One session per corner; the LEF comes with the slow one.
+QUAD_ABSTRACT  := $(QUAD)/abstract
+abstract-quad: $(QUAD_ABSTRACT)/epd_quad.lef
+$(QUAD_ABSTRACT)/epd_quad.lef: $(QUAD_RESULTS)/3_place.odb flow/write_abstract.tcl
+	mkdir -p $(QUAD_ABSTRACT)
+	grep -v set_driving_cell $(QUAD_RESULTS)/3_place.sdc > $(QUAD_ABSTRACT)/epd_quad.sdc
+	for corner in fast typ slow; do \
+	  case $$corner in \
+	    slow) libs="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(QUAD_LIBS)" ;; \
+	    typ)  libs="$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(TAP_MEMORY)_typ_1p20V_25C.lib" ;; \
+	    fast) libs="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(TAP_MEMORY)_fast_1p32V_m55C.lib" ;; \
+	  esac; \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_LIBS="$$libs" ABSTRACT_ODB=$< ABSTRACT_SDC=$(QUAD_ABSTRACT)/epd_quad.sdc \
+	  ABSTRACT_DIR=$(QUAD_ABSTRACT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call layout_script,flow/write_abstract.tcl,$(QUAD_ABSTRACT)/$$corner.log); \
+	done
+
+# FLOW CHECKS
+# The flow's logs and a fresh session on the placed database must show every
+# constraint matched, every endpoint constrained, legal macros and connected
+# supplies.
+# $(call check_flow,LEVEL_DIR,RESULTS,LOG_DIR,LIBS,MACROS)
+define check_flow
+	mkdir -p $(1)/check
+	CHECK_LIBS="$(4)" CHECK_ODB=$(2)/3_place.odb CHECK_SDC=$(2)/3_place.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call layout_script,flow/check_flow.tcl,$(1)/check/check_flow.log)
+	$(PYTHON) scripts/check_flow_logs.py --log-dir $(3) --check-log $(1)/check/check_flow.log --macros $(5)
+endef
+
+check-flow-quad: $(QUAD_RESULTS)/3_place.odb
+	$(call check_flow,$(QUAD),$(QUAD_RESULTS),$(QUAD)/logs/ihp-sg13g2/epd_quad/base,\
+	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(QUAD_LIBS),4)
+
+check-flow-top: $(TOP_RESULTS)/3_place.odb
+	$(call check_flow,$(TOP),$(TOP_RESULTS),$(TOP)/logs/ihp-sg13g2/esraj_epd/base,\
+	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_LIBS) $(QUAD_ABSTRACT)/epd_quad_slow.lib,5)
+
+# PLACED TIMING AND AREA
+# $(call report_placed,LEVEL_DIR,RESULTS,SLOW_LIBS,FAST_LIBS)
+define report_placed
+	REPORT_CORNERS="slow fast" REPORT_LIBS_SLOW="$(3)" REPORT_LIBS_FAST="$(4)" \
+	REPORT_ODB=$(2)/3_place.odb REPORT_SDC=$(2)/3_place.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call layout_script,flow/report_placed.tcl,$(1)/report_placed.log)
+	grep -E '^(CORNER|setup_|hold_|Design area)' $(1)/report_placed.log
+	grep -h 'Final overflow' $(1)/logs/ihp-sg13g2/*/base/3_3_place_gp.log
+endef
+
+report-quad: $(QUAD_RESULTS)/3_place.odb
+	$(call report_placed,$(QUAD),$(QUAD_RESULTS),\
+	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(QUAD_LIBS),\
+	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(TAP_MEMORY)_fast_1p32V_m55C.lib)
+
+report-top: $(TOP_RESULTS)/3_place.odb
+	$(call report_placed,$(TOP),$(TOP_RESULTS),\
+	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_LIBS) $(QUAD_ABSTRACT)/epd_quad_slow.lib,\
+	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_fast_1p32V_m55C.lib \
+	  $(QUAD_ABSTRACT)/epd_quad_fast.lib)
+
+# CI FLOW
+# The partition through global placement and its checks, then the proof that its
+# placed netlist equals the RTL with scan held off and scan outputs removed.
+QUAD_EQUIV     := $(shell mkdir -p $(FLOW_BUILD) && realpath $(FLOW_BUILD))/epd_quad/equivalence
+ci-flow: check-flow-quad $(QUAD_PLACED)/epd_quad.def
+	rm -rf $(QUAD_EQUIV) && mkdir -p $(QUAD_EQUIV)/in
+	$(call reference,epd_quad,$(QUAD_EQUIV)/in/ref.v,$(QUAD_RTL),,$(QUAD_LIBS),scan_out)
+	$(PYTHON) scripts/remove_ports.py $(QUAD_PLACED)/epd_quad.v $(QUAD_EQUIV)/in/net.v --port scan_out
+	cp -r $(QUAD)/synth/stages $(QUAD_EQUIV)/in/stages
+	$(call equivalence,$(QUAD_EQUIV),epd_quad,vclk,scan_en=0,$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(QUAD_LIBS))
+
+# RESTART FROM A STAGE
+# make restart-quad STAGE=3_3_place_gp removes that stage's database and every
+# later one, so that the next place-quad redoes only those.
+restart-quad restart-top: restart-%:
+	@test -n "$(STAGE)" || { echo "STAGE is not set (such as 2_1_floorplan or 3_3_place_gp)"; exit 1; }
+	for file in $(if $(filter quad,$*),$(QUAD_RESULTS),$(TOP_RESULTS))/[2-9]_*; do \
+	  name=$$(basename $$file); \
+	  if [ "$$(printf '%s\n%s\n' "$(STAGE)" "$$name" | sort | head -1)" = "$(STAGE)" ]; then rm -f $$file; fi; \
+	done
+	$(MAKE) place-$*
+
+clean-quad:
+	rm -rf $(QUAD)
+clean-top:
+	rm -rf $(TOP)
+
+# PROJECT CHECKS
+include scripts/checks.mk
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	scripts/ci_steps.sh

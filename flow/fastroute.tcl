@@ -1,0 +1,8 @@
+# Metal2 and Metal3 carry the cells' pin access, so they keep more room back
+set_global_routing_layer_adjustment Metal1 0.3
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,0 +1,118 @@
+# PROJECT CHECKS
+# Each check prints one line per figure (name, value, limit, PASS or FAIL).
+# Inputs default to the placed views; later stages are given on the command
+# line (CHECK_QUAD_NETLIST, CHECK_QUAD_SPEF, CHECK_CLOCK_TREE=1 and so on).
+CHECKS           := $(BUILD)/checks
+FOUR_STATE_SIM   ?= tools/simulate_four_state.sh
+STDCELL_MODELS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+QUAD_MODELS       = $(SRAM_DIR)/verilog/$(TAP_MEMORY).v \
+                    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(STDCELL_MODELS)
+TOP_MODELS        = $(QUAD_MODELS) $(SRAM_DIR)/verilog/$(RECORD_MEMORY).v \
+                    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+PARTITIONS        = u_quad0 u_quad1 u_quad2 u_quad3
+
+CHECK_QUAD_NETLIST ?= $(QUAD_PLACED)/epd_quad.v
+CHECK_TOP_NETLIST  ?= $(TOP_PLACED)/esraj_epd.v
+CHECK_QUAD_DEF     ?= $(QUAD_PLACED)/epd_quad.def
+CHECK_TOP_DEF      ?= $(TOP_PLACED)/esraj_epd.def
+CHECK_QUAD_LOGS    ?= $(QUAD)/logs/ihp-sg13g2/epd_quad/base/*.log
+CHECK_TOP_LOGS     ?= $(TOP)/logs/ihp-sg13g2/esraj_epd/base/*.log
+CHECK_QUAD_SPEF    ?=
+CHECK_TOP_SPEF     ?=
+CHECK_CLOCK_TREE   ?= 0
+
+# One corner per session, because a session with several corners mixes
+# their latencies on generated clocks.
+CHECK_LIBS_slow   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(SRAM_DIR)/lib/$(TAP_MEMORY)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(RECORD_MEMORY)_slow_1p08V_125C.lib
+CHECK_LIBS_fast   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(SRAM_DIR)/lib/$(TAP_MEMORY)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(RECORD_MEMORY)_fast_1p32V_m55C.lib
+
+.PHONY: checks flat-timing clock-report hold-buffers reset-x reset-x-quad reset-x-top reset-x-netlist \
+        reset-x-quad-netlist reset-x-top-netlist scan-shift scan-shift-quad scan-shift-top
+checks: flat-timing clock-report hold-buffers reset-x reset-x-netlist scan-shift
+
+# FLAT SESSIONS
+# $(call flat_sessions,SCRIPT,DIR,PROPAGATED) runs SCRIPT once for each mode
+# and corner on both levels read as one design, and fails after the last
+# session if any of them failed.
+define flat_sessions
+	mkdir -p $(2)
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  case $$corner in slow) libs="$(CHECK_LIBS_slow)" ;; fast) libs="$(CHECK_LIBS_fast)" ;; esac; \
+	  ( FLAT_TOP=esraj_epd FLAT_PARTITIONS="$(PARTITIONS)" FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	    FLAT_PARTITION_NETLIST=$(CHECK_QUAD_NETLIST) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
+	    FLAT_PARTITION_SPEF=$(CHECK_QUAD_SPEF) FLAT_PROPAGATED=$(3) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    FLAT_SDC=constraints/esraj_epd/$$mode.sdc FLAT_LIBS="$$libs" CLOCK_ARRIVALS=$(2)/$${mode}_$$corner.txt \
+	    $(call layout_script,$(1),$(2)/$${mode}_$$corner.log) ) > /dev/null || status=1; \
+	  sed -n 's/^FIGURE //p; /^FLAT-ERROR/p; /^FLAT: /p' $(2)/$${mode}_$$corner.log; \
+	done; done; exit $$status
+endef
+
+# FLAT TIMING
+flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST)
+	rm -rf $(CHECKS)/flat_timing
+	$(call flat_sessions,scripts/flat_timing.tcl,$(CHECKS)/flat_timing,$(CHECK_CLOCK_TREE))
+
+# CLOCK SKEW, INSERTION AND OFFSETS
+# Clocks are always propagated here, and the spread over every sink, memory
+# clock pins included, is judged against the specification's limits. The
+# aclk offset from vclk is held to the skew limit, because both trees share
+# one insertion target.
+clock-report: $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST)
+	rm -rf $(CHECKS)/clock_report
+	$(call flat_sessions,scripts/clock_report.tcl,$(CHECKS)/clock_report,1)
+	$(PYTHON) scripts/clock_report.py --arrivals $(CHECKS)/clock_report/*.txt \
+	  --netlist $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST) --liberty $(CHECK_LIBS_slow) \
+	  --top esraj_epd --partitions $(PARTITIONS) --skew-limit 0.6 --insertion-limit 5.1 \
+	  --aclk-offset-limit 0.3 --partition-offset-limit 0.1 --forwarded-offset-limit 0.3
+
+# HOLD BUFFERS
+hold-buffers: $(CHECK_QUAD_DEF) $(CHECK_TOP_DEF)
+	status=0; \
+	$(PYTHON) scripts/hold_buffers.py --level epd_quad --def $(CHECK_QUAD_DEF) \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) --logs '$(CHECK_QUAD_LOGS)' --limit 10 || status=1; \
+	$(PYTHON) scripts/hold_buffers.py --level esraj_epd --def $(CHECK_TOP_DEF) \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef \
+	  --logs '$(CHECK_TOP_LOGS)' --limit 10 || status=1; \
+	exit $$status
+
+# CONTROL OUTPUTS AFTER RESET
+# Inputs are held at 0 and every flop and memory word starts unknown. Scan is
+# off, so test_mode and scan_en stay at 0 with the other inputs.
+CONTROL_OUTPUTS   = valid|ready|ack
+reset_x_quad      = $(PYTHON) scripts/reset_x_check.py --top epd_quad --clock vclk=7.5 --reset rst_n srst_n \
+                    --watch '$(CONTROL_OUTPUTS)' --simulator $(FOUR_STATE_SIM)
+reset_x_top       = $(PYTHON) scripts/reset_x_check.py --top esraj_epd --clock vclk=7.5 mclk=8.0 \
+                    --reset rst_vclk_n rst_aclk_n rst_mclk_n --watch '$(CONTROL_OUTPUTS)' --simulator $(FOUR_STATE_SIM)
+
+reset-x: reset-x-quad reset-x-top
+reset-x-quad: $(QUAD_RTL)
+	$(reset_x_quad) --label epd_quad_rtl --files $(QUAD_MODELS) $(QUAD_RTL) --work $(CHECKS)/reset_x/epd_quad_rtl
+reset-x-top: $(RTL_FILES)
+	$(reset_x_top) --label esraj_epd_rtl --files $(TOP_MODELS) $(RTL_FILES) --work $(CHECKS)/reset_x/esraj_epd_rtl
+
+reset-x-netlist: reset-x-quad-netlist reset-x-top-netlist
+reset-x-quad-netlist: $(CHECK_QUAD_NETLIST)
+	$(reset_x_quad) --label epd_quad_netlist --files $(QUAD_MODELS) $(CHECK_QUAD_NETLIST) \
+	  --work $(CHECKS)/reset_x/epd_quad_netlist
+reset-x-top-netlist: $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST)
+	$(reset_x_top) --label esraj_epd_netlist --files $(TOP_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST) \
+	  --work $(CHECKS)/reset_x/esraj_epd_netlist
+
+# SCAN SHIFT
+# Chains are traced in the stitched netlists from each scan output back to
+# its scan input, and a pattern is shifted through all of them at once.
+scan_shift        = $(PYTHON) scripts/scan_shift.py --scan-in scan_in --scan-out scan_out --scan-data SCD \
+                    --simulator $(FOUR_STATE_SIM)
+
+scan-shift: scan-shift-quad scan-shift-top
+scan-shift-quad: $(CHECK_QUAD_NETLIST)
+	$(scan_shift) --top epd_quad --label epd_quad --netlist $(CHECK_QUAD_NETLIST) \
+	  --liberty $(CHECK_LIBS_slow) --models $(QUAD_MODELS) --clock vclk=20.0 \
+	  --hold test_mode=1 scan_en=1 rst_n=1 srst_n=1 --work $(CHECKS)/scan_shift/epd_quad
+scan-shift-top: $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST)
+	$(scan_shift) --top esraj_epd --label esraj_epd --netlist $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST) \
+	  --liberty $(CHECK_LIBS_slow) --models $(TOP_MODELS) --clock sclk=20.0 \
+	  --hold test_mode=1 scan_en=1 rst_vclk_n=1 rst_aclk_n=1 rst_mclk_n=1 --work $(CHECKS)/scan_shift/esraj_epd

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Runs the continuous-integration steps in order, keeps going past a failure,
+# and ends with one line that counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1 minutes=$2
+  shift 2
+  echo "=== $name"
+  local start=$SECONDS
+  if timeout "${minutes}m" "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+  fi
+  tail -5 "$out/$name.log"
+}
+
+# TOOLS AND MODEL
+step tools 2 make --no-print-directory tool-versions
+step model 5 python3 -m pytest -q -p no:cacheprovider model
+
+# FUNCTION
+step function-top 60 signoff run signoff/esraj_epd.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" \
+  --out "$out/signoff-function-top" -j 8
+step function-quad 10 signoff run signoff/epd_quad.toml --only lock,design --out "$out/signoff-function-quad"
+
+# FLOW
+step flow-quad 30 make --no-print-directory ci-flow
+step floorplan-quad 5 make --no-print-directory check-floorplan-quad
+step flow-top 40 make --no-print-directory place-top check-flow-top
+step floorplan-top 5 make --no-print-directory check-floorplan-top
+
+# CONSTRAINTS ON THE PLACED LEVELS
+step early-quad 20 signoff run signoff/epd_quad.toml --early build/flow/epd_quad/placed/epd_quad.def \
+  --out "$out/signoff-early-quad"
+step early-top 30 signoff run signoff/esraj_epd.toml --early build/flow/esraj_epd/placed/esraj_epd.def \
+  --out "$out/signoff-early-top"
+
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

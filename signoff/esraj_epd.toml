@@ -1,0 +1,96 @@
+include = "signoff/esraj_epd.limits.toml"
+design = "designs/esraj_epd.json"
+
+[vars]
+top = "build/flow/esraj_epd"
+quad = "build/flow/epd_quad"
+quad_views = "build/flow/epd_quad/abstract"
+
+[files]
+synth = "$top/synth/netlist.v"
+def = "$top/final/esraj_epd.def"
+gds = "$top/final/esraj_epd.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/esraj_epd/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/esraj_epd/shift.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "epd_quad"
+lef = "$quad_views/epd_quad.lef"
+gds = "$quad/final/epd_quad.gds"
+lib = { slow = "$quad_views/epd_quad_slow.lib", typical = "$quad_views/epd_quad_typ.lib", fast = "$quad_views/epd_quad_fast.lib" }
+
+# POWER
+[power]
+workload = "test=workload"
+mode = "func"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis, and the RTL ties the scan outputs low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_vclk_n", "rst_aclk_n", "rst_mclk_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released by a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_crg/u_vclk_reset/chain*", "u_crg/u_mclk_reset/chain*"]
+modes = ["func"]
+reason = "each side of the capture FIFO also resets with the other, through a synchronizer on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture/write_gray*", "u_capture/read_gray*", "u_capture/drop_gray*"]
+reason = "Gray-coded FIFO pointers and drop count, which change one bit per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_record/cap_accept*"]
+reason = "a level that changes only while the FIFO is flushed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture/storage*"]
+reason = "a FIFO word is read only after the synchronized write pointer shows it written"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_vclk_n", "rst_aclk_n", "rst_mclk_n"]
+modes = ["shift"]
+reason = "the tester holds every reset inactive while the chains shift"
