@@ -107,6 +107,7 @@ module epd_lms
   logic                   request_write;
   logic [TAPS_W-1:0]      request_data;
   logic [TAPS_W-1:0]      tap_wdata_q;
+  logic                   issue_second;
   logic [TAP_DATA_W-1:0]  rdata_selected;
 
   // DATAPATH (gated)
@@ -443,10 +444,16 @@ module epd_lms
   end
 
   // PORT-B REQUEST REGISTERS (ungated)
+  // A reset that asserts while word 0 of a set is at port B still lets word 1 follow, so a tap set is never left
+  // half written. The slot state that selects word 1 is cleared only at the same edge.
+  assign issue_second = (issue_write1 | issue_register1) & request_write;
+
   always_ff @(posedge vclk_root) begin
     if (!vclk_srst_n) begin
-      tap_req <= '0;
-      tap_we  <= 1'b0;
+      for (int q = 0; q < QUADS; q++) begin
+        tap_req[q] <= issue_second & (request_pin[3:2] == q[1:0]);
+      end
+      tap_we <= issue_second;
     end else begin
       for (int q = 0; q < QUADS; q++) begin
         tap_req[q] <= issue_any & (request_pin[3:2] == q[1:0]);

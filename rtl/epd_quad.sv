@@ -219,7 +219,7 @@ module epd_quad
   // TAP PORT
   epd_tap_port u_tap_port (
     .clk         (vclk),
-    .rst_n       (rst_n),
+    .rst_n       (srst_n),
     .tap_req     (tap_req),
     .tap_we      (tap_we),
     .tap_lane    (tap_lane),

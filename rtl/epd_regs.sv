@@ -178,7 +178,7 @@ module epd_regs (
       meas_pin <= 4'd0;
       lane_en  <= 16'd0;
       step_w   <= 5'd18;
-      step_b   <= 5'd8;
+      step_b   <= 5'd6;
     end else if (write_fire) begin
       if (write_index == CTRL_ADDR && s_axi_wstrb[0]) begin
         lms_en <= s_axi_wdata[1];
