@@ -162,12 +162,13 @@ $(QUAD_ABSTRACT)/epd_quad.lef: $(QUAD_RESULTS)/3_place.odb flow/write_abstract.t
 # The flow's logs and a fresh session on the placed database must show every
 # constraint matched, every endpoint constrained, legal macros and connected
 # supplies.
-# $(call check_flow,LEVEL_DIR,RESULTS,LOG_DIR,LIBS,MACROS)
+# $(call check_flow,LEVEL_DIR,RESULTS,LOG_DIR,LIBS,MACROS,FORWARDED_CLOCK_PORTS)
 define check_flow
 	mkdir -p $(1)/check
 	CHECK_LIBS="$(4)" CHECK_ODB=$(2)/3_place.odb CHECK_SDC=$(2)/3_place.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call layout_script,flow/check_flow.tcl,$(1)/check/check_flow.log)
-	$(PYTHON) scripts/check_flow_logs.py --log-dir $(3) --check-log $(1)/check/check_flow.log --macros $(5)
+	$(PYTHON) scripts/check_flow_logs.py --log-dir $(3) --check-log $(1)/check/check_flow.log --macros $(5) \
+	  --forwarded $(6)
 endef
 
 check-flow-quad: $(QUAD_RESULTS)/3_place.odb
@@ -176,7 +177,7 @@ check-flow-quad: $(QUAD_RESULTS)/3_place.odb
 
 check-flow-top: $(TOP_RESULTS)/3_place.odb
 	$(call check_flow,$(TOP),$(TOP_RESULTS),$(TOP)/logs/ihp-sg13g2/esraj_epd/base,\
-	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_LIBS) $(QUAD_ABSTRACT)/epd_quad_slow.lib,5)
+	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_LIBS) $(QUAD_ABSTRACT)/epd_quad_slow.lib,5,aclk_out)
 
 # PLACED TIMING AND AREA
 # $(call report_placed,LEVEL_DIR,RESULTS,SLOW_LIBS,FAST_LIBS)

@@ -13,11 +13,37 @@ FLOW_ERROR = re.compile(r"\[ERROR |^Error:")
 SECTIONS = ("CHECK constraints", "CHECK placement", "CHECK macros", "CHECK supplies", "CHECK done")
 
 
+def constraint_faults(lines, forwarded):
+    # A forwarded clock port is reported both without an output delay and as an unconstrained endpoint, because
+    # its timing is the generated clock on it. Each such warning is accepted only when every port it lists is one.
+    faults = []
+    groups = []
+    for line in lines:
+        if not line.strip():
+            continue
+        if line.startswith("Warning:"):
+            groups.append([line.strip(), []])
+        elif groups and line.startswith("  "):
+            groups[-1][1].append(line.strip())
+        else:
+            faults.append(f"constraints: {line.strip()}")
+    for warning, names in groups:
+        kind = re.match(r"Warning: There (?:is|are) \d+ (output ports? missing set_output_delay|unconstrained endpoints?)\.",
+                        warning)
+        if kind and names and set(names) <= forwarded:
+            print(f"check_flow_logs: note: {', '.join(names)} carries a forwarded clock: {warning}")
+            continue
+        faults.append(f"constraints: {warning} {' '.join(names)}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--log-dir", required=True, help="the flow's log folder of the level")
     parser.add_argument("--check-log", required=True, help="output of flow/check_flow.tcl")
     parser.add_argument("--macros", type=int, required=True, help="macros the level must hold")
+    parser.add_argument("--forwarded", nargs="*", default=[],
+                        help="output ports that carry a forwarded clock and so have no output delay")
     args = parser.parse_args()
     failures = []
 
@@ -47,9 +73,7 @@ def main():
             positions[section] = lines.index(section)
     if len(positions) == len(SECTIONS):
         constraints = lines[positions["CHECK constraints"] + 1:positions["CHECK placement"]]
-        for line in constraints:
-            if line.strip():
-                failures.append(f"constraints: {line.strip()}")
+        failures += constraint_faults(constraints, set(args.forwarded))
         placement = lines[positions["CHECK placement"] + 1:positions["CHECK macros"]]
         for line in placement:
             if "violation" in line.lower() or "ERROR" in line:
