@@ -1,0 +1,78 @@
+====
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with a record beside this file. Timing is vclk
+setup and hold slack at the stated stage and corner, from the flow's own report after its repair. Before the clock
+tree, clocks are ideal and hold is not repaired, so the hold column shows the exposure that the tree stage must fix.
+Area is standard cells plus macros, with the top's partitions counted as macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS slow (ns)
+     - TNS (ns)
+     - hold WNS fast / slow (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - S1
+     - both
+     - cab5390, 2e17bce
+     - synthesis
+     - estimate only
+     -
+     -
+     -
+     -
+     - 199,016 + 385,067 (partition), 154,315 + 93,181 (top)
+     - ``S1_first_synthesis.rst``
+   * - Q1
+     - epd_quad
+     - partition RTL before cab5390
+     - placement
+     - +0.615
+     - 0
+     - -0.523 / -0.986
+     - 0.099 (placement)
+     - not routed
+     - 661,755
+     - ``Q1_Q2_partition_placement.rst``
+   * - Q2
+     - epd_quad
+     - cab5390
+     - placement
+     - +0.813
+     - 0
+     - -0.513 / -0.966
+     - 0.099 (placement)
+     - not routed
+     - 638,761
+     - ``Q1_Q2_partition_placement.rst``
+   * - T1
+     - esraj_epd
+     - 2e17bce
+     - placement
+     - +0.171
+     - 0
+     - -0.265 / -0.640
+     - 0.099 (placement)
+     - not routed
+     - 5,176,589
+     - ``T1_T2_top_placement.rst``
+   * - T2
+     - esraj_epd
+     - 2e17bce
+     - placement
+     - +0.384
+     - 0
+     - -0.247 / -0.598
+     - 0.099 (placement)
+     - not routed
+     - 5,176,955
+     - ``T1_T2_top_placement.rst``
