@@ -125,8 +125,10 @@ specification now carries, and the bench run, assertion or flow run that covers 
      - An asynchronous vclk reset clears the LMS frame counter while the write enable keeps its old value, so a write
        goes to a wrong address.
      - high
-     - All vclk state that feeds a memory's control, address or data uses the reset with synchronized assertion.
-     - ``joint_reset`` (vclk reset at random phases during LMS write-back)
+     - All vclk state that feeds a memory's control, address or data uses the reset with synchronized assertion. The
+       ``joint_reset`` run then showed a reset between word 0 and word 1 of a tap write leaving the set half written,
+       so word 1 now follows a word 0 that is already at the memory, reset or not.
+     - ``joint_reset`` (resets at random phases during tap writes and LMS write-backs)
    * - P1
      - Found while writing the model: s_w = 17 with s_b = 8 meets the linear stability bound at the longest lag but
        oscillates, because one LSB of a width tap moves an edge by about 4 codes and the bias tap cannot take up the
