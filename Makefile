@@ -19,6 +19,17 @@ QUAD_RTL       = $(addprefix $(RTL_DIR)/,epd_pkg.sv epd_clock_gate.sv epd_tap_me
 TAP_MEMORY     = RM_IHPSG13_2P_256x32_c2_bm_bist
 RECORD_MEMORY  = RM_IHPSG13_1P_256x64_c2_bm_bist
 
+# CONTENT STAMPS
+# A stage depends on a stamp of its source files, not on the files themselves. The stamp is rewritten only when the
+# names or contents change, so a stage is redone for new content and never for a new date alone. A file that cannot
+# be read leaves a stamp name without a rule, which stops make.
+STAMPS        := $(BUILD)/stamps
+stamp          = $(shell mkdir -p $(STAMPS) && sum=$$({ echo $(sort $(2)); cat $(sort $(2)); } | sha256sum) && \
+                   { [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $(STAMPS)/$(1); } && \
+                   echo $(STAMPS)/$(1) || echo $(STAMPS)/unreadable-$(1))
+QUAD_CONSTRAINTS = constraints/environment.sdc $(wildcard constraints/epd_quad/*.sdc)
+TOP_CONSTRAINTS  = constraints/environment.sdc $(wildcard constraints/esraj_epd/*.sdc)
+
 # Folders that the constraints read from
 SDC_DIRS       = $(PROJECT_ROOT)/constraints /opt/signoff
 
@@ -53,25 +64,25 @@ all: place-quad place-top
 
 # SYNTHESIS
 synth-quad: $(QUAD)/synth/netlist.v
-$(QUAD)/synth/netlist.v: $(QUAD_RTL) $(QUAD_SDC) tools/synth.tcl
+$(QUAD)/synth/netlist.v: $(call stamp,synth-quad,$(QUAD_RTL) $(QUAD_CONSTRAINTS) tools/synth.tcl tools/tools.mk)
 	$(call synthesize,epd_quad,$(QUAD)/synth,$(abspath $(QUAD_SDC)),$(QUAD_RTL),,$(QUAD_LIBS),$(QUAD_LEFS))
 	$(PYTHON) scripts/cell_counts.py --netlist $@ --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) \
 	  --output $(QUAD)/synth/counts.txt
 
 synth-top: $(TOP)/synth/netlist.v
-$(TOP)/synth/netlist.v: $(RTL_FILES) $(TOP_SDC) tools/synth.tcl
+$(TOP)/synth/netlist.v: $(call stamp,synth-top,$(RTL_FILES) $(TOP_CONSTRAINTS) tools/synth.tcl tools/tools.mk)
 	$(call synthesize,esraj_epd,$(TOP)/synth,$(abspath $(TOP_SDC)),$(RTL_FILES),epd_quad,$(TOP_LIBS),$(TOP_LEFS))
 	$(PYTHON) scripts/cell_counts.py --netlist $@ --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) \
 	  --blocks epd_quad --output $(TOP)/synth/counts.txt
 
 # FLOORPLAN
 floorplan-quad: $(QUAD)/floorplan.mk
-$(QUAD)/floorplan.mk: $(QUAD)/synth/netlist.v flow/floorplan.py
+$(QUAD)/floorplan.mk: $(QUAD)/synth/netlist.v $(call stamp,floorplan,flow/floorplan.py)
 	$(PYTHON) flow/floorplan.py --level partition --netlist $< \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) --utilization 0.52 --output $@
 
 floorplan-top: $(TOP)/floorplan.mk
-$(TOP)/floorplan.mk: $(TOP)/synth/netlist.v $(QUAD)/abstract/epd_quad.lef flow/floorplan.py
+$(TOP)/floorplan.mk: $(TOP)/synth/netlist.v $(QUAD)/abstract/epd_quad.lef $(call stamp,floorplan,flow/floorplan.py)
 	$(PYTHON) flow/floorplan.py --level top --netlist $< \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) $(QUAD)/abstract/epd_quad.lef --output $@
 
@@ -81,22 +92,23 @@ $(TOP)/floorplan.mk: $(TOP)/synth/netlist.v $(QUAD)/abstract/epd_quad.lef flow/f
 # every stage is redone. The SDC is sourced from its own folder, because it
 # reads the files beside it.
 place-quad: $(QUAD_RESULTS)/3_place.odb
-$(QUAD_RESULTS)/1_2_yosys.v: $(QUAD)/synth/netlist.v $(QUAD_SDC)
+$(QUAD_RESULTS)/1_2_yosys.v: $(QUAD)/synth/netlist.v
 	mkdir -p $(QUAD_RESULTS)
 	cp $< $@
 	echo "source $(abspath $(QUAD_SDC))" > $(QUAD_RESULTS)/1_2_yosys.sdc
 	rm -f $(QUAD_RESULTS)/1_synth.odb
-$(QUAD_RESULTS)/3_place.odb: $(QUAD_RESULTS)/1_2_yosys.v $(QUAD)/floorplan.mk $(wildcard flow/*.tcl flow/*.mk flow/epd_quad/*)
+$(QUAD_RESULTS)/3_place.odb: $(QUAD_RESULTS)/1_2_yosys.v $(QUAD)/floorplan.mk \
+                             $(call stamp,place-quad,$(wildcard flow/*.tcl flow/*.mk flow/epd_quad/*) $(QUAD_CONSTRAINTS))
 	$(QUAD_FLOW) place
 
 place-top: $(TOP_RESULTS)/3_place.odb
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP)/synth/netlist.v $(TOP_SDC)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP)/synth/netlist.v
 	mkdir -p $(TOP_RESULTS)
 	cp $< $@
 	echo "source $(abspath $(TOP_SDC))" > $(TOP_RESULTS)/1_2_yosys.sdc
 	rm -f $(TOP_RESULTS)/1_synth.odb
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP)/floorplan.mk $(QUAD)/abstract/epd_quad.lef \
-                            $(wildcard flow/*.tcl flow/*.mk flow/esraj_epd/*)
+                            $(call stamp,place-top,$(wildcard flow/*.tcl flow/*.mk flow/esraj_epd/*) $(TOP_CONSTRAINTS))
 	$(TOP_FLOW) place
 
 # PLACED VIEWS
@@ -226,6 +238,10 @@ clean-quad:
 	rm -rf $(QUAD)
 clean-top:
 	rm -rf $(TOP)
+
+# CLOCK TREE, ROUTING AND VIEWS
+include flow/backend_quad.mk
+include flow/backend_top.mk
 
 # PROJECT CHECKS
 include scripts/checks.mk
