@@ -52,6 +52,7 @@ module epd_record_ctrl
   logic                  meas_en_q;
   logic                  lms_en_q;
   logic [3:0]            pin_q;
+  logic [3:0]            report_pin_q;          // the pin whose lane the partitions report now
   logic                  restart;
   logic                  flush_start;
   logic [4:0]            flush_count_q;
@@ -104,12 +105,14 @@ module epd_record_ctrl
       meas_en_q    <= 1'b0;
       lms_en_q     <= 1'b0;
       pin_q        <= '0;
+      report_pin_q <= '0;
       quad_meas_en <= '0;
       meas_lane    <= '0;
     end else begin
-      meas_en_q <= meas_en;
-      lms_en_q  <= lms_en;
-      pin_q     <= meas_pin;
+      meas_en_q    <= meas_en;
+      lms_en_q     <= lms_en;
+      pin_q        <= meas_pin;
+      report_pin_q <= pin_q;
       for (int q = 0; q < QUADS; q++) begin
         quad_meas_en[q] <= meas_en & (meas_pin[3:2] == q[1:0]);
       end
@@ -166,10 +169,11 @@ module epd_record_ctrl
     end
   end
 
-  // The pin goes in between tset and the corrected code.
+  // The pin goes in between tset and the corrected code. A partition registers its lane choice with stage 9, so
+  // the report of this cycle was chosen by the pin of one cycle earlier.
   always_ff @(posedge vclk_root) begin
     if (hist_accept) begin
-      hold_data_q <= {hist_selected[HIST_W-1:40], pin_q, hist_selected[39:0]};
+      hold_data_q <= {hist_selected[HIST_W-1:40], report_pin_q, hist_selected[39:0]};
       hold_tag_q  <= meas_count[TAG_W-1:0];
     end
   end
