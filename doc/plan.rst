@@ -207,8 +207,9 @@ A history write stores bits 54:0 and clears bits 63:55. The LMS engine writes bi
 Frame and slot map
 ------------------
 
-A frame counter runs from 0 to 5 in every vclk cycle after the vclk logic leaves reset. It orders every access to the
-record memory and to port B:
+A frame counter runs from 0 to 5 in every vclk cycle. It is cleared by the vclk reset with synchronized assertion
+and holds frame cycle 0 in the first cycle after that reset releases, which is one edge after the rest of the vclk
+logic. It orders every access to the record memory and to port B:
 
 .. list-table::
    :header-rows: 1
@@ -398,9 +399,11 @@ Memory contents survive every reset.
 Test mode
 =========
 
-With test_mode at 1 the three clock trees carry sclk, the memory enables are low and every flop is on a scan chain:
-eight chains at the top (``scan_in[7:0]`` to ``scan_out[7:0]``), which include two chains of each partition. Scan is
-inserted after synthesis. In the RTL the scan outputs are tied low.
+With test_mode at 1 the three clock trees carry sclk, the memory enables are low and every flop is on a scan chain.
+The reset synchronizers then pass their reset inputs straight through, so a reset input acts at once and the tester
+holds all three inactive while the chains shift. There are eight chains at the top (``scan_in[7:0]`` to
+``scan_out[7:0]``), which include two chains of each partition. Scan is inserted after synthesis. In the RTL the scan
+outputs are tied low.
 
 Floorplan
 =========

@@ -17,6 +17,7 @@ module esraj_epd_tb;
   logic        rst_aclk_n = 1'b1;
   logic        rst_mclk_n = 1'b1;
   logic        aclk_out;
+  logic        test_mode = 1'b0;
 
   // DUT PORTS
   logic [7:0]   scan_out;
@@ -52,6 +53,7 @@ module esraj_epd_tb;
   logic        port_rst_vclk_n = 1'b1;
   logic        port_rst_aclk_n = 1'b1;
   logic        port_rst_mclk_n = 1'b1;
+  logic        port_test_mode = 1'b0;
   logic        port_s_axi_awvalid = 1'b0;
   logic [15:0] port_s_axi_awaddr = '0;
   logic        port_s_axi_wvalid = 1'b0;
@@ -67,6 +69,7 @@ module esraj_epd_tb;
     port_rst_vclk_n = rst_vclk_n;
     port_rst_aclk_n = rst_aclk_n;
     port_rst_mclk_n = rst_mclk_n;
+    port_test_mode = test_mode;
     port_s_axi_awvalid = s_axi_awvalid;
     port_s_axi_awaddr = s_axi_awaddr;
     port_s_axi_wvalid = s_axi_wvalid;
@@ -86,7 +89,7 @@ module esraj_epd_tb;
     .rst_aclk_n    (port_rst_aclk_n),
     .rst_mclk_n    (port_rst_mclk_n),
     .aclk_out      (aclk_out),
-    .test_mode     (1'b0),
+    .test_mode     (port_test_mode),
     .scan_en       (1'b0),
     .scan_in       (8'h00),
     .scan_out      (scan_out),
@@ -223,6 +226,14 @@ module esraj_epd_tb;
   int          joint_from = 32'h7fff_ffff;     // aclk_out must stand still from this edge
   int          ready_low_until = 0;           // AXI ready must stay low up to this edge
   int          release_edge = 0;
+  int          frame_origin = 0;               // edge m of the last joint reset, which starts the frame counter
+
+  // FRAME PROBE
+  // One pin's edges are classed by the version of one tap set they used, old or new, around a timed rewrite.
+  int          probe_pin = -1;
+  logic [31:0] probe_old0, probe_old1, probe_new0, probe_new1;
+  int          probe_cycle[$];
+  int          probe_state[$];                 // 1 new, 0 old, -1 neither, -2 both give the same code
 
   // TAP SET VERSIONS
   // Every write the bench issues adds a version. An edge may use any version from the oldest one it could still
@@ -265,6 +276,7 @@ module esraj_epd_tb;
   // MEASUREMENT AND LMS MODEL
   record_t     rec_model[256];
   bit          rec_known[256];
+  int          rec_capture_cycle[256];         // when the bench presented the record's capture
   int          meas_count = 0;
   bit          sb_meas_on = 1'b0;
   int          sb_meas_pin = 0;
@@ -369,6 +381,20 @@ module esraj_epd_tb;
       end else if (matched > version_floor[key])
         version_floor[key] = matched;
     end
+    if (c == probe_pin) begin
+      lane_result_t old_result, new_result;
+      old_result = lane_correct(gap, e.code, e.level, last, h1, h2, h3, probe_old0, probe_old1);
+      new_result = lane_correct(gap, e.code, e.level, last, h1, h2, h3, probe_new0, probe_new1);
+      probe_cycle.push_back(e.cyc);
+      if (old_result.corrected == new_result.corrected)
+        probe_state.push_back(-2);
+      else if (got_code == new_result.corrected)
+        probe_state.push_back(1);
+      else if (got_code == old_result.corrected)
+        probe_state.push_back(0);
+      else
+        probe_state.push_back(-1);
+    end
     if (latency_seen < 0)
       latency_seen = k - e.cyc;
     if (sb_meas_on && c == sb_meas_pin)
@@ -465,11 +491,14 @@ module esraj_epd_tb;
   int          chan_switch[16];                // at this edge the mode becomes chan_mode_after
   int          chan_mode_after[16];
   int          chan_tsets[16][$];
+  int          chan_code_low[16] = '{default: 0};
+  int          chan_code_high[16] = '{default: 1023};
   logic [15:0] script[int];                    // extra samples at given edges
 
   always @(posedge vclk) begin
     #(drive_ns);
-    drive_pattern(cyc + 1);
+    if (!test_drive)
+      drive_pattern(cyc + 1);
   end
 
   function automatic void drive_pattern(int s);
@@ -480,7 +509,7 @@ module esraj_epd_tb;
     for (int c = 0; c < 16; c++) begin
       bit v;
       v = 1'b0;
-      code[10*c +: 10] = 10'($urandom_range(0, 1023));
+      code[10*c +: 10] = 10'($urandom_range(chan_code_low[c], chan_code_high[c]));
       level[c] = 1'($urandom_range(0, 1));
       tset[7*c +: 7] = 7'($urandom_range(0, 127));
       if (chan_mode[c] != 0 && s >= chan_next[c]) begin
@@ -563,6 +592,72 @@ module esraj_epd_tb;
 
   function automatic bit traffic_quiet(int c, int cycles);
     return chan_mode[c] == 0 && cyc + 1 > last_accept[c] + cycles;
+  endfunction
+
+  // TEST MODE
+  // Every flop runs on sclk. Samples change 15 ns after a rising sclk edge, after the falling one, and the outputs
+  // are checked 2 ns after each rising edge, so a tree that takes the wrong sclk edge shows a latency of 11.
+  bit          test_drive = 1'b0;              // pattern driven and outputs checked on sclk
+  bit          test_stimulus = 1'b0;           // samples valid, else all idle
+  int          test_count = 0;
+  int          test_next[16];
+  int          test_edges = 0;
+  logic [31:0] test_sent[$];                   // {level, valid} of each sample, oldest first
+
+  always @(posedge sclk) begin
+    if (test_drive) begin
+      #(2.0);
+      test_check();
+      #(13.0);
+      test_pattern();
+    end
+  end
+
+  function automatic void test_pattern();
+    logic [15:0]  valid;
+    logic [159:0] code;
+    logic [15:0]  level;
+    logic [111:0] tset;
+    for (int c = 0; c < 16; c++) begin
+      code[10*c +: 10] = 10'($urandom_range(0, 1023));
+      level[c] = 1'($urandom_range(0, 1));
+      tset[7*c +: 7] = 7'($urandom_range(0, 127));
+      valid[c] = 1'b0;
+      if (test_stimulus && test_count >= test_next[c]) begin
+        valid[c] = 1'b1;
+        test_next[c] = test_count + 2;
+      end
+    end
+    test_count++;
+    pat_valid = valid;
+    pat_code = code;
+    pat_level = level;
+    pat_tset = tset;
+    test_sent.push_back({level, valid});
+  endfunction
+
+  // With the memories off the taps are not known, so the code is checked only for 0 while valid is 0.
+  function automatic void test_check();
+    logic [31:0] want;
+    want = (test_sent.size() > 10) ? test_sent[test_sent.size() - 11] : '0;
+    if ($isunknown({edge_valid, edge_level})) begin
+      fail($sformatf("test mode: edge outputs unknown: valid %h", edge_valid));
+      return;
+    end
+    for (int c = 0; c < 16; c++) begin
+      if (edge_valid[c] !== want[c])
+        fail($sformatf("test mode: pin %0d valid %0d, expected %0d from the sample 10 sclk cycles before", c,
+                       edge_valid[c], want[c]));
+      else if (want[c] && edge_level[c] !== want[16 + c])
+        fail($sformatf("test mode: pin %0d level %0d, expected %0d", c, edge_level[c], want[16 + c]));
+      else if (!want[c] && (edge_code[10*c +: 10] !== 10'd0 || edge_level[c] !== 1'b0))
+        fail($sformatf("test mode: pin %0d code %0d level %0d while edge_valid is 0", c, edge_code[10*c +: 10],
+                       edge_level[c]));
+      if (want[c])
+        test_edges++;
+    end
+    while (test_sent.size() > 12)
+      void'(test_sent.pop_front());
   endfunction
 
   // CAPTURE DRIVER
@@ -653,6 +748,7 @@ module esraj_epd_tb;
     end
     rec_model[tag].error = error;
     rec_model[tag].error_valid = 1;
+    rec_capture_cycle[tag] = cyc;
     lfsr = lfsr_next(lfsr);
   endfunction
 
@@ -877,6 +973,41 @@ module esraj_epd_tb;
       chan_mode_after[c] = 1;
       chan_switch[c] = 32'h7fff_ffff;
     end
+  endfunction
+
+  // Full rate on the samples whose distance from frame_origin has the given parity.
+  function automatic void traffic_phase(int c, int parity);
+    int first;
+    traffic(c, 1, 2);
+    first = cyc + 3;
+    if ((first - frame_origin) % 2 != parity)
+      first++;
+    chan_next[c] = first;
+  endfunction
+
+  function automatic bit tset_in_use(int tset);
+    for (int c = 0; c < 16; c++)
+      foreach (chan_tsets[c][i])
+        if (chan_tsets[c][i] == tset)
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Small width taps and a bias of +-100, so that codes of 300 to 700 never clamp and the two versions differ.
+  function automatic logic [31:0] probe_word0();
+    taps_t t;
+    t.t0 = $urandom_range(0, 6) - 3;
+    t.t1 = $urandom_range(0, 6) - 3;
+    t.t2 = $urandom_range(0, 6) - 3;
+    return pack_word0(t);
+  endfunction
+
+  function automatic logic [31:0] probe_word1(int bias);
+    taps_t t;
+    t.t3 = $urandom_range(0, 6) - 3;
+    t.tl = $urandom_range(0, 40) - 20;
+    t.tb = bias;
+    return pack_word1(t);
   endfunction
 
   function automatic void traffic_switch_at(int at_edge);
@@ -1134,8 +1265,12 @@ module esraj_epd_tb;
       sb_meas_on = meas_en;
       sb_meas_pin = pin;
       sb_lms_on = lms_en;
-      if (restart)
+      // no capture may name an edge of an earlier measurement
+      if (restart) begin
         meas_count = 0;
+        recent_tag.delete();
+        recent_cycle.delete();
+      end
       vwait(20);
       if (quiet) begin
         traffic(old_pin, saved_old, chan_period[old_pin]);
@@ -1204,6 +1339,8 @@ module esraj_epd_tb;
       found = -1;
       if (versions[key].size() == 0) begin
         found = version_add(key, word0, word1, cyc, cyc);
+        versions[key][found].word0 = word0;
+        versions[key][found].word1 = word1;
         version_floor[key] = found;
         return;
       end
@@ -1279,6 +1416,140 @@ module esraj_epd_tb;
       want = pack_record(rec_model[tag]);
       if (value !== want)
         fail($sformatf("record %0d reads %h, expected %h", tag, value, want));
+    endtask
+
+    // Records read while the measured pin runs and the LMS works. Every field must be exact, except that the error
+    // fields of a record whose capture was recent may still be those from before it.
+    static task automatic rec_watch(int cycles, ref int reads);
+      logic [63:0] value, want;
+      logic [31:0] low, high;
+      int stop, tag, choices[$];
+      stop = cyc + cycles;
+      while (cyc < stop) begin
+        choices.delete();
+        for (int i = recent_tag.size() - 1; i >= 0 && choices.size() < 24; i--)
+          if (recent_cycle[i] <= cyc - 12 && rec_known[recent_tag[i]])
+            choices.push_back(recent_tag[i]);
+        if (choices.size() == 0) begin
+          vwait(4);
+          continue;
+        end
+        tag = choices[$urandom_range(0, choices.size() - 1)];
+        reg_write(ADDR_REC_ADDR, tag);
+        for (int n = 0; n < 2; n++) begin
+          reg_read(ADDR_REC_LO, low);
+          reg_read(ADDR_REC_HI, high);
+          value = {high, low};
+          want = pack_record(rec_model[tag]);
+          reads++;
+          if (value[54:0] !== want[54:0])
+            fail($sformatf("record %0d read during traffic: %h, expected history %h", tag, value, want));
+          else if (value[63:55] !== want[63:55] &&
+                   !(value[63:55] === 9'h0 && cyc - rec_capture_cycle[tag] <= lms_bound + 30))
+            fail($sformatf("record %0d read during traffic: error fields %h, expected %h", tag, value[63:55],
+                           want[63:55]));
+        end
+      end
+    endtask
+
+    // The frame counter starts with the joint reset at edge m, so port B takes word 0 of a register tap write in
+    // cycles m + 16 + 6j or m + 17 + 6j, by whether the LMS engine leaves reset with the vclk logic or one cycle later.
+    // Of a pin's edges sampled at m + 2i, the first to use the new set is then the one sampled at m + 4 modulo 6:
+    // its word-0 read either meets the write and takes the write data, or follows it.
+    static task automatic probe_write(int pin, int tset, ref int checked);
+      int key, first;
+      logic [31:0] word0, word1;
+      key = tap_key(pin, tset);
+      probe_old0 = versions[key][$].word0;
+      probe_old1 = versions[key][$].word1;
+      word0 = probe_word0();
+      word1 = probe_word1((unpack_taps(probe_old0, probe_old1).tb > 0) ? -100 : 100);
+      probe_new0 = word0;
+      probe_new1 = word1;
+      probe_cycle.delete();
+      probe_state.delete();
+      probe_pin = pin;
+      tap_write(pin, tset, word0, word1);
+      vwait(16);
+      probe_pin = -1;
+      first = -1;
+      foreach (probe_state[i])
+        if (probe_state[i] == 1) begin
+          first = i;
+          break;
+        end
+      if (first <= 0 || probe_state[first - 1] != 0 || probe_cycle[first] - probe_cycle[first - 1] != 2)
+        fail($sformatf("bench: pin %0d set %0d rewrite not seen between two edges two cycles apart: %p at %p", pin,
+                       tset, probe_state, probe_cycle));
+      else if ((probe_cycle[first] - frame_origin) % 6 != 4)
+        fail($sformatf("pin %0d set %0d: first edge on the new set sampled at m + %0d modulo 6, expected m + 4 (edge %0d, m %0d)",
+                       pin, tset, (probe_cycle[first] - frame_origin) % 6, probe_cycle[first], frame_origin));
+      else
+        checked++;
+    endtask
+
+    // A vclk reset shorter than an sclk cycle, between two rising edges, in test mode: every edge in flight is lost.
+    // Two pulses an odd number of cycles apart find an edge in every stage of every lane.
+    static task automatic test_reset_pulse();
+      #(7.0);
+      rst_vclk_n = 1'b0;
+      ->inputs_changed;
+      foreach (test_sent[i])
+        test_sent[i] = '0;
+      #(2.0);
+      rst_vclk_n = 1'b1;
+      ->inputs_changed;
+    endtask
+
+    // TEST MODE STRETCH
+    // The aclk logic keeps its registers, the vclk and mclk logic reset in test mode, where the reset inputs act
+    // directly, and the lanes run on sclk with the memories off.
+    static task automatic test_mode_stretch();
+      traffic_all(0, 2);
+      vwait(16);
+      check_on = 1'b0;
+      monitor_on = 1'b0;
+      rst_vclk_n = 1'b0;
+      rst_mclk_n = 1'b0;
+      ->inputs_changed;
+      model_vclk_reset();
+      @(negedge sclk);
+      wait (vclk == 1'b0);
+      test_mode = 1'b1;
+      ->inputs_changed;
+      note("test mode");
+      test_sent.delete();
+      test_count = 0;
+      test_edges = 0;
+      for (int c = 0; c < 16; c++)
+        test_next[c] = c % 2;
+      test_drive = 1'b1;
+      repeat (3) @(posedge sclk);
+      #(12.0);
+      rst_vclk_n = 1'b1;
+      rst_mclk_n = 1'b1;
+      ->inputs_changed;
+      repeat (3) @(posedge sclk);
+      test_stimulus = 1'b1;
+      repeat (20) @(posedge sclk);
+      test_reset_pulse();
+      repeat (15) @(posedge sclk);
+      test_reset_pulse();
+      repeat (20) @(posedge sclk);
+      test_stimulus = 1'b0;
+      repeat (13) @(posedge sclk);
+      test_drive = 1'b0;
+      pat_valid = '0;
+      if (test_edges < 150)
+        fail($sformatf("bench: only %0d edges checked in test mode", test_edges));
+      note($sformatf("%0d edges checked in test mode", test_edges));
+      rst_vclk_n = 1'b0;
+      rst_aclk_n = 1'b0;
+      rst_mclk_n = 1'b0;
+      ->inputs_changed;
+      @(negedge sclk);
+      test_mode = 1'b0;
+      ->inputs_changed;
     endtask
 
     // The measured pin pauses first, as MEAS_COUNT may be read before or after an increment.
@@ -1389,6 +1660,7 @@ module esraj_epd_tb;
       rst_aclk_n = 1'b1;
       rst_mclk_n = 1'b1;
       ->inputs_changed;
+      frame_origin = cyc + 1;
       vblock_until = cyc + 16;
       aclk_hold_until = cyc + 4;
       monitor_on = 1'b1;
@@ -2054,6 +2326,12 @@ module esraj_epd_tb;
       vwait(30);
       traffic(12, 2, 3);
 
+      // every lane off until its pipeline drains, so that each comes back from the idle state
+      set_lanes(16'h0000);
+      vwait(30);
+      set_lanes(16'hffff);
+      vwait(30);
+
       // LMS running
       captures_for(200, 10);
       counts_check();
@@ -2304,6 +2582,41 @@ module esraj_epd_tb;
       reg_expect(ADDR_LANE_EN, 32'h0000_00ff, "LANE_EN after a byte-1 write");
       set_lanes(16'hffff);
 
+      // each strobe alone changes its own byte of every read-write register; meas_en is left at 0
+      begin
+        logic [15:0] rw_addr[$];
+        logic [31:0] rw_bits[$], restore[$], current, written, want, got;
+        rw_addr = '{ADDR_CTRL, ADDR_LANE_EN, ADDR_STEP, ADDR_TAP_WORD0, ADDR_TAP_WORD1, ADDR_REC_ADDR};
+        rw_bits = '{32'h0000_0f02, 32'h0000_ffff, 32'h0000_1f1f, 32'hffff_ffff, 32'hffff_ffff, 32'h0000_00ff};
+        foreach (rw_addr[i]) begin
+          reg_read(rw_addr[i], current);
+          restore.push_back(current);
+          for (int b = 0; b < 4; b++) begin
+            logic [31:0] byte_mask;
+            byte_mask = 32'hff << (8 * b);
+            written = ~current & rw_bits[i];
+            want = (current & ~byte_mask) | (written & byte_mask);
+            for (int c = 0; c < 16; c++)
+              sb_en[c] = 2;
+            reg_write(rw_addr[i], written, 4'(1 << b));
+            reg_read(rw_addr[i], got);
+            if (got !== want)
+              fail($sformatf("register %h after a write of %h with strobe %b: %h, expected %h", rw_addr[i], written,
+                             4'(1 << b), got, want));
+            vwait(3);
+            for (int c = 0; c < 16; c++)
+              sb_en[c] = (rw_addr[i] == ADDR_LANE_EN) ? int'(got[c]) : shadow_lanes[c];
+            current = got;
+          end
+          if (rw_addr[i] == ADDR_LANE_EN)
+            shadow_lanes = {16'h0, current[15:0]};
+        end
+        foreach (rw_addr[i])
+          if (rw_addr[i] != ADDR_LANE_EN)
+            reg_write(rw_addr[i], restore[i]);
+        set_lanes(16'hffff);
+      end
+
       // TAP_CMD takes its fields from the whole word; bits 31:30 of a tap word are written as 0
       begin
         logic [31:0] word0, word1, got0, got1;
@@ -2373,6 +2686,68 @@ module esraj_epd_tb;
         end
       end
 
+      // a write address waiting for its data holds up no read and writes nothing
+      begin
+        bit read_taken, write_taken;
+        logic [31:0] step_before;
+        step_before = shadow_step;
+        axi_edge();
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = ADDR_STEP;
+        s_axi_wvalid = 1'b0;
+        s_axi_wdata = 32'h0000_0b0d;
+        s_axi_wstrb = 4'hf;
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = ADDR_STEP;
+        ->inputs_changed;
+        read_taken = 1'b0;
+        for (int n = 0; n < 12 && !read_taken; n++) begin
+          axi_sample();
+          read_taken = s_axi_arready === 1'b1;
+          axi_edge();
+        end
+        s_axi_arvalid = 1'b0;
+        ->inputs_changed;
+        if (!read_taken)
+          fail("read held up by a write address whose data has not come");
+        else begin
+          axi_r(data, resp, ok);
+          if (data !== step_before || resp !== RESP_OKAY)
+            fail($sformatf("STEP read beside a write address alone: %h response %b, expected %h", data, resp,
+                           step_before));
+        end
+        for (int n = 0; n < 10; n++) begin
+          axi_sample();
+          if (s_axi_awready === 1'b1)
+            fail("write address taken without its data");
+          axi_edge();
+        end
+        reg_expect(ADDR_ID, ID_VALUE, "ID read beside a write address alone");
+        axi_edge();
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = 32'h0000_0713;
+        ->inputs_changed;
+        write_taken = 1'b0;
+        for (int n = 0; n < 12 && !write_taken; n++) begin
+          axi_sample();
+          write_taken = s_axi_awready === 1'b1;
+          axi_edge();
+        end
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        ->inputs_changed;
+        if (!write_taken)
+          fail("write never taken once its data came");
+        else begin
+          axi_b(resp, ok);
+          if (resp !== RESP_OKAY)
+            fail($sformatf("write of STEP after its data came: response %b", resp));
+        end
+        model_step(32'h0000_0713);
+        reg_expect(ADDR_STEP, 32'h0000_0713, "STEP after a write whose data came late");
+        set_step(STEP_RESET);
+      end
+
       // responses hold until the master takes them
       axi_edge();
       s_axi_bready = 1'b0;
@@ -2410,13 +2785,13 @@ module esraj_epd_tb;
       reg_expect(ADDR_REC_HI, high_a, "REC_HI after REC_ADDR moved");
       traffic_all(2, 4);
       vwait(60);
-      traffic_all(0, 2);
-      vwait(20);
+      test_mode_stretch();
     endtask
 
     // COLLISIONS
     static task automatic test_collisions();
       int tag, key, tset, index_v, index_w, index_uw, found, count_w, count_uw, trial_tags[$];
+      int set_a, set_b, probes, reads, chan_tsets_saved[16];
       logic [31:0] word0, word1;
       logic [31:0] count;
       logic [1:0] resp;
@@ -2424,6 +2799,8 @@ module esraj_epd_tb;
       record_t rec;
       reset_all();
       load_taps(16'hffff, 1);
+      for (int c = 0; c < 16; c++)
+        chan_tsets_saved[c] = chan_tsets[c][0];
       set_lanes(16'hffff);
       traffic_all(1, 2);
       vwait(30);
@@ -2440,10 +2817,63 @@ module esraj_epd_tb;
       if (edges_discriminated < 10)
         fail($sformatf("bench: only %0d edges told old and new tap sets apart", edges_discriminated));
 
-      // LMS write-backs against reads of the measured pin at the full rate
+      // two tap sets shared by every pin, so that the lanes of a partition read the address that port B writes
+      set_a = 127;
+      while (tset_in_use(set_a))
+        set_a--;
+      set_b = 0;
+      while (tset_in_use(set_b) || set_b == set_a)
+        set_b++;
+      for (int c = 0; c < 16; c++) begin
+        tap_write(c, set_a, probe_word0(), probe_word1(-100));
+        tap_write(c, set_b, probe_word0(), probe_word1(100));
+      end
+
+      // register writes timed against the frame, on half the pins of each partition at a time
+      probes = 0;
+      for (int phase = 0; phase < 2; phase++) begin
+        traffic_all(0, 2);
+        vwait(3);
+        for (int c = 0; c < 16; c++) begin
+          chan_tsets[c] = '{set_a};
+          chan_code_low[c] = 300;
+          chan_code_high[c] = 700;
+          traffic_phase(c, ((c % 4) < 2) ? phase : 1 - phase);
+        end
+        vwait(16);
+        for (int i = 0; i < 16; i++) begin
+          int pin;
+          pin = 4 * (i % 4) + (i / 4) % 2 + 2 * phase;
+          vwait($urandom_range(0, 7));
+          probe_write(pin, set_a, probes);
+        end
+      end
+      note($sformatf("%0d register writes seen at their frame slot", probes));
+      traffic_all(0, 2);
+      vwait(3);
+      for (int c = 0; c < 16; c++) begin
+        chan_tsets[c] = '{chan_tsets_saved[c]};
+        chan_code_low[c] = 0;
+        chan_code_high[c] = 1023;
+      end
+      traffic_all(1, 2);
+      vwait(20);
+
+      // LMS write-backs against reads of the measured pin at the full rate, while records are read
       set_step(32'h0000_0106);
       set_ctrl(1'b1, 1'b1, 4);
-      captures_for(400, 6);
+      reads = 0;
+      fork
+        captures_for(400, 6);
+        rec_watch(400, reads);
+      join
+      traffic(4, 2, 3);
+      fork
+        captures_for(400, 6);
+        rec_watch(400, reads);
+      join
+      traffic(4, 1, 2);
+      note($sformatf("%0d records read during traffic", reads));
       counts_check();
 
       // register writes to the set the LMS is updating, at a sweep of offsets: the register write wins
@@ -2506,7 +2936,17 @@ module esraj_epd_tb;
       note($sformatf("register write final in %0d trials, LMS update on top of it in %0d", count_w, count_uw));
       foreach (trial_tags[i])
         rec_check(trial_tags[i]);
+      counts_check();
 
+      // every pin measured in turn on the shared sets, so that each tset bit is recorded as 0 and as 1
+      for (int pin = 0; pin < 16; pin++) begin
+        chan_tsets[pin] = '{set_a, set_b};
+        set_ctrl(1'b1, 1'b0, pin);
+        vwait(30);
+        for (int t = 0; t < 4; t++)
+          rec_check(t);
+        chan_tsets[pin] = '{chan_tsets_saved[pin]};
+      end
       counts_check();
       traffic_all(0, 2);
       vwait(20);
