@@ -31,7 +31,7 @@ step tools 2 make --no-print-directory tool-versions
 step model 5 python3 -m pytest -q -p no:cacheprovider model
 
 # FUNCTION
-step function-top 60 signoff run signoff/esraj_epd.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" \
+step function-top 60 signoff run signoff/esraj_epd.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
   --out "$out/signoff-function-top" -j 8
 step function-quad 10 signoff run signoff/epd_quad.toml --only lock,design --out "$out/signoff-function-quad"
 
