@@ -49,7 +49,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, the sign-off function checks (lock, design, bench, coverage, mutants) of the top (coverage included), the partition flow
+It runs the model's tests, the sign-off function checks (lock, design, bench, coverage, mutants) of the top, the partition flow
 through placement with its equivalence proof, both placed levels with their floorplan checks, and the early sign-off
 of both levels, and ends with a line that counts the steps passed and failed.
 
