@@ -153,9 +153,15 @@ $(TOP_PLACED)/esraj_epd.png: $(TOP_PLACED)/esraj_epd.def flow/save_image.tcl
 	IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/save_image.tcl > $(TOP_PLACED)/image.log 2>&1
 
 # PARTITION VIEWS FOR THE TOP
-# One session per corner; the LEF comes with the slow one.
-QUAD_ABSTRACT  := $(QUAD)/abstract
+# The top is built on views of the routed partition (views-quad). CI routes
+# nothing, so it sets QUAD_VIEWS_FROM = placed and takes views of the placed
+# partition instead, one session per corner.
+QUAD_ABSTRACT   := $(QUAD)/abstract
+QUAD_VIEWS_FROM ?= routed
 abstract-quad: $(QUAD_ABSTRACT)/epd_quad.lef
+ifeq ($(QUAD_VIEWS_FROM),routed)
+$(QUAD_ABSTRACT)/epd_quad.lef: $(QUAD_ABSTRACT)/routed.done
+else
 $(QUAD_ABSTRACT)/epd_quad.lef: $(QUAD_RESULTS)/3_place.odb flow/write_abstract.tcl
 	mkdir -p $(QUAD_ABSTRACT)
 	grep -v set_driving_cell $(QUAD_RESULTS)/3_place.sdc > $(QUAD_ABSTRACT)/epd_quad.sdc
@@ -169,6 +175,7 @@ $(QUAD_ABSTRACT)/epd_quad.lef: $(QUAD_RESULTS)/3_place.odb flow/write_abstract.t
 	  ABSTRACT_DIR=$(QUAD_ABSTRACT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call layout_script,flow/write_abstract.tcl,$(QUAD_ABSTRACT)/$$corner.log); \
 	done
+endif
 
 # FLOW CHECKS
 # The flow's logs and a fresh session on the placed database must show every

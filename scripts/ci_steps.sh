@@ -38,8 +38,8 @@ step function-quad 10 signoff run signoff/epd_quad.toml --only lock,design --out
 # FLOW
 step flow-quad 30 make --no-print-directory ci-flow
 step floorplan-quad 5 make --no-print-directory check-floorplan-quad
-step flow-top 40 make --no-print-directory place-top check-flow-top
-step floorplan-top 5 make --no-print-directory check-floorplan-top
+step flow-top 40 make --no-print-directory QUAD_VIEWS_FROM=placed place-top check-flow-top
+step floorplan-top 5 make --no-print-directory QUAD_VIEWS_FROM=placed check-floorplan-top
 
 # CONSTRAINTS ON THE PLACED LEVELS
 step early-quad 20 signoff run signoff/epd_quad.toml --early build/flow/epd_quad/placed/epd_quad.def \
