@@ -25,7 +25,7 @@
     {
       "port": "srst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

@@ -396,7 +396,8 @@ module epd_lane
   end
 
   // CHECKS
-  spacing_check : assert property (@(posedge clk) stage1_valid |-> !in_valid)
+  spacing_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    1'b1 |=> (stage1_valid |-> !in_valid))
     else $error("edges closer than two cycles on one lane");
 
 endmodule

@@ -478,13 +478,14 @@ module epd_lms
   assign tap_wdata = {2'b00, tap_wdata_q};
 
   // SLOT RULES
+  // Each check starts one cycle after the reset is sampled released, so a random power-up state is never judged.
   port_b_single: assert property (@(posedge vclk_root) disable iff (vclk_srst_n !== 1'b1)
-    $onehot0({issue_write0, issue_write1, issue_read0, issue_read1, issue_register0, issue_register1}));
+    1'b1 |=> $onehot0({issue_write0, issue_write1, issue_read0, issue_read1, issue_register0, issue_register1}));
 
   port_b_ack: assert property (@(posedge vclk_root) disable iff (vclk_srst_n !== 1'b1)
-    tap_ack == $past(tap_req, 2));
+    1'b1 |=> (tap_ack == $past(tap_req, 2) || $past(vclk_srst_n, 2) !== 1'b1));
 
   register_slots: assert property (@(posedge vclk_root) disable iff (vclk_srst_n !== 1'b1)
-    issue_register1 |-> (frame_q == 3'd5));
+    1'b1 |=> (issue_register1 |-> (frame_q == 3'd5)));
 
 endmodule

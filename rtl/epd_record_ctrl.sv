@@ -293,19 +293,20 @@ module epd_record_ctrl
   assign recr_data = recr_data_q;
 
   // SLOT RULES
+  // Each check starts one cycle after the reset is sampled released, so a random power-up state is never judged.
   hist_one_quad: assert property (@(posedge vclk_root) disable iff (vclk_srst_n !== 1'b1)
-    $onehot0(hist_valid));
+    1'b1 |=> ($onehot0(hist_valid)));
 
   hist_no_overrun: assert property (@(posedge vclk_root) disable iff (vclk_srst_n !== 1'b1)
-    hist_in |-> (!hold_valid_q || issue_history));
+    1'b1 |=> (hist_in |-> (!hold_valid_q || issue_history)));
 
   hist_wait_one: assert property (@(posedge vclk_root) disable iff (vclk_srst_n !== 1'b1)
-    (hold_valid_q && hold_waited_q) |-> issue_history);
+    1'b1 |=> ((hold_valid_q && hold_waited_q) |-> issue_history));
 
   lms_read_slot: assert property (@(posedge vclk_root) disable iff (vclk_srst_n !== 1'b1)
-    lms_rec_rd |-> (frame == 3'd5));
+    1'b1 |=> (lms_rec_rd |-> (frame == 3'd5)));
 
   lms_write_slot: assert property (@(posedge vclk_root) disable iff (vclk_srst_n !== 1'b1)
-    lms_err_wr |-> (frame == 3'd2));
+    1'b1 |=> (lms_err_wr |-> (frame == 3'd2)));
 
 endmodule
