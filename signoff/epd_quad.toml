@@ -68,6 +68,10 @@ load_ff = 10
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The partition is tested inside the top's bench, whose record memory needs its model
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # POWER
 [power]
 workload = "test=workload"
@@ -79,3 +83,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis, and the RTL ties the scan outputs low"
+
+# DECKS
+# The release leaves the kit's extra rules out above 10,000 cells, and the
+# placed partition has about 15,000, so every run here does the same.
+[decks]
+extra_rules = false

@@ -20,3 +20,41 @@ export PDN_TCL             = $(FLOW_DIR)/pdn_quad.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 include $(FLOW_BUILD)/epd_quad/floorplan.mk
+
+# SCAN
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS           = 2
+export SCAN_CHAIN_FILE       = $(FLOW_BUILD)/epd_quad/scan/epd_quad.chains
+
+# CLOCK TREE
+# IHP's fanout limit of 8 holds the leaf clusters. The skew bound leaves the
+# partition's 0.4 ns share some room for routing. The post-tree hook puts two
+# buffers in front of each memory's clock pins, which the tree reaches early,
+# and doubles the hold margin at those pins.
+export CTS_MAX_SKEW = 0.3
+export CTS_MAX_SLEW = 0.15
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                  -distance_between_buffers 160 $(PNR_CTS_BOUNDS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(FLOW_DIR)/post_cts.tcl
+export CLOCK_TREE_SDC    = $(PROJECT_ROOT)/constraints/epd_quad/flow.sdc
+export HOLD_SLACK_MARGIN = 0.05
+export MEMORY_CLOCK_PINS = u_mem*/u_macro/A_CLK u_mem*/u_macro/B_CLK
+export MEMORY_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_2
+export CTS_SETUP_SLACK_MARGIN = 0.3
+
+# GLOBAL ROUTE
+# At the floorplan's 0.65 on Metal2 the channel at the pin edge of u_mem2
+# overflowed by 13 tracks. At 0.5 it routes with none.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.5
+
+# DETAILED ROUTE AND FILL
+# Plain fill cells only, because the kit's decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# REPAIR ON EXTRACTED WIRES
+# It runs ahead of the fill cells, on the saved detailed route.
+export PRE_FILLCELL_TCL    = $(PNR_ROUTED_REPAIR_TCL)
+export ROUTED_HOLD_MARGIN  = 0.05
+export ROUTED_RC_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
