@@ -76,3 +76,36 @@ Area is standard cells plus macros, with the top's partitions counted as macros.
      - not routed
      - 5,176,955
      - ``T1_T2_top_placement.rst``
+   * - Q3
+     - epd_quad
+     - 582fe7c
+     - global route
+     - +0.867 (estimate)
+     - 0
+     - +0.072 (flow, both corners)
+     - 13 tracks, then 0
+     - not routed
+     - about 654,400
+     - ``Q3_Q5_partition_back_end.rst``
+   * - Q4
+     - epd_quad
+     - ca3c8f5
+     - full sign-off, OPEN
+     - +0.686
+     - 0
+     - +0.056 / not kept
+     - 0
+     - 0
+     - 653,737
+     - ``Q3_Q5_partition_back_end.rst``
+   * - Q5
+     - epd_quad
+     - 4cde0a0
+     - full sign-off, PASS
+     - +0.548
+     - 0
+     - +0.047 / +0.332
+     - 0
+     - 0
+     - 654,877
+     - ``Q3_Q5_partition_back_end.rst``
