@@ -420,9 +420,17 @@ pairs, with their pins facing an 80 um channel. The lanes fill the south part in
 inputs and outputs and the clock sit on the south edge in lane order, and the tap port, history, lane enables and
 measurement select on the north edge.
 
-Utilization is (standard cells + macros) / core at the first placement. The outline of each level is computed from its
-first synthesis by the floorplan script, at 52% for a partition. The plan's estimate was 255,000 um2 of cells and
-385,000 um2 of macros a partition, so about 1.23 mm2 (740 x 1,660 um) a partition and 3,250 x 2,030 um at the top.
+Utilization is (standard cells + macros) / core at the first placement, with every flop counted at the size of its
+scan twin. The outline of each level is computed from its synthesis by the floorplan script:
+
+* Partition: 233,611 um2 of cells and 385,067 um2 of tap memories need 1,189,765 um2 of core at 52%. The core width
+  is set by the four memories on end with their two 80 um channels, 720.00 um, so the core is 1,655.64 um high (whole
+  rows), 1,192,061 um2 at 51.9%. With its margins the die is 730.56 x 1,670.76 um, 1,220,588 um2.
+* Top: the four partitions and three 24 um channels make a row 2,994.24 um wide. A south band of 120.96 um and a north
+  band of 201.30 um (the record memory and the register logic) make the core 1,992.06 um high, and the 1.6:1 outline
+  then sets the width. The die is 3,247.68 x 2,037.42 um (1.594:1), 6,616,871 um2.
+
+The plan had estimated 255,000 um2 of cells a partition and about 740 x 1,660 um.
 
 Partitions route signals on Metal1 to Metal5, with TopMetal1 straps in their grid and a macro grid of Metal5 stripes
 over the memories' Metal4 supply pins. The top routes signals to Metal5, with TopMetal1 and TopMetal2 carrying power,
@@ -448,3 +456,10 @@ Budgets
   Timing carries 5% OCV derates, scan flops and clock gates.
 * Partition ports have minimum and maximum delay budgets, derived in *Port budgets*, so that each partition pads its
   own side of a boundary path for hold.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 4cde0a0, on which the partition was signed off (run Q5). The outlines above are those of
+the frozen RTL. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and is
+recorded in the runs.
