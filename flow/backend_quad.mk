@@ -48,11 +48,11 @@ $(QUAD_RESULTS)/6_final.gds: $(QUAD_RESULTS)/5_route.odb
 # Deliverables: DEF, netlist, GDS, parasitics, scan chains and a picture. The
 # netlist keeps the antenna diodes, whose pins the parasitics name.
 final-quad: $(QUAD_FINAL)/epd_quad.gds $(QUAD_FINAL)/epd_quad.png
-$(QUAD_FINAL)/epd_quad.gds: $(QUAD_RESULTS)/6_final.gds flow/final_netlist_top.tcl
+$(QUAD_FINAL)/epd_quad.gds: $(QUAD_RESULTS)/6_final.gds flow/final_netlist.tcl
 	mkdir -p $(QUAD_FINAL)
 	cp $(QUAD_RESULTS)/6_final.def $(QUAD_FINAL)/epd_quad.def
 	NETLIST_ODB=$(QUAD_RESULTS)/6_final.odb NETLIST_FILE=$(QUAD_FINAL)/epd_quad.v \
-	  $(call layout_script,flow/final_netlist_top.tcl,$(QUAD_FINAL)/netlist.log)
+	  $(call layout_script,flow/final_netlist.tcl,$(QUAD_FINAL)/netlist.log)
 	cp $(QUAD_RESULTS)/6_final.spef $(QUAD_FINAL)/epd_quad.spef
 	cp $(QUAD)/scan/epd_quad.chains $(QUAD_FINAL)/epd_quad.chains
 	cp $< $@

@@ -1,1 +1,118 @@
 # TOP BACK END
+# Each stage removes its own database and lets the flow redo it and every later
+# one. The stages start from the detailed placement's database rather than from
+# place-top, whose rule follows every flow script of both levels.
+TOP_THREADS    = 6
+TOP_FINAL     := $(TOP)/final
+TOP_PLACED_DB := $(TOP_RESULTS)/3_5_place_dp.odb
+QUAD_VIEWS     = $(QUAD_ABSTRACT)/epd_quad.lef $(QUAD_ABSTRACT)/epd_quad_slow.lib $(QUAD_ABSTRACT)/epd_quad_fast.lib
+
+.PHONY: cts-top grt-top route-top final-top image-final-top clocks-top signoff
+
+$(TOP_PLACED_DB):
+	$(MAKE) place-top
+
+# RECORD MEMORY VIEWS FOR THE FLOW
+# The kit's Liberty limits A_DOUT to 6.4e-14 in a library whose unit is the pF:
+# the last load of its own tables (64 fF) written in farads. No wire meets that,
+# and the repairs then hang a weak buffer on each pin that cannot be sized up, so
+# the flow reads copies with the limit in pF. Sign-off reads the kit's files.
+RECORD_FLOW_LIBS = $(addprefix $(TOP)/views/$(RECORD_MEMORY)_,slow_1p08V_125C.lib fast_1p32V_m55C.lib typ_1p20V_25C.lib)
+$(TOP)/views/$(RECORD_MEMORY)_%.lib: $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_%.lib
+	mkdir -p $(dir $@)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@.tmp
+	grep -q 'max_capacitance : 0.064' $@.tmp
+	mv $@.tmp $@
+$(TOP_RESULTS)/1_2_yosys.v: | $(RECORD_FLOW_LIBS)
+
+# CLOCK TREE AND TIMING REPAIR
+# The tree allows for the partitions' own insertion from their views.
+cts-top: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/4_cts.odb: private FLOW_THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_PLACED_DB) $(QUAD_VIEWS) flow/esraj_epd/config.mk \
+                          $(call stamp,cts-top,$(TOP_CONSTRAINTS) $(addprefix flow/,post_cts_top.tcl \
+                            shift_balance_top.tcl partition_balance_top.tcl port_buffers_top.tcl))
+	rm -f $(TOP_RESULTS)/4_1_cts.odb
+	$(TOP_FLOW) cts
+
+# GLOBAL ROUTE, ANTENNA DIODES AND REPAIR ON ITS WIRES
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_1_grt.odb: private FLOW_THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/antenna_top.tcl flow/fastroute.tcl
+	rm -f $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) grt
+
+# DETAILED ROUTE, ANTENNA REPAIR AND FILL CELLS
+route-top: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_route.odb: private FLOW_THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/post_route_top.tcl $(TOOLS_DIR)/routed_repair_top.tcl
+	rm -f $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_FLOW) route
+
+# FINAL DATABASE, EXTRACTION AND GDS
+# The partition enters the GDS by its own routed layout.
+$(TOP_RESULTS)/6_final.gds: private FLOW_THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(QUAD)/final/epd_quad.gds
+	rm -f $(TOP_RESULTS)/6_*
+	$(TOP_FLOW) finish
+
+# Deliverables: DEF, netlist, GDS, parasitics, scan chains and a picture. The
+# chain file lists every flop and lockup latch in shift order (chain, position,
+# instance, tree), with each partition's chain taken from the partition's file.
+final-top: $(TOP_FINAL)/esraj_epd.gds $(TOP_FINAL)/esraj_epd.png
+$(TOP_FINAL)/esraj_epd.gds: $(TOP_RESULTS)/6_final.gds $(QUAD)/final/epd_quad.chains flow/final_netlist.tcl
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/esraj_epd.def
+	NETLIST_ODB=$(TOP_RESULTS)/6_final.odb NETLIST_FILE=$(TOP_FINAL)/esraj_epd.v \
+	  $(call layout_script,flow/final_netlist.tcl,$(TOP_FINAL)/netlist.log)
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/esraj_epd.spef
+	awk 'FNR == NR { flops[$$1, ++length_of[$$1]] = $$3; next } \
+	     $$4 == "partition" { if (!length_of[$$5]) exit 1; \
+	                          for (i = 1; i <= length_of[$$5]; i++) print $$1, ++at[$$1], $$3 "/" flops[$$5, i], "partition"; \
+	                          next } \
+	     { print $$1, ++at[$$1], $$3, $$4 }' $(QUAD)/final/epd_quad.chains $(TOP)/scan/esraj_epd.chains \
+	  > $(TOP_FINAL)/esraj_epd.chains
+	cp $< $@
+
+image-final-top: $(TOP_FINAL)/esraj_epd.png
+$(TOP_FINAL)/esraj_epd.png: $(TOP_FINAL)/esraj_epd.gds flow/save_image.tcl
+	IMAGE_LEFS="$(STDCELL_LEFS) $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef" IMAGE_DEF=$(TOP_FINAL)/esraj_epd.def \
+	IMAGE_PNG=$@ IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/save_image.tcl > $(TOP_FINAL)/image.log 2>&1
+
+# CLOCK ARRIVALS
+# Late rising arrivals by tree on the routed top, for each mode and corner,
+# with the partitions' insertion taken from their views.
+clocks-top: $(TOP_FINAL)/esraj_epd.gds
+	mkdir -p $(TOP_FINAL)/clocks
+	for mode in func shift; do for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libs="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_LIBS) $(QUAD_ABSTRACT)/epd_quad_slow.lib" ;; \
+	    fast) libs="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	                $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_fast_1p32V_m55C.lib $(QUAD_ABSTRACT)/epd_quad_fast.lib" ;; \
+	  esac; \
+	  ARRIVAL_LIBS="$$libs" ARRIVAL_ODB=$(TOP_RESULTS)/6_final.odb ARRIVAL_SDC=constraints/esraj_epd/$$mode.sdc \
+	  ARRIVAL_SPEF=$(TOP_FINAL)/esraj_epd.spef PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(TOP_THREADS) \
+	    $(call layout_script,flow/clock_arrivals_top.tcl,$(TOP_FINAL)/clocks/$${mode}_$$corner.log); \
+	  echo "$$mode $$corner"; grep -E '^(ARRIVAL|POINT|PARTITION)' $(TOP_FINAL)/clocks/$${mode}_$$corner.log; \
+	done; done
+
+# SIGN-OFF FROM A CLEAN CHECKOUT
+# Both levels to GDS, the partition's views from its routed layout, both
+# sign-off runs (one at a time, the partition first, because the top's levels
+# check reads the partition's run), then the project's own checks on the final
+# netlists, parasitics and clock trees. Every step runs, and the target fails
+# at the end if any of them failed.
+SIGNOFF_OUT   := $(BUILD)/signoff
+FINAL_CHECKS   = CHECK_QUAD_NETLIST=$(QUAD)/final/epd_quad.v CHECK_TOP_NETLIST=$(TOP_FINAL)/esraj_epd.v \
+                 CHECK_QUAD_SPEF=$(QUAD)/final/epd_quad.spef CHECK_TOP_SPEF=$(TOP_FINAL)/esraj_epd.spef \
+                 CHECK_QUAD_DEF=$(QUAD)/final/epd_quad.def CHECK_TOP_DEF=$(TOP_FINAL)/esraj_epd.def \
+                 CHECK_CLOCK_TREE=1
+signoff:
+	$(MAKE) final-quad views-quad
+	$(MAKE) final-top
+	status=0; \
+	signoff run signoff/epd_quad.toml --out $(SIGNOFF_OUT)/epd_quad -j 8 || status=1; \
+	signoff run signoff/esraj_epd.toml --out $(SIGNOFF_OUT)/esraj_epd -j 8 || status=1; \
+	$(MAKE) -k checks $(FINAL_CHECKS) || status=1; \
+	exit $$status

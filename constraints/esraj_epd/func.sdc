@@ -17,3 +17,8 @@ set_output_delay {*}$vclk_at -min 0.0 [get_ports scan_out*]
 # The chains carry no functional data, and shift mode times them.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
+# In the partitions' netlist each scan input reaches, through delay cells
+# alone, only the scan data pin of its chain's first flop, which scan_en holds
+# off here. The partitions' timing views carry no such condition, so the path
+# from the lockup latch ahead of each partition is cut like the scan ports.
+set_false_path -through [get_pins u_quad*/scan_in*]

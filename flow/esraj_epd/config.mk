@@ -8,9 +8,12 @@ include $(PROJECT_ROOT)/flow/common.mk
 export RECORD_MEMORY   = RM_IHPSG13_1P_256x64_c2_bm_bist
 export PARTITION_VIEWS = $(FLOW_BUILD)/epd_quad/abstract
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(RECORD_MEMORY).lef $(PARTITION_VIEWS)/epd_quad.lef
-export MACRO_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/epd_quad_slow.lib
-export MACRO_FAST_LIBS = $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/epd_quad_fast.lib
-export MACRO_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_typ_1p20V_25C.lib
+# The record memory's Liberty comes from run-time copies (backend_top.mk), whose
+# A_DOUT capacitance limit is the tables' last load in pF rather than farads.
+export RECORD_VIEWS    = $(FLOW_BUILD)/esraj_epd/views
+export MACRO_SLOW_LIBS = $(RECORD_VIEWS)/$(RECORD_MEMORY)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/epd_quad_slow.lib
+export MACRO_FAST_LIBS = $(RECORD_VIEWS)/$(RECORD_MEMORY)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/epd_quad_fast.lib
+export MACRO_TYP_LIBS  = $(RECORD_VIEWS)/$(RECORD_MEMORY)_typ_1p20V_25C.lib
 
 # FLOORPLAN (DIE_AREA, CORE_AREA and the band heights come from floorplan.mk)
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins_top.tcl
@@ -21,3 +24,47 @@ export PDN_TCL             = $(FLOW_DIR)/pdn_top.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.50
 include $(FLOW_BUILD)/esraj_epd/floorplan.mk
+
+# SCAN
+# Chains are stitched by location once the cells have their first places.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch_top.tcl
+export SCAN_CHAIN_FILE       = $(FLOW_BUILD)/esraj_epd/scan/esraj_epd.chains
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the leaves, and the tree's own skew is
+# held well inside the top's 0.4 ns share. A buffer distance of 160 um made
+# the tree builder chain repeaters on every branch (46 to 60 levels, 4.6 ns
+# of vclk insertion), so the builder spaces them itself. Left to balance
+# trees for hold, it delayed vclk to the same 4.6 ns.
+export CTS_MAX_SKEW           = 0.15
+export CTS_NO_TREE_BALANCE    = 1
+export CTS_ARGS               = -sink_clustering_size 8 -apply_ndr none $(PNR_CTS_BOUNDS)
+export SKIP_CTS_REPAIR_TIMING = 1
+# Setup keeps 150 ps in hand from the tree on: sign-off's extraction read
+# paths up to 0.4 ns worse than the flow's estimates, most of it won back by
+# the routed repair.
+export SETUP_SLACK_MARGIN     = 0.15
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts_top.tcl
+export TOP_FLOW_SDC           = $(PROJECT_ROOT)/constraints/esraj_epd/flow.sdc
+# Hold keeps 50 ps in hand, and the record memory's inputs 150 ps (post-tree
+# hook): with 100 ps everywhere the tree and global-route repairs added 1,745
+# hold buffers, 10.2 % of the cell area.
+export HOLD_SLACK_MARGIN      = 0.05
+# Setup repair would otherwise take out the buffers that placement put on the
+# ports, which sign-off wants between every switching port and the logic.
+export SKIP_BUFFER_REMOVAL    = 1
+
+# ROUTING
+# Repairs keep 25% from the slew and capacitance limits: routed wires came out
+# up to 10% over the global route's estimate, and sign-off's slow corner reads
+# them another 15% heavier than the flow's extraction.
+export CAP_MARGIN            = 25
+export SLEW_MARGIN           = 25
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/antenna_top.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route_top.tcl
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# GDS
+# The partition's layout comes from its own routed run.
+export PARTITION_GDS  ?= $(FLOW_BUILD)/epd_quad/final/epd_quad.gds
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(RECORD_MEMORY).gds $(PARTITION_GDS)

@@ -1,0 +1,27 @@
+# TIMING REPAIR ON THE ROUTED WIRES
+# The global route's estimate read the record memory's read data up to 1 ns
+# faster than the extracted wires, so setup, hold and limits are repaired once
+# more on extracted parasitics, and the router mends what the repair moved.
+# Sign-off reads its slow corner about 12 % heavier and its fast corner
+# lighter than the flow's one extraction, so the repair keeps 250 ps of setup
+# and 60 ps of hold in hand and reads late data 4 % slower.
+set margin [expr {1.0 - $::env(CAP_MARGIN) / 100.0}]
+
+# Flops are the drivers whose limit long routed wires reach, and the repair
+# judges limits without a margin, so their limit is lowered by it here. The
+# limit is read from the slow Liberty, whose only limited pin is Q.
+set liberty [open [lindex $::env(SLOW_LIB_FILES) 0]]
+set text [read $liberty]
+close $liberty
+foreach master {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} {
+  set start [string first "cell ($master)" $text]
+  if { $start < 0 || ![regexp -start $start {max_capacitance : ([0-9.]+)} $text -> limit] } {
+    utl::error FLW 981 "No capacitance limit for $master in [lindex $::env(SLOW_LIB_FILES) 0]"
+  }
+  set flops [get_cells -quiet -filter "ref_name == $master"]
+  if { [llength $flops] } {
+    set_max_capacitance [expr {$limit * $margin}] [get_pins -of_objects $flops -filter "direction == output"]
+  }
+}
+
+source $::env(PNR_ROUTED_REPAIR_TOP_TCL)
