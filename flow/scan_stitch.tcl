@@ -71,6 +71,7 @@ proc place_beside_pin { inst bterm } {
   $inst setPlacementStatus PLACED
 }
 
+file mkdir [file dirname $::env(SCAN_CHAIN_FILE)]
 set chain_file [open $::env(SCAN_CHAIN_FILE) w]
 set total [llength $ordered]
 for {set chain 0} {$chain < $chain_count} {incr chain} {

@@ -116,6 +116,7 @@ proc port_center { block name } {
 }
 
 set lockups 0
+file mkdir [file dirname $::env(SCAN_CHAIN_FILE)]
 set chain_file [open $::env(SCAN_CHAIN_FILE) w]
 for {set k 0} {$k < $chain_count} {incr k} {
   set partition [$block findInst "u_quad[expr {$k / 2}]"]
