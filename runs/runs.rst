@@ -109,3 +109,58 @@ Area is standard cells plus macros, with the top's partitions counted as macros.
      - 0
      - 654,877
      - ``Q3_Q5_partition_back_end.rst``
+   * - T3
+     - esraj_epd
+     - routed on placed partition views
+     - routed, fill
+     - -0.567
+     - -4.31
+     - -0.025 fast
+     - 0
+     - 0
+     - not measured
+     - ``T3_T10_top_back_end.rst``
+   * - T5
+     - esraj_epd
+     - routed partition views
+     - routed, GDS
+     - +0.139 func, -0.062 shift
+     - -0.59
+     - -0.062 shift fast
+     - 0
+     - 0
+     - 237,370
+     - ``T3_T10_top_back_end.rst``
+   * - T8
+     - esraj_epd
+     - 53885e8 flow, netlist before e2c9e30
+     - full sign-off, FAIL (rtl)
+     - +0.019
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 245,300
+     - ``T3_T10_top_back_end.rst``
+   * - T9
+     - esraj_epd
+     - resynthesized on 4cde0a0
+     - full sign-off, FAIL (own clock report)
+     - +0.229
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 238,400
+     - ``T3_T10_top_back_end.rst``
+   * - T10
+     - esraj_epd
+     - 4cde0a0, 53885e8 flow
+     - full sign-off, PASS with --record
+     - +0.156
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 237,640
+     - ``T3_T10_top_back_end.rst``

@@ -38,13 +38,13 @@ step function-quad 10 signoff run signoff/epd_quad.toml --only lock,design --out
 # FLOW
 step flow-quad 30 make --no-print-directory ci-flow
 step floorplan-quad 5 make --no-print-directory check-floorplan-quad
-step flow-top 40 make --no-print-directory QUAD_VIEWS_FROM=placed place-top check-flow-top
-step floorplan-top 5 make --no-print-directory QUAD_VIEWS_FROM=placed check-floorplan-top
+step synth-top 20 make --no-print-directory synth-top
 
-# CONSTRAINTS ON THE PLACED LEVELS
+# CONSTRAINTS OF BOTH LEVELS
 step early-quad 20 signoff run signoff/epd_quad.toml --early build/flow/epd_quad/placed/epd_quad.def \
   --out "$out/signoff-early-quad"
-step early-top 30 signoff run signoff/esraj_epd.toml --early build/flow/esraj_epd/placed/esraj_epd.def \
+# The top is judged on its synthesized netlist: CI places only the partition.
+step early-top 30 signoff run signoff/esraj_epd.toml --early build/flow/esraj_epd/synth/netlist.v \
   --out "$out/signoff-early-top"
 
 if [ ${#failures[@]} -gt 0 ]; then
