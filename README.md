@@ -7,36 +7,39 @@ returns. It is built in IHP SG13G2 for vclk = 133.33 MHz as four hardened partit
 256x32 two-port tap memories each) under a top (`esraj_epd`) with the pattern and output stages, the capture FIFO, the
 LMS engine, the AXI4-Lite registers and a 256x64 record memory.
 
-![Top level after placement (run T2)](doc/images/esraj_epd_placed.png)
+![Top level after routing (run T10)](doc/images/esraj_epd_routed.png)
 
-The picture is the placed top of run T2, drawn by `make image-top` and scaled to 800 pixels. It is not signed off: the
-design has been placed at both levels, and clock trees, routing and the full sign-off run are still to come.
+The picture is the routed top of run T10, drawn by `make image-final-top` and scaled to 800 pixels. Both levels have
+passed the sign-off command: `SIGNOFF PASS epd_quad` (run Q5) and `SIGNOFF PASS esraj_epd` (run T10), on RTL 4cde0a0,
+which is frozen. `make signoff` has not yet been run from a clean checkout, so the design is not yet signed off by the
+project's definition.
 
 ## Targets and results
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| vclk setup slack, slow corner, partition | >= 0 at sign-off; >= -0.375 ns at placement | +0.813 ns placed, ideal clocks | Q2, cab5390 |
-| vclk setup slack, slow corner, top | >= 0 at sign-off; >= -0.375 ns at placement | +0.384 ns placed, ideal clocks | T2, 2e17bce |
-| hold slack, fast corner, both modes | >= 0 | not repaired before the clock tree (-0.51 ns exposure) | Q2, T2 |
-| throughput | 8,000 edges per 1,000 vclk cycles | 8,008 | bench workload, 613396a |
-| LMS rate | at most 6 vclk cycles per record | 6 | bench workload, 613396a |
-| pattern-in to edge-out latency | at most 12 vclk cycles, equal on all pins | 10 on every pin | bench workload, 613396a |
-| clock skew per domain, vclk insertion | 0.6 ns, 5.1 ns | not measured (no clock tree yet) | |
-| hold buffers per level | under 10% of cell area | not measured (no clock tree yet) | |
-| static IR drop per rail | 3% (2.0% top, 1.0% partition) | not measured | |
-| partition size | 17,000 cells planned | 11,003 cells (HISTORY_DEPTH 4) | S1, cab5390 |
-| top size | 10,000 cells planned | 8,519 cells | S1, 2e17bce |
+| vclk setup slack, slow corner, both modes | >= 0 | +0.548 ns partition, +0.156 ns top | Q5, T10 |
+| hold slack, fast and slow corners, both modes | >= 0 | +0.047 ns partition, +0.054 ns top | Q5, T10 |
+| flat timing across the hierarchy | >= 0 | setup +0.288 ns, hold +0.052 ns | T10, `make flat-timing` |
+| clock skew per domain, flat | 0.6 ns | vclk 0.282 ns, sclk in shift 0.412 ns | T10, `make clock-report` |
+| vclk insertion delay | 5.1 ns | about 2.86 ns | T10 |
+| hold buffers per level | under 10% of cell area | 3.65% partition, 5.89% top | Q5, T10 |
+| static IR drop | 1.0% partition, 2.0% top | 0.12% top | T10 |
+| throughput | 8,000 edges per 1,000 vclk cycles | 8,008 | bench workload |
+| LMS rate | at most 6 vclk cycles per record | 6 | bench workload |
+| latency, equal on all pins | at most 12 vclk cycles | 10 | bench workload |
+| DRC, LVS | no violation | clean at both levels (extra rules not run) | Q5, T10 |
+| partition size | 17,000 cells planned | 11,014 cells (HISTORY_DEPTH 4) | S1, Q5 |
+| top size | 10,000 cells planned | 8,559 cells | T10 |
 
 ## Status
 
-Closed: the specification, the reference model, the full RTL of both levels, the self-checking testbench (all twelve
-runs pass on the RTL), constraints for both modes at both levels, the flow through placement at both levels with the
-partition's placed netlist proved equal to its RTL, and the early sign-off of both levels' constraints.
+Closed: specification, reference model, frozen RTL, testbench (coverage 99.8% of lines, mutants above both bars),
+constraints by mode, both levels routed to GDS with scan, clock trees and timing views, and both full sign-off runs.
 
-Open: scan chain stitching, clock trees, routing, GDS, and the full sign-off at both levels, with the project's own
-flat timing, skew, hold-buffer, scan-shift and four-state checks on the routed result. Open sign-off items stand in
-`signoff/pending`.
+Open: `make signoff` from a clean checkout has not been run; the top's scan stitcher stops on placed partition views
+(CI therefore judges the top on its synthesized netlist); the kit's extra DRC rules and metal density are not checked.
+Open sign-off items stand in `signoff/pending`.
 
 ## Using the repository
 
@@ -49,9 +52,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, the sign-off function checks (lock, design, bench, coverage, mutants) of the top, the partition flow
-through placement with its equivalence proof, both placed levels with their floorplan checks, and the early sign-off
-of both levels, and ends with a line that counts the steps passed and failed.
+It runs the model's tests, the sign-off function checks (lock, design, bench, coverage, mutants) of the top, the
+partition flow through placement with its equivalence proof and floorplan check, the top's synthesis, and the early
+sign-off of both levels, and ends with a line that counts the steps passed and failed.
 
 Other targets: `make synth-quad synth-top place-quad place-top` build the levels, `make report-quad report-top` print
 placed timing, `make image-quad image-top` draw them, and `make checks` runs the project's own checks
