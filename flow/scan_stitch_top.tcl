@@ -60,9 +60,11 @@ proc clock_domain { inst } {
 }
 
 # A synchronizer's first stage ends no segment of a chain, because a lockup
-# latch or a port would then read a flop that may be metastable.
+# latch or a port would then read a flop that may be metastable. First stages
+# are the data synchronizers' meta flops and bit 0 of the reset synchronizers'
+# chains; their second stages may end a segment like any other flop.
 proc synchronizer { name } {
-  return [expr {[string match */meta* $name] || [string match *_reset/chain* $name]}]
+  return [expr {[string match */meta* $name] || [string first {_reset/chain[0]} $name] >= 0}]
 }
 
 proc center { inst } {
@@ -159,8 +161,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
   lappend segments [list partition [list $partition]]
   lappend segments [list vclk_after [walk [lrange $vclk_flops [expr {2 * $third}] end] $partition_center]]
 
-  # A synchronizer's first stage must feed its second stage alone, so it never
-  # ends a segment, where a lockup latch or the chain's end would read it.
+  # A synchronizer's first stage never ends a segment, where a lockup latch or
+  # the chain's end would read it.
   set checked {}
   foreach segment $segments {
     lassign $segment kind members
@@ -174,7 +176,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
         }
       }
       if { [synchronizer [plain_name [lindex $members end]]] } {
-        utl::error FLW 955 "Chain $k: a $kind segment of synchronizer stages alone"
+        utl::error FLW 955 "Chain $k: a $kind segment of synchronizer first stages alone: [lmap m $members {plain_name $m}]"
       }
     }
     lappend checked [list $kind $members]
@@ -280,4 +282,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
   utl::info FLW 953 "Scan chain $k: [expr {$position - 1}] elements, [llength $group] top flops, partition [plain_name $partition] chain $lane"
 }
 close $chain_file
+# The latches, ties and buffers made here join the supplies by the power
+# grid's connection rules.
+global_connect
 utl::info FLW 954 "Scan stitch: $chain_count chains, [llength $flops] top flops, $lockups lockup latches"

@@ -38,13 +38,14 @@ step function-quad 10 signoff run signoff/epd_quad.toml --only lock,design --out
 # FLOW
 step flow-quad 30 make --no-print-directory ci-flow
 step floorplan-quad 5 make --no-print-directory check-floorplan-quad
-step synth-top 20 make --no-print-directory synth-top
+# CI routes nothing, so the top is placed on views of the placed partition.
+step flow-top 40 make --no-print-directory QUAD_VIEWS_FROM=placed place-top check-flow-top
+step floorplan-top 5 make --no-print-directory QUAD_VIEWS_FROM=placed check-floorplan-top
 
-# CONSTRAINTS OF BOTH LEVELS
+# CONSTRAINTS OF BOTH PLACED LEVELS
 step early-quad 20 signoff run signoff/epd_quad.toml --early build/flow/epd_quad/placed/epd_quad.def \
   --out "$out/signoff-early-quad"
-# The top is judged on its synthesized netlist: CI places only the partition.
-step early-top 30 signoff run signoff/esraj_epd.toml --early build/flow/esraj_epd/synth/netlist.v \
+step early-top 30 signoff run signoff/esraj_epd.toml --early build/flow/esraj_epd/placed/esraj_epd.def \
   --out "$out/signoff-early-top"
 
 if [ ${#failures[@]} -gt 0 ]; then

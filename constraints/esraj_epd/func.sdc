@@ -21,4 +21,8 @@ set_false_path -to [get_ports scan_out*]
 # alone, only the scan data pin of its chain's first flop, which scan_en holds
 # off here. The partitions' timing views carry no such condition, so the path
 # from the lockup latch ahead of each partition is cut like the scan ports.
+# Proof: the partition's RTL reads no scan input, and the equivalence proof of
+# its scan-stitched netlist against that RTL with scan_en at 0 (CI, on the
+# placed netlist; sign-off's equiv check, on the routed one) shows that no
+# flop's next state and no output but scan_out depends on scan_in here.
 set_false_path -through [get_pins u_quad*/scan_in*]
