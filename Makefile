@@ -90,15 +90,22 @@ $(TOP)/floorplan.mk: $(TOP)/synth/netlist.v $(QUAD)/abstract/epd_quad.lef $(call
 # The netlist goes in as the flow's synthesis result, and make -o keeps the flow
 # from synthesizing again; a new netlist removes the first database, so that
 # every stage is redone. The SDC is sourced from its own folder, because it
-# reads the files beside it.
+# reads the files beside it. The flow's own make follows dates and knows nothing
+# of the hooks, so a change to any input of placement removes the floorplan and
+# placement databases and the flow redoes them all.
+PLACE_INPUTS      = flow/common.mk tools/tools.mk $(addprefix flow/,tracks.tcl fastroute.tcl scan_swap.tcl place_repair.tcl)
+QUAD_PLACE_INPUTS = $(PLACE_INPUTS) flow/epd_quad/config.mk $(QUAD_CONSTRAINTS) \
+                    $(addprefix flow/,pins_quad.tcl macro_place_quad.tcl pdn_quad.tcl scan_stitch.tcl)
+TOP_PLACE_INPUTS  = $(PLACE_INPUTS) flow/esraj_epd/config.mk $(TOP_CONSTRAINTS) \
+                    $(addprefix flow/,pins_top.tcl macro_place_top.tcl pdn_top.tcl scan_stitch_top.tcl)
 place-quad: $(QUAD_RESULTS)/3_place.odb
 $(QUAD_RESULTS)/1_2_yosys.v: $(QUAD)/synth/netlist.v
 	mkdir -p $(QUAD_RESULTS)
 	cp $< $@
 	echo "source $(abspath $(QUAD_SDC))" > $(QUAD_RESULTS)/1_2_yosys.sdc
 	rm -f $(QUAD_RESULTS)/1_synth.odb
-$(QUAD_RESULTS)/3_place.odb: $(QUAD_RESULTS)/1_2_yosys.v $(QUAD)/floorplan.mk \
-                             $(call stamp,place-quad,$(wildcard flow/*.tcl flow/*.mk flow/epd_quad/*) $(QUAD_CONSTRAINTS))
+$(QUAD_RESULTS)/3_place.odb: $(QUAD_RESULTS)/1_2_yosys.v $(QUAD)/floorplan.mk $(call stamp,place-quad,$(QUAD_PLACE_INPUTS))
+	rm -f $(QUAD_RESULTS)/2_* $(QUAD_RESULTS)/3_*
 	$(QUAD_FLOW) place
 
 place-top: $(TOP_RESULTS)/3_place.odb
@@ -108,19 +115,20 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP)/synth/netlist.v
 	echo "source $(abspath $(TOP_SDC))" > $(TOP_RESULTS)/1_2_yosys.sdc
 	rm -f $(TOP_RESULTS)/1_synth.odb
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP)/floorplan.mk $(QUAD)/abstract/epd_quad.lef \
-                            $(call stamp,place-top,$(wildcard flow/*.tcl flow/*.mk flow/esraj_epd/*) $(TOP_CONSTRAINTS))
+                            $(call stamp,place-top,$(TOP_PLACE_INPUTS))
+	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	$(TOP_FLOW) place
 
 # PLACED VIEWS
 # DEF for the early sign-off run and the floorplan check, netlist for equivalence
 QUAD_PLACED    := $(QUAD)/placed
-$(QUAD_PLACED)/epd_quad.def: $(QUAD_RESULTS)/3_place.odb flow/write_views.tcl
+$(QUAD_PLACED)/epd_quad.def: $(QUAD_RESULTS)/3_place.odb $(call stamp,views-placed,flow/write_views.tcl)
 	mkdir -p $(QUAD_PLACED)
 	VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(QUAD_PLACED)/epd_quad.v \
 	  $(call layout_script,flow/write_views.tcl,$(QUAD_PLACED)/views.log)
 
 TOP_PLACED     := $(TOP)/placed
-$(TOP_PLACED)/esraj_epd.def: $(TOP_RESULTS)/3_place.odb flow/write_views.tcl
+$(TOP_PLACED)/esraj_epd.def: $(TOP_RESULTS)/3_place.odb $(call stamp,views-placed,flow/write_views.tcl)
 	mkdir -p $(TOP_PLACED)
 	VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(TOP_PLACED)/esraj_epd.v \
 	  $(call layout_script,flow/write_views.tcl,$(TOP_PLACED)/views.log)
@@ -144,11 +152,11 @@ check-floorplan-top: $(TOP_PLACED)/esraj_epd.def
 
 # PICTURES
 image-quad: $(QUAD_PLACED)/epd_quad.png
-$(QUAD_PLACED)/epd_quad.png: $(QUAD_PLACED)/epd_quad.def flow/save_image.tcl
+$(QUAD_PLACED)/epd_quad.png: $(QUAD_PLACED)/epd_quad.def $(call stamp,image,flow/save_image.tcl)
 	IMAGE_LEFS="$(STDCELL_LEFS) $(QUAD_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=1.5 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/save_image.tcl > $(QUAD_PLACED)/image.log 2>&1
 image-top: $(TOP_PLACED)/esraj_epd.png
-$(TOP_PLACED)/esraj_epd.png: $(TOP_PLACED)/esraj_epd.def flow/save_image.tcl
+$(TOP_PLACED)/esraj_epd.png: $(TOP_PLACED)/esraj_epd.def $(call stamp,image,flow/save_image.tcl)
 	IMAGE_LEFS="$(STDCELL_LEFS) $(TOP_LEFS) $(QUAD)/abstract/epd_quad.lef" IMAGE_DEF=$< IMAGE_PNG=$@ \
 	IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/save_image.tcl > $(TOP_PLACED)/image.log 2>&1
 
@@ -162,7 +170,7 @@ abstract-quad: $(QUAD_ABSTRACT)/epd_quad.lef
 ifeq ($(QUAD_VIEWS_FROM),routed)
 $(QUAD_ABSTRACT)/epd_quad.lef: $(QUAD_ABSTRACT)/routed.done
 else
-$(QUAD_ABSTRACT)/epd_quad.lef: $(QUAD_RESULTS)/3_place.odb flow/write_abstract.tcl
+$(QUAD_ABSTRACT)/epd_quad.lef: $(QUAD_RESULTS)/3_place.odb $(call stamp,abstract-placed,flow/write_abstract.tcl)
 	mkdir -p $(QUAD_ABSTRACT)
 	grep -v set_driving_cell $(QUAD_RESULTS)/3_place.sdc > $(QUAD_ABSTRACT)/epd_quad.sdc
 	for corner in fast typ slow; do \

@@ -1,27 +1,27 @@
 # PARTITION BACK END
 # Each stage removes its own database and lets the flow redo it and every later
-# one. The stages depend on the detailed placement's database rather than on
-# place-quad, whose rule follows every flow script of both levels.
+# one. A stage is redone when an earlier database or the content of its own
+# hooks and settings changes.
 QUAD_THREADS    = 8
 QUAD_FINAL     := $(QUAD)/final
 QUAD_PLACED_DB := $(QUAD_RESULTS)/3_5_place_dp.odb
 
 .PHONY: cts-quad grt-quad route-quad eco-quad final-quad views-quad image-final-quad
 
-$(QUAD_PLACED_DB):
-	$(MAKE) place-quad
+$(QUAD_PLACED_DB): $(QUAD_RESULTS)/3_place.odb
+	test -f $@
 
 # CLOCK TREE AND TIMING REPAIR
 cts-quad: $(QUAD_RESULTS)/4_cts.odb
 $(QUAD_RESULTS)/4_cts.odb: private FLOW_THREADS = $(QUAD_THREADS)
-$(QUAD_RESULTS)/4_cts.odb: $(QUAD_PLACED_DB) flow/post_cts.tcl flow/epd_quad/config.mk
+$(QUAD_RESULTS)/4_cts.odb: $(QUAD_PLACED_DB) $(call stamp,cts-quad,flow/post_cts.tcl)
 	rm -f $(QUAD_RESULTS)/4_1_cts.odb
 	$(QUAD_FLOW) cts
 
 # GLOBAL ROUTE, REPAIR ON ITS WIRES AND ANTENNA DIODES
 grt-quad: $(QUAD_RESULTS)/5_1_grt.odb
 $(QUAD_RESULTS)/5_1_grt.odb: private FLOW_THREADS = $(QUAD_THREADS)
-$(QUAD_RESULTS)/5_1_grt.odb: $(QUAD_RESULTS)/4_cts.odb flow/route_setup.tcl flow/fastroute.tcl
+$(QUAD_RESULTS)/5_1_grt.odb: $(QUAD_RESULTS)/4_cts.odb $(call stamp,grt-quad,flow/route_setup.tcl)
 	rm -f $(QUAD_RESULTS)/5_1_grt.odb
 	$(QUAD_FLOW) grt
 
@@ -35,7 +35,7 @@ $(QUAD_RESULTS)/5_2_route.odb: $(QUAD_RESULTS)/5_1_grt.odb
 # REPAIR ON EXTRACTED WIRES AND FILL CELLS
 eco-quad: $(QUAD_RESULTS)/5_route.odb
 $(QUAD_RESULTS)/5_route.odb: private FLOW_THREADS = $(QUAD_THREADS)
-$(QUAD_RESULTS)/5_route.odb: $(QUAD_RESULTS)/5_2_route.odb $(PNR_ROUTED_REPAIR_TCL)
+$(QUAD_RESULTS)/5_route.odb: $(QUAD_RESULTS)/5_2_route.odb $(call stamp,eco-quad,$(PNR_ROUTED_REPAIR_TCL))
 	rm -f $(QUAD_RESULTS)/5_3_fillcell.odb
 	$(QUAD_FLOW) route
 
@@ -48,7 +48,7 @@ $(QUAD_RESULTS)/6_final.gds: $(QUAD_RESULTS)/5_route.odb
 # Deliverables: DEF, netlist, GDS, parasitics, scan chains and a picture. The
 # netlist keeps the antenna diodes, whose pins the parasitics name.
 final-quad: $(QUAD_FINAL)/epd_quad.gds $(QUAD_FINAL)/epd_quad.png
-$(QUAD_FINAL)/epd_quad.gds: $(QUAD_RESULTS)/6_final.gds flow/final_netlist.tcl
+$(QUAD_FINAL)/epd_quad.gds: $(QUAD_RESULTS)/6_final.gds $(call stamp,final-netlist,flow/final_netlist.tcl)
 	mkdir -p $(QUAD_FINAL)
 	cp $(QUAD_RESULTS)/6_final.def $(QUAD_FINAL)/epd_quad.def
 	NETLIST_ODB=$(QUAD_RESULTS)/6_final.odb NETLIST_FILE=$(QUAD_FINAL)/epd_quad.v \
@@ -58,7 +58,7 @@ $(QUAD_FINAL)/epd_quad.gds: $(QUAD_RESULTS)/6_final.gds flow/final_netlist.tcl
 	cp $< $@
 
 image-final-quad: $(QUAD_FINAL)/epd_quad.png
-$(QUAD_FINAL)/epd_quad.png: $(QUAD_FINAL)/epd_quad.gds flow/save_image.tcl
+$(QUAD_FINAL)/epd_quad.png: $(QUAD_FINAL)/epd_quad.gds $(call stamp,image,flow/save_image.tcl)
 	IMAGE_LEFS="$(STDCELL_LEFS) $(QUAD_LEFS)" IMAGE_DEF=$(QUAD_FINAL)/epd_quad.def IMAGE_PNG=$@ IMAGE_RESOLUTION=1.5 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/save_image.tcl > $(QUAD_FINAL)/image.log 2>&1
 
@@ -66,7 +66,7 @@ $(QUAD_FINAL)/epd_quad.png: $(QUAD_FINAL)/epd_quad.gds flow/save_image.tcl
 # The SDC loses its driving cells, which would count the clock port's driver
 # into every arc, and the flow's own hold margin on the memory clock pins.
 views-quad: $(QUAD_ABSTRACT)/routed.done
-$(QUAD_ABSTRACT)/routed.done: $(QUAD_FINAL)/epd_quad.gds flow/partition_views.tcl
+$(QUAD_ABSTRACT)/routed.done: $(QUAD_FINAL)/epd_quad.gds $(call stamp,views-routed,flow/partition_views.tcl)
 	mkdir -p $(QUAD_ABSTRACT)
 	grep -v -e set_driving_cell -e 'set_clock_uncertainty -hold .* \[get_pins' $(QUAD_RESULTS)/6_final.sdc \
 	  > $(QUAD_ABSTRACT)/epd_quad.sdc

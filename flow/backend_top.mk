@@ -1,7 +1,7 @@
 # TOP BACK END
 # Each stage removes its own database and lets the flow redo it and every later
-# one. The stages start from the detailed placement's database rather than from
-# place-top, whose rule follows every flow script of both levels.
+# one. A stage is redone when an earlier database or the content of its own
+# hooks and settings changes.
 TOP_THREADS    = 6
 TOP_FINAL     := $(TOP)/final
 TOP_PLACED_DB := $(TOP_RESULTS)/3_5_place_dp.odb
@@ -9,8 +9,8 @@ QUAD_VIEWS     = $(QUAD_ABSTRACT)/epd_quad.lef $(QUAD_ABSTRACT)/epd_quad_slow.li
 
 .PHONY: cts-top grt-top route-top final-top image-final-top clocks-top signoff
 
-$(TOP_PLACED_DB):
-	$(MAKE) place-top
+$(TOP_PLACED_DB): $(TOP_RESULTS)/3_place.odb
+	test -f $@
 
 # RECORD MEMORY VIEWS FOR THE FLOW
 # The kit's Liberty limits A_DOUT to 6.4e-14 in a library whose unit is the pF:
@@ -29,7 +29,7 @@ $(TOP_RESULTS)/1_2_yosys.v: | $(RECORD_FLOW_LIBS)
 # The tree allows for the partitions' own insertion from their views.
 cts-top: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/4_cts.odb: private FLOW_THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/4_cts.odb: $(TOP_PLACED_DB) $(QUAD_VIEWS) flow/esraj_epd/config.mk \
+$(TOP_RESULTS)/4_cts.odb: $(TOP_PLACED_DB) $(QUAD_VIEWS) \
                           $(call stamp,cts-top,$(TOP_CONSTRAINTS) $(addprefix flow/,post_cts_top.tcl \
                             shift_balance_top.tcl partition_balance_top.tcl port_buffers_top.tcl))
 	rm -f $(TOP_RESULTS)/4_1_cts.odb
@@ -38,14 +38,15 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_PLACED_DB) $(QUAD_VIEWS) flow/esraj_epd/config.m
 # GLOBAL ROUTE, ANTENNA DIODES AND REPAIR ON ITS WIRES
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/5_1_grt.odb: private FLOW_THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/antenna_top.tcl flow/fastroute.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,grt-top,flow/antenna_top.tcl)
 	rm -f $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) grt
 
 # DETAILED ROUTE, ANTENNA REPAIR AND FILL CELLS
 route-top: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: private FLOW_THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/post_route_top.tcl $(TOOLS_DIR)/routed_repair_top.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb \
+                          $(call stamp,route-top,flow/post_route_top.tcl $(TOOLS_DIR)/routed_repair_top.tcl)
 	rm -f $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_FLOW) route
 
@@ -60,7 +61,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(QUAD)/final/epd_quad.gd
 # chain file lists every flop and lockup latch in shift order (chain, position,
 # instance, tree), with each partition's chain taken from the partition's file.
 final-top: $(TOP_FINAL)/esraj_epd.gds $(TOP_FINAL)/esraj_epd.png
-$(TOP_FINAL)/esraj_epd.gds: $(TOP_RESULTS)/6_final.gds $(QUAD)/final/epd_quad.chains flow/final_netlist.tcl
+$(TOP_FINAL)/esraj_epd.gds: $(TOP_RESULTS)/6_final.gds $(QUAD)/final/epd_quad.chains \
+                             $(call stamp,final-netlist,flow/final_netlist.tcl)
 	mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/esraj_epd.def
 	NETLIST_ODB=$(TOP_RESULTS)/6_final.odb NETLIST_FILE=$(TOP_FINAL)/esraj_epd.v \
@@ -75,7 +77,7 @@ $(TOP_FINAL)/esraj_epd.gds: $(TOP_RESULTS)/6_final.gds $(QUAD)/final/epd_quad.ch
 	cp $< $@
 
 image-final-top: $(TOP_FINAL)/esraj_epd.png
-$(TOP_FINAL)/esraj_epd.png: $(TOP_FINAL)/esraj_epd.gds flow/save_image.tcl
+$(TOP_FINAL)/esraj_epd.png: $(TOP_FINAL)/esraj_epd.gds $(call stamp,image,flow/save_image.tcl)
 	IMAGE_LEFS="$(STDCELL_LEFS) $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef" IMAGE_DEF=$(TOP_FINAL)/esraj_epd.def \
 	IMAGE_PNG=$@ IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/save_image.tcl > $(TOP_FINAL)/image.log 2>&1
