@@ -5,12 +5,17 @@
 # partition's mean arrival and the top's. Each partition's mean is taken as its
 # pin's slow arrival plus the middle of the view's clock-tree paths, derated
 # late as the partition's own cells are, and an early pin is padded one buffer
-# at a time until it is within half a buffer of the mean of the top's vclk
-# registers.
+# at a time until it is within half a buffer of its target.
+# The target is 0.09 ns early of the mean of the top's vclk registers, because
+# these placement estimates read the top's deep vclk tree 0.14 ns slower than
+# the routed and extracted tree, and the partitions' pins only 0.03 to 0.08 ns
+# slower: padded to the mean, the partitions came out 0.075 to 0.105 ns late in
+# the flat clock report of the routed top.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pad_cell sg13g2_buf_8
 set pad_step 0.10    ;# about one such buffer at the slow corner
+set target_offset -0.09
 set late_derate 1.05
 
 set view [open $::env(PARTITION_VIEWS)/epd_quad_slow.lib]
@@ -48,7 +53,7 @@ foreach partition [get_cells -filter "ref_name == epd_quad"] {
   for {set round 0} {$round < 6} {incr round} {
     set offset [expr {[get_property $clock_pin arrival_max_rise] + $inside - $top_mean}]
     utl::info FLW 996 [format "%s: mean arrival %+.3f ns from the top's" $name $offset]
-    if { $offset >= -$pad_step / 2 } {
+    if { $offset >= $target_offset - $pad_step / 2 } {
       break
     }
     set pad [insert_buffer -buffer_cell $pad_cell -load_pins $clock_pin -buffer_name ${name}_clock_pad \
