@@ -152,6 +152,17 @@ def testbench(top, ports, chains, clock, period, held, patterns):
     return "\n".join(lines) + "\n"
 
 
+def scan_flops(modules, cells, module, scan_input, prefix=""):
+    # Every scan flop below the module, by instance path
+    for instance, (master, _) in modules[module].instances.items():
+        if master in modules:
+            yield from scan_flops(modules, cells, master, scan_input, f"{prefix}{instance}/")
+        elif master in cells:
+            cell = cells[master]
+            if scan_input in cell["pins"] and cell["sequential"] and not cell["latch"]:
+                yield prefix + instance
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a stitched netlist")
     parser.add_argument("--top", required=True)
@@ -192,6 +203,9 @@ def main():
         on_chains = {flop for chain in chains for flop in chain[4]}
         if len(on_chains) != sum(chain[2] for chain in chains):
             raise Failure("a flop stands on two chains")
+        off_chains = sorted(set(scan_flops(modules, cells, args.top, args.scan_data)) - on_chains)
+        if off_chains:
+            raise Failure(f"{len(off_chains)} scan flops stand on no chain, such as {', '.join(off_chains[:3])}")
 
         generator = random.Random(1)
         patterns = ["".join(generator.choice("01") for _ in range(chain[2] + EXTRA_CYCLES)) for chain in chains]
