@@ -116,3 +116,6 @@ scan-shift-top: $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST)
 	$(scan_shift) --top esraj_epd --label esraj_epd --netlist $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST) \
 	  --liberty $(CHECK_LIBS_slow) --models $(TOP_MODELS) --clock sclk=20.0 \
 	  --hold test_mode=1 scan_en=1 rst_vclk_n=1 rst_aclk_n=1 rst_mclk_n=1 --work $(CHECKS)/scan_shift/esraj_epd
+
+# STRICT ANTENNA CHECK
+include scripts/antenna.mk

@@ -1,0 +1,38 @@
+# STRICT ANTENNA CHECK
+# The partition's abstract carries no antenna values, so the router cannot see
+# a gate inside a partition that a top-level wire joins. The kit's deck counts
+# a diode on every layer once any metal joins it, and so passes most of these.
+# This check counts a diode only on the layers that already join it.
+ANTENNA_WORK      = $(BUILD)/checks/antenna_strict
+ANTENNA_SELFTEST  = $(BUILD)/selftest/antenna
+ANTENNA_QUAD_GDS ?= $(BUILD)/flow/epd_quad/final/epd_quad.gds
+ANTENNA_TOP_GDS  ?= $(BUILD)/flow/esraj_epd/final/esraj_epd.gds
+ANTENNA_DECKS     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+antenna_strict    = $(PYTHON) scripts/antenna_strict.py --deck-dir $(ANTENNA_DECKS)
+
+# The GDS files are not prerequisites, because their rules would redo the
+# flow; a missing file fails the check instead.
+.PHONY: antenna-strict selftest-antenna-strict
+antenna-strict:
+	status=0; \
+	$(antenna_strict) --gds $(ANTENNA_QUAD_GDS) --top epd_quad --label epd_quad \
+	  --work $(ANTENNA_WORK)/epd_quad || status=1; \
+	$(antenna_strict) --gds $(ANTENNA_TOP_GDS) --top esraj_epd --label esraj_epd \
+	  --work $(ANTENNA_WORK)/esraj_epd || status=1; \
+	exit $$status
+
+# SELF-TEST: one inverter whose input carries a large Metal1 plate
+# The layout is drawn with the klayout module, which PYTHON_EXE has; python3
+# serves when it has the module too.
+LAYOUT_PYTHON = $(or $(PYTHON_EXE),$(shell python3 -c 'import klayout.db' > /dev/null 2>&1 && echo python3))
+
+selftest-antenna-strict:
+	@test -n "$(LAYOUT_PYTHON)" || \
+	  { echo "SELFTEST antenna-strict: FAIL: no Python with the klayout module (set PYTHON_EXE)"; exit 1; }
+	rm -rf $(ANTENNA_SELFTEST)
+	$(LAYOUT_PYTHON) scripts/antenna_bad_gds.py --output $(ANTENNA_SELFTEST)/antenna_bad.gds --top antenna_bad
+	scripts/expect_failure.sh antenna-strict $(ANTENNA_SELFTEST)/check.log \
+	  $(antenna_strict) --gds $(ANTENNA_SELFTEST)/antenna_bad.gds --top antenna_bad --label antenna_bad \
+	  --work $(ANTENNA_SELFTEST)/work
+	@grep -Eq '^antenna_strict_markers_antenna_bad [1-9][0-9]* 0 FAIL$$' $(ANTENNA_SELFTEST)/check.log || \
+	  { echo "SELFTEST antenna-strict: FAIL: the check failed without an antenna marker"; exit 1; }
