@@ -119,3 +119,7 @@ scan-shift-top: $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST)
 
 # STRICT ANTENNA CHECK
 include scripts/antenna.mk
+
+# SELF-TESTS
+include scripts/selftest.mk
+include scripts/selftest_sim.mk

@@ -42,6 +42,9 @@ step floorplan-quad 5 make --no-print-directory check-floorplan-quad
 step flow-top 40 make --no-print-directory QUAD_VIEWS_FROM=placed place-top check-flow-top
 step floorplan-top 5 make --no-print-directory QUAD_VIEWS_FROM=placed check-floorplan-top
 
+# The floorplan and flow checks fail on planted faults
+step selftest 10 make --no-print-directory selftest-floorplan selftest-flow-logs
+
 # CONSTRAINTS OF BOTH PLACED LEVELS
 step early-quad 20 signoff run signoff/epd_quad.toml --early build/flow/epd_quad/placed/epd_quad.def \
   --out "$out/signoff-early-quad"

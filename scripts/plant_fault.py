@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+
+class Failure(Exception):
+    pass
+
+
+def replace_text(text, find, replace):
+    count = text.count(find)
+    if count != 1:
+        raise Failure(f"{find!r} is found {count} times, not once")
+    return text.replace(find, replace), f"{find!r} replaced by {replace!r}"
+
+
+def pin_span(text, instance, pin):
+    # An escaped instance name ends at white space, a plain one may run straight into its pin list.
+    header = re.compile(rf"^[ \t]*[\w$]+[ \t]+\\?{re.escape(instance)}\s*\(", re.M)
+    found = list(header.finditer(text))
+    if len(found) != 1:
+        raise Failure(f"instance {instance} is found {len(found)} times, not once")
+    start = found[0].end()
+    end = text.find(";", start)
+    if end < 0:
+        raise Failure(f"instance {instance} has no end")
+
+    connection = re.compile(rf"\.{re.escape(pin)}\s*\(\s*(.*?)\s*\)", re.S)
+    pins = list(connection.finditer(text, start, end))
+    if len(pins) != 1:
+        raise Failure(f"pin {pin} of {instance} is found {len(pins)} times, not once")
+    return pins[0]
+
+
+def reconnect_pin(text, instance, pin, net):
+    found = pin_span(text, instance, pin)
+    old = found.group(1)
+    if old.strip() == net.strip():
+        raise Failure(f"pin {pin} of {instance} is on {net} already")
+    if net.startswith("\\"):
+        net += " "
+    return text[:found.start(1)] + net + text[found.end(1):], f"{instance}/{pin} moved from {old} to {net}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a copy of a source with one planted fault")
+    commands = parser.add_subparsers(dest="command", required=True)
+    text_command = commands.add_parser("text", help="replace a piece of text found exactly once")
+    text_command.add_argument("--find", required=True)
+    text_command.add_argument("--replace", required=True)
+    pin_command = commands.add_parser("pin", help="move one pin of one netlist instance to another net")
+    pin_command.add_argument("--instance", required=True, help="instance name without the escape")
+    pin_command.add_argument("--pin", required=True)
+    target = pin_command.add_mutually_exclusive_group(required=True)
+    target.add_argument("--net")
+    target.add_argument("--net-of", help="INSTANCE/PIN whose net the pin joins")
+    for command in (text_command, pin_command):
+        command.add_argument("source")
+        command.add_argument("copy")
+    args = parser.parse_args()
+
+    try:
+        if os.path.abspath(args.source) == os.path.abspath(args.copy):
+            raise Failure("the copy would overwrite its source")
+        with open(args.source) as source:
+            text = source.read()
+        if args.command == "text":
+            planted, change = replace_text(text, args.find, args.replace)
+        else:
+            net = args.net
+            if args.net_of:
+                other, _, other_pin = args.net_of.rpartition("/")
+                net = pin_span(text, other, other_pin).group(1)
+            planted, change = reconnect_pin(text, args.instance, args.pin, net)
+        if planted == text:
+            raise Failure("the copy is unchanged")
+        os.makedirs(os.path.dirname(os.path.abspath(args.copy)), exist_ok=True)
+        with open(args.copy, "w") as copy:
+            copy.write(planted)
+    except (Failure, OSError) as error:
+        print(f"plant_fault: FAIL: {args.source}: {error}")
+        return 1
+
+    print(f"plant_fault: {args.copy}: {change}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

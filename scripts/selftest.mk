@@ -1,0 +1,84 @@
+# SELF-TESTS OF THE PROJECT CHECKS
+# Each target plants one fault in a copy of a real input under build/selftest
+# and runs a check on it through scripts/expect_failure.sh, which succeeds
+# only when the check fails. A planting step that changes nothing stops the
+# target, so that no self-test runs on an unchanged input.
+SELFTEST       := $(BUILD)/selftest
+EXPECT_FAILURE  = scripts/expect_failure.sh
+
+.PHONY: selftest selftest-floorplan selftest-flow-logs selftest-hold-buffers selftest-flat-timing \
+        selftest-flat-timing-spef selftest-clock-report
+selftest: selftest-floorplan selftest-flow-logs selftest-hold-buffers selftest-flat-timing \
+          selftest-flat-timing-spef selftest-clock-report selftest-reset-x selftest-scan-shift \
+          selftest-scan-chain-cut selftest-antenna-strict
+
+# $(call changed,ORIGINAL,COPY) stops when the planting left the copy unchanged
+changed = if cmp -s $(1) $(2); then echo "SELFTEST: planting changed nothing in $(2)"; exit 1; fi
+
+# FLOORPLAN: tap memory u_mem0 turned from W to E, its pins away from its lanes
+selftest-floorplan: $(QUAD_PLACED)/epd_quad.def
+	mkdir -p $(SELFTEST)/floorplan
+	sed -E '/^ *- u_mem0\\\/u_macro RM_/s/\) W ;/) E ;/' $< > $(SELFTEST)/floorplan/epd_quad.def
+	$(call changed,$<,$(SELFTEST)/floorplan/epd_quad.def)
+	$(EXPECT_FAILURE) floorplan $(SELFTEST)/floorplan/check.log \
+	  $(PYTHON) scripts/check_floorplan.py --level partition --def $(SELFTEST)/floorplan/epd_quad.def \
+	  --lef $(STDCELL_LEFS) $(QUAD_LEFS) --settings flow/common.mk flow/epd_quad/config.mk \
+	  --floorplan $(QUAD)/floorplan.mk
+
+# FLOW CHECK: one placed cell's VDD pin left open
+selftest-flow-logs: $(QUAD_RESULTS)/3_place.odb
+	mkdir -p $(SELFTEST)/flow_logs/results
+	PLANT_ODB_IN=$< PLANT_ODB_OUT=$(SELFTEST)/flow_logs/results/3_place.odb \
+	  $(call layout_script,scripts/plant_open_supply.tcl,$(SELFTEST)/flow_logs/plant.log)
+	cp $(QUAD_RESULTS)/3_place.sdc $(SELFTEST)/flow_logs/results/3_place.sdc
+	$(EXPECT_FAILURE) flow-logs $(SELFTEST)/flow_logs/check.log \
+	  $(MAKE) -s --no-print-directory selftest-flow-logs-run
+.PHONY: selftest-flow-logs-run
+selftest-flow-logs-run:
+	$(call check_flow,$(SELFTEST)/flow_logs,$(SELFTEST)/flow_logs/results,$(QUAD)/logs/ihp-sg13g2/epd_quad/base,\
+	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(QUAD_LIBS),4)
+
+# HOLD BUFFERS: every hold buffer of the routed partition given a 16x master
+selftest-hold-buffers: $(QUAD_FINAL)/epd_quad.def
+	mkdir -p $(SELFTEST)/hold_buffers
+	sed -E 's/^( *- hold[0-9]+ )sg13g2_[a-z0-9_]+/\1sg13g2_buf_16/' $< > $(SELFTEST)/hold_buffers/epd_quad.def
+	$(call changed,$<,$(SELFTEST)/hold_buffers/epd_quad.def)
+	$(EXPECT_FAILURE) hold-buffers $(SELFTEST)/hold_buffers/check.log \
+	  $(PYTHON) scripts/hold_buffers.py --level epd_quad --def $(SELFTEST)/hold_buffers/epd_quad.def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) --logs '$(QUAD)/logs/ihp-sg13g2/epd_quad/base/*.log' \
+	  --limit 10
+
+# FLAT TIMING: every buffer of the routed partition turned into a delay cell,
+# whose pins have the same names, so that the parasitics still apply
+selftest-flat-timing: $(QUAD_FINAL)/epd_quad.v $(TOP_FINAL)/esraj_epd.v
+	mkdir -p $(SELFTEST)/flat_timing
+	sed -E 's/^( *)sg13g2_buf_[0-9]+ /\1sg13g2_dlygate4sd3_1 /' $(QUAD_FINAL)/epd_quad.v \
+	  > $(SELFTEST)/flat_timing/epd_quad.v
+	$(call changed,$(QUAD_FINAL)/epd_quad.v,$(SELFTEST)/flat_timing/epd_quad.v)
+	$(EXPECT_FAILURE) flat-timing $(SELFTEST)/flat_timing/check.log \
+	  $(MAKE) -s --no-print-directory flat-timing CHECKS=$(SELFTEST)/flat_timing/checks CHECK_CLOCK_TREE=1 \
+	  CHECK_QUAD_NETLIST=$(SELFTEST)/flat_timing/epd_quad.v CHECK_TOP_NETLIST=$(TOP_FINAL)/esraj_epd.v \
+	  CHECK_QUAD_SPEF=$(QUAD_FINAL)/epd_quad.spef CHECK_TOP_SPEF=$(TOP_FINAL)/esraj_epd.spef
+
+# FLAT TIMING: the partition's parasitics missing, a figure it cannot compute
+selftest-flat-timing-spef: $(QUAD_FINAL)/epd_quad.v $(TOP_FINAL)/esraj_epd.v
+	mkdir -p $(SELFTEST)/flat_timing_spef
+	$(EXPECT_FAILURE) flat-timing-spef $(SELFTEST)/flat_timing_spef/check.log \
+	  $(MAKE) -s --no-print-directory flat-timing CHECKS=$(SELFTEST)/flat_timing_spef/checks CHECK_CLOCK_TREE=1 \
+	  CHECK_QUAD_NETLIST=$(QUAD_FINAL)/epd_quad.v CHECK_TOP_NETLIST=$(TOP_FINAL)/esraj_epd.v \
+	  CHECK_QUAD_SPEF=$(SELFTEST)/flat_timing_spef/missing.spef CHECK_TOP_SPEF=$(TOP_FINAL)/esraj_epd.spef
+
+# CLOCK REPORT: every u_quad0 sink of the routed top 0.3 ns later at the slow
+# corner in functional mode, with the other arrivals as measured
+selftest-clock-report: $(CHECKS)/clock_report/func_slow.txt
+	rm -rf $(SELFTEST)/clock_report
+	mkdir -p $(SELFTEST)/clock_report
+	cp $(CHECKS)/clock_report/*.txt $(SELFTEST)/clock_report/
+	awk '$$1 == "sink" && $$2 ~ /^u_quad0\// { $$5 += 0.3; $$6 += 0.3 } { print }' $< \
+	  > $(SELFTEST)/clock_report/func_slow.txt
+	$(call changed,$<,$(SELFTEST)/clock_report/func_slow.txt)
+	$(EXPECT_FAILURE) clock-report $(SELFTEST)/clock_report/check.log \
+	  $(PYTHON) scripts/clock_report.py --arrivals $(SELFTEST)/clock_report/*.txt \
+	  --netlist $(TOP_FINAL)/esraj_epd.v $(QUAD_FINAL)/epd_quad.v --liberty $(CHECK_LIBS_slow) \
+	  --top esraj_epd --partitions $(PARTITIONS) --skew-limit 0.6 --insertion-limit 5.1 \
+	  --aclk-offset-limit 0.3 --partition-offset-limit 0.1 --forwarded-offset-limit 0.3
