@@ -85,7 +85,7 @@ stage = "layout"
 reason = "scan flops and chains are inserted after synthesis, and the RTL ties the scan outputs low"
 
 # DECKS
-# The release leaves the kit's extra rules out above 10,000 cells, and the
-# placed partition has about 15,000, so every run here does the same.
+# The kit's extra rules run here too, although a release leaves them out above
+# 10,000 cells, because the top reads the partition as a black box.
 [decks]
-extra_rules = false
+extra_rules = true
