@@ -115,12 +115,15 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the derived deck, report and log")
     parser.add_argument("--deck-dir", default=os.path.join(os.environ.get("PDK_ROOT", ""),
                                                            "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"))
+    parser.add_argument("--kit-deck", action="store_true",
+                        help="run the kit's deck unchanged, in place, as a reference for the self-test")
     parser.add_argument("--klayout", default="klayout")
     parser.add_argument("--timeout", type=int, default=7200, help="seconds")
     parser.add_argument("--locations", type=int, default=3, help="marker locations printed for each category")
     args = parser.parse_args()
 
-    figure = f"antenna_strict_markers_{args.label}"
+    name = "antenna_kit" if args.kit_deck else "antenna_strict"
+    figure = f"{name}_markers_{args.label}"
     try:
         # KLayout takes a relative report path from the layout's folder.
         gds = os.path.abspath(args.gds)
@@ -128,21 +131,26 @@ def main():
         if not os.path.isfile(gds):
             raise Failure(f"no GDS at {gds}")
         os.makedirs(work, exist_ok=True)
-        deck = os.path.join(work, "antenna_strict.drc")
         report = os.path.join(work, f"{args.label}.lyrdb")
         log = os.path.join(work, f"{args.label}.log")
         if os.path.exists(report):
             os.remove(report)
 
-        derive_deck(args.deck_dir, deck)
+        if args.kit_deck:
+            deck = os.path.join(os.path.abspath(args.deck_dir), "antenna.drc")
+            if not os.path.isfile(deck):
+                raise Failure(f"no antenna deck at {deck}")
+        else:
+            deck = os.path.join(work, "antenna_strict.drc")
+            derive_deck(args.deck_dir, deck)
         seconds = run_klayout(args.klayout, deck, gds, args.top, report, log, args.timeout)
         markers = read_report(report)
     except Failure as error:
-        print(f"antenna_strict: {args.label}: FAIL: {error}")
+        print(f"{name}: {args.label}: FAIL: {error}")
         print(f"{figure} - 0 FAIL")
         return 1
 
-    print(f"antenna_strict: {args.label}: {args.top} in {gds} checked in {seconds:.0f} s")
+    print(f"{name}: {args.label}: {args.top} in {gds} checked in {seconds:.0f} s")
     total = 0
     for category in sorted(markers):
         found = markers[category]
@@ -151,7 +159,7 @@ def main():
         for cell, centre in found[:args.locations]:
             where = f"({centre[0]:.2f}, {centre[1]:.2f})" if centre else "(no shape)"
             places.append(where if cell == args.top else f"{where} in {cell}")
-        print(f"antenna_strict: {args.label}: {category} {len(found)} markers, at {' '.join(places)}")
+        print(f"{name}: {args.label}: {category} {len(found)} markers, at {' '.join(places)}")
 
     verdict = "PASS" if total == 0 else "FAIL"
     print(f"{figure} {total} 0 {verdict}")
