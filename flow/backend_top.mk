@@ -105,8 +105,9 @@ clocks-top: $(TOP_FINAL)/esraj_epd.gds
 # check reads the partition's run), then the project's own checks on the final
 # netlists, parasitics and clock trees, and the strict antenna check of both
 # GDS files. Every step runs, and the target fails at the end if any of them
-# failed.
+# failed. SIGNOFF_ARGS=--record renews runs/signoff.csv from both runs.
 SIGNOFF_OUT   := $(BUILD)/signoff
+SIGNOFF_ARGS  ?=
 FINAL_CHECKS   = CHECK_QUAD_NETLIST=$(QUAD)/final/epd_quad.v CHECK_TOP_NETLIST=$(TOP_FINAL)/esraj_epd.v \
                  CHECK_QUAD_SPEF=$(QUAD)/final/epd_quad.spef CHECK_TOP_SPEF=$(TOP_FINAL)/esraj_epd.spef \
                  CHECK_QUAD_DEF=$(QUAD)/final/epd_quad.def CHECK_TOP_DEF=$(TOP_FINAL)/esraj_epd.def \
@@ -115,8 +116,8 @@ signoff:
 	$(MAKE) final-quad views-quad
 	$(MAKE) final-top
 	status=0; \
-	signoff run signoff/epd_quad.toml --out $(SIGNOFF_OUT)/epd_quad -j 8 || status=1; \
-	signoff run signoff/esraj_epd.toml --out $(SIGNOFF_OUT)/esraj_epd -j 8 || status=1; \
+	signoff run signoff/epd_quad.toml --out $(SIGNOFF_OUT)/epd_quad -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/esraj_epd.toml --out $(SIGNOFF_OUT)/esraj_epd -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) antenna-strict || status=1; \
 	exit $$status
