@@ -211,6 +211,16 @@ module esraj_epd_tb;
   int          vblock_until = 0;               // pattern samples up to this edge are dropped by the vclk reset
   bit          loose[16];                      // code not predicted: taps moved by an unmodelled LMS
 
+  // fate of every pattern edge checked while fate_on is set
+  typedef struct {
+    int pin;
+    int cyc;
+    bit out;
+  } fate_t;
+
+  bit          fate_on = 1'b0;
+  fate_t       fates[$];
+
   bit          lane_idle[16];
   int          lane_cycle[16];
   int          lane_last[16];
@@ -459,6 +469,8 @@ module esraj_epd_tb;
         e = pending[c].pop_front();
         if (e.idle)
           lane_make_idle(c);
+        if (fate_on)
+          fates.push_back('{c, e.cyc, valid});
         if (!valid) begin
           if (!e.maybe)
             fail($sformatf("pin %0d: edge sampled at %0d (code %0d) missing at cycle %0d", c, e.cyc, e.code, k));
@@ -2301,6 +2313,82 @@ module esraj_epd_tb;
       verify_taps(1'b1);
     endtask
 
+    // ENABLE FALLING UNDER AN ACCEPTED EDGE
+    // Two busy pins on opposite phases accept an edge in every cycle until one LANE_EN write clears their enables
+    // and that of an idle pin, so their last accepted edge marks the last cycle with the enables at 1. The idle
+    // pin's single edge must come out, exact, when sampled up to that cycle, and must not come out after it.
+    static task automatic enable_fall_trials(int busy_even, int busy_odd, int idle_pin, int first_offset,
+                                             int last_offset);
+      logic [15:0] trio;
+      int offset, start, sample, last_on, first_off, idle_cycle, at_last, after_last;
+      bit idle_out;
+      trio = 16'(1 << busy_even) | 16'(1 << busy_odd) | 16'(1 << idle_pin);
+      at_last = 0;
+      after_last = 0;
+      set_lanes(shadow_lanes[15:0] & ~trio);
+      vwait(16);
+
+      // every offset twice, with the write on either phase of aclk_out
+      for (int trial = 0; trial < 2 * (last_offset - first_offset + 1); trial++) begin
+        offset = first_offset + trial / 2;
+        set_lanes(shadow_lanes[15:0] | trio);
+        traffic(busy_even, 1, 2);
+        traffic(busy_odd, 1, 2);
+        vwait(12 + trial % 2);
+        @(negedge vclk);
+        fates.delete();
+        fate_on = 1'b1;
+        start = cyc;
+        sample = start + offset;
+        script[sample] = (script.exists(sample) ? script[sample] : 16'h0) | 16'(1 << idle_pin);
+        set_lanes(shadow_lanes[15:0] & ~trio);
+        vwait(4);
+        chan_mode[busy_even] = 0;
+        chan_mode[busy_odd] = 0;
+        vwait(16);
+        fate_on = 1'b0;
+        script.delete(sample);
+
+        last_on = -1;
+        first_off = 32'h7fff_ffff;
+        idle_cycle = -1;
+        idle_out = 1'b0;
+        foreach (fates[i])
+          if (fates[i].pin == busy_even || fates[i].pin == busy_odd) begin
+            if (fates[i].out && fates[i].cyc > last_on)
+              last_on = fates[i].cyc;
+            if (!fates[i].out && fates[i].cyc < first_off)
+              first_off = fates[i].cyc;
+          end else if (fates[i].pin == idle_pin) begin
+            idle_cycle = fates[i].cyc;
+            idle_out = fates[i].out;
+          end
+
+        if (last_on < 0 || first_off != last_on + 1)
+          fail($sformatf("pins %0d and %0d: last edge accepted at %0d, first dropped at %0d, expected the next cycle",
+                         busy_even, busy_odd, last_on, first_off));
+        else if (idle_cycle != sample)
+          fail($sformatf("pin %0d: edge sampled at %0d was never checked", idle_pin, sample));
+        else if (sample <= last_on && !idle_out)
+          fail($sformatf("pin %0d: edge sampled at %0d dropped, while pins %0d and %0d accepted edges up to %0d",
+                         idle_pin, sample, busy_even, busy_odd, last_on));
+        else if (sample > last_on && idle_out)
+          fail($sformatf("pin %0d: edge sampled at %0d came out, while pins %0d and %0d accepted edges up to %0d",
+                         idle_pin, sample, busy_even, busy_odd, last_on));
+        if (sample == last_on)
+          at_last++;
+        if (sample == last_on + 1)
+          after_last++;
+      end
+
+      note($sformatf("pin %0d: %0d of %0d edges sampled in the last cycle with the enables at 1, %0d in the next",
+                     idle_pin, at_last, 2 * (last_offset - first_offset + 1), after_last));
+      if (at_last == 0 || after_last == 0)
+        fail($sformatf("pin %0d: %0d edges in the last cycle with the enables at 1 and %0d in the next, expected both",
+                       idle_pin, at_last, after_last));
+      set_lanes(shadow_lanes[15:0] | trio);
+    endtask
+
     // ENABLES
     static task automatic test_enables();
       capture_t stale[$], fresh[$], burst[$];
@@ -2430,6 +2518,11 @@ module esraj_epd_tb;
       counts_check();
       traffic_all(0, 2);
       vwait(20);
+
+      // an idle lane's edge in the last cycle before its enable falls, on lanes 2, 0 and 3 of a partition
+      enable_fall_trials(4, 9, 14, 3, 7);
+      enable_fall_trials(4, 9, 12, 3, 7);
+      enable_fall_trials(4, 9, 15, 3, 7);
       verify_taps(1'b1);
     endtask
 
