@@ -107,7 +107,7 @@ specification now carries, and the bench run, assertion or flow run that covers 
      - high
      - aclk_out is branched from the balanced aclk tree and lies within 0.3 ns of the AXI registers' mean arrival at
        both corners.
-     - flat timing script, after clock tree synthesis
+     - clock report on the routed top (``make clock-report``), +0.153 ns at the slow corner in run M4
    * - S3
      - The step range left out the TMU delay, so an allowed step could oscillate.
      - high

@@ -5,7 +5,9 @@ Runs
 Every run that decided something is listed here, failed ones too, with a record beside this file. Timing is vclk
 setup and hold slack at the stated stage and corner, from the flow's own report after its repair. Before the clock
 tree, clocks are ideal and hold is not repaired, so the hold column shows the exposure that the tree stage must fix.
-Area is standard cells plus macros, with the top's partitions counted as macros.
+Area is standard cells plus macros, with the top's partitions counted as macros. Rows M1 to M4 are ``make signoff``
+from a clean checkout and give sign-off's figures as partition / top: hold at the fast corner, area of standard cells
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +166,47 @@ Area is standard cells plus macros, with the top's partitions counted as macros.
      - 0
      - 237,640
      - ``T3_T10_top_back_end.rst``
+   * - M1
+     - both
+     - eeeb00d
+     - make signoff, PASS both levels and every project check
+     - +0.548 / +0.156
+     - 0
+     - +0.047 / +0.054
+     - 0
+     - 0
+     - 269,810 / 237,645
+     - ``M1_M4_clean_signoff.rst``
+   * - M2
+     - both
+     - cb14cd8
+     - make signoff, PASS both levels, FAIL own clock report
+     - +0.548 / +0.016
+     - 0
+     - +0.047 / +0.067
+     - 0
+     - 0
+     - 269,810 / 238,270
+     - ``M1_M4_clean_signoff.rst``
+   * - M3
+     - both
+     - addffed
+     - make signoff, PASS both levels and every project check
+     - +0.548 / +0.230
+     - 0
+     - +0.047 / +0.040
+     - 0
+     - 0
+     - 269,810 / 240,925
+     - ``M1_M4_clean_signoff.rst``
+   * - M4
+     - both
+     - dfc964d
+     - make signoff --record, PASS both levels and every project check
+     - +0.548 / +0.230
+     - 0
+     - +0.047 / +0.040
+     - 0
+     - 0
+     - 269,810 / 240,925
+     - ``M1_M4_clean_signoff.rst``

@@ -23,16 +23,16 @@ esraj_epd,bench_edges_per_kcycle,8008
 esraj_epd,bench_latency_cycles,10
 esraj_epd,bench_workload_end_ns,23880
 esraj_epd,bench_workload_start_ns,9281
-esraj_epd,cell_area_um2,237645
+esraj_epd,cell_area_um2,240925
 esraj_epd,core_area_um2,6.38925e+06
 esraj_epd,die_area_um2,6.61689e+06
 esraj_epd,excepted_endpoints,172
 esraj_epd,exceptions,14
-esraj_epd,hold_slack_ns,0.053769
+esraj_epd,hold_slack_ns,0.040093
 esraj_epd,max_delays_ns,7.5
 esraj_epd,period_ns,7.5
-esraj_epd,power_mw,146.612
-esraj_epd,setup_slack_ns,0.155994
+esraj_epd,power_mw,146.174
+esraj_epd,setup_slack_ns,0.22978
 esraj_epd,synth_cells,8559
 esraj_epd,timed_endpoints,10212
-esraj_epd,wire_length_um,1.53204e+06
+esraj_epd,wire_length_um,1.53219e+06

@@ -7,39 +7,55 @@ returns. It is built in IHP SG13G2 for vclk = 133.33 MHz as four hardened partit
 256x32 two-port tap memories each) under a top (`esraj_epd`) with the pattern and output stages, the capture FIFO, the
 LMS engine, the AXI4-Lite registers and a 256x64 record memory.
 
-![Top level after routing (run T10)](doc/images/esraj_epd_routed.png)
+![Top level after routing (run M4)](doc/images/esraj_epd_routed.png)
 
-The picture is the routed top of run T10, drawn by `make image-final-top` and scaled to 800 pixels. Both levels have
-passed the sign-off command: `SIGNOFF PASS epd_quad` (run Q5) and `SIGNOFF PASS esraj_epd` (run T10), on RTL 4cde0a0,
-which is frozen. `make signoff` has not yet been run from a clean checkout, so the design is not yet signed off by the
-project's definition.
+The picture is the routed top of run M4, drawn by `make image-final-top` and scaled to 800 pixels. The RTL is frozen
+at 4cde0a0. The design is signed off: `make signoff` from a clean checkout of dfc964d (run M4 in `runs/`) rebuilt
+both levels to GDS and gave `SIGNOFF PASS epd_quad` and `SIGNOFF PASS esraj_epd`, and every project check passed.
 
 ## Targets and results
 
+Figures are from run M4 unless the run column says otherwise.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| vclk setup slack, slow corner, both modes | >= 0 | +0.548 ns partition, +0.156 ns top | Q5, T10 |
-| hold slack, fast and slow corners, both modes | >= 0 | +0.047 ns partition, +0.054 ns top | Q5, T10 |
-| flat timing across the hierarchy | >= 0 | setup +0.288 ns, hold +0.052 ns | T10, `make flat-timing` |
-| clock skew per domain, flat | 0.6 ns | vclk 0.282 ns, sclk in shift 0.412 ns | T10, `make clock-report` |
-| vclk insertion delay | 5.1 ns | about 2.86 ns | T10 |
-| hold buffers per level | under 10% of cell area | 3.65% partition, 5.89% top | Q5, T10 |
-| static IR drop | 1.0% partition, 2.0% top | 0.12% top | T10 |
+| vclk setup slack, slow corner, both modes | >= 0 | +0.548 ns partition, +0.230 ns top | M4 |
+| hold slack, every corner, both modes | >= 0 | +0.047 ns partition, +0.040 ns top | M4 |
+| flat timing across the hierarchy | >= 0 | setup +0.397 ns, hold +0.028 ns | M4, `make flat-timing` |
+| clock skew per domain, flat | 0.6 ns | vclk 0.225 ns, sclk in shift 0.225 ns | M4, `make clock-report` |
+| partition clock offset from the top | 0.1 ns | -0.026 to 0.000 ns | M4, `make clock-report` |
+| aclk_out offset from the AXI registers | 0.3 ns | +0.153 ns | M4, `make clock-report` |
+| vclk insertion delay | 5.1 ns | 2.84 ns | M4 |
+| hold buffers per level | under 10% of cell area | 3.65% partition, 5.99% top | M4, `make hold-buffers` |
+| static IR drop | 1.0% partition, 2.0% top | 0.05% partition, 0.11% top | M4 |
+| power, workload, typical corner | | 30.6 mW partition, 146.2 mW top | M4 |
 | throughput | 8,000 edges per 1,000 vclk cycles | 8,008 | bench workload |
 | LMS rate | at most 6 vclk cycles per record | 6 | bench workload |
 | latency, equal on all pins | at most 12 vclk cycles | 10 | bench workload |
-| DRC, LVS | no violation | clean at both levels (extra rules not run) | Q5, T10 |
-| partition size | 17,000 cells planned | 11,014 cells (HISTORY_DEPTH 4) | S1, Q5 |
-| top size | 10,000 cells planned | 8,559 cells | T10 |
+| coverage, lines and branches | 90% | 99.9% and 99.7% | M4 |
+| mutants caught, all and control | 85% and 70% | 93% and 95% partition, 90% and 95% top | M4 |
+| DRC with the kit's extra rules, LVS | no violation | clean at both levels | M4 |
+| antennas, strict deck across partition edges | no marker | none at either level | M4, `make antenna-strict` |
+| partition size | 17,000 cells planned | 11,014 cells (HISTORY_DEPTH 4) | S1, M4 |
+| top size | 10,000 cells planned | 8,559 cells | M4 |
 
 ## Status
 
-Closed: specification, reference model, frozen RTL, testbench (coverage 99.8% of lines, mutants above both bars),
-constraints by mode, both levels routed to GDS with scan, clock trees and timing views, and both full sign-off runs.
+Closed: specification, reference model, frozen RTL, testbench, constraints by mode, both levels routed to GDS with
+scan, clock trees and timing views, both full sign-off runs from a clean checkout, and the project's own checks,
+each of which `make selftest` shows failing on a planted fault.
 
-Open: `make signoff` from a clean checkout has not been run; the top's scan stitcher stops on placed partition views
-(CI therefore judges the top on its synthesized netlist); the kit's extra DRC rules and metal density are not checked.
-Open sign-off items stand in `signoff/pending`.
+Not checked or open:
+
+* Metal and active density. The kit's global density rules are left out of sign-off, because fill is left to the
+  chip that integrates the block. Without fill, the top's GDS of run M2 reads Activ 32.2%, Metal1 23.7%, Metal2 to
+  Metal4 14 to 16%, Metal5 3.4%, TopMetal1 10.1% and TopMetal2 12.8%, against minimums of 35% (25% on the top
+  metals).
+* The bench's surviving mutants, each argued to change no port in functional operation, are listed in `tb/`.
+* The partition clock offset rests on a pad target in the post-tree hook that allows for the placement estimate's
+  bias (record M1 to M4 in `runs/`). The offset is measured only after routing, by the clock report.
+
+No sign-off item is open, so there is no `signoff/pending`.
 
 ## Using the repository
 
@@ -53,12 +69,17 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's tests, the sign-off function checks (lock, design, bench, coverage, mutants) of the top, the
-partition flow through placement with its equivalence proof and floorplan check, the top's synthesis, and the early
-sign-off of both levels, and ends with a line that counts the steps passed and failed.
+partition flow through placement with its equivalence proof and floorplan check, the top's placement on the placed
+partition's views with its flow and floorplan checks, two of the self-tests, and the early sign-off of both placed
+levels, and ends with a line that counts the steps passed and failed.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each, then the
+project's own checks on the final netlists, parasitics and GDS files. It took 28 minutes here (run M3).
+`make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 Other targets: `make synth-quad synth-top place-quad place-top` build the levels, `make report-quad report-top` print
-placed timing, `make image-quad image-top` draw them, and `make checks` runs the project's own checks
-(`scripts/checks.mk`).
+placed timing, `make image-quad image-top` draw them, `make checks` and `make antenna-strict` run the project's own
+checks (`scripts/checks.mk`), and `make selftest` runs each of them on a planted fault.
 
 | folder | contents |
 |---|---|
