@@ -36,6 +36,7 @@ Figures are from run M4 unless the run column says otherwise.
 | mutants caught, all and control | 85% and 70% | 93% and 95% partition, 90% and 95% top | M4 |
 | DRC with the kit's extra rules, LVS | no violation | clean at both levels | M4 |
 | antennas, strict deck across partition edges | no marker | none at either level | M4, `make antenna-strict` |
+| partition utilization at first placement | 52% planned | 53.6% | CI run of dfc964d, `make check-floorplan-quad` |
 | partition size | 17,000 cells planned | 11,014 cells (HISTORY_DEPTH 4) | S1, M4 |
 | top size | 10,000 cells planned | 8,559 cells | M4 |
 
