@@ -93,7 +93,8 @@ $(TOP)/floorplan.mk: $(TOP)/synth/netlist.v $(QUAD)/abstract/epd_quad.lef $(call
 # reads the files beside it. The flow's own make follows dates and knows nothing
 # of the hooks, so a change to any input of placement removes the floorplan and
 # placement databases and the flow redoes them all.
-PLACE_INPUTS      = flow/common.mk tools/tools.mk $(addprefix flow/,tracks.tcl fastroute.tcl scan_swap.tcl place_repair.tcl)
+PLACE_INPUTS      = flow/common.mk tools/tools.mk \
+                    $(addprefix flow/,tracks.tcl fastroute.tcl scan_swap.tcl place_repair.tcl pin_rows.tcl)
 QUAD_PLACE_INPUTS = $(PLACE_INPUTS) flow/epd_quad/config.mk $(QUAD_CONSTRAINTS) \
                     $(addprefix flow/,pins_quad.tcl macro_place_quad.tcl pdn_quad.tcl scan_stitch.tcl)
 TOP_PLACE_INPUTS  = $(PLACE_INPUTS) flow/esraj_epd/config.mk $(TOP_CONSTRAINTS) \
