@@ -5,7 +5,7 @@ Runs
 Every run that decided something is listed here, failed ones too, with a record beside this file. Timing is vclk
 setup and hold slack at the stated stage and corner, from the flow's own report after its repair. Before the clock
 tree, clocks are ideal and hold is not repaired, so the hold column shows the exposure that the tree stage must fix.
-Area is standard cells plus macros, with the top's partitions counted as macros. Rows M1 to M4 are ``make signoff``
+Area is standard cells plus macros, with the top's partitions counted as macros. Rows M1 to M5 are ``make signoff``
 from a clean checkout and give sign-off's figures as partition / top: hold at the fast corner, area of standard cells
 alone.
 
@@ -176,7 +176,7 @@ alone.
      - 0
      - 0
      - 269,810 / 237,645
-     - ``M1_M4_clean_signoff.rst``
+     - ``M1_M5_clean_signoff.rst``
    * - M2
      - both
      - cb14cd8
@@ -187,7 +187,7 @@ alone.
      - 0
      - 0
      - 269,810 / 238,270
-     - ``M1_M4_clean_signoff.rst``
+     - ``M1_M5_clean_signoff.rst``
    * - M3
      - both
      - addffed
@@ -198,7 +198,7 @@ alone.
      - 0
      - 0
      - 269,810 / 240,925
-     - ``M1_M4_clean_signoff.rst``
+     - ``M1_M5_clean_signoff.rst``
    * - M4
      - both
      - dfc964d
@@ -209,4 +209,15 @@ alone.
      - 0
      - 0
      - 269,810 / 240,925
-     - ``M1_M4_clean_signoff.rst``
+     - ``M1_M5_clean_signoff.rst``
+   * - M5
+     - both
+     - 0ced011
+     - make signoff, PASS both levels and every project check, layouts equal to M4
+     - +0.548 / +0.230
+     - 0
+     - +0.047 / +0.040
+     - 0
+     - 0
+     - 269,810 / 240,925
+     - ``M1_M5_clean_signoff.rst``

@@ -1,5 +1,5 @@
 ============================================
-M1 to M4: make signoff from a clean checkout
+M1 to M5: make signoff from a clean checkout
 ============================================
 
 Each of these runs is ``make signoff`` in a fresh clone with an empty build folder: synthesis, both layouts to GDS,
@@ -124,4 +124,12 @@ The project's checks on the M4 outputs:
 Not checked: the kit's global density rules, which the sign-off configuration leaves out because fill is left to the
 chip that integrates the block. The kit's density deck, run by hand on the M4 partition GDS, reads Activ 34.25%,
 Metal1 26.5%, Metal2 to Metal4 17 to 20%, Metal5 2.3%, TopMetal1 11.6% and TopMetal2 0%, against minimums of 35%
-(25% on the top metals).
+(25% on the top metals). The top's GDS reads Activ 32.2%, Metal1 23.7%, Metal2 to Metal4 14 to 16%, Metal5 3.4%,
+TopMetal1 10.1% and TopMetal2 12.8%.
+
+M5
+==
+
+M5 (0ced011) is ``make signoff`` once more after the two levels' pin scripts came to share their procedures. Both
+final DEF files equal M4's line for line, both sign-off runs passed with their figures within the record, and every
+project check passed again. It took 30 min 4 s.

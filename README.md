@@ -12,6 +12,7 @@ LMS engine, the AXI4-Lite registers and a 256x64 record memory.
 The picture is the routed top of run M4, drawn by `make image-final-top` and scaled to 800 pixels. The RTL is frozen
 at 4cde0a0. The design is signed off: `make signoff` from a clean checkout of dfc964d (run M4 in `runs/`) rebuilt
 both levels to GDS and gave `SIGNOFF PASS epd_quad` and `SIGNOFF PASS esraj_epd`, and every project check passed.
+Run M5 repeated it on 0ced011, the last change to the flow, with identical layouts.
 
 ## Targets and results
 
@@ -49,19 +50,20 @@ each of which `make selftest` shows failing on a planted fault.
 Not checked or open:
 
 * Metal and active density. The kit's global density rules are left out of sign-off, because fill is left to the
-  chip that integrates the block. Without fill, the top's GDS of run M2 reads Activ 32.2%, Metal1 23.7%, Metal2 to
-  Metal4 14 to 16%, Metal5 3.4%, TopMetal1 10.1% and TopMetal2 12.8%, against minimums of 35% (25% on the top
-  metals).
+  chip that integrates the block. Without fill, the kit's density deck reads the top's GDS of run M4 at Activ 32.2%,
+  Metal1 23.7%, Metal2 to Metal4 14 to 16%, Metal5 3.4%, TopMetal1 10.1% and TopMetal2 12.8%, against minimums of 35%
+  (25% on the top metals).
 * The bench's surviving mutants, each argued to change no port in functional operation, are listed in `tb/`.
 * The partition clock offset rests on a pad target in the post-tree hook that allows for the placement estimate's
-  bias (record M1 to M4 in `runs/`). The offset is measured only after routing, by the clock report.
+  bias (record M1 to M5 in `runs/`). The offset is measured only after routing, by the clock report.
 
 No sign-off item is open, so there is no `signoff/pending`.
 
 ## Using the repository
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Python 3.11
-with pytest, and the machine's `signoff` command, which is the project's sign-off. The synthesis tool, the router, the
+with pytest, KLayout and a Python with its module (`$PYTHON_EXE`) for the strict antenna check, and the machine's
+`signoff` command, which is the project's sign-off. The synthesis tool, the router, the
 simulator and the equivalence checker are named only in `tools/`, whose README gives their versions and which step
 each runs.
 
@@ -75,7 +77,7 @@ partition's views with its flow and floorplan checks, two of the self-tests, and
 levels, and ends with a line that counts the steps passed and failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each, then the
-project's own checks on the final netlists, parasitics and GDS files. It took 28 minutes here (run M3).
+project's own checks on the final netlists, parasitics and GDS files. It took 29 minutes on this machine (run M4).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 Other targets: `make synth-quad synth-top place-quad place-top` build the levels, `make report-quad report-top` print
