@@ -35,6 +35,9 @@ step function-top 60 signoff run signoff/esraj_epd.toml --only "${CI_FUNCTION_CH
   --out "$out/signoff-function-top" -j 8
 step function-quad 10 signoff run signoff/epd_quad.toml --only lock,design --out "$out/signoff-function-quad"
 
+# CONTROL OUTPUTS AFTER RESET, FOUR-STATE, ON THE RTL
+step reset-x 5 make --no-print-directory reset-x selftest-reset-x
+
 # FLOW
 step flow-quad 30 make --no-print-directory ci-flow
 step floorplan-quad 5 make --no-print-directory check-floorplan-quad

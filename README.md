@@ -72,9 +72,10 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's tests, the sign-off function checks (lock, design, bench, coverage, mutants) of the top, the
-partition flow through placement with its equivalence proof and floorplan check, the top's placement on the placed
-partition's views with its flow and floorplan checks, two of the self-tests, and the early sign-off of both placed
-levels, and ends with a line that counts the steps passed and failed.
+four-state reset check of both levels' RTL, the partition flow through placement with its equivalence proof and
+floorplan check, the top's placement on the placed partition's views with its flow and floorplan checks, three of the
+self-tests, and the early sign-off of both placed levels, and ends with a line that counts the steps passed and
+failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each, then the
 project's own checks on the final netlists, parasitics and GDS files. It took 29 minutes on this machine (run M4).
