@@ -21,3 +21,8 @@ name = "sclk"
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.6]
+
+# OUTLINE (52% utilization at the first placement of the frozen RTL)
+[[goal]]
+figure = "die_area_um2"
+max = 1221000

@@ -75,3 +75,14 @@ max = 6
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# OUTLINE (four partitions at 52% utilization, 1.6:1 with the long side south)
+[[goal]]
+figure = "die_area_um2"
+max = 6617000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.58
+max = 1.62
