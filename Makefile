@@ -27,6 +27,15 @@ STAMPS        := $(BUILD)/stamps
 stamp          = $(shell mkdir -p $(STAMPS) && sum=$$({ echo $(sort $(2)); cat $(sort $(2)); } | sha256sum) && \
                    { [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $(STAMPS)/$(1); } && \
                    echo $(STAMPS)/$(1) || echo $(STAMPS)/unreadable-$(1))
+
+# FILES WRITTEN TOGETHER
+# Where one recipe writes several files, its target is the first of them, and
+# each later one has a rule of its own on that target with the recipe below.
+# A file read by a check thus brings the whole recipe up to date, and a dry
+# run shows all that follows from it. The recipe only stops make, where the
+# file is missing or older than the target, as an interrupted run can leave it.
+written_after  = @test $@ -nt $< || { echo "$@ is missing or older than $<: remove $< and make again"; exit 1; }
+
 QUAD_CONSTRAINTS = constraints/environment.sdc $(wildcard constraints/epd_quad/*.sdc)
 TOP_CONSTRAINTS  = constraints/environment.sdc $(wildcard constraints/esraj_epd/*.sdc)
 
@@ -108,6 +117,8 @@ $(QUAD_RESULTS)/1_2_yosys.v: $(QUAD)/synth/netlist.v
 $(QUAD_RESULTS)/3_place.odb: $(QUAD_RESULTS)/1_2_yosys.v $(QUAD)/floorplan.mk $(call stamp,place-quad,$(QUAD_PLACE_INPUTS))
 	rm -f $(QUAD_RESULTS)/2_* $(QUAD_RESULTS)/3_*
 	$(QUAD_FLOW) place
+$(QUAD_RESULTS)/3_place.sdc: $(QUAD_RESULTS)/3_place.odb
+	$(written_after)
 
 place-top: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP)/synth/netlist.v
@@ -119,6 +130,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP)/floorplan.mk $(QUA
                             $(call stamp,place-top,$(TOP_PLACE_INPUTS))
 	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	$(TOP_FLOW) place
+$(TOP_RESULTS)/3_place.sdc: $(TOP_RESULTS)/3_place.odb
+	$(written_after)
 
 # PLACED VIEWS
 # DEF for the early sign-off run and the floorplan check, netlist for equivalence
@@ -127,12 +140,16 @@ $(QUAD_PLACED)/epd_quad.def: $(QUAD_RESULTS)/3_place.odb $(call stamp,views-plac
 	mkdir -p $(QUAD_PLACED)
 	VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(QUAD_PLACED)/epd_quad.v \
 	  $(call layout_script,flow/write_views.tcl,$(QUAD_PLACED)/views.log)
+$(QUAD_PLACED)/epd_quad.v: $(QUAD_PLACED)/epd_quad.def
+	$(written_after)
 
 TOP_PLACED     := $(TOP)/placed
 $(TOP_PLACED)/esraj_epd.def: $(TOP_RESULTS)/3_place.odb $(call stamp,views-placed,flow/write_views.tcl)
 	mkdir -p $(TOP_PLACED)
 	VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(TOP_PLACED)/esraj_epd.v \
 	  $(call layout_script,flow/write_views.tcl,$(TOP_PLACED)/views.log)
+$(TOP_PLACED)/esraj_epd.v: $(TOP_PLACED)/esraj_epd.def
+	$(written_after)
 
 # EARLY SIGN-OFF INPUTS
 # signoff run signoff/epd_quad.toml --early build/flow/epd_quad/placed/epd_quad.def
@@ -143,11 +160,14 @@ early-top: $(TOP_PLACED)/esraj_epd.def
 
 # FLOORPLAN CHECKS
 STDCELL_LEFS   = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+FLOORPLAN_QUAD_INPUTS = $(STDCELL_LEFS) $(QUAD_LEFS) flow/common.mk flow/epd_quad/config.mk $(QUAD)/floorplan.mk \
+                        scripts/check_floorplan.py
 check-floorplan: check-floorplan-quad
-check-floorplan-quad: $(QUAD_PLACED)/epd_quad.def
+check-floorplan-quad: $(QUAD_PLACED)/epd_quad.def $(FLOORPLAN_QUAD_INPUTS)
 	$(PYTHON) scripts/check_floorplan.py --level partition --def $< --lef $(STDCELL_LEFS) $(QUAD_LEFS) \
 	  --settings flow/common.mk flow/epd_quad/config.mk --floorplan $(QUAD)/floorplan.mk
-check-floorplan-top: $(TOP_PLACED)/esraj_epd.def
+check-floorplan-top: $(TOP_PLACED)/esraj_epd.def $(STDCELL_LEFS) $(TOP_LEFS) $(QUAD)/abstract/epd_quad.lef \
+                     flow/common.mk flow/esraj_epd/config.mk scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --level top --def $< --lef $(STDCELL_LEFS) $(TOP_LEFS) \
 	  $(QUAD)/abstract/epd_quad.lef --settings flow/common.mk flow/esraj_epd/config.mk
 
@@ -164,14 +184,20 @@ $(TOP_PLACED)/esraj_epd.png: $(TOP_PLACED)/esraj_epd.def $(call stamp,image,flow
 # PARTITION VIEWS FOR THE TOP
 # The top is built on views of the routed partition (views-quad). CI routes
 # nothing, so it sets QUAD_VIEWS_FROM = placed and takes views of the placed
-# partition instead, one session per corner.
+# partition instead, one session per corner. Either recipe writes the views
+# after its target.
 QUAD_ABSTRACT   := $(QUAD)/abstract
+QUAD_VIEWS       = $(QUAD_ABSTRACT)/epd_quad.lef $(QUAD_ABSTRACT)/epd_quad_slow.lib $(QUAD_ABSTRACT)/epd_quad_fast.lib
 QUAD_VIEWS_FROM ?= routed
 abstract-quad: $(QUAD_ABSTRACT)/epd_quad.lef
 ifeq ($(QUAD_VIEWS_FROM),routed)
-$(QUAD_ABSTRACT)/epd_quad.lef: $(QUAD_ABSTRACT)/routed.done
+$(QUAD_VIEWS): $(QUAD_ABSTRACT)/routed.done
+	$(written_after)
 else
-$(QUAD_ABSTRACT)/epd_quad.lef: $(QUAD_RESULTS)/3_place.odb $(call stamp,abstract-placed,flow/write_abstract.tcl)
+$(QUAD_VIEWS): $(QUAD_ABSTRACT)/epd_quad.sdc
+	$(written_after)
+$(QUAD_ABSTRACT)/epd_quad.sdc: $(QUAD_RESULTS)/3_place.odb $(QUAD_RESULTS)/3_place.sdc \
+                               $(call stamp,abstract-placed,flow/write_abstract.tcl)
 	mkdir -p $(QUAD_ABSTRACT)
 	grep -v set_driving_cell $(QUAD_RESULTS)/3_place.sdc > $(QUAD_ABSTRACT)/epd_quad.sdc
 	for corner in fast typ slow; do \
@@ -198,12 +224,15 @@ define check_flow
 	$(PYTHON) scripts/check_flow_logs.py --log-dir $(3) --check-log $(1)/check/check_flow.log --macros $(5) \
 	  --forwarded $(6)
 endef
+CHECK_FLOW_INPUTS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/setRC.tcl \
+                    flow/check_flow.tcl scripts/check_flow_logs.py
 
-check-flow-quad: $(QUAD_RESULTS)/3_place.odb
+check-flow-quad: $(QUAD_RESULTS)/3_place.odb $(QUAD_RESULTS)/3_place.sdc $(QUAD_LIBS) $(CHECK_FLOW_INPUTS)
 	$(call check_flow,$(QUAD),$(QUAD_RESULTS),$(QUAD)/logs/ihp-sg13g2/epd_quad/base,\
 	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(QUAD_LIBS),4)
 
-check-flow-top: $(TOP_RESULTS)/3_place.odb
+check-flow-top: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_LIBS) $(QUAD_ABSTRACT)/epd_quad_slow.lib \
+                $(CHECK_FLOW_INPUTS)
 	$(call check_flow,$(TOP),$(TOP_RESULTS),$(TOP)/logs/ihp-sg13g2/esraj_epd/base,\
 	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_LIBS) $(QUAD_ABSTRACT)/epd_quad_slow.lib,5,aclk_out)
 
@@ -232,7 +261,8 @@ report-top: $(TOP_RESULTS)/3_place.odb
 # The partition through global placement and its checks, then the proof that its
 # placed netlist equals the RTL with scan held off and scan outputs removed.
 QUAD_EQUIV     := $(shell mkdir -p $(FLOW_BUILD) && realpath $(FLOW_BUILD))/epd_quad/equivalence
-ci-flow: check-flow-quad $(QUAD_PLACED)/epd_quad.def
+ci-flow: check-flow-quad $(QUAD_PLACED)/epd_quad.def $(QUAD_PLACED)/epd_quad.v $(QUAD_RTL) $(QUAD_LIBS) \
+         scripts/remove_ports.py
 	rm -rf $(QUAD_EQUIV) && mkdir -p $(QUAD_EQUIV)/in
 	$(call reference,epd_quad,$(QUAD_EQUIV)/in/ref.v,$(QUAD_RTL),,$(QUAD_LIBS),scan_out)
 	$(PYTHON) scripts/remove_ports.py $(QUAD_PLACED)/epd_quad.v $(QUAD_EQUIV)/in/net.v --port scan_out

@@ -4,17 +4,13 @@
 # hooks and settings changes.
 QUAD_THREADS    = 8
 QUAD_FINAL     := $(QUAD)/final
-QUAD_PLACED_DB := $(QUAD_RESULTS)/3_5_place_dp.odb
 
 .PHONY: cts-quad grt-quad route-quad eco-quad final-quad views-quad image-final-quad
-
-$(QUAD_PLACED_DB): $(QUAD_RESULTS)/3_place.odb
-	test -f $@
 
 # CLOCK TREE AND TIMING REPAIR
 cts-quad: $(QUAD_RESULTS)/4_cts.odb
 $(QUAD_RESULTS)/4_cts.odb: private FLOW_THREADS = $(QUAD_THREADS)
-$(QUAD_RESULTS)/4_cts.odb: $(QUAD_PLACED_DB) $(call stamp,cts-quad,flow/post_cts.tcl)
+$(QUAD_RESULTS)/4_cts.odb: $(QUAD_RESULTS)/3_place.odb $(call stamp,cts-quad,flow/post_cts.tcl)
 	rm -f $(QUAD_RESULTS)/4_1_cts.odb
 	$(QUAD_FLOW) cts
 
@@ -46,16 +42,20 @@ $(QUAD_RESULTS)/6_final.gds: $(QUAD_RESULTS)/5_route.odb
 	$(QUAD_FLOW) finish
 
 # Deliverables: DEF, netlist, GDS, parasitics, scan chains and a picture. The
-# netlist keeps the antenna diodes, whose pins the parasitics name.
+# netlist keeps the antenna diodes, whose pins the parasitics name. The DEF is
+# written first and the GDS last.
+QUAD_DELIVERED  = $(addprefix $(QUAD_FINAL)/epd_quad.,v spef chains gds)
 final-quad: $(QUAD_FINAL)/epd_quad.gds $(QUAD_FINAL)/epd_quad.png
-$(QUAD_FINAL)/epd_quad.gds: $(QUAD_RESULTS)/6_final.gds $(call stamp,final-netlist,flow/final_netlist.tcl)
+$(QUAD_FINAL)/epd_quad.def: $(QUAD_RESULTS)/6_final.gds $(call stamp,final-netlist,flow/final_netlist.tcl)
 	mkdir -p $(QUAD_FINAL)
-	cp $(QUAD_RESULTS)/6_final.def $(QUAD_FINAL)/epd_quad.def
+	cp $(QUAD_RESULTS)/6_final.def $@
 	NETLIST_ODB=$(QUAD_RESULTS)/6_final.odb NETLIST_FILE=$(QUAD_FINAL)/epd_quad.v \
 	  $(call layout_script,flow/final_netlist.tcl,$(QUAD_FINAL)/netlist.log)
 	cp $(QUAD_RESULTS)/6_final.spef $(QUAD_FINAL)/epd_quad.spef
 	cp $(QUAD)/scan/epd_quad.chains $(QUAD_FINAL)/epd_quad.chains
-	cp $< $@
+	cp $< $(QUAD_FINAL)/epd_quad.gds
+$(QUAD_DELIVERED): $(QUAD_FINAL)/epd_quad.def
+	$(written_after)
 
 image-final-quad: $(QUAD_FINAL)/epd_quad.png
 $(QUAD_FINAL)/epd_quad.png: $(QUAD_FINAL)/epd_quad.gds $(call stamp,image,flow/save_image.tcl)
@@ -64,10 +64,13 @@ $(QUAD_FINAL)/epd_quad.png: $(QUAD_FINAL)/epd_quad.gds $(call stamp,image,flow/s
 
 # PARTITION VIEWS FROM THE ROUTED LAYOUT
 # The SDC loses its driving cells, which would count the clock port's driver
-# into every arc, and the flow's own hold margin on the memory clock pins.
+# into every arc, and the flow's own hold margin on the memory clock pins. The
+# mark is set before the views are written.
 views-quad: $(QUAD_ABSTRACT)/routed.done
-$(QUAD_ABSTRACT)/routed.done: $(QUAD_FINAL)/epd_quad.gds $(call stamp,views-routed,flow/partition_views.tcl)
+$(QUAD_ABSTRACT)/routed.done: $(QUAD_FINAL)/epd_quad.gds $(QUAD_FINAL)/epd_quad.spef \
+                              $(call stamp,views-routed,flow/partition_views.tcl)
 	mkdir -p $(QUAD_ABSTRACT)
+	touch $@
 	grep -v -e set_driving_cell -e 'set_clock_uncertainty -hold .* \[get_pins' $(QUAD_RESULTS)/6_final.sdc \
 	  > $(QUAD_ABSTRACT)/epd_quad.sdc
 	for corner in fast typ slow; do \
@@ -80,4 +83,3 @@ $(QUAD_ABSTRACT)/routed.done: $(QUAD_FINAL)/epd_quad.gds $(call stamp,views-rout
 	  VIEW_SPEF=$(QUAD_FINAL)/epd_quad.spef VIEW_NAME=epd_quad VIEW_DIR=$(QUAD_ABSTRACT) \
 	    $(call layout_script,flow/partition_views.tcl,$(QUAD_ABSTRACT)/$$corner.log) || exit 1; \
 	done
-	touch $@

@@ -4,13 +4,8 @@
 # hooks and settings changes.
 TOP_THREADS    = 6
 TOP_FINAL     := $(TOP)/final
-TOP_PLACED_DB := $(TOP_RESULTS)/3_5_place_dp.odb
-QUAD_VIEWS     = $(QUAD_ABSTRACT)/epd_quad.lef $(QUAD_ABSTRACT)/epd_quad_slow.lib $(QUAD_ABSTRACT)/epd_quad_fast.lib
 
 .PHONY: cts-top grt-top route-top final-top image-final-top clocks-top signoff
-
-$(TOP_PLACED_DB): $(TOP_RESULTS)/3_place.odb
-	test -f $@
 
 # RECORD MEMORY VIEWS FOR THE FLOW
 # The kit's Liberty limits A_DOUT to 6.4e-14 in a library whose unit is the pF:
@@ -29,7 +24,7 @@ $(TOP_RESULTS)/1_2_yosys.v: | $(RECORD_FLOW_LIBS)
 # The tree allows for the partitions' own insertion from their views.
 cts-top: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/4_cts.odb: private FLOW_THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/4_cts.odb: $(TOP_PLACED_DB) $(QUAD_VIEWS) \
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(QUAD_VIEWS) \
                           $(call stamp,cts-top,$(TOP_CONSTRAINTS) $(addprefix flow/,post_cts_top.tcl \
                             shift_balance_top.tcl partition_balance_top.tcl port_buffers_top.tcl))
 	rm -f $(TOP_RESULTS)/4_1_cts.odb
@@ -60,11 +55,13 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(QUAD)/final/epd_quad.gd
 # Deliverables: DEF, netlist, GDS, parasitics, scan chains and a picture. The
 # chain file lists every flop and lockup latch in shift order (chain, position,
 # instance, tree), with each partition's chain taken from the partition's file.
+# The DEF is written first and the GDS last.
+TOP_DELIVERED  = $(addprefix $(TOP_FINAL)/esraj_epd.,v spef chains gds)
 final-top: $(TOP_FINAL)/esraj_epd.gds $(TOP_FINAL)/esraj_epd.png
-$(TOP_FINAL)/esraj_epd.gds: $(TOP_RESULTS)/6_final.gds $(QUAD)/final/epd_quad.chains \
+$(TOP_FINAL)/esraj_epd.def: $(TOP_RESULTS)/6_final.gds $(QUAD)/final/epd_quad.chains \
                              $(call stamp,final-netlist,flow/final_netlist.tcl)
 	mkdir -p $(TOP_FINAL)
-	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/esraj_epd.def
+	cp $(TOP_RESULTS)/6_final.def $@
 	NETLIST_ODB=$(TOP_RESULTS)/6_final.odb NETLIST_FILE=$(TOP_FINAL)/esraj_epd.v \
 	  $(call layout_script,flow/final_netlist.tcl,$(TOP_FINAL)/netlist.log)
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/esraj_epd.spef
@@ -74,7 +71,9 @@ $(TOP_FINAL)/esraj_epd.gds: $(TOP_RESULTS)/6_final.gds $(QUAD)/final/epd_quad.ch
 	                          next } \
 	     { print $$1, ++at[$$1], $$3, $$4 }' $(QUAD)/final/epd_quad.chains $(TOP)/scan/esraj_epd.chains \
 	  > $(TOP_FINAL)/esraj_epd.chains
-	cp $< $@
+	cp $< $(TOP_FINAL)/esraj_epd.gds
+$(TOP_DELIVERED): $(TOP_FINAL)/esraj_epd.def
+	$(written_after)
 
 image-final-top: $(TOP_FINAL)/esraj_epd.png
 $(TOP_FINAL)/esraj_epd.png: $(TOP_FINAL)/esraj_epd.gds $(call stamp,image,flow/save_image.tcl)

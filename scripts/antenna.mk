@@ -10,11 +10,14 @@ ANTENNA_QUAD_GDS ?= $(BUILD)/flow/epd_quad/final/epd_quad.gds
 ANTENNA_TOP_GDS  ?= $(BUILD)/flow/esraj_epd/final/esraj_epd.gds
 ANTENNA_DECKS     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 antenna_strict    = $(PYTHON) scripts/antenna_strict.py --deck-dir $(ANTENNA_DECKS)
+ANTENNA_INPUTS    = $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DECKS)/sg13g2_tech_default.json \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
+                    scripts/antenna_strict.py
 
-# The GDS files are not prerequisites, because their rules would redo the
-# flow; a missing file fails the check instead.
+# The GDS files are prerequisites, so a final GDS older than the layout it
+# comes from is written again, and that can mean running the back end.
 .PHONY: antenna-strict selftest-antenna-strict selftest-antenna-strict-diode
-antenna-strict:
+antenna-strict: $(ANTENNA_QUAD_GDS) $(ANTENNA_TOP_GDS) $(ANTENNA_INPUTS)
 	status=0; \
 	$(antenna_strict) --gds $(ANTENNA_QUAD_GDS) --top epd_quad --label epd_quad \
 	  --work $(ANTENNA_WORK)/epd_quad || status=1; \
@@ -27,7 +30,8 @@ antenna-strict:
 # serves when it has the module too.
 LAYOUT_PYTHON = $(or $(PYTHON_EXE),$(shell python3 -c 'import klayout.db' > /dev/null 2>&1 && echo python3))
 
-selftest-antenna-strict: selftest-antenna-strict-diode
+selftest-antenna-strict: selftest-antenna-strict-diode $(ANTENNA_INPUTS) scripts/antenna_bad_gds.py \
+                         scripts/expect_failure.sh
 	@test -n "$(LAYOUT_PYTHON)" || \
 	  { echo "SELFTEST antenna-strict: FAIL: no Python with the klayout module (set PYTHON_EXE)"; exit 1; }
 	rm -rf $(ANTENNA_SELFTEST)
@@ -41,7 +45,7 @@ selftest-antenna-strict: selftest-antenna-strict-diode
 # SELF-TEST: a diode joined to the plated input through Metal2 only
 # The kit's deck must pass this layout, or the case no longer shows a fault
 # that only the strict deck catches.
-selftest-antenna-strict-diode:
+selftest-antenna-strict-diode: $(ANTENNA_INPUTS) scripts/antenna_bad_gds.py scripts/expect_failure.sh
 	@test -n "$(LAYOUT_PYTHON)" || \
 	  { echo "SELFTEST antenna-strict-diode: FAIL: no Python with the klayout module (set PYTHON_EXE)"; exit 1; }
 	rm -rf $(ANTENNA_DIODE)

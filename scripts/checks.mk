@@ -29,6 +29,19 @@ CHECK_LIBS_slow   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 CHECK_LIBS_fast   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $(SRAM_DIR)/lib/$(TAP_MEMORY)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(RECORD_MEMORY)_fast_1p32V_m55C.lib
 
+# INPUTS
+# Every file that a check reads is a prerequisite, so that make brings a
+# product up to date before a check judges it. The flow's logs come with the
+# database of the stage that writes them, which stands for them here.
+SIMULATOR_SCRIPT  = $(wildcard $(firstword $(FOUR_STATE_SIM)))
+FLAT_INPUTS       = $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_QUAD_SPEF) \
+                    $(CHECK_LIBS_slow) $(CHECK_LIBS_fast) $(TOP_CONSTRAINTS) scripts/flat_design.tcl
+CLOCK_REPORT_INPUTS = $(FLAT_INPUTS) scripts/clock_report.tcl scripts/clock_report.py scripts/netlist.py
+HOLD_BUFFER_INPUTS  = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef \
+                      scripts/hold_buffers.py
+RESET_X_INPUTS    = scripts/reset_x_check.py scripts/netlist.py $(SIMULATOR_SCRIPT)
+SCAN_SHIFT_INPUTS = $(CHECK_LIBS_slow) scripts/scan_shift.py scripts/netlist.py $(SIMULATOR_SCRIPT)
+
 .PHONY: checks flat-timing clock-report hold-buffers reset-x reset-x-quad reset-x-top reset-x-netlist \
         reset-x-quad-netlist reset-x-top-netlist scan-shift scan-shift-quad scan-shift-top
 checks: flat-timing clock-report hold-buffers reset-x reset-x-netlist scan-shift
@@ -51,16 +64,19 @@ define flat_sessions
 endef
 
 # FLAT TIMING
-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST)
+define flat_timing
 	rm -rf $(CHECKS)/flat_timing
 	$(call flat_sessions,scripts/flat_timing.tcl,$(CHECKS)/flat_timing,$(CHECK_CLOCK_TREE))
+endef
+flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	$(flat_timing)
 
 # CLOCK SKEW, INSERTION AND OFFSETS
 # Clocks are always propagated here, and the spread over every sink, memory
 # clock pins included, is judged against the specification's limits. The
 # aclk offset from vclk is held to the skew limit, because both trees share
 # one insertion target.
-clock-report: $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST)
+clock-report: $(CLOCK_REPORT_INPUTS)
 	rm -rf $(CHECKS)/clock_report
 	$(call flat_sessions,scripts/clock_report.tcl,$(CHECKS)/clock_report,1)
 	$(PYTHON) scripts/clock_report.py --arrivals $(CHECKS)/clock_report/*.txt \
@@ -69,7 +85,7 @@ clock-report: $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST)
 	  --aclk-offset-limit 0.3 --partition-offset-limit 0.1 --forwarded-offset-limit 0.3
 
 # HOLD BUFFERS
-hold-buffers: $(CHECK_QUAD_DEF) $(CHECK_TOP_DEF)
+hold-buffers: $(CHECK_QUAD_DEF) $(CHECK_TOP_DEF) $(HOLD_BUFFER_INPUTS)
 	status=0; \
 	$(PYTHON) scripts/hold_buffers.py --level epd_quad --def $(CHECK_QUAD_DEF) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) --logs '$(CHECK_QUAD_LOGS)' --limit 10 || status=1; \
@@ -88,16 +104,16 @@ reset_x_top       = $(PYTHON) scripts/reset_x_check.py --top esraj_epd --clock v
                     --reset rst_vclk_n rst_aclk_n rst_mclk_n --watch '$(CONTROL_OUTPUTS)' --simulator $(FOUR_STATE_SIM)
 
 reset-x: reset-x-quad reset-x-top
-reset-x-quad: $(QUAD_RTL)
+reset-x-quad: $(QUAD_RTL) $(QUAD_MODELS) $(RESET_X_INPUTS)
 	$(reset_x_quad) --label epd_quad_rtl --files $(QUAD_MODELS) $(QUAD_RTL) --work $(CHECKS)/reset_x/epd_quad_rtl
-reset-x-top: $(RTL_FILES)
+reset-x-top: $(RTL_FILES) $(TOP_MODELS) $(RESET_X_INPUTS)
 	$(reset_x_top) --label esraj_epd_rtl --files $(TOP_MODELS) $(RTL_FILES) --work $(CHECKS)/reset_x/esraj_epd_rtl
 
 reset-x-netlist: reset-x-quad-netlist reset-x-top-netlist
-reset-x-quad-netlist: $(CHECK_QUAD_NETLIST)
+reset-x-quad-netlist: $(CHECK_QUAD_NETLIST) $(QUAD_MODELS) $(RESET_X_INPUTS)
 	$(reset_x_quad) --label epd_quad_netlist --files $(QUAD_MODELS) $(CHECK_QUAD_NETLIST) \
 	  --work $(CHECKS)/reset_x/epd_quad_netlist
-reset-x-top-netlist: $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST)
+reset-x-top-netlist: $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST) $(TOP_MODELS) $(RESET_X_INPUTS)
 	$(reset_x_top) --label esraj_epd_netlist --files $(TOP_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST) \
 	  --work $(CHECKS)/reset_x/esraj_epd_netlist
 
@@ -108,11 +124,11 @@ scan_shift        = $(PYTHON) scripts/scan_shift.py --scan-in scan_in --scan-out
                     --simulator $(FOUR_STATE_SIM)
 
 scan-shift: scan-shift-quad scan-shift-top
-scan-shift-quad: $(CHECK_QUAD_NETLIST)
+scan-shift-quad: $(CHECK_QUAD_NETLIST) $(QUAD_MODELS) $(SCAN_SHIFT_INPUTS)
 	$(scan_shift) --top epd_quad --label epd_quad --netlist $(CHECK_QUAD_NETLIST) \
 	  --liberty $(CHECK_LIBS_slow) --models $(QUAD_MODELS) --clock vclk=20.0 \
 	  --hold test_mode=1 scan_en=1 rst_n=1 srst_n=1 --work $(CHECKS)/scan_shift/epd_quad
-scan-shift-top: $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST)
+scan-shift-top: $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST) $(TOP_MODELS) $(SCAN_SHIFT_INPUTS)
 	$(scan_shift) --top esraj_epd --label esraj_epd --netlist $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST) \
 	  --liberty $(CHECK_LIBS_slow) --models $(TOP_MODELS) --clock sclk=20.0 \
 	  --hold test_mode=1 scan_en=1 rst_vclk_n=1 rst_aclk_n=1 rst_mclk_n=1 --work $(CHECKS)/scan_shift/esraj_epd

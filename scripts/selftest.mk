@@ -16,7 +16,7 @@ selftest: selftest-floorplan selftest-flow-logs selftest-hold-buffers selftest-f
 changed = if cmp -s $(1) $(2); then echo "SELFTEST: planting changed nothing in $(2)"; exit 1; fi
 
 # FLOORPLAN: tap memory u_mem0 turned from W to E, its pins away from its lanes
-selftest-floorplan: $(QUAD_PLACED)/epd_quad.def
+selftest-floorplan: $(QUAD_PLACED)/epd_quad.def $(FLOORPLAN_QUAD_INPUTS) $(EXPECT_FAILURE)
 	mkdir -p $(SELFTEST)/floorplan
 	sed -E '/^ *- u_mem0\\\/u_macro RM_/s/\) W ;/) E ;/' $< > $(SELFTEST)/floorplan/epd_quad.def
 	$(call changed,$<,$(SELFTEST)/floorplan/epd_quad.def)
@@ -26,7 +26,8 @@ selftest-floorplan: $(QUAD_PLACED)/epd_quad.def
 	  --floorplan $(QUAD)/floorplan.mk
 
 # FLOW CHECK: one placed cell's VDD pin left open
-selftest-flow-logs: $(QUAD_RESULTS)/3_place.odb
+selftest-flow-logs: $(QUAD_RESULTS)/3_place.odb $(QUAD_RESULTS)/3_place.sdc $(QUAD_LIBS) $(CHECK_FLOW_INPUTS) \
+                    scripts/plant_open_supply.tcl $(EXPECT_FAILURE)
 	mkdir -p $(SELFTEST)/flow_logs/results
 	PLANT_ODB_IN=$< PLANT_ODB_OUT=$(SELFTEST)/flow_logs/results/3_place.odb \
 	  $(call layout_script,scripts/plant_open_supply.tcl,$(SELFTEST)/flow_logs/plant.log)
@@ -39,7 +40,8 @@ selftest-flow-logs-run:
 	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(QUAD_LIBS),4)
 
 # HOLD BUFFERS: every hold buffer of the routed partition given a 16x master
-selftest-hold-buffers: $(QUAD_FINAL)/epd_quad.def
+selftest-hold-buffers: $(QUAD_FINAL)/epd_quad.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) \
+                       scripts/hold_buffers.py $(EXPECT_FAILURE)
 	mkdir -p $(SELFTEST)/hold_buffers
 	sed -E 's/^( *- hold[0-9]+ )sg13g2_[a-z0-9_]+/\1sg13g2_buf_16/' $< > $(SELFTEST)/hold_buffers/epd_quad.def
 	$(call changed,$<,$(SELFTEST)/hold_buffers/epd_quad.def)
@@ -50,30 +52,56 @@ selftest-hold-buffers: $(QUAD_FINAL)/epd_quad.def
 
 # FLAT TIMING: every buffer of the routed partition turned into a delay cell,
 # whose pins have the same names, so that the parasitics still apply
-selftest-flat-timing: $(QUAD_FINAL)/epd_quad.v $(TOP_FINAL)/esraj_epd.v
+# Both flat timing self-tests run the check through selftest-flat-timing-run,
+# which has no prerequisites, because the second leaves out an input on
+# purpose. The real inputs are prerequisites of the self-tests.
+FINAL_FLAT_INPUTS = $(QUAD_FINAL)/epd_quad.v $(TOP_FINAL)/esraj_epd.v $(TOP_FINAL)/esraj_epd.spef \
+                    $(CHECK_LIBS_slow) $(CHECK_LIBS_fast) $(TOP_CONSTRAINTS) scripts/flat_design.tcl
+selftest-flat-timing: $(FINAL_FLAT_INPUTS) $(QUAD_FINAL)/epd_quad.spef scripts/flat_timing.tcl $(EXPECT_FAILURE)
 	mkdir -p $(SELFTEST)/flat_timing
 	sed -E 's/^( *)sg13g2_buf_[0-9]+ /\1sg13g2_dlygate4sd3_1 /' $(QUAD_FINAL)/epd_quad.v \
 	  > $(SELFTEST)/flat_timing/epd_quad.v
 	$(call changed,$(QUAD_FINAL)/epd_quad.v,$(SELFTEST)/flat_timing/epd_quad.v)
 	$(EXPECT_FAILURE) flat-timing $(SELFTEST)/flat_timing/check.log \
-	  $(MAKE) -s --no-print-directory flat-timing CHECKS=$(SELFTEST)/flat_timing/checks CHECK_CLOCK_TREE=1 \
+	  $(MAKE) -s --no-print-directory selftest-flat-timing-run CHECKS=$(SELFTEST)/flat_timing/checks CHECK_CLOCK_TREE=1 \
 	  CHECK_QUAD_NETLIST=$(SELFTEST)/flat_timing/epd_quad.v CHECK_TOP_NETLIST=$(TOP_FINAL)/esraj_epd.v \
 	  CHECK_QUAD_SPEF=$(QUAD_FINAL)/epd_quad.spef CHECK_TOP_SPEF=$(TOP_FINAL)/esraj_epd.spef
 
 # FLAT TIMING: the partition's parasitics missing, a figure it cannot compute
-selftest-flat-timing-spef: $(QUAD_FINAL)/epd_quad.v $(TOP_FINAL)/esraj_epd.v
+selftest-flat-timing-spef: $(FINAL_FLAT_INPUTS) scripts/flat_timing.tcl $(EXPECT_FAILURE)
 	mkdir -p $(SELFTEST)/flat_timing_spef
 	$(EXPECT_FAILURE) flat-timing-spef $(SELFTEST)/flat_timing_spef/check.log \
-	  $(MAKE) -s --no-print-directory flat-timing CHECKS=$(SELFTEST)/flat_timing_spef/checks CHECK_CLOCK_TREE=1 \
-	  CHECK_QUAD_NETLIST=$(QUAD_FINAL)/epd_quad.v CHECK_TOP_NETLIST=$(TOP_FINAL)/esraj_epd.v \
+	  $(MAKE) -s --no-print-directory selftest-flat-timing-run CHECKS=$(SELFTEST)/flat_timing_spef/checks \
+	  CHECK_CLOCK_TREE=1 CHECK_QUAD_NETLIST=$(QUAD_FINAL)/epd_quad.v CHECK_TOP_NETLIST=$(TOP_FINAL)/esraj_epd.v \
 	  CHECK_QUAD_SPEF=$(SELFTEST)/flat_timing_spef/missing.spef CHECK_TOP_SPEF=$(TOP_FINAL)/esraj_epd.spef
+.PHONY: selftest-flat-timing-run
+selftest-flat-timing-run:
+	$(flat_timing)
 
 # CLOCK REPORT: every u_quad0 sink of the routed top 0.3 ns later at the slow
 # corner in functional mode, with the other arrivals as measured
-selftest-clock-report: $(CHECKS)/clock_report/func_slow.txt
+# The arrivals are measured here on the routed netlists and parasitics, and
+# again only when one of them, or the content of the session scripts or
+# constraints, changes. The sessions write func_slow.txt first.
+MEASURED          = $(SELFTEST)/clock_arrivals
+MEASURED_LATER    = $(addprefix $(MEASURED)/,func_fast.txt shift_slow.txt shift_fast.txt)
+$(MEASURED)/func_slow.txt: private CHECK_TOP_NETLIST = $(TOP_FINAL)/esraj_epd.v
+$(MEASURED)/func_slow.txt: private CHECK_QUAD_NETLIST = $(QUAD_FINAL)/epd_quad.v
+$(MEASURED)/func_slow.txt: private CHECK_TOP_SPEF = $(TOP_FINAL)/esraj_epd.spef
+$(MEASURED)/func_slow.txt: private CHECK_QUAD_SPEF = $(QUAD_FINAL)/epd_quad.spef
+MEASURED_SCRIPTS  = scripts/flat_design.tcl scripts/clock_report.tcl $(TOP_CONSTRAINTS)
+$(MEASURED)/func_slow.txt: $(FINAL_FLAT_INPUTS) $(QUAD_FINAL)/epd_quad.spef \
+                           $(call stamp,selftest-arrivals,$(MEASURED_SCRIPTS))
+	rm -rf $(MEASURED)
+	$(call flat_sessions,scripts/clock_report.tcl,$(MEASURED),1)
+$(MEASURED_LATER): $(MEASURED)/func_slow.txt
+	$(written_after)
+
+selftest-clock-report: $(MEASURED)/func_slow.txt $(MEASURED_LATER) scripts/clock_report.py scripts/netlist.py \
+                       $(EXPECT_FAILURE)
 	rm -rf $(SELFTEST)/clock_report
 	mkdir -p $(SELFTEST)/clock_report
-	cp $(CHECKS)/clock_report/*.txt $(SELFTEST)/clock_report/
+	cp $(MEASURED)/*.txt $(SELFTEST)/clock_report/
 	awk '$$1 == "sink" && $$2 ~ /^u_quad0\// { $$5 += 0.3; $$6 += 0.3 } { print }' $< \
 	  > $(SELFTEST)/clock_report/func_slow.txt
 	$(call changed,$<,$(SELFTEST)/clock_report/func_slow.txt)

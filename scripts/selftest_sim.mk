@@ -11,7 +11,7 @@ EXPECT_FAILURE ?= scripts/expect_failure.sh
 # evaluates the synthesis stamps at every start and would record the faulty
 # sources in them.
 SELFTEST_RESET_X_RTL = $(patsubst $(RTL_DIR)/%,$(SELFTEST)/reset_x/rtl/%,$(QUAD_RTL))
-selftest-reset-x: $(QUAD_RTL)
+selftest-reset-x: $(QUAD_RTL) $(QUAD_MODELS) $(RESET_X_INPUTS) scripts/plant_fault.py $(EXPECT_FAILURE)
 	rm -rf $(SELFTEST)/reset_x
 	mkdir -p $(SELFTEST)/reset_x/rtl
 	cp $(QUAD_RTL) $(SELFTEST)/reset_x/rtl/
@@ -25,7 +25,8 @@ selftest-reset-x: $(QUAD_RTL)
 # The flop still stands on the traced chain through its SCD pin but loads its
 # functional D input during shift, so only the simulation can find it.
 SELFTEST_SCAN_FLOP = u_lane1/stage4_tap0[5]$$_DFF_P_
-selftest-scan-shift: $(QUAD_FINAL)/epd_quad.v
+selftest-scan-shift: $(QUAD_FINAL)/epd_quad.v $(QUAD_MODELS) $(SCAN_SHIFT_INPUTS) scripts/plant_fault.py \
+                     $(EXPECT_FAILURE)
 	rm -rf $(SELFTEST)/scan_shift
 	$(PYTHON) scripts/plant_fault.py pin --instance '$(SELFTEST_SCAN_FLOP)' --pin SCE --net "1'b0" \
 	  $< $(SELFTEST)/scan_shift/epd_quad.v
@@ -38,7 +39,8 @@ selftest-scan-shift: $(QUAD_FINAL)/epd_quad.v
 # still shifts cleanly, one flop shorter, and only the count of scan flops on
 # no chain can find it.
 SELFTEST_SCAN_NEXT = u_lane1/stage5_tap0[6]$$_DFF_P_
-selftest-scan-chain-cut: $(QUAD_FINAL)/epd_quad.v
+selftest-scan-chain-cut: $(QUAD_FINAL)/epd_quad.v $(QUAD_MODELS) $(SCAN_SHIFT_INPUTS) scripts/plant_fault.py \
+                         $(EXPECT_FAILURE)
 	rm -rf $(SELFTEST)/scan_chain_cut
 	$(PYTHON) scripts/plant_fault.py pin --instance '$(SELFTEST_SCAN_NEXT)' --pin SCD \
 	  --net-of '$(SELFTEST_SCAN_FLOP)/SCD' $< $(SELFTEST)/scan_chain_cut/epd_quad.v

@@ -83,7 +83,9 @@ project's own checks on the final netlists, parasitics and GDS files. It took 29
 
 Other targets: `make synth-quad synth-top place-quad place-top` build the levels, `make report-quad report-top` print
 placed timing, `make image-quad image-top` draw them, `make checks` and `make antenna-strict` run the project's own
-checks (`scripts/checks.mk`), and `make selftest` runs each of them on a planted fault.
+checks (`scripts/checks.mk`), and `make selftest` runs each of them on a planted fault. Every check depends on the
+files it reads, so make first brings a stale netlist, DEF, SPEF or GDS up to date, and for the final views that can
+mean running the back end.
 
 | folder | contents |
 |---|---|
