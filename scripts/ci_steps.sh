@@ -14,16 +14,25 @@ step() {
   local name=$1 minutes=$2
   shift 2
   echo "=== $name"
-  local start=$SECONDS
+  local start=$SECONDS status=0
   if timeout "${minutes}m" "$@" > "$out/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS $name ($((SECONDS - start)) s)"
   else
+    status=1
     failed=$((failed + 1))
     failures+=("$name")
     echo "FAIL $name ($((SECONDS - start)) s)"
   fi
   tail -5 "$out/$name.log"
+  return $status
+}
+
+skip() {
+  echo "=== $1"
+  echo "FAIL $1 (not run: $2)"
+  failed=$((failed + 1))
+  failures+=("$1")
 }
 
 # TOOLS AND MODEL
@@ -49,10 +58,17 @@ step floorplan-top 5 make --no-print-directory QUAD_VIEWS_FROM=placed check-floo
 step selftest 10 make --no-print-directory selftest-floorplan selftest-flow-logs
 
 # CONSTRAINTS OF BOTH PLACED LEVELS
-step early-quad 20 signoff run signoff/epd_quad.toml --early build/flow/epd_quad/placed/epd_quad.def \
-  --out "$out/signoff-early-quad"
-step early-top 30 signoff run signoff/esraj_epd.toml --early build/flow/esraj_epd/placed/esraj_epd.def \
-  --out "$out/signoff-early-top"
+# The early runs read the placed DEF files, so they run only once make has
+# brought those up to date, and count as failed otherwise.
+if step early-inputs 10 make --no-print-directory QUAD_VIEWS_FROM=placed early; then
+  step early-quad 20 signoff run signoff/epd_quad.toml --early build/flow/epd_quad/placed/epd_quad.def \
+    --out "$out/signoff-early-quad"
+  step early-top 30 signoff run signoff/esraj_epd.toml --early build/flow/esraj_epd/placed/esraj_epd.def \
+    --out "$out/signoff-early-top"
+else
+  skip early-quad "the placed DEF files are not up to date"
+  skip early-top "the placed DEF files are not up to date"
+fi
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
