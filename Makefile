@@ -85,13 +85,14 @@ $(TOP)/synth/netlist.v: $(call stamp,synth-top,$(RTL_FILES) $(TOP_CONSTRAINTS) t
 	  --blocks epd_quad --output $(TOP)/synth/counts.txt
 
 # FLOORPLAN
+FLOORPLAN_SCRIPTS = flow/floorplan.py scripts/lef.py
 floorplan-quad: $(QUAD)/floorplan.mk
-$(QUAD)/floorplan.mk: $(QUAD)/synth/netlist.v $(call stamp,floorplan,flow/floorplan.py)
+$(QUAD)/floorplan.mk: $(QUAD)/synth/netlist.v $(call stamp,floorplan,$(FLOORPLAN_SCRIPTS))
 	$(PYTHON) flow/floorplan.py --level partition --netlist $< \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) --utilization 0.52 --output $@
 
 floorplan-top: $(TOP)/floorplan.mk
-$(TOP)/floorplan.mk: $(TOP)/synth/netlist.v $(QUAD)/abstract/epd_quad.lef $(call stamp,floorplan,flow/floorplan.py)
+$(TOP)/floorplan.mk: $(TOP)/synth/netlist.v $(QUAD)/abstract/epd_quad.lef $(call stamp,floorplan,$(FLOORPLAN_SCRIPTS))
 	$(PYTHON) flow/floorplan.py --level top --netlist $< \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) $(QUAD)/abstract/epd_quad.lef --output $@
 

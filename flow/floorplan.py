@@ -2,8 +2,12 @@
 """Outline of a level from its synthesized netlist, written as a make include."""
 import argparse
 import math
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "scripts"))
+from lef import read_macros
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -35,26 +39,6 @@ BAND_DENSITY = 0.5         # of the bands' area, for the top's own cells
 SOUTH_SHARE = 0.55         # pattern and output stages of 16 channels
 SOUTH_BAND_LEAST = 120.0
 NORTH_BAND_SPARE = 80.0    # beside the record memory: LMS, registers, AXI pins
-
-def read_lef_sizes(paths):
-    sizes, classes = {}, {}
-    for path in paths:
-        macro = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and words[0] == "CLASS":
-                    classes[macro] = words[1]
-                elif macro and words[0] == "SIZE":
-                    sizes[macro] = (float(words[1]), float(words[3]))
-                elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
-                    macro = None
-    return sizes, classes
-
 
 def count_instances(netlist, masters):
     counts = {}
@@ -117,7 +101,9 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    sizes, classes = read_lef_sizes(args.lef)
+    macros = read_macros(args.lef)
+    sizes = {name: macro.size for name, macro in macros.items() if macro.size}
+    classes = {name: macro.cell_class[0] for name, macro in macros.items() if macro.cell_class}
     counts = count_instances(args.netlist, sizes)
     if not counts:
         sys.exit(f"floorplan: no known cell in {args.netlist}")

@@ -4,30 +4,12 @@ import argparse
 import re
 import sys
 
+from lef import read_macros
+
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 FLOP = re.compile(r"^sg13g2_s?df")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
-
-
-def read_lef_sizes(paths):
-    sizes, classes = {}, {}
-    for path in paths:
-        macro = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and words[0] == "CLASS":
-                    classes[macro] = words[1]
-                elif macro and words[0] == "SIZE":
-                    sizes[macro] = float(words[1]) * float(words[3])
-                elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
-                    macro = None
-    return sizes, classes
 
 
 def main():
@@ -38,7 +20,9 @@ def main():
     parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks, counted apart")
     args = parser.parse_args()
 
-    sizes, classes = read_lef_sizes(args.lef)
+    macros = read_macros(args.lef)
+    sizes = {name: macro.area for name, macro in macros.items() if macro.size}
+    classes = {name: macro.cell_class[0] for name, macro in macros.items() if macro.cell_class}
     instance = re.compile(r"^\s*(\\?\S+)\s+(\\?\S+)\s*\(")
     modules = set()
     counts = {}

@@ -4,30 +4,11 @@ import glob
 import re
 import sys
 
+from lef import read_macros
+
 
 class Failure(Exception):
     pass
-
-
-def read_lef(paths):
-    masters = {}
-    for path in paths:
-        macro = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.replace(";", " ").split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                    masters[macro] = {"class": None, "area": None}
-                elif macro and words[0] == "CLASS" and masters[macro]["class"] is None:
-                    masters[macro]["class"] = " ".join(words[1:])
-                elif macro and words[0] == "SIZE":
-                    masters[macro]["area"] = float(words[1]) * float(words[3])
-                elif macro and words[:2] == ["END", macro]:
-                    macro = None
-    return masters
 
 
 def read_components(path):
@@ -77,19 +58,19 @@ def main():
     args = parser.parse_args()
 
     try:
-        masters = read_lef(args.lef)
+        masters = read_macros(args.lef)
         components = read_components(args.def_file)
         hold_name = re.compile(args.name)
         cell_area = hold_area = 0.0
         hold_count = 0
         for name, master in components.items():
-            if master not in masters or masters[master]["area"] is None:
+            if master not in masters or masters[master].size is None:
                 raise Failure(f"no LEF size for {master} ({name})")
-            if masters[master]["class"] != "CORE":
+            if masters[master].cell_class != ["CORE"]:
                 continue
-            cell_area += masters[master]["area"]
+            cell_area += masters[master].area
             if hold_name.fullmatch(name.rsplit("/", 1)[-1]):
-                hold_area += masters[master]["area"]
+                hold_area += masters[master].area
                 hold_count += 1
         if cell_area <= 0:
             raise Failure(f"{args.def_file} has no standard cells")

@@ -41,7 +41,7 @@ selftest-flow-logs-run:
 
 # HOLD BUFFERS: every hold buffer of the routed partition given a 16x master
 selftest-hold-buffers: $(QUAD_FINAL)/epd_quad.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) \
-                       scripts/hold_buffers.py $(EXPECT_FAILURE)
+                       scripts/hold_buffers.py scripts/lef.py $(EXPECT_FAILURE)
 	mkdir -p $(SELFTEST)/hold_buffers
 	sed -E 's/^( *- hold[0-9]+ )sg13g2_[a-z0-9_]+/\1sg13g2_buf_16/' $< > $(SELFTEST)/hold_buffers/epd_quad.def
 	$(call changed,$<,$(SELFTEST)/hold_buffers/epd_quad.def)
