@@ -39,8 +39,8 @@ FLAT_INPUTS       = $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST) $(CHECK_TOP_SPEF)
 CLOCK_REPORT_INPUTS = $(FLAT_INPUTS) scripts/clock_report.tcl scripts/clock_report.py scripts/netlist.py
 HOLD_BUFFER_INPUTS  = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef \
                       scripts/hold_buffers.py scripts/lef.py
-RESET_X_INPUTS    = scripts/reset_x_check.py scripts/netlist.py $(SIMULATOR_SCRIPT)
-SCAN_SHIFT_INPUTS = $(CHECK_LIBS_slow) scripts/scan_shift.py scripts/netlist.py $(SIMULATOR_SCRIPT)
+RESET_X_INPUTS    = scripts/reset_x_check.py scripts/netlist.py scripts/simulation.py $(SIMULATOR_SCRIPT)
+SCAN_SHIFT_INPUTS = $(CHECK_LIBS_slow) scripts/scan_shift.py scripts/netlist.py scripts/simulation.py $(SIMULATOR_SCRIPT)
 
 .PHONY: checks flat-timing clock-report hold-buffers reset-x reset-x-quad reset-x-top reset-x-netlist \
         reset-x-quad-netlist reset-x-top-netlist scan-shift scan-shift-quad scan-shift-top

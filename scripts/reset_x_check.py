@@ -6,6 +6,7 @@ import subprocess
 import sys
 
 from netlist import NetlistError, read_verilog
+from simulation import SimulationError, simulate
 
 TIMEOUT_S = 1800
 
@@ -122,23 +123,9 @@ def main():
         bench = os.path.join(args.work, "reset_x_tb.sv")
         with open(bench, "w") as text:
             text.write(testbench(args.top, ports, clocks, args.reset, held, watched, args.reset_cycles, args.cycles))
-        file_list = os.path.join(args.work, "files.f")
-        with open(file_list, "w") as text:
-            text.write("\n".join([os.path.abspath(path) if not path.startswith("-") else path
-                                  for path in args.files] + [os.path.abspath(bench)]) + "\n")
-
-        log_path = os.path.join(args.work, "simulation.log")
-        with open(log_path, "w") as log:
-            run = subprocess.run(args.simulator.split() + ["reset_x_tb", file_list], stdout=log,
-                                 stderr=subprocess.STDOUT, timeout=TIMEOUT_S)
-        with open(log_path) as log:
-            output = log.read()
-        if run.returncode != 0:
-            raise Failure(f"simulator exit {run.returncode}, see {log_path}:\n" + "\n".join(output.splitlines()[-10:]))
-        if "RESET_X done" not in output:
-            raise Failure(f"the simulation did not finish, see {log_path}")
+        output = simulate(args.simulator, "reset_x_tb", args.files + [bench], args.work, "RESET_X done", TIMEOUT_S)
         counts = dict(re.findall(r"^RESET_X (\w+) (\d+)$", output, flags=re.M))
-    except (Failure, NetlistError, OSError, ValueError, subprocess.TimeoutExpired) as error:
+    except (Failure, NetlistError, SimulationError, OSError, ValueError, subprocess.TimeoutExpired) as error:
         print(f"reset_x_check: FAIL: {error}")
         return 1
 

@@ -7,6 +7,7 @@ import subprocess
 import sys
 
 from netlist import NetlistError, read_liberty, read_verilog
+from simulation import SimulationError, simulate
 
 TIMEOUT_S = 3600
 EXTRA_CYCLES = 64
@@ -216,22 +217,10 @@ def main():
         bench = os.path.join(args.work, "scan_shift_tb.sv")
         with open(bench, "w") as text:
             text.write(testbench(args.top, ports, chains, name, float(period), held, patterns))
-        file_list = os.path.join(args.work, "files.f")
-        with open(file_list, "w") as text:
-            text.write("\n".join(os.path.abspath(path) for path in args.models + args.netlist + [bench]) + "\n")
-
-        log_path = os.path.join(args.work, "simulation.log")
-        with open(log_path, "w") as log:
-            run = subprocess.run(args.simulator.split() + ["scan_shift_tb", file_list], stdout=log,
-                                 stderr=subprocess.STDOUT, timeout=TIMEOUT_S)
-        with open(log_path) as log:
-            output = log.read()
-        if run.returncode != 0:
-            raise Failure(f"simulator exit {run.returncode}, see {log_path}:\n" + "\n".join(output.splitlines()[-10:]))
-        if "SCAN done" not in output:
-            raise Failure(f"the simulation did not finish, see {log_path}")
+        output = simulate(args.simulator, "scan_shift_tb", args.models + args.netlist + [bench], args.work, "SCAN done",
+                          TIMEOUT_S)
         wrong = dict(re.findall(r"^SCAN (\d+) (\d+)$", output, flags=re.M))
-    except (Failure, NetlistError, OSError, ValueError, KeyError, subprocess.TimeoutExpired) as error:
+    except (Failure, NetlistError, SimulationError, OSError, ValueError, KeyError, subprocess.TimeoutExpired) as error:
         print(f"scan_shift: FAIL: {error}")
         return 1
 
