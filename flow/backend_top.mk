@@ -26,7 +26,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/4_cts.odb: private FLOW_THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(QUAD_VIEWS) \
                           $(call stamp,cts-top,$(TOP_CONSTRAINTS) $(addprefix flow/,post_cts_top.tcl \
-                            shift_balance_top.tcl partition_balance_top.tcl port_buffers_top.tcl))
+                            shift_balance_top.tcl clock_trees.tcl partition_balance_top.tcl port_buffers_top.tcl))
 	rm -f $(TOP_RESULTS)/4_1_cts.odb
 	$(TOP_FLOW) cts
 

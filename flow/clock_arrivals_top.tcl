@@ -15,43 +15,19 @@ if { [info exists ::env(ARRIVAL_SPEF)] && $::env(ARRIVAL_SPEF) != "" } {
   estimate_parasitics -placement
 }
 
+source [file join [file dirname [info script]] clock_trees.tcl]
+
 proc plain { name } {
   return [string map {\\ ""} $name]
 }
 
-# Tree of a sink: its clock net followed back through buffers and gates to
-# one of the three test multiplexers.
+# Tree of a sink
 proc tree { pin } {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if { [$candidate isOutputSignal] } {
-        set driver $candidate
-      }
-    }
-    if { $driver == "NULL" } {
-      return port
-    }
-    set source [$driver getInst]
-    switch -- [plain [$source getName]] {
-      u_crg/u_vclk_mux/u_cell { return vclk_tree }
-      u_crg/u_aclk_mux/u_cell { return aclk_tree }
-      u_crg/u_mclk_mux/u_cell { return mclk_tree }
-    }
-    set input "NULL"
-    foreach pin {CLK A} {
-      set input [$source findITerm $pin]
-      if { $input != "NULL" } {
-        break
-      }
-    }
-    if { $input == "NULL" } {
-      return none
-    }
-    set net [$input getNet]
+  set tree [clock_tree_of [[sta::sta_to_db_pin $pin] getNet] 64]
+  if { $tree in {vclk aclk mclk} } {
+    return ${tree}_tree
   }
-  return none
+  return $tree
 }
 
 proc arrival { pin } {

@@ -15,48 +15,19 @@ set chain_count 8
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 set buffer_master [$db findMaster sg13g2_buf_4]
+source [file join $::env(FLOW_DIR) clock_trees.tcl]
 
 proc plain_name { object } {
   return [string map {\\ ""} [$object getName]]
 }
 
-proc output_iterm { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-# Clock domain of a flop: follow its clock net back through buffers and
-# clock gates to one of the three test multiplexers.
+# Clock domain of a flop
 proc clock_domain { inst } {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 20} {incr depth} {
-    set driver [output_iterm $net]
-    if { $driver == "NULL" } {
-      break
-    }
-    set source [$driver getInst]
-    switch -glob -- [plain_name $source] {
-      u_crg/u_vclk_mux/u_cell { return vclk }
-      u_crg/u_aclk_mux/u_cell { return aclk }
-      u_crg/u_mclk_mux/u_cell { return mclk }
-    }
-    set input "NULL"
-    foreach pin {CLK A} {
-      set input [$source findITerm $pin]
-      if { $input != "NULL" } {
-        break
-      }
-    }
-    if { $input == "NULL" } {
-      break
-    }
-    set net [$input getNet]
+  set domain [clock_tree_of [[$inst findITerm CLK] getNet] 20]
+  if { $domain ni {vclk aclk mclk} } {
+    utl::error FLW 951 "No clock multiplexer found behind [plain_name $inst]"
   }
-  utl::error FLW 951 "No clock multiplexer found behind [plain_name $inst]"
+  return $domain
 }
 
 # A synchronizer's first stage ends no segment of a chain, because a lockup

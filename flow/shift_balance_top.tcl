@@ -14,39 +14,19 @@ set pad_cell sg13g2_buf_2
 set pad_step 0.10    ;# about one buffer at the slow corner
 set pad_limit 24
 
+source [file join $::env(FLOW_DIR) clock_trees.tcl]
+
 proc balance_name { object } {
   return [string map {\\ ""} [$object getName]]
 }
 
-# Tree of a flop: its clock net followed back to a test multiplexer
+# Tree of a flop
 proc balance_tree { inst } {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver $iterm
-      }
-    }
-    if { $driver == "NULL" } {
-      break
-    }
-    set source [$driver getInst]
-    foreach tree {vclk aclk mclk} {
-      if { [balance_name $source] == "u_crg/u_${tree}_mux/u_cell" } {
-        return $tree
-      }
-    }
-    set input [$source findITerm CLK]
-    if { $input == "NULL" } {
-      set input [$source findITerm A]
-    }
-    if { $input == "NULL" } {
-      break
-    }
-    set net [$input getNet]
+  set tree [clock_tree_of [[$inst findITerm CLK] getNet] 64]
+  if { $tree ni {vclk aclk mclk} } {
+    utl::error FLW 991 "No test multiplexer behind [balance_name $inst]"
   }
-  utl::error FLW 991 "No test multiplexer behind [balance_name $inst]"
+  return $tree
 }
 
 set members [dict create vclk {} aclk {} mclk {}]
