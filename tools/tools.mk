@@ -74,6 +74,11 @@ tool-versions:
 	@$(EQUIV_EXE) --version
 .PHONY: tool-versions
 
+# THE FLOW'S OWN TIMER
+# Scripts that must read a layout as the flow read it (its databases, its
+# timer) run under this command line, with the script's path appended.
+FLOW_TIMER = $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS)
+
 # LAYOUT SCRIPTS ON A SAVED DATABASE
 # $(call layout_script,SCRIPT,LOG) runs a plain OpenROAD script; the variables it
 # reads are set in front of the call.
