@@ -262,6 +262,9 @@ include flow/backend_top.mk
 # PROJECT CHECKS
 include scripts/checks.mk
 
+# FLOW AGAINST SIGN-OFF
+include scripts/correlation.mk
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:

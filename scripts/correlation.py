@@ -97,13 +97,16 @@ def signoff_session_inputs(corner_dir, build):
             raise CorrelationError(f"{script}: no ::so::{name}")
         return re.findall(r'"([^"]*)"', match.group(1))
 
-    root = setting("root")[0]
+    # The run's clone and sign-off folder may have moved since, so their paths are mapped to the ones given.
+    moves = [(os.path.join(setting("root")[0], "build"), build),
+             (os.path.dirname(os.path.dirname(os.path.dirname(setting("here")[0]))),
+              os.path.dirname(os.path.dirname(os.path.dirname(corner_dir))))]
 
-    # The run's build folder has moved with its clone, so its paths are mapped to the one given.
     def moved(path):
-        prefix = os.path.join(root, "build")
-        if path.startswith(prefix + "/"):
-            path = os.path.join(build, path[len(prefix) + 1:])
+        for old, new in moves:
+            if path.startswith(old + "/"):
+                path = os.path.join(new, path[len(old) + 1:])
+                break
         if not os.path.exists(path):
             raise CorrelationError(f"{script}: {path} is missing")
         return path
@@ -138,6 +141,19 @@ def signoff_slacks(corner_dir):
 
 def worst(slacks, count):
     return [pin for pin, _ in sorted(slacks.items(), key=lambda item: (item[1], item[0]))[:count]]
+
+
+def cut_resistances(lef):
+    """Resistance of each cut layer in the technology LEF, in ohm."""
+    found = []
+    for name, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1", open(lef).read(), re.M | re.S):
+        if re.search(r"^\s*TYPE\s+CUT\s*;", body, re.M):
+            match = re.search(r"^\s*RESISTANCE ([0-9.eE+-]+)\s*;", body, re.M)
+            if match:
+                found += [name, match.group(1)]
+    if not found:
+        raise CorrelationError(f"{lef}: no cut layer with a resistance")
+    return found
 
 
 # SESSIONS
@@ -205,6 +221,22 @@ def run(args):
 
     # The flow's session again, taking on sign-off's inputs one at a time
     steps = [("the flow", flow)]
+    if args.flow_timer:
+        if not args.rules:
+            raise CorrelationError("--flow-timer needs --rules")
+        spef = os.path.join(args.out, "flow_cuts.spef")
+        extract_env = dict(os.environ, EXTRACT_ODB=timer_env["CORR_ODB"], EXTRACT_RULES=args.rules,
+                           EXTRACT_CUTS=" ".join(cut_resistances(args.lefs[0])), EXTRACT_SPEF=spef)
+        log = os.path.join(args.out, "flow_cuts.log")
+        script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "correlation_extract.tcl")
+        with open(log, "w") as output:
+            status = subprocess.run(shlex.split(args.flow_timer) + [script], env=extract_env, stdout=output,
+                                    stderr=subprocess.STDOUT).returncode
+        if status != 0 or not os.path.exists(spef):
+            raise CorrelationError(f"the flow's extraction with the technology's cuts failed, see {log}")
+        env = dict(flow_env, CORR_SPEF=spef, CORR_ENDPOINTS=asked_file, **timer_env)
+        steps.append(("the flow's extraction, technology cuts", run_session(args, "step_cuts", env, args.out,
+                                                                            args.flow_timer)))
     env = dict(flow_env, CORR_SPEF=typical[0], CORR_ENDPOINTS=asked_file, **timer_env)
     steps.append(("sign-off's nominal SPEF", run_session(args, "step_nominal", env, args.out, args.flow_timer)))
     env = dict(env, CORR_SPEF="", CORR_SPEF_slow=inputs["slow"]["spef"], CORR_SPEF_fast=inputs["fast"]["spef"])
@@ -361,8 +393,9 @@ def steps_table(steps, signoff_worst, flow):
     """Slack as the flow's session takes on sign-off's inputs one at a time."""
     out = ["Steps from the flow to sign-off", "-------------------------------", "",
            "Each step changes one input of the flow's session, and the columns give the change of slack that it "
-           "brings, as a mean over the endpoints both sessions timed and at the worst endpoint of the step before.",
-           ""]
+           "brings, as a mean over the endpoints both sessions timed and at the worst endpoint of the step before. "
+           "The last column is the worst slack that the step's session finds on its own, over every endpoint "
+           "between the mode's clocks.", ""]
     rows = []
     for check, title in (("max", "setup, slow"), ("min", "hold, fast")):
         flow_own = [end for (side, end), row in flow["paths"].items() if side == check and row["origin"] == "own"]
@@ -378,10 +411,11 @@ def steps_table(steps, signoff_worst, flow):
                 raise CorrelationError(f"no endpoint in common for the step to {name} ({check})")
             mean = sum(change for _, change, _ in changes) / len(changes)
             first = min(changes)
+            own = min(row["slack"] for (side, _), row in after["paths"].items() if side == check)
             rows.append([title, name, str(len(changes)), f"{mean:+.3f}",
                          f"{min(change for _, change, _ in changes):+.3f} to {max(change for _, change, _ in changes):+.3f}",
-                         f"{first[1]:+.3f}"])
-    out += [rst_table(["check", "step", "paths", "mean", "range", "worst endpoint"], rows), ""]
+                         f"{first[1]:+.3f}", f"{own:.3f}"])
+    out += [rst_table(["check", "step", "paths", "mean", "range", "worst endpoint", "own worst"], rows), ""]
     return out
 
 
@@ -609,6 +643,82 @@ def parasitics(args):
     print(text)
 
 
+# CLOCK ARRIVALS
+def view_insertion(view, late_derate):
+    """A partition's own vclk insertion as the post-tree hook takes it from its view."""
+    text = open(view).read()
+    start = text.find('pin("vclk")')
+    found = []
+    for kind in ("min", "max"):
+        match = re.compile(r'timing_type : %s_clock_tree_path;[^"]*values\("([0-9.]+)' % kind).search(text, start)
+        if start < 0 or not match:
+            raise CorrelationError(f"{view}: no {kind} clock-tree path on vclk")
+        found.append(float(match.group(1)))
+    return late_derate * sum(found) / 2
+
+
+def read_arrivals(path):
+    found = {"partitions": {}}
+    lines = open(path).read().splitlines() if os.path.exists(path) else []
+    if not lines or lines[-1] != "end":
+        raise CorrelationError(f"{path}: missing or cut short")
+    for line in lines[:-1]:
+        words = line.split("\t")
+        if words[0] == "registers" and len(words) == 3:
+            found["count"], found["mean"] = int(words[1]), float(words[2])
+        elif words[0] == "partition" and len(words) == 3:
+            found["partitions"][words[1]] = float(words[2])
+        else:
+            raise CorrelationError(f"{path}: unparsed line: {line}")
+    if "mean" not in found or not found["partitions"]:
+        raise CorrelationError(f"{path}: no registers or no partitions")
+    return found
+
+
+def clocks(args):
+    os.makedirs(args.out, exist_ok=True)
+    results = os.path.join(args.build, "flow", args.level, "results", "ihp-sg13g2", args.level, "base")
+    signoff_spef = glob.glob(os.path.join(args.build, "signoff", args.level, "parasitics", "slow_*.spef"))
+    if len(signoff_spef) != 1:
+        raise CorrelationError("expected one slow SPEF in sign-off's parasitics")
+    columns = [("placement estimate after the tree", "4_1_cts", "placement", "")]
+    if args.layer_rc:
+        columns.append(("the same with measured layer values", "4_1_cts", "placement", args.layer_rc))
+    columns += [("the flow's extraction", "6_final", os.path.join(results, "6_final.spef"), ""),
+                ("sign-off's slow extraction", "6_final", signoff_spef[0], "")]
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "correlation_clocks.tcl")
+    readings = []
+    for index, (label, stage, parasitics, layer_rc) in enumerate(columns):
+        out = os.path.join(args.out, f"clocks_{index}.tsv")
+        if os.path.exists(out):
+            os.remove(out)
+        env = dict(os.environ, CLOCKS_LIBS_slow=" ".join(args.libs_slow), CLOCKS_LIBS_fast=" ".join(args.libs_fast),
+                   CLOCKS_ODB=os.path.join(results, f"{stage}.odb"),
+                   CLOCKS_SDC=os.path.join(results, ("4_cts" if stage == "4_1_cts" else stage) + ".sdc"),
+                   CLOCKS_RC=args.rc, CLOCKS_PARASITICS=parasitics, CLOCKS_WIRE_RC=layer_rc, CLOCKS_PARTITIONS="1",
+                   CLOCKS_OUT=out)
+        log = os.path.join(args.out, f"clocks_{index}.log")
+        with open(log, "w") as output:
+            status = subprocess.run(shlex.split(args.flow_timer) + [script], env=env, stdout=output,
+                                    stderr=subprocess.STDOUT).returncode
+        if status != 0:
+            raise CorrelationError(f"clock session '{label}' failed (exit {status}), see {log}")
+        readings.append(read_arrivals(out))
+    inside = view_insertion(args.view, 1.05)
+    header = ["vclk arrival, slow (ns)"] + [label for label, _, _, _ in columns]
+    rows = [[f"mean of the top's {readings[0]['count']} registers"] + [f"{r['mean']:.3f}" for r in readings]]
+    for name in sorted(readings[0]["partitions"]):
+        rows.append([f"{name} clock pin"] + [f"{r['partitions'][name]:.3f}" for r in readings])
+    for name in sorted(readings[0]["partitions"]):
+        rows.append([f"{name} offset from the top's mean"] +
+                    [f"{r['partitions'][name] + inside - r['mean']:+.3f}" for r in readings])
+    text = "\n".join([f"The partition's own insertion is taken from its view as the post-tree hook takes it, "
+                      f"{inside:.3f} ns, in every column.", "", rst_table(header, rows), ""])
+    with open(os.path.join(args.out, "clocks.rst"), "w") as output:
+        output.write(text)
+    print(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -622,6 +732,7 @@ def main():
     paths.add_argument("--libs-fast", nargs="+", required=True)
     paths.add_argument("--rc", required=True, help="the platform's layer and wire RC script")
     paths.add_argument("--flow-timer", help="command line of the flow's own timer, which reads 6_final.odb")
+    paths.add_argument("--rules", help="the flow's extraction rules, for an extraction with the technology's cuts")
     paths.add_argument("--openroad", default="openroad")
     paths.add_argument("--threads", type=int, default=4)
     paths.add_argument("--count", type=int, default=20)
@@ -630,11 +741,21 @@ def main():
     layers.add_argument("--spef", nargs="+", required=True, help="LABEL=FILE, the first the reference")
     layers.add_argument("--rc", required=True)
     layers.add_argument("--output")
+    arrivals = commands.add_parser("clocks", help="the top's vclk arrivals, estimated and extracted")
+    arrivals.add_argument("--level", default="esraj_epd")
+    arrivals.add_argument("--build", required=True)
+    arrivals.add_argument("--out", required=True)
+    arrivals.add_argument("--libs-slow", nargs="+", required=True)
+    arrivals.add_argument("--libs-fast", nargs="+", required=True)
+    arrivals.add_argument("--rc", required=True)
+    arrivals.add_argument("--view", required=True, help="the partition's slow timing view")
+    arrivals.add_argument("--layer-rc", help="layer values to try in the placement estimate")
+    arrivals.add_argument("--flow-timer", required=True)
     args = parser.parse_args()
     try:
-        run(args) if args.command == "paths" else parasitics(args)
+        {"paths": run, "parasitics": parasitics, "clocks": clocks}[args.command](args)
     except CorrelationError as error:
-        print(f"correlation: {error}", file=sys.stderr)
+        print(f"correlation: ERROR: {error}", file=sys.stderr)
         return 1
     return 0
 

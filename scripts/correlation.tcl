@@ -1,5 +1,5 @@
 proc fail {message} {
-  puts stderr "correlation: $message"
+  puts stderr "correlation: ERROR: $message"
   exit 1
 }
 

@@ -83,7 +83,9 @@ project's own checks on the final netlists, parasitics and GDS files. It took 29
 
 Other targets: `make synth-quad synth-top place-quad place-top` build the levels, `make report-quad report-top` print
 placed timing, `make image-quad image-top` draw them, `make checks` and `make antenna-strict` run the project's own
-checks (`scripts/checks.mk`), and `make selftest` runs each of them on a planted fault.
+checks (`scripts/checks.mk`), and `make selftest` runs each of them on a planted fault. `make correlation` sets
+the flow's final timing of each level beside sign-off's, path by path, with the extractions and the top's clock
+estimates (record C1 in `runs/`); `CORRELATION_BUILD` names the build folder of the run to compare.
 
 | folder | contents |
 |---|---|
