@@ -54,7 +54,8 @@ correlation-top:
 correlation-clocks:
 	$(CORRELATION) clocks --build $(CORRELATION_BUILD) --out $(CORRELATION_OUT)/clocks \
 	  --libs-slow $(CORRELATION_TOP_SLOW) --libs-fast $(CORRELATION_TOP_FAST) --rc $(SETRC_FILE) \
-	  --view $(CORRELATION_VIEWS)/epd_quad_slow.lib --layer-rc flow/layer_rc.tcl --flow-timer "$(FLOW_TIMER)"
+	  --view $(CORRELATION_VIEWS)/epd_quad_slow.lib --layer-rc flow/layer_rc.tcl --flow-timer "$(FLOW_TIMER)" \
+	  --partition-libs-slow $(CORRELATION_QUAD_SLOW) --partition-libs-fast $(CORRELATION_QUAD_FAST)
 
 # SELF-TEST: the partition's comparison on a copy of the run whose sign-off
 # slow SPEF is missing, and on one whose effective SDC has lost half the setup

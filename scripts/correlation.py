@@ -705,6 +705,30 @@ def clocks(args):
             raise CorrelationError(f"clock session '{label}' failed (exit {status}), see {log}")
         readings.append(read_arrivals(out))
     inside = view_insertion(args.view, 1.05)
+
+    # The partition's own insertion, from its vclk port, as its view gives it and as its extractions read it
+    own = []
+    if args.partition_libs_slow:
+        quad = os.path.join(args.build, "flow", "epd_quad", "results", "ihp-sg13g2", "epd_quad", "base")
+        quad_spef = glob.glob(os.path.join(args.build, "signoff", "epd_quad", "parasitics", "slow_*.spef"))
+        if len(quad_spef) != 1:
+            raise CorrelationError("expected one slow SPEF in the partition's sign-off parasitics")
+        for index, parasitics in enumerate(["placement", os.path.join(quad, "6_final.spef"), quad_spef[0]]):
+            out = os.path.join(args.out, f"partition_{index}.tsv")
+            if os.path.exists(out):
+                os.remove(out)
+            env = dict(os.environ, CLOCKS_LIBS_slow=" ".join(args.partition_libs_slow),
+                       CLOCKS_LIBS_fast=" ".join(args.partition_libs_fast), CLOCKS_ODB=os.path.join(quad, "6_final.odb"),
+                       CLOCKS_SDC=os.path.join(quad, "6_final.sdc"), CLOCKS_RC=args.rc, CLOCKS_PARASITICS=parasitics,
+                       CLOCKS_WIRE_RC="", CLOCKS_PARTITIONS="0", CLOCKS_OUT=out)
+            log = os.path.join(args.out, f"partition_{index}.log")
+            with open(log, "w") as output:
+                status = subprocess.run(shlex.split(args.flow_timer) + [script], env=env, stdout=output,
+                                        stderr=subprocess.STDOUT).returncode
+            lines = open(out).read().split("\n") if status == 0 and os.path.exists(out) else []
+            if not lines or not lines[0].startswith("registers\t"):
+                raise CorrelationError(f"partition clock session {index} failed, see {log}")
+            own.append(float(lines[0].split("\t")[2]))
     header = ["vclk arrival, slow (ns)"] + [label for label, _, _, _ in columns]
     rows = [[f"mean of the top's {readings[0]['count']} registers"] + [f"{r['mean']:.3f}" for r in readings]]
     for name in sorted(readings[0]["partitions"]):
@@ -712,8 +736,13 @@ def clocks(args):
     for name in sorted(readings[0]["partitions"]):
         rows.append([f"{name} offset from the top's mean"] +
                     [f"{r['partitions'][name] + inside - r['mean']:+.3f}" for r in readings])
-    text = "\n".join([f"The partition's own insertion is taken from its view as the post-tree hook takes it, "
-                      f"{inside:.3f} ns, in every column.", "", rst_table(header, rows), ""])
+    text = [f"The partition's own insertion is taken from its view as the post-tree hook takes it, "
+            f"{inside:.3f} ns, in every column.", "", rst_table(header, rows), ""]
+    if own:
+        text += [f"The partition alone, mean late arrival at its vclk registers from its vclk port, "
+                 f"slow corner: placement estimate {own[0]:.3f} ns, the flow's extraction {own[1]:.3f} ns, sign-off's "
+                 f"slow extraction {own[2]:.3f} ns, against {inside:.3f} ns taken from the view.", ""]
+    text = "\n".join(text)
     with open(os.path.join(args.out, "clocks.rst"), "w") as output:
         output.write(text)
     print(text)
@@ -751,6 +780,8 @@ def main():
     arrivals.add_argument("--view", required=True, help="the partition's slow timing view")
     arrivals.add_argument("--layer-rc", help="layer values to try in the placement estimate")
     arrivals.add_argument("--flow-timer", required=True)
+    arrivals.add_argument("--partition-libs-slow", nargs="+")
+    arrivals.add_argument("--partition-libs-fast", nargs="+")
     args = parser.parse_args()
     try:
         {"paths": run, "parasitics": parasitics, "clocks": clocks}[args.command](args)
