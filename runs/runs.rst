@@ -221,3 +221,14 @@ alone.
      - 0
      - 269,810 / 240,925
      - ``M1_M5_clean_signoff.rst``
+   * - C1
+     - both
+     - 0ced011 (M5's databases)
+     - flow's final timing against sign-off's, path by path, no new layout
+     - flow +0.673 / +0.397, sign-off +0.548 / +0.230
+     -
+     - fast only: flow +0.054 / +0.102, sign-off +0.047 / +0.100
+     -
+     -
+     -
+     - ``C1_correlation.rst``
