@@ -35,6 +35,8 @@ set corners [need CORR_CORNERS]
 set count [optional CORR_COUNT 20]
 set out [open [need CORR_OUT] w]
 
+emit session $side all level $level
+
 # LIBRARIES
 define_corners {*}$corners
 foreach corner $corners {
@@ -45,7 +47,7 @@ foreach corner $corners {
 }
 
 # LAYOUT
-# The router's own databases cannot be read here, so its side comes in as DEF.
+# OpenSTA cannot read the router's databases, so the flow's layout comes to it as DEF.
 if { [optional CORR_ODB] ne "" } {
   read_db [need_file $env(CORR_ODB)]
   emit session $side all layout [file tail $env(CORR_ODB)]
@@ -131,7 +133,7 @@ if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
 emit session $side all unannotated_drivers $unannotated
 
 # Derates and uncertainties as the timer holds them
-set held [file join [file dirname $env(CORR_OUT)] $side.held.sdc]
+set held [file rootname $env(CORR_OUT)].held.sdc
 write_sdc -no_timestamp $held
 set file [open $held]
 foreach line [split [read $file] \n] {
