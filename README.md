@@ -85,7 +85,9 @@ Other targets: `make synth-quad synth-top place-quad place-top` build the levels
 placed timing, `make image-quad image-top` draw them, `make checks` and `make antenna-strict` run the project's own
 checks (`scripts/checks.mk`), and `make selftest` runs each of them on a planted fault. Every check depends on the
 files it reads, so make first brings a stale netlist, DEF, SPEF or GDS up to date, and for the final views that can
-mean running the back end.
+mean running the back end. `make correlation` sets
+the flow's final timing of each level beside sign-off's, path by path, with the extractions and the top's clock
+estimates (record C1 in `runs/`); `CORRELATION_BUILD` names the build folder of the run to compare.
 
 | folder | contents |
 |---|---|
