@@ -63,6 +63,25 @@ TOP_LEFS       = $(PLATFORM_DIR)/lef/$(RECORD_MEMORY).lef
 TOP_FLOW       = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/esraj_epd/config.mk SDC_FILE=$(abspath $(TOP_SDC)) \
                  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
+# RC CORNERS
+# The kit has one set of extraction rules. Sign-off reads the slow corner with
+# maximum and the fast corner with minimum RC, which for these rules is their
+# capacitance times 1.12 and 0.88 (record C1). The routed repairs extract once
+# for both corners, with the slow corner's capacitance, and the final SPEF is
+# written again for each corner.
+RC_CAP_slow   := 1.12
+RC_CAP_typ    := 1
+RC_CAP_fast   := 0.88
+RC_RULES_MAX  := $(FLOW_BUILD)/rules/rcx_max.rules
+$(RC_RULES_MAX): $(PLATFORM_DIR)/rcx_patterns.rules flow/scale_rc_rules.py
+	mkdir -p $(dir $@)
+	$(PYTHON) flow/scale_rc_rules.py --factor $(RC_CAP_slow) $< $@
+
+# $(call corner_spef,SPEF,CORNER,OUT) writes SPEF with the corner's capacitance unit.
+corner_spef = sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF$$/*C_UNIT $(RC_CAP_$(2)) PF/' $(1) > $(3).tmp && \
+              grep -q '^\*C_UNIT $(RC_CAP_$(2)) PF$$' $(3).tmp && mv $(3).tmp $(3)
+RC_CORNERS    := slow typ fast
+
 .DELETE_ON_ERROR:
 
 .PHONY: all synth-quad synth-top floorplan-quad floorplan-top place-quad place-top abstract-quad \
@@ -104,7 +123,7 @@ $(TOP)/floorplan.mk: $(TOP)/synth/netlist.v $(QUAD)/abstract/epd_quad.lef $(call
 # of the hooks, so a change to any input of placement removes the floorplan and
 # placement databases and the flow redoes them all.
 PLACE_INPUTS      = flow/common.mk tools/tools.mk \
-                    $(addprefix flow/,tracks.tcl fastroute.tcl scan_swap.tcl place_repair.tcl pin_rows.tcl)
+                    $(addprefix flow/,tracks.tcl fastroute.tcl scan_swap.tcl place_repair.tcl pin_rows.tcl layer_rc.tcl)
 QUAD_PLACE_INPUTS = $(PLACE_INPUTS) flow/epd_quad/config.mk $(QUAD_CONSTRAINTS) \
                     $(addprefix flow/,pins_quad.tcl macro_place_quad.tcl pdn_quad.tcl scan_stitch.tcl)
 TOP_PLACE_INPUTS  = $(PLACE_INPUTS) flow/esraj_epd/config.mk $(TOP_CONSTRAINTS) \
@@ -207,7 +226,7 @@ $(QUAD_ABSTRACT)/epd_quad.sdc: $(QUAD_RESULTS)/3_place.odb $(QUAD_RESULTS)/3_pla
 	    typ)  libs="$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(TAP_MEMORY)_typ_1p20V_25C.lib" ;; \
 	    fast) libs="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(TAP_MEMORY)_fast_1p32V_m55C.lib" ;; \
 	  esac; \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_LIBS="$$libs" ABSTRACT_ODB=$< ABSTRACT_SDC=$(QUAD_ABSTRACT)/epd_quad.sdc \
+	  ABSTRACT_CORNER=$$corner LAYER_RC_CORNER=$$corner ABSTRACT_LIBS="$$libs" ABSTRACT_ODB=$< ABSTRACT_SDC=$(QUAD_ABSTRACT)/epd_quad.sdc \
 	  ABSTRACT_DIR=$(QUAD_ABSTRACT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call layout_script,flow/write_abstract.tcl,$(QUAD_ABSTRACT)/$$corner.log); \
 	done
@@ -225,7 +244,7 @@ define check_flow
 	$(PYTHON) scripts/check_flow_logs.py --log-dir $(3) --check-log $(1)/check/check_flow.log --macros $(5) \
 	  --forwarded $(6)
 endef
-CHECK_FLOW_INPUTS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/setRC.tcl \
+CHECK_FLOW_INPUTS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib flow/layer_rc.tcl \
                     flow/check_flow.tcl scripts/check_flow_logs.py
 
 check-flow-quad: $(QUAD_RESULTS)/3_place.odb $(QUAD_RESULTS)/3_place.sdc $(QUAD_LIBS) $(CHECK_FLOW_INPUTS)

@@ -31,7 +31,7 @@ $(QUAD_RESULTS)/5_2_route.odb: $(QUAD_RESULTS)/5_1_grt.odb
 # REPAIR ON EXTRACTED WIRES AND FILL CELLS
 eco-quad: $(QUAD_RESULTS)/5_route.odb
 $(QUAD_RESULTS)/5_route.odb: private FLOW_THREADS = $(QUAD_THREADS)
-$(QUAD_RESULTS)/5_route.odb: $(QUAD_RESULTS)/5_2_route.odb $(call stamp,eco-quad,$(PNR_ROUTED_REPAIR_TCL))
+$(QUAD_RESULTS)/5_route.odb: $(QUAD_RESULTS)/5_2_route.odb $(RC_RULES_MAX) $(call stamp,eco-quad,$(PNR_ROUTED_REPAIR_TCL))
 	rm -f $(QUAD_RESULTS)/5_3_fillcell.odb
 	$(QUAD_FLOW) route
 
@@ -44,7 +44,7 @@ $(QUAD_RESULTS)/6_final.gds: $(QUAD_RESULTS)/5_route.odb
 # Deliverables: DEF, netlist, GDS, parasitics, scan chains and a picture. The
 # netlist keeps the antenna diodes, whose pins the parasitics name. The DEF is
 # written first and the GDS last.
-QUAD_DELIVERED  = $(addprefix $(QUAD_FINAL)/epd_quad.,v spef chains gds)
+QUAD_DELIVERED  = $(addprefix $(QUAD_FINAL)/epd_quad.,v spef chains gds) $(RC_CORNERS:%=$(QUAD_FINAL)/epd_quad_%.spef)
 final-quad: $(QUAD_FINAL)/epd_quad.gds $(QUAD_FINAL)/epd_quad.png
 $(QUAD_FINAL)/epd_quad.def: $(QUAD_RESULTS)/6_final.gds $(call stamp,final-netlist,flow/final_netlist.tcl)
 	mkdir -p $(QUAD_FINAL)
@@ -52,6 +52,7 @@ $(QUAD_FINAL)/epd_quad.def: $(QUAD_RESULTS)/6_final.gds $(call stamp,final-netli
 	NETLIST_ODB=$(QUAD_RESULTS)/6_final.odb NETLIST_FILE=$(QUAD_FINAL)/epd_quad.v \
 	  $(call layout_script,flow/final_netlist.tcl,$(QUAD_FINAL)/netlist.log)
 	cp $(QUAD_RESULTS)/6_final.spef $(QUAD_FINAL)/epd_quad.spef
+	$(foreach corner,$(RC_CORNERS),$(call corner_spef,$(QUAD_RESULTS)/6_final.spef,$(corner),$(QUAD_FINAL)/epd_quad_$(corner).spef) && ) true
 	cp $(QUAD)/scan/epd_quad.chains $(QUAD_FINAL)/epd_quad.chains
 	cp $< $(QUAD_FINAL)/epd_quad.gds
 $(QUAD_DELIVERED): $(QUAD_FINAL)/epd_quad.def
@@ -64,10 +65,11 @@ $(QUAD_FINAL)/epd_quad.png: $(QUAD_FINAL)/epd_quad.gds $(call stamp,image,flow/s
 
 # PARTITION VIEWS FROM THE ROUTED LAYOUT
 # The SDC loses its driving cells, which would count the clock port's driver
-# into every arc, and the flow's own hold margin on the memory clock pins. The
-# mark is set before the views are written.
+# into every arc, and the flow's own hold margin on the memory clock pins. Each
+# corner's view reads that corner's SPEF. The mark is set before the views are
+# written.
 views-quad: $(QUAD_ABSTRACT)/routed.done
-$(QUAD_ABSTRACT)/routed.done: $(QUAD_FINAL)/epd_quad.gds $(QUAD_FINAL)/epd_quad.spef \
+$(QUAD_ABSTRACT)/routed.done: $(QUAD_FINAL)/epd_quad.gds $(RC_CORNERS:%=$(QUAD_FINAL)/epd_quad_%.spef) \
                               $(call stamp,views-routed,flow/partition_views.tcl)
 	mkdir -p $(QUAD_ABSTRACT)
 	touch $@
@@ -80,6 +82,6 @@ $(QUAD_ABSTRACT)/routed.done: $(QUAD_FINAL)/epd_quad.gds $(QUAD_FINAL)/epd_quad.
 	    fast) libs="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(TAP_MEMORY)_fast_1p32V_m55C.lib" ;; \
 	  esac; \
 	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_ODB=$(QUAD_RESULTS)/6_final.odb VIEW_SDC=$(QUAD_ABSTRACT)/epd_quad.sdc \
-	  VIEW_SPEF=$(QUAD_FINAL)/epd_quad.spef VIEW_NAME=epd_quad VIEW_DIR=$(QUAD_ABSTRACT) \
+	  VIEW_SPEF=$(QUAD_FINAL)/epd_quad_$$corner.spef VIEW_NAME=epd_quad VIEW_DIR=$(QUAD_ABSTRACT) \
 	    $(call layout_script,flow/partition_views.tcl,$(QUAD_ABSTRACT)/$$corner.log) || exit 1; \
 	done

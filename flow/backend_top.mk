@@ -26,7 +26,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/4_cts.odb: private FLOW_THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(QUAD_VIEWS) \
                           $(call stamp,cts-top,$(TOP_CONSTRAINTS) $(addprefix flow/,post_cts_top.tcl \
-                            shift_balance_top.tcl clock_trees.tcl partition_balance_top.tcl port_buffers_top.tcl))
+                            shift_balance_top.tcl clock_trees.tcl partition_balance_top.tcl port_buffers.tcl))
 	rm -f $(TOP_RESULTS)/4_1_cts.odb
 	$(TOP_FLOW) cts
 
@@ -40,7 +40,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,grt-top,flow/a
 # DETAILED ROUTE, ANTENNA REPAIR AND FILL CELLS
 route-top: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: private FLOW_THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb \
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(RC_RULES_MAX) \
                           $(call stamp,route-top,flow/post_route_top.tcl $(TOOLS_DIR)/routed_repair_top.tcl)
 	rm -f $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_FLOW) route
@@ -56,7 +56,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(QUAD)/final/epd_quad.gd
 # chain file lists every flop and lockup latch in shift order (chain, position,
 # instance, tree), with each partition's chain taken from the partition's file.
 # The DEF is written first and the GDS last.
-TOP_DELIVERED  = $(addprefix $(TOP_FINAL)/esraj_epd.,v spef chains gds)
+TOP_DELIVERED  = $(addprefix $(TOP_FINAL)/esraj_epd.,v spef chains gds) $(RC_CORNERS:%=$(TOP_FINAL)/esraj_epd_%.spef)
 final-top: $(TOP_FINAL)/esraj_epd.gds $(TOP_FINAL)/esraj_epd.png
 $(TOP_FINAL)/esraj_epd.def: $(TOP_RESULTS)/6_final.gds $(QUAD)/final/epd_quad.chains \
                              $(call stamp,final-netlist,flow/final_netlist.tcl)
@@ -65,6 +65,7 @@ $(TOP_FINAL)/esraj_epd.def: $(TOP_RESULTS)/6_final.gds $(QUAD)/final/epd_quad.ch
 	NETLIST_ODB=$(TOP_RESULTS)/6_final.odb NETLIST_FILE=$(TOP_FINAL)/esraj_epd.v \
 	  $(call layout_script,flow/final_netlist.tcl,$(TOP_FINAL)/netlist.log)
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/esraj_epd.spef
+	$(foreach corner,$(RC_CORNERS),$(call corner_spef,$(TOP_RESULTS)/6_final.spef,$(corner),$(TOP_FINAL)/esraj_epd_$(corner).spef) && ) true
 	awk 'FNR == NR { flops[$$1, ++length_of[$$1]] = $$3; next } \
 	     $$4 == "partition" { if (!length_of[$$5]) exit 1; \
 	                          for (i = 1; i <= length_of[$$5]; i++) print $$1, ++at[$$1], $$3 "/" flops[$$5, i], "partition"; \
@@ -92,8 +93,8 @@ clocks-top: $(TOP_FINAL)/esraj_epd.gds
 	    fast) libs="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	                $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_fast_1p32V_m55C.lib $(QUAD_ABSTRACT)/epd_quad_fast.lib" ;; \
 	  esac; \
-	  ARRIVAL_LIBS="$$libs" ARRIVAL_ODB=$(TOP_RESULTS)/6_final.odb ARRIVAL_SDC=constraints/esraj_epd/$$mode.sdc \
-	  ARRIVAL_SPEF=$(TOP_FINAL)/esraj_epd.spef PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(TOP_THREADS) \
+	  LAYER_RC_CORNER=$$corner ARRIVAL_LIBS="$$libs" ARRIVAL_ODB=$(TOP_RESULTS)/6_final.odb ARRIVAL_SDC=constraints/esraj_epd/$$mode.sdc \
+	  ARRIVAL_SPEF=$(TOP_FINAL)/esraj_epd_$$corner.spef PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(TOP_THREADS) \
 	    $(call layout_script,flow/clock_arrivals_top.tcl,$(TOP_FINAL)/clocks/$${mode}_$$corner.log); \
 	  echo "$$mode $$corner"; grep -E '^(ARRIVAL|POINT|PARTITION)' $(TOP_FINAL)/clocks/$${mode}_$$corner.log; \
 	done; done
@@ -108,7 +109,7 @@ clocks-top: $(TOP_FINAL)/esraj_epd.gds
 SIGNOFF_OUT   := $(BUILD)/signoff
 SIGNOFF_ARGS  ?=
 FINAL_CHECKS   = CHECK_QUAD_NETLIST=$(QUAD)/final/epd_quad.v CHECK_TOP_NETLIST=$(TOP_FINAL)/esraj_epd.v \
-                 CHECK_QUAD_SPEF=$(QUAD)/final/epd_quad.spef CHECK_TOP_SPEF=$(TOP_FINAL)/esraj_epd.spef \
+                 CHECK_QUAD_SPEF=$(QUAD)/final/epd_quad_%corner%.spef CHECK_TOP_SPEF=$(TOP_FINAL)/esraj_epd_%corner%.spef \
                  CHECK_QUAD_DEF=$(QUAD)/final/epd_quad.def CHECK_TOP_DEF=$(TOP_FINAL)/esraj_epd.def \
                  CHECK_CLOCK_TREE=1
 signoff:

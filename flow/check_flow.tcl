@@ -3,7 +3,7 @@ foreach lib $::env(CHECK_LIBS) {
 }
 read_db $::env(CHECK_ODB)
 read_sdc $::env(CHECK_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 estimate_parasitics -placement
 
 puts "CHECK constraints"

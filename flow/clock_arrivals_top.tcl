@@ -8,7 +8,7 @@ foreach lib $::env(ARRIVAL_LIBS) {
 read_db $::env(ARRIVAL_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(ARRIVAL_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 if { [info exists ::env(ARRIVAL_SPEF)] && $::env(ARRIVAL_SPEF) != "" } {
   read_spef $::env(ARRIVAL_SPEF)
 } else {

@@ -16,6 +16,11 @@ export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
 export TYP_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(MACRO_TYP_LIBS)
 export LIB_FILES       = $(SLOW_LIB_FILES)
 
+# WIRE VALUES
+# Layer and cut values measured on sign-off's extraction, in place of the
+# platform's, for every estimate and for the cut resistance that extraction reads.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # FLOORPLAN
 export MAKE_TRACKS     = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL   = $(FLOW_DIR)/fastroute.tcl

@@ -1,6 +1,8 @@
 # Fitted to sign-off's extraction of the routed top of run M5 (Metal resistance
 # by layer, clock-net capacitance by layer, whole-net values for set_wire_rc),
-# with sign-off's corner factors on capacitance: 1.12 slow, 0.88 fast.
+# with sign-off's corner factors on capacitance: 1.12 slow, 1 typical, 0.88
+# fast (record C1). The platform's values read the top's vclk tree 0.14 ns slower than its
+# extraction and wrote 2 ohm cuts into the layout.
 
 # CUTS
 # Without -corner these also go into the layout's technology, which the
@@ -12,20 +14,46 @@ set_layer_rc -via Via4 -resistance 2.0e-2
 set_layer_rc -via TopVia1 -resistance 4.0e-3
 set_layer_rc -via TopVia2 -resistance 2.2e-3
 
-# SLOW CORNER
-set_layer_rc -corner slow -layer Metal1 -resistance 6.86e-4 -capacitance 1.13e-4
-set_layer_rc -corner slow -layer Metal2 -resistance 4.40e-4 -capacitance 1.38e-4
-set_layer_rc -corner slow -layer Metal3 -resistance 4.40e-4 -capacitance 1.64e-4
-set_layer_rc -corner slow -layer Metal4 -resistance 4.40e-4 -capacitance 1.48e-4
-set_layer_rc -corner slow -layer Metal5 -resistance 4.40e-4 -capacitance 1.33e-4
-set_wire_rc -corner slow -signal -resistance 1.81e-3 -capacitance 1.98e-4
-set_wire_rc -corner slow -clock -resistance 3.80e-3 -capacitance 1.56e-4
-
-# FAST CORNER
-set_layer_rc -corner fast -layer Metal1 -resistance 6.86e-4 -capacitance 0.89e-4
-set_layer_rc -corner fast -layer Metal2 -resistance 4.40e-4 -capacitance 1.08e-4
-set_layer_rc -corner fast -layer Metal3 -resistance 4.40e-4 -capacitance 1.29e-4
-set_layer_rc -corner fast -layer Metal4 -resistance 4.40e-4 -capacitance 1.16e-4
-set_layer_rc -corner fast -layer Metal5 -resistance 4.40e-4 -capacitance 1.05e-4
-set_wire_rc -corner fast -signal -resistance 1.81e-3 -capacitance 1.56e-4
-set_wire_rc -corner fast -clock -resistance 3.80e-3 -capacitance 1.22e-4
+# WIRES BY CORNER
+# A session with one unnamed corner takes the values of LAYER_RC_CORNER, or
+# the slow corner's.
+set layer_rc_values {
+  slow {
+    layers {Metal1 {6.86e-4 1.13e-4} Metal2 {4.40e-4 1.38e-4} Metal3 {4.40e-4 1.64e-4}
+            Metal4 {4.40e-4 1.48e-4} Metal5 {4.40e-4 1.33e-4}}
+    signal {1.81e-3 1.98e-4}
+    clock {3.80e-3 1.56e-4}
+  }
+  typ {
+    layers {Metal1 {6.86e-4 1.01e-4} Metal2 {4.40e-4 1.23e-4} Metal3 {4.40e-4 1.46e-4}
+            Metal4 {4.40e-4 1.32e-4} Metal5 {4.40e-4 1.19e-4}}
+    signal {1.81e-3 1.77e-4}
+    clock {3.80e-3 1.39e-4}
+  }
+  fast {
+    layers {Metal1 {6.86e-4 0.89e-4} Metal2 {4.40e-4 1.08e-4} Metal3 {4.40e-4 1.29e-4}
+            Metal4 {4.40e-4 1.16e-4} Metal5 {4.40e-4 1.05e-4}}
+    signal {1.81e-3 1.56e-4}
+    clock {3.80e-3 1.22e-4}
+  }
+}
+foreach layer_rc_corner [lmap corner [sta::corners] { $corner name }] {
+  set layer_rc_source $layer_rc_corner
+  if { $layer_rc_corner == "default" } {
+    set layer_rc_source slow
+    if { [info exists ::env(LAYER_RC_CORNER)] } {
+      set layer_rc_source $::env(LAYER_RC_CORNER)
+    }
+  }
+  if { ![dict exists $layer_rc_values $layer_rc_source] } {
+    error "layer_rc.tcl: no wire values for corner $layer_rc_source"
+  }
+  set values [dict get $layer_rc_values $layer_rc_source]
+  dict for {layer rc} [dict get $values layers] {
+    set_layer_rc -corner $layer_rc_corner -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+  }
+  foreach kind {signal clock} {
+    set_wire_rc -corner $layer_rc_corner -$kind -resistance [lindex [dict get $values $kind] 0] \
+      -capacitance [lindex [dict get $values $kind] 1]
+  }
+}

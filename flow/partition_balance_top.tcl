@@ -6,16 +6,14 @@
 # pin's slow arrival plus the middle of the view's clock-tree paths, derated
 # late as the partition's own cells are, and an early pin is padded one buffer
 # at a time until it is within half a buffer of its target.
-# The target is 0.09 ns early of the mean of the top's vclk registers, because
-# these placement estimates read the top's deep vclk tree 0.14 ns slower than
-# the routed and extracted tree, and the partitions' pins only 0.03 to 0.08 ns
-# slower: padded to the mean, the partitions came out 0.075 to 0.105 ns late in
-# the flat clock report of the routed top.
+# The estimate takes the measured wire values of the flow (record C1), which
+# read the partitions' offsets within 0.02 ns of sign-off's extraction, so the
+# target is the top's mean itself.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pad_cell sg13g2_buf_8
 set pad_step 0.10    ;# about one such buffer at the slow corner
-set target_offset -0.09
+set target_offset 0.0
 set late_derate 1.05
 
 set view [open $::env(PARTITION_VIEWS)/epd_quad_slow.lib]

@@ -9,19 +9,13 @@ unset_output_delay -clock [get_clocks sclk] [all_outputs]
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 
-# HOLD INTO THE RECORD MEMORY
-# Its inputs hold for up to 1 ns and sign-off reads their short wires faster
-# than the flow, so hold into it keeps 100 ps more in hand than elsewhere.
-set memory_clock [get_pins u_record/u_mem/u_macro/A_CLK]
-set_clock_uncertainty -hold [expr {0.05 + 0.1}] $memory_clock
-
 source $::env(FLOW_DIR)/shift_balance_top.tcl
 source $::env(FLOW_DIR)/partition_balance_top.tcl
 
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
-source $::env(FLOW_DIR)/port_buffers_top.tcl
+source $::env(FLOW_DIR)/port_buffers.tcl
 check_placement -verbose
 estimate_parasitics -placement
 

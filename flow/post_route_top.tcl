@@ -2,9 +2,9 @@
 # The global route's estimate read the record memory's read data up to 1 ns
 # faster than the extracted wires, so setup, hold and limits are repaired once
 # more on extracted parasitics, and the router mends what the repair moved.
-# Sign-off reads its slow corner about 12 % heavier and its fast corner
-# lighter than the flow's one extraction, so the repair keeps 250 ps of setup
-# and 60 ps of hold in hand and reads late data 4 % slower.
+# The repair extracts once with the slow corner's capacitance, which sign-off
+# reads at 1.12 and the fast corner at 0.88 of the rules' own, so hold keeps
+# 60 ps in hand (record C1).
 set margin [expr {1.0 - $::env(CAP_MARGIN) / 100.0}]
 
 # Flops are the drivers whose limit long routed wires reach, and the repair

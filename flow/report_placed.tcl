@@ -6,7 +6,7 @@ foreach corner $::env(REPORT_CORNERS) {
 }
 read_db $::env(REPORT_ODB)
 read_sdc $::env(REPORT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 estimate_parasitics -placement
 
 foreach corner $::env(REPORT_CORNERS) {

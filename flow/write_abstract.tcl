@@ -10,7 +10,7 @@ read_db $::env(ABSTRACT_ODB)
 # The SDC is read without its set_driving_cell lines, which would count the
 # clock port's driver into every arc of the view.
 read_sdc $::env(ABSTRACT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 estimate_parasitics -placement
 
 set_clock_latency -source 0 [all_clocks]

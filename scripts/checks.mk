@@ -2,6 +2,7 @@
 # Each check prints one line per figure (name, value, limit, PASS or FAIL).
 # Inputs default to the placed views; later stages are given on the command
 # line (CHECK_QUAD_NETLIST, CHECK_QUAD_SPEF, CHECK_CLOCK_TREE=1 and so on).
+# In a SPEF name, %corner% stands for the corner of each session.
 CHECKS           := $(BUILD)/checks
 FOUR_STATE_SIM   ?= tools/simulate_four_state.sh
 STDCELL_MODELS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -34,7 +35,8 @@ CHECK_LIBS_fast   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # product up to date before a check judges it. The flow's logs come with the
 # database of the stage that writes them, which stands for them here.
 SIMULATOR_SCRIPT  = $(wildcard $(firstword $(FOUR_STATE_SIM)))
-FLAT_INPUTS       = $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_QUAD_SPEF) \
+corner_files      = $(sort $(foreach corner,slow fast,$(subst %corner%,$(corner),$(1))))
+FLAT_INPUTS       = $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST) $(call corner_files,$(CHECK_TOP_SPEF) $(CHECK_QUAD_SPEF)) \
                     $(CHECK_LIBS_slow) $(CHECK_LIBS_fast) $(TOP_CONSTRAINTS) scripts/flat_design.tcl
 CLOCK_REPORT_INPUTS = $(FLAT_INPUTS) scripts/clock_report.tcl scripts/clock_report.py scripts/netlist.py
 HOLD_BUFFER_INPUTS  = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef \
@@ -55,8 +57,8 @@ define flat_sessions
 	status=0; for mode in func shift; do for corner in slow fast; do \
 	  case $$corner in slow) libs="$(CHECK_LIBS_slow)" ;; fast) libs="$(CHECK_LIBS_fast)" ;; esac; \
 	  ( FLAT_TOP=esraj_epd FLAT_PARTITIONS="$(PARTITIONS)" FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-	    FLAT_PARTITION_NETLIST=$(CHECK_QUAD_NETLIST) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
-	    FLAT_PARTITION_SPEF=$(CHECK_QUAD_SPEF) FLAT_PROPAGATED=$(3) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    FLAT_PARTITION_NETLIST=$(CHECK_QUAD_NETLIST) FLAT_TOP_SPEF=$(subst %corner%,$$corner,$(CHECK_TOP_SPEF)) \
+	    FLAT_PARTITION_SPEF=$(subst %corner%,$$corner,$(CHECK_QUAD_SPEF)) FLAT_PROPAGATED=$(3) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	    FLAT_SDC=constraints/esraj_epd/$$mode.sdc FLAT_LIBS="$$libs" CLOCK_ARRIVALS=$(2)/$${mode}_$$corner.txt \
 	    $(call layout_script,$(1),$(2)/$${mode}_$$corner.log) ) > /dev/null || status=1; \
 	  sed -n 's/^FIGURE //p; /^FLAT-ERROR/p; /^FLAT: /p' $(2)/$${mode}_$$corner.log; \

@@ -55,9 +55,9 @@ selftest-hold-buffers: $(QUAD_FINAL)/epd_quad.def $(PLATFORM_DIR)/lef/sg13g2_std
 # Both flat timing self-tests run the check through selftest-flat-timing-run,
 # which has no prerequisites, because the second leaves out an input on
 # purpose. The real inputs are prerequisites of the self-tests.
-FINAL_FLAT_INPUTS = $(QUAD_FINAL)/epd_quad.v $(TOP_FINAL)/esraj_epd.v $(TOP_FINAL)/esraj_epd.spef \
+FINAL_FLAT_INPUTS = $(QUAD_FINAL)/epd_quad.v $(TOP_FINAL)/esraj_epd.v $(TOP_FINAL)/esraj_epd_slow.spef $(TOP_FINAL)/esraj_epd_fast.spef \
                     $(CHECK_LIBS_slow) $(CHECK_LIBS_fast) $(TOP_CONSTRAINTS) scripts/flat_design.tcl
-selftest-flat-timing: $(FINAL_FLAT_INPUTS) $(QUAD_FINAL)/epd_quad.spef scripts/flat_timing.tcl $(EXPECT_FAILURE)
+selftest-flat-timing: $(FINAL_FLAT_INPUTS) $(QUAD_FINAL)/epd_quad_slow.spef $(QUAD_FINAL)/epd_quad_fast.spef scripts/flat_timing.tcl $(EXPECT_FAILURE)
 	mkdir -p $(SELFTEST)/flat_timing
 	sed -E 's/^( *)sg13g2_buf_[0-9]+ /\1sg13g2_dlygate4sd3_1 /' $(QUAD_FINAL)/epd_quad.v \
 	  > $(SELFTEST)/flat_timing/epd_quad.v
@@ -65,7 +65,7 @@ selftest-flat-timing: $(FINAL_FLAT_INPUTS) $(QUAD_FINAL)/epd_quad.spef scripts/f
 	$(EXPECT_FAILURE) flat-timing $(SELFTEST)/flat_timing/check.log \
 	  $(MAKE) -s --no-print-directory selftest-flat-timing-run CHECKS=$(SELFTEST)/flat_timing/checks CHECK_CLOCK_TREE=1 \
 	  CHECK_QUAD_NETLIST=$(SELFTEST)/flat_timing/epd_quad.v CHECK_TOP_NETLIST=$(TOP_FINAL)/esraj_epd.v \
-	  CHECK_QUAD_SPEF=$(QUAD_FINAL)/epd_quad.spef CHECK_TOP_SPEF=$(TOP_FINAL)/esraj_epd.spef
+	  CHECK_QUAD_SPEF=$(QUAD_FINAL)/epd_quad_%corner%.spef CHECK_TOP_SPEF=$(TOP_FINAL)/esraj_epd_%corner%.spef
 
 # FLAT TIMING: the partition's parasitics missing, a figure it cannot compute
 selftest-flat-timing-spef: $(FINAL_FLAT_INPUTS) scripts/flat_timing.tcl $(EXPECT_FAILURE)
@@ -73,7 +73,7 @@ selftest-flat-timing-spef: $(FINAL_FLAT_INPUTS) scripts/flat_timing.tcl $(EXPECT
 	$(EXPECT_FAILURE) flat-timing-spef $(SELFTEST)/flat_timing_spef/check.log \
 	  $(MAKE) -s --no-print-directory selftest-flat-timing-run CHECKS=$(SELFTEST)/flat_timing_spef/checks \
 	  CHECK_CLOCK_TREE=1 CHECK_QUAD_NETLIST=$(QUAD_FINAL)/epd_quad.v CHECK_TOP_NETLIST=$(TOP_FINAL)/esraj_epd.v \
-	  CHECK_QUAD_SPEF=$(SELFTEST)/flat_timing_spef/missing.spef CHECK_TOP_SPEF=$(TOP_FINAL)/esraj_epd.spef
+	  CHECK_QUAD_SPEF=$(SELFTEST)/flat_timing_spef/missing.spef CHECK_TOP_SPEF=$(TOP_FINAL)/esraj_epd_%corner%.spef
 .PHONY: selftest-flat-timing-run
 selftest-flat-timing-run:
 	$(flat_timing)
@@ -87,10 +87,10 @@ MEASURED          = $(SELFTEST)/clock_arrivals
 MEASURED_LATER    = $(addprefix $(MEASURED)/,func_fast.txt shift_slow.txt shift_fast.txt)
 $(MEASURED)/func_slow.txt: private CHECK_TOP_NETLIST = $(TOP_FINAL)/esraj_epd.v
 $(MEASURED)/func_slow.txt: private CHECK_QUAD_NETLIST = $(QUAD_FINAL)/epd_quad.v
-$(MEASURED)/func_slow.txt: private CHECK_TOP_SPEF = $(TOP_FINAL)/esraj_epd.spef
-$(MEASURED)/func_slow.txt: private CHECK_QUAD_SPEF = $(QUAD_FINAL)/epd_quad.spef
+$(MEASURED)/func_slow.txt: private CHECK_TOP_SPEF = $(TOP_FINAL)/esraj_epd_%corner%.spef
+$(MEASURED)/func_slow.txt: private CHECK_QUAD_SPEF = $(QUAD_FINAL)/epd_quad_%corner%.spef
 MEASURED_SCRIPTS  = scripts/flat_design.tcl scripts/clock_report.tcl $(TOP_CONSTRAINTS)
-$(MEASURED)/func_slow.txt: $(FINAL_FLAT_INPUTS) $(QUAD_FINAL)/epd_quad.spef \
+$(MEASURED)/func_slow.txt: $(FINAL_FLAT_INPUTS) $(QUAD_FINAL)/epd_quad_slow.spef $(QUAD_FINAL)/epd_quad_fast.spef \
                            $(call stamp,selftest-arrivals,$(MEASURED_SCRIPTS))
 	rm -rf $(MEASURED)
 	$(call flat_sessions,scripts/clock_report.tcl,$(MEASURED),1)

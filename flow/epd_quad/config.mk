@@ -54,7 +54,9 @@ export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # REPAIR ON EXTRACTED WIRES
-# It runs ahead of the fill cells, on the saved detailed route.
+# It runs ahead of the fill cells, on the saved detailed route, with the slow
+# corner's capacitance for both corners. Hold keeps 50 ps in hand, because
+# sign-off reads the fast corner with 0.88 of that capacitance (record C1).
 export PRE_FILLCELL_TCL    = $(PNR_ROUTED_REPAIR_TCL)
 export ROUTED_HOLD_MARGIN  = 0.05
-export ROUTED_RC_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
+export ROUTED_RC_RULES     = $(FLOW_BUILD)/rules/rcx_max.rules

@@ -40,26 +40,22 @@ export CTS_MAX_SKEW           = 0.15
 export CTS_NO_TREE_BALANCE    = 1
 export CTS_ARGS               = -sink_clustering_size 8 -apply_ndr none $(PNR_CTS_BOUNDS)
 export SKIP_CTS_REPAIR_TIMING = 1
-# Setup keeps 150 ps in hand from the tree on: sign-off's extraction read
-# paths up to 0.4 ns worse than the flow's estimates, most of it won back by
-# the routed repair.
-export SETUP_SLACK_MARGIN     = 0.15
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts_top.tcl
 export TOP_FLOW_SDC           = $(PROJECT_ROOT)/constraints/esraj_epd/flow.sdc
-# Hold keeps 50 ps in hand, and the record memory's inputs 150 ps (post-tree
-# hook): with 100 ps everywhere the tree and global-route repairs added 1,745
-# hold buffers, 10.2 % of the cell area.
+# Hold keeps 50 ps in hand: with 100 ps the tree and global-route repairs
+# added 1,745 hold buffers, 10.2 % of the cell area.
 export HOLD_SLACK_MARGIN      = 0.05
 # Setup repair would otherwise take out the buffers that placement put on the
 # ports, which sign-off wants between every switching port and the logic.
 export SKIP_BUFFER_REMOVAL    = 1
 
 # ROUTING
-# Repairs keep 25% from the slew and capacitance limits: routed wires came out
-# up to 10% over the global route's estimate, and sign-off's slow corner reads
-# them another 15% heavier than the flow's extraction.
-export CAP_MARGIN            = 25
-export SLEW_MARGIN           = 25
+# Repairs keep 10% from the slew and capacitance limits, because routed wires
+# came out up to 10% over the global route's estimate. The routed repair
+# extracts with the slow corner's capacitance, as sign-off reads it.
+export CAP_MARGIN            = 10
+export SLEW_MARGIN           = 10
+export ROUTED_RC_RULES       = $(FLOW_BUILD)/rules/rcx_max.rules
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/antenna_top.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route_top.tcl
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
