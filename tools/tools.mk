@@ -62,10 +62,12 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$
 # unbalanced for hold, only through options of its own. A level sets
 # CTS_MAX_SKEW, and CTS_MAX_SLEW and CTS_NO_TREE_BALANCE = 1 where it needs
 # them, in its settings, where these expand. Repairs on extracted wires are
-# hooks of the router's own commands.
+# hooks of the router's own commands, as are settings that the router keeps in
+# its database.
 export PNR_CTS_BOUNDS = -max_skew $$(CTS_MAX_SKEW) $$(if $$(CTS_MAX_SLEW),-max_slew $$(CTS_MAX_SLEW)) \
                         $$(if $$(filter 1,$$(CTS_NO_TREE_BALANCE)),-no_tree_balance)
 export PNR_ROUTED_REPAIR_TCL     = $(TOOLS_DIR)/routed_repair.tcl
+export PNR_SETTINGS_TCL          = $(TOOLS_DIR)/router_settings.tcl
 export PNR_ROUTED_REPAIR_TOP_TCL = $(TOOLS_DIR)/routed_repair_top.tcl
 
 tool-versions:
