@@ -127,7 +127,8 @@ PLACE_INPUTS      = flow/common.mk tools/tools.mk \
 QUAD_PLACE_INPUTS = $(PLACE_INPUTS) flow/epd_quad/config.mk $(QUAD_CONSTRAINTS) \
                     $(addprefix flow/,pins_quad.tcl macro_place_quad.tcl pdn_quad.tcl scan_stitch.tcl)
 TOP_PLACE_INPUTS  = $(PLACE_INPUTS) flow/esraj_epd/config.mk $(TOP_CONSTRAINTS) \
-                    $(addprefix flow/,pins_top.tcl macro_place_top.tcl pdn_top.tcl scan_stitch_top.tcl clock_trees.tcl)
+                    $(addprefix flow/,pins_top.tcl macro_place_top.tcl pdn_top.tcl scan_stitch_top.tcl clock_trees.tcl) \
+                    tools/router_settings.tcl
 place-quad: $(QUAD_RESULTS)/3_place.odb
 $(QUAD_RESULTS)/1_2_yosys.v: $(QUAD)/synth/netlist.v
 	mkdir -p $(QUAD_RESULTS)

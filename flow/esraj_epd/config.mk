@@ -23,6 +23,7 @@ export PDN_TCL             = $(FLOW_DIR)/pdn_top.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
+export PRE_GLOBAL_PLACE_TCL = $(PNR_SETTINGS_TCL)
 include $(FLOW_BUILD)/esraj_epd/floorplan.mk
 
 # SCAN
