@@ -125,7 +125,7 @@ $(TOP)/floorplan.mk: $(TOP)/synth/netlist.v $(QUAD)/abstract/epd_quad.lef $(call
 PLACE_INPUTS      = flow/common.mk tools/tools.mk \
                     $(addprefix flow/,tracks.tcl fastroute.tcl scan_swap.tcl place_repair.tcl pin_rows.tcl layer_rc.tcl)
 QUAD_PLACE_INPUTS = $(PLACE_INPUTS) flow/epd_quad/config.mk $(QUAD_CONSTRAINTS) \
-                    $(addprefix flow/,pins_quad.tcl macro_place_quad.tcl pdn_quad.tcl scan_stitch.tcl)
+                    $(addprefix flow/,pins_quad.tcl macro_place_quad.tcl lane_ports_quad.tcl pdn_quad.tcl scan_stitch.tcl)
 TOP_PLACE_INPUTS  = $(PLACE_INPUTS) flow/esraj_epd/config.mk $(TOP_CONSTRAINTS) \
                     $(addprefix flow/,pins_top.tcl macro_place_top.tcl pdn_top.tcl scan_stitch_top.tcl clock_trees.tcl) \
                     tools/router_settings.tcl

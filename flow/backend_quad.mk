@@ -10,7 +10,7 @@ QUAD_FINAL     := $(QUAD)/final
 # CLOCK TREE AND TIMING REPAIR
 cts-quad: $(QUAD_RESULTS)/4_cts.odb
 $(QUAD_RESULTS)/4_cts.odb: private FLOW_THREADS = $(QUAD_THREADS)
-$(QUAD_RESULTS)/4_cts.odb: $(QUAD_RESULTS)/3_place.odb $(call stamp,cts-quad,flow/post_cts.tcl)
+$(QUAD_RESULTS)/4_cts.odb: $(QUAD_RESULTS)/3_place.odb $(call stamp,cts-quad,flow/post_cts.tcl flow/port_buffers.tcl)
 	rm -f $(QUAD_RESULTS)/4_1_cts.odb
 	$(QUAD_FLOW) cts
 

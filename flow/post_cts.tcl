@@ -44,6 +44,7 @@ repair_timing_helper -setup
 repair_timing_helper -hold
 repair_timing_helper -setup
 detailed_placement
+source $::env(FLOW_DIR)/port_buffers.tcl
 check_placement -verbose
 estimate_parasitics -placement
 

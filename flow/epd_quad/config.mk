@@ -19,6 +19,14 @@ export PDN_TCL             = $(FLOW_DIR)/pdn_quad.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# Lanes 0 and 1 read memories whose pins share the west channel, and lanes 2
+# and 3 the east one, so placed freely each pair stacked one lane above the
+# other, up to 450 um from its pins. The lane port registers are fixed above
+# their pins first (record Q6 to Q10).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lane_ports_quad.tcl
+# Setup repair would otherwise take out buffers that placement put on the
+# ports, which sign-off wants between every switching port and the logic.
+export SKIP_BUFFER_REMOVAL  = 1
 include $(FLOW_BUILD)/epd_quad/floorplan.mk
 
 # SCAN
