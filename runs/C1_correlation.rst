@@ -6,7 +6,7 @@ Two earlier records show the flow disagreeing with sign-off. The flow read some 
 than sign-off (T3 to T10), so it keeps extra setup, hold and capacitance margins, and the placement estimate read the
 top's vclk tree 0.14 ns slower than extraction (M2), so the post-tree hook pads the partitions' clock pins to 0.09 ns
 early of the top's mean. This record finds the cause of each difference on the databases of run M5 (0ced011), whose
-sign-off passed at both levels. It is a draft: nothing in the flow has been changed yet.
+sign-off passed at both levels. The flow changes that followed, and runs C2 to C4 that judged them, are at the end.
 
 Method
 ======
@@ -392,37 +392,107 @@ slow extraction. With the platform's values the offsets are within 0.052 ns. For
 which gives ``set_wire_rc -clock -resistance 3.80e-3 -capacitance 1.56e-4`` at slow, and the signal nets' 0.875 and
 1.14 give ``set_wire_rc -signal -resistance 1.81e-3 -capacitance 1.98e-4``. The effect of these two was not tried.
 
-Recommended flow changes
-========================
+Changes to the flow
+===================
 
-In order of effect:
+Each cause above was fixed in the flow, and each margin that stood in for one was removed or kept with its measured
+reason.
 
-#. Time every corner on its own extraction. After the final extraction (and in the repair on extracted wires), write
-   the SPEF once and read corner copies whose ``*C_UNIT`` is 1.12 and 0.88 PF with ``read_spef -corner slow`` and
-   ``read_spef -corner fast``, in ``POST_FINAL_REPORT_TCL`` and the routed repair hooks. Write each partition view
-   from its own corner's copy in ``views-quad``. This is worth 0.17 ns of top setup on average and up to 0.34 ns.
-#. Extract with the technology's via resistance. Set ``LAYER_PARASITICS_FILE`` to a file that holds
-   ``set_layer_rc -via Via1 -resistance 2.0e-2`` (Via2 to Via4 alike, ``TopVia1 4.0e-3``, ``TopVia2 2.2e-3``),
-   as ``flow/layer_rc.tcl`` does. ORFS's detailed placement still sources the platform's ``setRC.tcl``, but every
-   later stage loads the file again before it extracts. Worth 0.05 ns of top setup on average and up to 0.15 ns, and
-   0.08 ns on the top's vclk insertion.
-#. Estimate with measured values. The same file's ``set_layer_rc -corner slow`` and ``-corner fast`` lines bring the
-   placement estimate of the partition offsets within 0.016 ns of sign-off's extraction. With 1 and 2 in place, the
-   hook's ``target_offset`` can return to 0.
-#. State setup and hold together where the flow pads hold on a pin, as ``set_clock_uncertainty -setup 0.225 -hold
-   0.10`` on the memory clock pins, so that every timer keeps the setup uncertainty there. Once 1 and 2 hold, the
-   extra 0.05 and 0.10 ns can be judged again against sign-off's hold into the memories (+0.047 ns partition,
-   +0.194 ns record memory).
-#. After 1 to 3, the margins kept for the flow's optimism (``SETUP_SLACK_MARGIN = 0.15``, ``CAP_MARGIN`` and
-   ``SLEW_MARGIN = 25`` on the top) can be lowered by what a new run shows.
+.. list-table::
+   :header-rows: 1
+
+   * - cause or margin
+     - change
+   * - one nominal SPEF for both corners
+     - The routed repairs of both levels extract with a copy of the kit's rules whose capacitance is 1.12 times the
+       rules' own (``flow/scale_rc_rules.py``), which is sign-off's slow corner. The final SPEF of each level is
+       written again for the slow, typical and fast corners (``*C_UNIT`` 1.12, 1 and 0.88), and the partition's views,
+       the clock report, the flat timing check and the top's arrival report read each corner's own copy.
+   * - 2 ohm cuts
+     - ``LAYER_PARASITICS_FILE`` is ``flow/layer_rc.tcl``, which sets the technology LEF's cut resistance. The
+       project's own placed reports and checks source it too.
+   * - platform's wire values for estimates
+     - ``flow/layer_rc.tcl`` sets the layer values measured above, by corner.
+   * - pad target of -0.09 ns on the partition clock pins
+     - 0, the top's mean itself.
+   * - top: setup margin of 0.15 ns from the tree on
+     - removed
+   * - top: routed repair's setup margin of 0.25 ns and late data read 4% slower
+     - removed
+   * - top: slew and capacitance margins of 25%
+     - 10%, for routed wires that came out up to 10% over the global route's estimate (runs T3 to T10)
+   * - top: 0.10 ns of extra hold margin on the record memory
+     - removed, since sign-off read that hold 0.09 ns better than the flow
+   * - routed repairs: hold margins of 0.05 ns (partition) and 0.06 ns (top)
+     - kept. The repairs read the fast corner with the slow corner's capacitance, and sign-off's fast corner has 0.88
+       of the rules' own; in C4 sign-off read hold 0.015 ns (partition) and 0.016 ns (top) worse than the repairs.
+   * - partition: 0.05 ns of extra hold margin on the tap memories' clock pins
+     - kept, not judged in these runs
+   * - partition: setup margin of 0.3 ns at the tree
+     - kept. It leaves room for the routes still to come, which no extraction can see at that stage, and stood in for
+       no difference between the flow and sign-off.
+
+Runs C2 to C4
+=============
+
+All three ran both levels from synthesis to GDS, with the lane port registers of record Q6 to Q11 fixed, and then
+sign-off's slack and electrical groups on each level.
+
+* C2 (the changes above): partition +0.573 ns setup and +0.042 ns hold, top +0.475 ns and +0.086 ns. The partition
+  failed sign-off's port buffer item, because timing-driven placement had dropped the buffer of ``lane_en[2]``. The
+  partition's post-tree hook now buffers bare inputs as the top's does.
+* C3: partition +0.577 ns and +0.042 ns. The top missed setup by 0.226 ns from the vclk reset synchronizer to
+  ``u_quad0/rst_n``, and the flow's routed repair read the same path at -0.253 ns. The router had put about 40
+  buffers on that net as a cure against crosstalk, which no limit asks for. The top now turns those cures off
+  (``tools/router_settings.tcl``).
+* C4: partition +0.577 ns and +0.042 ns, top +0.110 ns and +0.045 ns, and every project check passed.
+
+.. list-table:: Before and after (ns)
+   :header-rows: 1
+
+   * - figure
+     - M5, flow
+     - M5, sign-off
+     - C4, flow
+     - C4, sign-off
+   * - partition setup, slow
+     - +0.673
+     - +0.548
+     - +0.539
+     - +0.577
+   * - partition hold, fast
+     - +0.054
+     - +0.047
+     - +0.057
+     - +0.042
+   * - top setup, slow
+     - +0.397
+     - +0.230
+     - +0.008
+     - +0.110
+   * - top hold, fast
+     - +0.102
+     - +0.100
+     - +0.061
+     - +0.045
+   * - partition clock offsets from the top's mean, slow
+     - -0.032 to -0.004 (clock report)
+     - -0.143 to -0.108
+     - -0.014 to +0.019 (clock report)
+     - same extraction as the clock report
+
+The flow's figures of M5 are its final report on one nominal SPEF; those of C4 are the last reading of its routed
+repair, on the slow corner's capacitance, which is the flow's final timing since nothing after it changes the layout.
+The flow now reads setup 0.04 to 0.10 ns worse than sign-off, where it read it 0.13 to 0.17 ns better. The clock
+report of C4 reads each corner's SPEF, as sign-off extracts it, and its partition offsets are those of sign-off's
+extraction; at the fast corner they are +0.003 to +0.043 ns.
 
 Not checked
 ===========
 
-* None of these changes has been run through the flow. The sizes above come from re-timing M5's databases, and a
-  flow run with them will repair differently.
-* The fast corner's clock offsets, and the typical corner.
+* The path-by-path tables above are of M5 only. ``make correlation`` reproduces the flow's stock final report, which
+  still reads one nominal SPEF for both corners and which nothing in the flow uses, so it was not run on C4.
 * Whether the partition view's arcs are derated again at the top beyond what the hook allows for. Both sides read the
   same views, so this adds nothing between them.
-* The shift mode, and setup at fast and hold at slow.
+* The shift mode, and setup at fast and hold at slow, in the path-by-path tables.
 * The fit by layer takes every net's whole length, so its C values carry the neighbours of each design's nets.

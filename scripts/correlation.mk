@@ -1,5 +1,6 @@
 # FLOW AGAINST SIGN-OFF
-# The flow's final timing of each level beside sign-off's, path by path, the
+# The flow's stock final timing (one nominal SPEF for both corners, as up to run
+# M5) of each level beside sign-off's, path by path, the
 # extractions against each other, and the top's vclk arrivals estimated and
 # extracted. CORRELATION_BUILD names the build folder of the run to compare
 # (its flow/ and signoff/), by default this checkout's own.
@@ -49,8 +50,8 @@ correlation-top:
 	  $(CORRELATION_TOP_SLOW),$(CORRELATION_TOP_FAST),$(CORRELATION_BUILD),$(CORRELATION_OUT)/esraj_epd)
 	$(call correlate_parasitics,esraj_epd)
 
-# The estimate is tried once more with the measured layer values of
-# flow/layer_rc.tcl, which the flow itself does not read.
+# The estimate is tried with the platform's layer values, as the flow of run
+# M5 made it, and again with those of flow/layer_rc.tcl, which the flow now reads.
 correlation-clocks:
 	$(CORRELATION) clocks --build $(CORRELATION_BUILD) --out $(CORRELATION_OUT)/clocks \
 	  --libs-slow $(CORRELATION_TOP_SLOW) --libs-fast $(CORRELATION_TOP_FAST) --rc $(SETRC_FILE) \
