@@ -148,6 +148,22 @@ An edge already accepted completes normally when its lane enable falls. Once the
 the idle state and its clock gate closes, so the first edge after the lane is enabled again sees the idle state. An
 enable that falls and rises again while an edge is still in the pipeline leaves the state as it was.
 
+Lane clock
+----------
+
+Every register of a lane runs on vclk through the lane's own clock gate, and the workload's power figure depends on
+when that gate is open. The gate passes the rising vclk edge that ends a cycle if, in that cycle, any of these holds:
+
+* the lane enable is 1,
+* the lane's input (stage 0) or one of stages 1 to 8 holds an accepted edge,
+* the lane has not entered the idle state since its last accepted edge,
+* scan_en is 1.
+
+Otherwise the gate must stop the edge. A lane is in the idle state after the vclk reset, and enters it at the edge that
+ends a cycle in which its enable is 0 and neither its input nor stages 1 to 8 hold an edge. A disabled lane whose last
+edge was sampled at vclk edge s therefore has its clock pass edges s + 1 to s + 10, and its clock stays stopped from
+edge s + 11 until its enable rises or, in scan shift, scan_en rises.
+
 Memories and collision rules
 ============================
 
@@ -167,6 +183,17 @@ same-address protection, so the design keeps three rules:
 
 ``A_DLY`` and ``B_DLY`` are tied high, the BIST inputs are inactive, and the memory enables are low in test mode.
 Address and data flops of a memory carry no reset.
+
+A macro port is enabled only in the cycle of an access that the design needs, because every enabled cycle costs power
+whether or not its data is used:
+
+* Port A only reads, and only for accepted edges. For an edge sampled at vclk edge s it reads word 0 in the cycle that
+  starts at edge s + 1 (stage 1) and word 1 in the cycle that starts at edge s + 2 (stage 2). ``A_MEN`` and ``A_REN``
+  are 1 in those cycles and 0 in every other, and ``A_MEN`` is 0 in test mode.
+* Port B reads only for the LMS engine and for TAP_CMD reads. Each capture that the LMS engine takes reads its tap set
+  in frame cycles 3 and 4, whether or not the update is then applied, and each TAP_CMD read takes frame cycles 5 and 0.
+  It writes only for TAP_CMD writes and LMS write-backs. ``B_MEN`` is 1 only on the memory of the pin being accessed
+  and only in the cycle of such an access, ``B_REN`` only in a read, and ``B_MEN`` is 0 in test mode.
 
 Port B timing
 -------------
@@ -349,9 +376,8 @@ as vclk, so that paths between the two need no hold padding. ``aclk_out`` is bra
 arrival at the port lies within 0.3 ns of the mean arrival at the AXI registers at both corners, and the AXI budgets
 hold for a master clocked by aclk_out within that offset.
 
-Module-level clock gates: one per lane, open while the lane is enabled, holds an edge or is not yet idle, and one for
-the LMS datapath, open while lms_en is 1 or a frame is in flight. Their test enable is scan_en. They change power, not
-function.
+Module-level clock gates: one per lane, with the rule given under *Lane clock*, and one for the LMS datapath, open
+while lms_en is 1 or a frame is in flight. Their test enable is scan_en.
 
 Resets
 ======
