@@ -30,7 +30,7 @@ CHECK_LIBS_fast   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $(SRAM_DIR)/lib/$(TAP_MEMORY)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(RECORD_MEMORY)_fast_1p32V_m55C.lib
 
 .PHONY: checks flat-timing clock-report hold-buffers reset-x reset-x-quad reset-x-top reset-x-netlist \
-        reset-x-quad-netlist reset-x-top-netlist scan-shift scan-shift-quad scan-shift-top
+        reset-x-quad-netlist reset-x-top-netlist scan-shift scan-shift-quad scan-shift-top power-bench
 checks: flat-timing clock-report hold-buffers reset-x reset-x-netlist scan-shift
 
 # FLAT SESSIONS
@@ -100,6 +100,18 @@ reset-x-quad-netlist: $(CHECK_QUAD_NETLIST)
 reset-x-top-netlist: $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST)
 	$(reset_x_top) --label esraj_epd_netlist --files $(TOP_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST) \
 	  --work $(CHECKS)/reset_x/esraj_epd_netlist
+
+# POWER CHECKS IN THE BENCH
+# Every run of the top's bench with tb/epd_power_check.sv bound into the
+# partitions, which judges the lane clock gates and the tap memory read enables
+# in every cycle and counts them over the workload. Sign-off builds its bench
+# without that file, because a sign-off bench stays at the ports.
+BENCH_SIM        ?= tools/simulate_bench.sh
+power_bench       = $(PYTHON) scripts/power_bench.py --design designs/esraj_epd.json --simulator $(BENCH_SIM) \
+                    --models $(TOP_MODELS) --checks tb/epd_power_check.sv
+
+power-bench: $(RTL_FILES) tb/epd_power_check.sv
+	$(power_bench) --out $(CHECKS)/power_bench
 
 # SCAN SHIFT
 # Chains are traced in the stitched netlists from each scan output back to

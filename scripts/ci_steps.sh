@@ -38,6 +38,9 @@ step function-quad 10 signoff run signoff/epd_quad.toml --only lock,design --out
 # CONTROL OUTPUTS AFTER RESET, FOUR-STATE, ON THE RTL
 step reset-x 5 make --no-print-directory reset-x selftest-reset-x
 
+# LANE CLOCKS AND TAP READS, IN EVERY BENCH RUN, AND THEIR SELF-TESTS
+step power-bench 10 make --no-print-directory power-bench selftest-power
+
 # FLOW
 step flow-quad 30 make --no-print-directory ci-flow
 step floorplan-quad 5 make --no-print-directory check-floorplan-quad

@@ -10,7 +10,7 @@ EXPECT_FAILURE  = scripts/expect_failure.sh
         selftest-flat-timing-spef selftest-clock-report
 selftest: selftest-floorplan selftest-flow-logs selftest-hold-buffers selftest-flat-timing \
           selftest-flat-timing-spef selftest-clock-report selftest-reset-x selftest-scan-shift \
-          selftest-scan-chain-cut selftest-antenna-strict
+          selftest-scan-chain-cut selftest-antenna-strict selftest-power
 
 # $(call changed,ORIGINAL,COPY) stops when the planting left the copy unchanged
 changed = if cmp -s $(1) $(2); then echo "SELFTEST: planting changed nothing in $(2)"; exit 1; fi

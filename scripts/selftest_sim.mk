@@ -2,7 +2,8 @@
 SELFTEST       ?= $(BUILD)/selftest
 EXPECT_FAILURE ?= scripts/expect_failure.sh
 
-.PHONY: selftest-reset-x selftest-scan-shift selftest-scan-chain-cut
+.PHONY: selftest-reset-x selftest-scan-shift selftest-scan-chain-cut selftest-power selftest-power-gate \
+        selftest-power-port-a selftest-power-reads selftest-power-port-b
 
 # RESET-X: out_valid of the lane left without its reset value
 # The lane clock is gated off while the inputs stay at 0, so out_valid keeps
@@ -45,3 +46,42 @@ selftest-scan-chain-cut: $(QUAD_FINAL)/epd_quad.v
 	$(EXPECT_FAILURE) scan-chain-cut $(SELFTEST)/scan_chain_cut/check.log \
 	  $(MAKE) -s --no-print-directory scan-shift-quad CHECKS=$(SELFTEST)/scan_chain_cut/checks \
 	  CHECK_QUAD_NETLIST=$(SELFTEST)/scan_chain_cut/epd_quad.v
+
+# POWER CHECKS: the lane clock gate held open, the macro's port-A enable high in
+# every cycle, the lane's read request high in every cycle, and port B enabled
+# and reading in every cycle that writes nothing
+# Each runs the bench with the power checks on a copy of the RTL, which is
+# given to the check directly for the reason above, and must fail with the
+# message of its own rule. The port-A enable alone leaves the count of macro
+# reads as it was, since the macro reads only with its read enable, so the
+# read request and port B must fail the counts of the workload as well.
+# $(call selftest_power,NAME,FILE,MESSAGE,FIND,REPLACE[,FIND,REPLACE])
+define selftest_power
+	rm -rf $(SELFTEST)/power_$(1)
+	mkdir -p $(SELFTEST)/power_$(1)/rtl
+	cp $(RTL_FILES) $(SELFTEST)/power_$(1)/rtl/
+	$(PYTHON) scripts/plant_fault.py text --find "$(4)" --replace "$(5)" $(RTL_DIR)/$(2) $(SELFTEST)/power_$(1)/rtl/$(2)
+	$(if $(6),$(PYTHON) scripts/plant_fault.py text --find "$(6)" --replace "$(7)" \
+	  $(SELFTEST)/power_$(1)/rtl/$(2) $(SELFTEST)/power_$(1)/$(2) && \
+	  mv $(SELFTEST)/power_$(1)/$(2) $(SELFTEST)/power_$(1)/rtl/)
+	$(EXPECT_FAILURE) power-$(1) $(SELFTEST)/power_$(1)/check.log \
+	  $(power_bench) --rtl-dir $(SELFTEST)/power_$(1)/rtl --out $(SELFTEST)/power_$(1)/bench
+	grep -q -E '$(3)' $(SELFTEST)/power_$(1)/check.log || \
+	  { echo "SELFTEST power-$(1): FAIL: the log has no line matching '$(3)'"; exit 1; }
+	grep -E '$(3)' $(SELFTEST)/power_$(1)/check.log | head -1
+endef
+
+selftest-power: selftest-power-gate selftest-power-port-a selftest-power-reads selftest-power-port-b
+selftest-power-gate: $(RTL_FILES) tb/epd_power_check.sv
+	$(call selftest_power,gate,epd_lane.sv,clock ran$(comma) expected to be stopped,\
+	  .enable      (lane_en | busy | ~idle)$(comma),.enable      (1'b1)$(comma))
+selftest-power-port-a: $(RTL_FILES) tb/epd_power_check.sv
+	$(call selftest_power,port_a,epd_tap_mem.sv,port A: enable 1 read 0$(comma) expected read 0,\
+	  assign a_enable       = a_read & ~test_mode;,assign a_enable       = ~test_mode;)
+selftest-power-reads: $(RTL_FILES) tb/epd_power_check.sv
+	$(call selftest_power,reads,epd_lane.sv,power count: [0-9]+ port-A tap reads,\
+	  mem_read     <= in_valid | stage1_valid;,mem_read     <= 1'b1;)
+selftest-power-port-b: $(RTL_FILES) tb/epd_power_check.sv
+	$(call selftest_power,port_b,epd_tap_mem.sv,power count: [0-9]+ port-B tap reads,\
+	  assign b_enable       = b_select & ~test_mode;,assign b_enable       = ~test_mode;,\
+	  assign b_read_enable  = b_select & ~b_write;,assign b_read_enable  = ~b_write;)

@@ -127,4 +127,17 @@ package epd_tb_pkg;
     return rec.clamp != 0 && ((rec.corrected == 0 && error > 0) || (rec.corrected == 1023 && error < 0));
   endfunction
 
+  // POWER COUNTS
+  // The bench sets power_window over the workload's power window and predicts the counts there from its stimulus.
+  // The power checks, where a build adds them, count what the partitions did and set power_checks_on.
+  bit     power_window = 1'b0;
+  bit     power_checks_on = 1'b0;
+  int     power_errors = 0;
+  longint power_cycles = 0;                    // vclk cycles in the window
+  longint power_gated_due = 0;                 // lane clock pulses the rules give, all lanes
+  longint power_gated_seen = 0;
+  longint power_reads_a_due = 0;               // port-A reads in the window, all tap memories
+  longint power_reads_a_seen = 0;
+  longint power_reads_b_seen = 0;              // port-B reads since the first vclk reset, all tap memories
+
 endpackage

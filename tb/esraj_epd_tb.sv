@@ -580,6 +580,7 @@ module esraj_epd_tb;
           e.level = int'(level[c]);
           e.tset = int'(tset[7*c +: 7]);
           pending[c].push_back(e);
+          power_expect_reads(s, maybe);
           idle_pending[c] = 1'b0;
           last_accept[c] = s;
         end
@@ -588,6 +589,39 @@ module esraj_epd_tb;
       maybe_prev[c] = maybe;
     end
   endfunction
+
+  // POWER PREDICTION
+  // An accepted edge reads its tap memory in the cycles that start at sample edges s + 1 (word 0) and s + 2
+  // (word 1). Every lane must keep its enable steady through the power window for the prediction to be exact.
+  int          reads_due[int];                 // port-A reads in the cycle that starts at this edge
+  int          reads_unsure[int];              // reads of edges whose acceptance the bench cannot know
+  int          power_unsure = 0;
+  int          tap_reads_done = 0;
+
+  function automatic void power_expect_reads(int s, bit maybe);
+    for (int k = s + 1; k <= s + 2; k++)
+      if (maybe)
+        reads_unsure[k] = 1;
+      else
+        reads_due[k] = reads_due.exists(k) ? reads_due[k] + 1 : 1;
+  endfunction
+
+  always @(negedge vclk) begin
+    if (power_window) begin
+      power_cycles++;
+      for (int c = 0; c < 16; c++)
+        if (sb_en[c] == 1)
+          power_gated_due++;
+        else
+          power_unsure++;
+      if (reads_due.exists(cyc))
+        power_reads_a_due += reads_due[cyc];
+      if (reads_unsure.exists(cyc))
+        power_unsure++;
+    end
+    reads_due.delete(cyc);
+    reads_unsure.delete(cyc);
+  end
 
   function automatic void traffic(int c, int mode, int period_or_spread);
     chan_mode[c] = mode;
@@ -1334,6 +1368,8 @@ module esraj_epd_tb;
       axi_write(ADDR_TAP_CMD, {15'h0, 1'b1, 4'h0, 4'(pin), 1'b0, 7'(tset)}, strb, resp);
       if (resp !== RESP_OKAY)
         fail($sformatf("tap read command pin %0d set %0d: response %b", pin, tset, resp));
+      else
+        tap_reads_done++;
       if (axi_latency > 12)
         fail($sformatf("tap read pin %0d set %0d: response %0d aclk cycles after the command", pin, tset,
                        axi_latency));
@@ -1688,6 +1724,7 @@ module esraj_epd_tb;
       note($sformatf("%0d edges out, %0d edges told versions apart, %0d captures sent", edges_out,
                      edges_discriminated, cap_presented));
       $display("FIGURE cycles %0d", cyc);
+      errors += power_errors;
       if (errors == 0)
         $display("BENCH PASS");
       else
@@ -1715,6 +1752,7 @@ module esraj_epd_tb;
       cap_auto_period = 2;
       vwait(150);
       $display("FIGURE workload_start_ns %0d", $rtoi($realtime));
+      power_window = 1'b1;
       reg_read(ADDR_LMS_COUNT, count0);
       t0 = axi_resp_cycle;
       edge_start = edges_out;
@@ -1734,6 +1772,7 @@ module esraj_epd_tb;
       reg_read(ADDR_LMS_COUNT, count2);
       t2 = axi_resp_cycle;
       $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
+      power_window = 1'b0;
       cap_auto_period = 0;
       vwait(200);
 
@@ -1747,6 +1786,7 @@ module esraj_epd_tb;
                        cap_presented, taken));
       if (cap_presented - taken < 16)
         fail($sformatf("only %0d captures dropped: the FIFO never filled", cap_presented - taken));
+      power_counts_check(taken);
 
       total0 = int'(count0[15:0]) + int'(count0[31:16]);
       total1 = int'(count1[15:0]) + int'(count1[31:16]);
@@ -1766,6 +1806,30 @@ module esraj_epd_tb;
       $display("FIGURE cycles_per_record %0d", $rtoi((t2 - t0) * 1.0 / (total2 - total0) + 0.5));
       $display("FIGURE latency_cycles %0d", latency_seen);
       traffic_all(0, 2);
+    endtask
+
+    // Each capture taken reads its tap set at port B, and so does each TAP_CMD read.
+    static task automatic power_counts_check(int taken);
+      longint reads_b_due;
+      reads_b_due = 2 * (longint'(taken) + longint'(tap_reads_done));
+      note($sformatf("power window of %0d cycles: %0d lane clock cycles and %0d port-A reads due, %0d port-B %s",
+                     power_cycles, power_gated_due, power_reads_a_due, reads_b_due, "reads due in the run"));
+      if (power_unsure > 0)
+        fail($sformatf("power count: %0d lane cycles of the power window have an enable or edge not known",
+                       power_unsure));
+      if (!power_checks_on)
+        return;
+      note($sformatf("power checks counted %0d lane clock cycles, %0d port-A reads and %0d port-B reads",
+                     power_gated_seen, power_reads_a_seen, power_reads_b_seen));
+      if (power_gated_seen != power_gated_due)
+        fail($sformatf("power count: %0d lane clock cycles in the power window, expected %0d", power_gated_seen,
+                       power_gated_due));
+      if (power_reads_a_seen != power_reads_a_due)
+        fail($sformatf("power count: %0d port-A tap reads in the power window, expected %0d", power_reads_a_seen,
+                       power_reads_a_due));
+      if (power_reads_b_seen != reads_b_due)
+        fail($sformatf("power count: %0d port-B tap reads in the run, expected %0d", power_reads_b_seen,
+                       reads_b_due));
     endtask
 
     static task automatic run_case(string name);
