@@ -10,6 +10,7 @@ FLOW_THREADS  ?= 4
 
 # Synthesis, the router and the equivalence checker
 include tools/tools.mk
+include tools/sequential.mk
 
 # SOURCES
 RTL_DIR       ?= rtl

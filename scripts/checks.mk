@@ -113,6 +113,40 @@ power_bench       = $(PYTHON) scripts/power_bench.py --design designs/esraj_epd.
 power-bench: $(RTL_FILES) tb/epd_power_check.sv
 	$(power_bench) --out $(CHECKS)/power_bench
 
+# RECORD PIN WITHOUT ITS RESET
+# report_pin_q of the record control loading pin_q in reset as well, the one
+# mutant that no bench run catches. The top, partitions as black boxes, is
+# synthesized from a copy of the RTL so changed and proved from reset against
+# the RTL in functional mode. The control target runs the same job on an
+# unchanged copy, and the fault target on a pin field that never loads, so
+# that the job is seen to prove and to refute.
+REPORT_PIN       := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/checks/report_pin
+REPORT_PIN_RESETS = rst_vclk_n=0 rst_aclk_n=0 rst_mclk_n=0
+
+# $(call prove_report_pin,NAME,FIND,REPLACE)
+define prove_report_pin
+	rm -rf $(REPORT_PIN)/$(1) && mkdir -p $(REPORT_PIN)/$(1)/rtl $(REPORT_PIN)/$(1)/job/in
+	cp $(RTL_FILES) $(REPORT_PIN)/$(1)/rtl/
+	$(if $(2),$(PYTHON) scripts/plant_fault.py text --find "$(2)" --replace "$(3)" \
+	  $(RTL_DIR)/epd_record_ctrl.sv $(REPORT_PIN)/$(1)/rtl/epd_record_ctrl.sv)
+	$(call synthesize,esraj_epd,$(REPORT_PIN)/$(1)/synth,$(abspath $(TOP_SDC)),\
+	  $(patsubst $(RTL_DIR)/%,$(REPORT_PIN)/$(1)/rtl/%,$(RTL_FILES)),epd_quad,$(TOP_LIBS),$(TOP_LEFS))
+	$(call reference,esraj_epd,$(REPORT_PIN)/$(1)/job/in/ref.v,$(RTL_FILES),epd_quad,$(TOP_LIBS),scan_out)
+	$(PYTHON) scripts/remove_ports.py $(REPORT_PIN)/$(1)/synth/netlist.v $(REPORT_PIN)/$(1)/job/in/net.v \
+	  --port scan_out
+	cp -r $(REPORT_PIN)/$(1)/synth/stages $(REPORT_PIN)/$(1)/job/in/stages
+	$(call sequential_equivalence,$(REPORT_PIN)/$(1)/job,esraj_epd,vclk mclk,test_mode=0 scan_en=0 sclk=0,\
+	  $(REPORT_PIN_RESETS),$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_LIBS))
+endef
+
+.PHONY: prove-report-pin prove-report-pin-control prove-report-pin-fault
+prove-report-pin: $(RTL_FILES)
+	$(call prove_report_pin,mutant,report_pin_q <= '0;,report_pin_q <= pin_q;)
+prove-report-pin-control: $(RTL_FILES)
+	$(call prove_report_pin,control)
+prove-report-pin-fault: $(RTL_FILES)
+	$(call prove_report_pin,fault,report_pin_q <= pin_q;,report_pin_q <= '0;)
+
 # SCAN SHIFT
 # Chains are traced in the stitched netlists from each scan output back to
 # its scan input, and a pattern is shifted through all of them at once.
