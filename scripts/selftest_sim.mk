@@ -3,7 +3,8 @@ SELFTEST       ?= $(BUILD)/selftest
 EXPECT_FAILURE ?= scripts/expect_failure.sh
 
 .PHONY: selftest-reset-x selftest-scan-shift selftest-scan-chain-cut selftest-power selftest-power-gate \
-        selftest-power-port-a selftest-power-reads selftest-power-port-b
+        selftest-power-port-a selftest-power-reads selftest-power-port-b selftest-power-test-enable \
+        selftest-power-test-inverted selftest-power-busy
 
 # RESET-X: out_valid of the lane left without its reset value
 # The lane clock is gated off while the inputs stay at 0, so out_valid keeps
@@ -71,7 +72,8 @@ define selftest_power
 	grep -E '$(3)' $(SELFTEST)/power_$(1)/check.log | head -1
 endef
 
-selftest-power: selftest-power-gate selftest-power-port-a selftest-power-reads selftest-power-port-b
+selftest-power: selftest-power-gate selftest-power-port-a selftest-power-reads selftest-power-port-b \
+                selftest-power-test-enable selftest-power-test-inverted selftest-power-busy
 selftest-power-gate: $(RTL_FILES) tb/epd_power_check.sv
 	$(call selftest_power,gate,epd_lane.sv,clock ran$(comma) expected to be stopped,\
 	  .enable      (lane_en | busy | ~idle)$(comma),.enable      (1'b1)$(comma))
@@ -85,3 +87,17 @@ selftest-power-port-b: $(RTL_FILES) tb/epd_power_check.sv
 	$(call selftest_power,port_b,epd_tap_mem.sv,power count: [0-9]+ port-B tap reads,\
 	  assign b_enable       = b_select & ~test_mode;,assign b_enable       = ~test_mode;,\
 	  assign b_read_enable  = b_select & ~b_write;,assign b_read_enable  = ~b_write;)
+
+# The lane gate's test enable held high or inverted, and the lane's busy term
+# inverted in the gate enable, each of which leaves the ports as they were.
+# The test enable is changed in the lane, because a change in the gate module
+# would reach the aclk gate as well.
+selftest-power-test-enable: $(RTL_FILES) tb/epd_power_check.sv
+	$(call selftest_power,test_enable,epd_lane.sv,clock ran$(comma) expected to be stopped,\
+	  .test_enable (scan_en)$(comma),.test_enable (1'b1)$(comma))
+selftest-power-test-inverted: $(RTL_FILES) tb/epd_power_check.sv
+	$(call selftest_power,test_inverted,epd_lane.sv,clock ran$(comma) expected to be stopped,\
+	  .test_enable (scan_en)$(comma),.test_enable (~scan_en)$(comma))
+selftest-power-busy: $(RTL_FILES) tb/epd_power_check.sv
+	$(call selftest_power,busy,epd_lane.sv,clock ran$(comma) expected to be stopped,\
+	  .enable      (lane_en | busy | ~idle)$(comma),.enable      (lane_en | ~busy | ~idle)$(comma))
