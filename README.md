@@ -35,6 +35,7 @@ Figures are from run M4 unless the run column says otherwise.
 | latency, equal on all pins | at most 12 vclk cycles | 10 | bench workload |
 | coverage, lines and branches | 90% | 99.9% and 99.7% | M4 |
 | mutants caught, all and control | 85% and 70% | 93% and 95% partition, 90% and 95% top | M4 |
+| lane clocks and tap memory enables, every bench run | as specified | no violation, workload counts as predicted | `make power-bench` |
 | DRC with the kit's extra rules, LVS | no violation | clean at both levels | M4 |
 | antennas, strict deck across partition edges | no marker | none at either level | M4, `make antenna-strict` |
 | partition utilization at first placement | 52% planned | 53.6% | CI run of dfc964d, `make check-floorplan-quad` |
@@ -53,7 +54,10 @@ Not checked or open:
   chip that integrates the block. Without fill, the kit's density deck reads the top's GDS of run M4 at Activ 32.2%,
   Metal1 23.7%, Metal2 to Metal4 14 to 16%, Metal5 3.4%, TopMetal1 10.1% and TopMetal2 12.8%, against minimums of 35%
   (25% on the top metals).
-* The bench's surviving mutants, each argued to change no port in functional operation, are listed in `tb/`.
+* Sign-off's mutant draws still count seven survivors, because its bench stays at the ports. Six of them change only
+  the lane clocks or the tap reads and are caught by the bench's power checks (`make power-bench`). The seventh,
+  `report_pin_q` without its reset, is caught by no test, and the equivalence checker gave no answer on it. Both are
+  described in `tb/`.
 * The partition clock offset rests on a pad target in the post-tree hook that allows for the placement estimate's
   bias (record M1 to M5 in `runs/`). The offset is measured only after routing, by the clock report.
 
@@ -72,10 +76,10 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's tests, the sign-off function checks (lock, design, bench, coverage, mutants) of the top, the
-four-state reset check of both levels' RTL, the partition flow through placement with its equivalence proof and
-floorplan check, the top's placement on the placed partition's views with its flow and floorplan checks, three of the
-self-tests, and the early sign-off of both placed levels, and ends with a line that counts the steps passed and
-failed.
+four-state reset check of both levels' RTL, the bench with the power checks and their self-tests, the partition flow
+through placement with its equivalence proof and floorplan check, the top's placement on the placed partition's views
+with its flow and floorplan checks, three of the other self-tests, and the early sign-off of both placed levels, and
+ends with a line that counts the steps passed and failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each, then the
 project's own checks on the final netlists, parasitics and GDS files. It took 29 minutes on this machine (run M4).
