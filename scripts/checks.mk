@@ -46,7 +46,7 @@ SCAN_SHIFT_INPUTS = $(CHECK_LIBS_slow) scripts/scan_shift.py scripts/netlist.py 
 
 .PHONY: checks flat-timing clock-report hold-buffers reset-x reset-x-quad reset-x-top reset-x-netlist \
         reset-x-quad-netlist reset-x-top-netlist scan-shift scan-shift-quad scan-shift-top power-bench
-checks: flat-timing clock-report hold-buffers reset-x reset-x-netlist scan-shift
+checks: flat-timing clock-report hold-buffers reset-x reset-x-netlist scan-shift power-bench
 
 # FLAT SESSIONS
 # $(call flat_sessions,SCRIPT,DIR,PROPAGATED) runs SCRIPT once for each mode
