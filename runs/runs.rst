@@ -232,3 +232,102 @@ alone.
      -
      -
      - ``C1_correlation.rst``
+   * - Q6
+     - epd_quad
+     - 0ced011 (M5's database)
+     - placement, read
+     - +0.927
+     - 0
+     - -0.955 / -0.508 (ideal clocks)
+     - 0.100 (placement)
+     - not routed
+     - 639,327
+     - ``Q6_Q11_lane_placement.rst``
+   * - Q7
+     - epd_quad
+     - 0ced011, density 0.40
+     - placement
+     - not read
+     -
+     -
+     -
+     - not routed
+     -
+     - ``Q6_Q11_lane_placement.rst``
+   * - Q8
+     - epd_quad
+     - 0ced011, density 0.353
+     - placement
+     - not read
+     -
+     -
+     -
+     - not routed
+     -
+     - ``Q6_Q11_lane_placement.rst``
+   * - Q9
+     - epd_quad
+     - 0ced011, lane register regions
+     - stopped in global placement (GPL-0301)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``Q6_Q11_lane_placement.rst``
+   * - Q10
+     - epd_quad
+     - 0ced011, port registers fixed
+     - placement, then routed and sign-off's slack group
+     - +0.796 placed, +0.222 sign-off
+     - 0
+     - -0.975 placed, +0.045 sign-off
+     -
+     -
+     -
+     - ``Q6_Q11_lane_placement.rst``
+   * - Q11
+     - epd_quad
+     - 0ced011, port registers fixed, density 0.45
+     - placement
+     - +0.724
+     - 0
+     - -0.961
+     -
+     - not routed
+     -
+     - ``Q6_Q11_lane_placement.rst``
+   * - C2
+     - both
+     - 6b2cba8 and Q10
+     - GDS, sign-off's slack and electrical groups
+     - +0.573 / +0.475 (sign-off)
+     - 0
+     - +0.042 / +0.086 (sign-off)
+     - 0
+     -
+     -
+     - ``C1_correlation.rst``
+   * - C3
+     - both
+     - C2 and partition port buffers
+     - GDS, sign-off's slack and electrical groups, top FAIL
+     - +0.577 / -0.226 (sign-off)
+     -
+     - +0.042 / +0.040 (sign-off)
+     - 0
+     -
+     -
+     - ``C1_correlation.rst``
+   * - C4
+     - both
+     - 2ee8aad
+     - make signoff without --record; every group but the record PASS, every project check PASS
+     - +0.577 / +0.110 (sign-off)
+     - 0
+     - +0.042 / +0.045 (sign-off)
+     - 0
+     - 0
+     -
+     - ``C1_correlation.rst``
