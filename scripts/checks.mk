@@ -96,6 +96,32 @@ hold-buffers: $(CHECK_QUAD_DEF) $(CHECK_TOP_DEF) $(HOLD_BUFFER_INPUTS)
 	  --logs '$(CHECK_TOP_LOGS)' --limit 10 || status=1; \
 	exit $$status
 
+# HOLD BY EXPOSURE
+# Fast-corner hold of each exposure before any hold repair (the tree stage's
+# database without its hold buffers, placement estimates) and on sign-off's
+# final layout and extraction, with the hold buffers that each exposure took.
+# HOLD_BUILD names the build folder of the run to read (its flow/ and signoff/).
+HOLD_BUILD         ?= $(BUILD)
+HOLD_OUT           ?= $(CHECKS)/hold_analysis
+HOLD_LEVELS        ?= epd_quad esraj_epd
+HOLD_SIGNOFF_TIMER  = openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit
+hold_results        = $(HOLD_BUILD)/flow/$(1)/results/ihp-sg13g2/$(1)/base
+HOLD_INPUTS         = $(foreach level,$(HOLD_LEVELS),$(call hold_results,$(level))/4_1_cts.odb \
+                        $(HOLD_BUILD)/signoff/$(level)/layout/final.odb) \
+                      $(HOLD_BUILD)/flow/esraj_epd/floorplan.mk $(HOLD_BUILD)/flow/epd_quad/abstract/epd_quad_fast.lib \
+                      flow/layer_rc.tcl scripts/hold_exposure.tcl scripts/hold_exposure.py scripts/correlation.py
+define hold_analysis
+	rm -rf $(HOLD_OUT)
+	$(PYTHON) scripts/hold_exposure.py --build $(HOLD_BUILD) --out $(HOLD_OUT) --levels $(HOLD_LEVELS) \
+	  --flow-timer "$(FLOW_TIMER)" --signoff-timer "$(HOLD_SIGNOFF_TIMER)" --layer-rc flow/layer_rc.tcl
+endef
+
+.PHONY: hold-analysis hold-analysis-run
+hold-analysis: $(HOLD_INPUTS)
+	$(hold_analysis)
+hold-analysis-run:
+	$(hold_analysis)
+
 # CONTROL OUTPUTS AFTER RESET
 # Inputs are held at 0 and every flop and memory word starts unknown. Scan is
 # off, so test_mode and scan_en stay at 0 with the other inputs.

@@ -7,10 +7,10 @@ SELFTEST       := $(BUILD)/selftest
 EXPECT_FAILURE  = scripts/expect_failure.sh
 
 .PHONY: selftest selftest-floorplan selftest-flow-logs selftest-hold-buffers selftest-flat-timing \
-        selftest-flat-timing-spef selftest-clock-report
+        selftest-flat-timing-spef selftest-clock-report selftest-hold-analysis
 selftest: selftest-floorplan selftest-flow-logs selftest-hold-buffers selftest-flat-timing \
           selftest-flat-timing-spef selftest-clock-report selftest-reset-x selftest-scan-shift \
-          selftest-scan-chain-cut selftest-antenna-strict selftest-correlation
+          selftest-scan-chain-cut selftest-antenna-strict selftest-correlation selftest-hold-analysis
 
 # $(call changed,ORIGINAL,COPY) stops when the planting left the copy unchanged
 changed = if cmp -s $(1) $(2); then echo "SELFTEST: planting changed nothing in $(2)"; exit 1; fi
@@ -110,3 +110,30 @@ selftest-clock-report: $(MEASURED)/func_slow.txt $(MEASURED_LATER) scripts/clock
 	  --netlist $(TOP_FINAL)/esraj_epd.v $(QUAD_FINAL)/epd_quad.v --liberty $(CHECK_LIBS_slow) \
 	  --top esraj_epd --partitions $(PARTITIONS) --skew-limit 0.6 --insertion-limit 5.1 \
 	  --aclk-offset-limit 0.3 --partition-offset-limit 0.1 --forwarded-offset-limit 0.3
+
+# HOLD BY EXPOSURE: the partition of a copy of HOLD_BUILD without its tree
+# stage's database, and one whose sign-off SDC for func at the fast corner has
+# lost half the vclk hold uncertainty, which the check of its session against
+# sign-off's own slacks must catch
+# Both run the analysis through hold-analysis-run, which has no prerequisites,
+# so that the analysis itself must notice the missing database.
+HOLD_COPIED = flow/epd_quad/results flow/epd_quad/logs flow/epd_quad/abstract signoff/epd_quad/timing \
+              signoff/epd_quad/layout signoff/epd_quad/parasitics signoff/epd_quad/liberty
+selftest-hold-analysis: $(HOLD_INPUTS) $(EXPECT_FAILURE)
+	rm -rf $(SELFTEST)/hold_analysis
+	for fault in odb sdc; do \
+	  for part in $(HOLD_COPIED); do \
+	    mkdir -p $(SELFTEST)/hold_analysis/$$fault/$$(dirname $$part) && \
+	    cp -rs $(abspath $(HOLD_BUILD))/$$part $(SELFTEST)/hold_analysis/$$fault/$$part || exit 1; \
+	  done; \
+	done
+	rm $(SELFTEST)/hold_analysis/odb/flow/epd_quad/results/ihp-sg13g2/epd_quad/base/4_1_cts.odb
+	cd $(SELFTEST)/hold_analysis/sdc/signoff/epd_quad/timing/func/fast_* && \
+	  sed 's/^set_clock_uncertainty -hold 0.050000 vclk$$/set_clock_uncertainty -hold 0.025000 vclk/' \
+	    $$(readlink effective.sdc) > effective.new && rm effective.sdc && mv effective.new effective.sdc && \
+	  grep -q 'hold 0.025000 vclk' effective.sdc
+	for fault in odb sdc; do \
+	  $(EXPECT_FAILURE) hold-analysis-$$fault $(SELFTEST)/hold_analysis/$$fault.log \
+	    $(MAKE) -s --no-print-directory hold-analysis-run HOLD_LEVELS=epd_quad \
+	    HOLD_BUILD=$(SELFTEST)/hold_analysis/$$fault HOLD_OUT=$(SELFTEST)/hold_analysis/$$fault/out || exit 1; \
+	done
