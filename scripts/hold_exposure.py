@@ -32,7 +32,8 @@ TAP_MEMORY_PIN = re.compile(r"u_mem\d+/u_macro/[AB]_(?!CLK$)\w+(\[\d+\])?$")
 PARTITION_INPUT = re.compile(r"u_quad\d+/(in_|lane_en|meas_|tap_req|tap_we|tap_lane|tap_addr|tap_wdata|rst_n|srst_n)")
 DATA_INPUT_PORT = re.compile(r"(in_|lane_en|meas_|tap_req|tap_we|tap_lane|tap_addr|tap_wdata|rst_n|srst_n)")
 CROSSING = re.compile(r"(scan_lockup_\d+_\d+/D|u_quad\d+/scan_in\[\d+\]|scan_out\[\d+\])$")
-CROSSING_START = re.compile(r"(scan_lockup_\d+_\d+|u_quad\d+/scan_out\[\d+\]|scan_in\[\d+\])$")
+CROSSING_START = re.compile(r"(scan_lockup_\d+_\d+|u_quad\d+/scan_out\[\d+\])$")
+SCAN_INPUT = re.compile(r"scan_in\[\d+\]")
 
 
 # INPUTS
@@ -345,13 +346,16 @@ def analyse(args, level):
                 notes.append(f"{level} {key} {stage}: {path['slack']:+.3f} ns, {path['start']} to {path['endpoint']} "
                              f"({path['launch']} to {path['capture']}, {path['role']})")
 
-    # Scan crossings: into lockup latches, partitions and chain ends, and out of them
+    # Scan crossings: into lockup latches, partitions and chain ends, out of latches and partitions, and from the
+    # scan inputs
     for stage in ("before", "after"):
-        for side, paths in (("into", [p for p in rows[stage]["scan"] if CROSSING.fullmatch(p["endpoint"])]),
-                            ("out of", [p for p in rows[stage]["scan"] if CROSSING_START.fullmatch(p["start"])])):
+        scan = rows[stage]["scan"]
+        for side, paths in (("into a crossing", [p for p in scan if CROSSING.fullmatch(p["endpoint"])]),
+                            ("out of a crossing", [p for p in scan if CROSSING_START.fullmatch(p["start"])]),
+                            ("from the scan inputs", [p for p in scan if SCAN_INPUT.fullmatch(p["start"])])):
             path = worst(paths)
             if path:
-                notes.append(f"{level} {stage}: worst scan hold {side} a crossing {path['slack']:+.3f} ns, "
+                notes.append(f"{level} {stage}: worst scan hold {side} {path['slack']:+.3f} ns, "
                              f"{path['start']} to {path['endpoint']}")
         scan_func = worst([p for p in sessions[stage]["func"]["paths"]["all"] if SCAN_PIN.fullmatch(p["endpoint"])])
         if scan_func:
