@@ -325,6 +325,14 @@ def analyse(args, level):
                  ", ".join(f"{kind} {count} ({in_band})" for kind, (count, in_band) in sorted(kinds.items())))
     notes.append(f"{level}: buffers put in by the tree stage or earlier, by exposure: " +
                  ", ".join(f"{key} {tally[key]['tree']} of {tally[key]['count']}" for key, _ in ROWS))
+    # Each direction between vclk and aclk
+    for query in ("vclk_to_aclk", "aclk_to_vclk"):
+        for stage in ("before", "after"):
+            path = worst(sessions[stage]["func"]["paths"].get(query, []))
+            if path:
+                notes.append(f"{level} {stage}: worst hold {query.replace('_', ' ')} {path['slack']:+.3f} ns, "
+                             f"{path['start']} to {path['endpoint']}")
+
     # Ports outside the five, by bus and mode
     for kind in sorted(kinds):
         if not kind.startswith(("inputs ", "outputs ")):
