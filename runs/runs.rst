@@ -232,3 +232,14 @@ alone.
      -
      -
      - ``C1_correlation.rst``
+   * - H1
+     - both
+     - C4's databases
+     - fast-corner hold of each exposure before and after repair, no new layout
+     -
+     -
+     - fast only: before -0.538 / -0.291, after +0.042 / +0.083 (func)
+     -
+     -
+     - hold buffers 10,202 / 16,134
+     - ``H1_hold_exposures.rst``
