@@ -1,0 +1,635 @@
+===========================
+Esraj-EPD integration notes
+===========================
+
+Esraj-EPD is delivered to the chip as one hard block, ``esraj_epd``, in IHP SG13G2 on a single 1.2 V supply. It
+takes the pattern edges of 16 channels on its south edge and returns the corrected edges there, takes TMU captures
+in the middle of that edge, and is configured through an AXI4-Lite slave on its north edge. Its GDS holds the four
+partitions (``epd_quad``), the 16 tap memories inside them and the record memory. Behaviour is fixed in *Esraj-EPD
+specification* and the ports and registers are listed in *Esraj-EPD interface*.
+
+Figures are from run C4 unless a line says otherwise. They were read from its sign-off reports, the project's
+checks on its outputs, its final DEF and its scan chain file.
+
+Outline
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run C4
+   * - die
+     - 3,247.68 x 2,037.42 um (6,616,888 um2, aspect 1.594), origin at the south-west corner
+   * - core
+     - 3,207.36 x 1,992.06 um, 20.16 um inside the west and east edges and 22.68 um inside the south and north edges
+   * - partitions
+     - four of 730.56 x 1,670.76 um in one row at y = 143.64 um, with west edges at x = 126.72, 881.28, 1,635.84 and
+       2,390.40 um
+   * - record memory
+     - 784.48 x 118.78 um at (1,232.10, 1,874.88) um, in the north band
+   * - layers
+     - Metal1 to Metal5 for signals, TopMetal1 and TopMetal2 for power
+
+The chip receives the final GDS, DEF, netlist and SPEF of each corner for both levels. We write no LEF abstract and no
+Liberty view of ``esraj_epd`` itself.
+
+Pins
+====
+
+Every signal pin touches the die edge. Pins on the south and north edges are Metal4 rectangles of 0.20 x 0.72 um, and
+pins on the west and east edges are Metal3 rectangles of 0.72 x 0.20 um. Positions below are pin centres in um from
+the south-west corner.
+
+South edge
+----------
+
+Each channel c has 31 pins above the lane that serves it (partition ``u_quad`` c/4, lane c mod 4). From west to east
+they are ``pat_valid[c]``, ``pat_level[c]``, ``pat_tset`` bits 7c to 7c+6, ``pat_code`` bits 10c to 10c+9,
+``edge_valid[c]``, ``edge_level[c]`` and ``edge_code`` bits 10c to 10c+9. Pins of a channel are 5.28 to 5.76 um
+apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins, west to east
+     - layer
+     - x from
+     - x to
+     - channel starts
+   * - channels 0 to 3
+     - Metal4
+     - 133.44
+     - 850.56
+     - 133.44, 316.32, 498.72, 681.60
+   * - channels 4 to 7
+     - Metal4
+     - 888.00
+     - 1,605.12
+     - 888.00, 1,070.88, 1,253.28, 1,436.16
+   * - ``cap_valid``, ``cap_tag[0:7]``, ``vclk``, ``mclk``, ``cap_error[0:7]``
+     - Metal4
+     - 1,608.48
+     - 1,639.20
+     - vclk at 1,623.84 and mclk at 1,625.76, pins 1.44 to 1.92 um apart
+   * - channels 8 to 11
+     - Metal4
+     - 1,642.56
+     - 2,359.68
+     - 1,642.56, 1,825.44, 2,007.84, 2,190.72
+   * - channels 12 to 15
+     - Metal4
+     - 2,397.12
+     - 3,114.24
+     - 2,397.12, 2,580.00, 2,762.40, 2,945.28
+
+North edge
+----------
+
+The north pins stand west of the record memory, 5.76 to 6.24 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins, west to east
+     - layer
+     - x from
+     - x to
+   * - ``rst_vclk_n``, ``rst_aclk_n``, ``rst_mclk_n``, ``aclk_out``
+     - Metal4
+     - 514.56
+     - 532.32
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[0:15]``
+     - Metal4
+     - 538.08
+     - 639.36
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[0:31]``, ``s_axi_wstrb[0:3]``
+     - Metal4
+     - 645.12
+     - 864.48
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[0:1]``
+     - Metal4
+     - 870.72
+     - 888.48
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[0:15]``
+     - Metal4
+     - 894.24
+     - 995.04
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[0:31]``, ``s_axi_rresp[0:1]``
+     - Metal4
+     - 1,000.80
+     - 1,208.64
+
+West and east edges
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, south to north
+     - layer
+     - y from
+     - y to
+   * - west
+     - ``sclk``, ``test_mode``, ``scan_en``, ``scan_in[0:7]``
+     - Metal3
+     - 42.84
+     - 97.44
+   * - east
+     - ``scan_out[0:7]``
+     - Metal3
+     - 43.68
+     - 96.18
+
+Power
+=====
+
+The supply pins are TopMetal2 straps that run west to east across the core. Under them, TopMetal1 straps of 2.2 um at
+a pitch of 75.6 um run north to south down to the Metal1 rails, and the partitions' own TopMetal1 straps are joined
+from TopMetal2 where the two cross. TopMetal2 carries nothing but these straps, and every lower layer is used by the
+block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width
+     - pitch
+     - centre lines, y
+     - extent, x
+   * - VDD
+     - TopMetal2
+     - 33
+     - 4.0 um
+     - 60 um
+     - 72.68 to 1,992.68
+     - 20.16 to 3,227.52
+   * - VSS
+     - TopMetal2
+     - 33
+     - 4.0 um
+     - 60 um
+     - 42.68 to 1,962.68
+     - 20.16 to 3,227.52
+
+The chip feeds every strap at both ends, on the west and east edges. The straps stop at the core edge, 20.16 um
+inside the die, and the chip extends each one across that margin to its own supply ring or bus.
+
+In the workload at the typical corner the block drew 147.8 mW, about 123 mA, of which each partition took 31.0 mW.
+
+Static IR drop of 3% a rail is shared between the levels (*Esraj-EPD specification*, Budgets), and the two levels'
+drops add. Sign-off's analysis of run C4 used this much of each share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - left, worse rail
+   * - partition
+     - 1.0%
+     - 0.056% (0.67 mV)
+     - 0.044% (0.52 mV)
+     - 0.94%
+   * - top, with the whole block's current
+     - 2.0%
+     - 0.106% (1.27 mV)
+     - 0.271% (3.25 mV)
+     - 1.73%
+
+Sign-off held every top strap at the ideal supply along its whole length, and every partition strap likewise. The drop
+along a strap from its two end feeds is therefore not in these figures. Our hand estimate, with the 123 mA spread
+evenly over the 33 straps of a rail and the technology LEF's 0.0145 ohm per square for TopMetal2, is about 5.4 mV
+(0.45%) at the middle of a strap. That is not the result of a run, but it would leave about 1.3% of the top's share.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - use
+   * - vclk
+     - ``vclk``, south
+     - 7.5 ns (133.33 MHz), timed at 50% duty
+     - lanes, memories, pattern and output stages, LMS engine, FIFO read side
+   * - aclk
+     - none, forwarded on ``aclk_out``, north
+     - 15 ns
+     - AXI4-Lite registers
+   * - mclk
+     - ``mclk``, south
+     - 8 ns, asynchronous to vclk
+     - capture registers, FIFO write side
+   * - sclk
+     - ``sclk``, west
+     - 20 ns
+     - every flop in test mode
+
+aclk is every second vclk pulse passed by a clock gate, so it rises with vclk and is high for 3.75 ns of its 15 ns.
+``aclk_out`` carries that waveform to the AXI master, and the master must not rely on a 50% duty. In a joint reset of
+vclk and aclk the gate stays closed and ``aclk_out`` is low until its first edge (see Resets). In test mode the three
+clock trees and ``aclk_out`` carry sclk.
+
+Arrivals below are from the clock pin to every sink, flops, lockup latches and memory clock pins alike, flat through
+the partitions on each corner's extraction. The mean is over the sinks, and the latest is the derated late arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - sinks
+     - mean, slow (ns)
+     - latest, slow (ns)
+     - mean, fast (ns)
+     - latest, fast (ns)
+     - skew, slow / fast (ns)
+   * - vclk, functional
+     - 11,033
+     - 2.633
+     - 2.946
+     - 1.148
+     - 1.270
+     - 0.287 / 0.127
+   * - aclk, functional
+     - 214
+     - 2.587
+     - 2.768
+     - 1.110
+     - 1.185
+     - 0.077 / 0.036
+   * - mclk, functional
+     - 321
+     - 1.363
+     - 1.617
+     - 0.586
+     - 0.744
+     - 0.210 / 0.140
+   * - sclk, shift
+     - 11,568
+     - 3.116
+     - 3.513
+     - 1.363
+     - 1.548
+     - 0.348 / 0.176
+
+The limits are 0.6 ns of skew per domain and 5.1 ns of vclk insertion. Each partition's mean vclk arrival lies -0.014 to
++0.019 ns from the top's at the slow corner and +0.003 to +0.043 ns from it at the fast corner (limit 0.1 ns).
+``aclk_out`` leaves the block 2.713 ns (slow) and 1.160 ns (fast) after the vclk edge at its pin, which is +0.127 and
++0.050 ns from the mean aclk arrival (limit 0.3 ns).
+
+The chip balances its own registers on vclk, mclk and aclk_out paths against these arrivals. The port delays below
+count from the block's mean arrivals, and a register of the chip clocked earlier or later moves its budget by the
+difference.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - domain
+     - resets
+   * - ``rst_vclk_n``
+     - vclk
+     - pattern and output stages, lanes, record control, LMS engine, frame counter, both sides of the FIFO,
+       ``CTRL.meas_en``, ``RULE_FLAGS``, ``LMS_COUNT``, ``MEAS_COUNT`` and ``CAP_DROPS``
+   * - ``rst_aclk_n``
+     - aclk
+     - ``CTRL``, ``LANE_EN``, ``STEP``, ``TAP_WORD0``, ``TAP_WORD1``, ``REC_ADDR`` and ``REC_HI``, which leaves
+       every lane enable at 0
+   * - ``rst_mclk_n``
+     - mclk
+     - capture registers, both sides of the FIFO, ``CAP_DROPS``
+
+Each reset is active low, asserts asynchronously and is released in its own domain on the second clock edge after
+its pin rises. The tap port, record control, LMS engine and AXI request registers take a copy whose assertion is
+synchronized as well, one edge later. Memory contents survive every reset, and software loads every timing set in use
+before it enables a lane.
+
+The chip must keep the clocks running around a reset:
+
+* vclk runs through a vclk or aclk reset and until both domains have left it. aclk, the divider's wait and the
+  synchronized copies all come from vclk edges.
+* mclk runs while either side of the FIFO leaves reset, because the write side leaves a vclk reset on mclk edges.
+* Each reset stays asserted for at least one edge of its own clock, for its synchronized copy to take effect. In a
+  joint reset aclk is stopped, and the six aclk edges that the aclk logic sees under reset after release serve
+  instead.
+
+The resets may be asserted and released in any order. At power-up we assert all three together with vclk and mclk
+running. The vclk and aclk resets then make the joint reset of *Esraj-EPD specification*, Resets. With m the first
+vclk edge after the later of ``rst_vclk_n`` and ``rst_aclk_n`` rises:
+
+* the first aclk edge, and so the first ``aclk_out`` edge, comes at m + 3
+* the vclk logic leaves reset after edge m + 11, and the first pattern sample accepted is the one at m + 12
+* the aclk logic leaves reset after edge m + 13, the AXI ready outputs rise, and an access in that first cycle
+  completes normally
+
+After ``rst_vclk_n`` alone the first pattern sample accepted is the one at edge m + 2. After ``rst_mclk_n``, with m
+counted on mclk, the first capture accepted is the one at edge m + 2.
+
+Sign-off bounds the wire from each reset pin to its synchronizer to 7.5 ns and checks no hold or removal at the pin.
+In test mode the synchronizers pass the reset pins straight through.
+
+Test mode and scan chains
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - functional
+     - shift
+     - capture
+   * - ``test_mode``
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+   * - ``rst_vclk_n``, ``rst_aclk_n``, ``rst_mclk_n``
+     - as needed
+     - 1
+     - 1
+   * - ``sclk``
+     - may stop
+     - period of 20 ns or longer
+     - pulses from the tester
+
+With ``test_mode`` at 1 the clock multiplexers pass sclk to the vclk, aclk and mclk trees, the memory enables are
+low and every flop is on a scan chain. vclk and mclk are then unused.
+
+There are eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through flops of the top, through chain
+k mod 2 of partition ``u_quad`` k/2, and through more top flops to the end. A lockup latch (sg13g2_dllrq_1,
+transparent while its launching clock is low) stands wherever a chain passes to another clock tree or into or out of
+a partition. The latches add no shift cycle. Every chain ends on a vclk flop and a buffer beside its pin, and
+``scan_out`` changes after the rising sclk edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - in the partition
+     - lockup latches
+     - segments in shift order
+   * - 0
+     - 1,438
+     - 1,196 (u_quad0 chain 0)
+     - 4
+     - vclk, mclk, vclk, u_quad0, vclk
+   * - 1
+     - 1,439
+     - 1,197 (u_quad0 chain 1)
+     - 5
+     - aclk, vclk, mclk, vclk, u_quad0, vclk
+   * - 2
+     - 1,438
+     - 1,196 (u_quad1 chain 0)
+     - 3
+     - aclk, vclk, u_quad1, vclk
+   * - 3
+     - 1,439
+     - 1,197 (u_quad1 chain 1)
+     - 3
+     - aclk, vclk, u_quad1, vclk
+   * - 4
+     - 1,438
+     - 1,196 (u_quad2 chain 0)
+     - 5
+     - aclk, vclk, mclk, vclk, u_quad2, vclk
+   * - 5
+     - 1,439
+     - 1,197 (u_quad2 chain 1)
+     - 4
+     - vclk, mclk, vclk, u_quad2, vclk
+   * - 6
+     - 1,438
+     - 1,196 (u_quad3 chain 0)
+     - 4
+     - vclk, mclk, vclk, u_quad3, vclk
+   * - 7
+     - 1,434
+     - 1,197 (u_quad3 chain 1)
+     - 4
+     - vclk, mclk, vclk, u_quad3, vclk
+
+In all there are 11,503 flops and 32 lockup latches, and a load of the longest chain takes 1,439 sclk cycles
+(28.8 us at 20 ns). A shift is set up as follows:
+
+* Hold sclk, vclk and mclk low. The clock multiplexers are plain mux cells, so ``test_mode`` changes only while the
+  clocks are stopped.
+* Hold all three reset pins at 1.
+* Set ``test_mode`` and then ``scan_en`` to 1.
+* Run sclk at a period of 20 ns or more, drive ``scan_in`` and sample ``scan_out`` within the windows given under
+  Port timing, and give 1,439 pulses for a full load.
+* For a capture, stop sclk, set ``scan_en`` to 0, pulse sclk, stop it and set ``scan_en`` back to 1.
+
+A gate-level simulation of the final netlists of run C4 shifted a random pattern through all eight chains at 20 ns
+with no wrong bit.
+
+Port timing
+===========
+
+The budgets are those of *Esraj-EPD interface* and *Port budgets*. Sign-off drives every input from a sg13g2_buf_4,
+loads every output with 10 fF, derates cells and wires by 5% early and late, and keeps 3% of each period as setup
+uncertainty and 50 ps for hold. Each port delay counts from the block's mean arrival of its clock, which in run C4
+was 2.610 ns (slow) and 1.123 ns (fast) after the vclk pin edge for vclk, 2.575 and 1.105 ns for aclk, 1.351 and
+0.583 ns after the mclk pin edge for mclk, and 3.106 and 1.341 ns after the sclk pin edge for sclk in shift.
+
+An input's minimum is the earliest time after the edge at which the block may see it change, and its maximum the
+time by which it is stable. An output's maximum is the receiver's setup need before the next edge, and a minimum of
+-0.2 ns means the receiver needs the output held 0.2 ns after the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - direction
+     - min (ns)
+     - max (ns)
+     - setup slack, slow (ns)
+     - hold slack, fast (ns)
+   * - ``pat_valid``, ``pat_code``, ``pat_level``, ``pat_tset``
+     - vclk
+     - in
+     - 0.3
+     - 3.4
+     - +1.791
+     - +0.372
+   * - ``edge_valid``, ``edge_code``, ``edge_level``
+     - vclk
+     - out
+     - -0.2
+     - 2.6
+     - +2.923
+     - +0.208
+   * - ``cap_valid``, ``cap_tag``, ``cap_error``
+     - mclk
+     - in
+     - 0.0
+     - 3.6
+     - +3.225
+     - +0.124
+   * - AXI inputs (``s_axi_*``)
+     - aclk
+     - in
+     - 0.0
+     - 7.5
+     - +3.123
+     - +0.262
+   * - AXI outputs (``s_axi_*``)
+     - aclk
+     - out
+     - 0.0
+     - 7.5
+     - +5.468
+     - +0.401
+   * - ``rst_vclk_n``, ``rst_aclk_n``, ``rst_mclk_n``
+     - none
+     - in
+     -
+     - 7.5 to the synchronizer
+     - +4.427 (recovery)
+     - not checked
+   * - every data and scan port, shift mode
+     - sclk
+     - both
+     - 0.0
+     - 10.0
+     - +5.283
+     - +0.045
+
+``test_mode`` and ``scan_en`` are held constant in both modes and change only with the clocks stopped. The AXI budgets
+hold for a master clocked by ``aclk_out``, whose offset from the mean aclk arrival is given under Clocks. The chip
+times its own wire and logic to these pins within the windows above, with the insertion of its own clock branches.
+
+Inside the block, sign-off of run C4 left +0.110 ns of setup (slow corner, functional mode) and +0.045 ns of hold
+(fast corner, shift mode) with the partitions read through their timing views. Timed flat through the partitions,
+the worst setup is +0.008 ns, on a path inside the LMS engine, and the worst hold +0.059 ns.
+
+SRAM test pins
+==============
+
+The block holds 16 tap memories (RM_IHPSG13_2P_256x32_c2_bm_bist, four in each partition) and one record memory
+(RM_IHPSG13_1P_256x64_c2_bm_bist). Their test pins are tied inside the block, and the chip has nothing to connect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro pins
+     - memories
+     - tied to
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
+       ``A_BIST_DIN``, ``A_BIST_BM`` and the same ``B_BIST_*`` pins
+     - all (``B_BIST_*`` on the tap memories)
+     - 0
+   * - ``A_DLY``, ``B_DLY``
+     - all
+     - 1
+   * - ``A_BM``, ``B_BM``
+     - tap memories
+     - all ones
+   * - ``A_WEN``, ``A_DIN`` (port A is read-only)
+     - tap memories
+     - 0
+   * - ``A_MEN``, ``B_MEN``
+     - all
+     - the functional enable, forced low while ``test_mode`` is 1
+
+No memory test pin reaches the block's ports, and the memories are not on the scan chains. Their outputs hold in
+test mode, and an ATPG tool should treat them as unknown at the read data registers. The tap memories can be
+written and read through ``TAP_WORD0``, ``TAP_WORD1`` and ``TAP_CMD``. The record memory can be read through
+``REC_ADDR``, ``REC_LO`` and ``REC_HI`` but is written only by measured edges and captures.
+
+What the chip adds
+==================
+
+* Fill to the kit's density rules over the block's outline, since the block carries none. We ran the kit's density deck on the
+  top's GDS of run C4, which holds the partitions and memories, and it read the figures below. The global minimums
+  apply to the whole chip, but windows of 800 x 800 um inside the block already fall below 25% on Metal1 to Metal5,
+  so fill has to go inside it. It must also stay under the maximums (55% Activ, 60% Metal1 to Metal5, 70% on the top
+  metals).
+* The supply at both ends of every TopMetal2 strap.
+* vclk, mclk and sclk at the pins, with the chip's registers balanced against the block's arrivals, and ``aclk_out``
+  routed to the AXI master.
+* Reset generation that follows the order under Resets, with the clocks running.
+* Tester access to ``test_mode``, ``scan_en``, ``sclk`` and the eight chains, and any memory test beyond the register
+  path.
+* A LEF abstract and a timing model of ``esraj_epd``, if the chip does not read the block from its DEF, netlist and
+  SPEF.
+* DRC, antenna and LVS checks of the merged chip, including the nets that the chip routes to the block's pins.
+
+.. list-table:: Density of the block without fill (run C4)
+   :header-rows: 1
+
+   * - layer
+     - density
+     - kit minimum
+     - 800 um windows under 25%
+   * - Activ
+     - 32.19%
+     - 35%
+     - not flagged
+   * - GatPoly
+     - 24.74%
+     - 15%
+     - not flagged
+   * - Metal1
+     - 23.81%
+     - 35%
+     - 17
+   * - Metal2
+     - 14.42%
+     - 35%
+     - 32
+   * - Metal3
+     - 15.21%
+     - 35%
+     - 30
+   * - Metal4
+     - 16.05%
+     - 35%
+     - 24
+   * - Metal5
+     - 3.31%
+     - 35%
+     - 40
+   * - TopMetal1
+     - 10.10%
+     - 25%
+     - not flagged
+   * - TopMetal2
+     - 12.80%
+     - 25%
+     - not flagged
+
+Not checked
+===========
+
+* Sign-off of run C4 passed every check at both levels except its record comparison, which holds a run's figures
+  against the run table. The top's excepted endpoints read 176 against 172 recorded, the partition's wire length
+  855,604 um against 834,780 um (beyond the 2% allowed), and the top's die aspect had no entry. The top's level check
+  failed in turn on the partition's verdict. The run table has not been renewed for run C4.
+* Density and fill, as above. Timing and IR drop with the chip's fill in place were not analysed, and C4's
+  extraction has no fill in it.
+* IR drop with the straps fed only at their ends, beyond the hand estimate under Power. Electromigration of the grid
+  was not judged.
+* Timing in capture mode (``test_mode`` 1, ``scan_en`` 0), which is not a sign-off mode. No ATPG patterns were made
+  and no fault coverage is known.
+* Memory test, for which the block has no access.
+* The strict antenna deck across partition edges found no marker in the partition of run C4. For the top of run C4
+  we hold no complete result, and quote run M4's, which found none at either level.
+* Drivers and loads other than sg13g2_buf_4 and 10 fF at the block's pins.

@@ -92,6 +92,7 @@ estimates (record C1 in `runs/`); `CORRELATION_BUILD` names the build folder of 
 | folder | contents |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface, port budgets, design review |
+| `doc/integration.rst` | notes for the chip that integrates the block: outline, pins, power, clocks, resets, test |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbench |
