@@ -68,15 +68,18 @@ TOP_FLOW       = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/esraj_epd/confi
 # The kit has one set of extraction rules. Sign-off reads the slow corner with
 # maximum and the fast corner with minimum RC, which for these rules is their
 # capacitance times 1.12 and 0.88 (record C1). The routed repairs extract once
-# for both corners, with the slow corner's capacitance, and the final SPEF is
-# written again for each corner.
+# for both corners, with the slow corner's capacitance, from rules that their
+# stage writes first, so that the stage's stamp follows the scaling script.
+# The final SPEF is written again for each corner.
 RC_CAP_slow   := 1.12
 RC_CAP_typ    := 1
 RC_CAP_fast   := 0.88
 RC_RULES_MAX  := $(FLOW_BUILD)/rules/rcx_max.rules
-$(RC_RULES_MAX): $(PLATFORM_DIR)/rcx_patterns.rules flow/scale_rc_rules.py
-	mkdir -p $(dir $@)
-	$(PYTHON) flow/scale_rc_rules.py --factor $(RC_CAP_slow) $< $@
+RC_RULES_INPUTS = flow/scale_rc_rules.py $(PLATFORM_DIR)/rcx_patterns.rules
+define write_rc_rules
+	mkdir -p $(dir $(RC_RULES_MAX))
+	$(PYTHON) flow/scale_rc_rules.py --factor $(RC_CAP_slow) $(PLATFORM_DIR)/rcx_patterns.rules $(RC_RULES_MAX)
+endef
 
 # $(call corner_spef,SPEF,CORNER,OUT) writes SPEF with the corner's capacitance unit.
 corner_spef = sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF$$/*C_UNIT $(RC_CAP_$(2)) PF/' $(1) > $(3).tmp && \

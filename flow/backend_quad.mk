@@ -31,8 +31,10 @@ $(QUAD_RESULTS)/5_2_route.odb: $(QUAD_RESULTS)/5_1_grt.odb
 # REPAIR ON EXTRACTED WIRES AND FILL CELLS
 eco-quad: $(QUAD_RESULTS)/5_route.odb
 $(QUAD_RESULTS)/5_route.odb: private FLOW_THREADS = $(QUAD_THREADS)
-$(QUAD_RESULTS)/5_route.odb: $(QUAD_RESULTS)/5_2_route.odb $(RC_RULES_MAX) $(call stamp,eco-quad,$(PNR_ROUTED_REPAIR_TCL))
+$(QUAD_RESULTS)/5_route.odb: $(QUAD_RESULTS)/5_2_route.odb \
+                             $(call stamp,eco-quad,$(PNR_ROUTED_REPAIR_TCL) $(RC_RULES_INPUTS))
 	rm -f $(QUAD_RESULTS)/5_3_fillcell.odb
+	$(write_rc_rules)
 	$(QUAD_FLOW) route
 
 # FINAL DATABASE, GDS AND EXTRACTION
