@@ -6,7 +6,8 @@ The specification expects hold trouble in five places: wide buses with small min
 ports with long insertion delay, the write ports of the 16 tap memories, paths between vclk and aclk at 2:1, scan
 chains that cross the vclk, aclk and mclk trees and the partitions, and hold buffers that land in the crowded south
 band. We read all five from the databases of run C4 at the fast corner, before and after hold repair, with
-``make hold-analysis HOLD_BUILD=<C4 build folder>``. No layout was made for this record.
+``make hold-analysis HOLD_BUILD=<C4 build folder>``. No layout was made for this record. The layouts of C4 equal those
+of the signed-off run M7.
 
 Method
 ======

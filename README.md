@@ -7,40 +7,48 @@ returns. It is built in IHP SG13G2 for vclk = 133.33 MHz as four hardened partit
 256x32 two-port tap memories each) under a top (`esraj_epd`) with the pattern and output stages, the capture FIFO, the
 LMS engine, the AXI4-Lite registers and a 256x64 record memory.
 
-![Top level after routing (run M4)](doc/images/esraj_epd_routed.png)
+![Top level after routing (run M7)](doc/images/esraj_epd_routed.png)
 
-The picture is the routed top of run M4, drawn by `make image-final-top` and scaled to 800 pixels. The RTL is frozen
-at 4cde0a0. The design is signed off: `make signoff` from a clean checkout of dfc964d (run M4 in `runs/`) rebuilt
-both levels to GDS and gave `SIGNOFF PASS epd_quad` and `SIGNOFF PASS esraj_epd`, and every project check passed.
-Run M5 repeated it on 0ced011, the last change to the flow, with identical layouts.
+The picture is the routed top of run M7, drawn by `make image-final-top` and scaled to 800 pixels. The RTL is frozen
+at 4cde0a0. The design is signed off: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 21f2485 (run M7 in
+`runs/`) rebuilt both levels to GDS and gave `SIGNOFF PASS epd_quad` and `SIGNOFF PASS esraj_epd`, with the locked
+limits and outline goals compared, and every project check passed. Later commits change only records and documents.
 
 ## Targets and results
 
-Figures are from run M4 unless the run column says otherwise.
+Figures are from run M7 unless the run column says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| vclk setup slack, slow corner, both modes | >= 0 | +0.548 ns partition, +0.230 ns top | M4 |
-| hold slack, every corner, both modes | >= 0 | +0.047 ns partition, +0.040 ns top | M4 |
-| flat timing across the hierarchy | >= 0 | setup +0.397 ns, hold +0.028 ns | M4, `make flat-timing` |
-| clock skew per domain, flat | 0.6 ns | vclk 0.225 ns, sclk in shift 0.225 ns | M4, `make clock-report` |
-| partition clock offset from the top | 0.1 ns | -0.026 to 0.000 ns | M4, `make clock-report` |
-| aclk_out offset from the AXI registers | 0.3 ns | +0.153 ns | M4, `make clock-report` |
-| vclk insertion delay | 5.1 ns | 2.84 ns | M4 |
-| hold buffers per level | under 10% of cell area | 3.65% partition, 5.99% top | M4, `make hold-buffers` |
-| static IR drop | 1.0% partition, 2.0% top | 0.05% partition, 0.11% top | M4 |
-| power, workload, typical corner | | 30.6 mW partition, 146.2 mW top | M4 |
+| partition die area | at most 1,221,000 um2 | 730.56 x 1,670.76 um, 1,220,591 um2 | M7 |
+| top die area | at most 6,617,000 um2 | 3,247.68 x 2,037.42 um, 6,616,890 um2 | M7 |
+| top aspect, width over height | 1.58 to 1.62 | 1.594 | M7 |
+| vclk setup slack, slow corner, both modes | >= 0 | +0.577 ns partition, +0.110 ns top | M7 |
+| hold slack, every corner, both modes | >= 0 | +0.042 ns partition, +0.045 ns top | M7 |
+| flat timing across the hierarchy | >= 0 | setup +0.008 ns, hold +0.059 ns | M7, `make flat-timing` |
+| clock skew per domain, flat | 0.6 ns | vclk 0.287 ns, sclk in shift 0.348 ns | M7, `make clock-report` |
+| partition clock offset from the top | 0.1 ns | -0.014 to +0.043 ns | M7, `make clock-report` |
+| aclk_out offset from the AXI registers | 0.3 ns | +0.127 ns | M7, `make clock-report` |
+| vclk insertion delay | 5.1 ns | 2.95 ns | M7 |
+| hold buffers per level | under 10% of cell area | 3.73% partition, 7.00% top | M7, `make hold-buffers` |
+| static IR drop | 1.0% partition, 2.0% top | 0.06% partition, 0.27% top | M7 |
+| power, workload, typical corner | | 31.0 mW partition, 147.8 mW top | M7 |
 | throughput | 8,000 edges per 1,000 vclk cycles | 8,008 | bench workload |
 | LMS rate | at most 6 vclk cycles per record | 6 | bench workload |
 | latency, equal on all pins | at most 12 vclk cycles | 10 | bench workload |
-| coverage, lines and branches | 90% | 99.9% and 99.7% | M4 |
-| mutants caught, all and control | 85% and 70% | 93% and 95% partition, 90% and 95% top | M4 |
-| lane clocks and tap memory enables, every bench run | as specified | no violation, workload counts as predicted | `make power-bench` |
-| DRC with the kit's extra rules, LVS | no violation | clean at both levels | M4 |
-| antennas, strict deck across partition edges | no marker | none at either level | M4, `make antenna-strict` |
+| coverage, lines and branches | 90% | 100% and 100% partition, 99.9% and 99.7% top | M7 |
+| mutants caught, all and control | 85% and 70% | 93% and 95% partition, 90% and 95% top | M7 |
+| lane clocks and tap memory enables, every bench run | as specified | no violation, workload counts as predicted | M7, `make power-bench` |
+| DRC with the kit's extra rules, LVS | no violation | clean at both levels | M7 |
+| antennas, strict deck across partition edges | no marker | none at either level | M7, `make antenna-strict` |
 | partition utilization at first placement | 52% planned | 53.6% | CI run of dfc964d, `make check-floorplan-quad` |
-| partition size | 17,000 cells planned | 11,014 cells (HISTORY_DEPTH 4) | S1, M4 |
-| top size | 10,000 cells planned | 8,559 cells | M4 |
+| partition size | 17,000 cells planned | 11,014 cells (HISTORY_DEPTH 4) | S1, M7 |
+| top size | 10,000 cells planned | 8,559 cells | M7 |
+
+The flow's timing now agrees with sign-off's within 0.04 to 0.10 ns, on the pessimistic side: it extracts with the
+technology's cut resistance and with sign-off's slow-corner capacitance in its routed repairs, estimates with wire
+values measured on sign-off's extraction, and writes a SPEF for each corner for the views and the project checks
+(record C1, runs C2 to C4). The partitions' lane port registers are fixed above their pins (record Q6 to Q11).
 
 ## Status
 
@@ -51,15 +59,19 @@ each of which `make selftest` shows failing on a planted fault.
 Not checked or open:
 
 * Metal and active density. The kit's global density rules are left out of sign-off, because fill is left to the
-  chip that integrates the block. Without fill, the kit's density deck reads the top's GDS of run M4 at Activ 32.2%,
-  Metal1 23.7%, Metal2 to Metal4 14 to 16%, Metal5 3.4%, TopMetal1 10.1% and TopMetal2 12.8%, against minimums of 35%
-  (25% on the top metals).
+  chip that integrates the block. Without fill, the kit's density deck reads the top's GDS of run C4, whose layouts
+  equal M7's, at Activ 32.2%, Metal1 23.8%, Metal2 to Metal4 14 to 16%, Metal5 3.3%, TopMetal1 10.1% and TopMetal2
+  12.8%, against minimums of 35% (25% on the top metals). `doc/integration.rst` gives what the chip must add.
 * Sign-off's mutant draws still count seven survivors, because its bench stays at the ports. Six of them change only
   the lane clocks or the tap reads and are caught by the bench's power checks (`make power-bench`). The seventh,
   `report_pin_q` without its reset, is caught by no test, and the equivalence checker gave no answer on it. Both are
   described in `tb/`.
-* The partition clock offset rests on a pad target in the post-tree hook that allows for the placement estimate's
-  bias (record M1 to M5 in `runs/`). The offset is measured only after routing, by the clock report.
+* The top's setup slack is thin: +0.110 ns at sign-off and +0.008 ns in the flat timing check, on the vclk reset
+  into the partitions and inside the LMS engine.
+* The partition's post-tree hook keeps the placed constraints' ideal-clock delays on its scan inputs, which the top's
+  hook removes, so about 56 hold buffers (849 um2) pad scan and test inputs that no sign-off mode needs (record H1).
+* The flow's hold margins in the routed repairs (0.05 ns partition, 0.06 ns top) and the tap memories' extra hold
+  margin are kept, the first two for the fast corner's lighter capacitance, which the repairs do not read.
 
 No sign-off item is open, so there is no `signoff/pending`.
 
@@ -82,7 +94,7 @@ with its flow and floorplan checks, three of the other self-tests, and the early
 ends with a line that counts the steps passed and failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each, then the
-project's own checks on the final netlists, parasitics and GDS files. It took 29 minutes on this machine (run M4).
+project's own checks on the final netlists, parasitics and GDS files. It took 25 minutes on this machine (run M7).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 Other targets: `make synth-quad synth-top place-quad place-top` build the levels, `make report-quad report-top` print
