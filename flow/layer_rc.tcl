@@ -37,7 +37,8 @@ set layer_rc_values {
     clock {3.80e-3 1.22e-4}
   }
 }
-foreach layer_rc_corner [lmap corner [sta::corners] { $corner name }] {
+
+foreach layer_rc_corner [lmap layer_rc_scene [sta::corners] { $layer_rc_scene name }] {
   set layer_rc_source $layer_rc_corner
   if { $layer_rc_corner == "default" } {
     set layer_rc_source slow
@@ -48,12 +49,13 @@ foreach layer_rc_corner [lmap corner [sta::corners] { $corner name }] {
   if { ![dict exists $layer_rc_values $layer_rc_source] } {
     error "layer_rc.tcl: no wire values for corner $layer_rc_source"
   }
-  set values [dict get $layer_rc_values $layer_rc_source]
-  dict for {layer rc} [dict get $values layers] {
-    set_layer_rc -corner $layer_rc_corner -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+  set layer_rc_set [dict get $layer_rc_values $layer_rc_source]
+  dict for {layer_rc_layer layer_rc_pair} [dict get $layer_rc_set layers] {
+    set_layer_rc -corner $layer_rc_corner -layer $layer_rc_layer -resistance [lindex $layer_rc_pair 0] \
+      -capacitance [lindex $layer_rc_pair 1]
   }
-  foreach kind {signal clock} {
-    set_wire_rc -corner $layer_rc_corner -$kind -resistance [lindex [dict get $values $kind] 0] \
-      -capacitance [lindex [dict get $values $kind] 1]
+  foreach layer_rc_kind {signal clock} {
+    set_wire_rc -corner $layer_rc_corner -$layer_rc_kind -resistance [lindex [dict get $layer_rc_set $layer_rc_kind] 0] \
+      -capacitance [lindex [dict get $layer_rc_set $layer_rc_kind] 1]
   }
 }
