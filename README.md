@@ -101,9 +101,11 @@ Other targets: `make synth-quad synth-top place-quad place-top` build the levels
 placed timing, `make image-quad image-top` draw them, `make checks` and `make antenna-strict` run the project's own
 checks (`scripts/checks.mk`), and `make selftest` runs each of them on a planted fault. Every check depends on the
 files it reads, so make first brings a stale netlist, DEF, SPEF or GDS up to date, and for the final views that can
-mean running the back end. `make correlation` sets
-the flow's final timing of each level beside sign-off's, path by path, with the extractions and the top's clock
-estimates (record C1 in `runs/`); `CORRELATION_BUILD` names the build folder of the run to compare.
+mean running the back end. `make power-bench` runs the bench with the checks of the lane clocks and tap memory
+enables. `make hold-analysis` reads the hold of each exposure that the specification names before and after repair
+(record H1). `make correlation` sets the flow's stock final timing of each level beside sign-off's, path by path, with
+the extractions and the top's clock estimates (record C1); `CORRELATION_BUILD` names the build folder of the run to
+compare. `make prove-report-pin` tries to prove the record pin register without its reset equal to the design (`tb/`).
 
 | folder | contents |
 |---|---|
