@@ -8,7 +8,7 @@ in the middle of that edge, and is configured through an AXI4-Lite slave on its 
 partitions (``epd_quad``), the 16 tap memories inside them and the record memory. Behaviour is fixed in *Esraj-EPD
 specification* and the ports and registers are listed in *Esraj-EPD interface*.
 
-Figures are from run C4, whose layouts equal those of the signed-off run M7, unless a line says otherwise. They were
+Figures are from run C4, whose layouts equal those of the signed-off run M8, unless a line says otherwise. They were
 read from its sign-off reports, the project's checks on its outputs, its final DEF and its scan chain file.
 
 Outline

@@ -7,7 +7,7 @@ ports with long insertion delay, the write ports of the 16 tap memories, paths b
 chains that cross the vclk, aclk and mclk trees and the partitions, and hold buffers that land in the crowded south
 band. We read all five from the databases of run C4 at the fast corner, before and after hold repair, with
 ``make hold-analysis HOLD_BUILD=<C4 build folder>``. No layout was made for this record. The layouts of C4 equal those
-of the signed-off run M7.
+of the signed-off run M8.
 
 Method
 ======

@@ -5,7 +5,7 @@ Runs
 Every run that decided something is listed here, failed ones too, with a record beside this file. Timing is vclk
 setup and hold slack at the stated stage and corner, from the flow's own report after its repair. Before the clock
 tree, clocks are ideal and hold is not repaired, so the hold column shows the exposure that the tree stage must fix.
-Area is standard cells plus macros, with the top's partitions counted as macros. Rows M1 to M7 are ``make signoff``
+Area is standard cells plus macros, with the top's partitions counted as macros. Rows M1 to M8 are ``make signoff``
 from a clean checkout and give sign-off's figures as partition / top: hold at the fast corner, area of standard cells
 alone.
 
@@ -352,7 +352,7 @@ alone.
      - 0
      - 0
      - 273,858 / 236,543
-     - ``M6_M7_clean_signoff.rst``
+     - ``M6_M8_clean_signoff.rst``
    * - M7
      - both
      - 21f2485
@@ -363,4 +363,15 @@ alone.
      - 0
      - 0
      - 273,858 / 236,543
-     - ``M6_M7_clean_signoff.rst``
+     - ``M6_M8_clean_signoff.rst``
+   * - M8
+     - both
+     - d3f8e5e
+     - make signoff --record, PASS both levels and every project check, layouts equal to M6 and M7
+     - +0.577 / +0.110
+     - 0
+     - +0.042 / +0.045
+     - 0
+     - 0
+     - 273,858 / 236,543
+     - ``M6_M8_clean_signoff.rst``

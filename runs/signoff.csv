@@ -5,34 +5,35 @@ epd_quad,bench_edges_per_kcycle,8008
 epd_quad,bench_latency_cycles,10
 epd_quad,bench_workload_end_ns,23880
 epd_quad,bench_workload_start_ns,9281
-epd_quad,cell_area_um2,269810
+epd_quad,cell_area_um2,273858
 epd_quad,core_area_um2,1.19206e+06
 epd_quad,die_area_um2,1.22059e+06
 epd_quad,excepted_endpoints,4
 epd_quad,exceptions,6
-epd_quad,hold_slack_ns,0.047041
+epd_quad,hold_slack_ns,0.041567
 epd_quad,period_ns,7.5
-epd_quad,power_mw,30.5552
-epd_quad,setup_slack_ns,0.548425
+epd_quad,power_mw,30.9567
+epd_quad,setup_slack_ns,0.577216
 epd_quad,synth_cells,11014
 epd_quad,timed_endpoints,10628
-epd_quad,wire_length_um,834777
+epd_quad,wire_length_um,855604
 esraj_epd,bench_cycles,3415
 esraj_epd,bench_cycles_per_record,6
 esraj_epd,bench_edges_per_kcycle,8008
 esraj_epd,bench_latency_cycles,10
 esraj_epd,bench_workload_end_ns,23880
 esraj_epd,bench_workload_start_ns,9281
-esraj_epd,cell_area_um2,240925
+esraj_epd,cell_area_um2,236543
 esraj_epd,core_area_um2,6.38925e+06
 esraj_epd,die_area_um2,6.61689e+06
-esraj_epd,excepted_endpoints,172
+esraj_epd,die_aspect,1.59402
+esraj_epd,excepted_endpoints,176
 esraj_epd,exceptions,14
-esraj_epd,hold_slack_ns,0.040093
+esraj_epd,hold_slack_ns,0.045494
 esraj_epd,max_delays_ns,7.5
 esraj_epd,period_ns,7.5
-esraj_epd,power_mw,146.174
-esraj_epd,setup_slack_ns,0.22978
+esraj_epd,power_mw,147.755
+esraj_epd,setup_slack_ns,0.109806
 esraj_epd,synth_cells,8559
-esraj_epd,timed_endpoints,10212
-esraj_epd,wire_length_um,1.53219e+06
+esraj_epd,timed_endpoints,10216
+esraj_epd,wire_length_um,1.53902e+06

@@ -1,8 +1,8 @@
-===============================================
-M6 and M7: make signoff against the full limits
-===============================================
+==============================================
+M6 to M8: make signoff against the full limits
+==============================================
 
-Both runs are ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder, after the locked
+Each run is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder, after the locked
 limits gained the outline goals: the partition's die area, and the top's die area and aspect. They carry the flow's
 correction against sign-off (record C1, runs C2 to C4), the lane port registers fixed above their pins (record Q6
 to Q11), the power checks of the bench and the make graph in which every project check depends on what it reads.
@@ -10,7 +10,11 @@ to Q11), the power checks of the bench and the make graph in which every project
 M6 (cd3e501) passed at both levels and in every project check in 24 min 37 s. M7 (21f2485) differs from it only in
 where the routed repairs' extraction rules are written, so that those stages follow the scaling script's content
 rather than its date. Its layouts equal M6's and C4's (the same DEF at both levels), and its figures equal M6's.
-The README, the pictures and ``runs/signoff.csv`` come from M7.
+CI on a clean clone of the next commit then failed its placed-view steps: the wire values' file used the loop
+variable ``corner``, which the script that writes the partition's placed views also uses, so those views were
+written under a wrong name. The file's variables are its own now (c76cfbe). M8 (d3f8e5e) ran on that fix and again
+gave the same layouts and figures in 23 min 45 s. The README, the pictures and ``runs/signoff.csv`` come from M8, and
+a clean CI run of c76cfbe passed 14 of 14 steps.
 
 ::
 
@@ -30,7 +34,7 @@ The record item is not applicable with ``--record``, because the run writes the 
    * - level
      - figure
      - bound
-     - M7
+     - M8
    * - epd_quad
      - die area
      - at most 1,221,000 um2
@@ -49,7 +53,7 @@ The record item is not applicable with ``--record``, because the run writes the 
 
    * - figure
      - M5
-     - M7
+     - M8
    * - setup slack, slow (ns)
      - +0.548 / +0.230
      - +0.577 / +0.110
@@ -84,5 +88,5 @@ extraction. The worst flat path (+0.008 ns) runs inside the LMS engine, and the 
 vclk reset into ``u_quad0``. The flat check reads the partition on its own extraction and the top on its own, where
 sign-off reads the partition through its views.
 
-Not run in these runs: the self-tests (``make selftest``, run on the C4 build, where all passed but the correlation
-self-test, which needs a sign-off run in the same build folder), CI and the correlation tables, which stay those of M5.
+``make selftest`` ran on the build of C4, whose layouts equal these, after its sign-off run: each of its 22
+self-tests saw its check fail the planted fault. The correlation tables were not made again and stay those of M5.

@@ -7,43 +7,43 @@ returns. It is built in IHP SG13G2 for vclk = 133.33 MHz as four hardened partit
 256x32 two-port tap memories each) under a top (`esraj_epd`) with the pattern and output stages, the capture FIFO, the
 LMS engine, the AXI4-Lite registers and a 256x64 record memory.
 
-![Top level after routing (run M7)](doc/images/esraj_epd_routed.png)
+![Top level after routing (run M8)](doc/images/esraj_epd_routed.png)
 
-The picture is the routed top of run M7, drawn by `make image-final-top` and scaled to 800 pixels. The RTL is frozen
-at 4cde0a0. The design is signed off: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 21f2485 (run M7 in
+The picture is the routed top of run M8, drawn by `make image-final-top` and scaled to 800 pixels. The RTL is frozen
+at 4cde0a0. The design is signed off: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of d3f8e5e (run M8 in
 `runs/`) rebuilt both levels to GDS and gave `SIGNOFF PASS epd_quad` and `SIGNOFF PASS esraj_epd`, with the locked
 limits and outline goals compared, and every project check passed. Later commits change only records and documents.
 
 ## Targets and results
 
-Figures are from run M7 unless the run column says otherwise.
+Figures are from run M8 unless the run column says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition die area | at most 1,221,000 um2 | 730.56 x 1,670.76 um, 1,220,591 um2 | M7 |
-| top die area | at most 6,617,000 um2 | 3,247.68 x 2,037.42 um, 6,616,890 um2 | M7 |
-| top aspect, width over height | 1.58 to 1.62 | 1.594 | M7 |
-| vclk setup slack, slow corner, both modes | >= 0 | +0.577 ns partition, +0.110 ns top | M7 |
-| hold slack, every corner, both modes | >= 0 | +0.042 ns partition, +0.045 ns top | M7 |
-| flat timing across the hierarchy | >= 0 | setup +0.008 ns, hold +0.059 ns | M7, `make flat-timing` |
-| clock skew per domain, flat | 0.6 ns | vclk 0.287 ns, sclk in shift 0.348 ns | M7, `make clock-report` |
-| partition clock offset from the top | 0.1 ns | -0.014 to +0.043 ns | M7, `make clock-report` |
-| aclk_out offset from the AXI registers | 0.3 ns | +0.127 ns | M7, `make clock-report` |
-| vclk insertion delay | 5.1 ns | 2.95 ns | M7 |
-| hold buffers per level | under 10% of cell area | 3.73% partition, 7.00% top | M7, `make hold-buffers` |
-| static IR drop | 1.0% partition, 2.0% top | 0.06% partition, 0.27% top | M7 |
-| power, workload, typical corner | | 31.0 mW partition, 147.8 mW top | M7 |
+| partition die area | at most 1,221,000 um2 | 730.56 x 1,670.76 um, 1,220,591 um2 | M8 |
+| top die area | at most 6,617,000 um2 | 3,247.68 x 2,037.42 um, 6,616,890 um2 | M8 |
+| top aspect, width over height | 1.58 to 1.62 | 1.594 | M8 |
+| vclk setup slack, slow corner, both modes | >= 0 | +0.577 ns partition, +0.110 ns top | M8 |
+| hold slack, every corner, both modes | >= 0 | +0.042 ns partition, +0.045 ns top | M8 |
+| flat timing across the hierarchy | >= 0 | setup +0.008 ns, hold +0.059 ns | M8, `make flat-timing` |
+| clock skew per domain, flat | 0.6 ns | vclk 0.287 ns, sclk in shift 0.348 ns | M8, `make clock-report` |
+| partition clock offset from the top | 0.1 ns | -0.014 to +0.043 ns | M8, `make clock-report` |
+| aclk_out offset from the AXI registers | 0.3 ns | +0.127 ns | M8, `make clock-report` |
+| vclk insertion delay | 5.1 ns | 2.95 ns | M8 |
+| hold buffers per level | under 10% of cell area | 3.73% partition, 7.00% top | M8, `make hold-buffers` |
+| static IR drop | 1.0% partition, 2.0% top | 0.06% partition, 0.27% top | M8 |
+| power, workload, typical corner | | 31.0 mW partition, 147.8 mW top | M8 |
 | throughput | 8,000 edges per 1,000 vclk cycles | 8,008 | bench workload |
 | LMS rate | at most 6 vclk cycles per record | 6 | bench workload |
 | latency, equal on all pins | at most 12 vclk cycles | 10 | bench workload |
-| coverage, lines and branches | 90% | 100% and 100% partition, 99.9% and 99.7% top | M7 |
-| mutants caught, all and control | 85% and 70% | 93% and 95% partition, 90% and 95% top | M7 |
-| lane clocks and tap memory enables, every bench run | as specified | no violation, workload counts as predicted | M7, `make power-bench` |
-| DRC with the kit's extra rules, LVS | no violation | clean at both levels | M7 |
-| antennas, strict deck across partition edges | no marker | none at either level | M7, `make antenna-strict` |
+| coverage, lines and branches | 90% | 100% and 100% partition, 99.9% and 99.7% top | M8 |
+| mutants caught, all and control | 85% and 70% | 93% and 95% partition, 90% and 95% top | M8 |
+| lane clocks and tap memory enables, every bench run | as specified | no violation, workload counts as predicted | M8, `make power-bench` |
+| DRC with the kit's extra rules, LVS | no violation | clean at both levels | M8 |
+| antennas, strict deck across partition edges | no marker | none at either level | M8, `make antenna-strict` |
 | partition utilization at first placement | 52% planned | 53.6% | CI run of dfc964d, `make check-floorplan-quad` |
-| partition size | 17,000 cells planned | 11,014 cells (HISTORY_DEPTH 4) | S1, M7 |
-| top size | 10,000 cells planned | 8,559 cells | M7 |
+| partition size | 17,000 cells planned | 11,014 cells (HISTORY_DEPTH 4) | S1, M8 |
+| top size | 10,000 cells planned | 8,559 cells | M8 |
 
 The flow's timing now agrees with sign-off's within 0.04 to 0.10 ns, on the pessimistic side: it extracts with the
 technology's cut resistance and with sign-off's slow-corner capacitance in its routed repairs, estimates with wire
@@ -60,7 +60,7 @@ Not checked or open:
 
 * Metal and active density. The kit's global density rules are left out of sign-off, because fill is left to the
   chip that integrates the block. Without fill, the kit's density deck reads the top's GDS of run C4, whose layouts
-  equal M7's, at Activ 32.2%, Metal1 23.8%, Metal2 to Metal4 14 to 16%, Metal5 3.3%, TopMetal1 10.1% and TopMetal2
+  equal M8's, at Activ 32.2%, Metal1 23.8%, Metal2 to Metal4 14 to 16%, Metal5 3.3%, TopMetal1 10.1% and TopMetal2
   12.8%, against minimums of 35% (25% on the top metals). `doc/integration.rst` gives what the chip must add.
 * Sign-off's mutant draws still count seven survivors, because its bench stays at the ports. Six of them change only
   the lane clocks or the tap reads and are caught by the bench's power checks (`make power-bench`). The seventh,
@@ -94,7 +94,7 @@ with its flow and floorplan checks, three of the other self-tests, and the early
 ends with a line that counts the steps passed and failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each, then the
-project's own checks on the final netlists, parasitics and GDS files. It took 25 minutes on this machine (run M7).
+project's own checks on the final netlists, parasitics and GDS files. It took 24 minutes on this machine (run M8).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 Other targets: `make synth-quad synth-top place-quad place-top` build the levels, `make report-quad report-top` print
