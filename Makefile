@@ -11,6 +11,7 @@ FLOW_THREADS  ?= 4
 # Synthesis, the router and the equivalence checker
 include tools/tools.mk
 include tools/sequential.mk
+include tools/handoff.mk
 
 # SOURCES
 RTL_DIR       ?= rtl
@@ -313,6 +314,9 @@ clean-top:
 # CLOCK TREE, ROUTING AND VIEWS
 include flow/backend_quad.mk
 include flow/backend_top.mk
+
+# VIEWS FOR CHIP INTEGRATION
+include flow/handoff.mk
 
 # PROJECT CHECKS
 include scripts/checks.mk

@@ -44,6 +44,25 @@ def reconnect_pin(text, instance, pin, net):
     return text[:found.start(1)] + net + text[found.end(1):], f"{instance}/{pin} moved from {old} to {net}"
 
 
+# One shape of one layer of one cell removed
+def remove_shape(source, copy, cell_name, layer):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(source)
+    cell = layout.cell(cell_name)
+    if cell is None:
+        raise Failure(f"no cell {cell_name}")
+    number, datatype = (int(value) for value in layer.split("/"))
+    index = layout.find_layer(number, datatype)
+    if index is None or cell.shapes(index).is_empty():
+        raise Failure(f"cell {cell_name} has no shape on {layer}")
+    shape = next(iter(cell.shapes(index).each()))
+    cell.shapes(index).erase(shape)
+    os.makedirs(os.path.dirname(os.path.abspath(copy)), exist_ok=True)
+    layout.write(copy)
+    return f"one shape on {layer} removed from {cell_name}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of a source with one planted fault")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -56,7 +75,10 @@ def main():
     target = pin_command.add_mutually_exclusive_group(required=True)
     target.add_argument("--net")
     target.add_argument("--net-of", help="INSTANCE/PIN whose net the pin joins")
-    for command in (text_command, pin_command):
+    shape_command = commands.add_parser("shape", help="remove one shape of one layer of one GDS cell")
+    shape_command.add_argument("--cell", required=True)
+    shape_command.add_argument("--layer", required=True, help="LAYER/DATATYPE")
+    for command in (text_command, pin_command, shape_command):
         command.add_argument("source")
         command.add_argument("copy")
     args = parser.parse_args()
@@ -64,6 +86,9 @@ def main():
     try:
         if os.path.abspath(args.source) == os.path.abspath(args.copy):
             raise Failure("the copy would overwrite its source")
+        if args.command == "shape":
+            print(f"plant_fault: {args.copy}: {remove_shape(args.source, args.copy, args.cell, args.layer)}")
+            return 0
         with open(args.source) as source:
             text = source.read()
         if args.command == "text":

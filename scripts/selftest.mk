@@ -7,11 +7,13 @@ SELFTEST       := $(BUILD)/selftest
 EXPECT_FAILURE  = scripts/expect_failure.sh
 
 .PHONY: selftest selftest-floorplan selftest-flow-logs selftest-hold-buffers selftest-flat-timing \
-        selftest-flat-timing-spef selftest-clock-report selftest-hold-analysis
+        selftest-flat-timing-spef selftest-clock-report selftest-hold-analysis selftest-handoff-gds \
+        selftest-handoff-views selftest-handoff-names selftest-handoff-sdc
 selftest: selftest-floorplan selftest-flow-logs selftest-hold-buffers selftest-flat-timing \
           selftest-flat-timing-spef selftest-clock-report selftest-reset-x selftest-scan-shift \
           selftest-scan-chain-cut selftest-antenna-strict selftest-correlation selftest-power \
-          selftest-hold-analysis
+          selftest-hold-analysis selftest-handoff-gds selftest-handoff-views selftest-handoff-names \
+          selftest-handoff-sdc
 
 # $(call changed,ORIGINAL,COPY) stops when the planting left the copy unchanged
 changed = if cmp -s $(1) $(2); then echo "SELFTEST: planting changed nothing in $(2)"; exit 1; fi
@@ -138,3 +140,44 @@ selftest-hold-analysis: $(HOLD_INPUTS) $(EXPECT_FAILURE)
 	    $(MAKE) -s --no-print-directory hold-analysis-run HOLD_LEVELS=epd_quad \
 	    HOLD_BUILD=$(SELFTEST)/hold_analysis/$$fault HOLD_OUT=$(SELFTEST)/hold_analysis/$$fault/out || exit 1; \
 	done
+
+# HANDOFF GDS: one shape of the partition removed from the top's GDS
+selftest-handoff-gds: $(TOP_FINAL)/esraj_epd.gds $(QUAD_FINAL)/epd_quad.gds $(HANDOFF_KIT_GDS) flow/handoff_gds.py \
+                      scripts/plant_fault.py $(EXPECT_FAILURE)
+	@test -n "$(LAYOUT_PYTHON)" || \
+	  { echo "SELFTEST handoff-gds: FAIL: no Python with the klayout module (set PYTHON_EXE)"; exit 1; }
+	rm -rf $(SELFTEST)/handoff_gds
+	$(LAYOUT_PYTHON) scripts/plant_fault.py shape --cell epd_quad --layer 8/0 $< $(SELFTEST)/handoff_gds/esraj_epd.gds
+	$(EXPECT_FAILURE) handoff-gds $(SELFTEST)/handoff_gds/check.log \
+	  $(LAYOUT_PYTHON) flow/handoff_gds.py --gds $(SELFTEST)/handoff_gds/esraj_epd.gds \
+	  --output $(SELFTEST)/handoff_gds/handoff.gds --top esraj_epd --partition epd_quad \
+	  --partition-gds $(QUAD_FINAL)/epd_quad.gds --instances 4 --kit-gds $(HANDOFF_KIT_GDS) \
+	  --summary $(SELFTEST)/handoff_gds/summary.md
+
+# HANDOFF VIEWS: the top's VDD pin moved from TopMetal2 to TopMetal1
+selftest-handoff-views: $(HANDOFF)/lef/esraj_epd.lef $(HANDOFF_LIBS) $(HANDOFF)/netlist/esraj_epd.v \
+                        scripts/handoff_views.py $(EXPECT_FAILURE)
+	mkdir -p $(SELFTEST)/handoff_views
+	sed '/^  PIN VDD$$/,/^  END VDD$$/s/LAYER TopMetal2 ;/LAYER TopMetal1 ;/' $< > $(SELFTEST)/handoff_views/esraj_epd.lef
+	$(call changed,$<,$(SELFTEST)/handoff_views/esraj_epd.lef)
+	$(EXPECT_FAILURE) handoff-views $(SELFTEST)/handoff_views/check.log \
+	  $(PYTHON) scripts/handoff_views.py --top esraj_epd --lef $(SELFTEST)/handoff_views/esraj_epd.lef \
+	  --liberty $(HANDOFF_LIBS) --netlist $(HANDOFF)/netlist/esraj_epd.v --supply-layer TopMetal2 \
+	  --supplies VDD VSS --summary $(SELFTEST)/handoff_views/summary.md
+
+# HANDOFF NAMES: the router's own parasitics, before their header is cleared
+selftest-handoff-names: $(TOP_FINAL)/esraj_epd_slow.spef $(NAME_NO_TOOL) $(EXPECT_FAILURE)
+	$(EXPECT_FAILURE) handoff-names $(SELFTEST)/handoff_names/check.log $(NAME_NO_TOOL) $<
+
+# HANDOFF SDC: the environment sourcing a helper that is neither in the
+# project nor named as outside it
+selftest-handoff-sdc: $(QUAD_CONSTRAINTS) flow/handoff_sdc.py $(EXPECT_FAILURE)
+	rm -rf $(SELFTEST)/handoff_sdc
+	mkdir -p $(SELFTEST)/handoff_sdc/constraints/epd_quad
+	cp constraints/epd_quad/*.sdc $(SELFTEST)/handoff_sdc/constraints/epd_quad/
+	sed 's|^source /opt/signoff/sdc.tcl$$|source /opt/elsewhere/sdc.tcl|' constraints/environment.sdc \
+	  > $(SELFTEST)/handoff_sdc/constraints/environment.sdc
+	$(call changed,constraints/environment.sdc,$(SELFTEST)/handoff_sdc/constraints/environment.sdc)
+	$(EXPECT_FAILURE) handoff-sdc $(SELFTEST)/handoff_sdc/check.log \
+	  $(PYTHON) flow/handoff_sdc.py $(SELFTEST)/handoff_sdc/constraints/epd_quad/func.sdc \
+	  --out $(SELFTEST)/handoff_sdc/out --external /opt/signoff/sdc.tcl=keep

@@ -1,0 +1,137 @@
+# VIEWS FOR CHIP INTEGRATION
+# make handoff writes, from the signed-off layouts, what the chip receives:
+# the merged GDS, the top's LEF and its Liberty models, the netlists,
+# parasitics and constraints of both levels, and a README of them. Nothing in
+# build/handoff is committed.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(TOP)/handoff
+HANDOFF_CORNERS  = slow typ fast
+
+.PHONY: handoff
+
+# LIBRARIES BY CORNER
+# Sign-off's corners. The memories are characterized at -55 C for the fast
+# corner, where the cells are at -40 C.
+CELL_CORNER_slow   = slow_1p08V_125C
+CELL_CORNER_typ    = typ_1p20V_25C
+CELL_CORNER_fast   = fast_1p32V_m40C
+MEMORY_CORNER_slow = slow_1p08V_125C
+MEMORY_CORNER_typ  = typ_1p20V_25C
+MEMORY_CORNER_fast = fast_1p32V_m55C
+quad_corner_libs   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
+                     $(SRAM_DIR)/lib/$(TAP_MEMORY)_$(MEMORY_CORNER_$(1)).lib
+top_corner_libs    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
+                     $(SRAM_DIR)/lib/$(RECORD_MEMORY)_$(MEMORY_CORNER_$(1)).lib $(QUAD_ABSTRACT)/epd_quad_$(1).lib
+
+$(QUAD_ABSTRACT)/epd_quad_typ.lib: $(QUAD_ABSTRACT)/routed.done
+	$(written_after)
+
+# CONSTRAINTS BY MODE
+# Each level's modes are copied with every file they source into one folder.
+# The port budgets count from the mean clock arrival at the registers, which
+# sign-off's helper finds on the layout; the views carry the register pin
+# that it finds at each corner instead.
+# $(call arrival_session,LEVEL,MODE,CORNER,ODB,SPEF,LIBS)
+arrival_session = ARRIVAL_CORNER=$(3) ARRIVAL_LIBS="$(6)" ARRIVAL_ODB=$(4) ARRIVAL_SPEF=$(5) \
+                  ARRIVAL_SDC=constraints/$(1)/$(2).sdc ARRIVAL_FILE=$(HANDOFF_WORK)/arrivals/$(1)/$(2)_$(3).txt \
+                  $(call layout_script,flow/handoff_arrivals.tcl,$(HANDOFF_WORK)/arrivals/$(1)/$(2)_$(3).log);
+
+# $(call handoff_sdc,LEVEL,ODB,FINAL_DIR,LIBS_FUNCTION)
+define handoff_sdc
+	rm -rf $(HANDOFF_WORK)/arrivals/$(1) $(HANDOFF)/sdc/$(1)
+	mkdir -p $(HANDOFF_WORK)/arrivals/$(1)
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call arrival_session,$(1),$(mode),$(corner),$(2),$(3)/$(1)_$(corner).spef,$(call $(4),$(corner)))))
+	$(PYTHON) flow/handoff_sdc.py constraints/$(1)/func.sdc constraints/$(1)/shift.sdc --out $(HANDOFF)/sdc/$(1) \
+	  --helper mean_arrival.tcl --arrivals $(HANDOFF_WORK)/arrivals/$(1)/*.txt --corners $(HANDOFF_CORNERS) \
+	  --external /opt/signoff/sdc.tcl=mean_arrival.tcl
+endef
+
+HANDOFF_SDC_INPUTS = flow/handoff_arrivals.tcl flow/handoff_sdc.py
+HANDOFF_SDC        = $(foreach level,epd_quad esraj_epd,$(HANDOFF)/sdc/$(level)/func.sdc $(HANDOFF)/sdc/$(level)/shift.sdc)
+$(HANDOFF)/sdc/epd_quad/func.sdc: $(QUAD_RESULTS)/6_final.odb $(RC_CORNERS:%=$(QUAD_FINAL)/epd_quad_%.spef) \
+                                  $(QUAD_CONSTRAINTS) $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,epd_quad,$(QUAD_RESULTS)/6_final.odb,$(QUAD_FINAL),quad_corner_libs)
+$(HANDOFF)/sdc/esraj_epd/func.sdc: $(TOP_RESULTS)/6_final.odb $(RC_CORNERS:%=$(TOP_FINAL)/esraj_epd_%.spef) \
+                                   $(QUAD_VIEWS) $(QUAD_ABSTRACT)/epd_quad_typ.lib $(TOP_CONSTRAINTS) $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,esraj_epd,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL),top_corner_libs)
+$(HANDOFF)/sdc/%/shift.sdc: $(HANDOFF)/sdc/%/func.sdc
+	$(written_after)
+
+# TIMING MODELS AND ABSTRACT
+# The top's functional constraints without their driving cells, which would
+# count the clock port's driver into every arc, one session a corner, with
+# the partitions by their own views of that corner.
+MODEL_SDC := $(HANDOFF_WORK)/model_sdc/func.sdc
+$(MODEL_SDC): $(TOP_CONSTRAINTS) flow/handoff_sdc.py
+	rm -rf $(dir $@)
+	$(PYTHON) flow/handoff_sdc.py constraints/esraj_epd/func.sdc --out $(dir $@) --drop set_driving_cell \
+	  --external /opt/signoff/sdc.tcl=keep
+
+HANDOFF_MODELS = $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/views/esraj_epd_%.lib)
+$(HANDOFF_WORK)/views/esraj_epd.lef: $(TOP_RESULTS)/6_final.odb $(RC_CORNERS:%=$(TOP_FINAL)/esraj_epd_%.spef) \
+                                     $(QUAD_VIEWS) $(QUAD_ABSTRACT)/epd_quad_typ.lib $(MODEL_SDC) flow/handoff_views.tcl
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  VIEW_CORNER=$(corner) VIEW_LIBS="$(call top_corner_libs,$(corner))" VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(TOP_FINAL)/esraj_epd_$(corner).spef VIEW_SDC=$(MODEL_SDC) VIEW_NAME=esraj_epd VIEW_DIR=$(dir $@) \
+	  $(if $(filter slow,$(corner)),VIEW_LEF=$@) \
+	  $(call layout_script,flow/handoff_views.tcl,$(dir $@)$(corner).log);)
+$(HANDOFF_MODELS): $(HANDOFF_WORK)/views/esraj_epd.lef
+	$(written_after)
+
+$(HANDOFF)/lib/%.lib: $(HANDOFF_WORK)/views/%.lib
+	mkdir -p $(dir $@)
+	$(call unstamp,$<,$@)
+$(HANDOFF)/lef/esraj_epd.lef: $(HANDOFF_WORK)/views/esraj_epd.lef
+	mkdir -p $(dir $@)
+	$(call unstamp,$<,$@)
+
+# NETLISTS AND PARASITICS
+$(HANDOFF)/netlist/%.v: $(QUAD_FINAL)/%.v
+	mkdir -p $(dir $@)
+	$(call unstamp,$<,$@)
+$(HANDOFF)/netlist/%.v: $(TOP_FINAL)/%.v
+	mkdir -p $(dir $@)
+	$(call unstamp,$<,$@)
+$(HANDOFF)/spef/%.spef: $(QUAD_FINAL)/%.spef
+	mkdir -p $(dir $@)
+	$(call unstamp,$<,$@)
+$(HANDOFF)/spef/%.spef: $(TOP_FINAL)/%.spef
+	mkdir -p $(dir $@)
+	$(call unstamp,$<,$@)
+
+# GDS
+# The top's GDS with the cells that the merge drew twice taken once from the
+# partition's GDS, checked cell by cell against the partition and the kit.
+HANDOFF_KIT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(RECORD_MEMORY).gds \
+                  $(SRAM_DIR)/gds/$(TAP_MEMORY).gds
+$(HANDOFF)/gds/esraj_epd.gds: $(TOP_FINAL)/esraj_epd.gds $(QUAD_FINAL)/epd_quad.gds $(HANDOFF_KIT_GDS) \
+                              flow/handoff_gds.py
+	@test -n "$(LAYOUT_PYTHON)" || { echo "handoff: no Python with the klayout module (set PYTHON_EXE)"; exit 1; }
+	mkdir -p $(dir $@) $(HANDOFF_WORK)
+	$(LAYOUT_PYTHON) flow/handoff_gds.py --gds $< --output $@ --top esraj_epd --partition epd_quad \
+	  --partition-gds $(QUAD_FINAL)/epd_quad.gds --instances 4 --kit-gds $(HANDOFF_KIT_GDS) \
+	  --summary $(HANDOFF_WORK)/gds.md
+
+# README
+# The LEF, the models and the netlist must agree on every port, and the
+# supply pins must be on the top layer.
+HANDOFF_LIBS   = $(HANDOFF_CORNERS:%=$(HANDOFF)/lib/esraj_epd_%.lib)
+HANDOFF_VIEWS  = $(HANDOFF)/gds/esraj_epd.gds $(HANDOFF)/lef/esraj_epd.lef $(HANDOFF_LIBS) \
+                 $(HANDOFF)/netlist/esraj_epd.v $(HANDOFF)/netlist/epd_quad.v \
+                 $(foreach level,esraj_epd epd_quad,$(HANDOFF_CORNERS:%=$(HANDOFF)/spef/$(level)_%.spef)) $(HANDOFF_SDC)
+$(HANDOFF)/README.md: $(HANDOFF_VIEWS) flow/handoff_readme.md scripts/handoff_views.py scripts/liberty_check.py \
+                      scripts/netlist.py
+	$(PYTHON) scripts/handoff_views.py --top esraj_epd --lef $(HANDOFF)/lef/esraj_epd.lef --liberty $(HANDOFF_LIBS) \
+	  --netlist $(HANDOFF)/netlist/esraj_epd.v --supply-layer TopMetal2 --supplies VDD VSS \
+	  --summary $(HANDOFF_WORK)/lef.md
+	sed -e '/^@LAYOUT@$$/r $(HANDOFF_WORK)/lef.md' -e '/^@LAYOUT@$$/d' \
+	    -e '/^@CELLS@$$/r $(HANDOFF_WORK)/gds.md' -e '/^@CELLS@$$/d' flow/handoff_readme.md > $@.tmp
+	! grep -n '@[A-Z]*@' $@.tmp
+	mv $@.tmp $@
+
+handoff: $(HANDOFF)/README.md
+	$(NAME_NO_TOOL) $$(find $(HANDOFF) -type f | sort)
+	cd $(HANDOFF) && find . -type f | sort | xargs ls -l | awk '{print $$5, $$9}'
