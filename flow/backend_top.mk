@@ -105,9 +105,10 @@ clocks-top: $(TOP_FINAL)/esraj_epd.gds
 # Both levels to GDS, the partition's views from its routed layout, both
 # sign-off runs (one at a time, the partition first, because the top's levels
 # check reads the partition's run), then the project's own checks on the final
-# netlists, parasitics and clock trees, and the strict antenna check of both
-# GDS files. Every step runs, and the target fails at the end if any of them
-# failed. SIGNOFF_ARGS=--record renews runs/signoff.csv from both runs.
+# netlists, parasitics and clock trees, the top's timing model against the
+# routed top, and the strict antenna check of both GDS files. Every step runs,
+# and the target fails at the end if any of them failed. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv from both runs.
 SIGNOFF_OUT   := $(BUILD)/signoff
 SIGNOFF_ARGS  ?=
 FINAL_CHECKS   = CHECK_QUAD_NETLIST=$(QUAD)/final/epd_quad.v CHECK_TOP_NETLIST=$(TOP_FINAL)/esraj_epd.v \
@@ -121,5 +122,6 @@ signoff:
 	signoff run signoff/epd_quad.toml --out $(SIGNOFF_OUT)/epd_quad -j 8 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/esraj_epd.toml --out $(SIGNOFF_OUT)/esraj_epd -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) liberty-check || status=1; \
 	$(MAKE) antenna-strict || status=1; \
 	exit $$status

@@ -207,6 +207,34 @@ scan-shift-top: $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST) $(TOP_MODELS) $(SCAN_
 	  --liberty $(CHECK_LIBS_slow) --models $(TOP_MODELS) --clock sclk=20.0 \
 	  --hold test_mode=1 scan_en=1 rst_vclk_n=1 rst_aclk_n=1 rst_mclk_n=1 --work $(CHECKS)/scan_shift/esraj_epd
 
+# TIMING MODEL AGAINST THE BLOCK
+# The top's Liberty model at the slow and fast corners against the routed
+# top's own timing, in sessions like sign-off's: setup and hold of every
+# input, and clock to output of every output. The tolerance of 10 ps is a
+# fifth of the 50 ps hold uncertainty that every clock keeps, and far below
+# the faults that such models are known to carry (the slow corner's clock to
+# output in a fast model, about 1 ns; the clock port's driver counted into
+# every arc, about 25 ps).
+LIBERTY_CORNERS   = slow fast
+LIBERTY_TOLERANCE = 0.010
+liberty_compare   = $(PYTHON) scripts/liberty_check.py --cell esraj_epd --tolerance $(LIBERTY_TOLERANCE)
+
+.PHONY: liberty-check
+$(CHECKS)/liberty/%.txt: $(TOP_FINAL)/esraj_epd.v $(TOP_FINAL)/esraj_epd_%.spef $(QUAD_ABSTRACT)/epd_quad_%.lib \
+                         $(TOP_CONSTRAINTS) scripts/liberty_check.tcl
+	mkdir -p $(dir $@)
+	CHECK_CORNER=$* CHECK_LIBS="$(call top_corner_libs,$*)" CHECK_TOP=esraj_epd CHECK_NETLIST=$< \
+	CHECK_SPEF=$(TOP_FINAL)/esraj_epd_$*.spef CHECK_SDC=constraints/esraj_epd/func.sdc CHECK_REPORT=$@.tmp \
+	  $(call layout_script,scripts/liberty_check.tcl,$(dir $@)$*.log)
+	mv $@.tmp $@
+
+liberty-check: $(LIBERTY_CORNERS:%=$(CHECKS)/liberty/%.txt) $(LIBERTY_CORNERS:%=$(HANDOFF)/lib/esraj_epd_%.lib) \
+               scripts/liberty_check.py
+	status=0; for corner in $(LIBERTY_CORNERS); do \
+	  $(liberty_compare) --session $(CHECKS)/liberty/$$corner.txt --model $(HANDOFF)/lib/esraj_epd_$$corner.lib \
+	    || status=1; \
+	done; exit $$status
+
 # STRICT ANTENNA CHECK
 include scripts/antenna.mk
 

@@ -44,6 +44,27 @@ def reconnect_pin(text, instance, pin, net):
     return text[:found.start(1)] + net + text[found.end(1):], f"{instance}/{pin} moved from {old} to {net}"
 
 
+# Every value of one table of one timing group of one Liberty pin, moved by a delay
+def shift_table(text, pin, timing_type, table, delay):
+    start = text.find(f'pin("{pin}")')
+    if start < 0 or text.find(f'pin("{pin}")', start + 1) >= 0:
+        raise Failure(f"pin {pin} is not found once")
+    end = text.find("\n    pin(", start + 1)
+    end = len(text) if end < 0 else end
+    group = text.find(f"timing_type : {timing_type};", start, end)
+    if group < 0:
+        raise Failure(f"pin {pin} has no {timing_type} arc")
+    opening = text.find(f"{table}(", group, end)
+    values = text.find("values(", opening, end)
+    closing = text.find(");", values, end)
+    if opening < 0 or values < 0 or closing < 0:
+        raise Failure(f"the {timing_type} arc of {pin} has no {table} values")
+    moved = re.sub(r"-?\d+(\.\d*)?(e-?\d+)?", lambda number: f"{float(number.group(0)) + delay:.5f}",
+                   text[values + len("values("):closing])
+    return (text[:values + len("values(")] + moved + text[closing:],
+            f"{table} of the {timing_type} arc of {pin} moved by {delay} ns")
+
+
 # One shape of one layer of one cell removed
 def remove_shape(source, copy, cell_name, layer):
     import klayout.db as db
@@ -75,10 +96,15 @@ def main():
     target = pin_command.add_mutually_exclusive_group(required=True)
     target.add_argument("--net")
     target.add_argument("--net-of", help="INSTANCE/PIN whose net the pin joins")
+    table_command = commands.add_parser("table", help="move every value of one Liberty table")
+    table_command.add_argument("--pin", required=True)
+    table_command.add_argument("--timing-type", required=True)
+    table_command.add_argument("--table", required=True)
+    table_command.add_argument("--delay", type=float, required=True, help="ns")
     shape_command = commands.add_parser("shape", help="remove one shape of one layer of one GDS cell")
     shape_command.add_argument("--cell", required=True)
     shape_command.add_argument("--layer", required=True, help="LAYER/DATATYPE")
-    for command in (text_command, pin_command, shape_command):
+    for command in (text_command, pin_command, table_command, shape_command):
         command.add_argument("source")
         command.add_argument("copy")
     args = parser.parse_args()
@@ -93,6 +119,8 @@ def main():
             text = source.read()
         if args.command == "text":
             planted, change = replace_text(text, args.find, args.replace)
+        elif args.command == "table":
+            planted, change = shift_table(text, args.pin, args.timing_type, args.table, args.delay)
         else:
             net = args.net
             if args.net_of:

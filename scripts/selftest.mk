@@ -7,13 +7,13 @@ SELFTEST       := $(BUILD)/selftest
 EXPECT_FAILURE  = scripts/expect_failure.sh
 
 .PHONY: selftest selftest-floorplan selftest-flow-logs selftest-hold-buffers selftest-flat-timing \
-        selftest-flat-timing-spef selftest-clock-report selftest-hold-analysis selftest-handoff-gds \
-        selftest-handoff-views selftest-handoff-names selftest-handoff-sdc
+        selftest-flat-timing-spef selftest-clock-report selftest-hold-analysis selftest-liberty-check \
+        selftest-handoff-gds selftest-handoff-views selftest-handoff-names selftest-handoff-sdc
 selftest: selftest-floorplan selftest-flow-logs selftest-hold-buffers selftest-flat-timing \
           selftest-flat-timing-spef selftest-clock-report selftest-reset-x selftest-scan-shift \
           selftest-scan-chain-cut selftest-antenna-strict selftest-correlation selftest-power \
-          selftest-hold-analysis selftest-handoff-gds selftest-handoff-views selftest-handoff-names \
-          selftest-handoff-sdc
+          selftest-hold-analysis selftest-liberty-check selftest-handoff-gds selftest-handoff-views \
+          selftest-handoff-names selftest-handoff-sdc
 
 # $(call changed,ORIGINAL,COPY) stops when the planting left the copy unchanged
 changed = if cmp -s $(1) $(2); then echo "SELFTEST: planting changed nothing in $(2)"; exit 1; fi
@@ -140,6 +140,21 @@ selftest-hold-analysis: $(HOLD_INPUTS) $(EXPECT_FAILURE)
 	    $(MAKE) -s --no-print-directory hold-analysis-run HOLD_LEVELS=epd_quad \
 	    HOLD_BUILD=$(SELFTEST)/hold_analysis/$$fault HOLD_OUT=$(SELFTEST)/hold_analysis/$$fault/out || exit 1; \
 	done
+
+# LIBERTY CHECK: the setup arc of pat_code[0] in the slow model 50 ps later
+# The real model may fail on other ports, so the self-test also needs a
+# failure that names the changed arc.
+selftest-liberty-check: $(CHECKS)/liberty/slow.txt $(HANDOFF)/lib/esraj_epd_slow.lib scripts/liberty_check.py \
+                        scripts/plant_fault.py $(EXPECT_FAILURE)
+	rm -rf $(SELFTEST)/liberty_check
+	$(PYTHON) scripts/plant_fault.py table --pin 'pat_code[0]' --timing-type setup_rising --table rise_constraint \
+	  --delay 0.05 $(HANDOFF)/lib/esraj_epd_slow.lib $(SELFTEST)/liberty_check/esraj_epd_slow.lib
+	$(call changed,$(HANDOFF)/lib/esraj_epd_slow.lib,$(SELFTEST)/liberty_check/esraj_epd_slow.lib)
+	$(EXPECT_FAILURE) liberty-check $(SELFTEST)/liberty_check/check.log \
+	  $(liberty_compare) --session $(CHECKS)/liberty/slow.txt --model $(SELFTEST)/liberty_check/esraj_epd_slow.lib \
+	  --show 10000
+	@grep -q 'FAIL: slow: setup pat_code\[0\] rise to vclk: .* off by +50.0 ps' $(SELFTEST)/liberty_check/check.log || \
+	  { echo "SELFTEST liberty-check: FAIL: no failure names the changed arc"; exit 1; }
 
 # HANDOFF GDS: one shape of the partition removed from the top's GDS
 selftest-handoff-gds: $(TOP_FINAL)/esraj_epd.gds $(QUAD_FINAL)/epd_quad.gds $(HANDOFF_KIT_GDS) flow/handoff_gds.py \
