@@ -375,3 +375,14 @@ alone.
      - 0
      - 273,858 / 236,543
      - ``M6_M8_clean_signoff.rst``
+   * - V1
+     - esraj_epd
+     - 5a271a0 on C4's databases
+     - views for chip integration, and the top's timing models against the routed top
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``V1_handoff.rst``

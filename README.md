@@ -97,6 +97,12 @@ ends with a line that counts the steps passed and failed.
 project's own checks on the final netlists, parasitics and GDS files. It took 24 minutes on this machine (run M8).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
+`make handoff` writes the views that chip integration receives into `build/handoff/`, from the signed-off layouts:
+the merged GDS, the top's LEF and its Liberty models at the slow, typical and fast corners, the final netlists,
+parasitics and constraints by mode of both levels, and a README of them. The views are checked against each other
+and against the kit, and name no tool. `make liberty-check` compares the top's models at the slow and fast corners
+with the routed top's own timing on every port arc, and `make signoff` runs it after the project checks.
+
 Other targets: `make synth-quad synth-top place-quad place-top` build the levels, `make report-quad report-top` print
 placed timing, `make image-quad image-top` draw them, `make checks` and `make antenna-strict` run the project's own
 checks (`scripts/checks.mk`), and `make selftest` runs each of them on a planted fault. Every check depends on the
