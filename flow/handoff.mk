@@ -29,8 +29,8 @@ $(QUAD_ABSTRACT)/epd_quad_typ.lib: $(QUAD_ABSTRACT)/routed.done
 # CONSTRAINTS BY MODE
 # Each level's modes are copied with every file they source into one folder.
 # The port budgets count from the mean clock arrival at the registers, which
-# sign-off's helper finds on the layout; the views carry the register pin
-# that it finds at each corner instead.
+# sign-off's helper finds on the layout. The views carry the register pin
+# that it finds at each corner in place of the helper.
 # $(call arrival_session,LEVEL,MODE,CORNER,ODB,SPEF,LIBS)
 arrival_session = ARRIVAL_CORNER=$(3) ARRIVAL_LIBS="$(6)" ARRIVAL_ODB=$(4) ARRIVAL_SPEF=$(5) \
                   ARRIVAL_SDC=constraints/$(1)/$(2).sdc ARRIVAL_FILE=$(HANDOFF_WORK)/arrivals/$(1)/$(2)_$(3).txt \

@@ -212,9 +212,9 @@ scan-shift-top: $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST) $(TOP_MODELS) $(SCAN_
 # top's own timing, in sessions like sign-off's: setup and hold of every
 # input, and clock to output of every output. The tolerance of 10 ps is a
 # fifth of the 50 ps hold uncertainty that every clock keeps, and far below
-# the faults that such models are known to carry (the slow corner's clock to
-# output in a fast model, about 1 ns; the clock port's driver counted into
-# every arc, about 25 ps).
+# the faults that such models are known to carry: the slow corner's clock to
+# output in a fast model is about 1 ns off, and the clock port's driver
+# counted into every arc about 25 ps.
 LIBERTY_CORNERS   = slow fast
 LIBERTY_TOLERANCE = 0.010
 liberty_compare   = $(PYTHON) scripts/liberty_check.py --cell esraj_epd --tolerance $(LIBERTY_TOLERANCE)
