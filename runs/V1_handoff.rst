@@ -90,7 +90,7 @@ Not checked
 * The typical model is written but not compared, and the models cover functional mode only.
 * The falling edge of ``aclk_out`` is compared with the clock port's falling arrival taken at the port's first load,
   less the wire delay of the rising edge, since no path in the block shows that edge at the port.
-* The views' GDS was not run through DRC or LVS again. It differs from the signed-off GDS only in shapes drawn twice,
-  which the cell-by-cell comparison shows.
+* The views' GDS was not run through DRC or LVS again. An XOR of every layer, flattened, against the signed-off GDS
+  found no difference (24 seconds, labels not compared).
 * The delivered constraints were read by the open timer at the slow corner on both levels and modes, without a
   warning, but not compared with sign-off's reports.
