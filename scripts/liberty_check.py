@@ -66,13 +66,13 @@ def parse_liberty(path):
         expect("(")
         while items[position][0] != ")":
             if items[position][0] == ",":
-                position_step()
+                advance()
                 continue
             values.append(expect("word"))
         expect(")")
         return values
 
-    def position_step():
+    def advance():
         nonlocal position
         position += 1
 
@@ -81,26 +81,29 @@ def parse_liberty(path):
         while position < len(items) and items[position][0] != "}":
             name = expect("word")
             if items[position][0] == ":":
-                position_step()
+                advance()
                 value = expect("word")
                 if position < len(items) and items[position][0] == ";":
-                    position_step()
+                    advance()
                 group.attributes[name] = value
                 continue
             values = arguments()
             if position < len(items) and items[position][0] == "{":
-                position_step()
+                advance()
                 child = Group(name, values)
                 statements(child)
                 expect("}")
                 group.groups.append(child)
             else:
                 if position < len(items) and items[position][0] == ";":
-                    position_step()
+                    advance()
                 group.attributes[name] = values
 
     root = Group("file", [])
-    statements(root)
+    try:
+        statements(root)
+    except IndexError:
+        raise Failure(f"{path}: ends inside a group")
     if position != len(items):
         raise Failure(f"{path}: unbalanced groups")
     libraries = root.children("library")
@@ -204,6 +207,8 @@ def read_session(path):
             try:
                 if kind == "corner":
                     session["corner"] = fields[1]
+                elif kind == "done":
+                    session["done"] = True
                 elif kind == "root":
                     session["root"][fields[1]] = fields[2]
                 elif kind == "drive":
@@ -234,8 +239,8 @@ def read_session(path):
                     raise ValueError(f"unknown line kind {kind}")
             except (ValueError, IndexError) as error:
                 raise Failure(f"{path}:{number}: unparsed line ({error}): {line.strip()[:120]}")
-    if "corner" not in session:
-        raise Failure(f"{path}: no corner line, so the session did not finish")
+    if "corner" not in session or "done" not in session:
+        raise Failure(f"{path}: the session did not finish")
     return session
 
 
@@ -275,10 +280,6 @@ class Comparison:
         if abs(difference) > self.tolerance:
             self.failures.append(f"{kind} {name}: model {model:.4f} ns, block {block:.4f} ns, "
                                  f"off by {difference * 1000:+.1f} ps")
-
-    def missing(self, kind, name, model):
-        if model is not None:
-            self.judge(kind, name, model, None)
 
 
 def model_value(arcs, related, types, table_name, conditions, pick):

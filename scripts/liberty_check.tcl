@@ -239,5 +239,6 @@ foreach port [all_outputs] {
     puts $report [list $kind $name $clock $edge $launch $rise_early $rise_late $fall_early $fall_late]
   }
 }
+puts $report done
 close $report
 puts "LIBERTY: [setting CHECK_CORNER] corner, [llength [all_inputs]] inputs, [llength [all_outputs]] outputs"
