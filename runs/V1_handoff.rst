@@ -4,7 +4,7 @@ Views for chip integration and the model check
 
 Run V1 wrote the views for chip integration from the databases of run C4 (``make handoff``) and compared the top's
 timing models with the routed top (``make liberty-check``). Both ran on C4's build as it stood, without a new layout.
-``make handoff`` took 8 seconds and the comparison 2 seconds.
+``make handoff`` took 13 seconds from an empty output folder, and the comparison 2 seconds.
 
 Views
 =====
