@@ -22,6 +22,11 @@ foreach inst [$block getInsts] {
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean clock arrival, so the SDC is read again
 # once the tree exists. The flow no longer knows its path at this stage.
+# The placed constraints time the scan ports from the ideal sclk, and scan.sdc
+# adds its own delays with -add_delay, so those are taken off first; left in,
+# they padded scan and test inputs with hold buffers that no mode needs.
+unset_input_delay -clock [get_clocks sclk] [all_inputs]
+unset_output_delay -clock [get_clocks sclk] [all_outputs]
 set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 
