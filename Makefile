@@ -23,10 +23,12 @@ RECORD_MEMORY  = RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # CONTENT STAMPS
 # A stage depends on a stamp of its source files, not on the files themselves. The stamp is rewritten only when the
-# names or contents change, so a stage is redone for new content and never for a new date alone. A file that cannot
+# names or contents change, so a stage is redone for new content and never for a new date alone. Names inside the
+# project count from its root, so that a copy of the build in another checkout keeps its stages. A file that cannot
 # be read leaves a stamp name without a rule, which stops make.
 STAMPS        := $(BUILD)/stamps
-stamp          = $(shell mkdir -p $(STAMPS) && sum=$$({ echo $(sort $(2)); cat $(sort $(2)); } | sha256sum) && \
+stamp          = $(shell mkdir -p $(STAMPS) && \
+                   sum=$$({ echo $(patsubst $(PROJECT_ROOT)/%,%,$(sort $(2))); cat $(sort $(2)); } | sha256sum) && \
                    { [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $(STAMPS)/$(1); } && \
                    echo $(STAMPS)/$(1) || echo $(STAMPS)/unreadable-$(1))
 
