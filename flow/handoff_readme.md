@@ -52,8 +52,9 @@ that corner and the block's functional constraints without their driving cells. 
   clock latency and are not checked for hold. The models carry clocked setup arcs for them instead.
 * The block's constraints exclude `scan_out` from functional timing, but the models keep its clock-to-output arcs.
   The chip's constraints must exclude them as well.
-* Some pattern inputs (`pat_valid`) drive long wires inside the block, with pin capacitances of up to 0.33 pF. Their
-  arcs agree least well with the block's own timing.
+* Every data input drives a buffer within 40 um of its pin, so its pin capacitance is one buffer's input and a
+  short wire. The slow and fast models were compared with the routed block on every port arc, with the block's
+  inputs driven by a sg13g2_buf_4, and agreed within 10 ps.
 
 ## Constraints
 
