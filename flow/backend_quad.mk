@@ -32,7 +32,8 @@ $(QUAD_RESULTS)/5_2_route.odb: $(QUAD_RESULTS)/5_1_grt.odb
 eco-quad: $(QUAD_RESULTS)/5_route.odb
 $(QUAD_RESULTS)/5_route.odb: private FLOW_THREADS = $(QUAD_THREADS)
 $(QUAD_RESULTS)/5_route.odb: $(QUAD_RESULTS)/5_2_route.odb \
-                             $(call stamp,eco-quad,$(PNR_ROUTED_REPAIR_TCL) $(RC_RULES_INPUTS))
+                             $(call stamp,eco-quad,$(PNR_ROUTED_REPAIR_TCL) flow/pre_fill.tcl flow/route_cleanup.tcl \
+                               $(RC_RULES_INPUTS))
 	rm -f $(QUAD_RESULTS)/5_3_fillcell.odb
 	$(write_rc_rules)
 	$(QUAD_FLOW) route

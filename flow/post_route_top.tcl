@@ -25,3 +25,4 @@ foreach master {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} {
 }
 
 source $::env(PNR_ROUTED_REPAIR_TOP_TCL)
+source $::env(FLOW_DIR)/route_cleanup.tcl

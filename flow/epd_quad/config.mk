@@ -65,6 +65,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # It runs ahead of the fill cells, on the saved detailed route, with the slow
 # corner's capacitance for both corners. Hold keeps 50 ps in hand, because
 # sign-off reads the fast corner with 0.88 of that capacitance (record C1).
-export PRE_FILLCELL_TCL    = $(PNR_ROUTED_REPAIR_TCL)
+# The router's last faults are then cleaned up (route_cleanup.tcl).
+export PRE_FILLCELL_TCL    = $(FLOW_DIR)/pre_fill.tcl
 export ROUTED_HOLD_MARGIN  = 0.05
 export ROUTED_RC_RULES     = $(FLOW_BUILD)/rules/rcx_max.rules
