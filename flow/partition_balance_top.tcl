@@ -6,9 +6,11 @@
 # pin's slow arrival plus the middle of the view's clock-tree paths, derated
 # late as the partition's own cells are, and an early pin is padded one buffer
 # at a time until it is within half a buffer of its target.
-# The estimate takes the measured wire values of the flow (record C1), which
-# read the partitions' offsets within 0.02 ns of sign-off's extraction, so the
-# target is the top's mean itself.
+# After the tree the wires are estimated from placement. That estimate read the
+# partitions' offsets 0.05 to 0.06 ns later than the routed wires did in run
+# M10, so the routed top (post_route_top.tcl) runs this again on its extracted
+# wires, with partition_balance_routed set, and pads what is still early ahead
+# of its repair on those wires.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pad_cell sg13g2_buf_8
@@ -30,8 +32,54 @@ foreach kind {min max} {
 }
 set inside [expr {$late_derate * ([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
 
+# WIRES
+# On the routed top every round extracts again, and new pads are placed
+# beside the pin with every other cell locked and routed with their nets.
+set routed [expr {[info exists ::partition_balance_routed] && $::partition_balance_routed}]
+proc balance_parasitics {routed} {
+  if { !$routed } {
+    estimate_parasitics -placement
+    return
+  }
+  set spef [file join $::env(RESULTS_DIR) partition_balance.spef]
+  extract_parasitics -ext_model_file $::env(ROUTED_RC_RULES)
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+
+proc balance_route {block names} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && [$inst getName] ni $names } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" } {
+        set wire [$net getWire]
+        if { $wire != "NULL" } {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -verbose 1
+}
+
 set_case_analysis 0 [get_ports test_mode]
-estimate_parasitics -placement
+if { $routed } {
+  define_process_corner -ext_model_index 0 X
+}
+balance_parasitics $routed
 set sum 0.0
 set count 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbpq_*"] -filter "name == CLK"] {
@@ -54,10 +102,16 @@ foreach partition [get_cells -filter "ref_name == epd_quad"] {
     if { $offset >= $target_offset - $pad_step / 2 } {
       break
     }
+    if { $routed } {
+      global_route -start_incremental
+    }
     set pad [insert_buffer -buffer_cell $pad_cell -load_pins $clock_pin -buffer_name ${name}_clock_pad \
       -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 4.0}]]]
     set_dont_touch $pad
-    estimate_parasitics -placement
+    if { $routed } {
+      balance_route $block [list [get_full_name [get_cells $pad]]]
+    }
+    balance_parasitics $routed
     incr padded
   }
 }

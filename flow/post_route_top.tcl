@@ -24,5 +24,7 @@ foreach master {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} {
   }
 }
 
+set ::partition_balance_routed 1
+source $::env(FLOW_DIR)/partition_balance_top.tcl
 source $::env(PNR_ROUTED_REPAIR_TOP_TCL)
 source $::env(FLOW_DIR)/route_cleanup.tcl
