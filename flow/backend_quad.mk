@@ -33,7 +33,7 @@ eco-quad: $(QUAD_RESULTS)/5_route.odb
 $(QUAD_RESULTS)/5_route.odb: private FLOW_THREADS = $(QUAD_THREADS)
 $(QUAD_RESULTS)/5_route.odb: $(QUAD_RESULTS)/5_2_route.odb \
                              $(call stamp,eco-quad,$(PNR_ROUTED_REPAIR_TCL) flow/pre_fill.tcl flow/route_cleanup.tcl \
-                               $(RC_RULES_INPUTS))
+                               flow/eco_route.tcl $(RC_RULES_INPUTS))
 	rm -f $(QUAD_RESULTS)/5_3_fillcell.odb
 	$(write_rc_rules)
 	$(QUAD_FLOW) route

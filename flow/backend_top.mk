@@ -26,7 +26,8 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/4_cts.odb: private FLOW_THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(QUAD_VIEWS) \
                           $(call stamp,cts-top,$(TOP_CONSTRAINTS) $(addprefix flow/,post_cts_top.tcl \
-                            shift_balance_top.tcl clock_trees.tcl partition_balance_top.tcl port_buffers.tcl))
+                            shift_balance_top.tcl clock_trees.tcl partition_balance_top.tcl port_buffers.tcl \
+                            eco_route.tcl))
 	rm -f $(TOP_RESULTS)/4_1_cts.odb
 	$(TOP_FLOW) cts
 
@@ -41,8 +42,9 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,grt-top,flow/a
 route-top: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: private FLOW_THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb \
-                          $(call stamp,route-top,flow/post_route_top.tcl flow/partition_balance_top.tcl flow/route_cleanup.tcl \
-                            $(TOOLS_DIR)/routed_repair_top.tcl $(RC_RULES_INPUTS))
+                          $(call stamp,route-top,flow/post_route_top.tcl flow/partition_balance_top.tcl \
+                            flow/route_cleanup.tcl flow/eco_route.tcl $(TOOLS_DIR)/routed_repair_top.tcl \
+                            $(RC_RULES_INPUTS))
 	rm -f $(TOP_RESULTS)/5_2_route.odb
 	$(write_rc_rules)
 	$(TOP_FLOW) route

@@ -48,32 +48,7 @@ proc balance_parasitics {routed} {
   file delete $spef
 }
 
-proc balance_route {block names} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] == "PLACED" && [$inst getName] ni $names } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach name $names {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" } {
-        set wire [$net getWire]
-        if { $wire != "NULL" } {
-          odb::dbWire_destroy $wire
-        }
-      }
-    }
-  }
-  global_route -end_incremental
-  detailed_route -verbose 1
-}
+source [file join [file dirname [info script]] eco_route.tcl]
 
 set_case_analysis 0 [get_ports test_mode]
 if { $routed } {
@@ -109,7 +84,9 @@ foreach partition [get_cells -filter "ref_name == epd_quad"] {
       -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 4.0}]]]
     set_dont_touch $pad
     if { $routed } {
-      balance_route $block [list [get_full_name [get_cells $pad]]]
+      set names [list [get_full_name [get_cells $pad]]]
+      eco_legalize $block $names
+      eco_reroute $block $names
     }
     balance_parasitics $routed
     incr padded

@@ -7,6 +7,7 @@
 # nets lose their wires and are routed again. Antennas left are repaired with
 # diodes. Up to three rounds; what is left fails the DRC at sign-off.
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 proc route_faults {block} {
   set nets {}
@@ -37,35 +38,14 @@ for { set round 1 } { $round <= 3 } { incr round } {
   foreach net $faulty {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { [[$inst getMaster] getType] == "CORE" && [$inst getPlacementStatus] == "PLACED" && $inst ni $movable } {
-        lappend movable $inst
+      if { [[$inst getMaster] getType] == "CORE" && [$inst getPlacementStatus] == "PLACED"
+           && [$inst getName] ni $movable } {
+        lappend movable [$inst getName]
       }
     }
   }
-  set touched $faulty
   if { $movable != {} } {
-    set names [lmap inst $movable { $inst getName }]
-    set locked {}
-    foreach inst [$block getInsts] {
-      if { [$inst getPlacementStatus] == "PLACED" && $inst ni $movable } {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    set_placement_padding -instances $names -left 2 -right 2
-    detailed_placement
-    set_placement_padding -instances $names -left 0 -right 0
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    foreach inst $movable {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net != "NULL" && [$net getSigType] == "SIGNAL" && $net ni $touched } {
-          lappend touched $net
-        }
-      }
-    }
+    eco_legalize $block $movable 2
   }
 
   # ROUTE AGAIN
@@ -73,14 +53,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
     repair_antennas
   }
   global_route -start_incremental
-  foreach net $touched {
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route -verbose 1
+  eco_reroute $block $movable $faulty
 }
 
 set faulty [route_faults $block]
