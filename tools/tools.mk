@@ -81,6 +81,13 @@ tool-versions:
 # timer) run under this command line, with the script's path appended.
 FLOW_TIMER = $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS)
 
+# REPAIRS TAKEN BACK
+# The router undoes a whole repair that timed worse in full than it began, and
+# logs this message after the hold buffers that the repair had reported.
+# Scripts that count hold buffers from the logs drop those since the repair's
+# command line.
+REPAIR_TAKEN_BACK = RSZ-9930
+
 # LAYOUT SCRIPTS ON A SAVED DATABASE
 # $(call layout_script,SCRIPT,LOG) runs a plain OpenROAD script; the variables it
 # reads are set in front of the call.
