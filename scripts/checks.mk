@@ -113,7 +113,8 @@ HOLD_INPUTS         = $(foreach level,$(HOLD_LEVELS),$(call hold_results,$(level
 define hold_analysis
 	rm -rf $(HOLD_OUT)
 	$(PYTHON) scripts/hold_exposure.py --build $(HOLD_BUILD) --out $(HOLD_OUT) --levels $(HOLD_LEVELS) \
-	  --flow-timer "$(FLOW_TIMER)" --signoff-timer "$(HOLD_SIGNOFF_TIMER)" --layer-rc flow/layer_rc.tcl
+	  --flow-timer "$(FLOW_TIMER)" --signoff-timer "$(HOLD_SIGNOFF_TIMER)" --layer-rc flow/layer_rc.tcl \
+	  --taken-back '$(REPAIR_TAKEN_BACK)'
 endef
 
 .PHONY: hold-analysis hold-analysis-run

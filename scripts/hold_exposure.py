@@ -52,7 +52,8 @@ def fast_corner(build, level, mode):
     return found[0]
 
 
-def inserted_hold_buffers(build, level, stages=None):
+def inserted_hold_buffers(build, level, taken_back, stages=None):
+    """Hold buffers that the flow's repairs logged and kept."""
     logs = sorted(glob.glob(os.path.join(build, "flow", level, "logs", "ihp-sg13g2", level, "base", "*.log")))
     if not logs:
         raise HoldError(f"no flow logs of {level} in {build}")
@@ -60,8 +61,18 @@ def inserted_hold_buffers(build, level, stages=None):
     for path in logs:
         if stages and not os.path.basename(path).startswith(stages):
             continue
+        # A repair that was taken back loses the buffers it logged since its command line.
+        pending = 0
         with open(path, errors="replace") as log:
-            total += sum(int(count) for count in re.findall(r"Inserted (\d+) hold buffers", log.read()))
+            for line in log:
+                if line.startswith("repair_timing"):
+                    total += pending
+                    pending = 0
+                elif taken_back in line:
+                    pending = 0
+                else:
+                    pending += sum(int(count) for count in re.findall(r"Inserted (\d+) hold buffers", line))
+        total += pending
     return total
 
 
@@ -273,11 +284,11 @@ def analyse(args, level):
 
     # Buffers in the sessions against those the flow logged
     after = sessions["after"]["func"]
-    inserted = inserted_hold_buffers(args.build, level)
+    inserted = inserted_hold_buffers(args.build, level, args.taken_back)
     if after["buffer_count"] != inserted or len(after["buffers"]) != inserted:
         raise HoldError(f"{level}: the final layout holds {after['buffer_count']} hold buffers, the logs insert {inserted}")
     taken_out = int(sessions["before"]["func"]["info"]["removed"][0])
-    inserted_before = inserted_hold_buffers(args.build, level, ("3_", "4_"))
+    inserted_before = inserted_hold_buffers(args.build, level, args.taken_back, ("3_", "4_"))
     if taken_out != inserted_before:
         raise HoldError(f"{level}: {taken_out} hold buffers taken out of 4_1_cts.odb, the logs insert {inserted_before}")
     if after["cell_area"] is None or after["cell_area"] <= 0:
@@ -431,10 +442,13 @@ def main():
     parser.add_argument("--flow-timer", required=True, help="command line of the router's timer, for its databases")
     parser.add_argument("--signoff-timer", required=True, help="command line of sign-off's timer")
     parser.add_argument("--layer-rc", required=True, help="the flow's wire values for placement estimates")
+    parser.add_argument("--taken-back", required=True, help="the router's log message for a repair that it undid")
     parser.add_argument("--levels", nargs="+", default=list(LEVELS), choices=LEVELS)
     args = parser.parse_args()
     try:
         need(args.layer_rc)
+        if not args.taken_back.strip():
+            raise HoldError("no log message for a repair taken back")
         os.makedirs(args.out, exist_ok=True)
         results = {level: analyse(args, level) for level in args.levels}
         failed = report(args, results)
