@@ -386,3 +386,14 @@ alone.
      -
      -
      - ``V1_handoff.rst``
+   * - H2
+     - both
+     - c647dd7, M11's databases
+     - fast-corner hold of each exposure before and after repair, no new layout
+     -
+     -
+     - fast only: before -0.496 / -0.344, after +0.059 / +0.070 (func)
+     -
+     -
+     - hold buffers 9,139 / 12,946
+     - ``H2_hold_exposures.rst``
