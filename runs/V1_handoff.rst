@@ -77,12 +77,28 @@ Planting 50 ps on the setup arc of ``pat_code[0]`` in the slow model (``make sel
 on that arc, and the self-tests of the views' own checks failed a partition shape missing from the top's GDS, a
 ``VDD`` pin off TopMetal2, the router's stamped parasitics and a constraint sourcing an unknown helper.
 
-Open
-====
+Fix
+===
 
-Nothing was changed to meet the 10 ps limit, so ``make liberty-check`` and with it ``make signoff`` fail. The
-``pat_valid`` arcs need either an input buffer near each of these pins or a limit that allows for them, which is the
-owner's decision.
+The ``pat_valid`` arcs were mended in the layout rather than the limit. Every input of either level whose nearest load
+lies over 40 um from its pin now drives a buffer beside the pin, placed after the tree and kept from the repairs
+(``flow/port_buffers.tcl``, 3590465). In run M11 that put 322 buffers at the top's pins and 46 at the partition's,
+bare inputs included. The chip's driver then sees one buffer's input and a short wire, and the largest input pin
+capacitance of a data port in the slow model is 7.5 fF. In the ``make signoff`` of run M11 the check passed at both
+corners::
+
+    liberty_setup_diff_ps_slow 7.8 10.0 PASS (783 arcs, 0 failed)
+    liberty_hold_diff_ps_slow 0.1 10.0 PASS (780 arcs, 0 failed)
+    liberty_clock_to_output_late_diff_ps_slow 4.9 10.0 PASS (484 arcs, 0 failed)
+    liberty_clock_to_output_early_diff_ps_slow 4.1 10.0 PASS (484 arcs, 0 failed)
+    liberty_setup_diff_ps_fast 3.6 10.0 PASS (783 arcs, 0 failed)
+    liberty_hold_diff_ps_fast 0.0 10.0 PASS (780 arcs, 0 failed)
+    liberty_clock_to_output_late_diff_ps_fast 1.7 10.0 PASS (484 arcs, 0 failed)
+    liberty_clock_to_output_early_diff_ps_fast 1.3 10.0 PASS (484 arcs, 0 failed)
+
+The ``pat_valid`` arcs now agree within 4 ps. The largest difference left is the setup of ``s_axi_araddr[6]`` to
+``[15]`` at the slow corner, 6.0 to 7.8 ps pessimistic, the same kind as the address bits above, whose cause is still
+not known. The pin buffers changed the layouts, which ``runs/M9_M11_release_candidates.rst`` records.
 
 Not checked
 ===========

@@ -5,7 +5,7 @@ Runs
 Every run that decided something is listed here, failed ones too, with a record beside this file. Timing is vclk
 setup and hold slack at the stated stage and corner, from the flow's own report after its repair. Before the clock
 tree, clocks are ideal and hold is not repaired, so the hold column shows the exposure that the tree stage must fix.
-Area is standard cells plus macros, with the top's partitions counted as macros. Rows M1 to M8 are ``make signoff``
+Area is standard cells plus macros, with the top's partitions counted as macros. Rows M1 to M11 are ``make signoff``
 from a clean checkout and give sign-off's figures as partition / top: hold at the fast corner, area of standard cells
 alone.
 
@@ -375,6 +375,39 @@ alone.
      - 0
      - 273,858 / 236,543
      - ``M6_M8_clean_signoff.rst``
+   * - M9
+     - both
+     - b63913b
+     - make signoff --record, FAIL: partition Metal2 spacing and antenna left by the router, top LVS refused the partition
+     - +0.673 / not read
+     - 0
+     - +0.059 / not read
+     - 0
+     - 1 (partition)
+     - 272,000 /
+     - ``M9_M11_release_candidates.rst``
+   * - M10
+     - both
+     - ace4b94
+     - make signoff --record, PASS both levels, FAIL clock report (u_quad2 and u_quad3 -0.105 and -0.107 ns)
+     - +0.673 / +0.319
+     - 0
+     - +0.059 / +0.070
+     - 0
+     - 0
+     - 272,000 / 235,980
+     - ``M9_M11_release_candidates.rst``
+   * - M11
+     - both
+     - c647dd7
+     - make signoff --record and make handoff, PASS both levels and every project check
+     - +0.673 / +0.326
+     - 0
+     - +0.059 / +0.070
+     - 0
+     - 0
+     - 272,000 / 236,075
+     - ``M9_M11_release_candidates.rst``
    * - V1
      - esraj_epd
      - 5a271a0 on C4's databases

@@ -5,35 +5,35 @@ epd_quad,bench_edges_per_kcycle,8008
 epd_quad,bench_latency_cycles,10
 epd_quad,bench_workload_end_ns,23880
 epd_quad,bench_workload_start_ns,9281
-epd_quad,cell_area_um2,273858
+epd_quad,cell_area_um2,272000
 epd_quad,core_area_um2,1.19206e+06
 epd_quad,die_area_um2,1.22059e+06
 epd_quad,excepted_endpoints,4
 epd_quad,exceptions,6
-epd_quad,hold_slack_ns,0.041567
+epd_quad,hold_slack_ns,0.058902
 epd_quad,period_ns,7.5
-epd_quad,power_mw,30.9567
-epd_quad,setup_slack_ns,0.577216
+epd_quad,power_mw,30.9518
+epd_quad,setup_slack_ns,0.672911
 epd_quad,synth_cells,11014
 epd_quad,timed_endpoints,10628
-epd_quad,wire_length_um,855604
+epd_quad,wire_length_um,850362
 esraj_epd,bench_cycles,3415
 esraj_epd,bench_cycles_per_record,6
 esraj_epd,bench_edges_per_kcycle,8008
 esraj_epd,bench_latency_cycles,10
 esraj_epd,bench_workload_end_ns,23880
 esraj_epd,bench_workload_start_ns,9281
-esraj_epd,cell_area_um2,236543
+esraj_epd,cell_area_um2,236075
 esraj_epd,core_area_um2,6.38925e+06
 esraj_epd,die_area_um2,6.61689e+06
 esraj_epd,die_aspect,1.59402
 esraj_epd,excepted_endpoints,176
 esraj_epd,exceptions,14
-esraj_epd,hold_slack_ns,0.045494
+esraj_epd,hold_slack_ns,0.070458
 esraj_epd,max_delays_ns,7.5
 esraj_epd,period_ns,7.5
-esraj_epd,power_mw,147.755
-esraj_epd,setup_slack_ns,0.109806
+esraj_epd,power_mw,148.013
+esraj_epd,setup_slack_ns,0.325933
 esraj_epd,synth_cells,8559
-esraj_epd,timed_endpoints,10216
-esraj_epd,wire_length_um,1.53902e+06
+esraj_epd,timed_endpoints,10214
+esraj_epd,wire_length_um,1.5295e+06

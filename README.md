@@ -7,48 +7,52 @@ returns. It is built in IHP SG13G2 for vclk = 133.33 MHz as four hardened partit
 256x32 two-port tap memories each) under a top (`esraj_epd`) with the pattern and output stages, the capture FIFO, the
 LMS engine, the AXI4-Lite registers and a 256x64 record memory.
 
-![Top level after routing (run M8)](doc/images/esraj_epd_routed.png)
+![Top level after routing (run M11)](doc/images/esraj_epd_routed.png)
 
-The picture is the routed top of run M8, drawn by `make image-final-top` and scaled to 800 pixels. The RTL is frozen
-at 4cde0a0. The design is signed off: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of d3f8e5e (run M8 in
-`runs/`) rebuilt both levels to GDS and gave `SIGNOFF PASS epd_quad` and `SIGNOFF PASS esraj_epd`, with the locked
-limits and outline goals compared, and every project check passed. Later commits change only records and documents.
+The picture is the routed top of run M11, drawn by `make image-final-top` and scaled to 800 pixels. The RTL is frozen
+at 4cde0a0. The design is signed off: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of c647dd7 (run M11
+in `runs/`) rebuilt both levels to GDS and gave `SIGNOFF PASS epd_quad` and `SIGNOFF PASS esraj_epd`, with the locked
+limits and outline goals compared, every project check passed, and `make handoff` wrote the views for chip
+integration. The next change, 71378ae, moves flow code without changing the layouts.
 
 ## Targets and results
 
-Figures are from run M8 unless the run column says otherwise.
+Figures are from run M11 unless the run column says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition die area | at most 1,221,000 um2 | 730.56 x 1,670.76 um, 1,220,591 um2 | M8 |
-| top die area | at most 6,617,000 um2 | 3,247.68 x 2,037.42 um, 6,616,890 um2 | M8 |
-| top aspect, width over height | 1.58 to 1.62 | 1.594 | M8 |
-| vclk setup slack, slow corner, both modes | >= 0 | +0.577 ns partition, +0.110 ns top | M8 |
-| hold slack, every corner, both modes | >= 0 | +0.042 ns partition, +0.045 ns top | M8 |
-| flat timing across the hierarchy | >= 0 | setup +0.008 ns, hold +0.059 ns | M8, `make flat-timing` |
-| clock skew per domain, flat | 0.6 ns | vclk 0.287 ns, sclk in shift 0.348 ns | M8, `make clock-report` |
-| partition clock offset from the top | 0.1 ns | -0.014 to +0.043 ns | M8, `make clock-report` |
-| aclk_out offset from the AXI registers | 0.3 ns | +0.127 ns | M8, `make clock-report` |
-| vclk insertion delay | 5.1 ns | 2.95 ns | M8 |
-| hold buffers per level | under 10% of cell area | 3.73% partition, 7.00% top | M8, `make hold-buffers` |
-| static IR drop | 1.0% partition, 2.0% top | 0.06% partition, 0.27% top | M8 |
-| power, workload, typical corner | | 31.0 mW partition, 147.8 mW top | M8 |
+| partition die area | at most 1,221,000 um2 | 730.56 x 1,670.76 um, 1,220,591 um2 | M11 |
+| top die area | at most 6,617,000 um2 | 3,247.68 x 2,037.42 um, 6,616,890 um2 | M11 |
+| top aspect, width over height | 1.58 to 1.62 | 1.594 | M11 |
+| vclk setup slack, slow corner, both modes | >= 0 | +0.673 ns partition, +0.326 ns top | M11 |
+| hold slack, every corner, both modes | >= 0 | +0.059 ns partition, +0.070 ns top | M11 |
+| flat timing across the hierarchy | >= 0 | setup +0.210 ns, hold +0.023 ns | M11, `make flat-timing` |
+| clock skew per domain, flat | 0.6 ns | vclk 0.413 ns, sclk in shift 0.413 ns | M11, `make clock-report` |
+| partition clock offset from the top | 0.1 ns | -0.014 to +0.047 ns | M11, `make clock-report` |
+| aclk_out offset from the AXI registers | 0.3 ns | +0.172 ns | M11, `make clock-report` |
+| vclk insertion delay | 5.1 ns | 2.95 ns | M11 |
+| hold buffers per level | under 10% of cell area | 3.36% partition, 5.63% top | M11, `make hold-buffers` |
+| static IR drop | 1.0% partition, 2.0% top | 0.06% partition, 0.52% top | M11 |
+| power, workload, typical corner | | 31.0 mW partition, 148.0 mW top | M11 |
 | throughput | 8,000 edges per 1,000 vclk cycles | 8,008 | bench workload |
 | LMS rate | at most 6 vclk cycles per record | 6 | bench workload |
 | latency, equal on all pins | at most 12 vclk cycles | 10 | bench workload |
-| coverage, lines and branches | 90% | 100% and 100% partition, 99.9% and 99.7% top | M8 |
-| mutants caught, all and control | 85% and 70% | 93% and 95% partition, 90% and 95% top | M8 |
-| lane clocks and tap memory enables, every bench run | as specified | no violation, workload counts as predicted | M8, `make power-bench` |
-| DRC with the kit's extra rules, LVS | no violation | clean at both levels | M8 |
-| antennas, strict deck across partition edges | no marker | none at either level | M8, `make antenna-strict` |
+| coverage, lines and branches | 90% | 100% and 100% partition, 99.9% and 99.7% top | M11 |
+| mutants caught, all and control | 85% and 70% | 93% and 95% partition, 90% and 95% top | M11 |
+| lane clocks and tap memory enables, every bench run | as specified | no violation, workload counts as predicted | M11, `make power-bench` |
+| DRC with the kit's extra rules, LVS | no violation | clean at both levels | M11 |
+| antennas, strict deck across partition edges | no marker | none at either level | M11, `make antenna-strict` |
+| top's timing models against the routed top, port arcs | 10 ps | 7.8 ps slow, 3.6 ps fast | M11, `make liberty-check` |
 | partition utilization at first placement | 52% planned | 53.6% | CI run of dfc964d, `make check-floorplan-quad` |
-| partition size | 17,000 cells planned | 11,014 cells (HISTORY_DEPTH 4) | S1, M8 |
-| top size | 10,000 cells planned | 8,559 cells | M8 |
+| partition size | 17,000 cells planned | 11,014 cells (HISTORY_DEPTH 4) | S1, M11 |
+| top size | 10,000 cells planned | 8,559 cells | M11 |
 
-The flow's timing now agrees with sign-off's within 0.04 to 0.10 ns, on the pessimistic side: it extracts with the
-technology's cut resistance and with sign-off's slow-corner capacitance in its routed repairs, estimates with wire
-values measured on sign-off's extraction, and writes a SPEF for each corner for the views and the project checks
-(record C1, runs C2 to C4). The partitions' lane port registers are fixed above their pins (record Q6 to Q11).
+The flow's timing agrees with sign-off's within 0.04 to 0.10 ns, on the pessimistic side (record C1, runs C2 to C4).
+Every input whose nearest load lies over 40 um from its pin drives a buffer beside the pin, so that the top's timing
+models meet the routed top within 10 ps (record V1). The partitions' clock pins are balanced against the top's
+registers after the tree and again on the routed top's extracted wires, and a clean-up stage after the repair on
+extracted wires moves the cells of any spacing fault that the router left and routes their nets again (record M9 to
+M11).
 
 ## Status
 
@@ -59,19 +63,22 @@ each of which `make selftest` shows failing on a planted fault.
 Not checked or open:
 
 * Metal and active density. The kit's global density rules are left out of sign-off, because fill is left to the
-  chip that integrates the block. Without fill, the kit's density deck reads the top's GDS of run C4, whose layouts
-  equal M8's, at Activ 32.2%, Metal1 23.8%, Metal2 to Metal4 14 to 16%, Metal5 3.3%, TopMetal1 10.1% and TopMetal2
-  12.8%, against minimums of 35% (25% on the top metals). `doc/integration.rst` gives what the chip must add.
+  chip that integrates the block. `doc/integration.rst` gives the block's densities without fill and what the chip
+  must add.
 * Sign-off's mutant draws still count seven survivors, because its bench stays at the ports. Six of them change only
   the lane clocks or the tap reads and are caught by the bench's power checks (`make power-bench`). The seventh,
   `report_pin_q` without its reset, is caught by no test, and the equivalence checker gave no answer on it. Both are
   described in `tb/`.
-* The top's setup slack is thin: +0.110 ns at sign-off and +0.008 ns in the flat timing check, on the vclk reset
-  into the partitions and inside the LMS engine.
-* The partition's post-tree hook keeps the placed constraints' ideal-clock delays on its scan inputs, which the top's
-  hook removes, so about 56 hold buffers (849 um2) pad scan and test inputs that no sign-off mode needs (record H1).
+* The thinnest margin is flat hold at the fast corner in functional mode, +0.023 ns (M11).
 * The flow's hold margins in the routed repairs (0.05 ns partition, 0.06 ns top) and the tap memories' extra hold
   margin are kept, the first two for the fast corner's lighter capacitance, which the repairs do not read.
+* The input pin buffers enter after the tree stage's hold repair, so some hold padding on the pattern inputs may now
+  be more than needed (record H2).
+* The hold-buffer check counts the hold buffers in the final DEF against the flow's logs only as an upper bound, and
+  the logs also list buffers of a repair that the router took back (416 in the partition of M11), so that bound is
+  loose. The hold analysis leaves those out (record H2).
+* The setup arcs of the upper AXI read address bits in the slow model are 6 to 8 ps pessimistic against the routed
+  top, for a reason not found (record V1).
 
 No sign-off item is open, so there is no `signoff/pending`.
 
@@ -94,7 +101,7 @@ with its flow and floorplan checks, three of the other self-tests, and the early
 ends with a line that counts the steps passed and failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each, then the
-project's own checks on the final netlists, parasitics and GDS files. It took 24 minutes on this machine (run M8).
+project's own checks on the final netlists, parasitics and GDS files. It took 24 minutes on this machine (run M11).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 `make handoff` writes the views that chip integration receives into `build/handoff/`, from the signed-off layouts:
@@ -109,7 +116,7 @@ checks (`scripts/checks.mk`), and `make selftest` runs each of them on a planted
 files it reads, so make first brings a stale netlist, DEF, SPEF or GDS up to date, and for the final views that can
 mean running the back end. `make power-bench` runs the bench with the checks of the lane clocks and tap memory
 enables. `make hold-analysis` reads the hold of each exposure that the specification names before and after repair
-(record H1). `make correlation` sets the flow's stock final timing of each level beside sign-off's, path by path, with
+(records H1 and H2). `make correlation` sets the flow's stock final timing of each level beside sign-off's, path by path, with
 the extractions and the top's clock estimates (record C1); `CORRELATION_BUILD` names the build folder of the run to
 compare. `make prove-report-pin` tries to prove the record pin register without its reset equal to the design (`tb/`).
 
