@@ -8,8 +8,8 @@ in the middle of that edge, and is configured through an AXI4-Lite slave on its 
 partitions (``epd_quad``), the 16 tap memories inside them and the record memory. Behaviour is fixed in *Esraj-EPD
 specification* and the ports and registers are listed in *Esraj-EPD interface*.
 
-Figures are from run C4, whose layouts equal those of the signed-off run M8, unless a line says otherwise. They were
-read from its sign-off reports, the project's checks on its outputs, its final DEF and its scan chain file.
+Figures are from run M11 unless a line says otherwise. They were read from its sign-off reports, the project's
+checks on its outputs (clock report, flat timing, model check), its final DEF and its scan chain file.
 
 Outline
 =======
@@ -18,7 +18,7 @@ Outline
    :header-rows: 1
 
    * - item
-     - run C4
+     - run M11
    * - die
      - 3,247.68 x 2,037.42 um (6,616,888 um2, aspect 1.594), origin at the south-west corner
    * - core
@@ -31,8 +31,8 @@ Outline
    * - layers
      - Metal1 to Metal5 for signals, TopMetal1 and TopMetal2 for power
 
-The chip receives the final GDS, DEF, netlist and SPEF of each corner for both levels. We write no LEF abstract and no
-Liberty view of ``esraj_epd`` itself.
+The outline, the partitions, the record memory and every pin stand where they stood in run C4, the first run these
+notes were written from. M11's final DEF has the same die, rows, instance places and pin shapes.
 
 Pins
 ====
@@ -178,10 +178,10 @@ block.
 The chip feeds every strap at both ends, on the west and east edges. The straps stop at the core edge, 20.16 um
 inside the die, and the chip extends each one across that margin to its own supply ring or bus.
 
-In the workload at the typical corner the block drew 147.8 mW, about 123 mA, of which each partition took 31.0 mW.
+In the workload at the typical corner the block drew 148.0 mW, about 123 mA, of which each partition took 31.0 mW.
 
 Static IR drop of 3% a rail is shared between the levels (*Esraj-EPD specification*, Budgets), and the two levels'
-drops add. Sign-off's analysis of run C4 used this much of each share:
+drops add. Sign-off's analysis of run M11 used this much of each share:
 
 .. list-table::
    :header-rows: 1
@@ -194,18 +194,19 @@ drops add. Sign-off's analysis of run C4 used this much of each share:
    * - partition
      - 1.0%
      - 0.056% (0.67 mV)
-     - 0.044% (0.52 mV)
+     - 0.042% (0.51 mV)
      - 0.94%
    * - top, with the whole block's current
      - 2.0%
-     - 0.106% (1.27 mV)
-     - 0.271% (3.25 mV)
-     - 1.73%
+     - 0.107% (1.28 mV)
+     - 0.516% (6.19 mV)
+     - 1.48%
 
+The top's worst VSS drop lies in the cell row along the north edge of the record memory, at (1,649.7, 1,996.1) um.
 Sign-off held every top strap at the ideal supply along its whole length, and every partition strap likewise. The drop
 along a strap from its two end feeds is therefore not in these figures. Our hand estimate, with the 123 mA spread
 evenly over the 33 straps of a rail and the technology LEF's 0.0145 ohm per square for TopMetal2, is about 5.4 mV
-(0.45%) at the middle of a strap. That is not the result of a run, but it would leave about 1.3% of the top's share.
+(0.45%) at the middle of a strap. That is not the result of a run, but it would leave about 1.0% of the top's share.
 
 Clocks
 ======
@@ -239,8 +240,9 @@ aclk is every second vclk pulse passed by a clock gate, so it rises with vclk an
 vclk and aclk the gate stays closed and ``aclk_out`` is low until its first edge (see Resets). In test mode the three
 clock trees and ``aclk_out`` carry sclk.
 
-Arrivals below are from the clock pin to every sink, flops, lockup latches and memory clock pins alike, flat through
-the partitions on each corner's extraction. The mean is over the sinks, and the latest is the derated late arrival.
+Arrivals below are from the project's clock report, which times the block flat through the partitions on each
+corner's extraction, from the clock pin to every sink (flops, lockup latches and memory clock pins alike). The mean is
+over the sinks, the latest is the derated late arrival, and the skew is the spread of the sinks' arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -254,37 +256,38 @@ the partitions on each corner's extraction. The mean is over the sinks, and the 
      - skew, slow / fast (ns)
    * - vclk, functional
      - 11,033
-     - 2.633
-     - 2.946
-     - 1.148
-     - 1.270
-     - 0.287 / 0.127
+     - 2.588
+     - 2.953
+     - 1.123
+     - 1.315
+     - 0.413 / 0.226
    * - aclk, functional
-     - 214
-     - 2.587
-     - 2.768
+     - 213
+     - 2.557
+     - 2.720
      - 1.110
-     - 1.185
-     - 0.077 / 0.036
+     - 1.176
+     - 0.067 / 0.025
    * - mclk, functional
      - 321
-     - 1.363
-     - 1.617
-     - 0.586
-     - 0.744
-     - 0.210 / 0.140
+     - 1.080
+     - 1.258
+     - 0.515
+     - 0.614
+     - 0.141 / 0.082
    * - sclk, shift
-     - 11,568
-     - 3.116
-     - 3.513
-     - 1.363
-     - 1.548
-     - 0.348 / 0.176
+     - 11,567
+     - 3.053
+     - 3.442
+     - 1.321
+     - 1.522
+     - 0.413 / 0.226
 
-The limits are 0.6 ns of skew per domain and 5.1 ns of vclk insertion. Each partition's mean vclk arrival lies -0.014 to
-+0.019 ns from the top's at the slow corner and +0.003 to +0.043 ns from it at the fast corner (limit 0.1 ns).
-``aclk_out`` leaves the block 2.713 ns (slow) and 1.160 ns (fast) after the vclk edge at its pin, which is +0.127 and
-+0.050 ns from the mean aclk arrival (limit 0.3 ns).
+The limits are 0.6 ns of skew per domain and 5.1 ns of vclk insertion. Each partition's mean vclk arrival lies -0.011 to
++0.047 ns from the top's at the slow corner and +0.002 to +0.015 ns from it at the fast corner (limit 0.1 ns). The
+top's routed stage pads the partitions' clock pins once more on extracted wires to hold these offsets.
+``aclk_out`` leaves the block 2.730 ns (slow) and 1.177 ns (fast) after the vclk edge at its pin, which is +0.172 and
++0.067 ns from the mean aclk arrival (limit 0.3 ns).
 
 The chip balances its own registers on vclk, mclk and aclk_out paths against these arrivals. The port delays below
 count from the block's mean arrivals, and a register of the chip clocked earlier or later moves its budget by the
@@ -407,8 +410,8 @@ a partition. The latches add no shift cycle. Every chain ends on a vclk flop and
    * - 4
      - 1,438
      - 1,196 (u_quad2 chain 0)
-     - 5
-     - aclk, vclk, mclk, vclk, u_quad2, vclk
+     - 4
+     - vclk, mclk, vclk, u_quad2, vclk
    * - 5
      - 1,439
      - 1,197 (u_quad2 chain 1)
@@ -425,7 +428,7 @@ a partition. The latches add no shift cycle. Every chain ends on a vclk flop and
      - 4
      - vclk, mclk, vclk, u_quad3, vclk
 
-In all there are 11,503 flops and 32 lockup latches, and a load of the longest chain takes 1,439 sclk cycles
+In all there are 11,503 flops and 31 lockup latches, and a load of the longest chain takes 1,439 sclk cycles
 (28.8 us at 20 ns). A shift is set up as follows:
 
 * Hold sclk, vclk and mclk low. The clock multiplexers are plain mux cells, so ``test_mode`` changes only while the
@@ -436,7 +439,7 @@ In all there are 11,503 flops and 32 lockup latches, and a load of the longest c
   Port timing, and give 1,439 pulses for a full load.
 * For a capture, stop sclk, set ``scan_en`` to 0, pulse sclk, stop it and set ``scan_en`` back to 1.
 
-A gate-level simulation of the final netlists of run C4 shifted a random pattern through all eight chains at 20 ns
+A gate-level simulation of the final netlists of run M11 shifted a random pattern through all eight chains at 20 ns
 with no wrong bit.
 
 Port timing
@@ -444,9 +447,15 @@ Port timing
 
 The budgets are those of *Esraj-EPD interface* and *Port budgets*. Sign-off drives every input from a sg13g2_buf_4,
 loads every output with 10 fF, derates cells and wires by 5% early and late, and keeps 3% of each period as setup
-uncertainty and 50 ps for hold. Each port delay counts from the block's mean arrival of its clock, which in run C4
-was 2.610 ns (slow) and 1.123 ns (fast) after the vclk pin edge for vclk, 2.575 and 1.105 ns for aclk, 1.351 and
-0.583 ns after the mclk pin edge for mclk, and 3.106 and 1.341 ns after the sclk pin edge for sclk in shift.
+uncertainty and 50 ps for hold. Each port delay counts from the block's mean arrival of its clock, which in sign-off
+of run M11 was 2.556 ns (slow) and 1.109 ns (fast) after the vclk pin edge for vclk, 2.547 and 1.104 ns for aclk,
+1.080 and 0.515 ns after the mclk pin edge for mclk, and 3.025 and 1.315 ns after the sclk pin edge for sclk in shift.
+Sign-off times the partitions through their timing views, so these means differ slightly from the flat ones under
+Clocks.
+
+Every data input drives a buffer placed within 40 um of its pin, so the chip sees one buffer input and a short wire
+at each input pin. The exceptions are the clock pins and ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which the
+block does not read.
 
 An input's minimum is the earliest time after the edge at which the block may see it change, and its maximum the
 time by which it is stable. An output's maximum is the receiver's setup need before the next edge, and a minimum of
@@ -467,58 +476,60 @@ time by which it is stable. An output's maximum is the receiver's setup need bef
      - in
      - 0.3
      - 3.4
-     - +1.791
-     - +0.372
+     - +1.448
+     - +0.419
    * - ``edge_valid``, ``edge_code``, ``edge_level``
      - vclk
      - out
      - -0.2
      - 2.6
-     - +2.923
-     - +0.208
+     - +2.659
+     - +0.115
    * - ``cap_valid``, ``cap_tag``, ``cap_error``
      - mclk
      - in
      - 0.0
      - 3.6
-     - +3.225
-     - +0.124
+     - +2.797
+     - +0.211
    * - AXI inputs (``s_axi_*``)
      - aclk
      - in
      - 0.0
      - 7.5
-     - +3.123
-     - +0.262
+     - +3.348
+     - +0.312
    * - AXI outputs (``s_axi_*``)
      - aclk
      - out
      - 0.0
      - 7.5
-     - +5.468
-     - +0.401
+     - +5.956
+     - +0.232
    * - ``rst_vclk_n``, ``rst_aclk_n``, ``rst_mclk_n``
      - none
      - in
      -
      - 7.5 to the synchronizer
-     - +4.427 (recovery)
+     - +4.614 (recovery)
      - not checked
    * - every data and scan port, shift mode
      - sclk
      - both
      - 0.0
      - 10.0
-     - +5.283
-     - +0.045
+     - +5.005
+     - +0.102
 
 ``test_mode`` and ``scan_en`` are held constant in both modes and change only with the clocks stopped. The AXI budgets
 hold for a master clocked by ``aclk_out``, whose offset from the mean aclk arrival is given under Clocks. The chip
 times its own wire and logic to these pins within the windows above, with the insertion of its own clock branches.
 
-Inside the block, sign-off of run C4 left +0.110 ns of setup (slow corner, functional mode) and +0.045 ns of hold
-(fast corner, shift mode) with the partitions read through their timing views. Timed flat through the partitions,
-the worst setup is +0.008 ns, on a path inside the LMS engine, and the worst hold +0.059 ns.
+Inside the block, sign-off of run M11 left +0.326 ns of setup (slow corner, functional mode) and +0.070 ns of hold
+(fast corner, both modes) with the partitions read through their timing views. The project's flat timing check, which
+times the partitions cell by cell, finds a worst setup of +0.210 ns, on a path inside the LMS engine. Its worst hold
+is +0.023 ns, on the output ``edge_code[76]`` at the fast corner, where sign-off reads +0.115 ns. On registers inside
+the block the flat worst hold is +0.07 ns, at scan data pins in the LMS engine.
 
 SRAM test pins
 ==============
@@ -554,13 +565,82 @@ test mode, and an ATPG tool should treat them as unknown at the read data regist
 written and read through ``TAP_WORD0``, ``TAP_WORD1`` and ``TAP_CMD``. The record memory can be read through
 ``REC_ADDR``, ``REC_LO`` and ``REC_HI`` but is written only by measured edges and captures.
 
+Views for the chip
+==================
+
+``make handoff`` writes the views for chip integration from the signed-off layouts of both levels into one folder,
+with a README that describes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - files
+     - contents
+   * - ``gds/``
+     - ``esraj_epd.gds``
+     - the block with the four partitions merged in, each kit cell drawn with the kit's own shapes
+   * - ``lef/``
+     - ``esraj_epd.lef``
+     - abstract with the 652 signal pins, ``VDD`` and ``VSS`` as 33 TopMetal2 straps each, and obstructions over
+       the whole block on Metal1 to TopMetal2
+   * - ``lib/``
+     - ``esraj_epd_slow.lib``, ``esraj_epd_typ.lib``, ``esraj_epd_fast.lib``
+     - timing models of the block, functional mode
+   * - ``netlist/``
+     - ``esraj_epd.v``, ``epd_quad.v``
+     - final netlists of both levels, with antenna diodes and without fill cells
+   * - ``spef/``
+     - ``esraj_epd_<corner>.spef``, ``epd_quad_<corner>.spef``
+     - parasitics of both levels at the slow, typical and fast corners
+   * - ``sdc/esraj_epd/``, ``sdc/epd_quad/``
+     - ``func.sdc``, ``shift.sdc`` and the files they source
+     - constraints of both levels by mode, with the registers that carry the mean clock arrivals
+
+The LEF, the three models and the netlist have the same 652 signal ports with the same directions. The merge of the
+signed-off GDS draws the shapes of cells that both levels hold twice, and the views' GDS draws those 5,950 shapes once.
+The DEF of each level is not among the views.
+
+Each model is written from the routed and extracted block at its corner, with the partitions read through their own
+models. ``test_mode`` and ``scan_en`` are held at 0, so the models have no arcs for them or for ``scan_in``. Their
+setup and hold arcs include the block's 5% derates and must not be derated again, while their clock-to-output arcs
+are nominal and are derated by the chip's timer. The AXI ports relate to ``vclk`` and take two vclk cycles for setup.
+The reset pins carry clocked setup arcs in place of their 7.5 ns maximum delay. The models keep the clock-to-output
+arcs of ``scan_out``, which the chip's constraints must exclude from functional timing as the block's do.
+
+``make signoff`` compares the slow and fast models with the routed top on every port arc, with the inputs driven by a
+sg13g2_buf_4, and fails an arc that differs by more than 10 ps. In run M11 every arc agreed:
+
+.. list-table:: Largest difference between model and block, run M11 (ps)
+   :header-rows: 1
+
+   * - arcs
+     - slow
+     - fast
+   * - setup, 783 arcs
+     - 7.8
+     - 3.6
+   * - hold, 780 arcs
+     - 0.1
+     - 0.0
+   * - clock to output, late, 484 arcs
+     - 4.9
+     - 1.7
+   * - clock to output, early, 484 arcs
+     - 4.1
+     - 1.3
+
+Before the inputs were buffered at their pins, the ``pat_valid`` inputs with long wires inside the block missed this
+limit by up to 32 ps (run record *Views for chip integration and the model check*). The 20 path ends that the reset
+pins reach without a clock have no arc in the models and are not compared.
+
 What the chip adds
 ==================
 
-* Fill to the kit's density rules over the block's outline, since the block carries none. We ran the kit's density deck on the
-  top's GDS of run C4, which holds the partitions and memories, and it read the figures below. The global minimums
-  apply to the whole chip, but windows of 800 x 800 um inside the block already fall below 25% on Metal1 to Metal5,
-  so fill has to go inside it. It must also stay under the maximums (55% Activ, 60% Metal1 to Metal5, 70% on the top
+* Fill to the kit's density rules over the block's outline, since the block carries none. We ran the kit's density
+  deck on the top's GDS of run M11, which holds the partitions and memories, and it read the figures below. The
+  global minimums apply to the whole chip, but windows of 800 x 800 um inside the block already fall below 25% on
+  Metal1 to Metal5, so fill has to go inside it. It must also stay under the maximums (55% Activ, 60% Metal1 to Metal5, 70% on the top
   metals).
 * The supply at both ends of every TopMetal2 strap.
 * vclk, mclk and sclk at the pins, with the chip's registers balanced against the block's arrivals, and ``aclk_out``
@@ -568,11 +648,9 @@ What the chip adds
 * Reset generation that follows the order under Resets, with the clocks running.
 * Tester access to ``test_mode``, ``scan_en``, ``sclk`` and the eight chains, and any memory test beyond the register
   path.
-* A LEF abstract and a timing model of ``esraj_epd``, if the chip does not read the block from its DEF, netlist and
-  SPEF.
 * DRC, antenna and LVS checks of the merged chip, including the nets that the chip routes to the block's pins.
 
-.. list-table:: Density of the block without fill (run C4)
+.. list-table:: Density of the block without fill (run M11)
    :header-rows: 1
 
    * - layer
@@ -580,19 +658,19 @@ What the chip adds
      - kit minimum
      - 800 um windows under 25%
    * - Activ
-     - 32.19%
+     - 32.17%
      - 35%
      - not flagged
    * - GatPoly
-     - 24.74%
+     - 24.75%
      - 15%
      - not flagged
    * - Metal1
-     - 23.81%
+     - 23.74%
      - 35%
      - 17
    * - Metal2
-     - 14.42%
+     - 14.45%
      - 35%
      - 32
    * - Metal3
@@ -600,11 +678,11 @@ What the chip adds
      - 35%
      - 30
    * - Metal4
-     - 16.05%
+     - 15.98%
      - 35%
      - 24
    * - Metal5
-     - 3.31%
+     - 3.29%
      - 35%
      - 40
    * - TopMetal1
@@ -619,17 +697,16 @@ What the chip adds
 Not checked
 ===========
 
-* Sign-off of run C4 passed every check at both levels except its record comparison, which holds a run's figures
-  against the run table. The top's excepted endpoints read 176 against 172 recorded, the partition's wire length
-  855,604 um against 834,780 um (beyond the 2% allowed), and the top's die aspect had no entry. The top's level check
-  failed in turn on the partition's verdict. The run table has not been renewed for run C4.
-* Density and fill, as above. Timing and IR drop with the chip's fill in place were not analysed, and C4's
-  extraction has no fill in it.
+* Sign-off of run M11 passed every check at both levels, and so did the project's own checks, the strict antenna deck
+  across partition edges among them. Sign-off's record comparison did not apply, because the run wrote its figures to
+  the run table without holding them against earlier entries.
+* Density and fill, as above. Sign-off's DRC leaves density out. Timing and IR drop with the chip's fill in place were
+  not analysed, and M11's extraction has no fill in it.
 * IR drop with the straps fed only at their ends, beyond the hand estimate under Power. Electromigration of the grid
   was not judged.
 * Timing in capture mode (``test_mode`` 1, ``scan_en`` 0), which is not a sign-off mode. No ATPG patterns were made
   and no fault coverage is known.
 * Memory test, for which the block has no access.
-* The strict antenna deck across partition edges found no marker in the partition of run C4. For the top of run C4
-  we hold no complete result, and quote run M4's, which found none at either level.
+* The typical timing model, which is written but not compared with the block. The models cover functional mode only.
+* The views' GDS, which was not run through DRC or LVS again after the doubled shapes were removed.
 * Drivers and loads other than sg13g2_buf_4 and 10 fF at the block's pins.
