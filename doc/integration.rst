@@ -640,8 +640,8 @@ What the chip adds
 * Fill to the kit's density rules over the block's outline, since the block carries none. We ran the kit's density
   deck on the top's GDS of run M11, which holds the partitions and memories, and it read the figures below. The
   global minimums apply to the whole chip, but windows of 800 x 800 um inside the block already fall below 25% on
-  Metal1 to Metal5, so fill has to go inside it. It must also stay under the maximums (55% Activ, 60% Metal1 to Metal5, 70% on the top
-  metals).
+  Metal1 to Metal5, so fill has to go inside it. It must also stay under the maximums (55% Activ, 60% Metal1 to
+  Metal5, 70% on the top metals).
 * The supply at both ends of every TopMetal2 strap.
 * vclk, mclk and sclk at the pins, with the chip's registers balanced against the block's arrivals, and ``aclk_out``
   routed to the AXI master.
