@@ -430,3 +430,14 @@ alone.
      -
      - hold buffers 9,139 / 12,946
      - ``H2_hold_exposures.rst``
+   * - R1
+     - both
+     - 55b636f
+     - make signoff --release and make handoff, PASS both levels and every project check, layouts equal to M11
+     - +0.673 / +0.326
+     - 0
+     - +0.059 / +0.070
+     - 0
+     - 0
+     - 272,000 / 236,075
+     - ``R1_release.rst``

@@ -15,6 +15,20 @@ in `runs/`) rebuilt both levels to GDS and gave `SIGNOFF PASS epd_quad` and `SIG
 limits and outline goals compared, every project check passed, and `make handoff` wrote the views for chip
 integration. The next change, 71378ae, moves flow code without changing the layouts.
 
+## Release 1.0
+
+Release 1.0 is the tag `v1.0`. Its design, constraints, flow and checks are those of commit 55b636f, from a clean
+checkout of which run R1 ran `make signoff SIGNOFF_ARGS=--release` and `make handoff` (record R1 in `runs/`). Both
+levels gave `SIGNOFF PASS` with the release bars and nothing open, every project check passed, and the views for chip
+integration were written and checked. R1's layouts equal M11's. The tagged commit adds to 55b636f only this section,
+the record of R1 and the integration notes brought to M11's layouts.
+
+* Signed off: `epd_quad` and `esraj_epd` from RTL to GDS, in functional and shift mode at every corner that sign-off
+  judges, and the views that `make handoff` writes (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode).
+* Left to the chip: fill to the kit's density rules, the supply at both ends of every TopMetal2 strap, the clocks
+  balanced against the block's arrivals, and DRC, antenna and LVS of the merged chip (`doc/integration.rst`).
+* Listed as open: the items under Status below.
+
 ## Targets and results
 
 Figures are from run M11 unless the run column says otherwise.
@@ -57,8 +71,9 @@ M11).
 ## Status
 
 Closed: specification, reference model, frozen RTL, testbench, constraints by mode, both levels routed to GDS with
-scan, clock trees and timing views, both full sign-off runs from a clean checkout, and the project's own checks,
-each of which `make selftest` shows failing on a planted fault.
+scan, clock trees and timing views, full sign-off runs from a clean checkout with and without the release bars, the
+views for chip integration with the model check, the integration notes, and the project's own checks, each of which
+`make selftest` shows failing on a planted fault.
 
 Not checked or open:
 
@@ -69,7 +84,9 @@ Not checked or open:
   the lane clocks or the tap reads and are caught by the bench's power checks (`make power-bench`). The seventh,
   `report_pin_q` without its reset, is caught by no test, and the equivalence checker gave no answer on it. Both are
   described in `tb/`.
-* The thinnest margin is flat hold at the fast corner in functional mode, +0.023 ns (M11).
+* The thinnest margin is flat hold at the fast corner in functional mode, +0.023 ns (M11), on the output
+  `edge_code[76]`, where sign-off reads +0.115 ns for the same port. The two likely count the output's budget from
+  different clock references, which was not traced.
 * The flow's hold margins in the routed repairs (0.05 ns partition, 0.06 ns top) and the tap memories' extra hold
   margin are kept, the first two for the fast corner's lighter capacitance, which the repairs do not read.
 * The input pin buffers enter after the tree stage's hold repair, so some hold padding on the pattern inputs may now
