@@ -174,10 +174,16 @@ Addresses are byte addresses. Bits not listed read as 0 and ignore writes.
      - RO
      - 63:32 of the record that the last REC_LO read returned
      - 0
+   * - 0x003C
+     - ERR_LIMIT (added in release 1.1)
+     - RW
+     - 6:0 limit, 0 for no limit
+     - 0
 
-The reset column applies at the aclk reset for registers of the aclk logic (CTRL, LANE_EN, STEP, TAP_WORD0,
-TAP_WORD1, REC_ADDR, REC_HI), at the vclk reset for RULE_FLAGS, LMS_COUNT and MEAS_COUNT, and at the mclk or vclk
-reset for CAP_DROPS. The vclk reset also clears CTRL.meas_en.
+The reset column applies at the aclk reset for registers of the aclk logic (CTRL, LANE_EN, STEP, ERR_LIMIT,
+TAP_WORD0, TAP_WORD1, REC_ADDR, REC_HI), at the vclk reset for RULE_FLAGS, LMS_COUNT and MEAS_COUNT, and at the mclk
+or vclk reset for CAP_DROPS. The vclk reset also clears CTRL.meas_en. ERR_LIMIT keeps its value through a vclk or an
+mclk reset alone, as STEP does.
 
 Tap access
 ----------
@@ -223,6 +229,32 @@ Where requests meet
      - the edge is accepted if lane_en is 1 in the cycle in which the sample stands in the pattern register (stage 0)
    * - CAP_DROPS, LMS_COUNT or MEAS_COUNT read while it counts
      - the read returns the value before or after the increment
+   * - ERR_LIMIT written while an update is in flight
+     - the update finishes with the old limit, and the next capture taken is judged against the new one
+   * - ERR_LIMIT write accepted at the vclk edge that takes a capture
+     - that capture is judged against the old limit, and every capture taken at a later edge against the new one
+   * - ERR_LIMIT written while captures wait in the FIFO
+     - each is judged against the limit that ERR_LIMIT holds when the LMS engine takes it
+   * - write and read of ERR_LIMIT presented to an idle AXI slave in one cycle
+     - the write is taken first, so the read returns the new limit
+   * - capture that both the clamp rule and the limit skip
+     - it counts once, in LMS_COUNT.skipped, and its error and error-valid bit are written as for every capture
+   * - register write to a tap set while the LMS engine handles a skipped capture of that set
+     - the register write lands, there is no write-back to cancel, and the capture counts as skipped
+   * - LMS_COUNT read while a capture that the limit skips counts
+     - skipped reads as before or after its increment, and applied does not change
+   * - aclk reset asserting while the LMS engine takes captures
+     - ERR_LIMIT and CTRL.lms_en clear at one aclk edge, so no capture is taken against the cleared limit, and an
+       update in flight finishes with the limit copied when its capture was taken
+   * - ERR_LIMIT written in the first cycle after an aclk reset alone or a joint reset
+     - the write completes normally and applies to every capture taken after the edge that accepts it, and no
+       capture is taken before software sets CTRL.lms_en and CTRL.meas_en again
+   * - ERR_LIMIT written in the first cycle that the AXI port is ready after a vclk reset alone
+     - the write completes normally, and the first capture taken after measurement is enabled again uses the limit
+       that ERR_LIMIT then holds, whether kept through the reset or newly written
+   * - ERR_LIMIT written during or in the first cycle after an mclk reset alone
+     - the AXI port stays ready, the write completes normally, and every capture accepted after the reset is judged
+       against the limit that ERR_LIMIT holds when the LMS engine takes it
 
 Partition ports
 ===============

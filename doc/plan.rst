@@ -312,12 +312,28 @@ Adding a uniform dither below 2**s before the floor makes the rounding unbiased,
 tap to its rail. The dither register is a 32-bit LFSR, reset to 1 by the vclk reset, which advances once for each
 capture taken, after its use: ``d = {d[30:0], d[31] ^ d[21] ^ d[1] ^ d[0]}``.
 
-The update is skipped, and counted in ``LMS_COUNT.skipped``, when the record's clamp flag is 1 and the update would
-push the edge further into the clamp: corrected code 0 with e > 0, or 1023 with e < 0. Otherwise it is written back,
-word 0 and then word 1, and counted in ``LMS_COUNT.applied``. A write-back that a register write cancels still counts
-as applied, so applied plus skipped is the number of captures taken. In every case the error and error-valid bit are written into the record. The result of an update depends only
-on the record, the error, the tap set and the dither, never on how long the capture took to return. The longest TMU
-return below matters for stability alone.
+Two rules skip an update. The clamp rule skips it when the record's clamp flag is 1 and the update would push the
+edge further into the clamp: corrected code 0 with e > 0, or 1023 with e < 0. The limit rule skips it when
+``ERR_LIMIT`` holds a limit L other than 0 and ``|e| > L``. An error of -128 is over every limit that is set, because
+no 7-bit L reaches 128. A skipped update is counted once in ``LMS_COUNT.skipped``, even when both rules skip it.
+Otherwise it is written back, word 0 and then word 1, and counted in ``LMS_COUNT.applied``. A write-back that a
+register write cancels still counts as applied, so applied plus skipped is the number of captures taken. In every case
+the error and error-valid bit are written into the record and the dither register advances. The result of an update
+depends only on the record, the error, the tap set, the dither and the limit, never on how long the capture took to
+return. The longest TMU return below matters for stability alone.
+
+The LMS engine copies ERR_LIMIT when it takes a capture, at the end of frame cycle 5, and judges the capture against
+that copy in frame cycle 2 of the frame that handles it, which is also the cycle in which LMS_COUNT counts. The copy
+is not read again, so an update in flight always finishes with the limit that ERR_LIMIT held when its capture was
+taken. A register write changes ERR_LIMIT at the aclk edge that accepts it, the edge at which awvalid, wvalid, awready
+and wready are all high, and bvalid rises after that edge. Because aclk and vclk rise together, a capture taken at
+that same edge is judged against the old limit, and every capture taken at a later edge against the new one. After a
+joint reset, with m as in *Resets*, captures can be taken at vclk edges m + 18 + 6k and aclk edges fall at m + 3 + 2k,
+so the two never meet at one edge. They meet only after a vclk reset alone whose release puts the end of frame cycle 5
+on an aclk edge.
+
+A limit below the errors of a loop that has not yet settled keeps it from settling, since every such capture is
+skipped.
 
 Step range
 ----------
@@ -406,11 +422,13 @@ synchronized clear has taken effect before the vclk logic can act on a request.
        emptied on both sides. ``CTRL.meas_en`` is cleared, so measurement stays off until software enables it again.
        LMS_COUNT, MEAS_COUNT and the dither register are reset. The AXI ports are not ready while the vclk logic is
        in reset, and an access to a tap set or record that is outstanding when the reset asserts ends with SLVERR.
-       Other registers keep their values.
+       Other registers keep their values, ERR_LIMIT among them, so the first capture taken after measurement is
+       enabled again is judged against the kept limit.
    * - rst_aclk_n
      - Every register returns to its reset value, so every lane enable is 0 and new edges are dropped. Edges in flight
        complete. The AXI ports are not ready while the aclk logic is in reset. A tap operation that the vclk logic has
-       already taken completes in the memory.
+       already taken completes in the memory. ERR_LIMIT returns to 0 at the same aclk edge as ``CTRL.lms_en``, so
+       captures stop as the limit clears.
    * - rst_mclk_n
      - The capture registers and the FIFO are emptied on both sides, and CAP_DROPS is cleared. Other logic runs on.
 
@@ -489,3 +507,15 @@ RTL freeze
 The RTL is frozen at commit 4cde0a0, on which the partition was signed off (run Q5). The outlines above are those of
 the frozen RTL. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and is
 recorded in the runs.
+
+Release 1.1
+===========
+
+Release 1.1 adds the register ERR_LIMIT and the limit rule of *LMS update*, so that software can keep a capture with
+an error far outside the loop's settling range (such as one from a misplaced strobe) from moving every tap of a set by
+its full step. Every rule of release 1.0 stands, and with ERR_LIMIT at 0, its reset value, the block behaves exactly
+as release 1.0.
+
+``rtl/`` holds release 1.0 as frozen above. The change lies in the top's register block and LMS engine (``epd_regs``,
+``epd_lms`` and their connection in ``esraj_epd``), so it is kept as a patch to those files and built as an ECO on the
+routed top of release 1.0. The partitions, their layouts and both outlines stay those of release 1.0.
