@@ -326,6 +326,9 @@ include scripts/checks.mk
 # FLOW AGAINST SIGN-OFF
 include scripts/correlation.mk
 
+# RELEASE 1.1 ECO
+include flow/eco.mk
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:

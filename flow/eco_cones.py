@@ -1,0 +1,489 @@
+"""Functional patch between two synthesized netlists of the top, for the ECO stage."""
+import argparse
+import hashlib
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from netlist import NetlistError, read_liberty, read_verilog  # noqa: E402
+
+
+WORD_BITS = 512
+MASK = (1 << WORD_BITS) - 1
+
+
+def leaf_word(text):
+    digest = b"".join(hashlib.sha256(f"{text} {k}".encode()).digest() for k in range(WORD_BITS // 256))
+    return int.from_bytes(digest, "big") & MASK
+
+
+def evaluate(function, words):
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!*+^()]", function)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return ~primary() & MASK
+        if token == "(":
+            value = disjunction()
+            if take() != ")":
+                raise NetlistError(f"unbalanced function {function}")
+            return value
+        if token in ("0", "1"):
+            return MASK if token == "1" else 0
+        if token not in words:
+            raise NetlistError(f"function {function} reads {token}, which is not connected")
+        return words[token]
+
+    def xor():
+        value = primary()
+        while peek() == "^":
+            take()
+            value ^= primary()
+        return value
+
+    def conjunction():
+        value = xor()
+        while peek() == "*":
+            take()
+            value &= xor()
+        return value
+
+    def disjunction():
+        value = conjunction()
+        while peek() == "+":
+            take()
+            value |= conjunction()
+        return value
+
+    value = disjunction()
+    if position != len(tokens):
+        raise NetlistError(f"unparsed function {function}")
+    return value
+
+
+def smt_function(function, words):
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!*+^()]", function)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return f"(not {primary()})"
+        if token == "(":
+            value = disjunction()
+            take()
+            return value
+        if token in ("0", "1"):
+            return "true" if token == "1" else "false"
+        return words[token]
+
+    def chain(operator, symbol, lower):
+        values = [lower()]
+        while peek() == symbol:
+            take()
+            values.append(lower())
+        return values[0] if len(values) == 1 else f"({operator} {' '.join(values)})"
+
+    def xor():
+        return chain("xor", "^", primary)
+
+    def conjunction():
+        return chain("and", "*", xor)
+
+    def disjunction():
+        return chain("or", "+", conjunction)
+
+    return disjunction()
+
+
+def differing(pairs, old, new, solver):
+    """Pairs of (old net, new net) whose functions a solver finds different, or cannot decide."""
+    lines, leaves, checks = [], set(), []
+    old.terms.clear()
+    new.terms.clear()
+    for old_net, new_net in pairs:
+        checks.append((old.term(old_net, "o", lines, leaves), new.term(new_net, "n", lines, leaves)))
+    script = [f"(declare-const {leaf} Bool)" for leaf in sorted(leaves)] + lines
+    for old_term, new_term in checks:
+        script += ["(push)", f"(assert (distinct {old_term} {new_term}))", "(check-sat)", "(pop)"]
+    result = subprocess.run([solver, "-in", "-smt2"], input="\n".join(script) + "\n", capture_output=True,
+                            text=True, timeout=1800)
+    answers = result.stdout.split()
+    if len(answers) != len(checks) or set(answers) - {"sat", "unsat", "unknown"}:
+        raise NetlistError(f"the solver gave {len(answers)} answers for {len(checks)} checks: {result.stderr[:200]}")
+    return [pair for pair, answer in zip(pairs, answers) if answer != "unsat"]
+
+
+class Design:
+    def __init__(self, path, top, cells, registers):
+        module = read_verilog([path])[top]
+        self.cells = cells
+        self.ports = module.ports
+        self.port_bits = {port: module.bits(port) for port in module.ports}
+        self.instances = module.instances
+        self.source = registers
+        self.alias = {}
+        for left, right in module.assigns:
+            for a, b in zip(left, right):
+                self.alias[a] = b
+        self.driver = {}
+        self.loads = {}
+        for name, (master, pins) in self.instances.items():
+            directions = self.pin_directions(master)
+            for pin, bits in pins.items():
+                for index, bit in enumerate(bits):
+                    net = self.net(bit)
+                    if directions.get(pin) == "output":
+                        self.driver[net] = (name, pin, index)
+                    else:
+                        self.loads.setdefault(net, []).append((name, pin, index))
+        for port, direction in self.ports.items():
+            for bit in module.bits(port):
+                net = self.net(bit)
+                if direction == "input":
+                    self.driver[net] = ("port", bit, 0)
+                else:
+                    self.loads.setdefault(net, []).append(("port", bit, 0))
+        self.signatures = {}
+        self.shapes = {}
+        self.terms = {}
+
+    def pin_directions(self, master):
+        if master in self.cells:
+            return self.cells[master]["pins"]
+        raise NetlistError(f"no Liberty or LEF pins for {master}")
+
+    def net(self, bit):
+        seen = set()
+        while bit in self.alias and bit not in seen:
+            seen.add(bit)
+            bit = self.alias[bit]
+        return bit
+
+    def boundary(self, name):
+        master = self.instances[name][0]
+        cell = self.cells[master]
+        return cell["sequential"] or cell["clock_gate"] or cell.get("macro", False)
+
+    def label(self, name):
+        return self.source.get(name, name)
+
+    # Value of a net under random words at every register, port, macro output and constant. Leaves take
+    # their words from their names, so that both netlists see the same inputs and equal functions give
+    # equal words; the equivalence check later proves what this only samples.
+    def signature(self, net):
+        if net in self.signatures:
+            return self.signatures[net]
+        if net.startswith("1'b"):
+            value = MASK if net.endswith("1") else 0
+        elif net not in self.driver:
+            raise NetlistError(f"undriven net {net}")
+        else:
+            name, pin, index = self.driver[net]
+            if name == "port":
+                value = leaf_word(f"port {pin}")
+            elif self.boundary(name):
+                value = leaf_word(f"boundary {self.label(name)} {pin} {index}")
+            else:
+                master, pins = self.instances[name]
+                function = self.cells[master]["functions"].get(pin)
+                if function is None:
+                    raise NetlistError(f"no function for {master}/{pin}")
+                words = {p: self.signature(self.net(bits[0])) for p, bits in pins.items()
+                         if self.cells[master]["pins"].get(p) == "input" and bits}
+                value = evaluate(function, words)
+        self.signatures[net] = value
+        return value
+
+    # Structure of a net's fan-in cone, for the quick test of equal cones
+    def shape(self, net):
+        if net in self.shapes:
+            return self.shapes[net]
+        if net.startswith("1'b") or net not in self.driver:
+            text = net
+        else:
+            name, pin, index = self.driver[net]
+            if name == "port":
+                text = f"port {pin}"
+            elif self.boundary(name):
+                text = f"boundary {self.label(name)} {pin} {index}"
+            else:
+                master, pins = self.instances[name]
+                inputs = sorted((p, self.shape(self.net(bits[0]))) for p, bits in pins.items()
+                                if self.cells[master]["pins"].get(p) == "input" and bits)
+                text = f"cell {master} {pin} {inputs}"
+        self.shapes[net] = hashlib.sha1(text.encode()).hexdigest()
+        return self.shapes[net]
+
+    # SMT-LIB terms of a net's cone, one definition a net
+    def term(self, net, prefix, lines, leaves):
+        key = (prefix, net)
+        if key in self.terms:
+            return self.terms[key]
+        if net.startswith("1'b"):
+            result = "true" if net.endswith("1") else "false"
+        else:
+            name, pin, index = self.driver[net]
+            if name == "port" or self.boundary(name):
+                label = f"port {pin}" if name == "port" else f"boundary {self.label(name)} {pin} {index}"
+                result = "leaf_" + hashlib.sha1(label.encode()).hexdigest()[:16]
+                leaves.add(result)
+            else:
+                master, pins = self.instances[name]
+                words = {p: self.term(self.net(bits[0]), prefix, lines, leaves) for p, bits in pins.items()
+                         if self.cells[master]["pins"].get(p) == "input" and bits}
+                result = f"{prefix}_{len(self.terms)}"
+                lines.append(f"(define-fun {result} () Bool {smt_function(self.cells[master]['functions'][pin], words)})")
+        self.terms[key] = result
+        return result
+
+    def register_inputs(self, name):
+        master, pins = self.instances[name]
+        directions = self.pin_directions(master)
+        return {pin: self.net(bits[0]) for pin, bits in pins.items() if directions.get(pin) != "output" and bits}
+
+
+def read_registers(path):
+    registers = {}
+    with open(path) as table:
+        for line in table:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if fields[1] == "kept":
+                registers[fields[2]] = fields[0]
+    return registers
+
+
+def cone_leaves(design, net, depth=12):
+    found, todo, seen = set(), [(net, 0)], set()
+    while todo:
+        net, level = todo.pop()
+        if net in seen or net.startswith("1'b") or net not in design.driver:
+            continue
+        seen.add(net)
+        name, pin, _ = design.driver[net]
+        if name == "port" or design.boundary(name) or level >= depth:
+            found.add(design.label(name) if name != "port" else pin)
+            continue
+        todo += [(input_net, level + 1) for input_net in design.register_inputs(name).values()]
+    return found
+
+
+def tcl_list(items):
+    return "{" + " ".join("{" + item + "}" for item in items) + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="netlist that the routed database was built from")
+    parser.add_argument("--new", required=True, help="netlist of the patched RTL")
+    parser.add_argument("--old-registers", required=True)
+    parser.add_argument("--new-registers", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--macros", nargs="*", default=[], help="cells taken as boundaries of a cone")
+    parser.add_argument("--top", default="esraj_epd")
+    parser.add_argument("--clock-pins", nargs="*", default=["CLK", "RESET_B"])
+    parser.add_argument("--solver", default="z3")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--summary", required=True)
+    args = parser.parse_args()
+
+    cells = read_liberty(args.liberty)
+    for macro in args.macros:
+        if macro not in cells:
+            raise NetlistError(f"no Liberty for macro {macro}")
+        cells[macro]["macro"] = True
+    old = Design(args.old, args.top, cells, read_registers(args.old_registers))
+    new = Design(args.new, args.top, cells, read_registers(args.new_registers))
+    old_by_source = {source: name for name, source in old.source.items()}
+
+    # CHANGED REGISTERS
+    # A register input is unchanged if its cone has the same structure, changed if random words tell the
+    # two apart, and otherwise the solver decides; an undecided input counts as changed.
+    added, changed, renamed, undecided = [], set(), [], []
+    for name, source in sorted(new.source.items()):
+        if source not in old_by_source:
+            added.append(name)
+            continue
+        old_name = old_by_source[source]
+        if old_name != name:
+            renamed.append((old_name, name))
+        old_inputs = old.register_inputs(old_name)
+        new_inputs = new.register_inputs(name)
+        if set(old_inputs) != set(new_inputs):
+            changed.add(name)
+            continue
+        for pin, net in new_inputs.items():
+            if old.shape(old_inputs[pin]) == new.shape(net):
+                continue
+            if old.signature(old_inputs[pin]) != new.signature(net):
+                changed.add(name)
+            else:
+                undecided.append((name, old_inputs[pin], net))
+    if undecided:
+        found = differing([(o, n) for _, o, n in undecided], old, new, args.solver)
+        changed |= {name for name, o, n in undecided if (o, n) in found}
+    changed = sorted(changed)
+    print(f"register inputs decided by the solver: {len(undecided)}")
+    new_sources = set(new.source.values())
+    removed = [name for source, name in old_by_source.items() if source not in new_sources]
+    if renamed:
+        raise NetlistError(f"registers renamed by synthesis: {renamed[:4]}")
+    if removed:
+        raise NetlistError(f"registers removed by the patch: {removed[:4]}")
+
+    # Ports and macro inputs must keep their functions
+    endpoints = []
+    for name, (master, pins) in new.instances.items():
+        if not cells[master].get("macro"):
+            continue
+        old_master, old_pins = old.instances[name]
+        for pin, bits in pins.items():
+            if cells[master]["pins"].get(pin) == "input":
+                for index, bit in enumerate(bits):
+                    endpoints.append((f"{name}/{pin}[{index}]", old.net(old_pins[pin][index]), new.net(bit)))
+    for port, direction in new.ports.items():
+        if direction == "output":
+            for bit in new.port_bits[port]:
+                endpoints.append((bit, old.net(bit), new.net(bit)))
+    endpoints = [(label, o, n) for label, o, n in endpoints if old.shape(o) != new.shape(n)]
+    found = differing([(o, n) for _, o, n in endpoints], old, new, args.solver) if endpoints else []
+    for label, o, n in endpoints:
+        if (o, n) in found:
+            raise NetlistError(f"{label} changes, which the ECO does not cover")
+
+    # NEW CONES
+    # Every combinational cell behind the data pins of added and changed registers.
+    cone, order, nets = set(), [], {}
+    leaves = {}
+
+    def visit(net):
+        if net in nets or net.startswith("1'b"):
+            return
+        driver = new.driver.get(net)
+        if driver is None:
+            raise NetlistError(f"undriven net {net} in a changed cone")
+        name, pin, _ = driver
+        if name == "port" or new.boundary(name):
+            leaves[net] = driver
+            nets[net] = None
+            return
+        nets[net] = None
+        if name in cone:
+            return
+        cone.add(name)
+        for input_net in new.register_inputs(name).values():
+            visit(input_net)
+        order.append(name)
+
+    targets = added + changed
+    for name in targets:
+        for pin, net in new.register_inputs(name).items():
+            if pin in args.clock_pins and name in changed:
+                continue
+            if pin in args.clock_pins:
+                continue
+            visit(net)
+
+    # Loads of added registers must all be inside the patch
+    for name in added:
+        master, pins = new.instances[name]
+        for pin, bits in pins.items():
+            if cells[master]["pins"].get(pin) == "output" and bits:
+                for load, load_pin, _ in new.loads.get(new.net(bits[0]), []):
+                    if load not in cone and load not in targets:
+                        raise NetlistError(f"{name} drives {load}/{load_pin}, outside the patch")
+
+    # TCL PATCH
+    internal = {net: f"eco_net_{index}" for index, net in enumerate(sorted(n for n in nets if n not in leaves))}
+
+    def reference(net):
+        if net.startswith("1'b"):
+            return f"const {net[-1]}"
+        if net in internal:
+            return f"new {internal[net]}"
+        name, pin, _ = leaves[net]
+        if name == "port":
+            return f"port {{{pin}}}"
+        if name in added:
+            return f"added {{{name}}} {pin}"
+        return f"instance {{{old_by_source.get(new.label(name), name)}}} {pin}"
+
+    with open(args.output, "w") as out:
+        out.write(f"# generated by flow/eco_cones.py from {os.path.basename(args.old)} and {args.new.split('/')[-1]}\n")
+        out.write(f"set eco_changed {tcl_list(changed)}\n")
+        out.write(f"set eco_added {{\n")
+        for name in added:
+            master, pins = new.instances[name]
+            siblings = {}
+            clock_nets = {pin: new.net(pins[pin][0]) for pin in args.clock_pins if pins.get(pin)}
+            candidates = [load for load, load_pin, _ in new.loads.get(clock_nets[args.clock_pins[0]], [])
+                          if load_pin == args.clock_pins[0] and load not in added and new.boundary(load)
+                          and all(new.net(new.instances[load][1].get(pin, [""])[0]) == net
+                                  for pin, net in clock_nets.items())]
+            if not candidates:
+                raise NetlistError(f"no register shares the clock and reset of {name}")
+            # The register beside it is the one whose data cone reads most of the same inputs
+            reads = cone_leaves(new, new.register_inputs(name)["D"])
+            sibling = max(sorted(candidates), key=lambda other: len(reads & cone_leaves(
+                new, new.register_inputs(other)["D"])))
+            siblings = {pin: sibling for pin in clock_nets}
+            out.write(f"  {{{name}}} {master} {{")
+            out.write(" ".join(f"{pin} {{{sibling}}}" for pin, sibling in siblings.items()))
+            out.write("}\n")
+        out.write("}\n")
+        out.write("set eco_cells {\n")
+        for name in order:
+            master, pins = new.instances[name]
+            out.write(f"  {{{name}}} {master} {{\n")
+            for pin, bits in pins.items():
+                if bits:
+                    out.write(f"    {pin} {{{reference(new.net(bits[0]))}}}\n")
+            out.write("  }\n")
+        out.write("}\n")
+        out.write("set eco_register_pins {\n")
+        for name in targets:
+            for pin, net in new.register_inputs(name).items():
+                if pin in args.clock_pins:
+                    continue
+                out.write(f"  {{{name}}} {pin} {{{reference(net)}}}\n")
+        out.write("}\n")
+
+    with open(args.summary, "w") as out:
+        out.write(f"registers added {len(added)}\n")
+        out.write(f"registers changed {len(changed)}\n")
+        out.write(f"cells in new cones {len(order)}\n")
+        out.write(f"cone inputs {len(leaves)}\n")
+        for name in added:
+            out.write(f"added {name}\n")
+        for name in changed:
+            out.write(f"changed {name}\n")
+    print("".join(open(args.summary).readlines()[:4]), end="")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except NetlistError as error:
+        sys.exit(f"eco_cones: {error}")
