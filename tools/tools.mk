@@ -69,7 +69,6 @@ export PNR_CTS_BOUNDS = -max_skew $$(CTS_MAX_SKEW) $$(if $$(CTS_MAX_SLEW),-max_s
 export PNR_ROUTED_REPAIR_TCL     = $(TOOLS_DIR)/routed_repair.tcl
 export PNR_SETTINGS_TCL          = $(TOOLS_DIR)/router_settings.tcl
 export PNR_ROUTED_REPAIR_TOP_TCL = $(TOOLS_DIR)/routed_repair_top.tcl
-export PNR_ECO_REPAIR_TCL        = $(TOOLS_DIR)/eco_repair.tcl
 
 tool-versions:
 	@$(SYNTH_EXE) --version
