@@ -7,6 +7,24 @@ crosses a partition edge therefore has two owners, and the port budgets decide w
 are spent. A budget is an input or output delay counted from the mean vclk arrival at the level's own registers, as
 signoff's ``at_mean_arrival`` gives it, so that it follows the built clock tree.
 
+Reference arrival
+=================
+
+The port budgets of the specification count from the mean clock arrival at the registers of the level that owns the
+ports. For ``epd_quad`` these are the partition's own registers. For ``esraj_epd`` they are the top's own registers,
+with the partitions read through their timing views, so that no register inside a partition is among them.
+
+We use this reference because sign-off judges the port limits against it. Sign-off times each level on its own
+layout, with memories and partitions read through their Liberty views, and its constraint helper counts every budget
+from the register nearest that level's mean arrival, at each corner. The constraints delivered for chip integration
+name the same registers, so the chip times the block's ports against the same reference.
+
+The project's flat timing check reads both levels as one design. Left to itself, the helper would then average over
+the partitions' registers as well, and could pick a register inside a partition, whose clock path shares less of the
+tree with the top's port registers. The check therefore first finds each clock's register on the top alone, with the
+partitions by their views, and reads the constraints with those registers in place of the helper (run record *F1:
+reference of the flat timing check*).
+
 Clock arrival
 =============
 

@@ -21,6 +21,7 @@ CHECK_QUAD_LOGS    ?= $(QUAD)/logs/ihp-sg13g2/epd_quad/base/*.log
 CHECK_TOP_LOGS     ?= $(TOP)/logs/ihp-sg13g2/esraj_epd/base/*.log
 CHECK_QUAD_SPEF    ?=
 CHECK_TOP_SPEF     ?=
+CHECK_QUAD_VIEWS   ?= $(QUAD_ABSTRACT)/epd_quad_%corner%.lib
 CHECK_CLOCK_TREE   ?= 0
 
 # One corner per session, because a session with several corners mixes
@@ -38,6 +39,8 @@ SIMULATOR_SCRIPT  = $(wildcard $(firstword $(FOUR_STATE_SIM)))
 corner_files      = $(sort $(foreach corner,slow fast,$(subst %corner%,$(corner),$(1))))
 FLAT_INPUTS       = $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST) $(call corner_files,$(CHECK_TOP_SPEF) $(CHECK_QUAD_SPEF)) \
                     $(CHECK_LIBS_slow) $(CHECK_LIBS_fast) $(TOP_CONSTRAINTS) scripts/flat_design.tcl
+FLAT_TIMING_INPUTS  = $(FLAT_INPUTS) scripts/flat_timing.tcl \
+                      $(if $(filter 1,$(CHECK_CLOCK_TREE)),$(call corner_files,$(CHECK_QUAD_VIEWS)) flow/handoff_sdc.py)
 CLOCK_REPORT_INPUTS = $(FLAT_INPUTS) scripts/clock_report.tcl scripts/clock_report.py scripts/netlist.py
 HOLD_BUFFER_INPUTS  = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef \
                       scripts/hold_buffers.py scripts/lef.py
@@ -49,9 +52,10 @@ SCAN_SHIFT_INPUTS = $(CHECK_LIBS_slow) scripts/scan_shift.py scripts/netlist.py 
 checks: flat-timing clock-report hold-buffers reset-x reset-x-netlist scan-shift power-bench
 
 # FLAT SESSIONS
-# $(call flat_sessions,SCRIPT,DIR,PROPAGATED) runs SCRIPT once for each mode
-# and corner on both levels read as one design, and fails after the last
-# session if any of them failed.
+# $(call flat_sessions,SCRIPT,DIR,PROPAGATED[,SDC_DIR]) runs SCRIPT once for
+# each mode and corner on both levels read as one design, with the modes'
+# constraints from SDC_DIR (default constraints/esraj_epd), and fails after
+# the last session if any of them failed.
 define flat_sessions
 	mkdir -p $(2)
 	status=0; for mode in func shift; do for corner in slow fast; do \
@@ -59,18 +63,51 @@ define flat_sessions
 	  ( FLAT_TOP=esraj_epd FLAT_PARTITIONS="$(PARTITIONS)" FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	    FLAT_PARTITION_NETLIST=$(CHECK_QUAD_NETLIST) FLAT_TOP_SPEF=$(subst %corner%,$$corner,$(CHECK_TOP_SPEF)) \
 	    FLAT_PARTITION_SPEF=$(subst %corner%,$$corner,$(CHECK_QUAD_SPEF)) FLAT_PROPAGATED=$(3) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	    FLAT_SDC=constraints/esraj_epd/$$mode.sdc FLAT_LIBS="$$libs" CLOCK_ARRIVALS=$(2)/$${mode}_$$corner.txt \
-	    $(call layout_script,$(1),$(2)/$${mode}_$$corner.log) ) > /dev/null || status=1; \
+	    FLAT_SDC=$(or $(4),constraints/esraj_epd)/$$mode.sdc FLAT_LIBS="$$libs" CLOCK_ARRIVALS=$(2)/$${mode}_$$corner.txt \
+	    FLAT_FIGURES=$(2)/figures.txt $(call layout_script,$(1),$(2)/$${mode}_$$corner.log) ) > /dev/null || status=1; \
 	  sed -n 's/^FIGURE //p; /^FLAT-ERROR/p; /^FLAT: /p' $(2)/$${mode}_$$corner.log; \
 	done; done; exit $$status
 endef
 
+# PORT BUDGET REFERENCES
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, which sign-off finds with the partitions read through their
+# views. Read flat, the constraints' helper would take the partitions'
+# registers into that mean as well. $(call flat_references,DIR) therefore
+# finds the register of each clock, mode and corner on the top alone, and
+# copies the modes' constraints into DIR/sdc with those registers in place of
+# the helper.
+define flat_references
+	mkdir -p $(1)/references
+	for mode in func shift; do for corner in slow fast; do \
+	  case $$corner in slow) libs="$(CHECK_LIBS_slow)" ;; fast) libs="$(CHECK_LIBS_fast)" ;; esac; \
+	  FLAT_TOP=esraj_epd FLAT_PARTITIONS="$(PARTITIONS)" FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  FLAT_PARTITION_VIEWS=$(subst %corner%,$$corner,$(CHECK_QUAD_VIEWS)) \
+	  FLAT_TOP_SPEF=$(subst %corner%,$$corner,$(CHECK_TOP_SPEF)) FLAT_PROPAGATED=1 FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_SDC=constraints/esraj_epd/$$mode.sdc FLAT_LIBS="$$libs" FLAT_REFERENCES=$(1)/references/$${mode}_$$corner.txt \
+	    $(call layout_script,scripts/flat_timing.tcl,$(1)/references/$${mode}_$$corner.log); \
+	  sed -n '/^FLAT-ERROR/p; s/^FLAT: /FLAT: '$$mode' '$$corner' /p' $(1)/references/$${mode}_$$corner.log; \
+	done; done
+	$(PYTHON) flow/handoff_sdc.py constraints/esraj_epd/func.sdc constraints/esraj_epd/shift.sdc --out $(1)/sdc \
+	  --helper mean_arrival.tcl --arrivals $(1)/references/*.txt --corners slow fast \
+	  --external /opt/signoff/sdc.tcl=mean_arrival.tcl
+endef
+
 # FLAT TIMING
+# Before the tree the clocks are ideal and every budget counts from the clock
+# edge, so the constraints are read as they stand. The figures file names
+# the inputs, so that runs on other layouts of the top can be set beside it.
 define flat_timing
 	rm -rf $(CHECKS)/flat_timing
-	$(call flat_sessions,scripts/flat_timing.tcl,$(CHECKS)/flat_timing,$(CHECK_CLOCK_TREE))
+	mkdir -p $(CHECKS)/flat_timing
+	printf 'input %s\n' "top_netlist $(CHECK_TOP_NETLIST)" "partition_netlist $(CHECK_QUAD_NETLIST)" \
+	  "top_spef $(or $(CHECK_TOP_SPEF),none)" "partition_spef $(or $(CHECK_QUAD_SPEF),none)" \
+	  "partition_views $(if $(filter 1,$(CHECK_CLOCK_TREE)),$(CHECK_QUAD_VIEWS),none)" > $(CHECKS)/flat_timing/figures.txt
+	$(if $(filter 1,$(CHECK_CLOCK_TREE)),$(call flat_references,$(CHECKS)/flat_timing))
+	$(call flat_sessions,scripts/flat_timing.tcl,$(CHECKS)/flat_timing,$(CHECK_CLOCK_TREE),$(FLAT_TIMING_SDC))
 endef
-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
+FLAT_TIMING_SDC = $(if $(filter 1,$(CHECK_CLOCK_TREE)),$(CHECKS)/flat_timing/sdc)
+flat-timing: $(FLAT_TIMING_INPUTS)
 	$(flat_timing)
 
 # CLOCK SKEW, INSERTION AND OFFSETS
@@ -87,13 +124,20 @@ clock-report: $(CLOCK_REPORT_INPUTS)
 	  --aclk-offset-limit 0.3 --partition-offset-limit 0.1 --forwarded-offset-limit 0.3
 
 # HOLD BUFFERS
+# The hold buffers are counted in the DEF by the repair's instance names, and
+# must number exactly what the flow's logs keep once the buffers of a repair
+# that the router took back are left out. A top changed by ECO therefore needs
+# the ECO stage's logs in CHECK_TOP_LOGS as well.
+hold_buffers = $(PYTHON) scripts/hold_buffers.py --taken-back '$(REPAIR_TAKEN_BACK)' --limit 10
 hold-buffers: $(CHECK_QUAD_DEF) $(CHECK_TOP_DEF) $(HOLD_BUFFER_INPUTS)
+	rm -rf $(CHECKS)/hold_buffers
+	mkdir -p $(CHECKS)/hold_buffers
 	status=0; \
-	$(PYTHON) scripts/hold_buffers.py --level epd_quad --def $(CHECK_QUAD_DEF) \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) --logs '$(CHECK_QUAD_LOGS)' --limit 10 || status=1; \
-	$(PYTHON) scripts/hold_buffers.py --level esraj_epd --def $(CHECK_TOP_DEF) \
+	$(hold_buffers) --level epd_quad --def $(CHECK_QUAD_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) \
+	  --logs '$(CHECK_QUAD_LOGS)' --out $(CHECKS)/hold_buffers/epd_quad.txt || status=1; \
+	$(hold_buffers) --level esraj_epd --def $(CHECK_TOP_DEF) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef \
-	  --logs '$(CHECK_TOP_LOGS)' --limit 10 || status=1; \
+	  --logs '$(CHECK_TOP_LOGS)' --out $(CHECKS)/hold_buffers/esraj_epd.txt || status=1; \
 	exit $$status
 
 # HOLD BY EXPOSURE
@@ -158,25 +202,30 @@ power_bench       = $(PYTHON) scripts/power_bench.py --design designs/esraj_epd.
 power-bench: $(RTL_FILES) tb/epd_power_check.sv
 	$(power_bench) --out $(CHECKS)/power_bench
 
-# RECORD PIN WITHOUT ITS RESET
-# report_pin_q of the record control loading pin_q in reset as well, the one
-# mutant that no bench run catches. The top, partitions as black boxes, is
+# RECORD CONTROL WITHOUT A VCLK RESET
+# Two registers of the record control that no bench run can tell from the RTL
+# without their vclk reset: report_pin_q loading pin_q in reset as well, and
+# lms_dout_q loading lms_read_q. The top, partitions as black boxes, is
 # synthesized from a copy of the RTL so changed and proved from reset against
-# the RTL in functional mode. The control target runs the same job on an
-# unchanged copy, and the fault target on a pin field that never loads, so
-# that the job is seen to prove and to refute.
+# the RTL in functional mode. The small job of report_pin_q boxes every block
+# but the clock and reset generation and the record control, so that the
+# record control's inputs from those blocks are free. The control target runs
+# the job on an unchanged copy, and the fault target on a pin field that never
+# loads, so that the job is seen to prove and to refute.
 REPORT_PIN       := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/checks/report_pin
 REPORT_PIN_RESETS = rst_vclk_n=0 rst_aclk_n=0 rst_mclk_n=0
+REPORT_PIN_BOXES  = epd_quad
+REPORT_PIN_SMALL  = epd_quad epd_pattern_stage epd_output_stage epd_capture_fifo epd_lms epd_regs
 
-# $(call prove_report_pin,NAME,FIND,REPLACE)
+# $(call prove_report_pin,NAME,BOXES,FIND,REPLACE)
 define prove_report_pin
 	rm -rf $(REPORT_PIN)/$(1) && mkdir -p $(REPORT_PIN)/$(1)/rtl $(REPORT_PIN)/$(1)/job/in
 	cp $(RTL_FILES) $(REPORT_PIN)/$(1)/rtl/
-	$(if $(2),$(PYTHON) scripts/plant_fault.py text --find "$(2)" --replace "$(3)" \
+	$(if $(3),$(PYTHON) scripts/plant_fault.py text --find "$(3)" --replace "$(4)" \
 	  $(RTL_DIR)/epd_record_ctrl.sv $(REPORT_PIN)/$(1)/rtl/epd_record_ctrl.sv)
 	$(call synthesize,esraj_epd,$(REPORT_PIN)/$(1)/synth,$(abspath $(TOP_SDC)),\
-	  $(patsubst $(RTL_DIR)/%,$(REPORT_PIN)/$(1)/rtl/%,$(RTL_FILES)),epd_quad,$(TOP_LIBS),$(TOP_LEFS))
-	$(call reference,esraj_epd,$(REPORT_PIN)/$(1)/job/in/ref.v,$(RTL_FILES),epd_quad,$(TOP_LIBS),scan_out)
+	  $(patsubst $(RTL_DIR)/%,$(REPORT_PIN)/$(1)/rtl/%,$(RTL_FILES)),$(2),$(TOP_LIBS),$(TOP_LEFS))
+	$(call reference,esraj_epd,$(REPORT_PIN)/$(1)/job/in/ref.v,$(RTL_FILES),$(2),$(TOP_LIBS),scan_out)
 	$(PYTHON) scripts/remove_ports.py $(REPORT_PIN)/$(1)/synth/netlist.v $(REPORT_PIN)/$(1)/job/in/net.v \
 	  --port scan_out
 	cp -r $(REPORT_PIN)/$(1)/synth/stages $(REPORT_PIN)/$(1)/job/in/stages
@@ -184,13 +233,17 @@ define prove_report_pin
 	  $(REPORT_PIN_RESETS),$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_LIBS))
 endef
 
-.PHONY: prove-report-pin prove-report-pin-control prove-report-pin-fault
+.PHONY: prove-report-pin prove-report-pin-small prove-report-pin-control prove-report-pin-fault prove-lms-dout
 prove-report-pin: $(RTL_FILES)
-	$(call prove_report_pin,mutant,report_pin_q <= '0;,report_pin_q <= pin_q;)
+	$(call prove_report_pin,mutant,$(REPORT_PIN_BOXES),report_pin_q <= '0;,report_pin_q <= pin_q;)
+prove-report-pin-small: $(RTL_FILES)
+	$(call prove_report_pin,small,$(REPORT_PIN_SMALL),report_pin_q <= '0;,report_pin_q <= pin_q;)
 prove-report-pin-control: $(RTL_FILES)
-	$(call prove_report_pin,control)
+	$(call prove_report_pin,control,$(REPORT_PIN_BOXES))
 prove-report-pin-fault: $(RTL_FILES)
-	$(call prove_report_pin,fault,report_pin_q <= pin_q;,report_pin_q <= '0;)
+	$(call prove_report_pin,fault,$(REPORT_PIN_BOXES),report_pin_q <= pin_q;,report_pin_q <= '0;)
+prove-lms-dout: $(RTL_FILES)
+	$(call prove_report_pin,lms_dout,$(REPORT_PIN_BOXES),lms_dout_q      <= 1'b0;,lms_dout_q      <= lms_read_q;)
 
 # SCAN SHIFT
 # Chains are traced in the stitched netlists from each scan output back to

@@ -30,10 +30,23 @@ foreach lib $flat_libs {
 
 # NETLISTS
 # The partition netlist defines the module that the top instantiates, so the
-# partition's timing view must not be among the libraries.
+# partition's timing view must not be among the libraries. With
+# FLAT_PARTITION_VIEWS the top is read alone and the partitions through that
+# view, as sign-off reads them.
 set flat_top [flat_setting FLAT_TOP]
 set flat_partitions [flat_setting FLAT_PARTITIONS]
-foreach netlist [list [flat_setting FLAT_TOP_NETLIST] [flat_setting FLAT_PARTITION_NETLIST]] {
+set flat_views [flat_setting FLAT_PARTITION_VIEWS none]
+set flat_netlists [list [flat_setting FLAT_TOP_NETLIST]]
+if {$flat_views eq "none"} {
+  lappend flat_netlists [flat_setting FLAT_PARTITION_NETLIST]
+} else {
+  foreach lib $flat_views {
+    if {[catch {read_liberty [flat_file $lib]} message]} {
+      flat_fail "read_liberty $lib: $message"
+    }
+  }
+}
+foreach netlist $flat_netlists {
   if {[catch {read_verilog [flat_file $netlist]} message]} {
     flat_fail "read_verilog $netlist: $message"
   }
@@ -51,17 +64,24 @@ foreach instance $flat_partitions {
   if {[llength $cell] != 1} {
     flat_fail "no partition instance $instance in $flat_top"
   }
-  if {![get_property $cell is_hierarchical]} {
+  if {$flat_views eq "none" && ![get_property $cell is_hierarchical]} {
     flat_fail "$instance is not linked to the partition netlist"
+  }
+  if {$flat_views ne "none" && [get_property $cell is_hierarchical]} {
+    flat_fail "$instance is not linked to the partition's timing view"
   }
 }
 
 # PARASITICS
 # Without both SPEF files the wires have no delay: that is the placed stage,
-# before extraction, and the report says so.
+# before extraction, and the report says so. A partition read through its
+# view takes no SPEF, because the view holds its wires.
 set flat_top_spef [flat_setting FLAT_TOP_SPEF none]
 set flat_partition_spef [flat_setting FLAT_PARTITION_SPEF none]
-if {($flat_top_spef eq "none") != ($flat_partition_spef eq "none")} {
+set flat_spef_instances $flat_partitions
+if {$flat_views ne "none"} {
+  set flat_spef_instances {}
+} elseif {($flat_top_spef eq "none") != ($flat_partition_spef eq "none")} {
   flat_fail "FLAT_TOP_SPEF and FLAT_PARTITION_SPEF go together"
 }
 set flat_parasitics none
@@ -69,7 +89,7 @@ if {$flat_top_spef ne "none"} {
   if {[catch {read_spef [flat_file $flat_top_spef]} message]} {
     flat_fail "read_spef $flat_top_spef: $message"
   }
-  foreach instance $flat_partitions {
+  foreach instance $flat_spef_instances {
     if {[catch {read_spef -path $instance [flat_file $flat_partition_spef]} message]} {
       flat_fail "read_spef -path $instance $flat_partition_spef: $message"
     }
@@ -81,10 +101,21 @@ if {$flat_top_spef ne "none"} {
 if {[flat_setting FLAT_PROPAGATED 0]} {
   set ::clock_tree_built 1
 }
+# Constraints whose port budgets count from registers found beforehand name
+# them by corner.
+set ::sdc_corner [flat_setting FLAT_CORNER]
 if {[catch {with_output_to_variable sdc_messages { read_sdc [flat_file [flat_setting FLAT_SDC]] }} message]} {
   flat_fail "read_sdc: $message"
 }
 # A constraint that matches nothing would leave its paths timed wrongly.
+# With the partitions by their views, the timer warns that the partition pins
+# held constant (scan_en, test_mode, unused tap_wdata bits) may switch gates
+# inside a view together. That only touches paths inside the partitions, which
+# such a session does not time, so the warning is let through there.
+if {$flat_views ne "none"} {
+  regsub -all -line {^\[WARNING STA-3793\] tied pins may make gates within a model switch as one.*$} \
+    $sdc_messages "" sdc_messages
+}
 if {[regexp {WARNING|ERROR} $sdc_messages]} {
   puts $sdc_messages
   flat_fail "the constraints did not apply cleanly"
@@ -132,5 +163,6 @@ if {$flat_parasitics eq "spef"} {
     flat_fail "[llength $missing] switching drivers have no parasitics, such as [lrange $missing 0 4]"
   }
 }
-puts "FLAT: $flat_top with [llength $flat_partitions] partitions, parasitics $flat_parasitics,\
+set flat_partitions_read [expr {$flat_views eq "none" ? "partitions" : "partitions by their views"}]
+puts "FLAT: $flat_top with [llength $flat_partitions] $flat_partitions_read, parasitics $flat_parasitics,\
   propagated clocks [flat_setting FLAT_PROPAGATED 0]"

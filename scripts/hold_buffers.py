@@ -36,15 +36,27 @@ def read_components(path):
     raise Failure(f"{path}: no COMPONENTS section")
 
 
-def inserted_hold_buffers(patterns):
+def logged_hold_buffers(patterns, taken_back):
+    """Hold buffers that the repairs logged, and those of them that a repair taken back removed again."""
     paths = sorted({path for pattern in patterns for path in glob.glob(pattern)})
     if not paths:
         raise Failure(f"no flow logs match {patterns}")
-    total = 0
+    inserted = dropped = 0
     for path in paths:
+        # A repair that was taken back loses the buffers logged since its command line.
+        pending = 0
         with open(path, errors="replace") as log:
-            total += sum(int(count) for count in re.findall(r"Inserted (\d+) hold buffers", log.read()))
-    return total, len(paths)
+            for line in log:
+                if line.startswith("repair_timing"):
+                    pending = 0
+                elif taken_back in line:
+                    dropped += pending
+                    pending = 0
+                else:
+                    count = sum(int(found) for found in re.findall(r"Inserted (\d+) hold buffers", line))
+                    inserted += count
+                    pending += count
+    return inserted, dropped, len(paths)
 
 
 def main():
@@ -53,11 +65,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--logs", nargs="+", required=True, help="flow logs (patterns) that count inserted hold buffers")
+    parser.add_argument("--taken-back", required=True, help="the router's log message for a repair that it undid")
     parser.add_argument("--name", default=r"hold\d+", help="instance names the repair gives hold buffers")
     parser.add_argument("--limit", type=float, required=True, help="percent")
+    parser.add_argument("--out", help="file to write the inputs and the figure to")
     args = parser.parse_args()
 
     try:
+        if not args.taken_back.strip():
+            raise Failure("no log message for a repair taken back")
         masters = read_macros(args.lef)
         components = read_components(args.def_file)
         hold_name = re.compile(args.name)
@@ -69,28 +85,33 @@ def main():
             if masters[master].cell_class != ["CORE"]:
                 continue
             cell_area += masters[master].area
-            if hold_name.fullmatch(name.rsplit("/", 1)[-1]):
+            if hold_name.fullmatch(name):
                 hold_area += masters[master].area
                 hold_count += 1
         if cell_area <= 0:
             raise Failure(f"{args.def_file} has no standard cells")
 
-        # The count in the design must fit what the repair logged, so that a
-        # change of naming cannot pass as zero hold buffers.
-        inserted, logs = inserted_hold_buffers(args.logs)
-        if hold_count > inserted:
-            raise Failure(f"{hold_count} cells named like hold buffers, but the {logs} logs insert only {inserted}")
-        if inserted and not hold_count:
-            raise Failure(f"the {logs} logs insert {inserted} hold buffers, and none is found by name")
+        # The layout must hold exactly the buffers that the repairs kept, so
+        # that a change of naming cannot pass as fewer hold buffers.
+        inserted, dropped, logs = logged_hold_buffers(args.logs, args.taken_back)
+        kept = inserted - dropped
+        if hold_count != kept:
+            raise Failure(f"{args.def_file} holds {hold_count} cells named like hold buffers, but the {logs} logs "
+                          f"keep {kept} ({inserted} inserted, {dropped} in repairs taken back)")
     except (Failure, OSError, ValueError, re.error) as error:
         print(f"hold_buffers: FAIL: {error}")
         return 1
 
     share = 100 * hold_area / cell_area
     verdict = "PASS" if share < args.limit else "FAIL"
-    print(f"hold_buffers: {args.level}: {hold_count} hold buffers of {inserted} inserted, {hold_area:.1f} um2 "
-          f"of {cell_area:.1f} um2 standard cells")
-    print(f"hold_buffer_share_pct_{args.level} {share:.2f} {args.limit:.2f} {verdict}")
+    lines = [f"hold_buffers: {args.level}: {hold_count} hold buffers in {args.def_file}, {hold_area:.1f} um2 of "
+             f"{cell_area:.1f} um2 standard cells (the logs insert {inserted}, {dropped} of them in repairs "
+             f"taken back)",
+             f"hold_buffer_share_pct_{args.level} {share:.2f} {args.limit:.2f} {verdict}"]
+    print("\n".join(lines))
+    if args.out:
+        with open(args.out, "w") as out:
+            out.write("\n".join(lines) + "\n")
     return 0 if verdict == "PASS" else 1
 
 

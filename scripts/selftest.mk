@@ -7,11 +7,11 @@ SELFTEST       := $(BUILD)/selftest
 EXPECT_FAILURE  = scripts/expect_failure.sh
 
 .PHONY: selftest selftest-floorplan selftest-flow-logs selftest-hold-buffers selftest-flat-timing \
-        selftest-flat-timing-spef selftest-clock-report selftest-hold-analysis selftest-liberty-check \
-        selftest-handoff-gds selftest-handoff-views selftest-handoff-names selftest-handoff-sdc
+        selftest-flat-timing-spef selftest-flat-timing-reference selftest-clock-report selftest-hold-analysis \
+        selftest-liberty-check selftest-handoff-gds selftest-handoff-views selftest-handoff-names selftest-handoff-sdc
 selftest: selftest-floorplan selftest-flow-logs selftest-hold-buffers selftest-flat-timing \
-          selftest-flat-timing-spef selftest-clock-report selftest-reset-x selftest-scan-shift \
-          selftest-scan-chain-cut selftest-antenna-strict selftest-correlation selftest-power \
+          selftest-flat-timing-spef selftest-flat-timing-reference selftest-clock-report selftest-reset-x \
+          selftest-scan-shift selftest-scan-chain-cut selftest-antenna-strict selftest-correlation selftest-power \
           selftest-hold-analysis selftest-liberty-check selftest-handoff-gds selftest-handoff-views \
           selftest-handoff-names selftest-handoff-sdc
 
@@ -49,9 +49,8 @@ selftest-hold-buffers: $(QUAD_FINAL)/epd_quad.def $(PLATFORM_DIR)/lef/sg13g2_std
 	sed -E 's/^( *- hold[0-9]+ )sg13g2_[a-z0-9_]+/\1sg13g2_buf_16/' $< > $(SELFTEST)/hold_buffers/epd_quad.def
 	$(call changed,$<,$(SELFTEST)/hold_buffers/epd_quad.def)
 	$(EXPECT_FAILURE) hold-buffers $(SELFTEST)/hold_buffers/check.log \
-	  $(PYTHON) scripts/hold_buffers.py --level epd_quad --def $(SELFTEST)/hold_buffers/epd_quad.def \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) --logs '$(QUAD)/logs/ihp-sg13g2/epd_quad/base/*.log' \
-	  --limit 10
+	  $(hold_buffers) --level epd_quad --def $(SELFTEST)/hold_buffers/epd_quad.def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) --logs '$(QUAD)/logs/ihp-sg13g2/epd_quad/base/*.log'
 
 # FLAT TIMING: every buffer of the routed partition turned into a delay cell,
 # whose pins have the same names, so that the parasitics still apply
@@ -60,7 +59,10 @@ selftest-hold-buffers: $(QUAD_FINAL)/epd_quad.def $(PLATFORM_DIR)/lef/sg13g2_std
 # purpose. The real inputs are prerequisites of the self-tests.
 FINAL_FLAT_INPUTS = $(QUAD_FINAL)/epd_quad.v $(TOP_FINAL)/esraj_epd.v $(TOP_FINAL)/esraj_epd_slow.spef $(TOP_FINAL)/esraj_epd_fast.spef \
                     $(CHECK_LIBS_slow) $(CHECK_LIBS_fast) $(TOP_CONSTRAINTS) scripts/flat_design.tcl
-selftest-flat-timing: $(FINAL_FLAT_INPUTS) $(QUAD_FINAL)/epd_quad_slow.spef $(QUAD_FINAL)/epd_quad_fast.spef scripts/flat_timing.tcl $(EXPECT_FAILURE)
+FLAT_TIMING_SELFTEST_INPUTS = $(FINAL_FLAT_INPUTS) $(QUAD_ABSTRACT)/epd_quad_slow.lib \
+                              $(QUAD_ABSTRACT)/epd_quad_fast.lib flow/handoff_sdc.py scripts/flat_timing.tcl \
+                              $(EXPECT_FAILURE)
+selftest-flat-timing: $(FLAT_TIMING_SELFTEST_INPUTS) $(QUAD_FINAL)/epd_quad_slow.spef $(QUAD_FINAL)/epd_quad_fast.spef
 	mkdir -p $(SELFTEST)/flat_timing
 	sed -E 's/^( *)sg13g2_buf_[0-9]+ /\1sg13g2_dlygate4sd3_1 /' $(QUAD_FINAL)/epd_quad.v \
 	  > $(SELFTEST)/flat_timing/epd_quad.v
@@ -71,7 +73,7 @@ selftest-flat-timing: $(FINAL_FLAT_INPUTS) $(QUAD_FINAL)/epd_quad_slow.spef $(QU
 	  CHECK_QUAD_SPEF=$(QUAD_FINAL)/epd_quad_%corner%.spef CHECK_TOP_SPEF=$(TOP_FINAL)/esraj_epd_%corner%.spef
 
 # FLAT TIMING: the partition's parasitics missing, a figure it cannot compute
-selftest-flat-timing-spef: $(FINAL_FLAT_INPUTS) scripts/flat_timing.tcl $(EXPECT_FAILURE)
+selftest-flat-timing-spef: $(FLAT_TIMING_SELFTEST_INPUTS)
 	mkdir -p $(SELFTEST)/flat_timing_spef
 	$(EXPECT_FAILURE) flat-timing-spef $(SELFTEST)/flat_timing_spef/check.log \
 	  $(MAKE) -s --no-print-directory selftest-flat-timing-run CHECKS=$(SELFTEST)/flat_timing_spef/checks \
@@ -80,6 +82,20 @@ selftest-flat-timing-spef: $(FINAL_FLAT_INPUTS) scripts/flat_timing.tcl $(EXPECT
 .PHONY: selftest-flat-timing-run
 selftest-flat-timing-run:
 	$(flat_timing)
+
+# FLAT TIMING: the constraints read as they stand on the routed levels, so
+# that the port budgets would count from the mean over the partitions'
+# registers as well
+selftest-flat-timing-reference: $(FLAT_TIMING_SELFTEST_INPUTS) $(QUAD_FINAL)/epd_quad_slow.spef \
+                                $(QUAD_FINAL)/epd_quad_fast.spef
+	rm -rf $(SELFTEST)/flat_timing_reference
+	$(EXPECT_FAILURE) flat-timing-reference $(SELFTEST)/flat_timing_reference/check.log \
+	  $(MAKE) -s --no-print-directory selftest-flat-timing-reference-run CHECKS=$(SELFTEST)/flat_timing_reference \
+	  CHECK_QUAD_NETLIST=$(QUAD_FINAL)/epd_quad.v CHECK_TOP_NETLIST=$(TOP_FINAL)/esraj_epd.v \
+	  CHECK_QUAD_SPEF=$(QUAD_FINAL)/epd_quad_%corner%.spef CHECK_TOP_SPEF=$(TOP_FINAL)/esraj_epd_%corner%.spef
+.PHONY: selftest-flat-timing-reference-run
+selftest-flat-timing-reference-run:
+	$(call flat_sessions,scripts/flat_timing.tcl,$(CHECKS),1)
 
 # CLOCK REPORT: every u_quad0 sink of the routed top 0.3 ns later at the slow
 # corner in functional mode, with the other arrivals as measured
