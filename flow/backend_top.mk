@@ -104,13 +104,16 @@ clocks-top: $(TOP_FINAL)/esraj_epd.gds
 	done; done
 
 # SIGN-OFF FROM A CLEAN CHECKOUT
-# Both levels to GDS, the partition's views from its routed layout, both
-# sign-off runs (one at a time, the partition first, because the top's levels
-# check reads the partition's run), then the project's own checks on the final
-# netlists, parasitics and clock trees, the top's timing model against the
-# routed top, and the strict antenna check of both GDS files. Every step runs,
-# and the target fails at the end if any of them failed. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv from both runs.
+# Both levels of release 1.0 to GDS, the partition's views from its routed
+# layout, both sign-off runs (one at a time, the partition first, because the
+# top's levels check reads the partition's run), then the project's own checks
+# on the final netlists, parasitics and clock trees, the top's timing model
+# against the routed top, and the strict antenna check of both GDS files.
+# Release 1.1 follows: the ECO on the routed top, its sign-off run, which
+# reads the partition's run too, the check that sign-off's list of removed
+# cells is the stage's own, and the project's checks on the ECO'd top. Every
+# step runs, and the target fails at the end if any of them failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_OUT   := $(BUILD)/signoff
 SIGNOFF_ARGS  ?=
 FINAL_CHECKS   = CHECK_QUAD_NETLIST=$(QUAD)/final/epd_quad.v CHECK_TOP_NETLIST=$(TOP_FINAL)/esraj_epd.v \
@@ -126,4 +129,8 @@ signoff:
 	$(MAKE) -k checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) liberty-check || status=1; \
 	$(MAKE) antenna-strict || status=1; \
+	$(MAKE) final-eco eco-sources || status=1; \
+	signoff run signoff/esraj_epd_eco.toml --out $(SIGNOFF_OUT)/esraj_epd_eco -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-frozen-check || status=1; \
+	$(MAKE) -k checks-eco || status=1; \
 	exit $$status

@@ -41,12 +41,13 @@ $(ECO)/synth/netlist.v: $(ECO_SRC)/rtl.applied $(call stamp,eco-synth,$(TOP_CONS
 # The registers whose next state changes, those that the change adds, and the
 # cells of their new fan-in cones, from both synthesized netlists.
 ECO_LIBERTY     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_LIBS) $(QUAD_ABSTRACT)/epd_quad_slow.lib
-$(ECO)/patch/patch.tcl: $(ECO)/synth/netlist.v $(TOP)/synth/netlist.v $(QUAD_ABSTRACT)/epd_quad_slow.lib \
+$(ECO)/patch/patch.tcl: $(ECO)/synth/netlist.v $(TOP)/synth/netlist.v $(QUAD_ABSTRACT)/epd_quad_slow.lib $(TOP_FINAL)/esraj_epd.def \
                         $(call stamp,eco-patch,flow/eco_cones.py scripts/netlist.py)
 	mkdir -p $(dir $@)
 	$(PYTHON) flow/eco_cones.py --old $(TOP)/synth/netlist.v --new $(ECO)/synth/netlist.v \
 	  --old-registers $(TOP)/synth/registers.tsv --new-registers $(ECO)/synth/registers.tsv \
-	  --liberty $(ECO_LIBERTY) --macros $(RECORD_MEMORY) epd_quad --output $@ --summary $(ECO)/patch/summary.txt
+	  --liberty $(ECO_LIBERTY) --macros $(RECORD_MEMORY) epd_quad --start-def $(TOP_FINAL)/esraj_epd.def \
+	  --output $@ --summary $(ECO)/patch/summary.txt
 
 # ECO STAGE
 # From the routed top of release 1.0 to a filled database of the flow variant
@@ -58,7 +59,7 @@ ECO_HOLD_MARGIN = 0.06
 eco-route: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_1_fill.odb: private FLOW_THREADS = $(TOP_THREADS)
 $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO)/patch/patch.tcl $(TOP)/scan/esraj_epd.chains \
-                             $(call stamp,eco-route,flow/eco.mk flow/eco_top.tcl $(TOOLS_DIR)/eco_repair.tcl flow/layer_rc.tcl \
+                             $(call stamp,eco-route,flow/eco.mk flow/eco_top.tcl $(TOOLS_DIR)/eco_repair.tcl $(TOOLS_DIR)/eco.mk flow/layer_rc.tcl \
                                flow/fastroute.tcl $(TOP_CONSTRAINTS) $(RC_RULES_INPUTS))
 	mkdir -p $(ECO_RESULTS) $(ECO)/scan
 	$(write_rc_rules)
@@ -68,7 +69,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO)/patch/patch.tcl $
 	  $(QUAD_ABSTRACT)/epd_quad_fast.lib" \
 	ECO_START_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_PATCH=$(ECO)/patch/patch.tcl \
 	ECO_CHAINS_IN=$(TOP)/scan/esraj_epd.chains ECO_CHAINS_OUT=$(ECO)/scan/esraj_epd.chains \
-	ECO_ODB=$@ ECO_SDC_OUT=$(ECO_RESULTS)/6_1_fill.sdc ECO_SPEF=$(ECO)/eco_route.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PLACE_DENSITY=0.5 \
+	ECO_ODB=$@ ECO_SDC_OUT=$(ECO_RESULTS)/6_1_fill.sdc ECO_SPEF=$(ECO)/eco_route.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PLACE_DENSITY=0.25 \
 	ECO_ADJUST_METAL2=0.3 ECO_ADJUST_METAL3=0.3 ECO_REMOVED=$(ECO)/removed.txt \
 	ROUTED_RC_RULES=$(RC_RULES_MAX) SLEW_MARGIN=10 CAP_MARGIN=10 MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=Metal5 \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
@@ -103,3 +104,31 @@ $(ECO_DELIVERED): $(ECO_FINAL)/esraj_epd.def
 	$(written_after)
 $(ECO)/scan/esraj_epd.chains: $(ECO_RESULTS)/6_1_fill.odb
 	$(written_after)
+
+# REMOVED CELLS FOR SIGN-OFF
+# The cells of the old cones that the stage removed are the only changes that
+# the ECO's frozen placement allows. Their list is committed; make eco-frozen
+# writes it again from the stage's own list, and eco-frozen-check fails when
+# the committed one differs from what the stage removed.
+ECO_FROZEN_LIST = signoff/esraj_epd_eco.removed.toml
+$(ECO)/removed.txt: $(ECO_RESULTS)/6_1_fill.odb
+	$(written_after)
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(ECO)/removed.txt flow/eco_frozen.py
+	$(PYTHON) flow/eco_frozen.py $< --output $(ECO_FROZEN_LIST)
+eco-frozen-check: $(ECO)/removed.txt flow/eco_frozen.py
+	$(PYTHON) flow/eco_frozen.py $< --output $(ECO)/removed.toml
+	cmp $(ECO)/removed.toml $(ECO_FROZEN_LIST)
+
+# PICTURES OF THE ECO
+# The whole top and the area of the change, with the new cells and nets in one
+# colour and the start's nets that the router moved in another.
+image-eco: $(ECO_FINAL)/esraj_epd_eco.png
+$(ECO_FINAL)/esraj_epd_eco.png: $(ECO_FINAL)/esraj_epd.gds $(TOP_FINAL)/esraj_epd.def \
+                                $(call stamp,image-eco,flow/eco_marks.py flow/save_eco_image.tcl)
+	$(PYTHON) flow/eco_marks.py --start $(TOP_FINAL)/esraj_epd.def --final $(ECO_FINAL)/esraj_epd.def \
+	  --output $(ECO_FINAL)/marks.tcl
+	IMAGE_LEFS="$(STDCELL_LEFS) $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef" IMAGE_DEF=$(ECO_FINAL)/esraj_epd.def \
+	IMAGE_MARKS=$(ECO_FINAL)/marks.tcl IMAGE_PNG=$@ IMAGE_ZOOM_PNG=$(ECO_FINAL)/esraj_epd_eco_zoom.png \
+	IMAGE_RESOLUTION=2.5 IMAGE_ZOOM_RESOLUTION=0.8 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/save_eco_image.tcl > $(ECO_FINAL)/image.log 2>&1

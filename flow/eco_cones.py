@@ -290,6 +290,21 @@ def cone_leaves(design, net, depth=12):
     return found
 
 
+def def_net_names(path):
+    names = {}
+    with open(path) as layout:
+        inside = False
+        for line in layout:
+            if line.startswith("NETS"):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside and line.startswith("    - "):
+                name = line.split()[1]
+                names[name.replace("\\", "")] = name
+    return names
+
+
 def tcl_list(items):
     return "{" + " ".join("{" + item + "}" for item in items) + "}"
 
@@ -305,6 +320,7 @@ def main():
     parser.add_argument("--top", default="esraj_epd")
     parser.add_argument("--clock-pins", nargs="*", default=["CLK", "RESET_B"])
     parser.add_argument("--solver", default="z3")
+    parser.add_argument("--start-def", help="routed start layout, whose nets the patch may reuse")
     parser.add_argument("--output", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -378,6 +394,19 @@ def main():
     cone, order, nets = set(), [], {}
     leaves = {}
 
+    # Logic that the old netlist already has, on a net that the start layout
+    # still holds by the same name, is reused rather than built again.
+    # A net of equal function is found by its random words and confirmed by the solver.
+    reusable, by_word = {}, {}
+    if args.start_def:
+        layout_nets = def_net_names(args.start_def)
+        for net, driver in old.driver.items():
+            if driver[0] != "port" and not old.boundary(driver[0]) and net in layout_nets:
+                reusable.setdefault(old.shape(net), layout_nets[net])
+                by_word.setdefault(old.signature(net), net)
+        layout_to_old = {layout: net for net, layout in layout_nets.items()}
+    reused = {}
+
     def visit(net):
         if net in nets or net.startswith("1'b"):
             return
@@ -389,6 +418,10 @@ def main():
             leaves[net] = driver
             nets[net] = None
             return
+        if new.shape(net) in reusable:
+            reused[net] = reusable[new.shape(net)]
+            nets[net] = None
+            return
         nets[net] = None
         if name in cone:
             return
@@ -398,13 +431,27 @@ def main():
         order.append(name)
 
     targets = added + changed
-    for name in targets:
-        for pin, net in new.register_inputs(name).items():
-            if pin in args.clock_pins and name in changed:
-                continue
-            if pin in args.clock_pins:
-                continue
-            visit(net)
+
+    def visit_targets():
+        for name in targets:
+            for pin, net in new.register_inputs(name).items():
+                if pin not in args.clock_pins:
+                    visit(net)
+
+    visit_targets()
+    if by_word:
+        candidates = [(by_word[new.signature(net)], net) for net in nets
+                      if net not in leaves and net not in reused and new.signature(net) in by_word]
+        found = set(differing(candidates, old, new, args.solver)) if candidates else set()
+        for old_net, net in candidates:
+            if (old_net, net) not in found:
+                reusable[new.shape(net)] = layout_nets[old_net]
+        cone.clear()
+        order.clear()
+        nets.clear()
+        leaves.clear()
+        reused.clear()
+        visit_targets()
 
     # Loads of added registers must all be inside the patch
     for name in added:
@@ -416,13 +463,16 @@ def main():
                         raise NetlistError(f"{name} drives {load}/{load_pin}, outside the patch")
 
     # TCL PATCH
-    internal = {net: f"eco_net_{index}" for index, net in enumerate(sorted(n for n in nets if n not in leaves))}
+    internal = {net: f"eco_net_{index}" for index, net in enumerate(sorted(n for n in nets
+                                                                           if n not in leaves and n not in reused))}
 
     def reference(net):
         if net.startswith("1'b"):
             return f"const {net[-1]}"
         if net in internal:
             return f"new {internal[net]}"
+        if net in reused:
+            return f"net {{{reused[net]}}}"
         name, pin, _ = leaves[net]
         if name == "port":
             return f"port {{{pin}}}"
@@ -470,16 +520,45 @@ def main():
                 out.write(f"  {{{name}}} {pin} {{{reference(net)}}}\n")
         out.write("}\n")
 
+    # Cells of the old cones that nothing else reads, which the stage will remove
+    kept, todo = set(), [layout_to_old[layout] for layout in set(reused.values())]
+    changed_set = set(old_by_source[new.label(name)] for name in changed)
+    for name in old.instances:
+        if old.boundary(name) and name not in changed_set:
+            todo += list(old.register_inputs(name).values())
+    for port, direction in old.ports.items():
+        if direction == "output":
+            todo += [old.net(bit) for bit in old.port_bits[port]]
+    while todo:
+        net = todo.pop()
+        driver = old.driver.get(net)
+        if driver is None or driver[0] == "port" or old.boundary(driver[0]) or driver[0] in kept:
+            continue
+        kept.add(driver[0])
+        todo += list(old.register_inputs(driver[0]).values())
+    old_cone = [name for name in old.instances if not old.boundary(name) and name not in kept]
+
     with open(args.summary, "w") as out:
         out.write(f"registers added {len(added)}\n")
         out.write(f"registers changed {len(changed)}\n")
         out.write(f"cells in new cones {len(order)}\n")
         out.write(f"cone inputs {len(leaves)}\n")
+        out.write(f"nets of the patch {len(nets)}\n")
+        out.write(f"nets of the start reused {len(set(reused.values()))}, each behind a new buffer\n")
+        out.write(f"cells of the old cones read by nothing else {len(old_cone)}\n")
+        # Targets of the ECO's size, from the patch alone: repair may add half as many cells again, the old
+        # cones may carry half as many repair and hold buffers again, and the router may move aside as many
+        # nets again as the patch routes.
+        patch_cells = len(added) + len(order) + len(set(reused.values()))
+        patch_nets = len(nets) + len(set(reused.values()))
+        out.write(f"goal cells_added {patch_cells * 3 // 2}\n")
+        out.write(f"goal cells_removed {len(old_cone) * 3 // 2}\n")
+        out.write(f"goal nets_rerouted {patch_nets * 2}\n")
         for name in added:
             out.write(f"added {name}\n")
         for name in changed:
             out.write(f"changed {name}\n")
-    print("".join(open(args.summary).readlines()[:4]), end="")
+    print("".join(open(args.summary).readlines()[:6]), end="")
 
 
 if __name__ == "__main__":

@@ -45,8 +45,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Instance names from the netlist keep their hierarchy and bit in the name, which
+# the database holds escaped
+proc db_name { name } {
+  return [string map {/ {\/} [ {\[} ] {\]}} $name]
+}
+
+proc find_inst { block name } {
+  set inst [$block findInst [db_name $name]]
+  if { $inst == "NULL" } {
+    set inst [$block findInst $name]
+  }
+  return $inst
+}
+
 proc net_at { block inst_name pin } {
-  set inst [$block findInst $inst_name]
+  set inst [find_inst $block $inst_name]
   if { $inst == "NULL" } {
     utl::error FLW 1101 "ECO: no instance $inst_name in the database"
   }
@@ -83,14 +97,14 @@ set scan_twin {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 set added_cells {}
 foreach {name master siblings} $eco_added {
   set twin [dict get $scan_twin $master]
-  set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
-  lappend added_cells $name
+  set inst [odb::dbInst_create $block [$db findMaster $twin] [db_name $name]]
+  lappend added_cells [db_name $name]
   dict for {pin sibling} $siblings {
     [$inst findITerm $pin] connect [net_at $block $sibling $pin]
   }
   set anchor [lindex [dict values $siblings] 0]
   [$inst findITerm SCE] connect [net_at $block $anchor SCE]
-  dict set eco_anchor $name $anchor
+  dict set eco_anchor [db_name $name] $anchor
 }
 
 # NEW CONES
@@ -106,9 +120,27 @@ proc reference_net { block reference } {
       return [dict get $new_nets $first]
     }
     port { return [port_net $block $first] }
+    net {
+      # A net of the start that the patch reuses gains one load, a new buffer,
+      # which drives the patch's loads, so that its own timing stays.
+      if { ![dict exists $new_nets reuse:$first] } {
+        set net [$block findNet $first]
+        if { $net == "NULL" } {
+          utl::error FLW 1116 "ECO: no net $first in the database"
+        }
+        set index [dict size $new_nets]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "eco_reuse_$index"]
+        set output [odb::dbNet_create $block "eco_reuse_net_$index"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        lappend ::added_cells "eco_reuse_$index"
+        dict set new_nets reuse:$first $output
+      }
+      return [dict get $new_nets reuse:$first]
+    }
     instance { return [net_at $block $first $second] }
     added {
-      set iterm [[$block findInst $first] findITerm $second]
+      set iterm [[find_inst $block $first] findITerm $second]
       if { [$iterm getNet] == "NULL" } {
         $iterm connect [odb::dbNet_create $block "eco_q_[llength [$block getNets]]"]
       }
@@ -119,11 +151,11 @@ proc reference_net { block reference } {
 }
 
 foreach {name master pins} $eco_cells {
-  set inst [odb::dbInst_create $block [$db findMaster $master] "eco_$name"]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [db_name "eco_$name"]]
   if { $inst == "NULL" } {
     utl::error FLW 1105 "ECO: cannot create eco_$name ($master)"
   }
-  lappend added_cells "eco_$name"
+  lappend added_cells [db_name "eco_$name"]
   foreach {pin reference} $pins {
     [$inst findITerm $pin] connect [reference_net $block $reference]
   }
@@ -132,7 +164,7 @@ foreach {name master pins} $eco_cells {
 # DATA PINS OF CHANGED AND NEW REGISTERS
 set freed {}
 foreach {name pin reference} $eco_register_pins {
-  set iterm [[$block findInst $name] findITerm $pin]
+  set iterm [[find_inst $block $name] findITerm $pin]
   set old [$iterm getNet]
   if { $old != "NULL" } {
     $iterm disconnect
@@ -203,9 +235,6 @@ while { [llength $todo] } {
   set todo [concat $todo $inputs]
 }
 utl::info FLW 1106 "ECO: [llength $added_cells] cells added, [llength $removed_cells] removed"
-set removed_file [open $::env(ECO_REMOVED) w]
-puts $removed_file [join [lsort $removed_cells] "\n"]
-close $removed_file
 
 # SCAN CHAINS
 # Each group of new registers joins the chain right after the register beside
@@ -248,7 +277,7 @@ set chain_lines [split [string trim [read [set chain_file [open $::env(ECO_CHAIN
 close $chain_file
 dict for {group names} $groups {
   set anchor [dict get $eco_anchor [lindex $names 0]]
-  set anchor_inst [$block findInst $anchor]
+  set anchor_inst [find_inst $block $anchor]
   set chain_net {}
   foreach pin {Q Q_N} {
     set iterm [$anchor_inst findITerm $pin]
@@ -279,7 +308,7 @@ dict for {group names} $groups {
     utl::error FLW 1108 "ECO: $anchor is not in the chain file"
   }
   lassign [lindex $chain_lines $index] chain position - tree
-  set inserted [lmap name $names { list $chain 0 $name $tree }]
+  set inserted [lmap name $names { list $chain 0 [string map {\\ ""} $name] $tree }]
   set chain_lines [linsert $chain_lines [expr {$index + 1}] {*}[lmap line $inserted { join $line " " }]]
   utl::info FLW 1109 "ECO: $group joins chain $chain after $anchor"
 }
@@ -462,6 +491,24 @@ foreach net [$block getNets] {
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# As in the release's repair on extracted wires, the flops' output limit is
+# lowered by the margin, because the repairs judge limits without one and long
+# routed wires reach the flops' limit first.
+set liberty [open [lindex $::env(ECO_SLOW_LIBS) 0]]
+set liberty_text [read $liberty]
+close $liberty
+foreach master {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} {
+  set start [string first "cell ($master)" $liberty_text]
+  if { $start < 0 || ![regexp -start $start {max_capacitance : ([0-9.]+)} $liberty_text -> limit] } {
+    utl::error FLW 1117 "ECO: no capacitance limit for $master"
+  }
+  set flops [get_cells -quiet -filter "ref_name == $master"]
+  if { [llength $flops] } {
+    set_max_capacitance [expr {$limit * (1.0 - $::env(CAP_MARGIN) / 100.0)}] \
+      [get_pins -of_objects $flops -filter "direction == output"]
+  }
+}
+
 proc report_worst { label } {
   utl::info FLW 1111 "ECO $label: worst setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns,\
     worst hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
@@ -490,14 +537,13 @@ for { set round 1 } { $round <= 3 } { incr round } {
   write_spef $::env(ECO_SPEF)
   read_spef $::env(ECO_SPEF)
   report_worst "extracted, round $round"
-  set before [llength [new_cells $block $start_cells]]
-  global_route -start_incremental
-  source $::env(PNR_ECO_REPAIR_TCL)
-  set names [new_cells $block $start_cells]
-  if { [llength $names] == $before } {
-    global_route -end_incremental
+  set limits [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+  utl::info FLW 1118 "ECO extracted, round $round: $limits capacitance and slew limits missed"
+  if { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $limits == 0 } {
     break
   }
+  global_route -start_incremental
+  source $::env(PNR_ECO_REPAIR_TCL)
   detailed_placement
   global_connect
   global_route -end_incremental
@@ -547,3 +593,8 @@ read_spef $::env(ECO_SPEF)
 report_worst "final"
 write_db $::env(ECO_ODB)
 write_sdc $::env(ECO_SDC_OUT)
+
+# The list of removed cells comes last, as make expects it newer than the database
+set removed_file [open $::env(ECO_REMOVED) w]
+puts $removed_file [join [lsort $removed_cells] "\n"]
+close $removed_file

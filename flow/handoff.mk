@@ -3,11 +3,22 @@
 # the merged GDS, the top's LEF and its Liberty models, the netlists,
 # parasitics and constraints of both levels, and a README of them. Nothing in
 # build/handoff is committed.
-HANDOFF         := $(BUILD)/handoff
-HANDOFF_WORK    := $(TOP)/handoff
 HANDOFF_CORNERS  = slow typ fast
 
-.PHONY: handoff
+# RELEASES
+# make handoff delivers release 1.1, the ECO'd top, into build/handoff, and
+# make handoff-1.0 release 1.0 into build/handoff-1.0. The rules below follow
+# the variables of the release at hand, whose defaults are release 1.0's.
+HANDOFF             ?= $(BUILD)/handoff-1.0
+HANDOFF_WORK        ?= $(TOP)/handoff
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TOP_FINAL   ?= $(TOP_FINAL)
+
+.PHONY: handoff handoff-1.0 handoff-views
+handoff:
+	$(MAKE) handoff-views HANDOFF=$(BUILD)/handoff HANDOFF_WORK=$(ECO)/handoff HANDOFF_TOP_RESULTS=$(ECO_RESULTS) \
+	  HANDOFF_TOP_FINAL=$(ECO_FINAL)
+handoff-1.0: handoff-views
 
 # LIBRARIES BY CORNER
 # Sign-off's corners. The memories are characterized at -55 C for the fast
@@ -52,9 +63,9 @@ HANDOFF_SDC        = $(foreach level,epd_quad esraj_epd,$(HANDOFF)/sdc/$(level)/
 $(HANDOFF)/sdc/epd_quad/func.sdc: $(QUAD_RESULTS)/6_final.odb $(RC_CORNERS:%=$(QUAD_FINAL)/epd_quad_%.spef) \
                                   $(QUAD_CONSTRAINTS) $(HANDOFF_SDC_INPUTS)
 	$(call handoff_sdc,epd_quad,$(QUAD_RESULTS)/6_final.odb,$(QUAD_FINAL),quad_corner_libs)
-$(HANDOFF)/sdc/esraj_epd/func.sdc: $(TOP_RESULTS)/6_final.odb $(RC_CORNERS:%=$(TOP_FINAL)/esraj_epd_%.spef) \
+$(HANDOFF)/sdc/esraj_epd/func.sdc: $(HANDOFF_TOP_RESULTS)/6_final.odb $(RC_CORNERS:%=$(HANDOFF_TOP_FINAL)/esraj_epd_%.spef) \
                                    $(QUAD_VIEWS) $(QUAD_ABSTRACT)/epd_quad_typ.lib $(TOP_CONSTRAINTS) $(HANDOFF_SDC_INPUTS)
-	$(call handoff_sdc,esraj_epd,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL),top_corner_libs)
+	$(call handoff_sdc,esraj_epd,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP_FINAL),top_corner_libs)
 $(HANDOFF)/sdc/%/shift.sdc: $(HANDOFF)/sdc/%/func.sdc
 	$(written_after)
 
@@ -69,13 +80,13 @@ $(MODEL_SDC): $(TOP_CONSTRAINTS) flow/handoff_sdc.py
 	  --external /opt/signoff/sdc.tcl=keep
 
 HANDOFF_MODELS = $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/views/esraj_epd_%.lib)
-$(HANDOFF_WORK)/views/esraj_epd.lef: $(TOP_RESULTS)/6_final.odb $(RC_CORNERS:%=$(TOP_FINAL)/esraj_epd_%.spef) \
+$(HANDOFF_WORK)/views/esraj_epd.lef: $(HANDOFF_TOP_RESULTS)/6_final.odb $(RC_CORNERS:%=$(HANDOFF_TOP_FINAL)/esraj_epd_%.spef) \
                                      $(QUAD_VIEWS) $(QUAD_ABSTRACT)/epd_quad_typ.lib $(MODEL_SDC) flow/handoff_views.tcl
 	rm -rf $(dir $@)
 	mkdir -p $(dir $@)
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  VIEW_CORNER=$(corner) VIEW_LIBS="$(call top_corner_libs,$(corner))" VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
-	  VIEW_SPEF=$(TOP_FINAL)/esraj_epd_$(corner).spef VIEW_SDC=$(MODEL_SDC) VIEW_NAME=esraj_epd VIEW_DIR=$(dir $@) \
+	  VIEW_CORNER=$(corner) VIEW_LIBS="$(call top_corner_libs,$(corner))" VIEW_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(HANDOFF_TOP_FINAL)/esraj_epd_$(corner).spef VIEW_SDC=$(MODEL_SDC) VIEW_NAME=esraj_epd VIEW_DIR=$(dir $@) \
 	  $(if $(filter slow,$(corner)),VIEW_LEF=$@) \
 	  $(call layout_script,flow/handoff_views.tcl,$(dir $@)$(corner).log);)
 $(HANDOFF_MODELS): $(HANDOFF_WORK)/views/esraj_epd.lef
@@ -92,13 +103,13 @@ $(HANDOFF)/lef/esraj_epd.lef: $(HANDOFF_WORK)/views/esraj_epd.lef
 $(HANDOFF)/netlist/%.v: $(QUAD_FINAL)/%.v
 	mkdir -p $(dir $@)
 	$(call unstamp,$<,$@)
-$(HANDOFF)/netlist/%.v: $(TOP_FINAL)/%.v
+$(HANDOFF)/netlist/%.v: $(HANDOFF_TOP_FINAL)/%.v
 	mkdir -p $(dir $@)
 	$(call unstamp,$<,$@)
 $(HANDOFF)/spef/%.spef: $(QUAD_FINAL)/%.spef
 	mkdir -p $(dir $@)
 	$(call unstamp,$<,$@)
-$(HANDOFF)/spef/%.spef: $(TOP_FINAL)/%.spef
+$(HANDOFF)/spef/%.spef: $(HANDOFF_TOP_FINAL)/%.spef
 	mkdir -p $(dir $@)
 	$(call unstamp,$<,$@)
 
@@ -107,7 +118,7 @@ $(HANDOFF)/spef/%.spef: $(TOP_FINAL)/%.spef
 # partition's GDS, checked cell by cell against the partition and the kit.
 HANDOFF_KIT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(RECORD_MEMORY).gds \
                   $(SRAM_DIR)/gds/$(TAP_MEMORY).gds
-$(HANDOFF)/gds/esraj_epd.gds: $(TOP_FINAL)/esraj_epd.gds $(QUAD_FINAL)/epd_quad.gds $(HANDOFF_KIT_GDS) \
+$(HANDOFF)/gds/esraj_epd.gds: $(HANDOFF_TOP_FINAL)/esraj_epd.gds $(QUAD_FINAL)/epd_quad.gds $(HANDOFF_KIT_GDS) \
                               flow/handoff_gds.py
 	@test -n "$(LAYOUT_PYTHON)" || { echo "handoff: no Python with the klayout module (set PYTHON_EXE)"; exit 1; }
 	mkdir -p $(dir $@) $(HANDOFF_WORK)
@@ -132,6 +143,6 @@ $(HANDOFF)/README.md: $(HANDOFF_VIEWS) flow/handoff_readme.md scripts/handoff_vi
 	! grep -n '@[A-Z]*@' $@.tmp
 	mv $@.tmp $@
 
-handoff: $(HANDOFF)/README.md
+handoff-views: $(HANDOFF)/README.md
 	$(NAME_NO_TOOL) $$(find $(HANDOFF) -type f | sort)
 	cd $(HANDOFF) && find . -type f | sort | xargs ls -l | awk '{print $$5, $$9}'
