@@ -121,14 +121,14 @@ eco-frozen-check: $(ECO)/removed.txt flow/eco_frozen.py
 	cmp $(ECO)/removed.toml $(ECO_FROZEN_LIST)
 
 # PICTURES OF THE ECO
-# The whole top and the area of the change, with the new cells and nets in one
-# colour and the start's nets that the router moved in another.
+# The whole top and the area of the change: new cells in red, new nets in
+# orange and the start's nets that the router moved in blue, over release
+# 1.0's cells and blocks.
 image-eco: $(ECO_FINAL)/esraj_epd_eco.png
-$(ECO_FINAL)/esraj_epd_eco.png: $(ECO_FINAL)/esraj_epd.gds $(TOP_FINAL)/esraj_epd.def \
-                                $(call stamp,image-eco,flow/eco_marks.py flow/save_eco_image.tcl)
-	$(PYTHON) flow/eco_marks.py --start $(TOP_FINAL)/esraj_epd.def --final $(ECO_FINAL)/esraj_epd.def \
-	  --output $(ECO_FINAL)/marks.tcl
-	IMAGE_LEFS="$(STDCELL_LEFS) $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef" IMAGE_DEF=$(ECO_FINAL)/esraj_epd.def \
-	IMAGE_MARKS=$(ECO_FINAL)/marks.tcl IMAGE_PNG=$@ IMAGE_ZOOM_PNG=$(ECO_FINAL)/esraj_epd_eco_zoom.png \
-	IMAGE_RESOLUTION=2.5 IMAGE_ZOOM_RESOLUTION=0.8 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/save_eco_image.tcl > $(ECO_FINAL)/image.log 2>&1
+$(ECO_FINAL)/esraj_epd_eco.png: $(ECO_FINAL)/esraj_epd.def $(TOP_FINAL)/esraj_epd.def $(QUAD_ABSTRACT)/epd_quad.lef \
+                                $(call stamp,image-eco,flow/eco_picture.py)
+	$(PYTHON) flow/eco_picture.py --start $(TOP_FINAL)/esraj_epd.def --final $(ECO_FINAL)/esraj_epd.def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef \
+	  --output $@ --zoom-output $(ECO_FINAL)/esraj_epd_eco_zoom.png
+$(ECO_FINAL)/esraj_epd_eco_zoom.png: $(ECO_FINAL)/esraj_epd_eco.png
+	$(written_after)
