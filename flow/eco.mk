@@ -70,7 +70,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO)/patch/patch.tcl $
 	ECO_START_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_PATCH=$(ECO)/patch/patch.tcl \
 	ECO_CHAINS_IN=$(TOP)/scan/esraj_epd.chains ECO_CHAINS_OUT=$(ECO)/scan/esraj_epd.chains \
 	ECO_ODB=$@ ECO_SDC_OUT=$(ECO_RESULTS)/6_1_fill.sdc ECO_SPEF=$(ECO)/eco_route.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PLACE_DENSITY=0.25 \
-	ECO_ADJUST_METAL2=0.3 ECO_ADJUST_METAL3=0.3 ECO_REMOVED=$(ECO)/removed.txt \
+	ECO_ADJUST_METAL2=0.3 ECO_ADJUST_METAL3=0.3 ECO_CONGESTION_ITERATIONS=0 ECO_REMOVED=$(ECO)/removed.txt \
 	ROUTED_RC_RULES=$(RC_RULES_MAX) SLEW_MARGIN=10 CAP_MARGIN=10 MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=Metal5 \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 	  $(call layout_script,flow/eco_top.tcl,$(ECO)/eco_route.log)

@@ -270,7 +270,7 @@ proc chain_successor { net } {
 set groups {}
 foreach name $added_cells {
   if { [dict exists $eco_anchor $name] } {
-    dict lappend groups [regsub {\[[0-9]+\].*$} $name ""] $name
+    dict lappend groups [regsub {\[[0-9]+\].*$} [string map {\\ ""} $name] ""] $name
   }
 }
 set chain_lines [split [string trim [read [set chain_file [open $::env(ECO_CHAINS_IN)]]]] "\n"]
@@ -378,77 +378,66 @@ detailed_placement
 global_connect
 
 # CLOCK LEAVES
-# A leaf of the sibling's tree holds at most eight sinks, the library's fanout
-# limit, so each new register takes the nearest leaf of the same tree, below
-# the same clock gate, that still has room.
+# Each group of new registers gets a leaf buffer of its own, a copy of the
+# leaf that clocks the register beside it, driven from that leaf's own input
+# and placed among the group, so that the group is clocked as its neighbour
+# is. The leaves of the tree already hold up to eight sinks, the library's
+# fanout limit.
 proc clock_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
+      return $iterm
     }
   }
   return {}
 }
 
-proc tree_leaves { net } {
-  set leaves {}
-  set sinks 0
+proc net_loads { net } {
+  set count 0
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    if { [string match clkbuf_* [$inst getName]] } {
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-          set leaves [concat $leaves [tree_leaves [$output getNet]]]
-        }
-      }
-    } else {
-      incr sinks
+    if { ![$iterm isOutputSignal] } {
+      incr count
     }
   }
-  if { $sinks } {
-    lappend leaves [list $net $sinks]
-  }
-  return $leaves
+  return $count
 }
 
 set max_fanout 8
-foreach name [dict keys $eco_anchor] {
-  set inst [$block findInst $name]
-  set clock [$inst findITerm CLK]
-  set root [$clock getNet]
-  while { [set driver [clock_driver $root]] != {} && [string match clkbuf_* [$driver getName]] } {
-    foreach iterm [$driver getITerms] {
-      if { [$iterm isInputSignal] } {
-        set root [$iterm getNet]
-      }
+dict for {group names} $groups {
+  set leaf_net [[[$block findInst [lindex $names 0]] findITerm CLK] getNet]
+  set leaf [[clock_driver $leaf_net] getInst]
+  set parent {}
+  foreach iterm [$leaf getITerms] {
+    if { [$iterm isInputSignal] } {
+      set parent [$iterm getNet]
+      set input_pin [[$iterm getMTerm] getName]
     }
   }
-  lassign [$inst getLocation] x y
-  set best {}
-  set best_distance -1
-  foreach leaf [tree_leaves $root] {
-    lassign $leaf net sinks
-    set driver [clock_driver $net]
-    if { $sinks >= $max_fanout || $driver == {} } {
-      continue
-    }
-    lassign [$driver getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if { $best_distance < 0 || $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
-    }
+  if { ![string match clkbuf_* [$leaf getName]] || $parent == {} || [net_loads $parent] >= $max_fanout } {
+    utl::error FLW 1114 "ECO: the leaf [$leaf getName] that clocks [lindex $names 0] has no input with room"
   }
-  if { $best == {} } {
-    utl::error FLW 1114 "ECO: no clock leaf with room for $name"
+  set index [llength $added_cells]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] "eco_clkbuf_$index"]
+  set clock_net [odb::dbNet_create $block "eco_clknet_$index"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm $input_pin] connect $parent
+  [$buffer findITerm [[[clock_driver $leaf_net] getMTerm] getName]] connect $clock_net
+  set xs {}
+  set ys {}
+  foreach name $names {
+    set clock [[$block findInst $name] findITerm CLK]
+    $clock disconnect
+    $clock connect $clock_net
+    lassign [[$block findInst $name] getLocation] x y
+    lappend xs $x
+    lappend ys $y
   }
-  $clock disconnect
-  $clock connect $best
-  utl::info FLW 1115 "ECO: $name clocked by [$best getName], [expr {$best_distance / $dbu}] um from its leaf buffer"
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
+  lappend added_cells [$buffer getName]
+  utl::info FLW 1115 "ECO: [llength $names] registers of $group on eco_clkbuf_$index, a copy of [$leaf getName]"
 }
+detailed_placement
 
 # REPAIR OF THE NEW CELLS
 # Every cell of the release database is don't-touch for the repairs, so that
@@ -488,7 +477,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
 estimate_parasitics -global_routing
 
 # As in the release's repair on extracted wires, the flops' output limit is
@@ -519,7 +508,7 @@ global_route -start_incremental
 source $::env(PNR_ECO_REPAIR_TCL)
 detailed_placement
 global_connect
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
 estimate_parasitics -global_routing
 report_worst "repaired"
 
@@ -546,7 +535,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
   source $::env(PNR_ECO_REPAIR_TCL)
   detailed_placement
   global_connect
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
   detailed_route {*}$route_args
 }
 
