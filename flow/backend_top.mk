@@ -131,6 +131,6 @@ signoff:
 	$(MAKE) antenna-strict || status=1; \
 	$(MAKE) final-eco eco-sources || status=1; \
 	signoff run signoff/esraj_epd_eco.toml --out $(SIGNOFF_OUT)/esraj_epd_eco -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-frozen-check || status=1; \
+	$(MAKE) -k eco-frozen-check eco-bench-1.0 || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
 	exit $$status

@@ -132,3 +132,12 @@ $(ECO_FINAL)/esraj_epd_eco.png: $(ECO_FINAL)/esraj_epd.def $(TOP_FINAL)/esraj_ep
 	  --output $@ --zoom-output $(ECO_FINAL)/esraj_epd_eco_zoom.png
 $(ECO_FINAL)/esraj_epd_eco_zoom.png: $(ECO_FINAL)/esraj_epd_eco.png
 	$(written_after)
+
+# RELEASE 1.0'S BENCH ON THE ECO
+# Every run of the unpatched bench, which never writes ERR_LIMIT, must pass on
+# the patched RTL, its synthesized netlist and the ECO'd top's netlist.
+.PHONY: eco-bench-1.0
+eco-bench-1.0: $(ECO_FINAL)/esraj_epd.v $(ECO_SRC)/rtl.applied designs/esraj_epd_eco_bench10.json
+	signoff run signoff/esraj_epd_eco.toml -D variant=-bench10 -D bench_design=designs/esraj_epd_eco_bench10.json \
+	  --only bench,gatesim \
+	  --out $(SIGNOFF_OUT)/esraj_epd_eco_bench10 -j 4

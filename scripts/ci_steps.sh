@@ -44,6 +44,15 @@ step function-top 60 signoff run signoff/esraj_epd.toml --only "${CI_FUNCTION_CH
   --out "$out/signoff-function-top" -j 8
 step function-quad 10 signoff run signoff/epd_quad.toml --only lock,design --out "$out/signoff-function-quad"
 
+# RELEASE 1.1 ON THE PATCHED COPY
+# The ECO's RTL and bench are patches to copies of rtl/ and tb/ under build/.
+if step eco-sources 5 make --no-print-directory eco-sources; then
+  step function-eco 40 signoff run signoff/esraj_epd_eco.toml --only lock,design,bench,mutants \
+    --out "$out/signoff-function-eco" -j 8
+else
+  skip function-eco "the patches do not apply to rtl/ and tb/"
+fi
+
 # CONTROL OUTPUTS AFTER RESET, FOUR-STATE, ON THE RTL
 step reset-x 5 make --no-print-directory reset-x selftest-reset-x
 

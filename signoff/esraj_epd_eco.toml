@@ -1,7 +1,12 @@
 include = ["signoff/esraj_epd.limits.toml", "signoff/esraj_epd_eco.removed.toml"]
-design = "designs/esraj_epd_eco.json"
+# The bench of release 1.0 runs on the same RTL and netlists as the variant
+# bench10 (make eco-bench-1.0), with -D bench_design=designs/esraj_epd_eco_bench10.json.
+name = "esraj_epd_eco$variant"
+design = "$bench_design"
 
 [vars]
+variant = ""
+bench_design = "designs/esraj_epd_eco.json"
 top = "build/flow/esraj_epd_eco"
 quad = "build/flow/epd_quad"
 quad_views = "build/flow/epd_quad/abstract"
