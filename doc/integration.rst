@@ -694,6 +694,33 @@ What the chip adds
      - 25%
      - not flagged
 
+Using the error limit
+=====================
+
+Release 1.1 adds ``ERR_LIMIT``. With a limit L other than 0, the LMS engine skips every capture whose error is above
+L, so that a capture from a misplaced strobe does not move a tap set. The price is that a loop whose errors all lie
+above L stops adapting for good. We use the limit as follows.
+
+* No L from 1 to 16 is safe at the allowed step settings. In the limit sweep (*Esraj-EPD specification*, Step range) a
+  limit written to a settled loop froze some cases with every L up to 126 when the plant was noiseless, and with
+  every L when the TMU added 0 or 1 code to each error at random. Software that sets a limit must therefore watch
+  for a lock-out.
+* Leave ERR_LIMIT at 0 while a newly loaded timing set first adapts, and write the limit only once the loop has
+  settled. A limit below the errors of a loop that has not settled keeps it from settling.
+* The aclk reset clears ERR_LIMIT to 0, which means no limit. After an aclk reset, write ERR_LIMIT before setting
+  ``CTRL.lms_en``, so that no capture is taken without the limit.
+* A lock-out shows as ``LMS_COUNT.applied`` standing still while ``LMS_COUNT.skipped`` rises. Writing 0 to ERR_LIMIT
+  clears it, and the limit can be written again once the loop has settled.
+* After settling, a plant step of more than L codes is never corrected, because every later capture is skipped. It
+  shows as a lock-out too.
+* ERR_LIMIT keeps bits 6:0 of a write, so a write of 128 reads back as 0 (no limit) and one of 200 as 72.
+* ``LMS_COUNT.skipped`` counts the captures of both rules, and there is no separate count of limit skips. Software
+  tells them apart from each capture's record and the limit it had set. The limit skipped a capture whose recorded
+  error is above that limit in magnitude, and the clamp rule one whose record has the clamp flag set with corrected
+  code 0 and a positive error, or 1023 and a negative one. A capture can meet both.
+* ID reads 0x45504401 in both releases. Software that must also run on release 1.0 reads 0x003C, which answers OKAY
+  in release 1.1 and SLVERR in release 1.0.
+
 Not checked
 ===========
 

@@ -137,7 +137,7 @@ Addresses are byte addresses. Bits not listed read as 0 and ignore writes.
    * - 0x0018
      - LMS_COUNT
      - RO
-     - 15:0 applied (cancelled write-backs included), 31:16 skipped, each wrapping
+     - 15:0 applied (cancelled write-backs included), 31:16 skipped by either rule, each wrapping
      - 0
    * - 0x001C
      - MEAS_COUNT
@@ -185,6 +185,12 @@ TAP_WORD0, TAP_WORD1, REC_ADDR, REC_HI), at the vclk reset for RULE_FLAGS, LMS_C
 or vclk reset for CAP_DROPS. The vclk reset also clears CTRL.meas_en. ERR_LIMIT keeps its value through a vclk or an
 mclk reset alone, as STEP does.
 
+ERR_LIMIT takes bits 6:0 of the write data when write strobe 0 is set, so a write of 128 or more keeps only those bits
+(128 reads back as 0, no limit). In release 1.0 no register decodes 0x003C, and an access there answers SLVERR. This
+is the only difference at the port between the two releases with ERR_LIMIT at 0. ID keeps the value 0x45504401 in
+release 1.1, and software tells the releases apart by the response to a read of 0x003C: OKAY in release 1.1, SLVERR
+in release 1.0.
+
 Tap access
 ----------
 
@@ -230,11 +236,16 @@ Where requests meet
    * - CAP_DROPS, LMS_COUNT or MEAS_COUNT read while it counts
      - the read returns the value before or after the increment
    * - ERR_LIMIT written while an update is in flight
-     - the update finishes with the old limit, and the next capture taken is judged against the new one
+     - the update finishes with the old limit, and every capture taken at a later edge than the one that accepts the
+       write is judged against the new one
    * - ERR_LIMIT write accepted at the vclk edge that takes a capture
      - that capture is judged against the old limit, and every capture taken at a later edge against the new one
    * - ERR_LIMIT written while captures wait in the FIFO
      - each is judged against the limit that ERR_LIMIT holds when the LMS engine takes it
+   * - ERR_LIMIT write accepted while a capture makes its way to an empty FIFO
+     - the order is free for a write accepted at vclk edges 3 to 11 after the mclk edge that samples the capture's
+       cap_valid (the first vclk edge after it counted as 1): the capture is judged against the old or the new
+       limit. A write accepted earlier applies to it, and one accepted at edge 12 or later does not
    * - write and read of ERR_LIMIT presented to an idle AXI slave in one cycle
      - the write is taken first, so the read returns the new limit
    * - capture that both the clamp rule and the limit skip
@@ -244,17 +255,21 @@ Where requests meet
    * - LMS_COUNT read while a capture that the limit skips counts
      - skipped reads as before or after its increment, and applied does not change
    * - aclk reset asserting while the LMS engine takes captures
-     - ERR_LIMIT and CTRL.lms_en clear at one aclk edge, so no capture is taken against the cleared limit, and an
+     - ERR_LIMIT and CTRL.lms_en take the aclk reset with synchronized assertion and clear at one aclk edge, and the
+       LMS engine samples both directly at the take edge, so no capture is taken against the cleared limit. An
        update in flight finishes with the limit copied when its capture was taken
+   * - ERR_LIMIT write whose response is still outstanding when the aclk reset asserts
+     - the reset wins, so ERR_LIMIT reads 0 after the reset, and the write gets no response, because the port is in
+       reset
    * - ERR_LIMIT written in the first cycle after an aclk reset alone or a joint reset
      - the write completes normally and applies to every capture taken after the edge that accepts it, and no
        capture is taken before software sets CTRL.lms_en and CTRL.meas_en again
-   * - ERR_LIMIT written in the first cycle that the AXI port is ready after a vclk reset alone
+   * - ERR_LIMIT written in the first aclk cycle after a vclk reset alone ends
      - the write completes normally, and the first capture taken after measurement is enabled again uses the limit
        that ERR_LIMIT then holds, whether kept through the reset or newly written
    * - ERR_LIMIT written during or in the first cycle after an mclk reset alone
-     - the AXI port stays ready, the write completes normally, and every capture accepted after the reset is judged
-       against the limit that ERR_LIMIT holds when the LMS engine takes it
+     - the AXI port is not affected by the mclk reset, the write completes normally, and every capture accepted
+       after the reset is judged against the limit that ERR_LIMIT holds when the LMS engine takes it
 
 Partition ports
 ===============

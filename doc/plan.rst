@@ -296,13 +296,24 @@ for 16 vclk cycles after meas_en or lms_en rises and after a pin change; while c
 side discards whatever the FIFO holds. A capture that arrives while it is accepted and the FIFO is full is dropped and
 counted in ``CAP_DROPS``.
 
+A capture that reaches an empty FIFO is taken at a vclk edge that the pointer synchronizers set, so that edge is not
+fixed at the ports. The capture register samples ``cap_valid`` at an mclk edge and writes the entry and the write
+pointer at the next mclk edge, 8 ns later. The pointer reaches the read side through a two-flop vclk synchronizer. Its
+first flop takes the new pointer at the first or the second vclk edge after that write and its second flop one edge
+later, and the LMS engine takes the capture at the end of the next frame cycle 5, one to six edges after that.
+Counted at the flops, with the first vclk edge after the sampling mclk edge as edge 1, the take falls on edge 4 to 11.
+The insertion delays of the two clock trees differ by less than one vclk period, so at the ports we allow one edge
+more at each end: a capture that reaches an empty FIFO is taken at one of vclk edges 3 to 12 after the mclk edge that
+samples it.
+
 LMS update
 ----------
 
 At the end of frame cycle 5, if the FIFO holds a capture and lms_en is 1, the LMS engine takes it, and the frame
-that follows handles it. It reads the record at the
-capture's tag, reads the pin's tap set for the record's tset, and computes for each tap, with x = (w0, w1, w2, w3,
-level, 1) from the record and e the error:
+that follows handles it. The engine samples ``CTRL.lms_en`` and ``ERR_LIMIT`` directly from the register block at that
+edge, with no register between, so both are seen at the same take edge. It reads the record at the capture's tag,
+reads the pin's tap set for the record's tset, and computes for each tap, with x = (w0, w1, w2, w3, level, 1) from the
+record and e the error:
 
 * ``delta_i = floor((e * x_i + d_i) / 2**s_i)``, with s_i = ``STEP.width`` for the four width taps and ``STEP.bias``
   for tl and tb, and d_i = the low s_i bits of the dither register.
@@ -319,8 +330,8 @@ no 7-bit L reaches 128. A skipped update is counted once in ``LMS_COUNT.skipped`
 Otherwise it is written back, word 0 and then word 1, and counted in ``LMS_COUNT.applied``. A write-back that a
 register write cancels still counts as applied, so applied plus skipped is the number of captures taken. In every case
 the error and error-valid bit are written into the record and the dither register advances. The result of an update
-depends only on the record, the error, the tap set, the dither and the limit, never on how long the capture took to
-return. The longest TMU return below matters for stability alone.
+depends only on the record, the error, the tap set, the dither, the step sizes and the limit, never on how long the
+capture took to return. The longest TMU return below matters for stability alone.
 
 The LMS engine copies ERR_LIMIT when it takes a capture, at the end of frame cycle 5, and judges the capture against
 that copy in frame cycle 2 of the frame that handles it, which is also the cycle in which LMS_COUNT counts. The copy
@@ -328,9 +339,17 @@ is not read again, so an update in flight always finishes with the limit that ER
 taken. A register write changes ERR_LIMIT at the aclk edge that accepts it, the edge at which awvalid, wvalid, awready
 and wready are all high, and bvalid rises after that edge. Because aclk and vclk rise together, a capture taken at
 that same edge is judged against the old limit, and every capture taken at a later edge against the new one. After a
-joint reset, with m as in *Resets*, captures can be taken at vclk edges m + 18 + 6k and aclk edges fall at m + 3 + 2k,
-so the two never meet at one edge. They meet only after a vclk reset alone whose release puts the end of frame cycle 5
-on an aclk edge.
+joint reset (*Resets*), captures can be taken at vclk edges m + 18 + 6k and aclk edges fall at m + 3 + 2k, so the two
+never meet at one edge. They can meet after a vclk reset alone, or a staggered release, that puts the end of frame
+cycle 5 on an aclk edge. For a capture that reaches an empty FIFO, the order is free when the write is accepted at
+vclk edges 3 to 11 after the mclk edge that samples the capture (*Capture FIFO*). A write accepted at edge 2 or
+earlier applies to that capture, and one accepted at edge 12 or later does not.
+
+``LMS_COUNT.skipped`` counts the captures of both rules. Software tells them apart from the capture's record and the
+limit it had set: the limit skipped the capture if ``|e|`` is above that limit (an error of -128 always is), and the
+clamp rule skipped it if the clamp flag is 1 with corrected code 0 and a positive error, or corrected code 1023 and a
+negative one. A capture can meet both. For a capture taken near a write of ERR_LIMIT, the rules above give the limit
+that applied.
 
 A limit below the errors of a loop that has not yet settled keeps it from settling, since every such capture is
 skipped.
@@ -354,6 +373,67 @@ the update at the longest lag with every width at 255 and errors of both signs, 
 s_w = 18 to 20 with s_b = 6 or 7, all of which meet the linear bound (s_w = 18, s_b = 6 gives g = 0.0314). These are
 the allowed settings, and the reset values are s_w = 18 and s_b = 6. s_w = 17 or less, or s_b = 4 or less, oscillates.
 The fields are 5 bits wide. Other values are accepted by the hardware but leave the specified range.
+
+The limit adds a hazard of its own. A loop that has settled inside the limit can leave it again. With every width at
+255 the four width taps take the same step, so one step moves the edge by about 16 codes, and near the lag bound a few
+such steps can carry the error much further. Once every error in flight is above L, no capture is used again and the
+taps never move. The loop is then frozen, and only ``LMS_COUNT`` shows it.
+
+The limit sweep in the model tests (run with ``EPD_LIMIT_SWEEP=1``) runs the closed-loop check at the longest lag
+with every allowed setting, levels 0 and 1 and plant offsets of -120 to 120 codes, 2,880 cases in all. Each case
+adapts with the limit at 0 until 42 errors in a row (the lag plus one) have been within one code. It then runs on
+with each L from 1 to 127 until it reaches a state that lasts for good, either at rest (error 0 and no tap moving) or
+frozen. Every run reached one of the two within 6,737 captures of the write, far inside the cap of 10^6 captures.
+556 cases came to rest before the limit was written, and no limit moved them. A second part of the sweep adds TMU
+noise, 0 or 1 code added to every error at random, to 72 cases (the six settings, both levels and offsets of -90,
+-60, -7, 7, 40 and 90) and runs each for up to 10^6 captures after the write. With noise the loop never comes to rest.
+The whole sweep takes about three and a half minutes on four processes.
+
+.. list-table:: Cases frozen by the limit (limit sweep)
+   :header-rows: 1
+
+   * - L
+     - noiseless, of 2,880
+     - with noise, of 72
+   * - 1
+     - 328
+     - 72
+   * - 2
+     - 177
+     - 72
+   * - 3 to 17
+     - 171
+     - 72
+   * - 20
+     - 33
+     - 72
+   * - 32
+     - 22
+     - 72
+   * - 64
+     - 20
+     - 72
+   * - 96
+     - 16
+     - 72
+   * - 120
+     - 8
+     - 66
+   * - 126
+     - 4
+     - 66
+   * - 127
+     - 0
+     - 50
+
+No limit from 1 to 16 is safe at the allowed settings. Without noise the smallest limit that never froze is 127,
+which skips only an error of -128, and with noise every limit froze some cases. Waiting longer before writing the
+limit does not remove the hazard. Written after 512 errors in a row within one code, the limit found 74 cases still
+moving, and 66 of them froze with every L from 1 to 16.
+
+After the loop has come to rest, a plant step of more than L codes is never corrected, because every later capture is
+skipped and the taps keep their values. The model tests check this with steps of L + 1 in both directions for L = 4
+and 16, over 10^5 captures after the step (10^6 in the sweep).
 
 Clocks and modes
 ================
@@ -402,15 +482,19 @@ Each of ``rst_vclk_n``, ``rst_aclk_n`` and ``rst_mclk_n`` is asserted asynchrono
 ``epd_reset_sync`` in its own domain, two clock edges after the input rises. Flops that drive a memory's control,
 address or data flops, or are read by another running domain, take a second reset whose assertion is synchronized as
 well, one flop after the first. This holds for the tap port, the record control, the LMS engine and the request
-registers of ``epd_regs``, so an assertion near a clock edge never presents a half-cleared request.
+registers of ``epd_regs``, among them CTRL, STEP and ERR_LIMIT, so an assertion near a clock edge never presents a
+half-cleared request or limit.
 
-aclk is vclk passed by a clock gate on every second cycle, behind the test multiplexer, so aclk and vclk rise
-together and aclk is high for 3.75 ns. The divider flop that enables the gate is held while rst_vclk_n and rst_aclk_n
-are both asserted, so aclk runs through a reset of either domain alone. After a joint reset the divider runs for
-8 vclk cycles before either domain leaves reset. With m the first vclk edge after the later reset input rises, the
-first aclk edge comes at m + 3, the vclk logic leaves reset after edge m + 11 (first pattern sample accepted at
-m + 12), and the aclk logic after edge m + 13. The aclk logic thus sees six aclk edges under reset, and its
-synchronized clear has taken effect before the vclk logic can act on a request.
+aclk is vclk passed by a clock gate on every second cycle, behind the test multiplexer, so aclk and vclk rise together
+and aclk is high for 3.75 ns. The divider flop that enables the gate is held while rst_vclk_n and rst_aclk_n are both
+asserted, so aclk runs through a reset of either domain alone. A joint reset is one in which rst_vclk_n and rst_aclk_n
+both rise between the same two vclk edges. After it the divider runs for 8 vclk cycles before either domain leaves
+reset. With m the first vclk edge after the two inputs rise, the first aclk edge comes at m + 3, the vclk logic leaves
+reset after edge m + 11 (first pattern sample accepted at m + 12), and the aclk logic after edge m + 13. The aclk logic
+thus sees six aclk edges under reset, and its synchronized clear has taken effect before the vclk logic can act on a
+request. When the two inputs rise between different vclk edges (a staggered release), the divider starts with the
+earlier one, and the release behaves like that of the later reset alone. The figures above then do not apply, and aclk
+edges can fall on either phase of the frame.
 
 .. list-table::
    :header-rows: 1
@@ -427,16 +511,18 @@ synchronized clear has taken effect before the vclk logic can act on a request.
    * - rst_aclk_n
      - Every register returns to its reset value, so every lane enable is 0 and new edges are dropped. Edges in flight
        complete. The AXI ports are not ready while the aclk logic is in reset. A tap operation that the vclk logic has
-       already taken completes in the memory. ERR_LIMIT returns to 0 at the same aclk edge as ``CTRL.lms_en``, so
-       captures stop as the limit clears.
+       already taken completes in the memory. ERR_LIMIT and ``CTRL.lms_en`` take the synchronized reset and clear
+       at the same aclk edge, and the LMS engine samples both directly at the take edge, so captures stop as the
+       limit clears and no capture is judged against a cleared or half-cleared limit.
    * - rst_mclk_n
      - The capture registers and the FIFO are emptied on both sides, and CAP_DROPS is cleared. Other logic runs on.
 
 A reset of either FIFO side empties the whole FIFO, and CAP_DROPS is cleared by the mclk or the vclk reset. No port
 accepts a transfer while the logic behind it is in reset. After rst_vclk_n rises between vclk edges m - 1 and m, the
-first pattern sample accepted is the one at edge m + 2. After the aclk and vclk logic have both left reset,
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise, and an access presented in that first cycle completes
-normally. After rst_mclk_n rises between mclk edges m - 1 and m, the first capture accepted is the one at edge m + 2.
+first pattern sample accepted is the one at edge m + 2. Once the aclk and vclk logic have both left reset, the AXI slave
+is idle, and an access presented in that first aclk cycle is answered as any other, with its ready pulse in the next
+aclk cycle (*Esraj-EPD interface*, AXI4-Lite behaviour). After rst_mclk_n rises between mclk edges m - 1 and m, the
+first capture accepted is the one at edge m + 2.
 
 Memory contents survive every reset.
 
@@ -513,9 +599,12 @@ Release 1.1
 
 Release 1.1 adds the register ERR_LIMIT and the limit rule of *LMS update*, so that software can keep a capture with
 an error far outside the loop's settling range (such as one from a misplaced strobe) from moving every tap of a set by
-its full step. Every rule of release 1.0 stands, and with ERR_LIMIT at 0, its reset value, the block behaves exactly
-as release 1.0.
+its full step. Every rule of release 1.0 stands. With ERR_LIMIT at 0, its reset value, the block behaves exactly as
+release 1.0 with one exception: address 0x003C now decodes, so an access there answers OKAY and a read returns
+ERR_LIMIT, where release 1.0 answered SLVERR. The ID register keeps its release 1.0 value (*Esraj-EPD interface*,
+Registers).
 
 ``rtl/`` holds release 1.0 as frozen above. The change lies in the top's register block and LMS engine (``epd_regs``,
 ``epd_lms`` and their connection in ``esraj_epd``), so it is kept as a patch to those files and built as an ECO on the
-routed top of release 1.0. The partitions, their layouts and both outlines stay those of release 1.0.
+routed top of release 1.0. The partitions, their layouts and both outlines stay those of release 1.0. The new
+registers, ERR_LIMIT in ``epd_regs`` and its copy in ``epd_lms``, are scan flops on the top's chains.
