@@ -329,13 +329,14 @@ The chip must keep the clocks running around a reset:
   instead.
 
 The resets may be asserted and released in any order. At power-up we assert all three together with vclk and mclk
-running. The vclk and aclk resets then make the joint reset of *Esraj-EPD specification*, Resets. With m the first
-vclk edge after the later of ``rst_vclk_n`` and ``rst_aclk_n`` rises:
+running. The vclk and aclk resets then make the joint reset of *Esraj-EPD specification*, Resets, provided that
+``rst_vclk_n`` and ``rst_aclk_n`` rise between the same two vclk edges; a staggered release acts as the later reset
+alone. With m the first vclk edge after both have risen:
 
 * the first aclk edge, and so the first ``aclk_out`` edge, comes at m + 3
 * the vclk logic leaves reset after edge m + 11, and the first pattern sample accepted is the one at m + 12
-* the aclk logic leaves reset after edge m + 13, the AXI ready outputs rise, and an access in that first cycle
-  completes normally
+* the aclk logic leaves reset after edge m + 13, and an access presented in that first cycle completes normally, with
+  the ready outputs pulsing as for any access
 
 After ``rst_vclk_n`` alone the first pattern sample accepted is the one at edge m + 2. After ``rst_mclk_n``, with m
 counted on mclk, the first capture accepted is the one at edge m + 2.
@@ -527,9 +528,22 @@ times its own wire and logic to these pins within the windows above, with the in
 
 Inside the block, sign-off of run M11 left +0.326 ns of setup (slow corner, functional mode) and +0.070 ns of hold
 (fast corner, both modes) with the partitions read through their timing views. The project's flat timing check, which
-times the partitions cell by cell, finds a worst setup of +0.210 ns, on a path inside the LMS engine. Its worst hold
-is +0.023 ns, on the output ``edge_code[76]`` at the fast corner, where sign-off reads +0.115 ns. On registers inside
-the block the flat worst hold is +0.07 ns, at scan data pins in the LMS engine.
+times the partitions cell by cell and counts the port budgets from the same registers as sign-off, finds a worst setup
+of +0.210 ns, on a path inside the LMS engine. Its worst hold is +0.055 ns, on ``scan_out[7]`` in shift mode at the
+fast corner, and +0.056 ns in functional mode, on the output ``edge_code[76]`` (run record *F1: reference of the flat
+timing check*, on M11's layouts). On registers inside the block the flat worst hold is +0.07 ns, at scan data pins in
+the LMS engine.
+
+On the outputs the two checks differ in how their timers apply the reference register, not in the register itself.
+The flat check's timer holds an output against that register's late clock arrival less the clock path it shares with
+the launching register, and sign-off's against its early arrival, so sign-off reads +0.115 ns on ``edge_code[76]``.
+A chip timer that applies the reference as the flat check does will read about 0.06 ns less hold on the ``edge_*``
+outputs than the table above. On ``scan_out[7]`` in shift the flat check reads +0.055 ns and sign-off +0.167 ns, a
+gap that was not traced further. Both checks keep every output above the 0.05 ns hold uncertainty.
+
+The thin output margin comes from the output registers' clock arrival. The 192 ``edge_*`` registers take vclk 0.036
+to 0.082 ns before the block's mean arrival at the fast corner, so their outputs change that much earlier than the
+reference that the budgets count from.
 
 SRAM test pins
 ==============
@@ -693,6 +707,27 @@ What the chip adds
      - 12.80%
      - 25%
      - not flagged
+
+Changing the block after release
+================================
+
+Release 1.1 was made as a functional ECO on the routed top of release 1.0, which has no spare cells: every cell of
+the release carries logic, fill or a tie. The ECO therefore adds and removes cells in the base layers, and the
+partitions are not touched. The ECO stage (``make final-eco``) synthesizes the patched RTL, finds the registers whose
+next state changes, builds their new fan-in cones beside the old ones with every cell of the release locked, removes
+what the old cones leave without a load, places the new cells alone in free rows near their loads, repairs only new
+cells and the nets that they touch, and routes incrementally. Sign-off then compares the layout with release 1.0's
+and allows only the removed cells to differ (record *E1: the error limit as an ECO*).
+
+A later change that must keep the base layers, as a metal-only ECO does, needs spare cells that release 1.0 does not
+have. A chip that expects such changes should ask for a release with spares placed after global placement, spread
+over the north and south bands where the top's logic sits: about 1% of the top's cells in small gates (NAND, NOR,
+AOI, inverters), a few scan flops per clock domain with their clock pins on a leaf that has room, and tie cells, all
+with their inputs tied and held by dont_touch so that repairs and the tree builder leave them alone. A metal-only
+ECO would then reconnect spares in the upper metal layers, reroute only the touched nets, and keep every cell and the
+fill where they are. Release 1.1 shows the limits of the present block: its new flops needed clock leaves of their own
+(every leaf of the tree already drives eight sinks, the library's fanout limit), which a metal-only change could not
+add.
 
 Using the error limit
 =====================
