@@ -12,6 +12,8 @@ FLOW_THREADS  ?= 4
 include tools/tools.mk
 include tools/sequential.mk
 include tools/handoff.mk
+include tools/eco.mk
+include tools/eco_equivalence.mk
 
 # SOURCES
 RTL_DIR       ?= rtl
@@ -328,6 +330,9 @@ include scripts/correlation.mk
 
 # RELEASE 1.1 ECO
 include flow/eco.mk
+
+# PROJECT CHECKS ON THE ECO'D TOP
+include scripts/eco_checks.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

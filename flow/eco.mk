@@ -12,18 +12,19 @@ ECO_TB_FILES    = $(ECO_SRC)/tb/epd_tb_pkg.sv $(ECO_SRC)/tb/esraj_epd_tb.sv
 
 # PATCHED SOURCES
 # rtl/ and tb/ are copied and their patches applied; a patch that does not
-# apply exactly (no fuzz) stops make. The layout follows the RTL alone.
+# apply exactly (no fuzz) stops make, and the mark, written first so that the
+# copies are newer than it, is removed. The layout follows the RTL alone.
 eco-sources: $(ECO_SRC)/rtl.applied $(ECO_SRC)/tb.applied
 $(ECO_SRC)/rtl.applied: $(call stamp,eco-rtl,$(RTL_FILES) eco/rtl.patch)
 	rm -rf $(ECO_SRC)/rtl && mkdir -p $(ECO_SRC)
+	touch $@
 	cp -r $(RTL_DIR) $(ECO_SRC)/rtl
 	patch --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_SRC) < eco/rtl.patch
-	touch $@
 $(ECO_SRC)/tb.applied: $(call stamp,eco-tb,$(wildcard tb/*.sv) $(wildcard eco/tb.patch))
 	rm -rf $(ECO_SRC)/tb && mkdir -p $(ECO_SRC)
+	touch $@
 	cp -r tb $(ECO_SRC)/tb
 	$(if $(wildcard eco/tb.patch),patch --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_SRC) < eco/tb.patch)
-	touch $@
 $(ECO_RTL_FILES): $(ECO_SRC)/rtl.applied
 	$(written_after)
 $(ECO_TB_FILES): $(ECO_SRC)/tb.applied
