@@ -205,17 +205,21 @@ power-bench: $(RTL_FILES) tb/epd_power_check.sv
 # RECORD CONTROL WITHOUT A VCLK RESET
 # Two registers of the record control that no bench run can tell from the RTL
 # without their vclk reset: report_pin_q loading pin_q in reset as well, and
-# lms_dout_q loading lms_read_q. The top, partitions as black boxes, is
-# synthesized from a copy of the RTL so changed and proved from reset against
-# the RTL in functional mode. The small job of report_pin_q boxes every block
-# but the clock and reset generation and the record control, so that the
-# record control's inputs from those blocks are free. The control target runs
-# the job on an unchanged copy, and the fault target on a pin field that never
-# loads, so that the job is seen to prove and to refute.
+# lms_dout_q loading lms_read_q. A job synthesizes the top from a copy of the
+# RTL so changed, with the partitions as black boxes, and proves it from reset
+# against the RTL in functional mode. The small jobs box more blocks, whose
+# outputs are then free. The control target runs the job on an unchanged copy,
+# and the fault target on a pin field that never loads, so that the job is
+# seen to prove and to refute.
 REPORT_PIN       := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/checks/report_pin
 REPORT_PIN_RESETS = rst_vclk_n=0 rst_aclk_n=0 rst_mclk_n=0
 REPORT_PIN_BOXES  = epd_quad
 REPORT_PIN_SMALL  = epd_quad epd_pattern_stage epd_output_stage epd_capture_fifo epd_lms epd_regs
+LMS_DOUT_SMALL    = epd_quad epd_pattern_stage epd_output_stage epd_regs
+REPORT_PIN_CUT    = report_pin_q <= '0;
+REPORT_PIN_KEPT   = report_pin_q <= pin_q;
+LMS_DOUT_CUT      = lms_dout_q      <= 1'b0;
+LMS_DOUT_KEPT     = lms_dout_q      <= lms_read_q;
 
 # $(call prove_report_pin,NAME,BOXES,FIND,REPLACE)
 define prove_report_pin
@@ -233,17 +237,20 @@ define prove_report_pin
 	  $(REPORT_PIN_RESETS),$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_LIBS))
 endef
 
-.PHONY: prove-report-pin prove-report-pin-small prove-report-pin-control prove-report-pin-fault prove-lms-dout
+.PHONY: prove-report-pin prove-report-pin-small prove-report-pin-control prove-report-pin-fault
+.PHONY: prove-lms-dout prove-lms-dout-small
 prove-report-pin: $(RTL_FILES)
-	$(call prove_report_pin,mutant,$(REPORT_PIN_BOXES),report_pin_q <= '0;,report_pin_q <= pin_q;)
+	$(call prove_report_pin,mutant,$(REPORT_PIN_BOXES),$(REPORT_PIN_CUT),$(REPORT_PIN_KEPT))
 prove-report-pin-small: $(RTL_FILES)
-	$(call prove_report_pin,small,$(REPORT_PIN_SMALL),report_pin_q <= '0;,report_pin_q <= pin_q;)
+	$(call prove_report_pin,small,$(REPORT_PIN_SMALL),$(REPORT_PIN_CUT),$(REPORT_PIN_KEPT))
 prove-report-pin-control: $(RTL_FILES)
 	$(call prove_report_pin,control,$(REPORT_PIN_BOXES))
 prove-report-pin-fault: $(RTL_FILES)
-	$(call prove_report_pin,fault,$(REPORT_PIN_BOXES),report_pin_q <= pin_q;,report_pin_q <= '0;)
+	$(call prove_report_pin,fault,$(REPORT_PIN_BOXES),$(REPORT_PIN_KEPT),$(REPORT_PIN_CUT))
 prove-lms-dout: $(RTL_FILES)
-	$(call prove_report_pin,lms_dout,$(REPORT_PIN_BOXES),lms_dout_q      <= 1'b0;,lms_dout_q      <= lms_read_q;)
+	$(call prove_report_pin,lms_dout,$(REPORT_PIN_BOXES),$(LMS_DOUT_CUT),$(LMS_DOUT_KEPT))
+prove-lms-dout-small: $(RTL_FILES)
+	$(call prove_report_pin,lms_dout_small,$(LMS_DOUT_SMALL),$(LMS_DOUT_CUT),$(LMS_DOUT_KEPT))
 
 # SCAN SHIFT
 # Chains are traced in the stitched netlists from each scan output back to

@@ -1969,6 +1969,181 @@ module esraj_epd_tb;
       reg_expect(ADDR_CAP_DROPS, 32'h0, "CAP_DROPS");
     endtask
 
+    // VCLK RESET ACROSS AN LMS FRAME
+    // A vclk reset released between edges m - 1 and m puts frame cycle 0 in the cycle that starts at edge m + 2.
+    static function automatic int frame_cycle(int origin, int at_edge);
+      return ((at_edge - origin) % 6 + 6) % 6;
+    endfunction
+
+    // Read back after a vclk reset, the record of an edge in flight may still hold what its tag held before.
+    static function automatic bit record_new_or_old(int tag, logic [63:0] value, record_t old, bit old_known,
+                                                    bit may_be_new, bit may_be_old);
+      if (may_be_new && value === pack_record(rec_model[tag]))
+        return 1'b1;
+      return may_be_old && (!old_known || value === pack_record(old));
+    endfunction
+
+    static task automatic vclk_reset_idle(int pin, output int origin);
+      chan_mode[pin] = 0;
+      while (!traffic_quiet(pin, 16 + 12))
+        vwait(1);
+      vclk_reset_assert();
+      vwait(4);
+      vclk_reset_release(0.5);
+      origin = cyc + 3;
+      vwait(20);
+    endtask
+
+    // Ten trials of one capture for a pin measured at full rate. A capture queued in frame cycle 0 is taken at the
+    // end of the frame's cycle 5, and the vclk reset asserts in a cycle swept from that cycle 5 to frame cycle 2 of
+    // the next frame. It asserts after the output check of its cycle, so that no edge the bench has not yet seen
+    // come out can have been reported to the record control.
+    static task automatic reset_frame_trials();
+      record_t old[256], rec;
+      bit old_known[256];
+      taps_t next;
+      int pin, origin, offset, take_edge, assert_edge, release_at, tag, error, key, index, found, next_tag;
+      int tags[$], none[$], flight_tag[$], flight_cycle[$], outcomes[3];
+      string outcome;
+      logic [31:0] low, high;
+      logic [63:0] value;
+      logic [1:0] resp;
+      bit ok;
+      pin = 13;
+      outcomes = '{0, 0, 0};
+      traffic_all(2, 4);
+      vclk_reset_idle(pin, origin);
+      for (int trial = 0; trial < 10; trial++) begin
+        offset = trial - 1;
+        for (int t = 0; t < 256; t++) begin
+          old[t] = rec_model[t];
+          old_known[t] = rec_known[t];
+        end
+        traffic(pin, 1, 2);
+        set_ctrl(1'b1, 1'b1, pin);
+        vwait(40);
+
+        // the update, if it lands, is the model's update of the newest version
+        fresh_tags(1, tags, none);
+        tag = tags[0];
+        error = (trial % 2) ? -(9 + 3 * trial) : 9 + 3 * trial;
+        rec = rec_model[tag];
+        key = tap_key(pin, rec.tset);
+        index = -1;
+        if (!lms_skips(rec, error)) begin
+          next = lms_update(unpack_taps(versions[key][$].word0, versions[key][$].word1), rec, error, step_width,
+                            step_bias, lfsr);
+          index = version_add(key, pack_word0(next), pack_word1(next), cyc, -1);
+        end
+        reg_write(ADDR_REC_ADDR, tag);
+        while (frame_cycle(origin, cyc) != 0)
+          @(negedge vclk);
+        cap_queue.push_back('{tag, error, 0, 1'b0});
+        take_edge = cyc + 6;
+
+        // reset late in the cycle that starts at take_edge + offset
+        while (cyc < take_edge + offset)
+          @(negedge vclk);
+        #($urandom_range(5, 40) / 100.0 * period_ns);
+        assert_edge = cyc;
+        next_tag = meas_count % 256;
+        flight_tag.delete();
+        flight_cycle.delete();
+        for (int i = recent_tag.size() - 1; i >= 0 && flight_tag.size() < 6; i--)
+          if (recent_tag[i] != tag) begin
+            flight_tag.push_back(recent_tag[i]);
+            flight_cycle.push_back(recent_cycle[i]);
+          end
+        vclk_reset_assert();
+        traffic_around_release();
+
+        // REC_LO presented in reset, taken in the first ready cycle
+        fork
+          begin
+            axi_ar(ADDR_REC_LO, 200, ok);
+            if (ok && axi_taken_cycle - release_at > 10)
+              fail($sformatf("REC_LO read accepted %0d cycles after the vclk reset ended",
+                             axi_taken_cycle - release_at));
+            if (ok)
+              axi_r(low, resp, ok);
+            if (resp !== RESP_OKAY)
+              fail($sformatf("first REC_LO read after the vclk reset: response %b", resp));
+          end
+          begin
+            release_at = 32'h7fff_ffff;
+            vwait($urandom_range(4, 8));
+            vclk_reset_release($urandom_range(10, 90) / 100.0);
+            release_at = cyc;
+            traffic_switch_at(cyc + 3);
+          end
+        join
+        origin = release_at + 3;
+        reg_read(ADDR_REC_HI, high);
+        value = {high, low};
+        if (value[54:0] !== 55'(pack_record(rec)))
+          fail($sformatf("record %0d read first after the vclk reset: %h, expected history %h", tag, value,
+                         pack_record(rec)));
+        if (value[63:55] !== 9'h0 && value[63:55] !== {1'b1, 8'(error)})
+          fail($sformatf("record %0d read first after the vclk reset: error fields %h, expected 0 or %h", tag,
+                         value[63:55], {1'b1, 8'(error)}));
+        rec_model[tag].error_valid = value[63];
+        rec_model[tag].error = value[63] ? error : 0;
+        vwait(20);
+
+        // the set changes whole or not at all, and never ahead of the error
+        tap_check(pin, rec.tset, 1'b1, found);
+        if (index >= 0 && found == index && !value[63])
+          fail($sformatf("reset trial %0d: update of record %0d applied without its error", trial, tag));
+        if (!value[63]) begin
+          outcomes[0]++;
+          outcome = "not taken or error not written";
+        end else if (index < 0 || found != index) begin
+          outcomes[1]++;
+          outcome = "error written, set kept";
+        end else begin
+          outcomes[2]++;
+          outcome = "update applied";
+        end
+        note($sformatf("frame reset trial %0d: reset in frame cycle %0d of the frame that %s the capture, %s", trial,
+                       (offset + 6) % 6, (offset < 0) ? "takes" : (offset < 6) ? "handles" : "follows", outcome));
+
+        // records of edges that came out before the reset, and the next tag
+        foreach (flight_tag[i]) begin
+          int t;
+          t = flight_tag[i];
+          rec_read(t, value);
+          if (!record_new_or_old(t, value, old[t], old_known[t], 1'b1, flight_cycle[i] >= assert_edge - 3))
+            fail($sformatf("record %0d of an edge out at cycle %0d, reset in cycle %0d: %h, expected %h%s", t,
+                           flight_cycle[i], assert_edge, value, pack_record(rec_model[t]),
+                           (flight_cycle[i] >= assert_edge - 3) ? $sformatf(" or %h", pack_record(old[t])) : ""));
+          else if (value !== pack_record(rec_model[t])) begin
+            rec_model[t] = old[t];
+            rec_known[t] = old_known[t];
+          end
+        end
+        rec_read(next_tag, value);
+        if (!record_new_or_old(next_tag, value, old[next_tag], old_known[next_tag], 1'b0, 1'b1))
+          fail($sformatf("record %0d, the next tag at the vclk reset, was written: %h, expected %h", next_tag, value,
+                         pack_record(old[next_tag])));
+
+        // the first capture after the reset updates exactly
+        traffic_all(2, 4);
+        traffic(pin, 1, 2);
+        set_ctrl(1'b1, 1'b1, pin);
+        vwait(40);
+        fresh_tags(1, tags, none);
+        cap_queue.push_back('{tags[0], -error, 0, 1'b1});
+        wait_captures_sent();
+        vwait(lms_bound + 20);
+        rec_check(tags[0]);
+        counts_check();
+        tap_check(pin, rec_model[tags[0]].tset, 1'b1, found);
+      end
+      if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0)
+        fail($sformatf("bench: frame reset trials missed an outcome: %0d not written, %0d kept, %0d applied",
+                       outcomes[0], outcomes[1], outcomes[2]));
+    endtask
+
     static task automatic test_reset_vclk();
       int index, pin, tset, found, release_edge;
       bit ok;
@@ -2076,6 +2251,7 @@ module esraj_epd_tb;
       join
       vwait(30);
       regs_after_vclk_reset();
+      reset_frame_trials();
       traffic_all(0, 2);
       vwait(20);
       verify_taps(1'b1);
