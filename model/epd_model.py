@@ -8,6 +8,7 @@ TAP_MIN, TAP_MAX = -512, 511
 IDLE_GAP = 7
 IDLE_WIDTH = 255
 RING = 256
+ERR_LIMIT_MAX = 127
 
 
 def signed(value, bits):
@@ -100,8 +101,10 @@ def lms_delta(error, x, shift, dither):
     return (error * x + (dither & (1 << shift) - 1)) >> shift
 
 
-def lms_skip(clamp, corrected, error):
-    return bool(clamp) and (corrected == 0 and error > 0 or corrected == CODE_MAX and error < 0)
+def lms_skip(clamp, corrected, error, err_limit=0):
+    over_limit = err_limit != 0 and abs(error) > err_limit
+    into_clamp = bool(clamp) and (corrected == 0 and error > 0 or corrected == CODE_MAX and error < 0)
+    return over_limit or into_clamp
 
 
 def lms_update(taps, widths, level, error, step_width, step_bias, dither):
@@ -210,16 +213,20 @@ class LmsRun(NamedTuple):
         return (self.skipped & 0xFFFF) << 16 | self.applied & 0xFFFF
 
 
-def run_lms(ring, taps, captures, step, ctrl, dither=1):
-    """Apply captures [(tag, error)] in order to copies of the record ring and the tap sets."""
+def run_lms(ring, taps, captures, step, ctrl, dither=1, err_limit=0):
+    """Apply captures [(tag, error)] in order to copies of the record ring and the tap sets.
+
+    err_limit is ERR_LIMIT for every capture, or a list with one value per capture.
+    """
     ring, taps = dict(ring), dict(taps)
     step_width, step_bias = step_fields(step)
+    limits = [err_limit] * len(captures) if isinstance(err_limit, int) else err_limit
     pin = ctrl >> 8 & 0xF
     applied = skipped = 0
 
-    for tag, error in captures:
+    for (tag, error), limit in zip(captures, limits, strict=True):
         record = unpack_record(ring[tag])
-        if lms_skip(record.clamp, record.corrected, error):
+        if lms_skip(record.clamp, record.corrected, error, limit):
             skipped += 1
         else:
             key = pin, record.tset

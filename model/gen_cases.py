@@ -1,7 +1,7 @@
-"""Write the directed cases of tests/cases/ from the reference model.
+"""Write the directed cases of tests/cases/ from the reference model, or with --eco the error limit cases of eco/cases/.
 
 Every case starts from a vclk reset with the tap sets of NAME_taps.hex loaded. NAME_config.hex line 7 holds the
-history depth the case was generated for.
+history depth the case was generated for. In an error limit case line 8 holds the number of lines of NAME_limits.hex.
 """
 import argparse
 import pathlib
@@ -95,15 +95,28 @@ def expect_word(edges):
     return word
 
 
+def capture_limits(limits, count):
+    if not limits:
+        return 0
+    firsts = [first for first, _ in limits]
+    assert firsts[0] == 0 and firsts == sorted(set(firsts)) and firsts[-1] < count
+    assert all(0 <= limit <= m.ERR_LIMIT_MAX for _, limit in limits)
+    bounds = firsts[1:] + [count]
+    return [limit for (first, limit), bound in zip(limits, bounds) for _ in range(first, bound)]
+
+
 def tap_line(key, taps):
     word0, word1 = m.pack_taps(taps)
     return key[0] << 76 | key[1] << 64 | word1 << 32 | word0
 
 
-def write_case(out, name, depth, stimulus, taps, lane_en, ctrl=0, step=STEP_RESET, captures=()):
+def write_case(out, name, depth, stimulus, taps, lane_en, ctrl=0, step=STEP_RESET, captures=(), limits=()):
+    """limits holds (first capture, ERR_LIMIT) pairs, written ahead of the captures they name."""
     run = m.run_pattern(stimulus, taps, lane_en, ctrl, depth)
     records = len(run.ring) if captures else 0
     config = [len(stimulus), len(taps), len(captures), step, ctrl, lane_en, records, depth]
+    if limits:
+        config.append(len(limits))
     hex_file(out / f"{name}_config.hex", config, 8)
     hex_file(out / f"{name}_taps.hex", [tap_line(k, t) for k, t in taps.items()], 20)
     hex_file(out / f"{name}_stim.hex", map(stim_word, stimulus), 76)
@@ -113,7 +126,9 @@ def write_case(out, name, depth, stimulus, taps, lane_en, ctrl=0, step=STEP_RESE
         return run, None
 
     assert all(tag in run.ring for tag, _ in captures)
-    lms = m.run_lms(run.ring, taps, captures, step, ctrl)
+    lms = m.run_lms(run.ring, taps, captures, step, ctrl, err_limit=capture_limits(limits, len(captures)))
+    if limits:
+        hex_file(out / f"{name}_limits.hex", [first << 8 | limit for first, limit in limits], 8)
     hex_file(out / f"{name}_captures.hex", [tag << 8 | error & 0xFF for tag, error in captures], 4)
     hex_file(out / f"{name}_expect_taps.hex", [tap_line(k, lms.taps[k]) for k in taps], 20)
     hex_file(out / f"{name}_expect_records.hex", [lms.ring[tag] for tag in range(records)], 16)
@@ -247,19 +262,122 @@ def lms_clamp(out, depth):
     return f"{len(captures)} captures, {lms.skipped} skipped, {lms.applied} applied"
 
 
+# ERROR LIMIT CASES
+
+def limit_errors(limit, kind, rng):
+    """Errors for records of one kind under one limit, at and around the limit."""
+    if kind == "middle":
+        if not limit:
+            return [0, 1, -1, 127, -128] + [rng.randint(-100, 100) for _ in range(3)]
+        return [0, 1, -1, 127, -128, limit, -limit, min(limit + 1, 127), -limit - 1, rng.randint(-limit, limit)]
+
+    # a positive error pushes a record clamped at 0 further in, a negative one at 1023
+    inward = 1 if kind == "bottom" else -1
+    large = min(max(limit + 1, 40), 127)
+    return [5 * inward, large * inward, -large * inward, -3 * inward, -128]
+
+
+def lms_limit(out, depth):
+    rng = random.Random(1129)
+    pin = 10
+    bottom, top, middle = 4, 71, 118
+    taps = {(pin, bottom): random_taps(rng, "bottom"), (pin, top): random_taps(rng, "top"),
+            (pin, middle): random_taps(rng, "mild")}
+    ranges = {bottom: (0, 60), top: (960, 1023), middle: (300, 700)}
+    kinds = {bottom: "bottom", top: "top", middle: "middle"}
+    stimulus = blank(320)
+    cycle = IDLE_START
+    while cycle < 300:
+        tset = rng.choice(list(ranges))
+        place(stimulus, cycle, pin, rng.randint(*ranges[tset]), rng.randrange(2), tset)
+        cycle += rng.choice([2, 3, 4, 7, 12])
+
+    ring = m.run_pattern(stimulus, taps, 1 << pin, control(pin), depth).ring
+    by_kind = {}
+    for tag, record in ring.items():
+        record = m.unpack_record(record)
+        kind = kinds[record.tset]
+        assert bool(record.clamp) == (kind != "middle")
+        by_kind.setdefault(kind, []).append(tag)
+
+    # the limit is written again to 0 between two limits, so that off follows on
+    captures, limits = [], []
+    for limit in (24, 0, 127, 1, 0, 9):
+        segment = [(rng.choice(by_kind[kind]), error) for kind in ("middle", "bottom", "top")
+                   for error in limit_errors(limit, kind, rng)]
+        rng.shuffle(segment)
+        limits.append((len(captures), limit))
+        captures += segment
+
+    run, lms = write_case(out, "lms_limit", depth, stimulus, taps, 1 << pin, control(pin), STEP_RESET, captures,
+                          limits)
+    per_capture = capture_limits(limits, len(captures))
+    counts = {"at the limit": 0, "one above": 0, "-128 over": 0, "-128 off": 0, "both rules": 0, "limit only": 0}
+    skipped = 0
+    for (tag, error), limit in zip(captures, per_capture):
+        record = m.unpack_record(ring[tag])
+        over = m.lms_skip(0, 0, error, limit)
+        into = m.lms_skip(record.clamp, record.corrected, error)
+        skipped += over or into
+        counts["at the limit"] += limit != 0 and abs(error) == limit and not into
+        counts["one above"] += limit != 0 and abs(error) == limit + 1
+        counts["-128 over"] += limit != 0 and error == -128
+        counts["-128 off"] += limit == 0 and error == -128 and not into
+        counts["both rules"] += over and into
+        counts["limit only"] += over and not into and record.clamp
+    assert lms.skipped == skipped and lms.applied == len(captures) - skipped
+    assert all(counts.values()), counts
+    summary = ", ".join(f"{name} {count}" for name, count in counts.items())
+    return f"{len(captures)} captures in {len(limits)} limits, {lms.skipped} skipped, {summary}"
+
+
+def lms_limit_all(out, depth):
+    rng = random.Random(2203)
+    pin = 3
+    tsets = {pin: [11, 99]}
+    taps = {(pin, t): random_taps(rng, "mild") for t in tsets[pin]}
+    stimulus = blank(200)
+    measured = train(stimulus, rng, pin, IDLE_START, 180, [2, 3, 4, 7], tsets[pin], codes=(200, 800))
+    add_junk(stimulus, rng, tsets)
+
+    # a limit of 1 skips every capture, then captures with the limit off are applied
+    large = [rng.choice([-1, 1]) * rng.randint(2, 127) for _ in range(38)] + [-128, 127]
+    rng.shuffle(large)
+    skipped = [(rng.randrange(len(measured)), error) for error in large]
+    applied = [(rng.randrange(len(measured)), rng.randint(-60, 60)) for _ in range(24)]
+    captures = skipped + applied
+    limits = [(0, 1), (len(skipped), 0)]
+    run, lms = write_case(out, "lms_limit_all", depth, stimulus, taps, 1 << pin, control(pin), STEP_RESET,
+                          captures, limits)
+
+    first = m.run_lms(run.ring, taps, skipped, STEP_RESET, control(pin), err_limit=1)
+    assert first.skipped == len(skipped) and first.taps == taps
+    assert lms.skipped == len(skipped) and lms.applied == len(applied)
+    assert all(lms.ring[tag] >> 63 for tag, _ in captures)
+
+    # the applied updates must tell a dither that stood still through the skipped captures
+    still = m.run_lms(run.ring, taps, applied, STEP_RESET, control(pin))
+    assert still.taps != lms.taps
+    return f"{len(skipped)} captures skipped with a limit of 1, then {len(applied)} applied"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--history-depth", type=int, choices=(3, 4), default=m.HISTORY_DEPTH)
-    parser.add_argument("--out", type=pathlib.Path,
-                        default=pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases")
+    parser.add_argument("--eco", action="store_true", help="write the error limit cases, by default to eco/cases")
+    parser.add_argument("--out", type=pathlib.Path)
     args = parser.parse_args()
-    args.out.mkdir(parents=True, exist_ok=True)
+    root = pathlib.Path(__file__).resolve().parent.parent
+    out = args.out or root / ("eco" if args.eco else "tests") / "cases"
+    out.mkdir(parents=True, exist_ok=True)
 
     cases = [("lanes", lanes), ("lms_basic", lms_basic), ("lms_zero_mean", lms_zero_mean),
              ("lms_clamp", lms_clamp),
              ("lms_step", lambda out, depth: lms_basic(out, depth, "lms_step", 606, 0x0614))]
+    if args.eco:
+        cases = [("lms_limit", lms_limit), ("lms_limit_all", lms_limit_all)]
     for name, case in cases:
-        print(f"{name}: {case(args.out, args.history_depth)}")
+        print(f"{name}: {case(out, args.history_depth)}")
 
 
 if __name__ == "__main__":

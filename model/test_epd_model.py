@@ -105,6 +105,55 @@ def test_lms_run_skips_and_writes_error():
     assert run.dither == 6
 
 
+# ERROR LIMIT
+
+@pytest.mark.parametrize("limit, error, skip", [
+    (0, 127, False), (0, -128, False), (20, 20, False), (20, -20, False), (20, 21, True), (20, -21, True),
+    (20, 0, False), (1, 1, False), (1, -2, True), (127, 127, False), (127, -127, False), (127, -128, True),
+    (1, -128, True)])
+def test_limit_rule(limit, error, skip):
+    assert m.lms_skip(0, 500, error, limit) == skip
+
+
+@pytest.mark.parametrize("corrected, error, skip", [
+    (0, 30, True), (0, -30, True), (0, 5, True), (0, -5, False), (1023, -30, True), (1023, 30, True),
+    (1023, -5, True), (1023, 5, False), (1023, -128, True)])
+def test_clamp_and_limit(corrected, error, skip):
+    assert m.lms_skip(1, corrected, error, 20) == skip
+
+
+def test_capture_skipped_by_both_rules_counts_once():
+    ring = {0: m.pack_record((255,) * 4, 1, 3, 7, 0, 1), 1: m.pack_record((255,) * 4, 1, 3, 7, 500, 0)}
+    start = {(7, 3): taps(tb=-300)}
+    captures = [(0, 30), (0, -30), (0, 5), (1, 21), (1, 20), (1, -128)]
+    run = m.run_lms(ring, start, captures, 0x0012, 0x0703, err_limit=20)
+    assert (run.applied, run.skipped) == (1, 5)
+    assert run.ring[1] >> 55 == 0x100 | 0x80 and run.ring[0] >> 55 == 0x100 | 5
+    assert run.taps[7, 3] == taps(tl=-20, tb=-320)
+
+
+def test_skipped_captures_advance_the_dither():
+    ring = {0: m.pack_record((200, 180, 160, 140), 1, 3, 7, 500, 0)}
+    start = {(7, 3): taps(t0=10, tb=-20)}
+    captures = [(0, 50)] * 5
+    run = m.run_lms(ring, start, captures, 0x0612, 0x0703, err_limit=[1, 1, 1, 1, 0])
+    assert (run.applied, run.skipped) == (1, 4)
+    dither = 1
+    for _ in range(4):
+        dither = m.lfsr_next(dither)
+    alone = m.run_lms(ring, start, captures[:1], 0x0612, 0x0703, dither)
+    assert run.taps == alone.taps and run.dither == alone.dither
+    assert m.run_lms(ring, start, captures[:1], 0x0612, 0x0703).taps != run.taps
+
+
+def test_limit_off_is_release_one():
+    ring = {0: m.pack_record((255,) * 4, 1, 3, 7, 1023, 1), 1: m.pack_record((90, 80, 70, 60), 0, 3, 7, 400, 0)}
+    start = {(7, 3): taps(4, -3, 2, 1, 30, 100)}
+    captures = [(0, -128), (1, 127), (1, -128), (0, 127), (1, 3)]
+    assert m.run_lms(ring, start, captures, 0x0612, 0x0703, err_limit=0) == \
+        m.run_lms(ring, start, captures, 0x0612, 0x0703)
+
+
 # CLOSED LOOP AT THE LONGEST LAG
 
 LAG_UPDATES = 41
