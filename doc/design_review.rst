@@ -137,3 +137,100 @@ specification now carries, and the bench run, assertion or flow run that covers 
      - The allowed settings are those that the closed-loop check shows to settle (s_w 18 to 20, s_b 6 or 7), and the
        reset value of STEP is s_w = 18, s_b = 6.
      - closed-loop check in the model tests
+
+Review of release 1.1
+=====================
+
+The change of release 1.1, the capture error limit, was reviewed from the requirements and the changed specification
+alone, before its bench was written. Rows L1 to L13 are its findings. Bench runs are those of the patched bench
+(``eco/tb.patch``) unless the row says otherwise; checks named by a make target run on the ECO'd top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - "With ERR_LIMIT at 0 the block behaves exactly as release 1.0" is false at 0x003C, which answered SLVERR in
+       release 1.0 and now decodes.
+     - error
+     - The specification names the exception. The patched bench probes 0x004C as an unmapped address.
+     - ``make eco-bench-1.0`` (release 1.0's bench on release 1.1: every run passes but the two probes of 0x003C in
+       ``rules_fifo``, which stay listed as misses), ``rules_fifo``
+   * - L2
+     - A small limit can freeze a settled loop for good, and the step analysis does not cover a limit.
+     - error
+     - Step range gives the limit sweep at every allowed step: no limit from 1 to 16 is safe, and a plant step above
+       the limit is never corrected. The integration notes say how to use the limit and see a lock-out.
+     - limit sweep in the model tests (``EPD_LIMIT_SWEEP=1`` for the long form), plant-step case. The hazard
+       itself stays open.
+   * - L3
+     - Two rows of Where requests meet gave different limits to a capture taken at the edge that accepts the write.
+     - error
+     - One rule: captures taken at a later edge than the accepting one use the new limit.
+     - ``reset_vclk`` (24 writes in mid-traffic in both frame alignments, 4 of them meeting a capture taken at the
+       accepting edge, judged with the old limit)
+   * - L4
+     - The sentence on what an update depends on left out the step sizes.
+     - error
+     - Step sizes added.
+     - model tests (the update takes STEP)
+   * - L5
+     - The reset of ERR_LIMIT and the path of lms_en into the take were not fixed, so a half-cleared limit or a
+       capture taken with the limit already cleared was possible.
+     - ambiguity
+     - CTRL, STEP and ERR_LIMIT take the aclk reset with synchronized assertion, and the engine samples lms_en and
+       ERR_LIMIT directly at the take edge.
+     - ``make eco-equivalence`` and sign-off's equiv, rtl and crossings on the ECO'd top, ``reset_aclk``. An aclk
+       reset swept across a backlog of captures was not run.
+   * - L6
+     - "Never meet after a joint reset" held only when both reset inputs rise in one cycle.
+     - ambiguity
+     - A joint reset is defined as both rising between the same two vclk edges; a staggered release acts as the later
+       reset alone.
+     - ``joint_reset``, ``reset_vclk``. A staggered release was not run.
+   * - L7
+     - The take edge of a capture that reaches an empty FIFO is not fixed at the ports, so the limit that it sees
+       could not be predicted.
+     - ambiguity
+     - The specification gives the window (vclk edges 3 to 12 after the sampling mclk edge) and leaves the order free
+       for a write accepted inside it.
+     - not tested: no run sweeps a capture's arrival across an ERR_LIMIT write with the FIFO empty
+   * - L8
+     - No outcome for an ERR_LIMIT write that meets the assertion of the aclk reset.
+     - ambiguity
+     - The reset wins, ERR_LIMIT reads 0, and the write's response is not given.
+     - not tested at the moment of assertion. ``reset_aclk`` checks ERR_LIMIT at 0 after the reset.
+   * - L9
+     - The readies at reset release contradicted the AXI section, and the first-cycle rows depended on them.
+     - ambiguity
+     - Reworded as the AXI section has them, with no change of behaviour.
+     - ``reset_aclk``, ``reset_vclk``, ``reset_mclk``, ``joint_reset`` (an ERR_LIMIT write in the first cycle after
+       each reset)
+   * - L10
+     - The new flops had no stated scan, reset or hold treatment, and the aclk-to-vclk path of the limit was new.
+     - ambiguity
+     - Runs, not the specification: the new registers are scan flops on the top's chains.
+     - ``make checks-eco``: chain file (14 new registers on chains 1 and 5, no flop off a chain), scan shift (8 chains),
+       four-state reset of the ECO'd netlist, the new registers' paths timed aclk to vclk both ways
+   * - L11
+     - No software guidance on choosing and using the limit.
+     - suggestion
+     - Integration notes, Using the error limit.
+     - ``rules_fifo`` (bits 6:0 alone written and read back). Lock-out recovery and the order of writes after an aclk
+       reset were not run.
+   * - L12
+     - Limit skips cannot be told from clamp skips.
+     - suggestion
+     - No separate count, as the change asks for LMS_COUNT.skipped. The specification says how to tell them apart
+       from the record and the limit.
+     - ``lms_clamp`` (clamped records that the clamp rule, the limit or both skip, counted once)
+   * - L13
+     - The ID does not identify release 1.1.
+     - suggestion
+     - The ID stays 0x45504401, and software tells release 1.1 by the response at 0x003C.
+     - ``make eco-bench-1.0`` (the ID read of release 1.0's bench passes on release 1.1), ``rules_fifo``
