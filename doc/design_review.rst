@@ -142,7 +142,7 @@ Review of release 1.1
 =====================
 
 The change of release 1.1, the capture error limit, was reviewed from the requirements and the changed specification
-alone, before its bench was written. Rows L1 to L13 are its findings. Bench runs are those of the patched bench
+alone. Rows L1 to L13 are its findings. Bench runs are those of the patched bench
 (``eco/tb.patch``) unless the row says otherwise; checks named by a make target run on the ECO'd top.
 
 .. list-table::
