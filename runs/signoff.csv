@@ -37,3 +37,23 @@ esraj_epd,setup_slack_ns,0.325933
 esraj_epd,synth_cells,8559
 esraj_epd,timed_endpoints,10214
 esraj_epd,wire_length_um,1.5295e+06
+esraj_epd_eco,bench_cycles,3415
+esraj_epd_eco,bench_cycles_per_record,6
+esraj_epd_eco,bench_edges_per_kcycle,8008
+esraj_epd_eco,bench_latency_cycles,10
+esraj_epd_eco,bench_workload_end_ns,23880
+esraj_epd_eco,bench_workload_start_ns,9281
+esraj_epd_eco,cell_area_um2,239777
+esraj_epd_eco,core_area_um2,6.38925e+06
+esraj_epd_eco,die_area_um2,6.61689e+06
+esraj_epd_eco,die_aspect,1.59402
+esraj_epd_eco,excepted_endpoints,176
+esraj_epd_eco,exceptions,14
+esraj_epd_eco,hold_slack_ns,0.070527
+esraj_epd_eco,max_delays_ns,7.5
+esraj_epd_eco,period_ns,7.5
+esraj_epd_eco,power_mw,148.143
+esraj_epd_eco,setup_slack_ns,0.225456
+esraj_epd_eco,synth_cells,8684
+esraj_epd_eco,timed_endpoints,10277
+esraj_epd_eco,wire_length_um,1.55579e+06
