@@ -441,3 +441,58 @@ alone.
      - 0
      - 272,000 / 236,075
      - ``R1_release.rst``
+   * - A1
+     - esraj_epd
+     - R1's and M8's builds
+     - flat vclk skew and the top's VSS drop read from the layouts, no new layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``A1_skew_and_drop.rst``
+   * - F1
+     - both
+     - e2c31db, R1's build
+     - flat timing against sign-off's port reference, hold buffers counted in the layout, no new layout
+     - flat +0.210
+     -
+     - flat +0.056 (func), +0.055 (shift)
+     -
+     -
+     -
+     - ``F1_flat_reference.rst``
+   * - E1
+     - esraj_epd (ECO)
+     - 3e92724 to 923559c, R1's build
+     - ECO stage on the routed top of release 1.0, sign-off by groups after each change
+     - +0.225 (last)
+     - 0
+     - +0.071 (last)
+     -
+     - 0
+     - 239,777 (last)
+     - ``E1_eco.rst``
+   * - R2
+     - all three
+     - 7334367
+     - make signoff --release and make handoff; PASS both levels of release 1.0, ECO'd top FAIL on its rerouted nets and on the missing run-table rows
+     - +0.673 / +0.326 / +0.225
+     - 0
+     - +0.059 / +0.070 / +0.071
+     - 0
+     - 0
+     - 272,000 / 236,075 / 239,777
+     - ``R2_R3_release.rst``
+   * - R3
+     - all three
+     - 923559c
+     - make signoff --release and make handoff from a clean checkout; PASS both levels of release 1.0 and every project check; ECO'd top FAIL on its rerouted nets alone (listed)
+     - +0.673 / +0.326 / +0.225
+     - 0
+     - +0.059 / +0.070 / +0.071
+     - 0
+     - 0
+     - 272,000 / 236,075 / 239,777
+     - ``R2_R3_release.rst``
