@@ -114,6 +114,49 @@ def lms_update(taps, widths, level, error, step_width, step_bias, dither):
                   for t, x, s in zip(taps, inputs, shifts)))
 
 
+# RELEASE 1.2 UPDATE
+
+DEAD_BAND = 1
+LEAP = 8                # LFSR steps in each cycle of a frame that handles a capture
+FRAME_CYCLES = 6
+
+
+def lfsr_leap(dither, steps):
+    for _ in range(steps):
+        dither = lfsr_next(dither)
+    return dither
+
+
+def rotate16(dither):
+    return (dither << 16 | dither >> 16) & 0xFFFFFFFF
+
+
+def used_error(error, err_limit=0):
+    """The error that drives the update: 0 inside the dead band, else clamped to the limit when one is set."""
+    if abs(error) <= DEAD_BAND:
+        return 0
+    if err_limit and abs(error) > err_limit:
+        return err_limit if error > 0 else -err_limit
+    return error
+
+
+def tap_dithers(dither):
+    """Dither of t0 to t3, tl and tb for a capture whose frame starts with the dither register at dither.
+
+    Lane 0 adds the register as it stands in frame cycles 3 (t0) and 4 (t1), lane 1 the register turned by 16 bits
+    in cycles 3 (t2), 4 (t3) and 5 (tl and tb).
+    """
+    cycle3, cycle4, cycle5 = (lfsr_leap(dither, LEAP * cycle) for cycle in (3, 4, 5))
+    return cycle3, cycle4, rotate16(cycle3), rotate16(cycle4), rotate16(cycle5), rotate16(cycle5)
+
+
+def lms_update_dithered(taps, widths, level, error, step_width, step_bias, dithers):
+    inputs = (*widths, level, 1)
+    shifts = (step_width,) * 4 + (step_bias,) * 2
+    return Taps(*(min(TAP_MAX, max(TAP_MIN, t - lms_delta(error, x, s, d)))
+                  for t, x, s, d in zip(taps, inputs, shifts, dithers)))
+
+
 def step_fields(step):
     return step & 0x1F, step >> 8 & 0x1F
 
@@ -213,10 +256,12 @@ class LmsRun(NamedTuple):
         return (self.skipped & 0xFFFF) << 16 | self.applied & 0xFFFF
 
 
-def run_lms(ring, taps, captures, step, ctrl, dither=1, err_limit=0):
+def run_lms(ring, taps, captures, step, ctrl, dither=1, err_limit=0, release="1.1"):
     """Apply captures [(tag, error)] in order to copies of the record ring and the tap sets.
 
-    err_limit is ERR_LIMIT for every capture, or a list with one value per capture.
+    err_limit is ERR_LIMIT for every capture, or a list with one value per capture. Release "1.1" (release 1.0's
+    update with ERR_LIMIT at 0) skips a capture over the limit, release "1.2" clamps its error to the limit, uses no
+    error inside the dead band and gives every tap dither of its own.
     """
     ring, taps = dict(ring), dict(taps)
     step_width, step_bias = step_fields(step)
@@ -226,13 +271,22 @@ def run_lms(ring, taps, captures, step, ctrl, dither=1, err_limit=0):
 
     for (tag, error), limit in zip(captures, limits, strict=True):
         record = unpack_record(ring[tag])
-        if lms_skip(record.clamp, record.corrected, error, limit):
-            skipped += 1
+        key = pin, record.tset
+        if release == "1.2":
+            if lms_skip(record.clamp, record.corrected, error):
+                skipped += 1
+            else:
+                taps[key] = lms_update_dithered(taps[key], record.widths, record.level, used_error(error, limit),
+                                                step_width, step_bias, tap_dithers(dither))
+                applied += 1
+            dither = lfsr_leap(dither, LEAP * FRAME_CYCLES)
         else:
-            key = pin, record.tset
-            taps[key] = lms_update(taps[key], record.widths, record.level, error, step_width, step_bias, dither)
-            applied += 1
+            if lms_skip(record.clamp, record.corrected, error, limit):
+                skipped += 1
+            else:
+                taps[key] = lms_update(taps[key], record.widths, record.level, error, step_width, step_bias, dither)
+                applied += 1
+            dither = lfsr_next(dither)
         ring[tag] = write_error(ring[tag], error)
-        dither = lfsr_next(dither)
 
     return LmsRun(taps, ring, applied, skipped, dither)
