@@ -111,6 +111,26 @@ signoff/esraj_epd_eco.toml``) and its project checks (``make checks-eco``).
      - 7.8 / 3.6 ps
      - 7.3 / 4.7 ps
      - 10 ps
+   * - static IR drop, top
+     - 0.52%
+     - 0.53%
+     - 2.0%
+   * - power, workload, typical corner
+     - 148.0 mW
+     - 148.1 mW
+     -
+   * - equivalence of the netlist with the patched RTL
+     -
+     - proved (``make checks-eco``)
+     - proved
+   * - coverage of the patched RTL, lines and branches
+     -
+     - 99.85% and 99.67%
+     - 90%
+   * - mutants caught, all and control
+     -
+     - 90% and 95%
+     - 85% and 70%
 
 The worst setup path moved into the patch's LMS logic, from ``u_lms/error_q`` into the new skip rule and the skip
 count, and flat timing finds the same on ``u_lms/error_q[1]`` to ``u_lms/product_q[1][15]``.
@@ -137,6 +157,19 @@ Each attempt below was a full ECO on R1's build and a sign-off run of the layout
   with the new cells spread to densities of 0.35 and 0.25, and then 1,185 with the start's logic reused. The leaf
   buffers took it back to 1,255, and turning off the global route's overflow removal cut the start's nets moved
   aside from 407 to 292 (our count from the DEF files) but left sign-off's figure at 1,257.
+
+The limit rule
+==============
+
+The limit rule has a hazard of its own, which the design review found and the model's limit sweep confirms
+(*Esraj-EPD specification*, Step range). At the allowed steps no limit from 1 to 16 is safe, because a settled loop
+can leave the limit by its own whole-LSB steps and then never adapts again. The specification and the integration
+notes say so, and how to detect a lock-out.
+
+The same sweep found that with the limit off, a TMU that adds 0 or 1 code of noise to each error drove the loop to
+the full error range at every allowed step, and some loops that looked settled later swung out by up to 127 codes.
+The specification's "settles within one code" therefore holds for the noiseless plant only. That is a claim of
+release 1.0, and it was not changed.
 
 What failed or went unchecked
 =============================

@@ -34,5 +34,23 @@ partition's configuration asks for them on every other run, and M11 passed them 
 checked, as on every run, because fill is left to the chip. The ``make selftest`` run on a copy of M11's build at
 55b636f failed each of the 27 planted faults, and CI on a clean clone of that commit passed 14 of 14 steps.
 
+Release 1.0
+===========
+
+Release 1.0 is the tag ``v1.0``. Its tagged commit adds to 55b636f only the README's release section, this record and
+the integration notes brought to M11's layouts. The RTL of release 1.0 is frozen at 4cde0a0 and stays in ``rtl/`` as
+released.
+
+* Signed off: ``epd_quad`` and ``esraj_epd`` from RTL to GDS, in functional and shift mode at every corner that
+  sign-off judges, and the views that ``make handoff`` writes (GDS, LEF, Liberty at three corners, netlists, SPEF,
+  SDC by mode).
+* Left to the chip: fill to the kit's density rules, the supply at both ends of every TopMetal2 strap, the clocks
+  balanced against the block's arrivals, and DRC, antenna and LVS of the merged chip (*Esraj-EPD integration
+  notes*).
+* Open: nothing that sign-off judges. The weaknesses known at the release stay in the README's list of what is open.
+
+What went unchecked
+===================
+
 Not checked in R1: the typical model against the block, timing with the chip's fill in place, IR drop with the
 straps fed only at their ends, and capture mode.
