@@ -732,29 +732,27 @@ add.
 Using the error limit
 =====================
 
-Release 1.1 adds ``ERR_LIMIT``. With a limit L other than 0, the LMS engine skips every capture whose error is above
-L, so that a capture from a misplaced strobe does not move a tap set. The price is that a loop whose errors all lie
-above L stops adapting for good. We use the limit as follows.
+Release 1.1 added ``ERR_LIMIT``, and release 1.2 changed what it does. With a limit L other than 0, an update uses
+an error beyond L as L with its sign, so that a capture from a misplaced strobe moves a tap set by no more than a
+capture with an error of L would. The loop goes on adapting at every L: a capture is skipped only by the clamp rule.
+In release 1.1 the limit skipped such captures, and a settled loop could freeze for good (*Esraj-EPD specification*,
+Step range). We use the limit as follows.
 
-* No L from 1 to 16 is safe at the allowed step settings. In the limit sweep (*Esraj-EPD specification*, Step range) a
-  limit written to a settled loop froze some cases with every L up to 126 when the plant was noiseless, and with
-  every L when the TMU added 0 or 1 code to each error at random. Software that sets a limit must therefore watch
-  for a lock-out.
-* Leave ERR_LIMIT at 0 while a newly loaded timing set first adapts, and write the limit only once the loop has
-  settled. A limit below the errors of a loop that has not settled keeps it from settling.
+* Any L from 1 to 127 may be written at any time, also while a newly loaded timing set first adapts. A small L slows
+  the approach from a large error, since each update then moves the edge by at most g * L codes, but it does not stop
+  it.
 * The aclk reset clears ERR_LIMIT to 0, which means no limit. After an aclk reset, write ERR_LIMIT before setting
   ``CTRL.lms_en``, so that no capture is taken without the limit.
-* A lock-out shows as ``LMS_COUNT.applied`` standing still while ``LMS_COUNT.skipped`` rises. Writing 0 to ERR_LIMIT
-  clears it, and the limit can be written again once the loop has settled.
-* After settling, a plant step of more than L codes is never corrected, because every later capture is skipped. It
-  shows as a lock-out too.
+* A plant step larger than L is corrected at the rate that L allows. A capture beyond the limit counts in
+  ``LMS_COUNT.applied``, so applied rising while the recorded errors stay above L shows a loop that is still moving
+  toward a plant that has stepped.
+* An error of -1, 0 or +1 moves no tap (the dead band), whatever the limit. A loop at rest therefore stays at rest under
+  a code of TMU noise, and its recorded errors lie within one code of 0.
 * ERR_LIMIT keeps bits 6:0 of a write, so a write of 128 reads back as 0 (no limit) and one of 200 as 72.
-* ``LMS_COUNT.skipped`` counts the captures of both rules, and there is no separate count of limit skips. Software
-  tells them apart from each capture's record and the limit it had set. The limit skipped a capture whose recorded
-  error is above that limit in magnitude, and the clamp rule one whose record has the clamp flag set with corrected
-  code 0 and a positive error, or 1023 and a negative one. A capture can meet both.
-* ID reads 0x45504401 in both releases. Software that must also run on release 1.0 reads 0x003C, which answers OKAY
-  in release 1.1 and SLVERR in release 1.0.
+* ``LMS_COUNT.skipped`` counts the clamp rule alone. Software sees which captures the limit bounded from each capture's
+  record and the limit it had set: those whose recorded error is above that limit in magnitude.
+* ID reads 0x45504401 in every release. Software that must also run on release 1.0 reads 0x003C, which answers OKAY
+  in releases 1.1 and 1.2 and SLVERR in release 1.0. No register tells release 1.2 from release 1.1.
 
 Not checked
 ===========

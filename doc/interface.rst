@@ -137,7 +137,8 @@ Addresses are byte addresses. Bits not listed read as 0 and ignore writes.
    * - 0x0018
      - LMS_COUNT
      - RO
-     - 15:0 applied (cancelled write-backs included), 31:16 skipped by either rule, each wrapping
+     - 15:0 applied (cancelled write-backs and updates limited or in the dead band included), 31:16 skipped by the
+       clamp rule, each wrapping
      - 0
    * - 0x001C
      - MEAS_COUNT
@@ -191,6 +192,11 @@ is the only difference at the port between the two releases with ERR_LIMIT at 0.
 release 1.1, and software tells the releases apart by the response to a read of 0x003C: OKAY in release 1.1, SLVERR
 in release 1.0.
 
+Release 1.2 keeps the register map and the ID value of release 1.1 and changes only the update that the LMS engine
+makes from a capture (*Esraj-EPD specification*, LMS update): a limit bounds the error that an update uses instead of
+skipping the capture, an error of -1, 0 or +1 moves no tap, and every tap gets dither bits of its own. No register
+read tells release 1.2 from release 1.1, so software learns the release from the chip that carries the block.
+
 Tap access
 ----------
 
@@ -237,26 +243,26 @@ Where requests meet
      - the read returns the value before or after the increment
    * - ERR_LIMIT written while an update is in flight
      - the update finishes with the old limit, and every capture taken at a later edge than the one that accepts the
-       write is judged against the new one
+       write uses the new one
    * - ERR_LIMIT write accepted at the vclk edge that takes a capture
-     - that capture is judged against the old limit, and every capture taken at a later edge against the new one
+     - that capture uses the old limit, and every capture taken at a later edge the new one
    * - ERR_LIMIT written while captures wait in the FIFO
-     - each is judged against the limit that ERR_LIMIT holds when the LMS engine takes it
+     - each uses the limit that ERR_LIMIT holds when the LMS engine takes it
    * - ERR_LIMIT write accepted while a capture makes its way to an empty FIFO
      - the order is free for a write accepted at vclk edges 3 to 11 after the mclk edge that samples the capture's
-       cap_valid (the first vclk edge after it counted as 1): the capture is judged against the old or the new
-       limit. A write accepted earlier applies to it, and one accepted at edge 12 or later does not
+       cap_valid (the first vclk edge after it counted as 1): the capture uses the old or the new limit. A write accepted earlier applies to it, and one accepted at edge 12 or later does not
    * - write and read of ERR_LIMIT presented to an idle AXI slave in one cycle
      - the write is taken first, so the read returns the new limit
-   * - capture that both the clamp rule and the limit skip
-     - it counts once, in LMS_COUNT.skipped, and its error and error-valid bit are written as for every capture
+   * - capture beyond the limit whose record is clamped in the direction of its error
+     - the clamp rule skips it and it counts in LMS_COUNT.skipped, and its error and error-valid bit are written as
+       for every capture
    * - register write to a tap set while the LMS engine handles a skipped capture of that set
      - the register write lands, there is no write-back to cancel, and the capture counts as skipped
-   * - LMS_COUNT read while a capture that the limit skips counts
-     - skipped reads as before or after its increment, and applied does not change
+   * - LMS_COUNT read while a capture that the limit bounds counts
+     - applied reads as before or after its increment, and skipped does not change
    * - aclk reset asserting while the LMS engine takes captures
      - ERR_LIMIT and CTRL.lms_en take the aclk reset with synchronized assertion and clear at one aclk edge, and the
-       LMS engine samples both directly at the take edge, so no capture is taken against the cleared limit. An
+       LMS engine samples both directly at the take edge, so no capture is taken with the cleared limit. An
        update in flight finishes with the limit copied when its capture was taken
    * - ERR_LIMIT write whose response is still outstanding when the aclk reset asserts
      - the reset wins, so ERR_LIMIT reads 0 after the reset, and the write gets no response, because the port is in
@@ -269,7 +275,7 @@ Where requests meet
        that ERR_LIMIT then holds, whether kept through the reset or newly written
    * - ERR_LIMIT written during or in the first cycle after an mclk reset alone
      - the AXI port is not affected by the mclk reset, the write completes normally, and every capture accepted
-       after the reset is judged against the limit that ERR_LIMIT holds when the LMS engine takes it
+       after the reset uses the limit that ERR_LIMIT holds when the LMS engine takes it
 
 Partition ports
 ===============

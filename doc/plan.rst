@@ -313,46 +313,54 @@ At the end of frame cycle 5, if the FIFO holds a capture and lms_en is 1, the LM
 that follows handles it. The engine samples ``CTRL.lms_en`` and ``ERR_LIMIT`` directly from the register block at that
 edge, with no register between, so both are seen at the same take edge. It reads the record at the capture's tag,
 reads the pin's tap set for the record's tset, and computes for each tap, with x = (w0, w1, w2, w3, level, 1) from the
-record and e the error:
+record and u the error that the update uses:
 
-* ``delta_i = floor((e * x_i + d_i) / 2**s_i)``, with s_i = ``STEP.width`` for the four width taps and ``STEP.bias``
-  for tl and tb, and d_i = the low s_i bits of the dither register.
+* ``delta_i = floor((u * x_i + d_i) / 2**s_i)``, with s_i = ``STEP.width`` for the four width taps and ``STEP.bias``
+  for tl and tb, and d_i the low s_i bits of tap i's dither word.
 * ``t_i = min(511, max(-512, t_i - delta_i))``.
 
+The update uses the capture's error e, with two exceptions. An error of -1, 0 or +1 (the dead band) is used as 0, so
+it moves no tap. With ``ERR_LIMIT`` holding a limit L other than 0, an error beyond L in magnitude is used as L with
+its sign, so that a capture far outside the loop's range still moves the taps the right way, by no more than L
+allows. An error of -128 is beyond every limit that is set, because no 7-bit L reaches 128, and with no limit it is
+used as it is.
+
 Adding a uniform dither below 2**s before the floor makes the rounding unbiased, so a zero-mean error does not walk a
-tap to its rail. The dither register is a 32-bit LFSR, reset to 1 by the vclk reset, which advances once for each
-capture taken, after its use: ``d = {d[30:0], d[31] ^ d[21] ^ d[1] ^ d[0]}``.
+tap to its rail. The dither register is a 32-bit LFSR, ``d = {d[30:0], d[31] ^ d[21] ^ d[1] ^ d[0]}``, reset to 1 by
+the vclk reset. It takes eight such steps at every vclk edge of a frame that handles a capture, 48 for each capture.
+t0 and t1 use the register as it stands in frame cycles 3 and 4, t2 and t3 use it turned by 16 bits
+(``{d[15:0], d[31:16]}``) in the same cycles, and tl and tb use it turned by 16 bits in cycle 5. Every tap and every
+capture thus gets bits of its own (*Step range* gives the reason).
 
-Two rules skip an update. The clamp rule skips it when the record's clamp flag is 1 and the update would push the
-edge further into the clamp: corrected code 0 with e > 0, or 1023 with e < 0. The limit rule skips it when
-``ERR_LIMIT`` holds a limit L other than 0 and ``|e| > L``. An error of -128 is over every limit that is set, because
-no 7-bit L reaches 128. A skipped update is counted once in ``LMS_COUNT.skipped``, even when both rules skip it.
-Otherwise it is written back, word 0 and then word 1, and counted in ``LMS_COUNT.applied``. A write-back that a
+One rule skips an update. The clamp rule skips it when the record's clamp flag is 1 and the error e would push the
+edge further into the clamp: corrected code 0 with e > 0, or 1023 with e < 0. A skipped update is counted in
+``LMS_COUNT.skipped``. Every other update is written back, word 0 and then word 1, and counted in
+``LMS_COUNT.applied``, including one whose error lies in the dead band or beyond the limit. A write-back that a
 register write cancels still counts as applied, so applied plus skipped is the number of captures taken. In every case
-the error and error-valid bit are written into the record and the dither register advances. The result of an update
-depends only on the record, the error, the tap set, the dither, the step sizes and the limit, never on how long the
-capture took to return. The longest TMU return below matters for stability alone.
+the error e, not the one used, and the error-valid bit are written into the record, and the dither register advances.
+The result of an update depends only on the record, the error, the tap set, the dither, the step sizes and the limit,
+never on how long the capture took to return. The longest TMU return below matters for stability alone.
 
-The LMS engine copies ERR_LIMIT when it takes a capture, at the end of frame cycle 5, and judges the capture against
-that copy in frame cycle 2 of the frame that handles it, which is also the cycle in which LMS_COUNT counts. The copy
-is not read again, so an update in flight always finishes with the limit that ERR_LIMIT held when its capture was
-taken. A register write changes ERR_LIMIT at the aclk edge that accepts it, the edge at which awvalid, wvalid, awready
-and wready are all high, and bvalid rises after that edge. Because aclk and vclk rise together, a capture taken at
-that same edge is judged against the old limit, and every capture taken at a later edge against the new one. After a
-joint reset (*Resets*), captures can be taken at vclk edges m + 18 + 6k and aclk edges fall at m + 3 + 2k, so the two
-never meet at one edge. They can meet after a vclk reset alone, or a staggered release, that puts the end of frame
-cycle 5 on an aclk edge. For a capture that reaches an empty FIFO, the order is free when the write is accepted at
-vclk edges 3 to 11 after the mclk edge that samples the capture (*Capture FIFO*). A write accepted at edge 2 or
-earlier applies to that capture, and one accepted at edge 12 or later does not.
+The LMS engine copies ERR_LIMIT when it takes a capture, at the end of frame cycle 5, and uses that copy for the
+capture's update in the frame that handles it. The copy is not read again, so an update in flight always finishes with
+the limit that ERR_LIMIT held when its capture was taken. A register write changes ERR_LIMIT at the aclk edge that
+accepts it, the edge at which awvalid, wvalid, awready and wready are all high, and bvalid rises after that edge.
+Because aclk and vclk rise together, a capture taken at that same edge uses the old limit, and every capture taken at
+a later edge the new one. After a joint reset (*Resets*), captures can be taken at vclk edges m + 18 + 6k and aclk
+edges fall at m + 3 + 2k, so the two never meet at one edge. They can meet after a vclk reset alone, or a staggered
+release, that puts the end of frame cycle 5 on an aclk edge. For a capture that reaches an empty FIFO, the order is
+free when the write is accepted at vclk edges 3 to 11 after the mclk edge that samples the capture (*Capture FIFO*). A
+write accepted at edge 2 or earlier applies to that capture, and one accepted at edge 12 or later does not. The aclk
+reset clears ERR_LIMIT and ``CTRL.lms_en`` at the same edge, so captures stop as the limit clears. A vclk reset keeps
+ERR_LIMIT and ends the frame that would use a copy of it (*Resets*).
 
-``LMS_COUNT.skipped`` counts the captures of both rules. Software tells them apart from the capture's record and the
-limit it had set: the limit skipped the capture if ``|e|`` is above that limit (an error of -128 always is), and the
-clamp rule skipped it if the clamp flag is 1 with corrected code 0 and a positive error, or corrected code 1023 and a
-negative one. A capture can meet both. For a capture taken near a write of ERR_LIMIT, the rules above give the limit
-that applied.
+``LMS_COUNT.skipped`` counts the clamp rule alone. Software sees the limit's effect from the capture's record and the
+limit it had set: an update was limited if ``|e|`` is above that limit (an error of -128 always is). For a capture
+taken near a write of ERR_LIMIT, the rules above give the limit that applied.
 
-A limit below the errors of a loop that has not yet settled keeps it from settling, since every such capture is
-skipped.
+A limit slows a loop whose errors lie beyond it, since each update then moves the edge by at most g * L codes
+(*Step range*), but it never stops it: every capture that the clamp rule does not skip still updates the taps toward
+a smaller error.
 
 Step range
 ----------
@@ -507,13 +515,13 @@ edges can fall on either phase of the frame.
        LMS_COUNT, MEAS_COUNT and the dither register are reset. The AXI ports are not ready while the vclk logic is
        in reset, and an access to a tap set or record that is outstanding when the reset asserts ends with SLVERR.
        Other registers keep their values, ERR_LIMIT among them, so the first capture taken after measurement is
-       enabled again is judged against the kept limit.
+       enabled again uses the kept limit.
    * - rst_aclk_n
      - Every register returns to its reset value, so every lane enable is 0 and new edges are dropped. Edges in flight
        complete. The AXI ports are not ready while the aclk logic is in reset. A tap operation that the vclk logic has
        already taken completes in the memory. ERR_LIMIT and ``CTRL.lms_en`` take the synchronized reset and clear
        at the same aclk edge, and the LMS engine samples both directly at the take edge, so captures stop as the
-       limit clears and no capture is judged against a cleared or half-cleared limit.
+       limit clears and no capture uses a cleared or half-cleared limit.
    * - rst_mclk_n
      - The capture registers and the FIFO are emptied on both sides, and CAP_DROPS is cleared. Other logic runs on.
 
@@ -597,9 +605,10 @@ recorded in the runs.
 Release 1.1
 ===========
 
-Release 1.1 adds the register ERR_LIMIT and the limit rule of *LMS update*, so that software can keep a capture with
-an error far outside the loop's settling range (such as one from a misplaced strobe) from moving every tap of a set by
-its full step. Every rule of release 1.0 stands. With ERR_LIMIT at 0, its reset value, the block behaves exactly as
+Release 1.1 adds the register ERR_LIMIT and a limit rule, so that software can keep a capture with an error far
+outside the loop's settling range (such as one from a misplaced strobe) from moving every tap of a set by its full
+step. In release 1.1 the limit rule skips a capture whose error is beyond the limit, and counts it in
+``LMS_COUNT.skipped``. Release 1.2 replaces that rule (*Release 1.2*). Every rule of release 1.0 stands. With ERR_LIMIT at 0, its reset value, the block behaves exactly as
 release 1.0 with one exception: address 0x003C now decodes, so an access there answers OKAY and a read returns
 ERR_LIMIT, where release 1.0 answered SLVERR. The ID register keeps its release 1.0 value (*Esraj-EPD interface*,
 Registers).
@@ -608,3 +617,24 @@ Registers).
 ``epd_lms`` and their connection in ``esraj_epd``), so it is kept as a patch to those files and built as an ECO on the
 routed top of release 1.0. The partitions, their layouts and both outlines stay those of release 1.0. The new
 registers, ERR_LIMIT in ``epd_regs`` and its copy in ``epd_lms``, are scan flops on the top's chains.
+
+Release 1.2
+===========
+
+Release 1.2 changes the update that the LMS engine makes from a capture, as *LMS update* states it, so that a loop
+stays settled under TMU noise and no limit can freeze it (*Step range* gives the cause and the figures):
+
+* the dither register takes eight LFSR steps at every vclk edge of a frame that handles a capture, and each tap adds
+  bits of its own, where release 1.1 stepped the register once for each capture and every tap added the same bits;
+* an error of -1, 0 or +1 moves no tap;
+* an error beyond a limit that is set is used as the limit with its sign, where release 1.1 skipped the capture, and
+  the clamp rule alone skips a capture and counts in ``LMS_COUNT.skipped``.
+
+Registers, their addresses and reset values, ID among them, the sampling of ERR_LIMIT at the take edge, latency,
+edge throughput and the rate of one record every 6 cycles are those of release 1.1. With ERR_LIMIT at 0 the block
+differs from release 1.1, and from release 1.0, only in the taps that an update writes, and LMS_COUNT counts as
+before.
+
+The change lies in ``epd_lms`` alone. It is kept as a second patch, applied after release 1.1's, and built as an ECO
+on the routed top of release 1.1. The partitions, their layouts and both outlines stay those of release 1.0, and the
+cells of release 1.1 stay where they are.
