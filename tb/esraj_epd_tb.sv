@@ -252,6 +252,7 @@ module esraj_epd_tb;
     logic [31:0] word0;
     logic [31:0] word1;
     int          created;                      // cycle the write was issued
+    int          earliest;                     // first edge sampled that may see it
     int          deadline;                     // edges sampled from here on see it, -1 when it may never land
   } version_t;
 
@@ -267,6 +268,7 @@ module esraj_epd_tb;
     v.word0 = word0 & 32'h3fff_ffff;
     v.word1 = word1 & 32'h3fff_ffff;
     v.created = created;
+    v.earliest = created - 3;
     v.deadline = deadline;
     versions[key].push_back(v);
     return versions[key].size() - 1;
@@ -279,13 +281,14 @@ module esraj_epd_tb;
         low = i;
     high = low;
     for (int i = low + 1; i < versions[key].size(); i++)
-      if (versions[key][i].created <= sample + 3)
+      if (versions[key][i].earliest <= sample)
         high = i;
   endfunction
 
   // MEASUREMENT AND LMS MODEL
   record_t     rec_model[256];
   bit          rec_known[256];
+  bit          rec_clamp_open[256];            // versions that give its code differ in the clamp flag
   int          rec_capture_cycle[256];         // when the bench presented the record's capture
   int          meas_count = 0;
   bit          sb_meas_on = 1'b0;
@@ -299,6 +302,9 @@ module esraj_epd_tb;
   int          step_width = 18;
   int          step_bias = 6;
   int          lms_bound = 40;                 // vclk cycles from a capture to its write-back
+  int          clamp_opened = 0;
+  int          clamp_settled = 0;
+  int          clamp_turned = 0;
 
   // register shadows of the aclk logic
   logic [31:0] shadow_ctrl = '0;
@@ -309,7 +315,8 @@ module esraj_epd_tb;
     lane_idle[c] = 1'b1;
   endfunction
 
-  function automatic void record_edge(int c, pending_t e, lane_result_t r, int h1, int h2, int h3, bit known, int k);
+  function automatic void record_edge(int c, pending_t e, lane_result_t r, int h1, int h2, int h3, bit known,
+                                     bit clamp_open, int k);
     int tag;
     tag = meas_count % 256;
     rec_model[tag].w0 = r.w0;
@@ -324,6 +331,9 @@ module esraj_epd_tb;
     rec_model[tag].error = 0;
     rec_model[tag].error_valid = 0;
     rec_known[tag] = known;
+    rec_clamp_open[tag] = clamp_open;
+    if (clamp_open)
+      clamp_opened++;
     meas_count++;
     recent_tag.push_back(tag);
     recent_cycle.push_back(k);
@@ -333,10 +343,31 @@ module esraj_epd_tb;
     end
   endfunction
 
+  // CLAMP FLAG OF A RECORD
+  // Two versions in an edge's window can give the same clamped code, one clamped and one not, and the record's flag
+  // then stays open until a read of the record settles it. It matters to the LMS only when the error points into
+  // the clamp.
+  function automatic bit clamp_decides(record_t rec, int error);
+    rec.clamp = 1;
+    return lms_skips(rec, error);
+  endfunction
+
+  function automatic void clamp_settle(int tag, logic [63:0] value);
+    logic [63:0] want;
+    if (!rec_clamp_open[tag])
+      return;
+    want = pack_record(rec_model[tag]);
+    if (value[53:0] !== want[53:0])
+      return;
+    rec_model[tag].clamp = int'(value[54]);
+    rec_clamp_open[tag] = 1'b0;
+    clamp_settled++;
+  endfunction
+
   function automatic void lane_process(int c, pending_t e, int got_code, int got_level, int k);
     int gap, last, h1, h2, h3, key, low, high, matched, known;
     lane_result_t r, first;
-    bit differ;
+    bit differ, clamp_open;
     gap = lane_idle[c] ? 7 : ((e.cyc - lane_cycle[c] > 7) ? 7 : e.cyc - lane_cycle[c]);
     last = lane_idle[c] ? 0 : lane_last[c];
     h1 = lane_idle[c] ? 255 : lane_h1[c];
@@ -346,6 +377,7 @@ module esraj_epd_tb;
       fail($sformatf("pin %0d edge sampled at %0d: level %0d, expected %0d", c, e.cyc, got_level, e.level));
     key = tap_key(c, e.tset);
     known = 1;
+    clamp_open = 1'b0;
     if (loose[c] || versions[key].size() == 0) begin
       if (!loose[c])
         fail($sformatf("bench: pin %0d edge on tap set %0d that was never loaded", c, e.tset));
@@ -364,6 +396,8 @@ module esraj_epd_tb;
           first = t;
         else if (t.corrected != first.corrected)
           differ = 1'b1;
+        if (matched >= 0 && t.corrected == got_code && t.clamp != r.clamp)
+          clamp_open = 1'b1;
         if (matched < 0 && t.corrected == got_code) begin
           matched = i;
           r = t;
@@ -408,7 +442,7 @@ module esraj_epd_tb;
     if (latency_seen < 0)
       latency_seen = k - e.cyc;
     if (sb_meas_on && c == sb_meas_pin)
-      record_edge(c, e, r, h1, h2, h3, known, k);
+      record_edge(c, e, r, h1, h2, h3, known, clamp_open, k);
     lane_idle[c] = 1'b0;
     lane_cycle[c] = e.cyc;
     lane_last[c] = r.corrected;
@@ -752,6 +786,10 @@ module esraj_epd_tb;
       if (tag < 0)
         return;
       error = cap_auto_zero ? 0 : $urandom_range(0, 2 * cap_auto_error) - cap_auto_error;
+      if (rec_clamp_open[tag] && clamp_decides(rec_model[tag], error)) begin
+        error = -error;
+        clamp_turned++;
+      end
       cap_auto_next = mcyc + cap_auto_period;
       present_capture(tag, error, cap_auto_sure);
     end else if (cap_queue.size() > 0) begin
@@ -769,12 +807,17 @@ module esraj_epd_tb;
     cap_presented++;
     cap_sent_cycle.push_back(cyc);
     if (sure)
-      lms_take(tag, error);
+      lms_take(tag, error, cyc + 6);
   endfunction
 
-  function automatic void lms_take(int tag, int error);
+  // A capture presented now is sampled at the next mclk edge and taken no sooner than three vclk edges after it, and
+  // the first edge to use its update is sampled six edges after the take. Edges sampled within six cycles of the
+  // capture therefore keep the set before it, which leaves fewer versions in their window.
+  function automatic void lms_take(int tag, int error, int earliest);
     record_t rec;
-    int key;
+    int key, index;
+    if (rec_known[tag] && rec_clamp_open[tag] && clamp_decides(rec_model[tag], error))
+      fail($sformatf("bench: capture of error %0d for tag %0d, whose open clamp flag decides the skip", error, tag));
     if (!rec_known[tag]) begin
       fail($sformatf("bench: capture for tag %0d whose record is not known", tag));
       return;
@@ -789,7 +832,8 @@ module esraj_epd_tb;
       taps_t next;
       next = lms_update(unpack_taps(versions[key][$].word0, versions[key][$].word1), rec, error, step_width,
                         step_bias, lfsr);
-      void'(version_add(key, pack_word0(next), pack_word1(next), cyc, cyc + lms_bound));
+      index = version_add(key, pack_word0(next), pack_word1(next), cyc, cyc + lms_bound);
+      versions[key][index].earliest = earliest;
       lms_applied++;
     end
     rec_model[tag].error = error;
@@ -1004,7 +1048,7 @@ module esraj_epd_tb;
       foreach (avoid[j])
         if (avoid[j] == t)
           used = 1'b1;
-      if (!used && rec_known[t] && rec_model[t].error_valid == 0 && recent_cycle[i] <= cyc - 8)
+      if (!used && rec_known[t] && !rec_clamp_open[t] && rec_model[t].error_valid == 0 && recent_cycle[i] <= cyc - 8)
         tags.push_back(t);
     end
     if (tags.size() < count)
@@ -1461,6 +1505,7 @@ module esraj_epd_tb;
       chan_mode[sb_meas_pin] = saved;
       if (!rec_known[tag])
         return;
+      clamp_settle(tag, value);
       want = pack_record(rec_model[tag]);
       if (value !== want)
         fail($sformatf("record %0d reads %h, expected %h", tag, value, want));
@@ -1488,6 +1533,7 @@ module esraj_epd_tb;
           reg_read(ADDR_REC_LO, low);
           reg_read(ADDR_REC_HI, high);
           value = {high, low};
+          clamp_settle(tag, value);
           want = pack_record(rec_model[tag]);
           reads++;
           if (value[54:0] !== want[54:0])
@@ -1618,11 +1664,12 @@ module esraj_epd_tb;
       taken = 0;
       foreach (burst[i]) begin
         rec_read(burst[i].tag, value);
+        clamp_settle(burst[i].tag, value);
         if (value[63]) begin
           if ($signed(value[62:55]) != burst[i].error)
             fail($sformatf("record %0d holds error %0d, capture sent %0d", burst[i].tag, $signed(value[62:55]),
                            burst[i].error));
-          lms_take(burst[i].tag, burst[i].error);
+          lms_take(burst[i].tag, burst[i].error, cyc - 3);
           taken++;
         end
         if (value[54:0] !== 55'(pack_record(rec_model[burst[i].tag])))
@@ -1694,8 +1741,10 @@ module esraj_epd_tb;
       end
       for (int key = 0; key < 2048; key++)
         version_floor[key] = 0;
-      for (int tag = 0; tag < 256; tag++)
+      for (int tag = 0; tag < 256; tag++) begin
         rec_known[tag] = 1'b0;
+        rec_clamp_open[tag] = 1'b0;
+      end
       recent_tag.delete();
       recent_cycle.delete();
       aclk_hold_until = 32'h7fff_ffff;
@@ -1723,6 +1772,8 @@ module esraj_epd_tb;
       vwait(20);
       note($sformatf("%0d edges out, %0d edges told versions apart, %0d captures sent", edges_out,
                      edges_discriminated, cap_presented));
+      note($sformatf("%0d records with an open clamp flag, %0d settled by a read, %0d errors turned from the clamp",
+                     clamp_opened, clamp_settled, clamp_turned));
       $display("FIGURE cycles %0d", cyc);
       errors += power_errors;
       if (errors == 0)
@@ -1930,6 +1981,7 @@ module esraj_epd_tb;
         rec_read(i, value);
         if (value !== vec_records[i])
           fail($sformatf("case %s record %0d reads %h, expected %h", name, i, value, vec_records[i]));
+        clamp_settle(i, value);
         if (rec_known[i] && pack_record(rec_model[i]) !== vec_records[i])
           fail($sformatf("bench model gives record %0d %h, the vectors %h", i, pack_record(rec_model[i]),
                          vec_records[i]));
@@ -1977,9 +2029,11 @@ module esraj_epd_tb;
 
     // Read back after a vclk reset, the record of an edge in flight may still hold what its tag held before.
     static function automatic bit record_new_or_old(int tag, logic [63:0] value, record_t old, bit old_known,
-                                                    bit may_be_new, bit may_be_old);
+                                                    bit old_open, bit may_be_new, bit may_be_old);
       if (may_be_new && value === pack_record(rec_model[tag]))
         return 1'b1;
+      if (old_open)
+        old.clamp = int'(value[54]);
       return may_be_old && (!old_known || value === pack_record(old));
     endfunction
 
@@ -2000,7 +2054,7 @@ module esraj_epd_tb;
     // come out can have been reported to the record control.
     static task automatic reset_frame_trials();
       record_t old[256], rec;
-      bit old_known[256];
+      bit old_known[256], old_open[256];
       taps_t next;
       int pin, origin, offset, take_edge, assert_edge, release_at, tag, error, key, index, found, next_tag;
       int tags[$], none[$], flight_tag[$], flight_cycle[$], outcomes[3];
@@ -2018,6 +2072,7 @@ module esraj_epd_tb;
         for (int t = 0; t < 256; t++) begin
           old[t] = rec_model[t];
           old_known[t] = rec_known[t];
+          old_open[t] = rec_clamp_open[t];
         end
         traffic(pin, 1, 2);
         set_ctrl(1'b1, 1'b1, pin);
@@ -2112,17 +2167,20 @@ module esraj_epd_tb;
           int t;
           t = flight_tag[i];
           rec_read(t, value);
-          if (!record_new_or_old(t, value, old[t], old_known[t], 1'b1, flight_cycle[i] >= assert_edge - 3))
+          clamp_settle(t, value);
+          if (!record_new_or_old(t, value, old[t], old_known[t], old_open[t], 1'b1, flight_cycle[i] >= assert_edge - 3))
             fail($sformatf("record %0d of an edge out at cycle %0d, reset in cycle %0d: %h, expected %h%s", t,
                            flight_cycle[i], assert_edge, value, pack_record(rec_model[t]),
                            (flight_cycle[i] >= assert_edge - 3) ? $sformatf(" or %h", pack_record(old[t])) : ""));
           else if (value !== pack_record(rec_model[t])) begin
             rec_model[t] = old[t];
             rec_known[t] = old_known[t];
+            rec_clamp_open[t] = old_open[t];
+            clamp_settle(t, value);
           end
         end
         rec_read(next_tag, value);
-        if (!record_new_or_old(next_tag, value, old[next_tag], old_known[next_tag], 1'b0, 1'b1))
+        if (!record_new_or_old(next_tag, value, old[next_tag], old_known[next_tag], old_open[next_tag], 1'b0, 1'b1))
           fail($sformatf("record %0d, the next tag at the vclk reset, was written: %h, expected %h", next_tag, value,
                          pack_record(old[next_tag])));
 

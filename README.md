@@ -92,8 +92,11 @@ Not checked, or weak:
 * The setup arcs of the upper AXI read address bits in the slow model are 6 to 8 ps pessimistic against the routed
   top, for a reason not found (record V1).
 * The equivalence proof of the ECO'd top compares the partitions as boxes without their scan inputs (record E1).
-* The bench picks the first of two versions of a tap set that give the same clamped code with different clamp flags.
-  The patched bench leaves such a record unknown, and `tb/` keeps the weakness.
+* When two versions of a tap set give an edge's clamped code with different clamp flags, the bench leaves the record's
+  flag open until a read settles it, and turns the sign of an automatic capture's error that would make the skip
+  depend on it (*Testbench*, How it checks). A skip that depends on the flag is therefore never checked while the flag
+  is open, and a record that is never read keeps it open. The patched bench of release 1.1 also leaves such a record
+  unknown and sends no capture for it.
 
 ## Using the repository
 
