@@ -739,20 +739,25 @@ In release 1.1 the limit skipped such captures, and a settled loop could freeze 
 Step range). We use the limit as follows.
 
 * Any L from 1 to 127 may be written at any time, also while a newly loaded timing set first adapts. A small L slows
-  the approach from a large error, since each update then moves the edge by at most g * L codes, but it does not stop
-  it.
+  the approach from a large error, since each update then moves the edge by g * L codes on average, but it does not
+  stop it. From an error E the approach takes about (E - L) / (g * L) captures (*Esraj-EPD specification*, Step
+  range).
 * The aclk reset clears ERR_LIMIT to 0, which means no limit. After an aclk reset, write ERR_LIMIT before setting
   ``CTRL.lms_en``, so that no capture is taken without the limit.
 * A plant step larger than L is corrected at the rate that L allows. A capture beyond the limit counts in
-  ``LMS_COUNT.applied``, so applied rising while the recorded errors stay above L shows a loop that is still moving
-  toward a plant that has stepped.
-* An error of -1, 0 or +1 moves no tap (the dead band), whatever the limit. A loop at rest therefore stays at rest under
-  a code of TMU noise, and its recorded errors lie within one code of 0.
+  ``LMS_COUNT.applied``, as does one in the dead band or one whose update moves no tap, so applied rising shows only
+  that captures are used. Progress shows in the trend of the recorded errors.
+* An error of -1, 0 or +1 moves no tap (the dead band), whatever the limit. A loop at rest stays at rest while its
+  error plus the TMU's noise stays within one code. With noise of 0 or +1 code that holds at a noiseless error of -1
+  or 0, and with noise of -1, 0 or +1 at 0 alone. Elsewhere the loop moves again and comes to rest again (*Esraj-EPD
+  specification*, Step range).
 * ERR_LIMIT keeps bits 6:0 of a write, so a write of 128 reads back as 0 (no limit) and one of 200 as 72.
 * ``LMS_COUNT.skipped`` counts the clamp rule alone. Software sees which captures the limit bounded from each capture's
   record and the limit it had set: those whose recorded error is above that limit in magnitude.
 * ID reads 0x45504401 in every release. Software that must also run on release 1.0 reads 0x003C, which answers OKAY
-  in releases 1.1 and 1.2 and SLVERR in release 1.0. No register tells release 1.2 from release 1.1.
+  in releases 1.1 and 1.2 and SLVERR in release 1.0. No register tells release 1.2 from release 1.1, but their
+  behaviour does: with L = 1, an unclamped capture with an error of 2 or more counts in ``LMS_COUNT.skipped`` in
+  release 1.1 and in ``LMS_COUNT.applied`` in release 1.2.
 
 Not checked
 ===========

@@ -319,21 +319,58 @@ record and u the error that the update uses:
   for tl and tb, and d_i the low s_i bits of tap i's dither word.
 * ``t_i = min(511, max(-512, t_i - delta_i))``.
 
-The update uses the capture's error e, with two exceptions. An error of -1, 0 or +1 (the dead band) is used as 0, so
-it moves no tap. With ``ERR_LIMIT`` holding a limit L other than 0, an error beyond L in magnitude is used as L with
-its sign, so that a capture far outside the loop's range still moves the taps the right way, by no more than L
-allows. An error of -128 is beyond every limit that is set, because no 7-bit L reaches 128, and with no limit it is
-used as it is.
+The update uses u, made from the capture's error e and the limit L that ``ERR_LIMIT`` holds (0 for no limit), with
+both tests made on e:
+
+* u = 0 if ``|e| <= 1`` (the dead band), so such an error moves no tap;
+* else u = L with the sign of e if L is not 0 and ``|e| > L``, so that a capture far outside the loop's range still
+  moves the taps the right way, and on average by no more than an error of L would;
+* else u = e.
+
+An error of -128 is beyond every limit that is set, because no 7-bit L reaches 128, and with no limit it is used as it
+is. With L = 1 every error outside the dead band is used as +1 or -1.
 
 Adding a uniform dither below 2**s before the floor makes the rounding unbiased, so a zero-mean error does not walk a
 tap to its rail. The dither register is a 32-bit LFSR, ``d = {d[30:0], d[31] ^ d[21] ^ d[1] ^ d[0]}``, reset to 1 by
-the vclk reset. It takes eight such steps at every vclk edge of a frame that handles a capture, 48 for each capture.
-t0 and t1 use the register as it stands in frame cycles 3 and 4, t2 and t3 use it turned by 16 bits
-(``{d[15:0], d[31:16]}``) in the same cycles, and tl and tb use it turned by 16 bits in cycle 5. Every tap and every
-capture thus gets bits of its own (*Step range* gives the reason).
+the vclk reset with the rest of the LMS engine. It takes eight such steps at each of the six vclk edges that end
+cycles 0 to 5 of the frame that handles a capture, 48 for each capture taken, whether the update is skipped or not.
+During cycle n of that frame it therefore stands n times eight steps past its value at the take. Each tap uses the
+word that the register holds in one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - word
+     - first capture after a vclk reset
+   * - t0
+     - the register during cycle 3
+     - 0x01B6DB68
+   * - t1
+     - the register during cycle 4
+     - 0xB6DB68A3
+   * - t2
+     - the register during cycle 3, turned by 16 bits (``{d[15:0], d[31:16]}``)
+     - 0xDB6801B6
+   * - t3
+     - the register during cycle 4, turned by 16 bits
+     - 0x68A3B6DB
+   * - tl and tb
+     - the register during cycle 5, turned by 16 bits
+     - 0xA3CFDB68
+
+After that frame the register holds 0x68A3CF21. Each width tap thus gets a word of its own and every capture new
+words, where release 1.1 gave every tap the same word and stepped it once for each capture (*Step range* gives the
+reason). tl and tb share one word, because the engine takes the level tap's delta from the bias tap's, which is exact
+for level 0 and 1. For s_w above 16 the words of t0 and t1 share some bits, so the width taps' roundings are not fully
+independent. The step fields copied at the take set both the mask and the shift of every tap of that update, and
+the deltas are complete before the write-back starts, so a write-back that finishes through a vclk reset (*Resets*)
+writes what the frame computed.
 
 One rule skips an update. The clamp rule skips it when the record's clamp flag is 1 and the error e would push the
-edge further into the clamp: corrected code 0 with e > 0, or 1023 with e < 0. A skipped update is counted in
+edge further into the clamp: corrected code 0 with e > 0, or 1023 with e < 0. The rule tests e, not u, so an error
+of +1 on a record clamped at 0, or -1 at 1023, is skipped although it lies in the dead band, and an error of 0 is
+never skipped. A skipped update is counted in
 ``LMS_COUNT.skipped``. Every other update is written back, word 0 and then word 1, and counted in
 ``LMS_COUNT.applied``, including one whose error lies in the dead band or beyond the limit. A write-back that a
 register write cancels still counts as applied, so applied plus skipped is the number of captures taken. In every case
@@ -356,11 +393,13 @@ ERR_LIMIT and ends the frame that would use a copy of it (*Resets*).
 
 ``LMS_COUNT.skipped`` counts the clamp rule alone. Software sees the limit's effect from the capture's record and the
 limit it had set: an update was limited if ``|e|`` is above that limit (an error of -128 always is). For a capture
-taken near a write of ERR_LIMIT, the rules above give the limit that applied.
+taken near a write of ERR_LIMIT, the rules above give the limit that applied, except for a capture that reaches an
+empty FIFO while the write is accepted at vclk edges 3 to 11, where either limit may have applied.
 
-A limit slows a loop whose errors lie beyond it, since each update then moves the edge by at most g * L codes
-(*Step range*), but it never stops it: every capture that the clamp rule does not skip still updates the taps toward
-a smaller error.
+A limit slows a loop whose errors lie beyond it, since each update then moves the edge by g * L codes on average
+(*Step range*), but it never stops it: every capture with ``|e| > 1`` that the clamp rule does not skip moves the bias
+tap toward a smaller error with a probability of at least 1/2**s_b, unless that tap is at its rail. A single update
+can still move tap i by up to ceil(L * x_i / 2**s_i) LSBs, which for a width tap at width 255 is about 4 codes each.
 
 Step range
 ----------
@@ -632,8 +671,8 @@ stays settled under TMU noise and no limit can freeze it (*Step range* gives the
 
 Registers, their addresses and reset values, ID among them, the sampling of ERR_LIMIT at the take edge, latency,
 edge throughput and the rate of one record every 6 cycles are those of release 1.1. With ERR_LIMIT at 0 the block
-differs from release 1.1, and from release 1.0, only in the taps that an update writes, and LMS_COUNT counts as
-before.
+differs from release 1.1 only in the taps that an update writes, and LMS_COUNT counts as before. From release 1.0 it
+also differs in the decoding of 0x003C (*Release 1.1*).
 
 The change lies in ``epd_lms`` alone. It is kept as a second patch, applied after release 1.1's, and built as an ECO
 on the routed top of release 1.1. The partitions, their layouts and both outlines stay those of release 1.0, and the
