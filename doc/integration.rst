@@ -528,7 +528,7 @@ times its own wire and logic to these pins within the windows above, with the in
 
 Inside the block, sign-off of run M11 left +0.326 ns of setup (slow corner, functional mode) and +0.070 ns of hold
 (fast corner, both modes) with the partitions read through their timing views. The project's flat timing check, which
-times the partitions cell by cell and counts the port budgets from the same registers as sign-off, finds a worst setup
+times the partitions cell by cell and counts the port budgets from registers clocked within 4 ps of sign-off's, finds a worst setup
 of +0.210 ns, on a path inside the LMS engine. Its worst hold is +0.055 ns, on ``scan_out[7]`` in shift mode at the
 fast corner, and +0.056 ns in functional mode, on the output ``edge_code[76]`` (run record *F1: reference of the flat
 timing check*, on M11's layouts). On registers inside the block the flat worst hold is +0.07 ns, at scan data pins in
@@ -538,8 +538,10 @@ On the outputs the two checks differ in how their timers apply the reference reg
 The flat check's timer holds an output against that register's late clock arrival less the clock path it shares with
 the launching register, and sign-off's against its early arrival, so sign-off reads +0.115 ns on ``edge_code[76]``.
 A chip timer that applies the reference as the flat check does will read about 0.06 ns less hold on the ``edge_*``
-outputs than the table above. On ``scan_out[7]`` in shift the flat check reads +0.055 ns and sign-off +0.167 ns, a
-gap that was not traced further. Both checks keep every output above the 0.05 ns hold uncertainty.
+outputs than the table above. On ``scan_out[7]`` in shift the flat check reads +0.055 ns and sign-off +0.167 ns, and
+the gap has the same cause: the reference register's early and late sclk arrivals lie 0.132 ns apart at the fast
+corner, and it shares only three cells of the sclk tree with the launching register (run record *F2: flat hold on
+scan_out in shift*). Both checks keep every output above the 0.05 ns hold uncertainty.
 
 The thin output margin comes from the output registers' clock arrival. The 192 ``edge_*`` registers take vclk 0.036
 to 0.082 ns before the block's mean arrival at the fast corner, so their outputs change that much earlier than the

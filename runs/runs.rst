@@ -496,3 +496,14 @@ alone.
      - 0
      - 272,000 / 236,075 / 239,777
      - ``R2_R3_release.rst``
+   * - F2
+     - both
+     - 923559c, R3's build
+     - flat hold on ``scan_out[7]`` in shift against sign-off's, one input changed per step on the same netlist and extraction, no new layout
+     -
+     -
+     - fast only: flat +0.055, sign-off +0.167 (release 1.0); flat +0.052, sign-off +0.166 (ECO'd top)
+     -
+     -
+     -
+     - ``F2_scan_out_hold.rst``

@@ -80,8 +80,10 @@ Not checked, or weak:
   which still meets the floor of 85% but with nothing to spare (record R3, `tb/README.rst`).
 * The thinnest margin is flat hold at the fast corner, +0.055 ns on `scan_out[7]` in shift and +0.056 ns on
   `edge_code[76]` in functional mode on release 1.0 (+0.052 and +0.053 ns on release 1.1), where sign-off reads
-  +0.167 ns and +0.115 ns. The gap on `edge_code[76]` is how the two timers apply the reference register to an
-  output's hold (record F1), and the gap on `scan_out[7]` was not traced. The output margin is thin because the
+  +0.167 ns and +0.115 ns. Both gaps are how the two timers apply the reference register to an output's hold,
+  its late arrival less the shared clock path against its early arrival (records F1 and F2). On `scan_out[7]` the
+  reference's two arrivals lie 0.132 ns apart and share only three cells of the sclk tree with the launching register,
+  so the gap is 0.112 ns, and we take the flat figure as the one that holds. The output margin is thin because the
   `edge_*` registers are clocked 0.04 to 0.08 ns before the mean arrival.
 * The flat vclk skew (0.413 ns) and the top's VSS drop (0.52%) come from the top's layout beside the record memory.
   Their fixes are recorded for the next full layout, and release 1.0's flow is unchanged (record A1).
