@@ -540,8 +540,8 @@ the launching register, and sign-off's against its early arrival, so sign-off re
 A chip timer that applies the reference as the flat check does will read about 0.06 ns less hold on the ``edge_*``
 outputs than the table above. On ``scan_out[7]`` in shift the flat check reads +0.055 ns and sign-off +0.167 ns, and
 the gap has the same cause: the reference register's early and late sclk arrivals lie 0.132 ns apart at the fast
-corner, and it shares only three cells of the sclk tree with the launching register (run record *F2: flat hold on
-scan_out in shift*). Both checks keep every output above the 0.05 ns hold uncertainty.
+corner, and it shares only three cells of the sclk tree with the launching register (run record *F2: hold on scan_out[7]
+in shift mode*). Both checks keep every output above the 0.05 ns hold uncertainty.
 
 The thin output margin comes from the output registers' clock arrival. The 192 ``edge_*`` registers take vclk 0.036
 to 0.082 ns before the block's mean arrival at the fast corner, so their outputs change that much earlier than the
