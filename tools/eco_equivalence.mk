@@ -6,7 +6,9 @@
 # clocks and resets, so that rule is off, as in the sequential proofs. GOLDEN
 # is rtl for a reference written from the RTL, whose synthesis stages in
 # JOB_DIR/in/stages guide the search, or netlist for a gate netlist. Only
-# exit 0 passes.
+# exit 0 passes, and EQUIV_REFUTED is the verdict of a proof that found a
+# difference.
+EQUIV_REFUTED = Verdict: NOT-EQUIVALENT (exit 1)
 define top_equivalence
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
