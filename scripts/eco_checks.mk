@@ -40,16 +40,14 @@ eco-clock-report:
 # HOLD BUFFERS
 # The top's hold buffers are those of the release flow's logs, less those
 # that the ECO removed with the old cones, and the ECO stage's own.
-hold_buffers_eco = $(PYTHON) scripts/hold_buffers_eco.py --taken-back '$(REPAIR_TAKEN_BACK)' --limit 10
-eco-hold-buffers: $(QUAD_FINAL)/epd_quad.def $(ECO_FINAL)/esraj_epd.def $(ECO)/removed.txt $(HOLD_BUFFER_INPUTS) \
-                  scripts/hold_buffers_eco.py
+eco-hold-buffers: $(QUAD_FINAL)/epd_quad.def $(ECO_FINAL)/esraj_epd.def $(ECO)/removed.txt $(HOLD_BUFFER_INPUTS)
 	rm -rf $(ECO_CHECKS)/hold_buffers
 	mkdir -p $(ECO_CHECKS)/hold_buffers
 	status=0; \
 	$(hold_buffers) --level epd_quad --def $(QUAD_FINAL)/epd_quad.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(QUAD_LEFS) --logs '$(QUAD)/logs/ihp-sg13g2/epd_quad/base/*.log' --out $(ECO_CHECKS)/hold_buffers/epd_quad.txt \
 	  || status=1; \
-	$(hold_buffers_eco) --level esraj_epd_eco --def $(ECO_FINAL)/esraj_epd.def \
+	$(hold_buffers) --level esraj_epd_eco --def $(ECO_FINAL)/esraj_epd.def \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef \
 	  --logs $(foreach log,$(ECO_TOP_LOGS),'$(log)') --removed $(ECO)/removed.txt \
 	  --out $(ECO_CHECKS)/hold_buffers/esraj_epd_eco.txt || status=1; \
@@ -239,14 +237,13 @@ selftest-eco: selftest-eco-hold-buffers selftest-eco-scan-chains selftest-eco-eq
               selftest-eco-hold-analysis
 
 # HOLD BUFFERS: the ECO's list of removed cells without its hold buffers
-selftest-eco-hold-buffers: $(ECO_FINAL)/esraj_epd.def $(ECO)/removed.txt $(HOLD_BUFFER_INPUTS) \
-                           scripts/hold_buffers_eco.py $(EXPECT_FAILURE)
+selftest-eco-hold-buffers: $(ECO_FINAL)/esraj_epd.def $(ECO)/removed.txt $(HOLD_BUFFER_INPUTS) $(EXPECT_FAILURE)
 	rm -rf $(ECO_SELFTEST)/hold_buffers
 	mkdir -p $(ECO_SELFTEST)/hold_buffers
 	grep -Ev '^hold[0-9]+$$' $(ECO)/removed.txt > $(ECO_SELFTEST)/hold_buffers/removed.txt || true
 	$(call changed,$(ECO)/removed.txt,$(ECO_SELFTEST)/hold_buffers/removed.txt)
 	$(EXPECT_FAILURE) eco-hold-buffers $(ECO_SELFTEST)/hold_buffers/check.log \
-	  $(hold_buffers_eco) --level esraj_epd_eco --def $< \
+	  $(hold_buffers) --level esraj_epd_eco --def $< \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef \
 	  --logs $(foreach log,$(ECO_TOP_LOGS),'$(log)') --removed $(ECO_SELFTEST)/hold_buffers/removed.txt
 
