@@ -3,18 +3,30 @@ set mode [flat_setting FLAT_MODE]
 set corner [flat_setting FLAT_CORNER]
 
 # REGISTERS OF THE CHANGE
-# The patch summary names the registers that the change adds and those whose
-# next state it changes.
-set summary [open [flat_file [flat_setting ECO_SUMMARY]]]
-set registers {}
-foreach line [split [read $summary] "\n"] {
-  if {[regexp {^(added|changed) (\S+)$} $line -> kind name]} {
-    dict lappend registers $kind $name
+# A patch summary names the registers that its change adds and those whose
+# next state it changes. The crossing's registers are looked for among those
+# added by the ECO and by the ECOs before it (ECO_CROSSING_SUMMARIES).
+proc summary_registers {path} {
+  set summary [open [flat_file $path]]
+  set registers [dict create added {} changed {}]
+  foreach line [split [read $summary] "\n"] {
+    if {[regexp {^(added|changed) (\S+)$} $line -> kind name]} {
+      dict lappend registers $kind $name
+    }
   }
+  close $summary
+  return $registers
 }
-close $summary
-if {![dict exists $registers added]} {
-  flat_fail "the summary names no added register"
+
+set registers [summary_registers [flat_setting ECO_SUMMARY]]
+set added [dict get $registers added]
+set changed [dict get $registers changed]
+if {![llength $added] && ![llength $changed]} {
+  flat_fail "the summary names no added or changed register"
+}
+set chain_added {}
+foreach path [flat_setting ECO_CROSSING_SUMMARIES [flat_setting ECO_SUMMARY]] {
+  lappend chain_added {*}[dict get [summary_registers $path] added]
 }
 
 proc register_cells {names} {
@@ -29,10 +41,8 @@ proc register_cells {names} {
   return $cells
 }
 
-set added [dict get $registers added]
-set changed [expr {[dict exists $registers changed] ? [dict get $registers changed] : {}}]
-set crossing_from [lsearch -all -inline -glob $added [flat_setting ECO_CROSSING_FROM]]
-set crossing_to [lsearch -all -inline -glob $added [flat_setting ECO_CROSSING_TO]]
+set crossing_from [lsearch -all -inline -glob $chain_added [flat_setting ECO_CROSSING_FROM]]
+set crossing_to [lsearch -all -inline -glob $chain_added [flat_setting ECO_CROSSING_TO]]
 if {![llength $crossing_from] || ![llength $crossing_to]} {
   flat_fail "no added register matches [flat_setting ECO_CROSSING_FROM] or [flat_setting ECO_CROSSING_TO]"
 }

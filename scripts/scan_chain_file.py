@@ -84,7 +84,8 @@ def main():
     parser.add_argument("--scan-in", required=True)
     parser.add_argument("--scan-out", required=True)
     parser.add_argument("--scan-data", required=True)
-    parser.add_argument("--registers", help="file whose 'added NAME' lines name registers that must be on a chain")
+    parser.add_argument("--registers", nargs="+", default=[],
+                        help="files whose 'added NAME' lines name registers that must be on a chain")
     parser.add_argument("--label", required=True)
     args = parser.parse_args()
 
@@ -99,11 +100,11 @@ def main():
         if len(outputs) != len(chains):
             raise Failure(f"{args.chains} has {len(chains)} chains, {args.top} has {len(outputs)} bits of {args.scan_out}")
         required = []
-        if args.registers:
-            with open(args.registers) as text:
-                required = re.findall(r"^added (\S+)$", text.read(), flags=re.M)
-            if not required:
-                raise Failure(f"{args.registers} names no added register")
+        for path in args.registers:
+            with open(path) as text:
+                required += re.findall(r"^added (\S+)$", text.read(), flags=re.M)
+        if args.registers and not required:
+            raise Failure(f"no added register in {', '.join(args.registers)}")
     except (Failure, NetlistError, OSError, ValueError) as error:
         print(f"scan_chain_file: FAIL: {error}")
         return 1
