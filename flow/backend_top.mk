@@ -111,7 +111,9 @@ clocks-top: $(TOP_FINAL)/esraj_epd.gds
 # against the routed top, and the strict antenna check of both GDS files.
 # Release 1.1 follows: the ECO on the routed top, its sign-off run, which
 # reads the partition's run too, the check that sign-off's list of removed
-# cells is the stage's own, and the project's checks on the ECO'd top. Every
+# cells is the stage's own, release 1.0's bench on it, and the project's
+# checks on the ECO'd top. Release 1.2, the second ECO on release 1.1's top,
+# follows in the same way, with the benches of both earlier releases. Every
 # step runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_OUT   := $(BUILD)/signoff
@@ -133,4 +135,8 @@ signoff:
 	signoff run signoff/esraj_epd_eco.toml --out $(SIGNOFF_OUT)/esraj_epd_eco -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k eco-frozen-check eco-bench-1.0 || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
+	$(MAKE) final-eco12 eco12-sources || status=1; \
+	signoff run signoff/esraj_epd_eco12.toml --out $(SIGNOFF_OUT)/esraj_epd_eco12 -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco12-frozen-check eco12-bench-1.0 eco12-bench-1.1 || status=1; \
+	$(MAKE) -k checks-eco12 || status=1; \
 	exit $$status

@@ -6,18 +6,26 @@
 HANDOFF_CORNERS  = slow typ fast
 
 # RELEASES
-# make handoff delivers release 1.1, the ECO'd top, into build/handoff, and
-# make handoff-1.0 release 1.0 into build/handoff-1.0. The rules below follow
-# the variables of the release at hand, whose defaults are release 1.0's.
+# make handoff delivers release 1.2, the top of the ECO eco12, into
+# build/handoff. make handoff-1.1 delivers release 1.1 (the ECO eco) into
+# build/handoff-1.1, and make handoff-1.0 release 1.0 into build/handoff-1.0.
+# The rules below follow the variables of the release at hand, whose defaults
+# are release 1.0's. An ECO's top has the partition of release 1.0.
 HANDOFF             ?= $(BUILD)/handoff-1.0
 HANDOFF_WORK        ?= $(TOP)/handoff
 HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
 HANDOFF_TOP_FINAL   ?= $(TOP_FINAL)
 
-.PHONY: handoff handoff-1.0 handoff-views
+# $(call handoff_eco,OUT,ECO)
+handoff_eco = $(MAKE) handoff-views HANDOFF=$(1) HANDOFF_WORK=$(FLOW_BUILD)/esraj_epd_$(2)/handoff \
+                HANDOFF_TOP_RESULTS=$(TOP)/results/ihp-sg13g2/esraj_epd/$(2) \
+                HANDOFF_TOP_FINAL=$(FLOW_BUILD)/esraj_epd_$(2)/final
+
+.PHONY: handoff handoff-1.1 handoff-1.0 handoff-views
 handoff:
-	$(MAKE) handoff-views HANDOFF=$(BUILD)/handoff HANDOFF_WORK=$(ECO)/handoff HANDOFF_TOP_RESULTS=$(ECO_RESULTS) \
-	  HANDOFF_TOP_FINAL=$(ECO_FINAL)
+	+$(call handoff_eco,$(BUILD)/handoff,eco12)
+handoff-1.1:
+	+$(call handoff_eco,$(BUILD)/handoff-1.1,eco)
 handoff-1.0: handoff-views
 
 # LIBRARIES BY CORNER
