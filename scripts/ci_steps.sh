@@ -53,6 +53,21 @@ else
   skip function-eco "the patches do not apply to rtl/ and tb/"
 fi
 
+# RELEASE 1.2 ON THE PATCHED COPY
+# Release 1.2's patches apply after release 1.1's. Its step runs once its
+# sign-off configuration is in the project.
+if [ -f signoff/esraj_epd_eco12.toml ]; then
+  if step eco12-sources 5 make --no-print-directory eco12-sources; then
+    step function-eco12 10 signoff run signoff/esraj_epd_eco12.toml --only lock,design,bench,mutants \
+      --out "$out/signoff-function-eco12" -j 8
+  else
+    skip function-eco12 "the patches do not apply to rtl/ and tb/"
+  fi
+else
+  echo "=== function-eco12"
+  echo "NOT RUN function-eco12 (no signoff/esraj_epd_eco12.toml yet)"
+fi
+
 # CONTROL OUTPUTS AFTER RESET, FOUR-STATE, ON THE RTL
 step reset-x 5 make --no-print-directory reset-x selftest-reset-x
 
@@ -85,5 +100,5 @@ fi
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $((SECONDS / 60)) min $((SECONDS % 60)) s"
 [ "$failed" -eq 0 ]
