@@ -42,7 +42,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,grt-top,flow/a
 route-top: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: private FLOW_THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb \
-                          $(call stamp,route-top,flow/post_route_top.tcl flow/partition_balance_top.tcl \
+                          $(call stamp,route-top,flow/post_route_top.tcl flow/flop_limits.tcl flow/partition_balance_top.tcl \
                             flow/route_cleanup.tcl flow/eco_route.tcl $(TOOLS_DIR)/routed_repair_top.tcl \
                             $(RC_RULES_INPUTS))
 	rm -f $(TOP_RESULTS)/5_2_route.odb

@@ -60,7 +60,7 @@ ECO_HOLD_MARGIN = 0.06
 eco-route: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_1_fill.odb: private FLOW_THREADS = $(TOP_THREADS)
 $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO)/patch/patch.tcl $(TOP)/scan/esraj_epd.chains \
-                             $(call stamp,eco-route,flow/eco.mk flow/eco_top.tcl $(TOOLS_DIR)/eco_repair.tcl $(TOOLS_DIR)/eco.mk flow/layer_rc.tcl \
+                             $(call stamp,eco-route,flow/eco.mk flow/eco_top.tcl flow/flop_limits.tcl $(TOOLS_DIR)/eco_repair.tcl $(TOOLS_DIR)/eco.mk flow/layer_rc.tcl \
                                flow/fastroute.tcl $(TOP_CONSTRAINTS) $(RC_RULES_INPUTS))
 	mkdir -p $(ECO_RESULTS) $(ECO)/scan
 	$(write_rc_rules)

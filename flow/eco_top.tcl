@@ -480,23 +480,9 @@ foreach net [$block getNets] {
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
 estimate_parasitics -global_routing
 
-# As in the release's repair on extracted wires, the flops' output limit is
-# lowered by the margin, because the repairs judge limits without one and long
-# routed wires reach the flops' limit first.
-set liberty [open [lindex $::env(ECO_SLOW_LIBS) 0]]
-set liberty_text [read $liberty]
-close $liberty
-foreach master {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} {
-  set start [string first "cell ($master)" $liberty_text]
-  if { $start < 0 || ![regexp -start $start {max_capacitance : ([0-9.]+)} $liberty_text -> limit] } {
-    utl::error FLW 1117 "ECO: no capacitance limit for $master"
-  }
-  set flops [get_cells -quiet -filter "ref_name == $master"]
-  if { [llength $flops] } {
-    set_max_capacitance [expr {$limit * (1.0 - $::env(CAP_MARGIN) / 100.0)}] \
-      [get_pins -of_objects $flops -filter "direction == output"]
-  }
-}
+# Flop output limits as in the release's repair on extracted wires
+source [file join [file dirname [info script]] flop_limits.tcl]
+lower_flop_limits [lindex $::env(ECO_SLOW_LIBS) 0]
 
 proc report_worst { label } {
   utl::info FLW 1111 "ECO $label: worst setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns,\
