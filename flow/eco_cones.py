@@ -1,6 +1,8 @@
 """Functional patch between two synthesized netlists of the top, for the ECO stage."""
 import argparse
+import functools
 import hashlib
+import operator
 import os
 import re
 import subprocess
@@ -19,8 +21,14 @@ def leaf_word(text):
     return int.from_bytes(digest, "big") & MASK
 
 
-def evaluate(function, words):
-    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!*+^()]", function)
+FUNCTION_TOKENS = re.compile(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!*+^()]")
+WORD_OPERATIONS = {"^": operator.xor, "*": operator.and_, "+": operator.or_}
+SMT_OPERATORS = {"^": "xor", "*": "and", "+": "or"}
+
+
+# Liberty's precedence, from the top: !, ^, *, +
+def parse_function(function, leaf, constant, invert, combine):
+    tokens = FUNCTION_TOKENS.findall(function)
     position = 0
 
     def peek():
@@ -28,44 +36,39 @@ def evaluate(function, words):
 
     def take():
         nonlocal position
+        if position == len(tokens):
+            raise NetlistError(f"unfinished function {function}")
         position += 1
         return tokens[position - 1]
 
     def primary():
         token = take()
         if token == "!":
-            return ~primary() & MASK
+            return invert(primary())
         if token == "(":
             value = disjunction()
             if take() != ")":
                 raise NetlistError(f"unbalanced function {function}")
             return value
         if token in ("0", "1"):
-            return MASK if token == "1" else 0
-        if token not in words:
-            raise NetlistError(f"function {function} reads {token}, which is not connected")
-        return words[token]
+            return constant(token == "1")
+        return leaf(token)
+
+    def chain(symbol, lower):
+        values = [lower()]
+        while peek() == symbol:
+            take()
+            values.append(lower())
+        return values[0] if len(values) == 1 else combine(symbol, values)
 
     def xor():
-        value = primary()
-        while peek() == "^":
-            take()
-            value ^= primary()
-        return value
+        return chain("^", primary)
 
     def conjunction():
-        value = xor()
-        while peek() == "*":
-            take()
-            value &= xor()
-        return value
+        return chain("*", xor)
 
     def disjunction():
-        value = conjunction()
-        while peek() == "+":
-            take()
-            value |= conjunction()
-        return value
+        return chain("+", conjunction)
 
     value = disjunction()
     if position != len(tokens):
@@ -73,47 +76,20 @@ def evaluate(function, words):
     return value
 
 
-def smt_function(function, words):
-    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!*+^()]", function)
-    position = 0
-
-    def peek():
-        return tokens[position] if position < len(tokens) else None
-
-    def take():
-        nonlocal position
-        position += 1
-        return tokens[position - 1]
-
-    def primary():
-        token = take()
-        if token == "!":
-            return f"(not {primary()})"
-        if token == "(":
-            value = disjunction()
-            take()
-            return value
-        if token in ("0", "1"):
-            return "true" if token == "1" else "false"
+def evaluate(function, words):
+    def leaf(token):
+        if token not in words:
+            raise NetlistError(f"function {function} reads {token}, which is not connected")
         return words[token]
 
-    def chain(operator, symbol, lower):
-        values = [lower()]
-        while peek() == symbol:
-            take()
-            values.append(lower())
-        return values[0] if len(values) == 1 else f"({operator} {' '.join(values)})"
+    return parse_function(function, leaf, lambda one: MASK if one else 0, lambda value: ~value & MASK,
+                          lambda symbol, values: functools.reduce(WORD_OPERATIONS[symbol], values))
 
-    def xor():
-        return chain("xor", "^", primary)
 
-    def conjunction():
-        return chain("and", "*", xor)
-
-    def disjunction():
-        return chain("or", "+", conjunction)
-
-    return disjunction()
+def smt_function(function, terms):
+    return parse_function(function, lambda token: terms[token], lambda one: "true" if one else "false",
+                          lambda term: f"(not {term})",
+                          lambda symbol, values: f"({SMT_OPERATORS[symbol]} {' '.join(values)})")
 
 
 def differing(pairs, old, new, solver):
