@@ -92,8 +92,9 @@ def smt_function(function, terms):
                           lambda symbol, values: f"({SMT_OPERATORS[symbol]} {' '.join(values)})")
 
 
-def differing(pairs, old, new, solver):
-    """Pairs of (old net, new net) whose functions a solver finds different, or cannot decide."""
+def differing(pairs, old, new, solver, inverted=False):
+    """Pairs of (old net, new net) whose functions, or with inverted the old net's complement and the new
+    net's function, a solver finds different or cannot decide."""
     lines, leaves, checks = [], set(), []
     old.terms.clear()
     new.terms.clear()
@@ -101,6 +102,8 @@ def differing(pairs, old, new, solver):
         checks.append((old.term(old_net, "o", lines, leaves), new.term(new_net, "n", lines, leaves)))
     script = [f"(declare-const {leaf} Bool)" for leaf in sorted(leaves)] + lines
     for old_term, new_term in checks:
+        if inverted:
+            old_term = f"(not {old_term})"
         script += ["(push)", f"(assert (distinct {old_term} {new_term}))", "(check-sat)", "(pop)"]
     result = subprocess.run([solver, "-in", "-smt2"], input="\n".join(script) + "\n", capture_output=True,
                             text=True, timeout=1800)
@@ -266,6 +269,24 @@ def cone_leaves(design, net, depth=12):
     return found
 
 
+def clock_tree_nets(design, clock_pins):
+    """Nets that reach a clock or reset pin, through buffers and inverters."""
+    todo = [net for net, loads in design.loads.items()
+            if any(pin in clock_pins for name, pin, _ in loads if name != "port")]
+    found = set()
+    while todo:
+        net = todo.pop()
+        if net in found:
+            continue
+        found.add(net)
+        name = design.driver.get(net, ("port",))[0]
+        if name != "port" and not design.boundary(name):
+            inputs = list(design.register_inputs(name).values())
+            if len(inputs) == 1:
+                todo += inputs
+    return found
+
+
 def def_net_names(path):
     names = {}
     with open(path) as layout:
@@ -297,6 +318,11 @@ def main():
     parser.add_argument("--clock-pins", nargs="*", default=["CLK", "RESET_B"])
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--start-def", help="routed start layout, whose nets the patch may reuse")
+    parser.add_argument("--start-netlist", help="netlist of the start layout, to find the nets to reuse in, "
+                        "where the old netlist's names do not name the layout's nets")
+    parser.add_argument("--reuse-inverted", action="store_true",
+                        help="also reuse a start net whose complement a cone needs, through an inverter")
+    parser.add_argument("--prefix", default="eco", help="first word of the names of new nets")
     parser.add_argument("--output", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -373,15 +399,21 @@ def main():
     # Logic that the old netlist already has, on a net that the start layout
     # still holds by the same name, is reused rather than built again.
     # A net of equal function is found by its random words and confirmed by the solver.
-    reusable, by_word = {}, {}
+    # The start's own netlist, where given, stands in for the old netlist here, and its
+    # clock and reset trees are left alone.
+    start = Design(args.start_netlist, args.top, cells, old.source) if args.start_netlist else old
+    reusable, complements, by_word, by_complement = {}, {}, {}, {}
     if args.start_def:
         layout_nets = def_net_names(args.start_def)
-        for net, driver in old.driver.items():
-            if driver[0] != "port" and not old.boundary(driver[0]) and net in layout_nets:
-                reusable.setdefault(old.shape(net), layout_nets[net])
-                by_word.setdefault(old.signature(net), net)
+        trees = clock_tree_nets(start, args.clock_pins) if args.start_netlist else set()
+        for net, driver in start.driver.items():
+            if driver[0] != "port" and not start.boundary(driver[0]) and net in layout_nets and net not in trees:
+                reusable.setdefault(start.shape(net), layout_nets[net])
+                by_word.setdefault(start.signature(net), net)
+                if args.reuse_inverted:
+                    by_complement.setdefault(~start.signature(net) & MASK, net)
         layout_to_old = {layout: net for net, layout in layout_nets.items()}
-    reused = {}
+    reused, complemented = {}, {}
 
     def visit(net):
         if net in nets or net.startswith("1'b"):
@@ -396,6 +428,10 @@ def main():
             return
         if new.shape(net) in reusable:
             reused[net] = reusable[new.shape(net)]
+            nets[net] = None
+            return
+        if new.shape(net) in complements:
+            complemented[net] = complements[new.shape(net)]
             nets[net] = None
             return
         nets[net] = None
@@ -418,15 +454,29 @@ def main():
     if by_word:
         candidates = [(by_word[new.signature(net)], net) for net in nets
                       if net not in leaves and net not in reused and new.signature(net) in by_word]
-        found = set(differing(candidates, old, new, args.solver)) if candidates else set()
+        found = set(differing(candidates, start, new, args.solver)) if candidates else set()
         for old_net, net in candidates:
             if (old_net, net) not in found:
                 reusable[new.shape(net)] = layout_nets[old_net]
+
+        # A complement pays for its inverter only where it stands for more than one cell
+        def deep(net):
+            return any(input_net in nets and input_net not in leaves
+                       for input_net in new.register_inputs(new.driver[net][0]).values())
+
+        candidates = [(by_complement[new.signature(net)], net) for net in nets
+                      if net not in leaves and net not in reused and net not in complemented
+                      and new.signature(net) not in by_word and new.signature(net) in by_complement and deep(net)]
+        found = set(differing(candidates, start, new, args.solver, inverted=True)) if candidates else set()
+        for old_net, net in candidates:
+            if (old_net, net) not in found:
+                complements[new.shape(net)] = layout_nets[old_net]
         cone.clear()
         order.clear()
         nets.clear()
         leaves.clear()
         reused.clear()
+        complemented.clear()
         visit_targets()
 
     # Loads of added registers must all be inside the patch
@@ -439,8 +489,9 @@ def main():
                         raise NetlistError(f"{name} drives {load}/{load_pin}, outside the patch")
 
     # TCL PATCH
-    internal = {net: f"eco_net_{index}" for index, net in enumerate(sorted(n for n in nets
-                                                                           if n not in leaves and n not in reused))}
+    internal = {net: f"{args.prefix}_net_{index}"
+                for index, net in enumerate(sorted(n for n in nets
+                                                   if n not in leaves and n not in reused and n not in complemented))}
 
     def reference(net):
         if net.startswith("1'b"):
@@ -449,6 +500,8 @@ def main():
             return f"new {internal[net]}"
         if net in reused:
             return f"net {{{reused[net]}}}"
+        if net in complemented:
+            return f"inverted {{{complemented[net]}}}"
         name, pin, _ = leaves[net]
         if name == "port":
             return f"port {{{pin}}}"
@@ -496,23 +549,31 @@ def main():
                 out.write(f"  {{{name}}} {pin} {{{reference(net)}}}\n")
         out.write("}\n")
 
-    # Cells of the old cones that nothing else reads, which the stage will remove
-    kept, todo = set(), [layout_to_old[layout] for layout in set(reused.values())]
-    changed_set = set(old_by_source[new.label(name)] for name in changed)
-    for name in old.instances:
-        if old.boundary(name) and name not in changed_set:
-            todo += list(old.register_inputs(name).values())
-    for port, direction in old.ports.items():
+    # Cells of the old cones that nothing else reads, which the stage will remove, with the
+    # diodes on their nets. A changed register keeps every input but those that the patch moves.
+    start_reused = set(reused.values()) | set(complemented.values())
+    kept, todo = set(), [layout_to_old[layout] for layout in start_reused]
+    moved = {old_by_source[new.label(name)]: set(new.register_inputs(name)) - set(args.clock_pins) for name in changed}
+    for name in start.instances:
+        if start.boundary(name):
+            todo += [net for pin, net in start.register_inputs(name).items() if pin not in moved.get(name, ())]
+    for port, direction in start.ports.items():
         if direction == "output":
-            todo += [old.net(bit) for bit in old.port_bits[port]]
+            todo += [start.net(bit) for bit in start.port_bits[port]]
     while todo:
         net = todo.pop()
-        driver = old.driver.get(net)
-        if driver is None or driver[0] == "port" or old.boundary(driver[0]) or driver[0] in kept:
+        driver = start.driver.get(net)
+        if driver is None or driver[0] == "port" or start.boundary(driver[0]) or driver[0] in kept:
             continue
         kept.add(driver[0])
-        todo += list(old.register_inputs(driver[0]).values())
-    old_cone = [name for name in old.instances if not old.boundary(name) and name not in kept]
+        todo += list(start.register_inputs(driver[0]).values())
+    drivers = {name for name, _, _ in start.driver.values()}
+    old_cone = [name for name in start.instances if not start.boundary(name) and name in drivers and name not in kept]
+    removed = set(old_cone)
+    old_nets = {net for net, (name, _, _) in start.driver.items() if name in removed}
+    old_cone += [name for name in start.instances if name not in drivers and not start.boundary(name)
+                 and start.register_inputs(name) and set(start.register_inputs(name).values()) <= old_nets]
+    groups = {re.sub(r"\[[0-9]+\].*$", "", name) for name in added}
 
     with open(args.summary, "w") as out:
         out.write(f"registers added {len(added)}\n")
@@ -521,12 +582,16 @@ def main():
         out.write(f"cone inputs {len(leaves)}\n")
         out.write(f"nets of the patch {len(nets)}\n")
         out.write(f"nets of the start reused {len(set(reused.values()))}, each behind a new buffer\n")
+        if args.reuse_inverted:
+            out.write(f"nets of the start reused inverted {len(set(complemented.values()))}, each behind a new inverter\n")
         out.write(f"cells of the old cones read by nothing else {len(old_cone)}\n")
+        out.write(f"nets of the old cones read by nothing else {len(old_nets)}\n")
+        out.write(f"groups of new registers {len(groups)}, each on a new clock leaf\n")
         # Targets of the ECO's size, from the patch alone: repair may add half as many cells again, the old
         # cones may carry half as many repair and hold buffers again, and the router may move aside as many
         # nets again as the patch routes.
-        patch_cells = len(added) + len(order) + len(set(reused.values()))
-        patch_nets = len(nets) + len(set(reused.values()))
+        patch_cells = len(added) + len(order) + len(start_reused)
+        patch_nets = len(nets) + len(start_reused)
         out.write(f"goal cells_added {patch_cells * 3 // 2}\n")
         out.write(f"goal cells_removed {len(old_cone) * 3 // 2}\n")
         out.write(f"goal nets_rerouted {patch_nets * 2}\n")

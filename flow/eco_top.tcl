@@ -108,6 +108,9 @@ foreach {name master siblings} $eco_added {
 }
 
 # NEW CONES
+# New cells and nets take the stage's name first, apart from those of an
+# earlier ECO on the same top.
+set prefix $::env(ECO_PREFIX)
 set new_nets {}
 proc reference_net { block reference } {
   global new_nets
@@ -120,29 +123,31 @@ proc reference_net { block reference } {
       return [dict get $new_nets $first]
     }
     port { return [port_net $block $first] }
-    net {
-      # A net of the start that the patch reuses gains one load, a new buffer,
-      # which drives the patch's loads, so that its own timing stays.
-      if { ![dict exists $new_nets reuse:$first] } {
+    net - inverted {
+      # A net of the start that the patch reuses gains one load, a new buffer
+      # (an inverter for its complement), which drives the patch's loads, so
+      # that its own timing stays.
+      if { ![dict exists $new_nets $kind:$first] } {
         set net [$block findNet $first]
         if { $net == "NULL" } {
           utl::error FLW 1116 "ECO: no net $first in the database"
         }
         set index [dict size $new_nets]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "eco_reuse_$index"]
-        set output [odb::dbNet_create $block "eco_reuse_net_$index"]
+        lassign [dict get {net {sg13g2_buf_1 X} inverted {sg13g2_inv_1 Y}} $kind] master output_pin
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${::prefix}_reuse_$index"]
+        set output [odb::dbNet_create $block "${::prefix}_reuse_net_$index"]
         [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $output
-        lappend ::added_cells "eco_reuse_$index"
-        dict set new_nets reuse:$first $output
+        [$buffer findITerm $output_pin] connect $output
+        lappend ::added_cells "${::prefix}_reuse_$index"
+        dict set new_nets $kind:$first $output
       }
-      return [dict get $new_nets reuse:$first]
+      return [dict get $new_nets $kind:$first]
     }
     instance { return [net_at $block $first $second] }
     added {
       set iterm [[find_inst $block $first] findITerm $second]
       if { [$iterm getNet] == "NULL" } {
-        $iterm connect [odb::dbNet_create $block "eco_q_[llength [$block getNets]]"]
+        $iterm connect [odb::dbNet_create $block "${::prefix}_q_[llength [$block getNets]]"]
       }
       return [$iterm getNet]
     }
@@ -151,11 +156,11 @@ proc reference_net { block reference } {
 }
 
 foreach {name master pins} $eco_cells {
-  set inst [odb::dbInst_create $block [$db findMaster $master] [db_name "eco_$name"]]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [db_name "${prefix}_$name"]]
   if { $inst == "NULL" } {
-    utl::error FLW 1105 "ECO: cannot create eco_$name ($master)"
+    utl::error FLW 1105 "ECO: cannot create ${prefix}_$name ($master)"
   }
-  lappend added_cells [db_name "eco_$name"]
+  lappend added_cells [db_name "${prefix}_$name"]
   foreach {pin reference} $pins {
     [$inst findITerm $pin] connect [reference_net $block $reference]
   }
@@ -312,14 +317,6 @@ dict for {group names} $groups {
   set chain_lines [linsert $chain_lines [expr {$index + 1}] {*}[lmap line $inserted { join $line " " }]]
   utl::info FLW 1109 "ECO: $group joins chain $chain after $anchor"
 }
-set chain_out [open $::env(ECO_CHAINS_OUT) w]
-set count {}
-foreach line $chain_lines {
-  lassign $line chain - name
-  dict incr count $chain
-  puts $chain_out [join [concat $chain [dict get $count $chain] [list $name] [lrange $line 3 end]] " "]
-}
-close $chain_out
 
 # PLACEMENT OF THE NEW CELLS
 # Each new cell starts at the mean of the placed cells on its nets, in the
@@ -413,12 +410,12 @@ dict for {group names} $groups {
       set input_pin [[$iterm getMTerm] getName]
     }
   }
-  if { ![string match clkbuf_* [$leaf getName]] || $parent == {} || [net_loads $parent] >= $max_fanout } {
+  if { ![string match *clkbuf_* [$leaf getName]] || $parent == {} || [net_loads $parent] >= $max_fanout } {
     utl::error FLW 1114 "ECO: the leaf [$leaf getName] that clocks [lindex $names 0] has no input with room"
   }
   set index [llength $added_cells]
-  set buffer [odb::dbInst_create $block [$leaf getMaster] "eco_clkbuf_$index"]
-  set clock_net [odb::dbNet_create $block "eco_clknet_$index"]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] "${prefix}_clkbuf_$index"]
+  set clock_net [odb::dbNet_create $block "${prefix}_clknet_$index"]
   $clock_net setSigType CLOCK
   [$buffer findITerm $input_pin] connect $parent
   [$buffer findITerm [[[clock_driver $leaf_net] getMTerm] getName]] connect $clock_net
@@ -435,7 +432,7 @@ dict for {group names} $groups {
   $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   $buffer setPlacementStatus PLACED
   lappend added_cells [$buffer getName]
-  utl::info FLW 1115 "ECO: [llength $names] registers of $group on eco_clkbuf_$index, a copy of [$leaf getName]"
+  utl::info FLW 1115 "ECO: [llength $names] registers of $group on ${prefix}_clkbuf_$index, a copy of [$leaf getName]"
 }
 detailed_placement
 
@@ -569,7 +566,16 @@ report_worst "final"
 write_db $::env(ECO_ODB)
 write_sdc $::env(ECO_SDC_OUT)
 
-# The list of removed cells comes last, as make expects it newer than the database
+# The chain file and the list of removed cells come last, as make expects them
+# newer than the database
+set chain_out [open $::env(ECO_CHAINS_OUT) w]
+set count {}
+foreach line $chain_lines {
+  lassign $line chain - name
+  dict incr count $chain
+  puts $chain_out [join [concat $chain [dict get $count $chain] [list $name] [lrange $line 3 end]] " "]
+}
+close $chain_out
 set removed_file [open $::env(ECO_REMOVED) w]
 puts $removed_file [join [lsort $removed_cells] "\n"]
 close $removed_file
