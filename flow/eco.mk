@@ -36,18 +36,21 @@ ECO_BENCHES       := 1.0
 # The start is release 1.1's routed top, whose cells and nets keep release
 # 1.0's names and those that its own stage gave them, while its synthesized
 # netlist names them afresh. The nets to reuse are therefore found in the
-# start's own netlist, which also offers their complements.
+# start's own netlist, which also offers their complements. Where an old cone
+# still has the new cone's cells above the change, only their pins move. The
+# final constraints of the variant eco are the stage's own, which its final
+# stage read.
 ECO12_NAME          := eco12
 ECO12               := $(FLOW_BUILD)/esraj_epd_eco12
 ECO12_RTL_PATCHES   := eco/rtl.patch eco/rtl-1.2.patch
 ECO12_TB_PATCHES    := eco/tb.patch eco/tb-1.2.patch
 ECO12_OLD_SYNTH     := $(ECO)/synth
 ECO12_START_ODB      = $(ECO_RESULTS)/6_final.odb
-ECO12_START_SDC      = $(ECO_RESULTS)/6_final.sdc
+ECO12_START_SDC      = $(ECO_RESULTS)/6_1_fill.sdc
 ECO12_START_CHAINS   = $(ECO)/scan/esraj_epd.chains
 ECO12_START_DEF      = $(ECO_FINAL)/esraj_epd.def
 ECO12_START_NETLIST  = $(ECO_FINAL)/esraj_epd.v
-ECO12_PATCH_OPTIONS := --reuse-inverted
+ECO12_PATCH_OPTIONS := --reuse-inverted --rewire-in-place
 ECO12_HOLD_MARGIN    = 0.06
 ECO12_SETTINGS       = ECO_HOLD_MARGIN=$(ECO12_HOLD_MARGIN) ECO_PLACE_DENSITY=0.25 ECO_ADJUST_METAL2=0.3 \
                        ECO_ADJUST_METAL3=0.3 ECO_CONGESTION_ITERATIONS=0 SLEW_MARGIN=10 CAP_MARGIN=10
@@ -108,7 +111,8 @@ $$($(1))/synth/netlist.v: $$($(1)_SRC)/rtl.applied $$(call stamp,$$($(1)_NAME)-s
 # The registers whose next state changes, those that the change adds, and the
 # cells of their new fan-in cones, from both synthesized netlists.
 $$($(1))/patch/patch.tcl: $$($(1))/synth/netlist.v $$($(1)_OLD_SYNTH)/netlist.v $$(QUAD_ABSTRACT)/epd_quad_slow.lib \
-                          $$($(1)_START_DEF) $$($(1)_START_NETLIST) $$(call stamp,$$($(1)_NAME)-patch,flow/eco_cones.py scripts/netlist.py)
+                          $$($(1)_START_DEF) $$($(1)_START_NETLIST) \
+                          $$(call stamp,$$($(1)_NAME)-patch,flow/eco.mk flow/eco_cones.py scripts/netlist.py)
 	mkdir -p $$(dir $$@)
 	$$(PYTHON) flow/eco_cones.py --old $$($(1)_OLD_SYNTH)/netlist.v --new $$($(1))/synth/netlist.v \
 	  --old-registers $$($(1)_OLD_SYNTH)/registers.tsv --new-registers $$($(1))/synth/registers.tsv \
@@ -126,7 +130,7 @@ $$($(1)_NAME)-goals: $$($(1))/patch/summary.txt flow/eco_goals.py
 # and DEF, and merges the GDS as the release's did.
 $$($(1)_NAME)-route: $$($(1)_RESULTS)/6_1_fill.odb
 $$($(1)_RESULTS)/6_1_fill.odb: private FLOW_THREADS = $$(TOP_THREADS)
-$$($(1)_RESULTS)/6_1_fill.odb: $$($(1)_START_ODB) $$($(1))/patch/patch.tcl $$($(1)_START_CHAINS) \
+$$($(1)_RESULTS)/6_1_fill.odb: $$($(1)_START_ODB) $$($(1)_START_SDC) $$($(1))/patch/patch.tcl $$($(1)_START_CHAINS) \
                                $$(call stamp,$$($(1)_NAME)-route,flow/eco.mk flow/eco_top.tcl flow/flop_limits.tcl \
                                  $$(TOOLS_DIR)/eco_repair.tcl $$(TOOLS_DIR)/eco.mk flow/layer_rc.tcl flow/fastroute.tcl \
                                  $$(TOP_CONSTRAINTS) $$(RC_RULES_INPUTS))
@@ -141,12 +145,13 @@ $$($(1)_RESULTS)/6_1_fill.odb: $$($(1)_START_ODB) $$($(1))/patch/patch.tcl $$($(
 	  $$(call layout_script,flow/eco_top.tcl,$$($(1))/eco_route.log)
 
 # FINAL DATABASE, EXTRACTION AND GDS OF THE ECO'D TOP
-# The final stage writes its database and constraints ahead of the GDS.
+# The final stage writes its database ahead of the GDS, and reads the stage's
+# constraints as they are.
 $$($(1)_RESULTS)/6_final.gds: private FLOW_THREADS = $$(TOP_THREADS)
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_1_fill.odb $$(QUAD)/final/epd_quad.gds
 	rm -f $$($(1)_RESULTS)/6_final.*
 	$$(TOP_FLOW) FLOW_VARIANT=$$($(1)_NAME) do-6_report do-gds
-$$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.sdc: | $$($(1)_RESULTS)/6_final.gds
+$$($(1)_RESULTS)/6_final.odb: | $$($(1)_RESULTS)/6_final.gds
 
 # Deliverables, as the release's: DEF first and GDS last
 $(1)_DELIVERED  = $$(addprefix $$($(1)_FINAL)/esraj_epd.,v spef chains gds) $$(RC_CORNERS:%=$$($(1)_FINAL)/esraj_epd_%.spef)
@@ -179,7 +184,7 @@ $$($(1))/scan/esraj_epd.chains: $$($(1)_RESULTS)/6_1_fill.odb
 # eco-frozen-check fails when the committed one differs from what the stage
 # removed.
 $(1)_FROZEN_LIST = signoff/esraj_epd_$$($(1)_NAME).removed.toml
-$$($(1))/removed.txt: $$($(1)_RESULTS)/6_1_fill.odb
+$$($(1))/removed.txt $$($(1)_RESULTS)/6_1_fill.sdc: $$($(1)_RESULTS)/6_1_fill.odb
 	$$(written_after)
 .PHONY: $$($(1)_NAME)-frozen $$($(1)_NAME)-frozen-check
 $$($(1)_NAME)-frozen: $$($(1))/removed.txt flow/eco_frozen.py

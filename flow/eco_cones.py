@@ -2,6 +2,7 @@
 import argparse
 import functools
 import hashlib
+import itertools
 import operator
 import os
 import re
@@ -92,14 +93,15 @@ def smt_function(function, terms):
                           lambda symbol, values: f"({SMT_OPERATORS[symbol]} {' '.join(values)})")
 
 
-def differing(pairs, old, new, solver, inverted=False):
+def differing(pairs, old, new, solver, inverted=False, moved=None):
     """Pairs of (old net, new net) whose functions, or with inverted the old net's complement and the new
-    net's function, a solver finds different or cannot decide."""
+    net's function, a solver finds different or cannot decide. Moved maps an old cell's pin to the new
+    net that it reads instead."""
     lines, leaves, checks = [], set(), []
     old.terms.clear()
     new.terms.clear()
     for old_net, new_net in pairs:
-        checks.append((old.term(old_net, "o", lines, leaves), new.term(new_net, "n", lines, leaves)))
+        checks.append((old.term(old_net, "o", lines, leaves, moved, new), new.term(new_net, "n", lines, leaves)))
     script = [f"(declare-const {leaf} Bool)" for leaf in sorted(leaves)] + lines
     for old_term, new_term in checks:
         if inverted:
@@ -215,7 +217,7 @@ class Design:
         return self.shapes[net]
 
     # SMT-LIB terms of a net's cone, one definition a net
-    def term(self, net, prefix, lines, leaves):
+    def term(self, net, prefix, lines, leaves, moved=None, other=None):
         key = (prefix, net)
         if key in self.terms:
             return self.terms[key]
@@ -229,8 +231,9 @@ class Design:
                 leaves.add(result)
             else:
                 master, pins = self.instances[name]
-                words = {p: self.term(self.net(bits[0]), prefix, lines, leaves) for p, bits in pins.items()
-                         if self.cells[master]["pins"].get(p) == "input" and bits}
+                words = {p: other.term(moved[name, p], "n", lines, leaves) if moved and (name, p) in moved
+                         else self.term(self.net(bits[0]), prefix, lines, leaves, moved, other)
+                         for p, bits in pins.items() if self.cells[master]["pins"].get(p) == "input" and bits}
                 result = f"{prefix}_{len(self.terms)}"
                 lines.append(f"(define-fun {result} () Bool {smt_function(self.cells[master]['functions'][pin], words)})")
         self.terms[key] = result
@@ -240,6 +243,13 @@ class Design:
         master, pins = self.instances[name]
         directions = self.pin_directions(master)
         return {pin: self.net(bits[0]) for pin, bits in pins.items() if directions.get(pin) != "output" and bits}
+
+    # Every bit of every input, for blocks and macros with bus pins
+    def input_nets(self, name, skip=()):
+        master, pins = self.instances[name]
+        directions = self.pin_directions(master)
+        return [self.net(bit) for pin, bits in pins.items() if directions.get(pin) != "output" and pin not in skip
+                for bit in bits]
 
 
 def read_registers(path):
@@ -322,6 +332,9 @@ def main():
                         "where the old netlist's names do not name the layout's nets")
     parser.add_argument("--reuse-inverted", action="store_true",
                         help="also reuse a start net whose complement a cone needs, through an inverter")
+    parser.add_argument("--rewire-in-place", action="store_true",
+                        help="keep the cells of an old cone that the change leaves as they were, and move only "
+                        "their pins that read changed logic")
     parser.add_argument("--prefix", default="eco", help="first word of the names of new nets")
     parser.add_argument("--output", required=True)
     parser.add_argument("--summary", required=True)
@@ -444,8 +457,14 @@ def main():
 
     targets = added + changed
 
+    rewired, matched = {}, set()
+
     def visit_targets():
         for name in targets:
+            if name in rewired:
+                for _, _, net in rewired[name]:
+                    visit(net)
+                continue
             for pin, net in new.register_inputs(name).items():
                 if pin not in args.clock_pins:
                     visit(net)
@@ -471,6 +490,115 @@ def main():
         for old_net, net in candidates:
             if (old_net, net) not in found:
                 complements[new.shape(net)] = layout_nets[old_net]
+
+    # OLD CONES REWRITTEN IN PLACE
+    # Where the old cones of changed registers have the new cones' cells down to the nets that the
+    # change touches, the patch moves those cells' pins onto the new nets and keeps the rest of the
+    # old cells. The old buffers are never kept, because they were sized for the old paths and the
+    # repair may not touch them; new buffers are passed through. Pins that the cell's function lets
+    # trade places are paired as they fit best. An old net whose function changes must feed only
+    # cells that expect the change and changed registers; any other load freezes it and the
+    # matching starts again. Each register's result is proved equal to its new cone, and one whose
+    # proof fails is built anew.
+    def function_of(design, name, pin):
+        return design.cells[design.instances[name][0]]["functions"].get(pin)
+
+    swaps = {}
+
+    def swaps_of(function, pins):
+        if (function, pins) not in swaps:
+            words = {pin: leaf_word(f"swap {pin}") for pin in pins}
+            value = evaluate(function, words)
+            swaps[function, pins] = [order for order in itertools.permutations(pins)
+                                     if evaluate(function, dict(zip(order, words.values()))) == value]
+        return swaps[function, pins]
+
+    def match(old_net, new_net, state):
+        mapping, expect, frozen = state
+        if old_net not in start.driver and not old_net.startswith("1'b"):
+            return None
+        if old_net not in mapping and start.signature(old_net) == new.signature(new_net):
+            return []
+        if old_net in mapping:
+            return [] if mapping[old_net] == new_net else None
+        new_driver = new.driver.get(new_net)
+        if (old_net in frozen or old_net.startswith("1'b") or new_driver is None or new_driver[0] == "port"
+                or new.boundary(new_driver[0]) or new.shape(new_net) in reusable or new.shape(new_net) in complements):
+            return None
+        old_name, old_pin, _ = start.driver[old_net]
+        if old_name == "port" or start.boundary(old_name):
+            return None
+        new_name, new_pin, _ = new_driver
+        old_function, new_function = function_of(start, old_name, old_pin), function_of(new, new_name, new_pin)
+        old_inputs, new_inputs = start.register_inputs(old_name), new.register_inputs(new_name)
+        if old_function == "A":
+            return None
+        if new_function == "A":
+            return match(old_net, new_inputs["A"], state)
+        if old_function != new_function or set(old_inputs) != set(new_inputs):
+            return None
+        pins = tuple(sorted(old_inputs))
+
+        def fit(order):
+            return sum(mapping.get(old_inputs[pin]) == new_inputs[other]
+                       or (old_inputs[pin] not in mapping
+                           and start.signature(old_inputs[pin]) == new.signature(new_inputs[other]))
+                       for pin, other in zip(pins, order))
+
+        order = max(swaps_of(old_function, pins), key=fit)
+        mapping[old_net] = new_net
+        cuts = []
+        for pin, other in zip(pins, order):
+            below = match(old_inputs[pin], new_inputs[other], state)
+            if below is None:
+                cuts.append((old_name, pin, new_inputs[other]))
+            expect[old_name, pin] = "moved" if below is None or old_inputs[pin] in mapping else "same"
+            cuts += below or []
+        return cuts
+
+    def real_loads(net):
+        return [load for load in start.loads.get(net, []) if load[0] == "port" or load[0] in drivers_of_start]
+
+    if args.rewire_in_place:
+        drivers_of_start = {name for name, _, _ in start.driver.values()}
+        changed_old = {old_by_source[new.label(name)] for name in changed}
+        frozen, excluded = set(), set()
+        while True:
+            state = ({}, {}, frozen)
+            mapping, expect, _ = state
+            rewired.clear()
+            for name in changed:
+                old_name = old_by_source[new.label(name)]
+                pins = [pin for pin in new.register_inputs(name) if pin not in args.clock_pins]
+                if name in excluded or pins != ["D"] or "D" not in start.register_inputs(old_name):
+                    continue
+                cuts = match(start.register_inputs(old_name)["D"], new.register_inputs(name)["D"], state)
+                if cuts:
+                    rewired[name] = cuts
+            held = {net for net in mapping
+                    if any(not (load[0] in changed_old and load[1] == "D") and expect.get(load[:2]) != "moved"
+                           for load in real_loads(net))}
+            if held:
+                frozen |= held
+                continue
+            rewiring = {(cell, pin): net for cuts in rewired.values() for cell, pin, net in cuts}
+            pairs = [(start.register_inputs(old_by_source[new.label(name)])["D"], new.register_inputs(name)["D"])
+                     for name in rewired]
+            found = set(differing(pairs, start, new, args.solver, moved=rewiring)) if pairs else set()
+            failed = {name for name, pair in zip(rewired, pairs) if pair in found}
+            if not failed:
+                break
+            excluded |= failed
+        print(f"registers rewritten in place: {len(rewired)}, {len(excluded)} built anew after their proof")
+        matched = {new.driver[net][0] for net in mapping.values()}
+
+        # The old cones' nets that now carry new functions are no longer there to reuse
+        changing = {layout_nets[net] for net in mapping}
+        for table in (reusable, complements):
+            for shape in [shape for shape, layout in table.items() if layout in changing]:
+                del table[shape]
+
+    if by_word or rewired:
         cone.clear()
         order.clear()
         nets.clear()
@@ -485,7 +613,7 @@ def main():
         for pin, bits in pins.items():
             if cells[master]["pins"].get(pin) == "output" and bits:
                 for load, load_pin, _ in new.loads.get(new.net(bits[0]), []):
-                    if load not in cone and load not in targets:
+                    if load not in cone and load not in targets and load not in matched:
                         raise NetlistError(f"{name} drives {load}/{load_pin}, outside the patch")
 
     # TCL PATCH
@@ -543,6 +671,10 @@ def main():
         out.write("}\n")
         out.write("set eco_register_pins {\n")
         for name in targets:
+            if name in rewired:
+                for cell, pin, net in rewired[name]:
+                    out.write(f"  {{{cell}}} {pin} {{{reference(net)}}}\n")
+                continue
             for pin, net in new.register_inputs(name).items():
                 if pin in args.clock_pins:
                     continue
@@ -551,12 +683,17 @@ def main():
 
     # Cells of the old cones that nothing else reads, which the stage will remove, with the
     # diodes on their nets. A changed register keeps every input but those that the patch moves.
+    # Tie cells stay, as the stage leaves them.
     start_reused = set(reused.values()) | set(complemented.values())
     kept, todo = set(), [layout_to_old[layout] for layout in start_reused]
-    moved = {old_by_source[new.label(name)]: set(new.register_inputs(name)) - set(args.clock_pins) for name in changed}
+    moved = {old_by_source[new.label(name)]: set(new.register_inputs(name)) - set(args.clock_pins)
+             for name in changed if name not in rewired}
+    for cuts in rewired.values():
+        for cell, pin, _ in cuts:
+            moved.setdefault(cell, set()).add(pin)
     for name in start.instances:
         if start.boundary(name):
-            todo += [net for pin, net in start.register_inputs(name).items() if pin not in moved.get(name, ())]
+            todo += start.input_nets(name, skip=moved.get(name, ()))
     for port, direction in start.ports.items():
         if direction == "output":
             todo += [start.net(bit) for bit in start.port_bits[port]]
@@ -566,9 +703,10 @@ def main():
         if driver is None or driver[0] == "port" or start.boundary(driver[0]) or driver[0] in kept:
             continue
         kept.add(driver[0])
-        todo += list(start.register_inputs(driver[0]).values())
+        todo += start.input_nets(driver[0], skip=moved.get(driver[0], ()))
     drivers = {name for name, _, _ in start.driver.values()}
-    old_cone = [name for name in start.instances if not start.boundary(name) and name in drivers and name not in kept]
+    old_cone = [name for name in start.instances if not start.boundary(name) and name in drivers and name not in kept
+                and start.input_nets(name)]
     removed = set(old_cone)
     old_nets = {net for net, (name, _, _) in start.driver.items() if name in removed}
     old_cone += [name for name in start.instances if name not in drivers and not start.boundary(name)
@@ -587,6 +725,9 @@ def main():
         out.write(f"cells of the old cones read by nothing else {len(old_cone)}\n")
         out.write(f"nets of the old cones read by nothing else {len(old_nets)}\n")
         out.write(f"groups of new registers {len(groups)}, each on a new clock leaf\n")
+        if args.rewire_in_place:
+            out.write(f"registers rewritten in place {len(rewired)}, at {sum(map(len, rewired.values()))} pins "
+                      f"of their old cones\n")
         # Targets of the ECO's size, from the patch alone: repair may add half as many cells again, the old
         # cones may carry half as many repair and hold buffers again, and the router may move aside as many
         # nets again as the patch routes.
