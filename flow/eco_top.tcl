@@ -95,6 +95,7 @@ global_route -start_incremental
 # beside them, with the scan enable of that register.
 set scan_twin {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set added_cells {}
+set eco_anchor {}
 foreach {name master siblings} $eco_added {
   set twin [dict get $scan_twin $master]
   set inst [odb::dbInst_create $block [$db findMaster $twin] [db_name $name]]
