@@ -505,6 +505,28 @@ detailed_route {*}$route_args
 # The new paths are timed again on extracted wires (the slow corner's
 # capacitance, as the release's routed repair reads it), and what misses is
 # mended on new cells and routed again, up to three rounds.
+# Where the global router moved the start's nets aside (a congestion pass),
+# a start net can come out over its limits. With ECO_OPEN_LIMIT_NETS set,
+# such a net loses its don't-touch, so that the repair may buffer it; its
+# cells stay as they are.
+proc limit_nets { block } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if { [string match "*(VIOLATED)*" $line] } {
+      foreach net [get_nets -quiet -of_objects [get_pins -quiet [lindex $line 0]]] {
+        set db_net [$block findNet [get_full_name $net]]
+        if { $db_net != "NULL" && $db_net ni $nets } {
+          lappend nets $db_net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 for { set round 1 } { $round <= 3 } { incr round } {
   extract_parasitics -ext_model_file $::env(ROUTED_RC_RULES)
   write_spef $::env(ECO_SPEF)
@@ -514,6 +536,16 @@ for { set round 1 } { $round <= 3 } { incr round } {
   utl::info FLW 1118 "ECO extracted, round $round: $limits capacitance and slew limits missed"
   if { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $limits == 0 } {
     break
+  }
+  if { $::env(ECO_OPEN_LIMIT_NETS) && $limits } {
+    set opened 0
+    foreach net [limit_nets $block] {
+      if { [$net isDoNotTouch] && [$net getName] ni $nets_touched_at_start } {
+        $net setDoNotTouch 0
+        incr opened
+      }
+    }
+    utl::info FLW 1119 "ECO extracted, round $round: $opened start nets over their limits opened to the repair"
   }
   global_route -start_incremental
   source $::env(PNR_ECO_REPAIR_TCL)
