@@ -38,8 +38,8 @@ ECO_BENCHES       := 1.0
 # netlist names them afresh. The nets to reuse are therefore found in the
 # start's own netlist, which also offers their complements. Where an old cone
 # still has the new cone's cells above the change, only their pins move. The
-# final constraints of the variant eco are the stage's own, which its final
-# stage read.
+# final stage of the variant eco writes no constraints of its own, so the
+# start's are those that release 1.1's stage wrote.
 ECO12_NAME          := eco12
 ECO12               := $(FLOW_BUILD)/esraj_epd_eco12
 ECO12_RTL_PATCHES   := eco/rtl.patch eco/rtl-1.2.patch
