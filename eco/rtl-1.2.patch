@@ -1,6 +1,6 @@
 diff -ruN a/rtl/epd_lms.sv b/rtl/epd_lms.sv
 --- a/rtl/epd_lms.sv	2026-12-23 08:54:56.246003717 +0000
-+++ b/rtl/epd_lms.sv	2026-12-23 08:55:11.664114910 +0000
++++ b/rtl/epd_lms.sv	2026-12-23 10:13:04.364626185 +0000
 @@ -84,6 +84,7 @@
    logic                   cancel_q;
    logic                   writeback_q;          // write back the previous frame's set in cycles 1 and 2
@@ -19,7 +19,7 @@ diff -ruN a/rtl/epd_lms.sv b/rtl/epd_lms.sv
    logic signed [SUM_W-1:0] dither_b;
    logic [WIDTH_W-1:0]     record_width [WIDTH_TAPS];
    logic [WIDTH_W-1:0]     lane_width [2];
-@@ -146,8 +148,9 @@
+@@ -146,8 +148,10 @@
    logic                   error_positive;
    logic                   error_negative;
    logic [ERR_W-1:0]       error_magnitude;
@@ -28,10 +28,11 @@ diff -ruN a/rtl/epd_lms.sv b/rtl/epd_lms.sv
 +  logic                   error_small;
 +  logic                   error_over;
 +  logic signed [ERR_W-1:0] error_used;
++  logic signed [ERR_W-1:0] error_used_q;
  
    // DELTA AND TAP SATURATION
    function automatic logic signed [DELTA_W-1:0] limit_delta(input logic signed [SUM_W-1:0] value);
-@@ -202,12 +205,24 @@
+@@ -202,12 +206,25 @@
    assign record_corrected = rec_rdata[53:44];
    assign error_positive   = ~error_q[ERR_W-1] & (error_q != '0);
    assign error_negative   = error_q[ERR_W-1];
@@ -43,7 +44,8 @@ diff -ruN a/rtl/epd_lms.sv b/rtl/epd_lms.sv
 +
 +  // ERROR USED BY THE UPDATE
 +  // An error of one code or less moves no tap, and one beyond a set limit is taken as the limit. -128 reads as a
-+  // magnitude of 128, beyond every limit.
++  // magnitude of 128, beyond every limit. The result is registered in frame cycle 0, so that the compare stays out of
++  // the multiplier's cycle.
    assign error_magnitude = error_negative ? -error_q : error_q;
 -  assign limit_skip      = (err_limit_q != 7'd0) & (error_magnitude > {1'b0, err_limit_q});
 -  assign skip            = clamp_skip | limit_skip;
@@ -61,7 +63,7 @@ diff -ruN a/rtl/epd_lms.sv b/rtl/epd_lms.sv
  
    // FRAME STATE
    always_ff @(posedge vclk_root) begin
-@@ -240,11 +255,20 @@
+@@ -240,11 +257,20 @@
    end
  
    // DITHER REGISTER
@@ -84,7 +86,20 @@ diff -ruN a/rtl/epd_lms.sv b/rtl/epd_lms.sv
      end
    end
  
-@@ -291,8 +315,10 @@
+@@ -269,6 +295,12 @@
+     end
+   end
+ 
++  always_ff @(posedge datapath_clk) begin
++    if (frame_q == 3'd0) begin
++      error_used_q <= error_used;
++    end
++  end
++
+   // RECORD FIELDS
+   always_ff @(posedge datapath_clk) begin
+     if (frame_q == 3'd2) begin
+@@ -291,8 +323,10 @@
  
    assign mask_w   = ~(32'hFFFF_FFFF << step_w_q);
    assign mask_b   = ~(32'hFFFF_FFFF << step_b_q);
@@ -97,16 +112,16 @@ diff -ruN a/rtl/epd_lms.sv b/rtl/epd_lms.sv
  
    always_comb begin
      lane_width[0] = record_width[1];
-@@ -306,7 +332,7 @@
+@@ -306,7 +340,7 @@
    always_ff @(posedge datapath_clk) begin
      if ((frame_q == 3'd2) || (frame_q == 3'd3)) begin
        for (int lane = 0; lane < 2; lane++) begin
 -        product_q[lane] <= error_q * $signed({1'b0, lane_width[lane]});
-+        product_q[lane] <= error_used * $signed({1'b0, lane_width[lane]});
++        product_q[lane] <= error_used_q * $signed({1'b0, lane_width[lane]});
        end
      end
    end
-@@ -314,12 +340,12 @@
+@@ -314,12 +348,12 @@
    always_ff @(posedge datapath_clk) begin
      if ((frame_q == 3'd3) || (frame_q == 3'd4)) begin
        for (int lane = 0; lane < 2; lane++) begin
@@ -117,7 +132,7 @@ diff -ruN a/rtl/epd_lms.sv b/rtl/epd_lms.sv
      end
      if (frame_q == 3'd5) begin
 -      sum_q[1]          <= SUM_W'(error_q) + dither_b;
-+      sum_q[1]          <= SUM_W'(error_used) + dither_b;
++      sum_q[1]          <= SUM_W'(error_used_q) + dither_b;
        bias_pass_shift_q <= step_b_q;
      end
    end
