@@ -186,25 +186,29 @@ alone. Rows L1 to L13 are its findings. Bench runs are those of the patched benc
      - CTRL, STEP and ERR_LIMIT take the aclk reset with synchronized assertion, and the engine samples lms_en and
        ERR_LIMIT directly at the take edge.
      - ``make eco-equivalence`` and sign-off's equiv, rtl and crossings on the ECO'd top, ``reset_aclk``. An aclk
-       reset swept across a backlog of captures was not run.
+       reset across a backlog of captures runs in release 1.2's ``reset_aclk`` (three resets, the taken captures
+       replayed with the old limit), on release 1.2's RTL only.
    * - L6
      - "Never meet after a joint reset" held only when both reset inputs rise in one cycle.
      - ambiguity
      - A joint reset is defined as both rising between the same two vclk edges; a staggered release acts as the later
        reset alone.
-     - ``joint_reset``, ``reset_vclk``. A staggered release was not run.
+     - ``joint_reset``, ``reset_vclk``. Two staggered releases, one in each order, run in release 1.2's
+       ``joint_reset``, on release 1.2's RTL only.
    * - L7
      - The take edge of a capture that reaches an empty FIFO is not fixed at the ports, so the limit that it sees
        could not be predicted.
      - ambiguity
      - The specification gives the window (vclk edges 3 to 12 after the sampling mclk edge) and leaves the order free
        for a write accepted inside it.
-     - not tested: no run sweeps a capture's arrival across an ERR_LIMIT write with the FIFO empty
+     - release 1.2's ``reset_mclk``: 34 captures into an empty FIFO with writes accepted at edges 1 to 17, either
+       limit accepted at edges 3 to 11 and the exact one outside, on release 1.2's RTL only
    * - L8
      - No outcome for an ERR_LIMIT write that meets the assertion of the aclk reset.
      - ambiguity
      - The reset wins, ERR_LIMIT reads 0, and the write's response is not given.
-     - not tested at the moment of assertion. ``reset_aclk`` checks ERR_LIMIT at 0 after the reset.
+     - ``reset_aclk`` checks ERR_LIMIT at 0 after the reset. Release 1.2's ``reset_aclk`` meets eight writes with the
+       assertion, from 2 cycles before the accepting edge to 1 after, on release 1.2's RTL only.
    * - L9
      - The readies at reset release contradicted the AXI section, and the first-cycle rows depended on them.
      - ambiguity
@@ -234,3 +238,81 @@ alone. Rows L1 to L13 are its findings. Bench runs are those of the patched benc
      - suggestion
      - The ID stays 0x45504401, and software tells release 1.1 by the response at 0x003C.
      - ``make eco-bench-1.0`` (the ID read of release 1.0's bench passes on release 1.1), ``rules_fifo``
+
+Review of release 1.2
+=====================
+
+The change of release 1.2, the new update rule, was reviewed from the requirements and the changed specification
+alone. Rows M1 to M10 are its findings. Bench runs are those of release 1.2's patched bench (``eco/tb-1.2.patch``),
+and model tests are those of ``model/``. The review also changes the answers of rows L2 (the hazard is closed by the
+rule, and the new sweep covers it), L11 (the guidance is rewritten), L12 (the limit no longer skips) and L10 (the new
+register is checked again on release 1.2's top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The order of the dead band and the limit was not fixed. With L = 1 and e = 40, testing the dead band on the
+       limited error gives u = 0, and the loop would never move.
+     - error
+     - One rule with both tests on e: u = 0 for ``|e| <= 1``, else L with the sign of e beyond L, else e.
+     - ``lms_limit`` and ``lms_limit_all`` (errors at, under and over every limit, -128, L = 1), ``lms_dead_band``
+   * - M2
+     - The edges at which the dither register steps, and so every tap's dither word, could be read two ways.
+     - error
+     - The six edges that end cycles 0 to 5 of the frame that handles the capture; a tap uses the word held during
+       its cycle. The first capture's words after a vclk reset are given.
+     - model test of the dither words, ``lms_dither``, and every model-vector run, which starts from a vclk reset
+   * - M3
+     - tl and tb share one word, and the width taps' words share bits for s_w above 16, so "bits of its own" was too
+       strong.
+     - ambiguity
+     - The specification states the table of words, the shared word of tl and tb and the shared bits. The bench found
+       that tb's low 16 bits are those of t0's word as well.
+     - ``lms_dither``, ``lms_zero_mean``. How much the shared bits cost is in the sweep's figures alone.
+   * - M4
+     - "A loop at rest stays at rest under a code of noise" does not follow for a loop at rest at an error of +1.
+     - error
+     - The condition is stated: rest holds while error plus noise stays within one code.
+     - the model sweep's noise cases (*Esraj-EPD specification*, Step range)
+   * - M5
+     - "Each update moves the edge by at most g * L codes" holds only on average.
+     - ambiguity
+     - "On average", with the largest move of one tap in one update.
+     - reasoning only
+   * - M6
+     - Applied rising does not show a loop that is moving, since dead-band captures and updates that move no tap count.
+     - error
+     - The integration notes say that progress shows in the trend of the recorded errors, and give the approach time.
+     - model test of a plant step above the limit, corrected
+   * - M7
+     - Step range still described release 1.1's hazard as the block's.
+     - error
+     - Step range gives the cause, release 1.2's sweep and its figures, and keeps release 1.1's as the cause.
+     - the model sweep (``EPD_LIMIT_SWEEP=1`` for the long form, a short form in CI)
+   * - M8
+     - An error of +1 on a record clamped at 0 lies in the dead band, and its count was unclear.
+     - ambiguity
+     - The clamp rule tests e, so that capture is skipped, and an error of 0 is never skipped.
+     - ``lms_clamp``
+   * - M9
+     - A vclk reset between word 0 and word 1 of a write-back, and STEP written during an update, were not tied to the
+       new dither.
+     - ambiguity
+     - The deltas are complete before the write-back, and the step fields copied at the take set mask and shift.
+     - ``reset_vclk`` (resets cutting frames: a set changes whole or not at all). STEP written in each frame phase was
+       not run.
+   * - M10
+     - Wording carried over from release 1.1: "differs only in the taps" left out 0x003C, "the rules give the limit
+       that applied" ignored the free window, and releases 1.1 and 1.2 could not be told apart.
+     - suggestion
+     - Reworded, and the integration notes give a behaviour that tells release 1.2 from 1.1.
+     - ``make eco12-bench-1.0`` and ``make eco12-bench-1.1`` (the runs that the change must fail stand in
+       ``signoff/pending``)
+
