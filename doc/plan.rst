@@ -362,8 +362,9 @@ word that the register holds in one cycle:
 After that frame the register holds 0x68A3CF21. Each width tap thus gets a word of its own and every capture new
 words, where release 1.1 gave every tap the same word and stepped it once for each capture (*Step range* gives the
 reason). tl and tb share one word, because the engine takes the level tap's delta from the bias tap's, which is exact
-for level 0 and 1. For s_w above 16 the words of t0 and t1 share some bits, so the width taps' roundings are not fully
-independent. The step fields copied at the take set both the mask and the shift of every tap of that update, and
+for level 0 and 1. The register moves 16 steps from cycle 3 to cycle 5, so the low 16 bits of that shared word are the low 16
+bits of t0's word, and for s_w above 16 the words of t0 and t1 share some bits as well. The roundings of the taps of
+one update are therefore not fully independent, while every capture gets new words. The step fields copied at the take set both the mask and the shift of every tap of that update, and
 the deltas are complete before the write-back starts, so a write-back that finishes through a vclk reset (*Resets*)
 writes what the frame computed.
 
