@@ -1,289 +1,399 @@
-import copy
 import os
-import random
-import time
-from concurrent.futures import ProcessPoolExecutor
+from functools import cache
+from math import comb
 
+import numpy as np
 import pytest
 
 import epd_model as m
-from test_epd_model import LAG_UPDATES
+import loop_sweep as sweep
+from loop_sweep import LIMITS, Loop
 
-CODE = 500
-WIDTHS = (m.IDLE_WIDTH,) * 4
-ERROR_MIN, ERROR_MAX = -128, 127
-ALLOWED_STEPS = [(width, bias) for width in (18, 19, 20) for bias in (6, 7)]
-LEVELS = (0, 1)
-TARGETS = [target for target in range(-120, 121) if target]
-LIMITS = range(1, m.ERR_LIMIT_MAX + 1)
-SETTLED = LAG_UPDATES + 1       # errors in a row within one code before the limit is written
-RUN_CAPTURES = 10**6            # after the limit is written
 LONG_SWEEP = os.environ.get("EPD_LIMIT_SWEEP") == "1"
-SWEEP_PROCESSES = 4
+RUN_CAPTURES = 10**6
+PIN, TSET = 3, 9
 
 
-# CLOSED LOOP
+# MODEL LOOP
 
-class Loop:
-    """The closed loop of the model's check at the longest lag, with every width at 255.
+def model_loop(case, release, widths, draws, noise, captures, schedule):
+    """The loop of one case from the model's own lane and LMS driver, one capture a call of run_lms.
 
-    The four width taps see the same input, shift and dither, so they stay equal and ``width`` stands for all of
-    them. With a noise seed the TMU adds 0 or 1 code to every error at random, as for an edge that lies half a code
-    off the code grid.
+    draws and noise are the watched case's edges (gap, code) and TMU noise as the loop drew them. schedule maps a
+    capture to (limit, target) from it on.
     """
-
-    def __init__(self, step_width, step_bias, target, level, noise_seed=None):
-        self.step_width, self.step_bias = step_width, step_bias
-        self.target, self.level = target, level
-        self.width = self.tl = self.tb = 0
-        self.flight = [CODE] * (LAG_UPDATES + 1)    # unclamped code of each tap set still in flight
-        self.noise = None if noise_seed is None else random.Random(noise_seed)
-        self.dither = 1
-        self.limit = 0
-        self.taken = self.applied = self.skipped = 0
-        self.still = 0      # captures in a row that moved no tap
-        self.near = 0       # errors in a row within one code
-        self.settled = SETTLED
-        self.trace = None
-
-    def taps(self):
-        return m.Taps(self.width, self.width, self.width, self.width, self.tl, self.tb)
-
-    def run(self, captures, until=()):
-        """Take captures until one of the states in until holds, and return it, or "ran" if none did.
-
-        "settled": the last self.settled errors were within one code. "rest": no tap has moved for longer than the
-        lag and the error is 0. "frozen": no tap has moved for longer than the lag and every error that the TMU can
-        report is skipped. Both of the last two hold for good.
-        """
-        step_width, step_bias, level, limit = self.step_width, self.step_bias, self.level, self.limit
-        width_mask, bias_mask = (1 << step_width) - 1, (1 << step_bias) - 1
-        goal = CODE + self.target
-        width, tl, tb, dither = self.width, self.tl, self.tb, self.dither
-        taken, applied, skipped, still, near = self.taken, self.applied, self.skipped, self.still, self.near
-        flight, size, trace, settled = self.flight, LAG_UPDATES + 1, self.trace, self.settled
-        noise = self.noise.getrandbits if self.noise else None
-        spread = 1 if noise else 0
-        state = "ran"
-
-        for _ in range(captures):
-            slot = (taken + 1) % size
-            value = flight[slot]
-            corrected = min(m.CODE_MAX, max(0, value))
-            error = corrected - goal + (noise(1) if noise else 0)
-            error = min(ERROR_MAX, max(ERROR_MIN, error))
-            if trace is not None:
-                trace.append(error)
-            near = near + 1 if -1 <= error <= 1 else 0
-
-            clamp_skip = value != corrected and (corrected == 0 and error > 0 or corrected == m.CODE_MAX and error < 0)
-            if clamp_skip or limit and (error > limit or error < -limit):
-                skipped += 1
-                still += 1
-            else:
-                applied += 1
-                width_delta = (error * m.IDLE_WIDTH + (dither & width_mask)) >> step_width
-                level_delta = (error * level + (dither & bias_mask)) >> step_bias
-                bias_delta = (error + (dither & bias_mask)) >> step_bias
-                if width_delta or level_delta or bias_delta:
-                    still = 0
-                    width = min(m.TAP_MAX, max(m.TAP_MIN, width - width_delta))
-                    tl = min(m.TAP_MAX, max(m.TAP_MIN, tl - level_delta))
-                    tb = min(m.TAP_MAX, max(m.TAP_MIN, tb - bias_delta))
-                else:
-                    still += 1
-
-            value = ((4 * m.IDLE_WIDTH * width + tl * level + 32) >> 6) + tb + CODE
-            flight[slot] = value
-            dither = (dither << 1 | (dither >> 31 ^ dither >> 21 ^ dither >> 1 ^ dither) & 1) & 0xFFFFFFFF
-            taken += 1
-
-            if near >= settled and "settled" in until:
-                state = "settled"
-                break
-            if still > LAG_UPDATES:
-                corrected = min(m.CODE_MAX, max(0, value))
-                reports = {min(ERROR_MAX, max(ERROR_MIN, corrected - goal + n)) for n in range(spread + 1)}
-                if reports == {0} and "rest" in until:
-                    state = "rest"
-                    break
-                if "frozen" in until and all(
-                        value != corrected and (corrected == 0 and e > 0 or corrected == m.CODE_MAX and e < 0)
-                        or limit and abs(e) > limit for e in reports):
-                    state = "frozen"
-                    break
-
-        self.width, self.tl, self.tb, self.dither = width, tl, tb, dither
-        self.taken, self.applied, self.skipped, self.still, self.near = taken, applied, skipped, still, near
-        return state
-
-
-def model_loop(step_width, step_bias, target, level, schedule, captures, noise_seed=None):
-    """The same loop from the model's own functions. schedule maps a capture to (limit, target) from it on."""
+    step_width, step_bias, target, level = case
+    step = step_bias << 8 | step_width
+    lane = m.Lane()
     history = [m.Taps(0, 0, 0, 0, 0, 0)]
-    noise = None if noise_seed is None else random.Random(noise_seed)
-    dither, limit, errors = 1, 0, []
+    dither, limit, errors, applied, skipped = 1, 0, [], 0, 0
     for k in range(captures):
         limit, target = schedule.get(k, (limit, target))
-        used = history[max(0, k - LAG_UPDATES)]
-        edge = m.correct(m.IDLE_GAP, 0, WIDTHS[1:], CODE, level, used)
-        error = edge.corrected - (CODE + target) + (noise.getrandbits(1) if noise else 0)
-        error = min(ERROR_MAX, max(ERROR_MIN, error))
+        gap, code = draws[k] if widths == "drawn" else (m.IDLE_GAP, sweep.CODE)
+        for _ in range(gap):
+            lane.tick()
+        edge = lane.edge(code, level, history[max(0, k - sweep.LAG_UPDATES)])
+        error = edge.corrected - code - target + (noise[k] if noise else 0)
+        error = min(sweep.ERROR_MAX, max(sweep.ERROR_MIN, error))
         errors.append(error)
-        taps = history[-1]
-        if not m.lms_skip(edge.clamp, edge.corrected, error, limit):
-            taps = m.lms_update(taps, edge.widths, level, error, step_width, step_bias, dither)
-        history.append(taps)
+
+        ring = {0: m.pack_record(edge.widths, level, TSET, PIN, edge.corrected, edge.clamp)}
+        run = m.run_lms(ring, {(PIN, TSET): history[-1]}, [(0, error)], step, 1 | PIN << 8, dither, limit, release)
+        history.append(run.taps[PIN, TSET])
+        dither = run.dither
+        applied += run.applied
+        skipped += run.skipped
+    return errors, history[-1], applied, skipped
+
+
+# BIT FOR BIT
+
+def test_dither_words_follow_the_model():
+    words = sweep.dither_words(sweep.RULES["1.1"], 0, 3000)
+    dither = 1
+    for k in range(3000):
+        assert words[0, k] == dither & 0x7FFFFFFF
         dither = m.lfsr_next(dither)
-    return errors, history[-1]
+
+    words = sweep.dither_words(sweep.RULES["1.2"], 0, 3000)
+    dither = 1
+    for k in range(3000):
+        assert tuple(words[:, k]) == tuple(word & 0x7FFFFFFF for word in m.tap_dithers(dither)), k
+        dither = m.lfsr_leap(dither, m.LEAP * m.FRAME_CYCLES)
+    far = 48 * 10**5 + 17
+    assert sweep.lfsr_states([far])[0] == m.lfsr_leap(m.lfsr_leap(1, 48 * 10**5), 17)
 
 
-# LIMIT WRITTEN TO A SETTLED LOOP
-
-def limit_outcomes(case, limits, noise_seed=None, settled=SETTLED):
-    """Adapt with no limit until the loop has settled, then write each limit and run on to a state that holds.
-
-    Returns the case, the state in which the limit was written and {limit: (state, captures after the write)}.
-    """
-    loop = Loop(*case, noise_seed=noise_seed)
-    loop.settled = settled
-    start = loop.run(RUN_CAPTURES, until=("settled", "rest"))
-    outcomes = {}
-    for limit in limits:
-        if start != "settled":
-            outcomes[limit] = (start, 0)
-            continue
-        trial = copy.deepcopy(loop)
-        trial.limit = limit
-        state = trial.run(RUN_CAPTURES, until=("rest", "frozen"))
-        outcomes[limit] = (state, trial.taken - loop.taken)
-    return case, start, outcomes
+# the last case drives the edge into the clamp at 1023
+FOLLOWED = [((18, 6, 40, 1), "01", 3), ((20, 7, -60, 0), "none", 16), ((19, 6, 117, 1), "pm1", 1),
+            ((18, 7, 560, 1), "none", 0)]
 
 
-def sweep(cases, limits, noise=False, settled=SETTLED, processes=1):
-    seeds = [sum(value % 256 << 8 * i for i, value in enumerate(case)) if noise else None for case in cases]
-    arguments = cases, [limits] * len(cases), seeds, [settled] * len(cases)
-    if processes == 1:
-        return list(map(limit_outcomes, *arguments))
-    with ProcessPoolExecutor(processes) as pool:
-        return list(pool.map(limit_outcomes, *arguments, chunksize=8))
-
-
-def frozen_counts(results, limits):
-    return {limit: sum(outcomes[limit][0] == "frozen" for _, _, outcomes in results) for limit in limits}
-
-
-def states(results):
-    return {state for _, _, outcomes in results for state, _ in outcomes.values()}
-
-
-def summary(name, results, limits, start):
-    frozen = frozen_counts(results, limits)
-    at_rest = sum(start_state == "rest" for _, start_state, _ in results)
-    longest = max(captures for _, _, outcomes in results for _, captures in outcomes.values())
-    print(f"\n{name}: {len(results)} cases, {at_rest} at rest before the limit was written, "
-          f"longest run after the write {longest} captures, {time.monotonic() - start:.0f} s")
-    print("frozen cases by limit: " + ", ".join(f"{limit} {count}" for limit, count in frozen.items()))
-    return frozen
-
-
-# REDUCED CHECKS
-
-@pytest.mark.parametrize("step_width, step_bias, target, level, limit", [
-    (18, 6, 40, 1, 2), (18, 7, -60, 0, 16), (19, 6, 7, 1, 1), (20, 7, 90, 1, 5), (20, 6, -7, 0, 127)])
-@pytest.mark.parametrize("noise_seed", [None, 3])
-def test_loop_follows_the_model(step_width, step_bias, target, level, limit, noise_seed):
-    loop = Loop(step_width, step_bias, target, level, noise_seed)
-    loop.trace = []
-    loop.run(4000, until=("settled",))
+@pytest.mark.parametrize("release", ["1.1", "1.2"])
+@pytest.mark.parametrize("widths", sweep.WIDTH_MODES)
+@pytest.mark.parametrize("case, noise, limit", FOLLOWED)
+def test_loop_follows_the_model(release, widths, case, noise, limit):
+    loop = Loop([(19, 7, 5, 0), case, (20, 6, -90, 1)], release, widths, noise, seed=7, watch=1)
+    loop.run(3000)
     written = loop.taken
-    loop.limit = limit
+    loop.limit[:] = limit
     loop.run(1500)
     step_at = loop.taken
     loop.target += limit + 1
-    loop.run(500)
+    loop.run(700)
 
-    schedule = {written: (limit, target), step_at: (limit, target + limit + 1)}
-    errors, taps = model_loop(step_width, step_bias, target, level, schedule, loop.taken, noise_seed)
+    schedule = {written: (limit, case[2]), step_at: (limit, case[2] + limit + 1)}
+    errors, taps, applied, skipped = model_loop(case, release, widths, loop.draws, loop.noise_trace, loop.taken,
+                                                schedule)
     assert loop.trace == errors
-    assert loop.taps() == taps
-    assert loop.applied + loop.skipped == loop.taken
+    assert tuple(loop.taps[:, 1]) == taps
+    assert (loop.applied[1], loop.skipped[1]) == (applied, skipped)
+    if release == "1.2":
+        assert (skipped > 0) == (case[2] > 500)
 
 
-def test_loop_without_limit_comes_to_rest():
-    for case in [(width, bias, target, level) for width, bias in ALLOWED_STEPS for target in (-60, 7, 40, 90)
-                 for level in LEVELS]:
-        loop = Loop(*case)
-        assert loop.run(RUN_CAPTURES, until=("rest", "frozen")) == "rest", case
-        assert loop.skipped == 0
+def test_draws_do_not_depend_on_the_split():
+    cases = [(18, 6, 40, 1), (20, 7, -60, 0)]
+    whole = Loop(cases, "1.2", "drawn", "pm1", seed=3, watch=0)
+    whole.run(5000)
+    split = Loop(cases, "1.2", "drawn", "pm1", seed=3, watch=0)
+    for count in (1, 1500, 7, 2492, 1000):
+        split.run(count)
+    assert whole.trace == split.trace
+    assert (whole.taps == split.taps).all()
 
+
+# DITHER BURSTS
+
+def burst_ratio(rule, shift, threshold, captures=2 * 10**5, hits=4):
+    """Windows of one lag in which the rounding of t0 stepped at least hits times, over the binomial expectation."""
+    words = sweep.dither_words(sweep.RULES[rule], 0, captures)[0].astype(np.int64)
+    steps = (words & (1 << shift) - 1) < threshold
+    counts = np.convolve(steps, np.ones(sweep.FLIGHT, np.int64), "valid")
+    p = threshold / (1 << shift)
+    expected = 1 - sum(comb(sweep.FLIGHT, j) * p**j * (1 - p)**(sweep.FLIGHT - j) for j in range(hits))
+    return (counts >= hits).mean() / expected
+
+
+def test_shared_dither_steps_in_bursts():
+    # t0 at an error of -4 and s_w = 18 steps when the low 18 dither bits are below 1020
+    assert burst_ratio("1.1", 18, 4 * m.IDLE_WIDTH) > 100
+    assert burst_ratio("1.2", 18, 4 * m.IDLE_WIDTH) < 3
+
+
+# RELEASE 1.1
+
+REST_CASES = [(width, bias, target, level) for width, bias in sweep.ALLOWED_STEPS for target in (-60, 7, 40, 90)
+              for level in sweep.LEVELS]
 
 # between them the first two freeze at every limit up to 126
 REDUCED_CASES = [(19, 7, -53, 1), (18, 6, 1, 0), (18, 6, 40, 1), (20, 7, -60, 0)]
 
 
-def test_no_limit_below_127_is_safe():
-    results = sweep(REDUCED_CASES, LIMITS)
-    frozen = frozen_counts(results, LIMITS)
-    assert states(results) <= {"rest", "frozen"}
+def test_release_11_without_limit_comes_to_rest():
+    loop = Loop(REST_CASES, "1.1")
+    loop.run(RUN_CAPTURES, until_lasting=True)
+    assert loop.lasting().all()
+    assert not loop.skipped.any()
+
+
+def test_release_11_no_limit_below_127_is_safe():
+    result = sweep.limit_run("1.1", "255", "none", LIMITS, 10**4, REDUCED_CASES)
+    frozen = sweep.frozen_by_limit(result)
+    assert all(all(row) for row in result["lasting"])
     assert all(frozen[limit] for limit in LIMITS if limit < m.ERR_LIMIT_MAX), frozen
     assert frozen[m.ERR_LIMIT_MAX] == 0
 
 
-def test_noise_freezes_small_limits():
-    results = sweep([(18, 6, 40, 1), (20, 7, -60, 0)], [1, 4, 16], noise=True)
-    assert states(results) == {"frozen"}, results
+def test_release_11_noise_freezes_small_limits():
+    result = sweep.limit_run("1.1", "255", "01", [1, 4, 16], 10**4, [(18, 6, 40, 1), (20, 7, -60, 0)])
+    assert all(all(row) for row in result["frozen"]), result["frozen"]
 
 
-@pytest.mark.parametrize("step_width, step_bias, target, level", [(18, 6, 40, 1), (20, 7, -60, 0)])
-@pytest.mark.parametrize("limit", [4, 16])
-@pytest.mark.parametrize("sign", [1, -1])
-def test_plant_step_above_the_limit_is_never_corrected(step_width, step_bias, target, level, limit, sign):
-    loop = Loop(step_width, step_bias, target, level)
-    assert loop.run(RUN_CAPTURES, until=("rest",)) == "rest"
-    loop.limit = limit
+def step_after_rest(release, cases, limits, signs, captures):
+    """Bring every case to rest, write its limit, then move its plant by the limit plus one code."""
+    loop = Loop(cases, release)
+    loop.run(RUN_CAPTURES, until_lasting=True)
+    assert loop.lasting().all()
+    loop.limit[:] = limits
     loop.run(1000)
-    assert loop.skipped == 0
+    assert not loop.skipped.any()
 
-    loop.target += sign * (limit + 1)
-    taps, applied = loop.taps(), loop.applied
-    loop.trace = []
-    loop.run(RUN_CAPTURES if LONG_SWEEP else 10**5)
-    assert loop.applied == applied and loop.taps() == taps
-    assert set(loop.trace) == {-sign * (limit + 1)}
+    taps, applied = loop.taps.copy(), loop.applied.copy()
+    loop.target += np.array(signs) * (np.array(limits) + 1)
+    loop.run(captures)
+    return loop, taps, applied
+
+
+STEPPED = [(step_width, step_bias, target, level, limit, sign) for step_width, step_bias, target, level in
+           [(18, 6, 40, 1), (20, 7, -60, 0)] for limit in (4, 16) for sign in (1, -1)]
+
+
+def test_release_11_plant_step_above_the_limit_is_never_corrected():
+    cases = [case[:4] for case in STEPPED]
+    limits, signs = [case[4] for case in STEPPED], [case[5] for case in STEPPED]
+    loop, taps, applied = step_after_rest("1.1", cases, limits, signs, RUN_CAPTURES if LONG_SWEEP else 10**5)
+    assert (loop.taps == taps).all() and (loop.applied == applied).all()
+    assert loop.frozen().all() and loop.lasting().all()
+    assert (loop.value[0] - sweep.CODE - loop.target == -np.array(signs) * (np.array(limits) + 1)).all()
+
+
+# RELEASE 1.2, EVERY WIDTH AT 255
+
+SETTLE_BOUND = 7000             # captures to settle without noise, every case
+FIRST_SETTLE_BOUND = 32         # error after a first settle with noise, not a rest
+
+
+def test_release_12_settles_to_rest_without_noise():
+    # 42 errors in a row within the dead band move no tap, so every edge in flight has the value of the last of them
+    loop = Loop(sweep.SWEEP_CASES, "1.2")
+    loop.run(3 * SETTLE_BOUND, until_lasting=True)
+    assert (loop.settled_at >= 0).all() and loop.settled_at.max() < SETTLE_BOUND
+    assert loop.lasting().all()
+    assert loop.worst.max() <= m.DEAD_BAND
+    assert not loop.skipped.any()
+
+
+@pytest.mark.parametrize("noise", ["01", "pm1"])
+def test_release_12_comes_to_rest_with_noise(noise):
+    loop = Loop(sweep.SWEEP_CASES, "1.2", "255", noise)
+    loop.run(5 * 10**4, until_lasting=True)
+    assert loop.lasting().all()
+    assert (loop.steady_at >= 0).all()
+    assert loop.worst_steady.max() <= m.DEAD_BAND
+    assert loop.worst.max() <= FIRST_SETTLE_BOUND
+
+
+# RELEASE 1.2, LIMITS
+
+LIMIT_CASES = REDUCED_CASES + [(20, 6, 117, 0), (19, 6, -120, 1), (18, 7, -7, 1), (20, 7, 90, 1)]
+
+
+def assert_limits_never_freeze(result):
+    assert not any(any(row) for row in result["frozen"])
+    assert max(max(row) for row in result["starved"]) == 0
+    assert result["over"] == result["over_applied"]
+
+
+@pytest.mark.parametrize("widths", sweep.WIDTH_MODES)
+@pytest.mark.parametrize("noise", sweep.NOISES)
+def test_release_12_no_limit_freezes(widths, noise):
+    write_by = 5000 if widths == "drawn" else sweep.SETTLE_CAP
+    result = sweep.limit_run("1.2", widths, noise, LIMITS, 5000, LIMIT_CASES, write_by=write_by)
+    assert_limits_never_freeze(result)
+    if widths == "255":
+        assert result["unsettled"] == 0
+        assert all(all(row) for row in result["lasting"])
+        assert max(max(row) for row in result["worst"]) <= FIRST_SETTLE_BOUND
+
+
+@pytest.mark.parametrize("widths", sweep.WIDTH_MODES)
+@pytest.mark.parametrize("noise", sweep.NOISES)
+def test_release_12_limit_from_the_start_slows_but_never_stops(widths, noise):
+    # offsets of up to 120 codes start far above the smaller limits
+    result = sweep.limit_run("1.2", widths, noise, LIMITS, 3 * 10**4, LIMIT_CASES, write_after=0)
+    assert_limits_never_freeze(result)
+    assert sum(map(sum, result["over"])) > 10**5
+    if widths == "255":
+        assert all(all(row) for row in result["lasting"])
+
+
+def test_release_12_plant_step_above_the_limit_is_corrected():
+    cases = [case[:4] for case in STEPPED]
+    limits, signs = [case[4] for case in STEPPED], [case[5] for case in STEPPED]
+    loop, taps, applied = step_after_rest("1.2", cases, limits, signs, 2 * 10**4)
+    assert (loop.applied - applied == 2 * 10**4).all()
+    assert loop.lasting().all()
+    assert np.abs(loop.value[0] - sweep.CODE - loop.target).max() <= m.DEAD_BAND
+
+
+# COUNTEREXAMPLES
+
+def test_release_11_leaves_a_settled_loop():
+    old, new = Loop([(19, 7, -53, 1)], "1.1"), Loop([(19, 7, -53, 1)], "1.2")
+    for loop in old, new:
+        loop.run(10**4)
+    assert old.settled_at[0] == 513 and (old.worst[0], old.worst_at[0]) == (127, 5579)
+    assert new.worst[0] <= m.DEAD_BAND and new.lasting()[0]
+
+
+def test_release_11_dither_after_reset_steps_every_capture():
+    # the register holds 1 after a reset, so a small negative error rounds every width tap up on each of the
+    # first eight captures
+    old, new = Loop([(18, 6, 1, 0)], "1.1"), Loop([(18, 6, 1, 0)], "1.2")
+    for loop in old, new:
+        loop.run(4000)
+    assert old.settled_at[0] == sweep.SETTLED - 1 and (old.worst[0], old.worst_at[0]) == (127, 49)
+    assert new.worst[0] <= m.DEAD_BAND and new.lasting()[0]
+
+
+def test_fresh_dither_alone_does_not_settle():
+    loop = Loop([(18, 6, -23, 0)], "1.2-nb")
+    loop.run(10**4)
+    assert loop.settled_at[0] == 509 and loop.worst[0] == 28
+
+
+def test_release_12_first_settle_with_noise_is_not_rest():
+    # the settling errors come from edges corrected before the last tap moved, and one noisy report of the edge
+    # that followed it lies inside the dead band by chance
+    loop = Loop([(18, 7, -39, 0)] * 256, "1.2", "255", "01", seed=2)
+    loop.run(3 * 10**4, until_lasting=True)
+    assert loop.worst.max() == 25
+    assert loop.worst_steady.max() <= m.DEAD_BAND and loop.lasting().all()
+
+
+def test_release_12_drawn_widths_keep_moving():
+    loop = Loop([(18, 6, 40, 1)] * 64, "1.2", "drawn", "none", seed=1)
+    loop.run(3 * 10**4)
+    assert (loop.settled_at >= 0).sum() == 24 and loop.worst.max() == 25
+
+
+# EXPERIMENTAL RULES
+
+PLANT = (6, -3, 2, 1)
+
+
+@cache
+def drawn_with_plant(rule, captures=2 * 10**4, window=3 * 10**4):
+    """Mean taps and error rms of 32 loops over a window after captures, with a plant that needs width taps."""
+    loop = Loop([(18, 6, 40, 1)] * 32, rule, "drawn", "01", seed=1, plant=PLANT)
+    loop.run(captures)
+    loop.settled_at[:] = 0
+    loop.square_sum[:] = 0
+    taps = np.zeros(4)
+    for _ in range(window // 1000):
+        loop.run(1000)
+        taps += loop.taps[:4].mean(axis=1) / (1 << loop.rule.fraction)
+    return taps / (window // 1000), np.sqrt(loop.square_sum / window).mean()
+
+
+def test_width_fraction_cuts_the_wander():
+    taps, rms = drawn_with_plant("1.2")
+    fine_taps, fine_rms = drawn_with_plant("1.2-frac4")
+    assert fine_rms < rms / 2
+    assert np.abs(fine_taps - PLANT).max() < 1
+
+
+def test_leak_pulls_needed_width_taps_toward_zero():
+    taps, _ = drawn_with_plant("1.2")
+    leaky_taps, _ = drawn_with_plant("1.2-leak")
+    assert leaky_taps[0] < taps[0] - 1
 
 
 # LONG SWEEP
 
 long_sweep = pytest.mark.skipif(not LONG_SWEEP, reason="long sweep, run with EPD_LIMIT_SWEEP=1")
-SWEEP_CASES = [(width, bias, target, level) for width, bias in ALLOWED_STEPS for target in TARGETS for level in LEVELS]
-NOISY_CASES = [(width, bias, target, level) for width, bias in ALLOWED_STEPS for target in (-90, -60, -7, 7, 40, 90)
-               for level in LEVELS]
+LIMIT_CAPTURES = 2 * 10**4      # after the write
+DRAWN_BOUND = 64
+NOISY_CASES = [(width, bias, target, level) for width, bias in sweep.ALLOWED_STEPS
+               for target in (-90, -60, -7, 7, 40, 90) for level in sweep.LEVELS]
+
+
+def limit_sweep(rule, settings, limits, after, cases=sweep.SWEEP_CASES, write_after=sweep.SETTLED):
+    chunks = sweep.limit_chunks(limits, sweep.PROCESSES)
+    jobs = [(sweep.limit_run, (rule, widths, noise, chunk, after, cases, 1, write_after,
+                               sweep.DRAWN_WRITE_BY if widths == "drawn" else sweep.SETTLE_CAP))
+            for widths, noise in settings for chunk in chunks]
+    parts = sweep.run_jobs(jobs)
+    results = [sweep.merge_limit_runs(parts[i:i + len(chunks)]) for i in range(0, len(parts), len(chunks))]
+    print("\n" + sweep.limit_table(results))
+    return results
 
 
 @long_sweep
-def test_long_sweep():
-    start = time.monotonic()
-    results = sweep(SWEEP_CASES, LIMITS, processes=SWEEP_PROCESSES)
-    frozen = summary(f"noiseless plant, limit written after {SETTLED} errors within one code", results, LIMITS, start)
-    assert states(results) <= {"rest", "frozen"}
+def test_long_release_12_hold():
+    jobs = [(sweep.hold, ("1.2", widths, noise, RUN_CAPTURES)) for widths in sweep.WIDTH_MODES
+            for noise in sweep.NOISES]
+    results = sweep.run_jobs(jobs)
+    print("\n" + sweep.hold_table(results))
+    for result in results:
+        settled = [worst for worst, at in zip(result["worst"], result["settled_at"]) if at >= 0]
+        if result["widths"] == "255":
+            assert len(settled) == len(result["cases"]) and min(result["rest_at"]) > 0
+            assert max(result["worst_steady"]) <= m.DEAD_BAND
+            assert max(settled) <= (m.DEAD_BAND if result["noise"] == "none" else FIRST_SETTLE_BOUND)
+            assert max(result["settled_at"]) < SETTLE_BOUND or result["noise"] != "none"
+        else:
+            assert max(settled) <= DRAWN_BOUND
+
+
+@long_sweep
+def test_long_release_12_limits():
+    settings = [(widths, noise) for widths in sweep.WIDTH_MODES for noise in sweep.NOISES]
+    for result in limit_sweep("1.2", settings, LIMITS, LIMIT_CAPTURES):
+        assert_limits_never_freeze(result)
+        if result["widths"] == "255":
+            assert result["unsettled"] == 0
+            assert all(all(row) for row in result["lasting"])
+
+
+@long_sweep
+def test_long_release_12_limit_from_the_start():
+    settings = [("255", noise) for noise in sweep.NOISES]
+    for result in limit_sweep("1.2", settings, LIMITS, 3 * 10**4, write_after=0):
+        assert_limits_never_freeze(result)
+        assert all(all(row) for row in result["lasting"])
+
+
+@long_sweep
+def test_long_release_11_sweep():
+    result, = limit_sweep("1.1", [("255", "none")], LIMITS, 10**4)
+    frozen = sweep.frozen_by_limit(result)
+    assert all(all(row) for row in result["lasting"])
     assert all(frozen[limit] for limit in LIMITS if limit < m.ERR_LIMIT_MAX), frozen
     assert frozen[m.ERR_LIMIT_MAX] == 0
 
 
 @long_sweep
-def test_long_sweep_late_write():
-    start = time.monotonic()
-    results = sweep(SWEEP_CASES, range(1, 17), settled=512, processes=SWEEP_PROCESSES)
-    frozen = summary("noiseless plant, limit written after 512 errors within one code", results, range(1, 17), start)
-    assert states(results) <= {"rest", "frozen"}
-    assert all(frozen.values()), frozen
+def test_long_release_11_late_write():
+    result, = limit_sweep("1.1", [("255", "none")], range(1, 17), 10**4, write_after=512)
+    assert all(all(row) for row in result["lasting"])
+    assert all(sweep.frozen_by_limit(result).values())
 
 
 @long_sweep
-def test_long_sweep_noise():
-    start = time.monotonic()
-    results = sweep(NOISY_CASES, LIMITS, noise=True, processes=SWEEP_PROCESSES)
-    frozen = summary("half-code noise", results, LIMITS, start)
+def test_long_release_11_noise():
+    result, = limit_sweep("1.1", [("255", "01")], LIMITS, 10**5, NOISY_CASES)
+    frozen = sweep.frozen_by_limit(result)
     assert all(frozen[limit] == len(NOISY_CASES) for limit in range(1, 17)), frozen
     assert all(frozen.values()), frozen
