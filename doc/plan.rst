@@ -415,73 +415,155 @@ capture synchronizers (4), a full FIFO (16 records, 96 cycles) and the frame its
 linear loop ``e[k+1] = e[k] - g * e[k-D]`` is stable for ``g < 2 * sin(pi / (4*D + 2))``, which is 0.0379 for D = 41.
 
 That bound is necessary but not enough, because taps move in whole LSBs. With every width at 255, one LSB of a width
-tap moves the edge by about 4 codes, so the width taps alone settle into a limit cycle of that size near the lag bound.
-The bias tap (one code an LSB) must take up the residue quickly enough. The closed-loop check in the model tests runs
-the update at the longest lag with every width at 255 and errors of both signs, and settles within one code for
-s_w = 18 to 20 with s_b = 6 or 7, all of which meet the linear bound (s_w = 18, s_b = 6 gives g = 0.0314). These are
-the allowed settings, and the reset values are s_w = 18 and s_b = 6. s_w = 17 or less, or s_b = 4 or less, oscillates.
-The fields are 5 bits wide. Other values are accepted by the hardware but leave the specified range.
+tap moves the edge by about 4 codes, and the bias tap (one code an LSB) must take up the residue. The allowed settings
+are s_w = 18 to 20 with s_b = 6 or 7, all of which meet the linear bound (s_w = 18, s_b = 6 gives g = 0.0314), and
+the reset values are s_w = 18 and s_b = 6. s_w = 17 or less, or s_b = 4 or less, oscillated under release 1.1's rule
+and was not run again. The fields are 5 bits wide. Other values are accepted by the hardware but leave the specified
+range.
 
-The limit adds a hazard of its own. A loop that has settled inside the limit can leave it again. With every width at
-255 the four width taps take the same step, so one step moves the edge by about 16 codes, and near the lag bound a few
-such steps can carry the error much further. Once every error in flight is above L, no capture is used again and the
-taps never move. The loop is then frozen, and only ``LMS_COUNT`` shows it.
+The closed-loop sweep in the model tests runs the update at the longest lag, one capture for every edge, with every
+allowed setting, levels 0 and 1 and plant offsets of -120 to 120 codes (2,880 cases), for widths all at 255 and for
+widths drawn as the workload draws them (gaps of 2 or 3 cycles and codes from 128 to 895, so that every goal code lies
+inside 0 to 1023). The TMU adds no noise, 0 or 1 code, or -1, 0 or +1 code at random to every error. The long form
+(``EPD_LIMIT_SWEEP=1``, about 25 minutes on 8 processes) runs each case for 10^6 captures after it settles and every L
+from 1 to 127 for 20,000 captures after it is written, and a short form of each part runs in CI.
 
-The limit sweep in the model tests (run with ``EPD_LIMIT_SWEEP=1``) runs the closed-loop check at the longest lag
-with every allowed setting, levels 0 and 1 and plant offsets of -120 to 120 codes, 2,880 cases in all. Each case
-adapts with the limit at 0 until 42 errors in a row (the lag plus one) have been within one code. It then runs on
-with each L from 1 to 127 until it reaches a state that lasts for good, either at rest (error 0 and no tap moving) or
-frozen. Every run reached one of the two within 6,737 captures of the write, far inside the cap of 10^6 captures.
-556 cases came to rest before the limit was written, and no limit moved them. A second part of the sweep adds TMU
-noise, 0 or 1 code added to every error at random, to 72 cases (the six settings, both levels and offsets of -90,
--60, -7, 7, 40 and 90) and runs each for up to 10^6 captures after the write. With noise the loop never comes to rest.
-The whole sweep takes about three and a half minutes on four processes.
+Cause of release 1.1's faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Cases frozen by the limit (limit sweep)
+With noise release 1.1's loop never comes to rest, so every capture has a chance to step a tap, and three properties
+of its rounding turned those chances into swings of the full error range:
+
+* The dither register stepped once for each capture and every tap took its low s bits, so successive dithers are
+  shifted copies of one word. A run of zeros or ones in the LFSR makes many successive roundings go the same way.
+  With the error at -4 and s_w = 18, windows of 42 captures with four or more steps of t0 came 449 times as often as
+  with independent dither. In one traced case tb took four steps and the width taps seven LSBs within 20 captures
+  at errors of -1, and the error reached 33 codes one lag later.
+* The four width taps shared the word, so at width 255 they stepped together, 16 codes at a time.
+* Near the lag bound the loop rings, and a burst of about 16 codes grows into the next. With an independent random
+  dither in place of the register the error still reached 51 codes at s_w = 18, s_b = 6, and fresh dither alone,
+  without a dead band, reached 28 codes without noise and 71 to 73 with it. The loop needs a state in which a
+  code of noise moves no tap.
+
+The reset value of the register made it worse: while it holds few ones, after a vclk reset, the first eight captures
+with a negative error step every width tap, and a case with an offset of 1 code reached 127 codes at capture 49.
+Tap drift along combinations that constant widths do not excite, and the biased noise (mean +0.5 code), did not
+cause the swings at width 255: the new rule below leaves both in place and stays settled.
+
+The limit rule of release 1.1 then froze loops. A settled loop that swings beyond L has every later capture skipped,
+and the taps never move again. The table gives the cases frozen by L in release 1.1 (widths 255, limit written once
+42 errors in a row were within one code).
+
+.. list-table:: Cases of 2,880 frozen by the limit in release 1.1 (closed-loop sweep)
    :header-rows: 1
 
    * - L
-     - noiseless, of 2,880
-     - with noise, of 72
-   * - 1
+     - 1
+     - 2
+     - 4 to 16
+     - 32
+     - 64
+     - 96
+     - 120
+     - 126
+     - 127
+   * - no noise
      - 328
-     - 72
-   * - 2
      - 177
-     - 72
-   * - 3 to 17
      - 171
-     - 72
-   * - 20
-     - 33
-     - 72
-   * - 32
      - 22
-     - 72
-   * - 64
      - 20
-     - 72
-   * - 96
      - 16
-     - 72
-   * - 120
      - 8
-     - 66
-   * - 126
      - 4
-     - 66
-   * - 127
      - 0
-     - 50
+   * - noise of 0 or 1
+     - 2,880
+     - 2,880
+     - 2,880
+     - 2,876
+     - 2,852
+     - 2,753
+     - 2,518
+     - 2,473
+     - 636
 
-No limit from 1 to 16 is safe at the allowed settings. Without noise the smallest limit that never froze is 127,
-which skips only an error of -128, and with noise every limit froze some cases. Waiting longer before writing the
-limit does not remove the hazard. Written after 512 errors in a row within one code, the limit found 74 cases still
-moving, and 66 of them froze with every L from 1 to 16.
+Release 1.2's rule
+~~~~~~~~~~~~~~~~~~
 
-After the loop has come to rest, a plant step of more than L codes is never corrected, because every later capture is
-skipped and the taps keep their values. The model tests check this with steps of L + 1 in both directions for L = 4
-and 16, over 10^5 captures after the step (10^6 in the sweep).
+Release 1.2 gives every tap and every capture new dither words and adds the dead band (*LMS update*). We call the
+loop settled when 84 errors in a row, twice the lag plus one, have been within one code. At width 255, with no clamp
+and a constant plant, that state lasts, and the bound follows. The first 42 of those errors moved no tap, so the
+last 42 all come from edges corrected with the same taps, and each is the same noiseless error t plus noise. With noise
+of 0 or 1 code, 42 reports within one code have seen both values except with probability 2**-42, so t is -1 or 0, and
+every later report lies within one code again. With noise of -1, 0 or +1, 42 such reports have seen +1 and -1 except
+with probability below 10**-7, so t is 0. No later error then leaves the dead band, no tap moves, and every error
+after the loop has settled stays within one code. Without noise, 42 errors in a row within one code are already
+enough. The argument does not hold for widths that change from edge to edge, for an edge that is clamped, or for a
+plant that moves.
+
+.. list-table:: Worst error in codes after settling, 10^6 captures, 2,880 cases (closed-loop sweep)
+   :header-rows: 1
+
+   * - rule
+     - widths
+     - no noise
+     - 0 or 1
+     - -1, 0 or +1
+   * - release 1.1
+     - 255
+     - 127
+     - 128
+     - 128
+   * - release 1.2
+     - 255
+     - 1 (every case at rest by 5,120 captures)
+     - 1 (at rest by 6,144)
+     - 1 (at rest by 7,168)
+   * - release 1.1
+     - drawn
+     - 128
+     - 128
+     - 128
+   * - release 1.2
+     - drawn
+     - 56 to 63, never at rest
+     - 56 to 63
+     - 56 to 63
+
+After the first 42 errors in a row within one code, and before the second 42, a noisy loop at width 255 can still
+move: the reported values may all lie at the edge of the dead band while updates are in flight. The sweep saw up to
+27 codes in that window (s_w = 18, s_b = 7), and up to 39 across the 127 noisy loops of each case in the limit part.
+
+No limit freezes release 1.2's loop. The clamp rule is the only skip, and an error beyond L is used as L with its sign,
+so every capture with an error of 2 codes or more that the clamp rule does not skip moves the bias tap toward a
+smaller error with a probability of at least 1/2**s_b. In the sweep no case froze at any L from 1 to 127, in either
+width mode and with any noise. Every capture beyond L counted in ``LMS_COUNT.applied``, and every width-255 case came
+to rest, also with the limit written at the first capture, when offsets up to 120 codes start far beyond L (within
+30,000 captures). From an error E the approach takes about (E - L) / (g * L) captures, for example about 3,800 at
+L = 1 from 120 codes with s_w = 18 and s_b = 6, and a plant step beyond L is corrected at that rate.
+
+Widths drawn as the workload draws them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With drawn widths release 1.2 does not meet a bound. The widths lie at about 160 plus or minus 38, so the four width
+taps and tb are nearly collinear. Along the four directions other than their common one, the loop restores the taps
+200 to 450 times more slowly (s_w = 18, s_b = 6). Dithered rounding walks the taps a few LSBs along those directions
+(a width-tap LSB moves an edge by 1 to 4 codes), tb follows, and the lag makes it ring with a period of about 4 * 41
+captures. The errors never all fall inside the dead band, so the loop never comes to rest, and after settling it
+reached 56 to 63 codes in the sweep (rms 2.7 to 3.0 codes with a plant that needs width taps).
+
+Two further rules were tried in the model alone, both on top of release 1.2's:
+
+* Leakage of each width tap toward 0, one LSB with a probability of 2**-12 per update, gave 43 to 60 codes, and
+  pulls the width taps that a real plant needs toward 0. It is not used.
+* Four fraction bits on each width tap gave 18 to 20 codes (rms 0.8 to 1.2), and doubled the slowest noiseless settle
+  at width 255 (8,586 captures against 4,256). It needs 16 more bits for each tap set, which the two 32-bit tap words
+  do not have, so it cannot be made as an ECO on the present memories.
+
+A dead band of 2 codes and a lower step range (s_w = 20 to 22, s_b = 7 or 8) were tried as well, with 17 to 48 codes,
+and the lower range settles far more slowly. Release 1.2 therefore ships the rule of *LMS update*, and the bound with
+drawn widths stays open.
 
 Clocks and modes
 ================
