@@ -29,7 +29,8 @@ ECO_START_NETLIST :=
 ECO_PATCH_OPTIONS :=
 ECO_HOLD_MARGIN    = 0.06
 ECO_SETTINGS       = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PLACE_DENSITY=0.25 ECO_ADJUST_METAL2=0.3 ECO_ADJUST_METAL3=0.3 \
-                     ECO_CONGESTION_ITERATIONS=0 ECO_OPEN_LIMIT_NETS=0 SLEW_MARGIN=10 CAP_MARGIN=10
+                     ECO_CONGESTION_ITERATIONS=0 ECO_OPEN_LIMIT_NETS=0 ECO_OPEN_MOVED_NETS=0 SLEW_MARGIN=10 \
+                     CAP_MARGIN=10
 ECO_BENCHES       := 1.0
 
 # RELEASE 1.2: DITHER BY TAP AND THE CLAMPED ERROR, ON RELEASE 1.1
@@ -50,16 +51,11 @@ ECO12_START_SDC      = $(ECO_RESULTS)/6_1_fill.sdc
 ECO12_START_CHAINS   = $(ECO)/scan/esraj_epd.chains
 ECO12_START_DEF      = $(ECO_FINAL)/esraj_epd.def
 ECO12_START_NETLIST  = $(ECO_FINAL)/esraj_epd.v
-ECO12_PATCH_OPTIONS := --reuse-inverted --rewire-in-place
+ECO12_PATCH_OPTIONS := --reuse-inverted --rewire-in-place --substitute
 ECO12_HOLD_MARGIN    = 0.06
-# About 1,200 new cells overflowed the global route by 1,430 tracks over the
-# record memory, and the detailed route ended with 1,264 faults. The global
-# router therefore moves the start's nets aside where the patch overflows,
-# and the three start nets that this left over their slew and capacitance
-# limits are opened to the repair, which buffers them.
 ECO12_SETTINGS       = ECO_HOLD_MARGIN=$(ECO12_HOLD_MARGIN) ECO_PLACE_DENSITY=0.25 ECO_ADJUST_METAL2=0.3 \
-                       ECO_ADJUST_METAL3=0.3 ECO_CONGESTION_ITERATIONS=50 ECO_OPEN_LIMIT_NETS=1 SLEW_MARGIN=10 \
-                       CAP_MARGIN=10
+                       ECO_ADJUST_METAL3=0.3 ECO_CONGESTION_ITERATIONS=0 ECO_OPEN_LIMIT_NETS=0 ECO_OPEN_MOVED_NETS=1 \
+                       SLEW_MARGIN=10 CAP_MARGIN=10
 ECO12_BENCHES       := 1.0 1.1
 
 # Benches of earlier releases: the unpatched one from tb/, and release 1.1's

@@ -115,6 +115,128 @@ def differing(pairs, old, new, solver, inverted=False, moved=None):
     return [pair for pair, answer in zip(pairs, answers) if answer != "unsat"]
 
 
+def leaf_text(design, net):
+    name, pin, index = design.driver[net]
+    return f"port {pin}" if name == "port" else f"boundary {design.label(name)} {pin} {index}"
+
+
+def leaf_term(text):
+    return "leaf_" + hashlib.sha1(text.encode()).hexdigest()[:16]
+
+
+word_functions = {}
+
+
+def word_function(function):
+    """A cell function compiled to act on words of any width, given their mask."""
+    if function not in word_functions:
+        word_functions[function] = parse_function(
+            function, lambda token: lambda words, mask: words[token],
+            lambda one: (lambda words, mask: mask) if one else (lambda words, mask: 0),
+            lambda inner: lambda words, mask: ~inner(words, mask) & mask,
+            lambda symbol, values: lambda words, mask: functools.reduce(
+                WORD_OPERATIONS[symbol], [value(words, mask) for value in values]))
+    return word_functions[function]
+
+
+def cone_order(design, root):
+    """Combinational nets of a cone, inputs first, and the leaves where it stops."""
+    order, leaves, seen, stack = [], set(), set(), [(root, False)]
+    while stack:
+        net, done = stack.pop()
+        if done:
+            order.append(net)
+            continue
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = design.driver.get(net)
+        if net.startswith("1'b") or driver is None or driver[0] == "port" or design.boundary(driver[0]):
+            if driver is None and not net.startswith("1'b"):
+                raise NetlistError(f"undriven net {net}")
+            leaves.add(net)
+            continue
+        stack.append((net, True))
+        stack += [(input_net, False) for input_net in design.register_inputs(driver[0]).values()]
+    return order, leaves
+
+
+def cone_words(design, order, words, mask):
+    for net in order:
+        name, pin, _ = design.driver[net]
+        master, pins = design.instances[name]
+        inputs = {p: words[design.net(bits[0])] for p, bits in pins.items()
+                  if design.cells[master]["pins"].get(p) == "input" and bits}
+        words[net] = word_function(design.cells[master]["functions"][pin])(inputs, mask)
+    return words
+
+
+def sampled_words(design, leaves, samples):
+    """Words of cone leaves: the random words, then one bit for each counterexample found so far."""
+    mask = (1 << (WORD_BITS + len(samples))) - 1
+    words = {}
+    for net in leaves:
+        if net.startswith("1'b"):
+            words[net] = mask if net.endswith("1") else 0
+            continue
+        text = leaf_text(design, net)
+        words[net] = leaf_word(text) | sum(1 << (WORD_BITS + index) for index, sample in enumerate(samples)
+                                           if sample.get(text))
+    return words, mask
+
+
+def prove_substituted(start, old_net, replaced, new, new_net, solver):
+    """None if the old net's cone, with the nets in replaced read from the new design instead, equals the
+    new net; otherwise the leaf values of a counterexample, or {} where the solver cannot decide."""
+    lines, leaves, texts, memo = [], set(), {}, {}
+    new.terms.clear()
+
+    def old_term(net):
+        if net in replaced:
+            return new.term(replaced[net], "n", lines, leaves)
+        if net in memo:
+            return memo[net]
+        if net.startswith("1'b"):
+            result = "true" if net.endswith("1") else "false"
+        else:
+            name, pin, _ = start.driver[net]
+            if name == "port" or start.boundary(name):
+                result = leaf_term(leaf_text(start, net))
+                leaves.add(result)
+            else:
+                master, pins = start.instances[name]
+                words = {p: old_term(start.net(bits[0])) for p, bits in pins.items()
+                         if start.cells[master]["pins"].get(p) == "input" and bits}
+                result = f"s_{len(memo)}"
+                lines.append(f"(define-fun {result} () Bool {smt_function(start.cells[master]['functions'][pin], words)})")
+        memo[net] = result
+        return result
+
+    old_root = old_term(old_net)
+    new_root = new.term(new_net, "n", lines, leaves)
+    for design, roots in ((start, [old_net]), (new, [new_net] + list(replaced.values()))):
+        for root in roots:
+            for leaf in cone_order(design, root)[1]:
+                if not leaf.startswith("1'b"):
+                    texts[leaf_term(leaf_text(design, leaf))] = leaf_text(design, leaf)
+    ordered = sorted(leaves)
+    script = ["(set-option :produce-models true)"] + [f"(declare-const {leaf} Bool)" for leaf in ordered] + lines
+    script += [f"(assert (distinct {old_root} {new_root}))", "(check-sat)"]
+    if ordered:
+        script.append(f"(get-value ({' '.join(ordered)}))")
+    result = subprocess.run([solver, "-in", "-smt2"], input="\n".join(script) + "\n", capture_output=True,
+                            text=True, timeout=1800)
+    answer = result.stdout.split(None, 1)
+    if not answer or answer[0] not in ("sat", "unsat", "unknown"):
+        raise NetlistError(f"the solver gave no answer: {result.stderr[:200]}")
+    if answer[0] == "unsat":
+        return None
+    if answer[0] == "unknown":
+        return {}
+    values = re.findall(r"\((leaf_[0-9a-f]+) (true|false)\)", answer[1] if len(answer) > 1 else "")
+    return {texts[leaf]: value == "true" for leaf, value in values if leaf in texts}
+
+
 class Design:
     def __init__(self, path, top, cells, registers):
         module = read_verilog([path])[top]
@@ -335,6 +457,9 @@ def main():
     parser.add_argument("--rewire-in-place", action="store_true",
                         help="keep the cells of an old cone that the change leaves as they were, and move only "
                         "their pins that read changed logic")
+    parser.add_argument("--substitute", action="store_true",
+                        help="keep an old cone whole where the new one reads some of its nets from elsewhere, "
+                        "and copy only the cells that other logic still reads as they were")
     parser.add_argument("--prefix", default="eco", help="first word of the names of new nets")
     parser.add_argument("--output", required=True)
     parser.add_argument("--summary", required=True)
@@ -428,6 +553,267 @@ def main():
         layout_to_old = {layout: net for net, layout in layout_nets.items()}
     reused, complemented = {}, {}
 
+    # OLD CONES UNDER A SUBSTITUTION
+    # Many changed registers keep the function of their old cone with a few of
+    # its nets read from elsewhere. Leaves that the new cone lacks are first
+    # read from those that it has instead, bit by bit: the same bus turned, or
+    # another bus. Where that is not yet the new function, one net of the old
+    # cone is cut and read from a net of the new design; two evaluations of
+    # the cone, with the cut net at 0 and at 1, tell what that net must be.
+    # Each register is proved, and a counterexample joins the random words,
+    # so that a rare case found once is seen by every later search.
+    substituted, moves, copy_cells, modified, copy_reads = {}, [], [], set(), set()
+    if args.substitute:
+        new_by_source = {source: name for name, source in new.source.items()}
+        widths = {}
+        for source in new.source.values():
+            found = re.fullmatch(r"(.*)\[(\d+)\]", source)
+            if found:
+                widths[found.group(1)] = max(widths.get(found.group(1), 0), int(found.group(2)) + 1)
+
+        def leaf_key(design, net):
+            name, pin, _ = design.driver[net]
+            return None if name == "port" else (design.label(name), pin)
+
+        def bus_bit(label):
+            found = re.fullmatch(r"(.*)\[(\d+)\]", label)
+            return (found.group(1), int(found.group(2))) if found else (label, None)
+
+        def leaf_tables(old_keys, new_keys):
+            missing, extra = {}, {}
+            for keys, table in ((old_keys - new_keys, missing), (new_keys - old_keys, extra)):
+                for label, pin in keys:
+                    bus, bit = bus_bit(label)
+                    if bit is not None:
+                        table.setdefault((bus, pin), {})[bit] = label
+            # A turned bus moves either the bits that the new cone lacks or all of them
+            partial, whole = {}, {}
+            for bus, pin in [key for key in missing if key in extra]:
+                width = widths.get(bus, 0)
+                turn = max(range(1, width), key=lambda step: (
+                    len({(bit + step) % width for bit in missing[bus, pin]} & set(extra[bus, pin])), -step))
+                for label, other in old_keys:
+                    bit = bus_bit(label)[1] if bus_bit(label)[0] == bus and other == pin else None
+                    if bit is not None:
+                        whole[label, pin] = (f"{bus}[{(bit + turn) % width}]", pin)
+                        if bit in missing[bus, pin]:
+                            partial[label, pin] = whole[label, pin]
+                del missing[bus, pin], extra[bus, pin]
+            if len(missing) == 1 and len(extra) == 1:
+                ((_, old_pin), old_bits), = missing.items()
+                ((_, new_pin), new_bits), = extra.items()
+                for bit, label in old_bits.items():
+                    if bit in new_bits:
+                        partial[label, old_pin] = whole[label, old_pin] = (new_bits[bit], new_pin)
+            return [partial] if partial == whole else [partial, whole]
+
+        def target_net(key):
+            label, pin = key
+            bits = new.instances[new_by_source[label]][1].get(pin) if label in new_by_source else None
+            return new.net(bits[0]) if bits else None
+
+        # Cells that building a net of the new design adds, up to a bound
+        costs = {}
+
+        def cost(net):
+            if net not in costs:
+                seen, todo, count = set(), [net], 0
+                while todo and count <= 64:
+                    item = todo.pop()
+                    driver = new.driver.get(item)
+                    if item in seen or driver is None or driver[0] == "port" or new.boundary(driver[0]):
+                        continue
+                    seen.add(item)
+                    count += 1
+                    if new.signature(item) not in by_word and new.signature(item) not in by_complement:
+                        todo += list(new.register_inputs(driver[0]).values())
+                costs[net] = count
+            return costs[net]
+
+        samples, chosen = [], set()
+
+        def single_cuts(old_root, old_order, old_leaves, words, goal, new_nets, new_words, mask, replaced):
+            readers, position, found = {}, {net: index for index, net in enumerate(old_order)}, []
+            for net in old_order:
+                for input_net in start.register_inputs(start.driver[net][0]).values():
+                    readers.setdefault(input_net, []).append(net)
+            for cut in old_order[:-1] + sorted(old_leaves):
+                if cut in replaced or cut.startswith("1'b"):
+                    continue
+                above, todo = set(), [cut]
+                while todo:
+                    for reader in readers.get(todo.pop(), []):
+                        if reader not in above:
+                            above.add(reader)
+                            todo.append(reader)
+                ordered = sorted(above, key=position.get)
+                low, high = (cone_words(start, ordered, {**words, cut: value}, mask)[old_root] for value in (0, mask))
+                if (goal ^ low) & (goal ^ high):
+                    continue
+                care = low ^ high
+                need = ~(goal ^ high) & care & mask
+                found += [((cost(net), (cut, net) not in chosen, -len(above)), {**replaced, cut: net})
+                          for net in new_nets if (new_words[net] ^ need) & care == 0]
+            return found
+
+        for name in changed:
+            old_name = old_by_source[new.label(name)]
+            pins = [pin for pin in new.register_inputs(name) if pin not in args.clock_pins]
+            if pins != ["D"] or "D" not in start.register_inputs(old_name):
+                continue
+            old_root, new_root = start.register_inputs(old_name)["D"], new.register_inputs(name)["D"]
+            old_order, old_leaves = cone_order(start, old_root)
+            new_order, new_leaves = cone_order(new, new_root)
+            old_keys = {leaf_key(start, net): net for net in old_leaves if not net.startswith("1'b")}
+            new_keys = {leaf_key(new, net) for net in new_leaves if not net.startswith("1'b")}
+            bases = []
+            for table in leaf_tables(set(old_keys) - {None}, new_keys - {None}):
+                replaced = {old_keys[old_key]: target_net(new_key) for old_key, new_key in table.items()}
+                if None not in replaced.values() and replaced not in bases:
+                    bases.append(replaced)
+            accepted = None
+            for attempt in range(8):
+                targets_of_bases = {net for replaced in bases for net in replaced.values()}
+                new_words, mask = sampled_words(new, new_leaves | targets_of_bases, samples)
+                cone_words(new, new_order, new_words, mask)
+                goal, candidates = new_words[new_root], []
+                base_words = []
+                for replaced in bases:
+                    words = sampled_words(start, old_leaves, samples)[0]
+                    words.update({old_net: new_words[target] for old_net, target in replaced.items()})
+                    cone_words(start, old_order, words, mask)
+                    base_words.append(words)
+                    if words[old_root] == goal:
+                        candidates.append(((0, False, 0), replaced))
+                if not candidates and len(old_order) <= 2000:
+                    new_nets = new_order + sorted(net for net in new_leaves if not net.startswith("1'b"))
+                    for replaced, words in zip(bases, base_words):
+                        candidates += single_cuts(old_root, old_order, old_leaves, words, goal, new_nets, new_words,
+                                                  mask, replaced)
+                candidates.sort(key=lambda item: item[0])
+                found = False
+                for _, replaced in candidates[:4]:
+                    counterexample = prove_substituted(start, old_root, replaced, new, new_root, args.solver)
+                    if counterexample is None:
+                        accepted = replaced
+                        break
+                    if counterexample:
+                        samples.append(counterexample)
+                        found = True
+                        break
+                if accepted is not None or not found:
+                    break
+            if accepted is not None:
+                substituted[name] = (old_name, old_root, new_root, accepted)
+                chosen.update((cut, net) for cut, net in accepted.items() if cut in start.driver
+                              and not start.boundary(start.driver[cut][0]) and start.driver[cut][0] != "port")
+        print(f"registers kept under a substitution: {len(substituted)}, after {len(samples)} counterexamples")
+
+    # The versions of an old net that the substituted cones read, by the
+    # substituted nets below it. A version that nothing else needs as it was
+    # is made in place, by moving the pins of its cell; any other is a copy of
+    # the cell, apart from buffers, which its readers pass by.
+    if substituted:
+        below_memo = {}
+
+        def keys_below(net, table, memo):
+            if net not in memo:
+                driver = start.driver.get(net)
+                found = frozenset()
+                if not (net.startswith("1'b") or driver is None or driver[0] == "port" or start.boundary(driver[0])):
+                    for input_net in start.register_inputs(driver[0]).values():
+                        found |= {input_net} if input_net in table else keys_below(input_net, table, memo)
+                memo[net] = found
+            return memo[net]
+
+        def version(net, table):
+            if net in table:
+                return ("target", table[net])
+            below = keys_below(net, table, below_memo.setdefault(frozenset(table.items()), {}))
+            if not below:
+                return ("old", net)
+            return ("version", net, frozenset((key, table[key]) for key in below))
+
+        def cell_inputs(key):
+            table = dict(key[2])
+            return [(pin, input_net, version(input_net, table))
+                    for pin, input_net in start.register_inputs(start.driver[key[1]][0]).items()]
+
+        demanded, todo = {}, [version(old_root, table) for _, old_root, _, table in substituted.values()]
+        while todo:
+            key = todo.pop()
+            if key[0] == "version" and key not in demanded:
+                demanded[key] = None
+                todo += [input_key for _, _, input_key in cell_inputs(key)]
+
+        # Nets that something still reads as they were
+        changed_old = {old_by_source[new.label(name)] for name in changed}
+        live, todo = set(), []
+        for name in start.instances:
+            if start.boundary(name):
+                todo += start.input_nets(name, skip=("D",) if name in changed_old else ())
+        for port, direction in start.ports.items():
+            if direction == "output":
+                todo += [start.net(bit) for bit in start.port_bits[port]]
+        todo += [input_net for key in demanded for _, input_net, input_key in cell_inputs(key) if input_key[0] == "old"]
+        while todo:
+            net = todo.pop()
+            if net in live:
+                continue
+            live.add(net)
+            driver = start.driver.get(net)
+            if driver and driver[0] != "port" and not start.boundary(driver[0]):
+                todo += start.input_nets(driver[0])
+
+        in_place, copy_names = {}, {}
+        for key in demanded:
+            if key[1] not in live and key[1] not in in_place:
+                in_place[key[1]] = key
+
+        def connection(key):
+            if key[0] == "old":
+                return ("start", key[1])
+            if key[0] == "target":
+                return ("design", key[1])
+            if in_place.get(key[1]) == key:
+                return ("start", key[1])
+            name, pin, _ = start.driver[key[1]]
+            if start.cells[start.instances[name][0]]["functions"].get(pin) == "A":
+                return connection(version(start.register_inputs(name)["A"], dict(key[2])))
+            if key not in copy_names:
+                copy_names[key] = f"copy_{len(copy_names)}"
+            return ("copy", copy_names[key])
+
+        for net, key in in_place.items():
+            for pin, input_net, input_key in cell_inputs(key):
+                link = connection(input_key)
+                if link != ("start", input_net):
+                    moves.append((start.driver[net][0], pin, link))
+        for old_name, old_root, _, table in substituted.values():
+            link = connection(version(old_root, table))
+            if link != ("start", old_root):
+                moves.append((old_name, "D", link))
+        for key in demanded:
+            link = connection(key)
+            if link[0] == "copy" and link[1] not in {copy[0] for copy in copy_cells}:
+                name, pin, _ = start.driver[key[1]]
+                pins = [(input_pin, connection(input_key)) for input_pin, _, input_key in cell_inputs(key)]
+                copy_cells.append((link[1], start.instances[name][0], pins + [(pin, link)]))
+        modified = set(in_place)
+        copy_reads = {link[1] for _, _, pins in copy_cells for _, link in pins if link[0] == "start"}
+        print(f"substituted cones: {len(in_place)} cells kept with {len(moves)} pins moved, {len(copy_cells)} copied")
+
+        # The nets that change in place are no longer there to reuse
+        changing = {layout_nets.get(net) for net in modified}
+        for table in (reusable, complements):
+            for shape in [shape for shape, layout in table.items() if layout in changing]:
+                del table[shape]
+        for table in (by_word, by_complement):
+            for word in [word for word, net in table.items() if net in modified]:
+                del table[word]
+    substitution_targets = sorted({link[1] for _, _, link in moves if link[0] == "design"}
+                                  | {link[1] for _, _, pins in copy_cells for _, link in pins if link[0] == "design"})
+
     def visit(net):
         if net in nets or net.startswith("1'b"):
             return
@@ -460,7 +846,11 @@ def main():
     rewired, matched = {}, set()
 
     def visit_targets():
+        for net in substitution_targets:
+            visit(net)
         for name in targets:
+            if name in substituted:
+                continue
             if name in rewired:
                 for _, _, net in rewired[name]:
                     visit(net)
@@ -515,7 +905,7 @@ def main():
 
     def match(old_net, new_net, state):
         mapping, expect, frozen = state
-        if old_net not in start.driver and not old_net.startswith("1'b"):
+        if old_net in modified or (old_net not in start.driver and not old_net.startswith("1'b")):
             return None
         if old_net not in mapping and start.signature(old_net) == new.signature(new_net):
             return []
@@ -562,7 +952,7 @@ def main():
     if args.rewire_in_place:
         drivers_of_start = {name for name, _, _ in start.driver.values()}
         changed_old = {old_by_source[new.label(name)] for name in changed}
-        frozen, excluded = set(), set()
+        frozen, excluded = modified | copy_reads, set(substituted)
         while True:
             state = ({}, {}, frozen)
             mapping, expect, _ = state
@@ -589,7 +979,7 @@ def main():
             if not failed:
                 break
             excluded |= failed
-        print(f"registers rewritten in place: {len(rewired)}, {len(excluded)} built anew after their proof")
+        print(f"registers rewritten in place: {len(rewired)}, {len(excluded - set(substituted))} built anew after their proof")
         matched = {new.driver[net][0] for net in mapping.values()}
 
         # The old cones' nets that now carry new functions are no longer there to reuse
@@ -608,6 +998,8 @@ def main():
         visit_targets()
 
     # Loads of added registers must all be inside the patch
+    for name in substituted:
+        matched |= {new.driver[net][0] for net in cone_order(new, substituted[name][2])[0]}
     for name in added:
         master, pins = new.instances[name]
         for pin, bits in pins.items():
@@ -636,6 +1028,16 @@ def main():
         if name in added:
             return f"added {{{name}}} {pin}"
         return f"instance {{{old_by_source.get(new.label(name), name)}}} {pin}"
+
+    def link_reference(link):
+        kind, net = link
+        if kind == "design":
+            return reference(net)
+        if kind == "copy":
+            return f"new {args.prefix}_{net}_net"
+        if net not in layout_nets:
+            raise NetlistError(f"no net {net} in the start layout")
+        return f"start {{{layout_nets[net]}}}"
 
     with open(args.output, "w") as out:
         out.write(f"# generated by flow/eco_cones.py from {os.path.basename(args.old)} and {args.new.split('/')[-1]}\n")
@@ -668,9 +1070,18 @@ def main():
                 if bits:
                     out.write(f"    {pin} {{{reference(new.net(bits[0]))}}}\n")
             out.write("  }\n")
+        for name, master, pins in copy_cells:
+            out.write(f"  {{{name}}} {master} {{\n")
+            for pin, link in pins:
+                out.write(f"    {pin} {{{link_reference(link)}}}\n")
+            out.write("  }\n")
         out.write("}\n")
         out.write("set eco_register_pins {\n")
+        for cell, pin, link in moves:
+            out.write(f"  {{{cell}}} {pin} {{{link_reference(link)}}}\n")
         for name in targets:
+            if name in substituted:
+                continue
             if name in rewired:
                 for cell, pin, net in rewired[name]:
                     out.write(f"  {{{cell}}} {pin} {{{reference(net)}}}\n")
@@ -687,10 +1098,13 @@ def main():
     start_reused = set(reused.values()) | set(complemented.values())
     kept, todo = set(), [layout_to_old[layout] for layout in start_reused]
     moved = {old_by_source[new.label(name)]: set(new.register_inputs(name)) - set(args.clock_pins)
-             for name in changed if name not in rewired}
+             for name in changed if name not in rewired and name not in substituted}
     for cuts in rewired.values():
         for cell, pin, _ in cuts:
             moved.setdefault(cell, set()).add(pin)
+    for cell, pin, _ in moves:
+        moved.setdefault(cell, set()).add(pin)
+    todo += sorted(copy_reads)
     for name in start.instances:
         if start.boundary(name):
             todo += start.input_nets(name, skip=moved.get(name, ()))
@@ -728,11 +1142,17 @@ def main():
         if args.rewire_in_place:
             out.write(f"registers rewritten in place {len(rewired)}, at {sum(map(len, rewired.values()))} pins "
                       f"of their old cones\n")
+        if args.substitute:
+            out.write(f"registers kept under a substitution {len(substituted)}, at {len(moves)} pins of their old "
+                      f"cones, with {len(copy_cells)} cells copied\n")
+            left = {start.net(start.instances[cell][1][pin][0]) for cell, pin, _ in moves}
+            left |= {start.net(start.instances[cell][1][pin][0]) for cuts in rewired.values() for cell, pin, _ in cuts}
+            out.write(f"nets of the start that moved pins leave {len(left)}\n")
         # Targets of the ECO's size, from the patch alone: repair may add half as many cells again, the old
         # cones may carry half as many repair and hold buffers again, and the router may move aside as many
         # nets again as the patch routes.
-        patch_cells = len(added) + len(order) + len(start_reused)
-        patch_nets = len(nets) + len(start_reused)
+        patch_cells = len(added) + len(order) + len(start_reused) + len(copy_cells)
+        patch_nets = len(nets) + len(start_reused) + len(copy_cells)
         out.write(f"goal cells_added {patch_cells * 3 // 2}\n")
         out.write(f"goal cells_removed {len(old_cone) * 3 // 2}\n")
         out.write(f"goal nets_rerouted {patch_nets * 2}\n")
