@@ -51,7 +51,10 @@ ECO12_START_SDC      = $(ECO_RESULTS)/6_1_fill.sdc
 ECO12_START_CHAINS   = $(ECO)/scan/esraj_epd.chains
 ECO12_START_DEF      = $(ECO_FINAL)/esraj_epd.def
 ECO12_START_NETLIST  = $(ECO_FINAL)/esraj_epd.v
-ECO12_PATCH_OPTIONS := --reuse-inverted --rewire-in-place --substitute
+# The dither register's cone is built anew: kept under a substitution, its
+# next state differed from the design in 24 bits and a copied cell closed a
+# loop (sign-off's equivalence and structure checks).
+ECO12_PATCH_OPTIONS := --reuse-inverted --rewire-in-place --substitute --substitute-skip 'u_lms/dither_q\[.*'
 ECO12_HOLD_MARGIN    = 0.06
 ECO12_SETTINGS       = ECO_HOLD_MARGIN=$(ECO12_HOLD_MARGIN) ECO_PLACE_DENSITY=0.25 ECO_ADJUST_METAL2=0.3 \
                        ECO_ADJUST_METAL3=0.3 ECO_CONGESTION_ITERATIONS=0 ECO_OPEN_LIMIT_NETS=0 ECO_OPEN_MOVED_NETS=1 \

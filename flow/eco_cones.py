@@ -460,6 +460,8 @@ def main():
     parser.add_argument("--substitute", action="store_true",
                         help="keep an old cone whole where the new one reads some of its nets from elsewhere, "
                         "and copy only the cells that other logic still reads as they were")
+    parser.add_argument("--substitute-skip", nargs="*", default=[], metavar="PATTERN",
+                        help="registers, by label, whose cones are built anew rather than kept under a substitution")
     parser.add_argument("--prefix", default="eco", help="first word of the names of new nets")
     parser.add_argument("--output", required=True)
     parser.add_argument("--summary", required=True)
@@ -660,6 +662,8 @@ def main():
             old_name = old_by_source[new.label(name)]
             pins = [pin for pin in new.register_inputs(name) if pin not in args.clock_pins]
             if pins != ["D"] or "D" not in start.register_inputs(old_name):
+                continue
+            if any(re.fullmatch(pattern, new.label(name)) for pattern in args.substitute_skip):
                 continue
             old_root, new_root = start.register_inputs(old_name)["D"], new.register_inputs(name)["D"]
             old_order, old_leaves = cone_order(start, old_root)
