@@ -328,7 +328,7 @@ include scripts/checks.mk
 # FLOW AGAINST SIGN-OFF
 include scripts/correlation.mk
 
-# RELEASE 1.1 ECO
+# ECO RELEASES
 include flow/eco.mk
 
 # PROJECT CHECKS ON THE ECO'D TOP

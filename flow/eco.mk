@@ -29,18 +29,24 @@ ECO_START_NETLIST :=
 ECO_PATCH_OPTIONS :=
 ECO_HOLD_MARGIN    = 0.06
 ECO_SETTINGS       = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PLACE_DENSITY=0.25 ECO_ADJUST_METAL2=0.3 ECO_ADJUST_METAL3=0.3 \
-                     ECO_CONGESTION_ITERATIONS=0 ECO_OPEN_LIMIT_NETS=0 ECO_OPEN_MOVED_NETS=0 SLEW_MARGIN=10 \
-                     CAP_MARGIN=10
+                     ECO_CONGESTION_ITERATIONS=0 ECO_OPEN_LIMIT_NETS=0 SLEW_MARGIN=10 CAP_MARGIN=10
 ECO_BENCHES       := 1.0
+ECO_BEFORE        :=
 
 # RELEASE 1.2: DITHER BY TAP AND THE CLAMPED ERROR, ON RELEASE 1.1
 # The start is release 1.1's routed top, whose cells and nets keep release
 # 1.0's names and those that its own stage gave them, while its synthesized
 # netlist names them afresh. The nets to reuse are therefore found in the
-# start's own netlist, which also offers their complements. Where an old cone
-# still has the new cone's cells above the change, only their pins move. The
-# final stage of the variant eco writes no constraints of its own, so the
-# start's are those that release 1.1's stage wrote.
+# start's own netlist, which also offers their complements. The change mostly
+# gives old cones other inputs (the used error for the error, the dither word
+# turned by 16 bits for lane 1) or cuts one net (the limit from the skip, the
+# frame from the dither step), so those cones stay and only the pins at the
+# change move, with copies of the cells that unchanged logic also reads.
+# Where an old cone still has the new cone's cells above the change, only
+# their pins move too. The final stage of the variant eco writes no
+# constraints of its own, so the start's are those that release 1.1's stage
+# wrote. With the old cones kept the patch is small enough to route without
+# moving the start's nets aside.
 ECO12_NAME          := eco12
 ECO12               := $(FLOW_BUILD)/esraj_epd_eco12
 ECO12_RTL_PATCHES   := eco/rtl.patch eco/rtl-1.2.patch
@@ -51,20 +57,22 @@ ECO12_START_SDC      = $(ECO_RESULTS)/6_1_fill.sdc
 ECO12_START_CHAINS   = $(ECO)/scan/esraj_epd.chains
 ECO12_START_DEF      = $(ECO_FINAL)/esraj_epd.def
 ECO12_START_NETLIST  = $(ECO_FINAL)/esraj_epd.v
-# The dither register's cone is built anew: kept under a substitution, its
-# next state differed from the design in 24 bits and a copied cell closed a
-# loop (sign-off's equivalence and structure checks).
-ECO12_PATCH_OPTIONS := --reuse-inverted --rewire-in-place --substitute --substitute-skip 'u_lms/dither_q\[.*'
+ECO12_PATCH_OPTIONS := --reuse-inverted --rewire-in-place --substitute
 ECO12_HOLD_MARGIN    = 0.06
 ECO12_SETTINGS       = ECO_HOLD_MARGIN=$(ECO12_HOLD_MARGIN) ECO_PLACE_DENSITY=0.25 ECO_ADJUST_METAL2=0.3 \
-                       ECO_ADJUST_METAL3=0.3 ECO_CONGESTION_ITERATIONS=0 ECO_OPEN_LIMIT_NETS=0 ECO_OPEN_MOVED_NETS=1 \
-                       SLEW_MARGIN=10 CAP_MARGIN=10
+                       ECO_ADJUST_METAL3=0.3 ECO_CONGESTION_ITERATIONS=0 ECO_OPEN_LIMIT_NETS=0 SLEW_MARGIN=10 \
+                       CAP_MARGIN=10
 ECO12_BENCHES       := 1.0 1.1
+ECO12_BEFORE        := ECO
 
-# Benches of earlier releases: the unpatched one from tb/, and release 1.1's
-# from its patched copy
-BENCH_SOURCES_1.0 :=
-BENCH_SOURCES_1.1  = $(ECO)/src/tb.applied
+# Every stage in the order of its releases, and each by its name
+ECO_STAGES := ECO ECO12
+$(foreach stage,$(ECO_STAGES),$(eval ECO_PREFIX_$($(stage)_NAME) := $(stage)))
+
+# Benches of earlier releases: release 1.0's is tb/ as it is, and a later
+# one is a copy of tb/ with that release's patches, under src/ of the stage
+# that runs it (src/tb11 for release 1.1's)
+BENCH_PATCHES_1.1 = $(ECO_TB_PATCHES)
 
 # $(call patched_stamp,NAME,FILES,PATCHES) is the stamp of the files and
 # patches, or the missing patches themselves, which then stop make by name.
@@ -78,13 +86,15 @@ $(1)_TB_FILES   = $$($(1)_SRC)/tb/epd_tb_pkg.sv $$($(1)_SRC)/tb/esraj_epd_tb.sv
 $(1)_RESULTS   := $$(TOP)/results/ihp-sg13g2/esraj_epd/$$($(1)_NAME)
 $(1)_FINAL     := $$($(1))/final
 
+$(1)_BENCH_COPIES = $$(foreach release,$$(filter-out 1.0,$$($(1)_BENCHES)),$$($(1)_SRC)/tb$$(subst .,,$$(release)).applied)
+
 .PHONY: $$($(1)_NAME)-sources $$($(1)_NAME)-synth $$($(1)_NAME)-route $$($(1)_NAME)-goals
 
 # PATCHED SOURCES
 # rtl/ and tb/ are copied and their patches applied; a patch that does not
 # apply exactly (no fuzz) stops make, and the mark, written first so that the
 # copies are newer than it, is removed. The layout follows the RTL alone.
-$$($(1)_NAME)-sources: $$($(1)_SRC)/rtl.applied $$($(1)_SRC)/tb.applied
+$$($(1)_NAME)-sources: $$($(1)_SRC)/rtl.applied $$($(1)_SRC)/tb.applied $$($(1)_BENCH_COPIES)
 $$($(1)_SRC)/rtl.applied: $$(call patched_stamp,$$($(1)_NAME)-rtl,$$(RTL_FILES),$$($(1)_RTL_PATCHES))
 	rm -rf $$($(1)_SRC)/rtl && mkdir -p $$($(1)_SRC)
 	touch $$@
@@ -220,14 +230,26 @@ endef
 # the ECO'd top's netlist.
 # $(call eco_bench,PREFIX,RELEASE)
 define eco_bench
+ifneq ($$(BENCH_PATCHES_$(2)),)
+# Patches of the bench copy are taken below tb/, as the copy is its own folder
+$$($(1)_SRC)/tb$(subst .,,$(2)).applied: $$(call stamp,$$($(1)_NAME)-tb$(subst .,,$(2)),$$(wildcard tb/*.sv) \
+                                           $$(wildcard $$(BENCH_PATCHES_$(2))))
+	rm -rf $$($(1)_SRC)/tb$(subst .,,$(2)) && mkdir -p $$($(1)_SRC)
+	touch $$@
+	cp -r tb $$($(1)_SRC)/tb$(subst .,,$(2))
+	for patch in $$(BENCH_PATCHES_$(2)); do \
+	  patch --fuzz=0 --no-backup-if-mismatch -p2 -d $$($(1)_SRC)/tb$(subst .,,$(2)) < $$$$patch || exit 1; \
+	done
+endif
+
 .PHONY: $$($(1)_NAME)-bench-$(2)
 $$($(1)_NAME)-bench-$(2): $$($(1)_FINAL)/esraj_epd.v $$($(1)_SRC)/rtl.applied \
-                          designs/esraj_epd_$$($(1)_NAME)_bench$(subst .,,$(2)).json $$(BENCH_SOURCES_$(2))
+                          designs/esraj_epd_$$($(1)_NAME)_bench$(subst .,,$(2)).json \
+                          $$(if $$(BENCH_PATCHES_$(2)),$$($(1)_SRC)/tb$(subst .,,$(2)).applied)
 	signoff run signoff/esraj_epd_$$($(1)_NAME).toml -D variant=-bench$(subst .,,$(2)) \
 	  -D bench_design=designs/esraj_epd_$$($(1)_NAME)_bench$(subst .,,$(2)).json \
 	  --only bench,gatesim \
 	  --out $$(SIGNOFF_OUT)/esraj_epd_$$($(1)_NAME)_bench$(subst .,,$(2)) -j 4
 endef
 
-$(eval $(call eco_stage,ECO))
-$(eval $(call eco_stage,ECO12))
+$(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage))))

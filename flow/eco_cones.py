@@ -460,8 +460,6 @@ def main():
     parser.add_argument("--substitute", action="store_true",
                         help="keep an old cone whole where the new one reads some of its nets from elsewhere, "
                         "and copy only the cells that other logic still reads as they were")
-    parser.add_argument("--substitute-skip", nargs="*", default=[], metavar="PATTERN",
-                        help="registers, by label, whose cones are built anew rather than kept under a substitution")
     parser.add_argument("--prefix", default="eco", help="first word of the names of new nets")
     parser.add_argument("--output", required=True)
     parser.add_argument("--summary", required=True)
@@ -654,7 +652,10 @@ def main():
                     continue
                 care = low ^ high
                 need = ~(goal ^ high) & care & mask
-                found += [((cost(net), (cut, net) not in chosen, -len(above)), {**replaced, cut: net})
+                # A cut that others took first, then the net most like the one that it replaces, since one
+                # that fits only where the cone ignores it reads as a different rule
+                found += [(((cut, net) not in chosen, bin(new_words[net] ^ words[cut]).count("1"), cost(net),
+                            -len(above)), {**replaced, cut: net})
                           for net in new_nets if (new_words[net] ^ need) & care == 0]
             return found
 
@@ -662,8 +663,6 @@ def main():
             old_name = old_by_source[new.label(name)]
             pins = [pin for pin in new.register_inputs(name) if pin not in args.clock_pins]
             if pins != ["D"] or "D" not in start.register_inputs(old_name):
-                continue
-            if any(re.fullmatch(pattern, new.label(name)) for pattern in args.substitute_skip):
                 continue
             old_root, new_root = start.register_inputs(old_name)["D"], new.register_inputs(name)["D"]
             old_order, old_leaves = cone_order(start, old_root)
@@ -676,7 +675,7 @@ def main():
                 if None not in replaced.values() and replaced not in bases:
                     bases.append(replaced)
             accepted = None
-            for attempt in range(8):
+            for _ in range(8):
                 targets_of_bases = {net for replaced in bases for net in replaced.values()}
                 new_words, mask = sampled_words(new, new_leaves | targets_of_bases, samples)
                 cone_words(new, new_order, new_words, mask)
@@ -688,7 +687,7 @@ def main():
                     cone_words(start, old_order, words, mask)
                     base_words.append(words)
                     if words[old_root] == goal:
-                        candidates.append(((0, False, 0), replaced))
+                        candidates.append(((False, 0, 0, 0), replaced))
                 if not candidates and len(old_order) <= 2000:
                     new_nets = new_order + sorted(net for net in new_leaves if not net.startswith("1'b"))
                     for replaced, words in zip(bases, base_words):
@@ -750,12 +749,13 @@ def main():
                 demanded[key] = None
                 todo += [input_key for _, _, input_key in cell_inputs(key)]
 
-        # Nets that something still reads as they were
-        changed_old = {old_by_source[new.label(name)] for name in changed}
+        # Nets that something still reads as they were. The old cones of the
+        # other changed registers count, as their own rewiring may keep them.
+        substituted_old = {old_name for old_name, _, _, _ in substituted.values()}
         live, todo = set(), []
         for name in start.instances:
             if start.boundary(name):
-                todo += start.input_nets(name, skip=("D",) if name in changed_old else ())
+                todo += start.input_nets(name, skip=("D",) if name in substituted_old else ())
         for port, direction in start.ports.items():
             if direction == "output":
                 todo += [start.net(bit) for bit in start.port_bits[port]]
@@ -799,7 +799,7 @@ def main():
                 moves.append((old_name, "D", link))
         for key in demanded:
             link = connection(key)
-            if link[0] == "copy" and link[1] not in {copy[0] for copy in copy_cells}:
+            if link[0] == "copy" and copy_names.get(key) == link[1]:
                 name, pin, _ = start.driver[key[1]]
                 pins = [(input_pin, connection(input_key)) for input_pin, _, input_key in cell_inputs(key)]
                 copy_cells.append((link[1], start.instances[name][0], pins + [(pin, link)]))
@@ -807,7 +807,17 @@ def main():
         copy_reads = {link[1] for _, _, pins in copy_cells for _, link in pins if link[0] == "start"}
         print(f"substituted cones: {len(in_place)} cells kept with {len(moves)} pins moved, {len(copy_cells)} copied")
 
-        # The nets that change in place are no longer there to reuse
+        # The nets that change in place, and those that read them, are no
+        # longer there to reuse
+        todo = list(modified)
+        while todo:
+            for name, _, _ in start.loads.get(todo.pop(), []):
+                if name != "port" and not start.boundary(name):
+                    for pin, bits in start.instances[name][1].items():
+                        if start.cells[start.instances[name][0]]["pins"].get(pin) == "output" and bits:
+                            if start.net(bits[0]) not in modified:
+                                modified.add(start.net(bits[0]))
+                                todo.append(start.net(bits[0]))
         changing = {layout_nets.get(net) for net in modified}
         for table in (reusable, complements):
             for shape in [shape for shape, layout in table.items() if layout in changing]:
@@ -1100,7 +1110,24 @@ def main():
     # diodes on their nets. A changed register keeps every input but those that the patch moves.
     # Tie cells stay, as the stage leaves them.
     start_reused = set(reused.values()) | set(complemented.values())
-    kept, todo = set(), [layout_to_old[layout] for layout in start_reused]
+
+    def kept_cells(moved, roots):
+        kept, todo = set(), list(roots)
+        for name in start.instances:
+            if start.boundary(name):
+                todo += start.input_nets(name, skip=moved.get(name, ()))
+        for port, direction in start.ports.items():
+            if direction == "output":
+                todo += [start.net(bit) for bit in start.port_bits[port]]
+        while todo:
+            net = todo.pop()
+            driver = start.driver.get(net)
+            if driver is None or driver[0] == "port" or start.boundary(driver[0]) or driver[0] in kept:
+                continue
+            kept.add(driver[0])
+            todo += start.input_nets(driver[0], skip=moved.get(driver[0], ()))
+        return kept
+
     moved = {old_by_source[new.label(name)]: set(new.register_inputs(name)) - set(args.clock_pins)
              for name in changed if name not in rewired and name not in substituted}
     for cuts in rewired.values():
@@ -1108,20 +1135,7 @@ def main():
             moved.setdefault(cell, set()).add(pin)
     for cell, pin, _ in moves:
         moved.setdefault(cell, set()).add(pin)
-    todo += sorted(copy_reads)
-    for name in start.instances:
-        if start.boundary(name):
-            todo += start.input_nets(name, skip=moved.get(name, ()))
-    for port, direction in start.ports.items():
-        if direction == "output":
-            todo += [start.net(bit) for bit in start.port_bits[port]]
-    while todo:
-        net = todo.pop()
-        driver = start.driver.get(net)
-        if driver is None or driver[0] == "port" or start.boundary(driver[0]) or driver[0] in kept:
-            continue
-        kept.add(driver[0])
-        todo += start.input_nets(driver[0], skip=moved.get(driver[0], ()))
+    kept = kept_cells(moved, [layout_to_old[layout] for layout in start_reused] + sorted(copy_reads))
     drivers = {name for name, _, _ in start.driver.values()}
     old_cone = [name for name in start.instances if not start.boundary(name) and name in drivers and name not in kept
                 and start.input_nets(name)]
@@ -1152,6 +1166,11 @@ def main():
             left = {start.net(start.instances[cell][1][pin][0]) for cell, pin, _ in moves}
             left |= {start.net(start.instances[cell][1][pin][0]) for cuts in rewired.values() for cell, pin, _ in cuts}
             out.write(f"nets of the start that moved pins leave {len(left)}\n")
+            # Cells that nothing read before the change either, such as the buffers of unread ports,
+            # which the stage leaves where they are
+            before = kept_cells({}, [])
+            idle = [name for name in removed if name not in before]
+            out.write(f"cells of the start read by nothing before the change {len(idle)}\n")
         # Targets of the ECO's size, from the patch alone: repair may add half as many cells again, the old
         # cones may carry half as many repair and hold buffers again, and the router may move aside as many
         # nets again as the patch routes.

@@ -12,8 +12,11 @@ FIGURES = {
     "removed_cells": r"cells of the old cones read by nothing else (\d+)",
     "removed_nets": r"nets of the old cones read by nothing else (\d+)",
     "leaves": r"groups of new registers (\d+)",
+    "copies": r"registers kept under a substitution \d+, at \d+ pins of their old cones, with (\d+) cells copied",
+    "left": r"nets of the start that moved pins leave (\d+)",
+    "idle": r"cells of the start read by nothing before the change (\d+)",
 }
-OPTIONAL = {"inverted"}
+OPTIONAL = {"inverted", "copies", "left", "idle"}
 
 
 def main():
@@ -33,18 +36,25 @@ def main():
             sys.exit(f"eco_goals: no line '{pattern}' in {args.summary}")
 
     # Each clock leaf is a new buffer and a new net
-    cells = counts["registers"] + counts["cone_cells"] + counts["reused"] + counts["inverted"] + counts["leaves"]
-    nets = counts["patch_nets"] + counts["reused"] + counts["inverted"] + counts["leaves"]
+    cells = (counts["registers"] + counts["cone_cells"] + counts["reused"] + counts["inverted"] + counts["leaves"]
+             + counts["copies"])
+    nets = counts["patch_nets"] + counts["reused"] + counts["inverted"] + counts["leaves"] + counts["copies"]
     rows = [
         ("cells to add", cells, f"{counts['registers']} registers, {counts['cone_cells']} cone cells, "
                                 f"{counts['reused']} buffers and {counts['inverted']} inverters on start nets, "
-                                f"{counts['leaves']} clock leaves"),
-        ("cells to remove", counts["removed_cells"], "cells of the old cones read by nothing else"),
+                                f"{counts['leaves']} clock leaves"
+                                + (f", {counts['copies']} copies of old cells" if counts["copies"] else "")),
+        ("cells to remove", counts["removed_cells"] - counts["idle"], "cells of the old cones read by nothing else"
+                                                                      + (f", less {counts['idle']} idle before"
+                                                                         if counts["idle"] else "")),
         ("nets created or connected", nets, f"{counts['patch_nets']} of the cones, "
                                             f"{counts['reused'] + counts['inverted']} behind start nets, "
-                                            f"{counts['leaves']} clock leaves"),
+                                            f"{counts['leaves']} clock leaves"
+                                            + (f", {counts['copies']} of copies" if counts["copies"] else "")),
         ("nets of removed cones", counts["removed_nets"], "nets that the removed cells drive"),
     ]
+    if "left" in counts and counts["left"]:
+        rows.append(("start nets that pins leave", counts["left"], "nets of the start that moved pins no longer read"))
     for label, value, detail in rows:
         print(f"{label:<27}{value:>6}   {detail}")
 

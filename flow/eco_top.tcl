@@ -31,19 +31,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Pins of every start net, so that a start net that gains a pin of an old cell
-# (a pin moved by the patch) can be opened to the repair like a new net.
-set start_pins {}
-if { $::env(ECO_OPEN_MOVED_NETS) } {
-  foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      dict set pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
-    }
-    dict set start_pins [$net getName] $pins
-  }
-}
-
 remove_fillers
 
 # Every cell of the start database is locked until the end, so that neither
@@ -137,18 +124,25 @@ proc reference_net { block reference } {
       return [dict get $new_nets $first]
     }
     port { return [port_net $block $first] }
-    net - inverted - start {
+    start {
+      # A copy of an old cell reads the start's nets as that cell did
+      set net [$block findNet $first]
+      if { $net == "NULL" } {
+        utl::error FLW 1117 "ECO: no net $first in the database"
+      }
+      return $net
+    }
+    net - inverted {
       # A net of the start that the patch reuses gains one load, a new buffer
       # (an inverter for its complement), which drives the patch's loads, so
-      # that its own timing stays. A copy of an old cell reads the start's
-      # nets as that cell did, through such a buffer.
+      # that its own timing stays.
       if { ![dict exists $new_nets $kind:$first] } {
         set net [$block findNet $first]
         if { $net == "NULL" } {
           utl::error FLW 1116 "ECO: no net $first in the database"
         }
         set index [dict size $new_nets]
-        lassign [dict get {net {sg13g2_buf_1 X} start {sg13g2_buf_1 X} inverted {sg13g2_inv_1 Y}} $kind] master output_pin
+        lassign [dict get {net {sg13g2_buf_1 X} inverted {sg13g2_inv_1 Y}} $kind] master output_pin
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${::prefix}_reuse_$index"]
         set output [odb::dbNet_create $block "${::prefix}_reuse_net_$index"]
         [$buffer findITerm A] connect $net
@@ -183,6 +177,7 @@ foreach {name master pins} $eco_cells {
 
 # DATA PINS OF CHANGED AND NEW REGISTERS
 set freed {}
+set joined {}
 foreach {name pin reference} $eco_register_pins {
   set iterm [[find_inst $block $name] findITerm $pin]
   set old [$iterm getNet]
@@ -190,7 +185,9 @@ foreach {name pin reference} $eco_register_pins {
     $iterm disconnect
     lappend freed $old
   }
-  $iterm connect [reference_net $block $reference]
+  set net [reference_net $block $reference]
+  $iterm connect $net
+  dict set joined [$net getName] 1
 }
 
 # DEAD CELLS OF THE OLD CONES
@@ -481,23 +478,8 @@ foreach name [new_cells $block $start_cells] {
     }
   }
 }
-if { $::env(ECO_OPEN_MOVED_NETS) } {
-  set moved 0
-  foreach net [$block getNets] {
-    if { ![dict exists $start_pins [$net getName]] } {
-      continue
-    }
-    set pins [dict get $start_pins [$net getName]]
-    foreach iterm [$net getITerms] {
-      if { ![dict exists $pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] } {
-        dict set open_nets [$net getName] 1
-        incr moved
-        break
-      }
-    }
-  }
-  utl::info FLW 1120 "ECO: $moved start nets that gained a moved pin opened to the repair"
-}
+# A start net that a moved pin joins may be buffered too
+set open_nets [dict merge $open_nets $joined]
 set nets_touched_at_start {}
 foreach net [$block getNets] {
   if { [$net isDoNotTouch] } {

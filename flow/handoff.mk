@@ -16,16 +16,16 @@ HANDOFF_WORK        ?= $(TOP)/handoff
 HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
 HANDOFF_TOP_FINAL   ?= $(TOP_FINAL)
 
-# $(call handoff_eco,OUT,ECO)
-handoff_eco = $(MAKE) handoff-views HANDOFF=$(1) HANDOFF_WORK=$(FLOW_BUILD)/esraj_epd_$(2)/handoff \
-                HANDOFF_TOP_RESULTS=$(TOP)/results/ihp-sg13g2/esraj_epd/$(2) \
-                HANDOFF_TOP_FINAL=$(FLOW_BUILD)/esraj_epd_$(2)/final
+# $(call handoff_eco,OUT,STAGE) takes the folders of the ECO stage STAGE
+# (ECO, ECO12), which the ECO template sets.
+handoff_eco = $(MAKE) handoff-views HANDOFF=$(1) HANDOFF_WORK=$($(2))/handoff HANDOFF_TOP_RESULTS=$($(2)_RESULTS) \
+                HANDOFF_TOP_FINAL=$($(2)_FINAL)
 
 .PHONY: handoff handoff-1.1 handoff-1.0 handoff-views
 handoff:
-	+$(call handoff_eco,$(BUILD)/handoff,eco12)
+	+$(call handoff_eco,$(BUILD)/handoff,ECO12)
 handoff-1.1:
-	+$(call handoff_eco,$(BUILD)/handoff-1.1,eco)
+	+$(call handoff_eco,$(BUILD)/handoff-1.1,ECO)
 handoff-1.0: handoff-views
 
 # LIBRARIES BY CORNER

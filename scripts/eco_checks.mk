@@ -4,21 +4,23 @@
 # at the end. Release 1.1 is the ECO eco on release 1.0's routed top, and
 # release 1.2 the ECO eco12 on release 1.1's. Results go to build/checks/ECO
 # and build/selftest/ECO, so that release 1.0's stay as they are.
-ECO_RELEASES     = eco eco12
-ECO_BEFORE_eco12 = eco
+ECO_RELEASES = $(foreach stage,$(ECO_STAGES),$($(stage)_NAME))
 
 # FOLDERS BY ECO
-# An empty name stands for release 1.0. eco_chain lists the ECOs from release
-# 1.0 up to the one named, in their order.
-eco_build_dir     = $(FLOW_BUILD)/esraj_epd_$(1)
-eco_final_dir     = $(FLOW_BUILD)/esraj_epd_$(1)/final
-eco_results_dir   = $(TOP)/results/ihp-sg13g2/esraj_epd/$(1)
+# The ECO stage's own variables, found from the ECO's name. An empty name
+# stands for release 1.0. eco_chain lists the ECOs from release 1.0 up to the
+# one named, in their order.
+eco_stage_value   = $($(ECO_PREFIX_$(1))_$(2))
+eco_before        = $(if $(call eco_stage_value,$(1),BEFORE),$($(call eco_stage_value,$(1),BEFORE)_NAME))
+eco_build_dir     = $($(ECO_PREFIX_$(1)))
+eco_final_dir     = $(call eco_stage_value,$(1),FINAL)
+eco_results_dir   = $(call eco_stage_value,$(1),RESULTS)
 eco_checks_dir    = $(BUILD)/checks/$(1)
 eco_selftest_dir  = $(SELFTEST)/$(1)
-eco_chain         = $(if $(1),$(call eco_chain,$(ECO_BEFORE_$(1))) $(1))
+eco_chain         = $(if $(1),$(call eco_chain,$(call eco_before,$(1))) $(1))
 eco_chain_files   = $(foreach stage,$(call eco_chain,$(1)),$(call eco_build_dir,$(stage))/$(2))
-release_rtl_files = $(if $(1),$(RTL_FILES:$(RTL_DIR)/%=$(call eco_build_dir,$(1))/src/rtl/%),$(RTL_FILES))
-release_rtl_mark  = $(if $(1),$(call eco_build_dir,$(1))/src/rtl.applied,$(RTL_FILES))
+release_rtl_files = $(if $(1),$(call eco_stage_value,$(1),RTL_FILES),$(RTL_FILES))
+release_rtl_mark  = $(if $(1),$(call eco_stage_value,$(1),SRC)/rtl.applied,$(RTL_FILES))
 release_synth_dir = $(if $(1),$(call eco_build_dir,$(1)),$(TOP))/synth
 
 ECO_CHECK_NAMES  = flat-timing clock-report hold-buffers hold-analysis reset-x-rtl reset-x-netlist scan-chains \
@@ -220,9 +222,9 @@ eco_planted_removed = $(foreach stage,$(call eco_chain,$(1)),$(2)/removed_$(stag
 define removed_without_holds
 	rm -rf $(2)
 	mkdir -p $(2)
-	planted=0; for stage in $(call eco_chain,$(1)); do \
-	  grep -Ev '^hold[0-9]+$$' $(FLOW_BUILD)/esraj_epd_$$stage/removed.txt > $(2)/removed_$$stage.txt; \
-	  cmp -s $(FLOW_BUILD)/esraj_epd_$$stage/removed.txt $(2)/removed_$$stage.txt || planted=1; \
+	planted=0; for stage in $(foreach stage,$(call eco_chain,$(1)),$(stage):$(call eco_build_dir,$(stage))); do \
+	  grep -Ev '^hold[0-9]+$$' $${stage#*:}/removed.txt > $(2)/removed_$${stage%%:*}.txt; \
+	  cmp -s $${stage#*:}/removed.txt $(2)/removed_$${stage%%:*}.txt || planted=1; \
 	done; \
 	if [ $$planted -eq 0 ]; then echo "SELFTEST: planting changed nothing in $(2)"; exit 1; fi
 endef
@@ -271,7 +273,7 @@ $(1)-scan-shift:
 
 # POWER CHECKS IN THE BENCH
 # The patched RTL and bench, with the release's cases.
-$(1)-power-bench: $(call eco_build_dir,$(1))/src/rtl.applied $(call eco_build_dir,$(1))/src/tb.applied \
+$(1)-power-bench: $(call eco_stage_value,$(1),SRC)/rtl.applied $(call eco_stage_value,$(1),SRC)/tb.applied \
                   designs/esraj_epd_$(1).json tb/epd_power_check.sv scripts/power_bench.py
 	$$(PYTHON) scripts/power_bench.py --design designs/esraj_epd_$(1).json --simulator $$(BENCH_SIM) \
 	  --models $$(TOP_MODELS) --checks tb/epd_power_check.sv --out $(call eco_checks_dir,$(1))/power_bench
@@ -354,15 +356,15 @@ selftest-$(1)-scan-chains: $(call eco_final_dir,$(1))/esraj_epd.chains $(call ec
 
 # EQUIVALENCE: the RTL of the release before, which lacks the change, as the
 # reference
-selftest-$(1)-equivalence: $(call eco_equiv_inputs,$(1)) $(call release_rtl_mark,$(ECO_BEFORE_$(1))) \
-                           $(call release_synth_dir,$(ECO_BEFORE_$(1)))/netlist.v $(EXPECT_FAILURE)
+selftest-$(1)-equivalence: $(call eco_equiv_inputs,$(1)) $(call release_rtl_mark,$(call eco_before,$(1))) \
+                           $(call release_synth_dir,$(call eco_before,$(1)))/netlist.v $(EXPECT_FAILURE)
 	rm -rf $(call eco_selftest_dir,$(1))/equivalence
 	$$(EXPECT_FAILURE) $(1)-equivalence $(call eco_selftest_dir,$(1))/equivalence.log \
 	  $$(MAKE) -s --no-print-directory selftest-$(1)-equivalence-run
 	@grep -qF '$$(EQUIV_REFUTED)' $(call eco_selftest_dir,$(1))/equivalence.log || \
 	  { echo "SELFTEST $(1)-equivalence: FAIL: the proof failed without finding a difference"; exit 1; }
 selftest-$(1)-equivalence-run:
-	$$(call eco_rtl_equivalence,$(call eco_selftest_dir,$(1))/equivalence/rtl,$(1),$(ECO_BEFORE_$(1)))
+	$$(call eco_rtl_equivalence,$(call eco_selftest_dir,$(1))/equivalence/rtl,$(1),$(call eco_before,$(1)))
 
 # CROSSING: ERR_LIMIT cut from the LMS engine by a false path
 selftest-$(1)-crossing: $(call eco_paths_inputs,$(1)) $(EXPECT_FAILURE)
@@ -381,3 +383,6 @@ selftest-$(1)-crossing-run:
 endef
 
 $(foreach release,$(ECO_RELEASES),$(eval $(call eco_release,$(release))))
+
+# Every ECO's self-tests join the project's
+selftest: $(addprefix selftest-,$(ECO_RELEASES))

@@ -13,7 +13,7 @@ selftest: selftest-floorplan selftest-flow-logs selftest-hold-buffers selftest-f
           selftest-flat-timing-spef selftest-flat-timing-reference selftest-clock-report selftest-reset-x \
           selftest-scan-shift selftest-scan-chain-cut selftest-antenna-strict selftest-correlation selftest-power \
           selftest-hold-analysis selftest-liberty-check selftest-handoff-gds selftest-handoff-views \
-          selftest-handoff-names selftest-handoff-sdc selftest-eco
+          selftest-handoff-names selftest-handoff-sdc
 
 # $(call changed,ORIGINAL,COPY) stops when the planting left the copy unchanged
 changed = if cmp -s $(1) $(2); then echo "SELFTEST: planting changed nothing in $(2)"; exit 1; fi
