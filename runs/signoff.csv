@@ -57,3 +57,23 @@ esraj_epd_eco,setup_slack_ns,0.225456
 esraj_epd_eco,synth_cells,8684
 esraj_epd_eco,timed_endpoints,10277
 esraj_epd_eco,wire_length_um,1.55579e+06
+esraj_epd_eco12,bench_cycles,3415
+esraj_epd_eco12,bench_cycles_per_record,6
+esraj_epd_eco12,bench_edges_per_kcycle,8008
+esraj_epd_eco12,bench_latency_cycles,10
+esraj_epd_eco12,bench_workload_end_ns,23880
+esraj_epd_eco12,bench_workload_start_ns,9281
+esraj_epd_eco12,cell_area_um2,242188
+esraj_epd_eco12,core_area_um2,6.38925e+06
+esraj_epd_eco12,die_area_um2,6.61689e+06
+esraj_epd_eco12,die_aspect,1.59402
+esraj_epd_eco12,excepted_endpoints,176
+esraj_epd_eco12,exceptions,14
+esraj_epd_eco12,hold_slack_ns,0.068848
+esraj_epd_eco12,max_delays_ns,7.5
+esraj_epd_eco12,period_ns,7.5
+esraj_epd_eco12,power_mw,148.515
+esraj_epd_eco12,setup_slack_ns,0.075418
+esraj_epd_eco12,synth_cells,8752
+esraj_epd_eco12,timed_endpoints,10309
+esraj_epd_eco12,wire_length_um,1.57919e+06
