@@ -721,6 +721,12 @@ what the old cones leave without a load, places the new cells alone in free rows
 cells and the nets that they touch, and routes incrementally. Sign-off then compares the layout with release 1.0's
 and allows only the removed cells to differ (record *E1: the error limit as an ECO*).
 
+Release 1.2 is a second ECO of the same kind, on the routed top of release 1.1 (``make final-eco12``). Most of its
+change is a change of operands, so the stage keeps the old cones of 123 registers and moves a few of their input pins
+to new logic, each register proved equal to the design, rewires 6 more in place, and builds anew only the logic
+that the old cones do not have, among it the dither register's eight-step feedback and the new used-error register. It adds 246 cells, removes 15, and moves or resizes none of release 1.1's
+(records *E2 and R4: release 1.2 as a second ECO*).
+
 A later change that must keep the base layers, as a metal-only ECO does, needs spare cells that release 1.0 does not
 have. A chip that expects such changes should ask for a release with spares placed after global placement, spread
 over the north and south bands where the top's logic sits: about 1% of the top's cells in small gates (NAND, NOR,

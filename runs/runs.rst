@@ -507,3 +507,25 @@ alone.
      -
      -
      - ``F2_scan_out_hold.rst``
+   * - E2
+     - esraj_epd (ECO)
+     - a0b644a to 8c6788c, the development build
+     - release 1.2's ECO stage on the routed top of release 1.1, four patches, sign-off of the last two
+     - -2.75 (first), +0.075 (last)
+     - 0 (last)
+     - +0.069 (last)
+     -
+     - 0
+     - 242,188 (last)
+     - ``E2_R4_release_1_2.rst``
+   * - R4
+     - all four
+     - 8c6788c
+     - make signoff --release and make handoff from a clean checkout; PASS both levels and release 1.2's ECO'd top; release 1.1's ECO'd top FAIL on its rerouted nets alone (listed)
+     - +0.673 / +0.326 / +0.225 / +0.075
+     - 0
+     - +0.059 / +0.070 / +0.071 / +0.069
+     - 0
+     - 0
+     - 272,000 / 236,075 / 239,777 / 242,188
+     - ``E2_R4_release_1_2.rst``

@@ -8,16 +8,19 @@ returns. It is built in IHP SG13G2 for vclk = 133.33 MHz as four hardened partit
 LMS engine, the AXI4-Lite registers and a 256x64 record memory.
 
 The RTL of release 1.0 is frozen at 4cde0a0 and stays in `rtl/` as released. Release 1.1 adds the capture error limit
-(`ERR_LIMIT` at 0x003C) as a functional ECO on the routed top of release 1.0, from patches in `eco/`.
+(`ERR_LIMIT` at 0x003C) as a functional ECO on the routed top of release 1.0, and release 1.2 changes the LMS update
+(dither words of its own for every tap and capture, a dead band of one code, and an error clamped to the limit
+instead of skipped) as a second ECO on the routed top of release 1.1. Both changes are patches in `eco/`.
 
-![Top level after routing (run M11)](doc/images/esraj_epd_routed.png)
+![Release 1.2's ECO'd top](doc/images/esraj_epd_eco12.png)
 
-The picture shows the routed top of run M11, drawn by `make image-final-top` and scaled to 800 pixels.
+The picture shows release 1.2's ECO'd top, drawn by `make image-eco12` on the layout of run R4: new cells in red, new
+nets in orange and the start's nets that the router moved in blue, over release 1.1's cells and blocks.
 
 ## Targets and results
 
-Figures are from run M11 unless the run column says otherwise. They are those of release 1.0, and the ECO'd top's
-figures stand beside them in record E1.
+Figures are from run M11 unless the run column says otherwise. They are those of release 1.0, and the ECO'd tops'
+figures stand beside them in records E1 (release 1.1) and E2/R4 (release 1.2).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -53,12 +56,13 @@ figures stand beside them in record E1.
 |---|---|---|---|---|---|
 | v1.0 | 55b636f | SIGNOFF PASS | SIGNOFF PASS | no ECO | R1 |
 | v1.1 | 923559c | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on rerouted nets alone (listed), not signed off | E1, R2 and R3 |
-| v1.2 | pending | pending | pending | pending | pending |
+| v1.2 | 8c6788c | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | E2 and R4 |
 
 Each release run is `make signoff SIGNOFF_ARGS=--release` and `make handoff` from a clean checkout of the commit in
 the table. The ECO'd top of release 1.1 passes every other check of its sign-off configuration and every project
-check, but it reroutes 1,257 nets where the goal set from the patch allows 1,200, so it is not signed off. Release
-1.2 is an ECO on release 1.1, and its row is filled in from its own release run.
+check, but it reroutes 1,257 nets where the goal set from the patch allows 1,200, so it is not signed off. In the row
+of release 1.2 the ECO'd top is release 1.2's, and release 1.1's ECO'd top is rebuilt equal to R3's with its one listed
+miss.
 
 ## Open
 
@@ -67,13 +71,21 @@ Listed in `signoff/pending`:
 * The ECO'd top's rerouted nets, 1,257 against the goal of 1,200 set from the patch (record E1).
 * Release 1.0's bench on release 1.1: the two probes of 0x003C as an unmapped address in `rules_fifo`, which now
   reach `ERR_LIMIT` (`make eco-bench-1.0`).
+* Release 1.0's and 1.1's benches on release 1.2 (`make eco12-bench-1.0 eco12-bench-1.1`): every run that checks taps
+  after an update fails, since release 1.2 updates them differently, nine of twelve for release 1.0's bench and ten
+  for release 1.1's, at RTL and gate level. Each row gives its reason.
 
 Not checked, or weak:
 
-* The limit rule can freeze the loop at every limit from 1 to 16 (*Esraj-EPD specification*, Step range). With the
-  limit off and 0 or 1 code of TMU noise, the loop reached the full error range at every allowed step, so the
-  specification's "settles within one code" holds for the noiseless plant only (record E1).
-* Four cases of the design review have no run (*Design review*, rows L5 to L8).
+* With widths drawn as the workload draws them, release 1.2's loop does not settle to a bound: it wanders by up to 63
+  codes and never comes to rest. With every width at 255 it meets the bound of one code with and without TMU noise,
+  and no limit freezes it (*Esraj-EPD specification*, Step range, record E2/R4). Three further rules were tried in
+  the model and did not meet it either. Releases 1.0 and 1.1 keep their faults: the loop swings to the full error
+  range under noise, and release 1.1's limit can freeze it.
+* Review cases L5 to L8 of release 1.1 run on release 1.2's bench and RTL only (*Design review*).
+* The thinnest margin of release 1.2 is flat setup, +0.020 ns on the LMS engine's paths into the cones that the ECO
+  kept (sign-off reads +0.075 ns), and its flat vclk skew is 0.497 ns at the slow corner (record E2/R4).
+* The kit's extra DRC rules were not run on release 1.2's ECO'd top.
 * Metal and active density are left out of sign-off, because fill is left to the chip that integrates the block
   (*Esraj-EPD integration notes*).
 * Sign-off's mutant count on the top is 27 of 30 on an idle machine and can be 26 of 30 on a slower or busier one,
@@ -112,18 +124,22 @@ The test command, which CI runs, is:
 
     make ci
 
-It ends with a line that counts the steps passed and failed. Record R3 lists the steps.
+It ends with a line that counts the steps passed and failed. Record R3 lists the steps, and record E2/R4 the two
+that release 1.2 adds.
 
 `make signoff` rebuilds both levels of release 1.0 from a clean checkout to GDS, runs the sign-off command on each and
 the project's own checks on the final netlists, parasitics and GDS files. It then builds release 1.1 with `make
 final-eco`, signs off the ECO'd top, checks that the list of removed cells in its configuration is the stage's own
 (`make eco-frozen-check`), runs release 1.0's bench on release 1.1 (`make eco-bench-1.0`) and the project's checks on
-the ECO'd top (`make checks-eco`). With the release bars (`SIGNOFF_ARGS=--release`, which leaves the kit's extra DRC
-rules out above 10,000 cells) it takes 26 to 31 minutes on 15 cores (runs R2 and R3). `SIGNOFF_ARGS=--record` also
+the ECO'd top (`make checks-eco`). Release 1.2 follows in the same way on release 1.1's ECO'd top (`make final-eco12`,
+its sign-off, `make eco12-frozen-check`, release 1.0's and 1.1's benches on it with `make eco12-bench-1.0
+eco12-bench-1.1`, and `make checks-eco12`). With the release bars (`SIGNOFF_ARGS=--release`, which leaves the kit's
+extra DRC rules out above 10,000 cells) it took 36 minutes on 15 cores (run R4). `SIGNOFF_ARGS=--record` also
 renews `runs/signoff.csv`.
 
-`make handoff` writes the views that chip integration receives into `build/handoff/`, from release 1.1's layouts
-(`make handoff-1.0` writes release 1.0's into `build/handoff-1.0/`): the merged GDS, the top's LEF and its Liberty
+`make handoff` writes the views that chip integration receives into `build/handoff/`, from release 1.2's layouts
+(`make handoff-1.1` and `make handoff-1.0` write the earlier releases' into `build/handoff-1.1/` and
+`build/handoff-1.0/`): the merged GDS, the top's LEF and its Liberty
 models at the slow, typical and fast corners, the final netlists, parasitics and constraints by mode of both levels,
 and a README of them. The views are checked against each other and against the kit, and name no tool.
 
@@ -140,15 +156,16 @@ for the final views that can mean running the back end. Other targets:
 | `hold-analysis` | the hold of each exposure that the specification names, before and after repair (records H1, H2) |
 | `correlation` | the flow's final timing beside sign-off's, path by path, for the build in `CORRELATION_BUILD` (record C1) |
 | `prove-report-pin` | tries to prove the record pin register without its reset equal to the design (`tb/`) |
-| `eco-sources`, `final-eco`, `image-eco` | apply the patches of release 1.1, build the ECO'd top, draw it |
-| `checks-eco`, `selftest-eco` | the checks of the ECO'd top, and their planted faults |
-| `eco-frozen` | write the list of removed cells for the ECO's sign-off configuration |
+| `eco-sources`, `final-eco`, `image-eco` | apply the patches of release 1.1, build its ECO'd top, draw it |
+| `eco12-sources`, `final-eco12`, `image-eco12` | the same for release 1.2, on release 1.1's ECO'd top |
+| `checks-eco`, `selftest-eco`, `checks-eco12`, `selftest-eco12` | the checks of each ECO'd top, and their planted faults |
+| `eco-frozen`, `eco12-frozen`, `eco-goals`, `eco12-goals` | write the list of removed cells for each ECO's sign-off configuration, print a patch's a-priori size |
 
 | folder | contents |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface, port budgets, design review, integration notes |
 | `rtl/` | SystemVerilog of release 1.0, one module per file |
-| `eco/` | the patches of release 1.1 to `rtl/` and `tb/`, and its model cases |
+| `eco/` | the patches of releases 1.1 and 1.2 to `rtl/` and `tb/`, and their model cases |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbench |
 | `constraints/` | SDC by level and mode |
