@@ -1,6 +1,6 @@
-=====================================
+======================================
 E2 and R4: release 1.2 as a second ECO
-=====================================
+======================================
 
 Release 1.2 changes the LMS update (*Esraj-EPD specification*, LMS update and Release 1.2): every tap and every capture
 get dither words of their own, an error of one code or less moves no tap, and an error beyond ERR_LIMIT is used as the
