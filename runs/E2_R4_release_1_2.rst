@@ -146,13 +146,15 @@ with listed misses must. Its verdicts::
 Release 1.1's ECO'd top fails its rerouted-nets goal alone (1,257 against 1,200), as in R3, and its bench variant is
 partial on its listed probes. The benches of releases 1.0 and 1.1 on release 1.2 are partial on the runs listed in
 ``signoff/pending``. ``make checks``, ``checks-eco`` and ``checks-eco12``, the strict antenna deck on all four GDS
-files and both removed-cell lists passed, and ``make handoff`` delivered release 1.2's views (its netlist is the ECO'd
-top's). The layouts of releases 1.0 and 1.1 are byte-equal to R3's (DEF and netlist), and release 1.2's to the
+files and both removed-cell lists passed, ``make selftest`` afterwards saw each of its 38 checks fail its planted input
+(release 1.2's among them), and ``make handoff`` delivered release 1.2's views (its netlist is the ECO'd
+top's). ``make handoff-1.1`` and ``make handoff-1.0`` still build the earlier releases' views. The layouts of releases 1.0 and 1.1 are byte-equal to R3's (DEF and netlist), and release 1.2's to the
 development layout on which the figures above were taken.
 
-CI from a clean clone with an empty build folder passed 18 of 18 steps in 4 minutes 51 seconds on f066d00, the
-commit that added release 1.2's sign-off configuration, and CI_FINAL on the tagged commit. Release 1.2 adds two steps: ``eco12-sources`` (under a second) and ``function-eco12``, the lock, design, bench
-and mutant checks of its configuration (42 seconds).
+CI from a clean clone with an empty build folder passed 18 of 18 steps in 4 minutes 51 seconds on f066d00, the commit
+that added release 1.2's sign-off configuration, and in 5 minutes 6 seconds on 68cd85f, which differs from the tagged
+commit in this record alone. Release 1.2 adds two steps: ``eco12-sources`` (under a second) and ``function-eco12``, the
+lock, design, bench and mutant checks of its configuration (42 seconds).
 
 What failed or went unchecked
 =============================
