@@ -1,5 +1,14 @@
 PROJECT_ROOT  := $(abspath .)
-BUILD         := $(PROJECT_ROOT)/build
+
+# SPEED GRADE
+# The released block is the 133 MHz grade. GRADE=150 builds the 150 MHz grade
+# of release 1.2's function into a build folder of its own, with the
+# constraints of constraints/*_150 and the flow settings that the grade selects.
+GRADE         ?= 133
+GRADE_SUFFIX  := $(if $(filter-out 133,$(GRADE)),_$(GRADE))
+GRADE_SDC     := constraints/grade_$(GRADE).sdc
+VCLK_PERIOD   := $(shell awk '$$1 == "set" && $$2 == "vclk_period" { print $$3 }' $(GRADE_SDC))
+BUILD         := $(PROJECT_ROOT)/build$(if $(GRADE_SUFFIX),/grade-$(GRADE))
 FLOW_BUILD    := $(BUILD)/flow
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -16,10 +25,27 @@ include tools/eco.mk
 include tools/eco_equivalence.mk
 
 # SOURCES
+# A grade other than the released one is built from release 1.2's RTL, the
+# copy of rtl/ that release 1.2's stage patches in the released build, so its
+# stages follow rtl/ and the patches.
+ifeq ($(GRADE_SUFFIX),)
 RTL_DIR       ?= rtl
 RTL_FILES      = $(RTL_DIR)/epd_pkg.sv $(filter-out $(RTL_DIR)/epd_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+RTL_INPUTS     = $(RTL_FILES)
+RTL_SOURCES   :=
+else
+GRADE_PATCHES := eco/rtl.patch eco/rtl-1.2.patch
+RTL_DIR       := $(PROJECT_ROOT)/build/flow/esraj_epd_eco12/src/rtl
+RTL_FILES      = $(patsubst rtl/%,$(RTL_DIR)/%,rtl/epd_pkg.sv $(filter-out rtl/epd_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+RTL_INPUTS     = rtl/epd_pkg.sv $(filter-out rtl/epd_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(GRADE_PATCHES)
+RTL_SOURCES   := grade-sources
+.PHONY: grade-sources
+grade-sources:
+	$(MAKE) GRADE=133 eco12-sources
+endif
 QUAD_RTL       = $(addprefix $(RTL_DIR)/,epd_pkg.sv epd_clock_gate.sv epd_tap_mem.sv epd_tap_port.sv epd_lane.sv \
                    epd_quad.sv)
+QUAD_RTL_INPUTS = $(if $(GRADE_SUFFIX),$(RTL_INPUTS),$(QUAD_RTL))
 TAP_MEMORY     = RM_IHPSG13_2P_256x32_c2_bm_bist
 RECORD_MEMORY  = RM_IHPSG13_1P_256x64_c2_bm_bist
 
@@ -42,14 +68,18 @@ stamp          = $(shell mkdir -p $(STAMPS) && \
 # file is missing or older than the target, as an interrupted run can leave it.
 written_after  = @test $@ -nt $< || { echo "$@ is missing or older than $<: remove $< and make again"; exit 1; }
 
-QUAD_CONSTRAINTS = constraints/environment.sdc $(wildcard constraints/epd_quad/*.sdc)
-TOP_CONSTRAINTS  = constraints/environment.sdc $(wildcard constraints/esraj_epd/*.sdc)
+QUAD_SDC_DIR     = constraints/epd_quad$(GRADE_SUFFIX)
+TOP_SDC_DIR      = constraints/esraj_epd$(GRADE_SUFFIX)
+QUAD_CONSTRAINTS = constraints/environment.sdc $(GRADE_SDC) $(sort $(wildcard constraints/epd_quad/*.sdc \
+                   $(QUAD_SDC_DIR)/*.sdc))
+TOP_CONSTRAINTS  = constraints/environment.sdc $(GRADE_SDC) $(sort $(wildcard constraints/esraj_epd/*.sdc \
+                   $(TOP_SDC_DIR)/*.sdc))
 
 # Folders that the constraints read from
 SDC_DIRS       = $(PROJECT_ROOT)/constraints /opt/signoff
 
 # Constraints for the flow; the minimal stand-in under build/ serves until they exist
-flow_sdc       = $(firstword $(wildcard constraints/$(1)/flow.sdc) $(BUILD)/flow/sdc/$(1).sdc)
+flow_sdc       = $(firstword $(wildcard constraints/$(1)$(GRADE_SUFFIX)/flow.sdc) $(BUILD)/flow/sdc/$(1).sdc)
 
 # PARTITION
 QUAD          := $(FLOW_BUILD)/epd_quad
@@ -57,7 +87,7 @@ QUAD_RESULTS  := $(QUAD)/results/ihp-sg13g2/epd_quad/base
 QUAD_SDC       = $(call flow_sdc,epd_quad)
 QUAD_LIBS      = $(SRAM_DIR)/lib/$(TAP_MEMORY)_slow_1p08V_125C.lib
 QUAD_LEFS      = $(SRAM_DIR)/lef/$(TAP_MEMORY).lef
-QUAD_FLOW      = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/epd_quad/config.mk SDC_FILE=$(abspath $(QUAD_SDC)) \
+QUAD_FLOW      = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/epd_quad/config.mk SDC_FILE=$(abspath $(QUAD_SDC)) GRADE=$(GRADE) \
                  -o $(QUAD_RESULTS)/1_2_yosys.v -o $(QUAD_RESULTS)/1_2_yosys.sdc
 
 # TOP
@@ -66,7 +96,7 @@ TOP_RESULTS   := $(TOP)/results/ihp-sg13g2/esraj_epd/base
 TOP_SDC        = $(call flow_sdc,esraj_epd)
 TOP_LIBS       = $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_slow_1p08V_125C.lib
 TOP_LEFS       = $(PLATFORM_DIR)/lef/$(RECORD_MEMORY).lef
-TOP_FLOW       = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/esraj_epd/config.mk SDC_FILE=$(abspath $(TOP_SDC)) \
+TOP_FLOW       = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/esraj_epd/config.mk SDC_FILE=$(abspath $(TOP_SDC)) GRADE=$(GRADE) \
                  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # RC CORNERS
@@ -101,26 +131,37 @@ all: place-quad place-top
 
 # SYNTHESIS
 synth-quad: $(QUAD)/synth/netlist.v
-$(QUAD)/synth/netlist.v: $(call stamp,synth-quad,$(QUAD_RTL) $(QUAD_CONSTRAINTS) tools/synth.tcl tools/tools.mk)
+$(QUAD)/synth/netlist.v: $(call stamp,synth-quad,$(QUAD_RTL_INPUTS) $(QUAD_CONSTRAINTS) tools/synth.tcl tools/tools.mk) \
+                         | $(RTL_SOURCES)
 	$(call synthesize,epd_quad,$(QUAD)/synth,$(abspath $(QUAD_SDC)),$(QUAD_RTL),,$(QUAD_LIBS),$(QUAD_LEFS))
 	$(PYTHON) scripts/cell_counts.py --netlist $@ --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) \
 	  --output $(QUAD)/synth/counts.txt
 
 synth-top: $(TOP)/synth/netlist.v
-$(TOP)/synth/netlist.v: $(call stamp,synth-top,$(RTL_FILES) $(TOP_CONSTRAINTS) tools/synth.tcl tools/tools.mk)
+$(TOP)/synth/netlist.v: $(call stamp,synth-top,$(RTL_INPUTS) $(TOP_CONSTRAINTS) tools/synth.tcl tools/tools.mk) \
+                        | $(RTL_SOURCES)
 	$(call synthesize,esraj_epd,$(TOP)/synth,$(abspath $(TOP_SDC)),$(RTL_FILES),epd_quad,$(TOP_LIBS),$(TOP_LEFS))
 	$(PYTHON) scripts/cell_counts.py --netlist $@ --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) \
 	  --blocks epd_quad --output $(TOP)/synth/counts.txt
 
 # FLOORPLAN
+# Another grade keeps the released outline, which the released synthesis sets.
 FLOORPLAN_SCRIPTS = flow/floorplan.py scripts/lef.py
+OUTLINE_BUILD     = $(PROJECT_ROOT)/build/flow
+ifneq ($(GRADE_SUFFIX),)
+$(OUTLINE_BUILD)/epd_quad/synth/netlist.v $(OUTLINE_BUILD)/esraj_epd/synth/netlist.v: FORCE
+	$(MAKE) GRADE=133 $@
+.PHONY: FORCE
+FORCE:
+endif
 floorplan-quad: $(QUAD)/floorplan.mk
-$(QUAD)/floorplan.mk: $(QUAD)/synth/netlist.v $(call stamp,floorplan,$(FLOORPLAN_SCRIPTS))
+$(QUAD)/floorplan.mk: $(OUTLINE_BUILD)/epd_quad/synth/netlist.v $(call stamp,floorplan,$(FLOORPLAN_SCRIPTS))
 	$(PYTHON) flow/floorplan.py --level partition --netlist $< \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) --utilization 0.52 --output $@
 
 floorplan-top: $(TOP)/floorplan.mk
-$(TOP)/floorplan.mk: $(TOP)/synth/netlist.v $(QUAD)/abstract/epd_quad.lef $(call stamp,floorplan,$(FLOORPLAN_SCRIPTS))
+$(TOP)/floorplan.mk: $(OUTLINE_BUILD)/esraj_epd/synth/netlist.v $(QUAD)/abstract/epd_quad.lef \
+                     $(call stamp,floorplan,$(FLOORPLAN_SCRIPTS))
 	$(PYTHON) flow/floorplan.py --level top --netlist $< \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) $(QUAD)/abstract/epd_quad.lef --output $@
 

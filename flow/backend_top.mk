@@ -97,7 +97,7 @@ clocks-top: $(TOP_FINAL)/esraj_epd.gds
 	    fast) libs="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	                $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_fast_1p32V_m55C.lib $(QUAD_ABSTRACT)/epd_quad_fast.lib" ;; \
 	  esac; \
-	  LAYER_RC_CORNER=$$corner ARRIVAL_LIBS="$$libs" ARRIVAL_ODB=$(TOP_RESULTS)/6_final.odb ARRIVAL_SDC=constraints/esraj_epd/$$mode.sdc \
+	  LAYER_RC_CORNER=$$corner ARRIVAL_LIBS="$$libs" ARRIVAL_ODB=$(TOP_RESULTS)/6_final.odb ARRIVAL_SDC=$(TOP_SDC_DIR)/$$mode.sdc \
 	  ARRIVAL_SPEF=$(TOP_FINAL)/esraj_epd_$$corner.spef PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(TOP_THREADS) \
 	    $(call layout_script,flow/clock_arrivals_top.tcl,$(TOP_FINAL)/clocks/$${mode}_$$corner.log); \
 	  echo "$$mode $$corner"; grep -E '^(ARRIVAL|POINT|PARTITION)' $(TOP_FINAL)/clocks/$${mode}_$$corner.log; \

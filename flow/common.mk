@@ -1,5 +1,6 @@
 # SETTINGS SHARED BY BOTH LEVELS
-# PROJECT_ROOT, FLOW_BUILD and NUM_CORES come from the project Makefile.
+# PROJECT_ROOT, FLOW_BUILD, NUM_CORES and GRADE come from the project Makefile.
+GRADE_SUFFIX = $(if $(filter-out 133,$(GRADE)),_$(GRADE))
 export PLATFORM        = ihp-sg13g2
 export FLOW_DIR        = $(PROJECT_ROOT)/flow
 export SRAM_DIR        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

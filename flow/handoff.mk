@@ -52,7 +52,7 @@ $(QUAD_ABSTRACT)/epd_quad_typ.lib: $(QUAD_ABSTRACT)/routed.done
 # that it finds at each corner in place of the helper.
 # $(call arrival_session,LEVEL,MODE,CORNER,ODB,SPEF,LIBS)
 arrival_session = ARRIVAL_CORNER=$(3) ARRIVAL_LIBS="$(6)" ARRIVAL_ODB=$(4) ARRIVAL_SPEF=$(5) \
-                  ARRIVAL_SDC=constraints/$(1)/$(2).sdc ARRIVAL_FILE=$(HANDOFF_WORK)/arrivals/$(1)/$(2)_$(3).txt \
+                  ARRIVAL_SDC=constraints/$(1)$(GRADE_SUFFIX)/$(2).sdc ARRIVAL_FILE=$(HANDOFF_WORK)/arrivals/$(1)/$(2)_$(3).txt \
                   $(call layout_script,flow/handoff_arrivals.tcl,$(HANDOFF_WORK)/arrivals/$(1)/$(2)_$(3).log);
 
 # $(call handoff_sdc,LEVEL,ODB,FINAL_DIR,LIBS_FUNCTION)
@@ -61,7 +61,7 @@ define handoff_sdc
 	mkdir -p $(HANDOFF_WORK)/arrivals/$(1)
 	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call arrival_session,$(1),$(mode),$(corner),$(2),$(3)/$(1)_$(corner).spef,$(call $(4),$(corner)))))
-	$(PYTHON) flow/handoff_sdc.py constraints/$(1)/func.sdc constraints/$(1)/shift.sdc --out $(HANDOFF)/sdc/$(1) \
+	$(PYTHON) flow/handoff_sdc.py constraints/$(1)$(GRADE_SUFFIX)/func.sdc constraints/$(1)$(GRADE_SUFFIX)/shift.sdc --out $(HANDOFF)/sdc/$(1) \
 	  --helper mean_arrival.tcl --arrivals $(HANDOFF_WORK)/arrivals/$(1)/*.txt --corners $(HANDOFF_CORNERS) \
 	  --external /opt/signoff/sdc.tcl=mean_arrival.tcl
 endef
@@ -84,7 +84,7 @@ $(HANDOFF)/sdc/%/shift.sdc: $(HANDOFF)/sdc/%/func.sdc
 MODEL_SDC := $(HANDOFF_WORK)/model_sdc/func.sdc
 $(MODEL_SDC): $(TOP_CONSTRAINTS) flow/handoff_sdc.py
 	rm -rf $(dir $@)
-	$(PYTHON) flow/handoff_sdc.py constraints/esraj_epd/func.sdc --out $(dir $@) --drop set_driving_cell \
+	$(PYTHON) flow/handoff_sdc.py $(TOP_SDC_DIR)/func.sdc --out $(dir $@) --drop set_driving_cell \
 	  --external /opt/signoff/sdc.tcl=keep
 
 HANDOFF_MODELS = $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/views/esraj_epd_%.lib)

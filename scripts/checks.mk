@@ -54,7 +54,7 @@ checks: flat-timing clock-report hold-buffers reset-x reset-x-netlist scan-shift
 # FLAT SESSIONS
 # $(call flat_sessions,SCRIPT,DIR,PROPAGATED[,SDC_DIR]) runs SCRIPT once for
 # each mode and corner on both levels read as one design, with the modes'
-# constraints from SDC_DIR (default constraints/esraj_epd), and fails after
+# constraints from SDC_DIR (default the top's own), and fails after
 # the last session if any of them failed.
 define flat_sessions
 	mkdir -p $(2)
@@ -63,7 +63,7 @@ define flat_sessions
 	  ( FLAT_TOP=esraj_epd FLAT_PARTITIONS="$(PARTITIONS)" FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	    FLAT_PARTITION_NETLIST=$(CHECK_QUAD_NETLIST) FLAT_TOP_SPEF=$(subst %corner%,$$corner,$(CHECK_TOP_SPEF)) \
 	    FLAT_PARTITION_SPEF=$(subst %corner%,$$corner,$(CHECK_QUAD_SPEF)) FLAT_PROPAGATED=$(3) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	    FLAT_SDC=$(or $(4),constraints/esraj_epd)/$$mode.sdc FLAT_LIBS="$$libs" CLOCK_ARRIVALS=$(2)/$${mode}_$$corner.txt \
+	    FLAT_SDC=$(or $(4),$(TOP_SDC_DIR))/$$mode.sdc FLAT_LIBS="$$libs" CLOCK_ARRIVALS=$(2)/$${mode}_$$corner.txt \
 	    FLAT_FIGURES=$(2)/figures.txt $(call layout_script,$(1),$(2)/$${mode}_$$corner.log) ) > /dev/null || status=1; \
 	  sed -n 's/^FIGURE //p; /^FLAT-ERROR/p; /^FLAT: /p' $(2)/$${mode}_$$corner.log; \
 	done; done; exit $$status
@@ -84,11 +84,11 @@ define flat_references
 	  FLAT_TOP=esraj_epd FLAT_PARTITIONS="$(PARTITIONS)" FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	  FLAT_PARTITION_VIEWS=$(subst %corner%,$$corner,$(CHECK_QUAD_VIEWS)) \
 	  FLAT_TOP_SPEF=$(subst %corner%,$$corner,$(CHECK_TOP_SPEF)) FLAT_PROPAGATED=1 FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	  FLAT_SDC=constraints/esraj_epd/$$mode.sdc FLAT_LIBS="$$libs" FLAT_REFERENCES=$(1)/references/$${mode}_$$corner.txt \
+	  FLAT_SDC=$(TOP_SDC_DIR)/$$mode.sdc FLAT_LIBS="$$libs" FLAT_REFERENCES=$(1)/references/$${mode}_$$corner.txt \
 	    $(call layout_script,scripts/flat_timing.tcl,$(1)/references/$${mode}_$$corner.log); \
 	  sed -n '/^FLAT-ERROR/p; s/^FLAT: /FLAT: '$$mode' '$$corner' /p' $(1)/references/$${mode}_$$corner.log; \
 	done; done
-	$(PYTHON) flow/handoff_sdc.py constraints/esraj_epd/func.sdc constraints/esraj_epd/shift.sdc --out $(1)/sdc \
+	$(PYTHON) flow/handoff_sdc.py $(TOP_SDC_DIR)/func.sdc $(TOP_SDC_DIR)/shift.sdc --out $(1)/sdc \
 	  --helper mean_arrival.tcl --arrivals $(1)/references/*.txt --corners slow fast \
 	  --external /opt/signoff/sdc.tcl=mean_arrival.tcl
 endef
@@ -171,9 +171,9 @@ hold-analysis-run:
 # Inputs are held at 0 and every flop and memory word starts unknown. Scan is
 # off, so test_mode and scan_en stay at 0 with the other inputs.
 CONTROL_OUTPUTS   = valid|ready|ack
-reset_x_quad      = $(PYTHON) scripts/reset_x_check.py --top epd_quad --clock vclk=7.5 --reset rst_n srst_n \
+reset_x_quad      = $(PYTHON) scripts/reset_x_check.py --top epd_quad --clock vclk=$(VCLK_PERIOD) --reset rst_n srst_n \
                     --watch '$(CONTROL_OUTPUTS)' --simulator $(FOUR_STATE_SIM)
-reset_x_top       = $(PYTHON) scripts/reset_x_check.py --top esraj_epd --clock vclk=7.5 mclk=8.0 \
+reset_x_top       = $(PYTHON) scripts/reset_x_check.py --top esraj_epd --clock vclk=$(VCLK_PERIOD) mclk=8.0 \
                     --reset rst_vclk_n rst_aclk_n rst_mclk_n --watch '$(CONTROL_OUTPUTS)' --simulator $(FOUR_STATE_SIM)
 
 reset-x: reset-x-quad reset-x-top
@@ -285,7 +285,7 @@ $(CHECKS)/liberty/%.txt: $(TOP_FINAL)/esraj_epd.v $(TOP_FINAL)/esraj_epd_%.spef 
                          $(TOP_CONSTRAINTS) scripts/liberty_check.tcl
 	mkdir -p $(dir $@)
 	CHECK_CORNER=$* CHECK_LIBS="$(call top_corner_libs,$*)" CHECK_TOP=esraj_epd CHECK_NETLIST=$< \
-	CHECK_SPEF=$(TOP_FINAL)/esraj_epd_$*.spef CHECK_SDC=constraints/esraj_epd/func.sdc CHECK_REPORT=$@.tmp \
+	CHECK_SPEF=$(TOP_FINAL)/esraj_epd_$*.spef CHECK_SDC=$(TOP_SDC_DIR)/func.sdc CHECK_REPORT=$@.tmp \
 	  $(call layout_script,scripts/liberty_check.tcl,$(dir $@)$*.log)
 	mv $@.tmp $@
 

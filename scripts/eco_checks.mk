@@ -370,7 +370,7 @@ selftest-$(1)-equivalence-run:
 selftest-$(1)-crossing: $(call eco_paths_inputs,$(1)) $(EXPECT_FAILURE)
 	rm -rf $(call eco_selftest_dir,$(1))/crossing
 	mkdir -p $(call eco_selftest_dir,$(1))/crossing/constraints/esraj_epd
-	cp constraints/environment.sdc $(call eco_selftest_dir,$(1))/crossing/constraints/
+	cp constraints/environment.sdc constraints/grade_133.sdc $(call eco_selftest_dir,$(1))/crossing/constraints/
 	cp constraints/esraj_epd/*.sdc $(call eco_selftest_dir,$(1))/crossing/constraints/esraj_epd/
 	echo '$$(ECO_CROSSING_CUT)' >> $(call eco_selftest_dir,$(1))/crossing/constraints/esraj_epd/func.sdc
 	$$(call changed,constraints/esraj_epd/func.sdc,$(call eco_selftest_dir,$(1))/crossing/constraints/esraj_epd/func.sdc)

@@ -206,6 +206,7 @@ selftest-handoff-sdc: $(QUAD_CONSTRAINTS) flow/handoff_sdc.py $(EXPECT_FAILURE)
 	rm -rf $(SELFTEST)/handoff_sdc
 	mkdir -p $(SELFTEST)/handoff_sdc/constraints/epd_quad
 	cp constraints/epd_quad/*.sdc $(SELFTEST)/handoff_sdc/constraints/epd_quad/
+	cp constraints/grade_133.sdc $(SELFTEST)/handoff_sdc/constraints/
 	sed 's|^source /opt/signoff/sdc.tcl$$|source /opt/elsewhere/sdc.tcl|' constraints/environment.sdc \
 	  > $(SELFTEST)/handoff_sdc/constraints/environment.sdc
 	$(call changed,constraints/environment.sdc,$(SELFTEST)/handoff_sdc/constraints/environment.sdc)

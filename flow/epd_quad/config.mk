@@ -45,7 +45,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
                   -distance_between_buffers 160 $(PNR_CTS_BOUNDS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(FLOW_DIR)/post_cts.tcl
-export CLOCK_TREE_SDC    = $(PROJECT_ROOT)/constraints/epd_quad/flow.sdc
+export CLOCK_TREE_SDC    = $(PROJECT_ROOT)/constraints/epd_quad$(GRADE_SUFFIX)/flow.sdc
 export HOLD_SLACK_MARGIN = 0.05
 export MEMORY_CLOCK_PINS = u_mem*/u_macro/A_CLK u_mem*/u_macro/B_CLK
 export MEMORY_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_2

@@ -42,7 +42,7 @@ export CTS_NO_TREE_BALANCE    = 1
 export CTS_ARGS               = -sink_clustering_size 8 -apply_ndr none $(PNR_CTS_BOUNDS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts_top.tcl
-export TOP_FLOW_SDC           = $(PROJECT_ROOT)/constraints/esraj_epd/flow.sdc
+export TOP_FLOW_SDC           = $(PROJECT_ROOT)/constraints/esraj_epd$(GRADE_SUFFIX)/flow.sdc
 # Hold keeps 50 ps in hand: with 100 ps the tree and global-route repairs
 # added 1,745 hold buffers, 10.2 % of the cell area.
 export HOLD_SLACK_MARGIN      = 0.05

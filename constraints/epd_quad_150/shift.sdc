@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] .. grade_150.sdc]
+source [file join [file dirname [info script]] .. epd_quad shift_mode.sdc]
