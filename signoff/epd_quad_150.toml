@@ -1,0 +1,93 @@
+# The 150 MHz grade of the partition, built by make GRADE=150 from release
+# 1.2's RTL and tested by release 1.2's bench.
+include = "signoff/epd_quad_150.limits.toml"
+design = "designs/epd_quad_150.json"
+
+[vars]
+quad = "build/grade-150/flow/epd_quad"
+
+[files]
+synth = "$quad/synth/netlist.v"
+def = "$quad/final/epd_quad.def"
+gds = "$quad/final/epd_quad.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/epd_quad_150/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/epd_quad_150/shift.sdc"]
+
+# PORT BUDGETS (against the mean vclk arrival inside the partition)
+[[timing.port]]
+name = ["in_valid", "in_code", "in_level", "in_tset"]
+modes = ["func"]
+input_ns = [-0.2, 2.22]
+
+[[timing.port]]
+name = ["lane_en", "meas_en", "meas_lane"]
+modes = ["func"]
+input_ns = [-0.2, 3.56]
+
+[[timing.port]]
+name = ["tap_req", "tap_we", "tap_lane", "tap_addr", "tap_wdata"]
+modes = ["func"]
+input_ns = [-0.2, 2.22]
+
+[[timing.port]]
+name = ["rst_n", "srst_n"]
+modes = ["func"]
+input_ns = [-0.2, 2.67]
+
+[[timing.port]]
+name = ["out_valid", "out_code", "out_level"]
+modes = ["func"]
+output_ns = [-0.3, 2.22]
+
+[[timing.port]]
+name = ["tap_rdata", "tap_ack", "hist_valid", "hist_data"]
+modes = ["func"]
+output_ns = [-0.3, 2.67]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_ns = [-0.2, 10.0]
+output_ns = [-0.3, 10.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.2, 10.0]
+output_ns = [-0.3, 10.0]
+
+[[timing.port]]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The partition is tested inside the top's bench, whose record memory needs its model
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# POWER
+[power]
+workload = "test=workload"
+mode = "func"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis, and the RTL ties the scan outputs low"
+
+# DECKS
+# The kit's extra rules run here too, although a release leaves them out above
+# 10,000 cells, because the top reads the partition as a black box.
+[decks]
+extra_rules = true
