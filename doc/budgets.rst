@@ -149,3 +149,238 @@ In shift mode the top sends sclk into the partition's vclk port, and the three c
 multiplexers to the same limits as in functional mode. The minimums are therefore the functional ones. The maximum is
 10 ns, half of the sclk period, on every partition port. At the top the tester drives and samples every data port,
 scan ports included, with 0 to 10 ns against sclk.
+
+Speed grade 150
+===============
+
+The 150 MHz grade runs vclk at 6.667 ns with release 1.2's logic, so every path keeps its work and loses 0.833 ns of
+cycle. Setup uncertainty falls with the period to 0.200 ns on vclk and 0.400 ns on aclk, and hold uncertainty stays
+at 0.05 ns. A path of the released layouts that had less than 0.808 ns of setup slack at 7.5 ns therefore fails at
+6.667 ns unless the grade's own layout shortens it.
+
+The figures below come from two sources. Cell and memory delays are read from the kit's slow Liberty
+(sg13g2_stdcell_slow_1p08V_125C and RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C) with the 5% derates. Path
+figures come from release 1.2's sign-off layouts and their slow-corner parasitics (the partition, and the top after
+its second ECO with the partitions read through their timing views), timed again at 6.667 ns with the grade's clocks
+and budgets. They show where the released placement stands at the new period. The grade's own layouts will give their
+figures in the run records, and no figure here stands for them.
+
+Lane recursion
+--------------
+
+The loop from ``last`` through the width, the t0 product and the clamp spans two cycles (*Esraj-EPD specification*,
+Pipeline and latency). Loop stage A computes x and w0 from ``last`` into ``history1``. Loop stage B multiplies w0 by t0,
+adds the product of t1 and h1 and the partial sum, shifts, clamps and writes ``last``. Each stage is a single-cycle
+path, so each must fit one period by itself. Two cycles give 13.33 ns, less 0.40 ns of uncertainty.
+
+.. list-table:: Worst paths of the loop stages, released partition at 6.667 ns, slow corner
+   :header-rows: 1
+
+   * - path
+     - clock to output
+     - logic and wire
+     - setup
+     - slack
+   * - stage A: ``last_code`` to ``history1`` (x, w0)
+     - 0.49 ns
+     - 3.53 ns
+     - 0.36 ns
+     - +2.058 ns
+   * - stage A: ``history1`` to ``stage8_product1`` (t1*h1)
+     - 0.49 ns
+     - 5.51 ns
+     - 0.33 ns
+     - +0.102 ns
+   * - stage B: ``history1`` to ``last_code`` (t0*w0, sum, clamp)
+     - 0.46 ns
+     - 5.66 ns
+     - 0.33 ns
+     - +0.001 ns
+   * - stage B: ``history1`` to ``out_code`` (lane output register)
+     -
+     -
+     -
+     - +0.016 ns
+
+The loop's logic is 3.53 + 5.66 = 9.2 ns, and with clock to output and setup it takes 10.8 ns of the 12.9 ns that
+two cycles leave. The loop as a whole has about 2 ns to spare, and all of it lies in stage A. Stage B has none. Its
+path runs through 36 cells (the 10 by 9 bit product, a three-input sum of 21 bits and the clamp compare), and the
+released placement meets 6.667 ns with 1 ps. The products of stage 6 (t2*h2 and t3*h3) keep +0.205 ns.
+
+Stage B is therefore the first target of the grade's synthesis and placement, which now see 6.667 ns on it. Useful
+skew can move only a little of stage A's spare into stage B, because every register stays within 0.2 ns of its
+partition's mean arrival (*Clock arrival*). A later clock on ``last_code`` and ``out_code`` of up to 0.2 ns would
+give stage B that much and take it from stage A, which can spare it.
+
+Tap memories
+------------
+
+The post-tree hook puts two buffers in front of each tap memory's clock pin, so that the memory is clocked at the
+flops' target and its inputs can be padded for hold. In the released partition the pin lies 0.24 ns behind the leaf
+buffer that feeds it and 0.20 ns behind the register that takes the word beside the macro. The memory's clock to
+output is 5.30 ns in the slow Liberty at the clock slew and load in use (5.15 to 5.57 ns over its table), and 5.56 ns
+with the derate, on either port.
+
+.. list-table:: Tap memory read at 6.667 ns, worst path of the released partition (``u_mem0``, A_DOUT[29])
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - period less uncertainty
+     - 6.467
+   * - clock pin later than the capture register
+     - -0.196
+   * - clock to output, derated
+     - -5.563
+   * - wire buffer (103 fF) and the collision multiplexer
+     - -0.656
+   * - setup of the scan flop
+     - -0.315
+   * - clock reconvergence credit
+     - +0.127
+   * - slack
+     - -0.135
+
+Port A fails by 0.135 ns and port B (``b_rdata``, no multiplexer but 0.46 ns of setup) by 0.066 ns. In all 32
+``a_rdata`` and 4 ``b_rdata`` bits of the four memories lie below zero, and they are the partition's only failing
+paths at 6.667 ns. The read fits only if the grade's layout wins back at least that much
+from the items it controls: the register must stand at the macro's output pins, so that the buffer on 103 fF goes,
+and the memory's clock pin should be no later than its capture register. Because the inputs are padded for hold at
+the memory, a clock pin 0.2 ns earlier costs hold buffers on the address and data pins (B_DIN hold is 0.98 ns at the
+slow corner), and the hold buffer share of 10% must still be met. The macro's minimum clock pulse width of 0.4 ns is
+far below the 3.33 ns high phase.
+
+Pattern in and edges out
+------------------------
+
+The grade's top ports keep the 133.33 MHz shares of the cycle: pattern inputs 0.3 ns minimum and 3.02 ns maximum,
+corrected edges 2.31 ns maximum with 0.2 ns hold (minimum -0.2 ns).
+
+Both have room on the top side. In the released top at 6.667 ns a pattern input reaches its register through 1.72
+ns of buffers and keeps +1.018 ns, and an edge output leaves its register through a hold buffer of 1.04 ns and keeps
++2.152 ns. Hold at these ports does not change, because the minimums are those of release 1.0.
+
+The partition side of the same paths is the lane input and lane output budget. The lane inputs carry the pattern
+stage's accept decision, and that decision uses the lane enables, which come from the AXI registers in the north
+band on aclk. The table of *Maximum delays* allowed 1.7 ns on the top side for the pattern register, the rule check
+and a short wire. With the lane enable the top side is 0.8 ns of launch and clock to output, 1.3 ns of wire from the
+north band and 0.5 ns of rule check, 2.6 ns. The released top takes 2.58 to 2.71 ns after its mean arrival to
+``in_valid`` of each partition, so 2.22 ns leaves it 0.4 to 0.5 ns short. The partition side is generous: the
+released partition takes 2.73 ns from ``in_valid`` to its registers, so at 2.22 ns it would keep 1.52 ns.
+
+We therefore budget 2.7 ns for the lane inputs, not 2.22 ns. The partition side is then 3.57 ns against the 2.73 ns
+that the released placement uses. The lane outputs need no such move: the top side, from the partition pin to the
+output register, takes 0.84 to 0.92 ns, and the partition 1.99 ns of its 4.05 ns.
+
+aclk and vclk at 2:1
+--------------------
+
+aclk is every second vclk pulse, so its period is 13.333 ns and it is high for 3.333 ns, half a vclk period. Its
+edges fall on every second vclk edge, and paths between the two clocks are single-cycle paths timed from one rising
+edge to the next rising edge of the other clock, 6.667 ns in either direction. A vclk to aclk path carries aclk's setup
+uncertainty of 0.400 ns, which is 6% of its 6.667 ns, and an aclk to vclk path carries vclk's 0.200 ns. Hold is
+checked at the shared edge and does not change with the period.
+
+In the released top at 6.667 ns the worst vclk to aclk path (LMS tap state into the register block's tap word)
+keeps +2.566 ns. The worst aclk to vclk path keeps +0.074 ns: ``lms_en`` reaches the LMS engine's step copy through 6.0
+ns, 0.78 ns of it in a hold delay cell. The lane enables into the partitions are aclk to vclk paths as well (above).
+The AXI ports keep half the aclk period, 6.667 ns, and the worst AXI input path keeps +1.337 ns.
+
+Hold
+----
+
+Hold is checked at the launching edge, so a shorter period does not ease it. The minimum delays stay those of
+release 1.0 (-0.2 ns on partition inputs, -0.3 ns on partition outputs, 0.3 ns on pattern inputs, -0.2 ns on edge
+outputs, 0 ns on capture and AXI), and so does each level's hold padding. The released partition keeps +0.059 ns at
+the fast corner, unchanged by the period. The grade's layouts pad for hold as the releases did. The fast-corner
+figures can only come from those layouts.
+
+Partition ports
+---------------
+
+The grade's budgets start from the release values scaled by 6.667 / 7.5. The minimums stay, because the hold window
+does not shrink. The partition side is the period less the maximum, the setup uncertainty (0.200 ns) and 0.2 ns of
+early or late clocking, as in *Maximum delays*. The last two columns give the released partition's own use of its side
+and the top side that the released top takes at the worst partition (after its mean arrival, from the top's timing at
+6.667 ns through the partitions' views).
+
+.. list-table:: Partition port budgets, 150 MHz grade
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - min (ns)
+     - max (ns)
+     - partition side
+     - released partition uses
+     - released top uses
+   * - ``in_valid``, ``in_code``, ``in_level``, ``in_tset``
+     - in
+     - -0.2
+     - 2.7
+     - 3.57 ns
+     - 2.73 ns
+     - 2.71 ns
+   * - ``lane_en``, ``meas_en``, ``meas_lane``
+     - in
+     - -0.2
+     - 3.56
+     - 2.71 ns
+     - 2.53 ns
+     - 3.81 ns
+   * - ``tap_req``, ``tap_we``, ``tap_lane``, ``tap_addr``, ``tap_wdata``
+     - in
+     - -0.2
+     - 2.22
+     - 4.05 ns
+     - 3.91 ns
+     - 2.86 ns
+   * - ``rst_n``, ``srst_n``
+     - in
+     - -0.2
+     - 2.67
+     - 3.60 ns
+     - 3.18 ns
+     - not measured
+   * - ``out_valid``, ``out_code``, ``out_level``
+     - out
+     - -0.3
+     - 2.22
+     - 4.05 ns
+     - 1.99 ns
+     - 0.92 ns
+   * - ``tap_rdata``, ``tap_ack``, ``hist_valid``, ``hist_data``
+     - out
+     - -0.3
+     - 2.67
+     - 3.60 ns
+     - 3.46 ns
+     - 4.19 ns
+
+The partition's use is the period less the uncertainty, the maximum and the slack of its sign-off at 7.5 ns, so it
+counts its own early or late clocking. The reset row includes the recovery time.
+
+Only the lane inputs move from the scaled figure. Three groups do not fit on the released layouts whatever the split,
+because the two sides and the uncertainty together exceed 6.667 ns:
+
+* Tap port inputs: 2.86 + 3.91 + 0.20 = 6.97 ns. Through the partition views the top's worst path (``tap_addr`` from
+  the LMS engine into ``u_quad3``) fails by 0.475 ns. The partition side runs to the memory's port B and to the
+  collision register beside it.
+* Read data and history outputs: the top takes up to 4.19 ns for ``tap_ack`` and ``tap_rdata`` and 4.15 ns for
+  ``hist_data``, the wire from the partitions' north edge to the LMS engine and the record control. ``hist_data``
+  of ``u_quad0`` into the record's holding register fails by 0.444 ns through the views.
+* Lane control inputs: 3.81 + 2.53 + 0.20 = 6.54 ns leaves 0.13 ns. ``meas_lane`` into ``u_quad3`` fails by 0.144 ns
+  through the views.
+
+All three run between the north band and the partitions' north edges, up to 1.4 mm, so their scaled budgets hold only
+if the grade's top shortens that wire by buffering or placement.
+
+Top internal paths
+------------------
+
+The same retiming of the released top finds 188 endpoints below zero at 6.667 ns. 110 are the record memory's read
+into its data registers (worst -0.547 ns), 45 lie in the LMS engine (worst -0.733 ns, on the skip count, with the
+applied count, the update's sums and products and the used error), and the rest are the boundary paths above (tap port, lane control and the history
+holding register) and the record control's measurement count. The record memory's clock to output is 5.47 ns with the derate and its clock pin is 0.54 ns later than
+the capture register, so its read has the same shape as the tap memories'. These paths are not port budgets, but the
+grade's top layout must close them.

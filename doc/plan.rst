@@ -602,6 +602,8 @@ as vclk, so that paths between the two need no hold padding. ``aclk_out`` is bra
 arrival at the port lies within 0.3 ns of the mean arrival at the AXI registers at both corners, and the AXI budgets
 hold for a master clocked by aclk_out within that offset.
 
+The 150 MHz grade runs the same clocks at its own periods (*Speed grade 150*).
+
 Module-level clock gates: one per lane, with the rule given under *Lane clock*, and one for the LMS datapath, open
 while lms_en is 1 or a frame is in flight. Their test enable is scan_en.
 
@@ -716,6 +718,7 @@ Budgets
   Timing carries 5% OCV derates, scan flops and clock gates.
 * Partition ports have minimum and maximum delay budgets, derived in *Port budgets*, so that each partition pads its
   own side of a boundary path for hold.
+* The 150 MHz grade keeps every target above at its own periods (*Speed grade 150*).
 
 RTL freeze
 ==========
@@ -760,3 +763,101 @@ also differs in the decoding of 0x003C (*Release 1.1*).
 The change lies in ``epd_lms`` alone. It is kept as a second patch, applied after release 1.1's, and built as an ECO
 on the routed top of release 1.1. The partitions, their layouts and both outlines stay those of release 1.0, and the
 cells of release 1.1 stay where they are.
+
+Speed grade 150
+===============
+
+The tester family needs a grade for a minimum vector period of 6.667 ns, with vclk at 150 MHz. The grade has exactly
+release 1.2's function, with the same outputs in the same cycles and a latency of 10 on every pin. It keeps the outline,
+the pins and the pin order, so that it replaces the 133.33 MHz block in the pin ASIC as it stands. Both levels are laid
+out anew and signed off as ``epd_quad_150`` and ``esraj_epd_150``. Releases 1.0, 1.1 and 1.2 stay as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+   * - vclk
+     - 6.667 ns
+     - 0.200 ns
+   * - aclk (vclk / 2, high for 3.333 ns)
+     - 13.333 ns
+     - 0.400 ns
+   * - mclk
+     - 8.0 ns
+     - 0.240 ns
+   * - sclk
+     - 20.0 ns
+     - 0.600 ns
+
+Hold uncertainty is 50 ps on every clock. The ports keep the 133.33 MHz grade's shares of the cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - min (ns)
+     - max (ns)
+   * - ``pat_*``
+     - vclk
+     - 0.3
+     - 3.02
+   * - ``edge_*``
+     - vclk
+     - -0.2
+     - 2.31
+   * - ``cap_*``
+     - mclk
+     - 0.0
+     - 3.6
+   * - AXI4-Lite inputs and outputs
+     - aclk
+     - 0.0
+     - 6.667
+   * - every data and scan port, shift mode
+     - sclk
+     - 0.0
+     - 10.0
+
+The partition port budgets for the grade are derived in *Port budgets*, Speed grade 150. They are the release values
+scaled to the same share of the cycle, with the minimums unchanged because hold does not ease with the period, except
+the lane inputs, which get 2.7 ns so that the top can carry the lane enables from the north band.
+
+Every other target is that of release 1.0, none relaxed. Setup and hold are met at the slow and fast corners in both
+modes, at both levels and flat. Clock skew is at most 0.6 ns per domain flat, vclk insertion at most 5.1 ns, and hold
+buffers under 10% of standard-cell area at each level. The IR shares are 1.0% and 2.0%. Latency is 10 on every pin,
+with 8,000 edges per 1,000 cycles and one capture record every 6 cycles. Partitions are placed at 52% and the plain
+channels are at most 25 um. Cell ceilings, routing layers and outline goals are those of the 133.33 MHz levels.
+
+Constraints and flow
+--------------------
+
+The grade changes figures, not constraint bodies. ``constraints/grade_133.sdc`` and ``constraints/grade_150.sdc`` set
+the periods (``vclk_period``, ``mclk_period``, ``sclk_period``), the hold uncertainty and the port budgets as
+{min max} pairs: ``pattern_in``, ``edges_out`` and ``capture_in`` at the top, and ``lane_in``, ``control_in``,
+``tap_in``, ``reset_in``, ``lane_out`` and ``read_out`` on the partition. Each level's constraints derive the rest:
+
+* setup uncertainty is 3% of each period,
+* aclk is generated at twice the vclk period,
+* the AXI4-Lite budgets are half the aclk period and the scan port budgets half the sclk period,
+* the reset and mclk crossing maximum delays are one vclk period.
+
+The mode files of each level (``constraints/epd_quad/`` and ``constraints/esraj_epd/``) read ``grade_133.sdc``. Those
+of the grade (``constraints/epd_quad_150/`` and ``constraints/esraj_epd_150/``) read ``grade_150.sdc`` and the same
+bodies, so the two grades' constraints differ only in those values.
+
+``make GRADE=150 <target>`` builds the grade in ``build/grade-150``. Its RTL is a copy of ``rtl/`` with release 1.1's
+and release 1.2's patches applied, and it takes the grade's constraints. Flow settings that the grade changes sit in
+``ifeq ($(GRADE),150)`` blocks of ``flow/epd_quad/config.mk`` and ``flow/esraj_epd/config.mk``, so the released
+builds do not change. Sign-off reads ``signoff/epd_quad_150.toml`` and ``signoff/esraj_epd_150.toml``, which include
+the locked ``signoff/*_150.limits.toml``.
+
+Timing at 6.667 ns
+------------------
+
+Every path loses 0.833 ns of cycle and gains 0.025 ns of uncertainty. Retimed at 6.667 ns, release 1.2's layouts fail
+on the tap and record memory reads, in the LMS engine and on the north-edge boundary paths, and the lane loop's
+stage B meets the period with 1 ps (*Port budgets*, Speed grade 150). The grade's layouts must close these paths, and
+their figures will be recorded in the runs.
