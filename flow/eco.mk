@@ -78,6 +78,28 @@ BENCH_PATCHES_1.1 = $(ECO_TB_PATCHES)
 # patches, or the missing patches themselves, which then stop make by name.
 patched_stamp = $(or $(filter-out $(wildcard $(3)),$(3)),$(call stamp,$(1),$(2) $(3)))
 
+# $(call eco_session,PREFIX,PATCH) sets the stage script's inputs
+eco_session = ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
+              ECO_START_ODB=$($(1)_START_ODB) ECO_SDC=$($(1)_START_SDC) ECO_PATCH=$(2) \
+              ECO_CHAINS_IN=$($(1)_START_CHAINS) ECO_PREFIX=$($(1)_NAME) $($(1)_SETTINGS) \
+              MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=Metal5
+
+# $(call eco_patched_netlist,PREFIX,PATCH,NETLIST) writes the start's netlist
+# with PATCH applied, as the stage has it before placement
+define eco_patched_netlist
+	mkdir -p $(dir $(3))
+	rm -f $(3)
+	$(call eco_session,$(1),$(2)) ECO_NETLIST=$(3) $(call layout_script,flow/eco_top.tcl,$(3:.v=.log))
+	test -s $(3)
+endef
+
+# $(call eco_patched_proof,PREFIX,JOB_DIR,NETLIST) proves NETLIST equal to the
+# stage's patched RTL, as the ECO'd top's equivalence check does
+eco_patched_proof = $(call eco_rtl_equivalence,$(2),$($(1)_NAME),$($(1)_NAME),$(3))
+
+# The equivalence checker takes no path through a link
+ECO_FLOW_REAL := $(shell mkdir -p $(FLOW_BUILD) && realpath $(FLOW_BUILD))
+
 # $(call eco_stage,PREFIX)
 define eco_stage
 $(1)_SRC       := $$($(1))/src
@@ -139,6 +161,24 @@ $$($(1))/patch/summary.txt: $$($(1))/patch/patch.tcl
 $$($(1)_NAME)-goals: $$($(1))/patch/summary.txt flow/eco_goals.py
 	@$$(PYTHON) flow/eco_goals.py $$<
 
+# PROOF OF THE PATCHED NETLIST
+# The start's netlist with the patch applied, before anything is placed, is
+# proved equal to the patched RTL with scan held off, the scan outputs
+# removed and the partitions as boxes. The patch's own proofs go register by
+# register and can miss a conflict between registers (a loop, or two cones
+# on one net), so the stage stops here on a difference, an undecided proof or
+# one that cannot run. A proof redone alone does not redo the layout.
+$(1)_PROOF := $$(patsubst $$(FLOW_BUILD)/%,$$(ECO_FLOW_REAL)/%,$$($(1)))/proof
+$$($(1))/patched/esraj_epd.v: $$($(1)_START_ODB) $$($(1)_START_SDC) $$($(1))/patch/patch.tcl $$($(1)_START_CHAINS) \
+                              $$(call stamp,$$($(1)_NAME)-patched,flow/eco.mk flow/eco_top.tcl flow/layer_rc.tcl \
+                                flow/fastroute.tcl $$(TOP_CONSTRAINTS))
+	$$(call eco_patched_netlist,$(1),$$($(1))/patch/patch.tcl,$$@)
+$$($(1)_PROOF)/proved: $$($(1))/patched/esraj_epd.v $$($(1)_SRC)/rtl.applied $$($(1))/synth/netlist.v $$(TOP_LIBS) \
+                       $$(call stamp,$$($(1)_NAME)-proof,tools/eco_equivalence.mk tools/tools.mk scripts/eco_checks.mk \
+                         scripts/remove_ports.py scripts/remove_box_pins.py)
+	$$(call eco_patched_proof,$(1),$$($(1)_PROOF),$$<)
+	touch $$@
+
 # ECO STAGE
 # From the routed top of the release before to a filled database of the
 # stage's flow variant, whose final stage then extracts, writes the netlist
@@ -148,15 +188,13 @@ $$($(1)_RESULTS)/6_1_fill.odb: private FLOW_THREADS = $$(TOP_THREADS)
 $$($(1)_RESULTS)/6_1_fill.odb: $$($(1)_START_ODB) $$($(1)_START_SDC) $$($(1))/patch/patch.tcl $$($(1)_START_CHAINS) \
                                $$(call stamp,$$($(1)_NAME)-route,flow/eco.mk flow/eco_top.tcl flow/flop_limits.tcl \
                                  $$(TOOLS_DIR)/eco_repair.tcl $$(TOOLS_DIR)/eco.mk flow/layer_rc.tcl flow/fastroute.tcl \
-                                 $$(TOP_CONSTRAINTS) $$(RC_RULES_INPUTS))
+                                 $$(TOP_CONSTRAINTS) $$(RC_RULES_INPUTS)) | $$($(1)_PROOF)/proved
 	mkdir -p $$($(1)_RESULTS) $$($(1))/scan
 	$$(write_rc_rules)
-	ECO_SLOW_LIBS="$$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$$(ECO_FAST_LIBS)" \
-	ECO_START_ODB=$$($(1)_START_ODB) ECO_SDC=$$($(1)_START_SDC) ECO_PATCH=$$($(1))/patch/patch.tcl \
-	ECO_CHAINS_IN=$$($(1)_START_CHAINS) ECO_CHAINS_OUT=$$($(1))/scan/esraj_epd.chains ECO_PREFIX=$$($(1)_NAME) \
-	ECO_ODB=$$@ ECO_SDC_OUT=$$($(1)_RESULTS)/6_1_fill.sdc ECO_SPEF=$$($(1))/eco_route.spef ECO_REMOVED=$$($(1))/removed.txt \
-	$$($(1)_SETTINGS) ROUTED_RC_RULES=$$(RC_RULES_MAX) MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=Metal5 \
-	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+	$$(call eco_session,$(1),$$($(1))/patch/patch.tcl) \
+	ECO_CHAINS_OUT=$$($(1))/scan/esraj_epd.chains ECO_ODB=$$@ ECO_SDC_OUT=$$($(1)_RESULTS)/6_1_fill.sdc \
+	ECO_SPEF=$$($(1))/eco_route.spef ECO_REMOVED=$$($(1))/removed.txt \
+	ROUTED_RC_RULES=$$(RC_RULES_MAX) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 	  $$(call layout_script,flow/eco_top.tcl,$$($(1))/eco_route.log)
 
 # FINAL DATABASE, EXTRACTION AND GDS OF THE ECO'D TOP

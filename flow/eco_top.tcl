@@ -330,6 +330,14 @@ dict for {group names} $groups {
   utl::info FLW 1109 "ECO: $group joins chain $chain after $anchor"
 }
 
+# PATCHED NETLIST
+# With ECO_NETLIST set, the session writes the netlist with the patch applied
+# and ends before anything is placed, for the proof that the stage waits on.
+if { [info exists ::env(ECO_NETLIST)] } {
+  write_verilog $::env(ECO_NETLIST)
+  exit
+}
+
 # PLACEMENT OF THE NEW CELLS
 # Each new cell starts at the mean of the placed cells on its nets, in the
 # order of the cones and then back, and the placer legalizes the new cells

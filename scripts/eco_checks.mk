@@ -157,12 +157,12 @@ define box_scan_inputs
 	done
 endef
 
-# $(call eco_rtl_equivalence,JOB_DIR,ECO,RELEASE) proves the ECO'd netlist
-# equal to the RTL of RELEASE, named by its ECO
+# $(call eco_rtl_equivalence,JOB_DIR,ECO,RELEASE[,NETLIST]) proves NETLIST,
+# by default the ECO'd netlist, equal to the RTL of RELEASE, named by its ECO
 define eco_rtl_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(call reference,esraj_epd,$(1)/in/ref.v,$(call release_rtl_files,$(3)),epd_quad,$(TOP_LIBS),scan_out)
-	$(PYTHON) scripts/remove_ports.py $(call eco_final_dir,$(2))/esraj_epd.v $(1)/in/net.v --port scan_out
+	$(PYTHON) scripts/remove_ports.py $(or $(4),$(call eco_final_dir,$(2))/esraj_epd.v) $(1)/in/net.v --port scan_out
 	cp -r $(call release_synth_dir,$(3))/stages $(1)/in/stages
 	$(call box_scan_inputs,$(1)/in/ref.v $(1)/in/ref.v.boxes $(1)/in/net.v $$(grep -l '^ *epd_quad ' $(1)/in/stages/*.v))
 	$(call top_equivalence,$(1),esraj_epd,vclk mclk,$(ECO_EQUIV_CONSTANTS),$(ECO_EQUIV_LIBS),rtl)
@@ -231,6 +231,15 @@ endef
 
 # The register block's ERR_LIMIT taken off the chain file
 ECO_CHAIN_CUT = awk '$$3 !~ /^u_regs\/err_limit\[/ { print $$1, ++at[$$1], $$3, $$4 }'
+
+# The second register whose data pin the patch moves to a new net is moved
+# to the first one's net instead, so that the two cones are joined
+ECO_CONES_JOINED = awk '/^set eco_register_pins/ { pins = 1 } \
+                        pins && $$2 == "D" && match($$0, /[{]new [^}]*[}]$$/) { \
+                          if (net == "") net = substr($$0, RSTART); \
+                          else if (!planted++) { sub(/[{]new [^}]*[}]$$/, net); print "planted:" $$0 > "/dev/stderr" } } \
+                        { print }'
+ECO_SELFTEST_REAL := $(shell mkdir -p $(SELFTEST) && realpath $(SELFTEST))
 
 # False path that cuts ERR_LIMIT from the LMS engine
 ECO_CROSSING_CUT = set_false_path -from [get_cells {$(ECO_CROSSING_FROM)}] -to [get_cells {$(ECO_CROSSING_TO)}]
@@ -321,9 +330,10 @@ $(1)-crossing: $(call eco_paths_inputs,$(1))
 # SELF-TESTS
 .PHONY: selftest-$(1) selftest-$(1)-hold-buffers selftest-$(1)-hold-analysis selftest-$(1)-scan-chains \
         selftest-$(1)-equivalence selftest-$(1)-crossing selftest-$(1)-hold-analysis-run \
-        selftest-$(1)-equivalence-run selftest-$(1)-crossing-run
+        selftest-$(1)-equivalence-run selftest-$(1)-crossing-run selftest-$(1)-patch-proof \
+        selftest-$(1)-patch-proof-run
 selftest-$(1): selftest-$(1)-hold-buffers selftest-$(1)-scan-chains selftest-$(1)-equivalence selftest-$(1)-crossing \
-               selftest-$(1)-hold-analysis
+               selftest-$(1)-hold-analysis selftest-$(1)-patch-proof
 
 # HOLD BUFFERS: the lists of removed cells without their hold buffers
 selftest-$(1)-hold-buffers: $(call eco_final_dir,$(1))/esraj_epd.def $(call eco_chain_files,$(1),removed.txt) \
@@ -365,6 +375,23 @@ selftest-$(1)-equivalence: $(call eco_equiv_inputs,$(1)) $(call release_rtl_mark
 	  { echo "SELFTEST $(1)-equivalence: FAIL: the proof failed without finding a difference"; exit 1; }
 selftest-$(1)-equivalence-run:
 	$$(call eco_rtl_equivalence,$(call eco_selftest_dir,$(1))/equivalence/rtl,$(1),$(call eco_before,$(1)))
+
+# PATCH PROOF: two registers' cones joined on one net in a copy of the
+# patch, which the stage's own netlist session and proof must refute
+selftest-$(1)-patch-proof: $(call eco_build_dir,$(1))/patched/esraj_epd.v $(call release_rtl_mark,$(1)) \
+                           $(call release_synth_dir,$(1))/netlist.v $(EXPECT_FAILURE)
+	rm -rf $(call eco_selftest_dir,$(1))/patch_proof
+	mkdir -p $(call eco_selftest_dir,$(1))/patch_proof
+	$$(ECO_CONES_JOINED) $(call eco_build_dir,$(1))/patch/patch.tcl > $(call eco_selftest_dir,$(1))/patch_proof/patch.tcl
+	$$(call changed,$(call eco_build_dir,$(1))/patch/patch.tcl,$(call eco_selftest_dir,$(1))/patch_proof/patch.tcl)
+	$$(EXPECT_FAILURE) $(1)-patch-proof $(call eco_selftest_dir,$(1))/patch_proof/check.log \
+	  $$(MAKE) -s --no-print-directory selftest-$(1)-patch-proof-run
+	@grep -qF '$$(EQUIV_REFUTED)' $(call eco_selftest_dir,$(1))/patch_proof/check.log || \
+	  { echo "SELFTEST $(1)-patch-proof: FAIL: the proof failed without finding a difference"; exit 1; }
+selftest-$(1)-patch-proof-run: private PLANTED = $(call eco_selftest_dir,$(1))/patch_proof
+selftest-$(1)-patch-proof-run:
+	$$(call eco_patched_netlist,$(ECO_PREFIX_$(1)),$$(PLANTED)/patch.tcl,$$(PLANTED)/netlist/esraj_epd.v)
+	$$(call eco_patched_proof,$(ECO_PREFIX_$(1)),$(ECO_SELFTEST_REAL)/$(1)/patch_proof/proof,$$(PLANTED)/netlist/esraj_epd.v)
 
 # CROSSING: ERR_LIMIT cut from the LMS engine by a false path
 selftest-$(1)-crossing: $(call eco_paths_inputs,$(1)) $(EXPECT_FAILURE)
