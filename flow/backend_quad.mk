@@ -71,13 +71,19 @@ $(QUAD_FINAL)/epd_quad.png: $(QUAD_FINAL)/epd_quad.gds $(call stamp,image,flow/s
 # into every arc, and the flow's own hold margin on the memory clock pins. Each
 # corner's view reads that corner's SPEF. The mark is set before the views are
 # written.
+# Another grade's views leave out setup uncertainty as well: the timing model
+# folds the largest uncertainty of the clocks on vclk (sclk's 0.6 ns) into the
+# partition's minimum period, which then reads 0.4 ns over vclk's own, and the
+# top applies its own uncertainty. Every other arc is the same without it. The
+# released views keep it, as released.
+VIEW_SDC_DROPS = -e set_driving_cell -e 'set_clock_uncertainty -hold .* \[get_pins' \
+                 $(if $(GRADE_SUFFIX),-e 'set_clock_uncertainty -setup')
 views-quad: $(QUAD_ABSTRACT)/routed.done
 $(QUAD_ABSTRACT)/routed.done: $(QUAD_FINAL)/epd_quad.gds $(RC_CORNERS:%=$(QUAD_FINAL)/epd_quad_%.spef) \
                               $(call stamp,views-routed,flow/partition_views.tcl)
 	mkdir -p $(QUAD_ABSTRACT)
 	touch $@
-	grep -v -e set_driving_cell -e 'set_clock_uncertainty -hold .* \[get_pins' $(QUAD_RESULTS)/6_final.sdc \
-	  > $(QUAD_ABSTRACT)/epd_quad.sdc
+	grep -v $(VIEW_SDC_DROPS) $(QUAD_RESULTS)/6_final.sdc > $(QUAD_ABSTRACT)/epd_quad.sdc
 	for corner in fast typ slow; do \
 	  case $$corner in \
 	    slow) libs="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(QUAD_LIBS)" ;; \

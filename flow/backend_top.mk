@@ -113,8 +113,10 @@ clocks-top: $(TOP_FINAL)/esraj_epd.gds
 # reads the partition's run too, the check that sign-off's list of removed
 # cells is the stage's own, release 1.0's bench on it, and the project's
 # checks on the ECO'd top. Release 1.2, the second ECO on release 1.1's top,
-# follows in the same way, with the benches of both earlier releases. Every
-# step runs, and the target fails at the end if any of them failed.
+# follows in the same way, with the benches of both earlier releases. The
+# 150 MHz grade comes last, both levels laid out anew from release 1.2's RTL
+# and judged as release 1.0's are, with the hold analysis as well. Every step
+# runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_OUT   := $(BUILD)/signoff
 SIGNOFF_ARGS  ?=
@@ -122,15 +124,23 @@ FINAL_CHECKS   = CHECK_QUAD_NETLIST=$(QUAD)/final/epd_quad.v CHECK_TOP_NETLIST=$
                  CHECK_QUAD_SPEF=$(QUAD)/final/epd_quad_%corner%.spef CHECK_TOP_SPEF=$(TOP_FINAL)/esraj_epd_%corner%.spef \
                  CHECK_QUAD_DEF=$(QUAD)/final/epd_quad.def CHECK_TOP_DEF=$(TOP_FINAL)/esraj_epd.def \
                  CHECK_CLOCK_TREE=1
-signoff:
+.PHONY: signoff-levels
+signoff-levels:
 	$(MAKE) final-quad views-quad
 	$(MAKE) final-top
 	status=0; \
-	signoff run signoff/epd_quad.toml --out $(SIGNOFF_OUT)/epd_quad -j 8 $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/esraj_epd.toml --out $(SIGNOFF_OUT)/esraj_epd -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/epd_quad$(GRADE_SUFFIX).toml --out $(SIGNOFF_OUT)/epd_quad$(GRADE_SUFFIX) -j 8 $(SIGNOFF_ARGS) \
+	  || status=1; \
+	signoff run signoff/esraj_epd$(GRADE_SUFFIX).toml --out $(SIGNOFF_OUT)/esraj_epd$(GRADE_SUFFIX) -j 8 $(SIGNOFF_ARGS) \
+	  || status=1; \
 	$(MAKE) -k checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) liberty-check || status=1; \
 	$(MAKE) antenna-strict || status=1; \
+	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-levels || status=1; \
 	$(MAKE) final-eco eco-sources || status=1; \
 	signoff run signoff/esraj_epd_eco.toml --out $(SIGNOFF_OUT)/esraj_epd_eco -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k eco-frozen-check eco-bench-1.0 || status=1; \
@@ -139,4 +149,6 @@ signoff:
 	signoff run signoff/esraj_epd_eco12.toml --out $(SIGNOFF_OUT)/esraj_epd_eco12 -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k eco12-frozen-check eco12-bench-1.0 eco12-bench-1.1 || status=1; \
 	$(MAKE) -k checks-eco12 || status=1; \
+	$(MAKE) GRADE=150 signoff-levels || status=1; \
+	$(MAKE) GRADE=150 hold-analysis || status=1; \
 	exit $$status

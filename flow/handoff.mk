@@ -9,6 +9,7 @@ HANDOFF_CORNERS  = slow typ fast
 # make handoff delivers release 1.2, the top of the ECO eco12, into
 # build/handoff. make handoff-1.1 delivers release 1.1 (the ECO eco) into
 # build/handoff-1.1, and make handoff-1.0 release 1.0 into build/handoff-1.0.
+# make handoff-150 delivers the 150 MHz grade into build/handoff-150.
 # The rules below follow the variables of the release at hand, whose defaults
 # are release 1.0's. An ECO's top has the partition of release 1.0.
 HANDOFF             ?= $(BUILD)/handoff-1.0
@@ -21,12 +22,14 @@ HANDOFF_TOP_FINAL   ?= $(TOP_FINAL)
 handoff_eco = $(MAKE) handoff-views HANDOFF=$(1) HANDOFF_WORK=$($(2))/handoff HANDOFF_TOP_RESULTS=$($(2)_RESULTS) \
                 HANDOFF_TOP_FINAL=$($(2)_FINAL)
 
-.PHONY: handoff handoff-1.1 handoff-1.0 handoff-views
+.PHONY: handoff handoff-1.1 handoff-1.0 handoff-150 handoff-views
 handoff:
 	+$(call handoff_eco,$(BUILD)/handoff,ECO12)
 handoff-1.1:
 	+$(call handoff_eco,$(BUILD)/handoff-1.1,ECO)
 handoff-1.0: handoff-views
+handoff-150:
+	+$(MAKE) GRADE=150 handoff-views HANDOFF=$(PROJECT_ROOT)/build/handoff-150
 
 # LIBRARIES BY CORNER
 # Sign-off's corners. The memories are characterized at -55 C for the fast
@@ -137,6 +140,7 @@ $(HANDOFF)/gds/esraj_epd.gds: $(HANDOFF_TOP_FINAL)/esraj_epd.gds $(QUAD_FINAL)/e
 # README
 # The LEF, the models and the netlist must agree on every port, and the
 # supply pins must be on the top layer.
+VCLK_MHZ       = $(if $(filter 133,$(GRADE)),133.33,$(GRADE))
 HANDOFF_LIBS   = $(HANDOFF_CORNERS:%=$(HANDOFF)/lib/esraj_epd_%.lib)
 HANDOFF_VIEWS  = $(HANDOFF)/gds/esraj_epd.gds $(HANDOFF)/lef/esraj_epd.lef $(HANDOFF_LIBS) \
                  $(HANDOFF)/netlist/esraj_epd.v $(HANDOFF)/netlist/epd_quad.v \
@@ -147,7 +151,8 @@ $(HANDOFF)/README.md: $(HANDOFF_VIEWS) flow/handoff_readme.md scripts/handoff_vi
 	  --netlist $(HANDOFF)/netlist/esraj_epd.v --supply-layer TopMetal2 --supplies VDD VSS \
 	  --summary $(HANDOFF_WORK)/lef.md
 	sed -e '/^@LAYOUT@$$/r $(HANDOFF_WORK)/lef.md' -e '/^@LAYOUT@$$/d' \
-	    -e '/^@CELLS@$$/r $(HANDOFF_WORK)/gds.md' -e '/^@CELLS@$$/d' flow/handoff_readme.md > $@.tmp
+	    -e '/^@CELLS@$$/r $(HANDOFF_WORK)/gds.md' -e '/^@CELLS@$$/d' \
+	    -e 's/@VCLK_MHZ@/$(VCLK_MHZ)/; s/@VCLK_PERIOD@/$(VCLK_PERIOD)/g' flow/handoff_readme.md > $@.tmp
 	! grep -n '@[A-Z]*@' $@.tmp
 	mv $@.tmp $@
 

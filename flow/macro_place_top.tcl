@@ -86,6 +86,13 @@ block_area $block $dbu [expr {[to_um [$box xMin] $dbu] - $edge_keepout}] \
   [expr {[to_um [$box yMin] $dbu] - $pin_keepout}] \
   [expr {[to_um [$box xMax] $dbu] + $edge_keepout}] [expr {[to_um [$box yMax] $dbu] + $edge_keepout}]
 
+# A grade may keep the rows between the memory and the north core edge empty,
+# so that no clock net crosses the memory and the rail there carries no current.
+if { $::env(RECORD_NORTH_BLOCKAGE) } {
+  block_area $block $dbu [expr {[to_um [$box xMin] $dbu] - $edge_keepout}] [to_um [$box yMax] $dbu] \
+    [expr {[to_um [$box xMax] $dbu] + $edge_keepout}] $core_top
+}
+
 foreach inst [concat $partitions [list $record]] {
   set box [$inst getBBox]
   utl::info FLW 933 [format "%s %s at (%.2f %.2f) to (%.2f %.2f)" [$inst getName] [$inst getOrient] \

@@ -27,7 +27,7 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 # Metal5 stripes cross the memory's upright Metal4 supply pins and meet the
 # TopMetal1 straps above.
 define_pdn_grid -name record_memory -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist} \
-  -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+  -voltage_domains CORE -halo $::env(RECORD_GRID_HALO)
 add_pdn_stripe -grid record_memory -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid record_memory -layers {Metal4 Metal5}
 add_pdn_connect -grid record_memory -layers {Metal5 TopMetal1}

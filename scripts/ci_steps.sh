@@ -97,6 +97,17 @@ else
   skip early-top "the placed DEF files are not up to date"
 fi
 
+# 150 MHZ GRADE
+# Synthesis of both levels from release 1.2's RTL, then the partition's
+# placement, its flow checks and its early run.
+step grade-synth 10 make --no-print-directory GRADE=150 synth-quad synth-top
+if step grade-flow-quad 20 make --no-print-directory GRADE=150 check-flow-quad early-quad; then
+  step grade-early-quad 20 signoff run signoff/epd_quad_150.toml \
+    --early build/grade-150/flow/epd_quad/placed/epd_quad.def --out "$out/signoff-early-quad-150"
+else
+  skip grade-early-quad "the grade's placed partition is not up to date"
+fi
+
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi

@@ -43,10 +43,10 @@ def need(path):
     return path
 
 
-def fast_corner(build, level, mode):
-    found = sorted(glob.glob(os.path.join(build, "signoff", level, "timing", mode, "fast_*")))
+def fast_corner(build, run, mode):
+    found = sorted(glob.glob(os.path.join(build, "signoff", run, "timing", mode, "fast_*")))
     if len(found) != 1:
-        raise HoldError(f"{build}/signoff/{level}/timing/{mode}: expected one fast corner, found {len(found)}")
+        raise HoldError(f"{build}/signoff/{run}/timing/{mode}: expected one fast corner, found {len(found)}")
     for name in ("sta.tcl", "effective.sdc", "sta.tsv"):
         need(os.path.join(found[0], name))
     return found[0]
@@ -265,7 +265,7 @@ def other_kind(buffer):
 
 
 def analyse(args, level):
-    corners = {mode: fast_corner(args.build, level, mode) for mode in MODES}
+    corners = {mode: fast_corner(args.build, level + args.run_suffix, mode) for mode in MODES}
     inputs = {}
     for mode in MODES:
         try:
@@ -444,6 +444,7 @@ def main():
     parser.add_argument("--layer-rc", required=True, help="the flow's wire values for placement estimates")
     parser.add_argument("--taken-back", required=True, help="the router's log message for a repair that it undid")
     parser.add_argument("--levels", nargs="+", default=list(LEVELS), choices=LEVELS)
+    parser.add_argument("--run-suffix", default="", help="added to a level's name for its sign-off run's folder")
     args = parser.parse_args()
     try:
         need(args.layer_rc)

@@ -20,6 +20,8 @@ export FOOTPRINT_TCL       = $(FLOW_DIR)/pins_top.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place_top.tcl
 export MACRO_PLACE_HALO    = 2 2
 export PDN_TCL             = $(FLOW_DIR)/pdn_top.tcl
+export RECORD_GRID_HALO    = 2.0 2.0 2.0 2.0
+export RECORD_NORTH_BLOCKAGE = 0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
@@ -65,3 +67,14 @@ export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_
 # The partition's layout comes from its own routed run.
 export PARTITION_GDS  ?= $(FLOW_BUILD)/epd_quad/final/epd_quad.gds
 export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(RECORD_MEMORY).gds $(PARTITION_GDS)
+
+# 150 MHZ GRADE
+# The north band's fixes of record A1. No cells stand in the rows between the
+# record memory and the north core edge, so that no clock net crosses the
+# memory, and the memory grid's halo is 1.5 um on its north side (left,
+# bottom, right, top), so that the rail in the first row above it gets its
+# via stacks.
+ifeq ($(GRADE),150)
+export RECORD_GRID_HALO      = 2.0 2.0 2.0 1.5
+export RECORD_NORTH_BLOCKAGE = 1
+endif

@@ -1,7 +1,7 @@
 # Esraj-EPD views for chip integration
 
 `esraj_epd` is the 16-channel edge-timing predistortion block of a tester pin-electronics ASIC, built in IHP SG13G2 for
-vclk = 133.33 MHz (7.5 ns). It holds four instances (`u_quad0` to `u_quad3`) of the hardened partition `epd_quad`. These
+vclk = @VCLK_MHZ@ MHz (@VCLK_PERIOD@ ns). It holds four instances (`u_quad0` to `u_quad3`) of the hardened partition `epd_quad`. These
 views are written from the signed-off layouts of both levels. They describe the block as a hard macro, and the
 partition only as far as flat timing of the block needs it.
 
@@ -48,7 +48,7 @@ that corner and the block's functional constraints without their driving cells. 
   nominal: the chip's timer derates them as it derates its own cells.
 * The AXI4-Lite ports are timed in the block against `aclk`, which is every second `vclk` pulse and leaves the block
   on `aclk_out`. Their arcs relate to `vclk`, so the chip's constraints give them two `vclk` cycles for setup.
-* The resets `rst_vclk_n`, `rst_aclk_n` and `rst_mclk_n` are bounded in the block by a 7.5 ns maximum delay without
+* The resets `rst_vclk_n`, `rst_aclk_n` and `rst_mclk_n` are bounded in the block by a @VCLK_PERIOD@ ns maximum delay without
   clock latency and are not checked for hold. The models carry clocked setup arcs for them instead.
 * The block's constraints exclude `scan_out` from functional timing, but the models keep its clock-to-output arcs.
   The chip's constraints must exclude them as well.
