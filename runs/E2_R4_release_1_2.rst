@@ -156,12 +156,33 @@ that added release 1.2's sign-off configuration, and in 5 minutes 6 seconds on 6
 commit in this record alone. Release 1.2 adds two steps: ``eco12-sources`` (under a second) and ``function-eco12``, the
 lock, design, bench and mutant checks of its configuration (42 seconds).
 
+D1: the kit's extra DRC rules on the delivered GDS
+===================================================
+
+The release bars leave the kit's extra DRC rules out above 10,000 cells, so R4 did not run them on release 1.2's ECO'd
+top, whose GDS ``make handoff`` delivers. D1 is sign-off's drc check alone on R4's own build (a checkout of v1.2 with
+R4's build folder), without the release bars, so that the extra rules run::
+
+    signoff run signoff/esraj_epd_eco12.toml --only drc --out <own folder>
+
+    PASS  drc          3 of 3 items passed, 485 s
+            note: black boxes, not checked inside: epd_quad (passed in build/signoff/epd_quad/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    deck: ran 862 KLayout rules; gds/wires: 0 shapes of the database are missing from the GDS;
+          gds/cells: 0 cells differ between the GDS and the database; drc_violations 0
+
+The 862 rules are the main deck and its six extra rule files (``extra0`` to ``extra5`` in the run's drc folder). No
+marker was found, so nothing is fixed or listed. The partition's GDS inside it is R4's, which R4's own partition run
+checked with the extra rules (its configuration sets them on at every size).
+
 What failed or went unchecked
 =============================
 
 * The error bound with drawn widths is missed (56 to 63 codes after settling), as above.
-* The kit's extra DRC rules were not run on release 1.2's ECO'd top. Its run-table rows were written by a sign-off run
-  of every other check on the development layout, which the release run's layout equals.
+* The kit's extra DRC rules were left out of R4 on release 1.2's ECO'd top. D1 ran them afterwards on R4's GDS, with
+  no marker. The run-table rows of the ECO'd top were written by a sign-off run of every other check on the
+  development layout, which the release run's layout equals.
 * The patch generator's per-register proofs do not see conflicts between registers. Sign-off's equivalence check and
   the equivalence checker, which compare the whole netlist with the RTL, are what caught them, and both pass on the
   final layout.

@@ -529,3 +529,14 @@ alone.
      - 0
      - 272,000 / 236,075 / 239,777 / 242,188
      - ``E2_R4_release_1_2.rst``
+   * - D1
+     - esraj_epd (ECO)
+     - b0ae980 (R4's build)
+     - sign-off's drc check with the kit's extra rules on the GDS of release 1.2's ECO'd top that R4 built
+     -
+     -
+     -
+     -
+     - 0 (862 rules)
+     -
+     - ``E2_R4_release_1_2.rst``

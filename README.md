@@ -85,7 +85,6 @@ Not checked, or weak:
 * Review cases L5 to L8 of release 1.1 run on release 1.2's bench and RTL only (*Design review*).
 * The thinnest margin of release 1.2 is flat setup, +0.020 ns on the LMS engine's paths into the cones that the ECO
   kept (sign-off reads +0.075 ns), and its flat vclk skew is 0.497 ns at the slow corner (record E2/R4).
-* The kit's extra DRC rules were not run on release 1.2's ECO'd top.
 * Metal and active density are left out of sign-off, because fill is left to the chip that integrates the block
   (*Esraj-EPD integration notes*).
 * Sign-off's mutant count on the top is 27 of 30 on an idle machine and can be 26 of 30 on a slower or busier one,
