@@ -212,6 +212,12 @@ skew can move only a little of stage A's spare into stage B, because every regis
 partition's mean arrival (*Clock arrival*). A later clock on ``last_code`` and ``out_code`` of up to 0.2 ns would
 give stage B that much and take it from stage A, which can spare it.
 
+The clock limits alone do not protect stage B. They allow ``history1`` to be clocked 0.2 ns late and ``last_code``
+0.2 ns early, which would leave stage B at -0.399 ns. The grade's tree must therefore clock ``history1`` no later than
+``last_code`` in every lane. If synthesis and placement still leave stage B short, work moves from stage B into stage
+A, which has the spare. That changes the RTL inside the loop while keeping the outputs and the latency, so it is
+reviewed as a change of architecture before it is made.
+
 Tap memories
 ------------
 
@@ -245,10 +251,11 @@ Port A fails by 0.135 ns and port B (``b_rdata``, no multiplexer but 0.46 ns of 
 ``a_rdata`` and 4 ``b_rdata`` bits of the four memories lie below zero, and they are the partition's only failing
 paths at 6.667 ns. The read fits only if the grade's layout wins back at least that much
 from the items it controls: the register must stand at the macro's output pins, so that the buffer on 103 fF goes,
-and the memory's clock pin should be no later than its capture register. Because the inputs are padded for hold at
-the memory, a clock pin 0.2 ns earlier costs hold buffers on the address and data pins (B_DIN hold is 0.98 ns at the
-slow corner), and the hold buffer share of 10% must still be met. The macro's minimum clock pulse width of 0.4 ns is
-far below the 3.33 ns high phase.
+and the memory's clock pin should be no later than its capture register. An earlier clock pin eases hold at the
+memory's inputs (B_DIN hold is 0.98 ns at the slow corner) and takes the same time from their setup. On port B those
+inputs come straight from the tap port pins, which keep 0.34 ns at 6.667 ns by the table of *Partition ports*
+(6.667 - 0.20 - 2.22 - 3.91 ns), so a clock pin 0.2 ns earlier leaves them 0.14 ns. The macro's minimum clock pulse
+width of 0.4 ns is far below the 3.33 ns high phase.
 
 Pattern in and edges out
 ------------------------
@@ -382,5 +389,16 @@ The same retiming of the released top finds 188 endpoints below zero at 6.667 ns
 into its data registers (worst -0.547 ns), 45 lie in the LMS engine (worst -0.733 ns, on the skip count, with the
 applied count, the update's sums and products and the used error), and the rest are the boundary paths above (tap port, lane control and the history
 holding register) and the record control's measurement count. The record memory's clock to output is 5.47 ns with the derate and its clock pin is 0.54 ns later than
-the capture register, so its read has the same shape as the tap memories'. These paths are not port budgets, but the
+the capture register, so its read has the same shape as the tap memories'. That 0.54 ns is also more than the 0.4 ns
+over which the top's own sinks may spread (*Clock arrival*). The grade's top must clock the record memory within that
+share and no later than the registers that take its data, and those registers must stand at the macro's outputs,
+because the clock alone wins back about 0.54 ns of the 0.547 ns. These paths are not port budgets, but the
 grade's top layout must close them.
+
+Static IR drop
+--------------
+
+Static drop follows the average current, which at the same activity per cycle rises with the clock frequency, by
+7.5 / 6.667 = 1.125. The shares stay 1.0% inside a partition and 2.0% at the top, so a grid that gave release 1.2 more
+than 0.89% in a partition or 1.78% at the top fails at the grade unless it is strengthened. The grade's drop is
+therefore judged at 6.667 ns with the workload's activity, and its figures will come from the grade's layouts.

@@ -316,3 +316,109 @@ register is checked again on release 1.2's top).
      - ``make eco12-bench-1.0`` and ``make eco12-bench-1.1`` (the runs that the change must fail stand in
        ``signoff/pending``)
 
+
+Review of the 150 MHz grade
+===========================
+
+The 150 MHz grade was reviewed from the requirements, the specification's *Speed grade 150*, the budget note and the
+constraints that they name, with cases worked at 6.667 ns. Rows G1 to G13 are its findings. Make targets run with
+``GRADE=150``, and sign-off checks are those of the levels ``epd_quad_150`` and ``esraj_epd_150``. The figures that the
+plan says the constraints derive are derived as stated (setup uncertainty, aclk, the AXI4-Lite and scan budgets, the
+reset and mclk crossing bounds), and latency, throughput and the capture window hold in cycles. A fix marked open is
+carried by neither the plan nor the constraints yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The outline is computed from synthesis at 52%, yet the grade keeps release 1.2's. The released partition core
+       leaves 1,194 um2 (0.5%) of cell growth at 52%, so a synthesis at 6.667 ns that grows more moves the outline or
+       the utilization.
+     - high
+     - The floorplan takes release 1.2's outlines as fixed figures. 234,805 um2 of partition cells is the grade's
+       ceiling at 52%, and a utilization above it is recorded as a miss with its figure.
+     - ``make check-floorplan-quad``, ``make check-floorplan-top``
+   * - G2
+     - Stage B meets 6.667 ns by 1 ps on the released tree. The clock limits let ``history1`` be clocked 0.2 ns late
+       and ``last_code`` 0.2 ns early, which gives -0.399 ns, and the plan had no step beyond synthesis and placement.
+     - high
+     - ``history1`` is clocked no later than ``last_code`` in every lane. If stage B still fails, work moves into
+       stage A, reviewed as a change of architecture first.
+     - slack at ``epd_quad_150``, ``make flat-timing``
+   * - G3
+     - The lane inputs' 2.7 ns is below the 2.71 ns that the released top takes, and its 2.6 ns top side counts a vclk
+       launch. The accept decision starts at the aclk lane enables, which R9 lets sit 0.3 ns further out, so the top
+       side is 2.9 ns.
+     - error
+     - Lane inputs at 2.9 ns (partition side 3.37 ns against 2.73 ns used). Open: ``constraints/grade_150.sdc`` and
+       the budget table still carry 2.7 ns.
+     - slack at ``epd_quad_150``, ``make clock-report`` (aclk to vclk offset), ``make flat-timing``
+   * - G4
+     - The budget note said an earlier tap memory clock pin costs hold buffers. It eases the inputs' hold and costs
+       their setup, and the tap port keeps 0.34 ns at 6.667 ns, 0.14 ns with the pin 0.2 ns earlier.
+     - error
+     - The note gives the trade the right way round, with the tap port's margin.
+     - slack and hold at ``epd_quad_150``, ``make hold-buffers``
+   * - G5
+     - The record memory's clock pin is 0.54 ns later than its capture register, more than the 0.4 ns over which the
+       top's sinks may spread, and that is most of the read's -0.547 ns.
+     - error
+     - The record memory is clocked within the top's share and no later than its data registers, which stand at the
+       macro's outputs.
+     - clocks and slack at ``esraj_epd_150``, ``make clock-report``
+   * - G6
+     - The IR shares stay 1.0% and 2.0%, but static drop follows the average current, 1.125 times higher at the same
+       activity per cycle. A grid that gave release 1.2 more than 0.89% in a partition or 1.78% at the top fails.
+     - error
+     - The budget note states the scaling, and the grade's drop is judged at 6.667 ns with the workload's activity.
+     - ir at ``epd_quad_150`` and ``esraj_epd_150``
+   * - G7
+     - The partition port table's two use columns do not add to the slacks quoted with them. Lane control sums to
+       6.54 ns with 0.13 ns left yet fails by 0.144 ns, and read data sums to 7.85 ns yet fails by 0.444 ns.
+     - error
+     - Each row gives both sides of one worst path from one reference. Open: the released timing must be read again,
+       and until then the slacks through the views are the figures to use.
+     - ``make flat-timing``
+   * - G8
+     - The plan said that the grade files set the hold uncertainty. Neither does, and
+       ``constraints/environment.sdc`` sets 50 ps for both grades.
+     - error
+     - The plan names ``constraints/environment.sdc`` as its place.
+     - not covered, a reading of the constraints
+   * - G9
+     - "Same outputs in the same cycles" is undefined for captures, since mclk stays at 8 ns while vclk shortens, and
+       the plan named neither the grade's bench nor its clocks.
+     - ambiguity
+     - Cycle-exact for vclk and aclk stimulus. Captures keep the window of vclk edges 3 to 12, rechecked at 6.667 ns.
+       Release 1.2's patched bench runs at 6.667 and 8.0 ns.
+     - bench at ``epd_quad_150`` and ``esraj_epd_150``
+   * - G10
+     - "Same pins and pin order" does not say same pin shapes, layers and coordinates, which a drop-in needs.
+     - ambiguity
+     - The grade's abstract is release 1.2's: outline, pin names, layers, shapes and coordinates.
+     - ``make check-floorplan-top`` (sides and order). Coordinates: not covered, since no check compares the two
+       abstracts.
+   * - G11
+     - The TMU return limit of 128 vclk cycles is 853 ns at the grade against 960 ns, and the step range rests on it.
+       A TMU that met it at 7.5 ns can miss it.
+     - ambiguity
+     - The specification gives the limit and the 16-cycle idle windows in ns at the grade (853 and 107 ns).
+     - not covered, because the block cannot detect a late return
+   * - G12
+     - The budget note checks the macros' minimum pulse width, but not their minimum cycle time against 6.667 ns,
+       for the tap or the record memory.
+     - ambiguity
+     - Open: the note must give both macros' minimum cycle time from the slow Liberty.
+     - slack at both levels, where it reports the macros' minimum period checks
+   * - G13
+     - The reset row's top side is not measured, so the fit of the partition reset budget (2.67 ns) to a reset wire of
+       up to 1.6 mm is shown only by the plan's 2.3 ns estimate.
+     - suggestion
+     - Open: measure it from the released top at 6.667 ns, recovery through the views, with the other rows.
+     - recovery in slack at ``esraj_epd_150``, ``make flat-timing``

@@ -831,13 +831,32 @@ buffers under 10% of standard-cell area at each level. The IR shares are 1.0% an
 with 8,000 edges per 1,000 cycles and one capture record every 6 cycles. Partitions are placed at 52% and the plain
 channels are at most 25 um. Cell ceilings, routing layers and outline goals are those of the 133.33 MHz levels.
 
+The grade's abstract is that of release 1.2, which is release 1.0's: the same outline, pin names, layers, shapes and
+coordinates. The floorplan therefore takes the outlines as fixed figures (die 730.56 x 1,670.76 um for the partition
+and 3,247.68 x 2,037.42 um for the top) instead of computing them from the grade's synthesis. At 52% the partition
+core holds 234,805 um2 of cells at scan-twin size, only 1,194 um2 (0.5%) above release 1.0's synthesis, and that is
+the grade's cell area ceiling for the partition. A synthesis above it cannot move the outline, so its utilization at
+first placement is recorded as a miss with its figure.
+
+The outputs are those of release 1.2 in the same cycles for the same stimulus on vclk and aclk. The capture ports stay
+on mclk at 8 ns, and the vclk edge that takes a capture depends on the phase between the two clocks, which the grade
+changes. A capture is therefore held to the window of *Capture FIFO* (vclk edges 3 to 12 after the mclk edge that
+samples it), not to a cycle. Counted as there, the pointer's first synchronizer flop still takes the pointer at vclk
+edge 2 to 4 at 6.667 ns, so the window holds as stated. The grade's bench is release 1.2's patched bench, run with
+vclk at 6.667 ns and mclk at 8.0 ns.
+
+Rules that count vclk cycles keep their counts and shrink in time. The TMU must return a capture within 128 vclk
+cycles of its edge, 853 ns at the grade against 960 ns, and the idle windows around a measurement start or a pin change
+are 16 cycles, 107 ns. A TMU that met the limit at 7.5 ns can miss it at 6.667 ns, and *Step range* rests on it.
+
 Constraints and flow
 --------------------
 
 The grade changes figures, not constraint bodies. ``constraints/grade_133.sdc`` and ``constraints/grade_150.sdc`` set
-the periods (``vclk_period``, ``mclk_period``, ``sclk_period``), the hold uncertainty and the port budgets as
-{min max} pairs: ``pattern_in``, ``edges_out`` and ``capture_in`` at the top, and ``lane_in``, ``control_in``,
-``tap_in``, ``reset_in``, ``lane_out`` and ``read_out`` on the partition. Each level's constraints derive the rest:
+the periods (``vclk_period``, ``mclk_period``, ``sclk_period``) and the port budgets as {min max} pairs:
+``pattern_in``, ``edges_out`` and ``capture_in`` at the top, and ``lane_in``, ``control_in``, ``tap_in``,
+``reset_in``, ``lane_out`` and ``read_out`` on the partition. The hold uncertainty of 50 ps is set once, in
+``constraints/environment.sdc``, for both grades. Each level's constraints derive the rest:
 
 * setup uncertainty is 3% of each period,
 * aclk is generated at twice the vclk period,
