@@ -9,7 +9,7 @@ set edges_out {-0.2 2.31}
 set capture_in {0.0 3.6}
 
 # PARTITION PORT BUDGETS (min max)
-set lane_in {-0.2 2.7}
+set lane_in {-0.2 2.9}
 set control_in {-0.2 3.56}
 set tap_in {-0.2 2.22}
 set reset_in {-0.2 2.67}

@@ -275,8 +275,9 @@ north band and 0.5 ns of rule check, 2.6 ns. The released top takes 2.58 to 2.71
 ``in_valid`` of each partition, so 2.22 ns leaves it 0.4 to 0.5 ns short. The partition side is generous: the
 released partition takes 2.73 ns from ``in_valid`` to its registers, so at 2.22 ns it would keep 1.52 ns.
 
-We therefore budget 2.7 ns for the lane inputs, not 2.22 ns. The partition side is then 3.57 ns against the 2.73 ns
-that the released placement uses. The lane outputs need no such move: the top side, from the partition pin to the
+The accept decision starts at the aclk lane enables, and the aclk mean may sit up to 0.3 ns after the vclk mean, so
+the top side is 2.9 ns. We therefore budget 2.9 ns for the lane inputs, not 2.22 ns. The partition side is then
+3.37 ns against the 2.73 ns that the released placement uses. The lane outputs need no such move: the top side, from the partition pin to the
 output register, takes 0.84 to 0.92 ns, and the partition 1.99 ns of its 4.05 ns.
 
 aclk and vclk at 2:1
@@ -324,8 +325,8 @@ and the top side that the released top takes at the worst partition (after its m
    * - ``in_valid``, ``in_code``, ``in_level``, ``in_tset``
      - in
      - -0.2
-     - 2.7
-     - 3.57 ns
+     - 2.9
+     - 3.37 ns
      - 2.73 ns
      - 2.71 ns
    * - ``lane_en``, ``meas_en``, ``meas_lane``

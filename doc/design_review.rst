@@ -356,8 +356,8 @@ carried by neither the plan nor the constraints yet.
        launch. The accept decision starts at the aclk lane enables, which R9 lets sit 0.3 ns further out, so the top
        side is 2.9 ns.
      - error
-     - Lane inputs at 2.9 ns (partition side 3.37 ns against 2.73 ns used). Open: ``constraints/grade_150.sdc`` and
-       the budget table still carry 2.7 ns.
+     - Lane inputs at 2.9 ns (partition side 3.37 ns against 2.73 ns used), in the grade's constraints, its
+       sign-off configuration and the budget table.
      - slack at ``epd_quad_150``, ``make clock-report`` (aclk to vclk offset), ``make flat-timing``
    * - G4
      - The budget note said an earlier tap memory clock pin costs hold buffers. It eases the inputs' hold and costs

@@ -823,7 +823,7 @@ Hold uncertainty is 50 ps on every clock. The ports keep the 133.33 MHz grade's 
 
 The partition port budgets for the grade are derived in *Port budgets*, Speed grade 150. They are the release values
 scaled to the same share of the cycle, with the minimums unchanged because hold does not ease with the period, except
-the lane inputs, which get 2.7 ns so that the top can carry the lane enables from the north band.
+the lane inputs, which get 2.9 ns so that the top can carry the lane enables from the north band.
 
 Every other target is that of release 1.0, none relaxed. Setup and hold are met at the slow and fast corners in both
 modes, at both levels and flat. Clock skew is at most 0.6 ns per domain flat, vclk insertion at most 5.1 ns, and hold

@@ -24,7 +24,7 @@ sdc = ["constraints/epd_quad_150/shift.sdc"]
 [[timing.port]]
 name = ["in_valid", "in_code", "in_level", "in_tset"]
 modes = ["func"]
-input_ns = [-0.2, 2.7]
+input_ns = [-0.2, 2.9]
 
 [[timing.port]]
 name = ["lane_en", "meas_en", "meas_lane"]
