@@ -379,3 +379,26 @@ include scripts/eco_checks.mk
 .PHONY: ci
 ci:
 	scripts/ci_steps.sh
+
+# WORST PATH BY CLASS
+# The slow corner's worst path of each class of a level's paths, on the placed
+# database with the placement estimate, or with CLASS_STAGE=final on the final
+# database and its slow extraction.
+CLASS_STAGE ?= placed
+path-classes: $(QUAD_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb scripts/path_classes.tcl
+	for level in epd_quad esraj_epd; do \
+	  case $$level in \
+	    epd_quad) results=$(QUAD_RESULTS); final=$(QUAD)/final; \
+	              libs="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(QUAD_LIBS)" ;; \
+	    esraj_epd) results=$(TOP_RESULTS); final=$(TOP_FINAL); \
+	               libs="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_LIBS) $(QUAD_ABSTRACT)/epd_quad_slow.lib" ;; \
+	  esac; \
+	  if [ "$(CLASS_STAGE)" = final ]; then odb=$$results/6_final.odb; sdc=$$results/6_final.sdc; \
+	    spef="CLASS_SPEF=$$final/$${level}_slow.spef"; \
+	  else odb=$$results/3_place.odb; sdc=$$results/3_place.sdc; spef=; fi; \
+	  env CLASS_LEVEL=$$level CLASS_LIBS="$$libs" CLASS_ODB=$$odb CLASS_SDC=$$sdc $$spef \
+	    CLASS_LAYER_RC=flow/layer_rc.tcl LAYER_RC_CORNER=slow \
+	    $(call layout_script,scripts/path_classes.tcl,$(BUILD)/path_classes_$${level}_$(CLASS_STAGE).log); \
+	  grep '^CLASS' $(BUILD)/path_classes_$${level}_$(CLASS_STAGE).log | sed "s/^/$$level /"; \
+	done
+.PHONY: path-classes
