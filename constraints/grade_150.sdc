@@ -1,5 +1,5 @@
 # PERIODS
-set vclk_period 6.667
+set vclk_period 6.6665
 set mclk_period 8.0
 set sclk_period 20.0
 

@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "vclk",
-      "period_ns": 6.667,
-      "target_ns": 6.667
+      "period_ns": 6.6665,
+      "target_ns": 6.6665
     },
     {
       "port": "mclk",
