@@ -779,7 +779,7 @@ out anew and signed off as ``epd_quad_150`` and ``esraj_epd_150``. Releases 1.0,
      - period
      - setup uncertainty
    * - vclk
-     - 6.667 ns
+     - 6.6665 ns (limit 6.667 ns)
      - 0.200 ns
    * - aclk (vclk / 2, high for 3.333 ns)
      - 13.333 ns
@@ -791,7 +791,9 @@ out anew and signed off as ``epd_quad_150`` and ``esraj_epd_150``. Releases 1.0,
      - 20.0 ns
      - 0.600 ns
 
-Hold uncertainty is 50 ps on every clock. The ports keep the 133.33 MHz grade's shares of the cycle:
+vclk is constrained at 6.6665 ns, 0.5 ps inside the 6.667 ns limit, because aclk is generated at exactly twice the
+vclk period and must stay within the 13.333 ns that the limits give it. Hold uncertainty is 50 ps on every clock. The
+ports keep the 133.33 MHz grade's shares of the cycle:
 
 .. list-table::
    :header-rows: 1
@@ -832,8 +834,8 @@ with 8,000 edges per 1,000 cycles and one capture record every 6 cycles. Partiti
 channels are at most 25 um. Cell ceilings, routing layers and outline goals are those of the 133.33 MHz levels.
 
 The grade's abstract is that of release 1.2, which is release 1.0's: the same outline, pin names, layers, shapes and
-coordinates. The floorplan therefore takes the outlines as fixed figures (die 730.56 x 1,670.76 um for the partition
-and 3,247.68 x 2,037.42 um for the top) instead of computing them from the grade's synthesis. At 52% the partition
+coordinates. The floorplan script therefore computes the outlines from release 1.0's synthesis, as for the release (die 730.56 x
+1,670.76 um for the partition and 3,247.68 x 2,037.42 um for the top), and not from the grade's. At 52% the partition
 core holds 234,805 um2 of cells at scan-twin size, only 1,194 um2 (0.5%) above release 1.0's synthesis, and that is
 the grade's cell area ceiling for the partition. A synthesis above it cannot move the outline, so its utilization at
 first placement is recorded as a miss with its figure.
