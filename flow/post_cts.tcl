@@ -1,21 +1,28 @@
 # MEMORY CLOCK PINS
 # Each pair of tap memories hangs on one leaf of the tree, which reaches them
 # about 0.2 ns ahead of the registers. A short chain of buffers in front of
-# each memory's two clock pins brings them to the registers' arrival. The
-# chain is kept out of the repairs, which would size it away.
+# each memory's clock pins brings them to the registers' arrival, one chain
+# for each leaf where the tree splits a memory's two pins. The chain is kept
+# out of the repairs, which would size it away.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] != "BLOCK" } {
     continue
   }
-  set pins [get_pins [lmap pin {A_CLK B_CLK} { string cat [$inst getName] / $pin }]]
-  set box [[$inst findITerm A_CLK] getBBox]
-  set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-  foreach cell $::env(MEMORY_CLOCK_BUFFERS) {
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name memory_clock \
-      -net_name memory_clock -location $location]
-    set_dont_touch $buffer
+  set leaves [dict create]
+  foreach pin {A_CLK B_CLK} {
+    dict lappend leaves [[[$inst findITerm $pin] getNet] getName] $pin
+  }
+  dict for {leaf names} $leaves {
+    set pins [get_pins [lmap pin $names { string cat [$inst getName] / $pin }]]
+    set box [[$inst findITerm [lindex $names 0]] getBBox]
+    set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    foreach cell $::env(MEMORY_CLOCK_BUFFERS) {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name memory_clock \
+        -net_name memory_clock -location $location]
+      set_dont_touch $buffer
+    }
   }
 }
 
