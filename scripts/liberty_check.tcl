@@ -133,14 +133,15 @@ foreach port [lsort -unique [concat $clock_ports [lmap input [all_inputs] {get_f
 # The model's arcs start at its own pins, and the session's at the clock edge
 # ahead of each port's driving cell. A data port's arrival is read off its
 # paths. A clock port's is read off the capture side of a path to its
-# registers, rising edge, early and late. No register takes the falling
-# edge, so that arrival is the one at the port's first load, less the wire
-# delay of the rising edge.
+# flops, rising edge, early and late. Only flops are read, because a scan
+# lockup latch closes on the falling edge. No flop takes the falling edge,
+# so that arrival is the one at the port's first load, less the wire delay of
+# the rising edge.
 proc clock_drives {timing} {
   global clock_ports report
   foreach port $clock_ports {
     set clock [lindex [all_clocks] [lsearch -exact [lmap clock [all_clocks] {get_full_name [$clock sources]}] $port]]
-    set registers [all_registers -clock [get_name $clock] -data_pins]
+    set registers [all_registers -rise_clock [get_name $clock] -edge_triggered -data_pins]
     if {![llength $registers]} {
       check_fail "clock [get_name $clock] reaches no register"
     }
