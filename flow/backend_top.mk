@@ -43,6 +43,7 @@ route-top: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: private FLOW_THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb \
                           $(call stamp,route-top,flow/post_route_top.tcl flow/flop_limits.tcl flow/partition_balance_top.tcl \
+                            flow/record_clock_top.tcl \
                             flow/route_cleanup.tcl flow/eco_route.tcl $(TOOLS_DIR)/routed_repair_top.tcl \
                             $(RC_RULES_INPUTS))
 	rm -f $(TOP_RESULTS)/5_2_route.odb

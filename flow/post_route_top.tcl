@@ -10,5 +10,8 @@ lower_flop_limits [lindex $::env(SLOW_LIB_FILES) 0]
 
 set ::partition_balance_routed 1
 source $::env(FLOW_DIR)/partition_balance_top.tcl
+if { $::env(RECORD_CLOCK_TO_DATA) } {
+  source $::env(FLOW_DIR)/record_clock_top.tcl
+}
 source $::env(PNR_ROUTED_REPAIR_TOP_TCL)
 source $::env(FLOW_DIR)/route_cleanup.tcl

@@ -44,6 +44,7 @@ export CTS_NO_TREE_BALANCE    = 1
 export CTS_ARGS               = -sink_clustering_size 8 -apply_ndr none $(PNR_CTS_BOUNDS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts_top.tcl
+export RECORD_CLOCK_TO_DATA   = 0
 export TOP_FLOW_SDC           = $(PROJECT_ROOT)/constraints/esraj_epd$(GRADE_SUFFIX)/flow.sdc
 # Hold keeps 50 ps in hand: with 100 ps the tree and global-route repairs
 # added 1,745 hold buffers, 10.2 % of the cell area.
@@ -73,8 +74,10 @@ export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(RECORD_MEMORY).gds $(PARTITION_GD
 # record memory and the north core edge, so that no clock net crosses the
 # memory, and the memory grid's halo is 1.5 um on its north side (left,
 # bottom, right, top), so that the rail in the first row above it gets its
-# via stacks.
+# via stacks. The memory's clock pin moves up the tree to its read
+# registers' arrival (record_clock_top.tcl).
 ifeq ($(GRADE),150)
 export RECORD_GRID_HALO      = 2.0 2.0 2.0 1.5
 export RECORD_NORTH_BLOCKAGE = 1
+export RECORD_CLOCK_TO_DATA  = 1
 endif
