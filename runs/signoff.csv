@@ -17,6 +17,24 @@ epd_quad,setup_slack_ns,0.672911
 epd_quad,synth_cells,11014
 epd_quad,timed_endpoints,10628
 epd_quad,wire_length_um,850362
+epd_quad_150,bench_cycles,3415
+epd_quad_150,bench_cycles_per_record,6
+epd_quad_150,bench_edges_per_kcycle,8000
+epd_quad_150,bench_latency_cycles,10
+epd_quad_150,bench_workload_end_ns,21224
+epd_quad_150,bench_workload_start_ns,8249
+epd_quad_150,cell_area_um2,273936
+epd_quad_150,core_area_um2,1.19206e+06
+epd_quad_150,die_area_um2,1.22059e+06
+epd_quad_150,excepted_endpoints,4
+epd_quad_150,exceptions,6
+epd_quad_150,hold_slack_ns,0.057557
+epd_quad_150,period_ns,6.6665
+epd_quad_150,power_mw,35.5179
+epd_quad_150,setup_slack_ns,0.261422
+epd_quad_150,synth_cells,11075
+epd_quad_150,timed_endpoints,10628
+epd_quad_150,wire_length_um,891935
 esraj_epd,bench_cycles,3415
 esraj_epd,bench_cycles_per_record,6
 esraj_epd,bench_edges_per_kcycle,8008
@@ -37,6 +55,26 @@ esraj_epd,setup_slack_ns,0.325933
 esraj_epd,synth_cells,8559
 esraj_epd,timed_endpoints,10214
 esraj_epd,wire_length_um,1.5295e+06
+esraj_epd_150,bench_cycles,3415
+esraj_epd_150,bench_cycles_per_record,6
+esraj_epd_150,bench_edges_per_kcycle,8000
+esraj_epd_150,bench_latency_cycles,10
+esraj_epd_150,bench_workload_end_ns,21224
+esraj_epd_150,bench_workload_start_ns,8249
+esraj_epd_150,cell_area_um2,243055
+esraj_epd_150,core_area_um2,6.38925e+06
+esraj_epd_150,die_area_um2,6.61689e+06
+esraj_epd_150,die_aspect,1.59402
+esraj_epd_150,excepted_endpoints,178
+esraj_epd_150,exceptions,14
+esraj_epd_150,hold_slack_ns,0.086703
+esraj_epd_150,max_delays_ns,6.6665
+esraj_epd_150,period_ns,6.6665
+esraj_epd_150,power_mw,168.582
+esraj_epd_150,setup_slack_ns,0.048129
+esraj_epd_150,synth_cells,9043
+esraj_epd_150,timed_endpoints,10314
+esraj_epd_150,wire_length_um,1.54431e+06
 esraj_epd_eco,bench_cycles,3415
 esraj_epd_eco,bench_cycles_per_record,6
 esraj_epd_eco,bench_edges_per_kcycle,8008
