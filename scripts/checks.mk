@@ -146,6 +146,7 @@ hold-buffers: $(CHECK_QUAD_DEF) $(CHECK_TOP_DEF) $(HOLD_BUFFER_INPUTS)
 # final layout and extraction, with the hold buffers that each exposure took.
 # HOLD_BUILD names the build folder of the run to read (its flow/ and signoff/).
 HOLD_BUILD         ?= $(BUILD)
+HOLD_BUILD_ROOT    ?= $(patsubst %/grade-$(GRADE),%,$(HOLD_BUILD))
 HOLD_OUT           ?= $(CHECKS)/hold_analysis
 HOLD_LEVELS        ?= epd_quad esraj_epd
 HOLD_SIGNOFF_TIMER  = openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit
@@ -158,7 +159,7 @@ define hold_analysis
 	rm -rf $(HOLD_OUT)
 	$(PYTHON) scripts/hold_exposure.py --build $(HOLD_BUILD) --out $(HOLD_OUT) --levels $(HOLD_LEVELS) \
 	  --flow-timer "$(FLOW_TIMER)" --signoff-timer "$(HOLD_SIGNOFF_TIMER)" --layer-rc flow/layer_rc.tcl \
-	  --taken-back '$(REPAIR_TAKEN_BACK)' --run-suffix '$(GRADE_SUFFIX)'
+	  --taken-back '$(REPAIR_TAKEN_BACK)' --run-suffix '$(GRADE_SUFFIX)' --build-root $(HOLD_BUILD_ROOT)
 endef
 
 .PHONY: hold-analysis hold-analysis-run

@@ -269,7 +269,7 @@ def analyse(args, level):
     inputs = {}
     for mode in MODES:
         try:
-            inputs[mode] = signoff_session_inputs(corners[mode], args.build)
+            inputs[mode] = signoff_session_inputs(corners[mode], args.build_root or args.build)
         except CorrelationError as error:
             raise HoldError(str(error))
     before_odb = need(os.path.join(args.build, "flow", level, "results", "ihp-sg13g2", level, "base", "4_1_cts.odb"))
@@ -445,6 +445,7 @@ def main():
     parser.add_argument("--taken-back", required=True, help="the router's log message for a repair that it undid")
     parser.add_argument("--levels", nargs="+", default=list(LEVELS), choices=LEVELS)
     parser.add_argument("--run-suffix", default="", help="added to a level's name for its sign-off run's folder")
+    parser.add_argument("--build-root", help="the run's build/ folder, where --build is a grade's folder below it")
     args = parser.parse_args()
     try:
         need(args.layer_rc)
