@@ -767,6 +767,74 @@ Step range). We use the limit as follows.
   behaviour does: with L = 1, an unclamped capture with an error of 2 or more counts in ``LMS_COUNT.skipped`` in
   release 1.1 and in ``LMS_COUNT.applied`` in release 1.2.
 
+The 150 MHz grade
+=================
+
+The grade is a drop-in replacement for the 133.33 MHz block: the same outline, pins, pin order, supply straps and
+function in the same cycles (*Esraj-EPD specification*, Speed grade 150). ``make handoff-150`` writes its views into
+``build/handoff-150`` in the same form as the release's, from the layouts of run P6, which R5 rebuilt. What changes
+for the chip is timing, power and the time the TMU has.
+
+Clocks. vclk runs at 150 MHz. The block is signed off at 6.6665 ns, so that aclk, every second vclk pulse, is
+13.333 ns and high for 3.333 ns. mclk stays at 8 ns and sclk at 20 ns. Arrivals from the grade's clock report (P6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - mean, slow (ns)
+     - latest, slow (ns)
+     - mean, fast (ns)
+     - latest, fast (ns)
+     - skew, slow / fast (ns)
+   * - vclk, functional
+     - 2.490
+     - 2.984
+     - 1.052
+     - 1.303
+     - 0.401 / 0.231
+   * - aclk, functional
+     - 2.533
+     - 2.816
+     - 1.095
+     - 1.223
+     - 0.049 / 0.035
+   * - mclk, functional
+     - 1.325
+     - 1.738
+     - 0.557
+     - 0.762
+     - 0.302 / 0.154
+   * - sclk, shift
+     - 3.020
+     - 3.611
+     - 1.299
+     - 1.579
+     - 0.445 / 0.237
+
+``aclk_out`` leaves the block +0.146 ns (slow) and +0.050 ns (fast) from the mean aclk arrival, and the partitions'
+means lie -0.065 to +0.020 ns from the top's.
+
+Port budgets. The ports keep the release's shares of the cycle: ``pat_*`` 0.3 to 3.02 ns, ``edge_*`` -0.2 to
+2.31 ns, AXI4-Lite 0 to 6.667 ns on aclk (one vclk period, as before), ``cap_*`` unchanged on mclk, and every port in
+shift 0 to 10 ns. The resets are bounded by one vclk period, 6.6665 ns, to their synchronizers. The chip's own paths
+to and from the block lose 0.83 ns of vclk cycle with them, and its AXI master, on ``aclk_out``, 1.67 ns of aclk cycle.
+
+Timing models. The grade's Liberty models at the three corners are written from its routed top, and were compared with
+it on every port arc: 7.4 ps (setup) and 4.9 ps (clock to output) at the slow corner, 3.7 and 1.6 ps at the fast one,
+within the 10 ps that the release's met. They cover functional mode only, as the release's do. The release's models
+must not be used for the grade: its arcs belong to another layout.
+
+Power and IR. The workload at the typical corner draws 168.6 mW, about 140 mA, of which each partition takes
+35.5 mW, 1.13 times the release's 148.5 mW with the same activity per cycle. Sign-off's static drop in P6 used 0.119%
+(VDD) and 0.117% (VSS) of the top's 2.0% share, and 0.098% and 0.049% of the partition's 1.0%. The top's VSS drop is
+below the release's 0.54%, because the rows north of the record memory carry no cells in the grade. The chip's feed to
+the straps must carry the higher current; the hand estimate of the drop along a strap under Power grows with it, to
+about 6.1 mV (0.51%).
+
+The TMU. The block still expects a capture within 128 vclk cycles of its edge, which is 853 ns at the grade against
+960 ns, and the idle windows of 16 cycles are 107 ns. A TMU that met the limit at 7.5 ns can miss it at 6.667 ns.
+
 Not checked
 ===========
 

@@ -156,6 +156,30 @@ that added release 1.2's sign-off configuration, and in 5 minutes 6 seconds on 6
 commit in this record alone. Release 1.2 adds two steps: ``eco12-sources`` (under a second) and ``function-eco12``, the
 lock, design, bench and mutant checks of its configuration (42 seconds).
 
+E2c: the patched netlist proved before placement
+=================================================
+
+The two faults of E2b came from conflicts between registers, which the generator's proofs, one register at a time,
+cannot see. The ECO stage now writes the start's netlist with the patch applied, before any placement, and proves it
+equal to the patched RTL with the equivalence checker, with scan held off, the scan outputs removed and the
+partitions as boxes. A difference, an undecided proof or a checker that cannot run stops the stage there. On the
+stage's own patches (both releases, rebuilt after the change)::
+
+    release 1.1: [INFO FLW-1106] ECO: 409 cells added, 205 removed (patched netlist, before placement)
+                 Verdict: EQUIVALENT (exit 0)   netlist 0.2 s, proof 6.6 s
+    release 1.2: [INFO FLW-1106] ECO: 214 cells added, 15 removed (patched netlist, before placement)
+                 Verdict: EQUIVALENT (exit 0)   netlist 0.2 s, proof 6.1 s
+
+``make selftest-eco12`` plants a conflict in a copy of release 1.2's patch, the data pin of ``error_used_q[1]`` on the
+net of ``error_used_q[0]``, and passes only if the proof finds the difference and the stage stops::
+
+    suspect: u_lms/error_used_q[1]$_DFFE_PP_ (sg13g2_sdfrbpq_1) net at its data ... Verdict: NOT-EQUIVALENT (exit 1)
+    SELFTEST eco12-patch-proof: PASS: the check failed the bad input with exit 2; make final-eco12 stopped at the
+    proof, layout not started
+
+Both ECO'd tops rebuilt byte-equal to R4's DEF and netlist with the proof in place. The proof covers the netlist
+before the stage's own buffers and repairs, which the equivalence check of the final netlist still covers alone.
+
 D1: the kit's extra DRC rules on the delivered GDS
 ===================================================
 

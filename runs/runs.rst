@@ -540,3 +540,69 @@ alone.
      - 0 (862 rules)
      -
      - ``E2_R4_release_1_2.rst``
+   * - P1
+     - both, grade 150
+     - 0aa1c5b
+     - routed at 6.667 ns; partition slack passed; top failed setup on the record memory read and the partitions' minimum period
+     - +0.239 / -0.104
+     - top: 16 endpoints
+     - +0.026 / not read
+     - 0.0998 / 0.0986 at placement
+     - not run
+     - not read
+     - ``P1_P6_R5_speed_grade_150.rst``
+   * - P2
+     - esraj_epd, grade 150
+     - f517314 (its north band part, before its lane budget)
+     - routed, north band fixes, views without setup uncertainty
+     - +0.126 (top)
+     - 0
+     - +0.089 (top)
+     -
+     - not run
+     - not read
+     - ``P1_P6_R5_speed_grade_150.rst``
+   * - P3
+     - both, grade 150
+     - f517314
+     - routed, lane inputs at 2.7 ns; flat +0.026 / +0.045; hold-buffer check failed on the partition
+     - +0.022 (top)
+     - 0
+     - +0.041 (top)
+     -
+     - not run
+     - not read
+     - ``P1_P6_R5_speed_grade_150.rst``
+   * - P4
+     - both, grade 150
+     - 81cf6a1
+     - full sign-off of both levels; partition FAIL on its missing run-table row alone; top FAIL on sdc (aclk 13.334 ns) and levels
+     - +0.155 / +0.124
+     - 0
+     - +0.055 / +0.056
+     -
+     - 0
+     - 275,470 / not read
+     - ``P1_P6_R5_speed_grade_150.rst``
+   * - P5
+     - both, grade 150
+     - e255628 and 64b0bef
+     - routed at 6.6665 ns; flat +0.007 / +0.057
+     - +0.261 / +0.012
+     - 0
+     - +0.058 / +0.057
+     -
+     - not run
+     - 273,936 / not read
+     - ``P1_P6_R5_speed_grade_150.rst``
+   * - P6
+     - both, grade 150
+     - 8eec198 (figures recorded in 6e46e85)
+     - full sign-off without the release bars and every project check: SIGNOFF PASS both levels; flat +0.045 / +0.089
+     - +0.261 / +0.048
+     - 0
+     - +0.058 / +0.087
+     -
+     - 0 (extra rules)
+     - 273,936 / 243,055
+     - ``P1_P6_R5_speed_grade_150.rst``
