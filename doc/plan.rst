@@ -880,5 +880,8 @@ Timing at 6.667 ns
 
 Every path loses 0.833 ns of cycle and gains 0.025 ns of uncertainty. Retimed at 6.667 ns, release 1.2's layouts fail
 on the tap and record memory reads, in the LMS engine and on the north-edge boundary paths, and the lane loop's
-stage B meets the period with 1 ps (*Port budgets*, Speed grade 150). The grade's layouts must close these paths, and
-their figures will be recorded in the runs.
+stage B meets the period with 1 ps (*Port budgets*, Speed grade 150). The grade's own layouts close them without an
+RTL change. Its flow keeps the rows north of the record memory empty, narrows the memory grid's halo there, moves the
+record memory's clock pin up the tree to its read registers' arrival on the routed top, and writes the partition's
+views without setup uncertainty, which the timing model would fold into the minimum period. The runs that found these
+and the grade's figures are in the run records.
