@@ -402,3 +402,29 @@ path-classes: $(QUAD_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb scripts/pat
 	  grep '^CLASS' $(BUILD)/path_classes_$${level}_$(CLASS_STAGE).log | sed "s/^/$$level /"; \
 	done
 .PHONY: path-classes
+
+# GRADE OUTLINE AND PINS
+# The 150 MHz grade replaces the released block in place, so each of its
+# levels must have release 1.2's outline and pins, names, layers, shapes and
+# places alike: the partition's and release 1.2's ECO'd top's. The self-test
+# moves the first pin of a copy of the grade's partition far along x.
+GRADE_DEFS    = $(PROJECT_ROOT)/build/grade-150/flow/epd_quad/final/epd_quad.def \
+                $(PROJECT_ROOT)/build/grade-150/flow/esraj_epd/final/esraj_epd.def
+RELEASED_DEFS = $(PROJECT_ROOT)/build/flow/epd_quad/final/epd_quad.def \
+                $(PROJECT_ROOT)/build/flow/esraj_epd_eco12/final/esraj_epd.def
+.PHONY: pins-150 selftest-pins-150
+pins-150: $(GRADE_DEFS) $(RELEASED_DEFS) scripts/compare_pins.py
+	status=0; \
+	$(PYTHON) scripts/compare_pins.py --label epd_quad --def $(word 1,$(GRADE_DEFS)) --reference $(word 1,$(RELEASED_DEFS)) \
+	  || status=1; \
+	$(PYTHON) scripts/compare_pins.py --label esraj_epd --def $(word 2,$(GRADE_DEFS)) --reference $(word 2,$(RELEASED_DEFS)) \
+	  || status=1; \
+	exit $$status
+selftest-pins-150: $(GRADE_DEFS) $(RELEASED_DEFS) scripts/compare_pins.py scripts/expect_failure.sh
+	mkdir -p $(BUILD)/selftest/pins
+	awk '/^PINS / { pins = 1 } pins && !moved && sub(/(PLACED|FIXED) \( [0-9]+/, "&0") { moved = 1 } { print }' \
+	  $(word 1,$(GRADE_DEFS)) > $(BUILD)/selftest/pins/epd_quad.def
+	if cmp -s $(word 1,$(GRADE_DEFS)) $(BUILD)/selftest/pins/epd_quad.def; then echo "SELFTEST: planting changed nothing"; exit 1; fi
+	scripts/expect_failure.sh pins-150 $(BUILD)/selftest/pins/check.log \
+	  $(PYTHON) scripts/compare_pins.py --label epd_quad --def $(BUILD)/selftest/pins/epd_quad.def \
+	  --reference $(word 1,$(RELEASED_DEFS))

@@ -116,7 +116,8 @@ clocks-top: $(TOP_FINAL)/esraj_epd.gds
 # checks on the ECO'd top. Release 1.2, the second ECO on release 1.1's top,
 # follows in the same way, with the benches of both earlier releases. The
 # 150 MHz grade comes last, both levels laid out anew from release 1.2's RTL
-# and judged as release 1.0's are, with the hold analysis as well. Every step
+# and judged as release 1.0's are, with the hold analysis as well, and their
+# outlines and pins are held to release 1.2's. Every step
 # runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_OUT   := $(BUILD)/signoff
@@ -152,4 +153,5 @@ signoff:
 	$(MAKE) -k checks-eco12 || status=1; \
 	$(MAKE) GRADE=150 signoff-levels || status=1; \
 	$(MAKE) GRADE=150 hold-analysis || status=1; \
+	$(MAKE) pins-150 selftest-pins-150 || status=1; \
 	exit $$status
