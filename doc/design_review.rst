@@ -341,9 +341,10 @@ carried by neither the plan nor the constraints yet.
        leaves 1,194 um2 (0.5%) of cell growth at 52%, so a synthesis at 6.667 ns that grows more moves the outline or
        the utilization.
      - high
-     - The floorplan takes release 1.2's outlines as fixed figures. 234,805 um2 of partition cells is the grade's
-       ceiling at 52%, and a utilization above it is recorded as a miss with its figure.
-     - ``make check-floorplan-quad``, ``make check-floorplan-top``
+     - The floorplan computes the outlines from release 1.0's synthesis, not the grade's. 234,805 um2 of partition
+       cells is the grade's ceiling at 52%, and a utilization above it is recorded as a miss with its figure. The
+       grade's synthesis has 234,509 um2 (52.0%).
+     - ``make check-floorplan-quad``, ``make check-floorplan-top``, ``make pins-150``
    * - G2
      - Stage B meets 6.667 ns by 1 ps on the released tree. The clock limits let ``history1`` be clocked 0.2 ns late
        and ``last_code`` 0.2 ns early, which gives -0.399 ns, and the plan had no step beyond synthesis and placement.
@@ -402,8 +403,8 @@ carried by neither the plan nor the constraints yet.
      - "Same pins and pin order" does not say same pin shapes, layers and coordinates, which a drop-in needs.
      - ambiguity
      - The grade's abstract is release 1.2's: outline, pin names, layers, shapes and coordinates.
-     - ``make check-floorplan-top`` (sides and order). Coordinates: not covered, since no check compares the two
-       abstracts.
+     - ``make pins-150``, which holds both levels' outline and pins (names, layers, shapes and places) to release
+       1.2's, with its self-test ``make selftest-pins-150``
    * - G11
      - The TMU return limit of 128 vclk cycles is 853 ns at the grade against 960 ns, and the step range rests on it.
        A TMU that met it at 7.5 ns can miss it.
@@ -414,8 +415,9 @@ carried by neither the plan nor the constraints yet.
      - The budget note checks the macros' minimum pulse width, but not their minimum cycle time against 6.667 ns,
        for the tap or the record memory.
      - ambiguity
-     - Open: the note must give both macros' minimum cycle time from the slow Liberty.
-     - slack at both levels, where it reports the macros' minimum period checks
+     - Neither memory's Liberty gives a minimum cycle time, only a minimum pulse width of 0.4 ns on each clock
+       pin, which 3.33 ns of vclk high time meets.
+     - slack at both levels (min_pulse_width and min_period reports)
    * - G13
      - The reset row's top side is not measured, so the fit of the partition reset budget (2.67 ns) to a reset wire of
        up to 1.6 mm is shown only by the plan's 2.3 ns estimate.
