@@ -238,7 +238,34 @@ on a scan data pin). The kit's extra DRC rules ran on both grade GDS files in P6
 R5: the release run
 ===================
 
-Written after the run.
+R5 is ``make signoff SIGNOFF_ARGS=--release``, ``make handoff`` and ``make handoff-150`` from a clean clone of
+6e46e85 with an empty build folder, on 15 cores. The three took 48 minutes 54 seconds, the grade's levels about 13 of
+them. ``make signoff`` ended with exit status 2, for the listed misses and one failure of our own::
+
+    SIGNOFF PASS epd_quad: 30 passed
+    SIGNOFF PASS esraj_epd: 31 passed
+    SIGNOFF FAIL esraj_epd_eco (not signed off): 31 passed; failed: goals
+    SIGNOFF PASS esraj_epd_eco12: 32 passed
+    SIGNOFF PASS epd_quad_150: 30 passed
+    SIGNOFF PASS esraj_epd_150: 31 passed
+
+Release 1.1's ECO'd top fails its rerouted-nets goal alone, and the bench variants of releases 1.0 and 1.1 fail the
+listed runs (``signoff/pending``), as in R4. Every project check of every release passed (``checks``,
+``liberty-check`` and ``antenna-strict`` of release 1.0 and of the grade, ``checks-eco`` and ``checks-eco12``), except
+the grade's hold analysis, which stopped reading sign-off's session::
+
+    hold_exposure: ERROR: .../build/grade-150/signoff/esraj_epd_150/timing/func/fast_1p32V_m40C/sta.tcl:
+                   .../build/grade-150/grade-150/flow/epd_quad/abstract/epd_quad_fast.lib is missing
+
+The analysis mapped sign-off's ``build/`` folder to the grade's own. 00e0665 maps it to the build root, and the
+analysis then ran on R5's build from e8e20e4, which changes no stage input (``hold_exposure: PASS``). ``make pins-150``
+came after R5 too, and on R5's build from e8e20e4 found both levels' outline and pins equal to release 1.2's
+(``pins_equal_epd_quad 1``, ``pins_equal_esraj_epd 1``); its self-test failed the planted pin.
+
+The layouts of releases 1.0, 1.1 and 1.2 are byte-equal to R4's (``cmp`` of the DEF and netlist of both levels and of
+both ECO'd tops), and the grade's to P6's. The GDS files carry their write time and were not compared. Both handoff
+targets wrote their views, which the handoff checks passed. The layout picture above is R5's, drawn by the final
+stage and scaled to 1,000 pixels.
 
 What failed or went unchecked
 =============================

@@ -606,3 +606,14 @@ alone.
      - 0 (extra rules)
      - 273,936 / 243,055
      - ``P1_P6_R5_speed_grade_150.rst``
+   * - R5
+     - all six
+     - 6e46e85
+     - make signoff --release, make handoff and make handoff-150 from a clean checkout; PASS both levels, release 1.2's ECO'd top and both levels of the grade; release 1.1's ECO'd top FAIL on its rerouted nets alone (listed); the grade's hold analysis stopped on a fault of its script, mended in 00e0665 and passed on R5's build
+     - +0.673 / +0.326 / +0.225 / +0.075 / +0.261 / +0.048
+     - 0
+     - +0.059 / +0.070 / +0.071 / +0.069 / +0.058 / +0.087
+     - 0
+     - 0
+     - 272,000 / 236,075 / 239,777 / 242,188 / 273,936 / 243,055
+     - ``P1_P6_R5_speed_grade_150.rst``
