@@ -267,6 +267,10 @@ both ECO'd tops), and the grade's to P6's. The GDS files carry their write time 
 targets wrote their views, which the handoff checks passed. The layout picture above is R5's, drawn by the final
 stage and scaled to 1,000 pixels.
 
+CI from a clean clone of e8e20e4 with an empty build folder and an empty HOME (``.ci/run``) passed 21 of 21 steps in
+4 minutes 55 seconds. The grade adds three: ``grade-synth`` (both levels, 2 s), ``grade-flow-quad`` (the partition's
+placement with its flow checks, 9 s) and ``grade-early-quad`` (sign-off's early run on the placed partition, 5 s).
+
 What failed or went unchecked
 =============================
 
