@@ -325,7 +325,7 @@ constraints that they name, with cases worked at 6.667 ns. Rows G1 to G13 are it
 ``GRADE=150``, and sign-off checks are those of the levels ``epd_quad_150`` and ``esraj_epd_150``. The figures that the
 plan says the constraints derive are derived as stated (setup uncertainty, aclk, the AXI4-Lite and scan budgets, the
 reset and mclk crossing bounds), and latency, throughput and the capture window hold in cycles. A fix marked open is
-carried by neither the plan nor the constraints yet.
+carried by neither the plan nor the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -383,9 +383,10 @@ carried by neither the plan nor the constraints yet.
      - The partition port table's two use columns do not add to the slacks quoted with them. Lane control sums to
        6.54 ns with 0.13 ns left yet fails by 0.144 ns, and read data sums to 7.85 ns yet fails by 0.444 ns.
      - error
-     - Each row gives both sides of one worst path from one reference. Open: the released timing must be read again,
-       and until then the slacks through the views are the figures to use.
-     - ``make flat-timing``
+     - Each row gives both sides of one worst path from one reference. Open for the table's use columns, which were
+       not read again. The grade's own worst paths at the boundary, by class and with their slacks, are in its run
+       record, from ``make path-classes``.
+     - ``make flat-timing`` (+0.045 ns on the grade), ``make path-classes``
    * - G8
      - The plan said that the grade files set the hold uncertainty. Neither does, and
        ``constraints/environment.sdc`` sets 50 ps for both grades.
@@ -422,5 +423,6 @@ carried by neither the plan nor the constraints yet.
      - The reset row's top side is not measured, so the fit of the partition reset budget (2.67 ns) to a reset wire of
        up to 1.6 mm is shown only by the plan's 2.3 ns estimate.
      - suggestion
-     - Open: measure it from the released top at 6.667 ns, recovery through the views, with the other rows.
-     - recovery in slack at ``esraj_epd_150``, ``make flat-timing``
+     - Measured on the grade's routed top instead: the reset tree into the partitions' ``rst_n`` keeps +0.521 ns against
+       the partitions' views at the slow corner.
+     - recovery in slack at ``esraj_epd_150``, ``make flat-timing``, ``make path-classes`` (class reset_trees)
