@@ -165,6 +165,9 @@ The top's worst setup moved to the tap port into ``u_quad3`` and the outer parti
     SIGNOFF PASS esraj_epd_150: 30 passed
     figures: period_ns=6.6665 setup_slack_ns=0.048129 hold_slack_ns=0.086703 power_mw=168.58
 
+Sign-off found no violation left on the routed layouts, so no repair on the routed database beyond the flow's own
+was needed, and the RTL is release 1.2's without a change.
+
 Against release 1.2
 ===================
 
