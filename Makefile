@@ -8,7 +8,24 @@ GRADE         ?= 133
 GRADE_SUFFIX  := $(if $(filter-out 133,$(GRADE)),_$(GRADE))
 GRADE_SDC     := constraints/grade_$(GRADE).sdc
 VCLK_PERIOD   := $(shell awk '$$1 == "set" && $$2 == "vclk_period" { print $$3 }' $(GRADE_SDC))
-BUILD         := $(PROJECT_ROOT)/build$(if $(GRADE_SUFFIX),/grade-$(GRADE))
+
+# RELEASE
+# The released builds of releases 1.0 to 1.2 are the default. RELEASE=1.3
+# builds release 1.3, release 1.2's function laid out anew at 133.33 MHz with
+# spare cells, into a build folder of its own, from release 1.2's RTL as the
+# grade takes it, under the sign-off names epd_quad_13 and esraj_epd_13. The
+# release and the grade are chosen apart: LEVEL_SUFFIX names a build's
+# sign-off levels, and GRADE_SUFFIX its constraints.
+RELEASE       ?=
+RELEASE_SUFFIX := $(if $(filter 1.3,$(RELEASE)),_13)
+ifneq ($(filter-out 1.3,$(RELEASE)),)
+$(error RELEASE is $(RELEASE); only RELEASE=1.3 is a release of its own)
+endif
+ifneq ($(and $(GRADE_SUFFIX),$(RELEASE_SUFFIX)),)
+$(error release $(RELEASE) is built at 133.33 MHz only)
+endif
+LEVEL_SUFFIX  := $(GRADE_SUFFIX)$(RELEASE_SUFFIX)
+BUILD         := $(PROJECT_ROOT)/build$(if $(GRADE_SUFFIX),/grade-$(GRADE))$(if $(RELEASE_SUFFIX),/release-$(RELEASE))
 FLOW_BUILD    := $(BUILD)/flow
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -25,10 +42,10 @@ include tools/eco.mk
 include tools/eco_equivalence.mk
 
 # SOURCES
-# A grade other than the released one is built from release 1.2's RTL, the
-# copy of rtl/ that release 1.2's stage patches in the released build, so its
-# stages follow rtl/ and the patches.
-ifeq ($(GRADE_SUFFIX),)
+# A grade other than the released one, and release 1.3, are built from release
+# 1.2's RTL, the copy of rtl/ that release 1.2's stage patches in the released
+# build, so their stages follow rtl/ and the patches.
+ifeq ($(LEVEL_SUFFIX),)
 RTL_DIR       ?= rtl
 RTL_FILES      = $(RTL_DIR)/epd_pkg.sv $(filter-out $(RTL_DIR)/epd_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 RTL_INPUTS     = $(RTL_FILES)
@@ -41,11 +58,11 @@ RTL_INPUTS     = rtl/epd_pkg.sv $(filter-out rtl/epd_pkg.sv,$(sort $(wildcard rt
 RTL_SOURCES   := grade-sources
 .PHONY: grade-sources
 grade-sources:
-	$(MAKE) GRADE=133 eco12-sources
+	$(MAKE) GRADE=133 $(if $(RELEASE),RELEASE=) eco12-sources
 endif
 QUAD_RTL       = $(addprefix $(RTL_DIR)/,epd_pkg.sv epd_clock_gate.sv epd_tap_mem.sv epd_tap_port.sv epd_lane.sv \
                    epd_quad.sv)
-QUAD_RTL_INPUTS = $(if $(GRADE_SUFFIX),$(RTL_INPUTS),$(QUAD_RTL))
+QUAD_RTL_INPUTS = $(if $(LEVEL_SUFFIX),$(RTL_INPUTS),$(QUAD_RTL))
 TAP_MEMORY     = RM_IHPSG13_2P_256x32_c2_bm_bist
 RECORD_MEMORY  = RM_IHPSG13_1P_256x64_c2_bm_bist
 
@@ -87,7 +104,7 @@ QUAD_RESULTS  := $(QUAD)/results/ihp-sg13g2/epd_quad/base
 QUAD_SDC       = $(call flow_sdc,epd_quad)
 QUAD_LIBS      = $(SRAM_DIR)/lib/$(TAP_MEMORY)_slow_1p08V_125C.lib
 QUAD_LEFS      = $(SRAM_DIR)/lef/$(TAP_MEMORY).lef
-QUAD_FLOW      = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/epd_quad/config.mk SDC_FILE=$(abspath $(QUAD_SDC)) GRADE=$(GRADE) \
+QUAD_FLOW      = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/epd_quad/config.mk SDC_FILE=$(abspath $(QUAD_SDC)) GRADE=$(GRADE) $(if $(RELEASE),RELEASE=$(RELEASE)) \
                  -o $(QUAD_RESULTS)/1_2_yosys.v -o $(QUAD_RESULTS)/1_2_yosys.sdc
 
 # TOP
@@ -96,7 +113,7 @@ TOP_RESULTS   := $(TOP)/results/ihp-sg13g2/esraj_epd/base
 TOP_SDC        = $(call flow_sdc,esraj_epd)
 TOP_LIBS       = $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_slow_1p08V_125C.lib
 TOP_LEFS       = $(PLATFORM_DIR)/lef/$(RECORD_MEMORY).lef
-TOP_FLOW       = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/esraj_epd/config.mk SDC_FILE=$(abspath $(TOP_SDC)) GRADE=$(GRADE) \
+TOP_FLOW       = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/esraj_epd/config.mk SDC_FILE=$(abspath $(TOP_SDC)) GRADE=$(GRADE) $(if $(RELEASE),RELEASE=$(RELEASE)) \
                  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # RC CORNERS
@@ -145,12 +162,13 @@ $(TOP)/synth/netlist.v: $(call stamp,synth-top,$(RTL_INPUTS) $(TOP_CONSTRAINTS) 
 	  --blocks epd_quad --output $(TOP)/synth/counts.txt
 
 # FLOORPLAN
-# Another grade keeps the released outline, which the released synthesis sets.
+# Another grade and release 1.3 keep the released outline, which the released
+# synthesis sets.
 FLOORPLAN_SCRIPTS = flow/floorplan.py scripts/lef.py
 OUTLINE_BUILD     = $(PROJECT_ROOT)/build/flow
-ifneq ($(GRADE_SUFFIX),)
+ifneq ($(LEVEL_SUFFIX),)
 $(OUTLINE_BUILD)/epd_quad/synth/netlist.v $(OUTLINE_BUILD)/esraj_epd/synth/netlist.v: FORCE
-	$(MAKE) GRADE=133 $@
+	$(MAKE) GRADE=133 $(if $(RELEASE),RELEASE=) $@
 .PHONY: FORCE
 FORCE:
 endif
@@ -402,6 +420,61 @@ path-classes: $(QUAD_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb scripts/pat
 	  grep '^CLASS' $(BUILD)/path_classes_$${level}_$(CLASS_STAGE).log | sed "s/^/$$level /"; \
 	done
 .PHONY: path-classes
+
+# SLACK BY UNIT
+# Each unit's worst setup slack at the slow corner on the routed level, and the
+# gates in series that a change through a spare cluster at the plan's reach can
+# still take there (Esraj-EPD specification, Spare cells).
+UNIT_DETOUR_PER_100UM = 0.3
+UNIT_GATE_NS          = 0.1
+QUAD_UNITS = u_lane0 u_lane0/*/D u_lane1 u_lane1/*/D u_lane2 u_lane2/*/D u_lane3 u_lane3/*/D \
+             u_mem0 u_mem0/*/D u_mem1 u_mem1/*/D u_mem2 u_mem2/*/D u_mem3 u_mem3/*/D u_tap_port u_tap_port/*/D \
+             partition {hist_fields*/D measured*/D}
+TOP_UNITS  = u_lms u_lms/*/D u_regs u_regs/*/D u_capture u_capture/*/D u_record u_record/*/D \
+             u_pattern u_pattern/*/D u_output u_output/*/D u_crg u_crg/*/D
+.PHONY: unit-slack
+unit-slack: $(QUAD_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb scripts/unit_slack.tcl
+	for level in epd_quad esraj_epd; do \
+	  case $$level in \
+	    epd_quad) results=$(QUAD_RESULTS); final=$(QUAD)/final; units='$(QUAD_UNITS)'; \
+	              libs="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(QUAD_LIBS)" ;; \
+	    esraj_epd) results=$(TOP_RESULTS); final=$(TOP_FINAL); units='$(TOP_UNITS)'; \
+	               libs="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_LIBS) $(QUAD_ABSTRACT)/epd_quad_slow.lib" ;; \
+	  esac; \
+	  reach=$$(awk '$$1 == "reach" { print $$2 }' flow/$$level/spares.plan); \
+	  env UNIT_LIBS="$$libs" UNIT_ODB=$$results/6_final.odb UNIT_SDC=$$results/6_final.sdc \
+	    UNIT_SPEF=$$final/$${level}_slow.spef UNIT_LAYER_RC=flow/layer_rc.tcl LAYER_RC_CORNER=slow \
+	    UNIT_REACH=$$reach UNIT_DETOUR_PER_100UM=$(UNIT_DETOUR_PER_100UM) UNIT_GATE_NS=$(UNIT_GATE_NS) UNIT_PINS="$$units" \
+	    $(call layout_script,scripts/unit_slack.tcl,$(BUILD)/unit_slack_$${level}.log) || exit 1; \
+	  grep '^UNIT' $(BUILD)/unit_slack_$${level}.log | sed "s/^/$$level /"; \
+	  ! grep -q '^UNIT [^ ]* none' $(BUILD)/unit_slack_$${level}.log || exit 1; \
+	done
+
+# RELEASE 1.3 OUTLINE AND PINS
+# Release 1.3 replaces the released block in place, so each of its levels must
+# have release 1.0's outline and pins, names, layers, shapes and places alike.
+# The self-test moves the first pin of a copy of release 1.3's partition.
+RELEASE13_DEFS = $(PROJECT_ROOT)/build/release-1.3/flow/epd_quad/final/epd_quad.def \
+                 $(PROJECT_ROOT)/build/release-1.3/flow/esraj_epd/final/esraj_epd.def
+RELEASE10_DEFS = $(PROJECT_ROOT)/build/flow/epd_quad/final/epd_quad.def \
+                 $(PROJECT_ROOT)/build/flow/esraj_epd/final/esraj_epd.def
+.PHONY: pins-13 selftest-pins-13
+pins-13: $(RELEASE13_DEFS) $(RELEASE10_DEFS) scripts/compare_pins.py
+	status=0; \
+	$(PYTHON) scripts/compare_pins.py --label epd_quad --def $(word 1,$(RELEASE13_DEFS)) \
+	  --reference $(word 1,$(RELEASE10_DEFS)) || status=1; \
+	$(PYTHON) scripts/compare_pins.py --label esraj_epd --def $(word 2,$(RELEASE13_DEFS)) \
+	  --reference $(word 2,$(RELEASE10_DEFS)) || status=1; \
+	exit $$status
+selftest-pins-13: $(RELEASE13_DEFS) $(RELEASE10_DEFS) scripts/compare_pins.py scripts/expect_failure.sh
+	mkdir -p $(BUILD)/selftest/pins-13
+	awk '/^PINS / { pins = 1 } pins && !moved && sub(/(PLACED|FIXED) \( [0-9]+/, "&0") { moved = 1 } { print }' \
+	  $(word 1,$(RELEASE13_DEFS)) > $(BUILD)/selftest/pins-13/epd_quad.def
+	if cmp -s $(word 1,$(RELEASE13_DEFS)) $(BUILD)/selftest/pins-13/epd_quad.def; then \
+	  echo "SELFTEST: planting changed nothing"; exit 1; fi
+	scripts/expect_failure.sh pins-13 $(BUILD)/selftest/pins-13/check.log \
+	  $(PYTHON) scripts/compare_pins.py --label epd_quad --def $(BUILD)/selftest/pins-13/epd_quad.def \
+	  --reference $(word 1,$(RELEASE10_DEFS))
 
 # GRADE OUTLINE AND PINS
 # The 150 MHz grade replaces the released block in place, so each of its

@@ -131,9 +131,9 @@ signoff-levels:
 	$(MAKE) final-quad views-quad
 	$(MAKE) final-top
 	status=0; \
-	signoff run signoff/epd_quad$(GRADE_SUFFIX).toml --out $(SIGNOFF_OUT)/epd_quad$(GRADE_SUFFIX) -j 8 $(SIGNOFF_ARGS) \
+	signoff run signoff/epd_quad$(LEVEL_SUFFIX).toml --out $(SIGNOFF_OUT)/epd_quad$(LEVEL_SUFFIX) -j 8 $(SIGNOFF_ARGS) \
 	  || status=1; \
-	signoff run signoff/esraj_epd$(GRADE_SUFFIX).toml --out $(SIGNOFF_OUT)/esraj_epd$(GRADE_SUFFIX) -j 8 $(SIGNOFF_ARGS) \
+	signoff run signoff/esraj_epd$(LEVEL_SUFFIX).toml --out $(SIGNOFF_OUT)/esraj_epd$(LEVEL_SUFFIX) -j 8 $(SIGNOFF_ARGS) \
 	  || status=1; \
 	$(MAKE) -k checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) liberty-check || status=1; \
@@ -154,4 +154,8 @@ signoff:
 	$(MAKE) GRADE=150 signoff-levels || status=1; \
 	$(MAKE) GRADE=150 hold-analysis || status=1; \
 	$(MAKE) pins-150 selftest-pins-150 || status=1; \
+	$(MAKE) RELEASE=1.3 signoff-levels || status=1; \
+	$(MAKE) RELEASE=1.3 hold-analysis || status=1; \
+	$(MAKE) -k RELEASE=1.3 check-spares-tree check-spares-routed metal-change selftest-spares || status=1; \
+	$(MAKE) pins-13 selftest-pins-13 || status=1; \
 	exit $$status

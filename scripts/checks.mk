@@ -146,20 +146,20 @@ hold-buffers: $(CHECK_QUAD_DEF) $(CHECK_TOP_DEF) $(HOLD_BUFFER_INPUTS)
 # final layout and extraction, with the hold buffers that each exposure took.
 # HOLD_BUILD names the build folder of the run to read (its flow/ and signoff/).
 HOLD_BUILD         ?= $(BUILD)
-HOLD_BUILD_ROOT    ?= $(patsubst %/grade-$(GRADE),%,$(HOLD_BUILD))
+HOLD_BUILD_ROOT    ?= $(patsubst %/release-$(RELEASE),%,$(patsubst %/grade-$(GRADE),%,$(HOLD_BUILD)))
 HOLD_OUT           ?= $(CHECKS)/hold_analysis
 HOLD_LEVELS        ?= epd_quad esraj_epd
 HOLD_SIGNOFF_TIMER  = openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit
 hold_results        = $(HOLD_BUILD)/flow/$(1)/results/ihp-sg13g2/$(1)/base
 HOLD_INPUTS         = $(foreach level,$(HOLD_LEVELS),$(call hold_results,$(level))/4_1_cts.odb \
-                        $(HOLD_BUILD)/signoff/$(level)$(GRADE_SUFFIX)/layout/final.odb) \
+                        $(HOLD_BUILD)/signoff/$(level)$(LEVEL_SUFFIX)/layout/final.odb) \
                       $(HOLD_BUILD)/flow/esraj_epd/floorplan.mk $(HOLD_BUILD)/flow/epd_quad/abstract/epd_quad_fast.lib \
                       flow/layer_rc.tcl scripts/hold_exposure.tcl scripts/hold_exposure.py scripts/correlation.py
 define hold_analysis
 	rm -rf $(HOLD_OUT)
 	$(PYTHON) scripts/hold_exposure.py --build $(HOLD_BUILD) --out $(HOLD_OUT) --levels $(HOLD_LEVELS) \
 	  --flow-timer "$(FLOW_TIMER)" --signoff-timer "$(HOLD_SIGNOFF_TIMER)" --layer-rc flow/layer_rc.tcl \
-	  --taken-back '$(REPAIR_TAKEN_BACK)' --run-suffix '$(GRADE_SUFFIX)' --build-root $(HOLD_BUILD_ROOT)
+	  --taken-back '$(REPAIR_TAKEN_BACK)' --run-suffix '$(LEVEL_SUFFIX)' --build-root $(HOLD_BUILD_ROOT)
 endef
 
 .PHONY: hold-analysis hold-analysis-run
