@@ -43,7 +43,7 @@ FLAT_TIMING_INPUTS  = $(FLAT_INPUTS) scripts/flat_timing.tcl \
                       $(if $(filter 1,$(CHECK_CLOCK_TREE)),$(call corner_files,$(CHECK_QUAD_VIEWS)) flow/handoff_sdc.py)
 CLOCK_REPORT_INPUTS = $(FLAT_INPUTS) scripts/clock_report.tcl scripts/clock_report.py scripts/netlist.py
 HOLD_BUFFER_INPUTS  = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef \
-                      scripts/hold_buffers.py scripts/lef.py
+                      scripts/hold_buffers.py scripts/stage_cells.tcl scripts/lef.py
 RESET_X_INPUTS    = scripts/reset_x_check.py scripts/netlist.py scripts/simulation.py $(SIMULATOR_SCRIPT)
 SCAN_SHIFT_INPUTS = $(CHECK_LIBS_slow) scripts/scan_shift.py scripts/netlist.py scripts/simulation.py $(SIMULATOR_SCRIPT)
 
@@ -124,21 +124,103 @@ clock-report: $(CLOCK_REPORT_INPUTS)
 	  --aclk-offset-limit 0.3 --partition-offset-limit 0.1 --forwarded-offset-limit 0.3
 
 # HOLD BUFFERS
-# The hold buffers are counted in the DEF by the repair's instance names, and
-# must number exactly what the flow's logs keep once the buffers of a repair
-# that the router took back are left out. A top changed by ECO therefore needs
-# the ECO stage's logs in CHECK_TOP_LOGS as well.
-hold_buffers = $(PYTHON) scripts/hold_buffers.py --taken-back '$(REPAIR_TAKEN_BACK)' --limit 10
+# The hold buffers are found by the repair's instance names in the DEF and in
+# the database of every stage up to it. Each stage must add exactly the
+# buffers that its logs keep once a repair that the router took back is left
+# out, and the DEF must hold those of the last stage. A stage may remove hold
+# buffers without a log line (a setup repair that rebuilds a cone), except an
+# ECO stage, whose list of removed cells must name them. Spare cells are left
+# out of the standard-cell area.
+HOLD_NAME          = hold[0-9]+
+HOLD_SPARES        = spare_.*
+HOLD_PLACED_STAGES = 3_5_place_dp
+HOLD_FLOW_STAGES   = 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_final
+hold_stage_log     = $(if $(filter 6_final,$(1)),6_report,$(1)).log
+hold_placed        = $(filter $(QUAD_PLACED)/% $(TOP_PLACED)/%,$(1))
+# $(call hold_stages,RESULTS,LOGS,DEF) gives the stages of the flow up to
+# DEF, each with its database in RESULTS and its log beside the pattern LOGS,
+# and the flow's logs up to DEF. A placed view ends with placement.
+hold_stages        = $(foreach stage,$(if $(call hold_placed,$(3)),$(HOLD_PLACED_STAGES),$(HOLD_FLOW_STAGES)),\
+                       --stage $(stage) $(1)/$(stage).odb $(dir $(2))$(call hold_stage_log,$(stage))) \
+                     --logs '$(if $(call hold_placed,$(3)),$(dir $(2))[123]_*.log,$(2))'
+hold_buffers       = $(PYTHON) scripts/hold_buffers.py --taken-back '$(REPAIR_TAKEN_BACK)' --timer '$(FLOW_TIMER)' \
+                     --name '$(HOLD_NAME)' --spares '$(HOLD_SPARES)' --limit 10
 hold-buffers: $(CHECK_QUAD_DEF) $(CHECK_TOP_DEF) $(HOLD_BUFFER_INPUTS)
 	rm -rf $(CHECKS)/hold_buffers
 	mkdir -p $(CHECKS)/hold_buffers
 	status=0; \
 	$(hold_buffers) --level epd_quad --def $(CHECK_QUAD_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) \
-	  --logs '$(CHECK_QUAD_LOGS)' --out $(CHECKS)/hold_buffers/epd_quad.txt || status=1; \
+	  $(call hold_stages,$(QUAD_RESULTS),$(CHECK_QUAD_LOGS),$(CHECK_QUAD_DEF)) --work $(CHECKS)/hold_buffers/epd_quad \
+	  --out $(CHECKS)/hold_buffers/epd_quad.txt || status=1; \
 	$(hold_buffers) --level esraj_epd --def $(CHECK_TOP_DEF) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef \
-	  --logs '$(CHECK_TOP_LOGS)' --out $(CHECKS)/hold_buffers/esraj_epd.txt || status=1; \
+	  $(call hold_stages,$(TOP_RESULTS),$(CHECK_TOP_LOGS),$(CHECK_TOP_DEF)) --work $(CHECKS)/hold_buffers/esraj_epd \
+	  --out $(CHECKS)/hold_buffers/esraj_epd.txt || status=1; \
 	exit $$status
+
+# Self-test on copies of the routed partition. A later stage that takes one
+# hold buffer out without a log line (a setup repair) must pass, with the
+# buffer counted as that stage's removal. The faults: a cell named like a hold
+# buffer in the DEF that no stage logged, a stage database or a log that is
+# missing, a log outside the stages that inserts hold buffers, and every hold
+# buffer given a 16x master.
+HOLD_SELFTEST = $(SELFTEST)/hold_buffers
+hold_selftest = $(hold_buffers) --level epd_quad --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) \
+                $(call hold_stages,$(QUAD_RESULTS),$(QUAD)/logs/ihp-sg13g2/epd_quad/base/*.log,$(QUAD_FINAL)/epd_quad.def)
+hold_repaired = --stage setup_repair $(HOLD_SELFTEST)/setup_repair.odb $(HOLD_SELFTEST)/setup_repair.log \
+                --def $(HOLD_SELFTEST)/setup_repair/epd_quad.def
+
+# $(call plant_hold_buffers,MODE,STAGE) writes STAGE's database, log and DEF
+define plant_hold_buffers
+	mkdir -p $(HOLD_SELFTEST)/$(2)
+	PLANT_ODB_IN=$(QUAD_RESULTS)/6_final.odb PLANT_MODE=$(1) PLANT_NAME='$(HOLD_NAME)' PLANT_MASTER=sg13g2_buf_16 \
+	PLANT_ODB_OUT=$(HOLD_SELFTEST)/$(2).odb PLANT_DEF_OUT=$(HOLD_SELFTEST)/$(2)/epd_quad.def \
+	  $(call layout_script,scripts/plant_hold_buffers.tcl,$(HOLD_SELFTEST)/$(2).log)
+endef
+
+# $(call hold_fault,CASE,MESSAGE,CHECK) expects CHECK to fail with MESSAGE
+define hold_fault
+	$(EXPECT_FAILURE) hold-buffers-$(1) $(HOLD_SELFTEST)/$(1).log $(3) --work $(HOLD_SELFTEST)/$(1)
+	@grep -Eq '$(2)' $(HOLD_SELFTEST)/$(1).log || \
+	  { echo "SELFTEST hold-buffers-$(1): FAIL: the check failed for another reason (log $(HOLD_SELFTEST)/$(1).log)"; exit 1; }
+endef
+
+selftest-hold-buffers: $(QUAD_FINAL)/epd_quad.def $(HOLD_BUFFER_INPUTS) scripts/plant_hold_buffers.tcl \
+                       scripts/expect_failure.sh
+	rm -rf $(HOLD_SELFTEST)
+	$(call plant_hold_buffers,remove,setup_repair)
+	$(call plant_hold_buffers,resize,resize)
+	$(hold_selftest) $(hold_repaired) --work $(HOLD_SELFTEST)/removed > $(HOLD_SELFTEST)/removed.log 2>&1 || \
+	  { cat $(HOLD_SELFTEST)/removed.log; echo "SELFTEST hold-buffers-removed: FAIL: the check failed a correct layout"; exit 1; }
+	@grep -q ': setup_repair: 0 added .*, 1 removed (hold' $(HOLD_SELFTEST)/removed.log || \
+	  { echo "SELFTEST hold-buffers-removed: FAIL: the removed hold buffer is not counted as setup_repair's"; exit 1; }
+	@echo "SELFTEST hold-buffers-removed: PASS: $$(grep -o '1 removed (hold[0-9]*)' $(HOLD_SELFTEST)/removed.log) by setup_repair"
+
+# Unlogged cell in the DEF
+	mkdir -p $(HOLD_SELFTEST)/extra
+	awk '{ print } /^COMPONENTS [0-9]+ ;/ { print "    - hold0 sg13g2_dlygate4sd3_1 + PLACED ( 0 0 ) N ;" }' \
+	  $(HOLD_SELFTEST)/setup_repair/epd_quad.def > $(HOLD_SELFTEST)/extra/epd_quad.def
+	$(call changed,$(HOLD_SELFTEST)/setup_repair/epd_quad.def,$(HOLD_SELFTEST)/extra/epd_quad.def)
+	$(call hold_fault,extra,named like hold buffers that no stage logged,\
+	  $(hold_selftest) $(hold_repaired:$(HOLD_SELFTEST)/setup_repair/epd_quad.def=$(HOLD_SELFTEST)/extra/epd_quad.def))
+
+# Missing stage database and log
+	$(call hold_fault,database,no database .*/absent/5_2_route.odb,\
+	  $(subst $(QUAD_RESULTS)/5_2_route.odb,$(HOLD_SELFTEST)/absent/5_2_route.odb,$(hold_selftest)) $(hold_repaired))
+	$(call hold_fault,log,No such file .*/absent/4_1_cts.log,\
+	  $(subst $(QUAD)/logs/ihp-sg13g2/epd_quad/base/4_1_cts.log,$(HOLD_SELFTEST)/absent/4_1_cts.log,$(hold_selftest)) \
+	  $(hold_repaired))
+
+# Hold buffers logged outside the stages
+	mkdir -p $(HOLD_SELFTEST)/logs
+	cp $(QUAD)/logs/ihp-sg13g2/epd_quad/base/5_1_grt.log $(HOLD_SELFTEST)/logs/5_1_grt_repair.log
+	$(call hold_fault,unread,5_1_grt_repair.log reports [0-9]+ hold buffers inserted,\
+	  $(hold_selftest) $(hold_repaired) --logs '$(HOLD_SELFTEST)/logs/*.log')
+
+# 16x hold buffers
+	$(call hold_fault,share,^hold_buffer_share_pct_epd_quad [0-9.]+ 10.00 FAIL,\
+	  $(hold_selftest) --stage resize $(HOLD_SELFTEST)/resize.odb $(HOLD_SELFTEST)/resize.log \
+	  --def $(HOLD_SELFTEST)/resize/epd_quad.def)
 
 # HOLD BY EXPOSURE
 # Fast-corner hold of each exposure before any hold repair (the tree stage's

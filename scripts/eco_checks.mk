@@ -49,21 +49,33 @@ define run_eco_checks
 endef
 
 # HOLD BUFFERS
-# The top's hold buffers are those of the release flow's logs, less those
-# that each ECO removed with the old cones, and each ECO stage's own.
+# The top's stages are those of the release flow, then the ECO stage and the
+# final stage of each ECO up to this one. An ECO stage must remove exactly the
+# hold buffers that its list of removed cells names.
+# $(call eco_hold_buffers,ECO,WORK[,LISTS]) takes the ECO stages' lists from
+# LISTS (removed_ECO.txt), where given.
+eco_hold_stages  = $(foreach stage,$(call eco_chain,$(1)),\
+                     --stage $(stage)/6_1_fill $(call eco_results_dir,$(stage))/6_1_fill.odb \
+                     $(call eco_build_dir,$(stage))/eco_route.log \
+                     --removed $(stage)/6_1_fill $(if $(2),$(2)/removed_$(stage).txt,$(call eco_build_dir,$(stage))/removed.txt) \
+                     --stage $(stage)/6_final $(call eco_results_dir,$(stage))/6_final.odb \
+                     $(TOP)/logs/ihp-sg13g2/esraj_epd/$(stage)/6_report.log \
+                     --logs '$(TOP)/logs/ihp-sg13g2/esraj_epd/$(stage)/*.log')
 eco_hold_buffers = $(hold_buffers) --level esraj_epd_$(1) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) \
-                   $(QUAD_ABSTRACT)/epd_quad.lef --logs '$(TOP)/logs/ihp-sg13g2/esraj_epd/base/*.log' \
-                   $(call eco_chain_files,$(1),eco_route.log)
+                   $(QUAD_ABSTRACT)/epd_quad.lef --work $(2) \
+                   $(call hold_stages,$(TOP_RESULTS),$(TOP)/logs/ihp-sg13g2/esraj_epd/base/*.log,$(call eco_final_dir,$(1))/esraj_epd.def) \
+                   $(call eco_hold_stages,$(1),$(3))
 define eco_hold_buffer_check
 	rm -rf $(call eco_checks_dir,$(1))/hold_buffers
 	mkdir -p $(call eco_checks_dir,$(1))/hold_buffers
 	status=0; \
 	$(hold_buffers) --level epd_quad --def $(QUAD_FINAL)/epd_quad.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(QUAD_LEFS) --logs '$(QUAD)/logs/ihp-sg13g2/epd_quad/base/*.log' \
-	  --out $(call eco_checks_dir,$(1))/hold_buffers/epd_quad.txt || status=1; \
-	$(call eco_hold_buffers,$(1)) --def $(call eco_final_dir,$(1))/esraj_epd.def \
-	  --removed $(call eco_chain_files,$(1),removed.txt) \
-	  --out $(call eco_checks_dir,$(1))/hold_buffers/esraj_epd_$(1).txt || status=1; \
+	  $(QUAD_LEFS) $(call hold_stages,$(QUAD_RESULTS),$(QUAD)/logs/ihp-sg13g2/epd_quad/base/*.log,$(QUAD_FINAL)/epd_quad.def) \
+	  --work $(call eco_checks_dir,$(1))/hold_buffers/epd_quad --out $(call eco_checks_dir,$(1))/hold_buffers/epd_quad.txt \
+	  || status=1; \
+	$(call eco_hold_buffers,$(1),$(call eco_checks_dir,$(1))/hold_buffers/esraj_epd_$(1)) \
+	  --def $(call eco_final_dir,$(1))/esraj_epd.def --out $(call eco_checks_dir,$(1))/hold_buffers/esraj_epd_$(1).txt \
+	  || status=1; \
 	exit $$status
 endef
 
@@ -340,8 +352,10 @@ selftest-$(1)-hold-buffers: $(call eco_final_dir,$(1))/esraj_epd.def $(call eco_
                             $(HOLD_BUFFER_INPUTS) $(EXPECT_FAILURE)
 	$$(call removed_without_holds,$(1),$(call eco_selftest_dir,$(1))/hold_buffers)
 	$$(EXPECT_FAILURE) $(1)-hold-buffers $(call eco_selftest_dir,$(1))/hold_buffers/check.log \
-	  $$(call eco_hold_buffers,$(1)) --def $$< \
-	  --removed $(call eco_planted_removed,$(1),$(call eco_selftest_dir,$(1))/hold_buffers)
+	  $$(call eco_hold_buffers,$(1),$(call eco_selftest_dir,$(1))/hold_buffers/work,$(call eco_selftest_dir,$(1))/hold_buffers) \
+	  --def $$<
+	@grep -q 'hold buffers that .*/removed_.*\.txt does not name' $(call eco_selftest_dir,$(1))/hold_buffers/check.log || \
+	  { echo "SELFTEST $(1)-hold-buffers: FAIL: the check failed without finding the unlisted hold buffers"; exit 1; }
 
 # HOLD BY EXPOSURE: the same lists, which the count of the final layout's
 # hold buffers against the logs must catch

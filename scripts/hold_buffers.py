@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import os
 import re
+import shlex
+import subprocess
 import sys
 
 from lef import read_macros
@@ -36,74 +39,215 @@ def read_components(path):
     raise Failure(f"{path}: no COMPONENTS section")
 
 
-def logged_hold_buffers(patterns, taken_back):
-    """Hold buffers that the repairs logged, and those of them that a repair taken back removed again."""
-    paths = sorted({path for pattern in patterns for path in glob.glob(pattern)})
-    if not paths:
-        raise Failure(f"no flow logs match {patterns}")
-    inserted = dropped = 0
-    for path in paths:
-        # A repair that was taken back loses the buffers logged since its command line.
-        pending = 0
-        with open(path, errors="replace") as log:
-            for line in log:
-                if line.startswith("repair_timing"):
-                    pending = 0
-                elif taken_back in line:
-                    dropped += pending
-                    pending = 0
-                else:
-                    count = sum(int(found) for found in re.findall(r"Inserted (\d+) hold buffers", line))
-                    inserted += count
-                    pending += count
-    return inserted, dropped, len(paths)
+def logged_hold_buffers(path, taken_back):
+    """Hold buffers that a log reports inserted, those of them that a repair taken back removed again, and
+    whether the log holds any text."""
+    with open(path, errors="replace") as log:
+        text = log.read()
+
+    # A repair that was taken back loses the buffers logged since its command line.
+    inserted = dropped = pending = 0
+    for line in text.splitlines():
+        if line.startswith("repair_timing"):
+            pending = 0
+        elif taken_back in line:
+            dropped += pending
+            pending = 0
+        else:
+            count = sum(int(found) for found in re.findall(r"Inserted (\d+) hold buffers", line))
+            inserted += count
+            pending += count
+    return inserted, dropped, bool(text.strip())
+
+
+def read_listing(path, hold_name):
+    cells = {}
+    with open(path) as text:
+        lines = [line.split() for line in text if line.strip() and not line.startswith("# Cells of ")]
+    if not lines or lines[-1] != ["#", "end", "of", str(len(lines) - 1), "cells"]:
+        raise Failure(f"{path} is incomplete")
+    for words in lines[:-1]:
+        if len(words) != 2 or not hold_name.fullmatch(words[0]):
+            raise Failure(f"{path}: unexpected line: {' '.join(words)}")
+        cells[words[0]] = words[1]
+    return cells
+
+
+def list_stage(args, stage, odb):
+    """The cells named like hold buffers in a stage's database, with their masters."""
+    if not os.path.isfile(odb):
+        raise Failure(f"stage {stage}: no database {odb}")
+    listing = os.path.join(args.work, stage.replace("/", "_") + ".txt")
+    log = listing[:-len(".txt")] + ".log"
+    if os.path.exists(listing):
+        os.remove(listing)
+    env = dict(os.environ, STAGE_CELLS_ODB=odb, STAGE_CELLS_NAME=args.name, STAGE_CELLS_OUT=listing)
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "stage_cells.tcl")
+    with open(log, "w") as output:
+        status = subprocess.run(shlex.split(args.timer) + [script], env=env, stdout=output,
+                                stderr=subprocess.STDOUT).returncode
+    if status != 0 or not os.path.exists(listing):
+        lines = open(log, errors="replace").read().strip().splitlines()
+        errors = [line for line in lines if "ERROR" in line or "Error" in line][-2:]
+        raise Failure(f"stage {stage}: listing {odb} failed (exit {status}): {' | '.join(errors or lines[-2:])}")
+    return read_listing(listing, re.compile(args.name))
+
+
+def some(names):
+    names = sorted(names)
+    return ", ".join(names[:3]) + (", ..." if len(names) > 3 else "")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Hold-buffer area as a share of standard-cell area")
     parser.add_argument("--level", required=True, help="name used in the figure")
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="the final layout, written from the last stage")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--logs", nargs="+", required=True,
-                        help="logs (patterns) of the flow and of any ECO stage, which count inserted hold buffers")
-    parser.add_argument("--removed", nargs="+", default=[],
-                        help="for a layout changed by ECO, the cells that each ECO stage removed, in the stages' order")
+    parser.add_argument("--stage", nargs="+", action="append", required=True, metavar=("NAME", "DATABASE LOG"),
+                        help="a stage of the flow in order: its name, its database and its logs")
+    parser.add_argument("--removed", nargs=2, action="append", default=[], metavar=("STAGE", "LIST"),
+                        help="for a stage that changed the layout by ECO, its list of the cells that it removed")
+    parser.add_argument("--logs", nargs="+", action="extend", required=True,
+                        help="every log of the flow (patterns); those outside the stages must insert no hold buffer")
     parser.add_argument("--taken-back", required=True, help="the router's log message for a repair that it undid")
+    parser.add_argument("--timer", required=True, help="command line of the router, for the stage databases")
+    parser.add_argument("--work", required=True, help="folder for the lists of each stage's cells")
     parser.add_argument("--name", default=r"hold\d+", help="instance names the repair gives hold buffers")
+    parser.add_argument("--spares", help="instance names of spare cells, left out of the standard-cell area")
     parser.add_argument("--limit", type=float, required=True, help="percent")
     parser.add_argument("--out", help="file to write the inputs and the figure to")
     args = parser.parse_args()
 
+    lines = []
+
+    def report(line):
+        print(line)
+        lines.append(line)
+
     try:
         if not args.taken_back.strip():
             raise Failure("no log message for a repair taken back")
-        masters = read_macros(args.lef)
-        components = read_components(args.def_file)
         hold_name = re.compile(args.name)
-        removed_holds = []
-        for path in args.removed:
+        spare_name = re.compile(args.spares) if args.spares else None
+        is_spare = (lambda name: bool(spare_name.fullmatch(name))) if spare_name else (lambda name: False)
+        stages = []
+        for spec in args.stage:
+            if len(spec) < 3:
+                raise Failure(f"stage {spec[0]}: a database and at least one log are needed")
+            stages.append((spec[0], spec[1], spec[2:]))
+        names = [stage for stage, _, _ in stages]
+        if len(set(names)) != len(names):
+            raise Failure(f"a stage is given twice in {' '.join(names)}")
+        removed_lists = {}
+        for stage, path in args.removed:
+            if stage not in names:
+                raise Failure(f"{path} is given for stage {stage}, which is not in the list")
             with open(path) as text:
                 removed = [line.strip() for line in text if line.strip()]
             if not removed:
                 raise Failure(f"{path} names no cell")
-            removed_holds.append(sum(1 for name in removed if hold_name.fullmatch(name)))
-        removals = " and ".join(str(count) for count in removed_holds)
-        ecos = "ECOs" if len(removed_holds) > 1 else "ECO"
+            removed_lists[stage] = (path, removed)
+        masters = read_macros(args.lef)
+        components = read_components(args.def_file)
+        os.makedirs(args.work, exist_ok=True)
 
-        # Only the last stage's list is held against the layout, because a
-        # later stage may give a new cell the name of one that an earlier
-        # stage removed.
+        # STAGE BY STAGE
+        # Every cell named like a hold buffer must appear in a stage whose logs
+        # report it, so that a change of naming cannot pass as fewer hold
+        # buffers. A stage with a list of removed cells (an ECO) must remove
+        # exactly the hold buffers that its list names. Any other stage may
+        # remove hold buffers without a log line (a setup repair that rebuilds
+        # a cone), and these are reported by name.
+        held = {}
+        inserted = dropped = 0
+        removals = []
+        for stage, odb, logs in stages:
+            stage_inserted = stage_dropped = 0
+            for path in logs:
+                count, taken, written = logged_hold_buffers(path, args.taken_back)
+                if not written:
+                    raise Failure(f"stage {stage}: {path} is empty")
+                stage_inserted += count
+                stage_dropped += taken
+            cells = {name: master for name, master in list_stage(args, stage, odb).items() if not is_spare(name)}
+            added = set(cells) - set(held)
+            gone = set(held) - set(cells)
+            kept = stage_inserted - stage_dropped
+            if len(added) != kept:
+                raise Failure(f"stage {stage} adds {len(added)} cells named like hold buffers to {odb}, but its "
+                              f"logs keep {kept} ({stage_inserted} inserted, {stage_dropped} in repairs taken back)")
+            if stage in removed_lists:
+                path, removed = removed_lists[stage]
+                listed = {name for name in removed if hold_name.fullmatch(name) and not is_spare(name)}
+                if gone - listed:
+                    raise Failure(f"stage {stage} removes {len(gone - listed)} hold buffers that {path} does not "
+                                  f"name: {some(gone - listed)}")
+                if listed - gone:
+                    raise Failure(f"{path} names {len(listed - gone)} hold buffers that stage {stage} does not "
+                                  f"remove: {some(listed - gone)}")
+                how = f", as {os.path.basename(path)} lists them" if gone else ""
+            else:
+                how = ""
+            if gone:
+                removals.append((stage, len(gone)))
+            report(f"hold_buffers: {args.level}: {stage}: {len(added)} added ({stage_inserted} inserted, "
+                   f"{stage_dropped} in repairs taken back), {len(gone)} removed"
+                   + (f" ({some(gone)}){how}" if gone else "") + f", {len(cells)} held")
+            inserted += stage_inserted
+            dropped += stage_dropped
+            held = cells
+
+        # FINAL LAYOUT
+        last = stages[-1][0]
+        final = {name: master for name, master in components.items()
+                 if hold_name.fullmatch(name) and not is_spare(name)}
+        if set(final) - set(held):
+            extra = set(final) - set(held)
+            raise Failure(f"{args.def_file} holds {len(extra)} cell(s) named like hold buffers that no stage logged "
+                          f"and the last stage database ({last}) lacks: {some(extra)}")
+        if set(held) - set(final):
+            lost = set(held) - set(final)
+            raise Failure(f"{args.def_file} lacks {len(lost)} hold buffer(s) of the last stage database ({last}): "
+                          f"{some(lost)}")
+        changed = [name for name in final if final[name] != held[name]]
+        if changed:
+            raise Failure(f"{args.def_file} gives {len(changed)} hold buffers other masters than the last stage "
+                          f"database ({last}): {some(changed)}")
+
+        # Only the last list of removed cells is held against the layout,
+        # because a later stage may give a new cell the name of one that an
+        # earlier stage removed.
         if args.removed:
+            path, removed = removed_lists[args.removed[-1][0]]
             still_there = [name for name in removed if name in components]
             if still_there:
-                raise Failure(f"{len(still_there)} cells of {args.removed[-1]} are still in {args.def_file}, "
+                raise Failure(f"{len(still_there)} cells of {path} are still in {args.def_file}, "
                               f"such as {', '.join(still_there[:3])}")
 
-        cell_area = hold_area = 0.0
-        hold_count = 0
+        # LOGS OUTSIDE THE STAGES
+        staged = {os.path.realpath(path) for _, _, logs in stages for path in logs}
+        paths = sorted({path for pattern in args.logs for path in glob.glob(pattern)})
+        if not paths:
+            raise Failure(f"no flow logs match {' '.join(args.logs)}")
+        unread = 0
+        for path in paths:
+            if os.path.realpath(path) in staged:
+                continue
+            count, _, _ = logged_hold_buffers(path, args.taken_back)
+            if count:
+                raise Failure(f"{path} reports {count} hold buffers inserted, but no stage in the list reads it")
+            unread += 1
+
+        # AREA
+        cell_area = hold_area = spare_area = 0.0
+        hold_count = spare_count = 0
         for name, master in components.items():
             if master not in masters or masters[master].size is None:
                 raise Failure(f"no LEF size for {master} ({name})")
+            if is_spare(name):
+                spare_area += masters[master].area
+                spare_count += 1
+                continue
             if masters[master].cell_class != ["CORE"]:
                 continue
             cell_area += masters[master].area
@@ -112,31 +256,22 @@ def main():
                 hold_count += 1
         if cell_area <= 0:
             raise Failure(f"{args.def_file} has no standard cells")
-
-        # The layout must hold exactly the buffers that the repairs kept, less
-        # those that ECO stages removed with old cones, so that a change of
-        # naming cannot pass as fewer hold buffers.
-        inserted, dropped, logs = logged_hold_buffers(args.logs, args.taken_back)
-        kept = inserted - dropped - sum(removed_holds)
-        if hold_count != kept:
-            by_eco = f", {removals} removed by the {ecos}" if removed_holds else ""
-            raise Failure(f"{args.def_file} holds {hold_count} cells named like hold buffers, but the {logs} logs "
-                          f"keep {kept} ({inserted} inserted, {dropped} in repairs taken back{by_eco})")
+        if hold_count != len(held):
+            raise Failure(f"{args.def_file}: {len(held) - hold_count} hold buffers are not standard cells")
     except (Failure, OSError, ValueError, re.error) as error:
         print(f"hold_buffers: FAIL: {error}")
         return 1
 
     share = 100 * hold_area / cell_area
     verdict = "PASS" if share < args.limit else "FAIL"
-    if removed_holds:
-        origin = (f"the {logs} logs insert {inserted}, {dropped} of them in repairs taken back, and the {ecos} "
-                  f"removed {removals}")
-    else:
-        origin = f"the logs insert {inserted}, {dropped} of them in repairs taken back"
-    lines = [f"hold_buffers: {args.level}: {hold_count} hold buffers in {args.def_file}, {hold_area:.1f} um2 of "
-             f"{cell_area:.1f} um2 standard cells ({origin})",
-             f"hold_buffer_share_pct_{args.level} {share:.2f} {args.limit:.2f} {verdict}"]
-    print("\n".join(lines))
+    removed_text = ", ".join(f"{count} removed by {stage}" for stage, count in removals) or "none removed later"
+    report(f"hold_buffers: {args.level}: {hold_count} hold buffers in {args.def_file}, {hold_area:.1f} um2 of "
+           f"{cell_area:.1f} um2 standard cells ({len(stages)} stage database{'s' if len(stages) > 1 else ''}: the logs insert {inserted}, "
+           f"{dropped} of them in repairs taken back, {removed_text}; {unread} other logs insert none)")
+    if spare_name:
+        report(f"hold_buffers: {args.level}: {spare_count} spare cells ({args.spares}), {spare_area:.1f} um2, "
+               f"left out of the standard-cell area")
+    report(f"hold_buffer_share_pct_{args.level} {share:.2f} {args.limit:.2f} {verdict}")
     if args.out:
         with open(args.out, "w") as out:
             out.write("\n".join(lines) + "\n")

@@ -42,16 +42,6 @@ selftest-flow-logs-run:
 	$(call check_flow,$(SELFTEST)/flow_logs,$(SELFTEST)/flow_logs/results,$(QUAD)/logs/ihp-sg13g2/epd_quad/base,\
 	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(QUAD_LIBS),4)
 
-# HOLD BUFFERS: every hold buffer of the routed partition given a 16x master
-selftest-hold-buffers: $(QUAD_FINAL)/epd_quad.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) \
-                       scripts/hold_buffers.py scripts/lef.py $(EXPECT_FAILURE)
-	mkdir -p $(SELFTEST)/hold_buffers
-	sed -E 's/^( *- hold[0-9]+ )sg13g2_[a-z0-9_]+/\1sg13g2_buf_16/' $< > $(SELFTEST)/hold_buffers/epd_quad.def
-	$(call changed,$<,$(SELFTEST)/hold_buffers/epd_quad.def)
-	$(EXPECT_FAILURE) hold-buffers $(SELFTEST)/hold_buffers/check.log \
-	  $(hold_buffers) --level epd_quad --def $(SELFTEST)/hold_buffers/epd_quad.def \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) --logs '$(QUAD)/logs/ihp-sg13g2/epd_quad/base/*.log'
-
 # FLAT TIMING: every buffer of the routed partition turned into a delay cell,
 # whose pins have the same names, so that the parasitics still apply
 # Both flat timing self-tests run the check through selftest-flat-timing-run,
