@@ -308,9 +308,11 @@ Partition ports
 
 The grade's budgets start from the release values scaled by 6.667 / 7.5. The minimums stay, because the hold window
 does not shrink. The partition side is the period less the maximum, the setup uncertainty (0.200 ns) and 0.2 ns of
-early or late clocking, as in *Maximum delays*. The last two columns give the released partition's own use of its side
-and the top side that the released top takes at the worst partition (after its mean arrival, from the top's timing at
-6.667 ns through the partitions' views).
+early or late clocking, as in *Maximum delays*. The last two columns come from release 1.2's sign-off at 7.5 ns (run
+R5, whose layouts are R4's). The partition's use is the period less the uncertainty, the release maximum and the worst
+slack of the ports at the partition's own sign-off, so it counts the partition's own early or late clocking. The
+slack through the views is that of the top's worst path into or out of the ports, timed through the partitions'
+views, less the 0.808 ns that the shorter cycle takes (0.833 ns of period less 0.025 ns of uncertainty).
 
 .. list-table:: Partition port budgets, 150 MHz grade
    :header-rows: 1
@@ -321,64 +323,64 @@ and the top side that the released top takes at the worst partition (after its m
      - max (ns)
      - partition side
      - released partition uses
-     - released top uses
+     - slack through the views
    * - ``in_valid``, ``in_code``, ``in_level``, ``in_tset``
      - in
      - -0.2
      - 2.9
      - 3.37 ns
      - 2.73 ns
-     - 2.71 ns
+     - +0.248 ns
    * - ``lane_en``, ``meas_en``, ``meas_lane``
      - in
      - -0.2
      - 3.56
      - 2.71 ns
      - 2.53 ns
-     - 3.81 ns
+     - -0.144 ns
    * - ``tap_req``, ``tap_we``, ``tap_lane``, ``tap_addr``, ``tap_wdata``
      - in
      - -0.2
      - 2.22
      - 4.05 ns
      - 3.91 ns
-     - 2.86 ns
+     - -0.475 ns
    * - ``rst_n``, ``srst_n``
      - in
      - -0.2
      - 2.67
      - 3.60 ns
      - 3.18 ns
-     - not measured
+     - +0.490 ns
    * - ``out_valid``, ``out_code``, ``out_level``
      - out
      - -0.3
      - 2.22
      - 4.05 ns
      - 1.99 ns
-     - 0.92 ns
+     - +3.699 ns
    * - ``tap_rdata``, ``tap_ack``, ``hist_valid``, ``hist_data``
      - out
      - -0.3
      - 2.67
      - 3.60 ns
      - 3.46 ns
-     - 4.19 ns
+     - -0.444 ns
 
-The partition's use is the period less the uncertainty, the maximum and the slack of its sign-off at 7.5 ns, so it
-counts its own early or late clocking. The reset row includes the recovery time.
+In the reset row the partition's use is recovery, and the slack through the views is the setup of the reset pins.
+The two columns are not added to each other, because each comes from its own worst path and its own clock reference.
+The partition's use counts from its mean arrival, and the views count from the clock at the partition's vclk pin as
+the top delivers it.
 
-Only the lane inputs move from the scaled figure. Three groups do not fit on the released layouts whatever the split,
-because the two sides and the uncertainty together exceed 6.667 ns:
+Only the lane inputs move from the scaled figure. Three groups fail through the views on the released layouts, and no
+split of the budget changes that, because the budget moves neither side of the path:
 
-* Tap port inputs: 2.86 + 3.91 + 0.20 = 6.97 ns. Through the partition views the top's worst path (``tap_addr`` from
-  the LMS engine into ``u_quad3``) fails by 0.475 ns. The partition side runs to the memory's port B and to the
-  collision register beside it.
-* Read data and history outputs: the top takes up to 4.19 ns for ``tap_ack`` and ``tap_rdata`` and 4.15 ns for
-  ``hist_data``, the wire from the partitions' north edge to the LMS engine and the record control. ``hist_data``
-  of ``u_quad0`` into the record's holding register fails by 0.444 ns through the views.
-* Lane control inputs: 3.81 + 2.53 + 0.20 = 6.54 ns leaves 0.13 ns. ``meas_lane`` into ``u_quad3`` fails by 0.144 ns
-  through the views.
+* Tap port inputs: ``tap_addr`` from the LMS engine into ``u_quad3`` fails by 0.475 ns. The partition uses 3.91 ns of
+  its 4.05 ns, to the memory's port B and the collision register beside it.
+* Read data and history outputs: ``hist_data`` of ``u_quad0`` into the record's holding register fails by 0.444 ns,
+  over the wire from the partitions' north edge to the record control. The partition uses 3.46 ns of its 3.60 ns.
+* Lane control inputs: ``meas_lane`` from the record control into ``u_quad3`` fails by 0.144 ns. The partition uses
+  2.53 ns of its 2.71 ns.
 
 All three run between the north band and the partitions' north edges, up to 1.4 mm, so their scaled budgets hold only
 if the grade's top shortens that wire by buffering or placement.

@@ -383,10 +383,12 @@ carried by neither the plan nor the constraints.
      - The partition port table's two use columns do not add to the slacks quoted with them. Lane control sums to
        6.54 ns with 0.13 ns left yet fails by 0.144 ns, and read data sums to 7.85 ns yet fails by 0.444 ns.
      - error
-     - Each row gives both sides of one worst path from one reference. Open for the table's use columns, which were
-       not read again. The grade's own worst paths at the boundary, by class and with their slacks, are in its run
-       record, from ``make path-classes``.
-     - ``make flat-timing`` (+0.045 ns on the grade), ``make path-classes``
+     - Closed. The table keeps the partition's use and gives the slack of the top's worst path through the views in
+       place of the top's use, both read from release 1.2's sign-off at 7.5 ns (R5), the top's less 0.808 ns. The
+       two are no longer added, and the three failing groups are judged by their slacks through the views. The top's
+       own share of a path was not measured again. The grade's worst boundary paths are in its run record.
+     - release 1.2's sign-off slacks at both levels (R5), ``make flat-timing`` (+0.045 ns on the grade),
+       ``make path-classes``
    * - G8
      - The plan said that the grade files set the hold uncertainty. Neither does, and
        ``constraints/environment.sdc`` sets 50 ps for both grades.

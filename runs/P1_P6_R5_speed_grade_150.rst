@@ -227,8 +227,47 @@ skew and insertion are the project's checks (``make checks``, ``make checks-eco1
 Flat setup is +0.045 ns on the tap port into ``u_quad3``, where release 1.2's +0.020 ns was on the LMS engine's paths
 into the cones that its ECO kept; the fresh layout has no kept cones. Flat vclk skew is 0.401 ns, 0.1 ns under
 release 1.2's, with the tree no longer crossing the record memory. Power rises with the clock, by 1.13 at the top.
-The workload bench counts 8,000 edges per 1,000 cycles, at the goal, where 7.5 ns counted 8,008. The bench runs in
-ns and its mclk stays at 8 ns, so its captures meet other vclk cycles; the cause of the 8 edges was not traced.
+The workload bench counts 8,000 edges per 1,000 cycles, where 7.5 ns counted 8,008. Neither is spare rate. The most
+that 16 pins at one edge every two cycles can give is 8,000, and the 8 extra edges come from where the count's window
+opens. The window starts when the LMS_COUNT read returns, 1.5 vclk periods after a rising edge, and that is the time
+of a falling edge, where the bench checks the outputs and counts their edges. It ends on a rising edge 1,027 counted
+cycles later (500 cycles, the tap write and 500 cycles). At 7.5 ns the read and the check fall in the same time step,
+the simulator takes the read first, and the window holds that falling edge's 8 edges as well. At the grade the bench
+rounds the half period to 3.333 ns (1 ps resolution), so vclk runs at 6.666 ns, while the read's two delays round to
+1.000 and 9.000 ns. The read then returns 1 ps after the falling edge, whose edges stay out of the window.
+
+We checked this with a copy of the bench that prints the window's bounds, and the bench in ``tb/`` is unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - vclk
+     - window opens
+     - falling edge at the start
+     - window closes
+     - falling edges in the window
+     - edges
+     - printed
+   * - 7.5 ns
+     - 9,330.000 ns
+     - 9,330.000 ns
+     - 17,036.250 ns
+     - 1,028
+     - 8,224
+     - 8,224 / 1,027 = 8,007.8, so 8,008
+   * - 6.6665 ns (6.666 ns in the bench)
+     - 8,292.505 ns
+     - 8,292.504 ns
+     - 15,141.819 ns
+     - 1,027
+     - 8,216
+     - 8,216 / 1,027 = 8,000.0
+
+The window spans 1,027.5 periods. At 7.5 ns the falling edges at 9,330.0 + 7.5k ns for k = 0 to 1,027 lie in it, 1,028
+of them. At the grade the edges at 8,292.504 + 6.666k ns lie in it for k = 1 to 1,027, because the edge at k = 0
+comes 1 ps before the window. The unchanged bench prints 8,008 at 6.666, 6.667, 7.0, 7.2 and 8.0 ns as well, so
+8,000 is the exception that the grade's rounding makes. A simulator that ordered the same time step the other way
+would print 8,000 at 7.5 ns.
 
 Every project check passed on P6: flat timing, the clock report (skew, insertion, partition and aclk_out offsets),
 hold buffers, the four-state reset simulation on the RTL and both netlists, the scan shift through the partition's two chains and the top's eight,
@@ -280,7 +319,7 @@ What failed or went unchecked
 * The hold-buffer check failed once, on P3's partition, where a setup repair removed a hold buffer that the tree
   stage had logged. Its count then differs from the logs without a log line to explain it. A later layout can meet
   this again, and the check will fail on it rather than guess.
-* The workload bench's 8,000 edges per 1,000 cycles meets the goal with nothing to spare.
+* The workload bench's edge count reads 8,008 or 8,000 by where its window opens (above). Both are the full rate.
 * vclk is constrained at 6.6665 ns, because the limits' two periods (6.667 and 13.333 ns) are not in the 1:2 ratio
   that the block's divider makes. No check is relaxed by it.
 * The partition's lane input budget (2.9 ns) is the review's figure. The released top takes up to 2.71 ns there, and

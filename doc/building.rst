@@ -1,0 +1,117 @@
+=====================
+Building and checking
+=====================
+
+Every figure of the block comes from make, on a machine with the kit, the flow and the sign-off command installed.
+The released block is built in ``build/``, and ``GRADE=150`` on any level target builds the 150 MHz grade's in
+``build/grade-150/``. Every check depends on the files it reads, so make first brings a stale netlist, DEF, SPEF or
+GDS up to date, and for the final views that can mean running the back end.
+
+Sign-off
+========
+
+``make signoff`` rebuilds both levels of release 1.0 from a clean checkout to GDS, runs the sign-off command on each,
+and runs the project's own checks on the final netlists, parasitics and GDS files. It then builds release 1.1 with
+``make final-eco``, signs off the ECO'd top, checks that the list of removed cells in its configuration is the stage's
+own (``make eco-frozen-check``), runs release 1.0's bench on it (``make eco-bench-1.0``) and the project's checks on
+it (``make checks-eco``).
+
+Release 1.2 follows in the same way on release 1.1's ECO'd top: ``make final-eco12``, its sign-off,
+``make eco12-frozen-check``, release 1.0's and 1.1's benches (``make eco12-bench-1.0 eco12-bench-1.1``) and
+``make checks-eco12``. The 150 MHz grade comes last. ``make GRADE=150 signoff-levels`` lays out both of its levels,
+signs them off, runs every project check on them and then its hold analysis.
+
+``SIGNOFF_ARGS=--release`` applies the release bars, which leave the kit's extra DRC rules out above 10,000 cells.
+With them and both handoffs the whole run took 49 minutes on 15 cores (run R5). ``SIGNOFF_ARGS=--record`` also
+renews ``runs/signoff.csv``.
+
+The CI steps that ``make ci`` runs are listed in record R3, with the two that release 1.2 adds in record E2/R4 and the
+grade's three (its synthesis, the partition's placement with its flow checks, and its early sign-off run) in record
+P1 to P6 and R5.
+
+Handoff
+=======
+
+``make handoff`` writes the views that chip integration receives into ``build/handoff/``, from release 1.2's layouts.
+``make handoff-1.1`` and ``make handoff-1.0`` write the earlier releases' into ``build/handoff-1.1/`` and
+``build/handoff-1.0/``, and ``make handoff-150`` the grade's into ``build/handoff-150/``. Each holds:
+
+* the merged GDS
+* the top's LEF and its Liberty models at the slow, typical and fast corners
+* the final netlists, parasitics and constraints by mode of both levels
+* a README of them
+
+The views are checked against each other and against the kit, and name no tool.
+
+Other targets
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target
+     - does
+   * - ``synth-quad synth-top place-quad place-top``
+     - build the levels, and with ``GRADE=150`` the grade's
+   * - ``signoff-levels``
+     - both levels to GDS, their sign-off runs and the project's checks on them, for the grade in ``GRADE``
+   * - ``path-classes``
+     - the worst path of each class of paths at each level, placed, or routed with ``CLASS_STAGE=final``
+   * - ``pins-150``, ``selftest-pins-150``
+     - hold the grade's outline and pins to release 1.2's, and fail on a planted pin
+   * - ``report-quad report-top``, ``image-quad image-top``
+     - print placed timing, draw the levels
+   * - ``checks``, ``antenna-strict``, ``selftest``
+     - run the project's own checks, and each of them on a planted fault
+   * - ``power-bench``
+     - the bench with the checks of the lane clocks and tap memory enables
+   * - ``liberty-check``
+     - the top's models at the slow and fast corners against the routed top on every port arc, also run by
+       ``make signoff``
+   * - ``hold-analysis``
+     - the hold of each exposure that the specification names, before and after repair (records H1, H2)
+   * - ``correlation``
+     - the flow's final timing beside sign-off's, path by path, for the build in ``CORRELATION_BUILD`` (record C1)
+   * - ``prove-report-pin``
+     - tries to prove the record pin register without its reset equal to the design
+   * - ``eco-sources``, ``final-eco``, ``image-eco``
+     - apply the patches of release 1.1, build its ECO'd top, draw it
+   * - ``eco12-sources``, ``final-eco12``, ``image-eco12``
+     - the same for release 1.2, on release 1.1's ECO'd top
+   * - ``checks-eco``, ``selftest-eco``, ``checks-eco12``, ``selftest-eco12``
+     - the checks of each ECO'd top, and their planted faults
+   * - ``eco-frozen``, ``eco12-frozen``, ``eco-goals``, ``eco12-goals``
+     - write the list of removed cells for each ECO's sign-off configuration, print a patch's a-priori size
+
+Folders
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - folder
+     - contents
+   * - ``doc/``
+     - specification, interface, port budgets, design review, integration notes, this note
+   * - ``rtl/``
+     - SystemVerilog of release 1.0, one module per file
+   * - ``eco/``
+     - the patches of releases 1.1 and 1.2 to ``rtl/`` and ``tb/``, and their model cases
+   * - ``model/``
+     - Python reference model and the generator of ``tests/cases/``
+   * - ``tb/``
+     - self-checking testbench
+   * - ``constraints/``
+     - SDC by level and mode, and the periods and budgets of each grade
+   * - ``flow/``
+     - flow settings and hook scripts by level
+   * - ``scripts/``
+     - the project's own checks
+   * - ``signoff/``, ``designs/``
+     - sign-off configuration and the design descriptions it reads
+   * - ``runs/``
+     - table of runs and their records
+   * - ``tools/``
+     - everything that names a particular tool
