@@ -104,7 +104,7 @@ QUAD_RESULTS  := $(QUAD)/results/ihp-sg13g2/epd_quad/base
 QUAD_SDC       = $(call flow_sdc,epd_quad)
 QUAD_LIBS      = $(SRAM_DIR)/lib/$(TAP_MEMORY)_slow_1p08V_125C.lib
 QUAD_LEFS      = $(SRAM_DIR)/lef/$(TAP_MEMORY).lef
-QUAD_FLOW      = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/epd_quad/config.mk SDC_FILE=$(abspath $(QUAD_SDC)) GRADE=$(GRADE) $(if $(RELEASE),RELEASE=$(RELEASE)) \
+QUAD_FLOW      = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/epd_quad/config$(RELEASE_SUFFIX).mk SDC_FILE=$(abspath $(QUAD_SDC)) GRADE=$(GRADE) $(if $(RELEASE),RELEASE=$(RELEASE)) \
                  -o $(QUAD_RESULTS)/1_2_yosys.v -o $(QUAD_RESULTS)/1_2_yosys.sdc
 
 # TOP
@@ -113,7 +113,7 @@ TOP_RESULTS   := $(TOP)/results/ihp-sg13g2/esraj_epd/base
 TOP_SDC        = $(call flow_sdc,esraj_epd)
 TOP_LIBS       = $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_slow_1p08V_125C.lib
 TOP_LEFS       = $(PLATFORM_DIR)/lef/$(RECORD_MEMORY).lef
-TOP_FLOW       = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/esraj_epd/config.mk SDC_FILE=$(abspath $(TOP_SDC)) GRADE=$(GRADE) $(if $(RELEASE),RELEASE=$(RELEASE)) \
+TOP_FLOW       = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/esraj_epd/config$(RELEASE_SUFFIX).mk SDC_FILE=$(abspath $(TOP_SDC)) GRADE=$(GRADE) $(if $(RELEASE),RELEASE=$(RELEASE)) \
                  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # RC CORNERS
@@ -192,9 +192,10 @@ $(TOP)/floorplan.mk: $(OUTLINE_BUILD)/esraj_epd/synth/netlist.v $(QUAD)/abstract
 # placement databases and the flow redoes them all.
 PLACE_INPUTS      = flow/common.mk tools/tools.mk \
                     $(addprefix flow/,tracks.tcl fastroute.tcl scan_swap.tcl place_repair.tcl pin_rows.tcl layer_rc.tcl)
-QUAD_PLACE_INPUTS = $(PLACE_INPUTS) flow/epd_quad/config.mk $(QUAD_CONSTRAINTS) \
+RELEASE_PLACE_INPUTS = $(if $(RELEASE_SUFFIX),flow/spares.tcl flow/$(1)/config$(RELEASE_SUFFIX).mk flow/$(1)/spares.plan)
+QUAD_PLACE_INPUTS = $(PLACE_INPUTS) flow/epd_quad/config.mk $(call RELEASE_PLACE_INPUTS,epd_quad) $(QUAD_CONSTRAINTS) \
                     $(addprefix flow/,pins_quad.tcl macro_place_quad.tcl lane_ports_quad.tcl pdn_quad.tcl scan_stitch.tcl)
-TOP_PLACE_INPUTS  = $(PLACE_INPUTS) flow/esraj_epd/config.mk $(TOP_CONSTRAINTS) \
+TOP_PLACE_INPUTS  = $(PLACE_INPUTS) flow/esraj_epd/config.mk $(call RELEASE_PLACE_INPUTS,esraj_epd) $(TOP_CONSTRAINTS) \
                     $(addprefix flow/,pins_top.tcl macro_place_top.tcl pdn_top.tcl scan_stitch_top.tcl clock_trees.tcl) \
                     tools/router_settings.tcl
 place-quad: $(QUAD_RESULTS)/3_place.odb
@@ -249,16 +250,20 @@ early-top: $(TOP_PLACED)/esraj_epd.def
 
 # FLOORPLAN CHECKS
 STDCELL_LEFS   = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+# Release 1.3's settings add to the released level's, and its signals start
+# on Metal2.
+level_settings   = $(strip flow/common.mk flow/$(1)/config.mk $(if $(RELEASE_SUFFIX),flow/$(1)/config$(RELEASE_SUFFIX).mk \
+                     --min-routing-layer Metal2))
 FLOORPLAN_QUAD_INPUTS = $(STDCELL_LEFS) $(QUAD_LEFS) flow/common.mk flow/epd_quad/config.mk $(QUAD)/floorplan.mk \
                         scripts/check_floorplan.py
 check-floorplan: check-floorplan-quad
 check-floorplan-quad: $(QUAD_PLACED)/epd_quad.def $(FLOORPLAN_QUAD_INPUTS)
 	$(PYTHON) scripts/check_floorplan.py --level partition --def $< --lef $(STDCELL_LEFS) $(QUAD_LEFS) \
-	  --settings flow/common.mk flow/epd_quad/config.mk --floorplan $(QUAD)/floorplan.mk
+	  --settings $(call level_settings,epd_quad) --floorplan $(QUAD)/floorplan.mk
 check-floorplan-top: $(TOP_PLACED)/esraj_epd.def $(STDCELL_LEFS) $(TOP_LEFS) $(QUAD)/abstract/epd_quad.lef \
                      flow/common.mk flow/esraj_epd/config.mk scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --level top --def $< --lef $(STDCELL_LEFS) $(TOP_LEFS) \
-	  $(QUAD)/abstract/epd_quad.lef --settings flow/common.mk flow/esraj_epd/config.mk
+	  $(QUAD)/abstract/epd_quad.lef --settings $(call level_settings,esraj_epd)
 
 # PICTURES
 image-quad: $(QUAD_PLACED)/epd_quad.png

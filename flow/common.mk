@@ -42,10 +42,3 @@ export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
 export SKIP_REPORT_METRICS = 1
-
-# RELEASE 1.3
-# Signals route from Metal2 up, so that every pin is reached by a Via1 and a
-# change in Via1 to Metal5 can free any input, a spare's tie among them.
-ifeq ($(RELEASE),1.3)
-export MIN_ROUTING_LAYER = Metal2
-endif

@@ -6,10 +6,12 @@
 HANDOFF_CORNERS  = slow typ fast
 
 # RELEASES
-# make handoff delivers release 1.2, the top of the ECO eco12, into
-# build/handoff. make handoff-1.1 delivers release 1.1 (the ECO eco) into
-# build/handoff-1.1, and make handoff-1.0 release 1.0 into build/handoff-1.0.
-# make handoff-150 delivers the 150 MHz grade into build/handoff-150.
+# make handoff delivers release 1.3, with its table of spare cells, into
+# build/handoff. make handoff-1.2 delivers release 1.2, the top of the ECO
+# eco12, into build/handoff-1.2, make handoff-1.1 release 1.1 (the ECO eco)
+# into build/handoff-1.1, and make handoff-1.0 release 1.0 into
+# build/handoff-1.0. make handoff-150 delivers the 150 MHz grade into
+# build/handoff-150.
 # The rules below follow the variables of the release at hand, whose defaults
 # are release 1.0's. An ECO's top has the partition of release 1.0.
 HANDOFF             ?= $(BUILD)/handoff-1.0
@@ -22,9 +24,11 @@ HANDOFF_TOP_FINAL   ?= $(TOP_FINAL)
 handoff_eco = $(MAKE) handoff-views HANDOFF=$(1) HANDOFF_WORK=$($(2))/handoff HANDOFF_TOP_RESULTS=$($(2)_RESULTS) \
                 HANDOFF_TOP_FINAL=$($(2)_FINAL)
 
-.PHONY: handoff handoff-1.1 handoff-1.0 handoff-150 handoff-views
+.PHONY: handoff handoff-1.2 handoff-1.1 handoff-1.0 handoff-150 handoff-views
 handoff:
-	+$(call handoff_eco,$(BUILD)/handoff,ECO12)
+	+$(MAKE) RELEASE=1.3 handoff-views HANDOFF=$(PROJECT_ROOT)/build/handoff
+handoff-1.2:
+	+$(call handoff_eco,$(BUILD)/handoff-1.2,ECO12)
 handoff-1.1:
 	+$(call handoff_eco,$(BUILD)/handoff-1.1,ECO)
 handoff-1.0: handoff-views

@@ -194,6 +194,7 @@ class Checker:
         self.failures = []
         self.passed = 0
         self.require_chains = False
+        self.min_routing_layer = "Metal1"
 
     def expect(self, condition, message):
         if condition:
@@ -283,7 +284,7 @@ class Checker:
         return utilization
 
     def check_layers(self):
-        for setting, expected in (("MIN_ROUTING_LAYER", "Metal1"), ("MAX_ROUTING_LAYER", "Metal5")):
+        for setting, expected in (("MIN_ROUTING_LAYER", self.min_routing_layer), ("MAX_ROUTING_LAYER", "Metal5")):
             self.expect(self.settings.get(setting) == expected,
                         f"{setting} is {self.settings.get(setting)}, expected {expected}")
         for name, (layer, _, _) in self.design["pins"].items():
@@ -430,6 +431,7 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True, help="make includes of the flow")
     parser.add_argument("--floorplan", help="the generated floorplan include (partition)")
     parser.add_argument("--chains", action="store_true", help="every scan flop must be on a stitched chain")
+    parser.add_argument("--min-routing-layer", default="Metal1", help="lowest signal layer that the settings give")
     args = parser.parse_args()
 
     try:
@@ -438,6 +440,7 @@ def main():
         settings = read_make_settings(args.settings)
         checker = Checker(design, masters, settings)
         checker.require_chains = args.chains
+        checker.min_routing_layer = args.min_routing_layer
         if args.level == "partition":
             if not args.floorplan:
                 raise Failure("--floorplan is needed for a partition")
