@@ -58,7 +58,7 @@ RTL_INPUTS     = rtl/epd_pkg.sv $(filter-out rtl/epd_pkg.sv,$(sort $(wildcard rt
 RTL_SOURCES   := grade-sources
 .PHONY: grade-sources
 grade-sources:
-	$(MAKE) GRADE=133 $(if $(RELEASE),RELEASE=) eco12-sources
+	$(MAKE) GRADE=133$(if $(RELEASE), RELEASE=) eco12-sources
 endif
 QUAD_RTL       = $(addprefix $(RTL_DIR)/,epd_pkg.sv epd_clock_gate.sv epd_tap_mem.sv epd_tap_port.sv epd_lane.sv \
                    epd_quad.sv)
@@ -104,7 +104,7 @@ QUAD_RESULTS  := $(QUAD)/results/ihp-sg13g2/epd_quad/base
 QUAD_SDC       = $(call flow_sdc,epd_quad)
 QUAD_LIBS      = $(SRAM_DIR)/lib/$(TAP_MEMORY)_slow_1p08V_125C.lib
 QUAD_LEFS      = $(SRAM_DIR)/lef/$(TAP_MEMORY).lef
-QUAD_FLOW      = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/epd_quad/config$(RELEASE_SUFFIX).mk SDC_FILE=$(abspath $(QUAD_SDC)) GRADE=$(GRADE) $(if $(RELEASE),RELEASE=$(RELEASE)) \
+QUAD_FLOW      = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/epd_quad/config$(RELEASE_SUFFIX).mk SDC_FILE=$(abspath $(QUAD_SDC)) GRADE=$(GRADE)$(if $(RELEASE), RELEASE=$(RELEASE)) \
                  -o $(QUAD_RESULTS)/1_2_yosys.v -o $(QUAD_RESULTS)/1_2_yosys.sdc
 
 # TOP
@@ -113,7 +113,7 @@ TOP_RESULTS   := $(TOP)/results/ihp-sg13g2/esraj_epd/base
 TOP_SDC        = $(call flow_sdc,esraj_epd)
 TOP_LIBS       = $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_slow_1p08V_125C.lib
 TOP_LEFS       = $(PLATFORM_DIR)/lef/$(RECORD_MEMORY).lef
-TOP_FLOW       = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/esraj_epd/config$(RELEASE_SUFFIX).mk SDC_FILE=$(abspath $(TOP_SDC)) GRADE=$(GRADE) $(if $(RELEASE),RELEASE=$(RELEASE)) \
+TOP_FLOW       = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/esraj_epd/config$(RELEASE_SUFFIX).mk SDC_FILE=$(abspath $(TOP_SDC)) GRADE=$(GRADE)$(if $(RELEASE), RELEASE=$(RELEASE)) \
                  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # RC CORNERS
@@ -168,7 +168,7 @@ FLOORPLAN_SCRIPTS = flow/floorplan.py scripts/lef.py
 OUTLINE_BUILD     = $(PROJECT_ROOT)/build/flow
 ifneq ($(LEVEL_SUFFIX),)
 $(OUTLINE_BUILD)/epd_quad/synth/netlist.v $(OUTLINE_BUILD)/esraj_epd/synth/netlist.v: FORCE
-	$(MAKE) GRADE=133 $(if $(RELEASE),RELEASE=) $@
+	$(MAKE) GRADE=133$(if $(RELEASE), RELEASE=) $@
 .PHONY: FORCE
 FORCE:
 endif
@@ -257,10 +257,11 @@ level_settings   = $(strip flow/common.mk flow/$(1)/config.mk $(if $(RELEASE_SUF
 FLOORPLAN_QUAD_INPUTS = $(STDCELL_LEFS) $(QUAD_LEFS) flow/common.mk flow/epd_quad/config.mk $(QUAD)/floorplan.mk \
                         scripts/check_floorplan.py
 check-floorplan: check-floorplan-quad
-check-floorplan-quad: $(QUAD_PLACED)/epd_quad.def $(FLOORPLAN_QUAD_INPUTS)
+check-floorplan-quad: $(QUAD_PLACED)/epd_quad.def $(FLOORPLAN_QUAD_INPUTS) $(if $(RELEASE_SUFFIX),check-spares-placed-quad)
 	$(PYTHON) scripts/check_floorplan.py --level partition --def $< --lef $(STDCELL_LEFS) $(QUAD_LEFS) \
 	  --settings $(call level_settings,epd_quad) --floorplan $(QUAD)/floorplan.mk
 check-floorplan-top: $(TOP_PLACED)/esraj_epd.def $(STDCELL_LEFS) $(TOP_LEFS) $(QUAD)/abstract/epd_quad.lef \
+                     $(if $(RELEASE_SUFFIX),check-spares-placed-top) \
                      flow/common.mk flow/esraj_epd/config.mk scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --level top --def $< --lef $(STDCELL_LEFS) $(TOP_LEFS) \
 	  $(QUAD)/abstract/epd_quad.lef --settings $(call level_settings,esraj_epd)
@@ -385,6 +386,12 @@ include flow/backend_top.mk
 
 # VIEWS FOR CHIP INTEGRATION
 include flow/handoff.mk
+
+# SPARE CELLS AND THE REHEARSAL OF A METAL-ONLY CHANGE (release 1.3)
+ifneq ($(RELEASE_SUFFIX),)
+include scripts/spares.mk
+include flow/metal_change.mk
+endif
 
 # PROJECT CHECKS
 include scripts/checks.mk

@@ -45,6 +45,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb \
                           $(call stamp,route-top,flow/post_route_top.tcl flow/flop_limits.tcl flow/partition_balance_top.tcl \
                             flow/record_clock_top.tcl \
                             flow/route_cleanup.tcl flow/eco_route.tcl $(TOOLS_DIR)/routed_repair_top.tcl \
+                            $(if $(RELEASE_SUFFIX),flow/post_route_top_13.tcl) \
                             $(RC_RULES_INPUTS))
 	rm -f $(TOP_RESULTS)/5_2_route.odb
 	$(write_rc_rules)
@@ -156,6 +157,7 @@ signoff:
 	$(MAKE) pins-150 selftest-pins-150 || status=1; \
 	$(MAKE) RELEASE=1.3 signoff-levels || status=1; \
 	$(MAKE) RELEASE=1.3 hold-analysis || status=1; \
-	$(MAKE) -k RELEASE=1.3 check-spares-tree check-spares-routed metal-change selftest-spares || status=1; \
+	$(MAKE) -k RELEASE=1.3 check-spares-tree-quad check-spares-tree-top check-spares-routed-quad \
+	  check-spares-routed-top metal-change selftest-spares || status=1; \
 	$(MAKE) pins-13 selftest-pins-13 || status=1; \
 	exit $$status

@@ -149,17 +149,19 @@ HANDOFF_LIBS   = $(HANDOFF_CORNERS:%=$(HANDOFF)/lib/esraj_epd_%.lib)
 HANDOFF_VIEWS  = $(HANDOFF)/gds/esraj_epd.gds $(HANDOFF)/lef/esraj_epd.lef $(HANDOFF_LIBS) \
                  $(HANDOFF)/netlist/esraj_epd.v $(HANDOFF)/netlist/epd_quad.v \
                  $(foreach level,esraj_epd epd_quad,$(HANDOFF_CORNERS:%=$(HANDOFF)/spef/$(level)_%.spef)) $(HANDOFF_SDC)
-$(HANDOFF)/README.md: $(HANDOFF_VIEWS) flow/handoff_readme.md scripts/handoff_views.py scripts/liberty_check.py \
+$(HANDOFF)/README.md: $(HANDOFF_VIEWS) flow/handoff_readme.md $(if $(RELEASE_SUFFIX),flow/handoff_spares.md) \
+                      scripts/handoff_views.py scripts/liberty_check.py \
                       scripts/netlist.py
 	$(PYTHON) scripts/handoff_views.py --top esraj_epd --lef $(HANDOFF)/lef/esraj_epd.lef --liberty $(HANDOFF_LIBS) \
 	  --netlist $(HANDOFF)/netlist/esraj_epd.v --supply-layer TopMetal2 --supplies VDD VSS \
 	  --summary $(HANDOFF_WORK)/lef.md
 	sed -e '/^@LAYOUT@$$/r $(HANDOFF_WORK)/lef.md' -e '/^@LAYOUT@$$/d' \
 	    -e '/^@CELLS@$$/r $(HANDOFF_WORK)/gds.md' -e '/^@CELLS@$$/d' \
+	    -e '/^@SPARES@$$/r $(if $(RELEASE_SUFFIX),flow/handoff_spares.md,/dev/null)' -e '/^@SPARES@$$/d' \
 	    -e 's/@VCLK_MHZ@/$(VCLK_MHZ)/; s/@VCLK_PERIOD@/$(VCLK_PERIOD)/g' flow/handoff_readme.md > $@.tmp
 	! grep -n '@[A-Z]*@' $@.tmp
 	mv $@.tmp $@
 
-handoff-views: $(HANDOFF)/README.md
+handoff-views: $(HANDOFF)/README.md $(if $(RELEASE_SUFFIX),spare-tables)
 	$(NAME_NO_TOOL) $$(find $(HANDOFF) -type f | sort)
 	cd $(HANDOFF) && find . -type f | sort | xargs ls -l | awk '{print $$5, $$9}'

@@ -1,0 +1,95 @@
+# METAL-ONLY CHANGE ON RELEASE 1.3
+# A rehearsal of the change that the spare cells are for, on copies of the
+# routed levels: one spare gate's input leaves its tie net for another
+# spare's output, and the router rewires only those two nets, in Via1 to
+# Metal5. The frozen check must pass the patched level and fail a copy with
+# one spare cell moved by three sites. The sign-off configurations name
+# release 1.3's build folder, so the targets run under RELEASE=1.3 only.
+METAL_CHANGE       := $(BUILD)/metal_change
+METAL_CHANGE_QUAD  := $(METAL_CHANGE)/epd_quad
+METAL_CHANGE_TOP   := $(METAL_CHANGE)/esraj_epd
+METAL_CHANGE_SITES := 3
+METAL_CHANGE_MOVE  ?= spare_.*
+
+# The change at each level, as INSTANCE PIN: the input that leaves its tie
+# net, and the output of a spare of the same cluster that drives it instead.
+# The new net takes the driver's name and pin, which [frozen] except names.
+METAL_CHANGE_QUAD_LOAD   ?= spare_lanes01_nand2_1_0 A
+METAL_CHANGE_QUAD_DRIVER ?= spare_lanes01_inv_1_0 Y
+METAL_CHANGE_TOP_LOAD    ?= spare_vclk_00_nand2_1_0 A
+METAL_CHANGE_TOP_DRIVER  ?= spare_vclk_00_inv_1_0 Y
+
+.PHONY: metal-change metal-change-quad metal-change-top
+
+ifeq ($(RELEASE),1.3)
+metal-change-quad: $(METAL_CHANGE_QUAD)/epd_quad_moved.def
+metal-change-top: $(METAL_CHANGE_TOP)/esraj_epd_moved.def
+
+# $(call metal_change,KEY,LEVEL,START_DEF) routes the change of METAL_CHANGE_KEY
+# on a copy of START_DEF into METAL_CHANGE_KEY/LEVEL_patched.def, whose wiring
+# must then be as clean as the start's
+define metal_change
+	rm -rf $(METAL_CHANGE_$(1))
+	mkdir -p $(METAL_CHANGE_$(1))
+	cp $(3) $(METAL_CHANGE_$(1))/start.def
+	METAL_CHANGE_LOAD='$(METAL_CHANGE_$(1)_LOAD)' METAL_CHANGE_DRIVER='$(METAL_CHANGE_$(1)_DRIVER)' \
+	METAL_CHANGE_LEFS="$(METAL_CHANGE_$(1)_LEFS)" METAL_CHANGE_DEF=$(METAL_CHANGE_$(1))/start.def \
+	METAL_CHANGE_NETS=$(METAL_CHANGE_$(1))/nets.txt METAL_CHANGE_ROUTED_DEF=$(METAL_CHANGE_$(1))/routed.def \
+	METAL_CHANGE_FAULTS=$(METAL_CHANGE_$(1))/start_faults.txt METAL_CHANGE_DRC=$(METAL_CHANGE_$(1))/start_drc.rpt \
+	  $(call layout_script,flow/metal_change.tcl,$(METAL_CHANGE_$(1))/route.log)
+	grep -E 'FLW-13(08|11|12|17)' $(METAL_CHANGE_$(1))/route.log
+	$(PYTHON) scripts/splice_nets.py splice --original $(METAL_CHANGE_$(1))/start.def \
+	  --routed $(METAL_CHANGE_$(1))/routed.def --nets $(METAL_CHANGE_$(1))/nets.txt --out $(METAL_CHANGE_$(1))/$(2)_patched.def
+	METAL_CHANGE_CHECK=1 METAL_CHANGE_LEFS="$(METAL_CHANGE_$(1)_LEFS)" METAL_CHANGE_DEF=$(METAL_CHANGE_$(1))/$(2)_patched.def \
+	METAL_CHANGE_FAULTS=$(METAL_CHANGE_$(1))/start_faults.txt METAL_CHANGE_DRC=$(METAL_CHANGE_$(1))/patched_drc.rpt \
+	  $(call layout_script,flow/metal_change.tcl,$(METAL_CHANGE_$(1))/patched_check.log)
+	grep 'FLW-1314' $(METAL_CHANGE_$(1))/patched_check.log
+endef
+
+# $(call metal_change_moved,KEY,LEVEL) writes the copy with a spare cell moved,
+# on which the wiring check must fail, as its own test
+define metal_change_moved
+	$(PYTHON) scripts/splice_nets.py move --def $(METAL_CHANGE_$(1))/$(2)_patched.def --cell '$(METAL_CHANGE_MOVE)' \
+	  --sites $(METAL_CHANGE_SITES) --out $(METAL_CHANGE_$(1))/$(2)_moved.def
+	scripts/expect_failure.sh metal-change-check $(METAL_CHANGE_$(1))/moved_check.log \
+	  env METAL_CHANGE_CHECK=1 METAL_CHANGE_LEFS="$(METAL_CHANGE_$(1)_LEFS)" METAL_CHANGE_DEF=$(METAL_CHANGE_$(1))/$(2)_moved.def \
+	  METAL_CHANGE_FAULTS=$(METAL_CHANGE_$(1))/start_faults.txt METAL_CHANGE_DRC=$(METAL_CHANGE_$(1))/moved_drc.rpt \
+	  $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/metal_change.tcl
+endef
+
+METAL_CHANGE_INPUTS    = $(call stamp,metal-change,flow/metal_change.tcl scripts/splice_nets.py) $(STDCELL_LEFS)
+METAL_CHANGE_QUAD_LEFS = $(STDCELL_LEFS) $(QUAD_LEFS)
+METAL_CHANGE_TOP_LEFS  = $(STDCELL_LEFS) $(QUAD_LEFS) $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef
+
+$(METAL_CHANGE_QUAD)/epd_quad_patched.def: $(QUAD_FINAL)/epd_quad.def $(METAL_CHANGE_INPUTS) $(QUAD_LEFS)
+	$(call metal_change,QUAD,epd_quad,$<)
+$(METAL_CHANGE_QUAD)/epd_quad_moved.def: $(METAL_CHANGE_QUAD)/epd_quad_patched.def
+	$(call metal_change_moved,QUAD,epd_quad)
+
+$(METAL_CHANGE_TOP)/esraj_epd_patched.def: $(TOP_FINAL)/esraj_epd.def $(METAL_CHANGE_INPUTS) $(QUAD_LEFS) $(TOP_LEFS) \
+                                           $(QUAD_ABSTRACT)/epd_quad.lef
+	$(call metal_change,TOP,esraj_epd,$<)
+$(METAL_CHANGE_TOP)/esraj_epd_moved.def: $(METAL_CHANGE_TOP)/esraj_epd_patched.def
+	$(call metal_change_moved,TOP,esraj_epd)
+
+# FROZEN CHECK
+# Each level passes with its change and fails with the moved cell. The runs
+# give make's own paths, which are those of the configurations under
+# RELEASE=1.3, so that a copy of the build folder is checked as well.
+METAL_CHANGE_QUAD_VARS = -D quad=$(QUAD) -D metal=$(METAL_CHANGE_QUAD)
+METAL_CHANGE_TOP_VARS  = -D top=$(TOP) -D quad=$(QUAD) -D quad_views=$(QUAD_ABSTRACT) -D metal=$(METAL_CHANGE_TOP)
+metal-change: metal-change-quad metal-change-top
+	signoff run signoff/epd_quad_13_metal.toml --only frozen $(METAL_CHANGE_QUAD_VARS) \
+	  --out $(BUILD)/signoff/epd_quad_13_metal
+	scripts/expect_failure.sh metal-change-quad-moved $(BUILD)/signoff/epd_quad_13_metal_moved.log \
+	  signoff run signoff/epd_quad_13_metal.toml --only frozen $(METAL_CHANGE_QUAD_VARS) -D variant=moved \
+	  --out $(BUILD)/signoff/epd_quad_13_metal_moved
+	signoff run signoff/esraj_epd_13_metal.toml --only frozen $(METAL_CHANGE_TOP_VARS) \
+	  --out $(BUILD)/signoff/esraj_epd_13_metal
+	scripts/expect_failure.sh metal-change-top-moved $(BUILD)/signoff/esraj_epd_13_metal_moved.log \
+	  signoff run signoff/esraj_epd_13_metal.toml --only frozen $(METAL_CHANGE_TOP_VARS) -D variant=moved \
+	  --out $(BUILD)/signoff/esraj_epd_13_metal_moved
+else
+metal-change metal-change-quad metal-change-top:
+	@echo "$@ rehearses on release 1.3's routed levels: make RELEASE=1.3 $@"; exit 1
+endif

@@ -56,6 +56,7 @@ that corner and the block's functional constraints without their driving cells. 
   short wire. The slow and fast models were compared with the routed block on every port arc, with the block's
   inputs driven by a sg13g2_buf_4, and agreed within 10 ps.
 
+@SPARES@
 ## Constraints
 
 Each folder under `sdc/` holds one level's constraints as signed off, with every file that they source beside them.
