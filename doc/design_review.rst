@@ -428,3 +428,128 @@ carried by neither the plan nor the constraints.
      - Measured on the grade's routed top instead: the reset tree into the partitions' ``rst_n`` keeps +0.521 ns against
        the partitions' views at the slow corner.
      - recovery in slack at ``esraj_epd_150``, ``make flat-timing``, ``make path-classes`` (class reset_trees)
+
+
+Review of the spare cells of release 1.3
+========================================
+
+The spare plan of release 1.3 was reviewed from the requirements and the specification's *Release 1.3* and *Spare
+cells* alone, with cases worked through it. Rows N1 to N5 were raised before the plan was written, and N6 to N17 by
+the review. The plan as first written had 20-gate top clusters at a reach of 150 um, two a unit, and whole south-band
+rows kept out. It was changed as the fixes below say before the release was built, and the figures of the built
+release are in record R6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - Reach from slack alone gives almost none: a one-gate detour of 100 um costs about 0.3 ns at the slow corner,
+       and the released top closes with a few tenths.
+     - high
+     - Reach set by area (200 um at the top, the four clusters' centres in the partition), and a table from the routed
+       levels of each unit's worst slack, the gates in series that it can take at the reach (0.3 ns per 100 um and
+       0.1 ns a further gate), and the registers whose slack covers the detour.
+     - ``make RELEASE=1.3 unit-slack``, record R6
+   * - N2
+     - The partition's outline leaves 1,194 um2 at 52%, less than one 20-gate cluster per lane.
+     - high
+     - Four clusters of 16 gates and one flop, 1,052 um2, start the partition at 51.99%.
+     - the spare hook's utilization with and without spares, ``make RELEASE=1.3 check-floorplan-quad``
+   * - N3
+     - A tie strap on Metal1 cannot be cut by a change that keeps Metal1.
+     - high
+     - Release 1.3 routes signals from Metal2 up, so every spare input is reached by a Via1.
+     - Metal1 item of ``make check-spares-routed-*`` with its planted fault, the rehearsal's frozen check
+   * - N4
+     - Later legalization moves unlocked spares, the partition has one clock domain, and CI has no tree.
+     - high
+     - Spares LOCKED after placement, leaf items judged on the tree-stage and routed databases by the release build,
+       the wrong-clock fault planted at the top.
+     - ``make check-spares-tree-*``, ``check-spares-routed-*``, ``selftest-spares``
+   * - N5
+     - The clock grade alone cannot select a 133.33 MHz release without overwriting release 1.0's build, and a spare
+       flop with no Q net stops the stitch.
+     - high
+     - ``RELEASE=1.3`` with its own build folder and sign-off names; each spare flop gets a Q net before the stitch.
+     - ``make -n`` of the earlier targets, ``cmp`` of the earlier layouts against run R5, the scan-shift simulation
+   * - N6
+     - The lanes are one module, so a lane fix goes into all four lanes. Two lane-pair clusters then give each lane
+       8 gates, and a register to two lanes only.
+     - medium
+     - Stated in the plan. Moving the channel clusters' flops to the lane pairs needs a mix per cluster, which the
+       spare hook does not have, and a flop more in each lane-pair cluster leaves 15 um2 of headroom. Open.
+     - specification, *Spare cells*
+   * - N7
+     - The first top mix held 19 gates, so two clusters gave 38 of the 40 gates asked for, and a unit with two
+       domains (the capture path) had no rule.
+     - medium
+     - Clusters of 10 gates and one flop, at least four of the unit's main domain within reach of its registers, and
+       every register within reach of one of its own domain.
+     - unit items of ``make check-spares-placed-*``
+   * - N8
+     - The margin after the spares rests on release 1.0's synthesis.
+     - medium
+     - Release 1.3's partition synthesis is byte-equal to release 1.0's, so the headroom is exact. The start
+       utilization is reported with and without spares.
+     - the spare hook's log, ``make RELEASE=1.3 check-floorplan-quad``
+   * - N9
+     - The reach metric was not fixed, and the partition's lane pairs span up to 660 um from their centre.
+     - ambiguity
+     - Reach is the Manhattan distance between a register's and the cluster's centres. The top is covered at 90% of
+       the reach and covered again after legalization. The partition's reach is 650 um, against a measured worst of
+       590 um.
+     - reach items of the spare check on the placed, tree and routed databases
+   * - N10
+     - Global placement spreads the pattern and output registers over most of the south band's rows, so keeping
+       whole rows out leaves no room in reach.
+     - medium
+     - Seen on release 1.3's first top placement (29 rows kept out, no cluster in reach). The keep-out is now each
+       such register's row for 20 um on either side.
+     - keep-out item of ``make check-spares-placed-top``
+   * - N11
+     - LOCKED stops moves, not resizing or removal of unloaded gates.
+     - high
+     - Gates, ties and tie nets carry dont_touch; the check compares each spare's master and place at every stage.
+     - ``make check-spares-tree-*`` and ``check-spares-routed-*`` against the placement's table
+   * - N12
+     - A Via1's Metal1 enclosure outside the pin changes the Metal1 mask when the via is removed.
+     - medium
+     - The rehearsal removes vias and holds Metal1 in sign-off's frozen check.
+     - ``make RELEASE=1.3 metal-change``
+   * - N13
+     - A rehearsal between two spares of one cluster exercises neither the reach nor a freed functional input.
+     - medium
+     - The rehearsal is the within-cluster case. A change at full reach into a functional input is not rehearsed.
+       Open.
+     - ``make RELEASE=1.3 metal-change``
+   * - N14
+     - A long changed wire into a size-1 input can break the antenna rule, and diodes are base layers.
+     - medium
+     - A change jumps to Metal4 or Metal5 near the receiving gate (integration notes). No spare diode is placed.
+       Open.
+     - not covered
+   * - N15
+     - Spare flops lengthen the chains and may add lockup latches, and a hold buffer on a spare's Q hides it from a
+       chain check.
+     - low
+     - Chain lengths and lockup latches are reported by the stitch; the chain item traces a spare's Q to the next
+       scan input.
+     - the stitch's log, the scan-shift simulation, chain item of the spare check
+   * - N16
+     - Routing every signal from Metal2 removes Metal1 from routing at 52%.
+     - medium
+     - Judged at global route: the partition routes with 28% of Metal2 and one overflow, and detailed routing leaves
+       no violation.
+     - the router's congestion report, sign-off routing and drc
+   * - N17
+     - Equivalence sees spare flops with no counterpart in the RTL.
+     - low
+     - The placed partition is proved against the RTL with scan enable at 0 and the scan outputs removed, where the
+       spares have no observable output.
+     - the CI step ``release13-flow-quad`` (``ci-flow``)

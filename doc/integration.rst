@@ -727,15 +727,34 @@ to new logic, each register proved equal to the design, rewires 6 more in place,
 that the old cones do not have, among it the dither register's eight-step feedback and the new used-error register. It adds 246 cells, removes 15, and moves or resizes none of release 1.1's
 (records *E2 and R4: release 1.2 as a second ECO*).
 
-A later change that must keep the base layers, as a metal-only ECO does, needs spare cells that release 1.0 does not
-have. A chip that expects such changes should ask for a release with spares placed after global placement, spread
-over the north and south bands where the top's logic sits: about 1% of the top's cells in small gates (NAND, NOR,
-AOI, inverters), a few scan flops per clock domain with their clock pins on a leaf that has room, and tie cells, all
-with their inputs tied and held by dont_touch so that repairs and the tree builder leave them alone. A metal-only
-ECO would then reconnect spares in the upper metal layers, reroute only the touched nets, and keep every cell and the
-fill where they are. Release 1.1 shows the limits of the present block: its new flops needed clock leaves of their own
-(every leaf of the tree already drives eight sinks, the library's fanout limit), which a metal-only change could not
-add.
+Releases 1.0 to 1.2 have no spare cells, so a change that must keep the base layers cannot be made on them. Release
+1.3 has them (*Esraj-EPD specification*, Spare cells), and a metal-only change on it works as follows.
+
+* **What it can use.** The top has 48 clusters of 10 small gates (inverters, a buffer, NAND2, NOR2, AOI21, OAI21,
+  MUX2, XNOR2), one scan flop and tie cells, at least four within 200 um of the registers of each unit, and every
+  register has one within 200 um. Each partition has four clusters of 16 gates and one flop, one for each lane pair and
+  one for each memory channel, at most 590 um from any register. A fix to the lane goes into all four lanes of the
+  partition, so each lane gets 8 gates, and two of them a spare register from their pair's cluster. The spare tables
+  in the hand-off views list every spare with its cell, cluster, place and clock leaf.
+* **Timing.** A detour to a cluster costs about 0.3 ns for each 100 um of reach at the slow corner, and each further
+  gate in series about 0.1 ns. The run record of release 1.3 gives each unit's worst slack and the share of its
+  registers whose paths can take a detour at the reach. The LMS engine's and the record path's worst paths can take
+  none.
+* **Layers.** Only Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 may change. Every signal of release 1.3
+  is routed from Metal2 up, so every input, spare or not, is reached by a Via1 and can be freed by removing it. A new
+  Via1 onto an open spare output is counted by sign-off's frozen check as a change of Metal1 (its enclosure), so such
+  nets are listed under the check's exceptions by name.
+* **Clocks and resets.** The spare flops sit on leaves of the free vclk, aclk or mclk tree, with RESET_B tied high. A
+  register behind a lane's or the LMS engine's clock gate is made with the cluster's MUX2 as a hold multiplexer on the
+  gate's enable, because a leaf already drives eight sinks and no new leaf can be added in metal.
+* **Routing.** The router moves neighbouring wires and the clock trunks when it routes a change, so a change must be
+  routed with every other net held, as the release's rehearsal does (``make RELEASE=1.3 metal-change``): the touched
+  tie net is cut back to the branch that served the freed pin, and only the new and cut nets are routed. Long changed
+  wires into size-1 inputs may need a jump to Metal4 or Metal5 near the receiving gate for the antenna rule, since no
+  diode can be added.
+
+Release 1.1 shows the limits of the releases without spares: its new flops needed clock leaves of their own (every
+leaf of the tree already drives eight sinks, the library's fanout limit), which a metal-only change could not add.
 
 Using the error limit
 =====================

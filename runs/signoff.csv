@@ -17,6 +17,24 @@ epd_quad,setup_slack_ns,0.672911
 epd_quad,synth_cells,11014
 epd_quad,timed_endpoints,10628
 epd_quad,wire_length_um,850362
+epd_quad_13,bench_cycles,3415
+epd_quad_13,bench_cycles_per_record,6
+epd_quad_13,bench_edges_per_kcycle,8008
+epd_quad_13,bench_latency_cycles,10
+epd_quad_13,bench_workload_end_ns,23880
+epd_quad_13,bench_workload_start_ns,9281
+epd_quad_13,cell_area_um2,275542
+epd_quad_13,core_area_um2,1.19206e+06
+epd_quad_13,die_area_um2,1.22059e+06
+epd_quad_13,excepted_endpoints,4
+epd_quad_13,exceptions,6
+epd_quad_13,hold_slack_ns,0.02775
+epd_quad_13,period_ns,7.5
+epd_quad_13,power_mw,31.2822
+epd_quad_13,setup_slack_ns,0.677638
+epd_quad_13,synth_cells,11014
+epd_quad_13,timed_endpoints,10636
+epd_quad_13,wire_length_um,861146
 epd_quad_150,bench_cycles,3415
 epd_quad_150,bench_cycles_per_record,6
 epd_quad_150,bench_edges_per_kcycle,8000
@@ -55,6 +73,26 @@ esraj_epd,setup_slack_ns,0.325933
 esraj_epd,synth_cells,8559
 esraj_epd,timed_endpoints,10214
 esraj_epd,wire_length_um,1.5295e+06
+esraj_epd_13,bench_cycles,3415
+esraj_epd_13,bench_cycles_per_record,6
+esraj_epd_13,bench_edges_per_kcycle,8008
+esraj_epd_13,bench_latency_cycles,10
+esraj_epd_13,bench_workload_end_ns,23880
+esraj_epd_13,bench_workload_start_ns,9281
+esraj_epd_13,cell_area_um2,254143
+esraj_epd_13,core_area_um2,6.38925e+06
+esraj_epd_13,die_area_um2,6.61689e+06
+esraj_epd_13,die_aspect,1.59402
+esraj_epd_13,excepted_endpoints,178
+esraj_epd_13,exceptions,14
+esraj_epd_13,hold_slack_ns,0.063294
+esraj_epd_13,max_delays_ns,7.5
+esraj_epd_13,period_ns,7.5
+esraj_epd_13,power_mw,151.517
+esraj_epd_13,setup_slack_ns,0.047442
+esraj_epd_13,synth_cells,8752
+esraj_epd_13,timed_endpoints,10408
+esraj_epd_13,wire_length_um,1.60663e+06
 esraj_epd_150,bench_cycles,3415
 esraj_epd_150,bench_cycles_per_record,6
 esraj_epd_150,bench_edges_per_kcycle,8000
