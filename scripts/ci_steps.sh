@@ -110,9 +110,10 @@ fi
 
 # RELEASE 1.3
 # Synthesis of both levels, then the partition's placement with its spare
-# cells, the spare check and its early run.
+# cells, its flow checks, the proof that it equals the RTL with the spares in
+# it, the spare check and its early run.
 step release13-synth 10 make --no-print-directory RELEASE=1.3 synth-quad synth-top
-if step release13-flow-quad 20 make --no-print-directory RELEASE=1.3 check-flow-quad early-quad \
+if step release13-flow-quad 20 make --no-print-directory RELEASE=1.3 ci-flow early-quad \
      check-spares-placed-quad; then
   step release13-early-quad 20 signoff run signoff/epd_quad_13.toml \
     --early build/release-1.3/flow/epd_quad/placed/epd_quad.def --out "$out/signoff-early-quad-13"
