@@ -3,8 +3,8 @@ Building and checking
 =====================
 
 Every figure of the block comes from make, on a machine with the kit, the flow and the sign-off command installed.
-The released block is built in ``build/``, and ``GRADE=150`` on any level target builds the 150 MHz grade's in
-``build/grade-150/``. Every check depends on the files it reads, so make first brings a stale netlist, DEF, SPEF or
+Releases 1.0 to 1.2 are built in ``build/``, ``RELEASE=1.3`` on any level target builds release 1.3's in
+``build/release-1.3/``, and ``GRADE=150`` the 150 MHz grade's in ``build/grade-150/``. Every check depends on the files it reads, so make first brings a stale netlist, DEF, SPEF or
 GDS up to date, and for the final views that can mean running the back end.
 
 Sign-off
@@ -19,7 +19,11 @@ it (``make checks-eco``).
 Release 1.2 follows in the same way on release 1.1's ECO'd top: ``make final-eco12``, its sign-off,
 ``make eco12-frozen-check``, release 1.0's and 1.1's benches (``make eco12-bench-1.0 eco12-bench-1.1``) and
 ``make checks-eco12``. The 150 MHz grade comes last. ``make GRADE=150 signoff-levels`` lays out both of its levels,
-signs them off, runs every project check on them and then its hold analysis.
+signs them off, runs every project check on them and then its hold analysis. Release 1.3 comes last:
+``make RELEASE=1.3 signoff-levels`` and its hold analysis, the spare check on the tree-stage and routed layouts
+(``check-spares-tree-quad``, ``-top``, ``check-spares-routed-quad``, ``-top``), the rehearsal of a metal-only change
+(``metal-change``), the spare check's self-tests (``selftest-spares``) and the check that its outline and pins are
+release 1.0's (``pins-13 selftest-pins-13``).
 
 ``SIGNOFF_ARGS=--release`` applies the release bars, which leave the kit's extra DRC rules out above 10,000 cells.
 With them and both handoffs the whole run took 49 minutes on 15 cores (run R5). ``SIGNOFF_ARGS=--record`` also
@@ -27,13 +31,15 @@ renews ``runs/signoff.csv``.
 
 The CI steps that ``make ci`` runs are listed in record R3, with the two that release 1.2 adds in record E2/R4 and the
 grade's three (its synthesis, the partition's placement with its flow checks, and its early sign-off run) in record
-P1 to P6 and R5.
+P1 to P6 and R5, and release 1.3's three (its synthesis, the partition's placement with its flow checks, its proof
+against the RTL and the spare check, and its early sign-off run) in record B1 to B5 and R6.
 
 Handoff
 =======
 
-``make handoff`` writes the views that chip integration receives into ``build/handoff/``, from release 1.2's layouts.
-``make handoff-1.1`` and ``make handoff-1.0`` write the earlier releases' into ``build/handoff-1.1/`` and
+``make handoff`` writes the views that chip integration receives into ``build/handoff/``, from release 1.3's layouts,
+with a table of the spare cells of each level in ``spares/``. ``make handoff-1.2``, ``make handoff-1.1`` and
+``make handoff-1.0`` write the earlier releases' into ``build/handoff-1.2/``, ``build/handoff-1.1/`` and
 ``build/handoff-1.0/``, and ``make handoff-150`` the grade's into ``build/handoff-150/``. Each holds:
 
 * the merged GDS
@@ -58,6 +64,14 @@ Other targets
      - both levels to GDS, their sign-off runs and the project's checks on them, for the grade in ``GRADE``
    * - ``path-classes``
      - the worst path of each class of paths at each level, placed, or routed with ``CLASS_STAGE=final``
+   * - ``RELEASE=1.3 check-spares-placed-quad``, ``-top``
+     - the spare check on a placed level, also part of ``check-floorplan-quad`` and ``-top`` for release 1.3
+   * - ``RELEASE=1.3 unit-slack``
+     - each unit's worst slack on the routed levels and the change that a detour through a spare cluster leaves
+   * - ``RELEASE=1.3 metal-change``
+     - the rehearsal of a metal-only change on copies of both routed levels, with sign-off's frozen check
+   * - ``RELEASE=1.3 image-spares``
+     - the routed top with its spare cells marked
    * - ``pins-150``, ``selftest-pins-150``
      - hold the grade's outline and pins to release 1.2's, and fail on a planted pin
    * - ``report-quad report-top``, ``image-quad image-top``

@@ -892,41 +892,41 @@ Release 1.3
 Release 1.3 is release 1.2's function, unchanged cycle for cycle, synthesized and laid out anew at 133.33 MHz at both
 levels (``epd_quad_13`` and ``esraj_epd_13``), with spare cells at both levels so that a later functional change can be
 made in metal alone. The partition's RTL is release 1.0's, the top's is release 1.2's, and both levels keep release
-1.0's outline, pins and pin order. Every other target is that of the released levels. Release 1.3 is built with
-``make RELEASE=1.3`` into a build folder of its own, and its signals route on Metal2 to Metal5.
+1.0's outline, pins and pin order. Every other target is that of the released levels. Release 1.3 is built with ``make
+RELEASE=1.3`` into a build folder of its own, and its signals route on Metal2 to Metal5.
 
 Spare cells
 -----------
 
 A spare cluster is a compact block of small gates, scan flops and tie cells, placed and locked before the clock tree,
-with every input tied and every gate output open. A metal-only change frees spare inputs from their ties and wires
-them into the logic around the cluster.
+with every input tied and every gate output open. A metal-only change frees spare inputs from their ties and wires them
+into the logic around the cluster.
 
-**What a change can do.** At the top, a change of about 40 gates and 4 registers within one unit (LMS engine,
-register block, capture path, record path, pattern stage or output stage) must find its cells within reach. A top
-cluster holds 10 gates and one flop, so every unit has at least four clusters of its own clock domain within reach of
-its registers, and every register has at least one. The partition has less room. Its outline holds 234,805 um2 of cells at 52%, only 1,194 um2 above
-release 1.0's synthesis, and the spares count in that. Release 1.3's partition synthesis is release 1.0's, cell for
-cell, so the headroom is exact. Four clusters of 16 gates and one flop (263 um2 each, 1,052 um2 in all) fit, one for
-each lane pair in the south part and one for each memory channel in the north, which starts the partition at 51.99%.
-The lanes are one RTL module, so a lane fix goes into all four lanes of the partition at once. Each lane can then
-take 8 gates from its pair's cluster, and two of the four lanes a register, while the other two take theirs from the
-memory channels' clusters, about 340 um further. A fix in one lane alone can take its pair's whole cluster, 16 gates
+**What a change can do.** At the top, a change of about 40 gates and 4 registers within one unit (LMS engine, register
+block, capture path, record path, pattern stage or output stage) must find its cells within reach. A top cluster holds
+10 gates and one flop, so every unit has at least four clusters of its own clock domain within reach of its registers,
+and every register has at least one. The partition has less room. Its outline holds 234,805 um2 of cells at 52%, only
+1,194 um2 above release 1.0's synthesis, and the spares count in that. Release 1.3's partition synthesis is release
+1.0's, cell for cell, so the headroom is exact. Four clusters of 16 gates and one flop (263 um2 each, 1,052 um2 in all)
+fit, one for each lane pair in the south part and one for each memory channel in the north, which starts the partition
+at 51.99%. The lanes are one RTL module, so a lane fix goes into all four lanes of the partition at once. Each lane can
+then take 8 gates from its pair's cluster, and two of the four lanes a register, while the other two take theirs from
+the memory channels' clusters, about 340 um further. A fix in one lane alone can take its pair's whole cluster, 16 gates
 and one register. A flop more in each lane-pair cluster would leave 15 um2 of the headroom.
 
 **Reach.** A detour to a cluster costs wire both ways and the spare's own delay. At the slow corner a signal wire has
 0.198 fF/um, and a NAND2 of size 1 gives 0.175 ns into 23 fF and about 4.3 ns/pF beyond, so a gate whose input and
 output each run 100 um costs about 0.3 ns, and each further gate inside the cluster about 0.1 ns. The released top
-closes with a few tenths of a nanosecond, so no reach fits its worst paths, and the reach is set by area. At the top
-the bands hold 183,000 um2 of cells in about 940,000 um2 of rows. Whole clusters of 20 gates at a reach of 150 um (a
-one-gate detour of about 0.45 ns) took 143 clusters and 51,000 um2, a quarter of the top's cell area, at the first
-placement with spares. Clusters of 10 gates at 200 um (about 0.6 ns) halve the count and the area again. In the partition the four clusters that the area allows leave a reach of
-about 650 um (lanes 0 and 1 alone span 400 x 920 um), a detour of about 2 ns, so the partition's spares serve paths
-with that much slack. The per-unit table of worst slack and of the change that each unit can still take is written
-from the routed levels into the run record.
+closes with a few tenths of a nanosecond, so no reach fits its worst paths, and the reach is set by area. At the top the
+bands hold 183,000 um2 of cells in about 940,000 um2 of rows. Clusters of 20 gates and two flops at a reach of 150 um (a
+one-gate detour of about 0.45 ns) took 143 clusters and 51,000 um2 at a trial placement, a fifth of the top's cell area.
+Clusters of 10 gates and one flop at 200 um (about 0.6 ns) take 48 clusters and 8,800 um2, 4% of it. In the partition
+the four clusters that the area allows leave a reach of 650 um (lanes 0 and 1 alone span 400 x 920 um), a detour of
+about 2 ns, so the partition's spares serve paths with that much slack. The table of each unit's worst slack and of the
+change that it can still take is written from the routed levels into the run record.
 
-**Mix.** The gates come in size 1, which the logic mostly uses (in the partition 1,354 inverters of size 1 against
-209 of size 2), and the flops are ``sg13g2_sdfrbpq_1``, the registers' own scan flop.
+**Mix.** The gates come in size 1, which the logic mostly uses (in the partition 1,354 inverters of size 1 against 209
+of size 2), and the flops are ``sg13g2_sdfrbpq_1``, the registers' own scan flop.
 
 .. list-table::
    :header-rows: 1
@@ -952,11 +952,11 @@ The tie cells drive at most 8 inputs each, the library's fanout limit. Every gat
 and each flop's RESET_B high, so that the reset is held inactive. A change that needs a constant takes it from the
 cluster's own ties.
 
-**Clocks.** Each spare flop hangs on the free branch of its cluster's domain, ahead of any clock gate: at the top on
-the output of the vclk, aclk or mclk test multiplexer in ``epd_crg``, in the partition on the vclk port. The tree
-builder then puts it on a leaf of that tree. A change that needs a lane's or the LMS engine's gated clock uses the
-cluster's MUX2 as a hold multiplexer on the gate's enable. Each top domain has at least four spare flops, and the
-partition four on vclk.
+**Clocks.** Each spare flop hangs on the free branch of its cluster's domain, ahead of any clock gate: at the top on the
+output of the vclk, aclk or mclk test multiplexer in ``epd_crg``, in the partition on the vclk port. The tree builder
+then puts it on a leaf of that tree. A change that needs a lane's or the LMS engine's gated clock uses the cluster's
+MUX2 as a hold multiplexer on the gate's enable. Each top domain has at least four spare flops, and the partition four
+on vclk.
 
 **Layers.** A metal-only change may touch Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5, and keeps
 everything below Via1, including Metal1, and the power grid on TopVia1 to TopMetal2. Every pin is on Metal1, so release
@@ -964,20 +964,20 @@ everything below Via1, including Metal1, and the power grid on TopVia1 to TopMet
 and its Metal2 stub frees it, where a tie strap on Metal1 could not be cut. The spare check holds every spare net free
 of Metal1 wire.
 
-**Scan and test.** The spare flops are on the scan chains. The spare hook runs after global placement and ahead of
-the stitch, gives each spare flop a Q net, and the stitch orders spare and functional flops alike, so each partition
-chain gains two flops and the top's eight chains share the top's spare flops, with lockup latches only where a chain changes clock as
-before. The scan-shift simulation runs through every chain, spare flops included. Equivalence sees no spare: their
-gates have no load and their flops feed only the chain, which is off in the proof. The spare gates' own faults cannot
-be seen at any output and are left out of coverage, while the flops are tested by the shift. Power and IR drop count
-the spares' leakage and the spare flops' clock pins.
+**Scan and test.** The spare flops are on the scan chains. The spare hook runs after global placement and ahead of the
+stitch, gives each spare flop a Q net, and the stitch orders spare and functional flops alike, so each partition chain
+gains two flops and the top's eight chains share the top's spare flops, with lockup latches only where a chain changes
+clock as before. The scan-shift simulation runs through every chain, spare flops included. Equivalence sees no spare:
+their gates have no load and their flops feed only the chain, which is off in the proof. The spare gates' own faults
+cannot be seen at any output and are left out of coverage, while the flops are tested by the shift. Power and IR drop
+count the spares' leakage and the spare flops' clock pins.
 
-**Where.** The clusters go where each unit's registers sit, found by query after global placement. In the partition
-each cluster is placed at the Manhattan minimax centre of its units' registers. At the top a greedy cover of each
-domain's registers by discs of 90% of the reach places the clusters, and more are added until each unit above has
-four of its domain within reach. Reach is the Manhattan distance from a register's place to the cluster's centre. Each cluster is legalized as one block on the nearest free rows and locked. Its gates, ties and tie nets
-carry dont_touch, so that repairs neither resize nor remove them, while the flops stay free for the tree builder. At
-the top the south
-band's rows that hold pattern and output registers get none, since hold buffers land there (record *H2: hold by
-exposure in M11*). The spare check (``make check-spares-*``) holds every cluster's mix, reach, ties,
-clocks and place from the first placement to the routed layout.
+**Where.** The clusters go where each unit's registers sit, found by query after global placement. In the partition each
+cluster is placed at the Manhattan minimax centre of its units' registers. At the top a greedy cover of each domain's
+registers by discs of 90% of the reach places the clusters, and more are added until each unit above has four of its
+domain within reach. Reach is the Manhattan distance from a register's place to the cluster's centre. Each cluster is
+legalized as one block on the nearest free rows and locked. Its gates, ties and tie nets carry dont_touch, so that
+repairs neither resize nor remove them, while the flops stay free for the tree builder. At the top the south band's rows
+that hold pattern and output registers get none, since hold buffers land there (record *H2: hold by exposure in M11*).
+The spare check (``make check-spares-*``) holds every cluster's mix, reach, ties, clocks and place from the first
+placement to the routed layout.

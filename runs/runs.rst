@@ -617,3 +617,58 @@ alone.
      - 0
      - 272,000 / 236,075 / 239,777 / 242,188 / 273,936 / 243,055
      - ``P1_P6_R5_speed_grade_150.rst``
+   * - B1
+     - partition, release 1.3
+     - 974d1a8 with the spare hook of 314de67
+     - routed; sign-off failed only on its record
+     - +0.613 (flow)
+     - 0
+     - +0.053 (flow)
+     - 1
+     - 0
+     - 275,542
+     - ``B1_B5_R6_release_1_3.rst``
+   * - B2
+     - top, release 1.3
+     - 314de67's hook with whole keep-out rows
+     - global placement: the spare hook stopped, no cluster in reach of the south band's registers
+     - not reached
+     -
+     -
+     -
+     -
+     -
+     - ``B1_B5_R6_release_1_3.rst``
+   * - B3
+     - top, release 1.3
+     - 314de67
+     - routed, sign-off failed only on its record; flat hold -0.005 ns on ``edge_code[35]``
+     - +0.047
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 252,250
+     - ``B1_B5_R6_release_1_3.rst``
+   * - B4
+     - top, release 1.3
+     - f0d459e
+     - routed with 0.12 ns more hold on the edge outputs; flat +0.052 / +0.024
+     - +0.047
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 254,143
+     - ``B1_B5_R6_release_1_3.rst``
+   * - B5
+     - both, release 1.3
+     - f0d459e
+     - make RELEASE=1.3 signoff-levels with --record: SIGNOFF PASS both levels, every project check
+     - +0.678 / +0.047
+     - 0
+     - +0.028 / +0.063
+     - 1 / 0
+     - 0
+     - 275,542 / 254,143
+     - ``B1_B5_R6_release_1_3.rst``

@@ -128,3 +128,16 @@ selftest-spares-clock: $(TOP_PLACED)/esraj_epd.def $(SPARE_TOP_INPUTS) scripts/p
 	scripts/expect_failure.sh spares-clock $(SPARE_SELFTEST)/clock/check.log \
 	  $(call spares_top,placed,$(SPARE_SELFTEST)/clock/esraj_epd.def)
 	$(call spares_named,clock,spare_vclk_00_sdfrbpq_1_0/CLK is on .* \(from aclk\))
+
+# PICTURE
+# The routed top with its spare cells in red and their nets in orange, drawn
+# against a copy of the layout without them.
+.PHONY: image-spares
+image-spares: $(TOP_FINAL)/esraj_epd_spares.png
+$(TOP_FINAL)/esraj_epd_spares.png: $(TOP_FINAL)/esraj_epd.def $(QUAD_ABSTRACT)/epd_quad.lef flow/eco_picture.py
+	awk '/^COMPONENTS/ { cells = 1 } /^END COMPONENTS/ { cells = 0 } /^NETS/ { nets = 1 } /^END NETS/ { nets = 0 } \
+	     (cells || nets) && /^ *- spare_/ { skip = 1 } !skip { print } skip && /; *$$/ { skip = 0 }' \
+	  $< > $(TOP_FINAL)/esraj_epd_without_spares.def
+	$(PYTHON) flow/eco_picture.py --start $(TOP_FINAL)/esraj_epd_without_spares.def --final $< \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef \
+	  --output $@ --zoom-output $(TOP_FINAL)/esraj_epd_spares_zoom.png

@@ -8,39 +8,43 @@ two-port tap memories each) under a top (`esraj_epd`) with the pattern and outpu
 engine, the AXI4-Lite registers and a 256x64 record memory.
 
 Release 1.0's RTL is frozen at 4cde0a0 in `rtl/`. Releases 1.1 (the capture error limit) and 1.2 (the new LMS update)
-are functional ECOs on the routed top before them, kept as patches in `eco/`. The 150 MHz grade is release 1.2's
-function laid out anew at both levels in the same outline and pin order (*Esraj-EPD specification*, Speed grade 150).
+are functional ECOs on the routed top before them, kept as patches in `eco/`. Release 1.3 is release 1.2's function
+laid out anew at both levels in release 1.0's outline and pin order, with spare cells for metal-only changes, and is
+what `make handoff` delivers. The 150 MHz grade is release 1.2's function laid out anew for 150 MHz (*Esraj-EPD
+specification*, Release 1.3, Spare cells and Speed grade 150).
 
-![Release 1.2's ECO'd top](doc/images/esraj_epd_eco12.png)
+![Release 1.3's top](doc/images/esraj_epd_13.png)
 
-Release 1.2's ECO'd top (`make image-eco12`, run R4): new cells in red, new nets in orange, moved nets in blue.
+Release 1.3's top (`make RELEASE=1.3 image-spares`, run B5): its 48 spare clusters in red and their nets in orange.
 
 ## Targets and results
 
-Release 1.2 is what `make handoff` delivers (run R4), and the grade is `make handoff-150` (run P6, rebuilt by R5).
+Release 1.3 is what `make handoff` delivers (runs B5 and R6), and the grade is `make handoff-150` (run P6, rebuilt by
+R5 and R6). Release 1.2's figures are in record E2/R4.
 
-| target | limit | release 1.2, 7.5 ns | grade 150, 6.6665 ns |
+| target | limit | release 1.3, 7.5 ns | grade 150, 6.6665 ns |
 |---|---|---|---|
 | partition die | 1,221,000 um2 | 730.56 x 1,670.76 um, 1,220,591 um2 | the same |
 | top die, aspect | 6,617,000 um2, 1.58 to 1.62 | 3,247.68 x 2,037.42 um, 6,616,890 um2, 1.594 | the same |
-| setup, slow, partition / top | >= 0 | +0.673 / +0.075 ns | +0.261 / +0.048 ns |
-| hold, every corner, partition / top | >= 0 | +0.059 / +0.069 ns | +0.058 / +0.087 ns |
-| flat setup / hold | >= 0 | +0.020 / +0.051 ns | +0.045 / +0.089 ns |
-| flat skew, vclk / sclk | 0.6 ns | 0.497 / 0.497 ns | 0.401 / 0.445 ns |
-| partition clock offset | 0.1 ns | -0.021 to +0.037 ns | -0.065 to +0.020 ns |
-| aclk_out offset | 0.3 ns | +0.191 ns | +0.146 ns |
-| vclk insertion | 5.1 ns | 3.04 ns | 2.98 ns |
-| hold buffers, partition / top | under 10% of cell area | 3.36 / 5.54% | 3.27 / 6.58% |
-| static IR drop, worse rail, partition / top | 1.0 / 2.0% | 0.056 / 0.54% | 0.098 / 0.12% |
-| workload power, typical, partition / top | | 31.0 / 148.5 mW | 35.5 / 168.6 mW |
+| setup, slow, partition / top | >= 0 | +0.678 / +0.047 ns | +0.261 / +0.048 ns |
+| hold, every corner, partition / top | >= 0 | +0.028 / +0.063 ns | +0.058 / +0.087 ns |
+| flat setup / hold | >= 0 | +0.052 / +0.024 ns | +0.045 / +0.089 ns |
+| flat skew, vclk / sclk | 0.6 ns | 0.537 / 0.537 ns | 0.401 / 0.445 ns |
+| partition clock offset | 0.1 ns | -0.015 to +0.052 ns | -0.065 to +0.020 ns |
+| aclk_out offset | 0.3 ns | +0.140 ns | +0.146 ns |
+| vclk insertion | 5.1 ns | 3.38 ns | 2.98 ns |
+| hold buffers, partition / top | under 10% of cell area | 3.44 / 6.22% | 3.27 / 6.58% |
+| static IR drop, worse rail, partition / top | 1.0 / 2.0% | 0.049 / 0.33% | 0.098 / 0.12% |
+| workload power, typical, partition / top | | 31.3 / 151.5 mW | 35.5 / 168.6 mW |
 | edges per 1,000 vclk cycles | 8,000 | 8,008 | 8,000 |
 | cycles per LMS record, latency | 6, at most 12 and equal on all pins | 6, 10 | 6, 10 |
 | coverage, lines / branches | 90% | 100% partition, 99.9 / 99.7% top | the same |
 | mutants caught, all / control | 85 / 70% | 93 / 95% partition, 90 / 95% top | the same |
-| DRC with the kit's extra rules, LVS | clean | clean (M11 partition, D1 top) | clean (P6) |
+| DRC with the kit's extra rules, LVS | clean | clean | clean (P6) |
 | strict antennas across partition edges | none | none | none |
-| timing models, port arcs, slow / fast | 10 ps | 7.3 / 4.7 ps | 7.4 / 3.7 ps |
-| partition utilization, first placement | 52% planned | 53.6% | 53.8% |
+| timing models, port arcs, slow / fast | 10 ps | 6.8 / 3.8 ps | 7.4 / 3.7 ps |
+| partition utilization, first placement | 52% planned | 53.8% (51.99% at synthesis with spares) | 53.8% |
+| spare cells, partition / top | | 4 clusters, 92 cells / 48 clusters, 720 cells | none |
 
 ## Releases
 
@@ -50,6 +54,7 @@ Release 1.2 is what `make handoff` delivers (run R4), and the grade is `make han
 | v1.1 | 923559c | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, rerouted nets only | | E1, R2, R3 |
 | v1.2 | 8c6788c | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | | E2, R4 |
 | v1.2-150 | 6e46e85 | SIGNOFF PASS | SIGNOFF PASS | release 1.2's: SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | P1 to P6, R5 |
+| v1.3 | b11be47 | @R6_QUAD@ | @R6_TOP@ | none (new base with spare cells) | @R6_GRADE@ | B1 to B5, R6 |
 
 Each release run is `make signoff SIGNOFF_ARGS=--release` and the handoffs from a clean checkout of the commit shown.
 Release 1.1's ECO'd top reroutes 1,257 nets against a goal of 1,200, and every later run rebuilds it with that one
@@ -57,15 +62,19 @@ listed miss (`signoff/pending`). The run records and their table are in `runs/`.
 
 ## Open
 
+* A lane fix goes into all four lanes and gets 8 spare gates a lane and spare registers for two of the four (B1 to B5,
+  review N6); a change at the full reach and a spare antenna diode were not rehearsed (N13, N14).
+
 * Release 1.1's ECO'd top reroutes more nets than its goal (E1).
 * The benches of releases 1.0 and 1.1 fail on later releases in the runs that the changes must fail (E1, E2/R4).
 * Release 1.2's loop does not settle to a bound with drawn widths (*Esraj-EPD specification*, Step range, E2/R4).
-* Thinnest margins: release 1.2's flat setup +0.020 ns and vclk skew 0.497 ns, the grade's north-band paths +0.045 ns
-  (E2/R4, P1 to P6 and R5).
+* Thinnest margins: release 1.3's flat hold +0.024 ns, top setup +0.047 ns and vclk skew 0.537 ns, release 1.2's flat
+  setup +0.020 ns, the grade's north-band paths +0.045 ns (B1 to B5, E2/R4, P1 to P6 and R5).
 * Flat hold of `scan_out[7]` reads 0.11 ns below sign-off's, and the flat figure is taken (F1, F2).
 * The grade's vclk is 6.6665 ns, because the limits' vclk and aclk periods are not in the divider's 1:2 ratio
   (P1 to P6 and R5).
-* The hold-buffer check fails when a repair removes a hold buffer that an earlier repair logged (P1 to P6 and R5).
+* The hold-buffer check still fails when a repair removes a hold buffer inside the stage that logged it, as on the
+  grade's P3 partition; a removal between saved stages is accounted for (B1 to B5).
 * The workload bench's edge count reads 8,008 or 8,000 by where its window opens, both the full 8 edges per cycle
   (P1 to P6 and R5).
 * Metal density and fill are left to the chip (*Esraj-EPD integration notes*).
@@ -86,6 +95,7 @@ are named only in `tools/`, whose README gives their versions and the step that 
 The test command, which CI runs, is `make ci`. It ends with a line that counts the steps passed and failed.
 
 The main targets are `make signoff` (every release and the grade to GDS, with sign-off and the project's checks),
-`make handoff` (release 1.2's views for chip integration in `build/handoff/`), `make handoff-1.0`, `make handoff-1.1`
-and `make handoff-150`. `GRADE=150` on a level target builds the grade's in `build/grade-150/`. *Building and
+`make handoff` (release 1.3's views for chip integration, with its spare tables, in `build/handoff/`),
+`make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` and `make handoff-150`. `RELEASE=1.3` or `GRADE=150` on a
+level target builds release 1.3's in `build/release-1.3/` or the grade's in `build/grade-150/`. *Building and
 checking* lists the other targets and the folders.
