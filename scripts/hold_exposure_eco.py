@@ -29,7 +29,9 @@ def main():
             with open(path) as text:
                 removed += sum(1 for line in text if re.fullmatch(r"hold\d+", line.strip()))
         for path in own.eco_log:
-            stage_inserted, stage_dropped, _ = logged_hold_buffers([path], own.taken_back)
+            stage_inserted, stage_dropped, written = logged_hold_buffers(path, own.taken_back)
+            if not written:
+                raise Failure(f"{path} is empty")
             inserted += stage_inserted
             dropped += stage_dropped
     except (Failure, OSError) as error:
