@@ -269,7 +269,43 @@ traced further than its two ends.
 Release run R6
 ==============
 
-@R6@
+Run R6 is ``make signoff SIGNOFF_ARGS=--release`` and then ``make handoff``, ``handoff-1.2``, ``handoff-1.1``,
+``handoff-1.0`` and ``handoff-150``, from a clean clone of b11be47 with an empty build folder on 15 cores. Sign-off took
+93 minutes and the handoffs 2 more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+   * - ``epd_quad``, ``esraj_epd`` (release 1.0)
+     - SIGNOFF PASS, SIGNOFF PASS
+   * - ``esraj_epd_eco`` (release 1.1)
+     - SIGNOFF FAIL on its goals alone, the listed rerouted-nets miss
+   * - ``esraj_epd_eco12`` (release 1.2)
+     - SIGNOFF PASS
+   * - ``epd_quad_150``, ``esraj_epd_150`` (grade)
+     - SIGNOFF PASS, SIGNOFF PASS
+   * - ``epd_quad_13``, ``esraj_epd_13`` (release 1.3)
+     - SIGNOFF PASS (30 checks), SIGNOFF PASS (31 checks)
+
+Every project check of release 1.3 passed in R6: flat timing, skew, insertion and offsets, hold buffers, reset X on
+RTL and netlists, the scan shift through all ten chains, the power bench, the timing models, the strict antennas, the
+hold analysis, the spare check on the tree-stage and routed layouts and its four self-tests, the rehearsal and its
+moved copies, and ``pins-13`` with its self-test. The layouts of release 1.3 rebuilt byte for byte to B5's (DEF and
+netlist of both levels), and those of releases 1.0, 1.1 and 1.2 and of the grade to R5's: ``cmp`` of the DEF, netlist
+and SPEF files of all six of their final folders, 36 files, found no difference. The views of ``make handoff-1.2``,
+``handoff-150`` and ``handoff-1.0`` equal R5's file for file but for the merged GDS, whose header carries the date.
+
+The hold analyses of the ECO'd tops of releases 1.1 and 1.2 stopped in R6 on a fault of their script: it still called
+the hold-buffer check's log reader with a list after that reader was changed to one log. It was mended in 12f2da1 and
+both ran on R6's build: ``hold_exposure: PASS`` twice.
+
+``make -n`` of fifteen earlier targets (placement, back end and floorplan checks of both levels, the ECO stages, the
+grade's levels and hold analysis, the handoffs of releases 1.1 and of the grade, the grade's pin check) from an empty
+build gave the same commands at 9d494f7 and at release 1.3's commit, but for the makefile line numbers in the error
+lines of the handoff targets, which an empty build cannot dry-run to the end in either version. CI on a64ffa5 passed
+24 of 24 steps in 7 min 25 s, three of them release 1.3's.
 
 What failed or went unchecked
 =============================

@@ -672,3 +672,14 @@ alone.
      - 0
      - 275,542 / 254,143
      - ``B1_B5_R6_release_1_3.rst``
+   * - R6
+     - all eight
+     - b11be47
+     - make signoff --release and every handoff from a clean checkout; PASS both levels of releases 1.0 and 1.3, release 1.2's ECO'd top and both levels of the grade; release 1.1's ECO'd top FAIL on its rerouted nets alone (listed); the ECO'd tops' hold analyses stopped on a fault of their script, mended in 12f2da1 and passed on R6's build
+     - +0.673 / +0.326 / +0.225 / +0.075 / +0.261 / +0.048 / +0.678 / +0.047
+     - 0
+     - +0.059 / +0.070 / +0.071 / +0.069 / +0.058 / +0.087 / +0.028 / +0.063
+     - 0
+     - 0
+     - 272,000 / 236,075 / 239,777 / 242,188 / 273,936 / 243,055 / 275,542 / 254,143
+     - ``B1_B5_R6_release_1_3.rst``

@@ -48,13 +48,13 @@ R5 and R6). Release 1.2's figures are in record E2/R4.
 
 ## Releases
 
-| tag | commit | `epd_quad` | `esraj_epd` | ECO'd top | grade levels | record |
-|---|---|---|---|---|---|---|
-| v1.0 | 55b636f | SIGNOFF PASS | SIGNOFF PASS | no ECO | | R1 |
-| v1.1 | 923559c | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, rerouted nets only | | E1, R2, R3 |
-| v1.2 | 8c6788c | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | | E2, R4 |
-| v1.2-150 | 6e46e85 | SIGNOFF PASS | SIGNOFF PASS | release 1.2's: SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | P1 to P6, R5 |
-| v1.3 | b11be47 | @R6_QUAD@ | @R6_TOP@ | none (new base with spare cells) | @R6_GRADE@ | B1 to B5, R6 |
+| tag | commit | `epd_quad` | `esraj_epd` | ECO'd top | grade levels | release 1.3 levels | record |
+|---|---|---|---|---|---|---|---|
+| v1.0 | 55b636f | SIGNOFF PASS | SIGNOFF PASS | no ECO | | | R1 |
+| v1.1 | 923559c | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, rerouted nets only | | | E1, R2, R3 |
+| v1.2 | 8c6788c | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | | | E2, R4 |
+| v1.2-150 | 6e46e85 | SIGNOFF PASS | SIGNOFF PASS | release 1.2's: SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | | P1 to P6, R5 |
+| v1.3 | b11be47 | SIGNOFF PASS | SIGNOFF PASS | release 1.2's: SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | B1 to B5, R6 |
 
 Each release run is `make signoff SIGNOFF_ARGS=--release` and the handoffs from a clean checkout of the commit shown.
 Release 1.1's ECO'd top reroutes 1,257 nets against a goal of 1,200, and every later run rebuilds it with that one
