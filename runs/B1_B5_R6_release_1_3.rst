@@ -305,7 +305,8 @@ both ran on R6's build: ``hold_exposure: PASS`` twice.
 grade's levels and hold analysis, the handoffs of releases 1.1 and of the grade, the grade's pin check) from an empty
 build gave the same commands at 9d494f7 and at release 1.3's commit, but for the makefile line numbers in the error
 lines of the handoff targets, which an empty build cannot dry-run to the end in either version. CI on a64ffa5 passed
-24 of 24 steps in 7 min 25 s, three of them release 1.3's.
+24 of 24 steps in 7 min 25 s, three of them release 1.3's, and again on 34c82c4 in 7 min 48 s, from a clean clone with
+an empty HOME.
 
 What failed or went unchecked
 =============================
