@@ -72,10 +72,18 @@ RECORD_MEMORY  = RM_IHPSG13_1P_256x64_c2_bm_bist
 # project count from its root, so that a copy of the build in another checkout keeps its stages. A file that cannot
 # be read leaves a stamp name without a rule, which stops make.
 STAMPS        := $(BUILD)/stamps
-stamp          = $(shell mkdir -p $(STAMPS) && \
-                   sum=$$({ echo $(patsubst $(PROJECT_ROOT)/%,%,$(sort $(2))); cat $(sort $(2)); } | sha256sum) && \
-                   { [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $(STAMPS)/$(1); } && \
-                   echo $(STAMPS)/$(1) || echo $(STAMPS)/unreadable-$(1))
+DRY_RUN       := $(findstring n,$(firstword -$(MAKEFLAGS)))
+stamp          = $(shell sum=$$({ echo $(patsubst $(PROJECT_ROOT)/%,%,$(sort $(2))); cat $(sort $(2)); } | sha256sum) && \
+                   if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$sum" ]; then echo $(STAMPS)/$(1); \
+                   elif [ -n "$(DRY_RUN)" ]; then echo $(STAMPS)/changed-$(1); \
+                   else mkdir -p $(STAMPS) && echo "$$sum" > $(STAMPS)/$(1) && echo $(STAMPS)/$(1); fi \
+                   || echo $(STAMPS)/unreadable-$(1))
+
+# A dry run writes no stamp. A stamp whose content would change reads as a changed-* name, which is always out of
+# date, so the dry run still lists the stages that a real run would redo. Folders that a real run makes while the
+# makefiles are read are only named.
+$(STAMPS)/changed-%: FORCE
+build_path     = $(shell $(if $(DRY_RUN),,mkdir -p $(1) && )realpath -m $(1))
 
 # FILES WRITTEN TOGETHER
 # Where one recipe writes several files, its target is the first of them, and
@@ -355,7 +363,7 @@ report-top: $(TOP_RESULTS)/3_place.odb
 # CI FLOW
 # The partition through global placement and its checks, then the proof that its
 # placed netlist equals the RTL with scan held off and scan outputs removed.
-QUAD_EQUIV     := $(shell mkdir -p $(FLOW_BUILD) && realpath $(FLOW_BUILD))/epd_quad/equivalence
+QUAD_EQUIV     := $(call build_path,$(FLOW_BUILD))/epd_quad/equivalence
 ci-flow: check-flow-quad $(QUAD_PLACED)/epd_quad.def $(QUAD_PLACED)/epd_quad.v $(QUAD_RTL) $(QUAD_LIBS) \
          scripts/remove_ports.py
 	rm -rf $(QUAD_EQUIV) && mkdir -p $(QUAD_EQUIV)/in

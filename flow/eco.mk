@@ -98,7 +98,7 @@ endef
 eco_patched_proof = $(call eco_rtl_equivalence,$(2),$($(1)_NAME),$($(1)_NAME),$(3))
 
 # The equivalence checker takes no path through a link
-ECO_FLOW_REAL := $(shell mkdir -p $(FLOW_BUILD) && realpath $(FLOW_BUILD))
+ECO_FLOW_REAL := $(call build_path,$(FLOW_BUILD))
 
 # $(call eco_stage,PREFIX)
 define eco_stage

@@ -294,7 +294,7 @@ power-bench: $(RTL_FILES) tb/epd_power_check.sv
 # outputs are then free. The control target runs the job on an unchanged copy,
 # and the fault target on a pin field that never loads, so that the job is
 # seen to prove and to refute.
-REPORT_PIN       := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/checks/report_pin
+REPORT_PIN       := $(call build_path,$(BUILD))/checks/report_pin
 REPORT_PIN_RESETS = rst_vclk_n=0 rst_aclk_n=0 rst_mclk_n=0
 REPORT_PIN_BOXES  = epd_quad
 REPORT_PIN_SMALL  = epd_quad epd_pattern_stage epd_output_stage epd_capture_fifo epd_lms epd_regs

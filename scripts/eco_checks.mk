@@ -155,7 +155,7 @@ endef
 # partition's own proof shows that with scan_en at 0 they reach nothing but
 # its scan outputs. The second job proves the ECO'd netlist equal to the
 # patched RTL's synthesized netlist.
-ECO_EQUIV_ROOT     := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/checks
+ECO_EQUIV_ROOT     := $(call build_path,$(BUILD))/checks
 eco_equivalence_dir = $(ECO_EQUIV_ROOT)/$(1)/equivalence
 ECO_EQUIV_LIBS      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_LIBS)
 ECO_EQUIV_CONSTANTS = test_mode=0 scan_en=0 sclk=0
@@ -251,7 +251,7 @@ ECO_CONES_JOINED = awk '/^set eco_register_pins/ { pins = 1 } \
                           if (net == "") net = substr($$0, RSTART); \
                           else if (!planted++) { sub(/[{]new [^}]*[}]$$/, net); print "planted:" $$0 > "/dev/stderr" } } \
                         { print }'
-ECO_SELFTEST_REAL := $(shell mkdir -p $(SELFTEST) && realpath $(SELFTEST))
+ECO_SELFTEST_REAL := $(call build_path,$(SELFTEST))
 
 # False path that cuts ERR_LIMIT from the LMS engine
 ECO_CROSSING_CUT = set_false_path -from [get_cells {$(ECO_CROSSING_FROM)}] -to [get_cells {$(ECO_CROSSING_TO)}]
