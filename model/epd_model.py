@@ -117,6 +117,8 @@ def lms_update(taps, widths, level, error, step_width, step_bias, dither):
 # RELEASE 1.2 UPDATE
 
 DEAD_BAND = 1
+WIDE_BAND = 2           # release 1.3.1, ERR_LIMIT bit 8 set
+WIDE_BAND_BIT = 8
 LEAP = 8                # LFSR steps in each cycle of a frame that handles a capture
 FRAME_CYCLES = 6
 
@@ -131,9 +133,15 @@ def rotate16(dither):
     return (dither << 16 | dither >> 16) & 0xFFFFFFFF
 
 
-def used_error(error, err_limit=0):
+def limit_fields(err_limit, release="1.3.1"):
+    """Limit and dead band that an ERR_LIMIT value gives. Before release 1.3.1 the register keeps bits 6:0 alone."""
+    wide = release == "1.3.1" and err_limit >> WIDE_BAND_BIT & 1
+    return err_limit & ERR_LIMIT_MAX, WIDE_BAND if wide else DEAD_BAND
+
+
+def used_error(error, err_limit=0, band=DEAD_BAND):
     """The error that drives the update: 0 inside the dead band, else clamped to the limit when one is set."""
-    if abs(error) <= DEAD_BAND:
+    if abs(error) <= band:
         return 0
     if err_limit and abs(error) > err_limit:
         return err_limit if error > 0 else -err_limit
@@ -261,7 +269,8 @@ def run_lms(ring, taps, captures, step, ctrl, dither=1, err_limit=0, release="1.
 
     err_limit is ERR_LIMIT for every capture, or a list with one value per capture. Release "1.1" (release 1.0's
     update with ERR_LIMIT at 0) skips a capture over the limit, release "1.2" clamps its error to the limit, uses no
-    error inside the dead band and gives every tap dither of its own.
+    error inside the dead band and gives every tap dither of its own. Release "1.3.1" is release 1.2 with the dead
+    band widened to 2 codes while ERR_LIMIT bit 8 is set.
     """
     ring, taps = dict(ring), dict(taps)
     step_width, step_bias = step_fields(step)
@@ -272,12 +281,13 @@ def run_lms(ring, taps, captures, step, ctrl, dither=1, err_limit=0, release="1.
     for (tag, error), limit in zip(captures, limits, strict=True):
         record = unpack_record(ring[tag])
         key = pin, record.tset
-        if release == "1.2":
+        if release in ("1.2", "1.3.1"):
             if lms_skip(record.clamp, record.corrected, error):
                 skipped += 1
             else:
-                taps[key] = lms_update_dithered(taps[key], record.widths, record.level, used_error(error, limit),
-                                                step_width, step_bias, tap_dithers(dither))
+                used = used_error(error, *limit_fields(limit, release))
+                taps[key] = lms_update_dithered(taps[key], record.widths, record.level, used, step_width, step_bias,
+                                                tap_dithers(dither))
                 applied += 1
             dither = lfsr_leap(dither, LEAP * FRAME_CYCLES)
         else:

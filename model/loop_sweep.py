@@ -11,13 +11,14 @@ import epd_model as m
 
 LAG_UPDATES = 41
 FLIGHT = LAG_UPDATES + 1        # edges in flight, the one that returns included
-SETTLED = LAG_UPDATES + 1       # errors in a row within one code
+SETTLED = LAG_UPDATES + 1       # errors in a row within the dead band, or one code for a rule without one
 STEADY = 2 * SETTLED            # so that the last SETTLED errors come from one set of taps
 CODE = 500
 ERROR_MIN, ERROR_MAX = -128, 127
 DRAWN_CODES = (128, 895)        # goal code plus offset stays inside 0 to 1023
 DRAWN_GAPS = (2, 3)
 ALLOWED_STEPS = [(width, bias) for width in (18, 19, 20) for bias in (6, 7)]
+LOWER_STEPS = [(width, bias) for width in (20, 21, 22) for bias in (7, 8)]
 LEVELS = (0, 1)
 TARGETS = [target for target in range(-120, 121) if target]
 LIMITS = range(1, m.ERR_LIMIT_MAX + 1)
@@ -44,7 +45,12 @@ RULES = {
     "1.2-nb": Rule("frame", 0, "clamp"),
     "1.2-leak": Rule("frame", m.DEAD_BAND, "clamp", leak=12),
     "1.2-frac4": Rule("frame", m.DEAD_BAND, "clamp", fraction=4),
+    "1.3.1-wide": Rule("frame", m.WIDE_BAND, "clamp"),
 }
+
+
+def settle_band(rule):
+    return max(1, rule.dead_band)
 
 
 # DITHER REGISTER
@@ -153,6 +159,7 @@ class Loop:
         self.worst_steady = np.zeros(size, np.int32)
         self.rest_at = np.full(size, -1, np.int64)      # end of the first block found lasting
         self.square_sum = np.zeros(size, np.int64)      # of errors after settling
+        self.square_steady = np.zeros(size, np.int64)
         self.starved = np.zeros(size, np.int32)         # captures in a row over the limit and skipped
         self.starved_max = np.zeros(size, np.int32)
         self.over = np.zeros(size, np.int64)
@@ -256,6 +263,7 @@ class Loop:
         width_mask, bias_mask = (1 << width_shift) - 1, (1 << step_bias) - 1
         width_min, width_max = m.TAP_MIN << fraction, (m.TAP_MAX + 1 << fraction) - 1
         band = rule.dead_band
+        near_band = settle_band(rule)
         limited = bool(self.limit.any())
         bound = np.where(self.limit != 0, self.limit, ERROR_MAX + 1).astype(np.int32)
         pending = self.pending
@@ -325,7 +333,7 @@ class Loop:
 
             # monitors
             self.still = np.where(moved, 0, self.still + 1)
-            near = magnitude <= 1
+            near = magnitude <= near_band
             self.near = np.where(near, self.near + 1, 0)
             if after.any():
                 worse = after & (magnitude > self.worst)
@@ -334,6 +342,7 @@ class Loop:
                     self.worst_at = np.where(worse, k, self.worst_at)
             if steady.any():
                 self.worst_steady = np.maximum(self.worst_steady, np.where(steady, magnitude, 0))
+                self.square_steady += np.where(steady, magnitude * magnitude, 0)
             if after.any():
                 self.square_sum += np.where(after, magnitude * magnitude, 0)
             steadied = ~steady & (self.near >= STEADY)
@@ -399,7 +408,11 @@ class Loop:
 
 # SWEEPS
 
-SWEEP_CASES = [(width, bias, target, level) for width, bias in ALLOWED_STEPS for target in TARGETS for level in LEVELS]
+def sweep_cases(steps=ALLOWED_STEPS):
+    return [(width, bias, target, level) for width, bias in steps for target in TARGETS for level in LEVELS]
+
+
+SWEEP_CASES = sweep_cases()
 SETTLE_CAP = 2 * 10**5
 DRAWN_WRITE_BY = 2 * 10**4      # drawn widths settle by chance, so the limit is written by then at the latest
 PROCESSES = 8
@@ -414,8 +427,8 @@ def hold(rule, widths, noise, after, cases=SWEEP_CASES, seed=1, plant=(0, 0, 0, 
     """Adapt every case until it first settles, then run on for at least after captures.
 
     Returns per case the capture at which it settled (-1 if it never did), the worst error after that and the
-    capture that showed it, the same after STEADY errors in a row within one code, the first block end at which it
-    was found at rest, LMS_COUNT and the final taps.
+    capture that showed it, the same after STEADY errors in a row within the band, the first block end at which it
+    was found at rest, the sums of squared errors after settling and after steady, LMS_COUNT and the final taps.
     """
     start = time.monotonic()
     loop = Loop(cases, rule, widths, noise, seed, plant=plant)
@@ -426,13 +439,14 @@ def hold(rule, widths, noise, after, cases=SWEEP_CASES, seed=1, plant=(0, 0, 0, 
                 settled_at=loop.settled_at.tolist(), worst=loop.worst.tolist(), worst_at=loop.worst_at.tolist(),
                 steady_at=loop.steady_at.tolist(), worst_steady=loop.worst_steady.tolist(),
                 rest_at=loop.rest_at.tolist(), square_sum=loop.square_sum.tolist(),
+                square_steady=loop.square_steady.tolist(),
                 applied=loop.applied.tolist(), skipped=loop.skipped.tolist(), taps=loop.taps.T.tolist(),
                 seconds=time.monotonic() - start)
 
 
 def limit_run(rule, widths, noise, limits, after, cases=SWEEP_CASES, seed=1, write_after=SETTLED,
               write_by=SETTLE_CAP):
-    """Write each limit to each case once write_after errors in a row have been within one code, or at capture
+    """Write each limit to each case once write_after errors in a row have been within the band, or at capture
     write_by if that comes first, and run on for at least after captures.
 
     Returns per case and limit whether the case ends frozen, the longest run of captures over the limit that were
@@ -526,6 +540,40 @@ def hold_table(results):
     return "\n".join(lines)
 
 
+def figures(result):
+    """Figures over every case of a hold run: cases settled and steady, worst error and rms after each, and the
+    longest and median capture count to steady."""
+    taken = result["taken"]
+    settled = [i for i, at in enumerate(result["settled_at"]) if at >= 0]
+    steady = [i for i, at in enumerate(result["steady_at"]) if at >= 0]
+
+    def rms(indices, starts, squares):
+        count = sum(taken - 1 - starts[i] for i in indices)
+        return (sum(squares[i] for i in indices) / count) ** 0.5 if count else float("nan")
+
+    steady_counts = sorted(result["steady_at"][i] + 1 for i in steady)
+    return dict(cases=len(result["cases"]), settled=len(settled), steady=len(steady),
+                worst=max((result["worst"][i] for i in settled), default=-1),
+                rms=rms(settled, result["settled_at"], result["square_sum"]),
+                worst_steady=max((result["worst_steady"][i] for i in steady), default=-1),
+                rms_steady=rms(steady, result["steady_at"], result["square_steady"]),
+                steady_longest=steady_counts[-1] if steady else -1,
+                steady_median=steady_counts[len(steady_counts) // 2] if steady else -1)
+
+
+def figure_table(results):
+    lines = ["rule       widths noise        s_w    s_b   cases settled worst   rms  steady worst   rms longest median"]
+    for result in results:
+        widths = sorted({case[0] for case in result["cases"]})
+        biases = sorted({case[1] for case in result["cases"]})
+        row = figures(result)
+        lines.append(f"{result['rule']:10} {result['widths']:6} {NOISE_NAMES[result['noise']]:12} "
+                     f"{widths[0]}-{widths[-1]:<3} {biases[0]}-{biases[-1]:<3} "
+                     "{cases:5} {settled:7} {worst:5} {rms:5.2f} {steady:7} {worst_steady:5} {rms_steady:5.2f} "
+                     "{steady_longest:7} {steady_median:6}".format(**row))
+    return "\n".join(lines)
+
+
 def frozen_by_limit(result):
     return {limit: sum(row[i] for row in result["frozen"]) for i, limit in enumerate(result["limits"])}
 
@@ -559,24 +607,32 @@ def main():
     parser.add_argument("--chunks", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--plant", default="0,0,0,0")
+    parser.add_argument("--step-width", default="18-20", help="s_w range of the cases")
+    parser.add_argument("--step-bias", default="6-7", help="s_b range of the cases")
     parser.add_argument("--processes", type=int, default=PROCESSES)
     parser.add_argument("--out", default=".")
     options = parser.parse_args()
 
+    def span(text):
+        low, _, high = text.partition("-")
+        return range(int(low), int(high or low) + 1)
+
+    steps = [(width, bias) for width in span(options.step_width) for bias in span(options.step_bias)]
+    cases = sweep_cases(steps)
+    suffix = "" if steps == ALLOWED_STEPS else f"_sw{options.step_width}_sb{options.step_bias}"
     settings = [(rule, widths, noise) for rule in options.rules.split(",") for widths in options.widths.split(",")
                 for noise in options.noise.split(",")]
     os.makedirs(options.out, exist_ok=True)
     start = time.monotonic()
     if options.part == "hold":
         plant = tuple(int(value) for value in options.plant.split(","))
-        jobs = [(hold, (*setting, options.after, SWEEP_CASES, options.seed, plant)) for setting in settings]
+        jobs = [(hold, (*setting, options.after, cases, options.seed, plant)) for setting in settings]
         results = run_jobs(jobs, options.processes)
         print(hold_table(results))
+        print(figure_table(results))
     else:
-        low, _, high = options.limits.partition("-")
-        limits = range(int(low), int(high or low) + 1)
-        chunks = limit_chunks(limits, options.chunks)
-        jobs = [(limit_run, (*setting, chunk, options.after, SWEEP_CASES, options.seed, SETTLED,
+        chunks = limit_chunks(span(options.limits), options.chunks)
+        jobs = [(limit_run, (*setting, chunk, options.after, cases, options.seed, SETTLED,
                              DRAWN_WRITE_BY if setting[1] == "drawn" else SETTLE_CAP))
                 for setting in settings for chunk in chunks]
         parts = run_jobs(jobs, options.processes)
@@ -584,7 +640,8 @@ def main():
         print(limit_table(results))
     for result in results:
         plant = "_plant" if any(result.get("plant", ())) else ""
-        name = f"{options.part}_{result['rule']}_{result['widths']}{plant}_{result['noise']}_{options.seed}.json"
+        name = (f"{options.part}_{result['rule']}_{result['widths']}{plant}_{result['noise']}{suffix}_{options.seed}"
+                ".json")
         with open(os.path.join(options.out, name), "w") as file:
             json.dump(result, file)
     print(f"{len(jobs)} jobs, {time.monotonic() - start:.0f} s on {options.processes} processes")

@@ -16,11 +16,11 @@ PIN, TSET = 3, 9
 
 # MODEL LOOP
 
-def model_loop(case, release, widths, draws, noise, captures, schedule):
+def model_loop(case, release, widths, draws, noise, captures, schedule, band_bit=0):
     """The loop of one case from the model's own lane and LMS driver, one capture a call of run_lms.
 
     draws and noise are the watched case's edges (gap, code) and TMU noise as the loop drew them. schedule maps a
-    capture to (limit, target) from it on.
+    capture to (limit, target) from it on. band_bit is ERR_LIMIT bit 8 for every capture.
     """
     step_width, step_bias, target, level = case
     step = step_bias << 8 | step_width
@@ -38,7 +38,8 @@ def model_loop(case, release, widths, draws, noise, captures, schedule):
         errors.append(error)
 
         ring = {0: m.pack_record(edge.widths, level, TSET, PIN, edge.corrected, edge.clamp)}
-        run = m.run_lms(ring, {(PIN, TSET): history[-1]}, [(0, error)], step, 1 | PIN << 8, dither, limit, release)
+        run = m.run_lms(ring, {(PIN, TSET): history[-1]}, [(0, error)], step, 1 | PIN << 8, dither,
+                        limit | band_bit << m.WIDE_BAND_BIT, release)
         history.append(run.taps[PIN, TSET])
         dither = run.dither
         applied += run.applied
@@ -69,11 +70,16 @@ FOLLOWED = [((18, 6, 40, 1), "01", 3), ((20, 7, -60, 0), "none", 16), ((19, 6, 1
             ((18, 7, 560, 1), "none", 0)]
 
 
-@pytest.mark.parametrize("release", ["1.1", "1.2"])
+# loop rule: model release and ERR_LIMIT bit 8
+MODEL_RELEASES = {"1.1": ("1.1", 0), "1.2": ("1.2", 0), "1.3.1-wide": ("1.3.1", 1)}
+
+
+@pytest.mark.parametrize("rule", MODEL_RELEASES)
 @pytest.mark.parametrize("widths", sweep.WIDTH_MODES)
 @pytest.mark.parametrize("case, noise, limit", FOLLOWED)
-def test_loop_follows_the_model(release, widths, case, noise, limit):
-    loop = Loop([(19, 7, 5, 0), case, (20, 6, -90, 1)], release, widths, noise, seed=7, watch=1)
+def test_loop_follows_the_model(rule, widths, case, noise, limit):
+    release, band_bit = MODEL_RELEASES[rule]
+    loop = Loop([(19, 7, 5, 0), case, (20, 6, -90, 1)], rule, widths, noise, seed=7, watch=1)
     loop.run(3000)
     written = loop.taken
     loop.limit[:] = limit
@@ -84,11 +90,11 @@ def test_loop_follows_the_model(release, widths, case, noise, limit):
 
     schedule = {written: (limit, case[2]), step_at: (limit, case[2] + limit + 1)}
     errors, taps, applied, skipped = model_loop(case, release, widths, loop.draws, loop.noise_trace, loop.taken,
-                                                schedule)
+                                                schedule, band_bit)
     assert loop.trace == errors
     assert tuple(loop.taps[:, 1]) == taps
     assert (loop.applied[1], loop.skipped[1]) == (applied, skipped)
-    if release == "1.2":
+    if release != "1.1":
         assert (skipped > 0) == (case[2] > 500)
 
 
