@@ -107,7 +107,7 @@ Addresses are byte addresses. Bits not listed read as 0 and ignore writes.
    * - 0x0000
      - ID
      - RO
-     - 31:0 = 0x45504401
+     - 31:0 = 0x45504401, 0x45504402 from release 1.3.1
      -
    * - 0x0004
      - CTRL
@@ -178,7 +178,7 @@ Addresses are byte addresses. Bits not listed read as 0 and ignore writes.
    * - 0x003C
      - ERR_LIMIT (added in release 1.1)
      - RW
-     - 6:0 limit, 0 for no limit
+     - 6:0 limit, 0 for no limit; 8 wide_band (release 1.3.1), dead band of 2 codes in place of 1
      - 0
 
 The reset column applies at the aclk reset for registers of the aclk logic (CTRL, LANE_EN, STEP, ERR_LIMIT,
@@ -191,6 +191,12 @@ ERR_LIMIT takes bits 6:0 of the write data when write strobe 0 is set, so a writ
 is the only difference at the port between the two releases with ERR_LIMIT at 0. ID keeps the value 0x45504401 in
 release 1.1, and software tells the releases apart by the response to a read of 0x003C: OKAY in release 1.1, SLVERR
 in release 1.0.
+
+Release 1.3.1 adds ``ERR_LIMIT.wide_band`` (bit 8) and reads ID as 0x45504402. Bit 8 is written with write strobe
+1, reads back, and is cleared by the aclk reset with bits 6:0 and kept through a vclk or mclk reset alone. Bits 7
+and 31:9 read 0, so a write of 0x1FF reads back as 0x17F. A write with strobe 0 alone keeps bit 8, and one with strobe
+1 alone keeps bits 6:0. With bit 8 at 0 the block behaves as release 1.3, and hence release 1.2, in every cycle except
+the read of ID.
 
 Release 1.2 keeps the register map and the ID value of release 1.1 and changes only the update that the LMS engine
 makes from a capture (*Esraj-EPD specification*, LMS update): a limit bounds the error that an update uses instead of
@@ -251,6 +257,9 @@ Where requests meet
    * - ERR_LIMIT write accepted while a capture makes its way to an empty FIFO
      - the order is free for a write accepted at vclk edges 3 to 11 after the mclk edge that samples the capture's
        cap_valid (the first vclk edge after it counted as 1): the capture uses the old or the new limit. A write accepted earlier applies to it, and one accepted at edge 12 or later does not
+   * - ERR_LIMIT.wide_band written while an update is in flight, or at the take edge (release 1.3.1)
+     - as for the limit: the band is copied with the limit at the take, so the update in flight finishes with the old
+       band, a capture taken at the edge that accepts the write uses the old band, and every later capture the new one
    * - write and read of ERR_LIMIT presented to an idle AXI slave in one cycle
      - the write is taken first, so the read returns the new limit
    * - capture beyond the limit whose record is clamped in the direction of its error

@@ -319,16 +319,18 @@ record and u the error that the update uses:
   for tl and tb, and d_i the low s_i bits of tap i's dither word.
 * ``t_i = min(511, max(-512, t_i - delta_i))``.
 
-The update uses u, made from the capture's error e and the limit L that ``ERR_LIMIT`` holds (0 for no limit), with
-both tests made on e:
+The update uses u, made from the capture's error e, the dead band B and the limit L that ``ERR_LIMIT`` holds (0 for
+no limit), with both tests made on e. B is 1, or 2 in release 1.3.1 when ``ERR_LIMIT.wide_band`` is set:
 
-* u = 0 if ``|e| <= 1`` (the dead band), so such an error moves no tap;
+* u = 0 if ``|e| <= B`` (the dead band), so such an error moves no tap;
 * else u = L with the sign of e if L is not 0 and ``|e| > L``, so that a capture far outside the loop's range still
   moves the taps the right way, and on average by no more than an error of L would;
 * else u = e.
 
 An error of -128 is beyond every limit that is set, because no 7-bit L reaches 128, and with no limit it is used as it
-is. With L = 1 every error outside the dead band is used as +1 or -1.
+is. With L = 1 every error outside the dead band is used as +1 or -1. The dead band is tested first, so with B = 2 an
+error of +2 or -2 moves no tap at every limit, L = 1 and L = 2 included, while with B = 1 and L = 1 it is used as +1
+or -1.
 
 Adding a uniform dither below 2**s before the floor makes the rounding unbiased, so a zero-mean error does not walk a
 tap to its rail. The dither register is a 32-bit LFSR, ``d = {d[30:0], d[31] ^ d[21] ^ d[1] ^ d[0]}``, reset to 1 by
@@ -370,8 +372,8 @@ writes what the frame computed.
 
 One rule skips an update. The clamp rule skips it when the record's clamp flag is 1 and the error e would push the
 edge further into the clamp: corrected code 0 with e > 0, or 1023 with e < 0. The rule tests e, not u, so an error
-of +1 on a record clamped at 0, or -1 at 1023, is skipped although it lies in the dead band, and an error of 0 is
-never skipped. A skipped update is counted in
+of +1 on a record clamped at 0, or -1 at 1023, is skipped although it lies in the dead band, as is +2 or -2 with the
+wide band, and an error of 0 is never skipped. A skipped update is counted in
 ``LMS_COUNT.skipped``. Every other update is written back, word 0 and then word 1, and counted in
 ``LMS_COUNT.applied``, including one whose error lies in the dead band or beyond the limit. A write-back that a
 register write cancels still counts as applied, so applied plus skipped is the number of captures taken. In every case
@@ -379,9 +381,10 @@ the error e, not the one used, and the error-valid bit are written into the reco
 The result of an update depends only on the record, the error, the tap set, the dither, the step sizes and the limit,
 never on how long the capture took to return. The longest TMU return below matters for stability alone.
 
-The LMS engine copies ERR_LIMIT when it takes a capture, at the end of frame cycle 5, and uses that copy for the
-capture's update in the frame that handles it. The copy is not read again, so an update in flight always finishes with
-the limit that ERR_LIMIT held when its capture was taken. A register write changes ERR_LIMIT at the aclk edge that
+The LMS engine copies ERR_LIMIT, the wide band bit with the limit, when it takes a capture, at the end of frame cycle
+5, and uses that copy for the capture's update in the frame that handles it. The copy is not read again, so an update
+in flight always finishes with the limit and band that ERR_LIMIT held when its capture was taken. Everything below
+that is said of the limit's copy holds for the band's. A register write changes ERR_LIMIT at the aclk edge that
 accepts it, the edge at which awvalid, wvalid, awready and wready are all high, and bvalid rises after that edge.
 Because aclk and vclk rise together, a capture taken at that same edge uses the old limit, and every capture taken at
 a later edge the new one. After a joint reset (*Resets*), captures can be taken at vclk edges m + 18 + 6k and aclk
@@ -981,3 +984,280 @@ repairs neither resize nor remove them, while the flops stay free for the tree b
 that hold pattern and output registers get none, since hold buffers land there (record *H2: hold by exposure in M11*).
 The spare check (``make check-spares-*``) holds every cluster's mix, reach, ties, clocks and place from the first
 placement to the routed layout.
+
+Release 1.3.1
+=============
+
+Release 1.3.1 lets software widen the dead band of the LMS update from one code to two, and reads ID as 0x45504402
+so that software can tell it from every earlier release. It is made as a metal-only change on release 1.3's routed
+top: every cell, the partition and every layer below Via1 stay as release 1.3 has them, and the new logic is built
+from the top's spare cells.
+
+Function
+--------
+
+* ``ERR_LIMIT.wide_band`` (bit 8) is written with write strobe 1, reads back, is cleared by the aclk reset with
+  ERR_LIMIT's other bits and is kept through a vclk or an mclk reset alone. Bit 7 and bits 31:9 read 0.
+* With wide_band set, an error of -2 to +2 moves no tap (*LMS update*). With it clear, every update is release
+  1.3's, bit for bit.
+* The LMS engine copies wide_band with the limit at the take, so an update in flight finishes with the band that
+  ERR_LIMIT held when its capture was taken, and a write accepted at the take edge applies from the next capture on.
+* The order of the tests, the clamp rule and the counts are those of *LMS update*. An update whose error lies in the
+  band counts as applied, unless the clamp rule skips it.
+* ID reads 0x45504402. Every other register, address, reset value and timing is release 1.3's.
+
+The table gives the outcome at the edges of the band, for a record that is not clamped unless it says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - wide_band 0
+     - wide_band 1
+   * - e = +2 or -2, L = 0
+     - u = e
+     - u = 0, applied
+   * - e = +2 or -2, L = 1
+     - u = +1 or -1
+     - u = 0, applied
+   * - e = +2 or -2, L = 2
+     - u = e
+     - u = 0, applied
+   * - e = +3 or -3, L = 1, 2 or 3
+     - u = L or -L, or e for L = 3
+     - the same
+   * - e = +2 on a record clamped at 0 (or -2 at 1023)
+     - skipped
+     - skipped
+   * - write of bit 8 accepted at the take edge
+     - the capture taken at that edge uses the old band, the next one the new band
+     - the same
+
+Loop figures with the wide band
+-------------------------------
+
+The model's closed-loop sweep (*Step range*) runs the wide band as its own rule. A band-2 loop at rest at +2 never has
+84 errors in a row within one code, so the sweep now calls a loop settled after 84 errors in a row within the band
+(one code for release 1.2's rule, two for the wide band), and its bound is the worst error after that. A model test
+holds a band-2 loop at rest at +2 settled with a worst error of 2. The table gives the worst error after settling,
+the rms and the median number of captures to settle, over the three noises (none; 0 or 1; -1, 0 or +1), for 2,880
+cases and 10^6 captures after settling (``loop_sweep.py hold --rules 1.2,1.3.1-wide --after 1000000``, with
+``--step-width 20-22 --step-bias 7-8`` for the lower range).
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - s_w, s_b
+     - widths 255, worst
+     - drawn, worst
+     - drawn, rms
+     - drawn, median captures to settle
+   * - 1
+     - 18 to 20, 6 or 7
+     - 1
+     - 60 to 63
+     - 2.5 to 2.9
+     - 65,206 to 307,058
+   * - 2
+     - 18 to 20, 6 or 7
+     - 2
+     - 53 to 63
+     - 1.2 to 2.3
+     - 7,949 to 29,211
+   * - 1
+     - 20 to 22, 7 or 8
+     - 1
+     - 49 to 52
+     - 2.1 to 2.5
+     - 2,651 to 125,937
+   * - 2
+     - 20 to 22, 7 or 8
+     - 2
+     - 41 to 51
+     - 1.3 to 2.0
+     - 770 to 1,448
+
+With -1, 0 or +1 of noise and band 1, only the cases whose taps became exact ever settle (1,602 and 1,231 of 2,880),
+so those rows' bound of 1 code is left out above. With widths at 255 every case comes to rest in every row, within 2
+codes with the wide band and sooner than with band 1.
+
+At release 1.2's step range the wide band does not bound drawn-width patterns: the worst error stays at 53 to 63
+codes, though the rms falls to about half and the loop settles about ten times sooner. Within the allowed range,
+s_w = 20 and s_b = 7 with the wide band gives 36 to 48 codes. With the lower range, s_w = 22 and s_b = 7 (STEP
+0x0716) gives 30 to 41 codes (rms 1.0 to 1.6, median 423 to 536 captures), but that range lies outside the allowed
+settings of *Step range*, which have not been extended. For drawn-width patterns software should therefore set
+wide_band with s_w = 20 and s_b = 7 (STEP 0x0714), and leave it clear for patterns of constant widths, where band 1
+settles to one code. The bound with drawn widths stays open.
+
+Plan of the change
+------------------
+
+The RTL patch (``eco/rtl-1.3.1.patch``, on release 1.2's patched RTL) adds two registers and changes the next state
+of four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - change
+   * - ``u_regs/wide_band`` (new, aclk)
+     - written from write data bit 8 when ERR_LIMIT is written with strobe 1, cleared by the aclk reset
+       (``aclk_srst_n``, as ERR_LIMIT's other bits)
+   * - ``u_lms/wide_band_q`` (new, vclk)
+     - the engine's copy, loaded at the take (``take_now``) on the free vclk branch. Like the limit's copy it has no
+       reset: it is written at every take and read only in the frame that handles that take, which a vclk reset ends
+   * - ``u_regs/s_axi_rdata[0]`` and ``[1]``
+     - the ID's bits 1:0 read 10 in place of 01
+   * - ``u_regs/s_axi_rdata[8]``
+     - ERR_LIMIT reads wide_band in bit 8
+   * - ``u_lms/error_used_q`` (8 bits)
+     - the dead band's compare reads ``|e| <= 2`` while wide_band_q is set
+
+The change joins release 1.3's netlist at nets that synthesis already made. Each was found by its function over the
+inputs that drive it (every address and strobe combination for the register block, every error for the LMS engine),
+and the proof of the patched netlist covers the choice. Z2 of the review asked for an address decode of its own
+for each new read and write; these nets are those decodes, and no gate of the change sits in the read data cones of
+the other registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net of release 1.3
+     - function
+     - use
+   * - ``_00828_``
+     - read index 0 (ID)
+     - taken off read data bit 0's term, and added to bit 1's
+   * - ``_00792_``
+     - read index 0xF (ERR_LIMIT)
+     - read-back of bit 8
+   * - ``_00666_``, ``_00724_``, ``_01279_``
+     - not write_fire, not write index 0xF, write_fire and strobe 1
+     - write enable of bit 8 (ERR_LIMIT's own enable includes strobe 0, so it does not serve)
+   * - ``net1693``
+     - write data bit 8 after its port and hold buffers
+     - data of bit 8
+   * - ``net3055``
+     - aclk_srst_n as ERR_LIMIT's bits 0 and 5 take it
+     - reset of bit 8
+   * - ``_00854_``, ``_00938_``
+     - inverted read value of bits 1 and 8, at the read data flops' input gates
+     - cut and extended
+   * - ``net3448``
+     - not take_now
+     - hold multiplexer of the copy
+   * - ``_06822_``, ``_01112_``
+     - inverted magnitude bit 1 of e, inverted e bit 0
+     - the dead band's compare: its AND of the magnitude bits takes ``~m[1] | (wide_band_q & ~e[0])`` in place of
+       ``~m[1]``, so it reads ``m <= 1 or (wide_band_q and m = 2)``
+
+The edits (``flow/esraj_epd/eco131.edits``) take 15 gates and 2 flops from 8 of the top's 48 clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - cells
+     - for
+     - distance to the joins
+   * - aclk_00
+     - nor2, nand2, mux2, sdfrbpq
+     - wide_band with its write enable and hold multiplexer
+     - 67 to 87 um
+   * - aclk_03
+     - inv, nor2, buf, tie-low
+     - ID bit 1, ID bit 0's constant, first buffer of wide_band
+     - 50 to 130 um
+   * - vclk_02
+     - inv, a21oi
+     - read-back of bit 8
+     - 73 um
+   * - vclk_20, vclk_30
+     - buf each
+     - wide_band round the record memory's west and south sides
+     - on the way
+   * - vclk_21
+     - mux2, sdfrbpq, inv, two nand2
+     - the copy at the take and the band's compare
+     - 30 to 40 um
+
+Read data bit 0 loses the ID's term by moving that input of its read value gate to a tie-low, so no gate is needed.
+wide_band's net runs about 1,400 um to the LMS engine. The record memory lies across the straight way: its grid
+straps on Metal5 leave no way down over it, and its pins crowd its south side, so the net goes round its west and
+south sides with three spare buffers.
+
+Timing on release 1.3's routed top, from its final database with sign-off's functional constraints (setup at the slow
+corner, hold at the fast one), and the detour that the plan adds, at 0.3 ns for each 100 um of reach and 0.1 ns for
+each further gate (*Spare cells*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path into
+     - setup
+     - hold
+     - detour
+   * - read data bit 0 (AXI read address)
+     - +3.124
+     - +0.264
+     - none (a term removed)
+   * - read data bit 1 (AXI read address)
+     - +3.163
+     - +0.262
+     - about 0.5 ns (inv and nor2 at 50 to 130 um)
+   * - read data bit 8 (AXI read address)
+     - +3.633
+     - +0.283
+     - about 0.3 ns (inv and a21oi at 73 um)
+   * - wide_band (AXI write address, strobes, data)
+     - +4.45 to +4.74 at ERR_LIMIT's bits
+     - +0.134 at ERR_LIMIT's bits
+     - about 0.5 ns (nor2, nand2 and mux2 at 67 to 87 um)
+   * - wide_band_q (from wide_band, aclk to vclk)
+     - new path, a full vclk cycle
+     - new path
+     - about 2 ns (three buffers over 1,400 um)
+   * - error_used_q through the dead band's compare
+     - +2.287
+     - +0.697
+     - about 0.3 ns (inv and nand2 at 30 um)
+   * - take_now's endpoints (``net3448``)
+     - +1.076
+     - +0.886
+     - one more load at 35 um
+
+Every touched path has the slack for its detour. The hold of the new paths is taken from the routed change, where
+spare buffers or the route mend a miss, never a new cell. The change joins the LMS engine in the cycle that writes the
+used error (frame cycle 0), away from release 1.2's multiplier datapath (+0.084 ns).
+
+The change may touch Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5, and keeps every cell and everything
+below Via1 and above Metal5. Its goals, derived from the edits and release 1.3's DEF before the first routing run
+(``scripts/eco_nets.py``), are no cell added, removed, resized or moved, and 41 nets rerouted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - which
+   * - made from spare outputs
+     - 14
+     - one for each used gate's output
+   * - connected (gain or lose a pin)
+     - 14
+     - the join nets above, both flops' Q nets and the aclk reset
+   * - tie nets cut back
+     - 12
+     - the tie-low nets of the used clusters whose inputs leave them, aclk_03's own tie-low gaining read data bit 0's
+       input
+   * - tie nets emptied
+     - 1
+     - ``spare_aclk_00_high_0``
+
+``make RELEASE=1.3 eco131-plan`` prints the list by cluster. The tie-high of cluster aclk_00 drives only its flop's
+RESET_B, which the change takes to the aclk reset (Z3). The emptied tie net loses its wire and the Via1 on the tie
+cell. The tie cell stays, with its output open, as every spare gate's output is. Its wire cannot stay as a stub, and
+its removal changes Metal1 under the frozen check, so the net is listed under ``except`` with that reason. Each net
+made from a spare output lands a new Via1 on an open output pin and is listed the same way. The ECO stage prints its
+touched nets, and the build fails unless they are exactly the plan's.
