@@ -125,12 +125,12 @@ clock-report: $(CLOCK_REPORT_INPUTS)
 
 # HOLD BUFFERS
 # The hold buffers are found by the repair's instance names in the DEF and in
-# the database of every stage up to it. Each stage must add exactly the
-# buffers that its logs keep once a repair that the router took back is left
-# out, and the DEF must hold those of the last stage. A stage may remove hold
-# buffers without a log line (a setup repair that rebuilds a cone), except an
-# ECO stage, whose list of removed cells must name them. Spare cells are left
-# out of the standard-cell area.
+# the database of every stage up to it. A stage may add no more buffers than
+# its logs keep once a repair that the router took back is left out, and the
+# DEF must hold those of the last stage. A stage may remove hold buffers
+# without a log line (a setup repair that rebuilds a cone), its own included,
+# except that an ECO stage's list of removed cells must name those of earlier
+# stages. Spare cells are left out of the standard-cell area.
 HOLD_NAME          = hold[0-9]+
 HOLD_SPARES        = spare_.*
 HOLD_PLACED_STAGES = 3_5_place_dp
@@ -158,15 +158,19 @@ hold-buffers: $(CHECK_QUAD_DEF) $(CHECK_TOP_DEF) $(HOLD_BUFFER_INPUTS)
 	  --out $(CHECKS)/hold_buffers/esraj_epd.txt || status=1; \
 	exit $$status
 
-# Self-test on copies of the routed partition. A later stage that takes one
-# hold buffer out without a log line (a setup repair) must pass, with the
-# buffer counted as that stage's removal. The faults: a cell named like a hold
-# buffer in the DEF that no stage logged, a stage database or a log that is
-# missing, a log outside the stages that inserts hold buffers, and every hold
-# buffer given a 16x master.
+# Self-test on copies of the routed partition. Two removals without a log
+# line must pass: a later stage that takes one hold buffer out (a setup
+# repair), counted as that stage's removal, and a tree stage whose log keeps
+# one buffer more than its database gained, counted as removed within it. The
+# faults: a cell named like a hold buffer in the DEF that no stage logged, a
+# stage that adds more hold buffers than its log keeps, a stage database or a
+# log that is missing, a log outside the stages that inserts hold buffers, an
+# insertion reported in other words, a hold repair's table whose buffers no
+# line reports, and every hold buffer given a 16x master.
 HOLD_SELFTEST = $(SELFTEST)/hold_buffers
+HOLD_LOGS     = $(QUAD)/logs/ihp-sg13g2/epd_quad/base
 hold_selftest = $(hold_buffers) --level epd_quad --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(QUAD_LEFS) \
-                $(call hold_stages,$(QUAD_RESULTS),$(QUAD)/logs/ihp-sg13g2/epd_quad/base/*.log,$(QUAD_FINAL)/epd_quad.def)
+                $(call hold_stages,$(QUAD_RESULTS),$(HOLD_LOGS)/*.log,$(QUAD_FINAL)/epd_quad.def)
 hold_repaired = --stage setup_repair $(HOLD_SELFTEST)/setup_repair.odb $(HOLD_SELFTEST)/setup_repair.log \
                 --def $(HOLD_SELFTEST)/setup_repair/epd_quad.def
 
@@ -177,6 +181,18 @@ define plant_hold_buffers
 	PLANT_ODB_OUT=$(HOLD_SELFTEST)/$(2).odb PLANT_DEF_OUT=$(HOLD_SELFTEST)/$(2)/epd_quad.def \
 	  $(call layout_script,scripts/plant_hold_buffers.tcl,$(HOLD_SELFTEST)/$(2).log)
 endef
+
+# $(call hold_logs,CASE,LOG,EDIT) copies the partition's logs into CASE_logs
+# with LOG passed through the command EDIT, and $(call hold_edited,CASE) is
+# the check on the final layout with those logs
+define hold_logs
+	mkdir -p $(HOLD_SELFTEST)/$(1)_logs
+	cp $(HOLD_LOGS)/*.log $(HOLD_SELFTEST)/$(1)_logs/
+	$(3) $(HOLD_LOGS)/$(2) > $(HOLD_SELFTEST)/$(1)_logs/$(2)
+	$(call changed,$(HOLD_LOGS)/$(2),$(HOLD_SELFTEST)/$(1)_logs/$(2))
+endef
+hold_edited = $(subst $(HOLD_LOGS)/,$(HOLD_SELFTEST)/$(1)_logs/,$(hold_selftest)) --def $(QUAD_FINAL)/epd_quad.def
+hold_one_more = awk '{ print } /Inserted [0-9]+ hold buffers/ { line = $$0 } END { sub(/[0-9]+ hold/, "1 hold", line); print line }'
 
 # $(call hold_fault,CASE,MESSAGE,CHECK) expects CHECK to fail with MESSAGE
 define hold_fault
@@ -196,6 +212,15 @@ selftest-hold-buffers: $(QUAD_FINAL)/epd_quad.def $(HOLD_BUFFER_INPUTS) scripts/
 	  { echo "SELFTEST hold-buffers-removed: FAIL: the removed hold buffer is not counted as setup_repair's"; exit 1; }
 	@echo "SELFTEST hold-buffers-removed: PASS: $$(grep -o '1 removed (hold[0-9]*)' $(HOLD_SELFTEST)/removed.log) by setup_repair"
 
+# Hold buffer removed within the stage that logged it
+	$(call hold_logs,within,4_1_cts.log,$(hold_one_more))
+	$(call hold_edited,within) --work $(HOLD_SELFTEST)/within > $(HOLD_SELFTEST)/within.log 2>&1 || \
+	  { cat $(HOLD_SELFTEST)/within.log; echo "SELFTEST hold-buffers-within: FAIL: the check failed a correct layout"; exit 1; }
+	@grep -q ': 4_1_cts: .*, 1 removed within the stage)' $(HOLD_SELFTEST)/within.log && \
+	  grep -q ', 1 of them removed by later repairs' $(HOLD_SELFTEST)/within.log || \
+	  { echo "SELFTEST hold-buffers-within: FAIL: the buffer is not counted as removed within 4_1_cts"; exit 1; }
+	@echo "SELFTEST hold-buffers-within: PASS: $$(grep -o '[0-9]* hold buffers logged and kept.*' $(HOLD_SELFTEST)/within.log)"
+
 # Unlogged cell in the DEF
 	mkdir -p $(HOLD_SELFTEST)/extra
 	awk '{ print } /^COMPONENTS [0-9]+ ;/ { print "    - hold0 sg13g2_dlygate4sd3_1 + PLACED ( 0 0 ) N ;" }' \
@@ -203,6 +228,10 @@ selftest-hold-buffers: $(QUAD_FINAL)/epd_quad.def $(HOLD_BUFFER_INPUTS) scripts/
 	$(call changed,$(HOLD_SELFTEST)/setup_repair/epd_quad.def,$(HOLD_SELFTEST)/extra/epd_quad.def)
 	$(call hold_fault,extra,named like hold buffers that no stage logged,\
 	  $(hold_selftest) $(hold_repaired:$(HOLD_SELFTEST)/setup_repair/epd_quad.def=$(HOLD_SELFTEST)/extra/epd_quad.def))
+
+# Stage that adds more hold buffers than its log keeps
+	$(call hold_fault,stage,stage 4_1_cts adds [0-9]+ cells .* so no stage logged [0-9]+ of them,\
+	  $(subst $(HOLD_LOGS)/4_1_cts.log,$(HOLD_LOGS)/5_3_fillcell.log,$(hold_selftest)) --def $(QUAD_FINAL)/epd_quad.def)
 
 # Missing stage database and log
 	$(call hold_fault,database,no database .*/absent/5_2_route.odb,\
@@ -216,6 +245,12 @@ selftest-hold-buffers: $(QUAD_FINAL)/epd_quad.def $(HOLD_BUFFER_INPUTS) scripts/
 	cp $(QUAD)/logs/ihp-sg13g2/epd_quad/base/5_1_grt.log $(HOLD_SELFTEST)/logs/5_1_grt_repair.log
 	$(call hold_fault,unread,5_1_grt_repair.log reports [0-9]+ hold buffers inserted,\
 	  $(hold_selftest) $(hold_repaired) --logs '$(HOLD_SELFTEST)/logs/*.log')
+
+# Insertions reported in other words, and a hold repair's table whose buffers no line reports
+	$(call hold_logs,reworded,4_1_cts.log,sed -E 's/Inserted ([0-9]+) hold buffers/Added \1 hold buffers/')
+	$(call hold_fault,reworded,4_1_cts.log:[0-9]+: unparsed count of hold buffers,$(call hold_edited,reworded))
+	$(call hold_logs,untold,4_1_cts.log,grep -Ev 'Inserted [0-9]+ hold buffers')
+	$(call hold_fault,untold,4_1_cts.log:[0-9]+: a hold repair ends with [0-9]+ buffers,$(call hold_edited,untold))
 
 # 16x hold buffers
 	$(call hold_fault,share,^hold_buffer_share_pct_epd_quad [0-9.]+ 10.00 FAIL,\

@@ -39,24 +39,60 @@ def read_components(path):
     raise Failure(f"{path}: no COMPONENTS section")
 
 
+INSERTED = re.compile(r"Inserted (\d+) hold buffers")
+COUNTED = re.compile(r"\d+ hold buffers?\b", re.IGNORECASE)
+HOLD_TABLE = re.compile(r"\s*Iteration\s*\|\s*Resized\s*\|\s*Buffers\s*\|")
+HOLD_TABLE_END = re.compile(r"\s*final\s*\|\s*\d+\s*\|\s*(\d+)\s*\|")
+
+
 def logged_hold_buffers(path, taken_back):
     """Hold buffers that a log reports inserted, those of them that a repair taken back removed again, and
     whether the log holds any text."""
     with open(path, errors="replace") as log:
         text = log.read()
 
-    # A repair that was taken back loses the buffers logged since its command line.
+    # A repair that was taken back loses the buffers logged since its command
+    # line. The last row of a hold repair's table must be followed by the
+    # line that reports its buffers, and a count of hold buffers in any other
+    # form stops the check, so that a changed message cannot drop buffers.
     inserted = dropped = pending = 0
-    for line in text.splitlines():
-        if line.startswith("repair_timing"):
-            pending = 0
+    in_table = False
+    table_count = table_line = None
+    for number, line in enumerate(text.splitlines(), 1):
+        ending = HOLD_TABLE_END.match(line) if in_table else None
+        if ending:
+            in_table = False
+            table_count, table_line = int(ending.group(1)), number
+        elif HOLD_TABLE.match(line) or line.startswith("repair_timing"):
+            if in_table:
+                raise Failure(f"{path}:{table_line}: a hold repair's table has no final row")
+            if table_count:
+                raise Failure(f"{path}:{table_line}: a hold repair ends with {table_count} buffers, but no line "
+                              f"reports them inserted")
+            in_table = bool(HOLD_TABLE.match(line))
+            table_count, table_line = None, number
+            if not in_table:
+                pending = 0
         elif taken_back in line:
             dropped += pending
             pending = 0
         else:
-            count = sum(int(found) for found in re.findall(r"Inserted (\d+) hold buffers", line))
-            inserted += count
-            pending += count
+            counts = [int(found) for found in INSERTED.findall(line)]
+            if len(counts) != len(COUNTED.findall(line)):
+                raise Failure(f"{path}:{number}: unparsed count of hold buffers: {line.strip()[:100]}")
+            if not counts:
+                continue
+            if table_count is not None and counts != [table_count]:
+                raise Failure(f"{path}:{number}: {sum(counts)} hold buffers reported inserted, but the repair's "
+                              f"table at line {table_line} ends with {table_count}")
+            table_count = None
+            inserted += sum(counts)
+            pending += sum(counts)
+    if in_table:
+        raise Failure(f"{path}:{table_line}: a hold repair's table has no final row")
+    if table_count:
+        raise Failure(f"{path}:{table_line}: a hold repair ends with {table_count} buffers, but no line reports "
+                      f"them inserted")
     return inserted, dropped, bool(text.strip())
 
 
@@ -152,14 +188,16 @@ def main():
         os.makedirs(args.work, exist_ok=True)
 
         # STAGE BY STAGE
-        # Every cell named like a hold buffer must appear in a stage whose logs
-        # report it, so that a change of naming cannot pass as fewer hold
-        # buffers. A stage with a list of removed cells (an ECO) must remove
-        # exactly the hold buffers that its list names. Any other stage may
-        # remove hold buffers without a log line (a setup repair that rebuilds
-        # a cone), and these are reported by name.
+        # A cell named like a hold buffer must first appear in the database of
+        # a stage whose logs report at least as many hold buffers as the stage
+        # adds, so that a change of naming cannot pass as fewer hold buffers.
+        # A stage may remove hold buffers without a log line (a setup repair
+        # that rebuilds a cone), those of earlier stages by name and its own
+        # by count, because the logs do not name them. A stage with a list of
+        # removed cells (an ECO) must remove exactly the earlier hold buffers
+        # that its list names.
         held = {}
-        inserted = dropped = 0
+        inserted = dropped = removed_since = 0
         removals = []
         for stage, odb, logs in stages:
             stage_inserted = stage_dropped = 0
@@ -173,9 +211,11 @@ def main():
             added = set(cells) - set(held)
             gone = set(held) - set(cells)
             kept = stage_inserted - stage_dropped
-            if len(added) != kept:
-                raise Failure(f"stage {stage} adds {len(added)} cells named like hold buffers to {odb}, but its "
-                              f"logs keep {kept} ({stage_inserted} inserted, {stage_dropped} in repairs taken back)")
+            if len(added) > kept:
+                raise Failure(f"stage {stage} adds {len(added)} cells named like hold buffers to {odb} "
+                              f"({some(added)}), but its logs keep {kept} ({stage_inserted} inserted, "
+                              f"{stage_dropped} in repairs taken back), so no stage logged {len(added) - kept} of them")
+            within = kept - len(added)
             if stage in removed_lists:
                 path, removed = removed_lists[stage]
                 listed = {name for name in removed if hold_name.fullmatch(name) and not is_spare(name)}
@@ -188,11 +228,14 @@ def main():
                 how = f", as {os.path.basename(path)} lists them" if gone else ""
             else:
                 how = ""
+            if within:
+                removals.append(f"{within} removed within {stage}")
             if gone:
-                removals.append((stage, len(gone)))
+                removals.append(f"{len(gone)} removed by {stage}")
             report(f"hold_buffers: {args.level}: {stage}: {len(added)} added ({stage_inserted} inserted, "
-                   f"{stage_dropped} in repairs taken back), {len(gone)} removed"
-                   + (f" ({some(gone)}){how}" if gone else "") + f", {len(cells)} held")
+                   f"{stage_dropped} in repairs taken back" + (f", {within} removed within the stage" if within else "")
+                   + f"), {len(gone)} removed" + (f" ({some(gone)}){how}" if gone else "") + f", {len(cells)} held")
+            removed_since += within + len(gone)
             inserted += stage_inserted
             dropped += stage_dropped
             held = cells
@@ -264,10 +307,12 @@ def main():
 
     share = 100 * hold_area / cell_area
     verdict = "PASS" if share < args.limit else "FAIL"
-    removed_text = ", ".join(f"{count} removed by {stage}" for stage, count in removals) or "none removed later"
+    removed_text = ", ".join(removals) or "none removed later"
     report(f"hold_buffers: {args.level}: {hold_count} hold buffers in {args.def_file}, {hold_area:.1f} um2 of "
            f"{cell_area:.1f} um2 standard cells ({len(stages)} stage database{'s' if len(stages) > 1 else ''}: the logs insert {inserted}, "
            f"{dropped} of them in repairs taken back, {removed_text}; {unread} other logs insert none)")
+    report(f"hold_buffers: {args.level}: {inserted - dropped} hold buffers logged and kept, {removed_since} of them "
+           f"removed by later repairs, {hold_count} in the final layout")
     if spare_name:
         report(f"hold_buffers: {args.level}: {spare_count} spare cells ({args.spares}), {spare_area:.1f} um2, "
                f"left out of the standard-cell area")
