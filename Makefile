@@ -85,6 +85,10 @@ stamp          = $(shell sum=$$({ echo $(patsubst $(PROJECT_ROOT)/%,%,$(sort $(2
 $(STAMPS)/changed-%: FORCE
 build_path     = $(shell $(if $(DRY_RUN),,mkdir -p $(1) && )realpath -m $(1))
 
+# A recipe line that names $(MAKE) runs even under make -n. Lines that also run
+# sign-off or a check call sub-makes as $(RUN_MAKE), so a dry run only prints them.
+RUN_MAKE       = $(MAKE)
+
 # FILES WRITTEN TOGETHER
 # Where one recipe writes several files, its target is the first of them, and
 # each later one has a rule of its own on that target with the recipe below.
@@ -412,6 +416,9 @@ include flow/eco.mk
 
 # PROJECT CHECKS ON THE ECO'D TOP
 include scripts/eco_checks.mk
+
+# RELEASE 1.3.1, A METAL-ONLY CHANGE ON RELEASE 1.3
+include flow/eco131.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

@@ -116,9 +116,10 @@ clocks-top: $(TOP_FINAL)/esraj_epd.gds
 # cells is the stage's own, release 1.0's bench on it, and the project's
 # checks on the ECO'd top. Release 1.2, the second ECO on release 1.1's top,
 # follows in the same way, with the benches of both earlier releases. The
-# 150 MHz grade comes last, both levels laid out anew from release 1.2's RTL
+# 150 MHz grade follows, both levels laid out anew from release 1.2's RTL
 # and judged as release 1.0's are, with the hold analysis as well, and their
-# outlines and pins are held to release 1.2's. Every step
+# outlines and pins are held to release 1.2's. Release 1.3 and then release
+# 1.3.1, the metal-only change on its routed top, come last. Every step
 # runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_OUT   := $(BUILD)/signoff
@@ -136,28 +137,29 @@ signoff-levels:
 	  || status=1; \
 	signoff run signoff/esraj_epd$(LEVEL_SUFFIX).toml --out $(SIGNOFF_OUT)/esraj_epd$(LEVEL_SUFFIX) -j 8 $(SIGNOFF_ARGS) \
 	  || status=1; \
-	$(MAKE) -k checks $(FINAL_CHECKS) || status=1; \
-	$(MAKE) liberty-check || status=1; \
-	$(MAKE) antenna-strict || status=1; \
+	$(RUN_MAKE) -k checks $(FINAL_CHECKS) || status=1; \
+	$(RUN_MAKE) liberty-check || status=1; \
+	$(RUN_MAKE) antenna-strict || status=1; \
 	exit $$status
 
 signoff:
 	status=0; \
-	$(MAKE) signoff-levels || status=1; \
-	$(MAKE) final-eco eco-sources || status=1; \
+	$(RUN_MAKE) signoff-levels || status=1; \
+	$(RUN_MAKE) final-eco eco-sources || status=1; \
 	signoff run signoff/esraj_epd_eco.toml --out $(SIGNOFF_OUT)/esraj_epd_eco -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k eco-frozen-check eco-bench-1.0 || status=1; \
-	$(MAKE) -k checks-eco || status=1; \
-	$(MAKE) final-eco12 eco12-sources || status=1; \
+	$(RUN_MAKE) -k eco-frozen-check eco-bench-1.0 || status=1; \
+	$(RUN_MAKE) -k checks-eco || status=1; \
+	$(RUN_MAKE) final-eco12 eco12-sources || status=1; \
 	signoff run signoff/esraj_epd_eco12.toml --out $(SIGNOFF_OUT)/esraj_epd_eco12 -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k eco12-frozen-check eco12-bench-1.0 eco12-bench-1.1 || status=1; \
-	$(MAKE) -k checks-eco12 || status=1; \
-	$(MAKE) GRADE=150 signoff-levels || status=1; \
-	$(MAKE) GRADE=150 hold-analysis || status=1; \
-	$(MAKE) pins-150 selftest-pins-150 || status=1; \
-	$(MAKE) RELEASE=1.3 signoff-levels || status=1; \
-	$(MAKE) RELEASE=1.3 hold-analysis || status=1; \
-	$(MAKE) -k RELEASE=1.3 check-spares-tree-quad check-spares-tree-top check-spares-routed-quad \
+	$(RUN_MAKE) -k eco12-frozen-check eco12-bench-1.0 eco12-bench-1.1 || status=1; \
+	$(RUN_MAKE) -k checks-eco12 || status=1; \
+	$(RUN_MAKE) GRADE=150 signoff-levels || status=1; \
+	$(RUN_MAKE) GRADE=150 hold-analysis || status=1; \
+	$(RUN_MAKE) pins-150 selftest-pins-150 || status=1; \
+	$(RUN_MAKE) RELEASE=1.3 signoff-levels || status=1; \
+	$(RUN_MAKE) RELEASE=1.3 hold-analysis || status=1; \
+	$(RUN_MAKE) -k RELEASE=1.3 check-spares-tree-quad check-spares-tree-top check-spares-routed-quad \
 	  check-spares-routed-top metal-change selftest-spares || status=1; \
-	$(MAKE) pins-13 selftest-pins-13 || status=1; \
+	$(RUN_MAKE) pins-13 selftest-pins-13 || status=1; \
+	$(RUN_MAKE) RELEASE=1.3 signoff-eco131 || status=1; \
 	exit $$status

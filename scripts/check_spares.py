@@ -576,7 +576,7 @@ def tie_net_name(cluster, polarity):
     return re.compile(rf"spare_{re.escape(cluster)}_{polarity}_\d+")
 
 
-def check_ties(report, plan, spares, netlist):
+def check_ties(report, plan, spares, netlist, used):
     failures, checked = [], 0
     tie_loads = Counter()
     for name, spare in sorted(spares.items()):
@@ -591,6 +591,12 @@ def check_ties(report, plan, spares, netlist):
             net = netlist.net(name, pin)
             if net is None:
                 failures.append(f"{name}/{pin} is floating")
+                continue
+            if (name, pin) in used.moved:
+                if re.fullmatch(r"spare_\w+_(low|high)_\d+", net):
+                    failures.append(f"{name}/{pin}, which the change uses, is still on the tie net {net}")
+                elif net != used.moved[(name, pin)]:
+                    failures.append(f"{name}/{pin} is on {net}, where the change puts it on {used.moved[(name, pin)]}")
                 continue
             if not tie_net_name(spare.cluster, polarity).fullmatch(net):
                 failures.append(f"{name}/{pin} is on {net}, no tie-{polarity} net of cluster {spare.cluster}")
@@ -609,7 +615,8 @@ def check_ties(report, plan, spares, netlist):
                             f"not by one {short_name(tie_cell)} of cluster {cluster}")
         loads = netlist.loads(net)
         strangers = [f"{instance}/{pin}" for instance, pin in loads
-                     if instance not in spares or spares[instance].cluster != cluster]
+                     if (instance not in spares or spares[instance].cluster != cluster)
+                     and used.moved.get((instance, pin)) != net]
         if strangers:
             failures.append(f"{net} also reaches {', '.join(strangers[:3])}, outside the spares of cluster {cluster}")
         if len(loads) > plan.fanout:
@@ -639,10 +646,10 @@ def check_inputs(report, spares, netlist):
     report.check("inputs", checked, failures, "every input on a net with one driver")
 
 
-def check_outputs(report, spares, netlist):
+def check_outputs(report, spares, netlist, used):
     failures, checked = [], 0
     for name, spare in sorted(spares.items()):
-        if spare.kind != "gate":
+        if spare.kind != "gate" or name in used.instances:
             continue
         for pin, direction in netlist.masters[spare.cell].pins.items():
             if direction != "OUTPUT":
@@ -928,16 +935,62 @@ def check_metal1(report, spares, netlist):
                  f"{len(whole)} nets whole, {len(local)} shared nets at the spares, {routed} routed")
 
 
-def write_table(path, level, def_path, spares, netlist, leaves):
+class Used:
+    """Spare pins that a metal-only change moves, from its edits, with the net that each must be on."""
+    def __init__(self, path=None):
+        self.moved, self.instances = {}, set()
+        if path is None:
+            return
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split("#")[0].split()
+                if not words:
+                    continue
+                if words[0] == "register" and len(words) == 3:
+                    self.instances.add(words[1])
+                    continue
+                if words[0] != "pin" or len(words) != 4:
+                    raise Failure(f"{path}:{number}: edit not understood")
+                _, instance, pin, target = words
+                if "/" in target:
+                    driver, output = target.rsplit("/", 1)
+                    if driver.startswith("spare_"):
+                        self.instances.add(driver)
+                    target = f"{driver}_{output.lower()}"
+                self.moved[(instance, pin)] = target
+                if instance.startswith("spare_"):
+                    self.instances.add(instance)
+        if not self.moved:
+            raise Failure(f"{path} holds no edit")
+
+    def resolve(self, netlist):
+        """A target named by its driver is the net on that driver where the start already had one."""
+        for key, target in list(self.moved.items()):
+            if target not in netlist.design.nets:
+                driver, _, output = target.rpartition("_")
+                found = netlist.net(driver, output.upper())
+                if found is not None:
+                    self.moved[key] = found
+
+
+def write_table(path, level, def_path, spares, netlist, leaves, used):
     dbu = netlist.design.dbu
     with open(path, "w") as out:
         out.write(f"# Spare cells of {level}, written by scripts/check_spares.py from {os.path.basename(def_path)}\n")
-        out.write("instance cell cluster x_um y_um orientation clock_net\n")
+        changed = bool(used.moved)
+        out.write("instance cell cluster x_um y_um orientation clock_net" + (" state\n" if changed else "\n"))
+        count = Counter()
         for name, spare in sorted(spares.items()):
             component = spare.component
             clock = leaves.get(name, netlist.net(name, "CLK") if spare.kind == "flop" else None)
+            state = "used" if name in used.instances else "free"
+            if spare.kind in ("gate", "flop"):
+                count[(spare.cluster, state)] += 1
             out.write(f"{name} {component.master} {spare.cluster} {component.x / dbu:.3f} {component.y / dbu:.3f} "
-                      f"{component.orientation} {clock or '-'}\n")
+                      f"{component.orientation} {clock or '-'}" + (f" {state}\n" if changed else "\n"))
+        for cluster in sorted({cluster for cluster, _ in count}) if changed else []:
+            out.write(f"# cluster {cluster}: {count[(cluster, 'used')]} gates and flops used, "
+                      f"{count[(cluster, 'free')]} free\n")
 
 
 def main():
@@ -953,6 +1006,7 @@ def main():
     parser.add_argument("--keepout-margin", type=float,
                         help="um beside each keep-out register that must be free of spares (default: the whole row)")
     parser.add_argument("--table", help="hand-off table to write once every check passes")
+    parser.add_argument("--used", help="edits of a metal-only change: the spares that it uses")
     args = parser.parse_args()
     label = f"{args.level} {args.stage}"
 
@@ -975,14 +1029,19 @@ def main():
         if not spares:
             raise Failure(f"{args.def_file} holds no instance named spare_*")
         roots = root_nets(plan, netlist)
+        used = Used(args.used)
+        used.resolve(netlist)
+        missing = sorted(name for name in used.instances if name.startswith("spare_") and name not in spares)
+        if missing:
+            raise Failure(f"the change uses {', '.join(missing[:3])}, which {args.def_file} does not hold")
 
         by_cluster = check_names(report, plan, spares, failures)
         full = check_mix(report, plan, by_cluster)
         check_table(report, args.stage, plan, spares, table, design, netlist)
         check_locked(report, spares)
         check_inputs(report, spares, netlist)
-        check_ties(report, plan, spares, netlist)
-        check_outputs(report, spares, netlist)
+        check_ties(report, plan, spares, netlist, used)
+        check_outputs(report, spares, netlist, used)
         check_chains(report, plan, spares, chains, netlist, args.scan_enable)
         leaves = check_clocks(report, args.stage, plan, spares, netlist, roots)
         check_reach(report, plan, spares, by_cluster, full, netlist)
@@ -996,6 +1055,8 @@ def main():
 
     area = sum(masters[spare.cell].size[0] * masters[spare.cell].size[1] for spare in spares.values())
     print(f"spares: {label}: {len(by_cluster)} clusters, {len(spares)} cells, {area:.1f} um2 in {args.def_file}")
+    if args.used:
+        print(f"spares: {label}: the change uses {len(used.instances)} spare cells and moves {len(used.moved)} pins")
     for domain in plan.clocks:
         clusters = sorted((cluster for cluster in by_cluster if cluster_domain(plan, cluster) == domain),
                           key=lambda cluster: [int(part) if part.isdigit() else part
@@ -1012,7 +1073,7 @@ def main():
     if failed:
         return 1
     if args.table:
-        write_table(args.table, args.level, args.def_file, spares, netlist, leaves)
+        write_table(args.table, args.level, args.def_file, spares, netlist, leaves, used)
         print(f"spares: {label}: table of {len(spares)} spares written to {args.table}")
     return 0
 

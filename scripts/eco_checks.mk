@@ -41,7 +41,7 @@ define run_eco_checks
 	status=0; failed=""; \
 	for check in $(addprefix $(1)-,$(ECO_CHECK_NAMES)); do \
 	  start=$$(date +%s); \
-	  $(MAKE) $(AS_IS) $$check || { status=1; failed="$$failed $$check"; }; \
+	  $(RUN_MAKE) $(AS_IS) $$check || { status=1; failed="$$failed $$check"; }; \
 	  echo "checks-$(1): $$check took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "checks-$(1): FAIL:$$failed"; else echo "checks-$(1): PASS"; fi; \
