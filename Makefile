@@ -83,6 +83,7 @@ stamp          = $(shell sum=$$({ echo $(patsubst $(PROJECT_ROOT)/%,%,$(sort $(2
 # date, so the dry run still lists the stages that a real run would redo. Folders that a real run makes while the
 # makefiles are read are only named.
 $(STAMPS)/changed-%: FORCE
+	@:
 build_path     = $(shell $(if $(DRY_RUN),,mkdir -p $(1) && )realpath -m $(1))
 
 # A recipe line that names $(MAKE) runs even under make -n. Lines that also run

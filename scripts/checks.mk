@@ -69,6 +69,27 @@ define flat_sessions
 	done; done; exit $$status
 endef
 
+# SKEW AND THE LATE PATH INTO THE RECORD, TRACED
+# The vclk tree from its root to the record read registers and the output
+# registers, each end's arrival, and the path from the partitions into
+# u_record/hold_data_q, at both corners in the functional mode, read flat. A
+# report, not a check: it fails only when it cannot run. CHECK_TOP_DEF gives
+# the places and routed lengths.
+SKEW_PATH_THROUGH ?= u_quad0/hist_data[45]
+SKEW_PATH_TO      ?= u_record/hold_data_q[49]$$_DFFE_PP_/D
+.PHONY: skew-trace
+skew-trace: $(FLAT_INPUTS) $(CHECK_TOP_DEF) scripts/skew_trace.tcl scripts/flat_design.tcl
+	mkdir -p $(CHECKS)/skew_trace
+	for corner in slow fast; do \
+	  case $$corner in slow) libs="$(CHECK_LIBS_slow)" ;; fast) libs="$(CHECK_LIBS_fast)" ;; esac; \
+	  FLAT_TOP=esraj_epd FLAT_PARTITIONS="$(PARTITIONS)" FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  FLAT_PARTITION_NETLIST=$(CHECK_QUAD_NETLIST) FLAT_TOP_SPEF=$(subst %corner%,$$corner,$(CHECK_TOP_SPEF)) \
+	  FLAT_PARTITION_SPEF=$(subst %corner%,$$corner,$(CHECK_QUAD_SPEF)) FLAT_PROPAGATED=1 FLAT_MODE=func \
+	  FLAT_CORNER=$$corner FLAT_SDC=$(TOP_SDC_DIR)/func.sdc FLAT_LIBS="$$libs" SKEW_TOP_DEF=$(CHECK_TOP_DEF) \
+	  SKEW_PATH_THROUGH='$(SKEW_PATH_THROUGH)' SKEW_PATH_TO='$(SKEW_PATH_TO)' \
+	    $(call layout_script,scripts/skew_trace.tcl,$(CHECKS)/skew_trace/$$corner.log) || exit 1; \
+	done
+
 # PORT BUDGET REFERENCES
 # The top's port budgets count from the mean clock arrival at the top's own
 # registers, which sign-off finds with the partitions read through their
