@@ -14,11 +14,6 @@ ECO131_START    := $(TOP_FINAL)/esraj_epd.def
 ECO131_PATCHES  := eco/rtl.patch eco/rtl-1.2.patch eco/rtl-1.3.1.patch
 ECO131_TB       := eco/tb.patch eco/tb-1.2.patch eco/tb-1.3.1.patch
 ECO131_TB12     := eco/tb.patch eco/tb-1.2.patch
-ECO131_KEEP_OUT := u_record/u_mem/u_macro
-# The access to the partitions' pins along the south edge of the channel
-# below the record memory, which the router crossed and could not mend
-ECO131_BLOCK    := Metal2 1232.1 1814.4 2016.6 1817.6 Metal3 1232.1 1814.4 2016.6 1817.6 \
-                   Metal4 1232.1 1814.4 2016.6 1817.6
 ECO131_RTL_FILES = $(patsubst rtl/%,$(ECO131_SRC)/rtl/%,rtl/epd_pkg.sv $(filter-out rtl/epd_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 ECO131_LEFS      = $(STDCELL_LEFS) $(QUAD_LEFS) $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef
 
@@ -95,31 +90,21 @@ endef
 eco131-route: $(ECO131)/patched/esraj_epd_patched.def
 $(ECO131)/patched/esraj_epd_patched.def: $(ECO131_INPUTS) scripts/splice_nets.py scripts/eco_nets.py | $(ECO131_PROOF)/proved
 	rm -rf $(ECO131)/route && mkdir -p $(ECO131)/route
-	touch $(ECO131)/route/moved_aside.txt
-	for pass in 1 2 3 4; do \
-	  rm -f $(ECO131)/route/blockers.txt $@.tmp; \
-	  METAL_ECO_LEFS="$(ECO131_LEFS)" METAL_ECO_DEF=$(ECO131_START) METAL_ECO_EDITS=$(ECO131_EDITS) \
-	  METAL_ECO_KEEP_OUT='$(ECO131_KEEP_OUT)' METAL_ECO_KEEP_OUT_BAND=4.0 METAL_ECO_ROUTE_TCL=$(TOOLS_DIR)/metal_eco_route.tcl \
-	  METAL_ECO_BLOCK='$(ECO131_BLOCK)' METAL_ECO_FREE=$(ECO131)/route/moved_aside.txt METAL_ECO_BLOCKERS=$(ECO131)/route/blockers.txt \
-	  METAL_ECO_NETS=$(ECO131)/route/nets.txt METAL_ECO_ROUTED_DEF=$(ECO131)/route/routed.def \
-	  METAL_ECO_FAULTS=$(ECO131)/route/start_faults.txt METAL_ECO_DRC=$(ECO131)/route/start_drc.rpt \
-	    $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/metal_eco.tcl > $(ECO131)/route/route_$$pass.log 2>&1 \
-	    || { tail -20 $(ECO131)/route/route_$$pass.log; exit 1; }; \
-	  grep -E 'FLW-14(1[0789]|2[0348]|3[45])' $(ECO131)/route/route_$$pass.log; \
-	  $(PYTHON) scripts/splice_nets.py splice --original $(ECO131_START) --routed $(ECO131)/route/routed.def \
-	    --nets $(ECO131)/route/nets.txt --out $@.tmp || exit 1; \
-	  if METAL_ECO_CHECK=1 METAL_ECO_LEFS="$(ECO131_LEFS)" METAL_ECO_DEF=$@.tmp \
-	     METAL_ECO_FAULTS=$(ECO131)/route/start_faults.txt METAL_ECO_DRC=$(ECO131)/route/patched_drc.rpt \
-	       $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/metal_eco.tcl > $(ECO131)/route/patched_check.log 2>&1; \
-	  then break; fi; \
-	  grep 'FLW-1413' $(ECO131)/route/patched_check.log; \
-	  test -s $(ECO131)/route/blockers.txt || exit 1; \
-	  sort -u $(ECO131)/route/moved_aside.txt $(ECO131)/route/blockers.txt -o $(ECO131)/route/moved_aside.txt; \
-	done
+	METAL_ECO_LEFS="$(ECO131_LEFS)" METAL_ECO_DEF=$(ECO131_START) METAL_ECO_EDITS=$(ECO131_EDITS) \
+	METAL_ECO_ROUTE_TCL=$(TOOLS_DIR)/metal_eco_route.tcl \
+	METAL_ECO_NETS=$(ECO131)/route/nets.txt METAL_ECO_ROUTED_DEF=$(ECO131)/route/routed.def \
+	METAL_ECO_FAULTS=$(ECO131)/route/start_faults.txt METAL_ECO_DRC=$(ECO131)/route/start_drc.rpt \
+	  $(call layout_script,flow/metal_eco.tcl,$(ECO131)/route/route.log)
+	grep -E 'FLW-14(1[0789]|2[0348])' $(ECO131)/route/route.log
+	$(PYTHON) scripts/splice_nets.py splice --original $(ECO131_START) --routed $(ECO131)/route/routed.def \
+	  --nets $(ECO131)/route/nets.txt --out $@.tmp
+	METAL_ECO_CHECK=1 METAL_ECO_LEFS="$(ECO131_LEFS)" METAL_ECO_DEF=$@.tmp \
+	METAL_ECO_FAULTS=$(ECO131)/route/start_faults.txt METAL_ECO_DRC=$(ECO131)/route/patched_drc.rpt \
+	  $(call layout_script,flow/metal_eco.tcl,$(ECO131)/route/patched_check.log)
 	grep 'FLW-1414' $(ECO131)/route/patched_check.log
 	$(PYTHON) scripts/eco_nets.py --edits $(ECO131_EDITS) --start $(ECO131_START) --routed $(ECO131)/route/nets.txt \
-	  --moved-aside $(ECO131)/route/moved_aside.txt > $(ECO131)/route/plan.txt || { cat $(ECO131)/route/plan.txt; exit 1; }
-	tail -3 $(ECO131)/route/plan.txt
+	  > $(ECO131)/route/plan.txt || { cat $(ECO131)/route/plan.txt; exit 1; }
+	tail -2 $(ECO131)/route/plan.txt
 	mv $@.tmp $@
 
 # PLAN
@@ -319,7 +304,19 @@ signoff-eco131:
 	$(RUN_MAKE) -k RELEASE=1.3 checks-eco131 selftest-eco131 || status=1; \
 	exit $$status
 
+# HAND-OFF OF RELEASE 1.3.1
+# Release 1.3's views rules on the patched top, with the spare table after the
+# change and the list of masks that it remakes.
+.PHONY: handoff-eco131
+handoff-eco131: $(ECO131_DELIVERED) $(ECO131)/masks.txt
+	+$(MAKE) RELEASE=1.3 handoff-views HANDOFF=$(HANDOFF) HANDOFF_WORK=$(ECO131)/handoff \
+	  HANDOFF_TOP_RESULTS=$(ECO131_RESULTS) HANDOFF_TOP_FINAL=$(ECO131_FINAL) \
+	  HANDOFF_TOP_DEF=$(ECO131_FINAL)/esraj_epd.def HANDOFF_SPARES_USED=$(abspath $(ECO131_EDITS)) \
+	  HANDOFF_CHANGE_MD=flow/handoff_eco131.md
+	cp $(ECO131)/masks.txt $(HANDOFF)/masks.txt
+
 else
-eco131-sources eco131-synth eco131-netlist eco131-proof eco131-route eco131 final-eco131 eco131-plan signoff-eco131:
+eco131-sources eco131-synth eco131-netlist eco131-proof eco131-route eco131 final-eco131 eco131-plan signoff-eco131 \
+handoff-eco131:
 	@echo "$@ is made on release 1.3's routed top: make RELEASE=1.3 $@"; exit 1
 endif

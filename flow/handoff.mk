@@ -6,8 +6,10 @@
 HANDOFF_CORNERS  = slow typ fast
 
 # RELEASES
-# make handoff delivers release 1.3, with its table of spare cells, into
-# build/handoff. make handoff-1.2 delivers release 1.2, the top of the ECO
+# make handoff delivers release 1.3.1, the metal-only change on release 1.3,
+# with its table of spare cells used and free and its list of masks, into
+# build/handoff. make handoff-1.3 delivers release 1.3 with its table of spare
+# cells into build/handoff-1.3. make handoff-1.2 delivers release 1.2, the top of the ECO
 # eco12, into build/handoff-1.2, make handoff-1.1 release 1.1 (the ECO eco)
 # into build/handoff-1.1, and make handoff-1.0 release 1.0 into
 # build/handoff-1.0. make handoff-150 delivers the 150 MHz grade into
@@ -24,9 +26,11 @@ HANDOFF_TOP_FINAL   ?= $(TOP_FINAL)
 handoff_eco = $(MAKE) handoff-views HANDOFF=$(1) HANDOFF_WORK=$($(2))/handoff HANDOFF_TOP_RESULTS=$($(2)_RESULTS) \
                 HANDOFF_TOP_FINAL=$($(2)_FINAL)
 
-.PHONY: handoff handoff-1.2 handoff-1.1 handoff-1.0 handoff-150 handoff-views
+.PHONY: handoff handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-150 handoff-views
 handoff:
-	+$(MAKE) RELEASE=1.3 handoff-views HANDOFF=$(PROJECT_ROOT)/build/handoff
+	+$(MAKE) RELEASE=1.3 handoff-eco131 HANDOFF=$(PROJECT_ROOT)/build/handoff
+handoff-1.3:
+	+$(MAKE) RELEASE=1.3 handoff-views HANDOFF=$(PROJECT_ROOT)/build/handoff-1.3
 handoff-1.2:
 	+$(call handoff_eco,$(BUILD)/handoff-1.2,ECO12)
 handoff-1.1:
@@ -149,7 +153,7 @@ HANDOFF_LIBS   = $(HANDOFF_CORNERS:%=$(HANDOFF)/lib/esraj_epd_%.lib)
 HANDOFF_VIEWS  = $(HANDOFF)/gds/esraj_epd.gds $(HANDOFF)/lef/esraj_epd.lef $(HANDOFF_LIBS) \
                  $(HANDOFF)/netlist/esraj_epd.v $(HANDOFF)/netlist/epd_quad.v \
                  $(foreach level,esraj_epd epd_quad,$(HANDOFF_CORNERS:%=$(HANDOFF)/spef/$(level)_%.spef)) $(HANDOFF_SDC)
-$(HANDOFF)/README.md: $(HANDOFF_VIEWS) flow/handoff_readme.md $(if $(RELEASE_SUFFIX),flow/handoff_spares.md) \
+$(HANDOFF)/README.md: $(HANDOFF_VIEWS) flow/handoff_readme.md $(if $(RELEASE_SUFFIX),flow/handoff_spares.md) $(HANDOFF_CHANGE_MD) \
                       scripts/handoff_views.py scripts/liberty_check.py \
                       scripts/netlist.py
 	$(PYTHON) scripts/handoff_views.py --top esraj_epd --lef $(HANDOFF)/lef/esraj_epd.lef --liberty $(HANDOFF_LIBS) \
@@ -157,7 +161,8 @@ $(HANDOFF)/README.md: $(HANDOFF_VIEWS) flow/handoff_readme.md $(if $(RELEASE_SUF
 	  --summary $(HANDOFF_WORK)/lef.md
 	sed -e '/^@LAYOUT@$$/r $(HANDOFF_WORK)/lef.md' -e '/^@LAYOUT@$$/d' \
 	    -e '/^@CELLS@$$/r $(HANDOFF_WORK)/gds.md' -e '/^@CELLS@$$/d' \
-	    -e '/^@SPARES@$$/r $(if $(RELEASE_SUFFIX),flow/handoff_spares.md,/dev/null)' -e '/^@SPARES@$$/d' \
+	    -e '/^@SPARES@$$/r $(if $(RELEASE_SUFFIX),flow/handoff_spares.md,/dev/null)' \
+	    -e '/^@SPARES@$$/r $(or $(HANDOFF_CHANGE_MD),/dev/null)' -e '/^@SPARES@$$/d' \
 	    -e 's/@VCLK_MHZ@/$(VCLK_MHZ)/; s/@VCLK_PERIOD@/$(VCLK_PERIOD)/g' flow/handoff_readme.md > $@.tmp
 	! grep -n '@[A-Z]*@' $@.tmp
 	mv $@.tmp $@

@@ -494,85 +494,44 @@ if { [info exists ::env(METAL_ECO_BLOCK)] } {
 }
 
 # ROUTE THE TOUCHED NETS
-# Where the router leaves a violation against a held net, this session blocks
-# the spot on its layer, the wider the later the round, takes back the wire of the made nets in it (their
-# vias onto moved pins stay) and routes again, at most METAL_ECO_ROUNDS times.
-# Nets of the start keep their wire, so their vias onto pins stay where they are.
-set seed_elements {}
-dict for {name vias} $seeds {
-  dict set seed_elements $name $vias
-}
-set rounds [expr {[info exists ::env(METAL_ECO_ROUNDS)] ? $::env(METAL_ECO_ROUNDS) : 1}]
+# The router's report names the violations that are left. Those of a touched
+# net are counted, and the held nets beside them written to
+# METAL_ECO_BLOCKERS, so that a later route may let them move aside.
 set ::metal_eco_route_args {}
 if { [info exists ::env(METAL_ECO_ROUTE_TCL)] } {
   source $::env(METAL_ECO_ROUTE_TCL)
 }
 set route_drc [file rootname $::env(METAL_ECO_DRC)]_route.rpt
 global_route -end_incremental -allow_congestion
-for {set round 1} {1} {incr round} {
-  if { $round > 1 } {
-    global_route -allow_congestion
-  }
-  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -no_timing -verbose 1 -output_drc $route_drc \
-    {*}$::metal_eco_route_args
-  set report [open $route_drc]
-  set text [read $report]
-  close $report
-  # Only violations of a touched net count; the keep-outs overlap held wires.
-  set spots {}
-  set involved {}
-  set blockers {}
-  foreach block_text [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
-    set violating {}
-    set others {}
-    foreach entry [regexp -all -inline {net:\S+} $block_text] {
-      set name [string map {\\ {}} [string range $entry 4 end]]
-      if { [lsearch -exact $touched $name] >= 0 } {
-        lappend violating $name
-      } else {
-        lappend others $name
-      }
-    }
-    if { $violating != {} } {
-      set blockers [lsort -unique [concat $blockers $others]]
-    }
-    if { $violating == {} } {
-      continue
-    }
-    if { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $block_text \
-            all x1 y1 x2 y2 layer_name] } {
-      lappend spots $all $x1 $y1 $x2 $y2 $layer_name
-    }
-    set involved [lsort -unique [concat $involved $violating]]
-  }
-  utl::info FLW 1428 "Round $round of routing leaves [expr {[llength $spots] / 6}] violations of touched nets."
-  if { $spots != {} && [info exists ::env(METAL_ECO_BLOCKERS)] } {
-    set out [open $::env(METAL_ECO_BLOCKERS) w]
-    puts $out [join $blockers \n]
-    close $out
-    utl::info FLW 1435 "Held nets in the way: [join $blockers { }]"
-  }
-  if { $spots == {} || $round >= $rounds } {
-    break
-  }
-  set dbu [[$block getTech] getDbUnitsPerMicron]
-  foreach {all x1 y1 x2 y2 layer_name} $spots {
-    set margin [expr {$round * 2.0}]
-    set layer [[$block getTech] findLayer $layer_name]
-    if { [$layer getType] == "CUT" } {
-      set layer [$layer getLowerLayer]
-    }
-    odb::dbObstruction_create $block $layer [expr {int(($x1 - $margin) * $dbu)}] [expr {int(($y1 - $margin) * $dbu)}] \
-      [expr {int(($x2 + $margin) * $dbu)}] [expr {int(($y2 + $margin) * $dbu)}]
-    utl::info FLW 1429 "[$layer getName] blocked $margin um round ($x1, $y1) - ($x2, $y2) in this session."
-  }
-  foreach name $involved {
-    if { [dict exists $created $name] } {
-      set net [$block findNet $name]
-      write_elements $net [expr {[dict exists $seed_elements $name] ? [dict get $seed_elements $name] : {}}]
-      utl::info FLW 1430 "$name is routed again."
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -no_timing -verbose 1 -output_drc $route_drc \
+  {*}$::metal_eco_route_args
+set report [open $route_drc]
+set text [read $report]
+close $report
+set left 0
+set blockers {}
+foreach block_text [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+  set violating {}
+  set others {}
+  foreach entry [regexp -all -inline {net:\S+} $block_text] {
+    set name [string map {\\ {}} [string range $entry 4 end]]
+    if { [lsearch -exact $touched $name] >= 0 } {
+      lappend violating $name
+    } else {
+      lappend others $name
     }
   }
+  if { $violating != {} } {
+    incr left
+    set blockers [lsort -unique [concat $blockers $others]]
+  }
+}
+utl::info FLW 1428 "The route leaves $left violations of touched nets."
+if { $left > 0 && [info exists ::env(METAL_ECO_BLOCKERS)] } {
+  set out [open $::env(METAL_ECO_BLOCKERS) w]
+  puts $out [join $blockers \n]
+  close $out
+  utl::info FLW 1435 "Held nets in the way: [join $blockers { }]"
 }
 
 # WRITE THE TOUCHED NETS

@@ -62,9 +62,12 @@ spare-tables: $(HANDOFF)/spares/epd_quad.spares $(HANDOFF)/spares/esraj_epd.spar
 $(HANDOFF)/spares/epd_quad.spares: $(QUAD)/final/epd_quad.def $(SPARE_QUAD_INPUTS)
 	mkdir -p $(dir $@)
 	$(call spares_quad,routed,$<) --table $@
-$(HANDOFF)/spares/esraj_epd.spares: $(TOP_FINAL)/esraj_epd.def $(SPARE_TOP_INPUTS)
+# A release made in metal on release 1.3 gives its edits in HANDOFF_SPARES_USED,
+# and its table marks each spare used or free.
+HANDOFF_TOP_DEF ?= $(TOP_FINAL)/esraj_epd.def
+$(HANDOFF)/spares/esraj_epd.spares: $(HANDOFF_TOP_DEF) $(SPARE_TOP_INPUTS) $(HANDOFF_SPARES_USED)
 	mkdir -p $(dir $@)
-	$(call spares_top,routed,$<) --table $@
+	$(call spares_top,routed,$<) --table $@ $(if $(HANDOFF_SPARES_USED),--used $(HANDOFF_SPARES_USED))
 
 # SELF-TESTS
 # Each fault is planted in a copy of a layout, and the check must fail on it
