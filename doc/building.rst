@@ -23,7 +23,7 @@ signs them off, runs every project check on them and then its hold analysis. Rel
 ``make RELEASE=1.3 signoff-levels`` and its hold analysis, the spare check on the tree-stage and routed layouts
 (``check-spares-tree-quad``, ``-top``, ``check-spares-routed-quad``, ``-top``), the rehearsal of a metal-only change
 (``metal-change``), the spare check's self-tests (``selftest-spares``) and the check that its outline and pins are
-release 1.0's (``pins-13 selftest-pins-13``).
+release 1.0's (``pins-13 selftest-pins-13``). Release 1.3.1 ends the run (``make RELEASE=1.3 signoff-eco131``).
 
 ``SIGNOFF_ARGS=--release`` applies the release bars, which leave the kit's extra DRC rules out above 10,000 cells.
 With them and both handoffs the whole run took 49 minutes on 15 cores (run R5). ``SIGNOFF_ARGS=--record`` also
@@ -37,8 +37,9 @@ against the RTL and the spare check, and its early sign-off run) in record B1 to
 Handoff
 =======
 
-``make handoff`` writes the views that chip integration receives into ``build/handoff/``, from release 1.3's layouts,
-with a table of the spare cells of each level in ``spares/``. ``make handoff-1.2``, ``make handoff-1.1`` and
+``make handoff`` writes the views that chip integration receives into ``build/handoff/``, from release 1.3.1's
+layouts, with a table of the spare cells of each level in ``spares/`` and the mask list. ``make handoff-1.3`` writes
+release 1.3's into ``build/handoff-1.3/``. ``make handoff-1.2``, ``make handoff-1.1`` and
 ``make handoff-1.0`` write the earlier releases' into ``build/handoff-1.2/``, ``build/handoff-1.1/`` and
 ``build/handoff-1.0/``, and ``make handoff-150`` the grade's into ``build/handoff-150/``. Each holds:
 
@@ -89,6 +90,14 @@ Other targets
      - the flow's final timing beside sign-off's, path by path, for the build in ``CORRELATION_BUILD`` (record C1)
    * - ``prove-report-pin``
      - tries to prove the record pin register without its reset equal to the design
+   * - ``RELEASE=1.3 eco131-proof``, ``eco131-route``, ``eco131``
+     - release 1.3.1: the edits' netlist and its proof against the resynthesized RTL, the route of the touched nets,
+       the patched top's final views
+   * - ``RELEASE=1.3 eco131-plan``, ``eco131-masks``, ``checks-eco131``, ``selftest-eco131``, ``signoff-eco131``
+     - release 1.3.1's rerouted nets by cluster against its configuration, its mask list, its project checks and
+       self-tests, and its sign-off
+   * - ``skew-trace``
+     - the vclk tree's ends and the late path into the record, for the top in ``CHECK_TOP_*``
    * - ``eco-sources``, ``final-eco``, ``image-eco``
      - apply the patches of release 1.1, build its ECO'd top, draw it
    * - ``eco12-sources``, ``final-eco12``, ``image-eco12``

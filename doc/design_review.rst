@@ -553,3 +553,175 @@ release are in record R6.
      - The placed partition is proved against the RTL with scan enable at 0 and the scan outputs removed, where the
        spares have no observable output.
      - the CI step ``release13-flow-quad`` (``ci-flow``)
+
+Release 1.3.1
+=============
+
+The plan of release 1.3.1 was reviewed from its requirements, the specification's *LMS update*, *Resets*, *Release
+1.3*, *Spare cells* and *Release 1.3.1*, the interface's register table, the RTL patch, the written edits, the ECO
+stage's script and make rules, the sign-off configuration of ``esraj_epd_eco131`` and the net counter. Joins, loads and
+distances were checked against release 1.3's routed netlist and DEF, and the net list was recounted from the edits.
+Rows Y1 to Y12 are the review's findings, and rows Z1 to Z4 are those of the requirements.
+
+Several cases were worked through without a finding. Both hold multiplexers hold while their select is high
+(``nand2`` low only on a write of ERR_LIMIT with strobe 1, ``net3448`` low only at the take). The band's flop takes the
+synchronized aclk reset on ``net3055`` beside ERR_LIMIT's bits 0 and 5, so it clears with ``CTRL.lms_en`` and is kept
+through a vclk or mclk reset alone. The copy without a reset is unknown only until the first take, as ``error_q`` and
+the limit's copy already are. aclk is a clock generated from vclk, so wide_band to wide_band_q is timed as a
+single-cycle path, as ERR_LIMIT to its copy is, and needs no crossing entry. Both used flops keep their scan pins and
+their Q nets still reach the next scan input. The edited netlist is proved equal to the resynthesized RTL with no
+one-sided register or compare point. That proof compares data, clock and reset pins, and cannot see the chains (scan
+enable is held at 0), timing, glitches or the power-up state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y1
+     - The ``except`` list of the sign-off configuration does not match the edits. It names
+       ``spare_aclk_01_buf_1_0_x``, ``spare_vclk_16_buf_1_0_x`` and ``spare_vclk_17_buf_1_0_x``, which the change
+       does not make, and leaves out ``spare_vclk_20_buf_1_0_x`` and ``spare_vclk_30_buf_1_0_x``. The new Via1 on
+       those two buffers' outputs changes Metal1, so the frozen check fails a correct change.
+     - high
+     - List the 14 nets made from spare outputs and ``spare_aclk_00_high_0``, taken from the net counter's list, and
+       have the plan's target compare the two.
+     - sign-off's frozen check on ``esraj_epd_eco131``, ``make RELEASE=1.3 eco131-plan``
+   * - Y2
+     - The configuration's goal is ``nets_rerouted`` at most 43 (15 made, 14 connected, 14 tie nets), while the plan
+       and the net counter give 41 (14 made, 14 connected, 12 cut back, 1 emptied). A maximum of 43 lets two nets
+       outside the plan pass.
+     - high
+     - Set the goal to exactly 41 and correct the configuration's comment.
+     - sign-off's goal check, the net counter on the edits
+   * - Y3
+     - Z1's covering runs are missing. ``eco131-plan`` has no recipe under ``RELEASE=1.3`` (it is only declared
+       phony, so make does nothing and succeeds), and the route rule never runs ``scripts/eco_nets.py --routed`` on
+       the route's ``nets.txt``, so a route that touches a net outside the plan still builds.
+     - high
+     - Add the plan target, and run the net counter with ``--routed`` in the route rule before the splice.
+     - ``make RELEASE=1.3 eco131-plan eco131-route``
+   * - Y4
+     - Release 1.3's top holds 1,156 antenna diodes, and the change can add none. wide_band runs about 1,400 um in
+       legs of 240 to 430 um into size-1 inputs (0.18 um2 of gate on ``buf_1``). At a cumulative ratio of 200, a
+       gate-side piece of about 180 um of Metal2 that reaches the driver only on a higher layer fails. The route
+       session checks no antenna, and the strict check reads release 1.3's GDS unless it is given the ECO's.
+     - medium
+     - Run ``check_antennas`` on the touched nets in the ECO stage and stop on a violation. Mend by ending each leg on
+       Metal4 or Metal5 near its receiving gate (N14) or by a shorter leg through a spare buffer. Run the strict
+       check on the ECO'd GDS.
+     - the ECO stage's antenna report, the strict antenna check on ``esraj_epd_eco131``
+   * - Y5
+     - Sign-off proves the delivered netlist against ``files.synth``, where the new registers are
+       ``u_regs/wide_band$_DFFE_PP0P_`` and ``u_lms/wide_band_q$_DFFE_PP_``. The delivered netlist keeps the spare
+       names, and only the ECO stage's own proof renames them. The plan does not say how sign-off pairs them.
+     - medium
+     - State how sign-off's equivalence pairs the two spare flops, and show it in the record (no one-sided
+       register), or rename them under a frozen check that is shown to read a rename as no change.
+     - sign-off's equivalence on ``esraj_epd_eco131``
+   * - Y6
+     - The hold figure for wide_band's AXI paths (+0.134 ns) is that of ERR_LIMIT's bits, which take write data
+       bits 6:0. Bit 8 comes from ``net1693`` (``input1693`` after ``hold6059``), which feeds only the bit 8 cones
+       of other registers, and the spare flop sits 162 um from ``input1693`` on a leaf of its own.
+     - medium
+     - Take setup and hold through ``net1693`` and the three enable nets to their present flops, and add the
+       difference between their clock arrival and the spare flop's, both from release 1.3's database.
+     - routed hold at the fast corner on ``spare_aclk_00_sdfrbpq_1_0/D``
+   * - Y7
+     - wide_band_q to ``error_used_q`` is a new path that the table leaves out. It is launched from a leaf of the
+       free vclk branch and captured on the datapath's gated clock through three gates (about 0.3 ns), and release
+       1.3's flat vclk skew is 0.537 ns (W3).
+     - medium
+     - Add the path with both clock arrivals from release 1.3's database, and mend a short path with
+       vclk_21's spare buffer.
+     - routed hold at the fast corner on ``u_lms/error_used_q``
+   * - Y8
+     - The distances in the cluster table are those to the join nets, not the legs that the change adds. From the
+       DEF: the band's flop to aclk_03's buffer 283 um, that buffer to vclk_02's a21oi 242 um and to vclk_20's buffer
+       429 um, then 322 um and 384 um to vclk_21. aclk_03's ``buf_1`` drives two legs, about 0.13 pF. The aclk path
+       from wide_band to read data bit 8 (about 590 um and three gates) is not in the timing table.
+     - low
+     - Give each leg's length, load and slew against the limits (0.3 pF, 2.5 ns), and add the flop-launched paths.
+     - sign-off's max capacitance and transition on the touched nets, routed setup
+   * - Y9
+     - The plan says 15 gates and 2 flops from 8 clusters, while its own table and the edits take 14 gates and 2
+       flops from 6 clusters, with one tie-low gaining a load.
+     - low
+     - Correct the sentence, and use 14 in the spare table after the change.
+     - the net counter's list by cluster, the hand-off's spare table
+   * - Y10
+     - The emptied tie net stays in the database as a net with the tie output alone and no wire. A spare gate's open
+       output has no net, so the plan's statement that the tie cell is left like them is not what the script does,
+       and no check is shown to accept a tie net with no load.
+     - low
+     - Either disconnect the tie output and remove the net, or keep the one-pin net, and show that the spare check's
+       tie item, the wiring check and the structure check accept the choice.
+     - ``make check-spares-routed-top`` on the ECO'd top, the ECO stage's wiring line (FLW-1414)
+   * - Y11
+     - The bench's make rules are missing. The configuration's comment names ``eco131-bench-1.2``, and the
+       gate-level read of every register (Z2) needs a run on the patched netlist, but ``flow/eco131.mk`` has neither.
+     - low
+     - Add rules for the bench of release 1.3.1, its gate-level register read and release 1.2's bench as a variant
+       with the ID read as its listed miss.
+     - ``make RELEASE=1.3`` bench targets of release 1.3.1
+   * - Y12
+     - A route run stopped in the ECO script on ``invalid command name spare_vclk_20_buf_1_0_x``. The parser of the
+       router's report reused the variable that holds the touched nets, so the layer check ran on names. With no
+       violation in the last report it would have run on no net and passed.
+     - low
+     - The parser now keeps its nets in a variable of its own. A completed route with its per-net layer lines is
+       still to be seen.
+     - FLW-1421 to FLW-1424 in the route log of ``make RELEASE=1.3 eco131-route``
+   * - Z1
+     - Nets rerouted must count the tie nets that the change cuts back, not only those it makes or connects.
+     - high
+     - The plan counts 41 nets by cluster from the edits, tie nets included. Not covered yet, because the goal
+       reads 43 (Y2) and the plan target and the route's comparison are missing (Y3).
+     - the net counter, sign-off's goal check, the route's list of touched nets
+   * - Z2
+     - The ID cannot take its new bits from the ties, and bit 8 needs decodes of its own because the ERR_LIMIT
+       enable includes write strobe 0.
+     - high
+     - Read index 0 (``_00828_``) and 0xF (``_00792_``) and the enable nets ``_00666_``, ``_00724_`` and
+       ``_01279_`` serve as decodes, with the ID's term moved from bit 0 to bit 1. The proof of the edited netlist
+       passes. The bit 8 hold figure is open (Y6), and the gate-level read has no rule yet (Y11).
+     - the ECO stage's proof, ``register_map`` on the patched netlist
+   * - Z3
+     - aclk_00's tie-high drives only its flop's RESET_B, so joining that pin to the reset empties the tie net.
+     - medium
+     - The net loses its wire and its Via1, counted in the 41 and listed under ``except`` with its reason. What
+       the database keeps of the net is open (Y10).
+     - sign-off's frozen check, the ECO stage's wiring line, the spare check
+   * - Z4
+     - A band-2 loop at rest at +2 never settles in the model and drops out of the figures.
+     - medium
+     - The sweep calls a loop settled after 84 errors in a row within its band, and the figures are taken that way.
+     - ``model/test_wide_band.py`` (a band-2 loop at rest at +2 is settled with a worst error of 2)
+
+The plan changed after the review, and each row now stands as follows. The route found no clean way for wide_band
+round the west end of the record memory, so the edits take it along the memory's north side (clusters aclk_01, vclk_16
+and vclk_17), the copy's select moved from ``net3448`` to ``net3440`` (take_now at its last inverter, beside
+vclk_21), and the change makes 15 nets and reroutes 43.
+
+* Y1, Y2: the except list and the ``nets_rerouted`` goal (exactly 43, as minimum and maximum) are those of the net
+  counter, and ``make RELEASE=1.3 eco131-plan`` fails when the configuration differs from the plan. Fixed.
+* Y3: the plan target exists, and the route fails unless its touched nets are exactly the plan's. Fixed.
+* Y4: the router cures antennas on the touched nets in metal alone, and ``checks-eco131`` runs the strict antenna deck
+  on the patched GDS. Neither has run, because no route of the change closed (record K1 to K3). Open.
+* Y5: sign-off's RTL check pairs the resynthesized netlist with the RTL; the delivered netlist keeps the spare names,
+  and the project's own proof renames the two used flops from the edits' ``register`` lines. Open as stated.
+* Y6, Y7, Y8: the hold of the new paths, the path from wide_band_q into ``error_used_q`` and the legs' loads are taken
+  from the routed change; none has been measured, because the change is not routed. Open.
+* Y9: the plan's cluster table and count now match the edits (15 gates and 2 flops from 7 clusters). Fixed.
+* Y10: the emptied tie net is left as a net with its driver alone and no wire; no check has yet read that state on a
+  routed change. Open.
+* Y11: ``eco131-bench-1.2`` and ``checks-eco131`` exist. They need the routed change for the gate-level half. Open.
+* Y12: the parser keeps its own variables. Fixed.
+* Z1: covered by the plan target and the route's own comparison, seen to hold on every route of the change: 43 nets
+  touched against 43 planned. Z2: covered by the proof (equivalent) and the bench's ``register_map`` on the
+  resynthesized netlist; the gate-level read on the routed change has not run. Z3: listed under ``except``; not yet
+  judged by the frozen check, which needs the routed change. Z4: covered by the model's test.

@@ -781,10 +781,31 @@ Step range). We use the limit as follows.
 * ERR_LIMIT keeps bits 6:0 of a write, so a write of 128 reads back as 0 (no limit) and one of 200 as 72.
 * ``LMS_COUNT.skipped`` counts the clamp rule alone. Software sees which captures the limit bounded from each capture's
   record and the limit it had set: those whose recorded error is above that limit in magnitude.
-* ID reads 0x45504401 in every release. Software that must also run on release 1.0 reads 0x003C, which answers OKAY
-  in releases 1.1 and 1.2 and SLVERR in release 1.0. No register tells release 1.2 from release 1.1, but their
+* ID reads 0x45504401 in releases 1.0 to 1.3 and 0x45504402 in release 1.3.1. Software that must also run on
+  release 1.0 reads 0x003C, which answers OKAY from release 1.1 on and SLVERR in release 1.0. No register tells release 1.2 from release 1.1, but their
   behaviour does: with L = 1, an unclamped capture with an error of 2 or more counts in ``LMS_COUNT.skipped`` in
   release 1.1 and in ``LMS_COUNT.applied`` in release 1.2.
+
+The wide dead band (release 1.3.1)
+==================================
+
+Release 1.3.1 adds ``ERR_LIMIT.wide_band`` (bit 8), which widens the dead band to -2 to +2 (*Esraj-EPD
+specification*, Release 1.3.1). Its layout is not complete (record K1 to K3), and what follows is its function.
+
+* Write bit 8 with write strobe 1. A write with strobe 0 alone keeps it, one with strobe 1 alone keeps the limit, and
+  bit 7 reads 0, so 0x1FF reads back as 0x17F. The aclk reset clears it with the limit; a vclk or mclk reset keeps it.
+* The LMS engine copies it with the limit when it takes a capture, so it changes the update from the capture taken
+  after the accepting edge on.
+* With the band set an error of +/-2 moves no tap at every limit and counts in ``LMS_COUNT.applied``, unless the
+  clamp rule skips it.
+* For drawn-width patterns set the band with STEP 0x0714 (s_w 20, s_b 7): the model's worst error after settling falls
+  to 36 to 48 codes, and the loop settles about ten times sooner than with band 1 at release 1.2's range, while no
+  allowed setting bounds such patterns. For constant widths leave it clear, where the loop comes to rest within one
+  code.
+* Read ID to tell release 1.3.1 (0x45504402) from the earlier releases.
+
+The change uses 15 spare gates and two spare flops of seven top clusters (aclk_00, aclk_01, aclk_03, vclk_02,
+vclk_16, vclk_17 and vclk_21), and leaves the other 41 clusters and every partition spare as release 1.3 placed them.
 
 The 150 MHz grade
 =================

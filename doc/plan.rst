@@ -1144,15 +1144,15 @@ the other registers.
    * - ``_00854_``, ``_00938_``
      - inverted read value of bits 1 and 8, at the read data flops' input gates
      - cut and extended
-   * - ``net3448``
-     - not take_now
-     - hold multiplexer of the copy
+   * - ``net3440``
+     - take_now, at its last inverter south of the memory
+     - select of the copy's hold multiplexer
    * - ``_06822_``, ``_01112_``
      - inverted magnitude bit 1 of e, inverted e bit 0
      - the dead band's compare: its AND of the magnitude bits takes ``~m[1] | (wide_band_q & ~e[0])`` in place of
        ``~m[1]``, so it reads ``m <= 1 or (wide_band_q and m = 2)``
 
-The edits (``flow/esraj_epd/eco131.edits``) take 15 gates and 2 flops from 8 of the top's 48 clusters:
+The edits (``flow/esraj_epd/eco131.edits``) take 15 gates and 2 flops from 7 of the top's 48 clusters:
 
 .. list-table::
    :header-rows: 1
@@ -1173,19 +1173,23 @@ The edits (``flow/esraj_epd/eco131.edits``) take 15 gates and 2 flops from 8 of 
      - inv, a21oi
      - read-back of bit 8
      - 73 um
-   * - vclk_20, vclk_30
+   * - aclk_01, vclk_16, vclk_17
      - buf each
-     - wide_band round the record memory's west and south sides
-     - on the way
+     - wide_band along the record memory's north side to the LMS engine
+     - legs of 240 to 430 um
    * - vclk_21
      - mux2, sdfrbpq, inv, two nand2
      - the copy at the take and the band's compare
      - 30 to 40 um
 
 Read data bit 0 loses the ID's term by moving that input of its read value gate to a tie-low, so no gate is needed.
-wide_band's net runs about 1,400 um to the LMS engine. The record memory lies across the straight way: its grid
-straps on Metal5 leave no way down over it, and its pins crowd its south side, so the net goes round its west and
-south sides with three spare buffers.
+wide_band's net runs about 1,800 um from the register block to the LMS engine. The record memory lies between them,
+and the engine's compare and copy sit in the channel south of it, which the start fills: at every cut across that
+channel 90 to 96% of the Metal3 and Metal5 tracks carry start nets. With every other net held, the router found no
+way into the channel. Round the memory's west end it left four to six violations at the channel's mouth, round its
+east end three to six beside the partitions' pins, and from vclk_17 north of the memory straight down to vclk_21 one,
+a short to VSS where the last leg crosses the memory's south grid strap on Metal5. That last route is the one built,
+and its short is open (*Release 1.3.1*, below).
 
 Timing on release 1.3's routed top, from its final database with sign-off's functional constraints (setup at the slow
 corner, hold at the fast one), and the detour that the plan adds, at 0.3 ns for each 100 um of reach and 0.1 ns for
@@ -1217,14 +1221,14 @@ each further gate (*Spare cells*):
    * - wide_band_q (from wide_band, aclk to vclk)
      - new path, a full vclk cycle
      - new path
-     - about 2 ns (three buffers over 1,400 um)
+     - about 2 ns (three buffers over 1,800 um)
    * - error_used_q through the dead band's compare
      - +2.287
      - +0.697
      - about 0.3 ns (inv and nand2 at 30 um)
-   * - take_now's endpoints (``net3448``)
-     - +1.076
-     - +0.886
+   * - take_now's endpoints (``net3440``)
+     - +1.076 on its driver's input
+     - +0.886 on its driver's input
      - one more load at 35 um
 
 Every touched path has the slack for its detour. The hold of the new paths is taken from the routed change, where
@@ -1232,8 +1236,8 @@ spare buffers or the route mend a miss, never a new cell. The change joins the L
 used error (frame cycle 0), away from release 1.2's multiplier datapath (+0.084 ns).
 
 The change may touch Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5, and keeps every cell and everything
-below Via1 and above Metal5. Its goals, derived from the edits and release 1.3's DEF before the first routing run
-(``scripts/eco_nets.py``), are no cell added, removed, resized or moved, and 41 nets rerouted:
+below Via1 and above Metal5. Its goals, derived from the edits and release 1.3's DEF before they are routed
+(``scripts/eco_nets.py``), are no cell added, removed, resized or moved, and 43 nets rerouted:
 
 .. list-table::
    :header-rows: 1
@@ -1242,13 +1246,13 @@ below Via1 and above Metal5. Its goals, derived from the edits and release 1.3's
      - count
      - which
    * - made from spare outputs
-     - 14
+     - 15
      - one for each used gate's output
    * - connected (gain or lose a pin)
      - 14
      - the join nets above, both flops' Q nets and the aclk reset
    * - tie nets cut back
-     - 12
+     - 13
      - the tie-low nets of the used clusters whose inputs leave them, aclk_03's own tie-low gaining read data bit 0's
        input
    * - tie nets emptied
@@ -1261,3 +1265,13 @@ cell. The tie cell stays, with its output open, as every spare gate's output is.
 its removal changes Metal1 under the frozen check, so the net is listed under ``except`` with that reason. Each net
 made from a spare output lands a new Via1 on an open output pin and is listed the same way. The ECO stage prints its
 touched nets, and the build fails unless they are exactly the plan's.
+
+State of the change
+-------------------
+
+The function, the loop figures, the RTL patch, the bench and the proof of the edited netlist are complete. The route
+is not: with every other net held, every route of wide_band into the LMS engine left at least one violation, the best
+a short to VSS where its last leg crosses the record memory's south grid strap (record K1 to K3). Release 1.3.1 is
+therefore not laid out or signed off, and release 1.3 stays the delivered release. Closing it needs either a base with
+room in the channel south of the record memory, or a change that may move start nets aside, whose count the goal
+above does not allow.

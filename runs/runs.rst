@@ -683,3 +683,25 @@ alone.
      - 0
      - 272,000 / 236,075 / 239,777 / 242,188 / 273,936 / 243,055 / 275,542 / 254,143
      - ``B1_B5_R6_release_1_3.rst``
+   * - K1
+     - top, release 1.3.1
+     - 68035f0
+     - the edits' netlist proved equal to the resynthesized patched RTL; bench and model of the wide band
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``K1_K3_R7_release_1_3_1.rst``
+   * - K2
+     - top, release 1.3.1
+     - 68035f0 and the session's variants
+     - the change's route on release 1.3's routed top, 43 nets touched as planned, every other net held; no route closed, the best left one violation (a short to VSS on Metal5)
+     -
+     -
+     -
+     -
+     - 1 at best
+     -
+     - ``K1_K3_R7_release_1_3_1.rst``

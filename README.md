@@ -9,9 +9,12 @@ engine, the AXI4-Lite registers and a 256x64 record memory.
 
 Release 1.0's RTL is frozen at 4cde0a0 in `rtl/`. Releases 1.1 (the capture error limit) and 1.2 (the new LMS update)
 are functional ECOs on the routed top before them, kept as patches in `eco/`. Release 1.3 is release 1.2's function
-laid out anew at both levels in release 1.0's outline and pin order, with spare cells for metal-only changes, and is
-what `make handoff` delivers. The 150 MHz grade is release 1.2's function laid out anew for 150 MHz (*Esraj-EPD
-specification*, Release 1.3, Spare cells and Speed grade 150).
+laid out anew at both levels in release 1.0's outline and pin order, with spare cells for metal-only changes. Release
+1.3.1 adds `ERR_LIMIT.wide_band`, a dead band of two codes, and the ID 0x45504402, as a metal-only change on release
+1.3's routed top; its function, bench and proof are done, but its route into the LMS engine does not close, so it is
+not signed off and release 1.3 is the latest delivered release (`make handoff-1.3`). The 150 MHz grade is release
+1.2's function laid out anew for 150 MHz (*Esraj-EPD specification*, Release 1.3, Spare cells, Release 1.3.1 and
+Speed grade 150).
 
 ![Release 1.3's top](doc/images/esraj_epd_13.png)
 
@@ -19,8 +22,9 @@ Release 1.3's top (`make RELEASE=1.3 image-spares`, run B5): its 48 spare cluste
 
 ## Targets and results
 
-Release 1.3 is what `make handoff` delivers (runs B5 and R6), and the grade is `make handoff-150` (run P6, rebuilt by
-R5 and R6). Release 1.2's figures are in record E2/R4.
+Release 1.3 is the latest delivered release (runs B5 and R6, `make handoff-1.3`), and the grade is `make handoff-150`
+(run P6, rebuilt by R5 and R6). Release 1.2's figures are in record E2/R4, and release 1.3.1's state in record K1 to
+K3.
 
 | target | limit | release 1.3, 7.5 ns | grade 150, 6.6665 ns |
 |---|---|---|---|
@@ -62,19 +66,22 @@ listed miss (`signoff/pending`). The run records and their table are in `runs/`.
 
 ## Open
 
+* Release 1.3.1's route (K2): with every other net held, wide_band does not reach the LMS engine in the channel south
+  of the record memory without a violation; the best route leaves one (a short to VSS on Metal5, or a short between
+  two moved neighbours). Release 1.3.1 has no routed top, sign-off run, mask list or hand-off, and `make handoff`,
+  which delivers it, stops at its route. The channel is 90 to 96% full in release 1.3's base.
 * A lane fix goes into all four lanes and gets 8 spare gates a lane and spare registers for two of the four (B1 to B5,
   review N6); a change at the full reach and a spare antenna diode were not rehearsed (N13, N14).
 
 * Release 1.1's ECO'd top reroutes more nets than its goal (E1).
 * The benches of releases 1.0 and 1.1 fail on later releases in the runs that the changes must fail (E1, E2/R4).
-* Release 1.2's loop does not settle to a bound with drawn widths (*Esraj-EPD specification*, Step range, E2/R4).
+* Release 1.2's loop does not settle to a bound with drawn widths, nor does release 1.3.1's wide band at the allowed
+  step range, 53 to 63 codes (*Esraj-EPD specification*, Step range and Release 1.3.1, E2/R4, K1).
 * Thinnest margins: release 1.3's flat hold +0.024 ns, top setup +0.047 ns and vclk skew 0.537 ns, release 1.2's flat
   setup +0.020 ns, the grade's north-band paths +0.045 ns (B1 to B5, E2/R4, P1 to P6 and R5).
 * Flat hold of `scan_out[7]` reads 0.11 ns below sign-off's, and the flat figure is taken (F1, F2).
 * The grade's vclk is 6.6665 ns, because the limits' vclk and aclk periods are not in the divider's 1:2 ratio
   (P1 to P6 and R5).
-* The hold-buffer check still fails when a repair removes a hold buffer inside the stage that logged it, as on the
-  grade's P3 partition; a removal between saved stages is accounted for (B1 to B5).
 * The workload bench's edge count reads 8,008 or 8,000 by where its window opens, both the full 8 edges per cycle
   (P1 to P6 and R5).
 * Metal density and fill are left to the chip (*Esraj-EPD integration notes*).
@@ -95,7 +102,8 @@ are named only in `tools/`, whose README gives their versions and the step that 
 The test command, which CI runs, is `make ci`. It ends with a line that counts the steps passed and failed.
 
 The main targets are `make signoff` (every release and the grade to GDS, with sign-off and the project's checks),
-`make handoff` (release 1.3's views for chip integration, with its spare tables, in `build/handoff/`),
-`make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` and `make handoff-150`. `RELEASE=1.3` or `GRADE=150` on a
+`make handoff` (release 1.3.1's views for chip integration, with its spare table and mask list, in `build/handoff/`),
+`make handoff-1.3` (release 1.3's, with its spare tables), `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0`
+and `make handoff-150`. `make RELEASE=1.3 eco131` builds release 1.3.1's top. `RELEASE=1.3` or `GRADE=150` on a
 level target builds release 1.3's in `build/release-1.3/` or the grade's in `build/grade-150/`. *Building and
 checking* lists the other targets and the folders.
