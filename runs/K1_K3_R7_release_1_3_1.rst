@@ -46,8 +46,8 @@ The edits' netlist is proved equal to the resynthesized patched RTL before anyth
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
 
-The proof's self-test plants read data bit 1's term on ERR_LIMIT's decode in place of the ID's, and the proof must
-refute it (``selftest-eco131-proof``); it has not run in this round.
+The proof's self-test plants read data bit 1's term on ERR_LIMIT's decode in place of the ID's, and the proof refuted
+it (``selftest-eco131-proof``: ``Verdict: NOT-EQUIVALENT (exit 1)``).
 
 K2: the route
 =============
@@ -153,8 +153,19 @@ Release 1.0 had the same net long (record A1), half as long. The path into ``u_r
 partition channels, take record A1's north-band fixes, keep spares out of the channel south of the memory and drive
 the history outputs harder. A metal-only change keeps every cell and can change none of this.
 
-W4, Metal1 under a Via1 on a spare's pin. Not shown: the mask list needs the patched GDS, which was not built.
-``scripts/mask_changes.py`` named Metal3 alone for one box planted on Metal3 in a copy of release 1.3's GDS.
+W4, Metal1 under a Via1 on a spare's pin. The patched GDS was not built, so the mask list comes from the DEFs: the
+best route of K2 (over the memory, one short) spliced into release 1.3's DEF, both read with the LEFs and compared
+layer by layer (``scripts/mask_changes.py compare --lef ...`` on ``esraj_epd.def`` and the patched DEF)::
+
+    LAYER 7/0 Metal1 as read from DEF: 24 shapes of difference, 1.3230 um2
+    LAYER 8/0 Via1 as read from DEF: 28 shapes of difference, 0.7372 um2
+    LAYER 15/0 Metal5 as read from DEF: 14 shapes of difference, 418.3490 um2
+    MASKS Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+
+Metal1 changes: the Metal1 enclosure of each new Via1 on an open spare output, and of the one removed from the emptied
+tie cell, reaches beyond the LEF's pin shapes. A cell's own Metal1 in its GDS may cover part of that, which only the
+patched GDS would show. With the GDS, ``make RELEASE=1.3 eco131-masks`` gives the list; its self-test, one box planted
+on Metal3 in a copy of release 1.3's GDS, named Metal3 alone (``selftest-eco131-masks``, passed).
 
 R7
 ==
@@ -166,9 +177,9 @@ What failed or went unchecked
 =============================
 
 * The change's route did not close (K2), so release 1.3.1 has no routed top, no sign-off of ``esraj_epd_eco131``, no
-  project checks on it, no mask list, no hand-off, and W4 is unanswered. ``make handoff`` delivers release 1.3.1 and
+  project checks on it, no mask list from a GDS and no hand-off; W4 is answered from DEF and LEF alone. ``make handoff`` delivers release 1.3.1 and
   stops at its route; ``make handoff-1.3`` delivers release 1.3.
 * The change's timing after routing, the hold of its new paths (review Y6, Y7), its antennas (Y4) and the emptied tie
   net's state (Y10) are unmeasured.
-* The proof's, the spare check's and the net list's self-tests for release 1.3.1 were not run.
+* The spare check's and the net list's self-tests for release 1.3.1 need the routed change and were not run.
 * Release 1.0's top, for W3's comparison, was not rebuilt; that comparison rests on record A1.

@@ -22,10 +22,28 @@ def fail(message):
     sys.exit(f"mask_changes: ERROR: {message}")
 
 
+LEFS = []
+NAMED = {}
+
+
+def lookup(layout, key):
+    """Index of a layer by number and datatype, or by name for layers read from DEF."""
+    if key[0] >= 0:
+        return layout.find_layer(*key)
+    return layout.find_layer(NAMED[key])
+
+
 def read(path):
     layout = db.Layout()
+    options = db.LoadLayoutOptions()
+    if path.endswith(".def"):
+        if not LEFS:
+            fail(f"{path} is a DEF, and no --lef was given")
+        config = db.LEFDEFReaderConfiguration()
+        config.lef_files = LEFS
+        options.lefdef_config = config
     try:
-        layout.read(path)
+        layout.read(path, options)
     except RuntimeError as error:
         fail(f"{path}: {error}")
     tops = layout.top_cells()
@@ -53,6 +71,7 @@ def main():
     compared.add_argument("--reference", required=True, help="GDS of the release before")
     compared.add_argument("--layout", required=True, help="GDS of the changed release")
     compared.add_argument("--out", required=True, help="table of the layers")
+    compared.add_argument("--lef", nargs="*", default=[], help="LEFs to read a DEF with, in place of a GDS")
     planted = modes.add_parser("plant")
     planted.add_argument("--gds", required=True)
     planted.add_argument("--layer", required=True, help="LAYER/DATATYPE")
@@ -87,8 +106,8 @@ def windows(reference, layout, keys):
             result = other is not None
             if result:
                 for number, datatype in keys:
-                    mine = local_region(layout, cell, layout.find_layer(number, datatype))
-                    theirs = local_region(reference, other, reference.find_layer(number, datatype))
+                    mine = local_region(layout, cell, lookup(layout, (number, datatype)))
+                    theirs = local_region(reference, other, lookup(reference, (number, datatype)))
                     if not (mine ^ theirs).is_empty():
                         result = False
                         break
@@ -106,8 +125,8 @@ def windows(reference, layout, keys):
             found.insert(cell.bbox())
             return found.transformed(trans)
         for number, datatype in keys:
-            mine = local_region(layout, cell, layout.find_layer(number, datatype))
-            theirs = local_region(reference, other, reference.find_layer(number, datatype))
+            mine = local_region(layout, cell, lookup(layout, (number, datatype)))
+            theirs = local_region(reference, other, lookup(reference, (number, datatype)))
             found += (mine ^ theirs).extents()
         theirs = {}
         for instance in other.each_inst():
@@ -132,6 +151,7 @@ def windows(reference, layout, keys):
 
 
 def compare(args):
+    LEFS.extend(args.lef)
     reference, reference_top = read(args.reference)
     layout, top = read(args.layout)
     if reference_top.name != top.name:
@@ -139,8 +159,20 @@ def compare(args):
     if abs(reference.dbu - layout.dbu) > 1e-12:
         fail("database units differ")
 
-    keys = sorted({(info.layer, info.datatype) for info in reference.layer_infos()}
-                  | {(info.layer, info.datatype) for info in layout.layer_infos()})
+    def_names = {(info.layer, info.datatype): info.name for source in (reference, layout)
+                 for info in source.layer_infos() if info.name}
+    named = {}
+    for source in (reference, layout):
+        for info in source.layer_infos():
+            if info.layer < 0:
+                named[(info.layer, info.datatype)] = info.name
+    keys = sorted({(info.layer, info.datatype) for info in reference.layer_infos() if info.layer >= 0}
+                  | {(info.layer, info.datatype) for info in layout.layer_infos() if info.layer >= 0})
+    if not keys:
+        keys = [(-1, index) for index, _ in enumerate(sorted(set(named.values())))]
+        names = sorted(set(named.values()))
+        named = {(-1, index): name for index, name in enumerate(names)}
+    NAMED.update(named)
 
     # WINDOWS OF CHANGE, then each layer flattened and compared inside them
     margin = int(round(1.0 / layout.dbu))
@@ -150,7 +182,7 @@ def compare(args):
     for number, datatype in keys:
         regions = []
         for source, cell in ((reference, reference_top), (layout, top)):
-            index = source.find_layer(number, datatype)
+            index = lookup(source, (number, datatype))
             region = db.Region()
             if index is not None:
                 for box in area.each():
@@ -161,10 +193,13 @@ def compare(args):
         difference = regions[0] ^ regions[1]
         count = difference.count()
         size = difference.area() * layout.dbu * layout.dbu
-        name = NAMES.get(number, f"layer {number}")
-        purpose = PURPOSES.get(datatype, f"datatype {datatype}")
+        if LEFS:
+            name, purpose = def_names.get((number, datatype), f"layer {number}/{datatype}"), "as read from DEF"
+        else:
+            name = NAMES.get(number, f"layer {number}")
+            purpose = PURPOSES.get(datatype, f"datatype {datatype}")
         rows.append((number, datatype, name, purpose, count, size))
-        if count and datatype == 0:
+        if count and (datatype == 0 or LEFS) and name not in masks:
             masks.append(name)
         print(f"LAYER {number}/{datatype} {name} {purpose}: {count} shapes of difference, {size:.4f} um2", flush=True)
 
