@@ -162,8 +162,10 @@ def main():
                  if name not in start_components and not master.startswith("sg13g2_fill")]
     new_nets = [name for name in nets if name not in start_nets]
     rerouted = [name for name in nets if name in start_nets and wiring(nets[name]) != wiring(start_nets[name])]
-    if not new_cells:
-        raise SystemExit("eco_picture: the final layout has no new cell")
+    # A metal-only change adds no cell; its close view spans the cells that drive its new nets.
+    focus = new_cells or [name.rsplit("_", 1)[0] for name in new_nets if name.rsplit("_", 1)[0] in components]
+    if not focus:
+        raise SystemExit("eco_picture: the final layout has no new cell and no new net from a cell")
 
     box = (die[0] / units, die[1] / units, die[2] / units, die[3] / units)
     height = int(args.width * (box[3] - box[1]) / (box[2] - box[0]))
@@ -171,8 +173,8 @@ def main():
     draw(canvas, units, die, components, sizes, new_cells, new_nets, rerouted, nets)
     canvas.write(args.output)
 
-    xs = [components[name][1] / units for name in new_cells]
-    ys = [components[name][2] / units for name in new_cells]
+    xs = [components[name][1] / units for name in focus]
+    ys = [components[name][2] / units for name in focus]
     margin = 60
     zoom = (min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
     zoom_height = int(args.width * (zoom[3] - zoom[1]) / (zoom[2] - zoom[0]))
