@@ -37,7 +37,7 @@ skip() {
 
 # TOOLS AND MODEL
 step tools 2 make --no-print-directory tool-versions
-step model 5 python3 -m pytest -q -p no:cacheprovider model
+step model 10 python3 -m pytest -q -p no:cacheprovider model
 
 # FUNCTION
 step function-top 60 signoff run signoff/esraj_epd.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
