@@ -170,8 +170,47 @@ on Metal3 in a copy of release 1.3's GDS, named Metal3 alone (``selftest-eco131-
 R7
 ==
 
-Release run of 68035f0 from a clean clone with an empty build folder (``make signoff SIGNOFF_ARGS=--release`` and
-every hand-off target); its results are given in the run table when it ends.
+Release run from clean clones with empty build folders, in two parts run side by side to fit the session: R7a,
+``make signoff SIGNOFF_ARGS=--release`` of 68035f0, which rebuilt and signed off releases 1.0, 1.1 and 1.2 in order
+and then went on to the grade, where it was stopped at the session's end; R7b, the tail of ``make signoff`` for release 1.3 and 1.3.1 of bf30fd4 (``RELEASE=1.3
+signoff-levels`` with ``--release``, its hold analysis, the spare checks, the rehearsal, ``signoff-eco131``) and
+``make handoff-1.3`` and ``make handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup slow / hold (ns)
+     - against R6
+   * - ``epd_quad``, ``esraj_epd`` (release 1.0)
+     - SIGNOFF PASS, SIGNOFF PASS
+     - +0.673 / +0.059, +0.326 / +0.070
+     - equal
+   * - ``esraj_epd_eco`` (release 1.1)
+     - SIGNOFF FAIL on ``nets_rerouted`` alone (listed)
+     - +0.225 / +0.071
+     - equal
+   * - ``esraj_epd_eco12`` (release 1.2)
+     - SIGNOFF PASS
+     - +0.075 / +0.069
+     - equal
+   * - ``epd_quad_13``, ``esraj_epd_13`` (release 1.3)
+     - SIGNOFF PASS, SIGNOFF PASS, every project check, hold analysis, spare checks, rehearsal
+     - +0.678 / +0.028, +0.047 / +0.063
+     - equal
+   * - ``esraj_epd_eco131`` (release 1.3.1)
+     - not run: the proof passed (EQUIVALENT), the route left 1 violation (43 nets touched), and the build stopped
+     -
+     -
+
+Release 1.3's DEF files from R7b are byte-equal to those built earlier in this session from 68035f0's inputs (md5
+763c3d8b... for the partition, f001f9bb... for the top), and its sign-off figures equal B5's and R6's; R6's own build
+went with the machine it ran on, so no file of it was compared. R7a passed the project checks of releases 1.0, 1.1 and 1.2 (``checks-eco``
+and ``checks-eco12``: PASS), the earlier releases' benches on them ran with their listed misses, and the frozen lists
+of both ECOs equal the committed ones; it was stopped in the grade at the session's end, so the grade and the hand-offs
+of releases 1.0 to 1.2 and of the grade were not run in R7. R7b took 66 minutes; ``make handoff-1.3`` wrote release 1.3's views,
+and ``make handoff`` stopped at release 1.3.1's route.
 
 What failed or went unchecked
 =============================

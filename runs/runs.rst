@@ -705,3 +705,14 @@ alone.
      - 1 at best
      -
      - ``K1_K3_R7_release_1_3_1.rst``
+   * - R7
+     - releases 1.0 to 1.2, release 1.3 and 1.3.1
+     - 68035f0 (R7a), bf30fd4 (R7b)
+     - clean clones with empty builds: releases 1.0 to 1.2 signed off as in R6 (release 1.1's ECO'd top FAIL on its rerouted nets alone), release 1.3 SIGNOFF PASS both levels with every check, release 1.3.1 stopped at its route; the grade not reached
+     - +0.673 / +0.326 / +0.225 / +0.075 / +0.678 / +0.047
+     - 0
+     - +0.059 / +0.070 / +0.071 / +0.069 / +0.028 / +0.063
+     - 0
+     - 0 (1.3.1: 1 at its route)
+     -
+     - ``K1_K3_R7_release_1_3_1.rst``

@@ -59,6 +59,7 @@ K3.
 | v1.2 | 8c6788c | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | | | E2, R4 |
 | v1.2-150 | 6e46e85 | SIGNOFF PASS | SIGNOFF PASS | release 1.2's: SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | | P1 to P6, R5 |
 | v1.3 | b11be47 | SIGNOFF PASS | SIGNOFF PASS | release 1.2's: SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | B1 to B5, R6 |
+| (release 1.3.1, no tag) | bf30fd4 | release 1.3's | route open, not signed off | | | SIGNOFF PASS, SIGNOFF PASS (R7) | K1 to K3, R7 |
 
 Each release run is `make signoff SIGNOFF_ARGS=--release` and the handoffs from a clean checkout of the commit shown.
 Release 1.1's ECO'd top reroutes 1,257 nets against a goal of 1,200, and every later run rebuilds it with that one
