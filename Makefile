@@ -31,6 +31,11 @@ PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PYTHON        ?= python3
 
+# HAND-OFF
+# The release that make handoff delivers. It becomes 1.3.1 only once release
+# 1.3.1 is signed off, because its route does not close yet.
+HANDOFF_RELEASE ?= 1.3
+
 SYNTH_THREADS ?= 4
 FLOW_THREADS  ?= 4
 
@@ -84,6 +89,8 @@ stamp          = $(shell sum=$$({ echo $(patsubst $(PROJECT_ROOT)/%,%,$(sort $(2
 # makefiles are read are only named.
 $(STAMPS)/changed-%: FORCE
 	@:
+.PHONY: FORCE
+FORCE:
 build_path     = $(shell $(if $(DRY_RUN),,mkdir -p $(1) && )realpath -m $(1))
 
 # A recipe line that names $(MAKE) runs even under make -n. Lines that also run
@@ -182,8 +189,6 @@ OUTLINE_BUILD     = $(PROJECT_ROOT)/build/flow
 ifneq ($(LEVEL_SUFFIX),)
 $(OUTLINE_BUILD)/epd_quad/synth/netlist.v $(OUTLINE_BUILD)/esraj_epd/synth/netlist.v: FORCE
 	$(MAKE) GRADE=133$(if $(RELEASE), RELEASE=) $@
-.PHONY: FORCE
-FORCE:
 endif
 floorplan-quad: $(QUAD)/floorplan.mk
 $(QUAD)/floorplan.mk: $(OUTLINE_BUILD)/epd_quad/synth/netlist.v $(call stamp,floorplan,$(FLOORPLAN_SCRIPTS))
@@ -203,6 +208,8 @@ $(TOP)/floorplan.mk: $(OUTLINE_BUILD)/esraj_epd/synth/netlist.v $(QUAD)/abstract
 # reads the files beside it. The flow's own make follows dates and knows nothing
 # of the hooks, so a change to any input of placement removes the floorplan and
 # placement databases and the flow redoes them all.
+# The scan hook writes the chain file during global placement, so the file is
+# older than the placed database and only follows it in order.
 PLACE_INPUTS      = flow/common.mk tools/tools.mk \
                     $(addprefix flow/,tracks.tcl fastroute.tcl scan_swap.tcl place_repair.tcl pin_rows.tcl layer_rc.tcl)
 RELEASE_PLACE_INPUTS = $(if $(RELEASE_SUFFIX),flow/spares.tcl flow/$(1)/config$(RELEASE_SUFFIX).mk flow/$(1)/spares.plan)
@@ -222,6 +229,7 @@ $(QUAD_RESULTS)/3_place.odb: $(QUAD_RESULTS)/1_2_yosys.v $(QUAD)/floorplan.mk $(
 	$(QUAD_FLOW) place
 $(QUAD_RESULTS)/3_place.sdc: $(QUAD_RESULTS)/3_place.odb
 	$(written_after)
+$(QUAD)/scan/epd_quad.chains: | $(QUAD_RESULTS)/3_place.odb
 
 place-top: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP)/synth/netlist.v
@@ -235,6 +243,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP)/floorplan.mk $(QUA
 	$(TOP_FLOW) place
 $(TOP_RESULTS)/3_place.sdc: $(TOP_RESULTS)/3_place.odb
 	$(written_after)
+$(TOP)/scan/esraj_epd.chains: | $(TOP_RESULTS)/3_place.odb
 
 # PLACED VIEWS
 # DEF for the early sign-off run and the floorplan check, netlist for equivalence

@@ -23,7 +23,9 @@ signs them off, runs every project check on them and then its hold analysis. Rel
 ``make RELEASE=1.3 signoff-levels`` and its hold analysis, the spare check on the tree-stage and routed layouts
 (``check-spares-tree-quad``, ``-top``, ``check-spares-routed-quad``, ``-top``), the rehearsal of a metal-only change
 (``metal-change``), the spare check's self-tests (``selftest-spares``) and the check that its outline and pins are
-release 1.0's (``pins-13 selftest-pins-13``). Release 1.3.1 ends the run (``make RELEASE=1.3 signoff-eco131``).
+release 1.0's (``pins-13 selftest-pins-13``). Release 1.3.1 ends the run. The proof of its change against the
+resynthesized RTL (``make RELEASE=1.3 eco131-proof``) needs release 1.3's routed top, so it runs here ahead of the
+change's route, and ``make RELEASE=1.3 signoff-eco131`` follows.
 
 ``SIGNOFF_ARGS=--release`` applies the release bars, which leave the kit's extra DRC rules out above 10,000 cells.
 With them and both handoffs the whole run took 49 minutes on 15 cores (run R5). ``SIGNOFF_ARGS=--record`` also
@@ -32,16 +34,21 @@ renews ``runs/signoff.csv``.
 The CI steps that ``make ci`` runs are listed in record R3, with the two that release 1.2 adds in record E2/R4 and the
 grade's three (its synthesis, the partition's placement with its flow checks, and its early sign-off run) in record
 P1 to P6 and R5, and release 1.3's three (its synthesis, the partition's placement with its flow checks, its proof
-against the RTL and the spare check, and its early sign-off run) in record B1 to B5 and R6.
+against the RTL and the spare check, and its early sign-off run) in record B1 to B5 and R6. Release 1.3.1 adds two,
+its patched sources and their function and bench (record K1 to K3). The proof of its change is not a CI step, because
+it needs release 1.3's routed top.
 
 Handoff
 =======
 
-``make handoff`` writes the views that chip integration receives into ``build/handoff/``, from release 1.3.1's
-layouts, with a table of the spare cells of each level in ``spares/`` and the mask list. ``make handoff-1.3`` writes
-release 1.3's into ``build/handoff-1.3/``. ``make handoff-1.2``, ``make handoff-1.1`` and
-``make handoff-1.0`` write the earlier releases' into ``build/handoff-1.2/``, ``build/handoff-1.1/`` and
-``build/handoff-1.0/``, and ``make handoff-150`` the grade's into ``build/handoff-150/``. Each holds:
+``make handoff`` writes the views that chip integration receives into ``build/handoff/``, from the layouts of the
+release in ``HANDOFF_RELEASE``. It is release 1.3 until release 1.3.1 is signed off, and the Makefile then sets it to
+1.3.1. ``make handoff-1.3`` writes release 1.3's views into ``build/handoff-1.3/``, with a table of the spare cells of
+each level in ``spares/``. ``make handoff-1.3.1`` writes release 1.3.1's into ``build/handoff-1.3.1/``, with the same
+tables after the change and the mask list, and stops at its route while that is open. ``make handoff-1.2``,
+``make handoff-1.1`` and ``make handoff-1.0`` write the earlier releases' into ``build/handoff-1.2/``,
+``build/handoff-1.1/`` and ``build/handoff-1.0/``, and ``make handoff-150`` the grade's into
+``build/handoff-150/``. Each holds:
 
 * the merged GDS
 * the top's LEF and its Liberty models at the slow, typical and fast corners

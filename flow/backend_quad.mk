@@ -43,6 +43,7 @@ $(QUAD_RESULTS)/6_final.gds: private FLOW_THREADS = $(QUAD_THREADS)
 $(QUAD_RESULTS)/6_final.gds: $(QUAD_RESULTS)/5_route.odb
 	rm -f $(QUAD_RESULTS)/6_*
 	$(QUAD_FLOW) finish
+$(QUAD_RESULTS)/6_final.odb: | $(QUAD_RESULTS)/6_final.gds
 
 # Deliverables: DEF, netlist, GDS, parasitics, scan chains and a picture. The
 # netlist keeps the antenna diodes, whose pins the parasitics name. The DEF is

@@ -57,6 +57,7 @@ $(TOP_RESULTS)/6_final.gds: private FLOW_THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(QUAD)/final/epd_quad.gds
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) finish
+$(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc: | $(TOP_RESULTS)/6_final.gds
 
 # Deliverables: DEF, netlist, GDS, parasitics, scan chains and a picture. The
 # chain file lists every flop and lockup latch in shift order (chain, position,
@@ -119,8 +120,9 @@ clocks-top: $(TOP_FINAL)/esraj_epd.gds
 # 150 MHz grade follows, both levels laid out anew from release 1.2's RTL
 # and judged as release 1.0's are, with the hold analysis as well, and their
 # outlines and pins are held to release 1.2's. Release 1.3 and then release
-# 1.3.1, the metal-only change on its routed top, come last. Every step
-# runs, and the target fails at the end if any of them failed.
+# 1.3.1, the metal-only change on its routed top, come last, with the proof of
+# the change ahead of its route. Every step runs, and the target fails at the
+# end if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_OUT   := $(BUILD)/signoff
 SIGNOFF_ARGS  ?=
@@ -161,5 +163,6 @@ signoff:
 	$(RUN_MAKE) -k RELEASE=1.3 check-spares-tree-quad check-spares-tree-top check-spares-routed-quad \
 	  check-spares-routed-top metal-change selftest-spares || status=1; \
 	$(RUN_MAKE) pins-13 selftest-pins-13 || status=1; \
+	$(RUN_MAKE) RELEASE=1.3 eco131-proof || status=1; \
 	$(RUN_MAKE) RELEASE=1.3 signoff-eco131 || status=1; \
 	exit $$status

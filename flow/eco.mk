@@ -116,8 +116,10 @@ $(1)_BENCH_COPIES = $$(foreach release,$$(filter-out 1.0,$$($(1)_BENCHES)),$$($(
 # rtl/ and tb/ are copied and their patches applied; a patch that does not
 # apply exactly (no fuzz) stops make, and the mark, written first so that the
 # copies are newer than it, is removed. The layout follows the RTL alone.
+# The stamp reads the RTL's sources, never a copy that another stage writes,
+# so that it can be taken before the copy exists.
 $$($(1)_NAME)-sources: $$($(1)_SRC)/rtl.applied $$($(1)_SRC)/tb.applied $$($(1)_BENCH_COPIES)
-$$($(1)_SRC)/rtl.applied: $$(call patched_stamp,$$($(1)_NAME)-rtl,$$(RTL_FILES),$$($(1)_RTL_PATCHES))
+$$($(1)_SRC)/rtl.applied: $$(call patched_stamp,$$($(1)_NAME)-rtl,$$(RTL_INPUTS),$$($(1)_RTL_PATCHES))
 	rm -rf $$($(1)_SRC)/rtl && mkdir -p $$($(1)_SRC)
 	touch $$@
 	cp -r $$(RTL_DIR) $$($(1)_SRC)/rtl

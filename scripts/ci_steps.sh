@@ -122,17 +122,15 @@ else
 fi
 
 # RELEASE 1.3.1
-# The patches of every release up to 1.3.1, the function and bench of release
-# 1.3.1 on them, and the proof of the change: release 1.3's top routed, the
-# written edits made on it, and the edited netlist proved equal to the
-# resynthesized RTL.
+# The patches of every release up to 1.3.1, and the function and bench of
+# release 1.3.1 on them. The proof of the change needs release 1.3's routed
+# top, so make signoff runs it ahead of the change's route.
 if step eco131-sources 5 make --no-print-directory RELEASE=1.3 eco131-sources; then
   step function-eco131 15 signoff run signoff/esraj_epd_eco131.toml --only lock,design,bench,mutants \
     --out "$out/signoff-function-eco131" -j 8
 else
   skip function-eco131 "the patches do not apply to rtl/ and tb/"
 fi
-step eco131-proof 30 make --no-print-directory RELEASE=1.3 eco131-proof
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"

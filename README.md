@@ -69,8 +69,8 @@ listed miss (`signoff/pending`). The run records and their table are in `runs/`.
 
 * Release 1.3.1's route (K2): with every other net held, wide_band does not reach the LMS engine in the channel south
   of the record memory without a violation; the best route leaves one (a short to VSS on Metal5, or a short between
-  two moved neighbours). Release 1.3.1 has no routed top, sign-off run, mask list or hand-off, and `make handoff`,
-  which delivers it, stops at its route. The channel is 90 to 96% full in release 1.3's base.
+  two moved neighbours). Release 1.3.1 has no routed top, sign-off run, mask list or hand-off, and
+  `make handoff-1.3.1` stops at its route. The channel is 90 to 96% full in release 1.3's base.
 * A lane fix goes into all four lanes and gets 8 spare gates a lane and spare registers for two of the four (B1 to B5,
   review N6); a change at the full reach and a spare antenna diode were not rehearsed (N13, N14).
 
@@ -103,8 +103,10 @@ are named only in `tools/`, whose README gives their versions and the step that 
 The test command, which CI runs, is `make ci`. It ends with a line that counts the steps passed and failed.
 
 The main targets are `make signoff` (every release and the grade to GDS, with sign-off and the project's checks),
-`make handoff` (release 1.3.1's views for chip integration, with its spare table and mask list, in `build/handoff/`),
-`make handoff-1.3` (release 1.3's, with its spare tables), `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0`
-and `make handoff-150`. `make RELEASE=1.3 eco131` builds release 1.3.1's top. `RELEASE=1.3` or `GRADE=150` on a
-level target builds release 1.3's in `build/release-1.3/` or the grade's in `build/grade-150/`. *Building and
-checking* lists the other targets and the folders.
+`make handoff` (the views for chip integration of the release in `HANDOFF_RELEASE`, now release 1.3, in
+`build/handoff/`), `make handoff-1.3.1` (release 1.3.1's, with its spare table and mask list), `make handoff-1.3`
+(release 1.3's, with its spare tables), `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` and
+`make handoff-150`. `HANDOFF_RELEASE` in the Makefile becomes 1.3.1 once release 1.3.1 is signed off.
+`make RELEASE=1.3 eco131` builds release 1.3.1's top. `RELEASE=1.3` or `GRADE=150` on a level target builds release
+1.3's in `build/release-1.3/` or the grade's in `build/grade-150/`. *Building and checking* lists the other targets
+and the folders.
