@@ -161,7 +161,7 @@ signoff:
 	$(RUN_MAKE) RELEASE=1.3 signoff-levels || status=1; \
 	$(RUN_MAKE) RELEASE=1.3 hold-analysis || status=1; \
 	$(RUN_MAKE) -k RELEASE=1.3 check-spares-tree-quad check-spares-tree-top check-spares-routed-quad \
-	  check-spares-routed-top metal-change selftest-spares || status=1; \
+	  check-spares-routed-top metal-change metal-change-aside selftest-spares || status=1; \
 	$(RUN_MAKE) pins-13 selftest-pins-13 || status=1; \
 	$(RUN_MAKE) RELEASE=1.3 eco131-proof || status=1; \
 	$(RUN_MAKE) RELEASE=1.3 signoff-eco131 || status=1; \

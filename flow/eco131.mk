@@ -50,7 +50,7 @@ $(ECO131)/synth/netlist.v: $(ECO131_SRC)/rtl.applied $(call stamp,eco131-synth,$
 
 # THE CHANGE AS A NETLIST
 # The start's netlist with the edits made, before anything is routed.
-ECO131_INPUTS = $(ECO131_START) $(ECO131_EDITS) $(call stamp,eco131-edit,flow/metal_eco.tcl $(TOOLS_DIR)/metal_eco_route.tcl) $(ECO131_LEFS)
+ECO131_INPUTS = $(ECO131_START) $(ECO131_EDITS) $(call stamp,eco131-edit,flow/metal_eco.tcl flow/eco_ways.tcl $(TOOLS_DIR)/metal_eco_route.tcl) $(ECO131_LEFS)
 eco131-netlist: $(ECO131)/patched/esraj_epd.v
 $(ECO131)/patched/esraj_epd.v: $(ECO131_INPUTS)
 	rm -rf $(dir $@) && mkdir -p $(dir $@)
@@ -83,19 +83,65 @@ define eco131_equivalence
 	$(call top_equivalence,$(1),esraj_epd,vclk mclk,$(ECO_EQUIV_CONSTANTS),$(ECO_EQUIV_LIBS),netlist)
 endef
 
+# HELD THIN-PATH NETS
+# The slack of every net with wire in a way's window, at each corner and in
+# each mode as release 1.3's routed top is extracted, one session each, and
+# the list of nets that no way may move. The list is committed, and the one
+# made here must equal it.
+ECO131_WAYS      := flow/esraj_epd/eco131.ways
+ECO131_HELD      := flow/esraj_epd/eco131.held
+ECO131_WAY       ?= east
+ECO131_FLOOR     := 0.05
+ECO131_THIN_HOLD := 0.15
+ECO131_VIEWS     := slow-func slow-shift fast-func fast-shift
+ECO131_LIBS_slow  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_slow_1p08V_125C.lib \
+                    $(QUAD_ABSTRACT)/epd_quad_slow.lib
+ECO131_LIBS_fast  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_fast_1p32V_m55C.lib \
+                    $(QUAD_ABSTRACT)/epd_quad_fast.lib
+eco131-held: $(ECO131)/slacks/held.checked
+$(ECO131)/slacks/%.txt: $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/esraj_epd.def $(ECO131_WAYS) \
+                        $(call stamp,eco131-slacks,flow/eco_slacks.tcl flow/eco_ways.tcl flow/layer_rc.tcl $(wildcard constraints/esraj_epd/*.sdc))
+	mkdir -p $(dir $@)
+	ECO_SLACK_LIBS="$(ECO131_LIBS_$(firstword $(subst -, ,$*)))" ECO_SLACK_ODB=$(TOP_RESULTS)/6_final.odb \
+	ECO_SLACK_SDC=constraints/esraj_epd/$(lastword $(subst -, ,$*)).sdc ECO_SLACK_CORNER=$(firstword $(subst -, ,$*)) \
+	ECO_SLACK_SPEF=$(TOP_FINAL)/esraj_epd_$(firstword $(subst -, ,$*)).spef ECO_SLACK_WAYS=$(ECO131_WAYS) ECO_SLACK_OUT=$@ \
+	  $(call layout_script,flow/eco_slacks.tcl,$(ECO131)/slacks/$*.log)
+$(ECO131)/slacks/held.checked: $(ECO131_VIEWS:%=$(ECO131)/slacks/%.txt) scripts/eco_held.py $(ECO131_HELD)
+	cd $(ECO131)/slacks && $(PYTHON) $(abspath scripts/eco_held.py) $(ECO131_VIEWS:%=%.txt) --floor $(ECO131_FLOOR) \
+	  --thin-hold $(ECO131_THIN_HOLD) --out held.txt
+	diff $(ECO131_HELD) $(ECO131)/slacks/held.txt || { echo "$(ECO131_HELD) is not the list made from release 1.3"; exit 1; }
+	touch $@
+
+# CEILINGS
+# Nets with wire in each way's window, by why they are held, and the ceiling
+# of nets that may move aside, from the start with the change's edits made.
+ECO131_WAY_ENV = METAL_ECO_WAYS=$(ECO131_WAYS) METAL_ECO_HELD=$(ECO131_HELD) METAL_ECO_LIBS="$(ECO131_LIBS_slow)"
+eco131-ways: $(ECO131_INPUTS) $(ECO131_WAYS) $(ECO131)/slacks/held.checked
+	mkdir -p $(ECO131)/ways
+	$(ECO131_WAY_ENV) METAL_ECO_PLAN=1 METAL_ECO_LEFS="$(ECO131_LEFS)" METAL_ECO_DEF=$(ECO131_START) \
+	METAL_ECO_EDITS=$(ECO131_EDITS) METAL_ECO_FAULTS=$(ECO131)/ways/start_faults.txt METAL_ECO_DRC=$(ECO131)/ways/start_drc.rpt \
+	  $(call layout_script,flow/metal_eco.tcl,$(ECO131)/ways/plan.log)
+	grep 'FLW-1443' $(ECO131)/ways/plan.log
+
 # ROUTE
-# The start's wiring faults are counted first, the touched nets routed and
-# spliced into a copy of the start, and the patched level may have no more
-# faults than the start. The list of touched nets must be the plan's.
+# The start's wiring faults are counted first, the touched nets routed with
+# the unheld nets of the way's window free to move aside, and the change's
+# nets and those that moved spliced into a copy of the start. The patched
+# level may have no more faults than the start, the change's nets must be the
+# plan's, and the frozen check must later count both kinds.
 eco131-route: $(ECO131)/patched/esraj_epd_patched.def
-$(ECO131)/patched/esraj_epd_patched.def: $(ECO131_INPUTS) scripts/splice_nets.py scripts/eco_nets.py | $(ECO131_PROOF)/proved
+$(ECO131)/patched/esraj_epd_patched.def: $(ECO131_INPUTS) $(ECO131_WAYS) $(ECO131_HELD) $(ECO131)/slacks/held.checked \
+                                         $(call stamp,eco131-way,$(ECO131_WAYS) flow/eco_ways.tcl) \
+                                         scripts/splice_nets.py scripts/eco_nets.py | $(ECO131_PROOF)/proved
 	rm -rf $(ECO131)/route && mkdir -p $(ECO131)/route
+	$(ECO131_WAY_ENV) METAL_ECO_WAY=$(ECO131_WAY) METAL_ECO_MOVED=$(ECO131)/route/moved.txt \
 	METAL_ECO_LEFS="$(ECO131_LEFS)" METAL_ECO_DEF=$(ECO131_START) METAL_ECO_EDITS=$(ECO131_EDITS) \
-	METAL_ECO_ROUTE_TCL=$(TOOLS_DIR)/metal_eco_route.tcl \
+	METAL_ECO_ROUTE_TCL=$(TOOLS_DIR)/metal_eco_route.tcl METAL_ECO_BLOCKERS=$(ECO131)/route/blockers.txt \
 	METAL_ECO_NETS=$(ECO131)/route/nets.txt METAL_ECO_ROUTED_DEF=$(ECO131)/route/routed.def \
 	METAL_ECO_FAULTS=$(ECO131)/route/start_faults.txt METAL_ECO_DRC=$(ECO131)/route/start_drc.rpt \
 	  $(call layout_script,flow/metal_eco.tcl,$(ECO131)/route/route.log)
-	grep -E 'FLW-14(1[0789]|2[0348])' $(ECO131)/route/route.log
+	grep -E 'FLW-14(1[0789]|2[0348]|4[3]|5[0-2])' $(ECO131)/route/route.log
+	grep -q 'The route leaves 0 violations' $(ECO131)/route/route.log || { echo "release 1.3.1's route is not clean"; exit 1; }
 	$(PYTHON) scripts/splice_nets.py splice --original $(ECO131_START) --routed $(ECO131)/route/routed.def \
 	  --nets $(ECO131)/route/nets.txt --out $@.tmp
 	METAL_ECO_CHECK=1 METAL_ECO_LEFS="$(ECO131_LEFS)" METAL_ECO_DEF=$@.tmp \
@@ -103,14 +149,15 @@ $(ECO131)/patched/esraj_epd_patched.def: $(ECO131_INPUTS) scripts/splice_nets.py
 	  $(call layout_script,flow/metal_eco.tcl,$(ECO131)/route/patched_check.log)
 	grep 'FLW-1414' $(ECO131)/route/patched_check.log
 	$(PYTHON) scripts/eco_nets.py --edits $(ECO131_EDITS) --start $(ECO131_START) --routed $(ECO131)/route/nets.txt \
-	  > $(ECO131)/route/plan.txt || { cat $(ECO131)/route/plan.txt; exit 1; }
-	tail -2 $(ECO131)/route/plan.txt
+	  --moved-aside $(ECO131)/route/moved.txt > $(ECO131)/route/plan.txt || { cat $(ECO131)/route/plan.txt; exit 1; }
+	tail -3 $(ECO131)/route/plan.txt
 	mv $@.tmp $@
 
 # PLAN
 # The nets that the change reroutes, by cluster, from the edits and the start.
 eco131-plan: $(ECO131_START) $(ECO131_EDITS) scripts/eco_nets.py signoff/esraj_epd_eco131.toml
-	$(PYTHON) scripts/eco_nets.py --edits $(ECO131_EDITS) --start $(ECO131_START) --config signoff/esraj_epd_eco131.toml
+	$(PYTHON) scripts/eco_nets.py --edits $(ECO131_EDITS) --start $(ECO131_START) --config signoff/esraj_epd_eco131.toml \
+	  --ways $(ECO131_WAYS) --spec doc/plan.rst
 
 # FINAL DATABASE, EXTRACTION AND GDS
 # The patched DEF becomes the filled database of the flow variant eco131,
@@ -300,6 +347,8 @@ signoff-eco131:
 	status=0; \
 	$(RUN_MAKE) RELEASE=1.3 eco131-plan || status=1; \
 	signoff run signoff/esraj_epd_eco131.toml --out $(SIGNOFF_OUT)/esraj_epd_eco131 -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(PYTHON) scripts/eco_count.py --report $(SIGNOFF_OUT)/esraj_epd_eco131/report.json --nets $(ECO131)/route/nets.txt \
+	  --moved $(ECO131)/route/moved.txt || status=1; \
 	$(RUN_MAKE) -k RELEASE=1.3 eco131-bench-1.2 || status=1; \
 	$(RUN_MAKE) -k RELEASE=1.3 checks-eco131 selftest-eco131 || status=1; \
 	exit $$status

@@ -19,7 +19,7 @@ METAL_CHANGE_QUAD_DRIVER ?= spare_lanes01_inv_1_0 Y
 METAL_CHANGE_TOP_LOAD    ?= spare_vclk_00_nand2_1_0 A
 METAL_CHANGE_TOP_DRIVER  ?= spare_vclk_00_inv_1_0 Y
 
-.PHONY: metal-change metal-change-quad metal-change-top
+.PHONY: metal-change metal-change-quad metal-change-top metal-change-aside
 
 ifeq ($(RELEASE),1.3)
 metal-change-quad: $(METAL_CHANGE_QUAD)/epd_quad_moved.def
@@ -89,7 +89,48 @@ metal-change: metal-change-quad metal-change-top
 	scripts/expect_failure.sh metal-change-top-moved $(BUILD)/signoff/esraj_epd_13_metal_moved.log \
 	  signoff run signoff/esraj_epd_13_metal.toml --only frozen $(METAL_CHANGE_TOP_VARS) -D variant=moved \
 	  --out $(BUILD)/signoff/esraj_epd_13_metal_moved
+
+# ONE NET MOVED ASIDE
+# The top's change again, made by release 1.3.1's ECO stage, with one net of
+# the start beside the cluster made to move aside. The frozen check's count
+# of rerouted nets must equal the change's nets and the moved one that the
+# stage writes, and must fail a list that leaves the moved net out.
+METAL_CHANGE_ASIDE      := $(METAL_CHANGE)/esraj_epd_aside
+METAL_CHANGE_ASIDE_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                           $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_slow_1p08V_125C.lib $(QUAD_ABSTRACT)/epd_quad_slow.lib
+metal-change-aside: $(METAL_CHANGE_ASIDE)/counted
+$(METAL_CHANGE_ASIDE)/esraj_epd_patched.def: $(TOP_FINAL)/esraj_epd.def flow/esraj_epd/rehearsal.edits \
+                                             flow/esraj_epd/rehearsal.ways flow/esraj_epd/eco131.held $(METAL_CHANGE_INPUTS) \
+                                             $(call stamp,metal-change-aside,flow/metal_eco.tcl flow/eco_ways.tcl \
+                                               $(TOOLS_DIR)/metal_eco_route.tcl) $(QUAD_LEFS) $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef
+	rm -rf $(METAL_CHANGE_ASIDE) && mkdir -p $(METAL_CHANGE_ASIDE)
+	METAL_ECO_WAYS=flow/esraj_epd/rehearsal.ways METAL_ECO_WAY=aside METAL_ECO_HELD=flow/esraj_epd/eco131.held \
+	METAL_ECO_LIBS="$(METAL_CHANGE_ASIDE_LIBS)" METAL_ECO_MOVED=$(METAL_CHANGE_ASIDE)/moved.txt \
+	METAL_ECO_LEFS="$(METAL_CHANGE_TOP_LEFS)" METAL_ECO_DEF=$(TOP_FINAL)/esraj_epd.def METAL_ECO_EDITS=flow/esraj_epd/rehearsal.edits \
+	METAL_ECO_ROUTE_TCL=$(TOOLS_DIR)/metal_eco_route.tcl METAL_ECO_NETS=$(METAL_CHANGE_ASIDE)/nets.txt \
+	METAL_ECO_ROUTED_DEF=$(METAL_CHANGE_ASIDE)/routed.def METAL_ECO_FAULTS=$(METAL_CHANGE_ASIDE)/start_faults.txt \
+	METAL_ECO_DRC=$(METAL_CHANGE_ASIDE)/start_drc.rpt \
+	  $(call layout_script,flow/metal_eco.tcl,$(METAL_CHANGE_ASIDE)/route.log)
+	grep -E 'FLW-14(28|43|49|5[0-2])' $(METAL_CHANGE_ASIDE)/route.log
+	$(PYTHON) scripts/splice_nets.py splice --original $(TOP_FINAL)/esraj_epd.def --routed $(METAL_CHANGE_ASIDE)/routed.def \
+	  --nets $(METAL_CHANGE_ASIDE)/nets.txt --out $@.tmp
+	METAL_ECO_CHECK=1 METAL_ECO_LEFS="$(METAL_CHANGE_TOP_LEFS)" METAL_ECO_DEF=$@.tmp \
+	METAL_ECO_FAULTS=$(METAL_CHANGE_ASIDE)/start_faults.txt METAL_ECO_DRC=$(METAL_CHANGE_ASIDE)/patched_drc.rpt \
+	  $(call layout_script,flow/metal_eco.tcl,$(METAL_CHANGE_ASIDE)/patched_check.log)
+	grep 'FLW-1414' $(METAL_CHANGE_ASIDE)/patched_check.log
+	mv $@.tmp $@
+$(METAL_CHANGE_ASIDE)/counted: $(METAL_CHANGE_ASIDE)/esraj_epd_patched.def scripts/eco_count.py
+	signoff run signoff/esraj_epd_13_metal.toml --only frozen -D top=$(TOP) -D quad=$(QUAD) -D quad_views=$(QUAD_ABSTRACT) \
+	  -D metal=$(METAL_CHANGE_ASIDE) --out $(BUILD)/signoff/esraj_epd_13_metal_aside
+	$(PYTHON) scripts/eco_count.py --report $(BUILD)/signoff/esraj_epd_13_metal_aside/report.json \
+	  --nets $(METAL_CHANGE_ASIDE)/nets.txt --moved $(METAL_CHANGE_ASIDE)/moved.txt
+	grep -v -x -F -f $(METAL_CHANGE_ASIDE)/moved.txt $(METAL_CHANGE_ASIDE)/nets.txt > $(METAL_CHANGE_ASIDE)/nets_less_moved.txt
+	: > $(METAL_CHANGE_ASIDE)/none_moved.txt
+	scripts/expect_failure.sh eco-count $(METAL_CHANGE_ASIDE)/count_selftest.log \
+	  $(PYTHON) scripts/eco_count.py --report $(BUILD)/signoff/esraj_epd_13_metal_aside/report.json \
+	  --nets $(METAL_CHANGE_ASIDE)/nets_less_moved.txt --moved $(METAL_CHANGE_ASIDE)/none_moved.txt
+	touch $@
 else
-metal-change metal-change-quad metal-change-top:
+metal-change metal-change-quad metal-change-top metal-change-aside:
 	@echo "$@ rehearses on release 1.3's routed levels: make RELEASE=1.3 $@"; exit 1
 endif

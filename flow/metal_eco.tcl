@@ -390,34 +390,277 @@ dict for {name vias} $seeds {
 # TOUCHED NETS
 set touched [lsort -unique [concat [dict keys $losers] [dict keys $gainers]]]
 
-# NETS MOVED ASIDE
-# METAL_ECO_FREE names nets of the start, beside the change, that an earlier
-# route of it found in its way. They are not held, so the router may move them
-# aside, and they are written with the touched nets.
-set moved_aside {}
-if { [info exists ::env(METAL_ECO_FREE)] && [file exists $::env(METAL_ECO_FREE)] } {
-  set free [open $::env(METAL_ECO_FREE)]
-  foreach name [split [string trim [read $free]]] {
-    if { $name == "" || [lsearch -exact $touched $name] >= 0 } {
+# Shapes of a net's wire as LAYER-OR-VIA XMIN YMIN XMAX YMAX
+proc net_shapes {net} {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return {}
+  }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set list {}
+  $shapes begin $wire
+  while { [$shapes next $shape] } {
+    if { [$shape isVia] } {
+      set via [$shape getTechVia]
+      set name [expr { $via == "NULL" ? [[$shape getVia] getName] : [$via getName] }]
+      set bottom [expr { $via == "NULL" ? [[[$shape getVia] getBottomLayer] getName] : [[$via getBottomLayer] getName] }]
+      lappend list [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $bottom]
+    } else {
+      lappend list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] {}]
+    }
+  }
+  return [lsort -unique $list]
+}
+
+proc wire_length {elements} {
+  set length 0
+  foreach element $elements {
+    lassign $element kind layer first second
+    if { $kind == "segment" } {
+      incr length [expr { abs([lindex $second 0] - [lindex $first 0]) + abs([lindex $second 1] - [lindex $first 1]) }]
+    }
+  }
+  return $length
+}
+
+# WAYS AND WINDOWS
+# With METAL_ECO_WAYS and METAL_ECO_WAY, the signal nets of the start with
+# wire in the way's window are not held, so the router may move them aside
+# there. Clock and supply nets, nets into a clock pin or a partition, and the
+# held thin-path nets of METAL_ECO_HELD stay held. Their count is the way's
+# ceiling, which the ways file must give as counted here. METAL_ECO_PLAN
+# prints the count of every way and stops.
+set movable {}
+set strips {}
+if { [info exists ::env(METAL_ECO_WAYS)] } {
+  source [file join [file dirname [info script]] eco_ways.tcl]
+  foreach lib $::env(METAL_ECO_LIBS) {
+    read_liberty $lib
+  }
+  set ways [read_ways $::env(METAL_ECO_WAYS)]
+  set held_thin {}
+  set no_shorter {}
+  set margins {}
+  set file [open $::env(METAL_ECO_HELD)]
+  foreach line [split [read $file] \n] {
+    set words [regsub {#.*} $line {}]
+    switch -- [lindex $words 0] {
+      "" {}
+      margin { dict set margins [lindex $words 1] [lindex $words 2] }
+      held { dict set held_thin [lindex $words 1] [lrange $words 2 end] }
+      short { dict set no_shorter [lindex $words 1] 1 }
+      default { utl::error FLW 1441 "$::env(METAL_ECO_HELD): not understood: $line" }
+    }
+  }
+  close $file
+  if { ![dict exists $margins floor] || ![dict exists $margins thin_hold] } {
+    utl::error FLW 1442 "$::env(METAL_ECO_HELD) gives no floor or thin-hold bound."
+  }
+
+  # Why a net of the start may not move, as {KIND TEXT}, or {} where it may
+  proc refusal {net} {
+    upvar touched touched held_thin held_thin
+    if { [lsearch -exact $touched [$net getName]] >= 0 } {
+      return {change "is a net of the change"}
+    } elseif { [$net isSpecial] } {
+      return {clock "is a special net"}
+    } elseif { [clock_net $net] } {
+      return {clock "is a clock or supply net or drives a clock pin"}
+    } elseif { [partition_net $net] } {
+      return {partition "reaches a partition pin"}
+    } elseif { [dict exists $held_thin [$net getName]] } {
+      return [list thin "is on a thin path ([dict get $held_thin [$net getName]])"]
+    }
+    return {}
+  }
+
+  dict for {way entry} [dict get $ways ways] {
+    if { ![info exists ::env(METAL_ECO_PLAN)] && $way != $::env(METAL_ECO_WAY) } {
       continue
     }
-    if { [$block findNet $name] == "NULL" } {
-      utl::error FLW 1433 "No net $name to move aside."
+    set boxes [way_boxes $ways $way]
+    set counts [dict create window 0 change 0 clock 0 partition 0 thin 0]
+    set way_nets {}
+    foreach net [$block getNets] {
+      if { ![net_in_boxes $net $boxes] } {
+        continue
+      }
+      dict incr counts window
+      set reason [refusal $net]
+      if { $reason == {} } {
+        lappend way_nets [$net getName]
+      } else {
+        dict incr counts [lindex $reason 0]
+      }
     }
-    lappend moved_aside $name
+    utl::info FLW 1443 "Way $way: [dict get $counts window] nets with wire in the window, of which\
+      [dict get $counts change] of the change, [dict get $counts clock] clock or supply,\
+      [dict get $counts partition] into a partition and [dict get $counts thin] on thin paths;\
+      ceiling [llength $way_nets]."
+    if { ![info exists ::env(METAL_ECO_PLAN)] } {
+      if { [dict get $entry ceiling] != [llength $way_nets] } {
+        utl::error FLW 1444 "$::env(METAL_ECO_WAYS) gives way $way a ceiling of [dict get $entry ceiling],\
+          the start [llength $way_nets]."
+      }
+      set movable $way_nets
+      set window $boxes
+      set forced [dict get $entry moves]
+    }
   }
-  close $free
-  set touched [lsort -unique [concat $touched $moved_aside]]
-  utl::info FLW 1434 "[llength $moved_aside] nets of the start may move aside: [join $moved_aside { }]"
+  if { [info exists ::env(METAL_ECO_PLAN)] } {
+    exit
+  }
+  if { ![info exists window] } {
+    utl::error FLW 1445 "$::env(METAL_ECO_WAYS) has no way $::env(METAL_ECO_WAY)."
+  }
+
+  set start_shapes {}
+  set start_elements {}
+  foreach name $movable {
+    set net [$block findNet $name]
+    dict set start_shapes $name [net_shapes $net]
+    dict set start_elements $name [wire_elements $net]
+  }
+
+  # Rehearsals name a net that must move: it keeps its Metal1 and Via1 and
+  # loses the rest of its wire, the middle half of each old segment longer
+  # than a micron is blocked in this session, and the router routes it again
+  # from its Via1s another way.
+  foreach entry $forced {
+    set net [$block findNet [lindex $entry 0]]
+    if { $net == "NULL" } {
+      utl::error FLW 1446 "No net [lindex $entry 0] to move aside."
+    }
+    set reason [refusal $net]
+    if { $reason != {} } {
+      utl::error FLW 1447 "[$net getName] may not move: it [lindex $reason 1]."
+    }
+    if { [lsearch -exact $movable [$net getName]] < 0 } {
+      utl::error FLW 1448 "[$net getName] has no wire in way $::env(METAL_ECO_WAY)'s window."
+    }
+    set kept {}
+    foreach element [wire_elements $net] {
+      lassign $element kind first
+      if { ($kind == "via" && [[$first getBottomLayer] getName] == "Metal1")
+           || ($kind != "via" && [$first getName] == "Metal1") } {
+        lappend kept $element
+      }
+    }
+    foreach element [wire_elements $net] {
+      lassign $element kind layer first second
+      if { $kind != "segment" || [$layer getName] == "Metal1" } {
+        continue
+      }
+      lassign $first x1 y1
+      lassign $second x2 y2
+      if { abs($x2 - $x1) + abs($y2 - $y1) <= [[$block getTech] getDbUnitsPerMicron] } {
+        continue
+      }
+      set half [expr { [$layer getWidth] / 2 }]
+      set quarter_x [expr { abs($x2 - $x1) / 4 }]
+      set quarter_y [expr { abs($y2 - $y1) / 4 }]
+      odb::dbObstruction_create $block $layer [expr { min($x1, $x2) + $quarter_x - $half }] \
+        [expr { min($y1, $y2) + $quarter_y - $half }] [expr { max($x1, $x2) - $quarter_x + $half }] \
+        [expr { max($y1, $y2) - $quarter_y + $half }]
+    }
+    write_elements $net $kept
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    utl::info FLW 1449 "[$net getName] must move aside: [llength $kept] Metal1 and Via1 elements kept."
+  }
+
+  # A held thin-path wire in the window keeps the track on each side free of
+  # new wire, where the start leaves it free.
+  set tech [$block getTech]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  dict for {name reason} $held_thin {
+    set net [$block findNet $name]
+    if { $net == "NULL" || ![net_in_boxes $net $window] } {
+      continue
+    }
+    foreach element [wire_elements $net] {
+      lassign $element kind layer first second
+      if { $kind != "segment" || [$layer getRoutingLevel] < [[$tech findLayer Metal2] getRoutingLevel] } {
+        continue
+      }
+      set grid [$block findTrackGrid $layer]
+      set horizontal [expr { [lindex $first 1] == [lindex $second 1] }]
+      set pitch [lindex [expr { $horizontal ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0] }] 2]
+      set half [expr { [$layer getWidth] / 2 }]
+      foreach side {-1 1} {
+        if { $horizontal } {
+          set y [expr { [lindex $first 1] + $side * $pitch }]
+          set strip [list [expr { min([lindex $first 0], [lindex $second 0]) }] [expr { $y - $half }] \
+                          [expr { max([lindex $first 0], [lindex $second 0]) }] [expr { $y + $half }]]
+        } else {
+          set x [expr { [lindex $first 0] + $side * $pitch }]
+          set strip [list [expr { $x - $half }] [expr { min([lindex $first 1], [lindex $second 1]) }] \
+                          [expr { $x + $half }] [expr { max([lindex $first 1], [lindex $second 1]) }]]
+        }
+        foreach box $window {
+          lassign $box bx1 by1 bx2 by2
+          lassign $strip sx1 sy1 sx2 sy2
+          set clip [list [expr { max($sx1, $bx1) }] [expr { max($sy1, $by1) }] [expr { min($sx2, $bx2) }] \
+                         [expr { min($sy2, $by2) }]]
+          if { [lindex $clip 0] >= [lindex $clip 2] || [lindex $clip 1] >= [lindex $clip 3] } {
+            continue
+          }
+          # Spans that movable wire of the start takes stay open to it
+          set spans [list [expr { $horizontal ? [list [lindex $clip 0] [lindex $clip 2]] \
+                                              : [list [lindex $clip 1] [lindex $clip 3]] }]]
+          foreach other $movable {
+            set wire [[$block findNet $other] getWire]
+            if { $wire == "NULL" } {
+              continue
+            }
+            $shapes begin $wire
+            while { [$shapes next $shape] } {
+              if { [$shape isVia] || [$shape getTechLayer] != $layer
+                   || ![overlaps [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [list $clip]] } {
+                continue
+              }
+              set low [expr { $horizontal ? [$shape xMin] : [$shape yMin] }]
+              set high [expr { $horizontal ? [$shape xMax] : [$shape yMax] }]
+              set cut {}
+              foreach span $spans {
+                lassign $span a b
+                if { $high <= $a || $low >= $b } {
+                  lappend cut $span
+                  continue
+                }
+                if { $low > $a } { lappend cut [list $a $low] }
+                if { $high < $b } { lappend cut [list $high $b] }
+              }
+              set spans $cut
+            }
+          }
+          foreach span $spans {
+            lassign $span a b
+            set rect [expr { $horizontal ? [list $a [lindex $clip 1] $b [lindex $clip 3]] \
+                                         : [list [lindex $clip 0] $a [lindex $clip 2] $b] }]
+            odb::dbObstruction_create $block $layer {*}$rect
+            lappend strips [list $layer {*}$rect]
+          }
+        }
+      }
+    }
+  }
+  utl::info FLW 1450 "Way $::env(METAL_ECO_WAY): [llength $movable] nets may move aside,\
+    [llength $strips] free tracks kept beside held thin-path wire."
 }
 set nets {}
-foreach name $touched {
+foreach name [concat $touched $movable] {
   lappend nets [$block findNet $name]
 }
 
 set before {}
+set before_shapes {}
 foreach net $nets {
   dict set before [$net getName] [wire_elements $net]
+  dict set before_shapes [$net getName] [net_shapes $net]
 }
 
 # HELD NETS
@@ -427,8 +670,12 @@ foreach net $nets {
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set held 0
+set routed_names {}
+foreach net $nets {
+  dict set routed_names [$net getName] 1
+}
 foreach net [$block getNets] {
-  if { [$net isSpecial] || [lsearch -exact $touched [$net getName]] >= 0 } {
+  if { [$net isSpecial] || [dict exists $routed_names [$net getName]] } {
     continue
   }
   $net setSpecial
@@ -515,7 +762,7 @@ foreach block_text [lrange [split [string map [list "violation type:" \x01] $tex
   set others {}
   foreach entry [regexp -all -inline {net:\S+} $block_text] {
     set name [string map {\\ {}} [string range $entry 4 end]]
-    if { [lsearch -exact $touched $name] >= 0 } {
+    if { [dict exists $routed_names $name] } {
       lappend violating $name
     } else {
       lappend others $name
@@ -534,6 +781,132 @@ if { $left > 0 && [info exists ::env(METAL_ECO_BLOCKERS)] } {
   utl::info FLW 1435 "Held nets in the way: [join $blockers { }]"
 }
 
+# NETS MOVED ASIDE
+# A movable net that the route left as it was gets its start's wire back and
+# is not written. One that moved must keep its Metal1 and Via1, change only
+# inside the window, keep its length within the detour, and not get shorter
+# where its hold is thin. No new wire of the change or of a moved net may lie
+# on a kept free track.
+proc rect_minus {rect boxes} {
+  set pieces [list $rect]
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    set next {}
+    foreach piece $pieces {
+      lassign $piece x1 y1 x2 y2
+      if { $x2 <= $bx1 || $x1 >= $bx2 || $y2 <= $by1 || $y1 >= $by2 } {
+        lappend next $piece
+        continue
+      }
+      if { $x1 < $bx1 } { lappend next [list $x1 $y1 $bx1 $y2] }
+      if { $x2 > $bx2 } { lappend next [list $bx2 $y1 $x2 $y2] }
+      if { $y1 < $by1 } { lappend next [list [expr { max($x1, $bx1) }] $y1 [expr { min($x2, $bx2) }] $by1] }
+      if { $y2 > $by2 } { lappend next [list [expr { max($x1, $bx1) }] $by2 [expr { min($x2, $bx2) }] $y2] }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
+
+# Shapes of FROM not in OTHERS whose part outside the window OTHERS of the
+# same layer do not cover
+proc changed_outside {from others window} {
+  set faults {}
+  foreach shape $from {
+    if { $shape in $others } {
+      continue
+    }
+    lassign $shape layer x1 y1 x2 y2 bottom
+    set same {}
+    foreach other $others {
+      if { [lindex $other 0] == $layer } {
+        lappend same [lrange $other 1 4]
+      }
+    }
+    if { $bottom != {} } {
+      set same {}
+    }
+    foreach piece [rect_minus [list $x1 $y1 $x2 $y2] $window] {
+      if { [rect_minus $piece $same] != {} } {
+        lappend faults $shape
+        break
+      }
+    }
+  }
+  return $faults
+}
+
+set moved {}
+set move_faults {}
+if { $movable != {} } {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set detour [expr { round([dict get $ways detour] * $dbu) }]
+  foreach name $movable {
+    set net [$block findNet $name]
+    set after [net_shapes $net]
+    set was [dict get $start_shapes $name]
+    if { $after == $was } {
+      write_elements $net [dict get $start_elements $name]
+      continue
+    }
+    lappend moved $name
+    set base_start {}
+    set base_after {}
+    foreach {list base} [list $was base_start $after base_after] {
+      foreach shape $list {
+        if { [lindex $shape 0] == "Metal1" || [lindex $shape 5] == "Metal1" } {
+          lappend $base $shape
+        }
+      }
+    }
+    if { $base_start != $base_after } {
+      lappend move_faults "$name changes its Metal1 or Via1"
+    }
+    set outside [concat [changed_outside $after $was $window] [changed_outside $was $after $window]]
+    if { $outside != {} } {
+      lappend move_faults "$name changes outside the window: [lindex $outside 0]"
+    }
+    set length_start [wire_length [dict get $start_elements $name]]
+    set length_after [wire_length [wire_elements $net]]
+    if { $length_after - $length_start > $detour } {
+      lappend move_faults "$name grows by more than the detour"
+    } elseif { $length_start - $length_after > $detour } {
+      lappend move_faults "$name gets shorter by more than the detour"
+    } elseif { $length_after < $length_start && [dict exists $no_shorter $name] } {
+      lappend move_faults "$name gets shorter on a path whose hold is thin"
+    }
+    utl::info FLW 1451 "$name moved aside: [format %.2f [expr { $length_start / double($dbu) }]] um of wire before,\
+      [format %.2f [expr { $length_after / double($dbu) }]] um after."
+  }
+  foreach net $nets {
+    if { [lsearch -exact $movable [$net getName]] >= 0 && [lsearch -exact $moved [$net getName]] < 0 } {
+      continue
+    }
+    set was [expr { [dict exists $start_shapes [$net getName]] ? [dict get $start_shapes [$net getName]]
+                                                               : [dict get $before_shapes [$net getName]] }]
+    foreach shape [net_shapes $net] {
+      if { [lindex $shape 5] != {} || $shape in $was } {
+        continue
+      }
+      foreach strip $strips {
+        if { [[lindex $strip 0] getName] == [lindex $shape 0]
+             && [overlaps {*}[lrange $shape 1 4] [list [lrange $strip 1 4]]] } {
+          lappend move_faults "[$net getName] has new wire on a free track beside a held thin-path net"
+          break
+        }
+      }
+    }
+  }
+}
+utl::info FLW 1452 "The change's [llength $touched] nets and [llength $moved] nets moved aside are written,\
+  [expr { [llength $touched] + [llength $moved] }] in all; [expr { [llength $movable] - [llength $moved] }]\
+  movable nets were left as they were."
+if { [info exists ::env(METAL_ECO_MOVED)] } {
+  set out [open $::env(METAL_ECO_MOVED) w]
+  puts -nonewline $out [join [concat $moved {}] \n]
+  close $out
+}
+
 # WRITE THE TOUCHED NETS
 # The held nets lose their copies first, because the DEF writer takes no
 # special wire that is a patch narrower than its layer's width.
@@ -547,7 +920,9 @@ foreach net [$block getNets] {
 # New wire by layer; none may lie outside Metal2 to Metal5, nor a via outside Via1 to Via4
 set metal2 [[[$block getTech] findLayer Metal2] getRoutingLevel]
 set metal5 [[[$block getTech] findLayer Metal5] getRoutingLevel]
-foreach net $nets {
+set written [concat $touched $moved]
+foreach name $written {
+  set net [$block findNet $name]
   set lengths {}
   set cuts {}
   foreach element [wire_elements $net] {
@@ -581,8 +956,14 @@ foreach net $nets {
 }
 
 set out [open $::env(METAL_ECO_NETS) w]
-puts $out [join $touched \n]
+puts $out [join $written \n]
 close $out
 write_def $::env(METAL_ECO_ROUTED_DEF)
+foreach fault $move_faults {
+  utl::warn FLW 1453 $fault
+}
+if { $move_faults != {} } {
+  utl::error FLW 1454 "[llength $move_faults] faults of the nets moved aside."
+}
 utl::info FLW 1424 "[llength $touched] touched nets ([dict size $created] made, [dict size $losers] lost a pin,\
   [dict size $gainers] gained one) routed in [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]] s."

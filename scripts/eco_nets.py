@@ -50,6 +50,51 @@ def read_nets(path):
     return nets, pin_net
 
 
+def read_ceilings(path):
+    """Ceiling of each way of a ways file."""
+    ceilings, way = {}, None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#")[0].split()
+            if words and words[0] == "way":
+                way = words[1]
+            elif words and words[0] == "ceiling":
+                if way is None or way in ceilings:
+                    fail(f"{path}:{number}: a ceiling outside a way, or a second one")
+                ceilings[way] = int(words[1])
+    if not ceilings:
+        fail(f"{path} gives no ceiling")
+    return ceilings
+
+
+def spec_ceilings(path):
+    """Ceiling of each way in the specification's list-table whose last column is the ceiling."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    rows, row, in_table = [], None, False
+    for line in lines:
+        if line.startswith(".. list-table::"):
+            in_table, rows, row = True, [], None
+            continue
+        if not in_table:
+            continue
+        if line.startswith("   * - "):
+            row = [line[7:].strip()]
+            rows.append(row)
+        elif line.startswith("     - ") and row is not None:
+            row.append(line[7:].strip())
+        elif line.strip() and not line.startswith("   "):
+            if rows and rows[0][-1] == "ceiling":
+                break
+            in_table = False
+    if not rows or rows[0][-1] != "ceiling":
+        fail(f"{path} has no table of ways whose last column is the ceiling")
+    try:
+        return {row[0]: int(row[-1].replace(",", "")) for row in rows[1:]}
+    except ValueError:
+        fail(f"{path}: a ceiling in the table of ways is no number")
+
+
 def cluster_of(names):
     found = sorted({CLUSTER.match(name).group(1) for name in names if CLUSTER.match(name)})
     return " ".join(found) if found else "logic"
@@ -63,6 +108,8 @@ def main():
     parser.add_argument("--moved-aside", help="nets of the start that the route was let move aside, listed apart")
     parser.add_argument("--config", help="sign-off configuration whose [frozen] except list and nets_rerouted goal "
                                          "must be the plan's")
+    parser.add_argument("--ways", help="ways file whose ceilings, with the change's nets, bound the goal's maximum")
+    parser.add_argument("--spec", help="specification whose table of ways must give the ways file's ceilings")
     args = parser.parse_args()
 
     nets, pin_net = read_nets(args.start)
@@ -127,11 +174,19 @@ def main():
             fail(f"{args.config} lists under [frozen] except {len(listed)} nets, the plan makes or empties "
                  f"{len(expected)}: not listed {sorted(set(expected) - set(listed))[:5]}, "
                  f"not the plan's {sorted(set(listed) - set(expected))[:5]}")
+        ceiling = 0
+        if args.ways:
+            ceilings = read_ceilings(args.ways)
+            if args.spec:
+                stated = spec_ceilings(args.spec)
+                if stated != ceilings:
+                    fail(f"{args.spec} gives the ceilings {stated}, {args.ways} {ceilings}")
+            ceiling = max(ceilings.values())
         goals = [goal for goal in config.get("goal", []) if goal.get("figure") == "nets_rerouted"]
-        if len(goals) != 1 or goals[0].get("max") != len(rows) or goals[0].get("min") != len(rows):
-            fail(f"{args.config} must bound nets_rerouted to exactly {len(rows)} (min and max)")
+        if len(goals) != 1 or goals[0].get("min") != len(rows) or goals[0].get("max") != len(rows) + ceiling:
+            fail(f"{args.config} must bound nets_rerouted to at least {len(rows)} and at most {len(rows) + ceiling}")
         print(f"eco_nets: {args.config} lists the plan's {len(expected)} nets under except and bounds "
-              f"nets_rerouted to {len(rows)}")
+              f"nets_rerouted to {len(rows)} to {len(rows) + ceiling}")
 
     if args.routed:
         with open(args.routed) as handle:

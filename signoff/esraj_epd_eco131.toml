@@ -54,10 +54,12 @@ reason = "nets of the change: each net made from a spare output lands a new Via1
 
 # ECO SIZE
 # Set from the edits and release 1.3's DEF before the change is routed
-# (Esraj-EPD specification, Release 1.3.1; make RELEASE=1.3 eco131-plan, which
-# also holds the except list above to the plan): no cell is added, removed,
-# resized or moved, and the nets rerouted are exactly those that the change
-# makes, connects, cuts back or empties.
+# (Esraj-EPD specification, Release 1.3.1, Plan of the route; make RELEASE=1.3
+# eco131-plan, which also holds the except list above to the plan): no cell
+# is added, removed, resized or moved. The nets rerouted are the 43 that the
+# change makes, connects, cuts back or empties, and the start nets that the
+# route moves aside, at most the largest way's ceiling of 1,592 unheld nets
+# with wire in its window.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -77,7 +79,7 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 min = 43
-max = 43
+max = 1635
 
 # MODES
 [[mode]]
