@@ -1186,10 +1186,8 @@ Read data bit 0 loses the ID's term by moving that input of its read value gate 
 wide_band's net runs about 1,800 um from the register block to the LMS engine. The record memory lies between them,
 and the engine's compare and copy sit in the channel south of it, which the start fills: at every cut across that
 channel 90 to 96% of the Metal3 and Metal5 tracks carry start nets. With every other net held, the router found no
-way into the channel. Round the memory's west end it left four to six violations at the channel's mouth, round its
-east end three to six beside the partitions' pins, and from vclk_17 north of the memory straight down to vclk_21 one,
-a short to VSS where the last leg crosses the memory's south grid strap on Metal5. That last route is the one built,
-and its short is open (*Release 1.3.1*, below).
+way into the channel (record K1 to K3), so the route may move start nets aside under the rules of *Plan of the
+route* below.
 
 Timing on release 1.3's routed top, from its final database with sign-off's functional constraints (setup at the slow
 corner, hold at the fast one), and the detour that the plan adds, at 0.3 ns for each 100 um of reach and 0.1 ns for
@@ -1237,7 +1235,7 @@ used error (frame cycle 0), away from release 1.2's multiplier datapath (+0.084 
 
 The change may touch Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5, and keeps every cell and everything
 below Via1 and above Metal5. Its goals, derived from the edits and release 1.3's DEF before they are routed
-(``scripts/eco_nets.py``), are no cell added, removed, resized or moved, and 43 nets rerouted:
+(``scripts/eco_nets.py``), are no cell added, removed, resized or moved, and the 43 nets of the change rerouted:
 
 .. list-table::
    :header-rows: 1
@@ -1263,15 +1261,116 @@ below Via1 and above Metal5. Its goals, derived from the edits and release 1.3's
 RESET_B, which the change takes to the aclk reset (Z3). The emptied tie net loses its wire and the Via1 on the tie
 cell. The tie cell stays, with its output open, as every spare gate's output is. Its wire cannot stay as a stub, and
 its removal changes Metal1 under the frozen check, so the net is listed under ``except`` with that reason. Each net
-made from a spare output lands a new Via1 on an open output pin and is listed the same way. The ECO stage prints its
-touched nets, and the build fails unless they are exactly the plan's.
+made from a spare output lands a new Via1 on an open output pin and is listed the same way. The ECO stage prints the
+change's nets, and the build fails unless they are exactly the plan's. Start nets that the route moves aside count as
+rerouted too, as the frozen check counts them (*Plan of the route*).
 
-State of the change
--------------------
+Plan of the route
+-----------------
 
-The function, the loop figures, the RTL patch, the bench and the proof of the edited netlist are complete. The route
-is not: with every other net held, every route of wide_band into the LMS engine left at least one violation, the best
-a short to VSS where its last leg crosses the record memory's south grid strap (record K1 to K3). Release 1.3.1 is
-therefore not laid out or signed off, and release 1.3 stays the delivered release. Closing it needs either a base with
-room in the channel south of the record memory, or a change that may move start nets aside, whose count the goal
-above does not allow.
+What the cut base masks fix is every cell, its place and orientation, and every layer below Via1. A start signal net
+that moves aside on Via2 to Metal5 therefore remakes no mask beyond those that the change already remakes (Metal1 to
+Metal5 and their vias, record K3). It does change the net's timing, which the sign-off run judges in full. The route
+of the change may therefore move start nets aside, under these rules:
+
+* Only signal nets move. Every net of the clock trees, every net into a clock pin (as liberty marks it), the supplies
+  and every net into a partition pin stay held. No antenna figures stand behind a partition's pins at the top, so a
+  moved wire into one could not be judged.
+* A moved net keeps every Metal1 shape and every Via1 of its pins, so Metal1 still changes only under the change's own
+  Via1s.
+* A moved net may change only inside the window of the way that is tried, and may grow or shrink by at most the
+  detour (100 um below). A net whose hold is thin may not get shorter.
+* A net whose slack cannot pay for the detour stays held (the margin below), and a held thin-path wire keeps the
+  track on each side free of new wire inside the window, wherever the start leaves that track free.
+* A movable net that the route leaves as it was keeps its start's wire and is not written. The change's 43 nets and
+  the nets that moved are printed apart, and the frozen check's ``nets_rerouted`` must equal their sum.
+
+The ECO stage (``flow/metal_eco.tcl``) refuses a net that breaks the first rule and stops on every breach of the
+next three. ``make RELEASE=1.3 metal-change-aside`` shows the count of the last rule on the function-neutral
+rehearsal, with one net made to move aside.
+
+**Margin.** A moved net in the channel crosses at most its 60 um height and back with the jogs that the tracks need,
+so the detour is 100 um. Its cost is found net by net on release 1.3's routed top, extracted, at each corner and in
+both modes: the detour's wire capacitance (the estimate of 0.198 pF/mm at the slow corner and 0.156 pF/mm at the
+fast one, times 1.46, since record K3 found this channel's wire 40 to 46% above its estimate) is added to the net,
+and the change of its driver's slack is the cost. The same change at the hold side is what a net as much shorter
+would lose. Over the 2,419 nets with wire in the windows the cost is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup cost, median
+     - setup cost, largest
+     - hold loss, median
+     - hold loss, largest
+   * - slow
+     - 0.21 ns
+     - 0.70 ns
+     - 0.19 ns
+     - 0.52 ns
+   * - fast
+     - 0.07 ns
+     - 0.22 ns
+     - 0.06 ns
+     - 0.16 ns
+
+A net stays held where, at either corner and in either mode, its slack less its own cost is below 0.05 ns, the
+floor for coupling and for the lumped load's error. A net whose hold slack is below 0.15 ns may move but not get
+shorter. That holds 143 nets (116 for setup at the slow corner, 24 for hold at the fast corner and 3 for hold at the
+slow one), and 45 may not get shorter. Among the held nets are the top's part of the partitions' history path into
+``u_record/hold_data_q`` (``_04587_``, ``net2070``, ``net3169``, +0.040 ns) and release 1.2's LMS datapath
+(``_03421_``, ``_03426_``, ``_06924_``, ``_06926_`` and others, +0.084 ns). ``net4347`` is held as well: its port
+path reads -0.569 ns of hold under the stage's own constraints, which time ports without sign-off's port budgets.
+The history path's wire into the record itself runs into the partitions' pins and is held by the first rule. The
+list, with the reason for each net, is ``flow/esraj_epd/eco131.held``, made by ``make RELEASE=1.3 eco131-held``,
+which fails unless the list made from release 1.3 equals the committed one.
+
+**Ways.** Each way is a window in which unheld signal nets may move, and its ceiling is the number of those nets in
+the start with the change's edits made (``make RELEASE=1.3 eco131-ways``). A way added after a run takes its reason
+from that run's markers and is written here, with its window and ceiling, before its own run.
+
+.. list-table:: Ways into the channel south of the record memory
+   :header-rows: 1
+
+   * - way
+     - window (um)
+     - nets with wire in it
+     - of the change
+     - clock or supply
+     - into a partition
+     - on thin paths
+     - ceiling
+   * - east
+     - x 1790 to 2016.58, y 1814.4 to 1874.88 (the channel's east part, from the cluster vclk_21 to the mouth), and
+       x 2016.58 to 2070, y 1814.4 to 1910 (the mouth, with cluster vclk_01)
+     - 887
+     - 12
+     - 25
+     - 95
+     - 18
+     - 737
+   * - west
+     - x 1180 to 1232.1, y 1814.4 to 1910 (the west mouth), and x 1232.1 to 1840, y 1814.4 to 1874.88 (the channel
+       from its west end to the cluster vclk_21)
+     - 1,954
+     - 12
+     - 43
+     - 183
+     - 124
+     - 1,592
+
+The east way is tried first. wide_band's last leg runs from the spare buffer of vclk_17, north of the memory, about
+200 um east, 150 um down past the memory's east end and 190 um west along the channel to vclk_21, about 540 um in all.
+The first round's routes round the east end left three to six violations beside the partitions' pins at the
+channel's south edge and in the cluster vclk_01, all inside this window. The west way is three times as long and
+crosses the whole channel, so it is the fallback.
+
+The goal of ``nets_rerouted`` is at least 43, the change's own nets, and at most 43 plus the largest ceiling,
+1,635. ``make RELEASE=1.3 eco131-plan`` fails unless the configuration's goal is that, from the ways file, and this
+table gives the ways file's ceilings.
+
+**Attempts.** An attempt is one way with its window, and each attempt changes what the last one's violations call
+for. Sweeping router seeds or settings is not an attempt, and no attempt leaves the whole top unheld. If three
+well-founded attempts leave a violation, the route stays open with its best figure, and release 1.3 stays the
+delivered release.
