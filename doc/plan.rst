@@ -1275,13 +1275,17 @@ of the change may therefore move start nets aside, under these rules:
 
 * Only signal nets move. Every net of the clock trees, every net into a clock pin (as liberty marks it), the supplies
   and every net into a partition pin stay held. No antenna figures stand behind a partition's pins at the top, so a
-  moved wire into one could not be judged.
+  moved wire into one could not be judged. Nets into the record memory's pins stay held too, since the first route
+  could not move them clear of the memory's pin row.
+* Only a net whose wire above Metal1 lies wholly inside the way's window may move, so that a move changes nothing
+  outside it.
 * A moved net keeps every Metal1 shape and every Via1 of its pins, so Metal1 still changes only under the change's own
   Via1s.
 * A moved net may change only inside the window of the way that is tried, and may grow or shrink by at most the
   detour (100 um below). A net whose hold is thin may not get shorter.
 * A net whose slack cannot pay for the detour stays held (the margin below), and a held thin-path wire keeps the
-  track on each side free of new wire inside the window, wherever the start leaves that track free.
+  track on each side free of new wire inside the window, wherever the start leaves that track free by its layer's
+  spacing.
 * A movable net that the route leaves as it was keeps its start's wire and is not written. The change's 43 nets and
   the nets that moved are printed apart, and the frozen check's ``nets_rerouted`` must equal their sum.
 
@@ -1334,12 +1338,13 @@ from that run's markers and is written here, with its window and ceiling, before
    :header-rows: 1
 
    * - way
-     - window (um)
+     - window (um), and what the session blocks
      - nets with wire in it
      - of the change
      - clock or supply
-     - into a partition
+     - into a partition or memory
      - on thin paths
+     - with wire beyond it
      - ceiling
    * - east
      - x 1790 to 2016.58, y 1814.4 to 1874.88 (the channel's east part, from the cluster vclk_21 to the mouth), and
@@ -1347,18 +1352,29 @@ from that run's markers and is written here, with its window and ceiling, before
      - 887
      - 12
      - 25
-     - 95
-     - 18
-     - 737
+     - 188
+     - 11
+     - 323
+     - 328
+   * - east-round
+     - the east window, with Metal5 blocked over the record memory (x 1232.1 to 2016.58, y 1874.88 to 1993.66)
+     - 887
+     - 12
+     - 25
+     - 188
+     - 11
+     - 323
+     - 328
    * - west
      - x 1180 to 1232.1, y 1814.4 to 1910 (the west mouth), and x 1232.1 to 1840, y 1814.4 to 1874.88 (the channel
        from its west end to the cluster vclk_21)
      - 1,954
      - 12
      - 43
-     - 183
-     - 124
-     - 1,592
+     - 411
+     - 116
+     - 400
+     - 972
 
 The east way is tried first. wide_band's last leg runs from the spare buffer of vclk_17, north of the memory, about
 200 um east, 150 um down past the memory's east end and 190 um west along the channel to vclk_21, about 540 um in all.
@@ -1366,8 +1382,16 @@ The first round's routes round the east end left three to six violations beside 
 channel's south edge and in the cluster vclk_01, all inside this window. The west way is three times as long and
 crosses the whole channel, so it is the fallback.
 
+The first route of the east way ran under the rules as first written, which let nets into the memory's pins and nets
+with wire beyond the window move, and kept free tracks clear of movable wire alone (ceiling 737). Its violations lay
+at the memory's pin row (y 1872.7 to 1874.9), on nets that it had moved there, and where free tracks met the start's
+wire; its leg came down over the memory's south edge on Metal5 and shorted a moved net at (2003.2, 1876.0); and moved
+nets changed outside the window and at their Via1s (record L1). The rules above now hold the memory's nets, move only
+nets wholly inside the window and keep free tracks at spacing from all start wire, and the way east-round keeps the
+leg off the memory.
+
 The goal of ``nets_rerouted`` is at least 43, the change's own nets, and at most 43 plus the largest ceiling,
-1,635. ``make RELEASE=1.3 eco131-plan`` fails unless the configuration's goal is that, from the ways file, and this
+1,015. ``make RELEASE=1.3 eco131-plan`` fails unless the configuration's goal is that, from the ways file, and this
 table gives the ways file's ceilings.
 
 **Attempts.** An attempt is one way with its window, and each attempt changes what the last one's violations call

@@ -130,6 +130,7 @@ eco131-ways: $(ECO131_INPUTS) $(ECO131_WAYS) $(ECO131)/slacks/held.checked
 # level may have no more faults than the start, the change's nets must be the
 # plan's, and the frozen check must later count both kinds.
 eco131-route: $(ECO131)/patched/esraj_epd_patched.def
+$(ECO131)/patched/esraj_epd_patched.def: private FLOW_THREADS = $(TOP_THREADS)
 $(ECO131)/patched/esraj_epd_patched.def: $(ECO131_INPUTS) $(ECO131_WAYS) $(ECO131_HELD) $(ECO131)/slacks/held.checked \
                                          $(call stamp,eco131-way,$(ECO131_WAYS) flow/eco_ways.tcl) \
                                          scripts/splice_nets.py scripts/eco_nets.py | $(ECO131_PROOF)/proved

@@ -1,7 +1,8 @@
 # WAYS OF A METAL-ONLY CHANGE
 # The ways file holds 'detour UM', 'wire_factor F' and, for each way,
-# 'way NAME', its window as 'box X1 Y1 X2 Y2' in um, its 'ceiling N' and,
-# for rehearsals only, 'move NET' for a net that must move aside. The held
+# 'way NAME', its window as 'box X1 Y1 X2 Y2' in um, its 'ceiling N', the
+# session's blockages as 'block LAYER X1 Y1 X2 Y2' and, for rehearsals only,
+# 'move NET' for a net that must move aside. The held
 # file, written by scripts/eco_held.py, holds 'margin setup|hold NS' and
 # 'held NET REASON' for the nets that no way may move.
 proc read_ways {path} {
@@ -19,13 +20,13 @@ proc read_ways {path} {
       }
       way {
         set way [lindex $words 1]
-        dict set ways ways $way [dict create boxes {} ceiling {} moves {}]
+        dict set ways ways $way [dict create boxes {} ceiling {} moves {} blocks {}]
       }
-      box - move {
+      box - move - block {
         if { $way == {} } {
           error "read_ways: $path: [lindex $words 0] before any way"
         }
-        set key [expr { [lindex $words 0] == "box" ? "boxes" : "moves" }]
+        set key [dict get {box boxes move moves block blocks} [lindex $words 0]]
         set entry [dict get $ways ways $way]
         dict lappend entry $key [lrange $words 1 end]
         dict set ways ways $way $entry
@@ -116,11 +117,53 @@ proc clock_net {net} {
   return 0
 }
 
-proc partition_net {net} {
+proc macro_net {net} {
   foreach iterm [$net getITerms] {
-    if { [[[$iterm getInst] getMaster] getName] == "epd_quad" } {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
       return 1
     }
   }
   return 0
+}
+proc rect_minus {rect boxes} {
+  set pieces [list $rect]
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    set next {}
+    foreach piece $pieces {
+      lassign $piece x1 y1 x2 y2
+      if { $x2 <= $bx1 || $x1 >= $bx2 || $y2 <= $by1 || $y1 >= $by2 } {
+        lappend next $piece
+        continue
+      }
+      if { $x1 < $bx1 } { lappend next [list $x1 $y1 $bx1 $y2] }
+      if { $x2 > $bx2 } { lappend next [list $bx2 $y1 $x2 $y2] }
+      if { $y1 < $by1 } { lappend next [list [expr { max($x1, $bx1) }] $y1 [expr { min($x2, $bx2) }] $by1] }
+      if { $y2 > $by2 } { lappend next [list [expr { max($x1, $bx1) }] $by2 [expr { min($x2, $bx2) }] $y2] }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
+
+
+# A net lies within a window when all its wire and vias above Metal1 do
+proc net_within {net boxes} {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return 0
+  }
+  set metal2 [[[[ord::get_db_block] getTech] findLayer Metal2] getRoutingLevel]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while { [$shapes next $shape] } {
+    if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] < $metal2 } {
+      continue
+    }
+    if { [rect_minus [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $boxes] != {} } {
+      return 0
+    }
+  }
+  return 1
 }

@@ -99,6 +99,7 @@ METAL_CHANGE_ASIDE      := $(METAL_CHANGE)/esraj_epd_aside
 METAL_CHANGE_ASIDE_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                            $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_slow_1p08V_125C.lib $(QUAD_ABSTRACT)/epd_quad_slow.lib
 metal-change-aside: $(METAL_CHANGE_ASIDE)/counted
+$(METAL_CHANGE_ASIDE)/esraj_epd_patched.def: private FLOW_THREADS = $(TOP_THREADS)
 $(METAL_CHANGE_ASIDE)/esraj_epd_patched.def: $(TOP_FINAL)/esraj_epd.def flow/esraj_epd/rehearsal.edits \
                                              flow/esraj_epd/rehearsal.ways flow/esraj_epd/eco131.held $(METAL_CHANGE_INPUTS) \
                                              $(call stamp,metal-change-aside,flow/metal_eco.tcl flow/eco_ways.tcl \

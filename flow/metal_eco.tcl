@@ -467,8 +467,8 @@ if { [info exists ::env(METAL_ECO_WAYS)] } {
       return {clock "is a special net"}
     } elseif { [clock_net $net] } {
       return {clock "is a clock or supply net or drives a clock pin"}
-    } elseif { [partition_net $net] } {
-      return {partition "reaches a partition pin"}
+    } elseif { [macro_net $net] } {
+      return {macro "reaches a partition or memory pin"}
     } elseif { [dict exists $held_thin [$net getName]] } {
       return [list thin "is on a thin path ([dict get $held_thin [$net getName]])"]
     }
@@ -480,7 +480,7 @@ if { [info exists ::env(METAL_ECO_WAYS)] } {
       continue
     }
     set boxes [way_boxes $ways $way]
-    set counts [dict create window 0 change 0 clock 0 partition 0 thin 0]
+    set counts [dict create window 0 change 0 clock 0 macro 0 thin 0 beyond 0]
     set way_nets {}
     foreach net [$block getNets] {
       if { ![net_in_boxes $net $boxes] } {
@@ -488,6 +488,9 @@ if { [info exists ::env(METAL_ECO_WAYS)] } {
       }
       dict incr counts window
       set reason [refusal $net]
+      if { $reason == {} && ![net_within $net $boxes] } {
+        set reason {beyond "has wire beyond the window"}
+      }
       if { $reason == {} } {
         lappend way_nets [$net getName]
       } else {
@@ -496,8 +499,8 @@ if { [info exists ::env(METAL_ECO_WAYS)] } {
     }
     utl::info FLW 1443 "Way $way: [dict get $counts window] nets with wire in the window, of which\
       [dict get $counts change] of the change, [dict get $counts clock] clock or supply,\
-      [dict get $counts partition] into a partition and [dict get $counts thin] on thin paths;\
-      ceiling [llength $way_nets]."
+      [dict get $counts macro] into a partition or memory, [dict get $counts thin] on thin paths and\
+      [dict get $counts beyond] with wire beyond it; ceiling [llength $way_nets]."
     if { ![info exists ::env(METAL_ECO_PLAN)] } {
       if { [dict get $entry ceiling] != [llength $way_nets] } {
         utl::error FLW 1444 "$::env(METAL_ECO_WAYS) gives way $way a ceiling of [dict get $entry ceiling],\
@@ -506,6 +509,7 @@ if { [info exists ::env(METAL_ECO_WAYS)] } {
       set movable $way_nets
       set window $boxes
       set forced [dict get $entry moves]
+      set way_blocks [dict get $entry blocks]
     }
   }
   if { [info exists ::env(METAL_ECO_PLAN)] } {
@@ -571,11 +575,73 @@ if { [info exists ::env(METAL_ECO_WAYS)] } {
     utl::info FLW 1449 "[$net getName] must move aside: [llength $kept] Metal1 and Via1 elements kept."
   }
 
+  # Layers that the way keeps the change and the moved nets off in this
+  # session, such as Metal5 over a memory whose grid strap a leg would cross
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  foreach entry $way_blocks {
+    lassign $entry layer_name x1 y1 x2 y2
+    set layer [[$block getTech] findLayer $layer_name]
+    if { $layer == "NULL" } {
+      utl::error FLW 1455 "No layer $layer_name to block."
+    }
+    odb::dbObstruction_create $block $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { expr { round($value * $dbu) } }]
+    utl::info FLW 1456 "$layer_name blocked from ($x1, $y1) to ($x2, $y2) in this session."
+  }
+
   # A held thin-path wire in the window keeps the track on each side free of
-  # new wire, where the start leaves it free.
+  # new wire, where the start leaves it free: a strip keeps its layer's
+  # spacing from every wire of the start.
   set tech [$block getTech]
   set shape [odb::dbShape]
   set shapes [odb::dbWireShapeItr]
+  set reach [expr { 2 * $dbu }]
+  set near_window [lmap box $window {
+    lassign $box x1 y1 x2 y2
+    list [expr { $x1 - $reach }] [expr { $y1 - $reach }] [expr { $x2 + $reach }] [expr { $y2 + $reach }]
+  }]
+  set start_layer_shapes {}
+  foreach layer [$tech getLayers] {
+    dict set start_layer_shapes [$layer getName] {}
+  }
+  # A via counts with its whole outline on both of its metals
+  proc via_layers {via} {
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  }
+  foreach net [$block getNets] {
+    set found {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] } {
+          set via [$box getTechVia]
+          set names [via_layers [expr { $via == "NULL" ? [$box getBlockVia] : $via }]]
+        } else {
+          set names [list [[$box getTechLayer] getName]]
+        }
+        lappend found [list $names [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      $shapes begin $wire
+      while { [$shapes next $shape] } {
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          set names [via_layers [expr { $via == "NULL" ? [$shape getVia] : $via }]]
+        } else {
+          set names [list [[$shape getTechLayer] getName]]
+        }
+        lappend found [list $names [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    foreach entry $found {
+      lassign $entry names x1 y1 x2 y2
+      if { [overlaps $x1 $y1 $x2 $y2 $near_window] } {
+        foreach name $names {
+          dict lappend start_layer_shapes $name [list $x1 $y1 $x2 $y2]
+        }
+      }
+    }
+  }
   dict for {name reason} $held_thin {
     set net [$block findNet $name]
     if { $net == "NULL" || ![net_in_boxes $net $window] } {
@@ -608,34 +674,29 @@ if { [info exists ::env(METAL_ECO_WAYS)] } {
           if { [lindex $clip 0] >= [lindex $clip 2] || [lindex $clip 1] >= [lindex $clip 3] } {
             continue
           }
-          # Spans that movable wire of the start takes stay open to it
           set spans [list [expr { $horizontal ? [list [lindex $clip 0] [lindex $clip 2]] \
                                               : [list [lindex $clip 1] [lindex $clip 3]] }]]
-          foreach other $movable {
-            set wire [[$block findNet $other] getWire]
-            if { $wire == "NULL" } {
+          set spacing [$layer getSpacing]
+          set near [list [expr { [lindex $clip 0] - $spacing }] [expr { [lindex $clip 1] - $spacing }] \
+                         [expr { [lindex $clip 2] + $spacing }] [expr { [lindex $clip 3] + $spacing }]]
+          foreach other [dict get $start_layer_shapes [$layer getName]] {
+            lassign $other ox1 oy1 ox2 oy2
+            if { ![overlaps $ox1 $oy1 $ox2 $oy2 [list $near]] } {
               continue
             }
-            $shapes begin $wire
-            while { [$shapes next $shape] } {
-              if { [$shape isVia] || [$shape getTechLayer] != $layer
-                   || ![overlaps [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [list $clip]] } {
+            set low [expr { ($horizontal ? $ox1 : $oy1) - $spacing }]
+            set high [expr { ($horizontal ? $ox2 : $oy2) + $spacing }]
+            set cut {}
+            foreach span $spans {
+              lassign $span a b
+              if { $high <= $a || $low >= $b } {
+                lappend cut $span
                 continue
               }
-              set low [expr { $horizontal ? [$shape xMin] : [$shape yMin] }]
-              set high [expr { $horizontal ? [$shape xMax] : [$shape yMax] }]
-              set cut {}
-              foreach span $spans {
-                lassign $span a b
-                if { $high <= $a || $low >= $b } {
-                  lappend cut $span
-                  continue
-                }
-                if { $low > $a } { lappend cut [list $a $low] }
-                if { $high < $b } { lappend cut [list $high $b] }
-              }
-              set spans $cut
+              if { $low > $a } { lappend cut [list $a $low] }
+              if { $high < $b } { lappend cut [list $high $b] }
             }
+            set spans $cut
           }
           foreach span $spans {
             lassign $span a b
@@ -787,27 +848,6 @@ if { $left > 0 && [info exists ::env(METAL_ECO_BLOCKERS)] } {
 # inside the window, keep its length within the detour, and not get shorter
 # where its hold is thin. No new wire of the change or of a moved net may lie
 # on a kept free track.
-proc rect_minus {rect boxes} {
-  set pieces [list $rect]
-  foreach box $boxes {
-    lassign $box bx1 by1 bx2 by2
-    set next {}
-    foreach piece $pieces {
-      lassign $piece x1 y1 x2 y2
-      if { $x2 <= $bx1 || $x1 >= $bx2 || $y2 <= $by1 || $y1 >= $by2 } {
-        lappend next $piece
-        continue
-      }
-      if { $x1 < $bx1 } { lappend next [list $x1 $y1 $bx1 $y2] }
-      if { $x2 > $bx2 } { lappend next [list $bx2 $y1 $x2 $y2] }
-      if { $y1 < $by1 } { lappend next [list [expr { max($x1, $bx1) }] $y1 [expr { min($x2, $bx2) }] $by1] }
-      if { $y2 > $by2 } { lappend next [list [expr { max($x1, $bx1) }] $by2 [expr { min($x2, $bx2) }] $y2] }
-    }
-    set pieces $next
-  }
-  return $pieces
-}
-
 # Shapes of FROM not in OTHERS whose part outside the window OTHERS of the
 # same layer do not cover
 proc changed_outside {from others window} {

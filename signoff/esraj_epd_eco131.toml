@@ -58,8 +58,8 @@ reason = "nets of the change: each net made from a spare output lands a new Via1
 # eco131-plan, which also holds the except list above to the plan): no cell
 # is added, removed, resized or moved. The nets rerouted are the 43 that the
 # change makes, connects, cuts back or empties, and the start nets that the
-# route moves aside, at most the largest way's ceiling of 1,592 unheld nets
-# with wire in its window.
+# route moves aside, at most the largest way's ceiling of 972 unheld nets
+# whose wire lies in its window.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -79,7 +79,7 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 min = 43
-max = 1635
+max = 1015
 
 # MODES
 [[mode]]
