@@ -716,3 +716,14 @@ alone.
      - 0 (1.3.1: 1 at its route)
      -
      - ``K1_K3_R7_release_1_3_1.rst``
+   * - L1
+     - release 1.3.1's route with nets moved aside
+     - bc4b417
+     - ways east and east-round: 11 violations left at best, moved nets changing their Via1s; route open
+     -
+     -
+     -
+     -
+     - 11 at its route
+     -
+     - ``L1_release_1_3_1_route.rst``

@@ -67,10 +67,10 @@ listed miss (`signoff/pending`). The run records and their table are in `runs/`.
 
 ## Open
 
-* Release 1.3.1's route (K2): with every other net held, wide_band does not reach the LMS engine in the channel south
-  of the record memory without a violation; the best route leaves one (a short to VSS on Metal5, or a short between
-  two moved neighbours). Release 1.3.1 has no routed top, sign-off run, mask list or hand-off, and
-  `make handoff-1.3.1` stops at its route. The channel is 90 to 96% full in release 1.3's base.
+* Release 1.3.1's route (K2, L1): the route may now move start nets aside inside a window (specification, Release
+  1.3.1, Plan of the route), but two of three attempts left 11 violations at best, and moved nets changed their Via1s.
+  Release 1.3.1 has no routed top, sign-off run, mask list or hand-off, and `make handoff-1.3.1` stops at its route;
+  `make handoff` delivers release 1.3.
 * A lane fix goes into all four lanes and gets 8 spare gates a lane and spare registers for two of the four (B1 to B5,
   review N6); a change at the full reach and a spare antenna diode were not rehearsed (N13, N14).
 
