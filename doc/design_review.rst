@@ -725,3 +725,174 @@ vclk_21), and the change makes 15 nets and reroutes 43.
   touched against 43 planned. Z2: covered by the proof (equivalent) and the bench's ``register_map`` on the
   resynthesized netlist; the gate-level read on the routed change has not run. Z3: listed under ``except``; not yet
   judged by the frozen check, which needs the routed change. Z4: covered by the model's test.
+
+Review of the route of release 1.3.1
+====================================
+
+The route of release 1.3.1 was reviewed as the specification's *Plan of the route* now states it (nets into the
+record memory held, only nets wholly inside a window moved, the ways east, east-round and west), together with records
+K1 to K3, R7 and L1, the ECO stage, the scripts for slack, held nets, counts and net lists, the make rules of release
+1.3.1 and of the rehearsal, the ways and held files and the sign-off configuration. We checked the rules against
+release 1.3's build, read only, that is its DEF, its fast-corner SPEF, the four slack files behind the held list, and the logs
+and routed DEF of both east attempts of L1, with short scripts outside the repository. The plan check
+(``scripts/eco_nets.py`` with the configuration, the ways file and the specification) was run and passes, with 16 nets
+under ``except`` and ``nets_rerouted`` bounded to 43 to 1,015. Nothing was routed and no make target or sign-off was
+run.
+
+Several cases were worked through without a finding. All 496 clock nets of release 1.3's top carry USE CLOCK in the
+DEF, the nets between tree buffers included, so the test by signal type holds them where the test by liberty clock
+pins alone would not. Of the 2,419 window nets, 246 have no slack in any corner or mode, and they are tie nets (the
+memory's BIST inputs, spare ties, tie-high resets) and scan-enable nets, which neither mode times. The 474 nets with
+no slack in shift mode alone are timed in functional mode, and both modes' constraints carry sign-off's derates (0.95
+early, 1.05 late). For a single net the margin is sound, because the cost is the difference between two lumped loads
+and so holds the detour alone, and the stage bounds the drawn length change to 100 um (several nets on one path are
+X1). Only nets wholly inside a window are movable, and the second attempt of L1 changed nothing outside it. With that
+rule no thin-hold net in either window has more than 15.8 fF of coupling to movable nets in the fast SPEF
+(``u_record/mem_addr_q[7]``), so if all of it left, the loss scaled from the net's own detour figure would be at most
+0.047 ns, and every such net keeps at least +0.086 ns. The ceilings are sums of the table (east 887 - 12 - 25 - 188 -
+11 - 323 = 328, west 1,954 - 12 - 43 - 411 - 116 - 400 = 972), a net is refused for its first reason only, so a
+partition net on a thin path counts once, and the stage stops unless the ways file's ceiling equals its own count. On
+the rehearsal, 2 nets of the change and 1 moved net gave ``nets_rerouted`` 3, and the count's self-test fails the list
+without the moved net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The margin is judged net by net, but the costs of the nets on one path add up. One LMS engine path at +1.028 ns
+       (slow, functional) runs through eight unheld nets of the east window (``_06826_``, ``_06827_``, ``_06828_``,
+       ``_06831_``, ``_06832_``, ``_06833_``, ``_06834_``, ``_06839_``, nor2, a221oi and nor3 drivers). Each net
+       costs 0.18 to 0.49 ns for the detour, and each passes the floor alone. If every one takes the detour, the
+       path loses 3.29 ns. By the same sum, 8 path slacks in the east window and 64 in the west fall below the floor.
+     - medium
+     - After the route, put each moved net's actual length change on it as a lumped load, all in one session on
+       release 1.3's extracted top at both corners and in both modes. Stop when any slack falls below the floor.
+     - open
+   * - X2
+     - Nothing in the session keeps a movable net's Via1s. The movable nets go to the router as ordinary wire, so it
+       re-accesses their pins, and only the check after the route finds it. In L1 this happened on 25 of 219 moved
+       nets in the first attempt and 36 of 63 in the second (``u_lms/error_q[7]``, ``u_record/hold_data_q[21]``).
+       Until this is fixed, no attempt can pass.
+     - high
+     - Fix each movable net's Metal1 and Via1 elements before the route, so that the router routes from them and
+       cannot replace them. The place is the ECO stage's WAYS AND WINDOWS and HELD NETS, ahead of ROUTE THE TOUCHED
+       NETS.
+     - FLW-1453 of the next attempt (open)
+   * - X3
+     - The change's own nets get new Via1s outside the ``except`` list. In the second attempt's routed DEF, the router
+       replaced Via1s of ``spare_aclk_00_low_2`` (Via1_XY at (611.995, 1948.8) and (619.68, 1949.64) became Via1_YY
+       at (612.0, 1948.8) and (619.68, 1949.85)), of ``spare_aclk_03_low_1`` at (847.67, 1981.98) and of
+       ``spare_aclk_00_sdfrbpq_1_0_q`` at (626.945, 1942.08) and (613.425, 1944.6). The stage's layer check reads a
+       Via1 as Metal2's level, so it passed them. Each replacement changes Metal1's enclosure unless the pin's own
+       Metal1 covers it, so it would first show in the frozen Metal1 check.
+     - high
+     - Compare every touched net's Metal1 and Via1 with the start as well. Allow a new Via1 only on the output pins
+       of the nets under ``except``, in the loop of WRITE THE TOUCHED NETS (FLW-1421).
+     - open
+   * - X4
+     - No antenna check runs on moved wire before sign-off. Moves go down to Metal2: in the second attempt
+       ``net3493`` went from 22 to 94 um of Metal2 and ``net3988`` from 16 to 86 um. A move may add 100 um, and a
+       gate-side piece of about 180 um of Metal2 into a size-1 input fails (Y4). The router's cure in metal is not
+       reported, so such a failure first shows in the strict deck on the GDS, where no diode can be added.
+     - medium
+     - Check antennas on the written nets in the session, and stop on a violation.
+     - open
+   * - X5
+     - The parser of the router's report drops the backslashes from net names, while the routed set keeps them. In
+       the second attempt, ``u_record/mem_record_q[49]``, a net that had moved, was listed as a held blocker. A
+       violation between such a net and a held net is not counted in FLW-1428.
+     - low
+     - Compare names in one form.
+     - FLW-1413 on the spliced DEF, which counts every violation
+   * - X6
+     - "May not get shorter" has no tolerance. In the second attempt ``_02956_`` went from 3.30 to 3.29 um and
+       stopped the route, though 0.01 um is worth far less than 0.001 ns.
+     - low
+     - Bound the shortening by the net's hold slack less the floor, taken over its loss per micron.
+     - FLW-1453 of the next attempt (open)
+   * - U1
+     - The stage reported every window net as touched, while the frozen check counts only nets that changed. The plan
+       check required ``nets_rerouted`` to be exactly 43, so any net moved aside failed it.
+     - high
+     - A movable net that the route leaves as it was gets its start's wire back and is not written. The change's
+       nets and the moved nets are printed apart. The goal is 43 to 1,015, and ``scripts/eco_count.py`` holds
+       ``nets_rerouted`` to the number written.
+     - the rehearsal (3 = 3, with its self-test). Open on release 1.3.1.
+   * - U2
+     - A moved wire packed beside a held thin path adds coupling. A moved net that comes back shorter loses hold
+       delay. The detour had no bound.
+     - medium
+     - Free tracks are kept beside held thin-path wire, at spacing from all start wire. A thin-hold net may not get
+       shorter, and the drawn length change is bounded to 100 um. Paths with several movable nets are X1.
+     - FLW-1453 (it caught ``_02956_``, X6). Timing after the route is open.
+   * - U3
+     - Nothing stopped a clock net or a thin-path net from entering the movable set.
+     - high
+     - The stage refuses special nets, nets of USE CLOCK, POWER or GROUND, nets into a liberty clock pin, nets into
+       a block's pin and the 143 nets of the held list.
+     - ``eco131-ways`` (FLW-1443), the route's check of the ceiling (FLW-1444), ``eco131-held`` equal to the
+       committed list (L1)
+   * - U4
+     - Repairs by the router, as in earlier releases, moved 292 to 496 start nets, more than any ceiling from a
+       143-track channel allows. A second way needs its own window.
+     - medium
+     - Each way has its own window, ceiling and blockages in the ways file, written in the plan before its run: east
+       and east-round 328, west 972. At most three attempts are made.
+     - L1 (219 and 63 nets moved, within the ceilings)
+   * - U5
+     - CI's ``eco131-proof`` step needs release 1.3's routed top, so a CI run from a clean clone would build a full
+       layout.
+     - medium
+     - The proof runs in ``make signoff`` ahead of the route, and the route waits for it.
+     - the proof in K1 (EQUIVALENT), a dry run of ``make signoff`` from a clean clone
+   * - U6
+     - The stage's layer check reads a Via1 as Metal2's level, so a changed Via1 showed only at sign-off.
+     - high
+     - The Metal1 and Via1 of moved nets are compared with the start, and FLW-1453 caught 25 and 36 of them in L1.
+       The change's own nets are still not compared (X3).
+     - open (X3)
+   * - U7
+     - A GDS carries its write time, so its md5 differs from build to build.
+     - low
+     - DEFs are compared by md5 and GDS files layer by layer by an XOR.
+     - R7 (release 1.3's DEFs byte-equal), ``selftest-eco131-masks``
+   * - U8
+     - A moved net into a partition pin has no antenna figures behind the pin at the top.
+     - medium
+     - Nets into the pin of any block, partition or record memory, are held.
+     - ``eco131-ways`` (188 and 411 such nets)
+   * - J1
+     - The rule of the route that every other net is held was the project's own, not a requirement of a metal-only
+       change.
+     - medium
+     - Start nets may move aside under *Plan of the route*.
+     - L1, two attempts. Open until a route closes.
+   * - J2
+     - No complete release run has been made since R6. R7 was split into two parts and stopped.
+     - medium
+     - none yet
+     - open
+   * - J3
+     - The channel carries the top's thinnest paths, so a move there can take the top below zero, with no cell to
+       mend it.
+     - high
+     - The held list, the floor of 0.05 ns, the thin-hold bound and the free tracks guard each net alone. A path with
+       several movable nets is not guarded (X1).
+     - open
+   * - J4
+     - While release 1.3.1 is open, ``make handoff`` failed at its route.
+     - medium
+     - ``make handoff`` delivers ``HANDOFF_RELEASE``, which is release 1.3 while 1.3.1 is open, and
+       ``make handoff-1.3.1`` builds release 1.3.1 as far as it goes.
+     - dry runs from a clean clone. A full ``make handoff`` has not run since the change (open).
+   * - J5
+     - A dry run from a clean clone failed at the stamps of ``grade-sources``.
+     - low
+     - A stamp whose content would change reads as ``changed-NAME`` under ``make -n``, so the dry run writes nothing.
+     - dry runs of ``make signoff`` and every hand-off from a clean clone (exit 0)
