@@ -1279,10 +1279,21 @@ of the change may therefore move start nets aside, under these rules:
   could not move them clear of the memory's pin row.
 * Only a net whose wire above Metal1 lies wholly inside the way's window may move, so that a move changes nothing
   outside it.
-* A moved net keeps every Metal1 shape and every Via1 of its pins, so Metal1 still changes only under the change's own
-  Via1s.
+* A moved net keeps every Metal1 shape and every Via1 of its pins, and so does every net of the change but at a
+  spare's open output, so Metal1 still changes only under the change's own Via1s. The router enters again the pins
+  of a net that it routes and may land a Via1 a little off the start's (record L1), and held as the net's own special
+  wire, Via1s shut it out of the pins altogether. So the route goes in rounds: after each detailed route, where a
+  pin's Via1 of the start is gone and the router landed one Via1 of its own on the same pin, the stage puts the
+  start's back in its place and draws the router's Metal2 wire to it, and the router then mends the markers that
+  this leaves. A moved net whose Via1 that mending moves again goes back to its start's wire and is held, and the
+  next round routes the rest around it, up to four rounds. The patched level's check of wiring and violations judges
+  the result.
 * A moved net may change only inside the window of the way that is tried, and may grow or shrink by at most the
-  detour (100 um below). A net whose hold is thin may not get shorter.
+  detour (100 um below). A net whose hold is thin may not get shorter by more than 0.5 um, which a landed pin access
+  varies by; the held list gives each such net's loss over it, 1.4 ps at most.
+* After the route, every moved net gets its change of length as a load, all at once, on release 1.3's extracted top,
+  at both corners and in both modes, so that the costs of moved nets on one path add up; the route stops where a slack
+  through a moved net falls below the floor of 0.05 ns. Each written net is checked against the antenna rules.
 * A net whose slack cannot pay for the detour stays held (the margin below), and a held thin-path wire keeps the
   track on each side free of new wire inside the window, wherever the start leaves that track free by its layer's
   spacing.
@@ -1365,6 +1376,17 @@ from that run's markers and is written here, with its window and ceiling, before
      - 11
      - 323
      - 328
+   * - east-clear
+     - the east-round window and block, less the pocket of cluster vclk_01 (x 2016.58 to 2033.5, y 1846 to 1867):
+       x 1790 to 2016.58, y 1814.4 to 1874.88; x 2016.58 to 2070, y 1867 to 1910; x 2033.5 to 2070, y 1814.4 to 1867;
+       x 2016.58 to 2033.5, y 1814.4 to 1846
+     - 881
+     - 12
+     - 25
+     - 188
+     - 11
+     - 344
+     - 301
    * - west
      - x 1180 to 1232.1, y 1814.4 to 1910 (the west mouth), and x 1232.1 to 1840, y 1814.4 to 1874.88 (the channel
        from its west end to the cluster vclk_21)
@@ -1389,6 +1411,14 @@ wire; its leg came down over the memory's south edge on Metal5 and shorted a mov
 nets changed outside the window and at their Via1s (record L1). The rules above now hold the memory's nets, move only
 nets wholly inside the window and keep free tracks at spacing from all start wire, and the way east-round keeps the
 leg off the memory.
+
+The route of east-round moved 63 nets and left 11 violations (12 once the names in the router's report are read in
+one form). Every one lay in the pocket from (2017.3, 1848.3) to (2031.0, 1865.8), on Metal2 and Metal3, where the
+leg came down at x 2022 to 2025 um through the spare cluster of vclk_01: shorts and spacing between the cluster's
+tie nets (``spare_vclk_01_low_0`` to ``_2``), the record's nets (``u_record/mem_error_q[4]`` and ``[5]``,
+``u_record/mem_record_q[49]``) and the leg, all of which the router had moved there, with the count stuck at 11
+over its last six starts. The way east-clear therefore holds every net with wire in that pocket, so that the leg
+comes down east of the cluster and passes south of it, and nothing in the pocket can be pushed into its neighbours.
 
 The goal of ``nets_rerouted`` is at least 43, the change's own nets, and at most 43 plus the largest ceiling,
 1,015. ``make RELEASE=1.3 eco131-plan`` fails unless the configuration's goal is that, from the ways file, and this

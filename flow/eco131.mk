@@ -90,9 +90,12 @@ endef
 # made here must equal it.
 ECO131_WAYS      := flow/esraj_epd/eco131.ways
 ECO131_HELD      := flow/esraj_epd/eco131.held
-ECO131_WAY       ?= east
+ECO131_WAY       ?= east-clear
 ECO131_FLOOR     := 0.05
 ECO131_THIN_HOLD := 0.15
+# A thin-hold net may come out this many um shorter, which a pin access that
+# the router lands again varies by; each such net's loss over it is listed.
+ECO131_SHORT_TOLERANCE := 0.5
 ECO131_VIEWS     := slow-func slow-shift fast-func fast-shift
 ECO131_LIBS_slow  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(RECORD_MEMORY)_slow_1p08V_125C.lib \
                     $(QUAD_ABSTRACT)/epd_quad_slow.lib
@@ -108,7 +111,8 @@ $(ECO131)/slacks/%.txt: $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/esraj_epd.def $(
 	  $(call layout_script,flow/eco_slacks.tcl,$(ECO131)/slacks/$*.log)
 $(ECO131)/slacks/held.checked: $(ECO131_VIEWS:%=$(ECO131)/slacks/%.txt) scripts/eco_held.py $(ECO131_HELD)
 	cd $(ECO131)/slacks && $(PYTHON) $(abspath scripts/eco_held.py) $(ECO131_VIEWS:%=%.txt) --floor $(ECO131_FLOOR) \
-	  --thin-hold $(ECO131_THIN_HOLD) --out held.txt
+	  --thin-hold $(ECO131_THIN_HOLD) --detour $$(awk '$$1 == "detour" { print $$2 }' $(abspath $(ECO131_WAYS))) \
+	  --short-tolerance $(ECO131_SHORT_TOLERANCE) --out held.txt
 	diff $(ECO131_HELD) $(ECO131)/slacks/held.txt || { echo "$(ECO131_HELD) is not the list made from release 1.3"; exit 1; }
 	touch $@
 
@@ -133,7 +137,8 @@ eco131-route: $(ECO131)/patched/esraj_epd_patched.def
 $(ECO131)/patched/esraj_epd_patched.def: private FLOW_THREADS = $(TOP_THREADS)
 $(ECO131)/patched/esraj_epd_patched.def: $(ECO131_INPUTS) $(ECO131_WAYS) $(ECO131_HELD) $(ECO131)/slacks/held.checked \
                                          $(call stamp,eco131-way,$(ECO131_WAYS) flow/eco_ways.tcl) \
-                                         scripts/splice_nets.py scripts/eco_nets.py | $(ECO131_PROOF)/proved
+                                         scripts/splice_nets.py scripts/eco_nets.py $(call stamp,eco131-moved,scripts/eco_moved_timing.py flow/eco_slacks.tcl) \
+                                         | $(ECO131_PROOF)/proved
 	rm -rf $(ECO131)/route && mkdir -p $(ECO131)/route
 	$(ECO131_WAY_ENV) METAL_ECO_WAY=$(ECO131_WAY) METAL_ECO_MOVED=$(ECO131)/route/moved.txt \
 	METAL_ECO_LEFS="$(ECO131_LEFS)" METAL_ECO_DEF=$(ECO131_START) METAL_ECO_EDITS=$(ECO131_EDITS) \
@@ -141,8 +146,27 @@ $(ECO131)/patched/esraj_epd_patched.def: $(ECO131_INPUTS) $(ECO131_WAYS) $(ECO13
 	METAL_ECO_NETS=$(ECO131)/route/nets.txt METAL_ECO_ROUTED_DEF=$(ECO131)/route/routed.def \
 	METAL_ECO_FAULTS=$(ECO131)/route/start_faults.txt METAL_ECO_DRC=$(ECO131)/route/start_drc.rpt \
 	  $(call layout_script,flow/metal_eco.tcl,$(ECO131)/route/route.log)
-	grep -E 'FLW-14(1[0789]|2[0348]|4[3]|5[0-2])' $(ECO131)/route/route.log
+	grep -E 'FLW-14(1[0789]|2[0348]|4[3]|5[0-2]|6[0-4])' $(ECO131)/route/route.log
 	grep -q 'The route leaves 0 violations' $(ECO131)/route/route.log || { echo "release 1.3.1's route is not clean"; exit 1; }
+	$(PYTHON) scripts/eco_moved_timing.py moves --log $(ECO131)/route/route.log --moved $(ECO131)/route/moved.txt \
+	  --out $(ECO131)/route/moves.txt
+	for view in $(ECO131_VIEWS); do \
+	  corner=$${view%-*}; mode=$${view#*-}; \
+	  libs="$(ECO131_LIBS_slow)"; [ $$corner = fast ] && libs="$(ECO131_LIBS_fast)"; \
+	  ECO_SLACK_LIBS="$$libs" ECO_SLACK_ODB=$(TOP_RESULTS)/6_final.odb ECO_SLACK_SDC=constraints/esraj_epd/$$mode.sdc \
+	  ECO_SLACK_CORNER=$$corner ECO_SLACK_SPEF=$(TOP_FINAL)/esraj_epd_$$corner.spef ECO_SLACK_WAYS=$(ECO131_WAYS) \
+	  ECO_SLACK_MOVES=$(ECO131)/route/moves.txt ECO_SLACK_OUT=$(ECO131)/route/moved-$$view.txt \
+	    $(call layout_script,flow/eco_slacks.tcl,$(ECO131)/route/moved-$$view.log) || exit 1; \
+	done
+	$(PYTHON) scripts/eco_moved_timing.py check $(ECO131_VIEWS:%=$(ECO131)/route/moved-%.txt) \
+	  --moves $(ECO131)/route/moves.txt --floor $(ECO131_FLOOR) > $(ECO131)/route/moved_timing.txt \
+	  || { cat $(ECO131)/route/moved_timing.txt; exit 1; }
+	tail -1 $(ECO131)/route/moved_timing.txt
+	sed '2s/^\([^ ]*\) \([^ ]*\) \([^ ]*\) [^ ]*/\1 \2 \3 -1.0000/' $(ECO131)/route/moved-slow-func.txt \
+	  > $(ECO131)/route/moved_bad.txt
+	scripts/expect_failure.sh eco-moved-timing $(ECO131)/route/moved_selftest.log \
+	  $(PYTHON) scripts/eco_moved_timing.py check $(ECO131)/route/moved_bad.txt --moves $(ECO131)/route/moves.txt \
+	  --floor $(ECO131_FLOOR)
 	$(PYTHON) scripts/splice_nets.py splice --original $(ECO131_START) --routed $(ECO131)/route/routed.def \
 	  --nets $(ECO131)/route/nets.txt --out $@.tmp
 	METAL_ECO_CHECK=1 METAL_ECO_LEFS="$(ECO131_LEFS)" METAL_ECO_DEF=$@.tmp \

@@ -287,7 +287,9 @@ proc along {end segment} {
 }
 
 # Elements with an end that nothing else reaches and no kept pin is on go,
-# until none is left. A segment also reaches an end that lies along it.
+# until none is left. A segment also reaches an end that lies along it. A
+# Via1 on a kept pin stays, so that the router starts from it and Metal1 keeps
+# its enclosure.
 proc prune {elements kept} {
   set trimmed 0
   set pruning 1
@@ -304,6 +306,12 @@ proc prune {elements kept} {
     set remaining {}
     foreach element $elements {
       set loose 0
+      lassign $element kind first
+      if { $kind == "via" && [[$first getBottomLayer] getName] == "Metal1"
+           && [on_shapes [lindex [element_ends $element] 0] $kept] } {
+        lappend remaining $element
+        continue
+      }
       foreach end [element_ends $element] {
         set count [expr { [dict exists $reached $end] ? [dict get $reached $end] : 0 }]
         if { [lindex $element 0] != "patch" } {
@@ -454,8 +462,8 @@ if { [info exists ::env(METAL_ECO_WAYS)] } {
     }
   }
   close $file
-  if { ![dict exists $margins floor] || ![dict exists $margins thin_hold] } {
-    utl::error FLW 1442 "$::env(METAL_ECO_HELD) gives no floor or thin-hold bound."
+  if { ![dict exists $margins floor] || ![dict exists $margins thin_hold] || ![dict exists $margins short_tolerance] } {
+    utl::error FLW 1442 "$::env(METAL_ECO_HELD) gives no floor, thin-hold bound or tolerance on shortening."
   }
 
   # Why a net of the start may not move, as {KIND TEXT}, or {} where it may
@@ -735,15 +743,13 @@ set routed_names {}
 foreach net $nets {
   dict set routed_names [$net getName] 1
 }
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [dict exists $routed_names [$net getName]] } {
-    continue
-  }
+proc hold_net {net} {
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
   $net setSpecial
-  incr held
   set wire [$net getWire]
   if { $wire == "NULL" } {
-    continue
+    return
   }
   set swire [odb::dbSWire_create $net ROUTED]
   $shapes begin $wire
@@ -761,6 +767,13 @@ foreach net [$block getNets] {
     }
   }
   odb::dbWire_destroy $wire
+}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [dict exists $routed_names [$net getName]] } {
+    continue
+  }
+  hold_net $net
+  incr held
 }
 utl::info FLW 1420 "$held nets held as special nets, [llength $touched] touched."
 
@@ -810,31 +823,213 @@ if { [info exists ::env(METAL_ECO_ROUTE_TCL)] } {
   source $::env(METAL_ECO_ROUTE_TCL)
 }
 set route_drc [file rootname $::env(METAL_ECO_DRC)]_route.rpt
-global_route -end_incremental -allow_congestion
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -no_timing -verbose 1 -output_drc $route_drc \
-  {*}$::metal_eco_route_args
-set report [open $route_drc]
-set text [read $report]
-close $report
-set left 0
-set blockers {}
-foreach block_text [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
-  set violating {}
-  set others {}
-  foreach entry [regexp -all -inline {net:\S+} $block_text] {
-    set name [string map {\\ {}} [string range $entry 4 end]]
-    if { [dict exists $routed_names $name] } {
-      lappend violating $name
-    } else {
-      lappend others $name
+
+# VIA1S PUT BACK
+# The router enters again the pins of a net that it routes, and may land a
+# pin's Via1 a little off where the start had it, which remakes Metal1 (record
+# L1). Held as special wire of the net, Via1s shut the router out of the pins
+# altogether (DRT-0073). So after the route, where a pin's Via1 of the start is
+# gone and the router landed one Via1 of its own on the same pin, the start's
+# Via1 goes back and the router's goes, with a Metal2 wire from the one to the
+# other, so that the router's wire still reaches it. The route's legality is then judged
+# with the rest (FLW-1413 on the patched level).
+proc via1_element {element} {
+  lassign $element kind first
+  return [expr { $kind == "via" && [[$first getBottomLayer] getName] == "Metal1" }]
+}
+proc via_iterm {element iterms} {
+  lassign $element kind via x y
+  foreach iterm $iterms {
+    if { [on_shapes "Metal1,$x,$y" [pin_shapes [list $iterm]]] } {
+      return $iterm
     }
   }
-  if { $violating != {} } {
-    incr left
-    set blockers [lsort -unique [concat $blockers $others]]
-  }
+  return {}
 }
-utl::info FLW 1428 "The route leaves $left violations of touched nets."
+proc put_back_vias {nets} {
+  global block before
+  set put_back 0
+  foreach net $nets {
+    set was [dict get $before [$net getName]]
+    set now [wire_elements $net]
+    set old_vias {}
+    set new_vias {}
+    foreach element $was {
+      if { [via1_element $element] && $element ni $now } {
+        lappend old_vias $element
+      }
+    }
+    foreach element $now {
+      if { [via1_element $element] && $element ni $was } {
+        lappend new_vias $element
+      }
+    }
+    if { $old_vias == {} } {
+      continue
+    }
+    set iterms [$net getITerms]
+    set count 0
+    foreach old $old_vias {
+      set iterm [via_iterm $old $iterms]
+      if { $iterm == {} } {
+        continue
+      }
+      set same {}
+      foreach new $new_vias {
+        if { [via_iterm $new $iterms] == $iterm } {
+          lappend same $new
+        }
+      }
+      if { [llength $same] != 1 } {
+        continue
+      }
+      set new [lindex $same 0]
+      set new_vias [lsearch -all -inline -not -exact $new_vias $new]
+      set now [lsearch -all -inline -not -exact $now $new]
+      lassign $old kind old_via x y
+      lassign $new kind new_via nx ny
+      set metal2 [[$block getTech] findLayer Metal2]
+      # The router's Metal2 patches at its via go with it. A single Metal2 wire
+      # that ended at its via and runs in line with the start's via is drawn to
+      # that via instead; otherwise a wire joins the two places.
+      set kept {}
+      set ending {}
+      foreach element $now {
+        lassign $element kind layer first second
+        if { $kind == "patch" && $layer == $metal2 && $first == $nx && $second == $ny } {
+          continue
+        }
+        if { $kind == "segment" && $layer == $metal2 } {
+          if { [lrange $first 0 1] == [list $nx $ny] || [lrange $second 0 1] == [list $nx $ny] } {
+            lappend ending $element
+          }
+        }
+        lappend kept $element
+      }
+      set now $kept
+      lappend now $old
+      set drawn 0
+      if { [llength $ending] == 1 } {
+        set wire [lindex $ending 0]
+        lassign $wire kind layer first second
+        set far [expr { [lrange $first 0 1] == [list $nx $ny] ? $second : $first }]
+        lassign $far fx fy
+        if { ($fx == $nx && $x == $nx) || ($fy == $ny && $y == $ny) } {
+          set now [lsearch -all -inline -not -exact $now $wire]
+          lappend now [list segment $metal2 $far [list $x $y]]
+          set drawn 1
+        }
+      }
+      if { !$drawn && $x != $nx && $y != $ny } {
+        lappend now [list segment $metal2 [list $x $y] [list $x $ny]] [list segment $metal2 [list $x $ny] [list $nx $ny]]
+      } elseif { !$drawn && ($x != $nx || $y != $ny) } {
+        lappend now [list segment $metal2 [list $x $y] [list $nx $ny]]
+      }
+      incr count
+    }
+    if { $count > 0 } {
+      write_elements $net $now
+      incr put_back $count
+      utl::info FLW 1457 "[$net getName]: $count Via1s put back where the start had them."
+    }
+
+  }
+  return $put_back
+}
+
+# Shapes of Metal1 and Via1 among a net's shapes
+proc base_shapes {shapes} {
+  set base {}
+  foreach shape $shapes {
+    if { [lindex $shape 0] == "Metal1" || [lindex $shape 5] == "Metal1" } {
+      lappend base $shape
+    }
+  }
+  return $base
+}
+
+# ROUNDS
+# Each round routes in detail, puts the start's Via1s back and lets the
+# router mend the markers that this leaves beside them. Where that mending
+# moves a moved net's Via1 again, the net goes back to its start's wire and is
+# held, and the next round routes the rest around it; at most four rounds.
+global_route -end_incremental -allow_congestion
+set round 0
+set reheld {}
+while 1 {
+  incr round
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -no_timing -verbose 1 -output_drc $route_drc \
+    {*}$::metal_eco_route_args
+  set report [open $route_drc]
+  set text [read $report]
+  close $report
+  set routed_left 0
+  set blockers {}
+  set plain_names {}
+  foreach name [dict keys $routed_names] {
+    dict set plain_names [string map {\\ {}} $name] 1
+  }
+  foreach block_text [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    set violating {}
+    set others {}
+    foreach entry [regexp -all -inline {net:\S+} $block_text] {
+      set name [string map {\\ {}} [string range $entry 4 end]]
+      if { [dict exists $plain_names $name] } {
+        lappend violating $name
+      } else {
+        lappend others $name
+      }
+    }
+    if { $violating != {} } {
+      incr routed_left
+      set blockers [lsort -unique [concat $blockers $others]]
+    }
+  }
+  utl::info FLW 1462 "Round $round: the router leaves $routed_left violations of routed nets."
+  set put_back [put_back_vias $nets]
+  set left [finish_route]
+  utl::info FLW 1460 "Round $round: $put_back Via1s put back, then $left markers left after mending."
+  set again {}
+  foreach name $movable {
+    set net [$block findNet $name]
+    if { [base_shapes [net_shapes $net]] != [base_shapes [dict get $start_shapes $name]] } {
+      lappend again $name
+    }
+  }
+  if { $again == {} || $round == 4 } {
+    break
+  }
+  foreach name $again {
+    set net [$block findNet $name]
+    write_elements $net [dict get $start_elements $name]
+    hold_net $net
+    dict unset routed_names $name
+    lappend reheld $name
+  }
+  set kept {}
+  foreach name $movable {
+    if { $name ni $again } {
+      lappend kept $name
+    }
+  }
+  set movable $kept
+  set kept {}
+  foreach net $nets {
+    if { [$net getName] ni $again } {
+      lappend kept $net
+    }
+  }
+  set nets $kept
+  utl::info FLW 1463 "Round $round: [llength $again] moved nets whose Via1s the mending changed go back to their\
+    start and are held: [join $again { }]."
+}
+# The change's own Via1s once more, should the last mending have moved one
+set put_back [put_back_vias [lmap name $touched { $block findNet $name }]]
+if { $put_back > 0 } {
+  utl::info FLW 1464 "$put_back Via1s of the change's nets put back after the last mending."
+}
+utl::info FLW 1428 "The route leaves $left violations of touched nets, after $round rounds,\
+  [llength $reheld] moved nets held again."
 if { $left > 0 && [info exists ::env(METAL_ECO_BLOCKERS)] } {
   set out [open $::env(METAL_ECO_BLOCKERS) w]
   puts $out [join $blockers \n]
@@ -912,7 +1107,8 @@ if { $movable != {} } {
       lappend move_faults "$name grows by more than the detour"
     } elseif { $length_start - $length_after > $detour } {
       lappend move_faults "$name gets shorter by more than the detour"
-    } elseif { $length_after < $length_start && [dict exists $no_shorter $name] } {
+    } elseif { $length_start - $length_after > [dict get $margins short_tolerance] * $dbu
+               && [dict exists $no_shorter $name] } {
       lappend move_faults "$name gets shorter on a path whose hold is thin"
     }
     utl::info FLW 1451 "$name moved aside: [format %.2f [expr { $length_start / double($dbu) }]] um of wire before,\
@@ -935,6 +1131,43 @@ if { $movable != {} } {
           break
         }
       }
+    }
+  }
+}
+# The change's own nets keep their Metal1 and Via1 as the session had them
+# before the route, but for a net made from a spare's open output, which lands
+# on that output pin.
+foreach name $touched {
+  set net [$block findNet $name]
+  set was [base_shapes [dict get $before_shapes $name]]
+  set now [base_shapes [net_shapes $net]]
+  foreach shape $was {
+    if { $shape ni $now } {
+      lappend move_faults "$name, a net of the change, loses Metal1 or Via1 at [lrange $shape 0 4]"
+    }
+  }
+  set pins {}
+  if { [dict exists $created $name] } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "OUTPUT" } {
+        set pins [pin_shapes [list $iterm]]
+      }
+    }
+  }
+  foreach shape $now {
+    if { $shape in $was } {
+      continue
+    }
+    lassign $shape layer x1 y1 x2 y2
+    set on_pin 0
+    foreach pin $pins {
+      lassign $pin pin_layer px1 py1 px2 py2
+      if { $pin_layer == "Metal1" && $x1 < $px2 && $x2 > $px1 && $y1 < $py2 && $y2 > $py1 } {
+        set on_pin 1
+      }
+    }
+    if { !$on_pin } {
+      lappend move_faults "$name, a net of the change, gets new Metal1 or Via1 at [lrange $shape 0 4]"
     }
   }
 }
@@ -994,6 +1227,19 @@ foreach name $written {
   }
   utl::info FLW 1423 "[$net getName] ($pins pins): [join $report {, }]."
 }
+
+# ANTENNAS OF THE WRITTEN NETS
+# A moved net may grow by the detour on Metal2 and no diode may be added, so
+# each written net is checked against the antenna rules here, ahead of the
+# strict deck on the GDS.
+set antennas 0
+foreach name $written {
+  if { [check_antennas -net $name] > 0 } {
+    incr antennas
+    lappend move_faults "$name breaks the antenna rules"
+  }
+}
+utl::info FLW 1461 "Antennas of the [llength $written] written nets: $antennas break the rules."
 
 set out [open $::env(METAL_ECO_NETS) w]
 puts $out [join $written \n]
