@@ -773,7 +773,8 @@ without the moved net.
      - medium
      - After the route, put each moved net's actual length change on it as a lumped load, all in one session on
        release 1.3's extracted top at both corners and in both modes. Stop when any slack falls below the floor.
-     - open
+     - ``scripts/eco_moved_timing.py`` in the route's make rule, with its self-test on a planted slack (L1, third
+       attempt: 24 moved nets, every slack at or above 0.05 ns in 4 views)
    * - X2
      - Nothing in the session keeps a movable net's Via1s. The movable nets go to the router as ordinary wire, so it
        re-accesses their pins, and only the check after the route finds it. In L1 this happened on 25 of 219 moved
@@ -783,7 +784,10 @@ without the moved net.
      - Fix each movable net's Metal1 and Via1 elements before the route, so that the router routes from them and
        cannot replace them. The place is the ECO stage's WAYS AND WINDOWS and HELD NETS, ahead of ROUTE THE TOUCHED
        NETS.
-     - FLW-1453 of the next attempt (open)
+     - Held as the net's own special wire, the Via1s shut the router out of 733 pins (DRT-0073), so the route goes
+       in rounds instead: the start's Via1s are put back where the router landed its own on the same pin, the router
+       mends the markers beside them, and a moved net whose Via1 the mending moves again is held at its start (L1,
+       third attempt: 27 Via1s put back, 4 nets held again, then no change of Metal1 or Via1; frozen check PASS).
    * - X3
      - The change's own nets get new Via1s outside the ``except`` list. In the second attempt's routed DEF, the router
        replaced Via1s of ``spare_aclk_00_low_2`` (Via1_XY at (611.995, 1948.8) and (619.68, 1949.64) became Via1_YY
@@ -794,7 +798,9 @@ without the moved net.
      - high
      - Compare every touched net's Metal1 and Via1 with the start as well. Allow a new Via1 only on the output pins
        of the nets under ``except``, in the loop of WRITE THE TOUCHED NETS (FLW-1421).
-     - open
+     - The stage compares each net of the change with the session before the route and allows new Metal1 or Via1
+       only on the output pin of a net made from a spare. It caught two nets whose driver's Via1 the pruning had
+       dropped (``_00854_``, ``_00938_``), and the pruning now keeps a Via1 on a kept pin (L1, third attempt).
    * - X4
      - No antenna check runs on moved wire before sign-off. Moves go down to Metal2: in the second attempt
        ``net3493`` went from 22 to 94 um of Metal2 and ``net3988`` from 16 to 86 um. A move may add 100 um, and a
@@ -802,20 +808,23 @@ without the moved net.
        reported, so such a failure first shows in the strict deck on the GDS, where no diode can be added.
      - medium
      - Check antennas on the written nets in the session, and stop on a violation.
-     - open
+     - FLW-1461 (L1, third attempt: 0 of 67 written nets), and the strict deck on the GDS in the project checks
    * - X5
      - The parser of the router's report drops the backslashes from net names, while the routed set keeps them. In
        the second attempt, ``u_record/mem_record_q[49]``, a net that had moved, was listed as a held blocker. A
        violation between such a net and a held net is not counted in FLW-1428.
      - low
      - Compare names in one form.
-     - FLW-1413 on the spliced DEF, which counts every violation
+     - Names are compared without escapes (attempt 2 read 12 violations of routed nets, not 11), and FLW-1413 on
+       the spliced DEF counts every violation
    * - X6
      - "May not get shorter" has no tolerance. In the second attempt ``_02956_`` went from 3.30 to 3.29 um and
        stopped the route, though 0.01 um is worth far less than 0.001 ns.
      - low
      - Bound the shortening by the net's hold slack less the floor, taken over its loss per micron.
-     - FLW-1453 of the next attempt (open)
+     - A net kept unheld already pays the detour's hold loss, so that bound is never below the 100 um detour. The
+       stage instead allows 0.5 um, which a landed pin access varies by, and the held list gives each such net's loss
+       over it (1.4 ps at most); the moved nets' timing check covers the rest (L1, third attempt).
    * - U1
      - The stage reported every window net as touched, while the frozen check counts only nets that changed. The plan
        check required ``nets_rerouted`` to be exactly 43, so any net moved aside failed it.

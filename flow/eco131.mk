@@ -364,6 +364,36 @@ eco131-bench-1.2: $(ECO131_FINAL)/esraj_epd.v $(ECO131_SRC)/rtl.applied $(ECO131
 	signoff run signoff/esraj_epd_eco131.toml -D variant=-bench12 -D bench_design=designs/esraj_epd_eco131_bench12.json \
 	  --only bench,gatesim --out $(SIGNOFF_OUT)/esraj_epd_eco131_bench12 -j 4
 
+# TIMING OF THE CHANGE
+# The worst setup and hold slack through each net of the change, each moved
+# net and each held thin-path net, and the ten worst endpoints, on release 1.3
+# and on release 1.3.1, at both corners and in both modes, with the moved nets'
+# estimates from the route beside them.
+.PHONY: eco131-timing
+eco131-timing: $(ECO131)/timing/table.rst
+$(ECO131)/timing/nets.txt: $(ECO131)/patched/esraj_epd_patched.def $(ECO131_HELD)
+	mkdir -p $(dir $@)
+	{ grep -v -x -F -f $(ECO131)/route/moved.txt $(ECO131)/route/nets.txt | sed 's/^/touched /'; \
+	  sed -e '$$a\' $(ECO131)/route/moved.txt | sed 's/^/moved /'; \
+	  awk '$$1 == "held" { print "held", $$2 }' $(ECO131_HELD); } | grep -v '^[a-z]* *$$' > $@
+ECO131_TIMING_ODB_start  = $(TOP_RESULTS)/6_final.odb
+ECO131_TIMING_ODB_change = $(ECO131_RESULTS)/6_final.odb
+$(ECO131)/timing/%.txt: $(ECO131)/timing/nets.txt $(ECO131_FINAL)/esraj_epd.def $(TOP_FINAL)/esraj_epd.def \
+                        $(call stamp,eco131-timing,flow/eco_timing.tcl $(wildcard constraints/esraj_epd/*.sdc))
+	level=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); mode=$(word 3,$(subst -, ,$*)); \
+	case $$level in start) odb=$(ECO131_TIMING_ODB_start); spef=$(TOP_FINAL)/esraj_epd_$$corner.spef ;; \
+	                change) odb=$(ECO131_TIMING_ODB_change); spef=$(ECO131_FINAL)/esraj_epd_$$corner.spef ;; esac; \
+	libs="$(ECO131_LIBS_slow)"; [ $$corner = fast ] && libs="$(ECO131_LIBS_fast)"; \
+	ECO_TIMING_LIBS="$$libs" ECO_TIMING_ODB=$$odb ECO_TIMING_SDC=constraints/esraj_epd/$$mode.sdc ECO_TIMING_CORNER=$$corner \
+	ECO_TIMING_SPEF=$$spef ECO_TIMING_LEVEL=$$level ECO_TIMING_NETS=$< ECO_TIMING_OUT=$@.tmp \
+	  $(call layout_script,flow/eco_timing.tcl,$(ECO131)/timing/$*.log)
+	mv $@.tmp $@
+$(ECO131)/timing/table.rst: $(foreach level,start change,$(ECO131_VIEWS:%=$(ECO131)/timing/$(level)-%.txt)) \
+                            scripts/eco_timing_table.py
+	$(PYTHON) scripts/eco_timing_table.py --before $(ECO131_VIEWS:%=$(ECO131)/timing/start-%.txt) \
+	  --after $(ECO131_VIEWS:%=$(ECO131)/timing/change-%.txt) --estimates $(ECO131_VIEWS:%=$(ECO131)/route/moved-%.txt) \
+	  --out $@
+
 # SIGN-OFF OF RELEASE 1.3.1
 # The patched top to GDS, its sign-off run with release 1.3's partition,
 # release 1.2's bench on it, and every check above with its self-tests.
