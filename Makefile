@@ -32,9 +32,9 @@ SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PYTHON        ?= python3
 
 # HAND-OFF
-# The release that make handoff delivers. It becomes 1.3.1 only once release
-# 1.3.1 is signed off, because its route does not close yet.
-HANDOFF_RELEASE ?= 1.3
+# The release that make handoff delivers: release 1.3.1, signed off in record
+# L1 and the release run R8; make handoff-1.3 delivers release 1.3.
+HANDOFF_RELEASE ?= 1.3.1
 
 SYNTH_THREADS ?= 4
 FLOW_THREADS  ?= 4

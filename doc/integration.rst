@@ -790,7 +790,7 @@ The wide dead band (release 1.3.1)
 ==================================
 
 Release 1.3.1 adds ``ERR_LIMIT.wide_band`` (bit 8), which widens the dead band to -2 to +2 (*Esraj-EPD
-specification*, Release 1.3.1). Its layout is not complete (record K1 to K3), and what follows is its function.
+specification*, Release 1.3.1), in metal on release 1.3's top (records K1 to K3 and L1). What software should know:
 
 * Write bit 8 with write strobe 1. A write with strobe 0 alone keeps it, one with strobe 1 alone keeps the limit, and
   bit 7 reads 0, so 0x1FF reads back as 0x17F. The aclk reset clears it with the limit; a vclk or mclk reset keeps it.
@@ -804,8 +804,15 @@ specification*, Release 1.3.1). Its layout is not complete (record K1 to K3), an
   code.
 * Read ID to tell release 1.3.1 (0x45504402) from the earlier releases.
 
+* After reset the band is clear and the block behaves as release 1.2 and 1.3 do, so software written for them runs
+  unchanged but for the ID.
+
 The change uses 15 spare gates and two spare flops of seven top clusters (aclk_00, aclk_01, aclk_03, vclk_02,
 vclk_16, vclk_17 and vclk_21), and leaves the other 41 clusters and every partition spare as release 1.3 placed them.
+The hand-off's ``spares/esraj_epd.spares`` marks each spare used or free and lists what each cluster has left for a
+later change. Its route moved 24 of release 1.3's signal nets aside on Metal2 to Metal5 in the channel south of the
+record memory; every cell, every clock net and every layer below Metal1 stay as release 1.3 has them, and Metal1
+changes only under the change's own 16 nets' Via1s. ``masks.txt`` lists the masks that the change remakes.
 
 The 150 MHz grade
 =================

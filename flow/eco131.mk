@@ -281,7 +281,7 @@ selftest-eco131: selftest-eco131-masks selftest-eco131-spares selftest-eco131-ne
 # Release 1.3's checks with the patched top's netlist, parasitics and DEF in
 # place of release 1.3's, and the patched RTL, in a make of their own.
 ECO131_CHECKS_DIR = $(BUILD)/checks/eco131
-ECO131_FINAL_CHECKS = CHECKS=$(ECO131_CHECKS_DIR) CHECK_CLOCK_TREE=1 RTL_DIR=$(ECO131_SRC)/rtl \
+ECO131_FINAL_CHECKS = CHECKS=$(ECO131_CHECKS_DIR) CHECK_CLOCK_TREE=1 CHECK_RTL_FILES="$(ECO131_RTL_FILES)" \
                       CHECK_QUAD_NETLIST=$(QUAD_FINAL)/epd_quad.v CHECK_QUAD_SPEF=$(QUAD_FINAL)/epd_quad_%corner%.spef \
                       CHECK_QUAD_DEF=$(QUAD_FINAL)/epd_quad.def CHECK_TOP_NETLIST=$(ECO131_FINAL)/esraj_epd.v \
                       CHECK_TOP_SPEF=$(ECO131_FINAL)/esraj_epd_%corner%.spef CHECK_TOP_DEF=$(ECO131_FINAL)/esraj_epd.def

@@ -318,8 +318,11 @@ reset_x_top       = $(PYTHON) scripts/reset_x_check.py --top esraj_epd --clock v
 reset-x: reset-x-quad reset-x-top
 reset-x-quad: $(QUAD_RTL) $(QUAD_MODELS) $(RESET_X_INPUTS)
 	$(reset_x_quad) --label epd_quad_rtl --files $(QUAD_MODELS) $(QUAD_RTL) --work $(CHECKS)/reset_x/epd_quad_rtl
-reset-x-top: $(RTL_FILES) $(TOP_MODELS) $(RESET_X_INPUTS)
-	$(reset_x_top) --label esraj_epd_rtl --files $(TOP_MODELS) $(RTL_FILES) --work $(CHECKS)/reset_x/esraj_epd_rtl
+# The top's RTL, or another release's patched copy (CHECK_RTL_FILES), which
+# is named apart so that RTL_DIR and the stages that it feeds stay the release's
+CHECK_RTL_FILES ?= $(RTL_FILES)
+reset-x-top: $(CHECK_RTL_FILES) $(TOP_MODELS) $(RESET_X_INPUTS)
+	$(reset_x_top) --label esraj_epd_rtl --files $(TOP_MODELS) $(CHECK_RTL_FILES) --work $(CHECKS)/reset_x/esraj_epd_rtl
 
 reset-x-netlist: reset-x-quad-netlist reset-x-top-netlist
 reset-x-quad-netlist: $(CHECK_QUAD_NETLIST) $(QUAD_MODELS) $(RESET_X_INPUTS)
