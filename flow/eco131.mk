@@ -395,8 +395,9 @@ $(ECO131)/timing/table.rst: $(foreach level,start change,$(ECO131_VIEWS:%=$(ECO1
 	  --out $@
 
 # SIGN-OFF OF RELEASE 1.3.1
-# The patched top to GDS, its sign-off run with release 1.3's partition,
-# release 1.2's bench on it, and every check above with its self-tests.
+# The patched top to GDS, its sign-off run with release 1.3's partition, the
+# timing of the change, release 1.2's bench on it, and every check above with
+# its self-tests.
 signoff-eco131:
 	$(MAKE) RELEASE=1.3 eco131 eco131-sources
 	status=0; \
@@ -404,6 +405,7 @@ signoff-eco131:
 	signoff run signoff/esraj_epd_eco131.toml --out $(SIGNOFF_OUT)/esraj_epd_eco131 -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(PYTHON) scripts/eco_count.py --report $(SIGNOFF_OUT)/esraj_epd_eco131/report.json --nets $(ECO131)/route/nets.txt \
 	  --moved $(ECO131)/route/moved.txt || status=1; \
+	$(RUN_MAKE) RELEASE=1.3 eco131-timing || status=1; \
 	$(RUN_MAKE) -k RELEASE=1.3 eco131-bench-1.2 || status=1; \
 	$(RUN_MAKE) -k RELEASE=1.3 checks-eco131 selftest-eco131 || status=1; \
 	exit $$status

@@ -14,6 +14,14 @@ rehearsal with one net forced aside (``make RELEASE=1.3 metal-change-aside``)::
     eco_count: PASS: 2 nets of the change and 1 moved aside, 3 in all; nets_rerouted 3
     SELFTEST eco-count: PASS: the check failed the bad input with exit 1
 
+Once the rules held nets with wire beyond the window, the rehearsal's window counted 60 movable nets, not 174, and the
+stage refused its ways file (FLW-1444) until its ceiling was set to 60. With the third attempt's stage the rehearsal's
+route gives::
+
+    [INFO FLW-1449] _03258_ must move aside: 2 Metal1 and Via1 elements kept.
+    [INFO FLW-1428] The route leaves 0 violations of touched nets, after 1 rounds, 0 moved nets held again.
+    [INFO FLW-1452] The change's 2 nets and 1 nets moved aside are written, 3 in all; 59 movable nets were left as they were.
+
 Attempts
 ========
 

@@ -717,13 +717,14 @@ alone.
      -
      - ``K1_K3_R7_release_1_3_1.rst``
    * - L1
-     - release 1.3.1's route with nets moved aside
-     - bc4b417
-     - ways east and east-round: 11 violations left at best, moved nets changing their Via1s; route open
-     -
-     -
-     -
-     -
-     - 11 at its route
-     -
+     - release 1.3.1's route with nets moved aside, and its sign-off
+     - bc4b417, 22d43b5, d8bd971
+     - ways east and east-round left 32 and 11 violations; way east-clear with Via1s put back in rounds closed (24
+       nets moved, 0 violations); sign-off of esraj_epd_eco131 passed 31 items, its record row then written
+     - +0.045 (top, slow, functional)
+     - 0
+     - +0.066 (top, fast, functional)
+     - not read
+     - 0
+     - 6,616,890
      - ``L1_release_1_3_1_route.rst``

@@ -153,3 +153,23 @@ esraj_epd_eco12,setup_slack_ns,0.075418
 esraj_epd_eco12,synth_cells,8752
 esraj_epd_eco12,timed_endpoints,10309
 esraj_epd_eco12,wire_length_um,1.57919e+06
+esraj_epd_eco131,bench_cycles,3415
+esraj_epd_eco131,bench_cycles_per_record,6
+esraj_epd_eco131,bench_edges_per_kcycle,8008
+esraj_epd_eco131,bench_latency_cycles,10
+esraj_epd_eco131,bench_workload_end_ns,23880
+esraj_epd_eco131,bench_workload_start_ns,9281
+esraj_epd_eco131,cell_area_um2,254143
+esraj_epd_eco131,core_area_um2,6.38925e+06
+esraj_epd_eco131,die_area_um2,6.61689e+06
+esraj_epd_eco131,die_aspect,1.59402
+esraj_epd_eco131,excepted_endpoints,178
+esraj_epd_eco131,exceptions,14
+esraj_epd_eco131,hold_slack_ns,0.063287
+esraj_epd_eco131,max_delays_ns,7.5
+esraj_epd_eco131,period_ns,7.5
+esraj_epd_eco131,power_mw,151.527
+esraj_epd_eco131,setup_slack_ns,0.05236
+esraj_epd_eco131,synth_cells,8752
+esraj_epd_eco131,timed_endpoints,10413
+esraj_epd_eco131,wire_length_um,1.6096e+06
