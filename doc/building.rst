@@ -42,10 +42,9 @@ Handoff
 =======
 
 ``make handoff`` writes the views that chip integration receives into ``build/handoff/``, from the layouts of the
-release in ``HANDOFF_RELEASE``. It is release 1.3 until release 1.3.1 is signed off, and the Makefile then sets it to
-1.3.1. ``make handoff-1.3`` writes release 1.3's views into ``build/handoff-1.3/``, with a table of the spare cells of
-each level in ``spares/``. ``make handoff-1.3.1`` writes release 1.3.1's into ``build/handoff-1.3.1/``, with the same
-tables after the change and the mask list, and stops at its route while that is open. ``make handoff-1.2``,
+release in ``HANDOFF_RELEASE``, release 1.3.1. ``make handoff-1.3`` writes release 1.3's views into
+``build/handoff-1.3/``, with a table of the spare cells of each level in ``spares/``. ``make handoff-1.3.1`` writes
+release 1.3.1's into ``build/handoff-1.3.1/``, with the same tables after the change and the mask list. ``make handoff-1.2``,
 ``make handoff-1.1`` and ``make handoff-1.0`` write the earlier releases' into ``build/handoff-1.2/``,
 ``build/handoff-1.1/`` and ``build/handoff-1.0/``, and ``make handoff-150`` the grade's into
 ``build/handoff-150/``. Each holds:
@@ -97,9 +96,13 @@ Other targets
      - the flow's final timing beside sign-off's, path by path, for the build in ``CORRELATION_BUILD`` (record C1)
    * - ``prove-report-pin``
      - tries to prove the record pin register without its reset equal to the design
-   * - ``RELEASE=1.3 eco131-proof``, ``eco131-route``, ``eco131``
-     - release 1.3.1: the edits' netlist and its proof against the resynthesized RTL, the route of the touched nets,
-       the patched top's final views
+   * - ``RELEASE=1.3 eco131-held``, ``eco131-ways``
+     - release 1.3.1's held thin-path nets from release 1.3's extracted top, checked against the committed list, and
+       each way's nets in its window by why they are held, with its ceiling
+   * - ``RELEASE=1.3 eco131-proof``, ``eco131-route``, ``eco131``, ``eco131-timing``
+     - release 1.3.1: the edits' netlist and its proof against the resynthesized RTL, the route of the touched nets
+       with nets moved aside in the way ``ECO131_WAY`` (east-clear) and the moved nets' timing, the patched top's
+       final views, and the timing of the change before and after
    * - ``RELEASE=1.3 eco131-plan``, ``eco131-masks``, ``checks-eco131``, ``selftest-eco131``, ``signoff-eco131``
      - release 1.3.1's rerouted nets by cluster against its configuration, its mask list, its project checks and
        self-tests, and its sign-off

@@ -1419,6 +1419,9 @@ tie nets (``spare_vclk_01_low_0`` to ``_2``), the record's nets (``u_record/mem_
 ``u_record/mem_record_q[49]``) and the leg, all of which the router had moved there, with the count stuck at 11
 over its last six starts. The way east-clear therefore holds every net with wire in that pocket, so that the leg
 comes down east of the cluster and passes south of it, and nothing in the pocket can be pushed into its neighbours.
+Its route closed in two rounds, with 24 nets moved aside and none of their Metal1 or Via1 changed (record L1), and
+``ECO131_WAY`` is east-clear. In the delivered GDS Metal1 is unchanged, since each Via1's Metal1 enclosure lies on the
+cells' own Metal1: the change remakes Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5.
 
 The goal of ``nets_rerouted`` is at least 43, the change's own nets, and at most 43 plus the largest ceiling,
 1,015. ``make RELEASE=1.3 eco131-plan`` fails unless the configuration's goal is that, from the ways file, and this

@@ -250,6 +250,18 @@ selftest-eco131-spares: $(ECO131_FINAL)/esraj_epd.def $(ECO131_EDITS) $(SPARE_TO
 	  $(call spares_top,routed,$(ECO131_START)) --used $(ECO131_EDITS)
 	@grep -q 'which the change uses, is still on the tie net' $(SELFTEST)/eco131/spares/start.log || \
 	  { echo "SELFTEST eco131-spares: FAIL: release 1.3's top failed for another reason"; exit 1; }
+	awk '$$3 == "spare_aclk_00_sdfrbpq_1_0" { print $$1, $$2 + 1; print $$1, $$2 + 2 }' $(TOP)/scan/esraj_epd.chains \
+	  > $(SELFTEST)/eco131/spares/swap.txt
+	awk 'NR == FNR { order[++n] = $$1 " " $$2; next } FNR == 1 { while ((getline line < FILENAME) > 0) { \
+	       split(line, f, " "); if (f[1] " " f[2] == order[1]) first = f[3]; if (f[1] " " f[2] == order[2]) second = f[3] } } \
+	     ($$1 " " $$2) == order[1] { $$3 = second } ($$1 " " $$2) == order[2] { $$3 = first } { print }' \
+	  $(SELFTEST)/eco131/spares/swap.txt $(TOP)/scan/esraj_epd.chains > $(SELFTEST)/eco131/spares/swapped.chains
+	$(call changed,$(TOP)/scan/esraj_epd.chains,$(SELFTEST)/eco131/spares/swapped.chains)
+	$(EXPECT_FAILURE) eco131-spares-chain $(SELFTEST)/eco131/spares/chain.log \
+	  $(subst --chains $(TOP)/scan/esraj_epd.chains,--chains $(SELFTEST)/eco131/spares/swapped.chains,$(call spares_top,routed,$(ECO131_FINAL)/esraj_epd.def)) \
+	  --used $(ECO131_EDITS)
+	@grep -q 'spare_aclk_00_sdfrbpq_1_0/Q, which the change uses, reaches' $(SELFTEST)/eco131/spares/chain.log || \
+	  { echo "SELFTEST eco131-spares-chain: FAIL: the planted chain failed for another reason"; exit 1; }
 
 # THE ROUTE'S NETS AGAINST THE PLAN: one net more in the route's list
 selftest-eco131-nets: $(ECO131)/patched/esraj_epd_patched.def scripts/eco_nets.py $(EXPECT_FAILURE)

@@ -677,7 +677,7 @@ def scan_output(entry):
     return (name, "Q")
 
 
-def check_chains(report, plan, spares, chains, netlist, scan_enable):
+def check_chains(report, plan, spares, chains, netlist, scan_enable, used=None):
     failures, buffered = [], 0
     places = defaultdict(list)
     for chain, entries in chains.items():
@@ -702,12 +702,22 @@ def check_chains(report, plan, spares, chains, netlist, scan_enable):
         wanted = scan_input(entries[position + 1]) if position + 1 < len(entries) else ("PIN", f"scan_out[{chain}]")
         q_net = netlist.net(name, "Q")
         sinks = netlist.sinks(q_net) if q_net else []
-        if [load for load, _ in sinks] != [wanted]:
+        if used is not None and name in used.instances:
+            # A flop that a metal-only change uses drives its new loads as well, and must still reach the next
+            # element of its chain, through an even count of inverters.
+            next_sinks = [depth for load, depth in sinks if load == wanted]
+            if not next_sinks:
+                failures.append(f"{name}/Q, which the change uses, reaches "
+                                f"{', '.join('/'.join(load) for load, _ in sinks) or 'nothing'} but not the next "
+                                f"element {'/'.join(wanted)} of chain {chain}")
+            elif next_sinks[0] % 2:
+                failures.append(f"{name}/Q reaches {'/'.join(wanted)} through {next_sinks[0]} inverters")
+        elif [load for load, _ in sinks] != [wanted]:
             failures.append(f"{name}/Q reaches {', '.join('/'.join(load) for load, _ in sinks) or 'nothing'}, "
                             f"not only the next element {'/'.join(wanted)} of chain {chain}")
         elif sinks[0][1] % 2:
             failures.append(f"{name}/Q reaches {'/'.join(wanted)} through {sinks[0][1]} inverters")
-        if q_net and netlist.loads(q_net) != [wanted]:
+        if q_net and netlist.loads(q_net) != [wanted] and not (used is not None and name in used.instances):
             buffered += 1
 
         previous = scan_output(entries[position - 1]) if position else ("PIN", f"scan_in[{chain}]")
@@ -1042,7 +1052,7 @@ def main():
         check_inputs(report, spares, netlist)
         check_ties(report, plan, spares, netlist, used)
         check_outputs(report, spares, netlist, used)
-        check_chains(report, plan, spares, chains, netlist, args.scan_enable)
+        check_chains(report, plan, spares, chains, netlist, args.scan_enable, used if args.used else None)
         leaves = check_clocks(report, args.stage, plan, spares, netlist, roots)
         check_reach(report, plan, spares, by_cluster, full, netlist)
         check_keepout(report, plan, spares, netlist, args.keepout_margin)

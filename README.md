@@ -10,10 +10,10 @@ engine, the AXI4-Lite registers and a 256x64 record memory.
 Release 1.0's RTL is frozen at 4cde0a0 in `rtl/`. Releases 1.1 (the capture error limit) and 1.2 (the new LMS update)
 are functional ECOs on the routed top before them, kept as patches in `eco/`. Release 1.3 is release 1.2's function
 laid out anew at both levels in release 1.0's outline and pin order, with spare cells for metal-only changes. Release
-1.3.1 adds `ERR_LIMIT.wide_band`, a dead band of two codes, and the ID 0x45504402, as a metal-only change on release
-1.3's routed top; its function, bench and proof are done, but its route into the LMS engine does not close, so it is
-not signed off and release 1.3 is the latest delivered release (`make handoff-1.3`). The 150 MHz grade is release
-1.2's function laid out anew for 150 MHz (*Esraj-EPD specification*, Release 1.3, Spare cells, Release 1.3.1 and
+1.3.1, the delivered release (`make handoff`), adds `ERR_LIMIT.wide_band`, a dead band of two codes, and the ID
+0x45504402, as a metal-only change on release 1.3's routed top: 15 spare gates and two spare flops rewired, 24 start
+nets moved aside in one channel, and Via1 to Metal5 remade. The 150 MHz grade is release 1.2's function laid out anew
+for 150 MHz (*Esraj-EPD specification*, Release 1.3, Spare cells, Release 1.3.1 and
 Speed grade 150).
 
 ![Release 1.3's top](doc/images/esraj_epd_13.png)
@@ -22,9 +22,9 @@ Release 1.3's top (`make RELEASE=1.3 image-spares`, run B5): its 48 spare cluste
 
 ## Targets and results
 
-Release 1.3 is the latest delivered release (runs B5 and R6, `make handoff-1.3`), and the grade is `make handoff-150`
-(run P6, rebuilt by R5 and R6). Release 1.2's figures are in record E2/R4, and release 1.3.1's state in record K1 to
-K3.
+Release 1.3.1 is the delivered release (record L1, `make handoff`); it is release 1.3's layout (runs B5 and R6,
+`make handoff-1.3`) with the change in metal, and its figures below are release 1.3's but where the column says
+otherwise. The grade is `make handoff-150` (run P6, rebuilt by R5 and R6). Release 1.2's figures are in record E2/R4.
 
 | target | limit | release 1.3, 7.5 ns | grade 150, 6.6665 ns |
 |---|---|---|---|
