@@ -832,14 +832,16 @@ without the moved net.
      - A movable net that the route leaves as it was gets its start's wire back and is not written. The change's
        nets and the moved nets are printed apart. The goal is 43 to 1,015, and ``scripts/eco_count.py`` holds
        ``nets_rerouted`` to the number written.
-     - the rehearsal (3 = 3, with its self-test). Open on release 1.3.1.
+     - the rehearsal (3 = 3, with its self-test), and release 1.3.1's sign-off: ``eco_count`` PASS, 43 + 24 =
+       ``nets_rerouted`` 67 (L1)
    * - U2
      - A moved wire packed beside a held thin path adds coupling. A moved net that comes back shorter loses hold
        delay. The detour had no bound.
      - medium
      - Free tracks are kept beside held thin-path wire, at spacing from all start wire. A thin-hold net may not get
        shorter, and the drawn length change is bounded to 100 um. Paths with several movable nets are X1.
-     - FLW-1453 (it caught ``_02956_``, X6). Timing after the route is open.
+     - FLW-1453 (it caught ``_02956_``, X6), the moved nets' timing check and the timing table of L1 (no listed net
+       below zero after the change)
    * - U3
      - Nothing stopped a clock net or a thin-path net from entering the movable set.
      - high
@@ -853,19 +855,20 @@ without the moved net.
      - medium
      - Each way has its own window, ceiling and blockages in the ways file, written in the plan before its run: east
        and east-round 328, west 972. At most three attempts are made.
-     - L1 (219 and 63 nets moved, within the ceilings)
+     - L1 (219, 63 and 24 nets moved, within the ceilings; east-clear 301 added before its run)
    * - U5
      - CI's ``eco131-proof`` step needs release 1.3's routed top, so a CI run from a clean clone would build a full
        layout.
      - medium
      - The proof runs in ``make signoff`` ahead of the route, and the route waits for it.
-     - the proof in K1 (EQUIVALENT), a dry run of ``make signoff`` from a clean clone
+     - the proof in K1 (EQUIVALENT), a dry run of ``make signoff`` from a clean clone, and CI from a clean clone in
+       11 min 17 s with its lanes side by side (L1)
    * - U6
      - The stage's layer check reads a Via1 as Metal2's level, so a changed Via1 showed only at sign-off.
      - high
      - The Metal1 and Via1 of moved nets are compared with the start, and FLW-1453 caught 25 and 36 of them in L1.
-       The change's own nets are still not compared (X3).
-     - open (X3)
+       The change's own nets are compared as well (X3).
+     - L1, third attempt: no Metal1 or Via1 change; frozen check PASS with Metal1's 16 excepted nets
    * - U7
      - A GDS carries its write time, so its md5 differs from build to build.
      - low
@@ -881,25 +884,26 @@ without the moved net.
        change.
      - medium
      - Start nets may move aside under *Plan of the route*.
-     - L1, two attempts. Open until a route closes.
+     - L1: the third attempt closed with 24 nets moved aside
    * - J2
      - No complete release run has been made since R6. R7 was split into two parts and stopped.
      - medium
-     - none yet
-     - open
+     - R8, one clean clone and one run
+     - open: R8 was stopped after release 1.0 (SIGNOFF PASS, DEF byte-equal to R7's); a whole run takes about
+       five and a half hours (L1)
    * - J3
      - The channel carries the top's thinnest paths, so a move there can take the top below zero, with no cell to
        mend it.
      - high
      - The held list, the floor of 0.05 ns, the thin-hold bound and the free tracks guard each net alone. A path with
-       several movable nets is not guarded (X1).
-     - open
+       several movable nets is guarded by the moved nets' timing check after the route (X1).
+     - L1: top setup +0.040 to +0.045 ns and hold +0.066 ns before and after, sign-off +0.052 / +0.063 ns
    * - J4
      - While release 1.3.1 is open, ``make handoff`` failed at its route.
      - medium
-     - ``make handoff`` delivers ``HANDOFF_RELEASE``, which is release 1.3 while 1.3.1 is open, and
-       ``make handoff-1.3.1`` builds release 1.3.1 as far as it goes.
-     - dry runs from a clean clone. A full ``make handoff`` has not run since the change (open).
+     - ``make handoff`` delivers ``HANDOFF_RELEASE``, release 1.3.1 since its sign-off, and ``make handoff-1.3``
+       release 1.3.
+     - dry runs from a clean clone, and ``make handoff`` of release 1.3.1 in the development build (L1)
    * - J5
      - A dry run from a clean clone failed at the stamps of ``grade-sources``.
      - low

@@ -217,6 +217,17 @@ $(ECO131_FINAL)/esraj_epd.def: $(ECO131_RESULTS)/6_final.gds $(TOP_FINAL)/esraj_
 $(ECO131_DELIVERED): $(ECO131_FINAL)/esraj_epd.def
 	$(written_after)
 
+# PICTURES OF THE CHANGE
+# The whole top and the area of the change, as for the earlier ECOs: the
+# change's nets in orange and the start's nets moved aside in blue.
+.PHONY: image-eco131
+image-eco131: $(ECO131_FINAL)/esraj_epd_eco131.png
+$(ECO131_FINAL)/esraj_epd_eco131.png: $(ECO131_FINAL)/esraj_epd.def $(ECO131_START) $(QUAD_ABSTRACT)/epd_quad.lef \
+                                      $(call stamp,image-eco131,flow/eco_picture.py)
+	$(PYTHON) flow/eco_picture.py --start $(ECO131_START) --final $(ECO131_FINAL)/esraj_epd.def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef \
+	  --output $@ --zoom-output $(ECO131_FINAL)/esraj_epd_eco131_zoom.png
+
 # MASKS THAT THE CHANGE REMAKES
 # Every layer of the delivered GDS against release 1.3's, by an XOR where the
 # two differ. The self-test plants one box on Metal3 in a copy of release

@@ -129,3 +129,127 @@ The top's worst setup endpoint is ``u_record/hold_data_q[49]`` before and after 
 functional), and its worst hold ``u_lms/word0_q[5]``'s scan input (+0.066 ns both, fast, functional). No listed net
 has a negative slack after the change. These sessions use the project's constraints and the partition's timing
 views; sign-off's own timing follows.
+
+Sign-off of release 1.3.1
+=========================
+
+``make RELEASE=1.3 signoff-eco131 SIGNOFF_ARGS=--release`` on the third attempt's route, in the development build:
+
+* The first sign-off run of ``esraj_epd_eco131`` (at 22d43b5) passed 31 items and failed ``record`` alone, since
+  ``runs/signoff.csv`` had no row for the level. A run with ``--record`` over every group but ``drc`` wrote the row
+  (committed in 1fff083), and the next full run with ``--release`` gave::
+
+      PASS  frozen       13 of 13 items passed
+              note: layer/Metal1: frozen.except allows 16 changes
+      PASS  drc          3 of 3 items passed
+      PASS  record       22 of 22 items passed, 0 s
+      SIGNOFF PASS esraj_epd_eco131: 32 passed; not applicable: rebuilt, faults
+      eco_count: PASS: 43 nets of the change and 24 moved aside, 67 in all; nets_rerouted 67
+
+  Sign-off's figures: setup +0.052 ns, hold +0.063 ns, IR drop 0.34%, workload power 151.5 mW, vclk skew 0.532 ns,
+  lines 99.86% and branches 99.69%, mutants 26 of 30 and 19 of 20 control, no cell added, removed, moved or resized.
+* Release 1.2's bench on release 1.3.1 (``eco131-bench-1.2``) stops at its first ID read in all 12 runs and on both
+  netlists, as the change must; its 24 runs are listed misses in ``signoff/pending``, and the run reads PARTIAL with
+  bench and gatesim open.
+* ``make RELEASE=1.3 eco131-timing`` wrote the table above.
+
+Project checks on the patched top with release 1.3's partition (``checks-eco131``, ``selftest-eco131``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, both netlists with SPEF
+     - setup +0.057 ns (slow, functional), hold +0.026 ns (fast, shift), PASS
+   * - clock report
+     - vclk skew 0.542 ns slow and 0.301 ns fast, sclk 0.542 and 0.318 ns, insertion 3.384 ns, partition offsets -0.016 to +0.050 ns,
+       aclk_out +0.139 ns, PASS
+   * - hold buffers, spares apart
+     - 3.44% partition, 6.22% top, PASS
+   * - reset X, RTL and netlists
+     - PASS
+   * - scan shift through every chain
+     - 8 top chains (11,589 flops) and 2 partition chains (2,397), no wrong bit, PASS
+   * - power bench, 12 runs with release 1.3.1's cases, ``register_map`` among them
+     - PASS
+   * - strict antenna deck on the GDS
+     - 0 markers in 1,238 s, PASS
+   * - timing models against the top's own timing
+     - slow 6.7 / 0.1 / 5.0 / 3.6 ps, fast 3.9 / 0.1 / 1.8 / 1.0 ps (setup, hold, late and early clock to output),
+       PASS
+   * - equivalence of the delivered netlist to the resynthesized RTL
+     - EQUIVALENT
+   * - spare check after the change
+     - FAIL at first on the two used spare flops, whose outputs now drive the change's gates besides the next scan
+       element; after the check was mended for flops that a change uses, PASS, with 17 used and the rest free
+   * - masks
+     - Metal2 Via1 Via2 Metal3 Via3 Metal4 Via4 Metal5
+   * - hold analysis by exposure
+     - PASS
+   * - self-tests: masks, spares (tie and, new, the chain of a used flop), net list, proof
+     - PASS
+
+The spare table after the change (``spares/esraj_epd.spares`` in the hand-off) gives the seven clusters' use: aclk_00
+4 used and 7 free, aclk_01 1 and 10, aclk_03 3 and 8, vclk_02 2 and 9, vclk_16 1 and 10, vclk_17 1 and 10, vclk_21
+5 and 6; the other 41 top clusters and the partition's four are as release 1.3 left them.
+
+.. image:: ../doc/images/esraj_epd_eco131.png
+
+Release 1.3.1's top (``make RELEASE=1.3 image-eco131``, from the development build's route): the change's nets
+made from spare outputs in orange, the start's nets that it rerouted, its own and those moved aside, in blue. The
+close view (``doc/images/esraj_epd_eco131_zoom.png``) spans x 551 to 1,894 um.
+
+Masks and W4
+============
+
+``make RELEASE=1.3 eco131-masks`` compares the delivered GDS with release 1.3's layer by layer::
+
+    LAYER 10/0 Metal2 drawing: 167 shapes of difference, 179.2343 um2
+    LAYER 19/0 Via1 drawing: 16 shapes of difference, 0.5776 um2
+    LAYER 29/0 Via2 drawing: 183 shapes of difference, 6.3194 um2
+    LAYER 30/0 Metal3 drawing: 148 shapes of difference, 305.5487 um2
+    LAYER 49/0 Via3 drawing: 98 shapes of difference, 3.4808 um2
+    LAYER 50/0 Metal4 drawing: 66 shapes of difference, 153.4191 um2
+    LAYER 66/0 Via4 drawing: 37 shapes of difference, 1.3357 um2
+    LAYER 67/0 Metal5 drawing: 18 shapes of difference, 330.2810 um2
+    MASKS Metal2 Via1 Via2 Metal3 Via3 Metal4 Via4 Metal5
+
+W4 from the GDS: Metal1 does not change. The Metal1 enclosures of the new Via1s on the spares' open outputs, and of
+the one taken off the emptied tie cell, lie wholly on the cells' own Metal1, which the DEF comparison of record K3
+could not see. The change remakes eight masks, Via1 to Metal5; the 16 Via1 shapes are the change's own. ``make
+handoff`` (release 1.3.1) wrote ``masks.txt`` with this list, the spare tables and the notes, in 107 s.
+
+Release run R8
+==============
+
+R8 was started as ``make signoff SIGNOFF_ARGS=--release`` and then every handoff target, from a clean clone of
+1fff083 with an empty build folder, and stopped by hand after 59 minutes. In that time it rebuilt and signed off
+release 1.0 (``epd_quad`` and ``esraj_epd`` SIGNOFF PASS, DEF files byte-equal to R7's, md5 58bbd60b... and
+285c937b..., and the GDS layer XOR of ``scripts/mask_changes.py`` against R7's empty on all 33 and 38 layers) and
+was in release 1.0's strict antenna deck. R7a took about 2.5 hours for releases 1.0 to 1.2 alone, and the strict deck
+takes 10 to 20 minutes a level, so a whole run is about five and a half hours, which did not fit this session with
+the time needed to land. R8 is therefore not run, and the tag v1.3.1 is not set; release 1.3.1's sign-off and checks
+above are from the development build, which the route's rule rebuilt from committed files in this session.
+
+Continuous integration
+======================
+
+``.ci/run`` from a clean clone of 504a630 with no HOME: 27 steps passed, 0 failed, in 11 min 17 s on this machine
+(``scripts/ci_steps.sh`` now runs its lanes side by side; the longest, release 1.0's and 1.3.1's function runs, took
+11 minutes). The run before the lanes, on the stop check's machine, took 1,670 s.
+
+What failed or went unchecked
+=============================
+
+* R8, and with it the DEF md5 and GDS comparison of every level but release 1.0's and the tag v1.3.1.
+* The held list and the moved nets' timing check time ports with the flow constraints' own budgets, not counted from
+  the tree as sign-off counts them; the timing table and sign-off do count them so. A port path could be judged with
+  more setup slack there than it has (review rows X1 and U2 rest on that session).
+* Release 1.2's bench on release 1.3.1 stops at its first ID read, so nothing after it is compared on release 1.3.1;
+  release 1.3.1's own bench runs release 1.2's cases with the new ID.
+* The checks of the first sign-off round ran with ``RTL_DIR`` on the command line, which re-synthesized release 1.0's
+  top from release 1.3.1's RTL in the development build before it was stopped; the build was put back from R7b's
+  byte-equal files (floorplan and placement of release 1.3's partition) and the fixed rule was run.
+* The put-back of Via1s draws a short Metal2 wire between the router's place and the start's; its legality rests on
+  the router's mending, the patched level's check (0 violations) and sign-off's DRC, not on a check of its own.

@@ -728,3 +728,15 @@ alone.
      - 0
      - 6,616,890
      - ``L1_release_1_3_1_route.rst``
+   * - R8
+     - all, stopped
+     - 1fff083
+     - make signoff --release from a clean clone, stopped by hand after 59 minutes: release 1.0 both levels SIGNOFF
+       PASS, DEF byte-equal and GDS layer XOR empty against R7; a whole run takes about five and a half hours
+     - +0.673 / +0.326
+     - 0
+     - +0.059 / +0.070
+     - 0
+     - 0
+     - not read
+     - ``L1_release_1_3_1_route.rst``

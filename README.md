@@ -26,29 +26,29 @@ Release 1.3.1 is the delivered release (record L1, `make handoff`); it is releas
 `make handoff-1.3`) with the change in metal, and its figures below are release 1.3's but where the column says
 otherwise. The grade is `make handoff-150` (run P6, rebuilt by R5 and R6). Release 1.2's figures are in record E2/R4.
 
-| target | limit | release 1.3, 7.5 ns | grade 150, 6.6665 ns |
-|---|---|---|---|
-| partition die | 1,221,000 um2 | 730.56 x 1,670.76 um, 1,220,591 um2 | the same |
-| top die, aspect | 6,617,000 um2, 1.58 to 1.62 | 3,247.68 x 2,037.42 um, 6,616,890 um2, 1.594 | the same |
-| setup, slow, partition / top | >= 0 | +0.678 / +0.047 ns | +0.261 / +0.048 ns |
-| hold, every corner, partition / top | >= 0 | +0.028 / +0.063 ns | +0.058 / +0.087 ns |
-| flat setup / hold | >= 0 | +0.052 / +0.024 ns | +0.045 / +0.089 ns |
-| flat skew, vclk / sclk | 0.6 ns | 0.537 / 0.537 ns | 0.401 / 0.445 ns |
-| partition clock offset | 0.1 ns | -0.015 to +0.052 ns | -0.065 to +0.020 ns |
-| aclk_out offset | 0.3 ns | +0.140 ns | +0.146 ns |
-| vclk insertion | 5.1 ns | 3.38 ns | 2.98 ns |
-| hold buffers, partition / top | under 10% of cell area | 3.44 / 6.22% | 3.27 / 6.58% |
-| static IR drop, worse rail, partition / top | 1.0 / 2.0% | 0.049 / 0.33% | 0.098 / 0.12% |
-| workload power, typical, partition / top | | 31.3 / 151.5 mW | 35.5 / 168.6 mW |
-| edges per 1,000 vclk cycles | 8,000 | 8,008 | 8,000 |
-| cycles per LMS record, latency | 6, at most 12 and equal on all pins | 6, 10 | 6, 10 |
-| coverage, lines / branches | 90% | 100% partition, 99.9 / 99.7% top | the same |
-| mutants caught, all / control | 85 / 70% | 93 / 95% partition, 90 / 95% top | the same |
-| DRC with the kit's extra rules, LVS | clean | clean | clean (P6) |
-| strict antennas across partition edges | none | none | none |
-| timing models, port arcs, slow / fast | 10 ps | 6.8 / 3.8 ps | 7.4 / 3.7 ps |
-| partition utilization, first placement | 52% planned | 53.8% (51.99% at synthesis with spares) | 53.8% |
-| spare cells, partition / top | | 4 clusters, 92 cells / 48 clusters, 720 cells | none |
+| target | limit | release 1.3, 7.5 ns | grade 150, 6.6665 ns | release 1.3.1 |
+|---|---|---|---|---|
+| partition die | 1,221,000 um2 | 730.56 x 1,670.76 um, 1,220,591 um2 | the same | release 1.3's |
+| top die, aspect | 6,617,000 um2, 1.58 to 1.62 | 3,247.68 x 2,037.42 um, 6,616,890 um2, 1.594 | the same | the same |
+| setup, slow, partition / top | >= 0 | +0.678 / +0.047 ns | +0.261 / +0.048 ns | +0.678 / +0.052 ns |
+| hold, every corner, partition / top | >= 0 | +0.028 / +0.063 ns | +0.058 / +0.087 ns | +0.028 / +0.063 ns |
+| flat setup / hold | >= 0 | +0.052 / +0.024 ns | +0.045 / +0.089 ns | +0.057 / +0.026 ns |
+| flat skew, vclk / sclk | 0.6 ns | 0.537 / 0.537 ns | 0.401 / 0.445 ns | 0.542 / 0.542 ns |
+| partition clock offset | 0.1 ns | -0.015 to +0.052 ns | -0.065 to +0.020 ns | -0.016 to +0.050 ns |
+| aclk_out offset | 0.3 ns | +0.140 ns | +0.146 ns | +0.139 ns |
+| vclk insertion | 5.1 ns | 3.38 ns | 2.98 ns | 3.38 ns |
+| hold buffers, partition / top | under 10% of cell area | 3.44 / 6.22% | 3.27 / 6.58% | 3.44 / 6.22% |
+| static IR drop, worse rail, partition / top | 1.0 / 2.0% | 0.049 / 0.33% | 0.098 / 0.12% | 0.049 / 0.34% |
+| workload power, typical, partition / top | | 31.3 / 151.5 mW | 35.5 / 168.6 mW | 31.3 / 151.5 mW |
+| edges per 1,000 vclk cycles | 8,000 | 8,008 | 8,000 | 8,008 |
+| cycles per LMS record, latency | 6, at most 12 and equal on all pins | 6, 10 | 6, 10 | 6, 10 |
+| coverage, lines / branches | 90% | 100% partition, 99.9 / 99.7% top | the same | 100% partition, 99.9 / 99.7% top |
+| mutants caught, all / control | 85 / 70% | 93 / 95% partition, 90 / 95% top | the same | 93 / 95% partition, 87 / 95% top |
+| DRC with the kit's extra rules, LVS | clean | clean | clean (P6) | clean |
+| strict antennas across partition edges | none | none | none | none |
+| timing models, port arcs, slow / fast | 10 ps | 6.8 / 3.8 ps | 7.4 / 3.7 ps | 6.7 / 3.9 ps |
+| partition utilization, first placement | 52% planned | 53.8% (51.99% at synthesis with spares) | 53.8% | release 1.3's |
+| spare cells, partition / top | | 4 clusters, 92 cells / 48 clusters, 720 cells | none | 17 of the top's used, in 7 clusters |
 
 ## Releases
 
@@ -59,18 +59,19 @@ otherwise. The grade is `make handoff-150` (run P6, rebuilt by R5 and R6). Relea
 | v1.2 | 8c6788c | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | | | E2, R4 |
 | v1.2-150 | 6e46e85 | SIGNOFF PASS | SIGNOFF PASS | release 1.2's: SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | | P1 to P6, R5 |
 | v1.3 | b11be47 | SIGNOFF PASS | SIGNOFF PASS | release 1.2's: SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | B1 to B5, R6 |
-| (release 1.3.1, no tag) | bf30fd4 | release 1.3's | route open, not signed off | | | SIGNOFF PASS, SIGNOFF PASS (R7) | K1 to K3, R7 |
+| (release 1.3.1, no tag) | 504a630 | release 1.3's | SIGNOFF PASS (development build; R8 not run) | | | SIGNOFF PASS, SIGNOFF PASS (R7) | K1 to K3, R7, L1 |
 
 Each release run is `make signoff SIGNOFF_ARGS=--release` and the handoffs from a clean checkout of the commit shown.
+Release 1.3.1 was signed off with every project check in the development build (record L1); its release run R8 was
+stopped after release 1.0, since a whole run takes about five and a half hours, so it has no tag yet.
 Release 1.1's ECO'd top reroutes 1,257 nets against a goal of 1,200, and every later run rebuilds it with that one
 listed miss (`signoff/pending`). The run records and their table are in `runs/`.
 
 ## Open
 
-* Release 1.3.1's route (K2, L1): the route may now move start nets aside inside a window (specification, Release
-  1.3.1, Plan of the route), but two of three attempts left 11 violations at best, and moved nets changed their Via1s.
-  Release 1.3.1 has no routed top, sign-off run, mask list or hand-off, and `make handoff-1.3.1` stops at its route;
-  `make handoff` delivers release 1.3.
+* Release 1.3.1 has no release run (R8 was stopped after release 1.0) and no tag; its sign-off and checks come
+  from the development build (L1). Its held list and moved-net timing check time ports without tree-following
+  budgets, and release 1.2's bench stops at its first ID read on it (L1).
 * A lane fix goes into all four lanes and gets 8 spare gates a lane and spare registers for two of the four (B1 to B5,
   review N6); a change at the full reach and a spare antenna diode were not rehearsed (N13, N14).
 
