@@ -810,7 +810,8 @@ specification*, Release 1.3.1), in metal on release 1.3's top (records K1 to K3 
 The change uses 15 spare gates and two spare flops of seven top clusters (aclk_00, aclk_01, aclk_03, vclk_02,
 vclk_16, vclk_17 and vclk_21), and leaves the other 41 clusters and every partition spare as release 1.3 placed them.
 The hand-off's ``spares/esraj_epd.spares`` marks each spare used or free and lists what each cluster has left for a
-later change. Its route moved 24 of release 1.3's signal nets aside on Metal2 to Metal5 in the channel south of the
+later change: of their 11 gates and flops, aclk_00 keeps 7, aclk_01 10, aclk_03 8, vclk_02 9, vclk_16 10, vclk_17 10
+and vclk_21 6 (record L1). Its route moved 24 of release 1.3's signal nets aside on Metal2 to Metal5 in the channel south of the
 record memory; every cell, every clock net and every layer below Metal1 stay as release 1.3 has them, and Metal1
 changes only under the change's own 16 nets' Via1s. ``masks.txt`` lists the masks that the change remakes.
 
