@@ -244,8 +244,12 @@ What failed or went unchecked
 
 * R8, and with it the DEF md5 and GDS comparison of every level but release 1.0's and the tag v1.3.1.
 * The held list and the moved nets' timing check time ports with the flow constraints' own budgets, not counted from
-  the tree as sign-off counts them; the timing table and sign-off do count them so. A port path could be judged with
-  more setup slack there than it has (review rows X1 and U2 rest on that session).
+  the tree as sign-off counts them; the timing table and sign-off do count them so. Both were run again by hand with
+  the budgets counted from the tree (a copy of ``flow/eco_slacks.tcl`` that sets ``::clock_tree_built`` and
+  ``::sdc_corner``, outside the repository): the held list is the committed one less ``net4347``, whose hold miss
+  is an artefact of the raw budgets, so the committed list is the stricter; and the 24 moved nets keep every slack at
+  or above 0.05 ns in all four views. The stage's own session still uses the raw budgets, because changing it would
+  change the held list and the ceilings that the route was run with.
 * Release 1.2's bench on release 1.3.1 stops at its first ID read, so nothing after it is compared on release 1.3.1;
   release 1.3.1's own bench runs release 1.2's cases with the new ID.
 * The checks of the first sign-off round ran with ``RTL_DIR`` on the command line, which re-synthesized release 1.0's

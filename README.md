@@ -71,7 +71,8 @@ listed miss (`signoff/pending`). The run records and their table are in `runs/`.
 
 * Release 1.3.1 has no release run (R8 was stopped after release 1.0) and no tag; its sign-off and checks come
   from the development build (L1). Its held list and moved-net timing check time ports without tree-following
-  budgets, and release 1.2's bench stops at its first ID read on it (L1).
+  budgets (rerun by hand with them: one net fewer held, every moved net still above the floor), and release 1.2's
+  bench stops at its first ID read on it (L1).
 * A lane fix goes into all four lanes and gets 8 spare gates a lane and spare registers for two of the four (B1 to B5,
   review N6); a change at the full reach and a spare antenna diode were not rehearsed (N13, N14).
 
