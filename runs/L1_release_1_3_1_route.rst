@@ -15,12 +15,16 @@ rehearsal with one net forced aside (``make RELEASE=1.3 metal-change-aside``)::
     SELFTEST eco-count: PASS: the check failed the bad input with exit 1
 
 Once the rules held nets with wire beyond the window, the rehearsal's window counted 60 movable nets, not 174, and the
-stage refused its ways file (FLW-1444) until its ceiling was set to 60. With the third attempt's stage the rehearsal's
-route gives::
+stage refused its ways file (FLW-1444) until its ceiling was set to 60. With the third attempt's stage ``make RELEASE=1.3
+metal-change-aside`` gives::
 
     [INFO FLW-1449] _03258_ must move aside: 2 Metal1 and Via1 elements kept.
     [INFO FLW-1428] The route leaves 0 violations of touched nets, after 1 rounds, 0 moved nets held again.
     [INFO FLW-1452] The change's 2 nets and 1 nets moved aside are written, 3 in all; 59 movable nets were left as they were.
+    [INFO FLW-1414] .../esraj_epd_aside/esraj_epd_patched.def.tmp has 0 wiring faults and 0 violations, the start 0 and 0.
+    PASS  frozen       12 of 12 items passed, 50 s
+    eco_count: PASS: 2 nets of the change and 1 moved aside, 3 in all; nets_rerouted 3
+    SELFTEST eco-count: PASS: the check failed the bad input with exit 1
 
 Attempts
 ========
@@ -257,7 +261,5 @@ What failed or went unchecked
   byte-equal files (floorplan and placement of release 1.3's partition) and the fixed rule was run. Later a
   scratch script made from a forced dry run re-made release 1.2's patched copies and re-synthesized release 1.3's top
   before it was stopped; the netlist is byte-equal to R7b's, and the files' dates were set back.
-* The rehearsal with a net moved aside was rerun with the third attempt's stage as a route only (2 + 1 = 3 nets
-  written); its frozen check and count through ``make RELEASE=1.3 metal-change-aside`` were not rerun.
 * The put-back of Via1s draws a short Metal2 wire between the router's place and the start's; its legality rests on
   the router's mending, the patched level's check (0 violations) and sign-off's DRC, not on a check of its own.
