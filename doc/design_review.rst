@@ -784,7 +784,7 @@ without the moved net.
      - Fix each movable net's Metal1 and Via1 elements before the route, so that the router routes from them and
        cannot replace them. The place is the ECO stage's WAYS AND WINDOWS and HELD NETS, ahead of ROUTE THE TOUCHED
        NETS.
-     - Held as the net's own special wire, the Via1s shut the router out of 733 pins (DRT-0073), so the route goes
+     - Held as the net's own special wire, the Via1s shut the router out of 733 pins, so the route goes
        in rounds instead: the start's Via1s are put back where the router landed its own on the same pin, the router
        mends the markers beside them, and a moved net whose Via1 the mending moves again is held at its start (L1,
        third attempt: 27 Via1s put back, 4 nets held again, then no change of Metal1 or Via1; frozen check PASS).

@@ -828,7 +828,7 @@ set route_drc [file rootname $::env(METAL_ECO_DRC)]_route.rpt
 # The router enters again the pins of a net that it routes, and may land a
 # pin's Via1 a little off where the start had it, which remakes Metal1 (record
 # L1). Held as special wire of the net, Via1s shut the router out of the pins
-# altogether (DRT-0073). So after the route, where a pin's Via1 of the start is
+# altogether. So after the route, where a pin's Via1 of the start is
 # gone and the router landed one Via1 of its own on the same pin, the start's
 # Via1 goes back and the router's goes, with a Metal2 wire from the one to the
 # other, so that the router's wire still reaches it. The route's legality is then judged
@@ -987,7 +987,10 @@ while 1 {
   }
   utl::info FLW 1462 "Round $round: the router leaves $routed_left violations of routed nets."
   set put_back [put_back_vias $nets]
-  set left [finish_route]
+  if { [info procs metal_eco_mend] == "" } {
+    utl::error FLW 1465 "METAL_ECO_ROUTE_TCL gives no procedure metal_eco_mend for the mending of each round."
+  }
+  set left [metal_eco_mend]
   utl::info FLW 1460 "Round $round: $put_back Via1s put back, then $left markers left after mending."
   set again {}
   foreach name $movable {

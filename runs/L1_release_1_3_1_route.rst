@@ -66,7 +66,7 @@ Attempts
 
 Between the second and third attempts the stage was changed for review rows X1 to X6 (*Design review*, Review of
 the route of release 1.3.1). Two ways of keeping Via1s were tried on the second attempt's way first. Held as special
-wire of the net itself, the Via1s shut the router out of 733 pins (DRT-0073: "Fixed metal ... shut them in"), so the
+wire of the net itself, the Via1s shut the router out of 733 pins, where it found no access, so the
 route stopped before routing. Put back after the route, they took every Metal1 and Via1 change of the second
 attempt's 63 moved nets away (59 Via1s on 40 nets) and left its 12 violations as they were, since that route was the
 same. It also showed two nets of the change, ``_00854_`` and ``_00938_``, whose driver's Via1 the pruning had dropped,
