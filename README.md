@@ -59,7 +59,7 @@ otherwise. The grade is `make handoff-150` (run P6, rebuilt by R5 and R6). Relea
 | v1.2 | 8c6788c | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | | | E2, R4 |
 | v1.2-150 | 6e46e85 | SIGNOFF PASS | SIGNOFF PASS | release 1.2's: SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | | P1 to P6, R5 |
 | v1.3 | b11be47 | SIGNOFF PASS | SIGNOFF PASS | release 1.2's: SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | B1 to B5, R6 |
-| (release 1.3.1, no tag) | 504a630 | release 1.3's | SIGNOFF PASS (development build; R8 not run) | | | SIGNOFF PASS, SIGNOFF PASS (R7) | K1 to K3, R7, L1 |
+| (release 1.3.1, no tag) | 1fff083 to 504a630 | release 1.3's | SIGNOFF PASS (development build; R8 not run) | | | SIGNOFF PASS, SIGNOFF PASS (R7) | K1 to K3, R7, L1 |
 
 Each release run is `make signoff SIGNOFF_ARGS=--release` and the handoffs from a clean checkout of the commit shown.
 Release 1.3.1 was signed off with every project check in the development build (record L1); its release run R8 was
