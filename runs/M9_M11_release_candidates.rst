@@ -19,7 +19,7 @@ extracted wires, and the top's LVS then refused the partition, whose own sign-of
     ERROR lvs          inside/epd_quad: nothing shows that this macro is clean
 
 The two nets join tie cells in neighbouring rows to neighbouring test pins at the edge of tap memory ``u_mem2``. The
-router reported the fault as left after five rounds (DRT-9910), and a new route of the same two nets on the routed
+router reported the fault as left after five rounds (its message is in the tools' notes), and a new route of the same two nets on the routed
 database met it again. Moving the two tie cells two sites apart, with every other cell locked, and routing their nets
 again cleared it, and the router's own antenna repair mended the antenna in the same pass. That is now a clean-up
 stage after the repair on extracted wires at both levels (``flow/route_cleanup.tcl``, ace4b94), which does nothing
