@@ -50,7 +50,7 @@ $(ECO131)/synth/netlist.v: $(ECO131_SRC)/rtl.applied $(call stamp,eco131-synth,$
 
 # THE CHANGE AS A NETLIST
 # The start's netlist with the edits made, before anything is routed.
-ECO131_INPUTS = $(ECO131_START) $(ECO131_EDITS) $(call stamp,eco131-edit,flow/metal_eco.tcl flow/eco_ways.tcl $(TOOLS_DIR)/metal_eco_route.tcl) $(ECO131_LEFS)
+ECO131_INPUTS = $(ECO131_START) $(ECO131_EDITS) $(call stamp,eco131-edit,flow/metal_eco.tcl flow/eco_ways.tcl $(TOOLS_DIR)/metal_eco_route.tcl $(METAL_WIRING_TCL)) $(ECO131_LEFS)
 eco131-netlist: $(ECO131)/patched/esraj_epd.v
 $(ECO131)/patched/esraj_epd.v: $(ECO131_INPUTS)
 	rm -rf $(dir $@) && mkdir -p $(dir $@)

@@ -19,6 +19,10 @@ METAL_CHANGE_QUAD_DRIVER ?= spare_lanes01_inv_1_0 Y
 METAL_CHANGE_TOP_LOAD    ?= spare_vclk_00_nand2_1_0 A
 METAL_CHANGE_TOP_DRIVER  ?= spare_vclk_00_inv_1_0 Y
 
+# The sessions of a metal-only change (this rehearsal, the aside rehearsal and
+# release 1.3.1's ECO stage) count wiring faults with the hook file named here.
+export METAL_WIRING_TCL = $(TOOLS_DIR)/wiring_check.tcl
+
 .PHONY: metal-change metal-change-quad metal-change-top metal-change-aside
 
 ifeq ($(RELEASE),1.3)
@@ -57,7 +61,7 @@ define metal_change_moved
 	  $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/metal_change.tcl
 endef
 
-METAL_CHANGE_INPUTS    = $(call stamp,metal-change,flow/metal_change.tcl scripts/splice_nets.py) $(STDCELL_LEFS)
+METAL_CHANGE_INPUTS    = $(call stamp,metal-change,flow/metal_change.tcl scripts/splice_nets.py $(METAL_WIRING_TCL)) $(STDCELL_LEFS)
 METAL_CHANGE_QUAD_LEFS = $(STDCELL_LEFS) $(QUAD_LEFS)
 METAL_CHANGE_TOP_LEFS  = $(STDCELL_LEFS) $(QUAD_LEFS) $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef
 
@@ -103,7 +107,7 @@ $(METAL_CHANGE_ASIDE)/esraj_epd_patched.def: private FLOW_THREADS = $(TOP_THREAD
 $(METAL_CHANGE_ASIDE)/esraj_epd_patched.def: $(TOP_FINAL)/esraj_epd.def flow/esraj_epd/rehearsal.edits \
                                              flow/esraj_epd/rehearsal.ways flow/esraj_epd/eco131.held $(METAL_CHANGE_INPUTS) \
                                              $(call stamp,metal-change-aside,flow/metal_eco.tcl flow/eco_ways.tcl \
-                                               $(TOOLS_DIR)/metal_eco_route.tcl) $(QUAD_LEFS) $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef
+                                               $(TOOLS_DIR)/metal_eco_route.tcl $(METAL_WIRING_TCL)) $(QUAD_LEFS) $(TOP_LEFS) $(QUAD_ABSTRACT)/epd_quad.lef
 	rm -rf $(METAL_CHANGE_ASIDE) && mkdir -p $(METAL_CHANGE_ASIDE)
 	METAL_ECO_WAYS=flow/esraj_epd/rehearsal.ways METAL_ECO_WAY=aside METAL_ECO_HELD=flow/esraj_epd/eco131.held \
 	METAL_ECO_LIBS="$(METAL_CHANGE_ASIDE_LIBS)" METAL_ECO_MOVED=$(METAL_CHANGE_ASIDE)/moved.txt \

@@ -12,10 +12,18 @@ read_def $::env(METAL_CHANGE_DEF)
 set block [ord::get_db_block]
 
 # WIRING FAULTS
-# Opens, dead ends and rings by check_wiring, and the violations that the
-# router finds in the shapes, with their report written to METAL_CHANGE_DRC.
+# Opens, dead ends and rings, counted by the procedure wiring_fault_count of
+# the hook file in METAL_WIRING_TCL, and the violations that the router finds in
+# the shapes, with their report written to METAL_CHANGE_DRC.
+if { ![info exists ::env(METAL_WIRING_TCL)] } {
+  utl::error FLW 1319 "METAL_WIRING_TCL names no hook file for the count of wiring faults."
+}
+source $::env(METAL_WIRING_TCL)
+if { [info procs wiring_fault_count] == "" } {
+  utl::error FLW 1319 "$::env(METAL_WIRING_TCL) gives no procedure wiring_fault_count."
+}
 proc wiring_faults {} {
-  set faults [check_wiring]
+  set faults [wiring_fault_count]
   detailed_route -check_only -output_drc $::env(METAL_CHANGE_DRC)
   set report [open $::env(METAL_CHANGE_DRC)]
   set violations [regexp -all -line {^violation type:} [read $report]]

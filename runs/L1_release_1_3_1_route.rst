@@ -224,6 +224,25 @@ the one taken off the emptied tie cell, lie wholly on the cells' own Metal1, whi
 could not see. The change remakes eight masks, Via1 to Metal5; the 16 Via1 shapes are the change's own. ``make
 handoff`` (release 1.3.1) wrote ``masks.txt`` with this list, the spare tables and the notes, in 107 s.
 
+The wiring check as a hook
+==========================
+
+The sessions of a metal-only change (``flow/metal_eco.tcl`` and ``flow/metal_change.tcl``) counted wiring faults with
+a command of the router's own. The count is now the procedure of a hook file among the tools, which both sessions
+source from ``METAL_WIRING_TCL`` and stop without (FLW-1466 and FLW-1319; each was run once with the variable unset,
+and the ECO stage once with a hook file that has no such procedure, and each stopped with exit 1). In the development
+build ``make RELEASE=1.3 metal-change metal-change-aside eco131-route`` then ran again from the changed files
+(4.5 minutes, beside R8):
+
+* release 1.3.1's route: routed DEF, net lists, moved list, start faults, plan check, moved nets' timing, patched DEF
+  and edited netlist byte-equal to those before the change; the proof EQUIVALENT again; the later stages were not run
+  again, since their input is byte-equal;
+* the rehearsal with one net moved aside: every file byte-equal, frozen 12 of 12, ``eco_count`` PASS (3 = 2 + 1) and
+  its self-test;
+* the rehearsals of release 1.3 at both levels: routed DEF, nets and start faults byte-equal to R7b's, and the patched
+  and moved DEF files equal to R7b's but for the path in their first comment; frozen 12 of 12 at both levels, and the
+  wiring check's and the frozen check's self-tests failed their moved copies as they must.
+
 Release run R8
 ==============
 
