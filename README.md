@@ -105,10 +105,10 @@ are named only in `tools/`, whose README gives their versions and the step that 
 The test command, which CI runs, is `make ci`. It ends with a line that counts the steps passed and failed.
 
 The main targets are `make signoff` (every release and the grade to GDS, with sign-off and the project's checks),
-`make handoff` (the views for chip integration of the release in `HANDOFF_RELEASE`, now release 1.3, in
+`make handoff` (the views for chip integration of the release in `HANDOFF_RELEASE`, release 1.3.1, in
 `build/handoff/`), `make handoff-1.3.1` (release 1.3.1's, with its spare table and mask list), `make handoff-1.3`
 (release 1.3's, with its spare tables), `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` and
-`make handoff-150`. `HANDOFF_RELEASE` in the Makefile becomes 1.3.1 once release 1.3.1 is signed off.
+`make handoff-150`. `HANDOFF_RELEASE=1.3` on the command line makes `make handoff` deliver release 1.3.
 `make RELEASE=1.3 eco131` builds release 1.3.1's top. `RELEASE=1.3` or `GRADE=150` on a level target builds release
 1.3's in `build/release-1.3/` or the grade's in `build/grade-150/`. *Building and checking* lists the other targets
 and the folders.
