@@ -97,10 +97,13 @@ def signoff_session_inputs(corner_dir, build):
             raise CorrelationError(f"{script}: no ::so::{name}")
         return re.findall(r'"([^"]*)"', match.group(1))
 
-    # The run's clone and sign-off folder may have moved since, so their paths are mapped to the ones given.
-    moves = [(os.path.join(setting("root")[0], "build"), build),
-             (os.path.dirname(os.path.dirname(os.path.dirname(setting("here")[0]))),
-              os.path.dirname(os.path.dirname(os.path.dirname(corner_dir))))]
+    # The run's clone and sign-off folder may have moved since, so their paths are mapped to the ones given. The
+    # sign-off folder lies inside the clone's build folder and may stand under another name in the one given (an
+    # ECO'd top's run read as its release's top), so a path inside it is mapped by the sign-off folder first: sign-off
+    # writes copies of libraries there.
+    moves = [(os.path.dirname(os.path.dirname(os.path.dirname(setting("here")[0]))),
+              os.path.dirname(os.path.dirname(os.path.dirname(corner_dir)))),
+             (os.path.join(setting("root")[0], "build"), build)]
 
     def moved(path):
         for old, new in moves:
