@@ -97,6 +97,10 @@ build_path     = $(shell $(if $(DRY_RUN),,mkdir -p $(1) && )realpath -m $(1))
 # sign-off or a check call sub-makes as $(RUN_MAKE), so a dry run only prints them.
 RUN_MAKE       = $(MAKE)
 
+# A whole sign-off run of a level waits for any other to end, so that the
+# release run's lanes, which run side by side, run one whole sign-off at a time.
+SIGNOFF_WHOLE  = flock $(PROJECT_ROOT)/build/signoff.lock signoff run
+
 # FILES WRITTEN TOGETHER
 # Where one recipe writes several files, its target is the first of them, and
 # each later one has a rule of its own on that target with the recipe below.

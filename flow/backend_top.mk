@@ -116,13 +116,13 @@ clocks-top: $(TOP_FINAL)/esraj_epd.gds
 # reads the partition's run too, the check that sign-off's list of removed
 # cells is the stage's own, release 1.0's bench on it, and the project's
 # checks on the ECO'd top. Release 1.2, the second ECO on release 1.1's top,
-# follows in the same way, with the benches of both earlier releases. The
-# 150 MHz grade follows, both levels laid out anew from release 1.2's RTL
-# and judged as release 1.0's are, with the hold analysis as well, and their
-# outlines and pins are held to release 1.2's. Release 1.3 and then release
-# 1.3.1, the metal-only change on its routed top, come last, with the proof of
-# the change ahead of its route. Every step runs, and the target fails at the
-# end if any of them failed.
+# follows in the same way, with the benches of both earlier releases. Beside
+# them run the 150 MHz grade, both levels laid out anew from release 1.2's RTL
+# and judged as release 1.0's are, with the hold analysis as well, and release
+# 1.3 and then release 1.3.1, the metal-only change on its routed top, with the
+# proof of the change ahead of its route. The outlines and pins of the grade and
+# of release 1.3 are held to release 1.2's and 1.0's at the end. Every step
+# runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_OUT   := $(BUILD)/signoff
 SIGNOFF_ARGS  ?=
@@ -135,34 +135,69 @@ signoff-levels:
 	$(MAKE) final-quad views-quad
 	$(MAKE) final-top
 	status=0; \
-	signoff run signoff/epd_quad$(LEVEL_SUFFIX).toml --out $(SIGNOFF_OUT)/epd_quad$(LEVEL_SUFFIX) -j 8 $(SIGNOFF_ARGS) \
+	$(SIGNOFF_WHOLE) signoff/epd_quad$(LEVEL_SUFFIX).toml --out $(SIGNOFF_OUT)/epd_quad$(LEVEL_SUFFIX) -j 8 $(SIGNOFF_ARGS) \
 	  || status=1; \
-	signoff run signoff/esraj_epd$(LEVEL_SUFFIX).toml --out $(SIGNOFF_OUT)/esraj_epd$(LEVEL_SUFFIX) -j 8 $(SIGNOFF_ARGS) \
+	$(SIGNOFF_WHOLE) signoff/esraj_epd$(LEVEL_SUFFIX).toml --out $(SIGNOFF_OUT)/esraj_epd$(LEVEL_SUFFIX) -j 8 $(SIGNOFF_ARGS) \
 	  || status=1; \
 	$(RUN_MAKE) -k checks $(FINAL_CHECKS) || status=1; \
 	$(RUN_MAKE) liberty-check || status=1; \
 	$(RUN_MAKE) antenna-strict || status=1; \
 	exit $$status
 
+# The release run has three lanes side by side, each in its own build folder:
+# releases 1.0 to 1.2 in order, the grade, and release 1.3 then 1.3.1. What the
+# grade and release 1.3 take from release 1.0's folder (release 1.2's patched
+# sources and the synthesis that sets the outline) is made first, so that no
+# two lanes make one file. Each lane writes its own log, which follows in this
+# run's output once every lane has ended; the checks of the outlines and pins
+# against release 1.0 and 1.2 come last.
+SIGNOFF_LANES := $(PROJECT_ROOT)/build/signoff-lanes
+lane_log       = $(if $(DRY_RUN),,> $(SIGNOFF_LANES)/$(1).log 2>&1)
+.PHONY: signoff signoff-lane-released signoff-lane-grade signoff-lane-13
 signoff:
+	$(if $(DRY_RUN),,rm -rf $(SIGNOFF_LANES) && mkdir -p $(SIGNOFF_LANES))
 	status=0; \
+	$(RUN_MAKE) synth-quad synth-top eco-sources eco12-sources || status=1; \
+	$(RUN_MAKE) signoff-lane-released $(call lane_log,released) & released=$$!; \
+	$(RUN_MAKE) signoff-lane-grade $(call lane_log,grade) & grade=$$!; \
+	$(RUN_MAKE) signoff-lane-13 $(call lane_log,release-1.3) & release13=$$!; \
+	wait $$released || { echo "signoff: lane released failed"; status=1; }; \
+	wait $$grade || { echo "signoff: lane grade failed"; status=1; }; \
+	wait $$release13 || { echo "signoff: lane release-1.3 failed"; status=1; }; \
+	$(if $(DRY_RUN),,for lane in released grade release-1.3; do echo "==== lane $$lane"; cat $(SIGNOFF_LANES)/$$lane.log; done;) \
+	$(RUN_MAKE) pins-150 selftest-pins-150 || status=1; \
+	$(RUN_MAKE) pins-13 selftest-pins-13 || status=1; \
+	$(if $(DRY_RUN),,grep -h '^SIGNOFF ' $(SIGNOFF_LANES)/*.log;) \
+	exit $$status
+signoff-lane-released:
+	status=0; \
+	echo "lane released: start $$(date -u +%FT%TZ)"; \
 	$(RUN_MAKE) signoff-levels || status=1; \
 	$(RUN_MAKE) final-eco eco-sources || status=1; \
-	signoff run signoff/esraj_epd_eco.toml --out $(SIGNOFF_OUT)/esraj_epd_eco -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_WHOLE) signoff/esraj_epd_eco.toml --out $(SIGNOFF_OUT)/esraj_epd_eco -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(RUN_MAKE) -k eco-frozen-check eco-bench-1.0 || status=1; \
 	$(RUN_MAKE) -k checks-eco || status=1; \
 	$(RUN_MAKE) final-eco12 eco12-sources || status=1; \
-	signoff run signoff/esraj_epd_eco12.toml --out $(SIGNOFF_OUT)/esraj_epd_eco12 -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_WHOLE) signoff/esraj_epd_eco12.toml --out $(SIGNOFF_OUT)/esraj_epd_eco12 -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(RUN_MAKE) -k eco12-frozen-check eco12-bench-1.0 eco12-bench-1.1 || status=1; \
 	$(RUN_MAKE) -k checks-eco12 || status=1; \
+	echo "lane released: end $$(date -u +%FT%TZ), exit $$status"; \
+	exit $$status
+signoff-lane-grade:
+	status=0; \
+	echo "lane grade: start $$(date -u +%FT%TZ)"; \
 	$(RUN_MAKE) GRADE=150 signoff-levels || status=1; \
 	$(RUN_MAKE) GRADE=150 hold-analysis || status=1; \
-	$(RUN_MAKE) pins-150 selftest-pins-150 || status=1; \
+	echo "lane grade: end $$(date -u +%FT%TZ), exit $$status"; \
+	exit $$status
+signoff-lane-13:
+	status=0; \
+	echo "lane release-1.3: start $$(date -u +%FT%TZ)"; \
 	$(RUN_MAKE) RELEASE=1.3 signoff-levels || status=1; \
 	$(RUN_MAKE) RELEASE=1.3 hold-analysis || status=1; \
 	$(RUN_MAKE) -k RELEASE=1.3 check-spares-tree-quad check-spares-tree-top check-spares-routed-quad \
 	  check-spares-routed-top metal-change metal-change-aside selftest-spares || status=1; \
-	$(RUN_MAKE) pins-13 selftest-pins-13 || status=1; \
 	$(RUN_MAKE) RELEASE=1.3 eco131-proof || status=1; \
 	$(RUN_MAKE) RELEASE=1.3 signoff-eco131 || status=1; \
+	echo "lane release-1.3: end $$(date -u +%FT%TZ), exit $$status"; \
 	exit $$status

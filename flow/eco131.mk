@@ -425,7 +425,7 @@ signoff-eco131:
 	$(MAKE) RELEASE=1.3 eco131 eco131-sources
 	status=0; \
 	$(RUN_MAKE) RELEASE=1.3 eco131-plan || status=1; \
-	signoff run signoff/esraj_epd_eco131.toml --out $(SIGNOFF_OUT)/esraj_epd_eco131 -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_WHOLE) signoff/esraj_epd_eco131.toml --out $(SIGNOFF_OUT)/esraj_epd_eco131 -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(PYTHON) scripts/eco_count.py --report $(SIGNOFF_OUT)/esraj_epd_eco131/report.json --nets $(ECO131)/route/nets.txt \
 	  --moved $(ECO131)/route/moved.txt || status=1; \
 	$(RUN_MAKE) RELEASE=1.3 eco131-timing || status=1; \
