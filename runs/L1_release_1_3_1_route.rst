@@ -232,7 +232,7 @@ a command of the router's own. The count is now the procedure of a hook file amo
 source from ``METAL_WIRING_TCL`` and stop without (FLW-1466 and FLW-1319; each was run once with the variable unset,
 and the ECO stage once with a hook file that has no such procedure, and each stopped with exit 1). In the development
 build ``make RELEASE=1.3 metal-change metal-change-aside eco131-route`` then ran again from the changed files
-(4.5 minutes, beside R8):
+(4.5 minutes, beside R8b):
 
 * release 1.3.1's route: routed DEF, net lists, moved list, start faults, plan check, moved nets' timing, patched DEF
   and edited netlist byte-equal to those before the change; the proof EQUIVALENT again; the later stages were not run
@@ -243,17 +243,18 @@ build ``make RELEASE=1.3 metal-change metal-change-aside eco131-route`` then ran
   and moved DEF files equal to R7b's but for the path in their first comment; frozen 12 of 12 at both levels, and the
   wiring check's and the frozen check's self-tests failed their moved copies as they must.
 
-Release run R8
-==============
+Release run R8a
+===============
 
-R8 was started as ``make signoff SIGNOFF_ARGS=--release`` and then every handoff target, from a clean clone of
+R8a was started as ``make signoff SIGNOFF_ARGS=--release`` and then every handoff target, from a clean clone of
 1fff083 with an empty build folder, and stopped by hand after 59 minutes. In that time it rebuilt and signed off
 release 1.0 (``epd_quad`` and ``esraj_epd`` SIGNOFF PASS, DEF files byte-equal to R7's, md5 58bbd60b... and
 285c937b..., and the GDS layer XOR of ``scripts/mask_changes.py`` against R7's empty on all 33 and 38 layers) and
 was in release 1.0's strict antenna deck. R7a took about 2.5 hours for releases 1.0 to 1.2 alone, and the strict deck
 takes 10 to 20 minutes a level, so a whole run is about five and a half hours, which did not fit this session with
-the time needed to land. R8 is therefore not run, and the tag v1.3.1 is not set; release 1.3.1's sign-off and checks
-above are from the development build, which the route's rule rebuilt from committed files in this session.
+the time needed to land. R8a was therefore stopped, and the tag v1.3.1 is not set; release 1.3.1's sign-off and checks
+above are from the development build, which the route's rule rebuilt from committed files in this session. The later
+starts of the release run are in record R8b to R8d.
 
 Continuous integration
 ======================
@@ -265,7 +266,7 @@ Continuous integration
 What failed or went unchecked
 =============================
 
-* R8, and with it the DEF md5 and GDS comparison of every level but release 1.0's and the tag v1.3.1.
+* A release run that ends (record R8b to R8d), and with it the tag v1.3.1.
 * The held list and the moved nets' timing check time ports with the flow constraints' own budgets, not counted from
   the tree as sign-off counts them; the timing table and sign-off do count them so. Both were run again by hand with
   the budgets counted from the tree (a copy of ``flow/eco_slacks.tcl`` that sets ``::clock_tree_built`` and

@@ -728,7 +728,7 @@ alone.
      - 0
      - 6,616,890
      - ``L1_release_1_3_1_route.rst``
-   * - R8
+   * - R8a
      - all, stopped
      - 1fff083
      - make signoff --release from a clean clone, stopped by hand after 59 minutes: release 1.0 both levels SIGNOFF
@@ -740,3 +740,44 @@ alone.
      - 0
      - not read
      - ``L1_release_1_3_1_route.rst``
+   * - R8b
+     - all, cut off
+     - 6e95fa8
+     - make signoff --release from a clean clone, cut off more than 74 minutes in when its machine was shut down:
+       release 1.0 both levels SIGNOFF PASS, DEF byte-equal to R7's and GDS layer XOR against R7's empty; its build
+       went with the machine
+     - +0.673 / +0.326
+     - 0
+     - +0.059 / +0.070
+     - 0
+     - 0
+     - not read
+     - ``R8_release_run.rst``
+   * - R8c
+     - all, stopped
+     - 86d6d73
+     - make signoff --release from a clean clone, every release in one line, stopped by hand 3 h 36 min in at release
+       1.3's placement: releases 1.0 to 1.2 and the grade signed off as in R7 and R5 (release 1.1's ECO'd top FAIL on
+       its rerouted nets alone), every project check passed but the hold analyses of releases 1.1 and 1.2, which
+       stopped on a path mapping and passed when run again with aac232f's script
+     - +0.673 / +0.326 / +0.225 / +0.075 / +0.261 / +0.048
+     - 0
+     - +0.059 / +0.070 / +0.071 / +0.069 / +0.058 / +0.087
+     - 0
+     - 0
+     - not read
+     - ``R8_release_run.rst``
+   * - R8d
+     - all, stopped
+     - 3bdb781
+     - make signoff --release in three lanes from a clean clone, stopped by hand 1 h 51 min in: release 1.0, the grade,
+       release 1.3 and esraj_epd_eco131 SIGNOFF PASS (43 + 24 nets rerouted, as in L1), the grade's lane ended with
+       every check; DEF of release 1.0 and the grade equal to R8c's and GDS layer XOR empty, release 1.3's DEF equal to
+       R7b's
+     - +0.673 / +0.326 / +0.261 / +0.048 / +0.678 / +0.047 / +0.052
+     - 0
+     - +0.059 / +0.070 / +0.058 / +0.087 / +0.028 / +0.063 / +0.063
+     - 0
+     - 0
+     - not read
+     - ``R8_release_run.rst``
