@@ -18,18 +18,28 @@ it (``make checks-eco``).
 
 Release 1.2 follows in the same way on release 1.1's ECO'd top: ``make final-eco12``, its sign-off,
 ``make eco12-frozen-check``, release 1.0's and 1.1's benches (``make eco12-bench-1.0 eco12-bench-1.1``) and
-``make checks-eco12``. The 150 MHz grade comes last. ``make GRADE=150 signoff-levels`` lays out both of its levels,
-signs them off, runs every project check on them and then its hold analysis. Release 1.3 comes last:
-``make RELEASE=1.3 signoff-levels`` and its hold analysis, the spare check on the tree-stage and routed layouts
-(``check-spares-tree-quad``, ``-top``, ``check-spares-routed-quad``, ``-top``), the rehearsal of a metal-only change
-(``metal-change``), the spare check's self-tests (``selftest-spares``) and the check that its outline and pins are
-release 1.0's (``pins-13 selftest-pins-13``). Release 1.3.1 ends the run. The proof of its change against the
-resynthesized RTL (``make RELEASE=1.3 eco131-proof``) needs release 1.3's routed top, so it runs here ahead of the
-change's route, and ``make RELEASE=1.3 signoff-eco131`` follows.
+``make checks-eco12``.
+
+Releases 1.0 to 1.2 are one of three lanes that run side by side, each in its own build folder and with its own log
+in ``build/signoff-lanes/``, whose contents follow in the run's output once every lane has ended. Before the lanes,
+``make signoff`` makes what the other two take from release 1.0's folder: release 1.0's synthesis of both levels,
+which sets their outline, and the patched sources of releases 1.1 and 1.2. The grade's lane runs
+``make GRADE=150 signoff-levels``, which lays out both of its levels, signs them off and runs every project check on
+them, and then its hold analysis. Release 1.3's lane runs ``make RELEASE=1.3 signoff-levels`` and its hold analysis,
+the spare check on the tree-stage and routed layouts (``check-spares-tree-quad``, ``-top``,
+``check-spares-routed-quad``, ``-top``), the rehearsals of a metal-only change (``metal-change``,
+``metal-change-aside``) and the spare check's self-tests (``selftest-spares``), and then release 1.3.1: the proof of
+its change against the resynthesized RTL (``make RELEASE=1.3 eco131-proof``), which needs release 1.3's routed top
+and so runs ahead of the change's route, and ``make RELEASE=1.3 signoff-eco131``. A whole sign-off run of a level
+waits for any other to end, so that one runs at a time. Once every lane has ended, the grade's outline and pins are
+held to release 1.2's (``pins-150 selftest-pins-150``) and release 1.3's to release 1.0's
+(``pins-13 selftest-pins-13``).
 
 ``SIGNOFF_ARGS=--release`` applies the release bars, which leave the kit's extra DRC rules out above 10,000 cells.
-With them and both handoffs the whole run took 49 minutes on 15 cores (run R5). ``SIGNOFF_ARGS=--record`` also
-renews ``runs/signoff.csv``.
+With them and both handoffs the whole run took 49 minutes on 15 cores in run R5, which held releases 1.0 to 1.2 and
+the grade. Run R8c, with every release in one line, had not ended after 3 hours 36 minutes, and R8d, in
+lanes, was stopped after 1 hour 51 minutes (record R8b to R8d).
+``SIGNOFF_ARGS=--record`` also renews ``runs/signoff.csv``.
 
 The CI steps that ``make ci`` runs are listed in record R3, with the two that release 1.2 adds in record E2/R4 and the
 grade's three (its synthesis, the partition's placement with its flow checks, and its early sign-off run) in record

@@ -755,6 +755,9 @@ partition net on a thin path counts once, and the stage stops unless the ways fi
 the rehearsal, 2 nets of the change and 1 moved net gave ``nets_rerouted`` 3, and the count's self-test fails the list
 without the moved net.
 
+Rows J6 and J7 are not findings of the review: run R8c found them, and they stand here beside J2, whose
+run they concern.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 30 17
@@ -889,8 +892,9 @@ without the moved net.
      - No complete release run has been made since R6. R7 was split into two parts and stopped.
      - medium
      - R8, one clean clone and one run
-     - open: R8 was stopped after release 1.0 (SIGNOFF PASS, DEF byte-equal to R7's); a whole run takes about
-       five and a half hours (L1)
+     - open: R8a was stopped after release 1.0 (L1), R8b was cut off with its machine, R8c signed off releases 1.0
+       to 1.2 and the grade in one line and was stopped, and R8d, in lanes, was stopped after 1 h 51 min
+       with release 1.3.1 signed off but release 1.1 not (R8b to R8d)
    * - J3
      - The channel carries the top's thinnest paths, so a move there can take the top below zero, with no cell to
        mend it.
@@ -909,3 +913,18 @@ without the moved net.
      - low
      - A stamp whose content would change reads as ``changed-NAME`` under ``make -n``, so the dry run writes nothing.
      - dry runs of ``make signoff`` and every hand-off from a clean clone (exit 0)
+   * - J6
+     - Every release in one line makes a release run of about six and a half hours on 15 cores, while the machine
+       stays mostly idle, so no run ends inside a working session (R8c: 3 h 36 min reached release 1.3's placement).
+     - high
+     - ``make signoff`` runs releases 1.0 to 1.2, the grade, and release 1.3 with 1.3.1 as three lanes side by side
+       in their own build folders, after making what the others take from release 1.0's folder; a whole sign-off
+       run of a level takes a lock, so one runs at a time.
+     - R8d (stopped after 1 h 51 min, the grade's lane ended; no whole run in lanes yet)
+   * - J7
+     - Sign-off 1.6d names copies of libraries inside its run folder, and the hold analysis of an ECO'd top, which
+       reads that run under the release top's name, mapped them to a folder that does not exist: it stopped in R8c
+       for releases 1.1 and 1.2.
+     - medium
+     - A path inside the sign-off run folder is mapped by that folder first (aac232f).
+     - both analyses run again on R8c's layouts: PASS, every endpoint equal to sign-off's; R8d stopped before them

@@ -59,18 +59,21 @@ otherwise. The grade is `make handoff-150` (run P6, rebuilt by R5 and R6). Relea
 | v1.2 | 8c6788c | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | | | E2, R4 |
 | v1.2-150 | 6e46e85 | SIGNOFF PASS | SIGNOFF PASS | release 1.2's: SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | | P1 to P6, R5 |
 | v1.3 | b11be47 | SIGNOFF PASS | SIGNOFF PASS | release 1.2's: SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | B1 to B5, R6 |
-| (release 1.3.1, no tag) | 1fff083 to 504a630 | release 1.3's | SIGNOFF PASS (development build; R8 not run) | | | SIGNOFF PASS, SIGNOFF PASS (R7) | K1 to K3, R7, L1 |
+| (release 1.3.1, no tag) | 1fff083 to 3bdb781 | release 1.3's | SIGNOFF PASS (development build; no release run has ended) | | | SIGNOFF PASS, SIGNOFF PASS (R7) | K1 to K3, R7, L1, R8b to R8d |
 
 Each release run is `make signoff SIGNOFF_ARGS=--release` and the handoffs from a clean checkout of the commit shown.
-Release 1.3.1 was signed off with every project check in the development build (record L1); its release run R8 was
-stopped after release 1.0, since a whole run takes about five and a half hours, so it has no tag yet.
+Release 1.3.1 was signed off with every project check in the development build (record L1). No release run of it has
+ended, so it has no tag yet: with every release in one line a run takes about six and a half hours, and R8c was
+stopped after releases 1.0 to 1.2 and the grade; `make signoff` now runs three lanes side by side, and their first
+run, R8d, was stopped after 1 hour 51 minutes with both levels of release 1.0, the grade and release 1.3 and
+`esraj_epd_eco131` signed off (SIGNOFF PASS) and the grade's lane ended (record R8b to R8d).
 Release 1.1's ECO'd top reroutes 1,257 nets against a goal of 1,200, and every later run rebuilds it with that one
 listed miss (`signoff/pending`). The run records and their table are in `runs/`.
 
 ## Open
 
-* Release 1.3.1 has no release run (R8 was stopped after release 1.0) and no tag; its sign-off and checks come
-  from the development build (L1). Its held list and moved-net timing check time ports without tree-following
+* Release 1.3.1 has no release run that ended (R8c and R8d were stopped at the session's end) and no tag; its
+  sign-off and checks come from the development build (L1), and the release run in lanes has not yet run whole. Its held list and moved-net timing check time ports without tree-following
   budgets (rerun by hand with them: one net fewer held, every moved net still above the floor), and release 1.2's
   bench stops at its first ID read on it (L1).
 * A lane fix goes into all four lanes and gets 8 spare gates a lane and spare registers for two of the four (B1 to B5,
