@@ -38,7 +38,8 @@ items passed at each.
 Levels of R8c
 =============
 
-Setup is the slow corner's and hold the fast corner's, in the functional mode, as sign-off reports them. DEF files are the delivered ones of each
+Setup is the slow corner's and hold the fast corner's, in the functional mode, as sign-off reports them. DEF files
+are the delivered ones of each
 level. R7 and R7b gave the first eight digits of their md5 for release 1.0 (through R8a) and release 1.3; no earlier
 md5 was written for the other levels, so R8c's stand as the reference for the next run.
 
@@ -133,7 +134,8 @@ R8d: the first run in lanes
 R8d is the same release run from a clean clone of 3bdb781, with the locked limits beside the clone from the start,
 started at 01:03 UTC on 25 December, five seconds after R8c was stopped. Before the lanes it made release 1.0's
 synthesis of both levels and the patched sources of releases 1.1 and 1.2 in 9 seconds, and each lane then found them
-made (``is up to date``, ``Nothing to be done``) whenever it asked for them. It was stopped by hand at 02:54 UTC, 1 hour 51 minutes in, for this
+made (``is up to date``, ``Nothing to be done``) whenever it asked for them. It was stopped by hand at 02:54 UTC,
+1 hour 51 minutes in, for this
 session to land, with no lane of releases 1.0 to 1.2 past release 1.1's sign-off run.
 
 .. list-table::
