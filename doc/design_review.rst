@@ -191,8 +191,10 @@ alone. Rows L1 to L13 are its findings. Bench runs are those of the patched benc
    * - L6
      - "Never meet after a joint reset" held only when both reset inputs rise in one cycle.
      - ambiguity
-     - A joint reset is defined as both rising between the same two vclk edges; a staggered release acts as the later
-       reset alone.
+     - A joint reset is defined as both rising between the same two vclk edges. In a staggered release the divider
+       starts with the earlier one, at the first vclk edge m1 after it rises, and each domain leaves reset as after
+       its own reset alone, but not before it would after a joint reset at m1 (the vclk logic after edge m1 + 11, the
+       aclk logic after edge m1 + 13).
      - ``joint_reset``, ``reset_vclk``. Two staggered releases, one in each order, run in release 1.2's
        ``joint_reset``, on release 1.2's RTL only.
    * - L7

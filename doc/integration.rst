@@ -324,14 +324,17 @@ The chip must keep the clocks running around a reset:
 * vclk runs through a vclk or aclk reset and until both domains have left it. aclk, the divider's wait and the
   synchronized copies all come from vclk edges.
 * mclk runs while either side of the FIFO leaves reset, because the write side leaves a vclk reset on mclk edges.
+  Otherwise mclk may stop while no capture is outstanding. The first capture after it restarts is sampled at the
+  second mclk edge or later, because the level that lets captures into the FIFO reaches the write side through a
+  two-flop mclk synchronizer.
 * Each reset stays asserted for at least one edge of its own clock, for its synchronized copy to take effect. In a
   joint reset aclk is stopped, and the six aclk edges that the aclk logic sees under reset after release serve
   instead.
 
 The resets may be asserted and released in any order. At power-up we assert all three together with vclk and mclk
 running. The vclk and aclk resets then make the joint reset of *Esraj-EPD specification*, Resets, provided that
-``rst_vclk_n`` and ``rst_aclk_n`` rise between the same two vclk edges; a staggered release acts as the later reset
-alone. With m the first vclk edge after both have risen:
+``rst_vclk_n`` and ``rst_aclk_n`` rise between the same two vclk edges. With m the first vclk edge after both have
+risen:
 
 * the first aclk edge, and so the first ``aclk_out`` edge, comes at m + 3
 * the vclk logic leaves reset after edge m + 11, and the first pattern sample accepted is the one at m + 12
@@ -340,6 +343,11 @@ alone. With m the first vclk edge after both have risen:
 
 After ``rst_vclk_n`` alone the first pattern sample accepted is the one at edge m + 2. After ``rst_mclk_n``, with m
 counted on mclk, the first capture accepted is the one at edge m + 2.
+
+When ``rst_vclk_n`` and ``rst_aclk_n`` rise between different vclk edges (a staggered release), the divider starts
+with the earlier one, at m1, the first vclk edge after that pin rises. Each domain then leaves reset as after its own
+reset alone, but not before it would after a joint reset at m1 (the vclk logic after edge m1 + 11, the aclk logic
+after edge m1 + 13).
 
 Sign-off bounds the wire from each reset pin to its synchronizer to 7.5 ns and checks no hold or removal at the pin.
 In test mode the synchronizers pass the reset pins straight through.
@@ -372,7 +380,8 @@ Test mode and scan chains
      - pulses from the tester
 
 With ``test_mode`` at 1 the clock multiplexers pass sclk to the vclk, aclk and mclk trees, the memory enables are
-low and every flop is on a scan chain. vclk and mclk are then unused.
+low and every flop is on a scan chain. vclk and mclk are then unused. Memory contents are undefined after test mode,
+so software loads the timing sets in use again after a scan test.
 
 There are eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through flops of the top, through chain
 k mod 2 of partition ``u_quad`` k/2, and through more top flops to the end. A lockup latch (sg13g2_dllrq_1,

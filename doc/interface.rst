@@ -83,13 +83,16 @@ AXI4-Lite behaviour
 The slave runs one transaction at a time. Its ready outputs are registers. When it is idle and sees both
 ``awvalid`` and ``wvalid`` high, it raises ``awready`` and ``wready`` together for one cycle in the next aclk cycle.
 When it is idle and sees ``arvalid`` high, it raises ``arready`` for one cycle in the next aclk cycle. When a complete
-write and a read are both presented to an idle slave in the same cycle, the write is taken first and the read waits. The response of a write (``bvalid``) or a read (``rvalid``) holds until the master takes it. While
-the aclk or the vclk logic is in reset, awready, wready and arready are low.
+write and a read are both presented to an idle slave in the same cycle, the write is taken first and the read waits.
+The response of a write (``bvalid``) or a read (``rvalid``) holds until the master takes it. The slave is idle again
+from the aclk edge at which the master takes a response. While the aclk or the vclk logic is in reset, awready, wready
+and arready are low.
 
 Responses are OKAY (0), except SLVERR (2) for an address that no register decodes (a write there changes nothing and a
-read returns 0), and for a tap or record operation that was outstanding when the vclk reset asserted. Address bits 1:0
-are ignored. Byte strobes apply to the read-write registers and to the clearing of RULE_FLAGS. A write to a read-only
-register answers OKAY and changes nothing. A write to TAP_CMD takes its fields from the whole data word.
+read returns 0), and for a tap or record operation that the vclk logic had not finished when the vclk reset asserted.
+One that the vclk logic had finished answers OKAY. Address bits 1:0 are ignored. Byte strobes apply to the read-write
+registers and to the clearing of RULE_FLAGS. A write to a read-only register answers OKAY and changes nothing. A write
+to TAP_CMD takes its fields from the whole data word.
 
 Registers
 =========
@@ -158,7 +161,7 @@ Addresses are byte addresses. Bits not listed read as 0 and ignore writes.
    * - 0x0028
      - TAP_CMD
      - WO
-     - 6:0 tset, 11:8 pin, 16 read (1) or write (0)
+     - 6:0 tset, 11:8 pin, 16 read (1) or write (0). Reads 0.
      -
    * - 0x0030
      - REC_ADDR
@@ -186,6 +189,9 @@ TAP_WORD0, TAP_WORD1, REC_ADDR, REC_HI), at the vclk reset for RULE_FLAGS, LMS_C
 or vclk reset for CAP_DROPS. The vclk reset also clears CTRL.meas_en. ERR_LIMIT keeps its value through a vclk or an
 mclk reset alone, as STEP does.
 
+A write changes a read-write register at the aclk edge that accepts it, so a LANE_EN write governs the pattern sample
+taken at that edge and every later one.
+
 ERR_LIMIT takes bits 6:0 of the write data when write strobe 0 is set, so a write of 128 or more keeps only those bits
 (128 reads back as 0, no limit). In release 1.0 no register decodes 0x003C, and an access there answers SLVERR. This
 is the only difference at the port between the two releases with ERR_LIMIT at 0. ID keeps the value 0x45504401 in
@@ -209,7 +215,8 @@ Tap access
 Software writes TAP_WORD0 and TAP_WORD1 and then TAP_CMD with read = 0. The block writes word 0 and word 1 of the
 chosen pin and timing set in consecutive cycles of port B, and the write response to TAP_CMD comes after both are
 written. With read = 1 it reads both words into TAP_WORD0 and TAP_WORD1 and responds after both are there. Either
-response comes within 12 aclk cycles after the TAP_CMD write was taken, whatever the LMS engine is doing.
+response comes within 12 aclk cycles after the TAP_CMD write was taken, whatever the LMS engine is doing. A read that
+ends with SLVERR leaves TAP_WORD0 and TAP_WORD1 unchanged.
 
 Record access
 -------------
@@ -227,8 +234,9 @@ Where requests meet
      - outcome
    * - write and read presented to an idle AXI slave in one cycle
      - the write is taken first
-   * - RULE_FLAGS bit set by a violation in the cycle that a write of 1 clears it
-     - the bit stays set
+   * - RULE_FLAGS bit set by a violation close to the write of 1 that clears it
+     - a write of 1 clears the bit at the first vclk edge after the aclk edge that accepts it. A violation by the
+       sample taken at the accepting edge sets it again, so the bit stays set, and one by an earlier sample is cleared
    * - register write to a tap set while the LMS engine updates that set
      - the register write wins; the LMS write-back is cancelled, the capture counts as taken and its error is written
    * - lane read (port A) of the address that port B writes in the same cycle

@@ -142,7 +142,8 @@ Pattern stage and lane enables
 
 A pattern sample on channel c is accepted when ``pat_valid[c]`` is 1, ``lane_en[c]`` is 1 and the channel accepted no
 edge in the previous cycle. A valid sample that breaks the two-cycle rule is dropped and sets the sticky flag
-``RULE_FLAGS[c]``; one on a disabled lane is dropped without a flag. Dropped samples never reach the lane.
+``RULE_FLAGS[c]``. One on a disabled lane is dropped without a flag, also when it breaks the two-cycle rule. Dropped
+samples never reach the lane.
 
 An edge already accepted completes normally when its lane enable falls. Once the pipeline is empty the lane returns to
 the idle state and its clock gate closes, so the first edge after the lane is enabled again sees the idle state. An
@@ -177,9 +178,11 @@ same-address protection, so the design keeps three rules:
 * A tap set is always written as word 0 and then word 1 in consecutive cycles.
 * A port-A read of the address that port B writes in the same cycle returns the write data. With the first rule, no
   edge ever sees word 0 of one version and word 1 of another, whatever the lane's read phase.
-* A register write to a tap set wins over an LMS update of that set. It takes the next register slot of port B and
-  cancels the LMS write-back of that set if one is in flight. The capture still counts as taken, and its error is
-  still written into its record.
+* A register write to a tap set wins over an LMS update of that set. It takes the next register slot of port B,
+  frame cycles 5 and 0, and cancels the LMS write-back of the capture taken at the end of the frame cycle 5 before its
+  word-0 cycle if that capture updates the same set. That capture still counts as taken, and its error is still
+  written into its record. A capture taken at the end of the register write's word-0 cycle reads the new set and
+  updates it.
 
 ``A_DLY`` and ``B_DLY`` are tied high, the BIST inputs are inactive, and the memory enables are low in test mode.
 Address and data flops of a memory carry no reset.
@@ -278,13 +281,16 @@ Measurement and tags
 ``CTRL.meas_pin`` selects one measured pin. While ``CTRL.meas_en`` is 1, that pin's lane reports each edge's widths,
 level, tset, corrected code and clamp flag from stage 9. The n-th reported edge since measurement started gets tag
 n mod 256, and its record is written to the ring at that tag. Measurement starts when meas_en rises and again whenever
-meas_pin changes while meas_en is 1; the tag count then restarts at 0. ``MEAS_COUNT`` shows the count.
+meas_pin changes while meas_en is 1; the tag count then restarts at 0. ``MEAS_COUNT`` shows the count. When meas_en
+falls at an aclk edge W (the edge that accepts the CTRL write, or the first aclk edge after the aclk reset asserts),
+the measured pin's edges sampled at vclk edge W - 8 or earlier are still reported, and later ones are not.
 
 The TMU must know which edge carries tag 0. Software therefore starts measurement, or changes the pin, only while the
-measured pin is idle (no edge placed in the 16 cycles before the write and until 16 cycles after its response) and no
-capture is outstanding, and the TMU restarts its own count at the same point. A capture whose tag is more than 256
-measured edges old, or one that the TMU returns later than 128 vclk cycles after its edge left ``edge_*``, is outside
-this specification. The block cannot detect either.
+measured pin is idle (no pattern sample on that pin from 16 cycles before the write until 16 cycles after its
+response) and no capture is outstanding, and the TMU restarts its own count at the same point. A capture whose tag is
+more than 256 measured edges old, or one that the TMU returns later than 128 vclk cycles after its edge left
+``edge_*``, is outside this specification. The block cannot detect either. Within these limits the TMU may return
+captures in any order and a tag more than once, and each capture is taken as it comes.
 
 Capture FIFO
 ------------
@@ -628,8 +634,9 @@ reset. With m the first vclk edge after the two inputs rise, the first aclk edge
 reset after edge m + 11 (first pattern sample accepted at m + 12), and the aclk logic after edge m + 13. The aclk logic
 thus sees six aclk edges under reset, and its synchronized clear has taken effect before the vclk logic can act on a
 request. When the two inputs rise between different vclk edges (a staggered release), the divider starts with the
-earlier one, and the release behaves like that of the later reset alone. The figures above then do not apply, and aclk
-edges can fall on either phase of the frame.
+earlier one, at m1, the first vclk edge after that input rises. Each domain then leaves reset as after its own reset
+alone, but not before it would after a joint reset at m1 (the vclk logic after edge m1 + 11, the aclk logic after
+edge m1 + 13). When the vclk logic leaves reset later than m1 + 11, aclk edges can fall on either phase of the frame.
 
 .. list-table::
    :header-rows: 1
@@ -640,9 +647,12 @@ edges can fall on either phase of the frame.
      - Pattern, lanes, output stage (edge_valid 0), record control, LMS engine and frame counter reset. The FIFO is
        emptied on both sides. ``CTRL.meas_en`` is cleared, so measurement stays off until software enables it again.
        LMS_COUNT, MEAS_COUNT and the dither register are reset. The AXI ports are not ready while the vclk logic is
-       in reset, and an access to a tap set or record that is outstanding when the reset asserts ends with SLVERR.
-       Other registers keep their values, ERR_LIMIT among them, so the first capture taken after measurement is
-       enabled again uses the kept limit.
+       in reset. A tap or record operation that the vclk logic had not finished when the reset asserted ends with
+       SLVERR, and one that it had finished answers OKAY. A tap write or LMS write-back that the reset cuts leaves
+       the whole old or the whole new set, also in a joint reset. The record of a measured edge past stage 9, and
+       the error of a capture whose frame the reset cuts, may or may not be written, and a set that took a capture's
+       update has that error in the record. Other registers keep their values, ERR_LIMIT among them, so the first
+       capture taken after measurement is enabled again uses the kept limit.
    * - rst_aclk_n
      - Every register returns to its reset value, so every lane enable is 0 and new edges are dropped. Edges in flight
        complete. The AXI ports are not ready while the aclk logic is in reset. A tap operation that the vclk logic has
@@ -668,7 +678,8 @@ With test_mode at 1 the three clock trees carry sclk, the memory enables are low
 The reset synchronizers then pass their reset inputs straight through, so a reset input acts at once and the tester
 holds all three inactive while the chains shift. There are eight chains at the top (``scan_in[7:0]`` to
 ``scan_out[7:0]``), which include two chains of each partition. Scan is inserted after synthesis. In the RTL the scan
-outputs are tied low.
+outputs are tied low. Memory contents are undefined after test mode, so software loads the timing sets in use again
+after a scan test.
 
 Floorplan
 =========
