@@ -85,12 +85,12 @@ The slave runs one transaction at a time. Its ready outputs are registers. When 
 When it is idle and sees ``arvalid`` high, it raises ``arready`` for one cycle in the next aclk cycle. When a complete
 write and a read are both presented to an idle slave in the same cycle, the write is taken first and the read waits.
 The response of a write (``bvalid``) or a read (``rvalid``) holds until the master takes it. The slave is idle again
-from the aclk edge at which the master takes a response. While the aclk or the vclk logic is in reset, awready, wready
-and arready are low.
+from the aclk edge at which the master takes a response. While the aclk logic is in reset, or the vclk logic's second
+reset is asserted (*Esraj-EPD specification*, Resets), awready, wready and arready are low.
 
 Responses are OKAY (0), except SLVERR (2) for an address that no register decodes (a write there changes nothing and a
-read returns 0), and for a tap or record operation that the vclk logic had not finished when the vclk reset asserted.
-One that the vclk logic had finished answers OKAY. Address bits 1:0 are ignored. Byte strobes apply to the read-write
+read returns 0), and for a tap or record operation that the vclk logic had not finished at the vclk edge at which its
+second reset asserts. One that the vclk logic had finished answers OKAY. Address bits 1:0 are ignored. Byte strobes apply to the read-write
 registers and to the clearing of RULE_FLAGS. A write to a read-only register answers OKAY and changes nothing. A write
 to TAP_CMD takes its fields from the whole data word.
 

@@ -622,9 +622,13 @@ Resets
 Each of ``rst_vclk_n``, ``rst_aclk_n`` and ``rst_mclk_n`` is asserted asynchronously and released through
 ``epd_reset_sync`` in its own domain, two clock edges after the input rises. Flops that drive a memory's control,
 address or data flops, or are read by another running domain, take a second reset whose assertion is synchronized as
-well, one flop after the first. This holds for the tap port, the record control, the LMS engine and the request
-registers of ``epd_regs``, among them CTRL, STEP and ERR_LIMIT, so an assertion near a clock edge never presents a
-half-cleared request or limit.
+well, one flop after the first. This holds for the tap port, the record control, the LMS engine, the request
+registers of ``epd_regs``, among them CTRL, STEP and ERR_LIMIT, RULE_FLAGS, and the register block's view of the vclk
+reset, which holds its AXI readies low and ends an outstanding tap or record operation, so an assertion near a clock
+edge never presents a half-cleared request or limit. Each side of the capture FIFO resets with the other through a
+synchronizer on its own clock and takes that synchronizer's second copy, so the FIFO head, ``rd_valid``, the pointers
+and the drop count change only at a clock edge of their own side. The second vclk copy asserts at the first vclk edge
+after ``rst_vclk_n`` falls and is released one vclk edge after the first copy.
 
 aclk is vclk passed by a clock gate on every second cycle, behind the test multiplexer, so aclk and vclk rise together
 and aclk is high for 3.75 ns. The divider flop that enables the gate is held while rst_vclk_n and rst_aclk_n are both
@@ -646,9 +650,9 @@ edge m1 + 13). When the vclk logic leaves reset later than m1 + 11, aclk edges c
    * - rst_vclk_n
      - Pattern, lanes, output stage (edge_valid 0), record control, LMS engine and frame counter reset. The FIFO is
        emptied on both sides. ``CTRL.meas_en`` is cleared, so measurement stays off until software enables it again.
-       LMS_COUNT, MEAS_COUNT and the dither register are reset. The AXI ports are not ready while the vclk logic is
-       in reset. A tap or record operation that the vclk logic had not finished when the reset asserted ends with
-       SLVERR, and one that it had finished answers OKAY. A tap write or LMS write-back that the reset cuts leaves
+       LMS_COUNT, MEAS_COUNT and the dither register are reset. The AXI ports are not ready while the vclk logic's
+       second reset is asserted. A tap or record operation that the vclk logic had not finished at the vclk edge at
+       which that reset asserts ends with SLVERR, and one that it had finished answers OKAY. A tap write or LMS write-back that the reset cuts leaves
        the whole old or the whole new set, also in a joint reset. The record of a measured edge past stage 9, and
        the error of a capture whose frame the reset cuts, may or may not be written, and a set that took a capture's
        update has that error in the record. Other registers keep their values, ERR_LIMIT among them, so the first
@@ -1442,3 +1446,30 @@ table gives the ways file's ceilings.
 for. Sweeping router seeds or settings is not an attempt, and no attempt leaves the whole top unheld. If three
 well-founded attempts leave a violation, the route stays open with its best figure, and release 1.3 stays the
 delivered release.
+
+Release 1.3.2
+=============
+
+Release 1.3.2 is release 1.3.1 with every flop that another running domain reads on a reset whose assertion is
+synchronized, as *Resets* requires. It changes three places:
+
+* Each side of the capture FIFO takes the other side's reset from the second copy of its own synchronizer
+  (``u_read_reset`` on vclk, ``u_write_reset`` on mclk), and the read side takes the vclk logic's second reset. The
+  head word, ``rd_valid``, the pointers and the drop count behind CAP_DROPS change only at a clock edge of their own
+  side, so the LMS engine takes a capture at the head whole or not at all.
+* The register block's view of the vclk reset, which ends an outstanding tap or record operation with SLVERR and
+  clears ``CTRL.meas_en``, and its AXI ready flops take the vclk logic's second reset. Every transfer that the port
+  accepts gets exactly one response, and a register write is taken whole or not at all.
+* RULE_FLAGS takes the vclk logic's second reset.
+
+The function, the registers, ID (0x45504402), the latency and the throughput are release 1.3.1's. After a vclk reset
+alone the AXI ports are ready again at the first aclk edge after the second copy's release, which is one vclk edge
+after the first copy's, so in half of the release phases a transfer presented at once is taken one aclk cycle later
+than in release 1.3.1.
+
+The change is kept as the patch ``eco/rtl-1.3.2.patch`` and built as a functional ECO on release 1.3.1's routed top
+(``esraj_epd_eco132``). Two flops, the second copies of the FIFO's synchronizers, are added with their tie cells and
+clock leaves, the moved reset pins read nets of the second vclk copy through new buffers, and the repair buffers the
+long new reset nets. Every cell of release 1.3.1 stays where it is, and the buffers of the first copy that lose all
+their loads are removed. The partition is release 1.3's. The 150 MHz grade takes the same patch as an ECO on its own
+routed top (``esraj_epd_eco150``), with release 1.2's function otherwise.

@@ -60,9 +60,12 @@ set_input_delay 0.0 -clock vclk [get_ports rst_vclk_n]
 set_input_delay 0.0 -clock aclk [get_ports rst_aclk_n]
 set_input_delay 0.0 -clock mclk [get_ports rst_mclk_n]
 set resets [get_ports {rst_vclk_n rst_aclk_n rst_mclk_n}]
-# Resets assert asynchronously and reach only the reset synchronizers, which
-# release them in their own domain. Only the wire to the synchronizers is
-# bounded, and removal is not checked.
+# Resets assert asynchronously at the reset synchronizers, which release them
+# in their own domain. A synchronizer's first copy clears its own domain at
+# once. Flops that another running domain reads, or that drive a memory's
+# inputs, take its second copy, whose assertion is synchronized, so no reset
+# reaches another running domain between its clock edges. Only the wire to the
+# synchronizers is bounded, and removal is not checked.
 set_max_delay $vclk_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
