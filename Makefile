@@ -434,6 +434,9 @@ include scripts/eco_checks.mk
 # RELEASE 1.3.1, A METAL-ONLY CHANGE ON RELEASE 1.3
 include flow/eco131.mk
 
+# RELEASE 1.3.2, THE RESET MEND ON RELEASE 1.3.1, AND ON THE GRADE
+include flow/eco132.mk
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:

@@ -118,9 +118,10 @@ clocks-top: $(TOP_FINAL)/esraj_epd.gds
 # checks on the ECO'd top. Release 1.2, the second ECO on release 1.1's top,
 # follows in the same way, with the benches of both earlier releases. Beside
 # them run the 150 MHz grade, both levels laid out anew from release 1.2's RTL
-# and judged as release 1.0's are, with the hold analysis as well, and release
-# 1.3 and then release 1.3.1, the metal-only change on its routed top, with the
-# proof of the change ahead of its route. The outlines and pins of the grade and
+# and judged as release 1.0's are, with the hold analysis as well, then its ECO
+# eco150 with the reset mend, and release 1.3, then release 1.3.1, the
+# metal-only change on its routed top, with the proof of the change ahead of
+# its route, then release 1.3.2, the ECO eco132 on release 1.3.1's top. The outlines and pins of the grade and
 # of release 1.3 are held to release 1.2's and 1.0's at the end. Every step
 # runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
@@ -188,6 +189,7 @@ signoff-lane-grade:
 	echo "lane grade: start $$(date -u +%FT%TZ)"; \
 	$(RUN_MAKE) GRADE=150 signoff-levels || status=1; \
 	$(RUN_MAKE) GRADE=150 hold-analysis || status=1; \
+	$(RUN_MAKE) GRADE=150 signoff-eco150 || status=1; \
 	echo "lane grade: end $$(date -u +%FT%TZ), exit $$status"; \
 	exit $$status
 signoff-lane-13:
@@ -199,5 +201,6 @@ signoff-lane-13:
 	  check-spares-routed-top metal-change metal-change-aside selftest-spares || status=1; \
 	$(RUN_MAKE) RELEASE=1.3 eco131-proof || status=1; \
 	$(RUN_MAKE) RELEASE=1.3 signoff-eco131 || status=1; \
+	$(RUN_MAKE) RELEASE=1.3 signoff-eco132 || status=1; \
 	echo "lane release-1.3: end $$(date -u +%FT%TZ), exit $$status"; \
 	exit $$status

@@ -148,7 +148,10 @@ $$($(1))/synth/netlist.v: $$($(1)_SRC)/rtl.applied $$(call stamp,$$($(1)_NAME)-s
 
 # FUNCTIONAL PATCH
 # The registers whose next state changes, those that the change adds, and the
-# cells of their new fan-in cones, from both synthesized netlists.
+# cells of their new fan-in cones, from both synthesized netlists. A stage
+# with a PATCH_SCRIPT of its own writes the patch from the start's netlist and
+# the patched RTL's synthesized netlist instead.
+ifeq ($$($(1)_PATCH_SCRIPT),)
 $$($(1))/patch/patch.tcl: $$($(1))/synth/netlist.v $$($(1)_OLD_SYNTH)/netlist.v $$(QUAD_ABSTRACT)/epd_quad_slow.lib \
                           $$($(1)_START_DEF) $$($(1)_START_NETLIST) \
                           $$(call stamp,$$($(1)_NAME)-patch,flow/eco.mk flow/eco_cones.py scripts/netlist.py)
@@ -158,6 +161,13 @@ $$($(1))/patch/patch.tcl: $$($(1))/synth/netlist.v $$($(1)_OLD_SYNTH)/netlist.v 
 	  --liberty $$(ECO_LIBERTY) --macros $$(RECORD_MEMORY) epd_quad --start-def $$($(1)_START_DEF) \
 	  $$(if $$($(1)_START_NETLIST),--start-netlist $$($(1)_START_NETLIST)) --prefix $$($(1)_NAME) $$($(1)_PATCH_OPTIONS) \
 	  --output $$@ --summary $$($(1))/patch/summary.txt
+else
+$$($(1))/patch/patch.tcl: $$($(1))/synth/netlist.v $$($(1)_START_DEF) $$($(1)_START_NETLIST) \
+                          $$(call stamp,$$($(1)_NAME)-patch,flow/eco.mk $$($(1)_PATCH_SCRIPT) scripts/netlist.py)
+	mkdir -p $$(dir $$@)
+	$$(PYTHON) $$($(1)_PATCH_SCRIPT) --start-netlist $$($(1)_START_NETLIST) --start-def $$($(1)_START_DEF) \
+	  --new $$($(1))/synth/netlist.v --prefix $$($(1)_NAME) --output $$@ --summary $$($(1))/patch/summary.txt
+endif
 $$($(1))/patch/summary.txt: $$($(1))/patch/patch.tcl
 	$$(written_after)
 $$($(1)_NAME)-goals: $$($(1))/patch/summary.txt flow/eco_goals.py

@@ -7,14 +7,17 @@ HANDOFF_CORNERS  = slow typ fast
 
 # RELEASES
 # make handoff delivers the release in HANDOFF_RELEASE into build/handoff:
-# release 1.3 with its table of spare cells, or release 1.3.1, the metal-only
+# release 1.3 with its table of spare cells, release 1.3.1, the metal-only
 # change on release 1.3, with its table of spare cells used and free and its
-# list of masks. make handoff-1.3.1 delivers release 1.3.1 into
-# build/handoff-1.3.1, and make handoff-1.3 release 1.3 into build/handoff-1.3.
+# list of masks, or release 1.3.2, the reset mend on release 1.3.1's top. make
+# handoff-1.3.2 delivers release 1.3.2 into build/handoff-1.3.2, make
+# handoff-1.3.1 release 1.3.1 into build/handoff-1.3.1, and make handoff-1.3
+# release 1.3 into build/handoff-1.3.
 # make handoff-1.2 delivers release 1.2, the top of the ECO eco12, into
 # build/handoff-1.2, make handoff-1.1 release 1.1 (the ECO eco) into
 # build/handoff-1.1, and make handoff-1.0 release 1.0 into build/handoff-1.0.
-# make handoff-150 delivers the 150 MHz grade into build/handoff-150.
+# make handoff-150 delivers the 150 MHz grade with the reset mend, the top of
+# the ECO eco150, into build/handoff-150.
 # The rules below follow the variables of the release at hand, whose defaults
 # are release 1.0's. An ECO's top has the partition of release 1.0.
 HANDOFF             ?= $(BUILD)/handoff-1.0
@@ -30,12 +33,15 @@ handoff_eco = $(MAKE) handoff-views HANDOFF=$(1) HANDOFF_WORK=$($(2))/handoff HA
 # $(call handoff_RELEASE,OUT) for the releases that make handoff can deliver
 handoff_1.3         = $(MAKE) RELEASE=1.3 handoff-views HANDOFF=$(1)
 handoff_1.3.1       = $(MAKE) RELEASE=1.3 handoff-eco131 HANDOFF=$(1)
+handoff_1.3.2       = $(MAKE) RELEASE=1.3 handoff-eco132 HANDOFF=$(1)
 
-.PHONY: handoff handoff-1.3.1 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-150 handoff-views
+.PHONY: handoff handoff-1.3.2 handoff-1.3.1 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-150 handoff-views
 handoff:
 	@test -n '$(handoff_$(HANDOFF_RELEASE))' || \
-	  { echo "HANDOFF_RELEASE is $(HANDOFF_RELEASE); make handoff delivers release 1.3 or 1.3.1"; exit 1; }
+	  { echo "HANDOFF_RELEASE is $(HANDOFF_RELEASE); make handoff delivers release 1.3, 1.3.1 or 1.3.2"; exit 1; }
 	+$(call handoff_$(HANDOFF_RELEASE),$(PROJECT_ROOT)/build/handoff)
+handoff-1.3.2:
+	+$(call handoff_1.3.2,$(PROJECT_ROOT)/build/handoff-1.3.2)
 handoff-1.3.1:
 	+$(call handoff_1.3.1,$(PROJECT_ROOT)/build/handoff-1.3.1)
 handoff-1.3:
@@ -46,7 +52,7 @@ handoff-1.1:
 	+$(call handoff_eco,$(BUILD)/handoff-1.1,ECO)
 handoff-1.0: handoff-views
 handoff-150:
-	+$(MAKE) GRADE=150 handoff-views HANDOFF=$(PROJECT_ROOT)/build/handoff-150
+	+$(MAKE) GRADE=150 handoff-eco150 HANDOFF=$(PROJECT_ROOT)/build/handoff-150
 
 # LIBRARIES BY CORNER
 # Sign-off's corners. The memories are characterized at -55 C for the fast

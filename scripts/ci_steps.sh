@@ -62,6 +62,14 @@ eco131_ok=0
 if [ $sources_ok -eq 1 ] && step eco131-sources 5 make --no-print-directory RELEASE=1.3 eco131-sources; then
   eco131_ok=1
 fi
+eco132_ok=0
+if [ $sources_ok -eq 1 ] && step eco132-sources 5 make --no-print-directory RELEASE=1.3 eco132-sources; then
+  eco132_ok=1
+fi
+eco150_ok=0
+if [ $sources_ok -eq 1 ] && step eco150-sources 5 make --no-print-directory GRADE=150 eco150-sources; then
+  eco150_ok=1
+fi
 results=/dev/null
 
 # MODEL
@@ -69,8 +77,8 @@ lane_model() {
   step model 10 python3 -m pytest -q -p no:cacheprovider model
 }
 
-# FUNCTION: releases 1.0 and 1.3.1 in one lane, releases 1.1 and 1.2 in
-# another, each release on its patched copy of rtl/ and tb/
+# FUNCTION: releases 1.0, 1.3.1 and 1.3.2 in one lane, releases 1.1 and 1.2
+# and the grade's ECO in another, each on its patched copy of rtl/ and tb/
 lane_function() {
   step function-top 60 signoff run signoff/esraj_epd.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
     --out "$out/signoff-function-top" -j 4
@@ -83,6 +91,12 @@ lane_function() {
   else
     skip function-eco131 "the patches do not apply to rtl/ and tb/"
   fi
+  if [ $eco132_ok -eq 1 ]; then
+    step function-eco132 15 signoff run signoff/esraj_epd_eco132.toml --only lock,design,bench,mutants \
+      --out "$out/signoff-function-eco132" -j 4
+  else
+    skip function-eco132 "the patches do not apply to rtl/ and tb/"
+  fi
 }
 lane_function_eco() {
   if [ $sources_ok -eq 1 ]; then
@@ -90,6 +104,12 @@ lane_function_eco() {
       --out "$out/signoff-function-eco" -j 4
     step function-eco12 10 signoff run signoff/esraj_epd_eco12.toml --only lock,design,bench,mutants \
       --out "$out/signoff-function-eco12" -j 4
+    if [ $eco150_ok -eq 1 ]; then
+      step function-eco150 15 signoff run signoff/esraj_epd_eco150.toml --only lock,design,bench,mutants \
+        --out "$out/signoff-function-eco150" -j 4
+    else
+      skip function-eco150 "the patches do not apply to rtl/ and tb/"
+    fi
   else
     skip function-eco "the patches do not apply to rtl/ and tb/"
     skip function-eco12 "the patches do not apply to rtl/ and tb/"

@@ -241,7 +241,9 @@ define removed_without_holds
 	if [ $$planted -eq 0 ]; then echo "SELFTEST: planting changed nothing in $(2)"; exit 1; fi
 endef
 
-# The register block's ERR_LIMIT taken off the chain file
+# The register block's ERR_LIMIT taken off the chain file. A stage may plant
+# its own cut as NAME_CHAIN_CUT, and its own fault in the patch as
+# NAME_CONES_JOINED.
 ECO_CHAIN_CUT = awk '$$3 !~ /^u_regs\/err_limit\[/ { print $$1, ++at[$$1], $$3, $$4 }'
 
 # The second register whose data pin the patch moves to a new net is moved
@@ -370,7 +372,7 @@ selftest-$(1)-hold-analysis-run:
 selftest-$(1)-scan-chains: $(call eco_final_dir,$(1))/esraj_epd.chains $(call eco_chain_inputs,$(1)) $(EXPECT_FAILURE)
 	rm -rf $(call eco_selftest_dir,$(1))/scan_chains
 	mkdir -p $(call eco_selftest_dir,$(1))/scan_chains
-	$$(ECO_CHAIN_CUT) $$< > $(call eco_selftest_dir,$(1))/scan_chains/esraj_epd.chains
+	$$(or $$($(1)_CHAIN_CUT),$$(ECO_CHAIN_CUT)) $$< > $(call eco_selftest_dir,$(1))/scan_chains/esraj_epd.chains
 	$$(call changed,$$<,$(call eco_selftest_dir,$(1))/scan_chains/esraj_epd.chains)
 	$$(EXPECT_FAILURE) $(1)-scan-chains $(call eco_selftest_dir,$(1))/scan_chains/check.log \
 	  $$(call eco_scan_chain_file,$(1)) --chains $(call eco_selftest_dir,$(1))/scan_chains/esraj_epd.chains
@@ -396,7 +398,8 @@ selftest-$(1)-patch-proof: $(call eco_build_dir,$(1))/patched/esraj_epd.v $(call
                            $(call release_synth_dir,$(1))/netlist.v $(EXPECT_FAILURE)
 	rm -rf $(call eco_selftest_dir,$(1))/patch_proof
 	mkdir -p $(call eco_selftest_dir,$(1))/patch_proof
-	$$(ECO_CONES_JOINED) $(call eco_build_dir,$(1))/patch/patch.tcl > $(call eco_selftest_dir,$(1))/patch_proof/patch.tcl
+	$$(or $$($(1)_CONES_JOINED),$$(ECO_CONES_JOINED)) $(call eco_build_dir,$(1))/patch/patch.tcl \
+	  > $(call eco_selftest_dir,$(1))/patch_proof/patch.tcl
 	$$(call changed,$(call eco_build_dir,$(1))/patch/patch.tcl,$(call eco_selftest_dir,$(1))/patch_proof/patch.tcl)
 	$$(EXPECT_FAILURE) $(1)-patch-proof $(call eco_selftest_dir,$(1))/patch_proof/check.log \
 	  $$(MAKE) -s --no-print-directory selftest-$(1)-patch-proof-run

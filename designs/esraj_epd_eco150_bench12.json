@@ -1,0 +1,107 @@
+{
+  "top": "esraj_epd",
+  "files": [
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/epd_pkg.sv",
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/epd_sync.sv",
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/epd_reset_sync.sv",
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/epd_clock_mux.sv",
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/epd_clock_gate.sv",
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/epd_crg.sv",
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/epd_tap_mem.sv",
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/epd_tap_port.sv",
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/epd_lane.sv",
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/epd_quad.sv",
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/epd_pattern_stage.sv",
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/epd_output_stage.sv",
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/epd_capture_fifo.sv",
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/epd_record_mem.sv",
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/epd_record_ctrl.sv",
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/epd_lms.sv",
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/epd_regs.sv",
+    "build/grade-150/flow/esraj_epd_eco150/src/rtl/esraj_epd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "vclk",
+      "period_ns": 6.6665,
+      "target_ns": 6.6665
+    },
+    {
+      "port": "mclk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "sclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_vclk_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_aclk_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_mclk_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "esraj_epd_tb",
+    "files": [
+      "build/grade-150/flow/esraj_epd_eco150/src/tb12/epd_tb_pkg.sv",
+      "build/grade-150/flow/esraj_epd_eco150/src/tb12/esraj_epd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases",
+      "eco/cases-1.2"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=lanes",
+      "+test=lms_basic",
+      "+test=lms_zero_mean",
+      "+test=lms_clamp",
+      "+test=collisions",
+      "+test=enables",
+      "+test=reset_vclk",
+      "+test=reset_aclk",
+      "+test=reset_mclk",
+      "+test=joint_reset",
+      "+test=rules_fifo"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/epd_model.py",
+  "macros": [
+    "epd_quad",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/esraj_epd/config.mk",
+    "sdc": [
+      "constraints/esraj_epd_150/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_edges_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
