@@ -78,7 +78,7 @@
       "+test=enables +then=band_switch",
       "+test=reset_vclk",
       "+test=reset_aclk +then=band_resets",
-      "+test=reset_mclk +then=band_reset_write",
+      "+test=reset_mclk +first=reset_edges +then=band_reset_write",
       "+test=joint_reset",
       "+test=rules_fifo +then=register_map"
     ]

@@ -77,7 +77,7 @@
       "+test=enables",
       "+test=reset_vclk",
       "+test=reset_aclk",
-      "+test=reset_mclk",
+      "+test=reset_mclk +first=reset_edges",
       "+test=joint_reset",
       "+test=rules_fifo"
     ]

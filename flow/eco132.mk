@@ -55,6 +55,12 @@ endif
 # checks' planting, which takes hold buffers off its list, has nothing to take.
 ECO_RESET_CHAIN_CUT    = awk '$$3 !~ /^u_capture\/u_(read|write)_reset\/delayed/ { print $$1, ++at[$$1], $$3, $$4 }'
 ECO_RESET_CONES_JOINED = sed '0,/{net {u_crg\/u_vclk_reset\/delayed}}/s//{net {u_crg\/u_vclk_reset\/chain[1]}}/'
+# The ECO's flops launch and capture on their own side's clock, and
+# ERR_LIMIT's crossing is release 1.1's, which this ECO neither adds nor
+# changes, so the paths check judges its registers' paths alone and has no
+# crossing to plant a fault in.
+eco132_NO_CROSSING      = 1
+eco150_NO_CROSSING      = 1
 eco132_CHAIN_CUT        = $(ECO_RESET_CHAIN_CUT)
 eco132_CONES_JOINED     = $(ECO_RESET_CONES_JOINED)
 eco150_CHAIN_CUT        = $(ECO_RESET_CHAIN_CUT)
@@ -78,9 +84,46 @@ signoff-$(ECO_RESET):
 	$(SIGNOFF_WHOLE) signoff/esraj_epd_$(ECO_RESET).toml --out $(SIGNOFF_OUT)/esraj_epd_$(ECO_RESET) -j 8 $(SIGNOFF_ARGS) \
 	  || status=1; \
 	$(RUN_MAKE) -k $(ECO_RESET)-frozen-check $(addprefix $(ECO_RESET)-bench-,$($(ECO_RESET_STAGE)_BENCHES)) || status=1; \
-	$(RUN_MAKE) -k checks-$(ECO_RESET) || status=1; \
-	$(RUN_MAKE) -k $(addprefix selftest-$(ECO_RESET)-,scan-chains equivalence crossing patch-proof) || status=1; \
+	$(RUN_MAKE) -k checks-$(ECO_RESET) $(ECO_RESET)-reset-edges || status=1; \
+	$(RUN_MAKE) -k $(addprefix selftest-$(ECO_RESET)-,scan-chains equivalence patch-proof reset-edges) \
+	  || status=1; \
 	exit $$status
+
+# RESET EDGES IN THE BENCH
+# Every bench run of the release with the checks of tb/epd_reset_edge_check.sv
+# bound into the top beside the power checks, so that the run that carries
+# reset_edges judges the nets inside as well as the ports. That run must print
+# the checks' counts, or they were not in the build. The self-test runs the
+# same on the RTL before the mend (release 1.3.1's, or the grade's own), which
+# must fail.
+ECO_RESET_SRC   = $($(ECO_RESET_STAGE)_SRC)
+ECO_RESET_EDGES = $(call eco_checks_dir,$(ECO_RESET))/reset_edges
+ECO_RESET_BEFORE_RTL = $(if $(filter ECO132,$(ECO_RESET_STAGE)),$(ECO131_SRC)/rtl,$(RTL_DIR))
+# $(call reset_edges_bench,DESIGN,OUT)
+define reset_edges_bench
+	$(PYTHON) scripts/power_bench.py --design $(1) --simulator $(BENCH_SIM) --models $(TOP_MODELS) \
+	  --checks tb/epd_power_check.sv $(ECO_RESET_SRC)/tb/epd_reset_edge_check.sv --out $(2)
+	grep -q 'edge checks: rst_mclk_n asserted' $(2)/run.*.log || \
+	  { echo "$(ECO_RESET)-reset-edges: FAIL: no run printed the reset edge checks' counts"; exit 1; }
+endef
+.PHONY: $(ECO_RESET)-reset-edges selftest-$(ECO_RESET)-reset-edges
+$(ECO_RESET)-reset-edges: $(ECO_RESET_SRC)/rtl.applied $(ECO_RESET_SRC)/tb.applied designs/esraj_epd_$(ECO_RESET).json \
+                          tb/epd_power_check.sv scripts/power_bench.py
+	$(call reset_edges_bench,designs/esraj_epd_$(ECO_RESET).json,$(ECO_RESET_EDGES))
+selftest-$(ECO_RESET)-reset-edges: $(ECO_RESET_SRC)/tb.applied designs/esraj_epd_$(ECO_RESET).json \
+                                   $(if $(filter ECO132,$(ECO_RESET_STAGE)),$(ECO131_SRC)/rtl.applied) $(EXPECT_FAILURE)
+	rm -rf $(call eco_selftest_dir,$(ECO_RESET))/reset_edges
+	mkdir -p $(call eco_selftest_dir,$(ECO_RESET))/reset_edges
+	sed 's#$(patsubst $(PROJECT_ROOT)/%,%,$(ECO_RESET_SRC))/rtl/#$(patsubst $(PROJECT_ROOT)/%,%,$(ECO_RESET_BEFORE_RTL))/#' \
+	  designs/esraj_epd_$(ECO_RESET).json > $(call eco_selftest_dir,$(ECO_RESET))/reset_edges/design.json
+	$(call changed,designs/esraj_epd_$(ECO_RESET).json,$(call eco_selftest_dir,$(ECO_RESET))/reset_edges/design.json)
+	$(EXPECT_FAILURE) $(ECO_RESET)-reset-edges $(call eco_selftest_dir,$(ECO_RESET))/reset_edges/check.log \
+	  $(PYTHON) scripts/power_bench.py --design $(call eco_selftest_dir,$(ECO_RESET))/reset_edges/design.json \
+	  --simulator $(BENCH_SIM) --models $(TOP_MODELS) \
+	  --checks tb/epd_power_check.sv $(ECO_RESET_SRC)/tb/epd_reset_edge_check.sv \
+	  --out $(call eco_selftest_dir,$(ECO_RESET))/reset_edges/out
+	@grep -q 'u_reset_edge_check.edge_fail' $(call eco_selftest_dir,$(ECO_RESET))/reset_edges/check.log || \
+	  { echo "SELFTEST $(ECO_RESET)-reset-edges: FAIL: the runs failed without the net checks finding a change between edges"; exit 1; }
 
 # HAND-OFF
 # The release's views rules on the ECO'd top, with a note of the change. Release

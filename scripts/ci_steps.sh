@@ -94,8 +94,10 @@ lane_function() {
   if [ $eco132_ok -eq 1 ]; then
     step function-eco132 15 signoff run signoff/esraj_epd_eco132.toml --only lock,design,bench,mutants \
       --out "$out/signoff-function-eco132" -j 4
+    step reset-edges-eco132 5 make --no-print-directory RELEASE=1.3 eco132-reset-edges selftest-eco132-reset-edges
   else
     skip function-eco132 "the patches do not apply to rtl/ and tb/"
+    skip reset-edges-eco132 "the patches do not apply to rtl/ and tb/"
   fi
 }
 lane_function_eco() {
@@ -107,8 +109,10 @@ lane_function_eco() {
     if [ $eco150_ok -eq 1 ]; then
       step function-eco150 15 signoff run signoff/esraj_epd_eco150.toml --only lock,design,bench,mutants \
         --out "$out/signoff-function-eco150" -j 4
+      step reset-edges-eco150 5 make --no-print-directory GRADE=150 eco150-reset-edges selftest-eco150-reset-edges
     else
       skip function-eco150 "the patches do not apply to rtl/ and tb/"
+      skip reset-edges-eco150 "the patches do not apply to rtl/ and tb/"
     fi
   else
     skip function-eco "the patches do not apply to rtl/ and tb/"
