@@ -120,7 +120,7 @@ eco_models_dir  = $(call eco_checks_dir,$(1))/models
 eco_model_views = $(LIBERTY_CORNERS:%=$(call eco_models_dir,$(1))/views/esraj_epd_%.lib)
 define eco_model_sdc
 	rm -rf $(dir $@)
-	$(PYTHON) flow/handoff_sdc.py constraints/esraj_epd/func.sdc --out $(dir $@) --drop set_driving_cell \
+	$(PYTHON) flow/handoff_sdc.py $(TOP_SDC_DIR)/func.sdc --out $(dir $@) --drop set_driving_cell \
 	  --external /opt/signoff/sdc.tcl=keep
 endef
 define eco_write_models
@@ -134,7 +134,7 @@ endef
 define eco_liberty_session
 	mkdir -p $(dir $@)
 	CHECK_CORNER=$* CHECK_LIBS="$(call top_corner_libs,$*)" CHECK_TOP=esraj_epd CHECK_NETLIST=$< \
-	CHECK_SPEF=$(call eco_final_dir,$(1))/esraj_epd_$*.spef CHECK_SDC=constraints/esraj_epd/func.sdc CHECK_REPORT=$@.tmp \
+	CHECK_SPEF=$(call eco_final_dir,$(1))/esraj_epd_$*.spef CHECK_SDC=$(TOP_SDC_DIR)/func.sdc CHECK_REPORT=$@.tmp \
 	  $(call layout_script,scripts/liberty_check.tcl,$(dir $@)$*.log)
 	mv $@.tmp $@
 endef
@@ -198,7 +198,8 @@ endef
 # copy in the LMS engine, which release 1.1 added, and of every path from and
 # into the registers that the ECO adds or changes, on the ECO'd netlist and
 # extraction with the partitions by their views, in both modes at the slow
-# and fast corners.
+# and fast corners. An ECO with NAME_NO_CROSSING set adds no register that
+# crosses a clock domain, and its paths are judged alone.
 ECO_CROSSING_FROM = u_regs/err_limit*
 ECO_CROSSING_TO   = u_lms/err_limit_q*
 eco_paths_inputs  = $(call eco_final_dir,$(1))/esraj_epd.v \
@@ -216,7 +217,7 @@ define eco_paths
 	    FLAT_CORNER=$$corner FLAT_SDC=$(3)/$$mode.sdc FLAT_LIBS="$$libs" \
 	    ECO_SUMMARY=$(call eco_build_dir,$(1))/patch/summary.txt \
 	    ECO_CROSSING_SUMMARIES="$(call eco_chain_files,$(1),patch/summary.txt)" \
-	    ECO_CROSSING_FROM='$(ECO_CROSSING_FROM)' ECO_CROSSING_TO='$(ECO_CROSSING_TO)' \
+	    ECO_CROSSING_FROM='$(if $($(1)_NO_CROSSING),,$(ECO_CROSSING_FROM))' ECO_CROSSING_TO='$(ECO_CROSSING_TO)' \
 	    ECO_CROSSING_CLOCKS_func="aclk vclk" ECO_CROSSING_CLOCKS_shift="sclk sclk" \
 	    ECO_PATHS_REPORT=$(2)/paths.txt FLAT_FIGURES=$(2)/figures.txt \
 	    $(call layout_script,scripts/eco_paths.tcl,$(2)/$${mode}_$$corner.log) ) > /dev/null || status=1; \
@@ -339,7 +340,7 @@ $(1)-equivalence-synth: $(call eco_equiv_inputs,$(1)) $(call release_rtl_mark,$(
 
 # CROSSING AND PATHS
 $(1)-crossing: $(call eco_paths_inputs,$(1))
-	$$(call eco_paths,$(1),$(call eco_checks_dir,$(1))/paths,constraints/esraj_epd)
+	$$(call eco_paths,$(1),$(call eco_checks_dir,$(1))/paths,$(TOP_SDC_DIR))
 
 # SELF-TESTS
 .PHONY: selftest-$(1) selftest-$(1)-hold-buffers selftest-$(1)-hold-analysis selftest-$(1)-scan-chains \

@@ -41,12 +41,19 @@ proc register_cells {names} {
   return $cells
 }
 
-set crossing_from [lsearch -all -inline -glob $chain_added [flat_setting ECO_CROSSING_FROM]]
-set crossing_to [lsearch -all -inline -glob $chain_added [flat_setting ECO_CROSSING_TO]]
-if {![llength $crossing_from] || ![llength $crossing_to]} {
-  flat_fail "no added register matches [flat_setting ECO_CROSSING_FROM] or [flat_setting ECO_CROSSING_TO]"
+# An ECO whose registers cross no clock domain names no crossing, and its
+# paths from and into its registers are judged alone.
+set crossing_named [expr {[info exists ::env(ECO_CROSSING_FROM)] && [string trim $::env(ECO_CROSSING_FROM)] ne ""}]
+set crossing_from {}
+set crossing_to {}
+if {$crossing_named} {
+  set crossing_from [lsearch -all -inline -glob $chain_added [flat_setting ECO_CROSSING_FROM]]
+  set crossing_to [lsearch -all -inline -glob $chain_added [flat_setting ECO_CROSSING_TO]]
+  if {![llength $crossing_from] || ![llength $crossing_to]} {
+    flat_fail "no added register matches [flat_setting ECO_CROSSING_FROM] or [flat_setting ECO_CROSSING_TO]"
+  }
+  lassign [flat_setting ECO_CROSSING_CLOCKS_$mode] launch_clock capture_clock
 }
-lassign [flat_setting ECO_CROSSING_CLOCKS_$mode] launch_clock capture_clock
 puts "ECO: [llength $added] added and [llength $changed] changed registers, [llength $crossing_from] of them\
   before the crossing and [llength $crossing_to] after it"
 
@@ -107,7 +114,7 @@ proc judge {name ends} {
 # single-cycle path between the mode's two clocks: captured one capture clock
 # period after the launching edge for setup, at that edge for hold, and
 # bounded by no path delay.
-foreach {check delay} {setup max hold min} {
+foreach {check delay} [expr {$crossing_named ? {setup max hold min} : {}}] {
   set ends [paths crossing $delay -from [register_cells $crossing_from] -to [register_cells $crossing_to]]
   judge crossing_$check $ends
   set period [get_property [get_clocks $capture_clock] period]
