@@ -25,12 +25,16 @@ in ``build/signoff-lanes/``, whose contents follow in the run's output once ever
 ``make signoff`` makes what the other two take from release 1.0's folder: release 1.0's synthesis of both levels,
 which sets their outline, and the patched sources of releases 1.1 and 1.2. The grade's lane runs
 ``make GRADE=150 signoff-levels``, which lays out both of its levels, signs them off and runs every project check on
-them, and then its hold analysis. Release 1.3's lane runs ``make RELEASE=1.3 signoff-levels`` and its hold analysis,
+them, then its hold analysis, and then the grade's ECO with the reset mend, ``make GRADE=150 signoff-eco150``.
+Release 1.3's lane runs ``make RELEASE=1.3 signoff-levels`` and its hold analysis,
 the spare check on the tree-stage and routed layouts (``check-spares-tree-quad``, ``-top``,
 ``check-spares-routed-quad``, ``-top``), the rehearsals of a metal-only change (``metal-change``,
 ``metal-change-aside``) and the spare check's self-tests (``selftest-spares``), and then release 1.3.1: the proof of
 its change against the resynthesized RTL (``make RELEASE=1.3 eco131-proof``), which needs release 1.3's routed top
-and so runs ahead of the change's route, and ``make RELEASE=1.3 signoff-eco131``. A whole sign-off run of a level
+and so runs ahead of the change's route, and ``make RELEASE=1.3 signoff-eco131``, and last release 1.3.2,
+``make RELEASE=1.3 signoff-eco132``. Each of the two ECO sign-off targets builds its ECO'd top, signs it off, checks
+its list of removed cells, runs the earlier release's bench on it, runs the project's checks and the reset edge
+checks (``eco132-reset-edges``, ``eco150-reset-edges``) and their self-tests. A whole sign-off run of a level
 waits for any other to end, so that one runs at a time. Once every lane has ended, the grade's outline and pins are
 held to release 1.2's (``pins-150 selftest-pins-150``) and release 1.3's to release 1.0's
 (``pins-13 selftest-pins-13``).
@@ -46,18 +50,20 @@ grade's three (its synthesis, the partition's placement with its flow checks, an
 P1 to P6 and R5, and release 1.3's three (its synthesis, the partition's placement with its flow checks, its proof
 against the RTL and the spare check, and its early sign-off run) in record B1 to B5 and R6. Release 1.3.1 adds two,
 its patched sources and their function and bench (record K1 to K3). The proof of its change is not a CI step, because
-it needs release 1.3's routed top.
+it needs release 1.3's routed top. Release 1.3.2 and the grade's ECO add three each: their patched sources, their
+function and bench, and the reset edge checks with their self-test (record U1).
 
 Handoff
 =======
 
 ``make handoff`` writes the views that chip integration receives into ``build/handoff/``, from the layouts of the
-release in ``HANDOFF_RELEASE``, release 1.3.1. ``make handoff-1.3`` writes release 1.3's views into
+release in ``HANDOFF_RELEASE``, release 1.3.1. ``make handoff-1.3.2`` writes release 1.3.2's into
+``build/handoff-1.3.2/``, with release 1.3.1's spare tables. ``make handoff-1.3`` writes release 1.3's views into
 ``build/handoff-1.3/``, with a table of the spare cells of each level in ``spares/``. ``make handoff-1.3.1`` writes
 release 1.3.1's into ``build/handoff-1.3.1/``, with the same tables after the change and the mask list. ``make handoff-1.2``,
 ``make handoff-1.1`` and ``make handoff-1.0`` write the earlier releases' into ``build/handoff-1.2/``,
-``build/handoff-1.1/`` and ``build/handoff-1.0/``, and ``make handoff-150`` the grade's into
-``build/handoff-150/``. Each holds:
+``build/handoff-1.1/`` and ``build/handoff-1.0/``, and ``make handoff-150`` the grade's with the reset mend (the top
+of its ECO eco150) into ``build/handoff-150/``. Each holds:
 
 * the merged GDS
 * the top's LEF and its Liberty models at the slow, typical and fast corners
@@ -116,6 +122,16 @@ Other targets
    * - ``RELEASE=1.3 eco131-plan``, ``eco131-masks``, ``checks-eco131``, ``selftest-eco131``, ``signoff-eco131``
      - release 1.3.1's rerouted nets by cluster against its configuration, its mask list, its project checks and
        self-tests, and its sign-off
+   * - ``RELEASE=1.3 eco132-sources``, ``final-eco132``, ``image-eco132``, ``eco132-frozen``
+     - release 1.3.2: apply its patches, build the ECO on release 1.3.1's routed top (the patch is written by
+       ``flow/eco_resets.py`` and proved before placement), draw it, write its list of removed cells
+   * - ``GRADE=150 eco150-sources``, ``final-eco150``, ``image-eco150``, ``eco150-frozen``
+     - the same for the 150 MHz grade's ECO on its own routed top
+   * - ``checks-eco132``, ``signoff-eco132``, ``checks-eco150``, ``signoff-eco150``
+     - the project's checks of each, and its sign-off with every check
+   * - ``eco132-reset-edges``, ``selftest-eco132-reset-edges``, ``eco150-reset-edges``, ``selftest-eco150-reset-edges``
+     - every bench run with the reset edge checks and the power checks bound in, and the same on the RTL before the
+       mend, which must fail
    * - ``skew-trace``
      - the vclk tree's ends and the late path into the record, for the top in ``CHECK_TOP_*``
    * - ``eco-sources``, ``final-eco``, ``image-eco``

@@ -47,15 +47,20 @@ specification now carries, and the bench run, assertion or flow run that covers 
      - A vclk reset alone during traffic: the register block accepts a tap write that the vclk side never answers,
        and the bus hangs.
      - high
-     - AXI ready is low while the aclk or the vclk logic is in reset, and an outstanding tap or record operation ends
-       with SLVERR.
-     - ``reset_vclk``
+     - AXI ready is low while the aclk logic is in reset or the vclk logic's second reset is asserted, and a tap or
+       record operation that the vclk logic had not finished ends with SLVERR. The register block takes the vclk
+       reset with its assertion synchronized (release 1.3.2, row W2).
+     - ``reset_vclk``; ``reset_edges`` with the reset edge checks, which asserts the vclk reset at five points of an
+       aclk cycle with a TAP_CMD write, a TAP_CMD read or a REC_LO read outstanding and sees a change between clock
+       edges (``make eco132-reset-edges``)
    * - R6
      - rst_aclk_n asserts just before the vclk edge that takes a tap request, and a partly cleared address is written.
      - high
      - Flops that drive memory pins or are read by another running domain take a reset with synchronized assertion.
        Memory address and data flops carry no reset.
-     - ``joint_reset`` (resets at random phases), crossing check of the netlist
+     - ``reset_edges`` with the reset edge checks, which asserts the aclk reset at five points of the aclk cycle after
+       a TAP_CMD write's handshake and fails when a request register changes between vclk edges (a copy of the RTL
+       with ``tapc_req`` on the aclk reset's first copy fails it); ``joint_reset`` at the ports
    * - R7
      - The LMS is disabled while captures arrive, and enabled later applies errors to records four laps newer. A
        vclk reset alone restarts tags while measurement stays on.
@@ -930,3 +935,48 @@ run they concern.
      - medium
      - A path inside the sign-off run folder is mapped by that folder first (aac232f).
      - both analyses run again on R8c's layouts: PASS, every endpoint equal to sign-off's; R8d stopped before them
+
+Release 1.3.2
+=============
+
+Release 1.3.2 mends the rows below, which hold for releases 1.0 to 1.3.1 and for the 150 MHz grade before its ECO,
+against the rule under *Esraj-EPD specification*, Resets. A bench without delays cannot show them at the ports alone,
+since every flop there sees an asynchronous change at once, and sign-off's crossing check does not judge
+reset-domain crossings. Every reset net of the top's RTL was traced to the flops that it clears and to the domains
+that read those flops. The pattern samples, the output stage, the partitions and the frame counter take the vclk
+reset's first copy and are read only by vclk logic that is in reset with them, and the aclk reset's first copy
+reaches only the AXI port's own flops. Rows W1 to W3 are covered by ``reset_edges`` with the reset edge checks
+(*Testbench*, Reset edges), which fails on release 1.3.1's RTL and on the grade's before the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - rst_mclk_n falls within the spread of path delays before a vclk edge with a capture at the FIFO head. The read
+       side's reset clears rd_valid and switches the head word in mid-cycle, so the LMS engine's take, tag, error and
+       the record's address take bits of two words, and an unrelated set is stepped by an error that the TMU never
+       returned. A CAP_DROPS read meeting the assertion returns a mix.
+     - high
+     - Each side of the FIFO takes the other side's reset from its synchronizer's second copy, and the read side the
+       vclk logic's second reset.
+     - ``reset_edges`` (mclk reset at five points of frame cycle 5)
+   * - W2
+     - rst_vclk_n falls shortly before an aclk edge with a TAP_CMD or REC_LO operation outstanding, or at a register
+       write's handshake. vclk_in_reset and the readies split at that edge: no write response, a second one, or a
+       register with some bits old and some new.
+     - high
+     - vclk_in_reset and the AXI ready flops take the vclk logic's second reset.
+     - ``reset_edges`` (vclk reset at five points of an aclk cycle, four kinds of transfer)
+   * - W3
+     - RULE_FLAGS, read on aclk, was cleared by the vclk reset's first copy, so a RULE_FLAGS read meeting the assertion
+       returns a mix of the flags and 0.
+     - medium
+     - RULE_FLAGS takes the vclk logic's second reset.
+     - ``reset_edges`` (RULE_FLAGS watched while a flag is set)
+

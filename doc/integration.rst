@@ -824,6 +824,23 @@ and vclk_21 6 (record L1). Its route moved 24 of release 1.3's signal nets aside
 record memory; every cell, every clock net and every layer below Metal1 stay as release 1.3 has them, and Metal1
 changes only under the change's own 16 nets' Via1s. ``masks.txt`` lists the masks that the change remakes.
 
+The reset mend (release 1.3.2)
+==============================
+
+Release 1.3.2 has release 1.3.1's function, registers and ID (0x45504402). Each side of the capture FIFO, RULE_FLAGS,
+the register block's view of the vclk reset and its AXI readies take the copy of a reset whose assertion is
+synchronized (*Esraj-EPD specification*, Release 1.3.2), so a reset pin that falls near a clock edge no longer lets
+the LMS engine take half a capture or the AXI port lose or double a response. What the chip should know:
+
+* After ``rst_vclk_n`` alone the AXI port is ready again at the first aclk edge after the vclk logic's second reset is
+  released, one vclk edge after the first copy. In half of the release phases that is one aclk cycle later than in
+  release 1.3.1. A master that waits for the readies, as AXI4-Lite requires, needs no change.
+* The change is a functional ECO on release 1.3.1's top, not a metal-only change: two flops, their tie cells and
+  clock leaves, and buffers on the new reset nets are placed in the top's free sites, and buffers of the old reset
+  nets that lost all their loads are removed. The partition, the outline, the pins and every other cell stay as
+  release 1.3.1 has them, and no spare cell is used, so the spare table is release 1.3.1's.
+* The 150 MHz grade takes the same mend as an ECO on its own routed top, and ``make handoff-150`` delivers that top.
+
 The 150 MHz grade
 =================
 
