@@ -222,9 +222,9 @@ def main():
             raise NetlistError(f"no register beside the {side} side's copy has a clock leaf with room")
         added.append((new_name, master, anchor))
         tie = f"{side}_tie"
-        cells.append((tie, "sg13g2_tiehi", [("L_HI", f"new {{{args.prefix}_{side}_tie}}")]))
+        cells.append((tie, "sg13g2_tiehi", [("L_HI", f"new {{{args.prefix}_{side}_high}}")]))
         moves.append((new_name, "D", f"start {{{chain}}}"))
-        moves.append((new_name, "RESET_B", f"new {{{args.prefix}_{side}_tie}}"))
+        moves.append((new_name, "RESET_B", f"new {{{args.prefix}_{side}_high}}"))
 
         readers = [name for name, pin in start.loads.get(chain, [])
                    if not REGISTER_CELLS.match(start.master(name))]

@@ -16,6 +16,14 @@ foreach lib $::env(ECO_FAST_LIBS) {
 }
 read_db $::env(ECO_START_ODB)
 set ::clock_tree_built 1
+
+# A start read back from DEF, as release 1.3.1's metal change is, carries no
+# rules for the supply pins, so the cells and fillers that the stage places
+# would stay off the grid. The top's own rules serve.
+if {[llength [[ord::get_db_block] getGlobalConnects]] == 0} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+}
 read_sdc $::env(ECO_SDC)
 source [file join [file dirname [info script]] layer_rc.tcl]
 source [file join [file dirname [info script]] fastroute.tcl]

@@ -173,3 +173,43 @@ esraj_epd_eco131,setup_slack_ns,0.05236
 esraj_epd_eco131,synth_cells,8752
 esraj_epd_eco131,timed_endpoints,10413
 esraj_epd_eco131,wire_length_um,1.6096e+06
+esraj_epd_eco132,bench_cycles,3415
+esraj_epd_eco132,bench_cycles_per_record,6
+esraj_epd_eco132,bench_edges_per_kcycle,8008
+esraj_epd_eco132,bench_latency_cycles,10
+esraj_epd_eco132,bench_workload_end_ns,23880
+esraj_epd_eco132,bench_workload_start_ns,9281
+esraj_epd_eco132,cell_area_um2,254689
+esraj_epd_eco132,core_area_um2,6.38925e+06
+esraj_epd_eco132,die_area_um2,6.61689e+06
+esraj_epd_eco132,die_aspect,1.59402
+esraj_epd_eco132,excepted_endpoints,178
+esraj_epd_eco132,exceptions,14
+esraj_epd_eco132,hold_slack_ns,0.063285
+esraj_epd_eco132,max_delays_ns,7.5
+esraj_epd_eco132,period_ns,7.5
+esraj_epd_eco132,power_mw,151.556
+esraj_epd_eco132,setup_slack_ns,0.052305
+esraj_epd_eco132,synth_cells,8799
+esraj_epd_eco132,timed_endpoints,10421
+esraj_epd_eco132,wire_length_um,1.6115e+06
+esraj_epd_eco150,bench_cycles,3415
+esraj_epd_eco150,bench_cycles_per_record,6
+esraj_epd_eco150,bench_edges_per_kcycle,8000
+esraj_epd_eco150,bench_latency_cycles,10
+esraj_epd_eco150,bench_workload_end_ns,21224
+esraj_epd_eco150,bench_workload_start_ns,8249
+esraj_epd_eco150,cell_area_um2,243246
+esraj_epd_eco150,core_area_um2,6.38925e+06
+esraj_epd_eco150,die_area_um2,6.61689e+06
+esraj_epd_eco150,die_aspect,1.59402
+esraj_epd_eco150,excepted_endpoints,178
+esraj_epd_eco150,exceptions,14
+esraj_epd_eco150,hold_slack_ns,0.086778
+esraj_epd_eco150,max_delays_ns,6.6665
+esraj_epd_eco150,period_ns,6.6665
+esraj_epd_eco150,power_mw,168.621
+esraj_epd_eco150,setup_slack_ns,0.044498
+esraj_epd_eco150,synth_cells,8778
+esraj_epd_eco150,timed_endpoints,10322
+esraj_epd_eco150,wire_length_um,1.54559e+06

@@ -38,9 +38,9 @@ reason = "buffers and inverters of the vclk reset's first copy that the change l
 # several RULE_FLAGS flops lie 500 to 900 um from the nets they read and the
 # repair buffers such wires every 150 to 300 um. cells_added is therefore the
 # route's 44, set before the first sign-off run. Ten buffers and inverters of
-# the old reset nets lose their loads, 15 with half as many again. Nets: the
-# 11 that the patch makes, the 10 it empties and the 27 whose pins move, and as
-# many again for the start's nets that the router moves aside, 96.
+# the old reset nets lose their loads, 15 with half as many again. Nets: the 9
+# that the patch makes, the 10 it empties and the 27 whose pins move, and as
+# many again for the start's nets that the router moves aside, 92.
 [[goal]]
 figure = "cells_added"
 max = 44
@@ -59,7 +59,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 96
+max = 92
 
 # MODES
 [[mode]]

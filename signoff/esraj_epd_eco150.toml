@@ -32,17 +32,17 @@ reason = "buffers and inverters of the vclk reset's first copy that the change l
 
 # ECO SIZE
 # Set from the patch (build/grade-150/flow/esraj_epd_eco150/patch/summary.txt)
-# before the first sign-off run of the ECO'd top, with the factors of the
-# functional ECOs: two flops with their tie cells and clock leaves, and seven
-# buffers in front of nets of the synchronized vclk reset, one for each group
-# of moved pins, 13 cells, and half as many again for repair gives 19. Three
-# buffers and inverters of the old reset nets lose their loads, 4 with the same
-# margin. Nets: the 11 that the patch makes, the 3 it empties and the 27 whose
-# pins move, and as many again for the start's nets that the router moves
-# aside, 82.
+# before the first sign-off run of the ECO'd top: two flops with their tie
+# cells and clock leaves, and three buffers in front of nets of the
+# synchronized vclk reset, 9 cells, and the patch's estimate for repair, one
+# buffer for every 400 um of a new net's half perimeter and one hold buffer
+# for each new register, 8 more, 17 in all. Three buffers and inverters of the
+# old reset nets lose their loads, 4 with half as many again. Nets: the 7 that
+# the patch makes, the 3 it empties and the 27 whose pins move, and as many
+# again for the start's nets that the router moves aside, 74.
 [[goal]]
 figure = "cells_added"
-max = 19
+max = 17
 
 [[goal]]
 figure = "cells_removed"
@@ -58,7 +58,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 82
+max = 74
 
 # MODES
 [[mode]]
