@@ -90,12 +90,17 @@ eco_hold_inputs = $(TOP_RESULTS)/4_1_cts.odb $(SIGNOFF_OUT)/esraj_epd_$(1)/layou
                   scripts/correlation.py
 # $(call eco_hold_analysis,ECO,OUT[,PLANTED]) reads the lists of removed
 # cells from PLANTED, where given
+# Sign-off's sessions of a grade or release 1.3 name the level's views under
+# that build's own folder, which the analysis's build holds as well.
+ECO_HOLD_FOLDER = $(patsubst $(PROJECT_ROOT)/build/%,%,$(BUILD))
 define eco_hold_analysis
 	rm -rf $(2)
 	mkdir -p $(2)/build/flow $(2)/build/signoff
 	ln -s $(TOP) $(2)/build/flow/esraj_epd
 	ln -s $(QUAD) $(2)/build/flow/epd_quad
 	ln -s $(abspath $(SIGNOFF_OUT)/esraj_epd_$(1)) $(2)/build/signoff/esraj_epd
+	$(if $(filter-out $(PROJECT_ROOT)/build,$(BUILD)),mkdir -p $(2)/build/$(ECO_HOLD_FOLDER)/flow && \
+	  ln -s $(TOP) $(2)/build/$(ECO_HOLD_FOLDER)/flow/esraj_epd && ln -s $(QUAD) $(2)/build/$(ECO_HOLD_FOLDER)/flow/epd_quad)
 	$(PYTHON) scripts/hold_exposure_eco.py --eco-log $(call eco_chain_files,$(1),eco_route.log) \
 	  --removed $(if $(3),$(call eco_planted_removed,$(1),$(3)),$(call eco_chain_files,$(1),removed.txt)) \
 	  --build $(2)/build --out $(2) --levels esraj_epd --flow-timer "$(FLOW_TIMER)" \
