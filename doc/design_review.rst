@@ -899,9 +899,8 @@ run they concern.
      - No complete release run has been made since R6. R7 was split into two parts and stopped.
      - medium
      - R8, one clean clone and one run
-     - open: R8a was stopped after release 1.0 (L1), R8b was cut off with its machine, R8c signed off releases 1.0
-       to 1.2 and the grade in one line and was stopped, and R8d, in lanes, was stopped after 1 h 51 min
-       with release 1.3.1 signed off but release 1.1 not (R8b to R8d)
+     - R8, in lanes from a clean clone of 1d2e9f3, ended in 2 h 51 min with every hand-off; release 1.1's strict
+       antenna check was stopped by mistake and passed run again alone (R8b to R8)
    * - J3
      - The channel carries the top's thinnest paths, so a move there can take the top below zero, with no cell to
        mend it.
@@ -912,8 +911,8 @@ run they concern.
    * - J4
      - While release 1.3.1 is open, ``make handoff`` failed at its route.
      - medium
-     - ``make handoff`` delivers ``HANDOFF_RELEASE``, release 1.3.1 since its sign-off, and ``make handoff-1.3``
-       release 1.3.
+     - ``make handoff`` delivers ``HANDOFF_RELEASE``, the delivered release, and ``make handoff-1.3`` and
+       ``handoff-1.3.1`` the releases before it.
      - dry runs from a clean clone, and ``make handoff`` of release 1.3.1 in the development build (L1)
    * - J5
      - A dry run from a clean clone failed at the stamps of ``grade-sources``.
@@ -927,7 +926,7 @@ run they concern.
      - ``make signoff`` runs releases 1.0 to 1.2, the grade, and release 1.3 with 1.3.1 as three lanes side by side
        in their own build folders, after making what the others take from release 1.0's folder; a whole sign-off
        run of a level takes a lock, so one runs at a time.
-     - R8d (stopped after 1 h 51 min, the grade's lane ended; no whole run in lanes yet)
+     - R8 (sign-off in lanes 2 h 45 min, lanes ended 11:02, 11:29 and 12:39 from a 09:54 start)
    * - J7
      - Sign-off 1.6d names copies of libraries inside its run folder, and the hold analysis of an ECO'd top, which
        reads that run under the release top's name, mapped them to a folder that does not exist: it stopped in R8c

@@ -266,7 +266,7 @@ Continuous integration
 What failed or went unchecked
 =============================
 
-* A release run that ends (record R8b to R8d), and with it the tag v1.3.1.
+* A release run that ends: R8 ended in the next session, and 1d2e9f3 is tagged v1.3.1 (record R8b to R8).
 * The held list and the moved nets' timing check time ports with the flow constraints' own budgets, not counted from
   the tree as sign-off counts them; the timing table and sign-off do count them so. Both were run again by hand with
   the budgets counted from the tree (a copy of ``flow/eco_slacks.tcl`` that sets ``::clock_tree_built`` and
