@@ -32,9 +32,10 @@ SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PYTHON        ?= python3
 
 # HAND-OFF
-# The release that make handoff delivers: release 1.3.1, signed off in record
-# L1 and the release run R8; make handoff-1.3 delivers release 1.3.
-HANDOFF_RELEASE ?= 1.3.1
+# The release that make handoff delivers: release 1.3.2, signed off in record
+# U1; make handoff-1.3.1 delivers release 1.3.1 and make handoff-1.3 release
+# 1.3.
+HANDOFF_RELEASE ?= 1.3.2
 
 SYNTH_THREADS ?= 4
 FLOW_THREADS  ?= 4

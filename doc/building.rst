@@ -40,9 +40,9 @@ held to release 1.2's (``pins-150 selftest-pins-150``) and release 1.3's to rele
 (``pins-13 selftest-pins-13``).
 
 ``SIGNOFF_ARGS=--release`` applies the release bars, which leave the kit's extra DRC rules out above 10,000 cells.
-With them and both handoffs the whole run took 49 minutes on 15 cores in run R5, which held releases 1.0 to 1.2 and
-the grade. Run R8c, with every release in one line, had not ended after 3 hours 36 minutes, and R8d, in
-lanes, was stopped after 1 hour 51 minutes (record R8b to R8d).
+In lanes, with releases 1.0 to 1.3.1 and the grade, the run took 2 hours 45 minutes on 15 cores and the seven
+hand-offs 5 minutes more (run R8, record R8b to R8). The two ECOs of the reset mend add two whole sign-off runs and
+their checks, which no release run has held yet.
 ``SIGNOFF_ARGS=--record`` also renews ``runs/signoff.csv``.
 
 The CI steps that ``make ci`` runs are listed in record R3, with the two that release 1.2 adds in record E2/R4 and the
@@ -57,8 +57,8 @@ Handoff
 =======
 
 ``make handoff`` writes the views that chip integration receives into ``build/handoff/``, from the layouts of the
-release in ``HANDOFF_RELEASE``, release 1.3.1. ``make handoff-1.3.2`` writes release 1.3.2's into
-``build/handoff-1.3.2/``, with release 1.3.1's spare tables. ``make handoff-1.3`` writes release 1.3's views into
+release in ``HANDOFF_RELEASE``, release 1.3.2, with release 1.3.1's spare tables. ``make handoff-1.3.2`` writes the
+same into ``build/handoff-1.3.2/``. ``make handoff-1.3`` writes release 1.3's views into
 ``build/handoff-1.3/``, with a table of the spare cells of each level in ``spares/``. ``make handoff-1.3.1`` writes
 release 1.3.1's into ``build/handoff-1.3.1/``, with the same tables after the change and the mask list. ``make handoff-1.2``,
 ``make handoff-1.1`` and ``make handoff-1.0`` write the earlier releases' into ``build/handoff-1.2/``,

@@ -9,7 +9,8 @@ HANDOFF_CORNERS  = slow typ fast
 # make handoff delivers the release in HANDOFF_RELEASE into build/handoff:
 # release 1.3 with its table of spare cells, release 1.3.1, the metal-only
 # change on release 1.3, with its table of spare cells used and free and its
-# list of masks, or release 1.3.2, the reset mend on release 1.3.1's top. make
+# list of masks, or release 1.3.2, the reset mend on release 1.3.1's top, with
+# release 1.3.1's spare tables. make
 # handoff-1.3.2 delivers release 1.3.2 into build/handoff-1.3.2, make
 # handoff-1.3.1 release 1.3.1 into build/handoff-1.3.1, and make handoff-1.3
 # release 1.3 into build/handoff-1.3.
