@@ -781,3 +781,28 @@ alone.
      - 0
      - not read
      - ``R8_release_run.rst``
+   * - R8
+     - all
+     - 1d2e9f3
+     - make signoff --release in three lanes and every hand-off from a clean clone, ended: 2 h 45 min and 5 min of
+       hand-offs; every level SIGNOFF PASS but release 1.1's listed goals miss; release 1.1's strict antenna check
+       stopped by mistake and passed run again alone; every DEF equal to R8c's, R8d's or R7b's; tag v1.3.1
+     - +0.673 / +0.326 / +0.225 / +0.075 / +0.261 / +0.048 / +0.678 / +0.047 / +0.052
+     - 0
+     - +0.059 / +0.070 / +0.071 / +0.069 / +0.058 / +0.087 / +0.028 / +0.063 / +0.063
+     - 0
+     - 0
+     - not read
+     - ``R8_release_run.rst``
+   * - U1
+     - top (release 1.3.2), top (grade)
+     - 3261b04 to 4e9cdbd
+     - the reset mend as the ECOs eco132 on release 1.3.1's top and eco150 on the grade's, development build: both
+       SIGNOFF PASS (--release) with every project check; eco132 44 cells added, 10 removed; eco150 12 and 3
+     - +0.052 / +0.044
+     - 0
+     - +0.063 / +0.087
+     - 0
+     - 0
+     - not read
+     - ``U1_release_1_3_2.rst``
