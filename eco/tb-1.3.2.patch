@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-25 10:41:33.179000472 +0000
-+++ b/tb/README.rst	2026-12-25 10:41:33.183048983 +0000
+--- a/tb/README.rst	2026-12-25 13:42:30.609876734 +0000
++++ b/tb/README.rst	2026-12-25 13:42:30.612980876 +0000
 @@ -56,7 +56,9 @@
    of earlier edges must be new, and the tag that the next edge would have taken must keep its content.
  * A monitor checks the AXI handshakes in every aclk cycle: awready with wready, ready only with valid, one transfer at
@@ -12,7 +12,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  * ``aclk_out`` must rise with every second rising vclk edge and stand still while both rst_vclk_n and rst_aclk_n
    are asserted. Its duty cycle is not checked.
  
-@@ -157,6 +159,17 @@
+@@ -157,6 +159,19 @@
         or the update applied on top of them. Last, every pin is measured in turn on the shared sets (tset 127 and 0
         unless in use) and its first records are read.
       - R2, R4, R8
@@ -25,12 +25,14 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       logic could take the write, TAP_WORD0, TAP_WORD1 and REC_HI kept), and inside the aclk cycle that ends with the
 +       handshake of a register write (one OKAY, at that edge or after the release, and the new value whole). After
 +       each vclk reset the other registers read as in ``reset_vclk``. rst_aclk_n stays high, and every AXI output
-+       must change only at a rising vclk edge. The checks of *Reset edges* watch the nets inside.
++       must change only at a rising vclk edge. Last, the aclk reset at the same five points after the handshake of a
++       TAP_CMD write, while the vclk logic takes the request: the set old or new as a whole. The checks of *Reset
++       edges* watch the nets inside. Sign-off's runs carry it ahead of ``reset_mclk``.
 +     - R5, R6, R7
  
  Error limit
  ===========
-@@ -427,6 +440,32 @@
+@@ -427,6 +442,35 @@
       - ``B_MEN`` and ``B_REN`` without the port-B select
       - port B, and the port-B count of the workload
  
@@ -42,15 +44,18 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +``esraj_epd`` and judges, while ``reset_edges`` runs, the nets that another domain reads:
 +
 +* the FIFO head (``rd_valid``, and ``rd_error`` and ``rd_tag`` while it is high), ``drops``, ``rule_flags``,
-+  ``vclk_in_reset`` and the AXI readies must change only in the time step of a rising vclk edge,
++  ``vclk_in_reset`` and the AXI readies must change only in the time step of a rising vclk edge, the readies also as
++  the aclk reset asserts, as the port's own flops do,
++* the aclk logic's requests that the vclk logic reads (the tap command and words, the record request, LANE_EN, CTRL,
++  STEP, ERR_LIMIT and the rule clear) only in the time step of a rising vclk edge,
 +* the write side's capture registers, write pointer and drop count only in that of a rising mclk edge, or when the
 +  mclk reset itself asserts, as every domain's own reset does.
 +
 +The head word is judged only while ``rd_valid`` is high, because the write side fills the slot under an empty head at
 +mclk edges. The checks count the changes they judged, and the run fails if a net never changed or if an mclk or vclk
-+reset found no capture at the FIFO head. Like the power checks, the file reaches inside the design, so sign-off's
-+bench does not contain it. There ``reset_edges`` judges the ports alone and prints that the checks are not built in.
-+A build for the checks lists the file after the bench files.
++reset found no capture at the FIFO head, or if the aclk reset did not assert five times. Like the power checks, the
++file reaches inside the design, so sign-off's bench does not contain it. There ``reset_edges`` judges the ports alone
++and prints that the checks are not built in. A build for the checks lists the file after the bench files.
 +
 +``reset_edges`` runs alone as ``+test=reset_edges``, or ahead of another test with ``+first=reset_edges``, but not
 +after one. It starts ahead of the dispatch of the tests, so that release 1.2's bench, whose dispatch differs, takes the
@@ -65,7 +70,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
 diff -ruN a/tb/epd_reset_edge_check.sv b/tb/epd_reset_edge_check.sv
 --- a/tb/epd_reset_edge_check.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/epd_reset_edge_check.sv	2026-12-25 10:41:33.182773319 +0000
++++ b/tb/epd_reset_edge_check.sv	2026-12-25 13:42:30.612779172 +0000
 @@ -0,0 +1,173 @@
 +`timescale 1ns/1ps
 +
@@ -241,8 +246,8 @@ diff -ruN a/tb/epd_reset_edge_check.sv b/tb/epd_reset_edge_check.sv
 +  .drop_gray      (u_capture.drop_gray)
 +);
 diff -ruN a/tb/epd_tb_pkg.sv b/tb/epd_tb_pkg.sv
---- a/tb/epd_tb_pkg.sv	2026-12-25 10:41:33.179279021 +0000
-+++ b/tb/epd_tb_pkg.sv	2026-12-25 10:41:33.183145523 +0000
+--- a/tb/epd_tb_pkg.sv	2026-12-25 13:42:30.610261450 +0000
++++ b/tb/epd_tb_pkg.sv	2026-12-25 13:42:30.613035925 +0000
 @@ -186,4 +186,14 @@
    longint power_reads_a_seen = 0;
    longint power_reads_b_seen = 0;              // port-B reads since the first vclk reset, all tap memories
@@ -259,8 +264,8 @@ diff -ruN a/tb/epd_tb_pkg.sv b/tb/epd_tb_pkg.sv
 +
  endpackage
 diff -ruN a/tb/esraj_epd_tb.sv b/tb/esraj_epd_tb.sv
---- a/tb/esraj_epd_tb.sv	2026-12-25 10:41:33.179078767 +0000
-+++ b/tb/esraj_epd_tb.sv	2026-12-25 10:41:33.182834388 +0000
+--- a/tb/esraj_epd_tb.sv	2026-12-25 13:42:30.609935765 +0000
++++ b/tb/esraj_epd_tb.sv	2026-12-25 13:42:30.612820704 +0000
 @@ -909,15 +909,42 @@
    bit          prev_write_hs = 1'b0;
    bit          prev_read_hs = 1'b0;
