@@ -90,9 +90,9 @@ reset is asserted (*Esraj-EPD specification*, Resets), awready, wready and arrea
 
 Responses are OKAY (0), except SLVERR (2) for an address that no register decodes (a write there changes nothing and a
 read returns 0), and for a tap or record operation that the vclk logic had not finished at the vclk edge at which its
-second reset asserts. One that the vclk logic had finished answers OKAY. Address bits 1:0 are ignored. Byte strobes apply to the read-write
-registers and to the clearing of RULE_FLAGS. A write to a read-only register answers OKAY and changes nothing. A write
-to TAP_CMD takes its fields from the whole data word.
+second reset asserts. One that the vclk logic had finished answers OKAY. Address bits 1:0 are ignored. Byte strobes
+apply to the read-write registers and to the clearing of RULE_FLAGS. A write to a read-only register answers OKAY and
+changes nothing. A write to TAP_CMD takes its fields from the whole data word.
 
 Registers
 =========

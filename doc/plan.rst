@@ -652,11 +652,11 @@ edge m1 + 13). When the vclk logic leaves reset later than m1 + 11, aclk edges c
        emptied on both sides. ``CTRL.meas_en`` is cleared, so measurement stays off until software enables it again.
        LMS_COUNT, MEAS_COUNT and the dither register are reset. The AXI ports are not ready while the vclk logic's
        second reset is asserted. A tap or record operation that the vclk logic had not finished at the vclk edge at
-       which that reset asserts ends with SLVERR, and one that it had finished answers OKAY. A tap write or LMS write-back that the reset cuts leaves
-       the whole old or the whole new set, also in a joint reset. The record of a measured edge past stage 9, and
-       the error of a capture whose frame the reset cuts, may or may not be written, and a set that took a capture's
-       update has that error in the record. Other registers keep their values, ERR_LIMIT among them, so the first
-       capture taken after measurement is enabled again uses the kept limit.
+       which that reset asserts ends with SLVERR, and one that it had finished answers OKAY. A tap write or LMS
+       write-back that the reset cuts leaves the whole old or the whole new set, also in a joint reset. The record of a
+       measured edge past stage 9, and the error of a capture whose frame the reset cuts, may or may not be written,
+       and a set that took a capture's update has that error in the record. Other registers keep their values,
+       ERR_LIMIT among them, so the first capture taken after measurement is enabled again uses the kept limit.
    * - rst_aclk_n
      - Every register returns to its reset value, so every lane enable is 0 and new edges are dropped. Edges in flight
        complete. The AXI ports are not ready while the aclk logic is in reset. A tap operation that the vclk logic has

@@ -202,10 +202,10 @@ when it was stopped. The lane of releases 1.0 to 1.2 had signed off release 1.0 
 release 1.1's sign-off run.
 
 Whole sign-off runs took the lock in turn: seven of them ended between 01:17 and 02:43, and release 1.0's top, whose
-layout was ready at about 01:35, waited about 25 minutes for its run. The lane of releases 1.0 to 1.2 is therefore
-the longest: by R8c's times and these waits, a whole run in lanes should take about three and a half hours with the
-hand-offs, which a session can hold when it starts the run early. The grade's and release 1.3's lanes asked for release 1.0's
-folder only for the files made before the lanes, and found them made each time, as their logs show.
+layout was ready at about 01:35, waited about 25 minutes for its run. The lane of releases 1.0 to 1.2 is therefore the
+longest: by R8c's times and these waits, a whole run in lanes should take about three and a half hours with the
+hand-offs, which a session can hold when it starts the run early. The grade's and release 1.3's lanes asked for release
+1.0's folder only for the files made before the lanes, and found them made each time, as their logs show.
 
 Continuous integration
 ======================
