@@ -173,10 +173,24 @@ the extra DRC rules for over an hour a top, which is why the figures were record
 not rebuilt by the supply fix: only the ECO stage changed, and eco150's DEF is byte-equal before and after it
 (``99a8c362``); its GDS was written again and was not compared by layer.
 
+Release run R9a, stopped
+========================
+
+R9a ran ``make signoff SIGNOFF_ARGS=--release`` in lanes from a clean clone of a4e77a4 with the locked limits beside
+it, from 13:40 UTC, and was stopped by hand at 15:18 so that this session could land. The grade's lane had ended with
+exit 0 at 15:12: both grade levels, then ``esraj_epd_eco150`` SIGNOFF PASS (32 items, +0.044 / +0.087 ns, 12 / 3
+cells, 34 nets) with release 1.2's bench, every project check, the reset edge checks and their self-tests. Release
+1.3's lane had signed off both release 1.3 levels, ``esraj_epd_eco131`` and ``esraj_epd_eco132`` (SIGNOFF PASS, 32
+items, +0.052 / +0.063 ns, 44 / 10 cells, 87 nets), and was in ``checks-eco132``, past its liberty check, when it was
+stopped; the lane of releases 1.0 to 1.2 was in release 1.1's checks. The DEF files of eco150 (``99a8c362``) and
+eco132 (``fa3b6b00``) are byte-equal to the development build's, and those of the grade's and release 1.3.1's tops to
+R8's. R9a does not count as a release run.
+
 Not run or not met
 ==================
 
-* No release run includes release 1.3.2 or the grade's ECO. The figures above are the development build's.
+* No release run that ended includes release 1.3.2 or the grade's ECO; R9a was stopped (above). The figures above are
+  the development build's, and R9a's sign-off runs of both levels gave the same.
 * The self-tests of the hold-buffer check and of the hold analysis plant faults by taking hold buffers off an ECO's
   list of removed cells. Neither ECO removes a hold buffer, so they have nothing to plant and were not run for
   eco132 and eco150; they stand as run for releases 1.1 and 1.2.

@@ -806,3 +806,16 @@ alone.
      - 0
      - not read
      - ``U1_release_1_3_2.rst``
+   * - R9a
+     - all, stopped
+     - a4e77a4
+     - make signoff --release in three lanes from a clean clone, stopped by hand 1 h 38 min in: the grade's lane ended
+       with exit 0, esraj_epd_eco150 and esraj_epd_eco132 SIGNOFF PASS with DEF files equal to the development build's;
+       release 1.3's lane in checks-eco132, release 1.1's checks unfinished
+     - +0.044 / +0.052
+     - 0
+     - +0.087 / +0.063
+     - 0
+     - 0
+     - not read
+     - ``U1_release_1_3_2.rst``
