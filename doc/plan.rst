@@ -668,9 +668,10 @@ edge m1 + 13). When the vclk logic leaves reset later than m1 + 11, aclk edges c
 
 A reset of either FIFO side empties the whole FIFO, and CAP_DROPS is cleared by the mclk or the vclk reset. No port
 accepts a transfer while the logic behind it is in reset. After rst_vclk_n rises between vclk edges m - 1 and m, the
-first pattern sample accepted is the one at edge m + 2. Once the aclk and vclk logic have both left reset, the AXI slave
-is idle, and an access presented in that first aclk cycle is answered as any other, with its ready pulse in the next
-aclk cycle (*Esraj-EPD interface*, AXI4-Lite behaviour). After rst_mclk_n rises between mclk edges m - 1 and m, the
+first pattern sample accepted is the one at edge m + 2. Once the aclk logic has left reset and the vclk logic's second
+reset has been released (one vclk edge after the first copy, so after edge m + 2 following rst_vclk_n alone), the AXI
+slave is idle, and an access presented in that first aclk cycle is answered as any other, with its ready pulse in the
+next aclk cycle (*Esraj-EPD interface*, AXI4-Lite behaviour). After rst_mclk_n rises between mclk edges m - 1 and m, the
 first capture accepted is the one at edge m + 2.
 
 Memory contents survive every reset.
