@@ -40,9 +40,8 @@ held to release 1.2's (``pins-150 selftest-pins-150``) and release 1.3's to rele
 (``pins-13 selftest-pins-13``).
 
 ``SIGNOFF_ARGS=--release`` applies the release bars, which leave the kit's extra DRC rules out above 10,000 cells.
-In lanes, with releases 1.0 to 1.3.1 and the grade, the run took 2 hours 45 minutes on 15 cores and the seven
-hand-offs 5 minutes more (run R8, record R8b to R8). The two ECOs of the reset mend add two whole sign-off runs and
-their checks, which no release run has held yet.
+In lanes, with every release to 1.3.2 and the grade with its ECO, the run took 2 hours 24 minutes on 15 cores and
+the eight hand-offs 5 minutes more (run R9, record U1); the lane of releases 1.0 to 1.2 is the longest.
 ``SIGNOFF_ARGS=--record`` also renews ``runs/signoff.csv``.
 
 The CI steps that ``make ci`` runs are listed in record R3, with the two that release 1.2 adds in record E2/R4 and the

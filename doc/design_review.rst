@@ -926,7 +926,8 @@ run they concern.
      - ``make signoff`` runs releases 1.0 to 1.2, the grade, and release 1.3 with 1.3.1 as three lanes side by side
        in their own build folders, after making what the others take from release 1.0's folder; a whole sign-off
        run of a level takes a lock, so one runs at a time.
-     - R8 (sign-off in lanes 2 h 45 min, lanes ended 11:02, 11:29 and 12:39 from a 09:54 start)
+     - R8 (sign-off in lanes 2 h 45 min, lanes ended 11:02, 11:29 and 12:39 from a 09:54 start); R9 with both ECOs
+       of the reset mend (2 h 24 min, lanes ended 17:21, 18:08 and 18:17 from a 15:53 start)
    * - J7
      - Sign-off 1.6d names copies of libraries inside its run folder, and the hold analysis of an ECO'd top, which
        reads that run under the release top's name, mapped them to a folder that does not exist: it stopped in R8c

@@ -11,11 +11,11 @@ an aclk edge could leave a write without a response, give it two, or leave a reg
 reset net of the top then found RULE_FLAGS, read on aclk, on the same first copy. A bench without delays cannot see
 any of this at the ports, and sign-off's crossing check does not judge reset-domain crossings.
 
-``eco/rtl-1.3.2.patch`` puts each of these on the copy whose assertion is synchronized, and applies unchanged to
-release 1.3.1's RTL and to release 1.2's, the grade's. Release 1.3.2 is the ECO ``eco132`` on release 1.3.1's routed
-top, and the grade takes the same patch as the ECO ``eco150`` on its own routed top. Everything here ran in the
-development build on this machine, whose release 1.3, 1.3.1 and grade tops were rebuilt with DEF files equal to
-R8c's and R8d's (release 1.3 ``f001f9bb``, release 1.3.1 ``0d02197f``, grade ``75339f13``).
+``eco/rtl-1.3.2.patch`` puts each of these on the copy whose assertion is synchronized, and applies unchanged to release
+1.3.1's RTL and to release 1.2's, the grade's. Release 1.3.2 is the ECO ``eco132`` on release 1.3.1's routed top, and
+the grade takes the same patch as the ECO ``eco150`` on its own routed top. Everything here but the release runs R9a and
+R9 (at the end) ran in the development build on this machine, whose release 1.3, 1.3.1 and grade tops were rebuilt with
+DEF files equal to R8c's and R8d's (release 1.3 ``f001f9bb``, release 1.3.1 ``0d02197f``, grade ``75339f13``).
 
 The patch of the layout
 =======================
@@ -186,11 +186,86 @@ stopped; the lane of releases 1.0 to 1.2 was in release 1.1's checks. The DEF fi
 eco132 (``fa3b6b00``) are byte-equal to the development build's, and those of the grade's and release 1.3.1's tops to
 R8's. R9a does not count as a release run.
 
+R9: the release run
+===================
+
+R9 ran ``make signoff SIGNOFF_ARGS=--release`` in lanes and then every hand-off target, one after the other, from a
+clean clone of 5f5b6e2 under ``/var/cache`` with the locked limits beside it, on this machine (15 cores, 47 GB), from
+15:52 UTC on 25 December. Sign-off ended at 18:17 (2 hours 24 minutes) and the eight hand-offs (``handoff``, which
+delivers release 1.3.2, then ``handoff-1.3.2``, ``-1.3.1``, ``-1.3``, ``-1.2``, ``-1.1``, ``-1.0`` and ``-150``) at
+18:22, each with exit 0. The grade's lane ended at 17:21 and release 1.3's at 18:08, both with exit 0; the lane of
+releases 1.0 to 1.2 ended at 18:17 with exit 1, and its log holds no failed make target: the exit comes from release
+1.1's listed goals miss alone. The outline and pin checks of the grade and of release 1.3 passed with their
+self-tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold (ns)
+     - DEF md5
+   * - ``epd_quad`` (release 1.0)
+     - SIGNOFF PASS
+     - +0.673 / +0.059
+     - ``58bbd60b...``, equal to R8's
+   * - ``esraj_epd`` (release 1.0)
+     - SIGNOFF PASS
+     - +0.326 / +0.070
+     - ``285c937b...``, equal to R8's
+   * - ``esraj_epd_eco`` (release 1.1)
+     - SIGNOFF FAIL: goals (1,257 nets rerouted against 1,200), the listed miss
+     - +0.225 / +0.071
+     - ``8a458799...``, equal to R8's
+   * - ``esraj_epd_eco12`` (release 1.2)
+     - SIGNOFF PASS
+     - +0.075 / +0.069
+     - ``b650dcbc...``, equal to R8's
+   * - ``epd_quad_150``
+     - SIGNOFF PASS
+     - +0.261 / +0.058
+     - ``cb9d19f4...``, equal to R8's
+   * - ``esraj_epd_150``
+     - SIGNOFF PASS
+     - +0.048 / +0.087
+     - ``75339f13...``, equal to R8's
+   * - ``esraj_epd_eco150`` (the grade's ECO)
+     - SIGNOFF PASS, 32 items, the lock among them
+     - +0.044 / +0.087
+     - ``99a8c362...``, equal to the development build's and R9a's
+   * - ``epd_quad_13``
+     - SIGNOFF PASS
+     - +0.678 / +0.028
+     - ``763c3d8b...``, equal to R8's
+   * - ``esraj_epd_13``
+     - SIGNOFF PASS
+     - +0.047 / +0.063
+     - ``f001f9bb...``, equal to R8's
+   * - ``esraj_epd_eco131`` (release 1.3.1)
+     - SIGNOFF PASS, 32 items
+     - +0.052 / +0.063
+     - ``0d02197f...``, equal to R8's
+   * - ``esraj_epd_eco132`` (release 1.3.2)
+     - SIGNOFF PASS, 32 items, the lock among them
+     - +0.052 / +0.063
+     - ``fa3b6b00...``, equal to the development build's and R9a's
+
+eco132 added 44 cells, removed 10 and rerouted 87 nets, and eco150 12, 3 and 34, as in the development build. The
+earlier releases' benches on the ECO'd tops end PARTIAL as they did before: release 1.0's and 1.1's on releases 1.1 and
+1.2, and release 1.2's on release 1.3.1, with bench and gatesim open on their listed misses; release 1.2's on the
+grade's ECO and release 1.3.1's on release 1.3.2 with both passed. Every project check of every release and of the grade
+passed (``checks-eco``, ``checks-eco12``, ``checks-eco131``, ``checks-eco132`` and ``checks-eco150`` among them), with
+the reset edge checks of both ECOs, the hold analyses, the spare and metal-change checks and every self-test that the
+lanes run. No step of R9 was stopped.
+
+Release 1.3's lane, which holds release 1.3.2, and the grade's ran whole without a failure, so R9 closes the release run
+of release 1.3.2 and of the grade's ECO, and 5f5b6e2 is tagged v1.3.2. R9 was started in the first minutes of its
+session and ended in 2 hours 30 minutes with the hand-offs, within the estimate of about three hours.
+
 Not run or not met
 ==================
 
-* No release run that ended includes release 1.3.2 or the grade's ECO; R9a was stopped (above). The figures above are
-  the development build's, and R9a's sign-off runs of both levels gave the same.
+* R9a was stopped (above). R9 ended whole and gave the development build's figures and DEF files for both ECOs.
 * The self-tests of the hold-buffer check and of the hold analysis plant faults by taking hold buffers off an ECO's
   list of removed cells. Neither ECO removes a hold buffer, so they have nothing to plant and were not run for
   eco132 and eco150; they stand as run for releases 1.1 and 1.2.

@@ -819,3 +819,16 @@ alone.
      - 0
      - not read
      - ``U1_release_1_3_2.rst``
+   * - R9
+     - all
+     - 5f5b6e2
+     - make signoff --release in three lanes and every hand-off from a clean clone, ended: 2 h 24 min and 5 min of
+       hand-offs; every level SIGNOFF PASS but release 1.1's listed goals miss, esraj_epd_eco150 and
+       esraj_epd_eco132 among them; every DEF equal to R8's or the development build's; tag v1.3.2
+     - +0.673 / +0.326 / +0.225 / +0.075 / +0.261 / +0.048 / +0.044 / +0.678 / +0.047 / +0.052 / +0.052
+     - 0
+     - +0.059 / +0.070 / +0.071 / +0.069 / +0.058 / +0.087 / +0.087 / +0.028 / +0.063 / +0.063 / +0.063
+     - 0
+     - 0
+     - not read
+     - ``U1_release_1_3_2.rst``

@@ -71,21 +71,20 @@ record E2/R4, and release 1.3.1's, which equal release 1.3.2's but in the rows t
 | v1.2-150 | 6e46e85 | SIGNOFF PASS | SIGNOFF PASS | release 1.2's: SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | | P1 to P6, R5 |
 | v1.3 | b11be47 | SIGNOFF PASS | SIGNOFF PASS | release 1.2's: SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | B1 to B5, R6 |
 | v1.3.1 | 1d2e9f3 | SIGNOFF PASS | SIGNOFF PASS | release 1.2's: SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS; `esraj_epd_eco131`: SIGNOFF PASS | K1 to K3, R7, L1, R8b to R8 |
-| (release 1.3.2, no tag) | b96a7a0 to 4e9cdbd | | | | `esraj_epd_eco150`: SIGNOFF PASS (development build) | `esraj_epd_eco132`: SIGNOFF PASS (development build, no release run) | U1 |
+| v1.3.2 | 5f5b6e2 | SIGNOFF PASS | SIGNOFF PASS | release 1.2's: SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS; `esraj_epd_eco150`: SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS; `esraj_epd_eco131`: SIGNOFF PASS; `esraj_epd_eco132`: SIGNOFF PASS | U1, R9a, R9 |
 
 Each release run is `make signoff SIGNOFF_ARGS=--release` and the handoffs from a clean checkout of the commit shown.
 The release run of release 1.3.1, R8, ran in three lanes side by side and ended in 2 hours 51 minutes with every
-hand-off (record R8b to R8). Release 1.3.2 and the grade's ECO were signed off with every project check in the
-development build (record U1); no release run holds them yet, so release 1.3.2 has no tag.
+hand-off (record R8b to R8). The release run of release 1.3.2, R9, holds the grade's ECO too and ended in 2 hours 30
+minutes with every hand-off (record U1).
 Release 1.1's ECO'd top reroutes 1,257 nets against a goal of 1,200, and every later run rebuilds it with that one
 listed miss (`signoff/pending`). The run records and their table are in `runs/`.
 
 ## Open
 
-* Release 1.3.2 and the grade's ECO have no release run and no tag; their sign-off and checks come from the
-  development build (U1). Release 1.3.2's `cells_added` goal is its route's figure, because the patch's estimate of
-  repair was short (U1). The self-tests of the hold checks and of the crossing paths have nothing to plant in these
-  two ECOs and were not run for them (U1). Release 1.3.2 reads the ID of release 1.3.1.
+* Release 1.3.2's `cells_added` goal is its route's figure, because the patch's estimate of repair was short (U1).
+  The self-tests of the hold checks and of the crossing paths have nothing to plant in release 1.3.2's ECO or the
+  grade's and were not run for them (U1). Release 1.3.2 reads the ID of release 1.3.1.
 * Release 1.3.1's held list and moved-net timing check time ports without tree-following budgets (rerun by hand with
   them: one net fewer held, every moved net still above the floor), and release 1.2's bench stops at its first ID
   read on it (L1).
