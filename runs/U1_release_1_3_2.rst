@@ -262,6 +262,12 @@ Release 1.3's lane, which holds release 1.3.2, and the grade's ran whole without
 of release 1.3.2 and of the grade's ECO, and 5f5b6e2 is tagged v1.3.2. R9 was started in the first minutes of its
 session and ended in 2 hours 30 minutes with the hand-offs, within the estimate of about three hours.
 
+Continuous integration
+======================
+
+``.ci/run`` from a clean clone with no HOME: at 4e9cdbd, 33 steps passed, 0 failed, in 15 min 35 s; at 4fc7ae2,
+which adds only documents and records to 5f5b6e2, 33 passed, 0 failed, in 13 min 32 s.
+
 Not run or not met
 ==================
 
